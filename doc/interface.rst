@@ -1,0 +1,378 @@
+Llanes-DRU interface
+====================
+
+This is what you see at the ports of ``dru``. Every stream follows AXI4-Stream: a beat moves on a
+rising clock edge where ``tvalid`` and ``tready`` are both high. The function behind the ports is in
+the specification (doc/plan.rst).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - range
+     - default
+     - meaning
+   * - ``LIVE_REGIONS``
+     - 512 to 1,024
+     - 1,024
+     - label entries: live regions plus labels that wait for release
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_pix``
+     - in
+     - 1
+     -
+     - pixel clock, 1.0 GHz
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - fabric clock, 800 MHz, asynchronous to ``clk_pix``
+   * - ``rst_pix_n``
+     - in
+     - 1
+     - async
+     - pixel-domain reset, active low
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - fabric-domain reset, active low
+   * - ``s_left_tdata``
+     - in
+     - 64
+     - ``clk_pix``
+     - left pixel beat or header beat
+   * - ``s_left_tvalid``, ``s_left_tready``
+     - in, out
+     - 1
+     - ``clk_pix``
+     - handshake
+   * - ``s_left_tlast``
+     - in
+     - 1
+     - ``clk_pix``
+     - last pixel of a line, or second header beat
+   * - ``s_left_tuser``
+     - in
+     - 1
+     - ``clk_pix``
+     - header beat
+   * - ``s_right_tdata``
+     - in
+     - 16
+     - ``clk_pix``
+     - right pixel beat
+   * - ``s_right_tvalid``, ``s_right_tready``
+     - in, out
+     - 1
+     - ``clk_pix``
+     - handshake
+   * - ``s_right_tlast``
+     - in
+     - 1
+     - ``clk_pix``
+     - last pixel of a line
+   * - ``m_pix_tdata``
+     - out
+     - 32
+     - ``clk_pix``
+     - output pixel
+   * - ``m_pix_tvalid``, ``m_pix_tready``
+     - out, in
+     - 1
+     - ``clk_pix``
+     - handshake
+   * - ``m_pix_tlast``
+     - out
+     - 1
+     - ``clk_pix``
+     - last pixel of a row
+   * - ``m_pix_tuser``
+     - out
+     - 1
+     - ``clk_pix``
+     - first pixel of a frame
+   * - ``m_desc_tdata``
+     - out
+     - 128
+     - ``clk_fab``
+     - region descriptor, merge record or frame trailer
+   * - ``m_desc_tvalid``, ``m_desc_tready``
+     - out, in
+     - 1
+     - ``clk_fab``
+     - handshake
+   * - ``m_desc_tlast``
+     - out
+     - 1
+     - ``clk_fab``
+     - on the frame trailer
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - holds resets inactive and clock gates transparent in shift
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - scan chain inputs: 0 to 14 on ``clk_pix``, 15 on ``clk_fab``
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - scan chain outputs, tied low until the chains are stitched
+
+Header
+------
+
+A header is two beats on ``s_left_*`` with ``tuser`` high, ``tlast`` on the second. Reserved bits are
+ignored.
+
+.. list-table:: Header beat 0
+   :header-rows: 1
+
+   * - bits
+     - field
+     - range
+   * - 11:0
+     - width ``W`` in pixels
+     - even, 16 to 3,840
+   * - 23:12
+     - height ``H`` in lines
+     - 2 to 2,160
+   * - 39:24
+     - frame number
+     - any
+   * - 47:40
+     - uniqueness ratio ``U``: a pixel passes when ``256*c0 <= (256-U)*c2``
+     - 0 to 255
+   * - 51:48
+     - left-right tolerance ``T`` in whole pixels
+     - 0 to 15
+   * - 55:52
+     - bin width ``B``: the bin is the 8.4 disparity shifted right by ``B``
+     - 0 to 11; 12 to 15 act as 11
+   * - 63:56
+     - reserved
+     -
+
+.. list-table:: Header beat 1
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 22:0
+     - speckle size ``S``: a region with fewer pixels is a speckle
+   * - 23
+     - median bypass
+   * - 63:24
+     - reserved
+
+Input pixels
+------------
+
+.. list-table:: Left pixel beat (``tuser`` low)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - integer disparity ``d``
+   * - 21:8
+     - cost at ``d-1``
+   * - 35:22
+     - cost at ``d``
+   * - 49:36
+     - cost at ``d+1``
+   * - 63:50
+     - second-best cost
+
+.. list-table:: Right pixel beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - integer disparity
+   * - 8
+     - valid
+   * - 15:9
+     - reserved
+
+Output pixel
+------------
+
+.. list-table:: ``m_pix_tdata``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:0
+     - filtered disparity, 8.4 fixed point
+   * - 12
+     - valid after the median
+   * - 13
+     - the raw pixel at this position failed the uniqueness test
+   * - 14
+     - the raw pixel at this position failed the left-right check
+   * - 15
+     - label overflow: the pixel needed a new label and the pool was empty
+   * - 25:16
+     - label; 0 when bit 12 is low or bit 15 is high
+   * - 31:26
+     - zero
+
+Descriptor stream
+-----------------
+
+Bits 127:126 give the kind of a beat on ``m_desc_tdata``. Unused bits are zero.
+
+.. list-table:: Region descriptor (kind 00)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - label
+   * - 32:10
+     - pixel count
+   * - 44:33
+     - ``x_min``
+   * - 56:45
+     - ``x_max``
+   * - 68:57
+     - ``y_min``
+   * - 80:69
+     - ``y_max``, the last row of the region; the label is free for reuse from row ``y_max + 3`` on
+   * - 115:81
+     - sum of filtered 8.4 disparities
+   * - 116
+     - speckle: pixel count below ``S``
+   * - 125:117
+     - frame number, bits 8:0
+
+.. list-table:: Merge record (kind 01)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - merged label ``k``
+   * - 19:10
+     - kept label ``j``
+   * - 31:20
+     - output row of the merge
+   * - 47:32
+     - frame number
+
+.. list-table:: Frame trailer (kind 10, ``tlast`` high)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - frame number
+   * - 31:16
+     - error count, saturating
+   * - 54:32
+     - label-overflow pixel count
+   * - 66:55
+     - height ``H``
+   * - 78:67
+     - width ``W``
+   * - 101:79
+     - region descriptors sent for the frame
+   * - 124:102
+     - merge records sent for the frame
+
+A pixel leaves with the label that it was given. A merge record of ``k`` into ``j`` on row ``y``
+means that the pixels of rows up to ``y`` that carry ``k`` since its last allocation belong to the
+region of ``j``. A consumer maps each pixel's label to its region by following the records in
+order, and takes the region's descriptor from the kept label's descriptor.
+
+Ordering
+--------
+
+* Pixels leave in raster order. Merge records leave in the order of their merges, and descriptors
+  in the order of the closing scans. A merge record leaves before any descriptor of a later row's
+  closing scan; otherwise records and descriptors may interleave freely.
+* The frame trailer leaves after every record and descriptor of its frame, and before any of the
+  next frame.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - merger table word
+     - a lookup read and a merge or new-label write of the same word on one edge
+     - the wrapper passes the written lanes to the read; the read sees the write
+   * - merger table word
+     - a resolution read and the previous cycle's resolution write of the same label
+     - the resolved target of the previous cycle is used
+   * - right window word
+     - the left-right read and the write of the current right pixel
+     - cannot meet: the read of column ``x`` follows its write by at least two cycles
+   * - line-buffer bank
+     - a slot read and a slot write-back
+     - cannot meet: reads and writes of a bank fall on opposite issue phases
+   * - region-table bank
+     - pixel update, merge combine and closing-scan read
+     - the order is free; every update of a row lands before that row's closing scan reads
+   * - descriptor builder
+     - a merge record and a closed region on one cycle
+     - the merge record goes first
+   * - descriptor FIFO full
+     - a record or descriptor to write
+     - it waits in the builder; the labeler stalls issue if its record queue fills
+   * - both resets
+     - ``rst_pix_n`` and ``rst_fab_n`` together or in either order
+     - both FIFO sides stay in reset until both pins are released and synchronized
+
+Resets seen at the ports
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - pixel side
+     - fabric side
+   * - ``rst_pix_n`` alone
+     - ``s_*_tready`` and ``m_pix_tvalid`` low; the frame in flight is abandoned without trailer;
+       after release the unit waits for a header
+     - a beat already offered on ``m_desc_*`` is held until accepted; the FIFO's contents are lost
+   * - ``rst_fab_n`` alone
+     - the descriptor builder waits; pixels go on until the labeler's record queue fills, then
+       issue stalls
+     - ``m_desc_tvalid`` low; the offered beat and the FIFO's contents are lost
+
+Driving cells and loads
+-----------------------
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF, the input of a
+neighboring block's register or buffer at a short distance on the west edge.

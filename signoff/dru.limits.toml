@@ -1,0 +1,76 @@
+# Llanes-DRU sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+
+# ceiling: twice the planned 50,000 cells
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+# pixel clock, 1.0 GHz
+[[timing.clock]]
+name = "clk_pix"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# fabric clock, 800 MHz, asynchronous to clk_pix
+[[timing.clock]]
+name = "clk_fab"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# left and right views from the stereo engine
+[[timing.port]]
+name = "s_left_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "s_right_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+# pixels out
+[[timing.port]]
+name = "m_pix_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+# descriptors out, on clk_fab
+[[timing.port]]
+name = "m_desc_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.625]
+
+# macro power for the static drop
+[power]
+macro_mw.fakeram7_2048x39 = 3.0
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_128x64 = 1.0
+macro_mw.fakeregfile_64x64 = 1.0
+
+# signals on M1 to M7, the grid on M8 and M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# sustained throughput: 90 frames of 2,160 lines at 5,144 cycles each
+[[goal]]
+figure = "bench_line_cycles"
+max = 5144
