@@ -195,19 +195,23 @@ the pixel at output row ``r``, column ``x``, the neighbors are left ``L = (r, x-
 ``AL = (r-1, x-1)``, above ``A = (r-1, x)`` and above-right ``AR = (r-1, x+1)``. On row 0 there are
 no above neighbors, and outside columns 0 to ``W-1`` there are none.
 
-The label of the pixel is taken from the neighbors that are connected to it:
+Each above neighbor has the label ``s`` stored for it in the line buffer, and its value is the
+merger-table entry ``T[s]``, read as the table stands after every write made for earlier pixels.
+The left neighbor's value is the label given to ``L``. The pixel decides in the order of Bailey and
+Johnston:
 
-* the left label is the label given to ``L``,
-* an above label is the merger-table entry ``T[s]`` of the label ``s`` stored in the line buffer
-  for that neighbor, as the table stands after every merge of all earlier pixels,
-* with no connected neighbor, the pixel takes a new label from the pool,
-* with one distinct label among the connected neighbors, the pixel takes it,
-* with two distinct labels, the pixel takes the smaller, ``k`` is the larger, and the pixel makes
-  the merge of ``k`` into the smaller label ``j``.
+* its group label is the value of ``L`` if ``L`` is connected, else of ``A`` if ``A`` is connected,
+  else of ``AL`` if ``AL`` is connected,
+* if ``A`` is not connected and ``AR`` is, and the pixel has a group label ``g`` that differs from
+  the value ``v`` of ``AR``, the pixel takes the smaller of ``g`` and ``v`` and merges the larger
+  ``k`` into the smaller ``j``,
+* otherwise it takes its group label, or the value of ``AR`` when only ``AR`` is connected,
+* with no connected neighbor, it takes a new label from the pool.
 
-Because the bin is an equivalence, ``L``, ``AL`` and ``A`` are already in one region whenever they
-are connected to the pixel, and a merge only joins the label of ``AR`` with that of ``L``, ``AL``
-or ``A``. A pixel therefore makes at most one merge, and two merges are at least two pixels apart.
+``L``, ``AL`` and ``A`` are in one region whenever they are connected to the pixel, because the bin
+is an equivalence and they are neighbors of each other. A pixel therefore makes at most one merge.
+With bins, two merges can come on neighboring pixels (a checkerboard of two bins merges on every
+pixel of a row), so the units after the decision take one merge per cycle.
 
 A merge of ``k`` into ``j`` writes ``T[k] = j``, combines the region entry of ``k`` into ``j``,
 pushes ``(k, j)`` on the line's merge stack, sets ``k`` in the release bitmap of the line's parity
@@ -248,9 +252,14 @@ later pixel. The frame trailer counts such pixels.
 Known limitation
 ~~~~~~~~~~~~~~~~
 
-A lookup gives ``T[s]`` through one level of the table. Within a row, a region label that was
-current at the row's start can be merged away, and a label of the previous row that points at it
-is then looked up to a label that is no longer live. The design review records the case (R12).
+A lookup gives ``T[s]`` through one level of the table. Within a row, a label that was current at
+the row's start can be merged away, and a label of the previous row that points at it is then
+looked up to a label that is no longer live. The smallest case has three rows of one bin:
+``b.......bb``, ``b.bbbbbbbb`` and ``bb.bb``. The third row merges label 1 into 0 at its second
+pixel, and its fourth pixel then looks up the stored label 2, which still points at 1, so two of
+the region's 16 pixels are counted apart. On the street scene of the workload no region differs
+from a flood fill, and in a random field of two bins one region in 18 does. The design review
+records the case (R12).
 
 Region table
 ------------
@@ -258,8 +267,11 @@ Region table
 Each label has a 128-bit region entry in one of four 256x128 banks (bank ``label mod 4``, address
 ``label >> 2``): pixel count (23 bits), ``x_min``, ``x_max``, ``y_min``, ``y_max`` (12 bits each)
 and the sum of filtered 8.4 disparities (35 bits). A new label's entry is created from its first
-pixel. A pixel adds itself to its label's entry. A merge adds the merged entry into the kept
-one: counts and sums add, and the box takes the outer bounds. The schedule of bank accesses and
+pixel. A pixel adds itself to its label's entry. A merge adds the merged entry, as it stands after
+every earlier pixel, into the kept one: counts and sums add, and the box takes the outer bounds.
+Entries are never cleared, so a merge of a label that was already merged away (the known
+limitation) adds its entry again, and a later pixel that carries a merged-away label adds to that
+label's own entry. The table's operations are applied in the order of the pixel decisions. The schedule of bank accesses and
 the proof of its worst row are given below.
 
 Output
@@ -279,6 +291,11 @@ most 1,023 merges and the turnover, and is at most 1,300 cycles, even. At ``W = 
 is at most 5,140 cycles, and a frame of 2,160 lines with its flush line takes at most
 2,161 x 5,140 = 11,107,540 cycles, within 2,160 x 5,144 = 11,111,040 with 3,500 cycles for the
 header.
+
+Merge records can come on every cycle, and ``clk_fab`` drains 0.8 beats per pixel cycle. A row with
+long stretches of merges on neighboring pixels (two bins in a fine checkerboard) fills the record
+queue, and issue then stalls for the back-pressure. Such content can take more than 5,144 cycles
+a line. It is the named exception to the budget and stays a listed miss.
 
 Errors
 ------

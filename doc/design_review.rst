@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, for ordinary operation,
+for limits, errors and mode changes, and for the budgets. Each finding below is a case that was
+worked through and shown to fail. The specification (doc/plan.rst) carries the fixes. Findings
+R12 to R14 were found while the specification was written and were reviewed the same way.
+
+The test or run column names the testbench case (``+case=``) and run, or the flow run, that
+covers the finding. Where a finding is not yet covered, the column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - test or run
+   * - R1
+     - A difference threshold is not transitive. With left 84, above-left and above 116,
+       above-right 84 and the pixel at 100 (threshold 16), one pixel joins three labels and
+       would need two merges in one cycle, so one region leaves as two descriptors.
+     - serious
+     - Pixels connect when both are valid and their disparities fall in the same bin. The bin
+       is an equivalence, so a pixel joins at most two labels and makes at most one merge.
+     - ``directed``: that neighborhood, and U and W shapes in one bin and across bins.
+       Assertion in the labeler: at most one merge per pixel.
+   * - R2
+     - A closed label returned to the pool at the end of its row, before the closing scan had
+       read its entry. With 1,024 one-pixel regions closing on one row and a new label taken on
+       every pixel of the next, new regions overwrite unread entries.
+     - serious
+     - A closed label returns to the pool only at the turnover after the next row, and that
+       turnover waits for the closing scan.
+     - ``directed``: that pattern, also with the descriptor sink stalled.
+   * - R3
+     - A merger-table read on the edge of a write returns the old word. A merge by pixel
+       ``x-2`` is missed by the lookup for pixel ``x``, so a label is merged twice or a pixel
+       takes a merged-away label.
+     - serious
+     - The merger-table wrapper passes a write to a read of the same word on the same edge,
+       and every merge between a lookup and its decision is applied to the registered result.
+     - ``directed``: U joins with right arms of 1 to 4 pixels at every column parity.
+       Assertion in the labeler on merged-away labels.
+   * - R4
+     - One 256x64 stack cannot hold a line's merges with their targets, and without targets a
+       picket fence of 1,023 merges takes over 6,000 cycles to resolve.
+     - serious
+     - Both 256x64 macros form one stack of 1,536 entries, three to a word. Labels waiting for
+       release sit in two bitmaps by row parity.
+     - ``directed``: picket fence with ``LIVE_REGIONS - 1`` merges on one row; line slot
+       asserted.
+   * - R5
+     - A pixel keeps the label it was given, and a later merge retires that label, so a
+       consumer cannot find the region of a U speckle's pixels.
+     - serious
+     - Every merge sends a merge record (merged label, kept label, row). Records and
+       descriptors name their row.
+     - Every run: the testbench maps each pixel's label through the records and checks its
+       region and speckle flag.
+   * - R6
+     - A reset of one domain alone reset one FIFO pointer, so old descriptors were resent or
+       the fabric side saw more entries than the FIFO holds.
+     - serious
+     - Either reset pin holds both FIFO sides in reset, through a reset synchronizer in each
+       domain. An offered beat is held until accepted unless ``rst_fab_n`` is asserted.
+     - Runs ``rst_pix`` and ``rst_fab``: each reset alone in mid-traffic, a transfer in the
+       first cycle after release.
+   * - R7
+     - Some content could take more than 5,144 cycles a line.
+     - serious
+     - The join stalls only for back-pressure or reset. The region table's schedule is proved
+       in the specification for its worst row.
+     - ``directed``: most merges, most closings and one-pixel runs, each line slot asserted.
+   * - R8
+     - With an odd drain, the line slot was 5,142 cycles and a worst frame 822 cycles over.
+     - minor
+     - The stall between lines, pad slots included, is even and at most 1,300 cycles.
+     - ``directed``: the worst-merge row asserts the line slot.
+   * - R9
+     - The join could issue the next line while the labeler still resolved the previous one.
+     - minor
+     - Issue of a row takes a credit that the labeler returns only after resolution and
+       turnover.
+     - Assertion in the labeler: no lookup of a row before the previous row's resolution ends.
+   * - R10
+     - Labels merged away stay allocated for one more row, so ``LIVE_REGIONS`` did not count
+       live regions.
+     - minor
+     - ``LIVE_REGIONS`` counts label entries: live regions plus labels waiting for release.
+     - ``exhaustion``: staircase, overflow count in the trailer against the model.
+   * - R11
+     - At disparity 0 the fit can give -0.5, which wraps to 255.5 in an unsigned 8.4 field.
+     - minor
+     - The fitted value is limited to 0 to 255.9375.
+     - ``directed``: fitter at disparities 0 and 255 with every cost ordering; model self-test.
+   * - R12
+     - The one-level lookup goes stale inside a row. Rows ``b.......bb``, ``b.bbbbbbbb`` and
+       ``bb.bb`` of one bin: the second row merges its run 2 into 1 at the right, and the third
+       row merges 1 into 0 at its second pixel. Its fourth pixel then looks up the stored 2,
+       which still points at 1, a merged-away label, so two of the region's 16 pixels are
+       counted apart.
+     - serious
+     - None in this revision. A full fix needs a second lookup level or a table-wide update,
+       which the two 128x64 merger-table macros cannot serve at one lookup per cycle. Listed
+       as an open miss; the model reproduces the behaviour exactly, so the testbench compares
+       against it.
+     - Model self-test (``test_probe``) and the probe against a flood fill on every case:
+       no difference on the workload, one region in 18 on a random field of two bins
+       (``adjacent_merges``).
+   * - R13
+     - The median needs column ``x+1`` to filter column ``x``, so the last column of a row
+       had no slot, or the datapath latency depended on stalls.
+     - minor
+     - Each row is issued with two pad slots after its last pixel, inside the 1,300-cycle
+       stall.
+     - ``workload``: line slot and ``line_cycles``.
+   * - R14
+     - Bailey and Johnston stack only merges whose smaller label lies to the right, which
+       relies on labels being given in order. With reused labels, a chain formed by a merge
+       with the smaller label on the left is not resolved at the end of the row.
+     - serious
+     - Every merge is pushed and resolved in reverse order. The bound stays
+       ``LIVE_REGIONS - 1`` merges and 1,023 cycles.
+     - ``directed``: W shapes with reused labels, every descriptor against the model.

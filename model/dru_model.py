@@ -1,0 +1,943 @@
+# Llanes-DRU reference model
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+
+LIVE_REGIONS_DEFAULT = 1024
+COUNT_MASK = (1 << 23) - 1
+SUM_MASK = (1 << 35) - 1
+ERROR_MAX = 65535
+
+
+@dataclass
+class Header:
+    width: int
+    height: int
+    frame: int
+    uniqueness: int
+    tolerance: int
+    bin_width: int
+    speckle: int
+    bypass: int
+
+
+def header_words(header, bin_field=None):
+    bins = header.bin_width if bin_field is None else bin_field
+    word0 = (header.width & 0xFFF) | (header.height & 0xFFF) << 12
+    word0 |= (header.frame & 0xFFFF) << 24 | (header.uniqueness & 0xFF) << 40
+    word0 |= (header.tolerance & 0xF) << 48 | (bins & 0xF) << 52
+    word1 = (header.speckle & 0x7FFFFF) | (header.bypass & 1) << 23
+    return word0, word1
+
+
+def decode_header(word0, word1):
+    return Header(
+        width=word0 & 0xFFF,
+        height=(word0 >> 12) & 0xFFF,
+        frame=(word0 >> 24) & 0xFFFF,
+        uniqueness=(word0 >> 40) & 0xFF,
+        tolerance=(word0 >> 48) & 0xF,
+        bin_width=min((word0 >> 52) & 0xF, 11),
+        speckle=word1 & 0x7FFFFF,
+        bypass=(word1 >> 23) & 1,
+    )
+
+
+def header_in_range(header):
+    width_ok = header.width % 2 == 0 and 16 <= header.width <= 3840
+    height_ok = 2 <= header.height <= 2160
+    return width_ok and height_ok
+
+
+def left_word(d, cost_minus, cost_zero, cost_plus, cost_second):
+    word = d & 0xFF
+    word |= (cost_minus & 0x3FFF) << 8
+    word |= (cost_zero & 0x3FFF) << 22
+    word |= (cost_plus & 0x3FFF) << 36
+    word |= (cost_second & 0x3FFF) << 50
+    return word
+
+
+def right_word(d, valid):
+    return (d & 0xFF) | (valid & 1) << 8
+
+
+# Input streams
+
+@dataclass
+class FrameInput:
+    header: Header
+    left_lines: list
+    right_lines: list
+    errors: int
+    error_log: list
+
+
+class StreamParser:
+    """Splits the two input streams into frames as the input unit does.
+
+    The left input is taken to hold every beat that follows the last line of
+    a frame until the frame's flush line is issued, so an error between two
+    frames belongs to the next frame. Right beats are consumed by open frames,
+    except for the given number of stray beats before each frame, which the
+    testbench offers after the previous trailer and before the frame's header.
+    """
+
+    def __init__(self, left_beats, right_beats, right_strays=None):
+        self.left = left_beats
+        self.right = right_beats
+        self.right_strays = right_strays or {}
+        self.left_index = 0
+        self.right_index = 0
+        self.errors = 0
+        self.log = []
+
+    def error(self, text):
+        self.errors += 1
+        self.log.append(text)
+
+    def next_left(self):
+        if self.left_index >= len(self.left):
+            return None
+        beat = self.left[self.left_index]
+        self.left_index += 1
+        return beat
+
+    def next_right(self):
+        if self.right_index >= len(self.right):
+            return None
+        beat = self.right[self.right_index]
+        self.right_index += 1
+        return beat
+
+    def discard_left_to_last(self):
+        while True:
+            beat = self.next_left()
+            if beat is None or beat[1]:
+                return
+
+    def discard_right_to_last(self):
+        while True:
+            beat = self.next_right()
+            if beat is None or beat[0]:
+                return
+
+    def await_header(self):
+        while True:
+            beat0 = self.next_left()
+            if beat0 is None:
+                return None
+            user0, last0, word0 = beat0
+            if not user0:
+                self.error("pixel beat while no frame is open")
+                continue
+            if last0:
+                self.error("header beat 0 with tlast")
+                continue
+            beat1 = self.next_left()
+            if beat1 is None:
+                return None
+            user1, last1, word1 = beat1
+            if not user1:
+                self.error("header beat 1 without tuser")
+                continue
+            if not last1:
+                self.error("header beat 1 without tlast")
+                self.discard_left_to_last()
+                continue
+            header = decode_header(word0, word1)
+            if not header_in_range(header):
+                self.error("width or height out of range")
+                continue
+            return header
+
+    def left_line(self, width):
+        pixels = []
+        while len(pixels) < width:
+            beat = self.next_left()
+            if beat is None:
+                raise ValueError("left stream ends inside a frame")
+            user, last, word = beat
+            if user:
+                self.error("left beat with tuser inside a frame")
+                continue
+            pixels.append(word)
+            if last and len(pixels) < width:
+                self.error("early tlast on the left input")
+                pixels.extend([None] * (width - len(pixels)))
+                return pixels
+            if len(pixels) == width and not last:
+                self.error("missing tlast on the left input")
+                self.discard_left_to_last()
+        return pixels
+
+    def right_line(self, width):
+        pixels = []
+        while len(pixels) < width:
+            beat = self.next_right()
+            if beat is None:
+                raise ValueError("right stream ends inside a frame")
+            last, word = beat
+            pixels.append(word)
+            if last and len(pixels) < width:
+                self.error("early tlast on the right input")
+                pixels.extend([None] * (width - len(pixels)))
+                return pixels
+            if len(pixels) == width and not last:
+                self.error("missing tlast on the right input")
+                self.discard_right_to_last()
+        return pixels
+
+    def frames(self):
+        result = []
+        while True:
+            header = self.await_header()
+            if header is None:
+                break
+            for _ in range(self.right_strays.get(len(result), 0)):
+                if self.next_right() is None:
+                    raise ValueError("right stream ends in stray beats")
+                self.error("right beat while no frame is open")
+            left_lines = []
+            right_lines = []
+            for _ in range(header.height):
+                left_lines.append(self.left_line(header.width))
+                right_lines.append(self.right_line(header.width))
+            result.append(FrameInput(header, left_lines, right_lines, self.errors, self.log))
+            self.errors = 0
+            self.log = []
+        if self.right_index < len(self.right):
+            raise ValueError("right beats left over after the last frame")
+        return result, self.errors
+
+
+# Subpixel fitter and left-right check
+
+def fit(word, uniqueness):
+    d = word & 0xFF
+    cost_minus = (word >> 8) & 0x3FFF
+    cost_zero = (word >> 22) & 0x3FFF
+    cost_plus = (word >> 36) & 0x3FFF
+    cost_second = (word >> 50) & 0x3FFF
+    numerator = cost_minus - cost_plus
+    denominator = cost_minus - 2 * cost_zero + cost_plus
+    if denominator > 0:
+        magnitude = min(8, (8 * abs(numerator)) // denominator)
+    else:
+        magnitude = 0
+    offset = -magnitude if numerator < 0 else magnitude
+    disparity = min(max(16 * d + offset, 0), 4095)
+    unique = 256 * cost_zero <= (256 - uniqueness) * cost_second
+    return d, disparity, unique
+
+
+@dataclass
+class RawPixel:
+    key: int
+    uniqueness_failed: int
+    lr_failed: int
+
+
+def raw_line(left_line, right_line, header):
+    width = header.width
+    right_valid = []
+    right_disparity = []
+    for word in right_line:
+        if word is None:
+            right_valid.append(0)
+            right_disparity.append(0)
+        else:
+            right_valid.append((word >> 8) & 1)
+            right_disparity.append(word & 0xFF)
+
+    pixels = []
+    for x in range(width):
+        word = left_line[x]
+        if word is None:
+            pixels.append(RawPixel(0, 1, 0))
+            continue
+        d, disparity, unique = fit(word, header.uniqueness)
+        column = x - d
+        lr_pass = (column >= 0 and right_valid[column]
+                   and abs(right_disparity[column] - d) <= header.tolerance)
+        valid = 1 if unique and lr_pass else 0
+        pixels.append(RawPixel(valid << 12 | disparity,
+                               0 if unique else 1, 0 if lr_pass else 1))
+    return pixels
+
+
+# Median
+
+MEDIAN_WEIGHTS = ((1, 2, 1), (2, 3, 2), (1, 2, 1))
+
+
+def weighted_median(rows, x, width):
+    columns = (max(x - 1, 0), x, min(x + 1, width - 1))
+    keys = []
+    for row, weights in zip(rows, MEDIAN_WEIGHTS):
+        for column, weight in zip(columns, weights):
+            keys.extend([row[column]] * weight)
+    keys.sort()
+    return keys[7]
+
+
+def filter_frame(raw_keys, bypass):
+    height = len(raw_keys)
+    width = len(raw_keys[0])
+    filtered = []
+    for r in range(height):
+        if bypass:
+            filtered.append(list(raw_keys[r]))
+            continue
+        top = raw_keys[0] if r == 0 else filtered[r - 1]
+        bottom = raw_keys[min(r + 1, height - 1)]
+        rows = (top, raw_keys[r], bottom)
+        filtered.append([weighted_median(rows, x, width) for x in range(width)])
+    return filtered
+
+
+# Labeler and region table
+
+ANOMALY_NAMES = {
+    "stale_label": "a connected neighbor's label is not live (one-level lookup)",
+    "merge_dead": "a merge of a label that is no longer live",
+    "adjacent_merges": "merges on two adjacent pixels",
+    "three_labels": "more than two distinct labels at one pixel",
+    "closed_touched": "a label closed at the end of the previous row is updated",
+    "free_touched": "a label in the pool is updated",
+    "unwritten_read": "a merger-table or region entry never written since reset is used",
+    "merge_bound": "more than LIVE_REGIONS - 1 merges in one row",
+    "release_live": "a live label is returned to the pool",
+}
+
+# The outcome of these events depends on timing or on memory contents, or the specification
+# leaves it open, so no test case may contain them.
+UNDETERMINED_EVENTS = ("three_labels", "closed_touched", "unwritten_read", "merge_bound",
+                       "release_live", "free_touched")
+
+
+def priority_candidates(left_label, above):
+    """Neighbor labels in the decision order of Bailey and Johnston.
+
+    The pixel takes the label of L, else A, else AL, and AR joins in only
+    when A is not connected.
+    """
+    above_left, above_center, above_right = above
+    group = left_label
+    if group is None:
+        group = above_center if above_center is not None else above_left
+    candidates = [] if group is None else [group]
+    if above_center is None and above_right is not None:
+        candidates.append(above_right)
+    return candidates
+
+
+class Labeler:
+    """Label decision, merger table, label pool and region table.
+
+    The merger table and the region entries keep their contents across
+    frames, as the memories do, and only a reset clears the model's record of
+    which entries were ever written.
+    """
+
+    def __init__(self, live_regions=LIVE_REGIONS_DEFAULT):
+        self.live_regions = live_regions
+        self.table = list(range(live_regions))
+        self.entries = {}
+        self.table_written = set()
+
+    def frame(self, header, filtered, on_row=None):
+        width = header.width
+        height = header.height
+        shift = header.bin_width
+        labels_all = self.live_regions
+
+        free = set(range(labels_all))
+        live = set()
+        release = {}
+        closed_last = set()
+        anomalies = {name: 0 for name in ANOMALY_NAMES}
+        anomaly_log = []
+        records = []
+        rows_out = []
+        overflow_count = 0
+        row_stats = []
+
+        previous_labels = [0] * width
+        previous_labeled = [0] * width
+        previous_bins = [0] * width
+
+        def note(name, r, x, text):
+            anomalies[name] += 1
+            if len(anomaly_log) < 200:
+                anomaly_log.append((name, r, x, text))
+
+        def check_touch(label, r, x):
+            if label in closed_last:
+                note("closed_touched", r, x, "label %d" % label)
+            elif label in free:
+                note("free_touched", r, x, "label %d" % label)
+            if label not in self.entries:
+                note("unwritten_read", r, x, "entry %d" % label)
+
+        for r in range(height):
+            # turn the pool over
+            if r >= 2:
+                for label in sorted(release.pop(r - 2, set())):
+                    if label in live:
+                        note("release_live", r, -1, "label %d" % label)
+                    free.add(label)
+            snapshot = sorted(free)
+            next_new = 0
+
+            seen = set()
+            merges = []
+            labels = [0] * width
+            labeled = [0] * width
+            bins = [0] * width
+            overflow = [0] * width
+            last_merge_x = -3
+            keys = filtered[r]
+
+            for x in range(width):
+                key = keys[x]
+                if not key >> 12 & 1:
+                    continue
+                disparity = key & 0xFFF
+                bin_value = disparity >> shift
+                bins[x] = bin_value
+
+                candidates = []
+                left_label = None
+                if x > 0 and labeled[x - 1] and bins[x - 1] == bin_value:
+                    left_label = labels[x - 1]
+                    candidates.append(left_label)
+                above = [None, None, None]
+                if r > 0:
+                    for index, column in enumerate((x - 1, x, x + 1)):
+                        if (0 <= column < width and previous_labeled[column]
+                                and previous_bins[column] == bin_value):
+                            stored = previous_labels[column]
+                            if stored not in self.table_written:
+                                note("unwritten_read", r, x, "table %d" % stored)
+                            above[index] = self.table[stored]
+                            candidates.append(above[index])
+                candidates = priority_candidates(left_label, above)
+                distinct = sorted(set(candidates))
+
+                for label in distinct:
+                    if label not in live:
+                        note("stale_label", r, x, "label %d" % label)
+
+                if not distinct:
+                    if next_new >= len(snapshot):
+                        overflow[x] = 1
+                        overflow_count += 1
+                        continue
+                    label = snapshot[next_new]
+                    next_new += 1
+                    free.discard(label)
+                    live.add(label)
+                    self.table[label] = label
+                    self.table_written.add(label)
+                    self.entries[label] = [1, x, x, r, r, disparity]
+                else:
+                    label = distinct[0]
+                    check_touch(label, r, x)
+                    # keep the smallest and merge the largest when the lookup gives three
+                    if len(distinct) > 2:
+                        note("three_labels", r, x, str(distinct))
+                    if len(distinct) >= 2:
+                        merged = distinct[-1]
+                        check_touch(merged, r, x)
+                        if merged not in live:
+                            note("merge_dead", r, x, "%d into %d" % (merged, label))
+                        if x - last_merge_x < 2:
+                            note("adjacent_merges", r, x, "")
+                        last_merge_x = x
+                        self.table[merged] = label
+                        self.table_written.add(merged)
+                        kept_entry = self.entries.setdefault(label, [0, 4095, 0, 4095, 0, 0])
+                        merged_entry = self.entries.setdefault(merged, [0, 4095, 0, 4095, 0, 0])
+                        kept_entry[0] = (kept_entry[0] + merged_entry[0]) & COUNT_MASK
+                        kept_entry[1] = min(kept_entry[1], merged_entry[1])
+                        kept_entry[2] = max(kept_entry[2], merged_entry[2])
+                        kept_entry[3] = min(kept_entry[3], merged_entry[3])
+                        kept_entry[4] = max(kept_entry[4], merged_entry[4])
+                        kept_entry[5] = (kept_entry[5] + merged_entry[5]) & SUM_MASK
+                        merges.append((merged, label))
+                        release.setdefault(r, set()).add(merged)
+                        live.discard(merged)
+                        records.append((merged, label, r))
+                    entry = self.entries.setdefault(label, [0, 4095, 0, 4095, 0, 0])
+                    entry[0] = (entry[0] + 1) & COUNT_MASK
+                    entry[1] = min(entry[1], x)
+                    entry[2] = max(entry[2], x)
+                    entry[3] = min(entry[3], r)
+                    entry[4] = max(entry[4], r)
+                    entry[5] = (entry[5] + disparity) & SUM_MASK
+
+                seen.add(label)
+                labels[x] = label
+                labeled[x] = 1
+
+            if len(merges) > labels_all - 1:
+                note("merge_bound", r, -1, "%d merges" % len(merges))
+
+            # resolve the row's merges
+            for merged, kept in reversed(merges):
+                self.table[merged] = self.table[kept]
+
+            # close regions
+            if r == height - 1:
+                closed = sorted(live)
+            else:
+                closed = sorted(live - seen)
+            descriptors = []
+            for label in closed:
+                entry = self.entries.setdefault(label, [0, 4095, 0, 4095, 0, 0])
+                descriptors.append((label, list(entry)))
+                live.discard(label)
+            release.setdefault(r, set()).update(closed)
+            closed_last = set(closed)
+
+            rows_out.append((labels, labeled, overflow, descriptors, len(merges)))
+            row_stats.append({"merges": len(merges), "closings": len(closed),
+                              "new_labels": next_new, "live": len(live)})
+            if on_row is not None:
+                on_row(r, merges, descriptors)
+
+            previous_labels = labels
+            previous_labeled = labeled
+            previous_bins = bins
+
+        return {
+            "rows": rows_out,
+            "records": records,
+            "overflow": overflow_count,
+            "anomalies": anomalies,
+            "anomaly_log": anomaly_log,
+            "row_stats": row_stats,
+        }
+
+
+# Output formats
+
+def pixel_word(key, uniqueness_failed, lr_failed, overflow, label, labeled):
+    valid = key >> 12 & 1
+    word = key & 0x1FFF
+    word |= uniqueness_failed << 13 | lr_failed << 14 | overflow << 15
+    if valid and labeled and not overflow:
+        word |= (label & 0x3FF) << 16
+    return word
+
+
+def descriptor_word(label, entry, speckle_size, frame):
+    count, x_min, x_max, y_min, y_max, total = entry
+    word = label & 0x3FF
+    word |= (count & COUNT_MASK) << 10
+    word |= (x_min & 0xFFF) << 33
+    word |= (x_max & 0xFFF) << 45
+    word |= (y_min & 0xFFF) << 57
+    word |= (y_max & 0xFFF) << 69
+    word |= (total & SUM_MASK) << 81
+    word |= (1 if count < speckle_size else 0) << 116
+    word |= (frame & 0x1FF) << 117
+    return word
+
+
+def record_word(merged, kept, row, frame):
+    word = merged & 0x3FF
+    word |= (kept & 0x3FF) << 10
+    word |= (row & 0xFFF) << 20
+    word |= (frame & 0xFFFF) << 32
+    word |= 1 << 126
+    return word
+
+
+def trailer_word(header, errors, overflow, descriptors, records):
+    word = header.frame & 0xFFFF
+    word |= min(errors, ERROR_MAX) << 16
+    word |= (overflow & COUNT_MASK) << 32
+    word |= (header.height & 0xFFF) << 55
+    word |= (header.width & 0xFFF) << 67
+    word |= (descriptors & COUNT_MASK) << 79
+    word |= (records & COUNT_MASK) << 102
+    word |= 2 << 126
+    return word
+
+
+def decode_descriptor(word):
+    return {
+        "kind": word >> 126,
+        "label": word & 0x3FF,
+        "count": (word >> 10) & COUNT_MASK,
+        "x_min": (word >> 33) & 0xFFF,
+        "x_max": (word >> 45) & 0xFFF,
+        "y_min": (word >> 57) & 0xFFF,
+        "y_max": (word >> 69) & 0xFFF,
+        "sum": (word >> 81) & SUM_MASK,
+        "speckle": (word >> 116) & 1,
+        "frame": (word >> 117) & 0x1FF,
+    }
+
+
+def decode_record(word):
+    return {
+        "kind": word >> 126,
+        "merged": word & 0x3FF,
+        "kept": (word >> 10) & 0x3FF,
+        "row": (word >> 20) & 0xFFF,
+        "frame": (word >> 32) & 0xFFFF,
+    }
+
+
+# Whole model
+
+@dataclass
+class FrameResult:
+    header: Header
+    raw: list
+    filtered: list
+    labels: dict
+    errors: int
+    error_log: list
+    pixel_beats: list = field(default_factory=list)
+    desc_beats: list = field(default_factory=list)
+
+
+@dataclass
+class ModelResult:
+    frames: list
+    pixel_beats: list
+    desc_beats: list
+    trailing_errors: int
+
+
+def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT, right_strays=None):
+    parser = StreamParser(left_beats, right_beats, right_strays)
+    inputs, trailing_errors = parser.frames()
+    labeler = Labeler(live_regions)
+    frames = []
+    all_pixels = []
+    all_desc = []
+
+    for frame_input in inputs:
+        header = frame_input.header
+        raw = [raw_line(left, right, header)
+               for left, right in zip(frame_input.left_lines, frame_input.right_lines)]
+        raw_keys = [[pixel.key for pixel in line] for line in raw]
+        filtered = filter_frame(raw_keys, header.bypass)
+
+        desc_beats = []
+
+        def on_row(r, merges, descriptors):
+            for merged, kept in merges:
+                desc_beats.append((0, record_word(merged, kept, r, header.frame)))
+            for label, entry in descriptors:
+                desc_beats.append((0, descriptor_word(label, entry, header.speckle,
+                                                      header.frame)))
+
+        labels = labeler.frame(header, filtered, on_row)
+
+        descriptor_count = sum(len(row[3]) for row in labels["rows"])
+        desc_beats.append((1, trailer_word(header, frame_input.errors, labels["overflow"],
+                                           descriptor_count, len(labels["records"]))))
+
+        pixel_beats = []
+        for r in range(header.height):
+            row_labels, row_labeled, row_overflow = labels["rows"][r][:3]
+            for x in range(header.width):
+                pixel = raw[r][x]
+                word = pixel_word(filtered[r][x], pixel.uniqueness_failed, pixel.lr_failed,
+                                  row_overflow[x], row_labels[x], row_labeled[x])
+                first = 1 if r == 0 and x == 0 else 0
+                last = 1 if x == header.width - 1 else 0
+                pixel_beats.append((first, last, word))
+
+        result = FrameResult(header, raw, filtered, labels, frame_input.errors,
+                             frame_input.error_log, pixel_beats, desc_beats)
+        frames.append(result)
+        all_pixels.extend(pixel_beats)
+        all_desc.extend(desc_beats)
+
+    return ModelResult(frames, all_pixels, all_desc, trailing_errors)
+
+
+# Flood-fill ground truth and probe
+
+def flood_fill(frame):
+    """Returns the 8-connected components by bins of the labeled pixels."""
+    header = frame.header
+    width = header.width
+    height = header.height
+    shift = header.bin_width
+    member = {}
+    for r in range(height):
+        overflow = frame.labels["rows"][r][2]
+        for x in range(width):
+            key = frame.filtered[r][x]
+            if key >> 12 & 1 and not overflow[x]:
+                member[(r, x)] = (key & 0xFFF) >> shift
+    component = {}
+    regions = []
+    for start in sorted(member):
+        if start in component:
+            continue
+        index = len(regions)
+        pixels = []
+        stack = [start]
+        component[start] = index
+        while stack:
+            r, x = stack.pop()
+            pixels.append((r, x))
+            for dr in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    neighbor = (r + dr, x + dx)
+                    if (neighbor in member and neighbor not in component
+                            and member[neighbor] == member[(r, x)]):
+                        component[neighbor] = index
+                        stack.append(neighbor)
+        regions.append(pixels)
+    return regions, component
+
+
+def region_stats(pixels, filtered):
+    count = len(pixels)
+    rows = [p[0] for p in pixels]
+    columns = [p[1] for p in pixels]
+    total = sum(filtered[r][x] & 0xFFF for r, x in pixels)
+    return [count, min(columns), max(columns), min(rows), max(rows), total]
+
+
+def consumer_groups(frame):
+    """Maps every labeled pixel to a descriptor from the output streams alone."""
+    header = frame.header
+    height = header.height
+    width = header.width
+    records_by_row = {}
+    descriptors_by_row = {}
+    for _, word in frame.desc_beats:
+        kind = word >> 126
+        if kind == 1:
+            record = decode_record(word)
+            records_by_row.setdefault(record["row"], []).append(record)
+        elif kind == 0:
+            descriptor = decode_descriptor(word)
+            closing_row = min(descriptor["y_max"] + 1, height - 1)
+            descriptors_by_row.setdefault(closing_row, []).append(descriptor)
+
+    parent = []
+    pixels = []
+
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    def new_instance():
+        parent.append(len(parent))
+        pixels.append([])
+        return len(parent) - 1
+
+    current = {}
+    group_descriptor = {}
+    described = []
+    for r in range(height):
+        for x in range(width):
+            word = frame.pixel_beats[r * width + x][2]
+            if word >> 12 & 1 and not word >> 15 & 1:
+                label = word >> 16 & 0x3FF
+                if label not in current:
+                    current[label] = new_instance()
+                pixels[current[label]].append((r, x))
+        ended = []
+        for record in records_by_row.get(r, []):
+            for label in (record["merged"], record["kept"]):
+                if label not in current:
+                    current[label] = new_instance()
+            merged_root = find(current[record["merged"]])
+            kept_root = find(current[record["kept"]])
+            if merged_root != kept_root:
+                parent[merged_root] = kept_root
+            ended.append(record["merged"])
+        for descriptor in descriptors_by_row.get(r, []):
+            label = descriptor["label"]
+            if label not in current:
+                current[label] = new_instance()
+            described.append((descriptor, current[label]))
+            current.pop(label)
+        for label in ended:
+            current.pop(label, None)
+
+    for descriptor, instance in described:
+        group_descriptor.setdefault(find(instance), []).append(descriptor)
+    groups = {}
+    for index in range(len(parent)):
+        if pixels[index]:
+            groups.setdefault(find(index), []).extend(pixels[index])
+    return groups, group_descriptor
+
+
+def probe_frame(frame, out=None, limit=None):
+    """Compares the consumer's regions with flood fill; returns the differences."""
+    regions, _ = flood_fill(frame)
+    groups, group_descriptor = consumer_groups(frame)
+    differences = []
+
+    pixel_group = {}
+    for group, members in groups.items():
+        for pixel in members:
+            pixel_group[pixel] = group
+
+    for index, pixels in enumerate(regions):
+        truth = region_stats(pixels, frame.filtered)
+        owners = sorted({pixel_group.get(p, -1) for p in pixels})
+        text = None
+        if len(owners) != 1 or owners[0] < 0:
+            text = "split over %d label groups" % len(owners)
+        else:
+            group = owners[0]
+            descriptors = group_descriptor.get(group, [])
+            if len(groups[group]) != len(pixels):
+                text = "label group holds %d pixels" % len(groups[group])
+            elif len(descriptors) != 1:
+                text = "%d descriptors" % len(descriptors)
+            else:
+                found = descriptors[0]
+                fields = [found["count"], found["x_min"], found["x_max"], found["y_min"],
+                          found["y_max"], found["sum"]]
+                if fields != truth:
+                    text = "descriptor %d gives %s" % (found["label"], fields)
+        if text is not None:
+            differences.append((index, truth, text))
+
+    if out is not None:
+        shown = differences if limit is None else differences[:limit]
+        for index, truth, text in shown:
+            out.write("  frame %04x region %d count %d x %d..%d y %d..%d sum %d: %s\n"
+                      % (frame.header.frame, index, truth[0], truth[1], truth[2], truth[3],
+                         truth[4], truth[5], text))
+        if limit is not None and len(differences) > limit:
+            out.write("  ... %d more\n" % (len(differences) - limit))
+    return regions, differences
+
+
+def uncovered_pixels(frame):
+    """Counts the labeled pixels that the testbench's consumer cannot place.
+
+    The consumer maps a pixel of label l on row y to the first record or
+    descriptor of l whose row (y_max for a descriptor) is y or later, follows
+    records to the kept label at the record's row, and checks that the pixel
+    lies in the box of the descriptor that it reaches.
+    """
+    events = {}
+    for index, (_, word) in enumerate(frame.desc_beats):
+        kind = word >> 126
+        if kind == 1:
+            record = decode_record(word)
+            events.setdefault(record["merged"], []).append(
+                (record["row"], index, None, record["kept"]))
+        elif kind == 0:
+            descriptor = decode_descriptor(word)
+            events.setdefault(descriptor["label"], []).append(
+                (descriptor["y_max"], index, descriptor, None))
+    for label in events:
+        events[label].sort(key=lambda event: (event[0], event[1]))
+
+    def find(label, row):
+        for event in events.get(label, []):
+            if event[0] >= row:
+                return event
+        return None
+
+    width = frame.header.width
+    missed = 0
+    for index, (_, _, word) in enumerate(frame.pixel_beats):
+        if not (word >> 12 & 1) or word >> 15 & 1:
+            continue
+        row, column = divmod(index, width)
+        event = find(word >> 16 & 0x3FF, row)
+        steps = 0
+        while event is not None and event[2] is None and steps < 4096:
+            event = find(event[3], event[0])
+            steps += 1
+        if event is None or event[2] is None:
+            missed += 1
+            continue
+        box = event[2]
+        if not (box["x_min"] <= column <= box["x_max"] and box["y_min"] <= row <= box["y_max"]):
+            missed += 1
+    return missed
+
+
+def summary(result, out):
+    for frame in result.frames:
+        header = frame.header
+        stats = frame.labels["row_stats"]
+        regions, differences = probe_frame(frame)
+        out.write("frame %04x: %dx%d, errors %d, overflow %d, records %d, "
+                  "max merges/row %d, max closings/row %d, regions %d, differing %d\n"
+                  % (header.frame, header.width, header.height, frame.errors,
+                     frame.labels["overflow"], len(frame.labels["records"]),
+                     max(s["merges"] for s in stats), max(s["closings"] for s in stats),
+                     len(regions), len(differences)))
+        for text in frame.error_log:
+            out.write("  error: %s\n" % text)
+        for name, count in frame.labels["anomalies"].items():
+            if count:
+                out.write("  %s: %d\n" % (ANOMALY_NAMES[name], count))
+        for name, r, x, text in frame.labels["anomaly_log"]:
+            if name in UNDETERMINED_EVENTS:
+                out.write("  row %d column %d: %s %s\n" % (r, x, ANOMALY_NAMES[name], text))
+
+
+# Case files
+
+def read_case(directory):
+    left = []
+    with open(directory + "/left.txt") as handle:
+        for line in handle:
+            user, last, data = line.split()
+            left.append((int(user, 16), int(last, 16), int(data, 16)))
+    right = []
+    with open(directory + "/right.txt") as handle:
+        for line in handle:
+            last, data = line.split()
+            right.append((int(last, 16), int(data, 16)))
+    live_regions = LIVE_REGIONS_DEFAULT
+    right_strays = {}
+    with open(directory + "/meta.txt") as handle:
+        for line in handle:
+            key, value = line.split()
+            if key == "live_regions":
+                live_regions = int(value)
+            elif key.startswith("right_strays_"):
+                right_strays[int(key[len("right_strays_"):])] = int(value)
+    return left, right, live_regions, right_strays
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the model on a case and probe its regions")
+    parser.add_argument("case", help="case directory (tests/cases/NAME)")
+    parser.add_argument("--limit", type=int, help="differences shown per frame (all by default)")
+    args = parser.parse_args()
+
+    left, right, live_regions, right_strays = read_case(args.case)
+    print("running the model on %s (LIVE_REGIONS %d)" % (args.case, live_regions), flush=True)
+    result = run(left, right, live_regions, right_strays)
+    summary(result, sys.stdout)
+    total = 0
+    regions_total = 0
+    for frame in result.frames:
+        print("probe of frame %04x against flood fill" % frame.header.frame)
+        regions, differences = probe_frame(frame, sys.stdout, args.limit)
+        total += len(differences)
+        regions_total += len(regions)
+    print("%d of %d regions differ from flood fill" % (total, regions_total))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,599 @@
+# Test case generator
+
+import argparse
+import os
+import random
+import shutil
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dru_model as model
+
+HEADER_ALLOWANCE = 3500
+STALL_BOUND = 1300
+
+
+# Pixel beats
+
+def uniqueness_limit(cost_zero, uniqueness):
+    return -(-256 * cost_zero // (256 - uniqueness))
+
+
+def target_word(value, unique, uniqueness):
+    """Left beat whose fit gives the 8.4 value, passing or failing uniqueness."""
+    d = min((value + 8) >> 4, 255)
+    offset = value - 16 * d
+    cost_zero = 40
+    limit = uniqueness_limit(cost_zero, uniqueness)
+    second = limit + 5 if unique else limit - 1
+    return model.left_word(d, cost_zero + 8 + offset, cost_zero, cost_zero + 8 - offset, second)
+
+
+def lines_from_image(image, uniqueness, right_disparity=8):
+    """Left and right lines of an image of 8.4 values, None where invalid."""
+    left_lines = []
+    right_lines = []
+    for row in image:
+        left_lines.append([target_word(0 if value is None else value, value is not None,
+                                       uniqueness) for value in row])
+        right_lines.append([model.right_word(right_disparity, 1) for _ in row])
+    return left_lines, right_lines
+
+
+def art_image(width, height, pieces, legend):
+    """Places small drawings, one string per row, into an empty image."""
+    image = [[None] * width for _ in range(height)]
+    for column, row, drawing in pieces:
+        for dr, text in enumerate(drawing):
+            for dx, symbol in enumerate(text):
+                if symbol != ".":
+                    image[row + dr][column + dx] = legend[symbol]
+    return image
+
+
+# Cases
+
+class Case:
+    def __init__(self, name, line_slot=False):
+        self.name = name
+        self.line_slot = line_slot
+        self.left = []
+        self.right = []
+        self.right_strays = {}
+        self.notes = []
+
+    def header(self, header, bin_field=None):
+        word0, word1 = model.header_words(header, bin_field)
+        self.left.append((1, 0, word0))
+        self.left.append((1, 1, word1))
+
+    def lines(self, left_lines, right_lines):
+        for left_line, right_line in zip(left_lines, right_lines):
+            self.left_line(left_line)
+            self.right_line(right_line)
+
+    def left_line(self, words):
+        for index, word in enumerate(words):
+            self.left.append((0, 1 if index == len(words) - 1 else 0, word))
+
+    def right_line(self, words):
+        for index, word in enumerate(words):
+            self.right.append((1 if index == len(words) - 1 else 0, word))
+
+    def frame(self, header, left_lines, right_lines, note):
+        self.header(header)
+        self.lines(left_lines, right_lines)
+        self.notes.append(note)
+
+    def image_frame(self, header, image, note):
+        left_lines, right_lines = lines_from_image(image, header.uniqueness)
+        self.frame(header, left_lines, right_lines, note)
+
+
+# Two 8.4 values in different bins at bin width 2, both at integer disparity 0, so that the
+# left-right check passes from column 0 on.
+LOW = 2
+HIGH = 6
+
+
+def directed_header(frame, width, height, bin_width=4, bypass=1, uniqueness=20, speckle=20):
+    return model.Header(width, height, frame, uniqueness, 15, bin_width, speckle, bypass)
+
+
+# R1: the bin neighborhood, U and W shapes in one bin and across bins
+
+R1_LEGEND = {"a": 84, "b": 100, "c": 116, "d": 120}
+R1_PIECES = [
+    (16, 0, ["cca", "ab."]),
+    (22, 0, ["bcb", "bb."]),
+    (28, 0, ["b..b", "b..b", "bbbb"]),
+    (35, 0, ["b..c", "b..c", "bbcc"]),
+    (42, 0, ["b.b.b", "bbbbb"]),
+    (50, 0, ["b.c.b", "bbbbb"]),
+    (58, 0, ["b...b", ".b.b.", "..b.."]),
+    (66, 0, ["bbbbb", "b.b.b", "b.b.b"]),
+    (74, 0, ["d.b.d", "dbbbd", "..d.."]),
+    (82, 0, ["a.c.a.c", "acacaca"]),
+]
+
+
+def r1_frames(case, first_frame):
+    image = art_image(96, 5, R1_PIECES, R1_LEGEND)
+    for index, bin_width in enumerate((4, 5, 6)):
+        header = directed_header(first_frame + index, 96, 5, bin_width=bin_width)
+        case.image_frame(header, image, "R1 neighborhood, U and W shapes, bin width %d"
+                         % bin_width)
+
+
+# R3: U joins with right arms of 1 to 4 pixels at every column parity
+
+def r3_structures():
+    structures = []
+    for arm in range(1, 5):
+        teeth = ("b" * arm + ".") * 3
+        bar = "b" * (len(teeth) - 1)
+        structures.append(["b.." + "b" * arm, "b.." + "b" * arm, "bbb" + "b" * arm])
+        structures.append(["b.." + bar, "b.." + teeth[:-1], "bb" + "b" * len(teeth)])
+        teeth_wide = ("b" * arm + "..") * 3
+        bar_wide = "b" * (len(teeth_wide) - 2)
+        structures.append(["b.." + bar_wide, "b.." + teeth_wide[:-2],
+                           "bb" + "b" * len(teeth_wide)])
+        structures.append([".." + bar, "b." + teeth[:-1], "bb" + "b" * len(teeth)])
+        structures.append(["b...." + bar, "b.b" + "b" + teeth[:-1], "b" * (len(teeth) + 5)])
+    return structures
+
+
+def r3_frame(case, frame):
+    pieces = []
+    column = 8
+    for parity in (0, 1):
+        for drawing in r3_structures():
+            if column % 2 != parity:
+                column += 1
+            pieces.append((column, 0, drawing))
+            column += max(len(text) for text in drawing) + 2
+    width = column + (column % 2) + 2
+    image = art_image(width, 4, pieces, {"b": 100})
+    header = directed_header(frame, width, 4)
+    case.image_frame(header, image, "R3 U joins and combs, arms of 1 to 4 pixels, both parities")
+
+
+# R5: five-pixel U speckle whose merged label is reused
+
+def r5_frame(case, frame):
+    pieces = [
+        (10, 0, ["b.b", "b.b", ".b."]),
+        (20, 4, ["cccccc", "cccccc"]),
+        (28, 4, ["bb"]),
+        (8, 5, ["ccc"]),
+    ]
+    image = art_image(32, 8, pieces, {"b": 100, "c": 116})
+    header = directed_header(frame, 32, 8)
+    case.image_frame(header, image, "R5 five-pixel U speckle, merged label reused two rows on")
+
+
+# R11: the fitter at disparities 0 and 255 with every cost ordering
+
+R11_COSTS = (0, 5, 100, 16383)
+
+
+def r11_frames(case, first_frame):
+    triples = [(a, b, c) for a in R11_COSTS for b in R11_COSTS for c in R11_COSTS]
+    width = len(triples)
+    for index, uniqueness in enumerate((20, 0, 255)):
+        left_lines = []
+        for d in (0, 255, 1, 254):
+            line = []
+            for x, (cost_minus, cost_zero, cost_plus) in enumerate(triples):
+                limit = uniqueness_limit(cost_zero, uniqueness)
+                second = min(limit - (x % 2), 16383)
+                line.append(model.left_word(d, cost_minus, cost_zero, cost_plus, max(second, 0)))
+            left_lines.append(line)
+        right_lines = [[model.right_word(d, 1) for _ in range(width)] for d in (0, 255, 1, 254)]
+        header = directed_header(first_frame + index, width, 4, uniqueness=uniqueness)
+        case.frame(header, left_lines, right_lines,
+                   "R11 fitter at d = 0, 255, 1, 254, every cost ordering, U = %d" % uniqueness)
+
+
+# R4, R7, R8 and R9: the picket fence and one-pixel runs
+
+def picket_frame(case, frame, live_regions):
+    width = max(2 * live_regions, 16)
+    pickets = [HIGH if x % 2 == 0 else None for x in range(width)]
+    bar = [HIGH] * width
+    empty = [None] * width
+    image = [pickets, bar, empty, pickets, bar]
+    header = directed_header(frame, width, len(image), bin_width=2)
+    case.image_frame(header, image, "R4 R7 R8 R9 picket fence, %d and %d merges in a row"
+                     % (live_regions - 1, live_regions - 2))
+
+
+def stripe_frame(case, frame, live_regions):
+    width = max(live_regions, 16)
+    row = [HIGH if x % 2 == 0 else LOW for x in range(width)]
+    empty = [None] * width
+    image = [row, row, empty, row, row, row]
+    header = directed_header(frame, width, len(image), bin_width=2)
+    case.image_frame(header, image, "R2 R7 one-pixel runs, every column its own region, "
+                     "closing scan longer than the next row")
+
+
+# R2 and R10: pool turnover and the staircase
+
+def closing_frame(case, frame, live_regions):
+    width = max(2 * live_regions, 16)
+    isolated = [HIGH if x % 2 == 0 else None for x in range(width)]
+    alternating = [HIGH if x % 2 == 0 else LOW for x in range(width)]
+    empty = [None] * width
+    image = [isolated, empty, alternating, alternating, empty]
+    header = directed_header(frame, width, len(image), bin_width=2)
+    case.image_frame(header, image, "R2 R7 %d one-pixel regions close on one row, then a new "
+                     "label every pixel" % live_regions)
+
+
+def staircase_frame(case, frame, live_regions):
+    width = max(2 * live_regions, 16)
+    height = 8
+    image = [[None] * width for _ in range(height)]
+    for r in range(height):
+        for band in range(width // 4 + height):
+            start = 4 * band - 2 * r
+            for x in (start, start + 1, start + 2):
+                if 0 <= x < width:
+                    image[r][x] = HIGH if band % 2 == 0 else LOW
+    header = directed_header(frame, width, height, bin_width=2)
+    case.image_frame(header, image, "R10 staircases whose merged labels exhaust the pool")
+
+
+# Merges on adjacent pixels
+
+def adjacent_frames(case, first_frame):
+    width = 64
+    even = [HIGH if x % 2 == 0 else LOW for x in range(width)]
+    odd = [LOW if x % 2 == 0 else HIGH for x in range(width)]
+    header = directed_header(first_frame, width, 4, bin_width=2)
+    case.image_frame(header, [even, odd, even, odd], "checkerboard of two bins, a merge at "
+                     "every pixel")
+
+    rng = random.Random(61)
+    image = [[rng.choice((LOW, HIGH)) for _ in range(width)] for _ in range(6)]
+    header = directed_header(first_frame + 1, width, 6, bin_width=2)
+    case.image_frame(header, image, "random field of two bins")
+
+
+# Synthetic stereo scene
+
+class Scene:
+    """Ground plane with objects in front of it, seen by a rectified stereo pair.
+
+    The ground's disparity is horizon_slope * (y - horizon) + roll * (x - width / 2).
+    An object is a plane over a range of columns (value at its first column and
+    slope per column), or a range without texture, where uniqueness fails.
+    """
+
+    def __init__(self, width, first_row, objects, rng, horizon=900, horizon_slope=0.15,
+                 roll=0.002, noise=0.15, outliers=0.01, outlier_range=(5, 200)):
+        self.width = width
+        self.first_row = first_row
+        self.objects = objects
+        self.rng = rng
+        self.horizon = horizon
+        self.horizon_slope = horizon_slope
+        self.roll = roll
+        self.noise = noise
+        self.outliers = outliers
+        self.outlier_range = outlier_range
+
+    def truth(self, x, y):
+        disparity = (self.horizon_slope * (y - self.horizon)
+                     + self.roll * (x - self.width / 2))
+        texture = 1
+        for kind, start, stop, value, slope in self.objects:
+            if start <= x < stop:
+                if kind == "flat":
+                    texture = 0
+                else:
+                    disparity = value + slope * (x - start)
+        return disparity, texture
+
+    def lines(self, height):
+        rng = self.rng
+        left_lines = []
+        right_lines = []
+        for y in range(self.first_row, self.first_row + height):
+            truths = [self.truth(x, y) for x in range(self.width)]
+            left_line = []
+            for disparity, texture in truths:
+                measured = disparity + rng.gauss(0, self.noise)
+                if rng.random() < self.outliers:
+                    measured = rng.uniform(*self.outlier_range)
+                d = max(0, min(255, int(round(measured))))
+                fraction = max(-0.5, min(0.5, measured - d))
+                strength = 300
+                base = 400
+                cost_minus = base + strength * (1 + fraction) ** 2 + rng.randint(-8, 8)
+                cost_zero = base + strength * fraction ** 2 + rng.randint(-8, 8)
+                cost_plus = base + strength * (1 - fraction) ** 2 + rng.randint(-8, 8)
+                second = cost_zero * (1.6 if texture else 1.03) + rng.randint(0, 20)
+                left_line.append(model.left_word(d, int(cost_minus), int(cost_zero),
+                                                 int(cost_plus), min(int(second), 16383)))
+            visible = [None] * self.width
+            for x, (disparity, _) in enumerate(truths):
+                d = int(round(disparity))
+                column = x - d
+                if 0 <= column < self.width and (visible[column] is None or visible[column] < d):
+                    visible[column] = d
+            right_line = []
+            for value in visible:
+                if value is not None and rng.random() < 0.01:
+                    value += rng.choice((-2, 2))
+                right_line.append(model.right_word(value or 0, 0 if value is None else 1))
+            left_lines.append(left_line)
+            right_lines.append(right_line)
+        return left_lines, right_lines
+
+
+WORKLOAD_OBJECTS = [
+    ("plane", 600, 900, 95.3, 0.0),
+    ("plane", 1500, 1506, 120.2, 0.0),
+    ("plane", 2000, 2400, 80.0, 0.05),
+    ("plane", 2800, 2860, 140.6, 0.0),
+    ("flat", 3200, 3500, 0, 0),
+]
+
+
+def workload_case():
+    case = Case("workload", line_slot=True)
+    rng = random.Random(20)
+    for frame in range(2):
+        header = model.Header(3840, 8, 0x0100 + frame, 20, 1, 4, 20, 0)
+        shifted = [(kind, start + 12 * frame, stop + 12 * frame, value, slope)
+                   for kind, start, stop, value, slope in WORKLOAD_OBJECTS]
+        scene = Scene(3840, 1400 + 8 * frame, shifted, rng)
+        left_lines, right_lines = scene.lines(8)
+        case.frame(header, left_lines, right_lines, "street scene, rows %d to %d"
+                   % (1400 + 8 * frame, 1407 + 8 * frame))
+    return case
+
+
+def small_case():
+    case = Case("small")
+    rng = random.Random(64)
+    objects = [("plane", 10, 22, 9.3, 0.0), ("plane", 30, 34, 12.2, 0.0),
+               ("plane", 40, 52, 7.0, 0.08), ("flat", 56, 62, 0, 0)]
+    for frame in range(2):
+        header = model.Header(64, 8, 0x0200 + frame, 20, 1, 2, 6, 0)
+        scene = Scene(64, 1300 + 24 * frame, objects, rng, horizon=1260, horizon_slope=0.1,
+                      roll=0.02, noise=0.25, outliers=0.03, outlier_range=(1, 20))
+        left_lines, right_lines = scene.lines(8)
+        case.frame(header, left_lines, right_lines, "narrow street scene")
+    return case
+
+
+def directed_bins_case():
+    case = Case("directed_bins")
+    r1_frames(case, 0x0301)
+    r3_frame(case, 0x0304)
+    r5_frame(case, 0x0305)
+    r11_frames(case, 0x0306)
+    return case
+
+
+def directed_merges_case(live_regions):
+    case = Case("directed_merges", line_slot=True)
+    picket_frame(case, 0x0401, live_regions)
+    stripe_frame(case, 0x0402, live_regions)
+    return case
+
+
+def directed_pool_case(live_regions):
+    case = Case("directed_pool", line_slot=True)
+    closing_frame(case, 0x0501, live_regions)
+    staircase_frame(case, 0x0502, live_regions)
+    return case
+
+
+def adjacent_case():
+    case = Case("adjacent_merges")
+    adjacent_frames(case, 0x0601)
+    return case
+
+
+def exhaustion_case(live_regions):
+    case = Case("exhaustion")
+    width = max(16, (3 * live_regions // 4) // 2 * 2)
+    image = []
+    for r in range(8):
+        value = HIGH if r % 2 == 0 else LOW
+        image.append([value if x % 2 == 0 else None for x in range(width)])
+    header = directed_header(0x0701, width, 8, bin_width=2)
+    case.image_frame(header, image, "isolated pixels, three rows of labels exceed the pool")
+
+    rng = random.Random(7)
+    width = 1024
+    image = [[rng.randrange(8) for _ in range(width)] for _ in range(8)]
+    header = directed_header(0x0702, width, 8, bin_width=0)
+    case.image_frame(header, image, "random values in eight bins, dense small regions")
+    return case
+
+
+# Malformed input
+
+def malformed_case():
+    case = Case("malformed")
+    rng = random.Random(99)
+    objects = [("plane", 6, 14, 6.3, 0.0), ("plane", 20, 26, 3.0, 0.2)]
+
+    def scene_lines(width, height, first_row):
+        scene = Scene(width, first_row, objects, rng, horizon=980, horizon_slope=0.1,
+                      roll=0.0, noise=0.2, outlier_range=(1, 10))
+        return scene.lines(height)
+
+    def stray_pixels(count):
+        for _ in range(count):
+            case.left.append((0, 0, rng.getrandbits(64)))
+
+    # frame 0
+    stray_pixels(3)
+    case.left.append((1, 1, rng.getrandbits(64)))
+    header = model.Header(32, 4, 0x0800, 20, 1, 4, 4, 0)
+    case.header(header)
+    left_lines, right_lines = scene_lines(32, 4, 1000)
+    case.left_line(left_lines[0])
+    case.right_line(right_lines[0])
+    for x, word in enumerate(left_lines[1]):
+        if x == 9:
+            case.left.append((1, 0, rng.getrandbits(64)))
+        case.left.append((0, 1 if x == 31 else 0, word))
+    case.right_line(right_lines[1])
+    case.left_line(left_lines[2][:21])
+    case.right_line(right_lines[2])
+    case.left_line(left_lines[3])
+    case.right_line(right_lines[3])
+    case.notes.append("frame 0: 3 pixels before a header, header beat 0 with tlast, tuser "
+                      "inside the frame, early left tlast (6 errors)")
+
+    # frame 1
+    case.right_strays[1] = 2
+    case.right.extend([(0, 0x105), (1, 0x106)])
+    word0, word1 = model.header_words(header)
+    case.left.append((1, 0, word0))
+    case.left.append((1, 0, word1))
+    case.left.append((1, 0, word1))
+    case.left.append((0, 1, rng.getrandbits(64)))
+    bad = model.Header(33, 5, 0x0801, 20, 1, 4, 4, 0)
+    case.header(bad)
+    bad = model.Header(32, 1, 0x0801, 20, 1, 4, 4, 0)
+    case.header(bad)
+    header = model.Header(32, 5, 0x0801, 20, 1, 4, 4, 0)
+    case.header(header)
+    left_lines, right_lines = scene_lines(32, 5, 1010)
+    case.left_line(left_lines[0])
+    case.right_line(right_lines[0][:10])
+    case.left_line(left_lines[1])
+    for word in right_lines[1]:
+        case.right.append((0, word))
+    case.right.extend([(0, 0x1ff), (0, 0x1ff), (1, 0x1ff)])
+    for word in left_lines[2]:
+        case.left.append((0, 0, word))
+    case.left.extend([(0, 0, rng.getrandbits(64)), (0, 1, rng.getrandbits(64))])
+    case.right_line(right_lines[2])
+    case.left_line(left_lines[3][:1])
+    case.right_line(right_lines[3])
+    case.left_line(left_lines[4])
+    case.right_line(right_lines[4])
+    case.notes.append("frame 1: 2 right beats before the header, extra header beat, width 33, "
+                      "height 1, early right tlast, late right tlast, late left tlast, left "
+                      "tlast on the first pixel (9 errors)")
+
+    # frame 2
+    case.right_strays[2] = 1
+    case.right.append((0, 0x107))
+    case.left.append((1, 0, word0))
+    stray_pixels(5)
+    for width, height in ((3842, 4), (32, 2161), (14, 4)):
+        case.header(model.Header(width, height, 0x0802, 20, 1, 4, 4, 0))
+    header = model.Header(32, 3, 0x0802, 20, 1, 11, 4, 0)
+    case.header(header, bin_field=15)
+    left_lines, right_lines = scene_lines(32, 3, 1020)
+    case.left_line(left_lines[0][:12])
+    case.right_line(right_lines[0][:25])
+    case.left_line(left_lines[1])
+    case.right_line(right_lines[1])
+    case.left_line(left_lines[2])
+    case.right_line(right_lines[2])
+    case.notes.append("frame 2: a right beat before the header, header beat 1 missing with 4 "
+                      "more stray pixels, width 3842, height 2161, width 14, bin field 15, "
+                      "early tlast on both inputs (11 errors)")
+    return case
+
+
+# Output files
+
+def write_case(case, root, live_regions):
+    result = model.run(case.left, case.right, live_regions, case.right_strays)
+    if result.trailing_errors:
+        raise ValueError("%s: errors after the last frame" % case.name)
+    for frame in result.frames:
+        found = {name: count for name, count in frame.labels["anomalies"].items()
+                 if count and name in model.UNDETERMINED_EVENTS}
+        if found:
+            raise ValueError("%s frame %d: %s" % (case.name, frame.header.frame, found))
+
+    directory = os.path.join(root, case.name)
+    if os.path.isdir(directory):
+        shutil.rmtree(directory)
+    os.makedirs(directory)
+
+    with open(os.path.join(directory, "left.txt"), "w") as handle:
+        for user, last, word in case.left:
+            handle.write("%x %x %016x\n" % (user, last, word))
+    with open(os.path.join(directory, "right.txt"), "w") as handle:
+        for last, word in case.right:
+            handle.write("%x %04x\n" % (last, word))
+    with open(os.path.join(directory, "pix.txt"), "w") as handle:
+        for user, last, word in result.pixel_beats:
+            handle.write("%x %x %08x\n" % (user, last, word))
+    with open(os.path.join(directory, "desc.txt"), "w") as handle:
+        for last, word in result.desc_beats:
+            handle.write("%x %032x\n" % (last, word))
+
+    headers = [frame.header for frame in result.frames]
+    with open(os.path.join(directory, "meta.txt"), "w") as handle:
+        handle.write("frames %d\n" % len(headers))
+        handle.write("lines_per_frame %d\n" % max(h.height for h in headers))
+        handle.write("width %d\n" % max(h.width for h in headers))
+        handle.write("live_regions %d\n" % live_regions)
+        handle.write("pix_beats %d\n" % len(result.pixel_beats))
+        handle.write("desc_beats %d\n" % len(result.desc_beats))
+        handle.write("uncovered_pixels %d\n"
+                     % sum(model.uncovered_pixels(frame) for frame in result.frames))
+        for frame_index, count in sorted(case.right_strays.items()):
+            handle.write("right_strays_%d %d\n" % (frame_index, count))
+        if case.line_slot:
+            for h in headers:
+                bound = (h.height + 1) * (h.width + STALL_BOUND) + HEADER_ALLOWANCE
+                handle.write("frame_cycles_bound %d\n" % bound)
+            handle.write("max_line_slot %d\n" % (max(h.width for h in headers) + STALL_BOUND))
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the test cases into tests/cases")
+    parser.add_argument("--live-regions", type=int, default=model.LIVE_REGIONS_DEFAULT)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(
+        __file__)), "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*", help="case names to generate")
+    args = parser.parse_args()
+    if not 512 <= args.live_regions <= 1024:
+        parser.error("LIVE_REGIONS must be 512 to 1,024")
+
+    builders = [
+        workload_case,
+        lambda: directed_bins_case(),
+        lambda: directed_merges_case(args.live_regions),
+        lambda: directed_pool_case(args.live_regions),
+        adjacent_case,
+        malformed_case,
+        lambda: exhaustion_case(args.live_regions),
+        small_case,
+    ]
+    for build in builders:
+        case = build()
+        if args.only and case.name not in args.only:
+            continue
+        print("generating %s" % case.name, flush=True)
+        result = write_case(case, args.out, args.live_regions)
+        for frame, note in zip(result.frames, case.notes):
+            stats = frame.labels["row_stats"]
+            print("  frame %04x %dx%d: %s; errors %d, overflow %d, records %d, "
+                  "descriptors %d, most merges in a row %d"
+                  % (frame.header.frame, frame.header.width, frame.header.height, note,
+                     frame.errors, frame.labels["overflow"], len(frame.labels["records"]),
+                     sum(s["closings"] for s in stats), max(s["merges"] for s in stats)),
+                  flush=True)
+
+
+if __name__ == "__main__":
+    main()

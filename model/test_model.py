@@ -1,0 +1,416 @@
+# Reference model self-checks
+
+import io
+import itertools
+import os
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dru_model as model
+import gen_cases
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, condition, detail=""):
+    if condition:
+        results["passed"] += 1
+        print("pass  %s" % name, flush=True)
+    else:
+        results["failed"] += 1
+        print("FAIL  %s %s" % (name, detail), flush=True)
+
+
+# Subpixel fitter
+
+def expected_fit(d, cost_minus, cost_zero, cost_plus):
+    """Parabola vertex in sixteenths, from exact fractions."""
+    denominator = cost_minus - 2 * cost_zero + cost_plus
+    offset = 0
+    if denominator > 0:
+        vertex = Fraction(cost_minus - cost_plus, 2 * denominator) * 16
+        offset = int(vertex)
+        offset = max(-8, min(8, offset))
+    return max(0, min(4095, 16 * d + offset))
+
+
+def weak_ordering(triple):
+    ranks = sorted(set(triple))
+    return tuple(ranks.index(value) for value in triple)
+
+
+def test_fitter():
+    orderings = set()
+    for d in (0, 255):
+        for triple in itertools.product(gen_cases.R11_COSTS, repeat=3):
+            orderings.add(weak_ordering(triple))
+            word = model.left_word(d, *triple, 16383)
+            _, disparity, _ = model.fit(word, 20)
+            expected = expected_fit(d, *triple)
+            check("fit d=%d costs %s" % (d, triple), disparity == expected,
+                  "gives %d, expected %d" % (disparity, expected))
+    check("fitter cases cover all 13 cost orderings", len(orderings) == 13,
+          "%d orderings" % len(orderings))
+
+    word = model.left_word(0, 5, 0, 100, 16383)
+    check("fit at d=0 with a negative offset is clamped to 0", model.fit(word, 20)[1] == 0)
+    word = model.left_word(255, 100, 0, 5, 16383)
+    check("fit at d=255 with a positive offset", model.fit(word, 20)[1] == 255 * 16 + 7)
+    word = model.left_word(255, 16383, 0, 0, 16383)
+    check("fit offset limited to 8", model.fit(word, 20)[1] == 255 * 16 + 8)
+    word = model.left_word(9, 100, 200, 100, 16383)
+    check("fit with a negative denominator has no offset", model.fit(word, 20)[1] == 144)
+    for offset in range(-8, 8):
+        value = 160 + offset
+        word = gen_cases.target_word(value, True, 20)
+        check("target costs give 8.4 value %d" % value, model.fit(word, 20)[1] == value)
+
+    # each cost gives an exact product at the boundary
+    for uniqueness, cost_zero in ((0, 100), (20, 236), (255, 40)):
+        limit = gen_cases.uniqueness_limit(cost_zero, uniqueness)
+        passes = model.fit(model.left_word(5, 0, cost_zero, 0, limit), uniqueness)[2]
+        fails = model.fit(model.left_word(5, 0, cost_zero, 0, limit - 1), uniqueness)[2]
+        check("uniqueness boundary at U=%d" % uniqueness, passes and not fails)
+
+
+# Left-right check
+
+def test_lr_check():
+    header = model.Header(16, 2, 0, 20, 2, 4, 0, 1)
+    right = [model.right_word(x % 8, 1) for x in range(16)]
+    right[3] = model.right_word(0, 0)
+    left = [gen_cases.target_word(16 * 5, True, 20) for _ in range(16)]
+    pixels = model.raw_line(left, right, header)
+    # column x reads right column x - 5, whose disparity is (x - 5) % 8
+    expected = []
+    for x in range(16):
+        column = x - 5
+        passes = column >= 0 and column != 3 and abs(column % 8 - 5) <= 2
+        expected.append(0 if passes else 1)
+    check("left-right check against the right window",
+          [pixel.lr_failed for pixel in pixels] == expected,
+          str([pixel.lr_failed for pixel in pixels]))
+    missing = model.raw_line([None] * 16, right, header)
+    check("missing left pixel is invalid with the uniqueness flag",
+          all(p.key == 0 and p.uniqueness_failed == 1 and p.lr_failed == 0 for p in missing))
+
+
+# Median
+
+def test_median():
+    valid = 1 << 12
+    row = [valid | 50] * 3
+    check("median of equal keys", model.weighted_median((row, row, row), 1, 3) == valid | 50)
+
+    top = [valid | 90, valid | 10, valid | 90]
+    middle = [valid | 10, valid | 50, valid | 10]
+    check("median with 8 weights on the smallest key",
+          model.weighted_median((top, middle, top), 1, 3) == valid | 10)
+
+    top = [valid | 30, valid | 10, valid | 30]
+    middle = [valid | 90, valid | 50, valid | 90]
+    bottom = [valid | 30, valid | 10, valid | 30]
+    check("median picks the 8th of 15 weighted keys",
+          model.weighted_median((top, middle, bottom), 1, 3) == valid | 30)
+
+    invalid = 7
+    top = [invalid, invalid, invalid]
+    middle = [invalid, valid | 40, valid | 40]
+    bottom = [valid | 40, valid | 40, valid | 40]
+    # valid weights: center 3, right edge 2, bottom row 4 = 9
+    check("median valid with 9 valid weights",
+          model.weighted_median((top, middle, bottom), 1, 3) == valid | 40)
+    middle = [invalid, valid | 40, invalid]
+    # valid weights: center 3, bottom row 4 = 7
+    check("median invalid with 7 valid weights",
+          model.weighted_median((top, middle, bottom), 1, 3) == invalid)
+
+    top = [valid | 20, valid | 90]
+    middle = [valid | 20, valid | 90]
+    check("median repeats the edge column",
+          model.weighted_median((top, middle, middle), 0, 2) == valid | 20)
+
+    image = [[valid | 16] * 4, [valid | 16, valid | 200, valid | 16, valid | 16],
+             [valid | 16] * 4]
+    filtered = model.filter_frame(image, 0)
+    check("median removes a one-pixel spike", filtered[1][1] == valid | 16)
+    check("median bypass keeps the raw pixel", model.filter_frame(image, 1)[1][1] == valid | 200)
+
+
+# Connectivity and labels
+
+def label_image(image, bin_width=4, live_regions=1024):
+    """Runs the labeler alone on an image of 8.4 values (None where invalid)."""
+    height = len(image)
+    width = len(image[0])
+    header = model.Header(width, height, 1, 0, 0, bin_width, 3, 1)
+    keys = [[0 if value is None else (1 << 12 | value) for value in row] for row in image]
+    labeler = model.Labeler(live_regions)
+    result = labeler.frame(header, keys)
+    labels = [[row[0][x] if row[1][x] else None for x in range(width)]
+              for row in result["rows"]]
+    descriptors = [item for row in result["rows"] for item in row[3]]
+    return result, labels, descriptors
+
+
+def art(rows, legend):
+    return [[legend[c] if c != "." else None for c in row] for row in rows]
+
+
+def test_connectivity():
+    legend = {"a": 84, "b": 100, "c": 116}
+
+    _, labels, _ = label_image(art(["b.", ".b"], legend))
+    check("diagonal pixels of one bin connect", labels[1][1] == labels[0][0])
+    _, labels, _ = label_image(art(["b.", ".c"], legend))
+    check("diagonal pixels of two bins do not connect", labels[1][1] != labels[0][0])
+    _, labels, _ = label_image(art(["b..", "..b"], legend))
+    check("pixels two columns apart do not connect", labels[1][2] != labels[0][0])
+
+    neighborhood = art(["cca", "ab."], legend)
+    _, labels, _ = label_image(neighborhood, bin_width=4)
+    check("R1 neighborhood at bin width 4 gives a new label",
+          labels[1][1] not in (labels[0][0], labels[0][2], labels[1][0]))
+    _, labels, _ = label_image(neighborhood, bin_width=5)
+    check("R1 neighborhood at bin width 5 joins the 116 pixels",
+          labels[1][1] == labels[0][0] and labels[1][0] != labels[1][1])
+    result, labels, _ = label_image(neighborhood, bin_width=6)
+    check("R1 neighborhood at bin width 6 is one region without a merge",
+          len({v for row in labels for v in row if v is not None}) == 1
+          and not result["records"])
+
+    result, labels, descriptors = label_image(art(["b.b", "b.b", ".b."], legend))
+    check("U merges the right arm into the left arm", result["records"] == [(1, 0, 2)])
+    check("U right arm keeps its label", labels[0][2] == 1 and labels[1][2] == 1)
+    check("U gives one descriptor of five pixels",
+          [(label, entry[0]) for label, entry in descriptors] == [(0, 5)])
+
+    result, labels, _ = label_image(art(["c.b", "c.b", "ccb"], legend))
+    check("U across two bins does not merge", not result["records"])
+
+    result, _, _ = label_image(art(["b.b.b", "bbbbb"], legend))
+    check("W makes two merges two pixels apart", result["records"] == [(1, 0, 1), (2, 0, 1)])
+
+    legend_two = {"p": 6, "q": 2}
+    result, _, _ = label_image(art(["pqpqpq", "qpqpqp"], legend_two), bin_width=2)
+    check("checkerboard of two bins merges on adjacent pixels",
+          result["records"] == [(2, 0, 1), (3, 1, 1), (4, 0, 1), (5, 1, 1)],
+          str(result["records"]))
+
+
+def test_resolution():
+    # labels fall from left to right, so row 4 makes the chain 3 into 2, 2 into 1, 1 into 0
+    image = art([".......b", ".....b.b", "...b.b.b", ".b.b.b.b", "bbbbbbbb", "b......."],
+                {"b": 100})
+    result, labels, descriptors = label_image(image)
+    check("chain of three merges in one row",
+          result["records"] == [(3, 2, 4), (2, 1, 4), (1, 0, 4)], str(result["records"]))
+    check("reverse resolution points the first merged label at the last kept one",
+          labels[5][0] == 0, str(labels[5]))
+    check("one descriptor for the chained region",
+          [(label, entry[0]) for label, entry in descriptors] == [(0, 19)], str(descriptors))
+
+
+def test_pool():
+    legend = {"b": 100, "c": 116}
+    image = art(["b.b.....", "b.b.....", ".b......", "........", "cccc.bb.", "..cc...."], legend)
+    result, labels, descriptors = label_image(image)
+    check("merged label is free from two rows after its merge", labels[4][0] == 1,
+          str(labels[4]))
+    check("closed label is free from two rows after closing", labels[4][5] == 2,
+          str(labels[4]))
+    image = art(["b.b.....", "b.b.....", ".b......", "..c.....", "cccc.bb."], legend)
+    result, labels, _ = label_image(image)
+    check("merged label is not reused one row after its merge", labels[3][2] == 2,
+          str(labels[3]))
+
+    image = art(["b.b.b.b.b.", "..........", "c.c.c.c.c.", "b.b.b.b.b."], legend)
+    result, labels, descriptors = label_image(image, live_regions=8)
+    overflow_rows = [sum(row[2]) for row in result["rows"]]
+    check("pool of 8 labels overflows on the third row", overflow_rows == [0, 0, 2, 0],
+          str(overflow_rows))
+    check("overflow count", result["overflow"] == 2)
+    check("closing scan in increasing label order",
+          [label for label, _ in result["rows"][3][3]] == sorted(
+              label for label, _ in result["rows"][3][3]))
+
+    image = art(["b.b.bb", "....b."], {"b": 100})
+    result, labels, _ = label_image(image, live_regions=2)
+    check("overflowed pixel connects to no later pixel",
+          [sum(row[2]) for row in result["rows"]] == [2, 1]
+          and result["rows"][0][2] == [0, 0, 0, 0, 1, 1], str(result["rows"][0][2]))
+
+
+def test_one_level_lookup():
+    # row 1 leaves label 2 pointing at 1, and row 2 merges 1 into 0 before it looks up 2
+    image = art(["b...bbbb", "b.bbbbbb", "bbbbbbbb"], {"b": 100})
+    result, labels, descriptors = label_image(image)
+    records = result["records"]
+    check("decision order makes no second merge",
+          sorted(set(result["records"])) == sorted(result["records"]), str(result["records"]))
+
+
+# Input parser and error counts
+
+def stream(case):
+    return model.run(case.left, case.right)
+
+
+def test_parser():
+    image = [[100] * 16, [100] * 16]
+    header = model.Header(16, 2, 7, 20, 15, 4, 20, 1)
+    left_lines, right_lines = gen_cases.lines_from_image(image, 20)
+
+    case = gen_cases.Case("parser")
+    case.frame(header, left_lines, right_lines, "")
+    result = stream(case)
+    check("clean frame has no errors", result.frames[0].errors == 0)
+    check("pixel stream length", len(result.pixel_beats) == 32)
+    check("first pixel carries tuser", result.pixel_beats[0][0] == 1
+          and sum(beat[0] for beat in result.pixel_beats) == 1)
+    check("tlast on each row end", [beat[1] for beat in result.pixel_beats].count(1) == 2)
+
+    case = gen_cases.Case("parser")
+    case.left.append((0, 0, 1))
+    case.left.append((1, 1, 2))
+    word0, word1 = model.header_words(header)
+    case.left.extend([(1, 0, word0), (0, 0, 3)])
+    case.left.extend([(1, 0, word0), (1, 0, word1), (0, 0, 4), (0, 1, 5)])
+    case.header(model.Header(15, 2, 7, 20, 15, 4, 20, 1))
+    case.header(model.Header(16, 2161, 7, 20, 15, 4, 20, 1))
+    case.frame(header, left_lines, right_lines, "")
+    result = stream(case)
+    check("errors before a header", result.frames[0].errors == 6, str(result.frames[0].errors))
+
+    case = gen_cases.Case("parser")
+    case.header(header)
+    case.left.append((1, 0, 9))
+    case.left_line(left_lines[0][:5])
+    case.right_line(right_lines[0])
+    case.left_line(left_lines[1])
+    for word in right_lines[1]:
+        case.right.append((0, word))
+    case.right.append((1, 0))
+    result = stream(case)
+    frame = result.frames[0]
+    check("errors inside a frame", frame.errors == 3, str(frame.errors))
+    check("early tlast leaves the rest of the line invalid",
+          all(not pixel.key >> 12 & 1 and pixel.uniqueness_failed for pixel in frame.raw[0][5:]))
+
+    case = gen_cases.Case("parser")
+    case.header(header, bin_field=15)
+    case.lines(left_lines, right_lines)
+    check("bin field 12 to 15 acts as 11", stream(case).frames[0].header.bin_width == 11)
+
+
+# Output words and trailer
+
+def test_words():
+    entry = [0x7FFFFF, 1, 4095, 2, 4094, (1 << 35) - 1]
+    word = model.descriptor_word(1023, entry, 1 << 22, 0x1234)
+    fields = model.decode_descriptor(word)
+    check("descriptor fields", fields["label"] == 1023 and fields["count"] == 0x7FFFFF
+          and fields["x_min"] == 1 and fields["x_max"] == 4095 and fields["y_min"] == 2
+          and fields["y_max"] == 4094 and fields["sum"] == (1 << 35) - 1
+          and fields["speckle"] == 0 and fields["frame"] == 0x34 and fields["kind"] == 0)
+    check("speckle below S", model.decode_descriptor(
+        model.descriptor_word(1, [4, 0, 0, 0, 0, 0], 5, 0))["speckle"] == 1)
+    check("no speckle at S", model.decode_descriptor(
+        model.descriptor_word(1, [5, 0, 0, 0, 0, 0], 5, 0))["speckle"] == 0)
+    record = model.decode_record(model.record_word(700, 3, 2159, 0xBEEF))
+    check("merge record fields", record == {"kind": 1, "merged": 700, "kept": 3, "row": 2159,
+                                            "frame": 0xBEEF})
+    header = model.Header(3840, 2160, 0xABCD, 0, 0, 0, 0, 0)
+    word = model.trailer_word(header, 70000, 5, 6, 7)
+    check("trailer fields", word >> 126 == 2 and word & 0xFFFF == 0xABCD
+          and (word >> 16) & 0xFFFF == 65535 and (word >> 32) & 0x7FFFFF == 5
+          and (word >> 55) & 0xFFF == 2160 and (word >> 67) & 0xFFF == 3840
+          and (word >> 79) & 0x7FFFFF == 6 and (word >> 102) & 0x7FFFFF == 7)
+    check("pixel label is 0 when invalid",
+          model.pixel_word(0x0123, 1, 1, 0, 5, 0) == 0x0123 | 3 << 13)
+    check("pixel label is 0 on overflow",
+          model.pixel_word(0x1123, 0, 0, 1, 0, 0) == 0x1123 | 1 << 15)
+
+
+# Probe against flood fill
+
+def test_probe():
+    legend = {"b": gen_cases.HIGH, "c": gen_cases.LOW}
+    clean = gen_cases.Case("probe")
+    image = art(["b.b.cc..........", "b.b..c.b........", "bbb.cc.b........",
+                 "....c..b........"], legend)
+    clean.image_frame(model.Header(16, 4, 1, 20, 15, 2, 20, 1), image, "")
+    result = stream(clean)
+    regions, differences = model.probe_frame(result.frames[0])
+    check("flood fill finds three regions", len(regions) == 3, str(len(regions)))
+    check("probe finds no difference on a clean image", not differences, str(differences))
+    check("consumer places every pixel of a clean image",
+          model.uncovered_pixels(result.frames[0]) == 0)
+
+    stale = gen_cases.Case("probe")
+    image = art([".cbccbcc........", ".c.b..bc........", "b.cbcccb........",
+                 "bc.cbcbc........"], legend)
+    stale.image_frame(model.Header(16, 4, 1, 20, 15, 2, 20, 1), image, "")
+    result = stream(stale)
+    output = io.StringIO()
+    _, differences = model.probe_frame(result.frames[0], output)
+    check("probe reports the one-level lookup case", len(differences) == 1
+          and "descriptor" in output.getvalue(), output.getvalue())
+
+    # the smallest case of the design review, one bin
+    stale = gen_cases.Case("probe")
+    image = art(["b.......bb......", "b.bbbbbbbb......", "bb.bb..........."], legend)
+    stale.image_frame(model.Header(16, 3, 1, 20, 15, 2, 20, 1), image, "")
+    result = stream(stale)
+    _, differences = model.probe_frame(result.frames[0], io.StringIO())
+    check("probe reports the review's one-bin case", len(differences) == 1, str(differences))
+
+
+# Committed cases
+
+def test_cases():
+    if not os.path.isdir(CASES):
+        check("committed cases present", False, CASES)
+        return
+    names = [name for name in sorted(os.listdir(CASES))
+             if os.path.isdir(os.path.join(CASES, name))]
+    check("committed cases present", len(names) > 0, CASES)
+    for name in names:
+        directory = os.path.join(CASES, name)
+        left, right, live_regions, right_strays = model.read_case(directory)
+        result = model.run(left, right, live_regions, right_strays=right_strays)
+        with open(os.path.join(directory, "pix.txt")) as handle:
+            pixels = [tuple(int(field, 16) for field in line.split()) for line in handle]
+        with open(os.path.join(directory, "desc.txt")) as handle:
+            descriptors = [tuple(int(field, 16) for field in line.split()) for line in handle]
+        check("case %s pixels match the model" % name, pixels == result.pixel_beats)
+        check("case %s descriptors match the model" % name, descriptors == result.desc_beats)
+        with open(os.path.join(directory, "meta.txt")) as handle:
+            meta = dict(line.split() for line in handle)
+        uncovered = sum(model.uncovered_pixels(frame) for frame in result.frames)
+        check("case %s meta matches the model" % name,
+              int(meta["frames"]) == len(result.frames)
+              and int(meta["pix_beats"]) == len(pixels)
+              and int(meta["desc_beats"]) == len(descriptors)
+              and int(meta["uncovered_pixels"]) == uncovered)
+        timing = [frame.header.frame for frame in result.frames
+                  if any(frame.labels["anomalies"][key] for key in model.UNDETERMINED_EVENTS)]
+        check("case %s has no undetermined label event" % name, not timing, str(timing))
+
+
+def main():
+    for test in (test_fitter, test_lr_check, test_median, test_connectivity, test_resolution,
+                 test_pool, test_one_level_lookup, test_parser, test_words, test_probe,
+                 test_cases):
+        print("-- %s" % test.__name__, flush=True)
+        test()
+    print("%d passed, %d failed" % (results["passed"], results["failed"]))
+    sys.exit(1 if results["failed"] else 0)
+
+
+if __name__ == "__main__":
+    main()
