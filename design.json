@@ -1,0 +1,87 @@
+{
+  "top": "dru",
+  "files": [
+    "rtl/dru_sync.sv",
+    "rtl/dru_reset_sync.sv",
+    "rtl/dru_clock_gate.sv",
+    "rtl/dru_sram_sp.sv",
+    "rtl/dru_sram_2p.sv",
+    "rtl/dru_reg_fifo.sv",
+    "rtl/dru_input.sv",
+    "rtl/dru_subpixel.sv",
+    "rtl/dru_lrcheck.sv",
+    "rtl/dru_linebuf.sv",
+    "rtl/dru_median.sv",
+    "rtl/dru_regions.sv",
+    "rtl/dru_bitscan.sv",
+    "rtl/dru_label_decide.sv",
+    "rtl/dru_merge_stack.sv",
+    "rtl/dru_labeler.sv",
+    "rtl/dru_output.sv",
+    "rtl/dru_desc_cdc.sv",
+    "rtl/dru.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_pix",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dru_tb",
+    "files": [
+      "tb/dru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+case=small"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dru_model.py",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

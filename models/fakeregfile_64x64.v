@@ -1,0 +1,28 @@
+// Simulation model of fakeregfile_64x64
+module fakeregfile_64x64 (
+  input  wire rclk,
+  input  wire wclk,
+  input  wire ren_in,
+  input  wire wen_in,
+  input  wire [5:0] raddr_in,
+  input  wire [5:0] waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:63];
+
+  // write the masked bits
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // read one cycle later; a write on the same edge is not seen
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
