@@ -1,0 +1,1484 @@
+// Llanes-DRU top-level testbench
+`timescale 1ns/1ps
+
+module dru_tb;
+
+  localparam int  LINE_BUDGET  = 5144;
+  localparam int  LIVE_REGIONS = 1024;
+  localparam int  FIFO_DEPTH   = 128;
+  localparam int  IDLE_LIMIT   = 50000;
+  localparam int  DRAIN_CYCLES = 2000;
+  localparam int  RESET_CYCLES = 16;
+  localparam int  CHECK_FROM   = 6;
+  localparam real FAB_HALF_NS  = 0.625;
+  localparam real FAB_PHASE_NS = 0.37;
+  localparam int  REGION       = 0;
+  localparam int  MERGE        = 1;
+  localparam int  TRAILER      = 2;
+
+  // DUT ports
+  logic         clk_pix = 1'b0;
+  logic         clk_fab = 1'b0;
+  logic         rst_pix_n = 1'b0;
+  logic         rst_fab_n = 1'b0;
+  logic [63:0]  s_left_tdata = '0;
+  logic         s_left_tvalid = 1'b0;
+  logic         s_left_tlast = 1'b0;
+  logic         s_left_tuser = 1'b0;
+  wire          s_left_tready;
+  logic [15:0]  s_right_tdata = '0;
+  logic         s_right_tvalid = 1'b0;
+  logic         s_right_tlast = 1'b0;
+  wire          s_right_tready;
+  wire  [31:0]  m_pix_tdata;
+  wire          m_pix_tvalid;
+  logic         m_pix_tready = 1'b0;
+  wire          m_pix_tlast;
+  wire          m_pix_tuser;
+  wire  [127:0] m_desc_tdata;
+  wire          m_desc_tvalid;
+  logic         m_desc_tready = 1'b0;
+  wire          m_desc_tlast;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  dru dut (
+    .clk_pix        (clk_pix),
+    .clk_fab        (clk_fab),
+    .rst_pix_n      (rst_pix_n),
+    .rst_fab_n      (rst_fab_n),
+    .s_left_tdata   (s_left_tdata),
+    .s_left_tvalid  (s_left_tvalid),
+    .s_left_tready  (s_left_tready),
+    .s_left_tlast   (s_left_tlast),
+    .s_left_tuser   (s_left_tuser),
+    .s_right_tdata  (s_right_tdata),
+    .s_right_tvalid (s_right_tvalid),
+    .s_right_tready (s_right_tready),
+    .s_right_tlast  (s_right_tlast),
+    .m_pix_tdata    (m_pix_tdata),
+    .m_pix_tvalid   (m_pix_tvalid),
+    .m_pix_tready   (m_pix_tready),
+    .m_pix_tlast    (m_pix_tlast),
+    .m_pix_tuser    (m_pix_tuser),
+    .m_desc_tdata   (m_desc_tdata),
+    .m_desc_tvalid  (m_desc_tvalid),
+    .m_desc_tready  (m_desc_tready),
+    .m_desc_tlast   (m_desc_tlast),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run options
+  real   period_ns = 1.0;
+  int    seed = 1;
+  bit    stall = 1'b0;
+  string reset_mode = "none";
+  string cases_dir = "tests/cases";
+  string case_list[$];
+  string case_name = "";
+  bit    clean_run = 1'b1;
+  bit    failed = 1'b0;
+
+  // case vectors
+  logic [63:0]  left_data[$];
+  bit           left_user[$];
+  bit           left_last[$];
+  int           left_gate_trailers[$];
+  int           left_gate_right[$];
+  int           left_header_of[$];
+  int           left_line_frame[$];
+  int           left_line_index[$];
+  logic [15:0]  right_data[$];
+  bit           right_last[$];
+  int           right_gate_left[$];
+  int           right_gate_trailers[$];
+  logic [31:0]  pix_data[$];
+  bit           pix_user[$];
+  bit           pix_last[$];
+  int           pix_frame[$];
+  int           pix_row[$];
+  int           pix_col[$];
+  int           pix_frame_end[$];
+  logic [128:0] exp_all[$];
+  int           exp_all_frame[$];
+  int           exp_region[$];
+  int           exp_merge[$];
+  int           exp_trailer[$];
+  int           frame_ends[$];
+  int           region_need_merges[$];
+  string        meta[string];
+  int           frame_bound[$];
+
+  // frames found by the header parse of left.txt
+  int           frame_count = 0;
+  int           frame_w[$];
+  int           frame_h[$];
+  int           frame_s[$];
+  int           frame_number[$];
+  int           frame_hdr0[$];
+  int           frame_hdr1[$];
+  int           frame_last[$];
+
+  // case limits from meta.txt
+  int           max_line_slot = 0;
+  int           uncovered_allowed = 0;
+  int           fifo_depth = FIFO_DEPTH;
+  longint       case_limit = 0;
+
+  // sources and sinks
+  longint       pix_cycle = 0;
+  longint       fab_cycle = 0;
+  longint       case_start = 0;
+  longint       last_activity = 0;
+  bit           case_running = 1'b0;
+  bit           case_done = 1'b0;
+  bit           checks_on = 1'b0;
+  int           pix_rst_left = RESET_CYCLES;
+  int           fab_rst_left = RESET_CYCLES;
+  bit           pix_rst_q = 1'b0;
+  bit           fab_rst_q = 1'b0;
+  int           left_acc = 0;
+  bit           left_pend = 1'b0;
+  int           right_acc = 0;
+  bit           right_pend = 1'b0;
+  int           pix_ptr = 0;
+  int           pix_gen = 0;
+  int           desc_ptr[3] = '{0, 0, 0};
+  int           desc_gen = 0;
+  int           drain = 0;
+  longint       desc_idle = 0;
+
+  // protocol monitors
+  bit           left_hold_q = 1'b0;
+  logic [65:0]  left_beat_q = '0;
+  bit           right_hold_q = 1'b0;
+  logic [16:0]  right_beat_q = '0;
+  bit           pix_hold_q = 1'b0;
+  logic [33:0]  pix_beat_q = '0;
+  bit           desc_hold_q = 1'b0;
+  logic [128:0] desc_beat_q = '0;
+
+  // mid-traffic resets
+  int           mid_state = 0;
+  int           mid_count = 0;
+  int           mid_frame = 0;
+  int           mid_line = 0;
+  bit           mid_done = 1'b0;
+  int           fab_state = 0;
+  int           fab_count = 0;
+  bit           fab_trigger = 1'b0;
+  bit           desc_hold_pix = 1'b0;
+  bit           desc_hold_fab = 1'b0;
+  bit           pix_restart_req = 1'b0;
+  bit           desc_restart_req = 1'b0;
+  bit           gap_req = 1'b0;
+  longint       release_cycle = 0;
+  bit           first_take_pending = 1'b0;
+  bit           first_desc_pending = 1'b0;
+  longint       fab_release_cycle = 0;
+  bit           held_expect = 1'b0;
+  logic [128:0] held_beat = '0;
+  bit           gap_active = 1'b0;
+  bit           gap_open[3] = '{0, 0, 0};
+  int           gap_skipped = 0;
+  bit           stale_valid = 1'b0;
+  logic [128:0] stale_beat = '0;
+
+  // throughput
+  longint       header_cycle[$];
+  longint       trailer_cycle[$];
+  longint       line_start_cycle = 0;
+  int           line_cycles_max = 0;
+  int           worst_line_slot = 0;
+
+  // stall patterns
+  bit [31:0]    rng[4];
+  int           stall_level[4] = '{0, 0, 0, 0};
+  int           stall_span[4] = '{0, 0, 0, 0};
+  int           level_go[5] = '{256, 224, 128, 48, 8};
+
+  // consumer records per frame
+  int           cons_pix_key[$];
+  bit [33:0]    cons_pix_word[$];
+  int           cons_desc_key[$];
+  logic [127:0] cons_desc_word[$];
+  bit           cons_pix_done[int];
+  bit           cons_desc_done[int];
+  bit           cons_skip[int];
+  int           cons_frames = 0;
+  int           cons_skipped = 0;
+  int           cons_pixels = 0;
+  int           uncovered = 0;
+  int           event_label[$];
+  int           event_bound[$];
+  bit           event_region[$];
+  int           event_next_label[$];
+  int           event_next_row[$];
+  int           event_final[$];
+  logic [127:0] event_data[$];
+  int           event_link[$];
+  int           path[$];
+  int           keys[$];
+  bit [33:0]    pixels[$];
+  logic [127:0] records[$];
+  int           label_first[LIVE_REGIONS];
+
+  // Report a failure and stop
+  function automatic void fail(string msg);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s", msg);
+      $error("%s", msg);
+      $finish;
+    end
+  endfunction
+
+  function automatic string hex129(logic [128:0] beat);
+    return $sformatf("%0d %032h", beat[128], beat[127:0]);
+  endfunction
+
+  function automatic int meta_int(string key, int fallback);
+    int value;
+    if (!meta.exists(key)) return fallback;
+    if ($sscanf(meta[key], "%d", value) != 1) begin
+      fail($sformatf("meta.txt of %s: %s is not a number", case_name, key));
+      return fallback;
+    end
+    return value;
+  endfunction
+
+  // Expected beats of one kind, as positions in desc.txt
+  function automatic int exp_count(int kind);
+    case (kind)
+      REGION: return exp_region.size();
+      MERGE: return exp_merge.size();
+      default: return exp_trailer.size();
+    endcase
+  endfunction
+
+  function automatic int exp_position(int kind, int i);
+    case (kind)
+      REGION: return exp_region[i];
+      MERGE: return exp_merge[i];
+      default: return exp_trailer[i];
+    endcase
+  endfunction
+
+  function automatic logic [128:0] exp_get(int kind, int i);
+    return exp_all[exp_position(kind, i)];
+  endfunction
+
+  function automatic int exp_frame(int kind, int i);
+    return exp_all_frame[exp_position(kind, i)];
+  endfunction
+
+  // Index after the last beat of a kind in frame f
+  function automatic int frame_end(int kind, int f);
+    return frame_ends[3 * f + kind];
+  endfunction
+
+  // Draw the next number of a stream's xorshift generator
+  function automatic bit [31:0] rand_next(int stream);
+    bit [31:0] x;
+    x = rng[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    rng[stream] = x;
+    return x;
+  endfunction
+
+  // Decide whether a stream moves this cycle, at a rate that changes in random spans
+  function automatic bit stall_go(int stream);
+    if (!stall) return 1'b1;
+    if (stall_span[stream] == 0) begin
+      stall_level[stream] = int'(rand_next(stream) % 5);
+      stall_span[stream] = 16 + int'(rand_next(stream) % 400);
+    end
+    stall_span[stream]--;
+    return int'(rand_next(stream) & 255) < level_go[stall_level[stream]];
+  endfunction
+
+  // vector files
+
+  function automatic void read_left(string path);
+    int fd;
+    int n;
+    int user;
+    int last;
+    logic [63:0] data;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    forever begin
+      n = $fscanf(fd, "%d %d %h", user, last, data);
+      if (n != 3) break;
+      if (user > 1 || last > 1 || user < 0 || last < 0) break;
+      left_data.push_back(data);
+      left_user.push_back(user[0]);
+      left_last.push_back(last[0]);
+    end
+    if (n == 3 || !$feof(fd)) fail($sformatf("%s: unreadable line after beat %0d", path, left_data.size()));
+    $fclose(fd);
+  endfunction
+
+  function automatic void read_right(string path);
+    int fd;
+    int n;
+    int last;
+    logic [15:0] data;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    forever begin
+      n = $fscanf(fd, "%d %h", last, data);
+      if (n != 2) break;
+      if (last > 1 || last < 0) break;
+      right_data.push_back(data);
+      right_last.push_back(last[0]);
+    end
+    if (n == 2 || !$feof(fd)) fail($sformatf("%s: unreadable line after beat %0d", path, right_data.size()));
+    $fclose(fd);
+  endfunction
+
+  function automatic void read_pix(string path);
+    int fd;
+    int n;
+    int user;
+    int last;
+    logic [31:0] data;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    forever begin
+      n = $fscanf(fd, "%d %d %h", user, last, data);
+      if (n != 3) break;
+      if (user > 1 || last > 1 || user < 0 || last < 0) break;
+      pix_data.push_back(data);
+      pix_user.push_back(user[0]);
+      pix_last.push_back(last[0]);
+    end
+    if (n == 3 || !$feof(fd)) fail($sformatf("%s: unreadable line after beat %0d", path, pix_data.size()));
+    $fclose(fd);
+  endfunction
+
+  function automatic void read_desc(string path);
+    int fd;
+    int n;
+    int last;
+    int kind;
+    int frame;
+    int count;
+    logic [127:0] data;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    frame = 0;
+    count = 0;
+    forever begin
+      n = $fscanf(fd, "%d %h", last, data);
+      if (n != 2) break;
+      if (last > 1 || last < 0) break;
+      kind = int'(data[127:126]);
+      if (kind == 3 || (last == 1) != (kind == TRAILER)) begin
+        fail($sformatf("%s: beat %0d has kind %0d with tlast %0d", path, count, kind, last));
+        return;
+      end
+      case (kind)
+        REGION: exp_region.push_back(exp_all.size());
+        MERGE: exp_merge.push_back(exp_all.size());
+        default: exp_trailer.push_back(exp_all.size());
+      endcase
+      exp_all.push_back({last[0], data});
+      exp_all_frame.push_back(frame);
+      if (kind == TRAILER) begin
+        frame_ends.push_back(exp_region.size());
+        frame_ends.push_back(exp_merge.size());
+        frame_ends.push_back(exp_trailer.size());
+        frame++;
+      end
+      count++;
+    end
+    if (n == 2 || !$feof(fd)) fail($sformatf("%s: unreadable line after beat %0d", path, count));
+    if (exp_count(REGION) > (frame > 0 ? frame_end(REGION, frame - 1) : 0) ||
+        exp_count(MERGE) > (frame > 0 ? frame_end(MERGE, frame - 1) : 0))
+      fail($sformatf("%s: beats after the last frame trailer", path));
+    $fclose(fd);
+  endfunction
+
+  function automatic void read_meta(string path);
+    int fd;
+    string key;
+    string value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    while ($fscanf(fd, "%s %s", key, value) == 2) begin
+      meta[key] = value;
+      if (key == "frame_cycles_bound") frame_bound.push_back(value.atoi());
+    end
+    if (!$feof(fd)) fail($sformatf("%s: unreadable line", path));
+    $fclose(fd);
+  endfunction
+
+  // case planning
+
+  // Find the frames that the header rules open, and their input lines
+  function automatic void parse_headers();
+    int state;
+    int lines;
+    int w;
+    int h;
+    bit in_line;
+    logic [63:0] beat0;
+    state = 0;
+    lines = 0;
+    in_line = 1'b0;
+    beat0 = '0;
+    for (int i = 0; i < left_data.size(); i++) begin
+      left_header_of.push_back(-1);
+      left_line_frame.push_back(-1);
+      left_line_index.push_back(-1);
+      left_gate_trailers.push_back(0);
+      left_gate_right.push_back(0);
+      case (state)
+        0: begin
+          if (left_user[i] && !left_last[i]) begin
+            beat0 = left_data[i];
+            state = 1;
+          end
+        end
+        1: begin
+          if (left_user[i] && left_last[i]) begin
+            w = int'(beat0[11:0]);
+            h = int'(beat0[23:12]);
+            if (w % 2 == 0 && w >= 16 && w <= 3840 && h >= 2 && h <= 2160) begin
+              left_header_of[i - 1] = frame_w.size();
+              frame_w.push_back(w);
+              frame_h.push_back(h);
+              frame_s.push_back(int'(left_data[i][22:0]));
+              frame_number.push_back(int'(beat0[39:24]));
+              frame_hdr0.push_back(i - 1);
+              frame_hdr1.push_back(i);
+              lines = 0;
+              in_line = 1'b0;
+              state = 3;
+            end else begin
+              state = 0;
+            end
+          end else if (left_user[i]) begin
+            state = 2;
+          end else begin
+            state = 0;
+          end
+        end
+        2: begin
+          if (left_last[i]) state = 0;
+        end
+        default: begin
+          if (!left_user[i]) begin
+            if (!in_line) begin
+              left_line_frame[i] = frame_w.size() - 1;
+              left_line_index[i] = lines;
+              in_line = 1'b1;
+            end
+            if (left_last[i]) begin
+              in_line = 1'b0;
+              lines++;
+              if (lines == frame_h[frame_h.size() - 1]) begin
+                frame_last.push_back(i);
+                state = 0;
+              end
+            end
+          end
+        end
+      endcase
+    end
+    frame_count = frame_w.size();
+    if (frame_last.size() != frame_count)
+      fail($sformatf("left.txt of %s ends inside frame %0d", case_name, frame_count - 1));
+  endfunction
+
+  // Give every source beat the events it waits for, so that the outcome never depends on timing
+  function automatic void plan_sources();
+    int r;
+    int lines;
+    int strays;
+    int next;
+    for (int f = 0; f < frame_count; f++) begin
+      next = (f + 1 < frame_count) ? frame_hdr0[f + 1] : left_data.size();
+      for (int i = frame_last[f] + 1; i < next; i++) left_gate_trailers[i] = f + 1;
+    end
+    for (int j = 0; j < right_data.size(); j++) begin
+      right_gate_left.push_back(0);
+      right_gate_trailers.push_back(0);
+    end
+    r = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      strays = meta_int($sformatf("right_strays_%0d", f), 0);
+      for (int s = 0; s < strays; s++) begin
+        if (r >= right_data.size()) begin
+          fail($sformatf("right.txt of %s ends in the stray beats before frame %0d", case_name, f));
+          return;
+        end
+        right_gate_trailers[r] = f;
+        r++;
+      end
+      left_gate_right[frame_hdr0[f]] = r;
+      lines = 0;
+      while (lines < frame_h[f]) begin
+        if (r >= right_data.size()) begin
+          fail($sformatf("right.txt of %s ends inside frame %0d", case_name, f));
+          return;
+        end
+        right_gate_left[r] = frame_hdr1[f] + 1;
+        if (right_last[r]) lines++;
+        r++;
+      end
+    end
+    for (int j = r; j < right_data.size(); j++) right_gate_trailers[j] = frame_count;
+  endfunction
+
+  // Place every expected output pixel in its frame, row and column
+  function automatic void index_pixels();
+    int f;
+    int row;
+    int col;
+    f = -1;
+    row = 0;
+    col = 0;
+    for (int i = 0; i < pix_data.size(); i++) begin
+      if (pix_user[i]) begin
+        if (f >= 0) pix_frame_end.push_back(i);
+        f++;
+        row = 0;
+        col = 0;
+      end
+      if (f < 0 || f >= frame_count) begin
+        fail($sformatf("pix.txt of %s: beat %0d lies outside the %0d frames of left.txt", case_name, i, frame_count));
+        return;
+      end
+      pix_frame.push_back(f);
+      pix_row.push_back(row);
+      pix_col.push_back(col);
+      col++;
+      if (pix_last[i] != (col == frame_w[f])) begin
+        fail($sformatf("pix.txt of %s: tlast of beat %0d does not close a row of %0d pixels", case_name, i,
+                       frame_w[f]));
+        return;
+      end
+      if (pix_last[i]) begin
+        col = 0;
+        row++;
+      end
+    end
+    if (f >= 0) pix_frame_end.push_back(pix_data.size());
+    if (pix_frame_end.size() != frame_count) begin
+      fail($sformatf("pix.txt of %s has %0d frames, left.txt opens %0d", case_name, pix_frame_end.size(), frame_count));
+      return;
+    end
+    for (int k = 0; k < frame_count; k++) begin
+      if (pix_frame_end[k] - (k > 0 ? pix_frame_end[k - 1] : 0) != frame_w[k] * frame_h[k])
+        fail($sformatf("pix.txt of %s: frame %0d is not %0d x %0d pixels", case_name, k, frame_w[k], frame_h[k]));
+    end
+  endfunction
+
+  // Check the trailers against the headers and find the merges each descriptor waits for
+  function automatic void index_descriptors();
+    int f;
+    int scan;
+    int m;
+    logic [128:0] t;
+    if (exp_count(TRAILER) != frame_count) begin
+      fail($sformatf("desc.txt of %s has %0d trailers, left.txt opens %0d frames", case_name,
+                     exp_count(TRAILER), frame_count));
+      return;
+    end
+    for (int k = 0; k < frame_count; k++) begin
+      t = exp_get(TRAILER, k);
+      if (int'(t[66:55]) != frame_h[k] || int'(t[78:67]) != frame_w[k] || int'(t[15:0]) != frame_number[k])
+        fail($sformatf("desc.txt of %s: trailer %0d does not match header %0d of left.txt", case_name, k, k));
+    end
+    for (int d = 0; d < exp_count(REGION); d++) begin
+      f = exp_frame(REGION, d);
+      t = exp_get(REGION, d);
+      scan = int'(t[80:69]) + 1;
+      if (scan > frame_h[f] - 1) scan = frame_h[f] - 1;
+      m = (f > 0) ? frame_end(MERGE, f - 1) : 0;
+      while (m < frame_end(MERGE, f)) begin
+        t = exp_get(MERGE, m);
+        if (int'(t[31:20]) >= scan) break;
+        m++;
+      end
+      region_need_merges.push_back(m);
+    end
+  endfunction
+
+  function automatic void check_meta();
+    if (meta.exists("frames") && meta_int("frames", 0) != frame_count)
+      fail($sformatf("meta.txt of %s gives %0d frames, left.txt opens %0d", case_name, meta_int("frames", 0),
+                     frame_count));
+    if (meta.exists("live_regions") && meta_int("live_regions", 0) != LIVE_REGIONS)
+      fail($sformatf("case %s needs LIVE_REGIONS = %0d, the bench runs the default %0d", case_name,
+                     meta_int("live_regions", 0), LIVE_REGIONS));
+    if (meta.exists("pix_beats") && meta_int("pix_beats", 0) != pix_data.size())
+      fail($sformatf("meta.txt of %s gives %0d pixel beats, pix.txt has %0d", case_name, meta_int("pix_beats", 0),
+                     pix_data.size()));
+    if (meta.exists("desc_beats") && meta_int("desc_beats", 0) != exp_all.size())
+      fail($sformatf("meta.txt of %s gives %0d descriptor beats, desc.txt has %0d", case_name,
+                     meta_int("desc_beats", 0), exp_all.size()));
+    if (frame_bound.size() != 0 && frame_bound.size() != frame_count)
+      fail($sformatf("meta.txt of %s gives %0d frame_cycles_bound lines for %0d frames", case_name, frame_bound.size(),
+                     frame_count));
+    max_line_slot = meta_int("max_line_slot", 0);
+    uncovered_allowed = meta_int("uncovered_pixels", 0);
+    fifo_depth = meta_int("desc_fifo_depth", FIFO_DEPTH);
+  endfunction
+
+  function automatic void clear_case();
+    left_data.delete();
+    left_user.delete();
+    left_last.delete();
+    left_gate_trailers.delete();
+    left_gate_right.delete();
+    left_header_of.delete();
+    left_line_frame.delete();
+    left_line_index.delete();
+    right_data.delete();
+    right_last.delete();
+    right_gate_left.delete();
+    right_gate_trailers.delete();
+    pix_data.delete();
+    pix_user.delete();
+    pix_last.delete();
+    pix_frame.delete();
+    pix_row.delete();
+    pix_col.delete();
+    pix_frame_end.delete();
+    exp_all_frame.delete();
+    exp_region.delete();
+    exp_merge.delete();
+    exp_trailer.delete();
+    frame_ends.delete();
+    exp_all.delete();
+    region_need_merges.delete();
+    meta.delete();
+    frame_bound.delete();
+    frame_w.delete();
+    frame_h.delete();
+    frame_s.delete();
+    frame_number.delete();
+    frame_hdr0.delete();
+    frame_hdr1.delete();
+    frame_last.delete();
+    header_cycle.delete();
+    trailer_cycle.delete();
+    cons_pix_key.delete();
+    cons_pix_word.delete();
+    cons_desc_key.delete();
+    cons_desc_word.delete();
+    cons_pix_done.delete();
+    cons_desc_done.delete();
+    cons_skip.delete();
+  endfunction
+
+  task automatic load_case(string name);
+    string dir;
+    longint work;
+    dir = {cases_dir, "/", name};
+    clear_case();
+    read_left({dir, "/left.txt"});
+    read_right({dir, "/right.txt"});
+    read_pix({dir, "/pix.txt"});
+    read_desc({dir, "/desc.txt"});
+    read_meta({dir, "/meta.txt"});
+    if (failed) return;
+    parse_headers();
+    check_meta();
+    plan_sources();
+    index_pixels();
+    index_descriptors();
+    for (int f = 0; f < frame_count; f++) begin
+      header_cycle.push_back(0);
+      trailer_cycle.push_back(0);
+    end
+    work = 20000 + 2 * (left_data.size() + right_data.size());
+    for (int f = 0; f < frame_count; f++) work += longint'(frame_h[f] + 2) * longint'(frame_w[f] + 1400);
+    case_limit = work * (stall ? 5 : 1) * (reset_mode == "none" ? 1 : 2);
+    $display("case %s: %0d frames, %0d left and %0d right beats, %0d pixels, %0d regions, %0d merges, limit %0d cycles",
+             name, frame_count, left_data.size(), right_data.size(), pix_data.size(),
+             exp_count(REGION), exp_count(MERGE), case_limit);
+  endtask
+
+  // consumer, which maps each labeled pixel to its region through the merge records
+
+  function automatic int find_event(int label, int row);
+    int e;
+    e = label_first[label];
+    while (e >= 0) begin
+      if (event_bound[e] >= row) return e;
+      e = event_link[e];
+    end
+    return -1;
+  endfunction
+
+  function automatic int resolve_event(int first);
+    int e;
+    int result;
+    e = first;
+    path.delete();
+    while (e >= 0 && !event_region[e] && event_final[e] == -2 && path.size() < 4096) begin
+      path.push_back(e);
+      e = find_event(event_next_label[e], event_next_row[e]);
+    end
+    if (e < 0 || path.size() >= 4096) result = -1;
+    else if (event_region[e]) result = e;
+    else result = event_final[e];
+    foreach (path[i]) event_final[path[i]] = result;
+    return result;
+  endfunction
+
+  function automatic void add_event(int label, int bound, bit region, int next_label, int next_row, logic [127:0] data);
+    int e;
+    int at;
+    e = event_label.size();
+    event_label.push_back(label);
+    event_bound.push_back(bound);
+    event_region.push_back(region);
+    event_next_label.push_back(next_label);
+    event_next_row.push_back(next_row);
+    event_final.push_back(-2);
+    event_data.push_back(data);
+    event_link.push_back(-1);
+    if (label_first[label] < 0 || event_bound[label_first[label]] > bound) begin
+      event_link[e] = label_first[label];
+      label_first[label] = e;
+    end else begin
+      at = label_first[label];
+      while (event_link[at] >= 0 && event_bound[event_link[at]] <= bound) at = event_link[at];
+      event_link[e] = event_link[at];
+      event_link[at] = e;
+    end
+  endfunction
+
+  function automatic void consume_frame(int key, int f);
+    logic [127:0] d;
+    int e;
+    int region;
+    int row;
+    int col;
+    int label;
+    int missed;
+    records.delete();
+    pixels.delete();
+    event_label.delete();
+    event_bound.delete();
+    event_region.delete();
+    event_next_label.delete();
+    event_next_row.delete();
+    event_final.delete();
+    event_data.delete();
+    event_link.delete();
+    for (int l = 0; l < LIVE_REGIONS; l++) label_first[l] = -1;
+    foreach (cons_desc_key[i]) if (cons_desc_key[i] == key) records.push_back(cons_desc_word[i]);
+    foreach (cons_pix_key[i]) if (cons_pix_key[i] == key) pixels.push_back(cons_pix_word[i]);
+    foreach (records[i]) begin
+      d = records[i];
+      if (d[127:126] == 2'b01) begin
+        add_event(int'(d[9:0]), int'(d[31:20]), 1'b0, int'(d[19:10]), int'(d[31:20]), d);
+      end else begin
+        add_event(int'(d[9:0]), int'(d[80:69]), 1'b1, 0, 0, d);
+        if (d[116] != (int'(d[32:10]) < frame_s[f]))
+          fail($sformatf("frame %0d: region of label %0d with %0d pixels has speckle %0d, S is %0d", f,
+                         d[9:0], d[32:10], d[116], frame_s[f]));
+      end
+    end
+    missed = 0;
+    foreach (pixels[i]) begin
+      row = int'(pixels[i][33:22]);
+      col = int'(pixels[i][21:10]);
+      label = int'(pixels[i][9:0]);
+      e = find_event(label, row);
+      region = (e < 0) ? -1 : resolve_event(e);
+      if (region < 0) begin
+        if (missed < 4)
+          $display("note: frame %0d pixel (%0d, %0d) label %0d maps to no region descriptor", f, col, row, label);
+        missed++;
+      end else begin
+        d = event_data[region];
+        if (col < int'(d[44:33]) || col > int'(d[56:45]) || row < int'(d[68:57]) || row > int'(d[80:69])) begin
+          if (missed < 4)
+            $display("note: frame %0d pixel (%0d, %0d) label %0d lies outside x %0d..%0d y %0d..%0d of region %0d",
+                     f, col, row, label, d[44:33], d[56:45], d[68:57], d[80:69], d[9:0]);
+          missed++;
+        end
+      end
+    end
+    if (key / 65536 == pix_gen) begin
+      cons_frames++;
+      cons_pixels += pixels.size();
+      uncovered += missed;
+    end
+    $display("frame %0d consumer: %0d labeled pixels, %0d records, %0d not covered by their region",
+             f, pixels.size(), records.size(), missed);
+  endfunction
+
+  function automatic void drop_consumer_key(int key);
+    keys.delete();
+    pixels.delete();
+    records.delete();
+    foreach (cons_pix_key[i]) begin
+      if (cons_pix_key[i] != key) begin
+        keys.push_back(cons_pix_key[i]);
+        pixels.push_back(cons_pix_word[i]);
+      end
+    end
+    cons_pix_key = keys;
+    cons_pix_word = pixels;
+    keys.delete();
+    foreach (cons_desc_key[i]) begin
+      if (cons_desc_key[i] != key) begin
+        keys.push_back(cons_desc_key[i]);
+        records.push_back(cons_desc_word[i]);
+      end
+    end
+    cons_desc_key = keys;
+    cons_desc_word = records;
+  endfunction
+
+  function automatic void try_consume(int key, int f);
+    if (!cons_pix_done.exists(key) || !cons_desc_done.exists(key)) return;
+    if (!cons_skip.exists(key)) consume_frame(key, f);
+    else if (key / 65536 == pix_gen) cons_skipped++;
+    drop_consumer_key(key);
+    cons_pix_done.delete(key);
+    cons_desc_done.delete(key);
+  endfunction
+
+  // pixel domain
+
+  function automatic void on_left_take(int i);
+    int f;
+    int line;
+    int slot;
+    int step;
+    if (first_take_pending) begin
+      $display("[%0d] s_left took its first beat %0d cycles after the pixel reset release", pix_cycle,
+               pix_cycle - release_cycle);
+      first_take_pending = 1'b0;
+    end
+    if (left_header_of[i] >= 0) begin
+      f = left_header_of[i];
+      header_cycle[f] = pix_cycle;
+      $display("[%0d] frame %0d: header taken, %0d x %0d", pix_cycle, f, frame_w[f], frame_h[f]);
+    end
+    if (left_line_index[i] >= 0) begin
+      f = left_line_frame[i];
+      line = left_line_index[i];
+      if (line > 0) begin
+        slot = int'(pix_cycle - line_start_cycle);
+        if (slot > worst_line_slot) worst_line_slot = slot;
+        if (clean_run && max_line_slot > 0 && slot > max_line_slot)
+          fail($sformatf("frame %0d: line slot before line %0d is %0d cycles, max_line_slot is %0d", f, line, slot,
+                         max_line_slot));
+      end
+      line_start_cycle = pix_cycle;
+      step = (frame_h[f] >= 8) ? frame_h[f] / 4 : 1;
+      if (line > 0 && line % step == 0) $display("[%0d] frame %0d: line %0d of %0d", pix_cycle, f, line, frame_h[f]);
+      if (reset_mode != "none" && !mid_done && mid_state == 0 && f == mid_frame && line == mid_line) begin
+        mid_state = 1;
+        mid_count = int'(rand_next(0) % frame_w[f]);
+      end
+    end
+  endfunction
+
+  function automatic void on_pix_beat();
+    int f;
+    int key;
+    logic [33:0] got;
+    logic [33:0] want;
+    if (!case_running) begin
+      fail("m_pix beat outside a case");
+      return;
+    end
+    if (pix_ptr >= pix_data.size()) begin
+      fail($sformatf("m_pix beat %0d beyond the %0d expected: %0d %0d %08h", pix_ptr, pix_data.size(),
+                     m_pix_tuser, m_pix_tlast, m_pix_tdata));
+      return;
+    end
+    got = {m_pix_tuser, m_pix_tlast, m_pix_tdata};
+    want = {pix_user[pix_ptr], pix_last[pix_ptr], pix_data[pix_ptr]};
+    f = pix_frame[pix_ptr];
+    if (got !== want) begin
+      fail($sformatf("m_pix beat %0d (frame %0d row %0d x %0d): got tuser %0d tlast %0d %08h, expected %0d %0d %08h",
+                     pix_ptr, f, pix_row[pix_ptr], pix_col[pix_ptr], got[33], got[32], got[31:0],
+                     want[33], want[32], want[31:0]));
+      return;
+    end
+    key = pix_gen * 65536 + f;
+    if (m_pix_tdata[12] && !m_pix_tdata[15]) begin
+      cons_pix_key.push_back(key);
+      cons_pix_word.push_back({pix_row[pix_ptr][11:0], pix_col[pix_ptr][11:0], m_pix_tdata[25:16]});
+    end
+    pix_ptr++;
+    if (pix_ptr == pix_frame_end[f]) begin
+      $display("[%0d] frame %0d: last pixel out, %0d cycles after its header", pix_cycle, f,
+               pix_cycle - header_cycle[f]);
+      if (clean_run && frame_bound.size() > f && pix_cycle - header_cycle[f] > frame_bound[f])
+        fail($sformatf("frame %0d took %0d cycles from header to last pixel, frame_cycles_bound is %0d", f,
+                       pix_cycle - header_cycle[f], frame_bound[f]));
+      cons_pix_done[key] = 1'b1;
+      try_consume(key, f);
+    end
+  endfunction
+
+  function automatic void pix_checks();
+    if (!checks_on) return;
+    if ($isunknown({s_left_tready, s_right_tready, m_pix_tvalid, m_pix_tlast, m_pix_tuser}))
+      fail("X on a pixel-side control output");
+    if (!pix_rst_q) begin
+      if (s_left_tready || s_right_tready) fail("s_left_tready or s_right_tready high during the pixel reset");
+      if (m_pix_tvalid) fail("m_pix_tvalid high during the pixel reset");
+    end
+    if (rst_pix_n && pix_rst_q) begin
+      if (pix_hold_q && (!m_pix_tvalid || {m_pix_tuser, m_pix_tlast, m_pix_tdata} !== pix_beat_q))
+        fail("m_pix beat withdrawn or changed before it was accepted");
+      if (left_hold_q && (!s_left_tvalid || {s_left_tuser, s_left_tlast, s_left_tdata} !== left_beat_q))
+        fail("s_left source withdrew or changed a beat");
+      if (right_hold_q && (!s_right_tvalid || {s_right_tlast, s_right_tdata} !== right_beat_q))
+        fail("s_right source withdrew or changed a beat");
+    end
+    pix_hold_q = m_pix_tvalid && !m_pix_tready;
+    pix_beat_q = {m_pix_tuser, m_pix_tlast, m_pix_tdata};
+    left_hold_q = s_left_tvalid && !s_left_tready;
+    left_beat_q = {s_left_tuser, s_left_tlast, s_left_tdata};
+    right_hold_q = s_right_tvalid && !s_right_tready;
+    right_beat_q = {s_right_tlast, s_right_tdata};
+  endfunction
+
+  function automatic bit pixel_side_done();
+    return left_acc == left_data.size() && right_acc == right_data.size() && pix_ptr == pix_data.size();
+  endfunction
+
+  function automatic bit desc_side_done();
+    return !held_expect && desc_ptr[REGION] == exp_count(REGION) && desc_ptr[MERGE] == exp_count(MERGE) &&
+           desc_ptr[TRAILER] == exp_count(TRAILER);
+  endfunction
+
+  // Close a case: consumer totals and throughput
+  function automatic void finish_case();
+    longint span;
+    int per_line;
+    if (reset_mode != "none" && !mid_done) begin
+      fail($sformatf("case %s ended before the mid-traffic reset (frame %0d line %0d)", case_name, mid_frame,
+                     mid_line));
+      return;
+    end
+    if (cons_frames + cons_skipped != frame_count) begin
+      fail($sformatf("case %s: the consumer checked %0d and skipped %0d of %0d frames", case_name, cons_frames,
+                     cons_skipped, frame_count));
+      return;
+    end
+    if (cons_skipped > 0 ? uncovered > uncovered_allowed : uncovered != uncovered_allowed) begin
+      fail($sformatf("case %s: %0d labeled pixels not covered by their region, meta.txt gives %0d", case_name,
+                     uncovered, uncovered_allowed));
+      return;
+    end
+    if (clean_run) begin
+      for (int f = 0; f < frame_count; f++) begin
+        span = (f + 1 < frame_count) ? header_cycle[f + 1] - header_cycle[f] : trailer_cycle[f] + 1 - header_cycle[f];
+        per_line = int'((span + frame_h[f] - 1) / frame_h[f]);
+        if (per_line > line_cycles_max) line_cycles_max = per_line;
+      end
+    end
+    $display("[%0d] case %s done: %0d frames, %0d pixels, consumer checked %0d frames and %0d labeled pixels",
+             pix_cycle, case_name, frame_count, pix_data.size(), cons_frames, cons_pixels);
+    $display("worst line slot %0d cycles", worst_line_slot);
+    if (gap_active) $display("the fabric reset lost %0d descriptor beats", gap_skipped);
+    case_done = 1'b1;
+  endfunction
+
+  // Drive sources, ready and the pixel reset between clk_pix edges
+  always @(negedge clk_pix) begin
+    bit hold;
+    bit source_ok;
+    case (mid_state)
+      1: begin
+        if (mid_count > 0) begin
+          mid_count--;
+        end else if (reset_mode == "pix") begin
+          desc_hold_pix = 1'b1;
+          mid_count = 40;
+          mid_state = 2;
+        end else begin
+          fab_trigger = 1'b1;
+          mid_state = 5;
+        end
+      end
+      2: begin
+        mid_count--;
+        if (mid_count == 0) begin
+          $display("[%0d] rst_pix_n asserted: frame %0d, %0d pixels out, %0d descriptor beats in", pix_cycle, mid_frame,
+                   pix_ptr, desc_ptr[REGION] + desc_ptr[MERGE] + desc_ptr[TRAILER]);
+          pix_restart_req = 1'b1;
+          desc_restart_req = 1'b1;
+          left_acc = 0;
+          right_acc = 0;
+          mid_count = 24;
+          mid_state = 3;
+        end
+      end
+      3: begin
+        mid_count--;
+        if (mid_count == 0) begin
+          release_cycle = pix_cycle;
+          first_take_pending = 1'b1;
+          mid_count = 40;
+          mid_state = 4;
+          $display("[%0d] rst_pix_n released, the case starts again", pix_cycle);
+        end
+      end
+      4: begin
+        mid_count--;
+        if (mid_count == 0) begin
+          desc_hold_pix = 1'b0;
+          mid_done = 1'b1;
+          mid_state = 5;
+        end
+      end
+      default: ;
+    endcase
+    hold = pix_rst_left > 0;
+    if (hold) pix_rst_left--;
+    rst_pix_n = !(hold || mid_state == 3);
+    if (!rst_pix_n) begin
+      left_pend = 1'b0;
+      right_pend = 1'b0;
+    end
+
+    // left and right sources
+    source_ok = case_running && rst_pix_n && pix_rst_q;
+    if (!left_pend) begin
+      if (source_ok && left_acc < left_data.size() && desc_ptr[TRAILER] >= left_gate_trailers[left_acc] &&
+          right_acc >= left_gate_right[left_acc] && stall_go(0)) begin
+        s_left_tdata = left_data[left_acc];
+        s_left_tuser = left_user[left_acc];
+        s_left_tlast = left_last[left_acc];
+        s_left_tvalid = 1'b1;
+        left_pend = 1'b1;
+      end else begin
+        s_left_tvalid = 1'b0;
+      end
+    end
+    if (!right_pend) begin
+      if (source_ok && right_acc < right_data.size() && left_acc >= right_gate_left[right_acc] &&
+          desc_ptr[TRAILER] >= right_gate_trailers[right_acc] && stall_go(1)) begin
+        s_right_tdata = right_data[right_acc];
+        s_right_tlast = right_last[right_acc];
+        s_right_tvalid = 1'b1;
+        right_pend = 1'b1;
+      end else begin
+        s_right_tvalid = 1'b0;
+      end
+    end
+    m_pix_tready = stall_go(2);
+  end
+
+  // Sample clk_pix transfers
+  always @(posedge clk_pix) begin
+    pix_cycle++;
+    if (pix_cycle == CHECK_FROM) checks_on = 1'b1;
+    pix_checks();
+    if (s_left_tvalid && s_left_tready) begin
+      left_pend = 1'b0;
+      on_left_take(left_acc);
+      left_acc++;
+      last_activity = pix_cycle;
+    end
+    if (s_right_tvalid && s_right_tready) begin
+      right_pend = 1'b0;
+      right_acc++;
+      last_activity = pix_cycle;
+    end
+    if (checks_on && m_pix_tvalid && m_pix_tready) begin
+      on_pix_beat();
+      last_activity = pix_cycle;
+    end
+    if (pix_restart_req) begin
+      pix_restart_req = 1'b0;
+      pix_ptr = 0;
+      pix_gen++;
+      uncovered = 0;
+      cons_frames = 0;
+      cons_skipped = 0;
+      cons_pixels = 0;
+    end
+    pix_rst_q = rst_pix_n;
+    if (case_running && !case_done) begin
+      if (pix_cycle - case_start > case_limit)
+        fail($sformatf("watchdog: case %s not done after %0d cycles (%0d of %0d pixels out, left %0d/%0d, right %0d/%0d)",
+                       case_name, case_limit, pix_ptr, pix_data.size(), left_acc, left_data.size(), right_acc,
+                       right_data.size()));
+      if (pix_cycle - last_activity > IDLE_LIMIT)
+        fail($sformatf("no transfer on any port for %0d cycles (%0d of %0d pixels out, descriptors %0d/%0d/%0d)",
+                       IDLE_LIMIT, pix_ptr, pix_data.size(), desc_ptr[REGION], desc_ptr[MERGE], desc_ptr[TRAILER]));
+      if (pixel_side_done() && desc_side_done()) begin
+        drain++;
+        if (drain == DRAIN_CYCLES) finish_case();
+      end else begin
+        drain = 0;
+      end
+    end
+  end
+
+  // fabric domain
+
+  // Count lost beats and take the frames they belong to off the consumer
+  function automatic void skip_beats(int kind, int upto);
+    for (int i = desc_ptr[kind]; i < upto; i++) begin
+      cons_skip[desc_gen * 65536 + exp_frame(kind, i)] = 1'b1;
+      gap_skipped++;
+      if (kind == TRAILER) begin
+        cons_desc_done[desc_gen * 65536 + i] = 1'b1;
+        try_consume(desc_gen * 65536 + i, i);
+      end
+    end
+    if (upto > desc_ptr[kind]) desc_ptr[kind] = upto;
+    if (gap_skipped > fifo_depth + 2)
+      fail($sformatf("the fabric reset lost %0d descriptor beats, more than the FIFO depth %0d plus two", gap_skipped,
+                     fifo_depth));
+  endfunction
+
+  function automatic void desc_restart();
+    desc_ptr = '{0, 0, 0};
+    desc_gen++;
+  endfunction
+
+  function automatic void take_desc(logic [128:0] beat);
+    int kind;
+    int idx;
+    int f;
+    int found;
+    int key;
+    kind = int'(beat[127:126]);
+    if (kind == 3) begin
+      fail($sformatf("m_desc beat of kind 11: %s", hex129(beat)));
+      return;
+    end
+    if (beat[128] != (kind == TRAILER)) begin
+      fail($sformatf("m_desc_tlast %0d on a beat of kind %0d", beat[128], kind));
+      return;
+    end
+    idx = desc_ptr[kind];
+    if (gap_open[kind]) begin
+      found = -1;
+      for (int j = idx; j < exp_count(kind) && j - idx + gap_skipped <= fifo_depth + 2; j++) begin
+        if (exp_get(kind, j) === beat) begin
+          found = j;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("after the fabric reset, m_desc beat %s of kind %0d is not the expected one after a gap",
+                       hex129(beat), kind));
+        return;
+      end
+      skip_beats(kind, found);
+      gap_open[kind] = 1'b0;
+      idx = found;
+    end else begin
+      if (idx >= exp_count(kind)) begin
+        fail($sformatf("m_desc beat of kind %0d beyond the %0d expected: %s", kind, exp_count(kind), hex129(beat)));
+        return;
+      end
+      if (exp_get(kind, idx) !== beat) begin
+        fail($sformatf("m_desc beat %0d of kind %0d (frame %0d): got %s, expected %s", idx, kind, exp_frame(kind, idx),
+                       hex129(beat), hex129(exp_get(kind, idx))));
+        return;
+      end
+    end
+    f = exp_frame(kind, idx);
+    key = desc_gen * 65536 + f;
+    if (kind != TRAILER) begin
+      if (f > desc_ptr[TRAILER]) begin
+        if (gap_open[TRAILER]) begin
+          skip_beats(TRAILER, f);
+          gap_open[TRAILER] = 1'b0;
+        end else begin
+          fail($sformatf("m_desc beat of kind %0d of frame %0d before the trailer of frame %0d", kind, f,
+                         desc_ptr[TRAILER]));
+          return;
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (f > 0 && desc_ptr[k] < frame_end(k, f - 1)) begin
+          if (gap_open[k]) skip_beats(k, frame_end(k, f - 1));
+          else fail($sformatf("frame %0d: beats of kind %0d of the previous frame are missing", f, k));
+        end
+      end
+      if (kind == REGION && desc_ptr[MERGE] < region_need_merges[idx]) begin
+        if (gap_open[MERGE]) begin
+          skip_beats(MERGE, region_need_merges[idx]);
+        end else begin
+          fail($sformatf("frame %0d: region of label %0d (last row %0d) left before merge record %0d of an earlier row",
+                         f, beat[9:0], beat[80:69], desc_ptr[MERGE]));
+          return;
+        end
+      end
+      cons_desc_key.push_back(key);
+      cons_desc_word.push_back(beat[127:0]);
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (desc_ptr[k] < frame_end(k, f)) begin
+          if (gap_open[k]) begin
+            skip_beats(k, frame_end(k, f));
+            gap_open[k] = 1'b0;
+          end else begin
+            fail($sformatf("trailer of frame %0d before beat %0d of kind %0d of its frame", f, desc_ptr[k], k));
+            return;
+          end
+        end
+      end
+      trailer_cycle[f] = pix_cycle;
+      $display("[%0d] frame %0d: trailer, %0d errors, %0d overflow pixels, %0d regions, %0d merges", pix_cycle, f,
+               beat[31:16], beat[54:32], beat[101:79], beat[124:102]);
+      cons_desc_done[key] = 1'b1;
+      try_consume(key, f);
+    end
+    desc_ptr[kind] = idx + 1;
+  endfunction
+
+  function automatic void on_desc_beat();
+    logic [128:0] beat;
+    beat = {m_desc_tlast, m_desc_tdata};
+    if (!case_running) begin
+      fail($sformatf("m_desc beat outside a case: %s", hex129(beat)));
+      return;
+    end
+    desc_idle = 0;
+    if (first_desc_pending) begin
+      $display("[%0d] m_desc gave its first beat %0d fabric cycles after the fabric reset release", pix_cycle,
+               fab_cycle - fab_release_cycle);
+      first_desc_pending = 1'b0;
+    end
+    if (held_expect) begin
+      held_expect = 1'b0;
+      if (beat !== held_beat) begin
+        fail($sformatf("m_desc beat offered at the pixel reset was not held: got %s, offered %s", hex129(beat),
+                       hex129(held_beat)));
+        return;
+      end
+      take_desc(beat);
+      desc_restart();
+      return;
+    end
+    if (stale_valid && beat === stale_beat) begin
+      fail($sformatf("m_desc beat offered at the fabric reset came again: %s", hex129(beat)));
+      return;
+    end
+    take_desc(beat);
+  endfunction
+
+  function automatic void desc_checks();
+    if (!checks_on) return;
+    if ($isunknown({m_desc_tvalid, m_desc_tlast})) fail("X on a fabric-side control output");
+    if (!fab_rst_q && m_desc_tvalid) fail("m_desc_tvalid high during the fabric reset");
+    if (rst_fab_n && fab_rst_q && desc_hold_q && (!m_desc_tvalid || {m_desc_tlast, m_desc_tdata} !== desc_beat_q))
+      fail("m_desc beat withdrawn or changed before it was accepted");
+    desc_hold_q = m_desc_tvalid && !m_desc_tready;
+    desc_beat_q = {m_desc_tlast, m_desc_tdata};
+  endfunction
+
+  // Drive m_desc_tready and the fabric reset between clk_fab edges
+  always @(negedge clk_fab) begin
+    bit hold;
+    case (fab_state)
+      0: begin
+        if (fab_trigger) begin
+          desc_hold_fab = 1'b1;
+          fab_count = 30;
+          fab_state = 1;
+        end
+      end
+      1: begin
+        fab_count--;
+        if (fab_count == 0) begin
+          $display("[%0d] rst_fab_n asserted: %0d pixels out, %0d descriptor beats in", pix_cycle, pix_ptr,
+                   desc_ptr[REGION] + desc_ptr[MERGE] + desc_ptr[TRAILER]);
+          gap_req = 1'b1;
+          fab_count = 20;
+          fab_state = 2;
+        end
+      end
+      2: begin
+        fab_count--;
+        if (fab_count == 0) begin
+          desc_hold_fab = 1'b0;
+          fab_release_cycle = fab_cycle;
+          first_desc_pending = 1'b1;
+          mid_done = 1'b1;
+          fab_state = 3;
+          $display("[%0d] rst_fab_n released", pix_cycle);
+        end
+      end
+      default: ;
+    endcase
+    hold = fab_rst_left > 0;
+    if (hold) fab_rst_left--;
+    rst_fab_n = !(hold || fab_state == 2);
+    m_desc_tready = !desc_hold_pix && !desc_hold_fab && stall_go(3);
+  end
+
+  // Sample clk_fab transfers
+  always @(posedge clk_fab) begin
+    fab_cycle++;
+    desc_checks();
+    if (checks_on && m_desc_tvalid && m_desc_tready) begin
+      on_desc_beat();
+      last_activity = pix_cycle;
+    end else begin
+      desc_idle++;
+    end
+    if (desc_restart_req) begin
+      desc_restart_req = 1'b0;
+      if (m_desc_tvalid && !m_desc_tready) begin
+        held_expect = 1'b1;
+        held_beat = {m_desc_tlast, m_desc_tdata};
+        $display("[%0d] m_desc beat pending at the pixel reset, it must be held", pix_cycle);
+      end else begin
+        desc_restart();
+      end
+    end
+    if (gap_req) begin
+      gap_req = 1'b0;
+      gap_active = 1'b1;
+      gap_open = '{1, 1, 1};
+      gap_skipped = 0;
+      stale_valid = m_desc_tvalid && !m_desc_tready;
+      stale_beat = {m_desc_tlast, m_desc_tdata};
+      if (stale_valid) $display("[%0d] m_desc beat pending at the fabric reset, it must be lost", pix_cycle);
+    end
+    // Skip what remains when the FIFO lost the last trailer, because nothing can follow it
+    if (case_running && gap_active && gap_open[TRAILER] && pixel_side_done() && desc_idle > 5000) begin
+      for (int k = 0; k < 3; k++) begin
+        skip_beats(k, exp_count(k));
+        gap_open[k] = 1'b0;
+      end
+    end
+    fab_rst_q = rst_fab_n;
+  end
+
+  // run
+
+  initial begin
+    string list;
+    int start;
+    int ci;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("stall=%d", ci)) ci = 0;
+    stall = ci != 0;
+    if (!$value$plusargs("reset=%s", reset_mode)) reset_mode = "none";
+    if (!$value$plusargs("cases_dir=%s", cases_dir)) cases_dir = "tests/cases";
+    if (!$value$plusargs("case=%s", list)) list = "workload";
+    if (reset_mode != "none" && reset_mode != "pix" && reset_mode != "fab") fail({"unknown +reset=", reset_mode});
+    clean_run = !stall && reset_mode == "none";
+    for (int s = 0; s < 4; s++) rng[s] = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b) ^ (32'(s + 1) * 32'hc2b2ae35);
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) case_list.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    $display("dru_tb: cases %s, clk_pix %0.3f ns, clk_fab %0.3f ns, stall %0d, seed %0d, reset %s", list, period_ns,
+             2.0 * FAB_HALF_NS, stall, seed, reset_mode);
+
+    fork
+      forever #(period_ns / 2.0) clk_pix = !clk_pix;
+      begin
+        #(FAB_PHASE_NS);
+        forever #(FAB_HALF_NS) clk_fab = !clk_fab;
+      end
+    join_none
+
+    for (ci = 0; ci < case_list.size(); ci++) begin
+      case_name = case_list[ci];
+
+      // hold both resets while the case loads
+      case_running = 1'b0;
+      case_done = 1'b0;
+      if (ci > 0) begin
+        @(posedge clk_pix);
+        pix_rst_left = RESET_CYCLES;
+        fab_rst_left = RESET_CYCLES;
+        wait (!rst_pix_n && !rst_fab_n);
+      end
+      load_case(case_name);
+      if (failed) break;
+
+      // release the fabric reset apart from the pixel reset in stall runs
+      if (stall) begin
+        if (rand_next(3) % 2 == 0) fab_rst_left += 60;
+        else pix_rst_left += 60;
+      end
+      left_acc = 0;
+      right_acc = 0;
+      left_pend = 1'b0;
+      right_pend = 1'b0;
+      pix_ptr = 0;
+      pix_gen++;
+      desc_ptr = '{0, 0, 0};
+      desc_gen = pix_gen;
+      drain = 0;
+      desc_idle = 0;
+      uncovered = 0;
+      cons_frames = 0;
+      cons_skipped = 0;
+      cons_pixels = 0;
+      mid_state = 0;
+      mid_done = 1'b0;
+      fab_state = 0;
+      fab_trigger = 1'b0;
+      gap_active = 1'b0;
+      gap_open = '{0, 0, 0};
+      stale_valid = 1'b0;
+      held_expect = 1'b0;
+      mid_frame = frame_count > 1 ? 1 : 0;
+      mid_line = frame_count > 0 ? frame_h[mid_frame] / 2 : 0;
+      case_start = pix_cycle;
+      last_activity = pix_cycle;
+      case_running = 1'b1;
+      wait (case_done || failed);
+      if (failed) break;
+    end
+    case_running = 1'b0;
+    if (!failed) begin
+      if (clean_run && case_list.size() == 1 && case_list[0] == "workload") begin
+        $display("FIGURE line_cycles %0d", line_cycles_max);
+        if (line_cycles_max > LINE_BUDGET)
+          fail($sformatf("line_cycles %0d exceeds the budget of %0d", line_cycles_max, LINE_BUDGET));
+      end
+      $display("dru_tb: %0d pixel cycles, %0d fabric cycles", pix_cycle, fab_cycle);
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
