@@ -1,0 +1,56 @@
+# Flow settings
+
+# Design
+set flow(design) dru
+set flow(top_module) dru
+
+# Synthesis
+# Add 80 ps to the setup uncertainty. It covers what the synthesis estimate
+# leaves out: placed wires across a 250 um die, the scan multiplexer that the
+# swap adds to every flop (about 20 ps) and the first repair buffers.
+set synth(setup_margin) 80
+set synth(corner) slow
+
+# Floorplan
+set floorplan(utilization) 0.52
+set floorplan(aspect) 1.5
+# The margin holds the supply ring; it is 1.5 times as deep at the north
+# and south edges, so that the die keeps the core's 1.5:1 outline.
+set floorplan(core_space) 6.48
+set floorplan(west_strip) 35.0
+set floorplan(halo) 2.16
+set floorplan(linebuf_channel) 24.0
+set floorplan(region_channel) 10.0
+set floorplan(stack_channel) 10.0
+set floorplan(tap_distance) 25.0
+
+# Power grid
+set pdn(ring_width) 1.6
+set pdn(ring_spacing) 1.0
+set pdn(ring_offset) 2.0
+set pdn(macro_halo) 1.0
+# M9 straps come in pairs, VDD and VSS 6 um apart, so that an 8.36 um
+# register file under a pair reaches both nets. A pitch of 15 um puts a
+# strap of each net over every 16.72 um SRAM wherever it stands.
+set pdn(strap_width) 1.6
+set pdn(m9_pitch) 15.0
+set pdn(m9_pair) 6.0
+set pdn(m8_pitch) 12.0
+set pdn(cut_pitch_m8_m9) 0.114
+
+# Placement
+# Keep 50 ps of setup slack at placement. The clock tree adds skew beyond the
+# 30 ps uncertainty, and hold buffers lengthen some setup paths.
+set place(setup_margin) 50
+set place(density) 0.62
+set place(corner) slow
+
+# Clock tree
+# Keep 30 ps after the tree, because routed wires detour and global routing
+# estimates setup within 25 ps of extraction.
+set cts(setup_margin) 30
+set cts(hold_margin) 10
+
+# Routing
+# Routing ends at sign-off, so no setup margin is left.
+set route(setup_margin) 0

@@ -1,0 +1,47 @@
+# Placement of dru
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Read the floorplan
+read_corner_libraries $place(corner)
+read_db $::env(DATABASE)
+read_sdc $::env(SDC)
+bar_cells
+set_wires
+puts "place: floorplan read, [llength [get_cells *]] cells"
+
+# Place the cells for timing
+global_placement -timing_driven -density $place(density)
+puts "place: global placement done"
+
+# Repair slew, load and fan-out
+# Take in the ports under case analysis too, so that scan_en and test_mode
+# get buffer trees.
+estimate_parasitics -placement
+repair_design -case_ports
+global_connect
+
+# Legalize
+detailed_placement
+check_placement -verbose
+puts "place: detailed placement done"
+
+# Time the placed design at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout input_pins} -digits 1 > $out/timing_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $out/timing_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_clock_min_period > $out/clock_period.rpt
+report_design_area > $out/area.rpt
+report_cell_usage > $out/cells.rpt
+report_worst_slack -max
+report_worst_slack -min
+puts [format "place: WNS %.1f ps, TNS %.1f ps, stage margin %d ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $place(setup_margin)]
+
+# Save the stage
+write_db $out/$flow(design).odb
+write_def $out/$flow(design).def
+write_verilog $out/$flow(design).v
+puts "place: written $out/$flow(design).odb"
