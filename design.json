@@ -57,7 +57,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=small"
+      "+case=workload",
+      "+case=small +stall=1 +seed=1",
+      "+case=small +reset=pix +seed=2",
+      "+case=small +reset=fab +seed=3",
+      "+case=malformed",
+      "+case=malformed +stall=1 +seed=4",
+      "+case=exhaustion",
+      "+case=directed_bins",
+      "+case=directed_merges",
+      "+case=directed_pool",
+      "+case=adjacent_merges",
+      "+case=directed_pool,adjacent_merges,exhaustion +stall=1 +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,173 @@
+// Set-bit enumerator
+
+module dru_bitscan #(
+  parameter int BITS = 1024
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            start,
+  input  logic [BITS-1:0] vec,
+  input  logic            take,
+  output logic            head_valid,
+  output logic [9:0]      head,
+  output logic            done
+);
+
+  localparam int GROUPS = (BITS + 31) / 32;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    SETTLE,
+    RUN
+  } phase_t;
+
+  phase_t phase;
+
+  logic [GROUPS*32-1:0] padded;
+  logic [GROUPS-1:0]    summary;
+  logic [GROUPS-1:0]    summary_q;
+
+  logic [5:0]  search_base;
+  logic        next_ready;
+  logic        next_end;
+  logic [4:0]  next_group;
+  logic [31:0] next_bits;
+  logic [4:0]  cur_group;
+  logic [31:0] cur_bits;
+
+  logic [9:0]  fifo_label [2];
+  logic [1:0]  fifo_count;
+
+  logic [31:0] lowest;
+  logic [31:0] rest;
+  logic [4:0]  lowest_index;
+  logic        emit;
+  logic        cur_last;
+  logic        swap;
+  logic        refill;
+  logic [GROUPS-1:0] ahead;
+  logic        found;
+  logic [4:0]  found_group;
+  logic        room;
+
+  assign padded = {{(GROUPS*32-BITS){1'b0}}, vec};
+
+  // Summarize every group of 32
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      summary[g] = |padded[g*32 +: 32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    summary_q <= summary;
+  end
+
+  // Isolate the lowest bit of the current group
+  always_comb begin
+    lowest = cur_bits & (~cur_bits + 32'd1);
+    rest = cur_bits & (cur_bits - 32'd1);
+    lowest_index = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (lowest[i]) begin
+        lowest_index = lowest_index | 5'(i);
+      end
+    end
+  end
+
+  // Find the next group that holds a bit
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      ahead[g] = summary_q[g] && (6'(g) >= search_base);
+    end
+    found = 1'b0;
+    found_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (ahead[g]) begin
+        found = 1'b1;
+        found_group = 5'(g);
+      end
+    end
+  end
+
+  assign room = (fifo_count < 2'd2) || take;
+  assign emit = (phase == RUN) && (cur_bits != '0) && room;
+  assign cur_last = (cur_bits == '0) || (emit && (rest == '0));
+  assign swap = (phase == RUN) && cur_last && next_ready;
+  assign refill = (phase == RUN) && (!next_ready || swap) && !next_end;
+
+  // Step the scan
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      search_base <= '0;
+      next_ready <= 1'b0;
+      next_end <= 1'b0;
+      next_group <= '0;
+      next_bits <= '0;
+      cur_group <= '0;
+      cur_bits <= '0;
+    end else if (start) begin
+      phase <= SETTLE;
+      search_base <= '0;
+      next_ready <= 1'b0;
+      next_end <= 1'b0;
+      cur_bits <= '0;
+    end else begin
+      if (phase == SETTLE) begin
+        phase <= RUN;
+      end
+
+      if (swap) begin
+        cur_bits <= next_bits;
+        cur_group <= next_group;
+      end else if (emit) begin
+        cur_bits <= rest;
+      end
+
+      if (refill) begin
+        next_ready <= found;
+        next_end <= !found;
+        next_group <= found_group;
+        next_bits <= padded[found_group*32 +: 32];
+        search_base <= 6'(found_group) + 6'd1;
+      end else if (swap) begin
+        next_ready <= 1'b0;
+      end
+    end
+  end
+
+  // Hold two labels ahead of the consumer
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      fifo_count <= '0;
+    end else begin
+      case ({emit, take && (fifo_count != 2'd0)})
+        2'b10: begin
+          fifo_label[fifo_count[0]] <= {cur_group, lowest_index};
+          fifo_count <= fifo_count + 2'd1;
+        end
+        2'b01: begin
+          fifo_label[0] <= fifo_label[1];
+          fifo_count <= fifo_count - 2'd1;
+        end
+        2'b11: begin
+          if (fifo_count == 2'd1) begin
+            fifo_label[0] <= {cur_group, lowest_index};
+          end else begin
+            fifo_label[0] <= fifo_label[1];
+            fifo_label[1] <= {cur_group, lowest_index};
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign head_valid = (fifo_count != 2'd0);
+  assign head = fifo_label[0];
+  assign done = (phase == IDLE) ||
+                ((phase == RUN) && next_end && !next_ready && (cur_bits == '0) && (fifo_count == 2'd0));
+
+endmodule

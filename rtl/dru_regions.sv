@@ -1,0 +1,653 @@
+// Region table
+
+module dru_regions #(
+  parameter int QUEUE_DEPTH = 32,
+  parameter int HOLD_SLACK = 20
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        op_valid,
+  input  logic        op_pixel,
+  input  logic        op_row_end,
+  input  logic        op_frame_end,
+  input  logic        op_new,
+  input  logic [9:0]  op_label,
+  input  logic        op_merge,
+  input  logic [9:0]  op_merged,
+  input  logic [11:0] op_x,
+  input  logic [11:0] op_disparity,
+  output logic        hold,
+  output logic        row_done,
+  output logic        queue_overflow,
+
+  input  logic        scan_valid,
+  input  logic [9:0]  scan_label,
+  input  logic [11:0] scan_row,
+  input  logic        scan_all,
+  output logic        scan_ready,
+  output logic        scan_reading,
+  output logic        close_valid,
+  output logic [9:0]  close_label,
+
+  output logic        desc_valid,
+  input  logic        desc_ready,
+  output logic [9:0]  desc_label,
+  output logic [22:0] desc_count,
+  output logic [11:0] desc_xmin,
+  output logic [11:0] desc_xmax,
+  output logic [11:0] desc_ymin,
+  output logic [11:0] desc_ymax,
+  output logic [34:0] desc_sum
+);
+
+  typedef struct packed {
+    logic [34:0] sum;
+    logic [11:0] ymax;
+    logic [11:0] ymin;
+    logic [11:0] xmax;
+    logic [11:0] xmin;
+    logic [22:0] count;
+  } entry_t;
+
+  typedef struct packed {
+    logic        pixel;
+    logic        row_end;
+    logic        frame_end;
+    logic        fresh;
+    logic [9:0]  label;
+    logic        merge;
+    logic [9:0]  merged;
+    logic [11:0] x;
+    logic [11:0] disparity;
+  } op_t;
+
+  typedef struct packed {
+    logic        pixel;
+    logic        row_end;
+    logic        fresh;
+    logic [9:0]  label;
+    logic        merge;
+    logic [9:0]  merged;
+    logic [11:0] x;
+    logic [11:0] disparity;
+  } gather_t;
+
+  typedef struct packed {
+    logic        pixel;
+    logic        row_end;
+    logic        fresh;
+    logic [9:0]  label;
+    logic        merge;
+    logic [11:0] x;
+    logic [11:0] disparity;
+  } update_t;
+
+  typedef enum logic [1:0] {
+    FROM_S,
+    FROM_V,
+    FROM_READ
+  } source_t;
+
+  localparam int PTR_BITS = $clog2(QUEUE_DEPTH);
+
+  // Operation queue
+  op_t                 queue [QUEUE_DEPTH];
+  logic [PTR_BITS-1:0] queue_write;
+  logic [PTR_BITS-1:0] queue_read;
+  logic [PTR_BITS:0]   queue_count;
+  logic                queue_push;
+  logic                queue_pop;
+  op_t                 incoming;
+
+  // Fetch, gather and update stages
+  logic    f_valid;
+  op_t     f_op;
+  logic    f_k_have;
+  logic    f_k_returning;
+  entry_t  f_k_data;
+  logic    f_done;
+  logic    f_read_l;
+  logic    f_read_k;
+
+  logic    g_valid;
+  gather_t g_op;
+  logic [11:0] g_y;
+  logic    g_l_returning;
+  logic    g_k_returning;
+  logic    g_k_have;
+  source_t g_source;
+  source_t g_k_source;
+  logic    g_l_from_v;
+  logic    g_l_from_w;
+  logic    g_k_from_v;
+  logic    g_k_from_w;
+
+  logic    u_valid;
+  update_t u_op;
+  logic [11:0] u_y;
+  source_t u_source;
+  source_t u_k_source;
+  entry_t  u_l_data;
+  entry_t  u_k_data;
+
+  logic [11:0] row_y;
+
+  // Two cached entries, the current label S and the one before it V, and a
+  // write buffer W for the entry that V gives up
+  logic    s_valid;
+  logic [9:0] s_tag;
+  entry_t  s_data;
+  logic    v_valid;
+  logic [9:0] v_tag;
+  entry_t  v_data;
+  logic    w_valid;
+  logic    w_loaded;
+  logic [9:0] w_tag;
+  entry_t  w_data;
+
+  // Banks
+  logic         bank_ce [4];
+  logic         bank_we [4];
+  logic [7:0]   bank_addr [4];
+  logic [127:0] bank_rdata [4];
+  entry_t       bank_entry [4];
+  logic [3:0]   write_busy;
+  logic [3:0]   read_busy;
+  logic         evict;
+  logic         drain;
+  logic         drain_forced;
+  logic [1:0]   drain_bank;
+
+  logic         u_pixel;
+  entry_t       base_l;
+  entry_t       base_k;
+  entry_t       updated;
+
+  logic         t1_s_valid;
+  logic [9:0]   t1_s_tag;
+  logic         t1_v_valid;
+  logic [9:0]   t1_v_tag;
+  logic         t2_s_valid;
+  logic [9:0]   t2_s_tag;
+  logic         t2_v_valid;
+  logic [9:0]   t2_v_tag;
+  logic         g_pixel;
+
+  logic         f_pixel;
+  logic         f_merge;
+  logic         l_hit;
+  logic         l_cached;
+  logic         l_in_w;
+  logic         k_hit;
+  logic         k_cached;
+  logic         k_in_w;
+  logic         need_l;
+  logic         need_k;
+  logic         wait_l;
+  logic         wait_k;
+  logic [1:0]   bank_l;
+  logic [1:0]   bank_k;
+  logic         free_l;
+  logic         free_k;
+
+  logic         scan_hit_s;
+  logic         scan_hit_v;
+  logic         scan_hit_w;
+  logic         scan_take;
+  logic         scan_returning;
+  logic         scan_cached;
+  logic [9:0]   scan_label_q;
+  logic [1:0]   scan_bank_q;
+  entry_t       scan_data;
+
+  logic [9:0]   desc_fifo_label [2];
+  entry_t       desc_fifo_entry [2];
+  logic [1:0]   desc_fifo_count;
+  logic         desc_push;
+  logic         desc_pop;
+  logic [9:0]   desc_push_label;
+  entry_t       desc_push_entry;
+
+  // Queue the labeler's operations
+  assign incoming = '{
+    pixel:     op_pixel,
+    row_end:   op_row_end,
+    frame_end: op_frame_end,
+    fresh:     op_new,
+    label:     op_label,
+    merge:     op_merge,
+    merged:    op_merged,
+    x:         op_x,
+    disparity: op_disparity
+  };
+  assign queue_push = op_valid && (queue_count != (PTR_BITS+1)'(QUEUE_DEPTH));
+  assign queue_pop = (queue_count != '0) && (!f_valid || f_done);
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_write] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      hold <= 1'b0;
+      queue_overflow <= 1'b0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 1'b1;
+      end
+      queue_count <= queue_count + (PTR_BITS+1)'(queue_push) - (PTR_BITS+1)'(queue_pop);
+      hold <= (queue_count >= (PTR_BITS+1)'(QUEUE_DEPTH - HOLD_SLACK));
+      queue_overflow <= op_valid && !queue_push;
+    end
+  end
+
+  // Update stage
+  assign u_pixel = u_valid && u_op.pixel;
+  assign evict = u_pixel && (u_source == FROM_READ) && v_valid;
+
+  always_comb begin
+    case (u_source)
+      FROM_S:  base_l = s_data;
+      FROM_V:  base_l = v_data;
+      default: base_l = u_l_data;
+    endcase
+    case (u_k_source)
+      FROM_S:  base_k = s_data;
+      FROM_V:  base_k = v_data;
+      default: base_k = u_k_data;
+    endcase
+  end
+
+  function automatic logic [11:0] lower(input logic [11:0] a, input logic [11:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic [11:0] higher(input logic [11:0] a, input logic [11:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Add the pixel and, on a merge, the merged entry as it stands
+  always_comb begin
+    logic [22:0] count_base;
+    logic [34:0] sum_base;
+    logic [11:0] xmin_base;
+    logic [11:0] xmax_base;
+    logic [11:0] ymin_base;
+    logic [11:0] ymax_base;
+    logic [22:0] count_other;
+    logic [34:0] sum_other;
+    logic [11:0] xmin_other;
+    logic [11:0] xmax_other;
+    logic [11:0] ymin_other;
+    logic [11:0] ymax_other;
+
+    count_base = u_op.fresh ? 23'd0 : base_l.count;
+    sum_base = u_op.fresh ? 35'd0 : base_l.sum;
+    xmin_base = u_op.fresh ? u_op.x : base_l.xmin;
+    xmax_base = u_op.fresh ? u_op.x : base_l.xmax;
+    ymin_base = u_op.fresh ? u_y : base_l.ymin;
+    ymax_base = u_op.fresh ? u_y : base_l.ymax;
+    count_other = u_op.merge ? base_k.count : 23'd0;
+    sum_other = u_op.merge ? base_k.sum : 35'd0;
+    xmin_other = u_op.merge ? base_k.xmin : 12'hFFF;
+    xmax_other = u_op.merge ? base_k.xmax : 12'h000;
+    ymin_other = u_op.merge ? base_k.ymin : 12'hFFF;
+    ymax_other = u_op.merge ? base_k.ymax : 12'h000;
+
+    updated.count = count_base + 23'd1 + count_other;
+    updated.sum = sum_base + 35'(u_op.disparity) + sum_other;
+    updated.xmin = lower(lower(xmin_base, u_op.x), xmin_other);
+    updated.xmax = higher(higher(xmax_base, u_op.x), xmax_other);
+    updated.ymin = lower(lower(ymin_base, u_y), ymin_other);
+    updated.ymax = higher(higher(ymax_base, u_y), ymax_other);
+  end
+
+  // Keep the updated entry in S, move the displaced one to V and the one
+  // that V gives up to the write buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_valid <= 1'b0;
+      v_valid <= 1'b0;
+      w_valid <= 1'b0;
+      w_loaded <= 1'b0;
+      row_done <= 1'b0;
+    end else begin
+      row_done <= u_valid && u_op.row_end;
+      if (u_pixel) begin
+        s_valid <= 1'b1;
+        s_tag <= u_op.label;
+        s_data <= updated;
+        if (u_source != FROM_S) begin
+          v_valid <= s_valid;
+          v_tag <= s_tag;
+          v_data <= s_data;
+        end
+      end
+      if (evict) begin
+        w_valid <= 1'b1;
+        w_loaded <= 1'b1;
+        w_tag <= v_tag;
+        w_data <= v_data;
+      end else if (drain) begin
+        w_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Cache tags after the update stage, then after the gather stage
+  assign g_pixel = g_valid && g_op.pixel;
+
+  always_comb begin
+    t1_s_valid = u_pixel || s_valid;
+    t1_s_tag = u_pixel ? u_op.label : s_tag;
+    if (u_pixel && (u_source != FROM_S)) begin
+      t1_v_valid = s_valid;
+      t1_v_tag = s_tag;
+    end else begin
+      t1_v_valid = v_valid;
+      t1_v_tag = v_tag;
+    end
+
+    t2_s_valid = g_pixel || t1_s_valid;
+    t2_s_tag = g_pixel ? g_op.label : t1_s_tag;
+    if (g_pixel && !(t1_s_valid && (g_op.label == t1_s_tag))) begin
+      t2_v_valid = t1_s_valid;
+      t2_v_tag = t1_s_tag;
+    end else begin
+      t2_v_valid = t1_v_valid;
+      t2_v_tag = t1_v_tag;
+    end
+  end
+
+  // Gather stage: find where the update takes its entries. An entry that
+  // the cache will not hold is captured now, from V as V gives it up, from
+  // the write buffer, or from the read of the fetch stage.
+  always_comb begin
+    if (t1_s_valid && (g_op.label == t1_s_tag)) begin
+      g_source = FROM_S;
+    end else if (t1_v_valid && (g_op.label == t1_v_tag)) begin
+      g_source = FROM_V;
+    end else begin
+      g_source = FROM_READ;
+    end
+    if (t1_s_valid && (g_op.merged == t1_s_tag)) begin
+      g_k_source = FROM_S;
+    end else if (t1_v_valid && (g_op.merged == t1_v_tag)) begin
+      g_k_source = FROM_V;
+    end else begin
+      g_k_source = FROM_READ;
+    end
+    g_l_from_v = evict && (g_op.label == v_tag);
+    g_l_from_w = w_loaded && (g_op.label == w_tag);
+    g_k_from_v = evict && (g_op.merged == v_tag);
+    g_k_from_w = w_loaded && (g_op.merged == w_tag);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      u_valid <= 1'b0;
+    end else begin
+      u_valid <= g_valid;
+    end
+    u_op.pixel <= g_op.pixel;
+    u_op.row_end <= g_op.row_end;
+    u_op.fresh <= g_op.fresh;
+    u_op.label <= g_op.label;
+    u_op.merge <= g_op.merge;
+    u_op.x <= g_op.x;
+    u_op.disparity <= g_op.disparity;
+    u_y <= g_y;
+    u_source <= g_source;
+    u_k_source <= g_k_source;
+    if (g_l_returning) begin
+      u_l_data <= bank_entry[g_op.label[1:0]];
+    end else if (g_l_from_v) begin
+      u_l_data <= v_data;
+    end else if (g_l_from_w) begin
+      u_l_data <= w_data;
+    end
+    if (g_k_returning) begin
+      u_k_data <= bank_entry[g_op.merged[1:0]];
+    end else if (g_k_have) begin
+      u_k_data <= f_k_data;
+    end else if (g_k_from_v) begin
+      u_k_data <= v_data;
+    end else if (g_k_from_w) begin
+      u_k_data <= w_data;
+    end
+  end
+
+  // Fetch stage: read only what no register will hold at the gather stage.
+  // The write buffer is overwritten at the end of a cycle with an eviction.
+  // An entry found there in such a cycle is read from its bank, at once when
+  // it was already written, else one cycle later after the forced drain.
+  assign f_pixel = f_valid && f_op.pixel;
+  assign f_merge = f_pixel && f_op.merge;
+  assign l_hit = (t2_s_valid && (f_op.label == t2_s_tag)) || (t2_v_valid && (f_op.label == t2_v_tag));
+  assign l_cached = (s_valid && (f_op.label == s_tag)) || (v_valid && (f_op.label == v_tag));
+  assign l_in_w = w_loaded && (f_op.label == w_tag);
+  assign k_hit = (t2_s_valid && (f_op.merged == t2_s_tag)) || (t2_v_valid && (f_op.merged == t2_v_tag));
+  assign k_cached = (s_valid && (f_op.merged == s_tag)) || (v_valid && (f_op.merged == v_tag));
+  assign k_in_w = w_loaded && (f_op.merged == w_tag);
+
+  assign need_l = f_pixel && !f_op.fresh && !l_hit && !l_cached && (!l_in_w || (evict && !w_valid));
+  assign wait_l = f_pixel && !f_op.fresh && !l_hit && !l_cached && l_in_w && evict && w_valid;
+  assign need_k = f_merge && !k_hit && !k_cached && (!k_in_w || (evict && !w_valid)) &&
+                  !f_k_have && !f_k_returning;
+  assign wait_k = f_merge && !k_hit && !k_cached && k_in_w && evict && w_valid && !f_k_have && !f_k_returning;
+
+  assign bank_l = f_op.label[1:0];
+  assign bank_k = f_op.merged[1:0];
+
+  // The write buffer must drain in a cycle in which V gives up an entry
+  assign drain_forced = w_valid && evict;
+  assign drain_bank = w_tag[1:0];
+  assign free_l = !(drain_forced && (drain_bank == bank_l));
+  assign free_k = !(drain_forced && (drain_bank == bank_k));
+
+  always_comb begin
+    f_read_l = 1'b0;
+    f_read_k = 1'b0;
+    f_done = 1'b0;
+    if (f_valid && !wait_l && !wait_k) begin
+      if (need_l && need_k) begin
+        if ((bank_l != bank_k) && free_l && free_k) begin
+          f_read_l = 1'b1;
+          f_read_k = 1'b1;
+          f_done = 1'b1;
+        end else if (free_k) begin
+          f_read_k = 1'b1;
+        end
+      end else if (need_k) begin
+        f_read_k = free_k;
+        f_done = free_k;
+      end else if (need_l) begin
+        f_read_l = free_l;
+        f_done = free_l;
+      end else begin
+        f_done = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f_valid <= 1'b0;
+      g_valid <= 1'b0;
+      f_k_have <= 1'b0;
+      f_k_returning <= 1'b0;
+      g_l_returning <= 1'b0;
+      g_k_returning <= 1'b0;
+      g_k_have <= 1'b0;
+      row_y <= '0;
+    end else begin
+      if (f_k_returning) begin
+        f_k_data <= bank_entry[f_op.merged[1:0]];
+      end
+
+      g_valid <= f_valid && f_done;
+      if (f_valid && f_done) begin
+        g_op.pixel <= f_op.pixel;
+        g_op.row_end <= f_op.row_end;
+        g_op.fresh <= f_op.fresh;
+        g_op.label <= f_op.label;
+        g_op.merge <= f_op.merge;
+        g_op.merged <= f_op.merged;
+        g_op.x <= f_op.x;
+        g_op.disparity <= f_op.disparity;
+        g_y <= row_y;
+        g_l_returning <= f_read_l;
+        g_k_returning <= f_read_k;
+        g_k_have <= f_k_have || f_k_returning;
+        if (f_op.row_end) begin
+          row_y <= f_op.frame_end ? 12'd0 : row_y + 12'd1;
+        end
+      end
+
+      if (queue_pop) begin
+        f_valid <= 1'b1;
+        f_op <= queue[queue_read];
+        f_k_have <= 1'b0;
+        f_k_returning <= 1'b0;
+      end else if (f_valid && f_done) begin
+        f_valid <= 1'b0;
+      end else begin
+        f_k_have <= f_k_have || f_k_returning;
+        f_k_returning <= f_read_k;
+      end
+    end
+  end
+
+  // Bank ports: a forced drain, then the fetch reads, then a free drain,
+  // then the closing scan
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_busy[b] = (f_read_l && (bank_l == 2'(b))) || (f_read_k && (bank_k == 2'(b)));
+    end
+    drain = drain_forced || (w_valid && !read_busy[drain_bank]);
+    for (int b = 0; b < 4; b++) begin
+      write_busy[b] = drain && (drain_bank == 2'(b));
+    end
+  end
+
+  // Closing scan reads: from a register that holds the entry, else from an
+  // idle bank
+  assign scan_hit_s = s_valid && (s_tag == scan_label);
+  assign scan_hit_v = v_valid && (v_tag == scan_label);
+  assign scan_hit_w = w_loaded && (w_tag == scan_label);
+  assign desc_pop = desc_valid && desc_ready;
+  assign scan_ready = ({1'b0, desc_fifo_count} + {2'b0, scan_returning} - {2'b0, desc_pop} < 3'd2) &&
+                      (scan_hit_s || scan_hit_v || scan_hit_w ||
+                       !(write_busy[scan_label[1:0]] || read_busy[scan_label[1:0]]));
+  assign scan_take = scan_valid && scan_ready;
+  assign scan_reading = scan_returning;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_returning <= 1'b0;
+    end else begin
+      scan_returning <= scan_take;
+    end
+    if (scan_take) begin
+      scan_label_q <= scan_label;
+      scan_bank_q <= scan_label[1:0];
+      scan_cached <= scan_hit_s || scan_hit_v || scan_hit_w;
+      if (scan_hit_s) begin
+        scan_data <= s_data;
+      end else if (scan_hit_v) begin
+        scan_data <= v_data;
+      end else begin
+        scan_data <= w_data;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    always_comb begin
+      bank_we[b] = write_busy[b];
+      bank_ce[b] = write_busy[b] || read_busy[b] ||
+                   (scan_take && !scan_hit_s && !scan_hit_v && !scan_hit_w && (scan_label[1:0] == 2'(b)));
+      if (write_busy[b]) begin
+        bank_addr[b] = w_tag[9:2];
+      end else if (f_read_l && (bank_l == 2'(b))) begin
+        bank_addr[b] = f_op.label[9:2];
+      end else if (f_read_k && (bank_k == 2'(b))) begin
+        bank_addr[b] = f_op.merged[9:2];
+      end else begin
+        bank_addr[b] = scan_label[9:2];
+      end
+    end
+
+    dru_sram_sp #(
+      .WORDS(256),
+      .BITS (128)
+    ) u_sram (
+      .clk  (clk),
+      .ce   (bank_ce[b]),
+      .we   (bank_we[b]),
+      .addr (bank_addr[b]),
+      .wdata({22'd0, w_data}),
+      .rdata(bank_rdata[b])
+    );
+
+    assign bank_entry[b] = bank_rdata[b][105:0];
+  end
+
+  // A scanned label closes when no pixel of the ended row added to it
+  assign desc_push_label = scan_label_q;
+  assign desc_push_entry = scan_cached ? scan_data : bank_entry[scan_bank_q];
+  assign desc_push = scan_returning && (scan_all || (desc_push_entry.ymax < scan_row));
+  assign close_valid = desc_push;
+  assign close_label = scan_label_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_fifo_count <= '0;
+    end else begin
+      case ({desc_push, desc_pop})
+        2'b10: begin
+          desc_fifo_label[desc_fifo_count[0]] <= desc_push_label;
+          desc_fifo_entry[desc_fifo_count[0]] <= desc_push_entry;
+          desc_fifo_count <= desc_fifo_count + 2'd1;
+        end
+        2'b01: begin
+          desc_fifo_label[0] <= desc_fifo_label[1];
+          desc_fifo_entry[0] <= desc_fifo_entry[1];
+          desc_fifo_count <= desc_fifo_count - 2'd1;
+        end
+        2'b11: begin
+          if (desc_fifo_count == 2'd1) begin
+            desc_fifo_label[0] <= desc_push_label;
+            desc_fifo_entry[0] <= desc_push_entry;
+          end else begin
+            desc_fifo_label[0] <= desc_fifo_label[1];
+            desc_fifo_entry[0] <= desc_fifo_entry[1];
+            desc_fifo_label[1] <= desc_push_label;
+            desc_fifo_entry[1] <= desc_push_entry;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign desc_valid = (desc_fifo_count != 2'd0);
+  assign desc_label = desc_fifo_label[0];
+  assign desc_count = desc_fifo_entry[0].count;
+  assign desc_xmin = desc_fifo_entry[0].xmin;
+  assign desc_xmax = desc_fifo_entry[0].xmax;
+  assign desc_ymin = desc_fifo_entry[0].ymin;
+  assign desc_ymax = desc_fifo_entry[0].ymax;
+  assign desc_sum = desc_fifo_entry[0].sum;
+
+endmodule
