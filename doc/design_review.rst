@@ -25,8 +25,8 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - serious
      - Pixels connect when both are valid and their disparities fall in the same bin. The bin
        is an equivalence, so a pixel joins at most two labels and makes at most one merge.
-     - ``directed``: that neighborhood, and U and W shapes in one bin and across bins.
-       Assertion in the labeler: at most one merge per pixel.
+     - ``directed_bins``: that neighborhood, and U and W shapes in one bin and across bins,
+       every label and descriptor against the model. Assertion ``r1_one_merge``.
    * - R2
      - A closed label returned to the pool at the end of its row, before the closing scan had
        read its entry. With 1,024 one-pixel regions closing on one row and a new label taken on
@@ -34,7 +34,8 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - serious
      - A closed label returns to the pool only at the turnover after the next row, and that
        turnover waits for the closing scan.
-     - ``directed``: that pattern, also with the descriptor sink stalled.
+     - ``directed_pool``: that pattern, and again with both sinks stalled (run with
+       ``+stall=1 +seed=5``).
    * - R3
      - A merger-table read on the edge of a write returns the old word. A merge by pixel
        ``x-2`` is missed by the lookup for pixel ``x``, so a label is merged twice or a pixel
@@ -42,16 +43,16 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - serious
      - The merger-table wrapper passes a write to a read of the same word on the same edge,
        and every merge between a lookup and its decision is applied to the registered result.
-     - ``directed``: U joins with right arms of 1 to 4 pixels at every column parity.
-       Assertion in the labeler on merged-away labels.
+     - ``directed_bins``: U joins with right arms of 1 to 4 pixels at both column parities,
+       every label against the model, which reads ``T[s]`` as it stands at the decision.
    * - R4
      - One 256x64 stack cannot hold a line's merges with their targets, and without targets a
        picket fence of 1,023 merges takes over 6,000 cycles to resolve.
      - serious
      - Both 256x64 macros form one stack of 1,536 entries, three to a word. Labels waiting for
-       release sit in two bitmaps by row parity.
-     - ``directed``: picket fence with ``LIVE_REGIONS - 1`` merges on one row; line slot
-       asserted.
+       release are marked by row parity (two state bits a label).
+     - ``directed_merges``: picket fence with 1,023 and 1,022 merges on one row, line slot
+       asserted. Assertion ``r4_stack_room``.
    * - R5
      - A pixel keeps the label it was given, and a later merge retires that label, so a
        consumer cannot find the region of a U speckle's pixels.
@@ -66,25 +67,27 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - serious
      - Either reset pin holds both FIFO sides in reset, through a reset synchronizer in each
        domain. An offered beat is held until accepted unless ``rst_fab_n`` is asserted.
-     - Runs ``rst_pix`` and ``rst_fab``: each reset alone in mid-traffic, a transfer in the
-       first cycle after release.
+     - ``small`` with ``+reset=pix`` and with ``+reset=fab``: each reset alone in mid-traffic,
+       a beat offered from the first cycle after release.
    * - R7
      - Some content could take more than 5,144 cycles a line.
      - serious
      - The join stalls only for back-pressure or reset. The region table's schedule is proved
        in the specification for its worst row.
-     - ``directed``: most merges, most closings and one-pixel runs, each line slot asserted.
+     - ``directed_merges`` and ``directed_pool``: most merges, most closings and one-pixel runs,
+       each line slot asserted. The content that the region table cannot hold to the budget
+       is named in the specification and stays a listed miss.
    * - R8
      - With an odd drain, the line slot was 5,142 cycles and a worst frame 822 cycles over.
      - minor
      - The stall between lines, pad slots included, is even and at most 1,300 cycles.
-     - ``directed``: the worst-merge row asserts the line slot.
+     - ``directed_merges``: the worst-merge row asserts the line slot.
    * - R9
      - The join could issue the next line while the labeler still resolved the previous one.
      - minor
      - Issue of a row takes a credit that the labeler returns only after resolution and
        turnover.
-     - Assertion in the labeler: no lookup of a row before the previous row's resolution ends.
+     - Assertion ``r9_lookup_after_resolution``.
    * - R10
      - Labels merged away stay allocated for one more row, so ``LIVE_REGIONS`` did not count
        live regions.
@@ -95,7 +98,8 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - At disparity 0 the fit can give -0.5, which wraps to 255.5 in an unsigned 8.4 field.
      - minor
      - The fitted value is limited to 0 to 255.9375.
-     - ``directed``: fitter at disparities 0 and 255 with every cost ordering; model self-test.
+     - ``directed_bins``: fitter at disparities 0 and 255 with every cost ordering; model
+       self-test.
    * - R12
      - The one-level lookup goes stale inside a row. Rows ``b.......bb``, ``b.bbbbbbbb`` and
        ``bb.bb`` of one bin: the second row merges its run 2 into 1 at the right, and the third
@@ -109,7 +113,8 @@ covers the finding. Where a finding is not yet covered, the column says so.
        against it.
      - Model self-test (``test_probe``) and the probe against a flood fill on every case:
        no difference on the workload, one region in 18 on a random field of two bins
-       (``adjacent_merges``).
+       (``adjacent_merges``). Cover point ``r12_stale_label`` in the labeler counts each pixel
+       that takes a merged-away label.
    * - R13
      - The median needs column ``x+1`` to filter column ``x``, so the last column of a row
        had no slot, or the datapath latency depended on stalls.
@@ -124,4 +129,5 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - serious
      - Every merge is pushed and resolved in reverse order. The bound stays
        ``LIVE_REGIONS - 1`` merges and 1,023 cycles.
-     - ``directed``: W shapes with reused labels, every descriptor against the model.
+     - ``directed_bins``: W shapes, and ``directed_bins`` frame 0305 with a merged label reused
+       two rows on, every descriptor against the model.

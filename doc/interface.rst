@@ -335,8 +335,9 @@ Shared resources
      - a resolution read and the previous cycle's resolution write of the same label
      - the resolved target of the previous cycle is used
    * - right window word
-     - the left-right read and the write of the current right pixel
-     - cannot meet: the read of column ``x`` follows its write by at least two cycles
+     - the left-right read and the write of a group of four right pixels
+     - cannot meet: a word is written once its four columns are in, and the read of a word
+       comes at least six cycles after its write
    * - line-buffer bank
      - a slot read and a slot write-back
      - cannot meet: reads and writes of a bank fall on opposite issue phases

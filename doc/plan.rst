@@ -74,9 +74,10 @@ Header and frame configuration
 The header sets the line width ``W`` (even, 16 to 3,840), the number of lines ``H`` (2 to 2,160),
 the frame number, the uniqueness ratio ``U``, the left-right tolerance ``T``, the bin width ``B``
 (0 to 11), the speckle size ``S`` and the median bypass. The configuration is taken when the
-second header beat is accepted and holds for the whole frame, its flush line and its closing
-scan. The input unit accepts the next header only after the flush line of the previous frame has
-been issued.
+second header beat is accepted. The input unit accepts the next header once the flush line of the
+previous frame is being issued, so every unit that needs a frame's configuration after that point
+keeps its own copy (the median's bypass, the labeler's bin width, and the output unit's frame
+number, size and speckle size).
 
 Issue and the line slot
 -----------------------
@@ -120,11 +121,9 @@ Left-right check
 ----------------
 
 The right window keeps the last 256 right-view disparities of the line, four 16-bit entries to a
-64-bit word (bits 7:0 disparity, bit 8 valid). The right pixel at column ``x`` is written into
-word ``(x >> 2) mod 64``, lane ``x mod 4``, through the write mask. A left pixel at column ``x``
-with integer disparity ``d`` passes when ``x - d >= 0``, the right entry at ``x - d`` is valid,
-and ``|dR - d| <= T``. The read for column ``x`` is made at least two cycles after the right
-pixel of column ``x`` was written, so a read never meets a write of the same word on one edge.
+64-bit word (bits 8:0 of each lane: disparity and valid). The entry of column ``x`` lives in word
+``(x >> 2) mod 64``, lane ``x mod 4``. A left pixel at column ``x`` with integer disparity ``d``
+passes when ``x - d >= 0``, the right entry at ``x - d`` is valid, and ``|dR - d| <= T``.
 
 The raw pixel is valid when it passes both tests. A pad or flush slot produces no raw pixel.
 
@@ -214,7 +213,7 @@ With bins, two merges can come on neighboring pixels (a checkerboard of two bins
 pixel of a row), so the units after the decision take one merge per cycle.
 
 A merge of ``k`` into ``j`` writes ``T[k] = j``, combines the region entry of ``k`` into ``j``,
-pushes ``(k, j)`` on the line's merge stack, sets ``k`` in the release bitmap of the line's parity
+pushes ``(k, j)`` on the line's merge stack, marks ``k`` as waiting for release with the row's parity
 and sends a merge record. A new label ``n`` writes ``T[n] = n``.
 
 End-of-line resolution
@@ -280,7 +279,811 @@ Output
 The pixel FIFO holds the output pixels and sends them on ``m_pix_*``. The descriptor builder takes
 merge records from the labeler and closed region entries from the closing scan, and gives merge
 records precedence. It sends the frame trailer after the frame's last descriptor. The descriptor
-FIFO carries the 128-bit beats to ``clk_fab``.
+FIFO carries the beats to ``clk_fab``.
+
+Datapath
+--------
+
+The datapath takes one issue slot per cycle from the input unit and never stalls. Every unit
+behind the join works at a fixed latency, counted in cycles from the cycle in which the slot is
+issued (``iss_valid`` high). A slot of input row ``i`` and column ``x`` is called issue(x) below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - latency
+     - counted from
+   * - fitted disparity and uniqueness (``fit_disp``, ``fit_uniq_fail``)
+     - 6
+     - issue(x)
+   * - left-right result (``lr_fail``)
+     - 6
+     - issue(x)
+   * - line-buffer slot read and column stream to the median
+     - 6
+     - issue(x)
+   * - above stream ``ab_*`` (``P_AB``)
+     - 6
+     - issue(c)
+   * - pixel stream ``med_*`` (``P_MED``)
+     - 10
+     - issue(x+1)
+
+``P_MED`` is ``P_AB + 4``, so the above entry of column ``x+1`` reaches the labeler exactly four
+cycles before pixel ``x``.
+
+Input unit
+~~~~~~~~~~
+
+Each input has a skid buffer of two entries. ``tready`` comes from a register that is high when
+at least one entry is free after the current edge, so a source that is never idle moves one beat
+per cycle. While ``rst_n`` is low, ``tready`` is forced low.
+
+Behind each skid buffer a lane turns the beats of a frame into exactly ``W x H`` elements, one per
+pixel slot, in a buffer of four entries. An element is either a pixel beat or a missing pixel. The
+lane handles one beat per cycle: it drops the beats that the table below discards, generates the
+missing pixels after an early ``tlast`` without taking beats, and counts its own column and row.
+A lane opens when a header is accepted and closes after it has written the last element of row
+``H-1``. The issue logic therefore only counts elements and never looks at ``tlast`` or
+``tuser``.
+
+A missing left pixel gives the raw key 0 with uniqueness failed and the left-right flag clear.
+A missing right pixel is written into the right window as invalid.
+
+Header and configuration
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The header parser reads the head of the left skid buffer. It runs only while no frame is open,
+which is from the start of the last pair of a frame's flush line until the next header is
+accepted. Header beat 0 is kept in a staging register together with its range check. When a
+valid beat 1 is read, both beats are loaded into the configuration registers.
+
+The next header can therefore be accepted while the last pixels of the flush line are still in
+the pipeline and before the closing scan of the frame has finished. Every unit that needs the
+configuration of a frame after its flush line keeps its own copy: the median takes the bypass
+bit with the first slot of input row 1, the labeler takes the bin width with the frame's first
+pixel, and the output unit keeps the frame number, size and speckle size with ``frame_errors``.
+Input row 0 of the next frame can run during the closing scan, because it produces no pixels
+for the labeler, and its input row 1 waits for the row credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - source
+     - note
+   * - ``cfg_width``, ``cfg_height``, ``cfg_frame``, ``cfg_uniq``, ``cfg_lrtol``
+     - beat 0
+     -
+   * - ``cfg_binw``
+     - beat 0
+     - values 12 to 15 are stored as 11
+   * - ``cfg_speckle``, ``cfg_bypass``
+     - beat 1
+     -
+   * - ``W/2 - 1``, ``H - 2``
+     - beat 0
+     - internal, for the column and row compares
+
+The configuration registers and the staging register are loaded through clock gates. They are
+cleared by reset.
+
+Malformed input
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - outcome
+     - errors
+   * - left pixel beat while the parser waits for a header
+     - discarded
+     - one per beat
+   * - right beat that arrived before the left beat taken as header beat 0, or that reaches the
+       head of its skid buffer while the parser waits for header beat 0 and no left beat is
+       buffered
+     - discarded
+     - one per beat
+   * - header beat 0 with ``tlast``
+     - discarded, the parser waits for a new header
+     - 1
+   * - header beat 1 without ``tlast``
+     - both beats discarded, then left beats up to and including one with ``tlast``
+     - 1
+   * - header beat 1 without ``tuser``
+     - both beats discarded
+     - 1
+   * - ``W`` odd, below 16 or above 3,840, or ``H`` below 2 or above 2,160
+     - both beats discarded
+     - 1
+   * - left beat with ``tuser`` while the left lane is open
+     - discarded, the frame continues
+     - 1
+   * - ``tlast`` before column ``W-1``
+     - the beat is used, the remaining pixels of the line on that side are missing
+     - 1
+   * - no ``tlast`` on column ``W-1``
+     - the beat is used, then the side discards beats up to and including one with ``tlast``
+     - 1
+
+Beats that arrive while a frame's flush line is still to be issued wait in the skid buffers and
+are judged when the parser runs. Because the two inputs have no common order, the input unit
+records for every buffered right beat how many buffered left beats arrived no later than it.
+When the parser reads a left beat as header beat 0, the right beats that arrived before it are
+marked as stray and are discarded ahead of the frame's pixels. A source must therefore present a
+frame's first right beat no earlier than its header beat 0 (the same cycle is allowed), and stray
+right beats must be accepted before the header beat 0 that follows them is presented.
+
+Issue
+^^^^^
+
+The issue logic decides on a pair of slots in a cycle with ``phase`` high, presents the even slot
+in the next cycle (phase 0) and the odd slot in the cycle after (phase 1). Slot ``x`` is thus
+always issued in a cycle with ``phase = x[0]``, and every stall is an even number of cycles. A line
+has ``W/2`` pixel pairs and one pad pair. A frame has ``H`` input rows and the flush line
+(``iss_row = H``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - a pair is started when
+     - applies to
+   * - a frame is running and ``hold_issue`` is low
+     - every pair
+   * - each element buffer holds at least two entries
+     - pixel pairs of input rows 0 to ``H-1``
+   * - ``pix_credit`` is at least 2, or at least 3 while ``iss_reserve`` is high
+     - pixel pairs of input rows 1 to ``H``
+   * - the row credit is held (it is then taken)
+     - the first pair of input rows 1 to ``H``
+
+``pix_credit`` must count every ``iss_reserve`` pulse up to the previous cycle. The pulse of the
+current cycle is allowed for by the larger threshold. ``iss_reserve`` is high for every pixel
+slot of input rows 1 to ``H``, which is ``W`` pulses per output row.
+
+The row and column counters of the issue logic run from 0 to ``H`` and from 0 to ``W+1``. The end
+of a row, the pad pair and the flush line are kept as flags that are set one pair ahead, so that
+no compare lies between the counters and the decision.
+
+Error count
+^^^^^^^^^^^
+
+Each lane counts at most one error per cycle, so up to two errors can occur in one cycle. The
+count saturates at 65,535. When the first pair of a flush line is started, the count is copied to
+``frame_errors`` and restarts from the errors of that cycle, and ``frame_errors_valid`` is high for
+one cycle together with the first flush slot. The errors between two frames therefore belong to
+the next frame. ``err_pulse`` is high in the cycle after any cycle with one or more errors, so it
+can stand for two errors at once. Use ``frame_errors`` for the frame trailer.
+
+.. list-table:: Ports added to the input unit
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``frame_errors``
+     - out
+     - 16
+     - errors since the previous frame's flush line, saturating
+   * - ``frame_errors_valid``
+     - out
+     - 1
+     - ``frame_errors`` has been loaded for the frame whose flush line starts
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gates
+
+Subpixel fitter
+~~~~~~~~~~~~~~~
+
+The fitter is a pipeline of six stages without stalls. The quotient ``floor(8*|num|/den)`` is found
+by a restoring divider that makes one quotient bit per stage. The limit to 8 is the compare
+``|num| >= den``, which is made beside the first quotient bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - ``num = cm - cp``, ``cm + cp``, three partial products of ``c2 x (256 - U)``, three bits each
+   * - 2
+     - ``den``, ``|num|`` and its sign, sum of the partial products
+   * - 3
+     - ``den > 0``, ``|num| >= den``, quotient bit 2, uniqueness compare ``256*c0 <= product``
+   * - 4
+     - quotient bit 1
+   * - 5
+     - quotient bit 0, ``m``
+   * - 6
+     - ``16*d + o``, limited at 0
+
+The sum ``16*d + o`` never exceeds 4,088, so only the lower limit can apply. ``256 - U`` is kept
+in a register that follows ``cfg_uniq``.
+
+Left-right check
+~~~~~~~~~~~~~~~~
+
+The right entry of column ``x`` lives in word ``(x >> 2) mod 64``, lane ``x mod 4``, bits 8:0 of
+the lane. The window is written a whole group at a time: when column ``x`` with ``x mod 4 = 3`` is
+issued, the four entries of its group are written in one word, through a write mask of bits 8:0
+of each lane. The eight newest right entries of the line are kept in a shift register, which
+also supplies the word's data. A left pixel with ``d`` up to 8 takes its right entry from that
+register (``d = 0`` is the right pixel of the same slot), and every larger ``d`` is read from the
+window.
+
+A write per pixel cannot serve ``d = 255``: with the read two cycles behind the write of its
+column, the write of column ``x+1`` replaces the entry of column ``x-255`` before pixel ``x``
+reads it. With group writes the word read for pixel ``x`` was written at least six cycles
+earlier, is not replaced while pixel ``x`` can still need it, and is never the word written in
+the same cycle, for every ``d`` from 0 to 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - issue(x)
+     - ``x - d``, recent entry, read and write requests registered
+   * - +1
+     - window read and group write at the macro, tolerance bounds ``d - T`` and ``d + T``
+   * - +2
+     - lane select, recent or stored entry registered
+   * - +3
+     - compare, result registered, then delayed to cycle +6
+
+The pixel passes when ``x - d >= 0``, the entry is valid and ``d - T <= dR <= d + T``. Pad and
+flush slots neither write nor read the window.
+
+Line buffer
+~~~~~~~~~~~
+
+Slot ``x`` is in bank ``b = x[0]`` at address ``x >> 1``. Each bank has one port register for
+``ce``, ``we`` and the address, loaded one cycle before the macro access, and a write-data register
+behind a clock gate. The read data goes into a register before any other logic.
+
+.. list-table:: Schedule of slot ``x`` issued in cycle ``I`` (phase ``b``)
+   :header-rows: 1
+
+   * - cycle
+     - phase
+     - bank ``b``
+   * - I+3
+     - not ``b``
+     - read request loaded (input rows 1 to ``H``)
+   * - I+4
+     - ``b``
+     - read at the macro
+   * - I+5
+     - not ``b``
+     - read data registered, above entry loaded
+   * - I+6
+     - ``b``
+     - column stream to the median; on input row 0 the write of slot ``x`` is loaded
+   * - I+7
+     - not ``b``
+     - on input row 0, write at the macro
+
+A bank therefore reads only in cycles of its own phase and writes only in the others. Input row 0
+writes ``{lr failed, uniqueness failed, label valid 0, label 0, raw key, raw key}`` into each of its
+slots and reads nothing.
+
+A write-back of pixel ``x`` arrives ``P_MED + LAB_LATENCY`` cycles after issue(x+1), in a cycle of
+phase ``b`` when ``P_MED + LAB_LATENCY`` is odd. Otherwise the line buffer delays it by one
+register stage. It is loaded into the port in that phase-``b`` cycle and written in the next. The
+write-backs of the flush line are dropped, because no row reads them and because they could
+otherwise land after the row 0 writes of the next frame: a delay line of ``LAB_LATENCY`` stages
+marks the write-backs of pixels with ``med_last_row`` set. The write-back of
+slot ``x`` must reach the macro before the next row reads the slot. The row credit guarantees at
+least ``W + 11`` cycles between issue(x+1) of one row and issue(x) of the next, which is enough
+for ``LAB_LATENCY`` up to 18.
+
+The above stream is taken from the slot read: ``ab_key`` from bits 12:0, ``ab_label`` from bits
+35:26 and ``ab_lvalid`` from bit 36, forced low on output row 0 and for the pad slot ``c = W``.
+``ab_key`` and ``ab_label`` keep their previous value for ``c = W``. ``ab_col`` counts the slots of
+the line.
+
+Median
+~~~~~~
+
+The median keeps a window of five column registers, loaded through a clock gate for every slot
+from column 0 to the pad slot ``W`` of input rows 1 to ``H``. Each column holds the top key (bits
+12:0 of the slot), the middle key with its two flags (bits 38:37 and 25:13) and the bottom key with
+its flags, which is the fresh raw pixel or, on the flush line, the middle one again. Column 0 is
+loaded into all three window positions, and the pad slot repeats column ``W-1``, which gives the
+nearest-column repetition at both edges. Pixel ``x`` is formed when column ``x+1`` arrives. The two
+older column registers let the last stage find the keys of its window after up to two more
+columns have shifted in.
+
+The weighted median is found by rank selection. Number the nine keys ``k0`` to ``k8`` row by row,
+with weights ``1 2 1 / 2 3 2 / 1 2 1``. Key ``j`` comes before key ``i`` when ``kj < ki``, or when
+``kj = ki`` and ``j < i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - 1
+     - I+7
+     - 36 compares ``ki <= kj`` for ``i < j``
+   * - 2
+     - I+8
+     - rank ``Ri``, the sum of the weights of the keys that come before key ``i`` (0 to 14)
+   * - 3
+     - I+9
+     - the result is the one key with ``Ri <= 7 < Ri + wi``, by a one-hot select
+   * - output
+     - I+10
+     - ``med_*`` registered
+
+With the bypass set, stage 3 takes the middle key of the center column instead. The bypass bit
+is copied from ``cfg_bypass`` with the first slot of input row 1 and holds to the end of the
+frame's flush line. ``med_flags`` is the flag pair of the middle key of the center column, and
+``med_below`` is the bottom entry of the center column. ``med_row`` and ``med_col`` are counters
+that restart on the first pixel of an output row and on output row 0.
+
+Signals between the datapath units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``fit_disp[11:0]``, ``fit_uniq_fail``
+     - ``dru_subpixel``
+     - ``dru_linebuf``
+     - fitted 8.4 disparity and uniqueness result, cycle I+6
+   * - ``lr_fail``
+     - ``dru_lrcheck``
+     - ``dru_linebuf``
+     - left-right result, cycle I+6
+   * - ``col_valid``, ``col_first``, ``col_last``
+     - ``dru_linebuf``
+     - ``dru_median``
+     - load the window, column 0, pad slot ``W``
+   * - ``col_out``, ``col_out_first``
+     - ``dru_linebuf``
+     - ``dru_median``
+     - the slot completes a pixel, the pixel is column 0
+   * - ``col_out_first_row``, ``col_out_last_row``
+     - ``dru_linebuf``
+     - ``dru_median``
+     - output row 0, output row ``H-1``
+   * - ``col_top[12:0]``, ``col_mid[14:0]``, ``col_bot[14:0]``
+     - ``dru_linebuf``
+     - ``dru_median``
+     - the three keys of the column, with flags for the middle and bottom
+   * - ``med_valid``, ``med_last_row``
+     - ``dru_median``
+     - ``dru_linebuf``
+     - marks the write-backs of the flush line
+
+``dru_lrcheck`` takes ``iss_left[7:0]`` as ``left_disp`` and ``iss_right[8:0]`` as
+``right_pixel``, and ``iss_left_miss`` so that a missing left pixel is not flagged. The input unit
+drives ``iss_right[15:9]`` low. ``dru_linebuf`` takes the parameter ``LAB_LATENCY`` of the
+labeler.
+
+Labeler design
+--------------
+
+The labeler (``dru_labeler``) decides one label a cycle from the two streams of the datapath, keeps
+the merger table, the merge stack and the label states, and drives the output pixels, the
+line-buffer write-back and the merge records. The region table (``dru_regions``) sits inside it and
+accumulates the region entries, reads them for the closing scan and passes the descriptors to the
+output unit. Three smaller modules complete it. ``dru_bitscan`` enumerates set bits in increasing
+order and is used twice, ``dru_label_decide`` is the one-cycle decision, and ``dru_merge_stack``
+gathers and pops the merge stack.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``cfg_binw``
+     - in
+     - 4
+     - bin width, taken with the first pixel of each frame (``med_first_row`` and column 0)
+   * - ``ab_valid``, ``ab_col``, ``ab_label``, ``ab_lvalid``, ``ab_key``
+     - in
+     - 1, 12, 10, 1, 13
+     - above stream (``ab_col`` is not used, because the entries come in column order)
+   * - ``med_valid``, ``med_row``, ``med_col``, ``med_first_row``, ``med_last_row``,
+       ``med_last_col``, ``med_key``, ``med_flags``, ``med_below``
+     - in
+     - 1, 12, 12, 1, 1, 1, 13, 2, 15
+     - pixel stream
+   * - ``wb_valid``, ``wb_col``, ``wb_data``
+     - out
+     - 1, 12, 39
+     - line-buffer write-back, ``LAB_LATENCY`` = 3 cycles after ``med_valid``
+   * - ``pix_valid``, ``pix_data``, ``pix_first``, ``pix_last``
+     - out
+     - 1, 32, 1, 1
+     - output pixel, in the same cycle as the write-back
+   * - ``rec_valid``, ``rec_merged``, ``rec_kept``, ``rec_row``
+     - out
+     - 1, 10, 10, 12
+     - merge record, in the same cycle as the pixel that merges, at most one a cycle
+   * - ``desc_valid``, ``desc_ready``, ``desc_label``, ``desc_count``, ``desc_xmin``, ``desc_xmax``,
+       ``desc_ymin``, ``desc_ymax``, ``desc_sum``
+     - out, in, out
+     - 1, 1, 10, 23, 12, 12, 12, 12, 35
+     - closed region from the closing scan
+   * - ``fend_valid``, ``fend_ready``
+     - out, in
+     - 1, 1
+     - frame end: every descriptor of the frame has been passed
+   * - ``lab_row_credit``
+     - out
+     - 1
+     - one-cycle pulse: the labeler takes the next output row at full rate
+   * - ``lab_hold``
+     - out
+     - 1
+     - the region table's queue holds 12 or more operations, and the input unit starts no pair
+       while it is high
+
+The parameters are ``LIVE_REGIONS`` (512 to 1,024) and ``HOLD_SLACK`` (20). ``HOLD_SLACK`` must be
+at least ``P_MED + 6``, which it is by 4 at ``P_MED`` = 10.
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from ``M``, the cycle in which ``med_valid`` is high for pixel ``x``. The above
+entry of column ``x+1`` arrives at ``M-4``, because ``P_MED`` is ``P_AB + 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - ``M-3``
+     - merger-table read of the stored label ``s`` of column ``x+1``
+   * - ``M-2``
+     - lane select of the read word, patch by the table write of this cycle
+   * - ``M-1`` to ``M+1``
+     - the value waits and is patched by the table write of each cycle
+   * - ``M+1``
+     - bin compares of the pixel with ``L``, ``AL``, ``A`` and ``AR`` (connection flags)
+   * - ``M+2``
+     - label decision
+   * - ``M+3``
+     - table write, write-back, output pixel, merge record, stack push, label state update, region
+       table operation into the queue
+
+Every above value is kept beside its stored label ``s`` from the read until it leaves the window as
+``AL``. The read at the end of ``M-3`` sees every table write up to that edge, the one on the same
+edge through the wrapper's bypass. A table write presented in a later cycle replaces every kept
+value whose stored label equals the write address. The table write of the previous pixel is
+presented in the decision cycle itself, so the decision compares the three stored labels with its
+address. That write always writes the previous pixel's own label, which is the left label, so a
+matching neighbor takes the left label. Each above value is therefore ``T[s]`` as the table stands
+after every write for earlier pixels, with address semantics, whatever stalls fall between the
+pixels.
+
+The decision cycle holds the three address compares, the compares of the group candidates (the left
+label and the values of ``A`` and ``AL``) with the value of ``AR``, the priority select of the group
+label and the output multiplexer. The bins are compared one cycle earlier with a mask, as
+``((a ^ b) & (0xFFF << B)) == 0``. Synthesis at the slow corner gives the decision about 200 cells.
+
+Merger table
+~~~~~~~~~~~~
+
+The table holds 1,024 labels in 16-bit lanes, four to a 64-bit word, in the two 128x64 register
+files (16,384 bits). Label ``l`` is in macro ``l[9]``, word ``l[8:2]``, lane ``l[1:0]``, bits 9:0 of
+the lane. A write sets the lane's 16 bits through the write mask, with bits 15:10 zero. Each macro
+has one read and one write port. During a row the read port serves the lookups and the write port
+the pixel writes (``T[k] = j`` for a merge, ``T[n] = n`` for a new label). After the row both serve
+the resolution. With ``LIVE_REGIONS`` below 1,024 the upper labels are never used.
+
+Merge stack and resolution
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stack holds 1,536 entries of 21 bits in both 256x64 macros, three entries to a word. Entry ``e``
+of a word takes bits ``21e+20`` to ``21e``: bits 9:0 the merged label ``k``, bits 19:10 the kept
+label ``j``, bit 20 a flag that is set for a pushed entry and clear in the unused entries of the
+last word. Bit 63 is zero. Words 0 to 255 are in the first macro and 256 to 511 in the second.
+
+Pushes gather in a register and each full word is written in the next cycle, so a push can come
+every cycle. After the last pixel of the row the partial word is written. The row's merges are then
+popped from the top, one a cycle, from a buffer that reads two words ahead. For each entry ``(k,
+j)`` the table is read at ``j`` in one cycle and ``T[k]`` is written with the read lane in the next.
+The next entry's read falls on the edge of that write, and the wrapper passes the written lane to
+it. This is the bypass of Bailey and Johnston, *Single Pass Connected Components Analysis*, section
+3, so the pipeline gives exactly the sequential resolution.
+
+A row makes at most ``LIVE_REGIONS - 1`` = 1,023 merges, because every merge of a live label retires
+it, which leaves 513 entries of margin. Repeated merges of a label already merged away (the known
+limitation) can exceed that. Pushes beyond 1,536 are dropped and the check ``r4_stack_room`` fails.
+
+Label states
+~~~~~~~~~~~~
+
+Every label has two state bits instead of separate bitmaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - code
+     - enters on
+   * - free
+     - 00
+     - reset, the end of a frame, the turnover that releases it
+   * - live
+     - 01
+     - allocation
+   * - waiting, parity ``p``
+     - 1p
+     - a merge on a row of parity ``p``, or a close after a row of parity ``p``
+
+The turnover after row ``r`` frees every label waiting with the parity of row ``r-1``. A label
+merged away on row ``r`` or closed after row ``r`` therefore returns at the turnover after row
+``r+1``. A label merged away again on a later row moves to that row's parity. The decoded label of
+the decided pixel (the new label or the merged one) and the decoded closed label update the states,
+at 20 cells a label in synthesis. The turnover and clear controls are copied into one register for
+every 32 labels a cycle ahead, so that no single register drives all the labels.
+
+Whether a live label was seen on a row is not stored. Every pixel that takes a label adds itself to
+that label's region entry, kept labels and new labels included, so a live label was taken on row
+``r`` exactly when its entry's ``y_max`` is ``r`` or more. The closing scan reads that field.
+
+Label pool
+~~~~~~~~~~
+
+The free labels are enumerated in increasing order by ``dru_bitscan``. It keeps a summary bit for
+each group of 32 labels, isolates the lowest bit of the current group in a one-cycle loop, and loads
+the next non-empty group one group ahead. Two labels wait in a buffer ahead of the decision, so a
+new label can be taken every cycle. The scan starts at each turnover and is ready five cycles later,
+before the row credit is sent.
+
+No snapshot register is needed. Labels return only at turnovers, and a row takes new labels from the
+lowest up, so the free labels above the scan position are exactly the pool as it stood at the
+turnover. When the scan runs out, a pixel that needs a new label overflows.
+
+Closing scan
+~~~~~~~~~~~~
+
+The closing scan of row ``r`` runs while row ``r+1`` is decided. A second ``dru_bitscan`` walks the
+live labels in increasing order and the region table reads each entry. A label closes when its
+``y_max`` is below ``r``, or always after row ``H-1``. Its entry then goes to the descriptor buffer
+of two entries, and its state becomes waiting with the parity of row ``r``. The scan starts after
+the turnover of row ``r`` and after the region table has applied every operation of row ``r`` (a
+row-end marker travels with the last pixel's operation). The turnover after row ``r+1`` waits until
+every live label has been read.
+
+Labels that row ``r+1`` allocates ahead of the scan are read as well and stay live, so one scan
+reads at most ``LIVE_REGIONS`` entries. A label that closed after row ``r`` can be taken on row
+``r+1`` only through a stale one-level lookup. The scan then finds ``y_max`` = ``r+1`` and keeps the
+label live, where the sequential description closes it. The test cases contain no such event.
+
+Row end and turnover
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - cycles
+     - work
+   * - ``ROW``
+     - the row
+     - pixels, until the decision of the last pixel
+   * - ``FLUSH``, ``SETTLE``, ``POP``
+     - 3
+     - write the partial stack word, start the pops
+   * - ``RESOLVE``
+     - entries + 4
+     - resolution
+   * - ``TURN_WAIT``
+     - 1 or more
+     - wait for the closing scan of the previous row
+   * - ``TURN``, ``START``
+     - 2
+     - free the labels of the row before, start the pool and the closing scan
+   * - ``PRIME``
+     - 5
+     - wait for the pool, then send ``lab_row_credit``
+
+After row ``H-1`` the labeler runs the closing scan of every live label (``FEND_SCAN``), holds
+``fend_valid`` until ``fend_ready`` (``FEND``), frees every label (``CLEAR``), primes the pool and
+sends the credit for the next frame. After reset it primes the pool and sends no credit, because the
+input unit starts with one.
+
+From the last pixel slot of a row to the first slot of the next, pad slots included, a row with
+``N`` stacked merges stalls ``N + P_MED + 19`` cycles in simulation. With 1,023 merges and ``P_MED``
+= 10 that is 1,052 cycles, 248 within the bound of 1,300, and the line slot at ``W`` = 3,840 is
+4,892 cycles. The closing scan can lengthen the stall only when the row is shorter than the scan,
+which needs ``W`` below ``LIVE_REGIONS``, or when its descriptors cannot leave as fast as it reads.
+
+Region table
+~~~~~~~~~~~~
+
+.. list-table:: Region entry (128-bit word, label ``l`` in bank ``l mod 4`` at address ``l >> 2``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 22:0
+     - pixel count
+   * - 34:23
+     - ``x_min``
+   * - 46:35
+     - ``x_max``
+   * - 58:47
+     - ``y_min``
+   * - 70:59
+     - ``y_max``
+   * - 105:71
+     - sum of filtered 8.4 disparities
+   * - 127:106
+     - zero
+
+Each labeled pixel gives one operation: add the pixel to its label's entry, create the entry of a
+new label, and on a merge add the merged entry as it stands. A row-end marker travels with the last
+pixel of each row. The operations wait in a queue of 32 in decision order and pass three stages, one
+operation a cycle:
+
+* fetch: decide which entries must be read and read them,
+* gather: capture the read data, or an entry that leaves the registers in this cycle,
+* update: add the pixel and the merged entry in one cycle from registers.
+
+Three registers hold entries. S holds the label of the last update and V the one before it. W is a
+write buffer for the entry that V gives up. An operation reads a bank only for an entry that neither
+S, V nor W will hold when it reaches the update: its own label at the start of a run, and its merged
+label. An entry that leaves S, V or W between the fetch and the update is captured at the gather
+stage instead of read. A bank takes one access a cycle, given in this order:
+
+1. W's write when V gives up another entry in the same cycle (a forced drain),
+2. the fetch reads, the merged label first when both reads need one bank,
+3. W's write in any other cycle whose reads leave its bank free,
+4. a closing-scan read. The scan takes an entry held in S, V or W from the register.
+
+Region-table schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+One-pixel runs can need a read and a write of one bank in one cycle (design review R7). The schedule
+resolves that case with the write buffer, and its cost is bounded as follows.
+
+An operation leaves the fetch stage in one cycle, and the update stage applies one operation a
+cycle, unless one of three things holds, each of which costs one more cycle:
+
+1. the operation must read both its label and its merged label, and they lie in one bank,
+2. a read that it needs lies in the bank of a forced drain,
+3. its label is in W, W has not been written yet, and W is overwritten in this cycle.
+
+A forced drain needs two evictions in consecutive cycles. An eviction happens only at the update of
+an operation that starts a run on a label that S and V do not hold, or that takes a new label. Case
+3 also needs such evictions in consecutive cycles. In a row whose runs are all at least two pixels
+long, run starts are at least two operations apart, so W is written in the cycle after each eviction
+and neither case 2 nor case 3 can occur. Only merges then add cycles, and only when the merged label
+is not held in S, V or W. The stage therefore takes exactly one cycle an operation for any such row
+without merges, in any bank, and a row of ``W`` pixels never falls behind. A merge can cost a cycle
+when its merged entry must be read from the bank of its label's read, and a second one when that
+read keeps W from being written and a later eviction forces the drain, so each merge costs at most
+two cycles. Measured on the region table alone, runs of two or three pixels on labels of a single
+bank take 4,008 cycles for 4,001 operations.
+
+The queue hides a lag of up to 12 operations. Beyond that ``lab_hold`` stops the input unit, and the
+row's line slot grows by the held cycles. The hold register follows the queue count, so the input
+unit sees the hold two cycles after the push that makes 12. The pixels issued until then, at most
+``P_MED + 6`` = 16, still reach the queue. That is 28 of the 32 entries, so the queue never
+overflows and no operation is lost, for any content.
+
+The content that the schedule cannot hold to the line slot is named here and stays a listed miss.
+
+* Rows of one-pixel runs that cycle through five or more labels of one bank. Every operation then
+  evicts, and its read meets the forced drain of the entry five runs before it, in the same bank.
+  Each pixel takes two cycles: 4,001 such operations take 8,003 cycles. A row of 3,840 such pixels
+  needs about 7,700 cycles. With three or four labels in the cycle S, V and W hold them all, and
+  labels that follow in increasing order, as on stripes one pixel wide, lose nothing.
+* Rows with long stretches of merges whose merged label is not held in S, V or W and lies in the
+  bank of the kept label's read or of a forced drain, up to three cycles a merging pixel.
+
+In the content of the test cases the queue holds at most 1 operation on the street scene of the
+workload and on the directed merge and pool cases, 3 on the small case, and 14 on the random field
+of eight bins of the exhaustion case, which holds issue for 125 cycles in 8 rows. A random field
+3,840 pixels wide, one frame of eight bins and one of two, holds issue for 51 cycles in 12 rows.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - asserts
+   * - ``r1_one_merge``
+     - a merge joins ``AR`` with the group label, only when ``A`` is not connected, one a pixel,
+       and the merged label differs from the kept one
+   * - ``r3_label_live``
+     - a pixel that does not take a new label takes a live label. It fails on the known limitation
+       (R12), where the one-level lookup gives a label already merged away, and it reports each such
+       pixel
+   * - ``r4_stack_room``
+     - no push finds the stack full
+   * - ``r9_lookup_after_resolution``
+     - no above entry arrives outside the row state, so no lookup of a row starts before the
+       previous row's resolution has ended
+   * - ``region_queue_room``
+     - no region operation finds the queue full
+   * - ``pool_ahead``
+     - during a row the pool has a label ready unless it is exhausted
+   * - ``patch_is_left``
+     - the table write patched in the decision writes the left label
+
+The checks are immediate assertions in a clocked block, which both the simulator and Yosys read.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - merger table
+     - 1,024 x 16 bits
+     - one lane a label, four lanes to a word of the two 128x64 macros
+   * - merge stack
+     - 1,536 x 21 bits
+     - three entries to a word of the two 256x64 macros, 1,023 needed and 513 spare
+   * - label states
+     - 2 x ``LIVE_REGIONS`` registers
+     - free, live, waiting by parity
+   * - region queue
+     - 32 x 49 bits
+     - hold at 12, in flight at most ``P_MED + 6``
+   * - region registers S, V, W
+     - 3 x 116 bits
+     - two labels of the current runs and one write-back
+   * - descriptor buffer
+     - 2 x 116 bits
+     - one read in flight and one waiting descriptor
+   * - row-end stall
+     - ``N + P_MED + 19`` cycles
+     - 1,052 at 1,023 merges, 248 within 1,300
+
+Synthesis of the labeler alone at the slow corner gives 34,200 cells with 6,230 registers at
+``LIVE_REGIONS`` = 1,024, and about 25,800 cells at 512. The label states hold 2,048 of the
+registers and the region table 2,800, of which the queue holds 1,568. About 20 cells a label are the
+label states and the two scanners. The clock of 1,000 ps is met by the estimate of the layout, and
+the latest path is the region entry update.
+
+Output and descriptor crossing
+------------------------------
+
+The output unit keeps a pixel FIFO of 64 entries. It grants ``pix_credit``, the free entries not yet
+reserved, less a guard of six for the reservations that the input unit can make before the
+registered credit shows them, and the input unit starts a pixel pair only with two credits. The
+FIFO therefore never overflows, and the datapath never waits for it.
+
+Merge records wait in a record queue of 32 entries, which also holds the frame-end markers, so that
+a trailer stays behind its frame's records. The queue raises ``hold_issue`` when the queued records,
+half of the reserved pixels and a margin of eight reach 32, which leaves room for a record from
+every pixel still in flight. The labeler's ``lab_hold`` joins it at the top. The builder sends merge
+records first, then the waiting descriptor, then the trailer. It keeps the frame number, size,
+speckle size and error count of up to two frames, because the next header can be accepted before a
+frame's last descriptors leave.
+
+The descriptor FIFO holds 8 entries of 129 bits, with Gray pointers through two-stage ``dru_sync``
+chains. Each entry is written through its own clock gate. The ``m_desc_*`` register on ``clk_fab``
+is reset only by ``rst_fab_n``, so a beat already offered stays until it is accepted.
 
 Cycle budget
 ------------

@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup slack in mode ``func`` at the slow corner, with 5%
+derates and 30 ps of uncertainty; before the clock tree the clocks are ideal. Area is the design
+area that the placer reports, macros included. A record of each run that decided something
+follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - before 4eb6865 (first labeler draft, not committed)
+     - synthesis, 65,711 cells
+     -
+     -
+     -
+     -
+     -
+     - 23,740
+     - `001-sizing`_
+   * - P1
+     - before 4eb6865 (as S1)
+     - detailed placement
+     - -47.8
+     - -2,218.9
+     - -2.9
+     - 
+     - 
+     - 
+     - `002-first-placement`_
+   * - S2, S3, S4
+     - 4eb6865
+     - synthesis at ``LIVE_REGIONS`` 512, 768 and 1,024
+     -
+     -
+     -
+     -
+     -
+     - 20,877; 21,377; 21,929
+     - `001-sizing`_
+   * - P2
+     - 4eb6865
+     - detailed placement
+     - -117.7
+     - -155,306.8
+     -
+     -
+     -
+     - 23,578
+     - `002-first-placement`_
+
+.. _001-sizing: 001-sizing.rst
+.. _002-first-placement: 002-first-placement.rst
