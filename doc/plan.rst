@@ -833,10 +833,13 @@ Every label has two state bits instead of separate bitmaps.
 
 The turnover after row ``r`` frees every label waiting with the parity of row ``r-1``. A label
 merged away on row ``r`` or closed after row ``r`` therefore returns at the turnover after row
-``r+1``. A label merged away again on a later row moves to that row's parity. The decoded label of
-the decided pixel (the new label or the merged one) and the decoded closed label update the states,
-at 20 cells a label in synthesis. The turnover and clear controls are copied into one register for
-every 32 labels a cycle ahead, so that no single register drives all the labels.
+``r+1``. A label merged away again on a later row moves to that row's parity. The decoded label of the decided pixel (the new label or the merged one) and the closed label
+update the states, at 20 cells a label in synthesis. The turnover and clear controls are copied into
+one register for every 32 labels a cycle ahead, so that no single register drives all the labels.
+The close is registered as one bit for each group of 32 labels and a one-hot register of the label
+within its group, so it reaches the states one cycle after the scan reads the entry. A pixel that
+allocates or merges the same label in the cycle of the close cancels the close, because the pixel
+would take precedence if both arrived together.
 
 Whether a live label was seen on a row is not stored. Every pixel that takes a label adds itself to
 that label's region entry, kept labels and new labels included, so a live label was taken on row
@@ -1059,8 +1062,8 @@ Sizes
      - ``N + P_MED + 19`` cycles
      - 1,052 at 1,023 merges, 248 within 1,300
 
-Synthesis of the labeler alone at the slow corner gives 34,200 cells with 6,230 registers at
-``LIVE_REGIONS`` = 1,024, and about 25,800 cells at 512. The label states hold 2,048 of the
+Synthesis of the labeler alone at the slow corner gives 34,700 cells with 6,320 registers at
+``LIVE_REGIONS`` = 1,024, and about 26,600 cells at 512. The label states hold 2,048 of the
 registers and the region table 2,800, of which the queue holds 1,568. About 20 cells a label are the
 label states and the two scanners. The clock of 1,000 ps is met by the estimate of the layout, and
 the latest path is the region entry update.

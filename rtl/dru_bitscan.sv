@@ -38,6 +38,12 @@ module dru_bitscan #(
   logic [9:0]  fifo_label [2];
   logic [1:0]  fifo_count;
 
+  logic        cur_empty;
+  logic        cur_single;
+  logic        next_empty;
+  logic        next_single;
+
+  logic [31:0] below;
   logic [31:0] lowest;
   logic [31:0] rest;
   logic [4:0]  lowest_index;
@@ -46,9 +52,24 @@ module dru_bitscan #(
   logic        swap;
   logic        refill;
   logic [GROUPS-1:0] ahead;
+  logic [GROUPS-1:0] ahead_below;
+  logic [GROUPS-1:0] first;
   logic        found;
   logic [4:0]  found_group;
+  logic [31:0] found_bits;
   logic        room;
+
+  // Count the set bits of a group, saturating at 3
+  function automatic logic [1:0] count_sat(input logic [31:0] bits);
+    logic [1:0] count [64];
+    for (int i = 0; i < 32; i++) begin
+      count[32 + i] = {1'b0, bits[i]};
+    end
+    for (int n = 31; n >= 1; n--) begin
+      count[n] = ((count[2*n] + count[2*n+1]) > 3'd3) ? 2'd3 : 2'(count[2*n] + count[2*n+1]);
+    end
+    return count[1];
+  endfunction
 
   assign padded = {{(GROUPS*32-BITS){1'b0}}, vec};
 
@@ -63,10 +84,17 @@ module dru_bitscan #(
     summary_q <= summary;
   end
 
-  // Isolate the lowest bit of the current group
+  // Isolate the lowest bit of the current group. A bit lies above the
+  // lowest one when any lower bit is set, found by a prefix OR.
   always_comb begin
-    lowest = cur_bits & (~cur_bits + 32'd1);
-    rest = cur_bits & (cur_bits - 32'd1);
+    logic [31:0] prefix;
+    prefix = cur_bits;
+    for (int step = 1; step < 32; step = step * 2) begin
+      prefix = prefix | (prefix << step);
+    end
+    below = prefix << 1;
+    lowest = cur_bits & ~below;
+    rest = cur_bits & below;
     lowest_index = '0;
     for (int i = 0; i < 32; i++) begin
       if (lowest[i]) begin
@@ -75,24 +103,38 @@ module dru_bitscan #(
     end
   end
 
-  // Find the next group that holds a bit
+  // Find the next group that holds a bit, as a one-hot select
   always_comb begin
+    logic [GROUPS-1:0] prefix;
     for (int g = 0; g < GROUPS; g++) begin
       ahead[g] = summary_q[g] && (6'(g) >= search_base);
     end
-    found = 1'b0;
+    prefix = ahead;
+    for (int step = 1; step < GROUPS; step = step * 2) begin
+      prefix = prefix | (prefix << step);
+    end
+    ahead_below = prefix << 1;
+    first = ahead & ~ahead_below;
+    found = |ahead;
     found_group = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (ahead[g]) begin
-        found = 1'b1;
-        found_group = 5'(g);
+    found_bits = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (first[g]) begin
+        found_group = found_group | 5'(g);
       end
+      found_bits = found_bits | ({32{first[g]}} & padded[g*32 +: 32]);
     end
   end
 
+  // Flag an empty group and a group of at most one bit. The flags of the
+  // current group are kept in registers, so that its end is known early in
+  // the cycle.
+  assign next_empty = (next_bits == '0);
+  assign next_single = (count_sat(next_bits) <= 2'd1);
+
   assign room = (fifo_count < 2'd2) || take;
-  assign emit = (phase == RUN) && (cur_bits != '0) && room;
-  assign cur_last = (cur_bits == '0) || (emit && (rest == '0));
+  assign emit = (phase == RUN) && !cur_empty && room;
+  assign cur_last = cur_empty || (emit && cur_single);
   assign swap = (phase == RUN) && cur_last && next_ready;
   assign refill = (phase == RUN) && (!next_ready || swap) && !next_end;
 
@@ -107,12 +149,16 @@ module dru_bitscan #(
       next_bits <= '0;
       cur_group <= '0;
       cur_bits <= '0;
+      cur_empty <= 1'b1;
+      cur_single <= 1'b1;
     end else if (start) begin
       phase <= SETTLE;
       search_base <= '0;
       next_ready <= 1'b0;
       next_end <= 1'b0;
       cur_bits <= '0;
+      cur_empty <= 1'b1;
+      cur_single <= 1'b1;
     end else begin
       if (phase == SETTLE) begin
         phase <= RUN;
@@ -121,15 +167,19 @@ module dru_bitscan #(
       if (swap) begin
         cur_bits <= next_bits;
         cur_group <= next_group;
+        cur_empty <= next_empty;
+        cur_single <= next_single;
       end else if (emit) begin
         cur_bits <= rest;
+        cur_empty <= cur_single;
+        cur_single <= (count_sat(cur_bits) <= 2'd2);
       end
 
       if (refill) begin
         next_ready <= found;
         next_end <= !found;
         next_group <= found_group;
-        next_bits <= padded[found_group*32 +: 32];
+        next_bits <= found_bits;
         search_base <= 6'(found_group) + 6'd1;
       end else if (swap) begin
         next_ready <= 1'b0;
@@ -168,6 +218,6 @@ module dru_bitscan #(
   assign head_valid = (fifo_count != 2'd0);
   assign head = fifo_label[0];
   assign done = (phase == IDLE) ||
-                ((phase == RUN) && next_end && !next_ready && (cur_bits == '0) && (fifo_count == 2'd0));
+                ((phase == RUN) && next_end && !next_ready && cur_empty && (fifo_count == 2'd0));
 
 endmodule

@@ -201,12 +201,14 @@ module dru_labeler #(
   logic [LIVE_REGIONS-1:0] parity;
   logic [LIVE_REGIONS-1:0] live;
   logic [LIVE_REGIONS-1:0] pool_free;
+  logic [9:0]              event_label;
   logic [LIVE_REGIONS-1:0] event_hot;
   logic [LIVE_REGIONS-1:0] closed_hot;
   logic                    mark_live;
   logic                    mark_merged;
   logic                    close_valid;
   logic [9:0]              close_label;
+  logic                    close_kept;
   logic [11:0]             finishing_row;
   logic                    scan_parity;
   logic [11:0]             scan_row;
@@ -502,8 +504,7 @@ module dru_labeler #(
     resolve_lane <= {pop_kept[9], pop_kept[1:0]};
   end
 
-  // Decode the label that the decided pixel allocates or merges away, and
-  // the closed label
+  // Decode the label that the decided pixel allocates or merges away
   function automatic logic [LIVE_REGIONS-1:0] decode(input logic [9:0] value);
     logic [31:0] high;
     logic [31:0] low;
@@ -516,8 +517,8 @@ module dru_labeler #(
     return hot;
   endfunction
 
-  assign event_hot = decode(decided.merge ? decided.merged : decided.label);
-  assign closed_hot = decode(close_label);
+  assign event_label = decided.merge ? decided.merged : decided.label;
+  assign event_hot = decode(event_label);
 
   assign mark_live = decided.valid && decided.fresh;
   assign mark_merged = decided.valid && decided.merge;
@@ -536,12 +537,33 @@ module dru_labeler #(
   logic [GROUPS-1:0] group_clear;
   logic [GROUPS-1:0] group_release;
   logic [GROUPS-1:0] group_release_parity;
+  logic [GROUPS-1:0] group_close;
+  logic [31:0]       close_low;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       group_clear[g] <= !rst_n || (state == FEND && fend_ready);
       group_release[g] <= (state == TURN_WAIT) && closing_done && !scan_reading && !finishing_last_row;
       group_release_parity[g] <= !finishing_parity;
+    end
+  end
+
+  // Register the close by group of 32 labels, so that it reaches the states
+  // one cycle after the scan decides it. A pixel that allocates or merges
+  // the same label in the cycle of the close still takes precedence, as it
+  // would if both updated the states together.
+  assign close_kept = close_valid && !((mark_live || mark_merged) && (event_label == close_label));
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_close[g] <= rst_n && close_kept && (close_label[9:5] == 5'(g));
+    end
+    close_low <= 32'd1 << close_label[4:0];
+  end
+
+  always_comb begin
+    for (int i = 0; i < LIVE_REGIONS; i++) begin
+      closed_hot[i] = group_close[i / 32] && close_low[i % 32];
     end
   end
 
@@ -558,7 +580,7 @@ module dru_labeler #(
       end else if ((mark_live || mark_merged) && event_hot[i]) begin
         waiting[i] <= mark_merged;
         parity[i] <= !mark_merged || decided.row[0];
-      end else if (close_valid && closed_hot[i]) begin
+      end else if (closed_hot[i]) begin
         waiting[i] <= 1'b1;
         parity[i] <= scan_parity;
       end
@@ -751,7 +773,8 @@ module dru_labeler #(
       // The one-level lookup allows it (the specification's known limitation),
       // and the testbench compares every such label against the model.
       r12_stale_label: cover (decided.valid && decided.labeled && !decided.fresh &&
-                              !(!waiting[decided.label] && parity[decided.label]));
+                              (!(!waiting[decided.label] && parity[decided.label]) ||
+                               (group_close[decided.label[9:5]] && close_low[decided.label[4:0]])));
 
       r4_stack_room: assert (!(stack_push && stack_full));
 

@@ -109,12 +109,15 @@ module dru_regions #(
   logic    f_done;
   logic    f_read_l;
   logic    f_read_k;
+  logic [3:0] f_k_pick;
 
   logic    g_valid;
   gather_t g_op;
   logic [11:0] g_y;
   logic    g_l_returning;
   logic    g_k_returning;
+  logic [3:0] g_l_pick;
+  logic [3:0] g_k_pick;
   logic    g_k_have;
   source_t g_source;
   source_t g_k_source;
@@ -162,6 +165,9 @@ module dru_regions #(
   logic         u_pixel;
   entry_t       base_l;
   entry_t       base_k;
+  entry_t       l_read;
+  entry_t       k_read;
+  entry_t       f_k_read;
   entry_t       updated;
 
   logic         t1_s_valid;
@@ -198,8 +204,12 @@ module dru_regions #(
   logic         scan_returning;
   logic         scan_cached;
   logic [9:0]   scan_label_q;
-  logic [1:0]   scan_bank_q;
+  logic [3:0]   scan_pick;
+  logic [3:0]   scan_pick_ymax;
+  logic         scan_cached_ymax;
   entry_t       scan_data;
+  entry_t       scan_read;
+  logic [11:0]  scan_ymax;
 
   logic [9:0]   desc_fifo_label [2];
   entry_t       desc_fifo_entry [2];
@@ -409,14 +419,14 @@ module dru_regions #(
     u_source <= g_source;
     u_k_source <= g_k_source;
     if (g_l_returning) begin
-      u_l_data <= bank_entry[g_op.label[1:0]];
+      u_l_data <= l_read;
     end else if (g_l_from_v) begin
       u_l_data <= v_data;
     end else if (g_l_from_w) begin
       u_l_data <= w_data;
     end
     if (g_k_returning) begin
-      u_k_data <= bank_entry[g_op.merged[1:0]];
+      u_k_data <= k_read;
     end else if (g_k_have) begin
       u_k_data <= f_k_data;
     end else if (g_k_from_v) begin
@@ -487,11 +497,14 @@ module dru_regions #(
       f_k_returning <= 1'b0;
       g_l_returning <= 1'b0;
       g_k_returning <= 1'b0;
+      g_l_pick <= '0;
+      g_k_pick <= '0;
+      f_k_pick <= '0;
       g_k_have <= 1'b0;
       row_y <= '0;
     end else begin
       if (f_k_returning) begin
-        f_k_data <= bank_entry[f_op.merged[1:0]];
+        f_k_data <= f_k_read;
       end
 
       g_valid <= f_valid && f_done;
@@ -507,6 +520,10 @@ module dru_regions #(
         g_y <= row_y;
         g_l_returning <= f_read_l;
         g_k_returning <= f_read_k;
+        for (int b = 0; b < 4; b++) begin
+          g_l_pick[b] <= f_read_l && (bank_l == 2'(b));
+          g_k_pick[b] <= f_read_k && (bank_k == 2'(b));
+        end
         g_k_have <= f_k_have || f_k_returning;
         if (f_op.row_end) begin
           row_y <= f_op.frame_end ? 12'd0 : row_y + 12'd1;
@@ -518,11 +535,15 @@ module dru_regions #(
         f_op <= queue[queue_read];
         f_k_have <= 1'b0;
         f_k_returning <= 1'b0;
+        f_k_pick <= '0;
       end else if (f_valid && f_done) begin
         f_valid <= 1'b0;
       end else begin
         f_k_have <= f_k_have || f_k_returning;
         f_k_returning <= f_read_k;
+        for (int b = 0; b < 4; b++) begin
+          f_k_pick[b] <= f_read_k && (bank_k == 2'(b));
+        end
       end
     end
   end
@@ -557,10 +578,16 @@ module dru_regions #(
     end else begin
       scan_returning <= scan_take;
     end
+    // Keep a second copy of the source selects for the y_max compare, which
+    // decides the close, apart from the wide descriptor select.
     if (scan_take) begin
       scan_label_q <= scan_label;
-      scan_bank_q <= scan_label[1:0];
       scan_cached <= scan_hit_s || scan_hit_v || scan_hit_w;
+      scan_cached_ymax <= scan_hit_s || scan_hit_v || scan_hit_w;
+      for (int b = 0; b < 4; b++) begin
+        scan_pick[b] <= !(scan_hit_s || scan_hit_v || scan_hit_w) && (scan_label[1:0] == 2'(b));
+        scan_pick_ymax[b] <= !(scan_hit_s || scan_hit_v || scan_hit_w) && (scan_label[1:0] == 2'(b));
+      end
       if (scan_hit_s) begin
         scan_data <= s_data;
       end else if (scan_hit_v) begin
@@ -602,10 +629,27 @@ module dru_regions #(
     assign bank_entry[b] = bank_rdata[b][105:0];
   end
 
+  // Select the returned entries by one-hot bank registers loaded with the
+  // read, so that no select has to fan out across the banks late in the cycle
+  always_comb begin
+    l_read = '0;
+    k_read = '0;
+    f_k_read = '0;
+    scan_read = '0;
+    scan_ymax = scan_cached_ymax ? scan_data.ymax : 12'd0;
+    for (int b = 0; b < 4; b++) begin
+      l_read = l_read | ({$bits(entry_t){g_l_pick[b]}} & bank_entry[b]);
+      k_read = k_read | ({$bits(entry_t){g_k_pick[b]}} & bank_entry[b]);
+      f_k_read = f_k_read | ({$bits(entry_t){f_k_pick[b]}} & bank_entry[b]);
+      scan_read = scan_read | ({$bits(entry_t){scan_pick[b]}} & bank_entry[b]);
+      scan_ymax = scan_ymax | ({12{scan_pick_ymax[b]}} & bank_entry[b].ymax);
+    end
+  end
+
   // A scanned label closes when no pixel of the ended row added to it
   assign desc_push_label = scan_label_q;
-  assign desc_push_entry = scan_cached ? scan_data : bank_entry[scan_bank_q];
-  assign desc_push = scan_returning && (scan_all || (desc_push_entry.ymax < scan_row));
+  assign desc_push_entry = scan_cached ? scan_data : scan_read;
+  assign desc_push = scan_returning && (scan_all || (scan_ymax < scan_row));
   assign close_valid = desc_push;
   assign close_label = scan_label_q;
 
