@@ -60,5 +60,17 @@ follows the table.
      - 23,578
      - `002-first-placement`_
 
+   * - P3
+     - 568b0e3
+     - detailed placement, 50,397 cells
+     - +49.5
+     - 0
+     - +59.0 (ideal clocks)
+     -
+     -
+     - 23,569
+     - `003-labeler-paths`_
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
+.. _003-labeler-paths: 003-labeler-paths.rst
