@@ -1088,6 +1088,76 @@ The descriptor FIFO holds 8 entries of 129 bits, with Gray pointers through two-
 chains. Each entry is written through its own clock gate. The ``m_desc_*`` register on ``clk_fab``
 is reset only by ``rst_fab_n``, so a beat already offered stays until it is accepted.
 
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, taller than it is wide, with the long west edge for the
+streams. The core is sized from the synthesized netlist at 52% utilization of cells and macros:
+run S4 (``LIVE_REGIONS`` = 1,024) gave 7,561.7 um2 of cells and 14,592.2 um2 of macros, so the
+core is 168.53 x 252.99 um. A margin of 6.48 um at the west and east edges and 9.72 um at the
+north and south edges holds the supply ring and keeps the die at 1.5:1. The pipeline runs as a U
+through the die: the inputs enter at the south half of the west edge, the datapath and line buffer
+lie south and east, the labeler and region table north, and the outputs leave at the north half
+of the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west strip, 35 um
+     - stream pins, skid buffers, join, pixel FIFO, descriptor FIFO; no macros
+   * - south and center
+     - fitter, left-right check with the right window (64x64, flush with the south edge midway
+       between the west strip and the line banks), median
+   * - east, south edge
+     - the two 2048x39 line-buffer banks as a facing pair, the west one mirrored, with a 24 um
+       channel between them for the line-buffer control and the labeler's window
+   * - north band
+     - the four 256x128 region-table banks as two facing pairs with 10 um channels, flipped to
+       bring their address and control pins down to the region accumulator below the band
+   * - north-east corner
+     - the two 256x64 merge-stack banks and, across a 10 um channel, the two 128x64 merger-table
+       banks, all flipped to face the labeler
+
+The kit's memories have their pins on one long edge on M4, so each macro's orientation follows from
+the logic that it serves. Every macro stands on the placement grid with a halo of 2.16 um, and the
+rows under the halo and in channels narrower than 14 um are removed. Placement blockages keep cells
+off the north band's channels, which carry routing only.
+
+Pins
+~~~~
+
+The stream pins sit on the west edge in the stereo engine's order, inputs in the south half and
+outputs in the north half, each group spread evenly along its half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, from the south or west
+     - pins in order
+   * - west, south half
+     - ``s_right_tvalid``, ``s_right_tready``, ``s_right_tlast``, ``s_right_tdata[0]`` to ``[15]``,
+       ``s_left_tvalid``, ``s_left_tready``, ``s_left_tlast``, ``s_left_tuser``,
+       ``s_left_tdata[0]`` to ``[63]``
+   * - west, north half
+     - ``m_pix_tdata[0]`` to ``[31]``, ``m_pix_tvalid``, ``m_pix_tready``, ``m_pix_tlast``,
+       ``m_pix_tuser``, ``m_desc_tdata[0]`` to ``[127]``, ``m_desc_tvalid``, ``m_desc_tready``,
+       ``m_desc_tlast``
+   * - south, west of the right window
+     - ``clk_fab``, ``rst_fab_n``, ``scan_in[15]``, ``scan_out[15]``, ``test_mode``, ``scan_en``,
+       ``rst_pix_n``, ``clk_pix``, ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7. The grid has rails on M1 and M2 along the rows, M9 straps in VDD and VSS
+pairs 6 um apart at a 15 um pitch, and a ring of M8 and M9 in the die margin. Via stacks join the
+M2 rails to every M9 strap that crosses them. M8 straps run only across the macros, where via
+stacks join the macros' M4 supply pins to the M9 straps overhead. M8 stays out of the rows, because
+a strap parallel to the rails would cut the rails under it off from M9. The strap offset puts a
+pair over each register file, so that an 8.36 um macro reaches both nets.
+
 Cycle budget
 ------------
 
