@@ -37,7 +37,8 @@ module dru_desc_cdc (
   logic               rd_load;
 
   logic [128:0]       entry [DEPTH];
-  logic [128:0]       out_word;
+  logic [127:0]       out_word;
+  logic               out_last;
   logic               out_valid;
 
   // Write side, clk_pix
@@ -133,12 +134,22 @@ module dru_desc_cdc (
   // load the oldest entry
   always_ff @(posedge clk_fab) begin
     if (rd_load) begin
-      out_word <= entry[rd_bin[ADDR_BITS-1:0]];
+      out_word <= entry[rd_bin[ADDR_BITS-1:0]][127:0];
+    end
+  end
+
+  // Clear tlast with the output register, so that it is never unknown after
+  // rst_fab_n.
+  always_ff @(posedge clk_fab) begin
+    if (!rst_out_n) begin
+      out_last <= 1'b0;
+    end else if (rd_load) begin
+      out_last <= entry[rd_bin[ADDR_BITS-1:0]][128];
     end
   end
 
   assign m_desc_tvalid = out_valid & rst_out_n;
-  assign m_desc_tdata = out_word[127:0];
-  assign m_desc_tlast = out_word[128];
+  assign m_desc_tdata = out_word;
+  assign m_desc_tlast = out_last;
 
 endmodule

@@ -79,7 +79,8 @@ module dru_output (
   logic [7:0]                pix_committed;
   logic                      pix_pop;
   logic                      out_valid;
-  logic [PIXEL_BITS-1:0]     out_word;
+  logic [25:0]               out_word;
+  logic [1:0]                out_marks;
 
   // register the incoming pixel
   always_ff @(posedge clk) begin
@@ -159,14 +160,24 @@ module dru_output (
 
   always_ff @(posedge clk) begin
     if (pix_pop) begin
-      out_word <= pix_entry[pix_rd_ptr];
+      out_word <= pix_entry[pix_rd_ptr][25:0];
+    end
+  end
+
+  // Clear the frame and row marks in reset, so that no control output is
+  // unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_marks <= 2'b00;
+    end else if (pix_pop) begin
+      out_marks <= pix_entry[pix_rd_ptr][27:26];
     end
   end
 
   assign m_pix_tvalid = out_valid & rst_n;
-  assign m_pix_tdata = {6'b000000, out_word[25:0]};
-  assign m_pix_tuser = out_word[26];
-  assign m_pix_tlast = out_word[27];
+  assign m_pix_tdata = {6'b000000, out_word};
+  assign m_pix_tuser = out_marks[0];
+  assign m_pix_tlast = out_marks[1];
 
   // Overflow count
 
