@@ -13,6 +13,15 @@ PNR_CMD = $(PNR_TOOL) -exit
 PICTURE_TOOL ?= openroad
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
 
+# GDS: KLayout merges the kit's cell layouts into the final DEF with the
+# stock flow's script and the platform's layer map. The SRAM models have no
+# layout, so their cells may stay empty.
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+GDS_TOOL ?= klayout
+GDS_TECH_CMD = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt
+GDS_CMD = GDS_ALLOW_EMPTY='fake.*' $(GDS_TOOL) -zz -r $(FLOW_HOME)/util/def2stream.py
+
 # Versions for tools/README.rst
 tool-versions:
 	@$(SYNTH_TOOL) --version
@@ -21,3 +30,11 @@ tool-versions:
 	@eqcheck --version
 	@poppy --version
 .PHONY: tool-versions
+
+# Equivalence check of the placed netlist
+include tools/equiv.mk
+
+# Gate-level simulation for the own checks: poppy runs a netlist in four
+# states from an unknown start, with the cells' timing left out
+SIM_TOOL ?= poppy
+GATE_SIM_CMD = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS)
