@@ -50,7 +50,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 # Floorplan, taps, power grid and scan flops
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).odb
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN).v flow/load.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
-		constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
+		flow/checks.tcl constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
 	$(call stamp,$(SETUP_DIR)/views.sha256,flow|floorplan|pdn)
 $(FLOORPLAN_DIR)/$(DESIGN).odb: $(FLOORPLAN_DIR)/inputs.sha256
 	NETLIST=$(SYNTH_DIR)/$(DESIGN).v STAGE_DIR=$(FLOORPLAN_DIR) \
@@ -59,7 +59,7 @@ $(FLOORPLAN_DIR)/$(DESIGN).odb: $(FLOORPLAN_DIR)/inputs.sha256
 
 # Global placement, design repair and detailed placement
 place: $(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).png
-$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(DESIGN).odb flow/load.tcl flow/place.tcl \
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(DESIGN).odb flow/load.tcl flow/place.tcl flow/checks.tcl \
 		constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
 	$(call stamp,$(SETUP_DIR)/views.sha256,flow|place)
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
@@ -78,7 +78,173 @@ check: $(PLACE_DIR)/$(DESIGN).odb
 	$(PYTHON) flow/check_floorplan.py --setup $(SETUP_DIR)/setup.json --config flow/config.tcl \
 		--def $(PLACE_DIR)/$(DESIGN).def --floorplan-log $(FLOORPLAN_DIR)/floorplan.log
 
-ci: place check
+# Equivalence of the placed netlist with the RTL
+.PHONY: equiv early
+equiv: $(PLACE_DIR)/$(DESIGN).odb
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_INPUTS)
+	$(EQUIV_REF_CMD) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	$(EQUIV_NETLIST_CMD)
+	$(EQUIV_HINTS_CMD)
+	$(EQUIV_JOB_CMD)
+	$(EQUIV_CMD) > $(EQUIV_DIR)/equiv.log 2>&1 || { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
+	@grep -h 'Verdict:' $(EQUIV_DIR)/equiv.log
+
+# Constraints and taps of the placed design, judged before the clock tree
+CI_SIGNOFF_DIR ?= build/signoff
+EARLY_THREADS ?= 4
+early: $(PLACE_DIR)/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def -j $(EARLY_THREADS) \
+		--out $(CI_SIGNOFF_DIR)/ci-early | tee $(BUILD_DIR)/early.log
+	@grep -q '^SIGNOFF PARTIAL' $(BUILD_DIR)/early.log
+
+# Continuous integration
+# Every step runs in turn and the first failure stops the run, unless
+# signoff/pending lists the step's name. The flow is held to 4 threads, so
+# that the whole run takes about 20 minutes.
+FUNCTION_THREADS ?= 8
+CI_MAKE = $(MAKE) --no-print-directory THREADS=4
+ci:
+	@bash flow/ci.sh \
+		function "signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(FUNCTION_THREADS) --out $(CI_SIGNOFF_DIR)/ci-function" \
+		model "$(PYTHON) model/test_model.py" \
+		flow "$(CI_MAKE) place" \
+		equiv "$(CI_MAKE) equiv" \
+		early "$(CI_MAKE) early" \
+		check "$(CI_MAKE) check"
+
+# Clock tree, routing and final layout
+CTS_DIR := $(BUILD_DIR)/cts
+ROUTE_DIR := $(BUILD_DIR)/route
+FINAL_DIR := $(BUILD_DIR)/final
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+ROUTE_THREADS ?= 8
+SIGNOFF_THREADS ?= 8
+export ROUTE_THREADS
+.PHONY: cts route final signoff
+
+# Scan chains, clock trees and timing repair
+cts: $(CTS_DIR)/$(DESIGN).odb
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN).odb flow/load.tcl flow/cts.tcl flow/scan_stitch.tcl \
+		constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
+	$(call stamp,$(SETUP_DIR)/views.sha256,flow|scan|cts)
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256
+	DATABASE=$(PLACE_DIR)/$(DESIGN).odb STAGE_DIR=$(CTS_DIR) \
+		$(PNR_CMD) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E '^cts: (WNS|.* mean latency)' $(CTS_DIR)/cts.log
+
+# Global routing, repair on the global routes, fill and detailed routing
+route: $(ROUTE_DIR)/$(DESIGN).odb
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).odb flow/load.tcl flow/route.tcl \
+		constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
+	$(call stamp,$(SETUP_DIR)/views.sha256,flow|cts|route|groute|droute)
+$(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
+	DATABASE=$(CTS_DIR)/$(DESIGN).odb STAGE_DIR=$(ROUTE_DIR) \
+		$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -E '^route: (global route WNS|after repair|detailed route done)|GRT-9010|GRT-9011' $(ROUTE_DIR)/route.log
+
+# Final DEF, netlist, GDS and picture
+final: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb flow/load.tcl flow/final.tcl \
+		constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
+	$(call stamp,$(SETUP_DIR)/views.sha256,flow|droute)
+$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha256
+	DATABASE=$(ROUTE_DIR)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) \
+		$(PNR_CMD) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+	@grep -E '^final: extracted' $(FINAL_DIR)/final.log
+
+# The technology file names the LEF views from the DEF's folder, so that
+# KLayout finds them when it reads the DEF
+GDS_LEFS = $(SETUP_DIR)/lef/asap7_tech.lef $(filter-out %/asap7_tech.lef,$(sort $(wildcard $(SETUP_DIR)/lef/*.lef)))
+$(FINAL_DIR)/klayout.lyt: $(FINAL_DIR)/$(DESIGN).def
+	$(GDS_TECH_CMD) --output $@ --lef-files $(GDS_LEFS) --reference-dir $(FINAL_DIR)
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/klayout.lyt
+	$(GDS_CMD) -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
+		-rd in_files="$(sort $(wildcard $(SETUP_DIR)/gds/*.gds))" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(FINAL_DIR)/klayout.lyt -rd out_file=$@ > $(FINAL_DIR)/gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING.*ignored' $(FINAL_DIR)/gds.log || true
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ \
+		$(PICTURE_CMD) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# Sign-off of the final layout
+signoff: $(FINAL_DIR)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)
 
 clean:
 	rm -rf $(SETUP_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR)
+
+# Own checks
+# Each reads what the stages have left and fails when a file is missing. No
+# stage output is a prerequisite, so that a check never starts a stage. The
+# routed checks extract the route stage's layout into CHECK_DIR each time.
+CHECK_DIR ?= $(BUILD_DIR)/checks
+KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(CHECK_DIR)/cells.v
+MACRO_MODELS := $(sort $(wildcard models/*.v))
+SCAN_STAGE ?= final
+SCAN_NETLIST ?= $(if $(filter final,$(SCAN_STAGE)),$(FINAL_DIR)/$(DESIGN).v,$(CHECK_DIR)/$(SCAN_STAGE).v)
+SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.tsv
+RESET_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+VT_DESIGN ?= $(FINAL_DIR)/$(DESIGN).def
+UTIL_DEF ?= $(PLACE_DIR)/$(DESIGN).def
+ROUTED_DB ?= $(ROUTE_DIR)/$(DESIGN).odb
+ROUTED_DEF ?= $(ROUTE_DIR)/$(DESIGN).def
+EXTRACTED_SPEF := $(CHECK_DIR)/$(DESIGN).spef
+EXTRACTED_SLACK := $(CHECK_DIR)/extracted_slack.txt
+.PHONY: check-scan check-reset check-vt check-rc check-gr check-stages check-util check-extracted
+
+# Cell models of every threshold flavour, for gate-level simulation
+$(CELL_MODELS): flow/cell_models.py
+	$(PYTHON) flow/cell_models.py $(KIT_MODELS) $@
+
+# Parasitics of the routed layout, and the slack that they give
+check-extracted:
+	@test -f $(ROUTED_DB) || { echo "extract: FAIL missing $(ROUTED_DB)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	DATABASE=$(ROUTED_DB) SPEF=$(EXTRACTED_SPEF) $(PNR_CMD) flow/extract.tcl > $(CHECK_DIR)/extract.log 2>&1 \
+		|| { rm -f $(EXTRACTED_SPEF); tail -5 $(CHECK_DIR)/extract.log; echo "extract: FAIL no parasitics from $(ROUTED_DB), see $(CHECK_DIR)/extract.log"; exit 1; }
+	DATABASE=$(ROUTED_DB) SPEF=$(EXTRACTED_SPEF) SLACK_OUT=$(EXTRACTED_SLACK) $(PNR_CMD) flow/time_spef.tcl \
+		> $(CHECK_DIR)/time_spef.log 2>&1 || { rm -f $(EXTRACTED_SLACK); tail -5 $(CHECK_DIR)/time_spef.log; echo "time spef: FAIL see $(CHECK_DIR)/time_spef.log"; exit 1; }
+	@grep -E '^time spef: extracted' $(CHECK_DIR)/time_spef.log
+
+# Scan shift through all 16 chains of the stitched netlist
+# SCAN_STAGE=cts first writes the netlist of that stage's database.
+check-scan: $(CELL_MODELS)
+ifneq ($(SCAN_STAGE),final)
+	@test -f $(BUILD_DIR)/$(SCAN_STAGE)/$(DESIGN).odb || { echo "check-scan: FAIL missing $(BUILD_DIR)/$(SCAN_STAGE)/$(DESIGN).odb"; exit 1; }
+	DATABASE=$(BUILD_DIR)/$(SCAN_STAGE)/$(DESIGN).odb NETLIST_OUT=$(SCAN_NETLIST) $(PNR_CMD) flow/stage_netlist.tcl \
+		> $(CHECK_DIR)/$(SCAN_STAGE)_netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/$(SCAN_STAGE)_netlist.log; exit 1; }
+endif
+	$(PYTHON) flow/check_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) \
+		--macros $(MACRO_MODELS) --work $(CHECK_DIR)/scan --simulator "$(GATE_SIM_CMD)"
+
+# Control outputs after each reset, from an unknown state
+check-reset: $(CELL_MODELS)
+	$(PYTHON) flow/check_reset.py --netlist $(RESET_NETLIST) --cells $(CELL_MODELS) \
+		--macros $(MACRO_MODELS) --work $(CHECK_DIR)/reset --simulator "$(GATE_SIM_CMD)"
+
+# SLVT share of the cells
+check-vt:
+	$(PYTHON) flow/check_vt.py $(VT_DESIGN) --setup $(SETUP_DIR)/setup.json
+
+# Layer capacitance of the wire estimate against extraction
+check-rc: check-extracted
+	$(PYTHON) flow/check_rc.py --def $(ROUTED_DEF) --spef $(EXTRACTED_SPEF) --setup $(SETUP_DIR)/setup.json \
+		--fitted $(CHECK_DIR)/fitted_rc.tcl
+
+# Setup slack at global route against extraction
+check-gr: check-extracted
+	$(PYTHON) flow/check_gr.py --groute $(ROUTE_DIR)/global_route_slack.txt --extracted $(EXTRACTED_SLACK)
+
+# Stage margins against the slack that each next stage loses
+check-stages: check-extracted
+	$(PYTHON) flow/check_stages.py --config flow/config.tcl --synth $(SYNTH_DIR)/results.rpt \
+		--place $(PLACE_DIR)/place.log --cts $(CTS_DIR)/cts.log --groute $(ROUTE_DIR)/global_route_slack.txt \
+		--extracted $(EXTRACTED_SLACK) --out $(ROUTE_DIR)/slack_by_stage.rst
+
+# Utilization of the core at the start and after placement
+check-util:
+	$(PYTHON) flow/check_util.py --def $(UTIL_DEF) --netlist $(SYNTH_DIR)/$(DESIGN).v \
+		--setup $(SETUP_DIR)/setup.json --config flow/config.tcl

@@ -1,11 +1,12 @@
 # Placement of dru
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 
 # Read the floorplan
 read_corner_libraries $place(corner)
 read_db $::env(DATABASE)
-read_sdc $::env(SDC)
+read_sdc_strictly place $::env(SDC)
 bar_cells
 set_wires
 puts "place: floorplan read, [llength [get_cells *]] cells"
@@ -39,6 +40,11 @@ report_worst_slack -max
 report_worst_slack -min
 puts [format "place: WNS %.1f ps, TNS %.1f ps, stage margin %d ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $place(setup_margin)]
+
+# Stop on gaps in the constraints, illegal macros and open supply pins
+check_constraints place
+check_macros place
+check_supplies place
 
 # Save the stage
 write_db $out/$flow(design).odb
