@@ -96,6 +96,6 @@ set_false_path -hold -from [get_cells {u_desc_cdc.rd_gray*}] -to [get_cells {u_d
 # An entry is written at least two clk_fab edges before its write pointer has
 # passed the synchronizer, so the read register sees it settled. Bound the path
 # to one pixel clock period to keep that order.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_desc_cdc.g_entry*word*}] -to [get_cells {u_desc_cdc.out_word*}]
+set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_desc_cdc.g_entry*word*}] -to [get_cells {u_desc_cdc.out_word* u_desc_cdc.out_last*}]
 # Entries have no hold relation to clk_fab.
-set_false_path -hold -from [get_cells {u_desc_cdc.g_entry*word*}] -to [get_cells {u_desc_cdc.out_word*}]
+set_false_path -hold -from [get_cells {u_desc_cdc.g_entry*word*}] -to [get_cells {u_desc_cdc.out_word* u_desc_cdc.out_last*}]

@@ -21,6 +21,9 @@ set floorplan(west_strip) 35.0
 set floorplan(halo) 2.16
 set floorplan(linebuf_channel) 24.0
 set floorplan(region_channel) 10.0
+# Keep the two region pairs apart by two halos. Backs that almost abut (20 nm)
+# leave the router spacing markers between their obstructions.
+set floorplan(region_pair_gap) 4.32
 set floorplan(stack_channel) 10.0
 set floorplan(tap_distance) 25.0
 
@@ -45,12 +48,35 @@ set place(setup_margin) 50
 set place(density) 0.62
 set place(corner) slow
 
+# Scan chains
+# Fifteen chains shift on clk_pix and one on clk_fab, taking scan_in and
+# scan_out 0 to 14 and 15 in this order.
+set scan(chains) {clk_pix 15 clk_fab 1}
+
 # Clock tree
 # Keep 30 ps after the tree, because routed wires detour and global routing
 # estimates setup within 25 ps of extraction.
 set cts(setup_margin) 30
 set cts(hold_margin) 10
 
+# Clock tree build
+# Bound the skew at 30 ps, because sign-off wants the registers on port
+# paths within 30 ps of the mean arrival. Clock wires are estimated as M5:
+# the routed tree spreads over M2 to M7 at about 1.4 times M5's resistance,
+# where the kit's clock value is 2.7 times.
+set cts(max_skew) 30
+set cts(wire_layer) M5
+
 # Routing
 # Routing ends at sign-off, so no setup margin is left.
 set route(setup_margin) 0
+
+# Global routing
+# Keep a quarter of each signal layer's capacity for the detailed router, as
+# the kit's platform does.
+set groute(adjustment) 0.25
+
+# Detailed routing
+# Fill every row with the kit's decap and filler cells, down to one site.
+# A gap takes the threshold flavour of its neighbours, so all three are named.
+set droute(fill_cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

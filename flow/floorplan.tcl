@@ -1,6 +1,7 @@
 # Floorplan of dru
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 puts "floorplan: reading the netlist"
 
 # Read the design
@@ -118,7 +119,7 @@ foreach {west east} $region_banks {
     place_macro -macro_name $west -location [list [grid_x $pair_x] [grid_y $band_y]] -orientation R180
     set east_x [expr {$pair_x + $region_width + $floorplan(region_channel)}]
     place_macro -macro_name $east -location [list [grid_x $east_x] [grid_y $band_y]] -orientation MX
-    set pair_x [expr {$east_x + $region_width}]
+    set pair_x [expr {$east_x + $region_width + $floorplan(region_pair_gap)}]
 }
 
 # Merge stack and merger table
@@ -171,7 +172,7 @@ proc block_area {x1 y1 x2 y2} {
 set pair_x $floorplan(west_strip)
 foreach {west east} $region_banks {
     block_area [expr {$pair_x + $region_width}] $band_y [expr {$pair_x + $region_width + $floorplan(region_channel)}] $core_height
-    set pair_x [expr {$pair_x + 2 * $region_width + $floorplan(region_channel)}]
+    set pair_x [expr {$pair_x + 2 * $region_width + $floorplan(region_channel) + $floorplan(region_pair_gap)}]
 }
 block_area [expr {$merger_x + $merger_width}] [expr {$core_height - 2 * $merger_height - $floorplan(halo)}] $stack_x $core_height
 
@@ -218,7 +219,7 @@ puts "floorplan: [llength $west_inputs] inputs and [llength $west_outputs] outpu
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Read the constraints on the scan netlist
-read_sdc $::env(SDC)
+read_sdc_strictly floorplan $::env(SDC)
 
 # Taps
 # Cut the rows within the halo of every macro, and drop row pieces under
@@ -228,6 +229,11 @@ tapcell -distance $floorplan(tap_distance) -tapcell_master $setup(tap_cell) -end
 
 # Power grid
 source [file join [file dirname [info script]] pdn.tcl]
+
+# Stop on gaps in the constraints, illegal macros and open supply pins
+check_constraints floorplan
+check_macros floorplan
+check_supplies floorplan -floorplanning
 
 # Save the stage
 write_db $out/$flow(design).odb

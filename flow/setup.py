@@ -82,6 +82,39 @@ def copy_plain(source, target):
     return target
 
 
+def trim_supply_strips(path, x_from, x_to):
+    """Narrow the M4 supply strips of a macro LEF copy to x_from..x_to um.
+
+    The 128x64 register file's VDD and VSS strips start 24 nm behind its
+    signal pins, outside the M4 obstruction, so that no wire reaches a pin in
+    line with a strip without breaking M4 spacing (552 router violations on the
+    first full route). The 64x64 register file draws the same strips from
+    0.096 to 8.264 um. The copy keeps a part of each strip, so every supply
+    connection stays on the kit's own pin.
+    """
+    with open(path) as f:
+        lines = f.readlines()
+    supply = False
+    trimmed = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            supply = words[1] in ("VDD", "VSS")
+        elif words[:1] == ["OBS"] or (words[:1] == ["END"] and len(words) == 2):
+            supply = False
+        elif supply and words[:1] == ["RECT"] and len(words) == 6:
+            x1, y1, x2, y2 = (float(w) for w in words[1:5])
+            if x1 < x_from or x2 > x_to:
+                lines[index] = line[:len(line) - len(line.lstrip())] + \
+                    f"RECT {max(x1, x_from):.3f} {y1:.3f} {min(x2, x_to):.3f} {y2:.3f} ;\n"
+                trimmed += 1
+    if not trimmed:
+        sys.exit(f"setup: no supply strip to narrow in {path}")
+    with open(path, "w") as f:
+        f.writelines(lines)
+    log(f"{os.path.basename(path)}: {trimmed} supply strips narrowed to {x_from} to {x_to} um")
+
+
 def kit_file(*parts):
     path = os.path.join(KIT, *parts)
     if not os.path.isfile(path):
@@ -155,6 +188,7 @@ def main():
     cell_lefs = [copy_plain(kit_file("lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef"),
                             os.path.join(out, "lef", f"asap7sc7p5t_28_{vt}.lef")) for vt in VT_REPAIR]
     macro_lefs = [copy_plain(kit_file("lef", f"{m}.lef"), os.path.join(out, "lef", f"{m}.lef")) for m in MACROS]
+    trim_supply_strips(os.path.join(out, "lef", "fakeregfile_128x64.lef"), 0.096, 8.264)
     gds = [copy_plain(kit_file("gds", f"asap7sc7p5t_28_{vt}_220121a.gds"), os.path.join(out, "gds", f"asap7sc7p5t_28_{vt}.gds"))
            for vt in VT_REPAIR]
 

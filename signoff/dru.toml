@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/dru/synth/dru.v"
-def = "build/dru/place/dru.def"
+def = "build/dru/final/dru.def"
 gds = "build/dru/final/dru.gds"
 
 # functional timing first, then scan shift
@@ -29,8 +29,10 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# the set-up's copy narrows the supply strips of the kit's view
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/dru/setup/lef/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
@@ -66,3 +68,34 @@ reason = "asynchronous reset pins, each released through dru_reset_sync in every
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test controls, set before the clocks start and held for the whole test"
+
+# drivers and loads of every port, from the interface description
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# stream ports keep their functional budgets while the chains shift
+[[timing.port]]
+name = "s_left_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "s_right_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "m_pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "m_desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.625]
