@@ -71,6 +71,39 @@ follows the table.
      - 23,569
      - `003-labeler-paths`_
 
+   * - C5
+     - 568b0e3 and the flow of the time
+     - clock tree, repaired
+     - +69.5
+     - 0
+     - +10.0
+     -
+     -
+     - 23,783
+     - `004-clock-tree`_
+   * - R1
+     - as C5
+     - detailed route
+     - +63.4 (global route)
+     - 0
+     - +10.4
+     - 72 tracks on 71 edges
+     - 552
+     - 23,863
+     - `005-routing`_
+   * - L1
+     - as C5, trimmed register-file view
+     - detailed route
+     - +63.4 (global route)
+     - 0
+     - +10.4
+     - 72 tracks on 71 edges
+     - 0
+     - 23,863
+     - `005-routing`_
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-labeler-paths: 003-labeler-paths.rst
+.. _004-clock-tree: 004-clock-tree.rst
+.. _005-routing: 005-routing.rst
