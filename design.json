@@ -64,10 +64,10 @@
       "+case=malformed",
       "+case=malformed +stall=1 +seed=4",
       "+case=exhaustion",
-      "+case=directed_bins",
-      "+case=directed_merges",
-      "+case=directed_pool",
-      "+case=adjacent_merges",
+      "+case=directed_bins,bypass_changes,tall",
+      "+case=directed_merges,directed_pool",
+      "+case=adjacent_merges,table_collisions",
+      "+case=held_trailers +desc_block=2000",
       "+case=directed_pool,adjacent_merges,exhaustion +stall=1 +seed=5"
     ]
   },

@@ -262,6 +262,137 @@ def adjacent_frames(case, first_frame):
     case.image_frame(header, image, "random field of two bins")
 
 
+# Median bypass that changes from one frame to the next
+
+def last_row_keys(header, left_lines, right_lines):
+    """Last output row under the frame's bypass, and as the other setting would give it."""
+    raw = [[pixel.key for pixel in model.raw_line(left, right, header)]
+           for left, right in zip(left_lines, right_lines)]
+    filtered = model.filter_frame(raw, header.bypass)
+    last = raw[-1]
+    if header.bypass:
+        rows = (filtered[-2], last, last)
+        other = [model.weighted_median(rows, x, header.width) for x in range(header.width)]
+    else:
+        other = list(last)
+    return filtered[-1], other
+
+
+def bypass_frames(case, first_frame):
+    width = 32
+    height = 4
+    values = (None, 40, 100, 160, 230)
+    rng = random.Random(83)
+    for index, bypass in enumerate((0, 1, 0, 1)):
+        header = directed_header(first_frame + index, width, height, bypass=bypass)
+        # Draw until pixels W-4 to W-2 of the last row depend on the bypass. Pixel W-1
+        # of the last row equals its raw key under either setting.
+        while True:
+            image = [[rng.choice(values) for _ in range(width)] for _ in range(height)]
+            left_lines, right_lines = lines_from_image(image, header.uniqueness)
+            kept, other = last_row_keys(header, left_lines, right_lines)
+            if all(kept[x] != other[x] for x in range(width - 4, width - 1)):
+                break
+        case.frame(header, left_lines, right_lines, "random field, median bypass %d, the "
+                   "next header follows at once" % bypass)
+
+
+# Rows beyond 1,023 and 2,047
+
+def tall_frame(case, frame):
+    width = 16
+    height = 2160
+    pieces = [(0, 0, ["a"] * height)]
+    for row in range(40, 2000, 120):
+        pieces.append((6, row, ["bb", "bb"]))
+    for base in (1024, 2048):
+        pieces += [
+            (10, base - 8, ["c"] * 16),
+            (7, base, ["bb", "b.", "b.", "bb"]),
+            (13, base - 4, ["b"] * 4),
+            (7, base + 6, ["b.b", "bbb"]),
+        ]
+    pieces += [
+        (13, 1030, ["c"]),
+        (10, 1035, ["cc", "c.", "cc", "cc", "c."]),
+        (13, 2150, ["c"]),
+        (10, 2154, ["cc", "c.", "cc", "cc", "c.", "cc"]),
+    ]
+    image = art_image(width, height, pieces, {"a": HIGH, "b": 100, "c": 160})
+    header = directed_header(frame, width, height)
+    case.image_frame(header, image, "regions and merges on rows around 1,024 and 2,048, and one "
+                     "region over all rows")
+
+
+# Trailers that wait behind a held descriptor sink
+
+def held_frames(case, first_frame):
+    isolated = [HIGH if x % 3 == 0 else None for x in range(32)]
+    header = directed_header(first_frame, 32, 2, speckle=2)
+    case.image_frame(header, [isolated, [None] * 32], "eleven one-pixel regions")
+
+    header = directed_header(first_frame + 1, 16, 3, speckle=5)
+    left_lines, right_lines = lines_from_image([[None] * 16] * 3, header.uniqueness)
+    case.header(header)
+    for index, word in enumerate(left_lines[0]):
+        if index == 5:
+            case.left.append((1, 0, word))
+        case.left.append((0, 1 if index == 15 else 0, word))
+    for left_line in left_lines[1:]:
+        case.left_line(left_line)
+    for right_line in right_lines:
+        case.right_line(right_line)
+    case.notes.append("no valid pixel, a tuser beat inside row 0 (1 error)")
+
+    header = directed_header(first_frame + 2, 18, 2, speckle=3)
+    case.image_frame(header, [[None] * 18] * 2, "no valid pixel")
+
+    pieces = [(6, 0, ["bb", "bb"]), (11, 1, ["c"]), (14, 2, ["bbb", "b.."])]
+    image = art_image(20, 4, pieces, {"b": 100, "c": 160})
+    header = directed_header(first_frame + 3, 20, 4, speckle=4)
+    case.image_frame(header, image, "regions of 4, 1 and 4 pixels")
+
+
+# Merger-table lookups on the edge of a merge write
+
+def collision_rows(width, first_column, gaps):
+    """Rows r-1 and r in which a merge of k into j meets the lookup of k.
+
+    Row r merges k into j at column m and starts a new run under k at column
+    m + gap, whose above value is read in the cycle of the merge write when
+    gap is 7.
+    """
+    above = [None] * width
+    below = [None] * width
+    column = first_column
+    for gap in gaps:
+        m = column + 2
+        for x in (m - 2, m - 1):
+            above[x] = HIGH
+        for x in range(m + 1, m + gap + 2):
+            above[x] = HIGH
+        for x in (m - 2, m - 1, m, m + gap):
+            below[x] = HIGH
+        column = m + gap + 5
+    return above, below
+
+
+def collision_frames(case, first_frame):
+    gaps = (5, 6, 7, 8, 9)
+    width = 96
+    above, below = collision_rows(width, 4, gaps)
+    header = directed_header(first_frame, width, 3, bin_width=2)
+    case.image_frame(header, [[None] * width, above, below],
+                     "merges that meet the lookup of the merged label, labels below 512")
+
+    width = 1280
+    isolated = [HIGH if x % 2 == 0 and x < 1200 else None for x in range(width)]
+    above, below = collision_rows(width, 1204, gaps)
+    header = directed_header(first_frame + 1, width, 3, bin_width=2)
+    case.image_frame(header, [isolated, above, below],
+                     "the same after 600 one-pixel regions, labels from 600 on")
+
+
 # Synthetic stereo scene
 
 class Scene:
@@ -415,6 +546,30 @@ def exhaustion_case(live_regions):
     image = [[rng.randrange(8) for _ in range(width)] for _ in range(8)]
     header = directed_header(0x0702, width, 8, bin_width=0)
     case.image_frame(header, image, "random values in eight bins, dense small regions")
+    return case
+
+
+def bypass_case():
+    case = Case("bypass_changes")
+    bypass_frames(case, 0x0901)
+    return case
+
+
+def tall_case():
+    case = Case("tall", line_slot=True)
+    tall_frame(case, 0x0a01)
+    return case
+
+
+def held_case():
+    case = Case("held_trailers")
+    held_frames(case, 0x0b01)
+    return case
+
+
+def collision_case():
+    case = Case("table_collisions")
+    collision_frames(case, 0x0c01)
     return case
 
 
@@ -578,6 +733,10 @@ def main():
         malformed_case,
         lambda: exhaustion_case(args.live_regions),
         small_case,
+        bypass_case,
+        tall_case,
+        held_case,
+        collision_case,
     ]
     for build in builders:
         case = build()

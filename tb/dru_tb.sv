@@ -77,6 +77,7 @@ module dru_tb;
   real   period_ns = 1.0;
   int    seed = 1;
   bit    stall = 1'b0;
+  int    desc_block = 0;
   string reset_mode = "none";
   string cases_dir = "tests/cases";
   string case_list[$];
@@ -188,6 +189,7 @@ module dru_tb;
   int           gap_skipped = 0;
   bit           stale_valid = 1'b0;
   logic [128:0] stale_beat = '0;
+  int           desc_block_left = 0;
 
   // throughput
   longint       header_cycle[$];
@@ -719,7 +721,7 @@ module dru_tb;
     end
     work = 20000 + 2 * (left_data.size() + right_data.size());
     for (int f = 0; f < frame_count; f++) work += longint'(frame_h[f] + 2) * longint'(frame_w[f] + 1400);
-    case_limit = work * (stall ? 5 : 1) * (reset_mode == "none" ? 1 : 2);
+    case_limit = work * (stall ? 5 : 1) * (reset_mode == "none" ? 1 : 2) + 2 * desc_block;
     $display("case %s: %0d frames, %0d left and %0d right beats, %0d pixels, %0d regions, %0d merges, limit %0d cycles",
              name, frame_count, left_data.size(), right_data.size(), pix_data.size(),
              exp_count(REGION), exp_count(MERGE), case_limit);
@@ -1341,7 +1343,11 @@ module dru_tb;
     hold = fab_rst_left > 0;
     if (hold) fab_rst_left--;
     rst_fab_n = !(hold || fab_state == 2);
-    m_desc_tready = !desc_hold_pix && !desc_hold_fab && stall_go(3);
+    if (case_running && desc_block_left > 0) begin
+      desc_block_left--;
+      if (desc_block_left == 0) $display("[%0d] m_desc_tready released after %0d fabric cycles", pix_cycle, desc_block);
+    end
+    m_desc_tready = desc_block_left == 0 && !desc_hold_pix && !desc_hold_fab && stall_go(3);
   end
 
   // Sample clk_fab transfers
@@ -1395,10 +1401,13 @@ module dru_tb;
     if (!$value$plusargs("stall=%d", ci)) ci = 0;
     stall = ci != 0;
     if (!$value$plusargs("reset=%s", reset_mode)) reset_mode = "none";
+    if (!$value$plusargs("desc_block=%d", desc_block)) desc_block = 0;
+    if (desc_block < 0 || desc_block > IDLE_LIMIT / 2) fail($sformatf("+desc_block=%0d is outside 0 to %0d", desc_block,
+                                                                       IDLE_LIMIT / 2));
     if (!$value$plusargs("cases_dir=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("case=%s", list)) list = "workload";
     if (reset_mode != "none" && reset_mode != "pix" && reset_mode != "fab") fail({"unknown +reset=", reset_mode});
-    clean_run = !stall && reset_mode == "none";
+    clean_run = !stall && reset_mode == "none" && desc_block == 0;
     for (int s = 0; s < 4; s++) rng[s] = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b) ^ (32'(s + 1) * 32'hc2b2ae35);
     start = 0;
     for (int i = 0; i <= list.len(); i++) begin
@@ -1407,8 +1416,8 @@ module dru_tb;
         start = i + 1;
       end
     end
-    $display("dru_tb: cases %s, clk_pix %0.3f ns, clk_fab %0.3f ns, stall %0d, seed %0d, reset %s", list, period_ns,
-             2.0 * FAB_HALF_NS, stall, seed, reset_mode);
+    $display("dru_tb: cases %s, clk_pix %0.3f ns, clk_fab %0.3f ns, stall %0d, seed %0d, reset %s, desc_block %0d", list,
+             period_ns, 2.0 * FAB_HALF_NS, stall, seed, reset_mode, desc_block);
 
     fork
       forever #(period_ns / 2.0) clk_pix = !clk_pix;
@@ -1460,6 +1469,7 @@ module dru_tb;
       gap_open = '{0, 0, 0};
       stale_valid = 1'b0;
       held_expect = 1'b0;
+      desc_block_left = desc_block;
       mid_frame = frame_count > 1 ? 1 : 0;
       mid_line = frame_count > 0 ? frame_h[mid_frame] / 2 : 0;
       case_start = pix_cycle;
