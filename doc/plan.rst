@@ -1158,6 +1158,44 @@ stacks join the macros' M4 supply pins to the M9 straps overhead. M8 stays out o
 a strap parallel to the rails would cut the rails under it off from M9. The strap offset puts a
 pair over each register file, so that an 8.36 um macro reaches both nets.
 
+Clock trees and margins
+-----------------------
+
+Both clocks enter on the south edge. The tree of ``clk_pix`` takes every register, clock gate and
+the 14 SRAM clock pins as sinks, so the memories are clocked with their logic. The tree builder
+bounds the skew at 30 ps, because the registers on port paths must lie within 30 ps of the mean
+arrival, and the clock wires are estimated on M5. On the final layout of run F4 the ``clk_pix``
+tree has a mean latency of 245.6 ps at the slow corner and 152.9 ps at the fast one, and every SRAM
+clock pin lies within 8 ps of the register mean. ``clk_fab`` has 154.1 ps and 98.2 ps. The port
+budgets count from these mean arrivals, so the constraints are read again once the tree is built.
+
+Each stage keeps a setup margin for what the next stage loses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup margin
+     - reason
+   * - synthesis
+     - 80 ps
+     - placed wires across a 250 um die, the scan multiplexer of every flop (about 20 ps) and the
+       first repair buffers are not in the synthesis estimate
+   * - placement
+     - 50 ps
+     - the clock tree adds skew beyond the 30 ps uncertainty, and hold buffers lengthen some setup
+       paths
+   * - clock tree
+     - 30 ps, and 10 ps of hold
+     - routed wires detour, and global routing estimates setup within 25 ps of extraction
+   * - global routing
+     - 25 ps
+     - extraction may differ from the global-route estimate by up to 25 ps, the correlation
+       target
+
+The signal layers' capacitance of the estimate is fitted to OpenRCX's extraction of a routed run
+(F4), layer by layer, and the technology set-up carries the fitted values.
+
 Cycle budget
 ------------
 

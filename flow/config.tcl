@@ -68,8 +68,10 @@ set cts(max_skew) 30
 set cts(wire_layer) M5
 
 # Routing
-# Routing ends at sign-off, so no setup margin is left.
-set route(setup_margin) 0
+# Keep 25 ps at global route, the most that the correlation target lets
+# extraction differ from the global-route estimate. Run F5 lost 7 ps there
+# with no margin left.
+set route(setup_margin) 25
 
 # Global routing
 # Keep a quarter of each signal layer's capacity for the detailed router, as

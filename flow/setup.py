@@ -73,6 +73,19 @@ def log(text):
     print(f"setup: {text}", flush=True)
 
 
+# Capacitance of each signal layer in fF/um, fitted so that the median of the
+# estimate over OpenRCX's extraction is 1 per layer on the routed block of run
+# F4. The kit's values left M6 at a median of 1.20. Resistance stays the kit's.
+FITTED_CAPACITANCE = {
+    "M2": 0.20471,
+    "M3": 0.15217,
+    "M4": 0.18633,
+    "M5": 0.16097,
+    "M6": 0.1472,
+    "M7": 0.15675,
+}
+
+
 def copy_plain(source, target):
     """Copy a kit file, unpacking gzip, and return the target path."""
     os.makedirs(os.path.dirname(target), exist_ok=True)
@@ -198,6 +211,8 @@ def main():
     wire_rc = copy_plain(kit_file("setRC.tcl"), os.path.join(out, "wire_rc.tcl"))
     with open(rules, encoding="utf-8") as text:
         rule_text = text.read()
+    with open(wire_rc, encoding="utf-8") as text:
+        kit_rc = text.read()
     with open(wire_rc, "a", encoding="utf-8") as text:
         text.write("\n# Supply layers, from the extraction rules, as the kit file leaves them out\n")
         for level, layer in ((8, "M8"), (9, "M9")):
@@ -205,7 +220,13 @@ def main():
             if not found:
                 sys.exit(f"setup: no resistance for {layer} in {rules}")
             text.write(f"set_layer_rc -layer {layer} -resistance {float(found.group(1)):.6g}\n")
-    log("tracks, extraction rules and wire values copied")
+        text.write("\n# Signal layers, capacitance fitted to OpenRCX on the routed block (run F4)\n")
+        for layer, capacitance in FITTED_CAPACITANCE.items():
+            found = re.search(rf"^set_layer_rc -layer {layer} -resistance (\S+)", kit_rc, re.M)
+            if not found:
+                sys.exit(f"setup: no resistance for {layer} in the kit's wire values")
+            text.write(f"set_layer_rc -layer {layer} -resistance {found.group(1)} -capacitance {capacitance}\n")
+    log("tracks, extraction rules and wire values copied, signal-layer capacitance fitted")
 
     # Narrow the cell lists
     dont_use = [c for c in matching(all_cells, DONT_USE_ALWAYS) if c not in matching(all_cells, HOLD_DELAY_CELLS)]

@@ -99,3 +99,14 @@ name = "m_desc_*"
 modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.625]
+
+# reserved port bits of the interface description
+[[allow]]
+what = "constant_output"
+names = ["m_pix_tdata[26]", "m_pix_tdata[27]", "m_pix_tdata[28]", "m_pix_tdata[29]", "m_pix_tdata[30]", "m_pix_tdata[31]"]
+reason = "bits 31:26 of an output pixel are zero by the interface description"
+
+[[allow]]
+what = "unread_input"
+names = ["s_right_tdata[9]", "s_right_tdata[10]", "s_right_tdata[11]", "s_right_tdata[12]", "s_right_tdata[13]", "s_right_tdata[14]", "s_right_tdata[15]"]
+reason = "bits 15:9 of a right pixel beat are reserved and ignored by the interface description"
