@@ -168,9 +168,13 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ \
 		$(PICTURE_CMD) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
-# Sign-off of the final layout
-signoff: $(FINAL_DIR)/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)
+# Sign-off of the final layout, then the own checks
+# Every step runs, and the target fails if any step failed.
+OWN_CHECKS := check-scan check-reset check-vt check-rc check-gr check-stages check-util
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
+	KEEP_GOING=1 bash flow/ci.sh \
+		signoff "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)" \
+		$(foreach check,$(OWN_CHECKS),$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(check)")
 
 clean:
 	rm -rf $(SETUP_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR)

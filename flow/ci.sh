@@ -2,7 +2,8 @@
 # Continuous integration steps
 
 # Arguments come in pairs, a step's name and its command. A step that fails
-# stops the run, unless signoff/pending lists its name as a key of its own.
+# stops the run, unless signoff/pending lists its name as a key of its own,
+# or KEEP_GOING is 1, which runs every step and fails at the end.
 set -u
 pending=signoff/pending
 listed() {
@@ -45,7 +46,9 @@ while [ $# -ge 2 ]; do
   else
     result=FAILED
     failed=$((failed + 1))
-    stopped=$name
+    if [ "${KEEP_GOING:-0}" != 1 ]; then
+      stopped=$name
+    fi
   fi
   took=$((SECONDS - begin))
   echo "ci: $name $result in $(clock $took)"
