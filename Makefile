@@ -106,7 +106,7 @@ FUNCTION_THREADS ?= 8
 CI_MAKE = $(MAKE) --no-print-directory THREADS=4
 ci:
 	@bash flow/ci.sh \
-		function "signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(FUNCTION_THREADS) --out $(CI_SIGNOFF_DIR)/ci-function" \
+		function "signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) --out $(CI_SIGNOFF_DIR)/ci-function" \
 		model "$(PYTHON) model/test_model.py" \
 		flow "$(CI_MAKE) place" \
 		equiv "$(CI_MAKE) equiv" \

@@ -102,8 +102,30 @@ follows the table.
      - 23,863
      - `005-routing`_
 
+   * - F4
+     - 9eb09c1
+     - final, GDS
+     - +102.6 (extracted)
+     - 0
+     - +10.4
+     - 88 tracks on 88 edges
+     - 0
+     - 23,945
+     - `006-rc-fit`_
+   * - F5
+     - 95875bb, route margin 0
+     - final, GDS
+     - +55.4 (extracted)
+     - 0
+     - +9.5
+     -
+     - 0
+     - 23,897
+     - `006-rc-fit`_
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-labeler-paths: 003-labeler-paths.rst
 .. _004-clock-tree: 004-clock-tree.rst
 .. _005-routing: 005-routing.rst
+.. _006-rc-fit: 006-rc-fit.rst
