@@ -313,6 +313,10 @@ order, and takes the region's descriptor from the kept label's descriptor.
 Ordering
 --------
 
+* A source presents a frame's first right beat no earlier than the frame's header beat 0 (the same
+  cycle is allowed), and right beats that belong to no frame must be accepted before the next header
+  beat 0 is presented. The two inputs have no common order, so only this rule decides which right
+  beats are strays.
 * Pixels leave in raster order. Merge records leave in the order of their merges, and descriptors
   in the order of the closing scans. A merge record leaves before any descriptor of a later row's
   closing scan; otherwise records and descriptors may interleave freely.
@@ -349,7 +353,7 @@ Shared resources
      - the merge record goes first
    * - descriptor FIFO full
      - a record or descriptor to write
-     - it waits in the builder; the labeler stalls issue if its record queue fills
+     - it waits in the builder; the output unit holds issue while its record queue is nearly full
    * - both resets
      - ``rst_pix_n`` and ``rst_fab_n`` together or in either order
      - both FIFO sides stay in reset until both pins are released and synchronized
@@ -368,8 +372,8 @@ Resets seen at the ports
        after release the unit waits for a header
      - a beat already offered on ``m_desc_*`` is held until accepted; the FIFO's contents are lost
    * - ``rst_fab_n`` alone
-     - the descriptor builder waits; pixels go on until the labeler's record queue fills, then
-       issue stalls
+     - the descriptor builder waits; pixels go on until the output unit's record queue is nearly
+       full, then issue stalls
      - ``m_desc_tvalid`` low; the offered beat and the FIFO's contents are lost
 
 Driving cells and loads
