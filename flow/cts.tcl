@@ -36,8 +36,10 @@ foreach port {scan_en test_mode} {
 }
 
 # Repair the new wires and legalize
+# Take in the nets under case analysis too, so that the scan_en tree keeps
+# its slew limit.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 puts "cts: ports buffered and scan wires repaired"
 
@@ -102,7 +104,7 @@ puts "cts: hold repaired"
 # The SRAM inputs beside the blocked channels get their hold cells tens of
 # microns away, where the weakest delay cells exceed the slew limit. The
 # repair of those nets is followed by a second pass of hold repair.
-repair_design
+repair_design -case_ports
 repair_timing -hold -hold_margin $cts(hold_margin)
 
 # Legalize

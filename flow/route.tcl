@@ -51,13 +51,15 @@ close $record
 report_global_slack "global route"
 
 # Repair on the global routes
-# Hold repair runs twice around a repair of slew, as after the tree.
+# Hold repair runs twice around a repair of slew, as after the tree. The
+# repair of slew takes in the nets under case analysis, because the routed
+# scan_en tree left 22 scan-enable pins over the slew limit in run F4.
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $route(setup_margin)
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $cts(hold_margin)
-repair_design
+repair_design -case_ports
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt

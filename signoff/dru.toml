@@ -110,3 +110,29 @@ reason = "bits 31:26 of an output pixel are zero by the interface description"
 what = "unread_input"
 names = ["s_right_tdata[9]", "s_right_tdata[10]", "s_right_tdata[11]", "s_right_tdata[12]", "s_right_tdata[13]", "s_right_tdata[14]", "s_right_tdata[15]"]
 reason = "bits 15:9 of a right pixel beat are reserved and ignored by the interface description"
+
+# scan ports: functional budgets as the SDC gives them, and the shift budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# registers that synthesis merges
+[[retimed]]
+registers = ["u_median.*", "u_subpixel.*"]
+reason = "synthesis joins equal and complementary registers of the median's rank compares and the fitter's partial products, which the register-by-register check cannot pair; the equivalence check of make equiv proves the placed netlist equal to the RTL"
