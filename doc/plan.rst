@@ -1094,8 +1094,9 @@ Floorplan
 The outline is a 1.5:1 rectangle, taller than it is wide, with the long west edge for the
 streams. The core is sized from the synthesized netlist at 52% utilization of cells and macros:
 run S4 (``LIVE_REGIONS`` = 1,024) gave 7,561.7 um2 of cells and 14,592.2 um2 of macros, so the
-core is 168.53 x 252.99 um. A margin of 6.48 um at the west and east edges and 9.72 um at the
-north and south edges holds the supply ring and keeps the die at 1.5:1. The pipeline runs as a U
+core is 168.53 x 252.99 um (42,636 um2). A margin of 6.48 um at the west and east edges and
+9.72 um at the north and south edges holds the supply ring and keeps the die at 1.5:1, so the die
+is 181.49 x 272.43 um (49,444 um2). The final runs F4 and F6 kept this outline. The pipeline runs as a U
 through the die: the inputs enter at the south half of the west edge, the datapath and line buffer
 lie south and east, the labeler and region table north, and the outputs leave at the north half
 of the west edge.
