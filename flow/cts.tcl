@@ -5,17 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 # Read both corners
 # Setup is repaired at the slow corner and hold at the fast one, so both
 # stay loaded in this stage.
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach vt $setup(vt_repair) {
-        foreach lib $setup(lib,$corner,$vt) {
-            read_liberty -corner $corner $lib
-        }
-    }
-    foreach lib $setup(macro_libs) {
-        read_liberty -corner $corner $lib
-    }
-}
+read_slow_and_fast
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 set_dont_use $setup(dont_use)

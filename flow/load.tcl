@@ -19,6 +19,23 @@ proc read_corner_libraries {corner} {
     }
 }
 
+# Read the slow and fast corners together, for stages that repair setup at
+# the first and hold at the second
+proc read_slow_and_fast {} {
+    global setup
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach vt $setup(vt_repair) {
+            foreach lib $setup(lib,$corner,$vt) {
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach lib $setup(macro_libs) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 # Bar the cells of the set-up. SLVT waits for timing repair after the clock
 # tree, and the delay cells for hold repair.
 proc bar_cells {} {

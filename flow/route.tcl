@@ -5,17 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 # Read both corners
 # Repairs on the global routes take setup at the slow corner and hold at
 # the fast one.
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach vt $setup(vt_repair) {
-        foreach lib $setup(lib,$corner,$vt) {
-            read_liberty -corner $corner $lib
-        }
-    }
-    foreach lib $setup(macro_libs) {
-        read_liberty -corner $corner $lib
-    }
-}
+read_slow_and_fast
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
