@@ -40,6 +40,7 @@ set pdn(m9_pitch) 15.0
 set pdn(m9_pair) 6.0
 set pdn(m8_pitch) 12.0
 set pdn(cut_pitch_m8_m9) 0.114
+set pdn(cut_pitch_stack) 0.078
 
 # Placement
 # Keep 50 ps of setup slack at placement. The clock tree adds skew beyond the

@@ -21,7 +21,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $pdn(strap_width) -pitch $pdn(m9_pitch) \
     -spacing [expr {$pdn(m9_pair) - $pdn(strap_width)}] -offset $strap_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# Space the stack's cuts at 78 nm and keep its M7 to the minimum width. The
+# default arrays broke the deck's V6 spacing (45 nm) and M7's maximum width
+# (640 nm) under every 1.6 um M9 strap in run F4.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $pdn(cut_pitch_stack) -min_width_layers {M7}
 # Space the M8 to M9 cuts at 0.114 um, because the default array breaks the
 # kit's spacing rule between those cuts.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
@@ -36,7 +39,7 @@ define_pdn_grid -name macros -macro -cells $setup(macros) \
     -halo [list $pdn(macro_halo) $pdn(macro_halo) $pdn(macro_halo) $pdn(macro_halo)]
 add_pdn_stripe -grid macros -layer M8 -width $pdn(strap_width) -pitch $pdn(m8_pitch) \
     -spacing [expr {$pdn(m8_pitch) / 2 - $pdn(strap_width)}] -offset [expr {$pdn(m8_pitch) / 4}]
-add_pdn_connect -grid macros -layers {M4 M9}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn(cut_pitch_stack) -min_width_layers {M7}
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
 pdngen
