@@ -1157,7 +1157,12 @@ pairs 6 um apart at a 15 um pitch, and a ring of M8 and M9 in the die margin. Vi
 M2 rails to every M9 strap that crosses them. M8 straps run only across the macros, where via
 stacks join the macros' M4 supply pins to the M9 straps overhead. M8 stays out of the rows, because
 a strap parallel to the rails would cut the rails under it off from M9. The strap offset puts a
-pair over each register file, so that an 8.36 um macro reaches both nets.
+pair over each register file, so that an 8.36 um macro reaches both nets. The cuts of every via
+stack stand at a 78 nm pitch and its M7 is kept to the minimum width, because the default arrays
+under a 1.6 um strap break the kit's V6 spacing and M7's maximum width.
+
+The static drop stays above the 3% target at the 64x64 right-window register file, whose power
+enters through single-cut V5 vias of its stacks and 96 nm M4 strips (run records 007 and 009).
 
 Clock trees and margins
 -----------------------

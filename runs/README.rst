@@ -109,9 +109,9 @@ follows the table.
      - 0
      - +10.4
      - 88 tracks on 88 edges
-     - 0
+     - 0 (deck: 2 rules, record 007)
      - 23,945
-     - `006-rc-fit`_
+     - `006-rc-fit`_, `007-first-signoff`_
    * - F5
      - 95875bb, route margin 0
      - final, GDS
@@ -123,9 +123,43 @@ follows the table.
      - 23,897
      - `006-rc-fit`_
 
+   * - F6
+     - c1db2ad
+     - final, GDS, whole sign-off
+     - +97.5 (extracted)
+     - 0
+     - +9.8
+     -
+     - 0 (deck: 2 rules, record 008)
+     - 23,897
+     - `008-signoff-f6`_
+   * - F7
+     - 5a57401
+     - final, GDS
+     - +97.5 (extracted)
+     - 0
+     - +9.8
+     -
+     - 0
+     - 23,897
+     - `008-signoff-f6`_
+   * - F8
+     - 57e3639
+     - final, GDS, sign-off of drc, ir, grid, routing
+     - +51.5 (extracted)
+     - 0
+     - +9.6
+     -
+     - 0 (deck: see record 009)
+     -
+     - `009-grid-vias`_
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-labeler-paths: 003-labeler-paths.rst
 .. _004-clock-tree: 004-clock-tree.rst
 .. _005-routing: 005-routing.rst
 .. _006-rc-fit: 006-rc-fit.rst
+.. _007-first-signoff: 007-first-signoff.rst
+.. _008-signoff-f6: 008-signoff-f6.rst
+.. _009-grid-vias: 009-grid-vias.rst
