@@ -43,6 +43,18 @@ command ran drc, ir, grid and routing on F8 from a scratch checkout whose build 
      fail drop/VDD: 9.6721 % (at most 3), 67.7 mV at u_lrcheck.u_window.g_64x64.u_macro (69.088, 23.664)
      fail drop/VSS: 8.4657 % (at most 3), 59.3 mV at u_lrcheck.u_window.g_64x64.u_macro (69.088, 23.664)
 
+Every own check passes on F8:
+
+.. code-block:: text
+
+   check-scan: PASS chains shifting exactly their length: 16 of 16
+   check-reset: PASS unknown control outputs after reset: 0 of 7
+   check-vt: PASS SLVT share 2.2% of 57090 cells (at most 32%)
+   check-util: PASS starting utilization 51.9% (target 52% within 1 point), placed 55.2%
+   check-rc: PASS layers with the median estimate/extraction in 0.95 to 1.05: 6 of 6
+   check-gr: PASS setup WNS at global route 54.6 ps against extracted 51.5 ps, difference +3.1 ps
+   check-stages: PASS stage margins covering the next loss: 4 of 4
+
 The drop rose because the register file's stacks now carry fewer cuts, and its power enters
 through them alone. F8 trades a failing deck for a larger miss of the drop target at one macro.
 No whole sign-off run of F8 was made in this session. Its slack at placement and after the clock
