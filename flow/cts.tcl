@@ -104,16 +104,7 @@ global_connect
 
 # Report the stage
 estimate_parasitics -placement
-report_clock_skew > $out/clock_skew.rpt
-report_clock_skew -hold >> $out/clock_skew.rpt
-report_clock_latency > $out/clock_latency.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout input_pins} -digits 1 > $out/timing_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout input_pins} -digits 1 > $out/timing_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
-report_design_area > $out/area.rpt
-report_cell_usage > $out/cells.rpt
+write_clocked_reports $out
 report_clock_skew
 report_clock_latency
 report_worst_slack -max

@@ -36,6 +36,21 @@ proc read_slow_and_fast {} {
     }
 }
 
+# Write the reports of a stage with a clock tree: skew, latency, the worst
+# setup and hold paths, electrical violations, area and cell usage
+proc write_clocked_reports {out} {
+    report_clock_skew > $out/clock_skew.rpt
+    report_clock_skew -hold >> $out/clock_skew.rpt
+    report_clock_latency > $out/clock_latency.rpt
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew cap fanout input_pins} -digits 1 > $out/timing_setup.rpt
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew cap fanout input_pins} -digits 1 > $out/timing_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+    report_design_area > $out/area.rpt
+    report_cell_usage > $out/cells.rpt
+}
+
 # Bar the cells of the set-up. SLVT waits for timing repair after the clock
 # tree, and the delay cells for hold repair.
 proc bar_cells {} {
