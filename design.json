@@ -68,7 +68,11 @@
       "+case=directed_merges,directed_pool",
       "+case=adjacent_merges,table_collisions",
       "+case=held_trailers +desc_block=2000",
-      "+case=directed_pool,adjacent_merges,exhaustion +stall=1 +seed=5"
+      "+case=directed_pool,adjacent_merges,exhaustion +stall=1 +seed=5",
+      "+case=label_reuse,wide_checkerboard,pool_sink,trailer_order",
+      "+case=wide_checkerboard +desc_every=10",
+      "+case=pool_sink +desc_block=8000",
+      "+case=trailer_order +desc_every=50"
     ]
   },
   "spec": "doc/plan.rst",

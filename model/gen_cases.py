@@ -62,6 +62,7 @@ class Case:
         self.right = []
         self.right_strays = {}
         self.notes = []
+        self.checks = []
 
     def header(self, header, bin_field=None):
         word0, word1 = model.header_words(header, bin_field)
@@ -393,6 +394,125 @@ def collision_frames(case, first_frame):
                      "the same after 600 one-pixel regions, labels from 600 on")
 
 
+# Label reuse and the smaller-label rule
+
+LABEL_REUSE_ROWS = [
+    "................b.b.b.b.b.b.b...",
+    "................b.b.b...b.b.b...",
+    "................b.b.b...b.b.b...",
+    "............b...b.b.b...b.b.b...",
+    "bbbbbbbbb...b...b.b.b...b...b...",
+    "b.......b...b...b.b.b...b...b...",
+    "b...b...b...b...b.b.b...b...b...",
+    "b...bbbbbbbbb...b.b.b...b...b...",
+    "b.b..bbbbbbbb.b.b.b.b...b...b...",
+    "................b.b.b.b.b...b.b.",
+]
+
+
+def require(condition, text):
+    if not condition:
+        raise ValueError(text)
+
+
+def label_at(frame, r, x):
+    labels, labeled = frame.labels["rows"][r][:2]
+    return labels[x] if labeled[x] else None
+
+
+def label_reuse_frame(case, frame):
+    """Row 6 holds labels 7, 5, 7 and 3 at columns 0, 4, 8 and 12, and row 7 merges 7 into 5
+    at column 7 and 5 into 3 at column 11.
+
+    Row 0 takes labels 0 to 6 on the columns from 16 on. Label 3 is not seen on row 1, so it
+    returns for row 3, where column 12 takes it. The bar of row 4 then finds 0 to 6 in use
+    and takes 7. Label 5 is last seen on row 3, so it returns for row 6, where column 4 takes
+    it. Row 8 takes two new labels while it still looks up 5 and 7, and row 9 takes them again.
+    """
+    header = directed_header(frame, 32, len(LABEL_REUSE_ROWS), bin_width=2)
+    image = art_image(32, len(LABEL_REUSE_ROWS), [(0, 0, LABEL_REUSE_ROWS)], {"b": HIGH})
+    case.image_frame(header, image, "labels 7, 5, 7, 3 on row 6, two merges on row 7 that "
+                     "keep the right label, new labels on rows 8 and 9")
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        above = [label_at(found, 6, x) for x in (0, 4, 8, 12)]
+        require(above == [7, 5, 7, 3], "label_reuse: row 6 holds %s" % above)
+        records = [(k, j) for k, j, r in found.labels["records"] if r == 7]
+        require(records == [(7, 5), (5, 3)], "label_reuse: row 7 merges %s" % records)
+        require(label_at(found, 8, 0) == 3, "label_reuse: row 8 column 0 takes %s"
+                % label_at(found, 8, 0))
+        fresh = [label_at(found, 8, x) for x in (2, 14)]
+        require(not set(fresh) & {5, 7}, "label_reuse: row 8 takes %s" % fresh)
+        again = [label_at(found, 9, x) for x in (22, 30)]
+        require(again == [5, 7], "label_reuse: row 9 takes %s" % again)
+        groups, descriptors = model.consumer_groups(found)
+        owner = {pixel: group for group, members in groups.items() for pixel in members}
+        require(owner[(8, 0)] == owner[(6, 12)] == owner[(7, 0)],
+                "label_reuse: the consumer splits columns 0 and 12")
+        kept = [d["label"] for d in descriptors[owner[(8, 0)]]]
+        require(kept == [3], "label_reuse: the region has descriptors %s" % kept)
+
+    case.checks.append(check)
+
+
+# A merge on every pixel of a wide row
+
+def wide_checkerboard_frame(case, frame, width):
+    even = [HIGH if x % 2 == 0 else LOW for x in range(width)]
+    odd = [LOW if x % 2 == 0 else HIGH for x in range(width)]
+    header = directed_header(frame, width, 5, bin_width=2)
+    case.image_frame(header, [even, odd, even, odd, even], "checkerboard of two bins, %d merges "
+                     "on consecutive pixels of row 1" % (width - 2))
+
+    index = len(case.notes) - 1
+
+    def check(result):
+        stats = result.frames[index].labels["row_stats"]
+        require(stats[1]["merges"] == width - 2, "wide_checkerboard: row 1 merges %d"
+                % stats[1]["merges"])
+
+    case.checks.append(check)
+
+
+# Label pool against a slow descriptor sink
+
+def pool_sink_frame(case, frame, regions, live_regions):
+    width = 2 * regions
+    isolated = [HIGH if x % 2 == 0 else None for x in range(width)]
+    empty = [None] * width
+    header = directed_header(frame, width, 5, bin_width=2)
+    case.image_frame(header, [isolated, empty, isolated, isolated, empty],
+                     "%d one-pixel regions close after row 1 while row 2 starts %d more, "
+                     "row 3 takes the returned labels" % (regions, regions))
+    index = len(case.notes) - 1
+
+    def check(result):
+        overflow = [sum(row[2]) for row in result.frames[index].labels["rows"]]
+        expected = [0, 0, 2 * regions - live_regions, 0, 0]
+        require(overflow == expected, "pool_sink: overflow by row %s" % overflow)
+
+    case.checks.append(check)
+
+
+# Next frame's merge records behind the previous frame's packet
+
+def trailer_order_frames(case, first_frame, regions):
+    stripes = [HIGH if x % 2 == 0 else LOW for x in range(regions)]
+    header = directed_header(first_frame, regions, 2, bin_width=2)
+    case.image_frame(header, [stripes, stripes], "%d regions live at the end of the frame"
+                     % regions)
+
+    width = 32
+    even = [HIGH if x % 2 == 0 else LOW for x in range(width)]
+    odd = [LOW if x % 2 == 0 else HIGH for x in range(width)]
+    empty = [None] * width
+    header = directed_header(first_frame + 1, width, 6, bin_width=2)
+    case.image_frame(header, [even, odd, empty] * 2, "two checkerboards of two rows, %d merges "
+                     "on rows 1 and 4" % (width - 2))
+
+
 # Synthetic stereo scene
 
 class Scene:
@@ -573,6 +693,30 @@ def collision_case():
     return case
 
 
+def label_reuse_case():
+    case = Case("label_reuse", line_slot=True)
+    label_reuse_frame(case, 0x0d01)
+    return case
+
+
+def wide_checkerboard_case(live_regions):
+    case = Case("wide_checkerboard")
+    wide_checkerboard_frame(case, 0x0e01, live_regions)
+    return case
+
+
+def pool_sink_case(live_regions):
+    case = Case("pool_sink", line_slot=True)
+    pool_sink_frame(case, 0x0f01, live_regions * 25 // 32, live_regions)
+    return case
+
+
+def trailer_order_case():
+    case = Case("trailer_order", line_slot=True)
+    trailer_order_frames(case, 0x1001, 256)
+    return case
+
+
 # Malformed input
 
 def malformed_case():
@@ -675,6 +819,8 @@ def write_case(case, root, live_regions):
                  if count and name in model.UNDETERMINED_EVENTS}
         if found:
             raise ValueError("%s frame %d: %s" % (case.name, frame.header.frame, found))
+    for check in case.checks:
+        check(result)
 
     directory = os.path.join(root, case.name)
     if os.path.isdir(directory):
@@ -737,6 +883,10 @@ def main():
         tall_case,
         held_case,
         collision_case,
+        label_reuse_case,
+        lambda: wide_checkerboard_case(args.live_regions),
+        lambda: pool_sink_case(args.live_regions),
+        trailer_order_case,
     ]
     for build in builders:
         case = build()

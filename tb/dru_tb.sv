@@ -78,6 +78,7 @@ module dru_tb;
   int    seed = 1;
   bit    stall = 1'b0;
   int    desc_block = 0;
+  int    desc_every = 1;
   string reset_mode = "none";
   string cases_dir = "tests/cases";
   string case_list[$];
@@ -190,6 +191,7 @@ module dru_tb;
   bit           stale_valid = 1'b0;
   logic [128:0] stale_beat = '0;
   int           desc_block_left = 0;
+  int           desc_wait = 0;
 
   // throughput
   longint       header_cycle[$];
@@ -721,7 +723,8 @@ module dru_tb;
     end
     work = 20000 + 2 * (left_data.size() + right_data.size());
     for (int f = 0; f < frame_count; f++) work += longint'(frame_h[f] + 2) * longint'(frame_w[f] + 1400);
-    case_limit = work * (stall ? 5 : 1) * (reset_mode == "none" ? 1 : 2) + 2 * desc_block;
+    case_limit = work * (stall ? 5 : 1) * (reset_mode == "none" ? 1 : 2) + 2 * desc_block +
+                 2 * longint'(desc_every - 1) * longint'(exp_all.size());
     $display("case %s: %0d frames, %0d left and %0d right beats, %0d pixels, %0d regions, %0d merges, limit %0d cycles",
              name, frame_count, left_data.size(), right_data.size(), pix_data.size(),
              exp_count(REGION), exp_count(MERGE), case_limit);
@@ -1171,6 +1174,25 @@ module dru_tb;
     desc_gen++;
   endfunction
 
+  // Count the merge records of frame f+1 on rows that have left m_pix whole, which the labeler has made
+  function automatic int records_made_ahead(int f);
+    int last;
+    int rows;
+    int count;
+    logic [128:0] t;
+    if (f + 1 >= frame_count || pix_ptr == 0) return 0;
+    last = pix_ptr - 1;
+    if (pix_frame[last] <= f) return 0;
+    if (pix_frame[last] > f + 1) rows = frame_h[f + 1];
+    else rows = pix_last[last] ? pix_row[last] + 1 : pix_row[last];
+    count = 0;
+    for (int m = frame_end(MERGE, f); m < frame_end(MERGE, f + 1); m++) begin
+      t = exp_get(MERGE, m);
+      if (int'(t[31:20]) < rows) count++;
+    end
+    return count;
+  endfunction
+
   function automatic void take_desc(logic [128:0] beat);
     int kind;
     int idx;
@@ -1259,6 +1281,8 @@ module dru_tb;
       trailer_cycle[f] = pix_cycle;
       $display("[%0d] frame %0d: trailer, %0d errors, %0d overflow pixels, %0d regions, %0d merges", pix_cycle, f,
                beat[31:16], beat[54:32], beat[101:79], beat[124:102]);
+      found = records_made_ahead(f);
+      if (found > 0) $display("[%0d] frame %0d: %0d merge records made before this trailer left", pix_cycle, f + 1, found);
       cons_desc_done[key] = 1'b1;
       try_consume(key, f);
     end
@@ -1347,7 +1371,8 @@ module dru_tb;
       desc_block_left--;
       if (desc_block_left == 0) $display("[%0d] m_desc_tready released after %0d fabric cycles", pix_cycle, desc_block);
     end
-    m_desc_tready = desc_block_left == 0 && !desc_hold_pix && !desc_hold_fab && stall_go(3);
+    if (desc_wait > 0) desc_wait--;
+    m_desc_tready = desc_block_left == 0 && desc_wait == 0 && !desc_hold_pix && !desc_hold_fab && stall_go(3);
   end
 
   // Sample clk_fab transfers
@@ -1356,6 +1381,7 @@ module dru_tb;
     desc_checks();
     if (checks_on && m_desc_tvalid && m_desc_tready) begin
       on_desc_beat();
+      desc_wait = desc_every;
       last_activity = pix_cycle;
     end else begin
       desc_idle++;
@@ -1404,10 +1430,12 @@ module dru_tb;
     if (!$value$plusargs("desc_block=%d", desc_block)) desc_block = 0;
     if (desc_block < 0 || desc_block > IDLE_LIMIT / 2) fail($sformatf("+desc_block=%0d is outside 0 to %0d", desc_block,
                                                                        IDLE_LIMIT / 2));
+    if (!$value$plusargs("desc_every=%d", desc_every)) desc_every = 1;
+    if (desc_every < 1 || desc_every > 1000) fail($sformatf("+desc_every=%0d is outside 1 to 1000", desc_every));
     if (!$value$plusargs("cases_dir=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("case=%s", list)) list = "workload";
     if (reset_mode != "none" && reset_mode != "pix" && reset_mode != "fab") fail({"unknown +reset=", reset_mode});
-    clean_run = !stall && reset_mode == "none" && desc_block == 0;
+    clean_run = !stall && reset_mode == "none" && desc_block == 0 && desc_every == 1;
     for (int s = 0; s < 4; s++) rng[s] = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b) ^ (32'(s + 1) * 32'hc2b2ae35);
     start = 0;
     for (int i = 0; i <= list.len(); i++) begin
@@ -1416,8 +1444,8 @@ module dru_tb;
         start = i + 1;
       end
     end
-    $display("dru_tb: cases %s, clk_pix %0.3f ns, clk_fab %0.3f ns, stall %0d, seed %0d, reset %s, desc_block %0d", list,
-             period_ns, 2.0 * FAB_HALF_NS, stall, seed, reset_mode, desc_block);
+    $display("dru_tb: cases %s, clk_pix %0.3f ns, clk_fab %0.3f ns, stall %0d, seed %0d, reset %s, desc_block %0d, desc_every %0d",
+             list, period_ns, 2.0 * FAB_HALF_NS, stall, seed, reset_mode, desc_block, desc_every);
 
     fork
       forever #(period_ns / 2.0) clk_pix = !clk_pix;
@@ -1470,6 +1498,8 @@ module dru_tb;
       stale_valid = 1'b0;
       held_expect = 1'b0;
       desc_block_left = desc_block;
+      desc_wait = 0;
+      worst_line_slot = 0;
       mid_frame = frame_count > 1 ? 1 : 0;
       mid_line = frame_count > 0 ? frame_h[mid_frame] / 2 : 0;
       case_start = pix_cycle;
