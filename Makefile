@@ -109,6 +109,7 @@ ci:
 		function "signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) --out $(CI_SIGNOFF_DIR)/ci-function" \
 		model "$(PYTHON) model/test_model.py" \
 		flow "$(CI_MAKE) place" \
+		rdc "$(CI_MAKE) check-rdc" \
 		equiv "$(CI_MAKE) equiv" \
 		early "$(CI_MAKE) early" \
 		check "$(CI_MAKE) check"
@@ -170,7 +171,7 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 
 # Sign-off of the final layout, then the own checks
 # Every step runs, and the target fails if any step failed.
-OWN_CHECKS := check-scan check-reset check-vt check-rc check-gr check-stages check-util
+OWN_CHECKS := check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
 	KEEP_GOING=1 bash flow/ci.sh \
 		signoff "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)" \
@@ -197,7 +198,7 @@ ROUTED_DB ?= $(ROUTE_DIR)/$(DESIGN).odb
 ROUTED_DEF ?= $(ROUTE_DIR)/$(DESIGN).def
 EXTRACTED_SPEF := $(CHECK_DIR)/$(DESIGN).spef
 EXTRACTED_SLACK := $(CHECK_DIR)/extracted_slack.txt
-.PHONY: check-scan check-reset check-vt check-rc check-gr check-stages check-util check-extracted
+.PHONY: check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util check-extracted
 
 # Cell models of every threshold flavour, for gate-level simulation
 $(CELL_MODELS): flow/cell_models.py
@@ -228,6 +229,13 @@ endif
 check-reset: $(CELL_MODELS)
 	$(PYTHON) flow/check_reset.py --netlist $(RESET_NETLIST) --cells $(CELL_MODELS) \
 		--macros $(MACRO_MODELS) --work $(CHECK_DIR)/reset --simulator "$(GATE_SIM_CMD)"
+
+# Reset assertion across the clock domains
+RDC_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+check-rdc:
+	$(PYTHON) flow/check_rdc.py --netlist $(RDC_NETLIST) \
+		--liberty $(wildcard $(SETUP_DIR)/lib/slow/*.lib) $(wildcard $(SETUP_DIR)/lib/macro/*.lib) \
+		--domain clk_pix=rst_pix_n --domain clk_fab=rst_fab_n --static test_mode
 
 # SLVT share of the cells
 check-vt:

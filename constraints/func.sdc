@@ -75,8 +75,9 @@ set_output_delay {*}$fab_outside -max 625 [get_ports {scan_out[15]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
-# Each reset pin clears its synchronizers asynchronously, and the clear passes
-# on to the logic before the release is synchronized. Bound every path from the
+# Each reset pin clears its own domain's synchronizer asynchronously, and the
+# clear passes on to the logic before the release is synchronized. The other
+# domain takes the pin through a plain synchronizer. Bound every path from the
 # pins to one pixel clock period, so that assertion reaches the whole block
 # within a cycle of either clock, and waive hold because the pins have no clock.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_pix_n rst_fab_n}]
@@ -85,7 +86,7 @@ set_false_path -hold -from [get_ports {rst_pix_n rst_fab_n}]
 
 # Descriptor FIFO pointers
 # The Gray-coded pointers change one bit per clock, and each crosses through a
-# two-flop synchronizer. Bound the crossing to the period of the faster clock,
+# three-flop synchronizer. Bound the crossing to the period of the faster clock,
 # so that no two successive pointer values can overlap at the receiver.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_desc_cdc.wr_gray*}] -to [get_cells {u_desc_cdc.u_wr_gray_sync.stage*}]
 # The write pointer has no hold relation to clk_fab.
@@ -96,7 +97,7 @@ set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_desc_cdc.rd_gray*}]
 set_false_path -hold -from [get_cells {u_desc_cdc.rd_gray*}] -to [get_cells {u_desc_cdc.u_rd_gray_sync.stage*}]
 
 # Descriptor FIFO entries
-# An entry is written at least two clk_fab edges before its write pointer has
+# An entry is written at least three clk_fab edges before its write pointer has
 # passed the synchronizer, so the read register sees it settled. Bound the path
 # to one pixel clock period to keep that order.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_desc_cdc.g_entry*word*}] -to [get_cells {u_desc_cdc.out_word* u_desc_cdc.out_last*}]

@@ -76,8 +76,8 @@ set_output_delay {*}$fab_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
-# Test mode holds both reset synchronizers released, so the reset pins reach
-# no register in this mode and need no bound.
+# Test mode holds both reset synchronizers and the other domain's copies
+# released, so the reset pins reach no register in this mode and need no bound.
 
 # Descriptor FIFO pointers
 # While the chains shift, a pointer flop still reaches the other clock's
@@ -93,7 +93,7 @@ set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_desc_cdc.rd_gray*}]
 set_false_path -hold -from [get_cells {u_desc_cdc.rd_gray*}] -to [get_cells {u_desc_cdc.u_rd_gray_sync.stage*}]
 
 # Descriptor FIFO entries
-# An entry is written at least two clk_fab edges before its write pointer has
+# An entry is written at least three clk_fab edges before its write pointer has
 # passed the synchronizer, so the read register sees it settled. Bound the path
 # to one pixel clock period to keep that order.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_desc_cdc.g_entry*word*}] -to [get_cells {u_desc_cdc.out_word* u_desc_cdc.out_last*}]

@@ -216,7 +216,10 @@ Input pixels
      - integer disparity
    * - 8
      - valid
-   * - 15:9
+   * - 9
+     - start of frame: set on the first right beat of each frame (row 0, column 0), clear on all
+       others
+   * - 15:10
      - reserved
 
 Output pixel
@@ -313,10 +316,8 @@ order, and takes the region's descriptor from the kept label's descriptor.
 Ordering
 --------
 
-* A source presents a frame's first right beat no earlier than the frame's header beat 0 (the same
-  cycle is allowed), and right beats that belong to no frame must be accepted before the next header
-  beat 0 is presented. The two inputs have no common order, so only this rule decides which right
-  beats are strays.
+* The right input starts a frame at the beat with the start-of-frame bit and discards the right
+  beats ahead of it, one error each. The two inputs need no common order.
 * Pixels leave in raster order. Merge records leave in the order of their merges, and descriptors
   in the order of the closing scans. A merge record leaves before any descriptor of a later row's
   closing scan; otherwise records and descriptors may interleave freely.
@@ -369,12 +370,18 @@ Resets seen at the ports
      - fabric side
    * - ``rst_pix_n`` alone
      - ``s_*_tready`` and ``m_pix_tvalid`` low; the frame in flight is abandoned without trailer;
-       after release the unit waits for a header
-     - a beat already offered on ``m_desc_*`` is held until accepted; the FIFO's contents are lost
+       after release the unit waits for a header, and the right input for a start-of-frame beat
+     - a beat already offered on ``m_desc_*`` is held until accepted; one more beat of the FIFO can
+       be offered within three ``clk_fab`` cycles of the pin falling; the rest of the FIFO is lost
    * - ``rst_fab_n`` alone
-     - the descriptor builder waits; pixels go on until the output unit's record queue is nearly
-       full, then issue stalls
+     - within three ``clk_pix`` cycles the descriptor builder waits, until the release has been
+       synchronized; pixels go on until the output unit's record queue is nearly full, then issue
+       stalls
      - ``m_desc_tvalid`` low; the offered beat and the FIFO's contents are lost
+
+Hold each reset pin low for at least 8 ns, with both clocks running. Each side of the descriptor
+FIFO takes the other domain's reset pin through a synchronizer, so that no register that keeps
+running sees an asynchronous change.
 
 Driving cells and loads
 -----------------------

@@ -381,11 +381,12 @@ Malformed input
    * - left pixel beat while the parser waits for a header
      - discarded
      - one per beat
-   * - right beat that arrived before the left beat taken as header beat 0, or that reaches the
-       head of its skid buffer while the parser waits for header beat 0 and no left beat is
-       buffered
+   * - right beat without the start-of-frame bit while the right lane waits for a frame start
      - discarded
      - one per beat
+   * - right beat with the start-of-frame bit inside an open frame
+     - kept for the next frame, the frame's remaining right pixels are missing
+     - 1
    * - header beat 0 with ``tlast``
      - discarded, the parser waits for a new header
      - 1
@@ -409,12 +410,13 @@ Malformed input
      - 1
 
 Beats that arrive while a frame's flush line is still to be issued wait in the skid buffers and
-are judged when the parser runs. Because the two inputs have no common order, the input unit
-records for every buffered right beat how many buffered left beats arrived no later than it.
-When the parser reads a left beat as header beat 0, the right beats that arrived before it are
-marked as stray and are discarded ahead of the frame's pixels. A source must therefore present a
-frame's first right beat no earlier than its header beat 0 (the same cycle is allowed), and stray
-right beats must be accepted before the header beat 0 that follows them is presented.
+are judged when the parser runs. The right lane opens with the header and then waits for the beat
+that carries the start-of-frame bit. While it waits, and while the parser runs, it discards every
+right beat without that bit. A start-of-frame beat that reaches the head before the header is
+accepted waits there. The two inputs need no common order, and after a reset that cut a frame
+short the lane finds the next frame's first beat whatever the skew between the sources. A missing
+``tlast`` makes the lane discard up to and including a beat with ``tlast``, and it stops early at a
+start-of-frame beat.
 
 Issue
 ^^^^^
@@ -1084,8 +1086,8 @@ records first, then the waiting descriptor, then the trailer. It keeps the frame
 speckle size and error count of up to two frames, because the next header can be accepted before a
 frame's last descriptors leave.
 
-The descriptor FIFO holds 8 entries of 129 bits, with Gray pointers through two-stage ``dru_sync``
-chains. Each entry is written through its own clock gate. The ``m_desc_*`` register on ``clk_fab``
+The descriptor FIFO holds 8 entries of 129 bits, with Gray pointers through three-stage ``dru_sync``
+chains (see Clocks and resets). Each entry is written through its own clock gate. The ``m_desc_*`` register on ``clk_fab``
 is reset only by ``rst_fab_n``, so a beat already offered stays until it is accepted.
 
 Floorplan
@@ -1254,16 +1256,34 @@ Clocks and resets
 
 ``clk_pix`` clocks everything except the read side of the descriptor FIFO and the ``m_desc_*``
 register, which run on ``clk_fab``. Each reset is asserted asynchronously at its pin and released
-through ``dru_reset_sync``; the logic behind it is reset synchronously.
+through ``dru_reset_sync``; the logic behind it is reset synchronously. Hold each reset pin low for
+at least 8 ns, with both clocks running.
 
-* ``rst_pix_n`` resets the input, datapath, labeler and output units. The frame in flight is
-  abandoned without a trailer, and the unit waits for a header.
-* Either reset pin holds both sides of the descriptor FIFO in reset through a ``dru_reset_sync`` in
-  each domain, so that the pointers always restart together. The FIFO's contents are lost.
+* ``rst_pix_n`` resets the input, datapath, labeler and output units and the FIFO's write side. The
+  frame in flight is abandoned without a trailer, and the unit waits for a header. The right input
+  discards its beats up to the next start-of-frame beat, so both inputs start again on one frame
+  whatever their skew was at the reset.
+* ``rst_fab_n`` resets the FIFO's read side and the ``m_desc_*`` register. The beat on offer is lost.
+* Each side of the descriptor FIFO sees the other domain's reset pin only through a two-stage
+  ``dru_sync`` on its own clock, so that the assertion arrives synchronously as well as the release.
+  A side holds its pointer in reset while its own reset or the synchronized copy of the other pin is
+  asserted, and stops writing or reading with it. The pointers cross through three stages, one more
+  than the reset, so a running side has stopped before it can see a pointer that the other side's
+  reset has moved. Both pointers are therefore at zero before either side runs again, and no live
+  register samples a signal that changes with the other domain's reset.
+* After ``rst_pix_n`` falls alone, the read side goes on for up to three ``clk_fab`` cycles and can
+  load one more beat that was complete in the FIFO before the reset. That beat belongs to the
+  abandoned frame. The rest of the FIFO's contents are lost.
+* After ``rst_fab_n`` falls alone, the write side stops within three ``clk_pix`` cycles, and the
+  descriptor builder waits until the release has passed the synchronizer.
 * A beat already offered on ``m_desc_*`` is held until it is accepted unless ``rst_fab_n`` is
-  asserted. While the FIFO's write side is held in reset, the descriptor builder waits.
+  asserted.
 * No port accepts a transfer while the logic behind it is in reset: ``s_left_tready``,
   ``s_right_tready``, ``m_pix_tvalid`` and ``m_desc_tvalid`` are low.
+
+The 8 ns lets the other side see a pulse and clear its pointer before this side runs again: the
+read side clears its pointer within four ``clk_fab`` cycles (5 ns) of the pin, and the write side
+starts again two ``clk_pix`` cycles after the release at the earliest.
 
 Test
 ----

@@ -59,8 +59,11 @@ def left_word(d, cost_minus, cost_zero, cost_plus, cost_second):
     return word
 
 
-def right_word(d, valid):
-    return (d & 0xFF) | (valid & 1) << 8
+RIGHT_START = 1 << 9
+
+
+def right_word(d, valid, start=0):
+    return (d & 0xFF) | (valid & 1) << 8 | (start & 1) << 9
 
 
 # Input streams
@@ -79,9 +82,12 @@ class StreamParser:
 
     The left input is taken to hold every beat that follows the last line of
     a frame until the frame's flush line is issued, so an error between two
-    frames belongs to the next frame. Right beats are consumed by open frames,
-    except for the given number of stray beats before each frame, which the
-    testbench offers after the previous trailer and before the frame's header.
+    frames belongs to the next frame. On the right input a frame starts with
+    the beat that carries the start-of-frame bit, and the beats ahead of it
+    are discarded. A start-of-frame beat inside a frame ends the frame's right
+    pixels and is kept for the next frame. The testbench offers stray right
+    beats after the previous trailer and before the frame's header, and
+    right_strays only tells it how many.
     """
 
     def __init__(self, left_beats, right_beats, right_strays=None):
@@ -90,6 +96,7 @@ class StreamParser:
         self.right_strays = right_strays or {}
         self.left_index = 0
         self.right_index = 0
+        self.right_aborted = False
         self.errors = 0
         self.log = []
 
@@ -117,11 +124,29 @@ class StreamParser:
             if beat is None or beat[1]:
                 return
 
+    def peek_right(self):
+        if self.right_index >= len(self.right):
+            return None
+        return self.right[self.right_index]
+
     def discard_right_to_last(self):
         while True:
-            beat = self.next_right()
-            if beat is None or beat[0]:
+            beat = self.peek_right()
+            if beat is None or beat[1] & RIGHT_START:
                 return
+            self.right_index += 1
+            if beat[0]:
+                return
+
+    def await_right_start(self):
+        while True:
+            beat = self.peek_right()
+            if beat is None:
+                raise ValueError("right stream ends before a frame start")
+            if beat[1] & RIGHT_START:
+                return
+            self.right_index += 1
+            self.error("right beat outside a frame")
 
     def await_header(self):
         while True:
@@ -172,13 +197,21 @@ class StreamParser:
                 self.discard_left_to_last()
         return pixels
 
-    def right_line(self, width):
+    def right_line(self, width, first):
         pixels = []
+        if self.right_aborted:
+            return [None] * width
         while len(pixels) < width:
-            beat = self.next_right()
+            beat = self.peek_right()
             if beat is None:
                 raise ValueError("right stream ends inside a frame")
             last, word = beat
+            if word & RIGHT_START and not (first and not pixels):
+                self.error("start-of-frame beat inside a frame")
+                self.right_aborted = True
+                pixels.extend([None] * (width - len(pixels)))
+                return pixels
+            self.right_index += 1
             pixels.append(word)
             if last and len(pixels) < width:
                 self.error("early tlast on the right input")
@@ -195,15 +228,13 @@ class StreamParser:
             header = self.await_header()
             if header is None:
                 break
-            for _ in range(self.right_strays.get(len(result), 0)):
-                if self.next_right() is None:
-                    raise ValueError("right stream ends in stray beats")
-                self.error("right beat while no frame is open")
+            self.await_right_start()
+            self.right_aborted = False
             left_lines = []
             right_lines = []
-            for _ in range(header.height):
+            for row in range(header.height):
                 left_lines.append(self.left_line(header.width))
-                right_lines.append(self.right_line(header.width))
+                right_lines.append(self.right_line(header.width, row == 0))
             result.append(FrameInput(header, left_lines, right_lines, self.errors, self.log))
             self.errors = 0
             self.log = []

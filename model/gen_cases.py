@@ -61,6 +61,7 @@ class Case:
         self.left = []
         self.right = []
         self.right_strays = {}
+        self.right_start = False
         self.notes = []
         self.checks = []
 
@@ -68,6 +69,7 @@ class Case:
         word0, word1 = model.header_words(header, bin_field)
         self.left.append((1, 0, word0))
         self.left.append((1, 1, word1))
+        self.right_start = True
 
     def lines(self, left_lines, right_lines):
         for left_line, right_line in zip(left_lines, right_lines):
@@ -79,7 +81,11 @@ class Case:
             self.left.append((0, 1 if index == len(words) - 1 else 0, word))
 
     def right_line(self, words):
+        # mark the first right beat after a header as the frame start
         for index, word in enumerate(words):
+            if self.right_start:
+                word |= model.RIGHT_START
+                self.right_start = False
             self.right.append((1 if index == len(words) - 1 else 0, word))
 
     def frame(self, header, left_lines, right_lines, note):

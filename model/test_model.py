@@ -306,6 +306,41 @@ def test_parser():
     case.lines(left_lines, right_lines)
     check("bin field 12 to 15 acts as 11", stream(case).frames[0].header.bin_width == 11)
 
+    # right beats ahead of the start of frame, as after a reset in mid-frame
+    case = gen_cases.Case("parser")
+    case.right.extend([(0, 0x101), (1, 0x102), (0, 0x103)])
+    case.frame(header, left_lines, right_lines, "")
+    result = stream(case)
+    check("right beats ahead of the frame start are discarded", result.frames[0].errors == 3
+          and len(result.pixel_beats) == 32, str(result.frames[0].errors))
+
+    # a start of frame inside a frame ends the frame's right pixels
+    tall = model.Header(16, 3, 8, 20, 15, 4, 20, 1)
+    tall_left, tall_right = gen_cases.lines_from_image([[100] * 16] * 3, 20)
+    case = gen_cases.Case("parser")
+    case.header(tall)
+    for line in tall_left:
+        case.left_line(line)
+    case.right_line(tall_right[0])
+    case.right.extend((0, word) for word in tall_right[1][:5])
+    case.right_start = True
+    case.right_line(right_lines[0])
+    case.right_line(right_lines[1])
+    case.header(header)
+    case.left_line(left_lines[0])
+    case.left_line(left_lines[1])
+    result = stream(case)
+    first, second = result.frames
+    check("start of frame inside a frame is one error", first.errors == 1, str(first.errors))
+    # pixels at disparity 6 read the right column six to their left
+    def valid_columns(row):
+        return [x for x, pixel in enumerate(row) if pixel.key >> 12 & 1]
+    check("the rest of that frame's right pixels are missing",
+          valid_columns(first.raw[1]) == list(range(6, 11)) and valid_columns(first.raw[2]) == [],
+          str(valid_columns(first.raw[1])))
+    check("the early start of frame begins the next frame", second.errors == 0
+          and valid_columns(second.raw[0]) == list(range(6, 16)))
+
 
 # Output words and trailer
 

@@ -37,15 +37,12 @@ module dru #(
 
   // Resets
 
-  logic rst_both_n;
   logic rst_n;
+  logic rst_out_n;
+  logic fab_released;
+  logic pix_released;
   logic rst_wr_n;
   logic rst_rd_n;
-  logic rst_out_n;
-
-  // Either pin resets both sides of the descriptor FIFO, so that its
-  // pointers always restart together.
-  assign rst_both_n = rst_pix_n & rst_fab_n;
 
   dru_reset_sync u_rst_pix (
     .clk       (clk_pix),
@@ -54,26 +51,38 @@ module dru #(
     .rst_out_n (rst_n)
   );
 
-  dru_reset_sync u_rst_fifo_wr (
-    .clk       (clk_pix),
-    .rst_in_n  (rst_both_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_wr_n)
-  );
-
-  dru_reset_sync u_rst_fifo_rd (
-    .clk       (clk_fab),
-    .rst_in_n  (rst_both_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_rd_n)
-  );
-
   dru_reset_sync u_rst_fab (
     .clk       (clk_fab),
     .rst_in_n  (rst_fab_n),
     .test_mode (test_mode),
     .rst_out_n (rst_out_n)
   );
+
+  // Each side of the descriptor FIFO sees the other domain's reset pin only
+  // through a plain synchronizer, so that both edges arrive on its own clock.
+  // An asynchronous assertion there would reach logic that keeps running.
+  dru_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_fab_reset_seen (
+    .clk   (clk_pix),
+    .rst_n (rst_n),
+    .d     (rst_fab_n | test_mode),
+    .q     (fab_released)
+  );
+
+  dru_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_pix_reset_seen (
+    .clk   (clk_fab),
+    .rst_n (rst_out_n),
+    .d     (rst_pix_n | test_mode),
+    .q     (pix_released)
+  );
+
+  assign rst_wr_n = rst_n & fab_released;
+  assign rst_rd_n = rst_out_n & pix_released;
 
   // Input
 

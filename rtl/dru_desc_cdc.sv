@@ -61,9 +61,12 @@ module dru_desc_cdc (
     end
   end
 
+  // Three stages on each pointer, one more than on the other side's reset, so
+  // that a side stops before it can see a pointer that the other side's reset
+  // has moved.
   dru_sync #(
     .WIDTH  (ADDR_BITS + 1),
-    .STAGES (2)
+    .STAGES (3)
   ) u_rd_gray_sync (
     .clk   (clk_pix),
     .rst_n (rst_wr_n),
@@ -100,7 +103,7 @@ module dru_desc_cdc (
 
   dru_sync #(
     .WIDTH  (ADDR_BITS + 1),
-    .STAGES (2)
+    .STAGES (3)
   ) u_wr_gray_sync (
     .clk   (clk_fab),
     .rst_n (rst_rd_n),

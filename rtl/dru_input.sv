@@ -59,11 +59,11 @@ module dru_input (
   logic        right_ready;
   logic        right_push;
   logic        right_pop;
-  logic [9:0]  right_head;
+  logic [10:0] right_head;
   logic [1:0]  right_count;
   logic        right_head_valid;
   logic        right_head_last;
-  logic        right_head_stray;
+  logic        right_head_start;
 
   assign s_left_tready = left_ready && rst_n;
   assign s_right_tready = right_ready && rst_n;
@@ -85,61 +85,26 @@ module dru_input (
   assign left_head_user = left_head[65];
   assign left_head_last = left_head[64];
 
-  // Right skid buffer. Each entry counts the left beats still buffered that
-  // arrived no later than itself. An entry that arrived before the beat taken
-  // as header beat 0 is marked as stray, because the sources may present the
-  // two streams of a frame in either order.
-  logic       right_write_ptr;
-  logic       right_read_ptr;
-  logic [9:0] right_entry [2];
-  logic [1:0] right_ahead [2];
-  logic       right_stray [2];
+  // Right skid buffer
   logic [1:0] left_level;
   logic       header_load;
 
   assign left_level = left_count + 2'(left_push) - 2'(left_pop);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      right_write_ptr <= 1'b0;
-      right_read_ptr <= 1'b0;
-      right_count <= '0;
-    end else begin
-      if (right_push) begin
-        right_write_ptr <= !right_write_ptr;
-      end
-      if (right_pop) begin
-        right_read_ptr <= !right_read_ptr;
-      end
-      right_count <= right_count + 2'(right_push) - 2'(right_pop);
-    end
-  end
+  dru_reg_fifo #(.WIDTH(11), .DEPTH(2), .GATED(1'b0)) u_right_skid (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (right_push),
+    .push_data({s_right_tlast, s_right_tdata[9:0]}),
+    .pop      (right_pop),
+    .head     (right_head),
+    .count    (right_count)
+  );
 
-  for (genvar i = 0; i < 2; i++) begin : g_right
-    logic live;
-
-    assign live = (right_count == 2'd2) || ((right_count == 2'd1) && (right_read_ptr == 1'(i)));
-
-    always_ff @(posedge clk) begin
-      if (right_push && (right_write_ptr == 1'(i))) begin
-        right_entry[i] <= {s_right_tlast, s_right_tdata[8:0]};
-        right_ahead[i] <= left_level;
-        right_stray[i] <= 1'b0;
-      end else begin
-        if (left_pop && (right_ahead[i] != 2'd0)) begin
-          right_ahead[i] <= right_ahead[i] - 2'd1;
-        end
-        if (header_load && live && (right_ahead[i] == 2'd0)) begin
-          right_stray[i] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  assign right_head = right_entry[right_read_ptr];
-  assign right_head_stray = right_stray[right_read_ptr];
   assign right_head_valid = right_count != 2'd0;
-  assign right_head_last = right_head[9];
+  assign right_head_last = right_head[10];
+  assign right_head_start = right_head[9];
 
   // Keep tready registered: it stays high while one entry is free after this edge
   always_ff @(posedge clk) begin
@@ -201,6 +166,8 @@ module dru_input (
   logic        left_last_row;
 
   logic        right_open;
+  logic        right_hunt;
+  logic        right_abort;
   logic        right_discard;
   logic        right_miss;
   logic [11:0] right_col;
@@ -301,11 +268,19 @@ module dru_input (
   end
 
   // Right lane
+  // The lane opens hunting for the beat that carries the start-of-frame bit,
+  // and discards the beats ahead of it. That bit is the only frame marker on
+  // this input, so the lane finds the frame start again after a reset that
+  // cut a frame short. A start-of-frame beat inside an open frame aborts the
+  // frame's remaining right pixels and waits for the next header.
   logic right_advance;
   logic right_set_discard;
   logic right_clear_discard;
   logic right_set_miss;
+  logic right_set_abort;
+  logic right_clear_hunt;
   logic right_error;
+  logic right_take;
 
   always_comb begin
     right_pop = 1'b0;
@@ -315,39 +290,52 @@ module dru_input (
     right_set_discard = 1'b0;
     right_clear_discard = 1'b0;
     right_set_miss = 1'b0;
+    right_set_abort = 1'b0;
+    right_clear_hunt = 1'b0;
     right_error = 1'b0;
+    right_take = 1'b0;
 
     if (right_discard) begin
       if (right_head_valid) begin
-        right_pop = 1'b1;
-        right_clear_discard = right_head_last;
-      end
-    end else if (right_head_valid && right_head_stray) begin
-      right_pop = 1'b1;
-      right_error = 1'b1;
-    end else if (right_open) begin
-      if (right_miss) begin
-        if (!right_elem_count[2]) begin
-          right_elem_push = 1'b1;
-          right_miss_elem = 1'b1;
-          right_advance = 1'b1;
+        if (right_head_start) begin
+          right_clear_discard = 1'b1;
+        end else begin
+          right_pop = 1'b1;
+          right_clear_discard = right_head_last;
         end
-      end else if (right_head_valid && !right_elem_count[2]) begin
-        right_pop = 1'b1;
+      end
+    end else if (right_open && (right_miss || right_abort)) begin
+      if (!right_elem_count[2]) begin
         right_elem_push = 1'b1;
+        right_miss_elem = 1'b1;
         right_advance = 1'b1;
-        if (right_last_col && !right_head_last) begin
-          right_set_discard = 1'b1;
-          right_error = 1'b1;
-        end
-        if (!right_last_col && right_head_last) begin
-          right_set_miss = 1'b1;
-          right_error = 1'b1;
-        end
       end
-    end else if (parser_enable && !header_beat1 && right_head_valid && !left_head_valid) begin
+    end else if (right_head_valid) begin
+      if (right_open && (right_hunt == right_head_start)) begin
+        right_take = !right_elem_count[2];
+        right_clear_hunt = right_take;
+      end else if (right_open && right_head_start) begin
+        right_set_abort = 1'b1;
+        right_error = 1'b1;
+      end else if ((right_open || parser_enable) && !right_head_start) begin
+        right_pop = 1'b1;
+        right_error = 1'b1;
+      end
+    end
+
+    // Take the head beat as the lane's next element
+    if (right_take) begin
       right_pop = 1'b1;
-      right_error = 1'b1;
+      right_elem_push = 1'b1;
+      right_advance = 1'b1;
+      if (right_last_col && !right_head_last) begin
+        right_set_discard = 1'b1;
+        right_error = 1'b1;
+      end
+      if (!right_last_col && right_head_last) begin
+        right_set_miss = 1'b1;
+        right_error = 1'b1;
+      end
     end
   end
 
@@ -416,6 +404,8 @@ module dru_input (
       left_row <= '0;
       left_last_row <= 1'b0;
       right_open <= 1'b0;
+      right_hunt <= 1'b0;
+      right_abort <= 1'b0;
       right_discard <= 1'b0;
       right_miss <= 1'b0;
       right_col <= '0;
@@ -444,6 +434,8 @@ module dru_input (
         left_row <= '0;
         left_last_row <= 1'b0;
         right_open <= 1'b1;
+        right_hunt <= 1'b1;
+        right_abort <= 1'b0;
         right_miss <= 1'b0;
         right_col <= '0;
         right_last_col <= 1'b0;
@@ -478,6 +470,7 @@ module dru_input (
             right_last_row <= right_row == height_m2;
             if (right_last_row) begin
               right_open <= 1'b0;
+              right_abort <= 1'b0;
             end
           end else begin
             right_col <= right_col + 12'd1;
@@ -486,6 +479,12 @@ module dru_input (
         end
         if (right_set_miss) begin
           right_miss <= 1'b1;
+        end
+        if (right_set_abort) begin
+          right_abort <= 1'b1;
+        end
+        if (right_clear_hunt) begin
+          right_hunt <= 1'b0;
         end
       end
     end

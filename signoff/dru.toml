@@ -50,7 +50,7 @@ reason = "the scan chains are stitched after placement; the RTL leaves scan_in u
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_desc_cdc.wr_gray", "u_desc_cdc.rd_gray"]
-reason = "Gray-coded pointers of the descriptor FIFO, each through a two-stage dru_sync in the other domain"
+reason = "Gray-coded pointers of the descriptor FIFO, each through a three-stage dru_sync in the other domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -61,7 +61,7 @@ reason = "FIFO entries written on clk_pix and read on clk_fab only after the syn
 [[crossing]]
 scheme = "reset"
 from = ["rst_pix_n", "rst_fab_n"]
-reason = "asynchronous reset pins, each released through dru_reset_sync in every domain that it resets"
+reason = "asynchronous reset pins, each released through dru_reset_sync in its own domain and seen by the other domain only through a two-stage dru_sync"
 
 # test controls
 [[crossing]]
@@ -108,8 +108,8 @@ reason = "bits 31:26 of an output pixel are zero by the interface description"
 
 [[allow]]
 what = "unread_input"
-names = ["s_right_tdata[9]", "s_right_tdata[10]", "s_right_tdata[11]", "s_right_tdata[12]", "s_right_tdata[13]", "s_right_tdata[14]", "s_right_tdata[15]"]
-reason = "bits 15:9 of a right pixel beat are reserved and ignored by the interface description"
+names = ["s_right_tdata[10]", "s_right_tdata[11]", "s_right_tdata[12]", "s_right_tdata[13]", "s_right_tdata[14]", "s_right_tdata[15]"]
+reason = "bits 15:10 of a right pixel beat are reserved and ignored by the interface description"
 
 # scan ports: functional budgets as the SDC gives them, and the shift budgets
 [[timing.port]]
