@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, for ordinary operation,
 for limits, errors and mode changes, and for the budgets. Each finding below is a case that was
 worked through and shown to fail. The specification (doc/plan.rst) carries the fixes. Findings
-R12 to R14 were found while the specification was written and were reviewed the same way.
+R12 to R14 were found while the specification was written and were reviewed the same way. Findings
+R15 to R20 come from a second reading of the plan against the requirements; each was then run as a
+directed test on the design as it stood.
 
 The test or run column names the testbench case (``+case=``) and run, or the flow run, that
 covers the finding. Where a finding is not yet covered, the column says so.
@@ -131,3 +133,74 @@ covers the finding. Where a finding is not yet covered, the column says so.
        ``LIVE_REGIONS - 1`` merges and 1,023 cycles.
      - ``directed_bins``: W shapes, and ``directed_bins`` frame 0305 with a merged label reused
        two rows on, every descriptor against the model.
+   * - R15
+     - Reused labels break the rule that the enclosing region has the smaller label. Row
+       ``r-1`` holds 7 at columns 0 and 8, 5 at column 4 and 3 at column 12, and row ``r`` is
+       valid at column 0 and columns 4 to 12. Column 7 merges 7 into 5 and column 11 merges 5
+       into 3. If only the second merge were stacked, ``T[7]`` would stay 5, and row ``r+1``
+       would look up a retired label at column 0.
+     - serious
+     - Already handled by R14: every merge is stacked, so the resolution sets ``T[5] = 3`` and
+       then ``T[7] = 3``. Labels merged away on row ``r`` return only at the turnover after row
+       ``r+1``, so none is handed out while that row still looks it up.
+     - ``label_reuse``: those labels and merges, built through pool reuse; column 0 of row
+       ``r+1`` takes 3, and row ``r+1`` allocates 8 and 9, not 5 or 7.
+   * - R16
+     - With bins, merges can come on every pixel. Median bypass, ``W`` = 1,024, row 0
+       ``ABAB...`` with a label a pixel, row 1 ``BABA...``: 1,022 merges in 1,022 cycles, against
+       about 818 beats that ``clk_fab`` drains in that time. A record queue that only reserves
+       room for pixels would lose records.
+     - serious
+     - Already handled: the record queue raises ``hold_issue`` when the queued records, half of
+       the reserved pixels and a margin of eight reach 32, so issue stalls and no record is
+       lost. The row costs about 2,330 cycles, within the named miss of the region-table
+       schedule.
+     - ``wide_checkerboard`` with a ready sink and with ``+desc_every=10``: every record
+       arrives and the consumer maps all 5,120 pixels.
+   * - R17
+     - The right stream has no frame marker. After ``rst_pix_n`` alone at line 1,000, with the
+       stereo engine still running and the left skid buffer one beat ahead of the right one, the
+       right view stays a beat or a line behind the left for every later frame, and no error is
+       raised.
+     - serious
+     - Fixed: bit 9 of ``s_right_tdata`` marks the first right beat of a frame. The right lane
+       discards the beats ahead of it, and a start-of-frame beat inside a frame ends that
+       frame's right pixels.
+     - Model self-test (``test_parser``); the testbench's reset with running sources and the
+       right source behind (see tb/README.rst).
+   * - R18
+     - A slow descriptor sink and the label pool. Row ``y-1`` holds 800 one-pixel regions, row
+       ``y`` none, row ``y+1`` starts 800 new ones while ``m_desc_tready`` is low. If labels
+       returned as their descriptors left, the overflow count and the label numbers would
+       depend on the sink's timing.
+     - serious
+     - Already handled: labels return only at line turnovers, and the turnover waits for the
+       closing scan, so the result does not depend on the sink. The 800 closed labels still
+       wait for release during row ``y+1``, so 576 of its pixels overflow with a ready sink as
+       well: ``LIVE_REGIONS`` counts live and waiting labels.
+     - ``pool_sink`` with a ready sink and with ``+desc_block=8000``: identical outputs, equal
+       to the model's, 576 overflow pixels.
+   * - R19
+     - Each reset asserted asynchronously into the other domain's running side of the
+       descriptor FIFO. ``rst_pix_n`` falling just before a ``clk_fab`` edge changes the read
+       side's empty and load terms inside the setup window, so the ``m_desc_*`` register can
+       load part of a beat with ``tvalid`` set. ``rst_fab_n`` likewise changes the descriptor
+       builder's wait at any ``clk_pix`` phase.
+     - serious
+     - Fixed: each side takes the other pin through a two-stage ``dru_sync``, both edges, and
+       the pointers cross through three stages, so a side stops before it can see a pointer
+       that the other reset moved. Reset pins are held for 8 ns.
+     - ``make check-rdc``: no register with an asynchronous clear is cleared by another
+       domain's reset (it failed on the previous netlist at ``u_rst_fifo_wr`` and
+       ``u_rst_fifo_rd``). Testbench runs with either reset at the minimum pulse.
+   * - R20
+     - Merge records of the next frame in the previous frame's packet. With 1,000 live regions at
+       the end of frame ``N`` and a sink taking one beat in ten cycles, frame ``N+1`` makes
+       merges while frame ``N``'s descriptors and trailer wait. Records take precedence, so
+       they would leave before frame ``N``'s ``tlast`` and be applied to the wrong frame.
+     - serious
+     - Already handled: the labeler gives the credit for frame ``N+1``'s first output row only
+       after frame ``N``'s end has been passed, and the record queue holds the frame-end marker
+       in order, so a later record waits behind the trailer.
+     - ``trailer_order`` with ``+desc_every=50``: 30 records of the next frame are made while
+       the trailer waits, and every record lands in its own frame.

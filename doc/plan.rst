@@ -278,7 +278,9 @@ Output
 
 The pixel FIFO holds the output pixels and sends them on ``m_pix_*``. The descriptor builder takes
 merge records from the labeler and closed region entries from the closing scan, and gives merge
-records precedence. It sends the frame trailer after the frame's last descriptor. The descriptor
+records precedence. It sends the frame trailer after the frame's last descriptor. The frame's end
+travels through the record queue behind the frame's records, so a record of the next frame cannot
+pass the trailer (design review R20). The descriptor
 FIFO carries the beats to ``clk_fab``.
 
 Datapath
