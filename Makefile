@@ -169,6 +169,24 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ \
 		$(PICTURE_CMD) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
+# Hand-off views: GDS, netlist, abstract LEF, and Liberty and SPEF at each
+# corner, with the constraints of both modes
+# The timing model is written without the input driver, which belongs to the
+# level above, and from one corner a session.
+VIEWS_DIR := $(BUILD_DIR)/views
+.PHONY: views
+views: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/timing_model.sdc
+	for corner in slow fast; do \
+		DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc \
+			$(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN).func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN).shift.sdc
+	@ls $(VIEWS_DIR)
+
 # Sign-off of the final layout, then the own checks
 # Every step runs, and the target fails if any step failed.
 OWN_CHECKS := check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util
