@@ -72,7 +72,11 @@
       "+case=label_reuse,wide_checkerboard,pool_sink,trailer_order",
       "+case=wide_checkerboard +desc_every=10",
       "+case=pool_sink +desc_block=8000",
-      "+case=trailer_order +desc_every=50"
+      "+case=trailer_order +desc_every=50",
+      "+case=restart +reset=pix_running +stall=1 +seed=2",
+      "+case=restart +reset=pix_running +skew=64 +stall=1 +seed=7",
+      "+case=trailer_order,trailer_order,trailer_order,trailer_order,trailer_order +reset=pix_fifo",
+      "+case=trailer_order,trailer_order,trailer_order,trailer_order,trailer_order +reset=fab_fifo"
     ]
   },
   "spec": "doc/plan.rst",

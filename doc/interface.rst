@@ -371,8 +371,9 @@ Resets seen at the ports
    * - ``rst_pix_n`` alone
      - ``s_*_tready`` and ``m_pix_tvalid`` low; the frame in flight is abandoned without trailer;
        after release the unit waits for a header, and the right input for a start-of-frame beat
-     - a beat already offered on ``m_desc_*`` is held until accepted; one more beat of the FIFO can
-       be offered within three ``clk_fab`` cycles of the pin falling; the rest of the FIFO is lost
+     - a beat already offered on ``m_desc_*`` is held until accepted; in the three ``clk_fab``
+       cycles after the pin falls up to three more beats of the FIFO can leave, in order; the rest
+       of the FIFO is lost
    * - ``rst_fab_n`` alone
      - within three ``clk_pix`` cycles the descriptor builder waits, until the release has been
        synchronized; pixels go on until the output unit's record queue is nearly full, then issue

@@ -1231,8 +1231,12 @@ Errors
      - outcome
    * - pixel beat on ``s_left_*`` while no frame is open
      - the beat is discarded and counted
-   * - beat on ``s_right_*`` while no frame is open
-     - the beat is discarded and counted
+   * - beat on ``s_right_*`` without the start-of-frame bit while the right input waits for a
+       frame start
+     - the beat is discarded and counted; a start-of-frame beat waits for the header
+   * - start-of-frame beat on ``s_right_*`` inside a frame
+     - the frame's remaining right pixels are taken as invalid; the beat starts the next frame;
+       counted
    * - header beat 0 with ``tlast``
      - the header is discarded and counted; a new header is awaited
    * - header beat 1 without ``tlast``
@@ -1250,8 +1254,8 @@ Errors
    * - label pool empty
      - see the label pool; counted as overflow, not as an error
 
-The error count of a frame covers every error from the previous frame trailer to this one, and
-saturates at 65,535.
+The error count of a frame covers every error from the start of the previous frame's flush line
+to the start of this frame's flush line (see Error count), and saturates at 65,535.
 
 Clocks and resets
 -----------------
@@ -1273,15 +1277,18 @@ at least 8 ns, with both clocks running.
   than the reset, so a running side has stopped before it can see a pointer that the other side's
   reset has moved. Both pointers are therefore at zero before either side runs again, and no live
   register samples a signal that changes with the other domain's reset.
-* After ``rst_pix_n`` falls alone, the read side goes on for up to three ``clk_fab`` cycles and can
-  load one more beat that was complete in the FIFO before the reset. That beat belongs to the
-  abandoned frame. The rest of the FIFO's contents are lost.
+* After ``rst_pix_n`` falls alone, the read side goes on for up to three ``clk_fab`` cycles. With a
+  ready sink it can load a beat on each of them, so up to three more beats can leave after the one
+  on offer. Each was complete in the FIFO before the reset, belongs to the abandoned frame and
+  leaves in order. The rest of the FIFO's contents are lost.
 * After ``rst_fab_n`` falls alone, the write side stops within three ``clk_pix`` cycles, and the
   descriptor builder waits until the release has passed the synchronizer.
 * A beat already offered on ``m_desc_*`` is held until it is accepted unless ``rst_fab_n`` is
   asserted.
 * No port accepts a transfer while the logic behind it is in reset: ``s_left_tready``,
-  ``s_right_tready``, ``m_pix_tvalid`` and ``m_desc_tvalid`` are low.
+  ``s_right_tready``, ``m_pix_tvalid`` and ``m_desc_tvalid`` are low. They fall with the pin
+  through logic alone, so only an edge that the pin's fall meets inside the setup window can still
+  move a beat.
 
 The 8 ns lets the other side see a pulse and clear its pointer before this side runs again: the
 read side clears its pointer within four ``clk_fab`` cycles (5 ns) of the pin, and the write side

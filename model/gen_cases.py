@@ -80,13 +80,13 @@ class Case:
         for index, word in enumerate(words):
             self.left.append((0, 1 if index == len(words) - 1 else 0, word))
 
-    def right_line(self, words):
+    def right_line(self, words, tlast=True):
         # mark the first right beat after a header as the frame start
         for index, word in enumerate(words):
             if self.right_start:
                 word |= model.RIGHT_START
                 self.right_start = False
-            self.right.append((1 if index == len(words) - 1 else 0, word))
+            self.right.append((1 if tlast and index == len(words) - 1 else 0, word))
 
     def frame(self, header, left_lines, right_lines, note):
         self.header(header)
@@ -675,6 +675,20 @@ def exhaustion_case(live_regions):
     return case
 
 
+def restart_case():
+    case = Case("restart")
+    rng = random.Random(41)
+    objects = [("plane", 10, 22, 9.3, 0.0), ("plane", 30, 34, 12.2, 0.0),
+               ("plane", 40, 52, 7.0, 0.08), ("flat", 56, 62, 0, 0)]
+    for frame in range(3):
+        header = model.Header(64, 6, 0x1101 + frame, 20, 1, 2, 6, 0)
+        scene = Scene(64, 1200 + 16 * frame, objects, rng, horizon=1160, horizon_slope=0.1,
+                      roll=0.02, noise=0.25, outliers=0.03, outlier_range=(1, 20))
+        left_lines, right_lines = scene.lines(6)
+        case.frame(header, left_lines, right_lines, "narrow street scene")
+    return case
+
+
 def bypass_case():
     case = Case("bypass_changes")
     bypass_frames(case, 0x0901)
@@ -811,6 +825,43 @@ def malformed_case():
     case.notes.append("frame 2: a right beat before the header, header beat 1 missing with 4 "
                       "more stray pixels, width 3842, height 2161, width 14, bin field 15, "
                       "early tlast on both inputs (11 errors)")
+
+    # frame 3, whose right source starts frame 4 in row 2
+    header = model.Header(32, 4, 0x0803, 20, 1, 4, 4, 0)
+    case.header(header)
+    left_lines, right_lines = scene_lines(32, 4, 1030)
+    for left_line in left_lines:
+        case.left_line(left_line)
+    case.right_line(right_lines[0])
+    case.right_line(right_lines[1])
+    case.right_line(right_lines[2][:13], tlast=False)
+    case.notes.append("frame 3: the right input starts the next frame at row 2, column 13 (1 error)")
+
+    # frame 4, from the start-of-frame beat kept in frame 3
+    header = model.Header(32, 3, 0x0804, 20, 1, 4, 4, 0)
+    case.header(header)
+    left_lines, right_lines = scene_lines(32, 3, 1040)
+    case.lines(left_lines, right_lines)
+    case.notes.append("frame 4: starts with the right beat that ended frame 3")
+
+    # frame 5, whose missing right tlast meets the start of frame 6
+    case.right_strays[5] = 2
+    case.right.extend([(0, 0x108), (1, 0x109)])
+    header = model.Header(32, 3, 0x0805, 20, 1, 4, 4, 0)
+    case.header(header)
+    left_lines, right_lines = scene_lines(32, 3, 1050)
+    for left_line in left_lines:
+        case.left_line(left_line)
+    case.right_line(right_lines[0], tlast=False)
+    case.notes.append("frame 5: two right beats before the header, no right tlast at the end of row 0, "
+                      "then the next frame's first right beat (4 errors)")
+
+    # frame 6
+    header = model.Header(32, 2, 0x0806, 20, 1, 4, 4, 0)
+    case.header(header)
+    left_lines, right_lines = scene_lines(32, 2, 1060)
+    case.lines(left_lines, right_lines)
+    case.notes.append("frame 6: starts with the right beat that ended frame 5")
     return case
 
 
@@ -893,6 +944,7 @@ def main():
         lambda: wide_checkerboard_case(args.live_regions),
         lambda: pool_sink_case(args.live_regions),
         trailer_order_case,
+        restart_case,
     ]
     for build in builders:
         case = build()

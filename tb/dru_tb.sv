@@ -5,13 +5,17 @@ module dru_tb;
 
   localparam int  LINE_BUDGET  = 5144;
   localparam int  LIVE_REGIONS = 1024;
-  localparam int  FIFO_DEPTH   = 128;
+  localparam int  FIFO_DEPTH   = 8;
   localparam int  IDLE_LIMIT   = 50000;
   localparam int  DRAIN_CYCLES = 2000;
   localparam int  RESET_CYCLES = 16;
   localparam int  CHECK_FROM   = 6;
   localparam real FAB_HALF_NS  = 0.625;
   localparam real FAB_PHASE_NS = 0.37;
+  localparam real PULSE_NS     = 8.0;
+  localparam int  FILL_CYCLES  = 16;
+  localparam int  EXTRA_CYCLES = 3;
+  localparam int  ALIGN_LIMIT  = 2000;
   localparam int  REGION       = 0;
   localparam int  MERGE        = 1;
   localparam int  TRAILER      = 2;
@@ -19,8 +23,12 @@ module dru_tb;
   // DUT ports
   logic         clk_pix = 1'b0;
   logic         clk_fab = 1'b0;
-  logic         rst_pix_n = 1'b0;
-  logic         rst_fab_n = 1'b0;
+  logic         rst_pix_cycles_n = 1'b0;
+  logic         rst_pix_pulse_n = 1'b1;
+  logic         rst_fab_cycles_n = 1'b0;
+  logic         rst_fab_pulse_n = 1'b1;
+  wire          rst_pix_n = rst_pix_cycles_n & rst_pix_pulse_n;
+  wire          rst_fab_n = rst_fab_cycles_n & rst_fab_pulse_n;
   logic [63:0]  s_left_tdata = '0;
   logic         s_left_tvalid = 1'b0;
   logic         s_left_tlast = 1'b0;
@@ -80,6 +88,8 @@ module dru_tb;
   int    desc_block = 0;
   int    desc_every = 1;
   string reset_mode = "none";
+  int    skew = 1;
+  int    phase_ps = 3;
   string cases_dir = "tests/cases";
   string case_list[$];
   string case_name = "";
@@ -99,6 +109,8 @@ module dru_tb;
   bit           right_last[$];
   int           right_gate_left[$];
   int           right_gate_trailers[$];
+  int           right_first[$];
+  int           right_end[$];
   logic [31:0]  pix_data[$];
   bit           pix_user[$];
   bit           pix_last[$];
@@ -183,6 +195,22 @@ module dru_tb;
   bit           first_take_pending = 1'b0;
   bit           first_desc_pending = 1'b0;
   longint       fab_release_cycle = 0;
+  int           extra_state = 0;
+  int           extra_left = 0;
+  longint       extra_window_end = 0;
+  logic [128:0] extra_beat = '0;
+  bit           running_skip_req = 1'b0;
+  bit           free_order = 1'b0;
+  int           left_stop = 0;
+  int           right_stop = 0;
+  int           align_cycles = 0;
+  int           patch_trailer = -1;
+  int           patch_errors = 0;
+  int           cross_state = 0;
+  int           cross_count = 0;
+  int           cross_trigger = 0;
+  real          cross_phase_ns = 0.0;
+  bit           desc_hold_fill = 1'b0;
   bit           held_expect = 1'b0;
   logic [128:0] held_beat = '0;
   bit           gap_active = 1'b0;
@@ -524,6 +552,8 @@ module dru_tb;
     int lines;
     int strays;
     int next;
+    int gate;
+    bit early;
     for (int f = 0; f < frame_count; f++) begin
       next = (f + 1 < frame_count) ? frame_hdr0[f + 1] : left_data.size();
       for (int i = frame_last[f] + 1; i < next; i++) left_gate_trailers[i] = f + 1;
@@ -533,27 +563,55 @@ module dru_tb;
       right_gate_trailers.push_back(0);
     end
     r = 0;
+    early = 1'b0;
     for (int f = 0; f < frame_count; f++) begin
       strays = meta_int($sformatf("right_strays_%0d", f), 0);
+      if (early && strays > 0) begin
+        fail($sformatf("right.txt of %s starts frame %0d inside frame %0d, which leaves no room for stray beats",
+                       case_name, f, f - 1));
+        return;
+      end
       for (int s = 0; s < strays; s++) begin
         if (r >= right_data.size()) begin
           fail($sformatf("right.txt of %s ends in the stray beats before frame %0d", case_name, f));
           return;
         end
+        if (right_data[r][9]) begin
+          fail($sformatf("right.txt of %s: stray beat %0d before frame %0d has the start-of-frame bit", case_name, r, f));
+          return;
+        end
         right_gate_trailers[r] = f;
         r++;
       end
+      if (r >= right_data.size() || !right_data[r][9]) begin
+        fail($sformatf("right.txt of %s: frame %0d does not start with a start-of-frame beat (beat %0d)", case_name, f, r));
+        return;
+      end
+      right_first.push_back(r);
       left_gate_right[frame_hdr0[f]] = r;
+
+      // Offer a frame that the right source starts early while the previous frame is open
+      gate = early ? frame_hdr1[f - 1] + 1 : frame_hdr1[f] + 1;
+      early = 1'b0;
       lines = 0;
       while (lines < frame_h[f]) begin
         if (r >= right_data.size()) begin
           fail($sformatf("right.txt of %s ends inside frame %0d", case_name, f));
           return;
         end
-        right_gate_left[r] = frame_hdr1[f] + 1;
+        if (right_data[r][9] && r > right_first[f]) begin
+          early = 1'b1;
+          break;
+        end
+        right_gate_left[r] = gate;
         if (right_last[r]) lines++;
         r++;
       end
+      right_end.push_back(r);
+    end
+    if (early) begin
+      fail($sformatf("right.txt of %s starts a frame after the last one", case_name));
+      return;
     end
     for (int j = r; j < right_data.size(); j++) right_gate_trailers[j] = frame_count;
   endfunction
@@ -667,6 +725,8 @@ module dru_tb;
     right_last.delete();
     right_gate_left.delete();
     right_gate_trailers.delete();
+    right_first.delete();
+    right_end.delete();
     pix_data.delete();
     pix_user.delete();
     pix_last.delete();
@@ -905,7 +965,8 @@ module dru_tb;
       line_start_cycle = pix_cycle;
       step = (frame_h[f] >= 8) ? frame_h[f] / 4 : 1;
       if (line > 0 && line % step == 0) $display("[%0d] frame %0d: line %0d of %0d", pix_cycle, f, line, frame_h[f]);
-      if (reset_mode != "none" && !mid_done && mid_state == 0 && f == mid_frame && line == mid_line) begin
+      if ((reset_mode == "pix" || reset_mode == "fab" || reset_mode == "pix_running") && !mid_done && mid_state == 0 &&
+          f == mid_frame && line == mid_line) begin
         mid_state = 1;
         mid_count = int'(rand_next(0) % frame_w[f]);
       end
@@ -981,7 +1042,7 @@ module dru_tb;
   endfunction
 
   function automatic bit desc_side_done();
-    return !held_expect && desc_ptr[REGION] == exp_count(REGION) && desc_ptr[MERGE] == exp_count(MERGE) &&
+    return !held_expect && extra_state != 2 && desc_ptr[REGION] == exp_count(REGION) && desc_ptr[MERGE] == exp_count(MERGE) &&
            desc_ptr[TRAILER] == exp_count(TRAILER);
   endfunction
 
@@ -1018,13 +1079,71 @@ module dru_tb;
     case_done = 1'b1;
   endfunction
 
+  // Stop both sources at the end of a line, with the right source one beat short of it
+  function automatic void plan_alignment();
+    int f;
+    f = mid_frame;
+    left_stop = frame_hdr1[f] + 1 + (mid_line + 1) * frame_w[f];
+    right_stop = right_first[f] + (mid_line + 1) * frame_w[f] - 1;
+    if (f + 1 >= frame_count || mid_line + 1 >= frame_h[f] || !left_last[left_stop - 1] || !right_last[right_stop] ||
+        right_stop + 1 > right_end[f]) begin
+      fail($sformatf("case %s does not suit +reset=pix_running: it needs a frame after frame %0d and whole lines", case_name,
+                     f));
+      return;
+    end
+    for (int i = frame_hdr1[f] + 1; i <= frame_last[f]; i++) begin
+      if (left_user[i]) begin
+        fail($sformatf("case %s does not suit +reset=pix_running: left beat %0d of frame %0d has tuser", case_name, i, f));
+        return;
+      end
+    end
+    align_cycles = 0;
+    $display("[%0d] frame %0d: sources stop at the end of line %0d, the right source one beat short", pix_cycle, f,
+             mid_line);
+  endfunction
+
+  // Put the right source skew beats behind the left one, going back over beats it had sent when skew exceeds one
+  function automatic void start_running_reset();
+    int f;
+    f = mid_frame;
+    right_acc = right_acc - (skew - 1);
+    if (right_acc <= right_first[f]) begin
+      fail($sformatf("+skew=%0d puts the right source at or before the start-of-frame beat of frame %0d", skew, f));
+      return;
+    end
+    running_skip_req = 1'b1;
+    desc_restart_req = 1'b1;
+    $display("[%0d] rst_pix_n asserted with the sources running: frame %0d, left at beat %0d, right at beat %0d (%0d behind)",
+             pix_cycle, f, left_acc, right_acc, skew);
+  endfunction
+
+  // Expect the abandoned frame's remaining beats as errors of the next frame
+  function automatic void plan_running_trailer();
+    int f;
+    int left_rest;
+    int right_rest;
+    logic [128:0] t;
+    f = mid_frame;
+    left_rest = frame_last[f] + 1 - left_acc;
+    right_rest = right_end[f] - right_acc;
+    t = exp_get(TRAILER, f + 1);
+    patch_trailer = f + 1;
+    patch_errors = int'(t[31:16]) + left_rest + right_rest;
+    if (patch_errors > 65535) patch_errors = 65535;
+    $display("[%0d] rst_pix_n released, the sources go on: trailer of frame %0d must count %0d errors (%0d of the case, %0d left and %0d right beats of frame %0d)",
+             pix_cycle, f + 1, patch_errors, int'(t[31:16]), left_rest, right_rest, f);
+  endfunction
+
   // Drive sources, ready and the pixel reset between clk_pix edges
   always @(negedge clk_pix) begin
     bit hold;
     bit source_ok;
     case (mid_state)
       1: begin
-        if (mid_count > 0) begin
+        if (reset_mode == "pix_running") begin
+          plan_alignment();
+          mid_state = 6;
+        end else if (mid_count > 0) begin
           mid_count--;
         end else if (reset_mode == "pix") begin
           desc_hold_pix = 1'b1;
@@ -1053,9 +1172,16 @@ module dru_tb;
         if (mid_count == 0) begin
           release_cycle = pix_cycle;
           first_take_pending = 1'b1;
-          mid_count = 40;
-          mid_state = 4;
-          $display("[%0d] rst_pix_n released, the case starts again", pix_cycle);
+          if (reset_mode == "pix_running") begin
+            plan_running_trailer();
+            free_order = 1'b1;
+            mid_done = 1'b1;
+            mid_state = 5;
+          end else begin
+            mid_count = 40;
+            mid_state = 4;
+            $display("[%0d] rst_pix_n released, the case starts again", pix_cycle);
+          end
         end
       end
       4: begin
@@ -1066,11 +1192,22 @@ module dru_tb;
           mid_state = 5;
         end
       end
+      6: begin
+        align_cycles++;
+        if (left_acc == left_stop && right_acc == right_stop && !left_pend && !right_pend) begin
+          start_running_reset();
+          mid_count = 24;
+          mid_state = 3;
+        end else if (align_cycles > ALIGN_LIMIT) begin
+          fail($sformatf("sources did not reach left beat %0d and right beat %0d in %0d cycles (at %0d and %0d)", left_stop,
+                         right_stop, ALIGN_LIMIT, left_acc, right_acc));
+        end
+      end
       default: ;
     endcase
     hold = pix_rst_left > 0;
     if (hold) pix_rst_left--;
-    rst_pix_n = !(hold || mid_state == 3);
+    rst_pix_cycles_n = !(hold || mid_state == 3);
     if (!rst_pix_n) begin
       left_pend = 1'b0;
       right_pend = 1'b0;
@@ -1080,7 +1217,8 @@ module dru_tb;
     source_ok = case_running && rst_pix_n && pix_rst_q;
     if (!left_pend) begin
       if (source_ok && left_acc < left_data.size() && desc_ptr[TRAILER] >= left_gate_trailers[left_acc] &&
-          right_acc >= left_gate_right[left_acc] && stall_go(0)) begin
+          (free_order || right_acc >= left_gate_right[left_acc]) && !(mid_state == 6 && left_acc >= left_stop) &&
+          stall_go(0)) begin
         s_left_tdata = left_data[left_acc];
         s_left_tuser = left_user[left_acc];
         s_left_tlast = left_last[left_acc];
@@ -1091,8 +1229,9 @@ module dru_tb;
       end
     end
     if (!right_pend) begin
-      if (source_ok && right_acc < right_data.size() && left_acc >= right_gate_left[right_acc] &&
-          desc_ptr[TRAILER] >= right_gate_trailers[right_acc] && stall_go(1)) begin
+      if (source_ok && right_acc < right_data.size() && (free_order || left_acc >= right_gate_left[right_acc]) &&
+          desc_ptr[TRAILER] >= right_gate_trailers[right_acc] && !(mid_state == 6 && right_acc >= right_stop) &&
+          stall_go(1)) begin
         s_right_tdata = right_data[right_acc];
         s_right_tlast = right_last[right_acc];
         s_right_tvalid = 1'b1;
@@ -1103,6 +1242,25 @@ module dru_tb;
     end
     m_pix_tready = stall_go(2);
   end
+
+  // Leave out the rest of the abandoned frame's pixels, after every pixel of the frames before it
+  function automatic void skip_running_pixels();
+    int f;
+    int key;
+    f = mid_frame;
+    if (f > 0 && pix_ptr < pix_frame_end[f - 1]) begin
+      fail($sformatf("frame %0d had not left m_pix whole at the pixel reset (%0d of %0d pixels)", f - 1, pix_ptr,
+                     pix_frame_end[f - 1]));
+      return;
+    end
+    $display("[%0d] frame %0d abandoned after %0d of its pixels", pix_cycle, f,
+             pix_ptr - (f > 0 ? pix_frame_end[f - 1] : 0));
+    pix_ptr = pix_frame_end[f];
+    key = pix_gen * 65536 + f;
+    cons_skip[key] = 1'b1;
+    cons_pix_done[key] = 1'b1;
+    try_consume(key, f);
+  endfunction
 
   // Sample clk_pix transfers
   always @(posedge clk_pix) begin
@@ -1132,6 +1290,10 @@ module dru_tb;
       cons_frames = 0;
       cons_skipped = 0;
       cons_pixels = 0;
+    end
+    if (running_skip_req) begin
+      running_skip_req = 1'b0;
+      skip_running_pixels();
     end
     pix_rst_q = rst_pix_n;
     if (case_running && !case_done) begin
@@ -1169,9 +1331,34 @@ module dru_tb;
                      fifo_depth));
   endfunction
 
+  // Go on after a pixel reset: from the first beat of the case, or past the abandoned frame when the sources run on
   function automatic void desc_restart();
-    desc_ptr = '{0, 0, 0};
-    desc_gen++;
+    int f;
+    int key;
+    if (reset_mode != "pix_running") begin
+      desc_ptr = '{0, 0, 0};
+      desc_gen++;
+      return;
+    end
+    f = mid_frame;
+    if (desc_ptr[TRAILER] < f) begin
+      fail($sformatf("the trailer of frame %0d had not left m_desc at the pixel reset", f - 1));
+      return;
+    end
+    for (int k = 0; k < 2; k++) if (desc_ptr[k] < frame_end(k, f)) desc_ptr[k] = frame_end(k, f);
+    desc_ptr[TRAILER] = f + 1;
+    key = desc_gen * 65536 + f;
+    cons_skip[key] = 1'b1;
+    cons_desc_done[key] = 1'b1;
+    try_consume(key, f);
+  endfunction
+
+  // Expected beat, with the error count that the abandoned frame's beats add to the next trailer
+  function automatic logic [128:0] exp_beat(int kind, int i);
+    logic [128:0] beat;
+    beat = exp_get(kind, i);
+    if (kind == TRAILER && i == patch_trailer) beat[31:16] = patch_errors[15:0];
+    return beat;
   endfunction
 
   // Count the merge records of frame f+1 on rows that have left m_pix whole, which the labeler has made
@@ -1212,7 +1399,7 @@ module dru_tb;
     if (gap_open[kind]) begin
       found = -1;
       for (int j = idx; j < exp_count(kind) && j - idx + gap_skipped <= fifo_depth + 2; j++) begin
-        if (exp_get(kind, j) === beat) begin
+        if (exp_beat(kind, j) === beat) begin
           found = j;
           break;
         end
@@ -1230,9 +1417,9 @@ module dru_tb;
         fail($sformatf("m_desc beat of kind %0d beyond the %0d expected: %s", kind, exp_count(kind), hex129(beat)));
         return;
       end
-      if (exp_get(kind, idx) !== beat) begin
+      if (exp_beat(kind, idx) !== beat) begin
         fail($sformatf("m_desc beat %0d of kind %0d (frame %0d): got %s, expected %s", idx, kind, exp_frame(kind, idx),
-                       hex129(beat), hex129(exp_get(kind, idx))));
+                       hex129(beat), hex129(exp_beat(kind, idx))));
         return;
       end
     end
@@ -1313,6 +1500,24 @@ module dru_tb;
       desc_restart();
       return;
     end
+    if (extra_state == 2) begin
+      extra_state = 0;
+      if (beat !== extra_beat) begin
+        fail($sformatf("m_desc beat offered after the pixel reset was not held: got %s, offered %s", hex129(beat),
+                       hex129(extra_beat)));
+        return;
+      end
+      take_desc(beat);
+      $display("[%0d] the beat offered after the pixel reset was the next expected beat of kind %0d", pix_cycle,
+               int'(beat[127:126]));
+      desc_restart();
+      return;
+    end
+    if (fab_cycle <= extra_window_end) begin
+      fail($sformatf("m_desc offered a second beat within %0d clk_fab cycles of the pixel reset: %s", EXTRA_CYCLES,
+                     hex129(beat)));
+      return;
+    end
     if (stale_valid && beat === stale_beat) begin
       fail($sformatf("m_desc beat offered at the fabric reset came again: %s", hex129(beat)));
       return;
@@ -1330,9 +1535,80 @@ module dru_tb;
     desc_beat_q = {m_desc_tlast, m_desc_tdata};
   endfunction
 
+  // Pulse rst_pix_n for the minimum time, phase_ns after a clk_fab edge, and start the case again
+  task automatic pulse_pix(real phase_ns);
+    @(posedge clk_fab);
+    #(phase_ns);
+    $display("[%0d] rst_pix_n asserted %0d ps after a clk_fab edge for %0.1f ns, %0d descriptor beats in", pix_cycle,
+             $rtoi(phase_ns * 1000.0 + 0.5), PULSE_NS, desc_ptr[REGION] + desc_ptr[MERGE] + desc_ptr[TRAILER]);
+    pix_restart_req = 1'b1;
+    desc_restart_req = 1'b1;
+    left_acc = 0;
+    right_acc = 0;
+    left_pend = 1'b0;
+    right_pend = 1'b0;
+    s_left_tvalid = 1'b0;
+    s_right_tvalid = 1'b0;
+    rst_pix_pulse_n = 1'b0;
+    #(PULSE_NS);
+    rst_pix_pulse_n = 1'b1;
+    release_cycle = pix_cycle;
+    first_take_pending = 1'b1;
+    mid_done = 1'b1;
+    $display("[%0d] rst_pix_n released, the case starts again", pix_cycle);
+  endtask
+
+  // Pulse rst_fab_n for the minimum time, phase_ns after a clk_pix edge
+  task automatic pulse_fab(real phase_ns);
+    @(posedge clk_pix);
+    #(phase_ns);
+    $display("[%0d] rst_fab_n asserted %0d ps after a clk_pix edge for %0.1f ns, %0d descriptor beats in", pix_cycle,
+             $rtoi(phase_ns * 1000.0 + 0.5), PULSE_NS, desc_ptr[REGION] + desc_ptr[MERGE] + desc_ptr[TRAILER]);
+    gap_req = 1'b1;
+    rst_fab_pulse_n = 1'b0;
+    #(PULSE_NS);
+    rst_fab_pulse_n = 1'b1;
+    fab_release_cycle = fab_cycle;
+    first_desc_pending = 1'b1;
+    mid_done = 1'b1;
+    $display("[%0d] rst_fab_n released", pix_cycle);
+  endtask
+
   // Drive m_desc_tready and the fabric reset between clk_fab edges
   always @(negedge clk_fab) begin
     bit hold;
+    case (cross_state)
+      1: begin
+        if (reset_mode == "pix_fifo") begin
+          desc_hold_fill = 1'b1;
+          cross_count = FILL_CYCLES;
+          cross_state = 2;
+        end else begin
+          fork
+            pulse_fab(cross_phase_ns);
+          join_none
+          cross_state = 4;
+        end
+      end
+      2: begin
+        cross_count--;
+        if (cross_count == 0) begin
+          desc_hold_fill = 1'b0;
+          cross_count = 2;
+          cross_state = 3;
+        end
+      end
+      3: begin
+        cross_count--;
+        if (cross_count == 0) begin
+          fork
+            pulse_pix(cross_phase_ns);
+          join_none
+          cross_state = 4;
+        end
+      end
+      default: ;
+    endcase
     case (fab_state)
       0: begin
         if (fab_trigger) begin
@@ -1366,19 +1642,26 @@ module dru_tb;
     endcase
     hold = fab_rst_left > 0;
     if (hold) fab_rst_left--;
-    rst_fab_n = !(hold || fab_state == 2);
+    rst_fab_cycles_n = !(hold || fab_state == 2);
     if (case_running && desc_block_left > 0) begin
       desc_block_left--;
       if (desc_block_left == 0) $display("[%0d] m_desc_tready released after %0d fabric cycles", pix_cycle, desc_block);
     end
     if (desc_wait > 0) desc_wait--;
-    m_desc_tready = desc_block_left == 0 && desc_wait == 0 && !desc_hold_pix && !desc_hold_fab && stall_go(3);
+    m_desc_tready = desc_block_left == 0 && desc_wait == 0 && !desc_hold_pix && !desc_hold_fab && !desc_hold_fill &&
+                    stall_go(3);
   end
 
   // Sample clk_fab transfers
   always @(posedge clk_fab) begin
     fab_cycle++;
     desc_checks();
+    if (extra_state == 1 && m_desc_tvalid) begin
+      extra_state = 2;
+      extra_beat = {m_desc_tlast, m_desc_tdata};
+      $display("[%0d] m_desc offers one more beat %0d fabric cycles after the pixel reset: %s", pix_cycle,
+               EXTRA_CYCLES + 1 - extra_left, hex129(extra_beat));
+    end
     if (checks_on && m_desc_tvalid && m_desc_tready) begin
       on_desc_beat();
       desc_wait = desc_every;
@@ -1393,8 +1676,23 @@ module dru_tb;
         held_beat = {m_desc_tlast, m_desc_tdata};
         $display("[%0d] m_desc beat pending at the pixel reset, it must be held", pix_cycle);
       end else begin
+        // Allow one more beat that the read side can still load before it sees the reset
+        extra_state = 1;
+        extra_left = EXTRA_CYCLES;
+        extra_window_end = fab_cycle + EXTRA_CYCLES;
+      end
+    end else if (extra_state == 1) begin
+      extra_left--;
+      if (extra_left == 0) begin
+        extra_state = 0;
         desc_restart();
       end
+    end
+    if ((reset_mode == "pix_fifo" || reset_mode == "fab_fifo") && case_running && cross_state == 0 && !mid_done &&
+        desc_ptr[REGION] > cross_trigger) begin
+      cross_state = 1;
+      $display("[%0d] region beat %0d accepted, the %s follows", pix_cycle, cross_trigger,
+               reset_mode == "pix_fifo" ? "rst_pix_n pulse" : "rst_fab_n pulse");
     end
     if (gap_req) begin
       gap_req = 1'b0;
@@ -1421,6 +1719,7 @@ module dru_tb;
     string list;
     int start;
     int ci;
+    int period;
 
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1434,7 +1733,14 @@ module dru_tb;
     if (desc_every < 1 || desc_every > 1000) fail($sformatf("+desc_every=%0d is outside 1 to 1000", desc_every));
     if (!$value$plusargs("cases_dir=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("case=%s", list)) list = "workload";
-    if (reset_mode != "none" && reset_mode != "pix" && reset_mode != "fab") fail({"unknown +reset=", reset_mode});
+    if (reset_mode != "none" && reset_mode != "pix" && reset_mode != "fab" && reset_mode != "pix_running" &&
+        reset_mode != "pix_fifo" && reset_mode != "fab_fifo")
+      fail({"unknown +reset=", reset_mode});
+    if (!$value$plusargs("skew=%d", skew)) skew = 1;
+    if (skew < 1 || skew > 3840) fail($sformatf("+skew=%0d is outside 1 to 3840", skew));
+    if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 3;
+    if (phase_ps < 0 || phase_ps % 5 == 0)
+      fail($sformatf("+phase_ps=%0d must be positive and not a multiple of 5 ps, where clock edges fall", phase_ps));
     clean_run = !stall && reset_mode == "none" && desc_block == 0 && desc_every == 1;
     for (int s = 0; s < 4; s++) rng[s] = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b) ^ (32'(s + 1) * 32'hc2b2ae35);
     start = 0;
@@ -1446,6 +1752,7 @@ module dru_tb;
     end
     $display("dru_tb: cases %s, clk_pix %0.3f ns, clk_fab %0.3f ns, stall %0d, seed %0d, reset %s, desc_block %0d, desc_every %0d",
              list, period_ns, 2.0 * FAB_HALF_NS, stall, seed, reset_mode, desc_block, desc_every);
+    if (reset_mode == "pix_running") $display("dru_tb: right source %0d beats behind at the reset", skew);
 
     fork
       forever #(period_ns / 2.0) clk_pix = !clk_pix;
@@ -1497,6 +1804,14 @@ module dru_tb;
       gap_open = '{0, 0, 0};
       stale_valid = 1'b0;
       held_expect = 1'b0;
+      extra_state = 0;
+      patch_trailer = -1;
+      free_order = 1'b0;
+      cross_state = 0;
+      desc_hold_fill = 1'b0;
+      cross_trigger = exp_count(REGION) / 4;
+      period = (reset_mode == "pix_fifo") ? $rtoi(2000.0 * FAB_HALF_NS + 0.5) : $rtoi(1000.0 * period_ns + 0.5);
+      cross_phase_ns = real'((phase_ps + ci * period / 5) % period) / 1000.0;
       desc_block_left = desc_block;
       desc_wait = 0;
       worst_line_slot = 0;
