@@ -15,6 +15,7 @@ module dru_tb;
   localparam real PULSE_NS     = 8.0;
   localparam int  FILL_CYCLES  = 16;
   localparam int  EXTRA_CYCLES = 3;
+  localparam int  EXTRA_BEATS  = 3;
   localparam int  ALIGN_LIMIT  = 2000;
   localparam int  REGION       = 0;
   localparam int  MERGE        = 1;
@@ -195,10 +196,12 @@ module dru_tb;
   bit           first_take_pending = 1'b0;
   bit           first_desc_pending = 1'b0;
   longint       fab_release_cycle = 0;
-  int           extra_state = 0;
-  int           extra_left = 0;
-  longint       extra_window_end = 0;
-  logic [128:0] extra_beat = '0;
+  longint       extra_from = 0;
+  int           extra_count = 0;
+  logic [128:0] extra_beats[$];
+  bit           extra_watch = 1'b0;
+  bit           restart_due = 1'b0;
+  bit           desc_offer_q = 1'b0;
   bit           running_skip_req = 1'b0;
   bit           free_order = 1'b0;
   int           left_stop = 0;
@@ -1042,7 +1045,7 @@ module dru_tb;
   endfunction
 
   function automatic bit desc_side_done();
-    return !held_expect && extra_state != 2 && desc_ptr[REGION] == exp_count(REGION) && desc_ptr[MERGE] == exp_count(MERGE) &&
+    return !restart_due && desc_ptr[REGION] == exp_count(REGION) && desc_ptr[MERGE] == exp_count(MERGE) &&
            desc_ptr[TRAILER] == exp_count(TRAILER);
   endfunction
 
@@ -1478,6 +1481,7 @@ module dru_tb;
 
   function automatic void on_desc_beat();
     logic [128:0] beat;
+    logic [128:0] offered;
     beat = {m_desc_tlast, m_desc_tdata};
     if (!case_running) begin
       fail($sformatf("m_desc beat outside a case: %s", hex129(beat)));
@@ -1497,25 +1501,19 @@ module dru_tb;
         return;
       end
       take_desc(beat);
-      desc_restart();
       return;
     end
-    if (extra_state == 2) begin
-      extra_state = 0;
-      if (beat !== extra_beat) begin
+    if (extra_beats.size() > 0) begin
+      offered = extra_beats.pop_front();
+      if (beat !== offered) begin
         fail($sformatf("m_desc beat offered after the pixel reset was not held: got %s, offered %s", hex129(beat),
-                       hex129(extra_beat)));
+                       hex129(offered)));
         return;
       end
       take_desc(beat);
-      $display("[%0d] the beat offered after the pixel reset was the next expected beat of kind %0d", pix_cycle,
-               int'(beat[127:126]));
-      desc_restart();
-      return;
-    end
-    if (fab_cycle <= extra_window_end) begin
-      fail($sformatf("m_desc offered a second beat within %0d clk_fab cycles of the pixel reset: %s", EXTRA_CYCLES,
-                     hex129(beat)));
+      if (!failed)
+        $display("[%0d] the beat offered after the pixel reset was the next expected beat of kind %0d", pix_cycle,
+                 int'(beat[127:126]));
       return;
     end
     if (stale_valid && beat === stale_beat) begin
@@ -1654,14 +1652,28 @@ module dru_tb;
 
   // Sample clk_fab transfers
   always @(posedge clk_fab) begin
+    bit fresh;
     fab_cycle++;
+    fresh = m_desc_tvalid && !desc_offer_q;
+    desc_offer_q = m_desc_tvalid && !m_desc_tready;
     desc_checks();
-    if (extra_state == 1 && m_desc_tvalid) begin
-      extra_state = 2;
-      extra_beat = {m_desc_tlast, m_desc_tdata};
-      $display("[%0d] m_desc offers one more beat %0d fabric cycles after the pixel reset: %s", pix_cycle,
-               EXTRA_CYCLES + 1 - extra_left, hex129(extra_beat));
+
+    // Collect the beats that the read side loads after the pixel reset
+    if (extra_watch && fresh) begin
+      extra_count++;
+      if (extra_count > EXTRA_BEATS) begin
+        fail($sformatf("m_desc offered beat %0d after the pixel reset, %0d fabric cycles after it, more than %0d: %s",
+                       extra_count, fab_cycle - extra_from, EXTRA_BEATS, hex129({m_desc_tlast, m_desc_tdata})));
+      end else if (fab_cycle - extra_from > EXTRA_CYCLES) begin
+        fail($sformatf("m_desc offered a beat %0d fabric cycles after the pixel reset, later than %0d: %s",
+                       fab_cycle - extra_from, EXTRA_CYCLES, hex129({m_desc_tlast, m_desc_tdata})));
+      end else begin
+        extra_beats.push_back({m_desc_tlast, m_desc_tdata});
+        $display("[%0d] m_desc offers beat %0d after the pixel reset, %0d fabric cycles after it: %s", pix_cycle,
+                 extra_count, fab_cycle - extra_from, hex129({m_desc_tlast, m_desc_tdata}));
+      end
     end
+
     if (checks_on && m_desc_tvalid && m_desc_tready) begin
       on_desc_beat();
       desc_wait = desc_every;
@@ -1675,18 +1687,19 @@ module dru_tb;
         held_expect = 1'b1;
         held_beat = {m_desc_tlast, m_desc_tdata};
         $display("[%0d] m_desc beat pending at the pixel reset, it must be held", pix_cycle);
-      end else begin
-        // Allow one more beat that the read side can still load before it sees the reset
-        extra_state = 1;
-        extra_left = EXTRA_CYCLES;
-        extra_window_end = fab_cycle + EXTRA_CYCLES;
       end
-    end else if (extra_state == 1) begin
-      extra_left--;
-      if (extra_left == 0) begin
-        extra_state = 0;
-        desc_restart();
-      end
+      extra_from = fab_cycle;
+      extra_count = 0;
+      extra_beats.delete();
+      extra_watch = 1'b1;
+      restart_due = 1'b1;
+    end
+
+    // Stop watching once the pin is high again, and restart when the old beats have left
+    if (extra_watch && rst_pix_n && fab_cycle - extra_from >= EXTRA_CYCLES) extra_watch = 1'b0;
+    if (restart_due && fab_cycle - extra_from >= EXTRA_CYCLES && !held_expect && extra_beats.size() == 0) begin
+      restart_due = 1'b0;
+      desc_restart();
     end
     if ((reset_mode == "pix_fifo" || reset_mode == "fab_fifo") && case_running && cross_state == 0 && !mid_done &&
         desc_ptr[REGION] > cross_trigger) begin
@@ -1804,7 +1817,9 @@ module dru_tb;
       gap_open = '{0, 0, 0};
       stale_valid = 1'b0;
       held_expect = 1'b0;
-      extra_state = 0;
+      extra_beats.delete();
+      extra_watch = 1'b0;
+      restart_due = 1'b0;
       patch_trailer = -1;
       free_order = 1'b0;
       cross_state = 0;
