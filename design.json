@@ -58,20 +58,12 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=small +stall=1 +seed=1",
+      "+case=small,malformed,directed_pool,adjacent_merges,exhaustion +stall=1 +seed=5",
       "+case=small +reset=pix +seed=2",
       "+case=small +reset=fab +seed=3",
-      "+case=malformed",
-      "+case=malformed +stall=1 +seed=4",
-      "+case=exhaustion",
-      "+case=directed_bins,bypass_changes,tall",
-      "+case=directed_merges,directed_pool",
-      "+case=adjacent_merges,table_collisions",
-      "+case=held_trailers +desc_block=2000",
-      "+case=directed_pool,adjacent_merges,exhaustion +stall=1 +seed=5",
-      "+case=label_reuse,wide_checkerboard,pool_sink,trailer_order",
+      "+case=malformed,exhaustion,directed_bins,bypass_changes,tall,directed_merges,directed_pool,adjacent_merges,table_collisions,label_reuse,wide_checkerboard,pool_sink,trailer_order",
+      "+case=held_trailers,pool_sink +desc_block=8000",
       "+case=wide_checkerboard +desc_every=10",
-      "+case=pool_sink +desc_block=8000",
       "+case=trailer_order +desc_every=50",
       "+case=restart +reset=pix_running +stall=1 +seed=2",
       "+case=restart +reset=pix_running +skew=64 +stall=1 +seed=7",
