@@ -33,14 +33,18 @@ set pdn(ring_spacing) 1.0
 set pdn(ring_offset) 2.0
 set pdn(macro_halo) 1.0
 # M9 straps come in pairs, VDD and VSS 6 um apart, so that an 8.36 um
-# register file under a pair reaches both nets. A pitch of 15 um puts a
-# strap of each net over every 16.72 um SRAM wherever it stands.
+# register file under a pair reaches both nets. A pitch of 12 um spaces the
+# straps evenly, so that every 16.72 um SRAM and every row piece (none is
+# under 14 um) has a strap of each net. At 15 um the rows under the merger
+# table hung 12 um from their only VDD strap and dropped 3.2%.
 set pdn(strap_width) 1.6
-set pdn(m9_pitch) 15.0
+set pdn(m9_pitch) 12.0
 set pdn(m9_pair) 6.0
-set pdn(m8_pitch) 12.0
 set pdn(cut_pitch_m8_m9) 0.114
 set pdn(cut_pitch_stack) 0.078
+# Keep six cuts a row in the macros' stacks, so that their M5 stays under
+# 480 nm and their M7 under 640 nm, the layers' widest.
+set pdn(stack_cuts) 6
 
 # Placement
 # Keep 50 ps of setup slack at placement. The clock tree adds skew beyond the

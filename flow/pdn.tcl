@@ -30,16 +30,18 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $pdn(cut_pitch_stack) -min
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
 # Macro grid
-# The macros' supply pins run across them on M4. Via stacks join them to the
-# M9 straps overhead, and M8 straps across each macro tie those straps
-# together above it.
-# Its halo stays inside the ring's offset, as the macros stand flush with
-# the core edge.
+# The macros' supply pins run across them on M4, and a via stack joins each
+# pin to every M9 strap that crosses it. The grid has no M8 straps, because
+# pdngen drops every stack whose M8 would meet one. Over the macros of run F8
+# they took out two stacks in three. The halo stays inside the ring's offset,
+# as the macros stand flush with the core edge.
 define_pdn_grid -name macros -macro -cells $setup(macros) \
     -halo [list $pdn(macro_halo) $pdn(macro_halo) $pdn(macro_halo) $pdn(macro_halo)]
-add_pdn_stripe -grid macros -layer M8 -width $pdn(strap_width) -pitch $pdn(m8_pitch) \
-    -spacing [expr {$pdn(m8_pitch) / 2 - $pdn(strap_width)}] -offset [expr {$pdn(m8_pitch) / 4}]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn(cut_pitch_stack) -min_width_layers {M7}
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
+
+# Build the stacks from the kit's single-cut vias, in rows of cuts 78 nm
+# apart. The kit's via rule for V5 gives one cut only, which carried a whole
+# pin's current in run F8.
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn(cut_pitch_stack) \
+    -max_columns $pdn(stack_cuts) -fixed_vias {VIA56}
 
 pdngen
