@@ -14,6 +14,11 @@ set synth(corner) slow
 # Floorplan
 set floorplan(utilization) 0.52
 set floorplan(aspect) 1.5
+# The outline is frozen with the RTL (run S4 at 52%), so that an RTL change
+# after the freeze moves no macro, pin or strap. The floorplan prints the
+# size that the netlist would give beside it.
+set floorplan(core_width) 168.534
+set floorplan(core_height) 252.99
 # The margin holds the supply ring; it is 1.5 times as deep at the north
 # and south edges, so that the die keeps the core's 1.5:1 outline.
 set floorplan(core_space) 6.48

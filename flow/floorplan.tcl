@@ -75,6 +75,15 @@ if {$core_height < $least_height} {
     set core_width [expr {ceil($core_height / $floorplan(aspect) / $site) * $site}]
     puts [format "floorplan: core raised to %.2f x %.2f um for the macro columns" $core_width $core_height]
 }
+
+# Keep the frozen outline
+if {[info exists floorplan(core_width)]} {
+    puts [format "floorplan: the netlist gives a core of %.2f x %.2f um, %.1f%% in the frozen outline" \
+        $core_width $core_height \
+        [expr {100.0 * ($cell_area + $macro_area) / ($floorplan(core_width) * $floorplan(core_height))}]]
+    set core_width $floorplan(core_width)
+    set core_height $floorplan(core_height)
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
 
