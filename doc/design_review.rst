@@ -153,8 +153,10 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - serious
      - Already handled: the record queue raises ``hold_issue`` when the queued records, half of
        the reserved pixels and a margin of eight reach 32, so issue stalls and no record is
-       lost. The row costs about 2,330 cycles, within the named miss of the region-table
-       schedule.
+       lost. Issue waits about 1,280 cycles for the records and then for the row's 1,022-entry
+       resolution, so the stall passes the 1,300-cycle bound by about 10 cycles, while the line
+       slot stays within 5,144. This is the named miss of long merge stretches in the
+       region-table schedule.
      - ``wide_checkerboard`` with a ready sink and with ``+desc_every=10``: every record
        arrives and the consumer maps all 5,120 pixels.
    * - R17

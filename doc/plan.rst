@@ -1157,16 +1157,23 @@ Power grid
 ~~~~~~~~~~
 
 Signals route on M1 to M7. The grid has rails on M1 and M2 along the rows, M9 straps in VDD and VSS
-pairs 6 um apart at a 15 um pitch, and a ring of M8 and M9 in the die margin. Via stacks join the
-M2 rails to every M9 strap that crosses them. M8 straps run only across the macros, where via
-stacks join the macros' M4 supply pins to the M9 straps overhead. M8 stays out of the rows, because
-a strap parallel to the rails would cut the rails under it off from M9. The strap offset puts a
-pair over each register file, so that an 8.36 um macro reaches both nets. The cuts of every via
-stack stand at a 78 nm pitch and its M7 is kept to the minimum width, because the default arrays
-under a 1.6 um strap break the kit's V6 spacing and M7's maximum width.
+pairs 6 um apart at a 12 um pitch, and a ring of M8 and M9 in the die margin. The straps then
+alternate every 6 um, so every row piece (none is under 14 um long) and every SRAM has a strap of
+each net overhead. Via stacks join the M2 rails to every M9 strap that crosses them, with their
+cuts 78 nm apart and their M7 at the minimum width, because the default arrays under a 1.6 um
+strap break the kit's V6 spacing and M7's maximum width. M8 stays out of the rows, because a strap
+parallel to the rails would cut the rails under it off from M9. The strap offset puts a pair over
+each register file, so that an 8.36 um macro reaches both nets.
 
-The static drop stays above the 3% target at the 64x64 right-window register file, whose power
-enters through single-cut V5 vias of its stacks and 96 nm M4 strips (run records 007 and 009).
+Over the macros, a via stack joins each M4 supply pin to every M9 strap that crosses it. Each
+stack is a row of six single cuts 78 nm apart on every via layer, which keeps its M5 under 480 nm
+and its M7 under 640 nm. The kit's via rule for V5 gives one cut only, so the stacks are built
+from its single-cut vias. The macro grid has no M8 straps, because the grid generator drops every
+stack whose M8 would meet one.
+
+The static drop is 1.65% on VDD and 1.64% on VSS at the 64x64 right-window register file, and at
+most 1.33% at a cell, at the power that the limits give to the macros (run F10, record 010).
+With single-cut stacks and two in three of them dropped, the same macro reached 9.67% (record 009).
 
 Clock trees and margins
 -----------------------
