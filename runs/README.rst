@@ -154,6 +154,17 @@ follows the table.
      -
      - `009-grid-vias`_
 
+   * - F10
+     - 60275c5
+     - final, GDS, whole sign-off: SIGNOFF PASS
+     - +67.4 (extracted); +77.9 (sign-off)
+     - 0
+     - +8.3; +7.5 (sign-off)
+     - 66 tracks on 66 edges, all with free tracks
+     - 0
+     - 23,890
+     - `010-review-fixes`_
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-labeler-paths: 003-labeler-paths.rst
@@ -163,3 +174,4 @@ follows the table.
 .. _007-first-signoff: 007-first-signoff.rst
 .. _008-signoff-f6: 008-signoff-f6.rst
 .. _009-grid-vias: 009-grid-vias.rst
+.. _010-review-fixes: 010-review-fixes.rst
