@@ -614,18 +614,25 @@ def workload_case():
     return case
 
 
-def small_case():
-    case = Case("small")
-    rng = random.Random(64)
-    objects = [("plane", 10, 22, 9.3, 0.0), ("plane", 30, 34, 12.2, 0.0),
-               ("plane", 40, 52, 7.0, 0.08), ("flat", 56, 62, 0, 0)]
-    for frame in range(2):
-        header = model.Header(64, 8, 0x0200 + frame, 20, 1, 2, 6, 0)
-        scene = Scene(64, 1300 + 24 * frame, objects, rng, horizon=1260, horizon_slope=0.1,
-                      roll=0.02, noise=0.25, outliers=0.03, outlier_range=(1, 20))
-        left_lines, right_lines = scene.lines(8)
+# Narrow street scenes of a few frames
+NARROW_OBJECTS = [("plane", 10, 22, 9.3, 0.0), ("plane", 30, 34, 12.2, 0.0),
+                  ("plane", 40, 52, 7.0, 0.08), ("flat", 56, 62, 0, 0)]
+
+
+def narrow_case(name, seed, frames, height, first_frame, first_row, row_step):
+    case = Case(name)
+    rng = random.Random(seed)
+    for frame in range(frames):
+        header = model.Header(64, height, first_frame + frame, 20, 1, 2, 6, 0)
+        scene = Scene(64, first_row + row_step * frame, NARROW_OBJECTS, rng, horizon=first_row - 40,
+                      horizon_slope=0.1, roll=0.02, noise=0.25, outliers=0.03, outlier_range=(1, 20))
+        left_lines, right_lines = scene.lines(height)
         case.frame(header, left_lines, right_lines, "narrow street scene")
     return case
+
+
+def small_case():
+    return narrow_case("small", 64, 2, 8, 0x0200, 1300, 24)
 
 
 def directed_bins_case():
@@ -676,17 +683,7 @@ def exhaustion_case(live_regions):
 
 
 def restart_case():
-    case = Case("restart")
-    rng = random.Random(41)
-    objects = [("plane", 10, 22, 9.3, 0.0), ("plane", 30, 34, 12.2, 0.0),
-               ("plane", 40, 52, 7.0, 0.08), ("flat", 56, 62, 0, 0)]
-    for frame in range(3):
-        header = model.Header(64, 6, 0x1101 + frame, 20, 1, 2, 6, 0)
-        scene = Scene(64, 1200 + 16 * frame, objects, rng, horizon=1160, horizon_slope=0.1,
-                      roll=0.02, noise=0.25, outliers=0.03, outlier_range=(1, 20))
-        left_lines, right_lines = scene.lines(6)
-        case.frame(header, left_lines, right_lines, "narrow street scene")
-    return case
+    return narrow_case("restart", 41, 3, 6, 0x1101, 1200, 16)
 
 
 def bypass_case():
