@@ -136,3 +136,23 @@ run. The drop and the power rest on the macro power of the limits and on typical
 so they are estimates, and the 20 rule families that stock blocks break too (151,429 markers, up
 from 122,113 on F8 with the larger stacks) are not judged. The register files and SRAMs are black
 boxes taken as their LEF pins in drc and lvs.
+
+Clean checkout
+--------------
+
+``make signoff`` ran in a clean clone of commit 5810318 with an empty build folder, at
+``SIGNOFF_THREADS=6``. It rebuilt every stage to the same figures (extracted setup +67.4 ps, hold
++8.3 ps, 0 router violations), and the sign-off command gave the same verdict, with the record
+compared this time:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS dru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   ci: signoff passed in 51:03
+   check-scan: PASS chains shifting exactly their length: 16 of 16
+   check-rdc: PASS 4 reset synchronizer registers, each cleared by its own domain's reset
+   ci: total 52:24
+
+The lock check had nothing to compare there, because the clone's parent folder holds no copy of
+the locked limits; in the working checkout it passed (2 of 2).
