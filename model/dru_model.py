@@ -62,8 +62,8 @@ def left_word(d, cost_minus, cost_zero, cost_plus, cost_second):
 RIGHT_START = 1 << 9
 
 
-def right_word(d, valid, start=0):
-    return (d & 0xFF) | (valid & 1) << 8 | (start & 1) << 9
+def right_word(d, valid):
+    return (d & 0xFF) | (valid & 1) << 8
 
 
 # Input streams
@@ -85,15 +85,12 @@ class StreamParser:
     frames belongs to the next frame. On the right input a frame starts with
     the beat that carries the start-of-frame bit, and the beats ahead of it
     are discarded. A start-of-frame beat inside a frame ends the frame's right
-    pixels and is kept for the next frame. The testbench offers stray right
-    beats after the previous trailer and before the frame's header, and
-    right_strays only tells it how many.
+    pixels and is kept for the next frame.
     """
 
-    def __init__(self, left_beats, right_beats, right_strays=None):
+    def __init__(self, left_beats, right_beats):
         self.left = left_beats
         self.right = right_beats
-        self.right_strays = right_strays or {}
         self.left_index = 0
         self.right_index = 0
         self.right_aborted = False
@@ -109,13 +106,6 @@ class StreamParser:
             return None
         beat = self.left[self.left_index]
         self.left_index += 1
-        return beat
-
-    def next_right(self):
-        if self.right_index >= len(self.right):
-            return None
-        beat = self.right[self.right_index]
-        self.right_index += 1
         return beat
 
     def discard_left_to_last(self):
@@ -646,8 +636,8 @@ class ModelResult:
     trailing_errors: int
 
 
-def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT, right_strays=None):
-    parser = StreamParser(left_beats, right_beats, right_strays)
+def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT):
+    parser = StreamParser(left_beats, right_beats)
     inputs, trailing_errors = parser.frames()
     labeler = Labeler(live_regions)
     frames = []
@@ -939,15 +929,12 @@ def read_case(directory):
             last, data = line.split()
             right.append((int(last, 16), int(data, 16)))
     live_regions = LIVE_REGIONS_DEFAULT
-    right_strays = {}
     with open(directory + "/meta.txt") as handle:
         for line in handle:
             key, value = line.split()
             if key == "live_regions":
                 live_regions = int(value)
-            elif key.startswith("right_strays_"):
-                right_strays[int(key[len("right_strays_"):])] = int(value)
-    return left, right, live_regions, right_strays
+    return left, right, live_regions
 
 
 def main():
@@ -956,9 +943,9 @@ def main():
     parser.add_argument("--limit", type=int, help="differences shown per frame (all by default)")
     args = parser.parse_args()
 
-    left, right, live_regions, right_strays = read_case(args.case)
+    left, right, live_regions = read_case(args.case)
     print("running the model on %s (LIVE_REGIONS %d)" % (args.case, live_regions), flush=True)
-    result = run(left, right, live_regions, right_strays)
+    result = run(left, right, live_regions)
     summary(result, sys.stdout)
     total = 0
     regions_total = 0

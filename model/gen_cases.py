@@ -865,7 +865,7 @@ def malformed_case():
 # Output files
 
 def write_case(case, root, live_regions):
-    result = model.run(case.left, case.right, live_regions, case.right_strays)
+    result = model.run(case.left, case.right, live_regions)
     if result.trailing_errors:
         raise ValueError("%s: errors after the last frame" % case.name)
     for frame in result.frames:

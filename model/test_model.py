@@ -416,8 +416,8 @@ def test_cases():
     check("committed cases present", len(names) > 0, CASES)
     for name in names:
         directory = os.path.join(CASES, name)
-        left, right, live_regions, right_strays = model.read_case(directory)
-        result = model.run(left, right, live_regions, right_strays=right_strays)
+        left, right, live_regions = model.read_case(directory)
+        result = model.run(left, right, live_regions)
         with open(os.path.join(directory, "pix.txt")) as handle:
             pixels = [tuple(int(field, 16) for field in line.split()) for line in handle]
         with open(os.path.join(directory, "desc.txt")) as handle:
