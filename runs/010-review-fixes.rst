@@ -60,6 +60,15 @@ each net.
      - 0
      - 0
 
+The grid was judged on two layouts of the new RTL (commit bd6022d) before the outline was frozen,
+so both have the core that the netlist gives (168.70 x 253.26 um). G0 keeps F8's grid and G1 has
+the grid of commit bc3b2bb. On G1 the sign-off command passed ir (1.65% VDD, 1.64% VSS), grid
+(7 of 7), routing (6 of 6) and drc (3 of 3 on 107 windows). The message of commit bc3b2bb calls
+these figures "on the previous RTL"; they come from G1, on the new RTL. Setup moved from +133.2 ps
+on G0 to +74.4 ps on G1 and +67.4 ps on F10, with no negative slack at any stage. The figures
+swing by tens of picoseconds between placements of the same netlist (G0's placement stage read
+-100.3 ps, F10's +27.5 ps), and the cause of the drop from G0 to G1 was not looked into.
+
 Own checks on F10
 -----------------
 

@@ -154,6 +154,26 @@ follows the table.
      -
      - `009-grid-vias`_
 
+   * - G0
+     - bd6022d, grid of F8, outline from the netlist (168.70 x 253.26 um)
+     - final, GDS
+     - +133.2 (extracted)
+     - 0
+     - +7.7
+     - 45 tracks, 43 after repair
+     - 0
+     -
+     - `010-review-fixes`_
+   * - G1
+     - bd6022d with the grid of bc3b2bb, outline from the netlist
+     - final, GDS, sign-off of ir, grid, drc, routing
+     - +74.4 (extracted)
+     - 0
+     - +7.8
+     - 28 tracks, 31 after repair
+     - 0 (deck: 3 of 3)
+     -
+     - `010-review-fixes`_
    * - F10
      - 60275c5
      - final, GDS, whole sign-off: SIGNOFF PASS
