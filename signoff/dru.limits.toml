@@ -74,3 +74,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_line_cycles"
 max = 5144
+
+# outline of RTL freeze: 1.5:1 at 52% starting utilization, die 181.49 x 272.43 um
+[[goal]]
+figure = "die_area_um2"
+max = 49445
