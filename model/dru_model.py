@@ -362,8 +362,9 @@ class Labeler:
     which entries were ever written.
     """
 
-    def __init__(self, live_regions=LIVE_REGIONS_DEFAULT):
+    def __init__(self, live_regions=LIVE_REGIONS_DEFAULT, one_level=False):
         self.live_regions = live_regions
+        self.one_level = one_level
         self.table = list(range(live_regions))
         self.entries = {}
         self.table_written = set()
@@ -414,6 +415,9 @@ class Labeler:
 
             seen = set()
             merges = []
+            merged_row = set()
+            follows = 0
+            deepest = 0
             labels = [0] * width
             labeled = [0] * width
             bins = [0] * width
@@ -442,7 +446,16 @@ class Labeler:
                             stored = previous_labels[column]
                             if stored not in self.table_written:
                                 note("unwritten_read", r, x, "table %d" % stored)
-                            above[index] = self.table[stored]
+                            # follow labels merged away on this row to their kept label
+                            value = self.table[stored]
+                            depth = 0
+                            while value in merged_row and not self.one_level:
+                                value = self.table[value]
+                                depth += 1
+                            above[index] = value
+                            if index == 2:
+                                follows += depth
+                                deepest = max(deepest, depth)
                             candidates.append(above[index])
                 candidates = priority_candidates(left_label, above)
                 distinct = sorted(set(candidates))
@@ -488,6 +501,7 @@ class Labeler:
                         kept_entry[4] = max(kept_entry[4], merged_entry[4])
                         kept_entry[5] = (kept_entry[5] + merged_entry[5]) & SUM_MASK
                         merges.append((merged, label))
+                        merged_row.add(merged)
                         release.setdefault(r, set()).add(merged)
                         live.discard(merged)
                         records.append((merged, label, r))
@@ -525,7 +539,8 @@ class Labeler:
 
             rows_out.append((labels, labeled, overflow, descriptors, len(merges)))
             row_stats.append({"merges": len(merges), "closings": len(closed),
-                              "new_labels": next_new, "live": len(live)})
+                              "new_labels": next_new, "live": len(live),
+                              "follows": follows, "deepest": deepest})
             if on_row is not None:
                 on_row(r, merges, descriptors)
 
@@ -636,10 +651,10 @@ class ModelResult:
     trailing_errors: int
 
 
-def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT):
+def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT, one_level=False):
     parser = StreamParser(left_beats, right_beats)
     inputs, trailing_errors = parser.frames()
-    labeler = Labeler(live_regions)
+    labeler = Labeler(live_regions, one_level)
     frames = []
     all_pixels = []
     all_desc = []

@@ -386,23 +386,30 @@ def test_probe():
     check("consumer places every pixel of a clean image",
           model.uncovered_pixels(result.frames[0]) == 0)
 
+    # the one-level lookup of design review R12 splits these regions, the followed one does not
     stale = gen_cases.Case("probe")
     image = art([".cbccbcc........", ".c.b..bc........", "b.cbcccb........",
                  "bc.cbcbc........"], legend)
     stale.image_frame(model.Header(16, 4, 1, 20, 15, 2, 20, 1), image, "")
-    result = stream(stale)
+    result = model.run(stale.left, stale.right, one_level=True)
     output = io.StringIO()
     _, differences = model.probe_frame(result.frames[0], output)
     check("probe reports the one-level lookup case", len(differences) == 1
           and "descriptor" in output.getvalue(), output.getvalue())
+    result = stream(stale)
+    _, differences = model.probe_frame(result.frames[0], io.StringIO())
+    check("followed lookup leaves the case whole", not differences, str(differences))
 
     # the smallest case of the design review, one bin
     stale = gen_cases.Case("probe")
     image = art(["b.......bb......", "b.bbbbbbbb......", "bb.bb..........."], legend)
     stale.image_frame(model.Header(16, 3, 1, 20, 15, 2, 20, 1), image, "")
-    result = stream(stale)
+    result = model.run(stale.left, stale.right, one_level=True)
     _, differences = model.probe_frame(result.frames[0], io.StringIO())
     check("probe reports the review's one-bin case", len(differences) == 1, str(differences))
+    result = stream(stale)
+    _, differences = model.probe_frame(result.frames[0], io.StringIO())
+    check("followed lookup leaves the one-bin case whole", not differences, str(differences))
 
 
 # Committed cases
