@@ -56,15 +56,19 @@ module dru_output (
   localparam int PIXEL_PTR_BITS = 6;
   localparam int CREDIT_GUARD = 6;
 
-  // The record queue holds back issue while the records that the pixels in
-  // flight can still make would not fit. The guard covers the records of
-  // pixels past the credit count, the hold's own delay and one frame end.
-  localparam int RECORD_DEPTH = 32;
+  // The record queue holds packed merge beats and frame ends. Its depth lets
+  // the hold rule below leave issue running with a ready sink, whatever the
+  // number of pixels in flight that the pixel FIFO allows.
+  localparam int RECORD_DEPTH = 24;
   localparam int RECORD_PTR_BITS = 5;
-  localparam int RECORD_GUARD = 8;
+
+  // Reservations that the input unit can still make after the hold is
+  // computed: one on iss_reserve now and the pair that it decides in this
+  // cycle, which sees the hold only in the next one.
+  localparam int LATE_RESERVES = 3;
 
   localparam int PIXEL_BITS = 28;
-  localparam int RECORD_BITS = 33;
+  localparam int RECORD_BITS = 95;
   localparam int COUNT_BITS = 23;
 
   // Pixel FIFO
@@ -277,13 +281,63 @@ module dru_output (
   assign frame_number = context_count != 2'd0 ? context_frame[0] : cfg_frame;
   assign speckle_size = context_count != 2'd0 ? context_speckle[0] : cfg_speckle;
 
+  // Record packer
+
+  // A row's merge records are packed four to a beat, and the row's last pixel
+  // closes a partly filled beat. The packer doubles as the queue's write
+  // register: a closed beat, or a frame end with a count of zero, is written
+  // in the next cycle while the next beat starts to fill.
+  logic        pack_closed;
+  logic [2:0]  pack_count;
+  logic [11:0] pack_row;
+  logic [19:0] pack_record [4];
+  logic [2:0]  pack_open;
+  logic [2:0]  pack_fill;
+  logic        pack_close;
+  logic        queue_room;
+  logic        fend_take;
+
+  assign pack_open = pack_closed ? 3'd0 : pack_count;
+  assign pack_fill = pack_open + 3'(rec_valid);
+  assign pack_close = pack_fill == 3'd4 || (pix_valid && pix_last && pack_fill != 3'd0);
+
+  // Take a frame end only between rows, so that it follows the last beat
+  assign fend_ready = queue_room & ~rec_valid & (pack_open == 3'd0);
+  assign fend_take = fend_valid & fend_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_closed <= 1'b0;
+      pack_count <= 3'd0;
+    end else if (fend_take) begin
+      pack_closed <= 1'b1;
+      pack_count <= 3'd0;
+    end else begin
+      pack_closed <= pack_close;
+      pack_count <= pack_fill;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_pack
+    always_ff @(posedge clk) begin
+      if (rec_valid && pack_open == 3'(s)) begin
+        pack_record[s] <= {rec_kept, rec_merged};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_valid) begin
+      pack_row <= rec_row;
+    end
+  end
+
   // Record queue
 
-  // Records and frame ends share the queue, so that a trailer leaves after
-  // its frame's records and before those of the next frame.
-  logic                       rin_valid;
+  // Beats and frame ends share the queue, so that a trailer leaves after its
+  // frame's records and before those of the next frame.
   logic [RECORD_BITS-1:0]     rin_word;
-  logic [RECORD_BITS-1:0]     rec_entry [RECORD_DEPTH];
+  logic [RECORD_BITS-1:0]     rec_entry [2**RECORD_PTR_BITS];
   logic [RECORD_PTR_BITS-1:0] rec_wr_ptr;
   logic [RECORD_PTR_BITS-1:0] rec_rd_ptr;
   logic [RECORD_PTR_BITS:0]   rec_stored;
@@ -292,29 +346,11 @@ module dru_output (
   logic [RECORD_BITS-1:0]     head_word;
   logic                       head_pop;
   logic [1:0]                 frame_ends;
+  logic [8:0]                 records_ahead;
+  logic [6:0]                 beats_ahead;
   logic [7:0]                 record_demand;
-  logic                       queue_room;
-  logic                       fend_take;
 
-  assign fend_take = fend_valid & fend_ready;
-  assign fend_ready = queue_room & ~rec_valid;
-
-  // take a record, or else a frame end
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rin_valid <= 1'b0;
-    end else begin
-      rin_valid <= rec_valid | fend_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rec_valid) begin
-      rin_word <= {1'b0, rec_row, rec_kept, rec_merged};
-    end else if (fend_take) begin
-      rin_word <= {1'b1, 32'd0};
-    end
-  end
+  assign rin_word = {pack_count, pack_row, pack_record[3], pack_record[2], pack_record[1], pack_record[0]};
 
   // store each entry on its own gated clock
   for (genvar i = 0; i < RECORD_DEPTH; i++) begin : g_record
@@ -322,7 +358,7 @@ module dru_output (
 
     dru_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rin_valid && rec_wr_ptr == i),
+      .enable      (pack_closed && rec_wr_ptr == i),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -336,6 +372,11 @@ module dru_output (
     assign rec_entry[i] = word;
   end
 
+  // Tie off the pointer values past the last entry, which are never read
+  for (genvar i = RECORD_DEPTH; i < 2**RECORD_PTR_BITS; i++) begin : g_record_unused
+    assign rec_entry[i] = '0;
+  end
+
   assign rec_load = rec_stored != '0 && (!head_valid || head_pop);
 
   always_ff @(posedge clk) begin
@@ -344,9 +385,13 @@ module dru_output (
       rec_rd_ptr <= '0;
       rec_stored <= '0;
     end else begin
-      rec_wr_ptr <= rec_wr_ptr + RECORD_PTR_BITS'(rin_valid);
-      rec_rd_ptr <= rec_rd_ptr + RECORD_PTR_BITS'(rec_load);
-      rec_stored <= rec_stored + (RECORD_PTR_BITS + 1)'(rin_valid) - (RECORD_PTR_BITS + 1)'(rec_load);
+      if (pack_closed) begin
+        rec_wr_ptr <= rec_wr_ptr == RECORD_PTR_BITS'(RECORD_DEPTH - 1) ? '0 : rec_wr_ptr + 1'b1;
+      end
+      if (rec_load) begin
+        rec_rd_ptr <= rec_rd_ptr == RECORD_PTR_BITS'(RECORD_DEPTH - 1) ? '0 : rec_rd_ptr + 1'b1;
+      end
+      rec_stored <= rec_stored + (RECORD_PTR_BITS + 1)'(pack_closed) - (RECORD_PTR_BITS + 1)'(rec_load);
     end
   end
 
@@ -367,10 +412,13 @@ module dru_output (
     end
   end
 
-  // Merges are at least two pixels apart, so the pixels in flight can make
-  // at most half their number of records, rounded up.
-  assign record_demand = 8'(rec_stored) + 8'(head_valid) + 8'(rin_valid)
-                       + 8'((pix_pending + 1'b1) >> 1) + 8'(RECORD_GUARD);
+  // Hold issue unless the queue has room for every beat still to come. The
+  // pixels reserved and not yet delivered, the late reservations and the open
+  // records all belong to one row, so they close at most a quarter of their
+  // sum, rounded up. One more entry is kept for a frame end.
+  assign records_ahead = 9'(pack_open) + 9'(pix_pending) + 9'(LATE_RESERVES);
+  assign beats_ahead = 7'((records_ahead + 9'd3) >> 2);
+  assign record_demand = 8'(rec_stored) + 8'(pack_closed) + 8'(beats_ahead) + 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -395,6 +443,8 @@ module dru_output (
   logic                  speckle;
   logic [COUNT_BITS-1:0] regions_sent;
   logic [COUNT_BITS-1:0] records_sent;
+  logic [2:0]            head_count;
+  logic [79:0]           record_slots;
   logic [127:0]          record_beat;
   logic [127:0]          region_beat;
   logic [127:0]          trailer_beat;
@@ -415,8 +465,9 @@ module dru_output (
 
   // records first, then a held descriptor, then the trailer
   assign beat_free = ~beat_valid | desc_wr_ready;
-  assign head_record = head_valid & ~head_word[32];
-  assign head_frame_end = head_valid & head_word[32];
+  assign head_count = head_word[94:92];
+  assign head_record = head_valid & (head_count != 3'd0);
+  assign head_frame_end = head_valid & (head_count == 3'd0);
   assign send_record = beat_free & head_record;
   assign send_region = beat_free & ~head_record & region_valid;
   assign send_trailer = beat_free & head_frame_end & ~region_valid;
@@ -447,7 +498,7 @@ module dru_output (
       if (send_trailer) begin
         records_sent <= '0;
       end else if (send_record) begin
-        records_sent <= records_sent + 1'b1;
+        records_sent <= records_sent + COUNT_BITS'(head_count);
       end
     end
   end
@@ -455,7 +506,11 @@ module dru_output (
   // format the three kinds of beat
   assign speckle = region_word[32:10] < speckle_size;
 
-  assign record_beat = {2'b01, 78'd0, frame_number, head_word[31:0]};
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    assign record_slots[20*s +: 20] = head_count > 3'(s) ? head_word[20*s +: 20] : 20'd0;
+  end
+
+  assign record_beat = {2'b01, 14'd0, frame_number, 1'b0, head_count, head_word[91:80], record_slots};
   assign region_beat = {2'b00, frame_number[8:0], speckle, region_word};
   assign trailer_beat = {2'b10, 1'b0, records_sent, regions_sent, context_width[0], context_height[0],
                          overflow_count[trailer_parity], context_errors[0], context_frame[0]};
@@ -492,8 +547,17 @@ module dru_output (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pix_in_valid && pix_stored == (PIXEL_PTR_BITS + 1)'(PIXEL_DEPTH)));
-      assert (!(rin_valid && rec_stored == (RECORD_PTR_BITS + 1)'(RECORD_DEPTH)));
+      assert (!(pack_closed && rec_stored == (RECORD_PTR_BITS + 1)'(RECORD_DEPTH)));
+      assert (!(rec_valid && pack_open != 3'd0 && rec_row != pack_row));
       assert (!(frame_errors_valid && context_count == 2'd2));
+    end
+  end
+
+  // The hold counts the beats of one row only, so no pixel of the next row
+  // may be reserved before the last pixel of a row has been delivered.
+  always_ff @(posedge clk) begin
+    if (rst_n && pix_in_valid && pix_in_word[27]) begin
+      assert (pix_pending == (PIXEL_PTR_BITS + 1)'(1) && !iss_reserve);
     end
   end
 
