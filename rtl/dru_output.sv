@@ -59,7 +59,7 @@ module dru_output (
   // The record queue holds packed merge beats and frame ends. Its depth lets
   // the hold rule below leave issue running with a ready sink, whatever the
   // number of pixels in flight that the pixel FIFO allows.
-  localparam int RECORD_DEPTH = 24;
+  localparam int RECORD_DEPTH = 20;
   localparam int RECORD_PTR_BITS = 5;
 
   // Reservations that the input unit can still make after the hold is
@@ -415,17 +415,19 @@ module dru_output (
   // Hold issue unless the queue has room for every beat still to come. The
   // pixels reserved and not yet delivered, the late reservations and the open
   // records all belong to one row, so they close at most a quarter of their
-  // sum, rounded up. One more entry is kept for a frame end.
-  assign records_ahead = 9'(pack_open) + 9'(pix_pending) + 9'(LATE_RESERVES);
+  // sum, rounded up. A pixel on pix_in_valid is left out, because its record
+  // is already in the packer.
+  assign records_ahead = 9'(pack_open) + 9'(pix_pending) - 9'(pix_in_valid) + 9'(LATE_RESERVES);
   assign beats_ahead = 7'((records_ahead + 9'd3) >> 2);
-  assign record_demand = 8'(rec_stored) + 8'(pack_closed) + 8'(beats_ahead) + 8'd1;
+  assign record_demand = 8'(rec_stored) + 8'(pack_closed) + 8'(fend_take) + 8'(beats_ahead);
 
+  // Take a frame end only with room for it and for a pair started with it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_room <= 1'b0;
       hold_issue <= 1'b1;
     end else begin
-      queue_room <= record_demand < 8'(RECORD_DEPTH);
+      queue_room <= record_demand <= 8'(RECORD_DEPTH - 2);
       hold_issue <= record_demand >= 8'(RECORD_DEPTH) || context_count == 2'd2;
     end
   end
