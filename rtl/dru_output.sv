@@ -56,11 +56,10 @@ module dru_output (
   localparam int PIXEL_PTR_BITS = 6;
   localparam int CREDIT_GUARD = 6;
 
-  // The record queue holds packed merge beats and frame ends. Its depth lets
-  // the hold rule below leave issue running with a ready sink, whatever the
-  // number of pixels in flight that the pixel FIFO allows.
-  localparam int RECORD_DEPTH = 20;
-  localparam int RECORD_PTR_BITS = 5;
+  // The record queue holds packed merge beats and frame ends. With a ready
+  // descriptor sink its hold stays low while 46 or fewer pixels are reserved.
+  localparam int RECORD_DEPTH = 16;
+  localparam int RECORD_PTR_BITS = 4;
 
   // Reservations that the input unit can still make after the hold is
   // computed: one on iss_reserve now and the pair that it decides in this
@@ -337,7 +336,7 @@ module dru_output (
   // Beats and frame ends share the queue, so that a trailer leaves after its
   // frame's records and before those of the next frame.
   logic [RECORD_BITS-1:0]     rin_word;
-  logic [RECORD_BITS-1:0]     rec_entry [2**RECORD_PTR_BITS];
+  logic [RECORD_BITS-1:0]     rec_entry [RECORD_DEPTH];
   logic [RECORD_PTR_BITS-1:0] rec_wr_ptr;
   logic [RECORD_PTR_BITS-1:0] rec_rd_ptr;
   logic [RECORD_PTR_BITS:0]   rec_stored;
@@ -372,11 +371,6 @@ module dru_output (
     assign rec_entry[i] = word;
   end
 
-  // Tie off the pointer values past the last entry, which are never read
-  for (genvar i = RECORD_DEPTH; i < 2**RECORD_PTR_BITS; i++) begin : g_record_unused
-    assign rec_entry[i] = '0;
-  end
-
   assign rec_load = rec_stored != '0 && (!head_valid || head_pop);
 
   always_ff @(posedge clk) begin
@@ -385,12 +379,8 @@ module dru_output (
       rec_rd_ptr <= '0;
       rec_stored <= '0;
     end else begin
-      if (pack_closed) begin
-        rec_wr_ptr <= rec_wr_ptr == RECORD_PTR_BITS'(RECORD_DEPTH - 1) ? '0 : rec_wr_ptr + 1'b1;
-      end
-      if (rec_load) begin
-        rec_rd_ptr <= rec_rd_ptr == RECORD_PTR_BITS'(RECORD_DEPTH - 1) ? '0 : rec_rd_ptr + 1'b1;
-      end
+      rec_wr_ptr <= rec_wr_ptr + RECORD_PTR_BITS'(pack_closed);
+      rec_rd_ptr <= rec_rd_ptr + RECORD_PTR_BITS'(rec_load);
       rec_stored <= rec_stored + (RECORD_PTR_BITS + 1)'(pack_closed) - (RECORD_PTR_BITS + 1)'(rec_load);
     end
   end
