@@ -151,12 +151,10 @@ covers the finding. Where a finding is not yet covered, the column says so.
        about 818 beats that ``clk_fab`` drains in that time. A record queue that only reserves
        room for pixels would lose records.
      - serious
-     - Already handled: the record queue raises ``hold_issue`` when the queued records, half of
-       the reserved pixels and a margin of eight reach 32, so issue stalls and no record is
-       lost. Issue waits about 1,280 cycles for the records and then for the row's 1,022-entry
-       resolution, so the stall passes the 1,300-cycle bound by about 10 cycles, while the line
-       slot stays within 5,144. This is the named miss of long merge stretches in the
-       region-table schedule.
+     - Fixed: merge records are packed four to a beat, so a row's records need at most a
+       quarter beat a pixel cycle and one beat more, against the 0.8 beats that ``clk_fab``
+       drains. The 1,022 records leave as 256 beats and a ready sink never holds issue. The
+       record queue still raises ``hold_issue`` for a slower sink, so no record is lost.
      - ``wide_checkerboard`` with a ready sink and with ``+desc_every=10``: every record
        arrives and the consumer maps all 5,120 pixels.
    * - R17

@@ -110,7 +110,7 @@ Ports
      - out
      - 128
      - ``clk_fab``
-     - region descriptor, merge record or frame trailer
+     - region descriptor, merge-record beat or frame trailer
    * - ``m_desc_tvalid``, ``m_desc_tready``
      - out, in
      - 1
@@ -274,19 +274,33 @@ Bits 127:126 give the kind of a beat on ``m_desc_tdata``. Unused bits are zero.
    * - 125:117
      - frame number, bits 8:0
 
-.. list-table:: Merge record (kind 01)
+A merge-record beat carries up to four merge records of one output row. Each record is 20 bits,
+with the merged label ``k`` in bits 9:0 and the kept label ``j`` in bits 19:10.
+
+.. list-table:: Merge-record beat (kind 01)
    :header-rows: 1
 
    * - bits
      - field
-   * - 9:0
-     - merged label ``k``
-   * - 19:10
-     - kept label ``j``
-   * - 31:20
-     - output row of the merge
-   * - 47:32
+   * - 19:0
+     - record 0
+   * - 39:20
+     - record 1
+   * - 59:40
+     - record 2
+   * - 79:60
+     - record 3
+   * - 91:80
+     - output row of the records
+   * - 94:92
+     - number of records in the beat, 1 to 4
+   * - 111:96
      - frame number
+
+Records fill the slots from record 0 upward in merge order, and an unused slot is zero. A row's
+records are packed four to a beat. A beat is closed when it holds four records or when the last
+pixel of its row leaves the labeler, so a row with ``n`` merges gives ``ceil(n/4)`` beats, every
+one of them full except the last.
 
 .. list-table:: Frame trailer (kind 10, ``tlast`` high)
    :header-rows: 1
@@ -306,21 +320,24 @@ Bits 127:126 give the kind of a beat on ``m_desc_tdata``. Unused bits are zero.
    * - 101:79
      - region descriptors sent for the frame
    * - 124:102
-     - merge records sent for the frame
+     - merge records sent for the frame (records, not beats)
 
 A pixel leaves with the label that it was given. A merge record of ``k`` into ``j`` on row ``y``
 means that the pixels of rows up to ``y`` that carry ``k`` since its last allocation belong to the
 region of ``j``. A consumer maps each pixel's label to its region by following the records in
-order, and takes the region's descriptor from the kept label's descriptor.
+order, taking the beats in the order they arrive and within a beat the records from record 0 to
+the last one that the count gives. It takes the region's descriptor from the kept label's
+descriptor.
 
 Ordering
 --------
 
 * The right input starts a frame at the beat with the start-of-frame bit and discards the right
   beats ahead of it, one error each. The two inputs need no common order.
-* Pixels leave in raster order. Merge records leave in the order of their merges, and descriptors
-  in the order of the closing scans. A merge record leaves before any descriptor of a later row's
-  closing scan; otherwise records and descriptors may interleave freely.
+* Pixels leave in raster order. Merge records leave in the order of their merges, packed as the
+  descriptor stream describes, and descriptors in the order of the closing scans. A merge-record
+  beat leaves before any descriptor of a later row's closing scan; otherwise record beats and
+  descriptors may interleave freely.
 * The frame trailer leaves after every record and descriptor of its frame, and before any of the
   next frame.
 
@@ -350,8 +367,8 @@ Shared resources
      - pixel update, merge combine and closing-scan read
      - the order is free; every update of a row lands before that row's closing scan reads
    * - descriptor builder
-     - a merge record and a closed region on one cycle
-     - the merge record goes first
+     - a merge-record beat and a closed region on one cycle
+     - the merge-record beat goes first
    * - descriptor FIFO full
      - a record or descriptor to write
      - it waits in the builder; the output unit holds issue while its record queue is nearly full

@@ -25,8 +25,9 @@ line without input, in which the last input row is repeated below the image. A f
 ``H+1`` line slots. Every output row leaves as ``W`` beats on ``m_pix_*``, ``tuser`` on the first
 pixel of the frame and ``tlast`` on the last pixel of each row.
 
-Region descriptors and merge records leave on ``m_desc_*`` while the frame runs. After the last
-descriptor of the frame, a frame trailer closes the frame's packet with ``tlast``.
+Region descriptors and merge records leave on ``m_desc_*`` while the frame runs, the records
+packed up to four to a beat. After the last descriptor of the frame, a frame trailer closes the
+frame's packet with ``tlast``.
 
 Units
 -----
@@ -276,12 +277,14 @@ the proof of its worst row are given below.
 Output
 ------
 
-The pixel FIFO holds the output pixels and sends them on ``m_pix_*``. The descriptor builder takes
-merge records from the labeler and closed region entries from the closing scan, and gives merge
-records precedence. It sends the frame trailer after the frame's last descriptor. The frame's end
-travels through the record queue behind the frame's records, so a record of the next frame cannot
-pass the trailer (design review R20). The descriptor
-FIFO carries the beats to ``clk_fab``.
+The pixel FIFO holds the output pixels and sends them on ``m_pix_*``. The output unit packs the
+labeler's merge records into beats of up to four records of one row, in merge order. A beat is
+closed when it holds four records or when the last pixel of its row leaves the labeler, so a row
+with ``n`` merges gives ``ceil(n/4)`` beats. The descriptor builder takes the record beats and the
+closed region entries from the closing scan, and gives record beats precedence. It sends the
+frame trailer after the frame's last descriptor. The frame's end travels through the record queue
+behind the frame's records, so a record of the next frame cannot pass the trailer (design review
+R20). The descriptor FIFO carries the beats to ``clk_fab``.
 
 Datapath
 --------
@@ -1080,13 +1083,26 @@ reserved, less a guard of six for the reservations that the input unit can make 
 registered credit shows them, and the input unit starts a pixel pair only with two credits. The
 FIFO therefore never overflows, and the datapath never waits for it.
 
-Merge records wait in a record queue of 32 entries, which also holds the frame-end markers, so that
-a trailer stays behind its frame's records. The queue raises ``hold_issue`` when the queued records,
-half of the reserved pixels and a margin of eight reach 32, which leaves room for a record from
-every pixel still in flight. The labeler's ``lab_hold`` joins it at the top. The builder sends merge
-records first, then the waiting descriptor, then the trailer. It keeps the frame number, size,
-speckle size and error count of up to two frames, because the next header can be accepted before a
-frame's last descriptors leave.
+Merge records from the labeler (``rec_*``, at most one a cycle) are gathered in a packing register
+of four 20-bit slots with the row. The register is written into the record queue as one beat when
+its fourth slot is filled, or in the cycle after the row's last pixel leaves the labeler
+(``pix_valid`` with ``pix_last``) when it holds one to three records. The record queue holds 16
+beats and the frame-end markers, so that a trailer stays behind its frame's records. A beat entry
+is 96 bits (four records, the row and the count), against 33 bits for a single record, so the
+queue of 16 beats holds 64 records in 1,536 bits.
+
+The queue raises ``hold_issue`` when the queued beats, the open packing register, the beats that
+the reserved pixels can still make and a margin of four reach 16. Each reserved pixel makes at
+most one record, and the reserved pixels hold at most one row end, because issue of a row waits
+for the previous row's resolution. ``P`` reserved pixels therefore make at most ``ceil(P/4) + 1``
+beats. The margin covers the pixels reserved past the registered count, the hold's own delay
+and one frame-end marker. With both sinks ready the queue holds at most two beats, so the hold
+stays low while 28 or fewer pixels are reserved. The labeler's ``lab_hold`` joins ``hold_issue`` at
+the top.
+
+The builder sends record beats first, then the waiting descriptor, then the trailer. It keeps the
+frame number, size, speckle size and error count of up to two frames, because the next header can
+be accepted before a frame's last descriptors leave.
 
 The descriptor FIFO holds 8 entries of 129 bits, with Gray pointers through three-stage ``dru_sync``
 chains (see Clocks and resets). Each entry is written through its own clock gate. The ``m_desc_*`` register on ``clk_fab``
@@ -1223,10 +1239,14 @@ is at most 5,140 cycles, and a frame of 2,160 lines with its flush line takes at
 2,161 x 5,140 = 11,107,540 cycles, within 2,160 x 5,144 = 11,111,040 with 3,500 cycles for the
 header.
 
-Merge records can come on every cycle, and ``clk_fab`` drains 0.8 beats per pixel cycle. A row with
-long stretches of merges on neighboring pixels (two bins in a fine checkerboard) fills the record
-queue, and issue then stalls for the back-pressure. Such content can take more than 5,144 cycles
-a line. It is the named exception to the budget and stays a listed miss.
+Merge records can come on every cycle, but four share a beat, so the records of a row need at
+most a quarter beat a pixel cycle and one beat more for the row's last, partial beat. ``clk_fab``
+drains 0.8 beats a pixel cycle, so with a ready sink the record queue holds at most a few beats and
+never raises ``hold_issue``. The worst row, 1,023 merges on neighboring pixels at ``W`` = 3,840,
+makes 256 beats in the 3,840 cycles of its pixels. The descriptors of the closing scans share the
+stream. With at most ``LIVE_REGIONS`` = 1,024 descriptors a row, records and descriptors together
+need at most 1,280 beats a line slot at ``W`` = 3,840, a third of what ``clk_fab`` drains. Only a
+sink slower than that holds issue through the record queue.
 
 Errors
 ------

@@ -583,13 +583,27 @@ def descriptor_word(label, entry, speckle_size, frame):
     return word
 
 
-def record_word(merged, kept, row, frame):
-    word = merged & 0x3FF
-    word |= (kept & 0x3FF) << 10
-    word |= (row & 0xFFF) << 20
-    word |= (frame & 0xFFFF) << 32
+RECORDS_PER_BEAT = 4
+
+
+def record_word(pairs, row, frame):
+    """Merge-record beat of one to four (merged, kept) pairs of one row, in merge order."""
+    if not 1 <= len(pairs) <= RECORDS_PER_BEAT:
+        raise ValueError("a record beat holds 1 to 4 records, not %d" % len(pairs))
+    word = 0
+    for slot, (merged, kept) in enumerate(pairs):
+        word |= ((merged & 0x3FF) | (kept & 0x3FF) << 10) << (20 * slot)
+    word |= (row & 0xFFF) << 80
+    word |= len(pairs) << 92
+    word |= (frame & 0xFFFF) << 96
     word |= 1 << 126
     return word
+
+
+def record_beats(merges, row, frame):
+    """Packs a row's merges four to a beat, the last beat taking the rest."""
+    return [record_word(merges[start:start + RECORDS_PER_BEAT], row, frame)
+            for start in range(0, len(merges), RECORDS_PER_BEAT)]
 
 
 def trailer_word(header, errors, overflow, descriptors, records):
@@ -619,13 +633,24 @@ def decode_descriptor(word):
     }
 
 
+RECORD_USED_BITS = (1 << 95) - 1 | 0xFFFF << 96 | 3 << 126
+
+
 def decode_record(word):
+    count = (word >> 92) & 7
+    pairs = []
+    for slot in range(min(count, RECORDS_PER_BEAT)):
+        record = (word >> (20 * slot)) & 0xFFFFF
+        pairs.append((record & 0x3FF, record >> 10))
+    slots = sum(0xFFFFF << (20 * slot) for slot in range(len(pairs)))
+    stray = word & ~RECORD_USED_BITS | word & ((1 << 80) - 1) & ~slots
     return {
         "kind": word >> 126,
-        "merged": word & 0x3FF,
-        "kept": (word >> 10) & 0x3FF,
-        "row": (word >> 20) & 0xFFF,
-        "frame": (word >> 32) & 0xFFFF,
+        "count": count,
+        "records": pairs,
+        "row": (word >> 80) & 0xFFF,
+        "frame": (word >> 96) & 0xFFFF,
+        "well_formed": 1 <= count <= RECORDS_PER_BEAT and not stray,
     }
 
 
@@ -669,8 +694,8 @@ def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT, one_level=Fa
         desc_beats = []
 
         def on_row(r, merges, descriptors):
-            for merged, kept in merges:
-                desc_beats.append((0, record_word(merged, kept, r, header.frame)))
+            for word in record_beats(merges, r, header.frame):
+                desc_beats.append((0, word))
             for label, entry in descriptors:
                 desc_beats.append((0, descriptor_word(label, entry, header.speckle,
                                                       header.frame)))
@@ -757,8 +782,9 @@ def consumer_groups(frame):
     for _, word in frame.desc_beats:
         kind = word >> 126
         if kind == 1:
-            record = decode_record(word)
-            records_by_row.setdefault(record["row"], []).append(record)
+            beat = decode_record(word)
+            for merged, kept in beat["records"]:
+                records_by_row.setdefault(beat["row"], []).append((merged, kept))
         elif kind == 0:
             descriptor = decode_descriptor(word)
             closing_row = min(descriptor["y_max"] + 1, height - 1)
@@ -790,15 +816,15 @@ def consumer_groups(frame):
                     current[label] = new_instance()
                 pixels[current[label]].append((r, x))
         ended = []
-        for record in records_by_row.get(r, []):
-            for label in (record["merged"], record["kept"]):
+        for merged, kept in records_by_row.get(r, []):
+            for label in (merged, kept):
                 if label not in current:
                     current[label] = new_instance()
-            merged_root = find(current[record["merged"]])
-            kept_root = find(current[record["kept"]])
+            merged_root = find(current[merged])
+            kept_root = find(current[kept])
             if merged_root != kept_root:
                 parent[merged_root] = kept_root
-            ended.append(record["merged"])
+            ended.append(merged)
         for descriptor in descriptors_by_row.get(r, []):
             label = descriptor["label"]
             if label not in current:
@@ -870,16 +896,19 @@ def uncovered_pixels(frame):
     lies in the box of the descriptor that it reaches.
     """
     events = {}
-    for index, (_, word) in enumerate(frame.desc_beats):
+    index = 0
+    for _, word in frame.desc_beats:
         kind = word >> 126
         if kind == 1:
-            record = decode_record(word)
-            events.setdefault(record["merged"], []).append(
-                (record["row"], index, None, record["kept"]))
+            beat = decode_record(word)
+            for merged, kept in beat["records"]:
+                events.setdefault(merged, []).append((beat["row"], index, None, kept))
+                index += 1
         elif kind == 0:
             descriptor = decode_descriptor(word)
             events.setdefault(descriptor["label"], []).append(
                 (descriptor["y_max"], index, descriptor, None))
+            index += 1
     for label in events:
         events[label].sort(key=lambda event: (event[0], event[1]))
 

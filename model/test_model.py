@@ -356,9 +356,37 @@ def test_words():
         model.descriptor_word(1, [4, 0, 0, 0, 0, 0], 5, 0))["speckle"] == 1)
     check("no speckle at S", model.decode_descriptor(
         model.descriptor_word(1, [5, 0, 0, 0, 0, 0], 5, 0))["speckle"] == 0)
-    record = model.decode_record(model.record_word(700, 3, 2159, 0xBEEF))
-    check("merge record fields", record == {"kind": 1, "merged": 700, "kept": 3, "row": 2159,
-                                            "frame": 0xBEEF})
+    pairs = [(700, 3), (1023, 0), (1, 1022), (512, 511)]
+    word = model.record_word(pairs, 2159, 0xBEEF)
+    record = model.decode_record(word)
+    check("merge record fields", record == {"kind": 1, "count": 4, "records": pairs, "row": 2159,
+                                            "frame": 0xBEEF, "well_formed": True}, str(record))
+    expected = (700 | 3 << 10 | 1023 << 20 | 1 << 40 | 1022 << 50 | 512 << 60 | 511 << 70
+                | 2159 << 80 | 4 << 92 | 0xBEEF << 96 | 1 << 126)
+    check("merge record bit positions", word == expected, "%032x" % word)
+    word = model.record_word([(5, 2)], 7, 1)
+    check("one record leaves the other slots zero", word == 5 | 2 << 10 | 7 << 80 | 1 << 92
+          | 1 << 96 | 1 << 126, "%032x" % word)
+    check("a stray bit in an unused slot is flagged",
+          not model.decode_record(word | 1 << 20)["well_formed"])
+    check("a stray bit above the frame number is flagged",
+          not model.decode_record(word | 1 << 112)["well_formed"])
+    check("a record count of zero is flagged",
+          not model.decode_record(word & ~(7 << 92))["well_formed"])
+    merges = [(k, k - 1) for k in range(10, 19)]
+    beats = [model.decode_record(beat) for beat in model.record_beats(merges, 3, 9)]
+    check("nine records of a row pack into beats of 4, 4 and 1",
+          [beat["count"] for beat in beats] == [4, 4, 1]
+          and [pair for beat in beats for pair in beat["records"]] == merges)
+    check("a row without merges gives no record beat", model.record_beats([], 3, 9) == [])
+    header = model.Header(64, 8, 9, 0, 0, 0, 0, 0)
+    loose = [(0, model.record_word(merges[:3], 3, 9)), (0, model.record_word(merges[3:7], 3, 9)),
+             (1, model.trailer_word(header, 0, 0, 0, 7))]
+    check("packing check flags a short beat ahead of a full one",
+          len(record_packing_faults(loose)) == 1, str(record_packing_faults(loose)))
+    tight = [(0, beat) for beat in model.record_beats(merges, 3, 9)]
+    tight.append((1, model.trailer_word(header, 0, 0, 0, 9)))
+    check("packing check passes the packed row", not record_packing_faults(tight))
     header = model.Header(3840, 2160, 0xABCD, 0, 0, 0, 0, 0)
     word = model.trailer_word(header, 70000, 5, 6, 7)
     check("trailer fields", word >> 126 == 2 and word & 0xFFFF == 0xABCD
@@ -414,6 +442,36 @@ def test_probe():
 
 # Committed cases
 
+def record_packing_faults(beats):
+    """Checks record beats against the packing rule, from the beats alone."""
+    faults = []
+    rows = []
+    records = 0
+    for last, word in beats:
+        kind = word >> 126
+        if kind == 1:
+            beat = model.decode_record(word)
+            if not beat["well_formed"]:
+                faults.append("malformed record beat %032x" % word)
+            if rows and beat["row"] < rows[-1][0]:
+                faults.append("row %d after row %d" % (beat["row"], rows[-1][0]))
+            if rows and rows[-1][0] == beat["row"]:
+                rows[-1][1].append(beat["count"])
+            else:
+                rows.append((beat["row"], [beat["count"]]))
+            records += beat["count"]
+        elif kind == 2:
+            sent = (word >> 102) & model.COUNT_MASK
+            if sent != records:
+                faults.append("trailer counts %d records, beats hold %d" % (sent, records))
+            for row, counts in rows:
+                if any(count != 4 for count in counts[:-1]):
+                    faults.append("row %d packs %s" % (row, counts))
+            rows = []
+            records = 0
+    return faults
+
+
 def test_cases():
     if not os.path.isdir(CASES):
         check("committed cases present", False, CASES)
@@ -431,6 +489,8 @@ def test_cases():
             descriptors = [tuple(int(field, 16) for field in line.split()) for line in handle]
         check("case %s pixels match the model" % name, pixels == result.pixel_beats)
         check("case %s descriptors match the model" % name, descriptors == result.desc_beats)
+        faults = record_packing_faults(descriptors)
+        check("case %s record beats follow the packing rule" % name, not faults, str(faults[:3]))
         with open(os.path.join(directory, "meta.txt")) as handle:
             meta = dict(line.split() for line in handle)
         uncovered = sum(model.uncovered_pixels(frame) for frame in result.frames)
