@@ -77,8 +77,8 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - The join stalls only for back-pressure or reset. The region table's schedule is proved
        in the specification for its worst row.
      - ``directed_merges`` and ``directed_pool``: most merges, most closings and one-pixel runs,
-       each line slot asserted. The content that the region table cannot hold to the budget
-       is named in the specification and stays a listed miss.
+       each line slot asserted. The content that the region table cannot hold to the
+       budget is named in the specification and stays a listed miss.
    * - R8
      - With an odd drain, the line slot was 5,142 cycles and a worst frame 822 cycles over.
      - minor
@@ -109,14 +109,19 @@ covers the finding. Where a finding is not yet covered, the column says so.
        which still points at 1, a merged-away label, so two of the region's 16 pixels are
        counted apart.
      - serious
-     - None in this revision. A full fix needs a second lookup level or a table-wide update,
-       which the two 128x64 merger-table macros cannot serve at one lookup per cycle. Listed
-       as an open miss; the model reproduces the behaviour exactly, so the testbench compares
-       against it.
-     - Model self-test (``test_probe``) and the probe against a flood fill on every case:
-       no difference on the workload, one region in 18 on a random field of two bins
-       (``adjacent_merges``). Cover point ``r12_stale_label`` in the labeler counts each pixel
-       that takes a merged-away label.
+     - Fixed: labels merged away on the current row are marked, and a lookup whose value is
+       marked reads the table again, one read-port cycle a step, until the value is unmarked.
+       Kept values in the lookahead window are replaced when a merge writes their label. The
+       labeler core pauses for each extra read behind a lookup queue that holds issue through
+       ``lab_hold``. Every pixel then takes the label of the sequential union-find, at one
+       cycle of stall a follow step.
+     - ``stale_alias``: this case, a two-bin case and a label merged away twice on one row
+       (2 into 1, then 1 into 0) and reached through a stored label that points at 2, every
+       label against the model. The one-level lookup fails it at row 2, column 3. Probe
+       (``model/probe_fields.py``): no region differs from a flood fill on 20 frames each of
+       two and eight bins at 3,840 x 32, and a row of two bins takes up to 578 follow steps.
+       ``follow_stretch``: 3,834 follow steps in one row, line slot above 5,144 (listed miss).
+       Assertions ``r3_label_live`` and ``follow_unmarked``.
    * - R13
      - The median needs column ``x+1`` to filter column ``x``, so the last column of a row
        had no slot, or the datapath latency depended on stalls.

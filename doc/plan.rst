@@ -195,8 +195,10 @@ the pixel at output row ``r``, column ``x``, the neighbors are left ``L = (r, x-
 ``AL = (r-1, x-1)``, above ``A = (r-1, x)`` and above-right ``AR = (r-1, x+1)``. On row 0 there are
 no above neighbors, and outside columns 0 to ``W-1`` there are none.
 
-Each above neighbor has the label ``s`` stored for it in the line buffer, and its value is the
-merger-table entry ``T[s]``, read as the table stands after every write made for earlier pixels.
+Each above neighbor has the label ``s`` stored for it in the line buffer. Its value is the label
+that the merges made so far lead to, which is the label that a sequential union-find gives for ``s``
+at this pixel: ``T[s]`` as the table stands after every write made for earlier pixels, and then
+``T`` of that label again, for as long as the label reached was merged away earlier on the same row.
 The left neighbor's value is the label given to ``L``. The pixel decides in the order of Bailey and
 Johnston:
 
@@ -249,17 +251,23 @@ turnover, starting from the lowest. When that pool is empty, a pixel that needs 
 sent with the label-overflow flag and label 0, is not labeled, joins no region and connects to no
 later pixel. The frame trailer counts such pixels.
 
-Known limitation
-~~~~~~~~~~~~~~~~
+Lookups through merged labels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lookup gives ``T[s]`` through one level of the table. Within a row, a label that was current at
-the row's start can be merged away, and a label of the previous row that points at it is then
-looked up to a label that is no longer live. The smallest case has three rows of one bin:
-``b.......bb``, ``b.bbbbbbbb`` and ``bb.bb``. The third row merges label 1 into 0 at its second
-pixel, and its fourth pixel then looks up the stored label 2, which still points at 1, so two of
-the region's 16 pixels are counted apart. On the street scene of the workload no region differs
-from a flood fill, and in a random field of two bins one region in 18 does. The design review
-records the case (R12).
+After the resolution of row ``r-1``, every label stored on row ``r-1`` points directly at a label
+that is live when row ``r`` starts. A merge on row ``r`` can retire that label, and an above
+neighbor that points at it must then reach the kept label. One level of the table is not enough:
+with rows ``b.......bb``, ``b.bbbbbbbb`` and ``bb.bb`` of one bin, the third row merges label 1 into
+0 at its second pixel, and its fourth pixel looks up the stored label 2, which points at 1. The
+lookup therefore reads the table again at each label merged away on the current row. Each such
+read is a follow step. A chain has as many steps as merges on the row lead through, so the value
+is exact whatever the depth. Every value that a pixel takes is then a live label, every merge
+retires a live label, and the regions equal those of a flood fill by bins (design review R12).
+
+Each follow step pauses the labeler for one cycle, and issue stalls for it (see Cycle budget). A
+follow is needed only at a stored label whose target was merged away on the current row, so rows
+without merges, and rows whose merges are not looked up again, take no follow step. The labeler
+design gives the hardware in Following merged labels.
 
 Region table
 ------------
@@ -269,10 +277,10 @@ Each label has a 128-bit region entry in one of four 256x128 banks (bank ``label
 and the sum of filtered 8.4 disparities (35 bits). A new label's entry is created from its first
 pixel. A pixel adds itself to its label's entry. A merge adds the merged entry, as it stands after
 every earlier pixel, into the kept one: counts and sums add, and the box takes the outer bounds.
-Entries are never cleared, so a merge of a label that was already merged away (the known
-limitation) adds its entry again, and a later pixel that carries a merged-away label adds to that
-label's own entry. The table's operations are applied in the order of the pixel decisions. The schedule of bank accesses and
-the proof of its worst row are given below.
+Entries are never cleared. Because every pixel takes a live label and every merge retires a live
+label, no entry is added twice and no pixel adds to a retired entry. The table's operations are
+applied in the order of the pixel decisions. The schedule of bank accesses and its worst rows are
+given below.
 
 Output
 ------
@@ -741,8 +749,8 @@ Ports
    * - ``lab_hold``
      - out
      - 1
-     - the region table's queue holds 12 or more operations, and the input unit starts no pair
-       while it is high
+     - the region table's queue holds 12 or more operations, or the lookup queue holds K or more
+       entries, and the input unit starts no pair while it is high
 
 The parameters are ``LIVE_REGIONS`` (512 to 1,024) and ``HOLD_SLACK`` (20). ``HOLD_SLACK`` must be
 at least ``P_MED + 6``, which it is by 4 at ``P_MED`` = 10.
@@ -772,17 +780,44 @@ entry of column ``x+1`` arrives at ``M-4``, because ``P_MED`` is ``P_AB + 4``.
      - table write, write-back, output pixel, merge record, stack push, label state update, region
        table operation into the queue
 
-Every above value is kept beside its stored label ``s`` from the read until it leaves the window as
-``AL``. The read at the end of ``M-3`` sees every table write up to that edge, the one on the same
-edge through the wrapper's bypass. A table write presented in a later cycle replaces every kept
-value whose stored label equals the write address. The table write of the previous pixel is
-presented in the decision cycle itself, so the decision compares the three stored labels with its
-address. That write always writes the previous pixel's own label, which is the left label, so a
-matching neighbor takes the left label. Each above value is therefore ``T[s]`` as the table stands
-after every write for earlier pixels, with address semantics, whatever stalls fall between the
-pixels.
+Every above value is kept from the read until it leaves the window as ``AL``. The read at the end
+of ``M-3`` sees every table write up to that edge, the one on the same edge through the wrapper's
+bypass. When the value read names a label merged away on the current row, the lookup follows it
+(see Following merged labels) before the value enters the window. A merge of ``k`` into ``j``
+presented in a later cycle replaces every kept value equal to ``k`` by ``j``. A new label's write
+needs no compare, because a new label is never a kept value. The merge of the previous pixel is
+presented in the decision cycle itself, so the decision compares the three kept values with its
+merged label ``k``. The kept label ``j`` of that merge is the previous pixel's own label, which is
+the left label, so a matching neighbor takes the left label. Each above value is therefore the
+label that the row's merges lead to, as a sequential union-find gives it after every write for
+earlier pixels, whatever stalls fall between the pixels.
 
-The decision cycle holds the three address compares, the compares of the group candidates (the left
+Following merged labels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A label merged away on the current row is marked. The label states already carry the mark: during
+row ``r`` a label waits with the parity of ``r`` exactly when it was merged away on row ``r``,
+because the labels that closed two rows earlier with that parity were freed at the last turnover.
+The lane select at ``M-2`` checks the mark of the value read. A marked value ``v`` is read again at
+``T[v]`` through the table's read port in the next cycle, and again while the value reached is
+marked. Each step takes the read port for one cycle, so the lookup of the next column and every
+stage from the read to the decision wait for that cycle, and the labeler core pauses. Merges
+decided while a follow is in flight are applied to the followed value by the same value compare
+as in the window.
+
+The datapath never stalls, so the above stream and the pixel stream enter a lookup queue in front
+of the core, which takes one column of each stream a cycle when the core runs. The queue holds N
+entries. The labeler raises ``lab_hold`` when the queue holds K entries or more, and the input unit
+then starts no pair, so issue stalls in whole pairs and the stall stays even. The threshold leaves
+room for every slot issued before the hold reaches the input unit. The queue and the hold add the
+follow steps of a row to its line slot, one cycle a step, and change no output.
+
+The follow count of a row is the sum of the steps of all its lookups. The reference model counts it
+for every labeled column of the row above, as the table stands when that column enters the window
+as ``AR``. That is at least the count of the hardware, which reads earlier and lets the value
+compare take the merges that come later.
+
+The decision cycle holds the three value compares, the compares of the group candidates (the left
 label and the values of ``A`` and ``AL``) with the value of ``AR``, the priority select of the group
 label and the output multiplexer. The bins are compared one cycle earlier with a mask, as
 ``((a ^ b) & (0xFFF << B)) == 0``. Synthesis at the slow corner gives the decision about 200 cells.
@@ -813,9 +848,9 @@ The next entry's read falls on the edge of that write, and the wrapper passes th
 it. This is the bypass of Bailey and Johnston, *Single Pass Connected Components Analysis*, section
 3, so the pipeline gives exactly the sequential resolution.
 
-A row makes at most ``LIVE_REGIONS - 1`` = 1,023 merges, because every merge of a live label retires
-it, which leaves 513 entries of margin. Repeated merges of a label already merged away (the known
-limitation) can exceed that. Pushes beyond 1,536 are dropped and the check ``r4_stack_room`` fails.
+A row makes at most ``LIVE_REGIONS - 1`` = 1,023 merges, because every merge retires a live label
+and keeps another, which leaves 513 entries of margin. A push beyond 1,536 would be dropped, and the
+check ``r4_stack_room`` fails on it.
 
 Label states
 ~~~~~~~~~~~~
@@ -840,9 +875,10 @@ Every label has two state bits instead of separate bitmaps.
 
 The turnover after row ``r`` frees every label waiting with the parity of row ``r-1``. A label
 merged away on row ``r`` or closed after row ``r`` therefore returns at the turnover after row
-``r+1``. A label merged away again on a later row moves to that row's parity. The decoded label of the decided pixel (the new label or the merged one) and the closed label
-update the states, at 20 cells a label in synthesis. The turnover and clear controls are copied into
-one register for every 32 labels a cycle ahead, so that no single register drives all the labels.
+``r+1``. A label is never merged away twice, because every merge retires a live label. The decoded
+label of the decided pixel (the new label or the merged one) and the closed label update the
+states, at 20 cells a label in synthesis. The turnover and clear controls are copied into one
+register for every 32 labels a cycle ahead, so that no single register drives all the labels.
 The close is registered as one bit for each group of 32 labels and a one-hot register of the label
 within its group, so it reaches the states one cycle after the scan reads the entry. A pixel that
 allocates or merges the same label in the cycle of the close cancels the close, because the pixel
@@ -877,9 +913,9 @@ row-end marker travels with the last pixel's operation). The turnover after row 
 every live label has been read.
 
 Labels that row ``r+1`` allocates ahead of the scan are read as well and stay live, so one scan
-reads at most ``LIVE_REGIONS`` entries. A label that closed after row ``r`` can be taken on row
-``r+1`` only through a stale one-level lookup. The scan then finds ``y_max`` = ``r+1`` and keeps the
-label live, where the sequential description closes it. The test cases contain no such event.
+reads at most ``LIVE_REGIONS`` entries. A label that closed after row ``r`` is never taken on row
+``r+1``. A lookup on row ``r+1`` starts from a label stored on row ``r``, whose target was seen on
+row ``r``, and follows only to kept labels of row ``r+1``, which are live.
 
 Row end and turnover
 ~~~~~~~~~~~~~~~~~~~~
@@ -915,10 +951,11 @@ sends the credit for the next frame. After reset it primes the pool and sends no
 input unit starts with one.
 
 From the last pixel slot of a row to the first slot of the next, pad slots included, a row with
-``N`` stacked merges stalls ``N + P_MED + 19`` cycles in simulation. With 1,023 merges and ``P_MED``
-= 10 that is 1,052 cycles, 248 within the bound of 1,300, and the line slot at ``W`` = 3,840 is
-4,892 cycles. The closing scan can lengthen the stall only when the row is shorter than the scan,
-which needs ``W`` below ``LIVE_REGIONS``, or when its descriptors cannot leave as fast as it reads.
+``N`` stacked merges stalls ``N + P_MED + 19`` cycles in simulation. Follow steps and the region
+table's holds stall issue inside the row and come on top. With 1,023 merges and ``P_MED`` = 10 that
+is 1,052 cycles, 248 within the bound of 1,300, and the line slot at ``W`` = 3,840 is 4,892 cycles.
+The closing scan can lengthen the stall only when the row is shorter than the scan, which needs
+``W`` below ``LIVE_REGIONS``, or when its descriptors cannot leave as fast as it reads.
 
 Region table
 ~~~~~~~~~~~~
@@ -1021,9 +1058,13 @@ Checks
      - a merge joins ``AR`` with the group label, only when ``A`` is not connected, one a pixel,
        and the merged label differs from the kept one
    * - ``r3_label_live``
-     - a pixel that does not take a new label takes a live label. It fails on the known limitation
-       (R12), where the one-level lookup gives a label already merged away, and it reports each such
-       pixel
+     - a pixel that does not take a new label takes a live label, and a merge retires a live label
+       (R12). It reports each pixel that breaks this
+   * - ``follow_unmarked``
+     - no above value enters the window, and no value is used by the decision, while it names a
+       label merged away on the current row
+   * - ``lookup_queue_room``
+     - no column finds the lookup queue full
    * - ``r4_stack_room``
      - no push finds the stack full
    * - ``r9_lookup_after_resolution``
@@ -1056,6 +1097,9 @@ Sizes
    * - label states
      - 2 x ``LIVE_REGIONS`` registers
      - free, live, waiting by parity
+   * - lookup queue
+     - N entries, each an above entry and a pixel
+     - hold at K, for the slots issued before the hold takes effect
    * - region queue
      - 32 x 49 bits
      - hold at 12, in flight at most ``P_MED + 6``
@@ -1239,14 +1283,52 @@ is at most 5,140 cycles, and a frame of 2,160 lines with its flush line takes at
 2,161 x 5,140 = 11,107,540 cycles, within 2,160 x 5,144 = 11,111,040 with 3,500 cycles for the
 header.
 
+Each follow step of a lookup (see Following merged labels) stalls issue for one cycle. A row with
+``N`` merges and ``F`` follow steps therefore takes ``W + F + N + P_MED + 19`` cycles from its first
+pixel slot to the next row's, plus any hold of the region table. At ``W`` = 3,840 that stays within
+5,144 while ``F + N`` stays below about 1,270. The reference model gives these follow counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - rows
+     - merges a row, mean and most
+     - follow steps a row, mean and most
+     - deepest chain
+   * - street scene (``workload``), 3,840 wide
+     - 14
+     - 59.6, 77
+     - 27.7, 95
+     - 1
+   * - random field of two bins, 20 frames of 3,840 x 32, seeds 1000 to 1019
+     - 620
+     - 228.5, 369
+     - 70.7, 578
+     - 2
+   * - random field of eight bins, 20 frames of 3,840 x 32, seeds 2000 to 2019
+     - 620
+     - 10.9, 24
+     - 0.0, 1
+     - 1
+
+The random fields set the median bypass, and the field of eight bins empties the label pool on most
+of its pixels (86% overflow). No region of any of them differs from a flood fill. The random
+fields come from ``python3 model/probe_fields.py``, which runs in about three minutes.
+
+A row in which a long run of the row above carries a label whose target is merged away early in
+the row takes a follow step at every pixel of the run. The case ``follow_stretch`` has 3,834 such
+steps in one row of 3,840, a line slot of about 7,700 cycles. Such rows are the named exception to
+the budget for the lookup and stay a listed miss.
+
 Merge records can come on every cycle, but four share a beat, so the records of a row need at
 most a quarter beat a pixel cycle and one beat more for the row's last, partial beat. ``clk_fab``
 drains 0.8 beats a pixel cycle, so with a ready sink the record queue holds at most a few beats and
-never raises ``hold_issue``. The worst row, 1,023 merges on neighboring pixels at ``W`` = 3,840,
-makes 256 beats in the 3,840 cycles of its pixels. The descriptors of the closing scans share the
-stream. With at most ``LIVE_REGIONS`` = 1,024 descriptors a row, records and descriptors together
-need at most 1,280 beats a line slot at ``W`` = 3,840, a third of what ``clk_fab`` drains. Only a
-sink slower than that holds issue through the record queue.
+never raises ``hold_issue``. A row makes at most 1,023 merges, which need 256 beats in the 3,840
+cycles of its pixels at ``W`` = 3,840. The descriptors of the closing scans share the stream. With
+at most ``LIVE_REGIONS`` = 1,024 descriptors a row, records and descriptors together need at most
+1,280 beats a line slot at ``W`` = 3,840, a third of what ``clk_fab`` drains. Only a sink slower
+than that holds issue through the record queue.
 
 Errors
 ------

@@ -321,7 +321,7 @@ def filter_frame(raw_keys, bypass):
 # Labeler and region table
 
 ANOMALY_NAMES = {
-    "stale_label": "a connected neighbor's label is not live (one-level lookup)",
+    "stale_label": "a connected neighbor's label is not live",
     "merge_dead": "a merge of a label that is no longer live",
     "adjacent_merges": "merges on two adjacent pixels",
     "three_labels": "more than two distinct labels at one pixel",
@@ -336,6 +336,10 @@ ANOMALY_NAMES = {
 # leaves it open, so no test case may contain them.
 UNDETERMINED_EVENTS = ("three_labels", "closed_touched", "unwritten_read", "merge_bound",
                        "release_live", "free_touched")
+
+# The followed lookup rules these out, so one in a case is a fault of the model. Only the
+# one-level copy of the self-test makes them.
+EXCLUDED_EVENTS = ("stale_label", "merge_dead")
 
 
 def priority_candidates(left_label, above):
@@ -417,7 +421,9 @@ class Labeler:
             merges = []
             merged_row = set()
             follows = 0
+            follows_reused = 0
             deepest = 0
+            last_stored = None
             labels = [0] * width
             labeled = [0] * width
             bins = [0] * width
@@ -425,7 +431,29 @@ class Labeler:
             last_merge_x = -3
             keys = filtered[r]
 
+            def lookup(stored):
+                # follow labels merged away on this row to the label that their merges lead to
+                value = self.table[stored]
+                depth = 0
+                while value in merged_row and not self.one_level:
+                    value = self.table[value]
+                    depth += 1
+                return value, depth
+
             for x in range(width):
+                # count the follow steps of the column that enters the window as AR
+                column = x + 1
+                if r > 0 and column < width and previous_labeled[column]:
+                    stored = previous_labels[column]
+                    depth = lookup(stored)[1]
+                    follows += depth
+                    deepest = max(deepest, depth)
+                    # a lookup that took the value of the last looked-up column when the
+                    # stored labels are equal would follow only at a change of stored label
+                    if stored != last_stored:
+                        follows_reused += depth
+                    last_stored = stored
+
                 key = keys[x]
                 if not key >> 12 & 1:
                     continue
@@ -446,16 +474,7 @@ class Labeler:
                             stored = previous_labels[column]
                             if stored not in self.table_written:
                                 note("unwritten_read", r, x, "table %d" % stored)
-                            # follow labels merged away on this row to their kept label
-                            value = self.table[stored]
-                            depth = 0
-                            while value in merged_row and not self.one_level:
-                                value = self.table[value]
-                                depth += 1
-                            above[index] = value
-                            if index == 2:
-                                follows += depth
-                                deepest = max(deepest, depth)
+                            above[index] = lookup(stored)[0]
                             candidates.append(above[index])
                 candidates = priority_candidates(left_label, above)
                 distinct = sorted(set(candidates))
@@ -540,7 +559,8 @@ class Labeler:
             rows_out.append((labels, labeled, overflow, descriptors, len(merges)))
             row_stats.append({"merges": len(merges), "closings": len(closed),
                               "new_labels": next_new, "live": len(live),
-                              "follows": follows, "deepest": deepest})
+                              "follows": follows, "follows_reused": follows_reused,
+                              "deepest": deepest})
             if on_row is not None:
                 on_row(r, merges, descriptors)
 

@@ -519,6 +519,80 @@ def trailer_order_frames(case, first_frame, regions):
                      "on rows 1 and 4" % (width - 2))
 
 
+# Lookups through labels merged away on the row
+
+STALE_ALIAS_FRAMES = [
+    ("the three rows of design review R12, one bin: row 2 merges 1 into 0 and then looks up 2, "
+     "which points at 1", 1, 1,
+     ["b.......bb......",
+      "b.bbbbbbbb......",
+      "bb.bb..........."]),
+    ("two bins: a label merged away earlier on the row reached through the above-right value", 1, 1,
+     [".cbccbcc........",
+      ".c.b..bc........",
+      "b.cbcccb........",
+      "bc.cbcbc........"]),
+    ("label 2 merged into 1 and then 1 into 0 on row 5, then the stored 3 that points at 2",
+     2, 1,
+     ["..........................b.b...",
+      "......bbbbbbbbbbbbbbbb..........",
+      "......b..............b..........",
+      "......b..bbbb........b..........",
+      "..b...b..bbbb...bbbbb...........",
+      ".bbbbbbbbbbbbbbbbbbbbb.........."]),
+]
+
+
+def stale_alias_frames(case, first_frame):
+    """Frames whose lookups pass through labels merged away earlier on the same row.
+
+    The one-level lookup of the earlier revision splits a region in each frame, so
+    every frame is checked against it as well as against flood fill.
+    """
+    legend = {"b": HIGH, "c": LOW}
+    for offset, (note, deepest, split, rows) in enumerate(STALE_ALIAS_FRAMES):
+        width = len(rows[0])
+        header = directed_header(first_frame + offset, width, len(rows), bin_width=2)
+        case.image_frame(header, art_image(width, len(rows), [(0, 0, rows)], legend), note)
+
+    def check(result):
+        one_level = model.run(case.left, case.right, one_level=True)
+        for index, (_, deepest, split, _) in enumerate(STALE_ALIAS_FRAMES):
+            frame = result.frames[index]
+            _, differences = model.probe_frame(frame)
+            require(not differences, "stale_alias frame %d differs from flood fill" % index)
+            found = max(row["deepest"] for row in frame.labels["row_stats"])
+            require(found == deepest, "stale_alias frame %d: deepest follow %d" % (index, found))
+            _, differences = model.probe_frame(one_level.frames[index])
+            require(len(differences) == split, "stale_alias frame %d: the one-level lookup "
+                    "splits %d regions" % (index, len(differences)))
+
+    case.checks.append(check)
+
+
+def follow_stretch_frame(case, frame, width):
+    """Row 1 merges its long run 2 into 1 at the right end, row 2 merges 1 into 0 at
+    column 1, so every later column of row 2 looks up 2 and follows one step.
+
+    Two empty rows follow, so that the line slot of output row 2 is measured.
+    """
+    rows = ["b" + "." * (width - 3) + "bb", "b." + "b" * (width - 2), "bb." + "b" * (width - 3),
+            "", ""]
+    image = art_image(width, len(rows), [(0, 0, rows)], {"b": HIGH})
+    header = directed_header(frame, width, len(rows), bin_width=2)
+    case.image_frame(header, image, "a run of row 1 that points at a label merged away at the "
+                     "start of row 2, under the whole of row 2")
+    index = len(case.notes) - 1
+
+    def check(result):
+        stats = result.frames[index].labels["row_stats"][2]
+        require(stats["follows"] == width - 6 and stats["deepest"] == 1,
+                "follow_stretch: row 2 follows %d, deepest %d"
+                % (stats["follows"], stats["deepest"]))
+
+    case.checks.append(check)
+
+
 # Synthetic stereo scene
 
 class Scene:
@@ -728,6 +802,18 @@ def pool_sink_case(live_regions):
     return case
 
 
+def stale_alias_case():
+    case = Case("stale_alias")
+    stale_alias_frames(case, 0x1201)
+    return case
+
+
+def follow_stretch_case():
+    case = Case("follow_stretch", line_slot=True)
+    follow_stretch_frame(case, 0x1301, 3840)
+    return case
+
+
 def trailer_order_case():
     case = Case("trailer_order", line_slot=True)
     trailer_order_frames(case, 0x1001, 256)
@@ -870,7 +956,7 @@ def write_case(case, root, live_regions):
         raise ValueError("%s: errors after the last frame" % case.name)
     for frame in result.frames:
         found = {name: count for name, count in frame.labels["anomalies"].items()
-                 if count and name in model.UNDETERMINED_EVENTS}
+                 if count and name in model.UNDETERMINED_EVENTS + model.EXCLUDED_EVENTS}
         if found:
             raise ValueError("%s frame %d: %s" % (case.name, frame.header.frame, found))
     for check in case.checks:
@@ -942,6 +1028,8 @@ def main():
         lambda: pool_sink_case(args.live_regions),
         trailer_order_case,
         restart_case,
+        stale_alias_case,
+        follow_stretch_case,
     ]
     for build in builders:
         case = build()

@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dru_model as model
 import gen_cases
+import probe_fields
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -435,9 +436,28 @@ def test_probe():
     result = model.run(stale.left, stale.right, one_level=True)
     _, differences = model.probe_frame(result.frames[0], io.StringIO())
     check("probe reports the review's one-bin case", len(differences) == 1, str(differences))
+    anomalies = result.frames[0].labels["anomalies"]
+    check("one-level lookup takes a merged-away label", anomalies["stale_label"] > 0,
+          str(anomalies))
     result = stream(stale)
     _, differences = model.probe_frame(result.frames[0], io.StringIO())
     check("followed lookup leaves the one-bin case whole", not differences, str(differences))
+    anomalies = result.frames[0].labels["anomalies"]
+    check("followed lookup takes no merged-away label",
+          not any(anomalies[name] for name in model.EXCLUDED_EVENTS), str(anomalies))
+    # a small random field of the probe, which the one-level lookup splits
+    values, bin_width, seed = probe_fields.FIELDS["two_bins"]
+    field = probe_fields.field_case(values, bin_width, seed, 128, 12)
+    _, differences = model.probe_frame(model.run(field.left, field.right, one_level=True).frames[0])
+    check("probe field splits regions under the one-level lookup", len(differences) == 3,
+          str(len(differences)))
+    _, differences = model.probe_frame(stream(field).frames[0])
+    check("probe field is whole under the followed lookup", not differences, str(differences))
+
+    # columns 3 to 6 of row 1 carry 2, which points at 1, merged into 0 at column 1 of row 2
+    stats = result.frames[0].labels["row_stats"][2]
+    check("four follow steps of depth one on the review's row 2",
+          stats["follows"] == 4 and stats["deepest"] == 1, str(stats))
 
 
 # Committed cases
@@ -502,6 +522,9 @@ def test_cases():
         timing = [frame.header.frame for frame in result.frames
                   if any(frame.labels["anomalies"][key] for key in model.UNDETERMINED_EVENTS)]
         check("case %s has no undetermined label event" % name, not timing, str(timing))
+        excluded = [frame.header.frame for frame in result.frames
+                    if any(frame.labels["anomalies"][key] for key in model.EXCLUDED_EVENTS)]
+        check("case %s has no stale label or dead merge" % name, not excluded, str(excluded))
 
 
 def main():

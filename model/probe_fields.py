@@ -1,0 +1,95 @@
+# Lookup probe on random fields
+
+import argparse
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dru_model as model
+import gen_cases
+
+# field name: 8.4 values drawn with equal weight, bin width, first seed
+FIELDS = {
+    "two_bins": ((gen_cases.LOW, gen_cases.HIGH), 2, 1000),
+    "eight_bins": (tuple(range(8)), 0, 2000),
+}
+
+
+def field_case(values, bin_width, seed, width, height):
+    rng = random.Random(seed)
+    image = [[rng.choice(values) for _ in range(width)] for _ in range(height)]
+    case = gen_cases.Case("probe")
+    header = gen_cases.directed_header(seed & 0xFFFF, width, height, bin_width=bin_width)
+    case.image_frame(header, image, "random field, seed %d" % seed)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Probe the labeler against flood fill on "
+                                     "random fields and count the lookup's follow steps")
+    parser.add_argument("--fields", nargs="*", default=sorted(FIELDS), choices=sorted(FIELDS))
+    parser.add_argument("--frames", type=int, default=20)
+    parser.add_argument("--width", type=int, default=3840)
+    parser.add_argument("--height", type=int, default=32)
+    parser.add_argument("--one-level", action="store_true",
+                        help="use the one-level lookup of the earlier revision")
+    args = parser.parse_args()
+
+    failed = False
+    for name in args.fields:
+        values, bin_width, first_seed = FIELDS[name]
+        seeds = list(range(first_seed, first_seed + args.frames))
+        print("%s: %d frames of %d x %d, bin width %d, seeds %d to %d%s"
+              % (name, args.frames, args.width, args.height, bin_width, seeds[0], seeds[-1],
+                 ", one-level lookup" if args.one_level else ""), flush=True)
+        regions_total = 0
+        differing_total = 0
+        overflow_total = 0
+        row_follows = []
+        row_reused = []
+        row_merges = []
+        deepest = 0
+        for seed in seeds:
+            start = time.time()
+            case = field_case(values, bin_width, seed, args.width, args.height)
+            result = model.run(case.left, case.right, one_level=args.one_level)
+            frame = result.frames[0]
+            regions, differences = model.probe_frame(frame)
+            stats = frame.labels["row_stats"][1:]
+            follows = [row["follows"] for row in stats]
+            row_follows.extend(follows)
+            row_reused.extend(row["follows_reused"] for row in stats)
+            row_merges.extend(row["merges"] for row in stats)
+            deepest = max([deepest] + [row["deepest"] for row in stats])
+            regions_total += len(regions)
+            differing_total += len(differences)
+            overflow_total += frame.labels["overflow"]
+            print("  seed %d: regions %d, differing %d, overflow %d, follows a row mean %.1f "
+                  "max %d, deepest %d, %.1f s"
+                  % (seed, len(regions), len(differences), frame.labels["overflow"],
+                     sum(follows) / len(follows), max(follows),
+                     max(row["deepest"] for row in stats), time.time() - start), flush=True)
+
+        mean = sum(row_follows) / len(row_follows)
+        print("%s total: regions %d, differing %d, overflow pixels %d, merges a row mean %.1f "
+              "max %d" % (name, regions_total, differing_total, overflow_total,
+                          sum(row_merges) / len(row_merges), max(row_merges)))
+        print("%s follows a row (rows 1 to %d): mean %.2f, max %d, deepest chain %d"
+              % (name, args.height - 1, mean, max(row_follows), deepest), flush=True)
+        print("%s follows a row with the last lookup taken again for an equal stored label: "
+              "mean %.2f, max %d" % (name, sum(row_reused) / len(row_reused), max(row_reused)),
+              flush=True)
+        if differing_total and not args.one_level:
+            failed = True
+
+    if failed:
+        print("PROBE FAIL: regions differ from flood fill")
+        sys.exit(1)
+    print("PROBE PASS" if not args.one_level else "probe done (one-level lookup)")
+
+
+if __name__ == "__main__":
+    main()
