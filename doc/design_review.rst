@@ -77,7 +77,8 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - The join stalls only for back-pressure or reset. The region table's schedule is proved
        in the specification for its worst row.
      - ``directed_merges`` and ``directed_pool``: most merges, most closings and one-pixel runs,
-       each line slot asserted. The content that the region table cannot hold to the
+       each line slot asserted. ``bank_cycle``: 1,024 one-pixel runs through the labels of each
+       bank in turn, line slot asserted. The content that the region table cannot hold to the
        budget is named in the specification and stays a listed miss.
    * - R8
      - With an odd drain, the line slot was 5,142 cycles and a worst frame 822 cycles over.
@@ -161,7 +162,8 @@ covers the finding. Where a finding is not yet covered, the column says so.
        drains. The 1,022 records leave as 256 beats and a ready sink never holds issue. The
        record queue still raises ``hold_issue`` for a slower sink, so no record is lost.
      - ``wide_checkerboard`` with a ready sink and with ``+desc_every=10``: every record
-       arrives and the consumer maps all 5,120 pixels.
+       arrives and the consumer maps all 5,120 pixels. ``merge_stretch``: 1,022 merges on
+       neighboring pixels of a 3,840-pixel row, 256 record beats, line slot asserted.
    * - R17
      - The right stream has no frame marker. After ``rst_pix_n`` alone at line 1,000, with the
        stereo engine still running and the left skid buffer one beat ahead of the right one, the

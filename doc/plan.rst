@@ -1041,6 +1041,27 @@ The content that the schedule cannot hold to the line slot is named here and sta
 * Rows with long stretches of merges whose merged label is not held in S, V or W and lies in the
   bank of the kept label's read or of a forced drain, up to three cycles a merging pixel.
 
+The first of these cannot be held by any schedule of four single-port banks, whatever number of
+entry registers is added. Let the registers keep the entries of the last ``R`` labels used, as S, V
+and W do (a cycle of four labels loses nothing, so ``R`` is four here), and let a row of one-pixel
+runs cycle through ``R + 1`` labels of one bank. The label of each run was used ``R + 1`` runs
+before, so every pixel must read its entry from the bank. The registers are full, so an updated
+entry must leave and be written back, and it belongs to the same bank. Each pixel therefore needs a
+read and a write of one single-port bank, which take two cycles, and a row of 3,840 such pixels
+needs at least 7,680 cycles, more than 5,144. Registers that keep other entries do not escape this.
+A cycle of ``L`` labels through ``R`` registers misses at least ``L - R`` times in every ``L``
+pixels, so a cycle through the 256 labels of one bank with ``R`` far below 256 still needs close to
+two cycles a pixel.
+
+Such a row is hard to build from an image. Every pixel of a one-pixel run takes its label from a
+region that reaches it from the rows above, and two regions of one bin cannot cross, so a label
+comes back later in the row only from a region that passes around the regions between. No content of
+a few rows has been found that makes a row go through the same labels of a bank more than once. The
+case ``bank_cycle`` takes 1,024 one-pixel runs through every label once, the labels of bank 0 in
+increasing order and then those of banks 1, 2 and 3. Each of its pixels takes one cycle more, and on
+the current RTL its longest line slot is 4,852 cycles, within 5,144. The content named above stays
+the listed miss.
+
 In the content of the test cases the queue holds at most 1 operation on the street scene of the
 workload and on the directed merge and pool cases, 3 on the small case, and 14 on the random field
 of eight bins of the exhaustion case, which holds issue for 125 cycles in 8 rows. A random field

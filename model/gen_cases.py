@@ -593,6 +593,83 @@ def follow_stretch_frame(case, frame, width):
     case.checks.append(check)
 
 
+# The longest stretch of merges on neighboring pixels
+
+def merge_stretch_frame(case, frame, width, live_regions):
+    """A checkerboard of two bins over the last LIVE_REGIONS columns: row 0 takes every
+    label, and row 1 merges on every pixel but its first and last.
+
+    Three empty rows follow, so that the line slots hold both the pixels of output row 1
+    and its resolution.
+    """
+    start = width - live_regions
+    even = [None] * start + [HIGH if x % 2 == 0 else LOW for x in range(live_regions)]
+    odd = [None] * start + [LOW if x % 2 == 0 else HIGH for x in range(live_regions)]
+    empty = [None] * width
+    header = directed_header(frame, width, 5, bin_width=2)
+    case.image_frame(header, [even, odd, empty, empty, empty], "checkerboard of two bins on the last %d columns, "
+                     "%d merges on neighboring pixels of row 1" % (live_regions, live_regions - 2))
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        stats = found.labels["row_stats"]
+        require(stats[0]["new_labels"] == live_regions and stats[1]["merges"] == live_regions - 2,
+                "merge_stretch: %d labels, %d merges" % (stats[0]["new_labels"],
+                                                          stats[1]["merges"]))
+        counts = [model.decode_record(word)["count"] for _, word in found.desc_beats
+                  if word >> 126 == 1]
+        beats = -(-(live_regions - 2) // 4)
+        require(len(counts) == beats and counts[-1] == (live_regions - 2) - 4 * (beats - 1),
+                "merge_stretch: record beats %s" % counts[-3:])
+
+    case.checks.append(check)
+
+
+# One-pixel runs on many labels of one region-table bank
+
+BANK_VALUES = (1, 3, 5)
+
+
+def bank_cycle_frame(case, frame, width, live_regions):
+    """One-pixel runs over the first LIVE_REGIONS columns whose labels pass through the
+    labels of bank 0, then of banks 1, 2 and 3, each in increasing order.
+
+    Row 0 gives every label to an isolated pixel east of the runs. A bank's pixels are
+    dropped two rows before its stretch starts, so that its labels are the only free ones
+    when the stretch's vertical lines start on rows 3, 5, 7 and 9. Three bins keep
+    neighboring lines apart, and row 10 decides every line of the stretch in turn. Two empty
+    rows follow, so that the line slot of output row 10 is measured.
+    """
+    banks = 4
+    stretch = live_regions // banks
+    last_line = 2 * banks + 2
+    height = last_line + 3
+    first_dummy = live_regions + 6
+    require(first_dummy + 2 * live_regions <= width, "bank_cycle: the row is too narrow")
+    image = [[None] * width for _ in range(height)]
+    for label in range(live_regions):
+        last_row = 2 * (label % banks)
+        for r in range(last_row + 1):
+            image[r][first_dummy + 2 * label] = BANK_VALUES[0]
+    for bank in range(banks):
+        for column in range(bank * stretch, (bank + 1) * stretch):
+            for r in range(2 * bank + 3, last_line + 1):
+                image[r][column] = BANK_VALUES[column % 3]
+    header = directed_header(frame, width, height, bin_width=1)
+    case.image_frame(header, image, "%d one-pixel runs on row %d whose labels pass through "
+                     "the labels of each bank in turn" % (live_regions, last_line))
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        labels = [label_at(found, last_line, x) for x in range(live_regions)]
+        expected = [banks * (x % stretch) + x // stretch for x in range(live_regions)]
+        require(labels == expected, "bank_cycle: row %d takes %s" % (last_line, labels[:8]))
+
+    case.checks.append(check)
+
+
 # Synthetic stereo scene
 
 class Scene:
@@ -814,6 +891,18 @@ def follow_stretch_case():
     return case
 
 
+def merge_stretch_case(live_regions):
+    case = Case("merge_stretch", line_slot=True)
+    merge_stretch_frame(case, 0x1401, 3840, live_regions)
+    return case
+
+
+def bank_cycle_case(live_regions):
+    case = Case("bank_cycle", line_slot=True)
+    bank_cycle_frame(case, 0x1501, 3840, live_regions)
+    return case
+
+
 def trailer_order_case():
     case = Case("trailer_order", line_slot=True)
     trailer_order_frames(case, 0x1001, 256)
@@ -1030,6 +1119,8 @@ def main():
         restart_case,
         stale_alias_case,
         follow_stretch_case,
+        lambda: merge_stretch_case(args.live_regions),
+        lambda: bank_cycle_case(args.live_regions),
     ]
     for build in builders:
         case = build()
