@@ -321,7 +321,7 @@ def filter_frame(raw_keys, bypass):
 # Labeler and region table
 
 ANOMALY_NAMES = {
-    "stale_label": "a connected neighbor's label is not live (one-level lookup)",
+    "stale_label": "a connected neighbor's label is not live",
     "merge_dead": "a merge of a label that is no longer live",
     "adjacent_merges": "merges on two adjacent pixels",
     "three_labels": "more than two distinct labels at one pixel",
@@ -336,6 +336,10 @@ ANOMALY_NAMES = {
 # leaves it open, so no test case may contain them.
 UNDETERMINED_EVENTS = ("three_labels", "closed_touched", "unwritten_read", "merge_bound",
                        "release_live", "free_touched")
+
+# The followed lookup rules these out, so one in a case is a fault of the model. Only the
+# one-level copy of the self-test makes them.
+EXCLUDED_EVENTS = ("stale_label", "merge_dead")
 
 
 def priority_candidates(left_label, above):
@@ -417,7 +421,9 @@ class Labeler:
             merges = []
             merged_row = set()
             follows = 0
+            follows_reused = 0
             deepest = 0
+            last_stored = None
             labels = [0] * width
             labeled = [0] * width
             bins = [0] * width
@@ -425,7 +431,29 @@ class Labeler:
             last_merge_x = -3
             keys = filtered[r]
 
+            def lookup(stored):
+                # follow labels merged away on this row to the label that their merges lead to
+                value = self.table[stored]
+                depth = 0
+                while value in merged_row and not self.one_level:
+                    value = self.table[value]
+                    depth += 1
+                return value, depth
+
             for x in range(width):
+                # count the follow steps of the column that enters the window as AR
+                column = x + 1
+                if r > 0 and column < width and previous_labeled[column]:
+                    stored = previous_labels[column]
+                    depth = lookup(stored)[1]
+                    follows += depth
+                    deepest = max(deepest, depth)
+                    # a lookup that took the value of the last looked-up column when the
+                    # stored labels are equal would follow only at a change of stored label
+                    if stored != last_stored:
+                        follows_reused += depth
+                    last_stored = stored
+
                 key = keys[x]
                 if not key >> 12 & 1:
                     continue
@@ -446,16 +474,7 @@ class Labeler:
                             stored = previous_labels[column]
                             if stored not in self.table_written:
                                 note("unwritten_read", r, x, "table %d" % stored)
-                            # follow labels merged away on this row to their kept label
-                            value = self.table[stored]
-                            depth = 0
-                            while value in merged_row and not self.one_level:
-                                value = self.table[value]
-                                depth += 1
-                            above[index] = value
-                            if index == 2:
-                                follows += depth
-                                deepest = max(deepest, depth)
+                            above[index] = lookup(stored)[0]
                             candidates.append(above[index])
                 candidates = priority_candidates(left_label, above)
                 distinct = sorted(set(candidates))
@@ -540,7 +559,8 @@ class Labeler:
             rows_out.append((labels, labeled, overflow, descriptors, len(merges)))
             row_stats.append({"merges": len(merges), "closings": len(closed),
                               "new_labels": next_new, "live": len(live),
-                              "follows": follows, "deepest": deepest})
+                              "follows": follows, "follows_reused": follows_reused,
+                              "deepest": deepest})
             if on_row is not None:
                 on_row(r, merges, descriptors)
 
@@ -583,13 +603,27 @@ def descriptor_word(label, entry, speckle_size, frame):
     return word
 
 
-def record_word(merged, kept, row, frame):
-    word = merged & 0x3FF
-    word |= (kept & 0x3FF) << 10
-    word |= (row & 0xFFF) << 20
-    word |= (frame & 0xFFFF) << 32
+RECORDS_PER_BEAT = 4
+
+
+def record_word(pairs, row, frame):
+    """Merge-record beat of one to four (merged, kept) pairs of one row, in merge order."""
+    if not 1 <= len(pairs) <= RECORDS_PER_BEAT:
+        raise ValueError("a record beat holds 1 to 4 records, not %d" % len(pairs))
+    word = 0
+    for slot, (merged, kept) in enumerate(pairs):
+        word |= ((merged & 0x3FF) | (kept & 0x3FF) << 10) << (20 * slot)
+    word |= (row & 0xFFF) << 80
+    word |= len(pairs) << 92
+    word |= (frame & 0xFFFF) << 96
     word |= 1 << 126
     return word
+
+
+def record_beats(merges, row, frame):
+    """Packs a row's merges four to a beat, the last beat taking the rest."""
+    return [record_word(merges[start:start + RECORDS_PER_BEAT], row, frame)
+            for start in range(0, len(merges), RECORDS_PER_BEAT)]
 
 
 def trailer_word(header, errors, overflow, descriptors, records):
@@ -619,13 +653,24 @@ def decode_descriptor(word):
     }
 
 
+RECORD_USED_BITS = (1 << 95) - 1 | 0xFFFF << 96 | 3 << 126
+
+
 def decode_record(word):
+    count = (word >> 92) & 7
+    pairs = []
+    for slot in range(min(count, RECORDS_PER_BEAT)):
+        record = (word >> (20 * slot)) & 0xFFFFF
+        pairs.append((record & 0x3FF, record >> 10))
+    slots = sum(0xFFFFF << (20 * slot) for slot in range(len(pairs)))
+    stray = word & ~RECORD_USED_BITS | word & ((1 << 80) - 1) & ~slots
     return {
         "kind": word >> 126,
-        "merged": word & 0x3FF,
-        "kept": (word >> 10) & 0x3FF,
-        "row": (word >> 20) & 0xFFF,
-        "frame": (word >> 32) & 0xFFFF,
+        "count": count,
+        "records": pairs,
+        "row": (word >> 80) & 0xFFF,
+        "frame": (word >> 96) & 0xFFFF,
+        "well_formed": 1 <= count <= RECORDS_PER_BEAT and not stray,
     }
 
 
@@ -669,8 +714,8 @@ def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT, one_level=Fa
         desc_beats = []
 
         def on_row(r, merges, descriptors):
-            for merged, kept in merges:
-                desc_beats.append((0, record_word(merged, kept, r, header.frame)))
+            for word in record_beats(merges, r, header.frame):
+                desc_beats.append((0, word))
             for label, entry in descriptors:
                 desc_beats.append((0, descriptor_word(label, entry, header.speckle,
                                                       header.frame)))
@@ -757,8 +802,9 @@ def consumer_groups(frame):
     for _, word in frame.desc_beats:
         kind = word >> 126
         if kind == 1:
-            record = decode_record(word)
-            records_by_row.setdefault(record["row"], []).append(record)
+            beat = decode_record(word)
+            for merged, kept in beat["records"]:
+                records_by_row.setdefault(beat["row"], []).append((merged, kept))
         elif kind == 0:
             descriptor = decode_descriptor(word)
             closing_row = min(descriptor["y_max"] + 1, height - 1)
@@ -790,15 +836,15 @@ def consumer_groups(frame):
                     current[label] = new_instance()
                 pixels[current[label]].append((r, x))
         ended = []
-        for record in records_by_row.get(r, []):
-            for label in (record["merged"], record["kept"]):
+        for merged, kept in records_by_row.get(r, []):
+            for label in (merged, kept):
                 if label not in current:
                     current[label] = new_instance()
-            merged_root = find(current[record["merged"]])
-            kept_root = find(current[record["kept"]])
+            merged_root = find(current[merged])
+            kept_root = find(current[kept])
             if merged_root != kept_root:
                 parent[merged_root] = kept_root
-            ended.append(record["merged"])
+            ended.append(merged)
         for descriptor in descriptors_by_row.get(r, []):
             label = descriptor["label"]
             if label not in current:
@@ -870,16 +916,19 @@ def uncovered_pixels(frame):
     lies in the box of the descriptor that it reaches.
     """
     events = {}
-    for index, (_, word) in enumerate(frame.desc_beats):
+    index = 0
+    for _, word in frame.desc_beats:
         kind = word >> 126
         if kind == 1:
-            record = decode_record(word)
-            events.setdefault(record["merged"], []).append(
-                (record["row"], index, None, record["kept"]))
+            beat = decode_record(word)
+            for merged, kept in beat["records"]:
+                events.setdefault(merged, []).append((beat["row"], index, None, kept))
+                index += 1
         elif kind == 0:
             descriptor = decode_descriptor(word)
             events.setdefault(descriptor["label"], []).append(
                 (descriptor["y_max"], index, descriptor, None))
+            index += 1
     for label in events:
         events[label].sort(key=lambda event: (event[0], event[1]))
 

@@ -519,6 +519,157 @@ def trailer_order_frames(case, first_frame, regions):
                      "on rows 1 and 4" % (width - 2))
 
 
+# Lookups through labels merged away on the row
+
+STALE_ALIAS_FRAMES = [
+    ("the three rows of design review R12, one bin: row 2 merges 1 into 0 and then looks up 2, "
+     "which points at 1", 1, 1,
+     ["b.......bb......",
+      "b.bbbbbbbb......",
+      "bb.bb..........."]),
+    ("two bins: a label merged away earlier on the row reached through the above-right value", 1, 1,
+     [".cbccbcc........",
+      ".c.b..bc........",
+      "b.cbcccb........",
+      "bc.cbcbc........"]),
+    ("label 2 merged into 1 and then 1 into 0 on row 5, then the stored 3 that points at 2",
+     2, 1,
+     ["..........................b.b...",
+      "......bbbbbbbbbbbbbbbb..........",
+      "......b..............b..........",
+      "......b..bbbb........b..........",
+      "..b...b..bbbb...bbbbb...........",
+      ".bbbbbbbbbbbbbbbbbbbbb.........."]),
+]
+
+
+def stale_alias_frames(case, first_frame):
+    """Frames whose lookups pass through labels merged away earlier on the same row.
+
+    The one-level lookup of the earlier revision splits a region in each frame, so
+    every frame is checked against it as well as against flood fill.
+    """
+    legend = {"b": HIGH, "c": LOW}
+    for offset, (note, deepest, split, rows) in enumerate(STALE_ALIAS_FRAMES):
+        width = len(rows[0])
+        header = directed_header(first_frame + offset, width, len(rows), bin_width=2)
+        case.image_frame(header, art_image(width, len(rows), [(0, 0, rows)], legend), note)
+
+    def check(result):
+        one_level = model.run(case.left, case.right, one_level=True)
+        for index, (_, deepest, split, _) in enumerate(STALE_ALIAS_FRAMES):
+            frame = result.frames[index]
+            _, differences = model.probe_frame(frame)
+            require(not differences, "stale_alias frame %d differs from flood fill" % index)
+            found = max(row["deepest"] for row in frame.labels["row_stats"])
+            require(found == deepest, "stale_alias frame %d: deepest follow %d" % (index, found))
+            _, differences = model.probe_frame(one_level.frames[index])
+            require(len(differences) == split, "stale_alias frame %d: the one-level lookup "
+                    "splits %d regions" % (index, len(differences)))
+
+    case.checks.append(check)
+
+
+def follow_stretch_frame(case, frame, width):
+    """Row 1 merges its long run 2 into 1 at the right end, row 2 merges 1 into 0 at
+    column 1, so every later column of row 2 looks up 2 and follows one step.
+
+    Two empty rows follow, so that the line slot of output row 2 is measured.
+    """
+    rows = ["b" + "." * (width - 3) + "bb", "b." + "b" * (width - 2), "bb." + "b" * (width - 3),
+            "", ""]
+    image = art_image(width, len(rows), [(0, 0, rows)], {"b": HIGH})
+    header = directed_header(frame, width, len(rows), bin_width=2)
+    case.image_frame(header, image, "a run of row 1 that points at a label merged away at the "
+                     "start of row 2, under the whole of row 2")
+    index = len(case.notes) - 1
+
+    def check(result):
+        stats = result.frames[index].labels["row_stats"][2]
+        require(stats["follows"] == width - 6 and stats["deepest"] == 1,
+                "follow_stretch: row 2 follows %d, deepest %d"
+                % (stats["follows"], stats["deepest"]))
+
+    case.checks.append(check)
+
+
+# The longest stretch of merges on neighboring pixels
+
+def merge_stretch_frame(case, frame, width, live_regions):
+    """A checkerboard of two bins over the last LIVE_REGIONS columns: row 0 takes every
+    label, and row 1 merges on every pixel but its first and last.
+
+    Three empty rows follow, so that the line slots hold both the pixels of output row 1
+    and its resolution.
+    """
+    start = width - live_regions
+    even = [None] * start + [HIGH if x % 2 == 0 else LOW for x in range(live_regions)]
+    odd = [None] * start + [LOW if x % 2 == 0 else HIGH for x in range(live_regions)]
+    empty = [None] * width
+    header = directed_header(frame, width, 5, bin_width=2)
+    case.image_frame(header, [even, odd, empty, empty, empty], "checkerboard of two bins on the last %d columns, "
+                     "%d merges on neighboring pixels of row 1" % (live_regions, live_regions - 2))
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        stats = found.labels["row_stats"]
+        require(stats[0]["new_labels"] == live_regions and stats[1]["merges"] == live_regions - 2,
+                "merge_stretch: %d labels, %d merges" % (stats[0]["new_labels"],
+                                                          stats[1]["merges"]))
+        counts = [model.decode_record(word)["count"] for _, word in found.desc_beats
+                  if word >> 126 == 1]
+        beats = -(-(live_regions - 2) // 4)
+        require(len(counts) == beats and counts[-1] == (live_regions - 2) - 4 * (beats - 1),
+                "merge_stretch: record beats %s" % counts[-3:])
+
+    case.checks.append(check)
+
+
+# One-pixel runs on many labels of one region-table bank
+
+BANK_VALUES = (1, 3, 5)
+
+
+def bank_cycle_frame(case, frame, width, live_regions):
+    """One-pixel runs over the first LIVE_REGIONS columns whose labels pass through the
+    labels of bank 0, then of banks 1, 2 and 3, each in increasing order.
+
+    Row 0 gives every label to an isolated pixel east of the runs. A bank's pixels are
+    dropped two rows before its stretch starts, so that its labels are the only free ones
+    when the stretch's vertical lines start on rows 3, 5, 7 and 9. Three bins keep
+    neighboring lines apart, and row 10 decides every line of the stretch in turn. Two empty
+    rows follow, so that the line slot of output row 10 is measured.
+    """
+    banks = 4
+    stretch = live_regions // banks
+    last_line = 2 * banks + 2
+    height = last_line + 3
+    first_dummy = live_regions + 6
+    require(first_dummy + 2 * live_regions <= width, "bank_cycle: the row is too narrow")
+    image = [[None] * width for _ in range(height)]
+    for label in range(live_regions):
+        last_row = 2 * (label % banks)
+        for r in range(last_row + 1):
+            image[r][first_dummy + 2 * label] = BANK_VALUES[0]
+    for bank in range(banks):
+        for column in range(bank * stretch, (bank + 1) * stretch):
+            for r in range(2 * bank + 3, last_line + 1):
+                image[r][column] = BANK_VALUES[column % 3]
+    header = directed_header(frame, width, height, bin_width=1)
+    case.image_frame(header, image, "%d one-pixel runs on row %d whose labels pass through "
+                     "the labels of each bank in turn" % (live_regions, last_line))
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        labels = [label_at(found, last_line, x) for x in range(live_regions)]
+        expected = [banks * (x % stretch) + x // stretch for x in range(live_regions)]
+        require(labels == expected, "bank_cycle: row %d takes %s" % (last_line, labels[:8]))
+
+    case.checks.append(check)
+
+
 # Synthetic stereo scene
 
 class Scene:
@@ -728,6 +879,30 @@ def pool_sink_case(live_regions):
     return case
 
 
+def stale_alias_case():
+    case = Case("stale_alias")
+    stale_alias_frames(case, 0x1201)
+    return case
+
+
+def follow_stretch_case():
+    case = Case("follow_stretch", line_slot=True)
+    follow_stretch_frame(case, 0x1301, 3840)
+    return case
+
+
+def merge_stretch_case(live_regions):
+    case = Case("merge_stretch", line_slot=True)
+    merge_stretch_frame(case, 0x1401, 3840, live_regions)
+    return case
+
+
+def bank_cycle_case(live_regions):
+    case = Case("bank_cycle", line_slot=True)
+    bank_cycle_frame(case, 0x1501, 3840, live_regions)
+    return case
+
+
 def trailer_order_case():
     case = Case("trailer_order", line_slot=True)
     trailer_order_frames(case, 0x1001, 256)
@@ -870,7 +1045,7 @@ def write_case(case, root, live_regions):
         raise ValueError("%s: errors after the last frame" % case.name)
     for frame in result.frames:
         found = {name: count for name, count in frame.labels["anomalies"].items()
-                 if count and name in model.UNDETERMINED_EVENTS}
+                 if count and name in model.UNDETERMINED_EVENTS + model.EXCLUDED_EVENTS}
         if found:
             raise ValueError("%s frame %d: %s" % (case.name, frame.header.frame, found))
     for check in case.checks:
@@ -942,6 +1117,10 @@ def main():
         lambda: pool_sink_case(args.live_regions),
         trailer_order_case,
         restart_case,
+        stale_alias_case,
+        follow_stretch_case,
+        lambda: merge_stretch_case(args.live_regions),
+        lambda: bank_cycle_case(args.live_regions),
     ]
     for build in builders:
         case = build()
