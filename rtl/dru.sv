@@ -155,9 +155,6 @@ module dru #(
 
   // Datapath
 
-  // The labeler writes a slot back this many cycles after med_valid
-  localparam int LAB_LATENCY = 3;
-
   logic [11:0] fit_disp;
   logic        fit_uniq_fail;
   logic        lr_fail;
@@ -215,9 +212,7 @@ module dru #(
   logic [1:0]  med_flags;
   logic [14:0] med_below;
 
-  dru_linebuf #(
-    .LAB_LATENCY (LAB_LATENCY)
-  ) u_linebuf (
+  dru_linebuf u_linebuf (
     .clk               (clk_pix),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -232,8 +227,6 @@ module dru #(
     .wb_valid          (wb_valid),
     .wb_col            (wb_col),
     .wb_data           (wb_data),
-    .med_valid         (med_valid),
-    .med_last_row      (med_last_row),
     .ab_valid          (ab_valid),
     .ab_col            (ab_col),
     .ab_label          (ab_label),
@@ -305,6 +298,7 @@ module dru #(
   ) u_labeler (
     .clk            (clk_pix),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_binw       (cfg_binw),
     .ab_valid       (ab_valid),
     .ab_col         (ab_col),
@@ -346,7 +340,7 @@ module dru #(
     .lab_hold       (lab_hold)
   );
 
-  // stop issue for the record queue or for the region table's queue
+  // stop issue for the record queue or for the labeler's queues
   assign hold_issue = output_hold | lab_hold;
 
   // Output

@@ -7,14 +7,11 @@ module dru_label_decide (
   input  logic       conn_above,
   input  logic       conn_above_right,
   input  logic [9:0] left_label,
-  input  logic [9:0] table_above_left,
-  input  logic [9:0] table_above,
-  input  logic [9:0] table_above_right,
-  input  logic [9:0] stored_above_left,
-  input  logic [9:0] stored_above,
-  input  logic [9:0] stored_above_right,
-  input  logic       write_valid,
-  input  logic [9:0] write_label,
+  input  logic [9:0] value_above_left,
+  input  logic [9:0] value_above,
+  input  logic [9:0] value_above_right,
+  input  logic       merge_valid,
+  input  logic [9:0] merged_label,
   input  logic       pool_valid,
   input  logic [9:0] pool_label,
   output logic       take_new,
@@ -28,9 +25,9 @@ module dru_label_decide (
   logic       patch_above_left;
   logic       patch_above;
   logic       patch_above_right;
-  logic [9:0] value_above_left;
-  logic [9:0] value_above;
-  logic [9:0] value_above_right;
+  logic [9:0] current_above_left;
+  logic [9:0] current_above;
+  logic [9:0] current_above_right;
   logic       has_group;
   logic       join_right;
   logic [9:0] group;
@@ -44,16 +41,16 @@ module dru_label_decide (
   logic       group_lt;
   logic       take_group;
 
-  // The previous pixel's table write has not reached the registered lookups
-  // yet. It always writes the previous pixel's own label, which is the left
-  // label, so a patched neighbor takes the left label.
-  assign patch_above_left = write_valid && (stored_above_left == write_label);
-  assign patch_above = write_valid && (stored_above == write_label);
-  assign patch_above_right = write_valid && (stored_above_right == write_label);
+  // The previous pixel's merge has not reached the registered values yet.
+  // Its kept label is the previous pixel's own, which is the left label, so
+  // a value equal to the merged label becomes the left label.
+  assign patch_above_left = merge_valid && (value_above_left == merged_label);
+  assign patch_above = merge_valid && (value_above == merged_label);
+  assign patch_above_right = merge_valid && (value_above_right == merged_label);
 
-  assign value_above_left = patch_above_left ? left_label : table_above_left;
-  assign value_above = patch_above ? left_label : table_above;
-  assign value_above_right = patch_above_right ? left_label : table_above_right;
+  assign current_above_left = patch_above_left ? left_label : value_above_left;
+  assign current_above = patch_above ? left_label : value_above;
+  assign current_above_right = patch_above_right ? left_label : value_above_right;
 
   // Compare each group candidate with the above-right value. The compares
   // use the values as read and the patch selects among them, so that they
@@ -62,17 +59,17 @@ module dru_label_decide (
     if (patch_above_right) begin
       eq_left = 1'b1;
       lt_left = 1'b0;
-      eq_above = patch_above || (table_above == left_label);
-      lt_above = !patch_above && (table_above < left_label);
-      eq_above_left = patch_above_left || (table_above_left == left_label);
-      lt_above_left = !patch_above_left && (table_above_left < left_label);
+      eq_above = patch_above || (value_above == left_label);
+      lt_above = !patch_above && (value_above < left_label);
+      eq_above_left = patch_above_left || (value_above_left == left_label);
+      lt_above_left = !patch_above_left && (value_above_left < left_label);
     end else begin
-      eq_left = (left_label == table_above_right);
-      lt_left = (left_label < table_above_right);
-      eq_above = patch_above ? eq_left : (table_above == table_above_right);
-      lt_above = patch_above ? lt_left : (table_above < table_above_right);
-      eq_above_left = patch_above_left ? eq_left : (table_above_left == table_above_right);
-      lt_above_left = patch_above_left ? lt_left : (table_above_left < table_above_right);
+      eq_left = (left_label == value_above_right);
+      lt_left = (left_label < value_above_right);
+      eq_above = patch_above ? eq_left : (value_above == value_above_right);
+      lt_above = patch_above ? lt_left : (value_above < value_above_right);
+      eq_above_left = patch_above_left ? eq_left : (value_above_left == value_above_right);
+      lt_above_left = patch_above_left ? lt_left : (value_above_left < value_above_right);
     end
   end
 
@@ -83,11 +80,11 @@ module dru_label_decide (
       group_eq = eq_left;
       group_lt = lt_left;
     end else if (conn_above) begin
-      group = value_above;
+      group = current_above;
       group_eq = eq_above;
       group_lt = lt_above;
     end else begin
-      group = value_above_left;
+      group = current_above_left;
       group_eq = eq_above_left;
       group_lt = lt_above_left;
     end
@@ -101,8 +98,8 @@ module dru_label_decide (
   assign take_new = pixel && !has_group && !join_right;
   assign overflow = take_new && !pool_valid;
   assign labeled = pixel && (has_group || join_right || pool_valid);
-  assign label = take_new ? pool_label : (take_group ? group : value_above_right);
+  assign label = take_new ? pool_label : (take_group ? group : current_above_right);
   assign merge = pixel && has_group && join_right && !group_eq;
-  assign merged = group_lt ? value_above_right : group;
+  assign merged = group_lt ? current_above_right : group;
 
 endmodule

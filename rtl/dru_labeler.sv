@@ -2,10 +2,11 @@
 
 module dru_labeler #(
   parameter int LIVE_REGIONS = 1024,
-  parameter int HOLD_SLACK = 20
+  parameter int HOLD_SLACK = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  cfg_binw,
 
   input  logic        ab_valid,
@@ -55,23 +56,26 @@ module dru_labeler #(
   output logic        lab_hold
 );
 
-  // Cycles from med_valid to wb_valid
-  localparam int LAB_LATENCY = 3;
+  // Queues in front of the core. The datapath ahead never stalls, so after
+  // the count reaches QUEUE_HOLD_AT the entries issued before lab_hold stops
+  // the input unit still arrive: P_AB + 3 above entries and P_MED + 3 pixels.
+  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_HOLD_AT = 16;
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
 
   typedef struct packed {
-    logic        valid;
+    logic        first;
     logic        lvalid;
     logic [12:0] key;
     logic [9:0]  stored;
   } above_t;
 
   typedef struct packed {
-    logic        valid;
-    logic        lvalid;
+    logic        last_col;
     logic [12:0] key;
-    logic [9:0]  stored;
-    logic [9:0]  value;
-  } looked_t;
+    logic [1:0]  flags;
+    logic [14:0] below;
+  } queued_t;
 
   typedef struct packed {
     logic        valid;
@@ -123,20 +127,59 @@ module dru_labeler #(
   logic   finishing_last_row;
   logic   finishing_parity;
 
-  // Lookup pipeline: ab entries in order, each patched by every table write
-  // that lands after its read.
-  above_t  look_1;
-  above_t  look_2;
-  looked_t look_3;
-  looked_t look_4;
-  looked_t look_5;
-  logic       look_6_valid;
-  logic [9:0] look_6_stored;
-  logic [9:0] look_6_value;
-  logic [9:0] window_stored;
-  logic [9:0] window_value;
-  logic [9:0] window_left_stored;
-  logic [9:0] window_left_value;
+  // Queues
+  above_t                above_in;
+  above_t                above_head;
+  logic [COUNT_BITS-1:0] above_count;
+  logic                  above_pop;
+  queued_t               pixel_in;
+  queued_t               pixel_head;
+  logic [COUNT_BITS-1:0] pixel_count;
+  logic                  pixel_pop;
+  logic                  queue_hold;
+  logic [11:0]           row_number;
+  logic                  row_first;
+  logic                  row_last;
+
+  // Lookup stages: A reads the table, B takes the lane, C checks whether the
+  // value was merged away on this row, and R follows it until it was not
+  logic        look_run;
+  logic        look_read;
+  logic        a_valid;
+  above_t      a_entry;
+  logic        b_valid;
+  above_t      b_entry;
+  logic        b_fresh;
+  logic [9:0]  b_value;
+  logic [9:0]  b_next;
+  logic        c_valid;
+  above_t      c_entry;
+  logic [9:0]  c_value;
+  logic        r_valid;
+  above_t      r_entry;
+  logic [9:0]  r_value;
+  logic        r_marked;
+  logic        r_reading;
+  logic        r_checking;
+  logic        r_resolved;
+  logic        follow_read;
+  logic        look_parity;
+  logic [1023:0] marked;
+  logic [9:0]  check_value;
+  logic        check_marked;
+
+  // Decision pipeline: D1 finds the connections, D2 decides
+  logic        step;
+  logic        step_pixel;
+  logic [11:0] next_col;
+  logic        d1_valid;
+  logic        d1_lvalid;
+  logic [12:0] d1_key;
+  logic [9:0]  d1_value;
+  logic        d2_valid;
+  logic [9:0]  d2_value;
+  logic [9:0]  window_value;
+  logic [9:0]  window_left_value;
   logic [13:0] key_above;
   logic [13:0] key_above_left;
 
@@ -157,6 +200,7 @@ module dru_labeler #(
   logic       write_valid;
   logic [9:0] write_address;
   logic [9:0] write_label;
+  logic       merge_valid;
 
   logic       decide_pixel;
   logic       take_new;
@@ -180,7 +224,6 @@ module dru_labeler #(
   logic        write_port_valid;
   logic [9:0]  write_port_label;
   logic [9:0]  write_port_data;
-  logic [9:0]  look_2_value;
 
   // Merge stack and resolution
   logic       stack_push;
@@ -243,16 +286,18 @@ module dru_labeler #(
     return ((a ^ b) & mask) == 12'd0;
   endfunction
 
-  // Apply the table write that lands at the end of this cycle
-  function automatic logic [9:0] patch(input logic [9:0] value, input logic [9:0] stored,
-                                       input logic valid, input logic [9:0] address,
-                                       input logic [9:0] data);
-    return (valid && (stored == address)) ? data : value;
+  // Apply the merge that lands at the end of this cycle. Every kept value is
+  // the current kept label of its region, so only a merge can change it; a
+  // new label was free and equals no kept value.
+  function automatic logic [9:0] patch(input logic [9:0] value, input logic valid,
+                                       input logic [9:0] merged, input logic [9:0] kept);
+    return (valid && (value == merged)) ? kept : value;
   endfunction
 
   assign write_valid = decided.valid && (decided.fresh || decided.merge);
   assign write_address = decided.merge ? decided.merged : decided.label;
   assign write_label = decided.label;
+  assign merge_valid = decided.valid && decided.merge;
 
   // Take the bin width with the frame's first pixel. The next header can be
   // accepted while the flush line is still in flight, so cfg_binw may
@@ -263,61 +308,175 @@ module dru_labeler #(
     end
   end
 
-  // Take the above stream and read the table
+  // Queue the above stream and the pixel stream
+  assign above_in = {ab_col == 12'd0, ab_lvalid, ab_key, ab_label};
+  assign pixel_in = {med_last_col, med_key, med_flags, med_below};
+
+  dru_reg_fifo #(
+    .WIDTH($bits(above_t)),
+    .DEPTH(QUEUE_DEPTH),
+    .GATED(1'b1)
+  ) u_above_queue (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (ab_valid),
+    .push_data(above_in),
+    .pop      (above_pop),
+    .head     (above_head),
+    .count    (above_count)
+  );
+
+  dru_reg_fifo #(
+    .WIDTH($bits(queued_t)),
+    .DEPTH(QUEUE_DEPTH),
+    .GATED(1'b1)
+  ) u_pixel_queue (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (med_valid),
+    .push_data(pixel_in),
+    .pop      (pixel_pop),
+    .head     (pixel_head),
+    .count    (pixel_count)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      look_1.valid <= 1'b0;
+      queue_hold <= 1'b0;
     end else begin
-      look_1.valid <= ab_valid;
+      queue_hold <= (above_count >= COUNT_BITS'(QUEUE_HOLD_AT)) ||
+                    (pixel_count >= COUNT_BITS'(QUEUE_HOLD_AT));
     end
-    look_1.lvalid <= ab_lvalid;
-    look_1.key <= ab_key;
-    look_1.stored <= ab_label;
   end
 
-  assign look_2_value = patch(lane(table_rdata[look_2.stored[9]], look_2.stored[1:0]), look_2.stored,
-                              write_valid, write_address, write_label);
-
+  // Keep the row of the queued pixels. The first pixel of a row reaches the
+  // queue only after the last pixel of the row before has been decided.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      look_2.valid <= 1'b0;
-      look_3.valid <= 1'b0;
-      look_4.valid <= 1'b0;
-      look_5.valid <= 1'b0;
-      look_6_valid <= 1'b0;
-    end else begin
-      look_2.valid <= look_1.valid;
-      look_3.valid <= look_2.valid;
-      look_4.valid <= look_3.valid;
-      look_5.valid <= look_4.valid;
-      look_6_valid <= look_5.valid;
+    if (med_valid) begin
+      row_number <= med_row;
+      row_first <= med_first_row;
+      row_last <= med_last_row;
     end
-    {look_2.lvalid, look_2.key, look_2.stored} <= {look_1.lvalid, look_1.key, look_1.stored};
-    {look_3.lvalid, look_3.key, look_3.stored} <= {look_2.lvalid, look_2.key, look_2.stored};
-    look_3.value <= look_2_value;
-    {look_4.lvalid, look_4.key, look_4.stored} <= {look_3.lvalid, look_3.key, look_3.stored};
-    look_4.value <= patch(look_3.value, look_3.stored, write_valid, write_address, write_label);
-    {look_5.lvalid, look_5.key, look_5.stored} <= {look_4.lvalid, look_4.key, look_4.stored};
-    look_5.value <= patch(look_4.value, look_4.stored, write_valid, write_address, write_label);
-    look_6_stored <= look_5.stored;
-    look_6_value <= patch(look_5.value, look_5.stored, write_valid, write_address, write_label);
   end
 
-  // Take the pixel stream
+  // Move the lookup stages whenever R is empty or hands its entry on
+  assign look_run = !r_valid || step;
+  assign above_pop = look_run && (above_count != '0);
+  assign look_read = look_run && a_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+      c_valid <= 1'b0;
+      b_fresh <= 1'b0;
+    end else begin
+      if (look_run) begin
+        a_valid <= above_count != '0;
+        b_valid <= a_valid;
+        c_valid <= b_valid;
+      end
+      b_fresh <= look_read;
+    end
+  end
+
+  // Take the lane in the cycle after the read and keep it while B waits
+  assign b_next = patch(b_fresh ? lane(table_rdata[b_entry.stored[9]], b_entry.stored[1:0]) : b_value,
+                        merge_valid, decided.merged, decided.label);
+
+  always_ff @(posedge clk) begin
+    b_value <= b_next;
+    if (look_run) begin
+      a_entry <= above_head;
+      b_entry <= a_entry;
+      c_entry <= b_entry;
+      c_value <= b_next;
+    end else begin
+      c_value <= patch(c_value, merge_valid, decided.merged, decided.label);
+    end
+  end
+
+  // Check C's value, or R's after a follow, against the labels merged away
+  // on this row. One check a cycle is enough, because R checks only while
+  // the stages behind it wait.
+  always_comb begin
+    marked = '0;
+    marked[LIVE_REGIONS-1:0] = waiting & ~(parity ^ {LIVE_REGIONS{look_parity}});
+  end
+
+  assign check_value = r_checking ? r_value : c_value;
+  assign check_marked = marked[check_value];
+
+  // Follow a marked value through the table: read it, take the lane, check
+  // the result, three cycles a step
+  assign follow_read = r_valid && r_marked;
+  assign r_resolved = !r_marked && !r_reading && !r_checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+      r_marked <= 1'b0;
+      r_reading <= 1'b0;
+      r_checking <= 1'b0;
+    end else if (look_run) begin
+      r_valid <= c_valid;
+      r_marked <= c_valid && c_entry.lvalid && check_marked;
+      r_reading <= 1'b0;
+      r_checking <= 1'b0;
+    end else begin
+      r_marked <= r_checking && r_entry.lvalid && check_marked;
+      r_reading <= r_marked;
+      r_checking <= r_reading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_run) begin
+      r_entry <= c_entry;
+      r_value <= patch(c_value, merge_valid, decided.merged, decided.label);
+    end else if (r_reading) begin
+      r_value <= patch(lane(table_rdata[r_value[9]], r_value[1:0]), merge_valid, decided.merged,
+                       decided.label);
+    end else begin
+      r_value <= patch(r_value, merge_valid, decided.merged, decided.label);
+    end
+  end
+
+  // Step R's entry into the decision pipeline with its pixel, the pixel to
+  // the left of its column. The column's first entry has no pixel.
+  assign step = r_valid && r_resolved && (r_entry.first || (pixel_count != '0)) && !region_hold;
+  assign step_pixel = step && !r_entry.first;
+  assign pixel_pop = step_pixel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+      d2_valid <= 1'b0;
       pixel_1.valid <= 1'b0;
     end else begin
-      pixel_1.valid <= med_valid;
+      d1_valid <= step;
+      d2_valid <= d1_valid;
+      pixel_1.valid <= step_pixel;
     end
-    pixel_1.row <= med_row;
-    pixel_1.col <= med_col;
-    pixel_1.first_row <= med_first_row;
-    pixel_1.last_row <= med_last_row;
-    pixel_1.last_col <= med_last_col;
-    pixel_1.key <= med_key;
-    pixel_1.flags <= med_flags;
-    pixel_1.below <= med_below;
+    if (step) begin
+      next_col <= r_entry.first ? 12'd0 : next_col + 12'd1;
+      d1_lvalid <= r_entry.lvalid;
+      d1_key <= r_entry.key;
+      d1_value <= patch(r_value, merge_valid, decided.merged, decided.label);
+    end
+    if (step_pixel) begin
+      pixel_1.row <= row_number;
+      pixel_1.col <= next_col;
+      pixel_1.first_row <= row_first;
+      pixel_1.last_row <= row_last;
+      pixel_1.last_col <= pixel_head.last_col;
+      pixel_1.key <= pixel_head.key;
+      pixel_1.flags <= pixel_head.flags;
+      pixel_1.below <= pixel_head.below;
+    end
+    d2_value <= patch(d1_value, merge_valid, decided.merged, decided.label);
   end
 
   // Find the connected neighbors
@@ -331,8 +490,8 @@ module dru_labeler #(
                       same_bin(pixel_1.key[11:0], key_above_left[11:0], bin_mask);
     conn_above = own && !pixel_1.first_row && key_above[13] && key_above[12] &&
                  same_bin(pixel_1.key[11:0], key_above[11:0], bin_mask);
-    conn_above_right = own && !pixel_1.last_col && !pixel_1.first_row && look_5.lvalid && look_5.key[12] &&
-                       same_bin(pixel_1.key[11:0], look_5.key[11:0], bin_mask);
+    conn_above_right = own && !pixel_1.last_col && !pixel_1.first_row && d1_lvalid && d1_key[12] &&
+                       same_bin(pixel_1.key[11:0], d1_key[11:0], bin_mask);
   end
 
   always_ff @(posedge clk) begin
@@ -349,23 +508,20 @@ module dru_labeler #(
     if (pixel_1.valid) begin
       key_left <= pixel_1.key;
     end
-    if (look_5.valid) begin
+    if (d1_valid) begin
       key_above_left <= key_above;
-      key_above <= {look_5.lvalid, look_5.key};
+      key_above <= {d1_lvalid, d1_key};
     end
   end
 
-  // Shift the looked-up labels into the window
+  // Shift the looked-up values into the window
   always_ff @(posedge clk) begin
-    if (look_6_valid) begin
-      window_left_stored <= window_stored;
-      window_left_value <= patch(window_value, window_stored, write_valid, write_address, write_label);
-      window_stored <= look_6_stored;
-      window_value <= patch(look_6_value, look_6_stored, write_valid, write_address, write_label);
+    if (d2_valid) begin
+      window_left_value <= patch(window_value, merge_valid, decided.merged, decided.label);
+      window_value <= patch(d2_value, merge_valid, decided.merged, decided.label);
     end else begin
-      window_left_value <= patch(window_left_value, window_left_stored, write_valid, write_address,
-                                 write_label);
-      window_value <= patch(window_value, window_stored, write_valid, write_address, write_label);
+      window_left_value <= patch(window_left_value, merge_valid, decided.merged, decided.label);
+      window_value <= patch(window_value, merge_valid, decided.merged, decided.label);
     end
   end
 
@@ -379,14 +535,11 @@ module dru_labeler #(
     .conn_above         (conn_2[2]),
     .conn_above_right   (conn_2[3]),
     .left_label         (last_label),
-    .table_above_left   (window_left_value),
-    .table_above        (window_value),
-    .table_above_right  (look_6_value),
-    .stored_above_left  (window_left_stored),
-    .stored_above       (window_stored),
-    .stored_above_right (look_6_stored),
-    .write_valid        (write_valid),
-    .write_label        (write_address),
+    .value_above_left   (window_left_value),
+    .value_above        (window_value),
+    .value_above_right  (d2_value),
+    .merge_valid        (merge_valid),
+    .merged_label       (decided.merged),
     .pool_valid         (pool_valid),
     .pool_label         (pool_label),
     .take_new           (take_new),
@@ -429,7 +582,9 @@ module dru_labeler #(
   assign pix_first = decided.first_row && (decided.col == 12'd0);
   assign pix_last = decided.last_col;
 
-  assign wb_valid = decided.valid;
+  // The flush line's write-backs are dropped, because no row reads them and
+  // they could land after the next frame's row 0 writes
+  assign wb_valid = decided.valid && !decided.last_row;
   assign wb_col = decided.col;
   assign wb_data = {decided.below[14], decided.below[13], decided.labeled, shown_label,
                     decided.below[12:0], decided.key};
@@ -440,8 +595,8 @@ module dru_labeler #(
   assign rec_row = decided.row;
 
   // Merger table ports: lookups during a row, resolution after it
-  assign read_port_valid = pop_valid || look_1.valid;
-  assign read_port_label = pop_valid ? pop_kept : look_1.stored;
+  assign read_port_valid = pop_valid || look_read || follow_read;
+  assign read_port_label = pop_valid ? pop_kept : (follow_read ? r_value : a_entry.stored);
   assign resolved_target = lane(table_rdata[resolve_lane[2]], resolve_lane[1:0]);
   assign write_port_valid = resolve_valid || write_valid;
   assign write_port_label = resolve_valid ? resolve_merged : write_address;
@@ -674,7 +829,7 @@ module dru_labeler #(
     .desc_sum      (desc_sum)
   );
 
-  assign lab_hold = region_hold;
+  assign lab_hold = queue_hold;
 
   // Sequence the row end
   assign pool_start = (state == START) && !finishing_last_row;
@@ -695,12 +850,14 @@ module dru_labeler #(
       reset_prime <= 1'b1;
       finishing_last_row <= 1'b0;
       finishing_parity <= 1'b0;
+      look_parity <= 1'b0;
       lab_row_credit <= 1'b0;
     end else begin
       lab_row_credit <= 1'b0;
       case (state)
         ROW: begin
           if (decided.valid && decided.last_col) begin
+            look_parity <= decided.last_row ? 1'b0 : !decided.row[0];
             finishing_last_row <= decided.last_row;
             finishing_parity <= decided.row[0];
             finishing_row <= decided.row;
@@ -769,16 +926,34 @@ module dru_labeler #(
       r1_one_merge: assert (!(decide_pixel && dec_merge) ||
                             (conn_2[3] && !conn_2[2] && (dec_merged != dec_label)));
 
-      // Record, without failing, each pixel that takes a merged-away label.
-      // The one-level lookup allows it (the specification's known limitation),
-      // and the testbench compares every such label against the model.
-      r12_stale_label: cover (decided.valid && decided.labeled && !decided.fresh &&
-                              (!(!waiting[decided.label] && parity[decided.label]) ||
-                               (group_close[decided.label[9:5]] && close_low[decided.label[4:0]])));
+      // a pixel that takes no new label takes a live label, and a merge
+      // retires a live label
+      r3_label_live: assert (!(decided.valid && decided.labeled && !decided.fresh) ||
+                             (live[decided.label] &&
+                              !(group_close[decided.label[9:5]] && close_low[decided.label[4:0]]) &&
+                              (!decided.merge || live[decided.merged])));
+
+      // the decision uses no value that was merged away on this row
+      r12_value_current: assert (!decide_pixel ||
+                                 !((conn_2[1] && marked[window_left_value]) ||
+                                   (conn_2[2] && marked[window_value]) ||
+                                   (conn_2[3] && marked[d2_value])));
+
+      r12_row_parity: assert (!pixel_1.valid || (look_parity == pixel_1.row[0]));
+
+      lookup_queue_room: assert (!(ab_valid && (above_count == COUNT_BITS'(QUEUE_DEPTH))) &&
+                                 !(med_valid && (pixel_count == COUNT_BITS'(QUEUE_DEPTH))));
+
+      // the row's last pixel leaves nothing behind in the queues or stages
+      row_end_drained: assert (!(state == FLUSH) ||
+                               ((above_count == '0) && (pixel_count == '0) && !a_valid && !b_valid &&
+                                !c_valid && !r_valid && !d1_valid && !pixel_1.valid && !pixel_2.valid));
 
       r4_stack_room: assert (!(stack_push && stack_full));
 
       r9_lookup_after_resolution: assert (!ab_valid || (state == ROW));
+
+      lookup_port_free: assert (!(pop_valid && (look_read || follow_read)));
 
       region_queue_room: assert (!region_overflow);
 

@@ -1,8 +1,6 @@
 // Line buffer
 
-module dru_linebuf #(
-  parameter int LAB_LATENCY = 4
-) (
+module dru_linebuf (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -20,8 +18,6 @@ module dru_linebuf #(
   input  logic        wb_valid,
   input  logic [11:0] wb_col,
   input  logic [38:0] wb_data,
-  input  logic        med_valid,
-  input  logic        med_last_row,
 
   output logic        ab_valid,
   output logic [11:0] ab_col,
@@ -40,14 +36,6 @@ module dru_linebuf #(
   output logic [14:0] col_mid,
   output logic [14:0] col_bot
 );
-
-  localparam int P_AB = 6;
-  localparam int P_MED = P_AB + 4;
-
-  // A write-back of column x arrives P_MED + LAB_LATENCY cycles after the
-  // issue of column x + 1, which has the other phase. Delay it by one cycle
-  // when needed so that every write request falls on the phase of its bank.
-  localparam int WB_DELAY = (P_MED + LAB_LATENCY + 1) % 2;
 
   typedef struct packed {
     logic valid;
@@ -109,68 +97,36 @@ module dru_linebuf #(
 
   // Write requests: input row 0 writes its own slots, later rows come back
   // from the labeler
-  logic        flush_pixel [LAB_LATENCY];
-  logic        wb_take;
-  logic        request_wb;
-  logic [11:0] request_wb_col;
-  logic [38:0] request_wb_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < LAB_LATENCY; i++) begin
-        flush_pixel[i] <= 1'b0;
-      end
-    end else begin
-      flush_pixel[0] <= med_valid && med_last_row;
-      for (int i = 1; i < LAB_LATENCY; i++) begin
-        flush_pixel[i] <= flush_pixel[i - 1];
-      end
-    end
-  end
-
-  // Drop the write-back of the flush line, which no later row reads
-  assign wb_take = wb_valid && !flush_pixel[LAB_LATENCY - 1];
-
-  if (WB_DELAY == 1) begin : g_wb_delay
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        request_wb <= 1'b0;
-      end else begin
-        request_wb <= wb_take;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      request_wb_col <= wb_col;
-      request_wb_data <= wb_data;
-    end
-  end else begin : g_wb_direct
-    assign request_wb = wb_take;
-    assign request_wb_col = wb_col;
-    assign request_wb_data = wb_data;
-  end
-
   logic [11:0] out_col;
   logic        request_self;
-  logic        request;
-  logic [11:0] request_col;
-  logic [38:0] request_data;
-
-  assign request_self = slot_q[6].pixel && slot_q[6].row_first;
-  assign request = request_self || request_wb;
-  assign request_col = request_self ? out_col : request_wb_col;
-  assign request_data = request_self ? {raw_pixel[14:13], 11'd0, raw_key, raw_key}
-                                     : request_wb_data;
-
-  // Bank ports: reads fall on the issue phase of the bank, writes on the other
+  logic [38:0] self_data;
   logic        read_request;
   logic [38:0] bank_rdata [2];
 
+  assign request_self = slot_q[6].pixel && slot_q[6].row_first;
+  assign self_data = {raw_pixel[14:13], 11'd0, raw_key, raw_key};
   assign read_request = slot_q[3].pixel && !slot_q[3].row_first;
 
+  // Bank ports: a read is loaded in the cycle before the issue phase of its
+  // bank. A write-back arrives whenever the labeler decides, so it waits in
+  // its bank's buffer for a cycle without a read or a row 0 write. A bank
+  // reads and takes write-backs at most every other cycle, so two places
+  // are enough.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic        read_here;
+    logic        self_here;
+    logic        wb_here;
+    logic        port_free;
+    logic        write_held;
+    logic        write_new;
+    logic        keep_new;
+    logic [1:0]  held;
+    logic [49:0] held_0;
+    logic [49:0] held_1;
+    logic [49:0] wb_entry;
     logic        write_here;
+    logic [10:0] write_addr;
+    logic [38:0] write_data;
     logic        ce;
     logic        we;
     logic [10:0] addr;
@@ -178,7 +134,40 @@ module dru_linebuf #(
     logic        wdata_clk;
 
     assign read_here = read_request && (col_q[3][0] == 1'(b));
-    assign write_here = request && (request_col[0] == 1'(b));
+    assign self_here = request_self && (out_col[0] == 1'(b));
+    assign wb_here = wb_valid && (wb_col[0] == 1'(b));
+    assign wb_entry = {wb_col[11:1], wb_data};
+
+    assign port_free = !read_here && !self_here;
+    assign write_held = port_free && (held != 2'd0);
+    assign write_new = port_free && (held == 2'd0) && wb_here;
+    assign keep_new = wb_here && !write_new;
+
+    // Keep the write-backs in order
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held <= 2'd0;
+      end else begin
+        held <= held + 2'(keep_new) - 2'(write_held);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_held) begin
+        held_0 <= (held == 2'd2) ? held_1 : wb_entry;
+        held_1 <= wb_entry;
+      end else if (keep_new) begin
+        if (held == 2'd0) begin
+          held_0 <= wb_entry;
+        end else begin
+          held_1 <= wb_entry;
+        end
+      end
+    end
+
+    assign write_here = self_here || write_held || write_new;
+    assign write_addr = self_here ? out_col[11:1] : (write_held ? held_0[49:39] : wb_col[11:1]);
+    assign write_data = self_here ? self_data : (write_held ? held_0[38:0] : wb_data);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -191,7 +180,7 @@ module dru_linebuf #(
     end
 
     always_ff @(posedge clk) begin
-      addr <= read_here ? col_q[3][11:1] : request_col[11:1];
+      addr <= read_here ? col_q[3][11:1] : write_addr;
     end
 
     dru_clock_gate u_wdata_gate (
@@ -202,7 +191,7 @@ module dru_linebuf #(
     );
 
     always_ff @(posedge wdata_clk) begin
-      wdata <= request_data;
+      wdata <= write_data;
     end
 
     dru_sram_sp #(.WORDS(2048), .BITS(39)) u_bank (
@@ -213,6 +202,14 @@ module dru_linebuf #(
       .wdata(wdata),
       .rdata(bank_rdata[b])
     );
+
+    // Check that the buffer never drops a write-back
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        writeback_room: assert (!(keep_new && !write_held && (held == 2'd2)));
+        read_write_apart: assert (!(read_here && self_here));
+      end
+    end
   end
 
   // Register the slot read and the above stream
