@@ -162,7 +162,12 @@ module dru_labeler #(
   logic        r_reading;
   logic        r_checking;
   logic        r_resolved;
+  logic        r_compress;
+  logic [9:0]  r_origin;
   logic        follow_read;
+  logic        patch_valid;
+  logic [9:0]  patch_from;
+  logic [9:0]  patch_to;
   logic        look_parity;
   logic [1023:0] marked;
   logic [9:0]  check_value;
@@ -299,6 +304,14 @@ module dru_labeler #(
   assign write_label = decided.label;
   assign merge_valid = decided.valid && decided.merge;
 
+  // Patch the kept values with the merge, or with the label that a follow
+  // found for a value merged away, in the cycle that writes it back. The two
+  // never come together, because a follow ends only after the decisions
+  // ahead of it have left.
+  assign patch_valid = merge_valid || r_compress;
+  assign patch_from = r_compress ? r_origin : decided.merged;
+  assign patch_to = r_compress ? r_value : decided.label;
+
   // Take the bin width with the frame's first pixel. The next header can be
   // accepted while the flush line is still in flight, so cfg_binw may
   // already belong to the next frame during the last row.
@@ -384,7 +397,7 @@ module dru_labeler #(
 
   // Take the lane in the cycle after the read and keep it while B waits
   assign b_next = patch(b_fresh ? lane(table_rdata[b_entry.stored[9]], b_entry.stored[1:0]) : b_value,
-                        merge_valid, decided.merged, decided.label);
+                        patch_valid, patch_from, patch_to);
 
   always_ff @(posedge clk) begin
     b_value <= b_next;
@@ -394,7 +407,7 @@ module dru_labeler #(
       c_entry <= b_entry;
       c_value <= b_next;
     end else begin
-      c_value <= patch(c_value, merge_valid, decided.merged, decided.label);
+      c_value <= patch(c_value, patch_valid, patch_from, patch_to);
     end
   end
 
@@ -410,9 +423,11 @@ module dru_labeler #(
   assign check_marked = marked[check_value];
 
   // Follow a marked value through the table: read it, take the lane, check
-  // the result, three cycles a step
+  // the result, three cycles a step. Then write the label found into the
+  // stored label's entry, so that later lookups of that label need no
+  // follow, and give it to the values behind R that were read before.
   assign follow_read = r_valid && r_marked;
-  assign r_resolved = !r_marked && !r_reading && !r_checking;
+  assign r_resolved = !r_marked && !r_reading && !r_checking && !r_compress;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -420,8 +435,10 @@ module dru_labeler #(
       r_marked <= 1'b0;
       r_reading <= 1'b0;
       r_checking <= 1'b0;
+      r_compress <= 1'b0;
     end else if (look_run) begin
       r_valid <= c_valid;
+      r_compress <= 1'b0;
       r_marked <= c_valid && c_entry.lvalid && check_marked;
       r_reading <= 1'b0;
       r_checking <= 1'b0;
@@ -429,18 +446,19 @@ module dru_labeler #(
       r_marked <= r_checking && r_entry.lvalid && check_marked;
       r_reading <= r_marked;
       r_checking <= r_reading;
+      r_compress <= r_checking && !check_marked;
     end
   end
 
   always_ff @(posedge clk) begin
     if (look_run) begin
       r_entry <= c_entry;
-      r_value <= patch(c_value, merge_valid, decided.merged, decided.label);
+      r_origin <= c_value;
+      r_value <= patch(c_value, patch_valid, patch_from, patch_to);
     end else if (r_reading) begin
-      r_value <= patch(lane(table_rdata[r_value[9]], r_value[1:0]), merge_valid, decided.merged,
-                       decided.label);
+      r_value <= patch(lane(table_rdata[r_value[9]], r_value[1:0]), patch_valid, patch_from, patch_to);
     end else begin
-      r_value <= patch(r_value, merge_valid, decided.merged, decided.label);
+      r_value <= patch(r_value, patch_valid, patch_from, patch_to);
     end
   end
 
@@ -464,7 +482,7 @@ module dru_labeler #(
       next_col <= r_entry.first ? 12'd0 : next_col + 12'd1;
       d1_lvalid <= r_entry.lvalid;
       d1_key <= r_entry.key;
-      d1_value <= patch(r_value, merge_valid, decided.merged, decided.label);
+      d1_value <= patch(r_value, patch_valid, patch_from, patch_to);
     end
     if (step_pixel) begin
       pixel_1.row <= row_number;
@@ -476,7 +494,7 @@ module dru_labeler #(
       pixel_1.flags <= pixel_head.flags;
       pixel_1.below <= pixel_head.below;
     end
-    d2_value <= patch(d1_value, merge_valid, decided.merged, decided.label);
+    d2_value <= patch(d1_value, patch_valid, patch_from, patch_to);
   end
 
   // Find the connected neighbors
@@ -517,11 +535,11 @@ module dru_labeler #(
   // Shift the looked-up values into the window
   always_ff @(posedge clk) begin
     if (d2_valid) begin
-      window_left_value <= patch(window_value, merge_valid, decided.merged, decided.label);
-      window_value <= patch(d2_value, merge_valid, decided.merged, decided.label);
+      window_left_value <= patch(window_value, patch_valid, patch_from, patch_to);
+      window_value <= patch(d2_value, patch_valid, patch_from, patch_to);
     end else begin
-      window_left_value <= patch(window_left_value, merge_valid, decided.merged, decided.label);
-      window_value <= patch(window_value, merge_valid, decided.merged, decided.label);
+      window_left_value <= patch(window_left_value, patch_valid, patch_from, patch_to);
+      window_value <= patch(window_value, patch_valid, patch_from, patch_to);
     end
   end
 
@@ -598,9 +616,9 @@ module dru_labeler #(
   assign read_port_valid = pop_valid || look_read || follow_read;
   assign read_port_label = pop_valid ? pop_kept : (follow_read ? r_value : a_entry.stored);
   assign resolved_target = lane(table_rdata[resolve_lane[2]], resolve_lane[1:0]);
-  assign write_port_valid = resolve_valid || write_valid;
-  assign write_port_label = resolve_valid ? resolve_merged : write_address;
-  assign write_port_data = resolve_valid ? resolved_target : write_label;
+  assign write_port_valid = resolve_valid || write_valid || r_compress;
+  assign write_port_label = resolve_valid ? resolve_merged : (r_compress ? r_entry.stored : write_address);
+  assign write_port_data = resolve_valid ? resolved_target : (r_compress ? r_value : write_label);
 
   assign table_raddr = read_port_label[8:2];
   assign table_waddr = write_port_label[8:2];
@@ -954,6 +972,8 @@ module dru_labeler #(
       r9_lookup_after_resolution: assert (!ab_valid || (state == ROW));
 
       lookup_port_free: assert (!(pop_valid && (look_read || follow_read)));
+
+      compress_port_free: assert (!(r_compress && (write_valid || resolve_valid)));
 
       region_queue_room: assert (!region_overflow);
 
