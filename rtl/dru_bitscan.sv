@@ -59,6 +59,16 @@ module dru_bitscan #(
   logic [31:0] found_bits;
   logic        room;
 
+  // A group holds at most one bit when no set bit has a lower one below it
+  function automatic logic at_most_one(input logic [31:0] bits);
+    logic [31:0] prefix;
+    prefix = bits;
+    for (int step = 1; step < 32; step = step * 2) begin
+      prefix = prefix | (prefix << step);
+    end
+    return (bits & (prefix << 1)) == '0;
+  endfunction
+
   // Count the set bits of a group, saturating at 3
   function automatic logic [1:0] count_sat(input logic [31:0] bits);
     logic [1:0] count [64];
@@ -130,7 +140,7 @@ module dru_bitscan #(
   // current group are kept in registers, so that its end is known early in
   // the cycle.
   assign next_empty = (next_bits == '0);
-  assign next_single = (count_sat(next_bits) <= 2'd1);
+  assign next_single = at_most_one(next_bits);
 
   assign room = (fifo_count < 2'd2) || take;
   assign emit = (phase == RUN) && !cur_empty && room;
