@@ -57,10 +57,11 @@ module dru_labeler #(
 );
 
   // Queues in front of the core. The datapath ahead never stalls, so after
-  // the count reaches QUEUE_HOLD_AT the entries issued before lab_hold stops
-  // the input unit still arrive: P_AB + 3 above entries and P_MED + 3 pixels.
-  localparam int QUEUE_DEPTH = 32;
-  localparam int QUEUE_HOLD_AT = 16;
+  // a count reaches QUEUE_HOLD_AT the slots that the input unit issues until
+  // it sees lab_hold still arrive: P_MED + 3 = 13 pixels and P_AB + 3 = 9
+  // above entries. The pixel queue can therefore fill exactly.
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_HOLD_AT = 3;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
 
   typedef struct packed {
@@ -150,8 +151,10 @@ module dru_labeler #(
   logic        b_valid;
   above_t      b_entry;
   logic        b_fresh;
+  logic [7:0]  b_lane;
+  logic [9:0]  b_read;
+  logic [9:0]  b_current;
   logic [9:0]  b_value;
-  logic [9:0]  b_next;
   logic        c_valid;
   above_t      c_entry;
   logic [9:0]  c_value;
@@ -307,7 +310,8 @@ module dru_labeler #(
   // Patch the kept values with the merge, or with the label that a follow
   // found for a value merged away, in the cycle that writes it back. The two
   // never come together, because a follow ends only after the decisions
-  // ahead of it have left.
+  // ahead of it have left. The write-back comes only in a cycle in which
+  // the stages hold, so the paths that move a value need only the merge.
   assign patch_valid = merge_valid || r_compress;
   assign patch_from = r_compress ? r_origin : decided.merged;
   assign patch_to = r_compress ? r_value : decided.label;
@@ -395,17 +399,30 @@ module dru_labeler #(
     end
   end
 
-  // Take the lane in the cycle after the read and keep it while B waits
-  assign b_next = patch(b_fresh ? lane(table_rdata[b_entry.stored[9]], b_entry.stored[1:0]) : b_value,
-                        patch_valid, patch_from, patch_to);
+  // Select the lane of the read with a one-hot register loaded with the
+  // read, take it in the cycle after, and keep it while B waits
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      b_lane[i] <= look_read && ({a_entry.stored[9], a_entry.stored[1:0]} == 3'(i));
+    end
+  end
+
+  always_comb begin
+    b_read = '0;
+    for (int i = 0; i < 8; i++) begin
+      b_read = b_read | ({10{b_lane[i]}} & lane(table_rdata[i / 4], 2'(i % 4)));
+    end
+  end
+
+  assign b_current = b_fresh ? b_read : b_value;
 
   always_ff @(posedge clk) begin
-    b_value <= b_next;
+    b_value <= patch(b_current, patch_valid, patch_from, patch_to);
     if (look_run) begin
       a_entry <= above_head;
       b_entry <= a_entry;
       c_entry <= b_entry;
-      c_value <= b_next;
+      c_value <= patch(b_current, merge_valid, decided.merged, decided.label);
     end else begin
       c_value <= patch(c_value, patch_valid, patch_from, patch_to);
     end
@@ -454,9 +471,10 @@ module dru_labeler #(
     if (look_run) begin
       r_entry <= c_entry;
       r_origin <= c_value;
-      r_value <= patch(c_value, patch_valid, patch_from, patch_to);
+      r_value <= patch(c_value, merge_valid, decided.merged, decided.label);
     end else if (r_reading) begin
-      r_value <= patch(lane(table_rdata[r_value[9]], r_value[1:0]), patch_valid, patch_from, patch_to);
+      r_value <= patch(lane(table_rdata[r_value[9]], r_value[1:0]), merge_valid, decided.merged,
+                       decided.label);
     end else begin
       r_value <= patch(r_value, patch_valid, patch_from, patch_to);
     end
@@ -482,7 +500,7 @@ module dru_labeler #(
       next_col <= r_entry.first ? 12'd0 : next_col + 12'd1;
       d1_lvalid <= r_entry.lvalid;
       d1_key <= r_entry.key;
-      d1_value <= patch(r_value, patch_valid, patch_from, patch_to);
+      d1_value <= patch(r_value, merge_valid, decided.merged, decided.label);
     end
     if (step_pixel) begin
       pixel_1.row <= row_number;
@@ -494,7 +512,7 @@ module dru_labeler #(
       pixel_1.flags <= pixel_head.flags;
       pixel_1.below <= pixel_head.below;
     end
-    d2_value <= patch(d1_value, patch_valid, patch_from, patch_to);
+    d2_value <= patch(d1_value, merge_valid, decided.merged, decided.label);
   end
 
   // Find the connected neighbors
@@ -535,11 +553,11 @@ module dru_labeler #(
   // Shift the looked-up values into the window
   always_ff @(posedge clk) begin
     if (d2_valid) begin
-      window_left_value <= patch(window_value, patch_valid, patch_from, patch_to);
-      window_value <= patch(d2_value, patch_valid, patch_from, patch_to);
+      window_left_value <= patch(window_value, merge_valid, decided.merged, decided.label);
+      window_value <= patch(d2_value, merge_valid, decided.merged, decided.label);
     end else begin
-      window_left_value <= patch(window_left_value, patch_valid, patch_from, patch_to);
-      window_value <= patch(window_value, patch_valid, patch_from, patch_to);
+      window_left_value <= patch(window_left_value, merge_valid, decided.merged, decided.label);
+      window_value <= patch(window_value, merge_valid, decided.merged, decided.label);
     end
   end
 
@@ -850,8 +868,17 @@ module dru_labeler #(
   assign lab_hold = queue_hold;
 
   // Sequence the row end
-  assign pool_start = (state == START) && !finishing_last_row;
-  assign closing_start = (state == START);
+  // Decode the starts of the scans a cycle ahead from the states that lead
+  // to START, because each start reaches every register of its scanner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_start <= 1'b1;
+      closing_start <= 1'b1;
+    end else begin
+      pool_start <= ((state == TURN) && !finishing_last_row) || (state == CLEAR);
+      closing_start <= (state == TURN) || (state == CLEAR);
+    end
+  end
 
   // Hold the ended row for its closing scan, which runs into the next row
   always_ff @(posedge clk) begin
@@ -978,6 +1005,9 @@ module dru_labeler #(
       region_queue_room: assert (!region_overflow);
 
       pool_ahead: assert (!(state == ROW) || pool_valid || pool_done);
+
+      scan_start_decode: assert ((pool_start == ((state == START) && !finishing_last_row)) &&
+                                 (closing_start == (state == START)));
 
       patch_is_left: assert (!(pixel_2.valid && write_valid) || (write_label == last_label));
     end
