@@ -158,9 +158,11 @@ module dru_labeler #(
   logic        c_valid;
   above_t      c_entry;
   logic [9:0]  c_value;
+  logic [9:0]  c_next;
   logic        r_valid;
   above_t      r_entry;
   logic [9:0]  r_value;
+  logic [9:0]  r_next;
   logic        r_marked;
   logic        r_reading;
   logic        r_checking;
@@ -415,28 +417,33 @@ module dru_labeler #(
   end
 
   assign b_current = b_fresh ? b_read : b_value;
+  assign c_next = look_run ? patch(b_current, merge_valid, decided.merged, decided.label)
+                           : patch(c_value, patch_valid, patch_from, patch_to);
 
   always_ff @(posedge clk) begin
     b_value <= patch(b_current, patch_valid, patch_from, patch_to);
+    c_value <= c_next;
     if (look_run) begin
       a_entry <= above_head;
       b_entry <= a_entry;
       c_entry <= b_entry;
-      c_value <= patch(b_current, merge_valid, decided.merged, decided.label);
-    end else begin
-      c_value <= patch(c_value, patch_valid, patch_from, patch_to);
     end
   end
 
   // Check C's value, or R's after a follow, against the labels merged away
   // on this row. One check a cycle is enough, because R checks only while
-  // the stages behind it wait.
+  // the stages behind it wait. The checked value is a register of its own,
+  // loaded like C or R, so that the select of the wide multiplexer starts
+  // at flip-flops.
   always_comb begin
     marked = '0;
     marked[LIVE_REGIONS-1:0] = waiting & ~(parity ^ {LIVE_REGIONS{look_parity}});
   end
 
-  assign check_value = r_checking ? r_value : c_value;
+  always_ff @(posedge clk) begin
+    check_value <= r_reading ? r_next : c_next;
+  end
+
   assign check_marked = marked[check_value];
 
   // Follow a marked value through the table: read it, take the lane, check
@@ -467,16 +474,22 @@ module dru_labeler #(
     end
   end
 
+  always_comb begin
+    if (look_run) begin
+      r_next = patch(c_value, merge_valid, decided.merged, decided.label);
+    end else if (r_reading) begin
+      r_next = patch(lane(table_rdata[r_value[9]], r_value[1:0]), merge_valid, decided.merged,
+                     decided.label);
+    end else begin
+      r_next = patch(r_value, patch_valid, patch_from, patch_to);
+    end
+  end
+
   always_ff @(posedge clk) begin
+    r_value <= r_next;
     if (look_run) begin
       r_entry <= c_entry;
       r_origin <= c_value;
-      r_value <= patch(c_value, merge_valid, decided.merged, decided.label);
-    end else if (r_reading) begin
-      r_value <= patch(lane(table_rdata[r_value[9]], r_value[1:0]), merge_valid, decided.merged,
-                       decided.label);
-    end else begin
-      r_value <= patch(r_value, patch_valid, patch_from, patch_to);
     end
   end
 
@@ -865,6 +878,10 @@ module dru_labeler #(
     .desc_sum      (desc_sum)
   );
 
+  // The region table's hold stops the step into the decision pipeline
+  // instead of issue. The queue then sees at most four more operations, from
+  // the steps taken before the hold register rose, so HOLD_SLACK must be at
+  // least 4.
   assign lab_hold = queue_hold;
 
   // Sequence the row end
@@ -983,6 +1000,10 @@ module dru_labeler #(
                                  !((conn_2[1] && marked[window_left_value]) ||
                                    (conn_2[2] && marked[window_value]) ||
                                    (conn_2[3] && marked[d2_value])));
+
+      // the checked value is the one that R or C takes the flag for
+      check_follows_stage: assert (!((c_valid && c_entry.lvalid) || r_checking) ||
+                                   (check_value == (r_checking ? r_value : c_value)));
 
       r12_row_parity: assert (!pixel_1.valid || (look_parity == pixel_1.row[0]));
 
