@@ -367,10 +367,10 @@ module dru_output (
     end
   end
 
-  // Merges are at least two pixels apart, so the pixels in flight can make
-  // at most half their number of records, rounded up.
+  // Every pixel in flight can make a record, because neighboring pixels can
+  // both merge (a checkerboard of two bins merges at every pixel).
   assign record_demand = 8'(rec_stored) + 8'(head_valid) + 8'(rin_valid)
-                       + 8'((pix_pending + 1'b1) >> 1) + 8'(RECORD_GUARD);
+                       + 8'(pix_pending) + 8'(RECORD_GUARD);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
