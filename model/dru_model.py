@@ -421,9 +421,8 @@ class Labeler:
             merges = []
             merged_row = set()
             follows = 0
-            follows_reused = 0
+            followed = 0
             deepest = 0
-            last_stored = None
             labels = [0] * width
             labeled = [0] * width
             bins = [0] * width
@@ -445,14 +444,14 @@ class Labeler:
                 column = x + 1
                 if r > 0 and column < width and previous_labeled[column]:
                     stored = previous_labels[column]
-                    depth = lookup(stored)[1]
+                    value, depth = lookup(stored)
                     follows += depth
                     deepest = max(deepest, depth)
-                    # a lookup that took the value of the last looked-up column when the
-                    # stored labels are equal would follow only at a change of stored label
-                    if stored != last_stored:
-                        follows_reused += depth
-                    last_stored = stored
+                    # write the label found back into the stored label's entry, as the
+                    # hardware does after a follow, so later columns of s need no step
+                    if depth:
+                        self.table[stored] = value
+                        followed += 1
 
                 key = keys[x]
                 if not key >> 12 & 1:
@@ -559,7 +558,7 @@ class Labeler:
             rows_out.append((labels, labeled, overflow, descriptors, len(merges)))
             row_stats.append({"merges": len(merges), "closings": len(closed),
                               "new_labels": next_new, "live": len(live),
-                              "follows": follows, "follows_reused": follows_reused,
+                              "follows": follows, "followed": followed,
                               "deepest": deepest})
             if on_row is not None:
                 on_row(r, merges, descriptors)
@@ -792,74 +791,76 @@ def region_stats(pixels, filtered):
     return [count, min(columns), max(columns), min(rows), max(rows), total]
 
 
-def consumer_groups(frame):
-    """Maps every labeled pixel to a descriptor from the output streams alone."""
-    header = frame.header
-    height = header.height
-    width = header.width
-    records_by_row = {}
-    descriptors_by_row = {}
-    for _, word in frame.desc_beats:
+def label_events(desc_beats):
+    """Gathers the merge records and descriptors of a frame by label, in row order.
+
+    A label's events are the records that merge it away and its descriptors.
+    Each allocation of a label ends with exactly one of them, and a new
+    allocation starts at least two rows after the old one ended, so sorting
+    by row alone gives the same list whatever order the beats arrived in.
+    """
+    events = {}
+    index = 0
+    for _, word in desc_beats:
         kind = word >> 126
         if kind == 1:
             beat = decode_record(word)
             for merged, kept in beat["records"]:
-                records_by_row.setdefault(beat["row"], []).append((merged, kept))
+                events.setdefault(merged, []).append((beat["row"], index, None, kept))
+                index += 1
         elif kind == 0:
             descriptor = decode_descriptor(word)
-            closing_row = min(descriptor["y_max"] + 1, height - 1)
-            descriptors_by_row.setdefault(closing_row, []).append(descriptor)
+            events.setdefault(descriptor["label"], []).append(
+                (descriptor["y_max"], index, descriptor, None))
+            index += 1
+    for label in events:
+        events[label].sort(key=lambda event: event[0])
+    return events
 
-    parent = []
-    pixels = []
 
-    def find(index):
-        while parent[index] != index:
-            parent[index] = parent[parent[index]]
-            index = parent[index]
-        return index
+def region_event(events, label, row):
+    """Follows a label seen on a row to the descriptor of its region.
 
-    def new_instance():
-        parent.append(len(parent))
-        pixels.append([])
-        return len(parent) - 1
+    The label belongs to the allocation that the first event of the label
+    with a row of ``row`` or later ends. A record leads on to its kept label
+    at the record's row, which names the allocation of the kept label that
+    was live then. Returns the descriptor's event, or None.
+    """
+    def first(label, row):
+        for event in events.get(label, []):
+            if event[0] >= row:
+                return event
+        return None
 
-    current = {}
-    group_descriptor = {}
-    described = []
-    for r in range(height):
-        for x in range(width):
-            word = frame.pixel_beats[r * width + x][2]
-            if word >> 12 & 1 and not word >> 15 & 1:
-                label = word >> 16 & 0x3FF
-                if label not in current:
-                    current[label] = new_instance()
-                pixels[current[label]].append((r, x))
-        ended = []
-        for merged, kept in records_by_row.get(r, []):
-            for label in (merged, kept):
-                if label not in current:
-                    current[label] = new_instance()
-            merged_root = find(current[merged])
-            kept_root = find(current[kept])
-            if merged_root != kept_root:
-                parent[merged_root] = kept_root
-            ended.append(merged)
-        for descriptor in descriptors_by_row.get(r, []):
-            label = descriptor["label"]
-            if label not in current:
-                current[label] = new_instance()
-            described.append((descriptor, current[label]))
-            current.pop(label)
-        for label in ended:
-            current.pop(label, None)
+    event = first(label, row)
+    steps = 0
+    while event is not None and event[2] is None and steps < 4096:
+        event = first(event[3], event[0])
+        steps += 1
+    if event is None or event[2] is None:
+        return None
+    return event
 
-    for descriptor, instance in described:
-        group_descriptor.setdefault(find(instance), []).append(descriptor)
+
+def consumer_groups(frame):
+    """Maps every labeled pixel to a descriptor from the output streams alone.
+
+    Groups are keyed by the descriptor's place in the stream. A pixel that
+    reaches no descriptor is left out of every group.
+    """
+    events = label_events(frame.desc_beats)
+    width = frame.header.width
     groups = {}
-    for index in range(len(parent)):
-        if pixels[index]:
-            groups.setdefault(find(index), []).extend(pixels[index])
+    group_descriptor = {}
+    for index, (_, _, word) in enumerate(frame.pixel_beats):
+        if not (word >> 12 & 1) or word >> 15 & 1:
+            continue
+        row, column = divmod(index, width)
+        event = region_event(events, word >> 16 & 0x3FF, row)
+        if event is None:
+            continue
+        groups.setdefault(event[1], []).append((row, column))
+        group_descriptor[event[1]] = [event[2]]
     return groups, group_descriptor
 
 
@@ -878,8 +879,10 @@ def probe_frame(frame, out=None, limit=None):
         truth = region_stats(pixels, frame.filtered)
         owners = sorted({pixel_group.get(p, -1) for p in pixels})
         text = None
-        if len(owners) != 1 or owners[0] < 0:
-            text = "split over %d label groups" % len(owners)
+        if owners[0] < 0:
+            text = "%d pixels reach no descriptor" % sum(p not in pixel_group for p in pixels)
+        elif len(owners) != 1:
+            text = "split over %d descriptors" % len(owners)
         else:
             group = owners[0]
             descriptors = group_descriptor.get(group, [])
@@ -896,6 +899,17 @@ def probe_frame(frame, out=None, limit=None):
         if text is not None:
             differences.append((index, truth, text))
 
+    # every descriptor must be the region of some pixel, so a repeated one shows
+    reached = set(groups)
+    for events in label_events(frame.desc_beats).values():
+        for row, index, descriptor, _ in events:
+            if descriptor is not None and index not in reached:
+                differences.append((-1, [descriptor["count"], descriptor["x_min"],
+                                         descriptor["x_max"], descriptor["y_min"], row,
+                                         descriptor["sum"]],
+                                    "descriptor of label %d reached by no pixel"
+                                    % descriptor["label"]))
+
     if out is not None:
         shown = differences if limit is None else differences[:limit]
         for index, truth, text in shown:
@@ -910,46 +924,18 @@ def probe_frame(frame, out=None, limit=None):
 def uncovered_pixels(frame):
     """Counts the labeled pixels that the testbench's consumer cannot place.
 
-    The consumer maps a pixel of label l on row y to the first record or
-    descriptor of l whose row (y_max for a descriptor) is y or later, follows
-    records to the kept label at the record's row, and checks that the pixel
-    lies in the box of the descriptor that it reaches.
+    The consumer follows each pixel's label to a descriptor as region_event
+    does, and checks that the pixel lies in that descriptor's box.
     """
-    events = {}
-    index = 0
-    for _, word in frame.desc_beats:
-        kind = word >> 126
-        if kind == 1:
-            beat = decode_record(word)
-            for merged, kept in beat["records"]:
-                events.setdefault(merged, []).append((beat["row"], index, None, kept))
-                index += 1
-        elif kind == 0:
-            descriptor = decode_descriptor(word)
-            events.setdefault(descriptor["label"], []).append(
-                (descriptor["y_max"], index, descriptor, None))
-            index += 1
-    for label in events:
-        events[label].sort(key=lambda event: (event[0], event[1]))
-
-    def find(label, row):
-        for event in events.get(label, []):
-            if event[0] >= row:
-                return event
-        return None
-
+    events = label_events(frame.desc_beats)
     width = frame.header.width
     missed = 0
     for index, (_, _, word) in enumerate(frame.pixel_beats):
         if not (word >> 12 & 1) or word >> 15 & 1:
             continue
         row, column = divmod(index, width)
-        event = find(word >> 16 & 0x3FF, row)
-        steps = 0
-        while event is not None and event[2] is None and steps < 4096:
-            event = find(event[3], event[0])
-            steps += 1
-        if event is None or event[2] is None:
+        event = region_event(events, word >> 16 & 0x3FF, row)
+        if event is None:
             missed += 1
             continue
         box = event[2]

@@ -570,11 +570,92 @@ def stale_alias_frames(case, first_frame):
     case.checks.append(check)
 
 
+# A reused label's merge record ahead of the old allocation's descriptor
+
+REUSE_ORDER_ROWS = [
+    "b.b.b.b.b.b.b.b.b.b.b.........b.",
+    "..............................b.",
+    "..............................b.",
+    "b.b.b.b.b.b.b.b.b.b...bbbbbbbb..",
+    "................................",
+]
+
+
+def reuse_order_frame(case, frame):
+    """Labels 0 to 10 close after row 1 and 11 runs down column 30 to row 2.
+
+    Row 3 takes 0 to 9 again for one-pixel regions and 10 for the run that ends under 11,
+    so it merges 11 into 10. With the descriptor sink held, the eleven old descriptors
+    fill the FIFO and the builder, the scan still ends, and the record of row 3 can leave
+    ahead of the old descriptor of 10.
+    """
+    header = directed_header(frame, 32, len(REUSE_ORDER_ROWS), bin_width=2)
+    image = art_image(32, len(REUSE_ORDER_ROWS), [(0, 0, REUSE_ORDER_ROWS)], {"b": HIGH})
+    case.image_frame(header, image, "label 10 closes after row 1 and is taken again on row 3, "
+                     "where it keeps 11")
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        closed = [label for label, _ in found.labels["rows"][1][3]]
+        require(closed == list(range(11)), "reuse_order: row 1 closes %s" % closed)
+        records = found.labels["records"]
+        require(records == [(11, 10, 3)], "reuse_order: records %s" % records)
+
+        # move the record beat ahead of every descriptor, as a held sink can
+        beats = found.desc_beats
+        moved = ([beat for beat in beats if beat[1] >> 126 == 1]
+                 + [beat for beat in beats if beat[1] >> 126 != 1])
+        reordered = model.FrameResult(found.header, found.raw, found.filtered, found.labels,
+                                      found.errors, found.error_log, found.pixel_beats, moved)
+        for name, frame_result in (("stream order", found), ("record first", reordered)):
+            _, differences = model.probe_frame(frame_result)
+            require(not differences, "reuse_order: %s differs from flood fill" % name)
+            require(model.uncovered_pixels(frame_result) == 0,
+                    "reuse_order: %s leaves pixels unplaced" % name)
+
+    case.checks.append(check)
+
+
+WRITEBACK_PHASE_ROWS = [
+    "b..bbbbbbbbbbbbb................",
+    "b..bb.....bbbbbb................",
+    "b.bb..bbbb......................",
+    "bb.....bbb......................",
+    "................................",
+]
+
+
+def writeback_phase_frame(case, frame):
+    """Row 2 merges its new label 2 into 1 at column 9, and row 3 merges 1 into 0 at
+    column 1, so the lookup of the stored 2 at column 8 follows one step.
+
+    The pause moves the write-backs of the rest of row 3 by one cycle, so from pixel 4 on
+    each arrives in the phase that reads its bank, while input row 4 is read.
+    """
+    header = directed_header(frame, 32, len(WRITEBACK_PHASE_ROWS), bin_width=2)
+    image = art_image(32, len(WRITEBACK_PHASE_ROWS), [(0, 0, WRITEBACK_PHASE_ROWS)],
+                      {"b": HIGH})
+    case.image_frame(header, image, "a follow early in row 3, whose later write-backs change "
+                     "phase")
+    index = len(case.notes) - 1
+
+    def check(result):
+        stats = result.frames[index].labels["row_stats"][3]
+        require(stats["follows"] == 1 and stats["followed"] == 1,
+                "writeback_phase: row 3 follows %d in %d lookups"
+                % (stats["follows"], stats["followed"]))
+
+    case.checks.append(check)
+
+
 def follow_stretch_frame(case, frame, width):
     """Row 1 merges its long run 2 into 1 at the right end, row 2 merges 1 into 0 at
-    column 1, so every later column of row 2 looks up 2 and follows one step.
+    column 1, so every later column of row 2 looks up 2, which points at 1.
 
-    Two empty rows follow, so that the line slot of output row 2 is measured.
+    The first of them follows one step and writes 0 back into the entry of 2, so the
+    rest of the row reads 0 directly. Two empty rows follow, so that the line slot of
+    output row 2 is measured.
     """
     rows = ["b" + "." * (width - 3) + "bb", "b." + "b" * (width - 2), "bb." + "b" * (width - 3),
             "", ""]
@@ -586,9 +667,9 @@ def follow_stretch_frame(case, frame, width):
 
     def check(result):
         stats = result.frames[index].labels["row_stats"][2]
-        require(stats["follows"] == width - 6 and stats["deepest"] == 1,
-                "follow_stretch: row 2 follows %d, deepest %d"
-                % (stats["follows"], stats["deepest"]))
+        require(stats["follows"] == 1 and stats["followed"] == 1 and stats["deepest"] == 1,
+                "follow_stretch: row 2 follows %d in %d lookups, deepest %d"
+                % (stats["follows"], stats["followed"], stats["deepest"]))
 
     case.checks.append(check)
 
@@ -666,6 +747,100 @@ def bank_cycle_frame(case, frame, width, live_regions):
         labels = [label_at(found, last_line, x) for x in range(live_regions)]
         expected = [banks * (x % stretch) + x // stretch for x in range(live_regions)]
         require(labels == expected, "bank_cycle: row %d takes %s" % (last_line, labels[:8]))
+
+    case.checks.append(check)
+
+
+# One-pixel runs that cycle through five labels of one bank
+
+LATTICE_COLORS = 5
+LATTICE_DUMMY = 7
+
+
+def lattice_color(r, x, offset):
+    """Color of a lattice of crossing diagonals, five colors in turn.
+
+    Pixels with x + r odd lie on up-right diagonals and take their color from x + r,
+    the others lie on down-right diagonals and take it from x - r. Two diagonals of one
+    color meet every five rows, where a pixel of each stands side by side, so every
+    color is one region a few rows below the lattice's top. On the row where
+    offset = (r + 2) mod 5 the colors run 0, 3, 1, 4, 2 and repeat every five pixels.
+    """
+    if (x + r) & 1:
+        return ((x + r - 1) // 2) % LATTICE_COLORS
+    return ((x - r) // 2 + offset) % LATTICE_COLORS
+
+
+def bank_lattice_frame(case, frame, width, live_regions):
+    """A lattice of five colors in five bins whose last row is one-pixel runs that cycle
+    through labels 0, 4, 8, 12 and 16, every label five pixels after its last use.
+
+    Rows 0 to 4 each start one diagonal of a new color at the left, and rows 0 to 3
+    three vertical lines of a sixth bin at the right, in that order, so that the colors
+    take labels 0, 4, 8, 12 and 16 and the lines hold 1 to 3, 5 to 7, 9 to 11 and 13 to
+    15 for the whole frame. A label below 17 is then never free, so no later piece of a
+    color can take a smaller label than its seed. The lattice grows to the right by
+    950 columns every five rows (at LIVE_REGIONS = 1,024), on the row where its colors
+    meet four rows later, which keeps the live labels near 500. Three rows after the last
+    meeting every color is one region, and that row is the cycling row. Two empty rows
+    follow.
+    """
+    right_edge = width - 30
+    step = 950 * live_regions // 1024
+    advances = -(-(right_edge - 40) // step)
+    last = 5 * advances + 7
+    height = last + 3
+    offset = (last + 2) % LATTICE_COLORS
+    image = [[None] * width for _ in range(height)]
+
+    edge = 40
+    for r in range(5, last + 1):
+        if (last - r) % 5 == 2:
+            edge += step
+        for x in range(min(right_edge, edge) + 1):
+            image[r][x] = 1 + lattice_color(r, x, offset)
+
+    # one diagonal a row, each of a new color, down to the lattice at row 5
+    used = set()
+    for k in range(5):
+        for x in range(10, 40):
+            color = lattice_color(k, x, offset)
+            step_x = -1 if (x + k) & 1 else 1
+            path = [(rr, x + step_x * (rr - k)) for rr in range(k, 5)]
+            if color in used or min(path[0][1], path[-1][1] + step_x) < 6:
+                continue
+            if any(image[rr][xx] is not None for rr, xx in path):
+                continue
+            for rr, xx in path:
+                image[rr][xx] = 1 + color
+            used.add(color)
+            break
+    require(len(used) == LATTICE_COLORS, "bank_lattice: seeds %s" % sorted(used))
+
+    column = width - 2
+    for k in range(4):
+        for _ in range(3):
+            for r in range(k, last + 1):
+                image[r][column] = LATTICE_DUMMY
+            column -= 2
+
+    header = directed_header(frame, width, height, bin_width=0)
+    case.image_frame(header, image, "lattice of five colors whose row %d cycles through labels "
+                     "0, 4, 8, 12 and 16" % last)
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        require(found.labels["overflow"] == 0, "bank_lattice: %d pixels overflow"
+                % found.labels["overflow"])
+        labels = [label_at(found, last, x) for x in range(16, right_edge - 16)]
+        cycle = labels[:5]
+        require(sorted(cycle) == [0, 4, 8, 12, 16], "bank_lattice: row %d starts %s"
+                % (last, cycle))
+        require(all(label == cycle[i % 5] for i, label in enumerate(labels)),
+                "bank_lattice: row %d does not repeat %s" % (last, cycle))
+        require(found.labels["row_stats"][last]["merges"] == 0, "bank_lattice: merges on row %d"
+                % last)
 
     case.checks.append(check)
 
@@ -885,6 +1060,18 @@ def stale_alias_case():
     return case
 
 
+def reuse_order_case():
+    case = Case("reuse_order")
+    reuse_order_frame(case, 0x1601)
+    return case
+
+
+def writeback_phase_case():
+    case = Case("writeback_phase")
+    writeback_phase_frame(case, 0x1801)
+    return case
+
+
 def follow_stretch_case():
     case = Case("follow_stretch", line_slot=True)
     follow_stretch_frame(case, 0x1301, 3840)
@@ -900,6 +1087,12 @@ def merge_stretch_case(live_regions):
 def bank_cycle_case(live_regions):
     case = Case("bank_cycle", line_slot=True)
     bank_cycle_frame(case, 0x1501, 3840, live_regions)
+    return case
+
+
+def bank_lattice_case(live_regions):
+    case = Case("bank_lattice", line_slot=True)
+    bank_lattice_frame(case, 0x1701, 3840, live_regions)
     return case
 
 
@@ -1121,6 +1314,9 @@ def main():
         follow_stretch_case,
         lambda: merge_stretch_case(args.live_regions),
         lambda: bank_cycle_case(args.live_regions),
+        reuse_order_case,
+        lambda: bank_lattice_case(args.live_regions),
+        writeback_phase_case,
     ]
     for build in builders:
         case = build()

@@ -49,7 +49,7 @@ def main():
         differing_total = 0
         overflow_total = 0
         row_follows = []
-        row_reused = []
+        row_followed = []
         row_merges = []
         deepest = 0
         for seed in seeds:
@@ -61,7 +61,7 @@ def main():
             stats = frame.labels["row_stats"][1:]
             follows = [row["follows"] for row in stats]
             row_follows.extend(follows)
-            row_reused.extend(row["follows_reused"] for row in stats)
+            row_followed.extend(row["followed"] for row in stats)
             row_merges.extend(row["merges"] for row in stats)
             deepest = max([deepest] + [row["deepest"] for row in stats])
             regions_total += len(regions)
@@ -79,9 +79,11 @@ def main():
                           sum(row_merges) / len(row_merges), max(row_merges)))
         print("%s follows a row (rows 1 to %d): mean %.2f, max %d, deepest chain %d"
               % (name, args.height - 1, mean, max(row_follows), deepest), flush=True)
-        print("%s follows a row with the last lookup taken again for an equal stored label: "
-              "mean %.2f, max %d" % (name, sum(row_reused) / len(row_reused), max(row_reused)),
-              flush=True)
+        print("%s lookups that followed a row, each ending in a table write: mean %.2f, max %d"
+              % (name, sum(row_followed) / len(row_followed), max(row_followed)), flush=True)
+        pauses = [steps + writes for steps, writes in zip(row_follows, row_followed)]
+        print("%s pause cycles a row, steps and table writes: mean %.2f, max %d"
+              % (name, sum(pauses) / len(pauses), max(pauses)), flush=True)
         if differing_total and not args.one_level:
             failed = True
 

@@ -456,8 +456,44 @@ def test_probe():
 
     # columns 3 to 6 of row 1 carry 2, which points at 1, merged into 0 at column 1 of row 2
     stats = result.frames[0].labels["row_stats"][2]
-    check("four follow steps of depth one on the review's row 2",
-          stats["follows"] == 4 and stats["deepest"] == 1, str(stats))
+    check("one follow step on the review's row 2, written back for the rest",
+          stats["follows"] == 1 and stats["followed"] == 1 and stats["deepest"] == 1,
+          str(stats))
+
+
+# Consumer rule for reused labels
+
+def test_consumer_rule():
+    case = gen_cases.reuse_order_case()
+    result = stream(case)
+    frame = result.frames[0]
+    beats = frame.desc_beats
+    records = [beat for beat in beats if beat[1] >> 126 == 1]
+    others = [beat for beat in beats if beat[1] >> 126 != 1]
+
+    def with_beats(desc_beats):
+        return model.FrameResult(frame.header, frame.raw, frame.filtered, frame.labels,
+                                 frame.errors, frame.error_log, frame.pixel_beats, desc_beats)
+
+    for name, desc_beats in (("stream order", beats), ("record ahead of the old descriptor",
+                                                        records + others)):
+        _, differences = model.probe_frame(with_beats(desc_beats))
+        check("consumer rule places reuse_order whole, %s" % name, not differences,
+              str(differences))
+
+    # the same record with row 0 names the old allocation of 10, which the rule must reject
+    word = records[0][1]
+    wrong = word & ~(0xFFF << 80)
+    _, differences = model.probe_frame(with_beats([(records[0][0], wrong)] + others))
+    check("consumer rule rejects a record on the wrong row", len(differences) > 0)
+    check("uncovered count sees the wrong row",
+          model.uncovered_pixels(with_beats([(records[0][0], wrong)] + others)) > 0)
+
+    # a descriptor sent twice is the region of no pixel the second time
+    descriptor = [beat for beat in others if beat[1] >> 126 == 0][0]
+    _, differences = model.probe_frame(with_beats(beats[:-1] + [descriptor, beats[-1]]))
+    check("probe reports a descriptor sent twice",
+          any("reached by no pixel" in text for _, _, text in differences), str(differences))
 
 
 # Committed cases
@@ -530,7 +566,7 @@ def test_cases():
 def main():
     for test in (test_fitter, test_lr_check, test_median, test_connectivity, test_resolution,
                  test_pool, test_one_level_lookup, test_parser, test_words, test_probe,
-                 test_cases):
+                 test_consumer_rule, test_cases):
         print("-- %s" % test.__name__, flush=True)
         test()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))
