@@ -6,7 +6,8 @@ for limits, errors and mode changes, and for the budgets. Each finding below is 
 worked through and shown to fail. The specification (doc/plan.rst) carries the fixes. Findings
 R12 to R14 were found while the specification was written and were reviewed the same way. Findings
 R15 to R20 come from a second reading of the plan against the requirements; each was then run as a
-directed test on the design as it stood.
+directed test on the design as it stood. Findings R21 to R28 come from a third reading, of the
+specification and the interface description after the fixes of R12 and R16.
 
 The test or run column names the testbench case (``+case=``) and run, or the flow run, that
 covers the finding. Where a finding is not yet covered, the column says so.
@@ -79,7 +80,7 @@ covers the finding. Where a finding is not yet covered, the column says so.
      - ``directed_merges`` and ``directed_pool``: most merges, most closings and one-pixel runs,
        each line slot asserted. ``bank_cycle``: 1,024 one-pixel runs through the labels of each
        bank in turn, line slot asserted. The content that the region table cannot hold to the
-       budget is named in the specification and stays a listed miss.
+       budget is named in the specification and stays a listed miss (``bank_lattice``, R26).
    * - R8
      - With an odd drain, the line slot was 5,142 cycles and a worst frame 822 cycles over.
      - minor
@@ -120,9 +121,9 @@ covers the finding. Where a finding is not yet covered, the column says so.
        (2 into 1, then 1 into 0) and reached through a stored label that points at 2, every
        label against the model. The one-level lookup fails it at row 2, column 3. Probe
        (``model/probe_fields.py``): no region differs from a flood fill on 20 frames each of
-       two and eight bins at 3,840 x 32, and a row of two bins takes up to 578 follow steps.
-       ``follow_stretch``: 3,834 follow steps in one row, line slot above 5,144 (listed miss).
-       Assertions ``r3_label_live`` and ``follow_unmarked``.
+       two and eight bins at 3,840 x 32, and a row of two bins takes 20.1 follow steps on
+       average and 69 at most, with the table write of R25. Assertions ``r3_label_live`` and
+       ``follow_unmarked``.
    * - R13
      - The median needs column ``x+1`` to filter column ``x``, so the last column of a row
        had no slot, or the datapath latency depended on stalls.
@@ -211,3 +212,99 @@ covers the finding. Where a finding is not yet covered, the column says so.
        in order, so a later record waits behind the trailer.
      - ``trailer_order`` with ``+desc_every=50``: 30 records of the next frame are made while
        the trailer waits, and every record lands in its own frame.
+   * - R21
+     - After an odd number of follow steps on a row, line-buffer write-backs arrive in the phase
+       that reads their bank. Median bypass, ``W`` = 32, rows ``b..bbbbbbbbbbbbb``,
+       ``b..bb.....bbbbbb``, ``b.bb..bbbb`` and ``bb.....bbb``: row 2 merges 2 into 1 at column 9,
+       row 3 merges 1 into 0 at column 1, and the lookup of column 8 follows one step. From pixel
+       4 on, each write-back of row 3 is loaded into its bank's port in the cycle that loads a
+       read request of input row 4. The flush line's drop marks came from a fixed delay line, so
+       after a follow they would run ahead and let the last flush write-backs through.
+     - serious
+     - Fixed: each write-back carries its column, and the line buffer holds it one cycle when it
+       arrives in the phase that reads its bank, decided for each write-back. The drop of the
+       flush line travels with the pixel through the lookup queue. The labeler's ports give the
+       write-back at no fixed latency after ``med_valid``.
+     - ``writeback_phase``: this image, every label and descriptor against the model. Assertion
+       ``bank_read_write_apart`` in ``dru_linebuf``. ``follow_stretch`` and ``stale_alias`` add
+       follows on longer rows.
+   * - R22
+     - The region queue's bound on operations in flight left out the lookup queue. Follow steps
+       lift the lookup queue to ``K - 1`` without raising its hold. Merging pixels whose merged
+       entry lies in the bank of the kept label's read then take three cycles an operation, the
+       region queue reaches 12, and the 16 slots still issued, the core's 3 pixels and the
+       queued columns push one a cycle while a third drain: about 33 entries at 13 queued
+       columns, so an operation is lost.
+     - serious
+     - Fixed: at ``32 - HOLD_SLACK`` = 26 operations the labeler's core pauses, as for a follow
+       step, and takes no column from the lookup queue, whose own hold then stops issue. At most
+       four operations of the core's stages arrive past the threshold.
+     - Assertion ``region_queue_room`` in every run. ``bank_lattice`` keeps the region queue at
+       its pause for most of a 3,840-pixel row.
+   * - R23
+     - The lookup queue's size N and hold threshold K were not given. With K of 13 or less the
+       core runs dry after every hold and idles ``14 - K`` cycles. A lookup queue of 15 or more
+       columns reserves 29 pixels and raises the record queue's ``hold_issue`` with both sinks
+       ready, which the cycle budget said never happens.
+     - minor
+     - The specification derives K of at least 14 and N of at least ``K + 16`` pixels, with four
+       more above entries, and says when the record queue's hold rises with ready sinks and why
+       it costs no cycle.
+     - ``follow_stretch``, ``writeback_phase`` and ``workload``: line slots asserted.
+       ``wide_checkerboard`` and ``merge_stretch``: no row span above ``W`` with ready sinks.
+   * - R24
+     - The closing scan could close a label allocated on the row it runs in. Label ``n``, merged on
+       row ``q`` and freed, keeps ``y_max`` of at most ``q`` in its entry. Row ``r+1`` allocates
+       ``n`` while the region queue holds 12, and the scan of row ``r`` reaches ``n`` before
+       ``n``'s first operation updates the entry. ``n`` closes, the old descriptor is sent again,
+       ``n`` is freed while row ``r+1`` carries it, and two rows later two regions share one label.
+     - serious
+     - Fixed: at the turnover the scanner takes a copy of the live bits, so the scan of row ``r``
+       reads only the labels that were live when it started.
+     - Assertion ``scan_closes_old_only``. ``directed_pool`` (1,024 closings on one row, then a
+       new label on every pixel) and ``pool_sink`` with the sink ready and held, every
+       descriptor against the model.
+   * - R25
+     - The listed miss ``follow_stretch`` can be avoided. A stored label ``s`` over columns 10 to
+       3,839 points at ``v``, and ``v`` is merged away at pixel 1, so every later column follows:
+       3,834 steps and a line slot of about 7,700 cycles.
+     - serious
+     - Fixed: after a follow, the label found is written into ``T[s]`` and the values read from
+       the old ``T[s]`` are patched, so later columns of ``s`` read the kept label directly. The
+       model counts follows the same way.
+     - ``follow_stretch``: one follow step and one table write on row 2, line slot at most 5,140;
+       no longer a listed miss. Probe: 20.1 follow steps a row on average, 69 at most, on
+       random fields of two bins.
+   * - R26
+     - The region table's lower bound was claimed for any number of entry registers, and rows
+       that cycle through five or more labels of one bank were called hard to build. Four
+       registers can keep three labels of a five-label cycle and rotate the other two through
+       the fourth at one cycle a pixel, and regions of different bins cross at a diagonal 2x2
+       block, so such rows can be drawn.
+     - minor
+     - The specification gives the bound ``2(L - R)/L`` cycles a pixel, which the line slot
+       cannot hold from ``L`` = 12 at ``R`` = 4, and names cycles of 5 to 11 labels as a miss of
+       the recency rule of S, V and W.
+     - ``bank_lattice``: a 3,840-pixel row that cycles through labels 0, 4, 8, 12 and 16, line
+       slot near 7,700 cycles (listed miss).
+   * - R27
+     - A reused label's merge record can reach the consumer before the old allocation's
+       descriptor. ``L`` closes at the scan of row ``y-1`` while ``m_desc_tready`` is low, row
+       ``y+1`` allocates ``L`` and merges ``k`` into it, and record beats go first, so a
+       consumer that takes the next descriptor of ``L`` finds the old region.
+     - minor
+     - No design change. The interface description gives the consumer's rule by rows: a label
+       on row ``y`` belongs to the allocation that its first record or descriptor at row ``y`` or
+       later ends, and a record's kept label names the allocation live on the record's row.
+     - ``reuse_order`` with the sink held: labels 0 to 10 close after row 1, row 3 takes 10
+       again and merges 11 into it, and the consumer places every pixel. Model self-test: the
+       same regions with the record beat moved ahead of every descriptor, and a record on the
+       wrong row is rejected.
+   * - R28
+     - The cycle budget said that a line slot is at most 5,140 cycles, which holds only for rows
+       without follows and pauses, and set the follow limit against 5,144.
+     - minor
+     - Corrected: 5,140 is the average line slot that a frame allows,
+       (11,111,040 - 3,500) / 2,161, and a row stays within it while ``F + N`` is at most
+       1,271.
+     - ``workload``: ``line_cycles`` at most 5,144.

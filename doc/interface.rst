@@ -322,12 +322,24 @@ one of them full except the last.
    * - 124:102
      - merge records sent for the frame (records, not beats)
 
-A pixel leaves with the label that it was given. A merge record of ``k`` into ``j`` on row ``y``
-means that the pixels of rows up to ``y`` that carry ``k`` since its last allocation belong to the
-region of ``j``. A consumer maps each pixel's label to its region by following the records in
-order, taking the beats in the order they arrive and within a beat the records from record 0 to
-the last one that the count gives. It takes the region's descriptor from the kept label's
-descriptor.
+A pixel leaves with the label that it was given. Labels are reused, so a record or descriptor
+names one allocation of a label, and its row tells which. A merge record of ``k`` into ``j`` on row
+``y`` means that the pixels carrying the allocation of ``k`` that was live on row ``y`` belong to
+the region of the allocation of ``j`` that was live on row ``y``. A descriptor ends its label's
+allocation at row ``y_max``.
+
+The events of a label are the records that merge it away, at the record's row, and its
+descriptors, at their ``y_max``. To find the region of a pixel with label ``l`` on row ``y``, take
+the first event of ``l`` at row ``y`` or later. A descriptor is the region. A record of ``l`` into
+``j`` on row ``y'`` leads on to the first event of ``j`` at row ``y'`` or later, and so on until a
+descriptor. Records of one row apply in merge order: the beats of the row in the order they arrive,
+and within a beat from record 0 to the last one that the count gives.
+
+Every allocation ends with exactly one event, and a label is allocated again at least two rows
+after that event, so the rows tell the allocations apart whatever the order in which record beats
+and descriptors arrive. Do not take the next descriptor of ``j`` in arrival order instead: a record
+that keeps a reused label can arrive before the descriptor of that label's previous allocation
+(see Ordering).
 
 Ordering
 --------
@@ -338,6 +350,9 @@ Ordering
   descriptor stream describes, and descriptors in the order of the closing scans. A merge-record
   beat leaves before any descriptor of a later row's closing scan; otherwise record beats and
   descriptors may interleave freely.
+* Record beats take precedence over descriptors, so while ``m_desc_tready`` is low a record beat
+  can overtake descriptors of earlier rows. A label closed by the scan of row ``y-1`` is free from
+  row ``y+1``, and a record of row ``y+1`` that keeps it can leave before its old descriptor.
 * The frame trailer leaves after every record and descriptor of its frame, and before any of the
   next frame.
 

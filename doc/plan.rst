@@ -156,8 +156,8 @@ bank 1, at address ``x >> 1``. When the pixel of input row ``i`` at column ``x``
 After the labeler has decided the pixel of output row ``i-1`` at column ``x``, slot ``x`` is
 written with the filtered disparity and label of row ``i-1`` and the raw pixel of row ``i``.
 Each bank alternates a read and a write: reads of bank ``b`` fall on the cycles of issue phase
-``b``, and the write-back of a slot of bank ``b`` is delayed to the other phase. A read and a write
-never meet in one bank on one edge.
+``b``, and the write-back of a slot of bank ``b`` is placed in the other phase, whenever the labeler
+sends it. A read and a write never meet in one bank on one edge.
 
 On input row 0 the slots are written with the raw pixel of row 0 both as the raw and as the
 filtered disparity, and with the label valid bit clear. On the flush line the raw pixel of row
@@ -587,15 +587,28 @@ A bank therefore reads only in cycles of its own phase and writes only in the ot
 writes ``{lr failed, uniqueness failed, label valid 0, label 0, raw key, raw key}`` into each of its
 slots and reads nothing.
 
-A write-back of pixel ``x`` arrives ``P_MED + LAB_LATENCY`` cycles after issue(x+1), in a cycle of
-phase ``b`` when ``P_MED + LAB_LATENCY`` is odd. Otherwise the line buffer delays it by one
-register stage. It is loaded into the port in that phase-``b`` cycle and written in the next. The
-write-backs of the flush line are dropped, because no row reads them and because they could
-otherwise land after the row 0 writes of the next frame: a delay line of ``LAB_LATENCY`` stages
-marks the write-backs of pixels with ``med_last_row`` set. The write-back of
-slot ``x`` must reach the macro before the next row reads the slot. The row credit guarantees at
-least ``W + 11`` cycles between issue(x+1) of one row and issue(x) of the next, which is enough
-for ``LAB_LATENCY`` up to 18.
+The write-back of pixel ``x`` comes at no fixed time after issue(x+1). The labeler's core pauses
+for follow steps and for the region table (see Labeler design), and every pause delays the
+write-backs of the rest of the row by a cycle, so their phase can change anywhere in a row. Each
+write-back therefore carries its column ``wb_col``, and the line buffer decides its phase one
+write-back at a time. A write-back for bank ``b = wb_col[0]`` that arrives in a cycle of phase ``b``
+is loaded into the port at once. One that arrives in the other phase waits one cycle in a register
+stage and is loaded in the next, which has phase ``b``. It is written at the macro in the cycle
+after the load, so its write never falls on an edge that reads bank ``b``. The labeler sends one
+write-back a cycle at most, and consecutive write-backs are for neighboring columns and so for
+different banks, so the stage holds one write-back at a time. The check ``bank_read_write_apart``
+asserts that no bank's port is loaded with a read and a write in one cycle.
+
+The labeler sends no write-back for a pixel of the flush line, because no row reads it and because
+it could otherwise land after the row 0 writes of the next frame. The pixel carries
+``med_last_row`` through the lookup queue for this, so the drop stays with its pixel through every
+pause. A delay line of fixed length would drop the wrong write-backs after a follow step on the
+flush line.
+
+The write-back of slot ``x`` must reach the macro before the next row reads the slot. Issue of the
+next row waits for the row credit, which the labeler sends at least 15 cycles after the decision of
+the row's last pixel (resolution, turnover and priming of the pool). Every write-back of a row is
+then written within three cycles of its decision, before the next row's first read request.
 
 The above stream is taken from the slot read: ``ab_key`` from bits 12:0, ``ab_label`` from bits
 35:26 and ``ab_lvalid`` from bit 36, forced low on output row 0 and for the pad slot ``c = W``.
@@ -677,15 +690,10 @@ Signals between the datapath units
      - ``dru_linebuf``
      - ``dru_median``
      - the three keys of the column, with flags for the middle and bottom
-   * - ``med_valid``, ``med_last_row``
-     - ``dru_median``
-     - ``dru_linebuf``
-     - marks the write-backs of the flush line
 
 ``dru_lrcheck`` takes ``iss_left[7:0]`` as ``left_disp`` and ``iss_right[8:0]`` as
 ``right_pixel``, and ``iss_left_miss`` so that a missing left pixel is not flagged. The input unit
-drives ``iss_right[15:9]`` low. ``dru_linebuf`` takes the parameter ``LAB_LATENCY`` of the
-labeler.
+drives ``iss_right[15:9]`` low.
 
 Labeler design
 --------------
@@ -724,7 +732,8 @@ Ports
    * - ``wb_valid``, ``wb_col``, ``wb_data``
      - out
      - 1, 12, 39
-     - line-buffer write-back, ``LAB_LATENCY`` = 3 cycles after ``med_valid``
+     - line-buffer write-back of column ``wb_col``, in the cycle after the decision, at no fixed
+       latency after ``med_valid``; none for the flush line
    * - ``pix_valid``, ``pix_data``, ``pix_first``, ``pix_last``
      - out
      - 1, 32, 1, 1
@@ -749,11 +758,11 @@ Ports
    * - ``lab_hold``
      - out
      - 1
-     - the region table's queue holds 12 or more operations, or the lookup queue holds K or more
-       entries, and the input unit starts no pair while it is high
+     - the lookup queue holds K or more entries, and the input unit starts no pair while it is high
 
-The parameters are ``LIVE_REGIONS`` (512 to 1,024) and ``HOLD_SLACK`` (20). ``HOLD_SLACK`` must be
-at least ``P_MED + 6``, which it is by 4 at ``P_MED`` = 10.
+The parameters are ``LIVE_REGIONS`` (512 to 1,024) and ``HOLD_SLACK`` (6). The core pauses while
+the region table's queue holds ``32 - HOLD_SLACK`` operations or more, and ``HOLD_SLACK`` must be at
+least 4 (see Region table).
 
 Pipeline
 ~~~~~~~~
@@ -780,6 +789,11 @@ entry of column ``x+1`` arrives at ``M-4``, because ``P_MED`` is ``P_AB + 4``.
      - table write, write-back, output pixel, merge record, stack push, label state update, region
        table operation into the queue
 
+The table counts the cycles of a core that does not pause. A follow step, the table write that ends
+a follow, and a full region queue each pause the core for a cycle, and every later stage of the row
+then comes a cycle later, so the write-back and the region operation of a pixel come at no fixed
+latency after its ``med_valid``.
+
 Every above value is kept from the read until it leaves the window as ``AL``. The read at the end
 of ``M-3`` sees every table write up to that edge, the one on the same edge through the wrapper's
 bypass. When the value read names a label merged away on the current row, the lookup follows it
@@ -805,17 +819,32 @@ stage from the read to the decision wait for that cycle, and the labeler core pa
 decided while a follow is in flight are applied to the followed value by the same value compare
 as in the window.
 
+When the value reached is unmarked, the follow writes it into the entry of the stored label
+``s``, ``T[s]``, through the table's write port. The write takes one more cycle of the pause, after
+the decisions ahead of the column have left the core, so it never meets the table write of a
+pixel. The values behind it that were read from the old ``T[s]`` are replaced by the same value
+compare. Later columns that carry ``s`` then read the kept label at once and need no step, so a
+long run of ``s`` on the row above costs one follow, not one a pixel. A later merge on the row can
+retire the label written, and the next column of ``s`` then follows again from there. The write
+changes no label: ``T[s]`` still leads to the same label through the row's merges. If ``s`` was
+merged away on this row, the resolution writes ``T[s]`` again at the row's end. Otherwise ``s``
+was merged away on an earlier row, so it is not live and no pixel of this row stores it, and no
+later row looks it up before an allocation writes ``T[s] = s`` again.
+
 The datapath never stalls, so the above stream and the pixel stream enter a lookup queue in front
 of the core, which takes one column of each stream a cycle when the core runs. The queue holds N
 entries. The labeler raises ``lab_hold`` when the queue holds K entries or more, and the input unit
-then starts no pair, so issue stalls in whole pairs and the stall stays even. The threshold leaves
-room for every slot issued before the hold reaches the input unit. The queue and the hold add the
-follow steps of a row to its line slot, one cycle a step, and change no output.
+then starts no pair, so issue stalls in whole pairs and the stall stays even. Sizes gives both
+figures and their derivation. The queue and the hold add the pauses of a row to its line slot,
+one cycle for each step and one for the table write that ends each follow, and change no output.
 
-The follow count of a row is the sum of the steps of all its lookups. The reference model counts it
-for every labeled column of the row above, as the table stands when that column enters the window
-as ``AR``. That is at least the count of the hardware, which reads earlier and lets the value
-compare take the merges that come later.
+The reference model estimates the follows of a row. It takes each labeled column of the row above
+when the column enters the window as ``AR``, and counts a step for each label merged away on the
+row that ``T[s]``, as it stands then, leads through. After such a lookup it writes the label found
+into ``T[s]``, as the hardware does, so a later column of ``s`` counts no step unless a later merge
+retired that label. The hardware checks each value a few cycles earlier and takes the merges that
+come after its check through the value compare, so its count can differ from the model's by a few
+steps a row. The testbench measures the line slots themselves.
 
 The decision cycle holds the three value compares, the compares of the group candidates (the left
 label and the values of ``A`` and ``AL``) with the value of ``AR``, the priority select of the group
@@ -905,17 +934,22 @@ Closing scan
 ~~~~~~~~~~~~
 
 The closing scan of row ``r`` runs while row ``r+1`` is decided. A second ``dru_bitscan`` walks the
-live labels in increasing order and the region table reads each entry. A label closes when its
+labels that were live at the turnover of row ``r``, in increasing order, and the region table reads
+each entry. A label closes when its
 ``y_max`` is below ``r``, or always after row ``H-1``. Its entry then goes to the descriptor buffer
 of two entries, and its state becomes waiting with the parity of row ``r``. The scan starts after
 the turnover of row ``r`` and after the region table has applied every operation of row ``r`` (a
 row-end marker travels with the last pixel's operation). The turnover after row ``r+1`` waits until
-every live label has been read.
+the scan has read every label of its copy.
 
-Labels that row ``r+1`` allocates ahead of the scan are read as well and stay live, so one scan
-reads at most ``LIVE_REGIONS`` entries. A label that closed after row ``r`` is never taken on row
-``r+1``. A lookup on row ``r+1`` starts from a label stored on row ``r``, whose target was seen on
-row ``r``, and follows only to kept labels of row ``r+1``, which are live.
+At the turnover the scanner's group masks are loaded from a copy of the live bits, one register a
+label, so the scan of row ``r`` never reads or closes a label that row ``r+1`` allocates. Such a
+label's entry is created only when its first operation has passed the region queue and the three
+stages of the region table, up to 30 operations and three cycles after the allocation. An entry is
+never cleared, so until then it holds the ``y_max`` of the label's previous allocation, which is
+below ``r``. A scan that read it would close the new label at once, send the old region's
+descriptor again and free the label while row ``r+1`` still carries it. One scan reads at most
+``LIVE_REGIONS`` entries.
 
 Row end and turnover
 ~~~~~~~~~~~~~~~~~~~~
@@ -1025,11 +1059,18 @@ read keeps W from being written and a later eviction forces the drain, so each m
 two cycles. Measured on the region table alone, runs of two or three pixels on labels of a single
 bank take 4,008 cycles for 4,001 operations.
 
-The queue hides a lag of up to 12 operations. Beyond that ``lab_hold`` stops the input unit, and the
-row's line slot grows by the held cycles. The hold register follows the queue count, so the input
-unit sees the hold two cycles after the push that makes 12. The pixels issued until then, at most
-``P_MED + 6`` = 16, still reach the queue. That is 28 of the 32 entries, so the queue never
-overflows and no operation is lost, for any content.
+The queue hides a lag of up to ``32 - HOLD_SLACK`` = 26 operations. At that count the labeler's
+core pauses, in the same way as for a follow step: it takes no column from the lookup queue, so
+the lookup queue fills, raises ``lab_hold`` and stops the input unit, and the row's line slot grows
+by the paused cycles. The hold register follows the queue count, so the core sees it one cycle
+after the push that reaches the threshold. Only the pixels already in the core's three stages
+behind the lookup queue, and one that enters in that cycle, still push operations, four at most.
+The queue therefore holds at most 30 of its 32 entries and no operation is lost, for any content.
+The backlog behind the pause waits in the lookup queue, which its own hold protects.
+
+A hold of the input unit alone would not do this. Operations are pushed behind the lookup queue,
+so its entries would still arrive after issue stops, as many as follow steps had piled up. With
+the queue near K and the slowest merges, a queue that holds issue at 12 would overflow.
 
 The content that the schedule cannot hold to the line slot is named here and stays a listed miss.
 
@@ -1041,31 +1082,40 @@ The content that the schedule cannot hold to the line slot is named here and sta
 * Rows with long stretches of merges whose merged label is not held in S, V or W and lies in the
   bank of the kept label's read or of a forced drain, up to three cycles a merging pixel.
 
-The first of these cannot be held by any schedule of four single-port banks, whatever number of
-entry registers is added. Let the registers keep the entries of the last ``R`` labels used, as S, V
-and W do (a cycle of four labels loses nothing, so ``R`` is four here), and let a row of one-pixel
-runs cycle through ``R + 1`` labels of one bank. The label of each run was used ``R + 1`` runs
-before, so every pixel must read its entry from the bank. The registers are full, so an updated
-entry must leave and be written back, and it belongs to the same bank. Each pixel therefore needs a
-read and a write of one single-port bank, which take two cycles, and a row of 3,840 such pixels
-needs at least 7,680 cycles, more than 5,144. Registers that keep other entries do not escape this.
-A cycle of ``L`` labels through ``R`` registers misses at least ``L - R`` times in every ``L``
-pixels, so a cycle through the 256 labels of one bank with ``R`` far below 256 still needs close to
-two cycles a pixel.
+Cycles of five to eleven labels are a miss of this design's choice of registers, not a bound of
+four single-port banks. Four registers can keep three labels of a five-label cycle and rotate the
+other two through the fourth: each five pixels then need four bank accesses (read ``d`` and write
+``e``, then read ``e`` and write ``d``), one cycle a pixel. S, V and W keep the most recent labels
+instead, and that recency rule misses on every pixel of such a cycle.
 
-Such a row is hard to build from an image. Every pixel of a one-pixel run takes its label from a
-region that reaches it from the rows above, and two regions of one bin cannot cross, so a label
-comes back later in the row only from a region that passes around the regions between. No content of
-a few rows has been found that makes a row go through the same labels of a bank more than once. The
-case ``bank_cycle`` takes 1,024 one-pixel runs through every label once, the labels of bank 0 in
+Whatever the registers, a bound remains. Let ``R`` registers keep region entries (four here), and
+let a row of one-pixel runs cycle through ``L`` labels of one bank. In every ``L`` pixels at least
+``L - R`` of the labels are not held and miss. Each miss needs a read of the bank, and its entry
+must leave a register and be written back to the same bank, so the row needs at least
+``2(L - R)/L`` bank cycles a pixel. The line slot allows (5,144 - 29)/3,840 = 1.332 cycles a
+pixel, so no schedule can hold such a row once ``L`` is 12 or more at ``R`` = 4.
+
+Such rows can be built from an image. Regions of different bins cross at a diagonal 2x2 block
+(``.AB.`` over ``ABAB``), so a region can come back to a row many times between other regions, and
+a checkerboard of two bins already revisits its two labels on every row.
+
+The case ``bank_cycle`` takes 1,024 one-pixel runs through every label once, the labels of bank 0 in
 increasing order and then those of banks 1, 2 and 3. Each of its pixels takes one cycle more, and on
-the current RTL its longest line slot is 4,852 cycles, within 5,144. The content named above stays
-the listed miss.
+the current RTL its longest line slot is 4,852 cycles, within 5,144.
 
-In the content of the test cases the queue holds at most 1 operation on the street scene of the
-workload and on the directed merge and pool cases, 3 on the small case, and 14 on the random field
-of eight bins of the exhaustion case, which holds issue for 125 cycles in 8 rows. A random field
-3,840 pixels wide, one frame of eight bins and one of two, holds issue for 51 cycles in 12 rows.
+The case ``bank_lattice`` is the named miss itself. Five regions in five bins form a lattice of
+crossing diagonals, and its row 27 is 3,840 one-pixel runs that cycle through labels 0, 4, 8, 12
+and 16 of bank 0, each label five pixels after its last use. The line slot of row 27 is expected
+near 7,700 cycles, above 5,144, so the case stays a listed miss. Row 26 has the same five labels in
+one-pixel runs, but some labels come back after three runs, and rows 24 and 25 have runs of two
+pixels, which the schedule holds. The case also keeps the region queue at its pause for most of
+row 27.
+
+Measured on the design that held issue at 12 operations, the queue reached at most 1 operation on
+the street scene of the workload and on the directed merge and pool cases, 3 on the small case, and
+14 on the random field of eight bins of the exhaustion case, which held issue for 125 cycles in 8
+rows. A random field 3,840 pixels wide, one frame of eight bins and one of two, held issue for 51
+cycles in 12 rows. These cases have not yet been measured with the pause at 26.
 
 Checks
 ~~~~~~
@@ -1093,6 +1143,8 @@ Checks
        previous row's resolution has ended
    * - ``region_queue_room``
      - no region operation finds the queue full
+   * - ``scan_closes_old_only``
+     - the closing scan never reads or closes a label allocated on the row it runs in
    * - ``pool_ahead``
      - during a row the pool has a label ready unless it is exhausted
    * - ``patch_is_left``
@@ -1119,11 +1171,14 @@ Sizes
      - 2 x ``LIVE_REGIONS`` registers
      - free, live, waiting by parity
    * - lookup queue
-     - N entries, each an above entry and a pixel
-     - hold at K, for the slots issued before the hold takes effect
+     - N pixels and N + 4 above entries
+     - hold at K, derived below
    * - region queue
      - 32 x 49 bits
-     - hold at 12, in flight at most ``P_MED + 6``
+     - core paused at ``32 - HOLD_SLACK`` = 26, at most 4 operations in flight past it
+   * - closing-scan copy of the live bits
+     - ``LIVE_REGIONS`` registers
+     - loaded at the turnover, so the scan skips labels allocated on the row
    * - region registers S, V, W
      - 3 x 116 bits
      - two labels of the current runs and one write-back
@@ -1133,6 +1188,24 @@ Sizes
    * - row-end stall
      - ``N + P_MED + 19`` cycles
      - 1,052 at 1,023 merges, 248 within 1,300
+
+The lookup queue's threshold K must keep the core from running dry when a hold ends. The count falls
+to ``K - 1`` in some cycle ``d``, the input unit sees the hold low at ``d + 2``, and the next even
+slot is issued at ``d + 3`` or ``d + 4``. Its pixel reaches the queue ``P_MED`` cycles after the
+next slot, at ``d + 14`` or ``d + 15``. The queue holds ``K - 1`` columns at ``d`` and loses one a
+cycle, so with K of 13 or less the core idles ``14 - K`` cycles after every hold. K is therefore at
+least 14. After the count reaches K, the slots that the input unit issues until it sees the hold,
+``P_MED + 6`` = 16 pixels, still arrive, so the queue holds at least ``K + 16`` pixels. The above
+entry of column ``x+1`` arrives four cycles before pixel ``x``, so the above side needs four entries
+more. The queue holds N pixels and raises the hold at K entries.
+
+The lookup queue also lengthens the record queue's reach (see Output and descriptor crossing). The
+pixels between issue and the lookup queue are about 14, so with ``q`` columns in the lookup queue
+about ``14 + q`` pixels are reserved. The record queue raises ``hold_issue`` at 29 reserved pixels
+when it holds two beats, so a lookup queue of 15 or more raises it even with both sinks ready. That
+happens only after follow steps have filled the lookup queue, and the lookup queue then holds at
+least 14 columns when the record queue's hold drops, which by the count above keeps the core busy
+until the next pixels arrive. Such a hold costs no cycle of the line slot.
 
 Synthesis of the labeler alone at the slow corner gives 34,700 cells with 6,320 registers at
 ``LIVE_REGIONS`` = 1,024, and about 26,600 cells at 512. The label states hold 2,048 of the
@@ -1162,8 +1235,9 @@ most one record, and the reserved pixels hold at most one row end, because issue
 for the previous row's resolution. ``P`` reserved pixels therefore make at most ``ceil(P/4) + 1``
 beats. The margin covers the pixels reserved past the registered count, the hold's own delay
 and one frame-end marker. With both sinks ready the queue holds at most two beats, so the hold
-stays low while 28 or fewer pixels are reserved. The labeler's ``lab_hold`` joins ``hold_issue`` at
-the top.
+stays low while 28 or fewer pixels are reserved, and rises with ready sinks only behind a lookup
+queue of 15 or more columns, at no cost in cycles (see Sizes). The labeler's ``lab_hold`` joins
+``hold_issue`` at the top.
 
 The builder sends record beats first, then the waiting descriptor, then the trailer. It keeps the
 frame number, size, speckle size and error count of up to two frames, because the next header can
@@ -1299,15 +1373,18 @@ Cycle budget
 
 A line slot is ``W`` pixel cycles followed by the stall between lines. The stall holds the two pad
 slots, the pipeline drain from the last pad slot to the labeler's decision, the resolution of at
-most 1,023 merges and the turnover, and is at most 1,300 cycles, even. At ``W = 3,840`` a line slot
-is at most 5,140 cycles, and a frame of 2,160 lines with its flush line takes at most
-2,161 x 5,140 = 11,107,540 cycles, within 2,160 x 5,144 = 11,111,040 with 3,500 cycles for the
-header.
+most 1,023 merges and the turnover, and is at most 1,300 cycles, even. At ``W = 3,840`` a row
+without follows and without pauses for the region table therefore takes at most 5,140 cycles.
 
-Each follow step of a lookup (see Following merged labels) stalls issue for one cycle. A row with
-``N`` merges and ``F`` follow steps therefore takes ``W + F + N + P_MED + 19`` cycles from its first
-pixel slot to the next row's, plus any hold of the region table. At ``W`` = 3,840 that stays within
-5,144 while ``F + N`` stays below about 1,270. The reference model gives these follow counts:
+The budget holds for the frame as a whole. A frame of 2,160 lines takes ``H + 1`` = 2,161 line
+slots and must fit 2,160 x 5,144 = 11,111,040 cycles, of which 3,500 are set aside for the header,
+so its line slots may average (11,111,040 - 3,500) / 2,161 = 5,140 cycles.
+
+Each follow (see Following merged labels) pauses the labeler's core for one cycle a step and one for
+the table write that ends it, and issue stalls for every pause. A row with ``N`` merges and ``F``
+such pause cycles therefore takes ``W + F + N + P_MED + 19`` cycles from its first pixel slot to the
+next row's, plus any pause for the region table. At ``W`` = 3,840 that is at most the average of
+5,140 while ``F + N`` is at most 1,271. The reference model gives these counts:
 
 .. list-table::
    :header-rows: 1
@@ -1315,37 +1392,39 @@ pixel slot to the next row's, plus any hold of the region table. At ``W`` = 3,84
    * - content
      - rows
      - merges a row, mean and most
-     - follow steps a row, mean and most
+     - follow pause cycles a row (steps and table writes), mean and most
      - deepest chain
    * - street scene (``workload``), 3,840 wide
      - 14
      - 59.6, 77
-     - 27.7, 95
+     - 7.6, 16
      - 1
    * - random field of two bins, 20 frames of 3,840 x 32, seeds 1000 to 1019
      - 620
      - 228.5, 369
-     - 70.7, 578
+     - 40.2, 138
      - 2
    * - random field of eight bins, 20 frames of 3,840 x 32, seeds 2000 to 2019
      - 620
      - 10.9, 24
-     - 0.0, 1
+     - 0.0, 2
      - 1
 
 The random fields set the median bypass, and the field of eight bins empties the label pool on most
 of its pixels (86% overflow). No region of any of them differs from a flood fill. The random
 fields come from ``python3 model/probe_fields.py``, which runs in about three minutes.
 
-A row in which a long run of the row above carries a label whose target is merged away early in
-the row takes a follow step at every pixel of the run. The case ``follow_stretch`` has 3,834 such
-steps in one row of 3,840, a line slot of about 7,700 cycles. Such rows are the named exception to
-the budget for the lookup and stay a listed miss.
+In a row where a long run of the row above carries a label ``s`` whose target is merged away early
+in the row, only the first column of the run follows. Its table write gives ``T[s]`` the kept
+label, and the rest of the run reads it directly. The case ``follow_stretch`` has such a run under a
+whole row of 3,840 pixels, with one follow step and one table write, so its line slot must be at
+most 5,140 cycles, as for any row without holds.
 
 Merge records can come on every cycle, but four share a beat, so the records of a row need at
 most a quarter beat a pixel cycle and one beat more for the row's last, partial beat. ``clk_fab``
-drains 0.8 beats a pixel cycle, so with a ready sink the record queue holds at most a few beats and
-never raises ``hold_issue``. A row makes at most 1,023 merges, which need 256 beats in the 3,840
+drains 0.8 beats a pixel cycle, so with a ready sink the record queue holds at most a few beats. It
+raises ``hold_issue`` then only behind a lookup queue of 15 or more columns, which costs no cycle
+(see Sizes). A row makes at most 1,023 merges, which need 256 beats in the 3,840
 cycles of its pixels at ``W`` = 3,840. The descriptors of the closing scans share the stream. With
 at most ``LIVE_REGIONS`` = 1,024 descriptors a row, records and descriptors together need at most
 1,280 beats a line slot at ``W`` = 3,840, a third of what ``clk_fab`` drains. Only a sink slower
