@@ -117,12 +117,13 @@ ci:
 # Clock tree, routing and final layout
 CTS_DIR := $(BUILD_DIR)/cts
 ROUTE_DIR := $(BUILD_DIR)/route
+ECO_DIR := $(BUILD_DIR)/eco
 FINAL_DIR := $(BUILD_DIR)/final
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 ROUTE_THREADS ?= 8
 SIGNOFF_THREADS ?= 8
 export ROUTE_THREADS
-.PHONY: cts route final signoff
+.PHONY: cts route eco final signoff
 
 # Scan chains, clock trees and timing repair
 cts: $(CTS_DIR)/$(DESIGN).odb
@@ -144,15 +145,26 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
 		$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^route: (global route WNS|after repair|detailed route done)|GRT-9010|GRT-9011' $(ROUTE_DIR)/route.log
 
-# Final DEF, netlist, GDS and picture
+# Repair of the routed layout on extracted parasitics, and its report
+eco: $(ECO_DIR)/$(DESIGN).odb
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb flow/load.tcl flow/eco.tcl \
+		constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
+	$(call stamp,$(SETUP_DIR)/views.sha256,flow|droute|eco)
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha256
+	DATABASE=$(ROUTE_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_DIR) \
+		$(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E '^eco: (before|after|repairing|[0-9]+ cells|detailed route done|repair|nothing)' $(ECO_DIR)/eco.log
+
+# Final DEF, netlist, GDS and picture, with the worst paths and clock
+# latencies of each corner
 final: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb flow/load.tcl flow/final.tcl \
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(DESIGN).odb flow/load.tcl flow/final.tcl \
 		constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
 	$(call stamp,$(SETUP_DIR)/views.sha256,flow|droute)
 $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha256
-	DATABASE=$(ROUTE_DIR)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) \
+	DATABASE=$(ECO_DIR)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) \
 		$(PNR_CMD) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
-	@grep -E '^final: extracted' $(FINAL_DIR)/final.log
+	@grep -E '^final: (extracted|clk_)' $(FINAL_DIR)/final.log
 
 # The technology file names the LEF views from the DEF's folder, so that
 # KLayout finds them when it reads the DEF
@@ -170,27 +182,40 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 		$(PICTURE_CMD) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # Hand-off views: GDS, netlist, abstract LEF, and Liberty and SPEF at each
-# corner, with the constraints of both modes
+# corner, with plain constraints of each mode at each corner
 # The timing model is written without the input driver, which belongs to the
 # level above, and from one corner a session.
 VIEWS_DIR := $(BUILD_DIR)/views
-.PHONY: views
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+.PHONY: views release-views
 views: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/timing_model.sdc
-	for corner in slow fast; do \
+	@! grep -n 'set_driving_cell' $(VIEWS_DIR)/timing_model.sdc || { echo "views: a driving cell is left in the timing model's constraints"; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
 		DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc \
 			$(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+		for mode in $(VIEW_MODES); do \
+			DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$$corner MODE=$$mode SDC=constraints/$$mode.sdc \
+				SPEF=$(VIEWS_DIR)/$(DESIGN).$$corner.spef HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN).$$mode.$$corner.sdc \
+				$(PNR_CMD) flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
+				|| { tail -20 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; \
+		done; \
 	done
 	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
-	cp constraints/func.sdc $(VIEWS_DIR)/$(DESIGN).func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/$(DESIGN).shift.sdc
 	@ls $(VIEWS_DIR)
+
+# Copy the abstract and the timing models into views/ for the hand-off. The
+# sign-off compares the copies with those in the build folder.
+release-views: views
+	@mkdir -p views
+	cp $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).lib) views/
 
 # Sign-off of the final layout, then the own checks
 # Every step runs, and the target fails if any step failed.
 OWN_CHECKS := check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util
-signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png views
 	KEEP_GOING=1 bash flow/ci.sh \
 		signoff "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)" \
 		$(foreach check,$(OWN_CHECKS),$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(check)")
@@ -269,10 +294,10 @@ check-gr: check-extracted
 	$(PYTHON) flow/check_gr.py --groute $(ROUTE_DIR)/global_route_slack.txt --extracted $(EXTRACTED_SLACK)
 
 # Stage margins against the slack that each next stage loses
-check-stages: check-extracted
+check-stages:
 	$(PYTHON) flow/check_stages.py --config flow/config.tcl --synth $(SYNTH_DIR)/results.rpt \
 		--place $(PLACE_DIR)/place.log --cts $(CTS_DIR)/cts.log --groute $(ROUTE_DIR)/global_route_slack.txt \
-		--extracted $(EXTRACTED_SLACK) --out $(ROUTE_DIR)/slack_by_stage.rst
+		--eco $(ECO_DIR)/eco_slack.txt --out $(ECO_DIR)/slack_by_stage.rst
 
 # Utilization of the core at the start and after placement
 check-util:

@@ -68,7 +68,7 @@ def main():
     parser.add_argument("--place", required=True, help="log of the placement stage")
     parser.add_argument("--cts", required=True, help="log of the clock tree stage")
     parser.add_argument("--groute", required=True, help="global_route_slack.txt of the route stage")
-    parser.add_argument("--extracted", required=True, help="extracted_slack.txt, timed with the extracted parasitics")
+    parser.add_argument("--eco", required=True, help="eco_slack.txt of the ECO stage, timed with the extracted parasitics")
     parser.add_argument("--out", required=True, help="table to write (rst)")
     args = parser.parse_args()
 
@@ -85,7 +85,8 @@ def main():
     cts_end = find(args.cts, r"^cts: WNS (-?[\d.]+) ps, .*stage margin (-?[\d.]+) ps", "'cts: WNS' line")
     groute = read_step_table(args.groute, "global_route")
     read_step_table(args.groute, "after_repair")
-    extracted = read_step_table(args.extracted, "extracted")
+    eco = read_step_table(args.eco, "before_eco")
+    read_step_table(args.eco, "after_eco")
     for stage, found in (("place", place), ("cts", cts_end)):
         if float(found.group(2)) != margins[stage]:
             fail(f"the {stage} log was made with a margin of {found.group(2)} ps, flow/config.tcl sets {margins[stage]:g} ps")
@@ -94,7 +95,7 @@ def main():
         ("placement", "place", float(place.group(1)), float(place.group(1))),
         ("clock tree", "cts", float(cts_start.group(1)), float(cts_end.group(1))),
         ("global route", "route", groute["global_route"], groute["after_repair"]),
-        ("extracted", None, extracted["extracted"], extracted["extracted"]),
+        ("ECO, extracted", None, eco["before_eco"], eco["after_eco"]),
     ]
     print(f"check-stages: synthesis reports {reported:.1f} ps with its {margins['synth']:g} ps margin in the uncertainty, "
           f"{synth:.1f} ps against the constraints", flush=True)

@@ -52,11 +52,25 @@ set pdn(cut_pitch_stack) 0.078
 set pdn(stack_cuts) 6
 
 # Placement
-# Keep 50 ps of setup slack at placement. The clock tree adds skew beyond the
-# 30 ps uncertainty, and hold buffers lengthen some setup paths.
-set place(setup_margin) 50
+# Allow for 90 ps of setup slack lost at the clock tree, the most that the
+# paths of the stream ports lose there. Behind the tree a port's budget
+# counts from the late arrival at the mean register and is captured at an
+# early arrival, with no common-path credit, which costs 10% of the mean
+# latency (25 ps) and up to the 30 ps skew bound. The tree stage also buffers
+# every port (about 33 ps).
+set place(setup_margin) 90
 set place(density) 0.62
 set place(corner) slow
+# Give the ideal clocks the 40 ps of slew that the tree has at the register
+# clock pins (median of run F10, slow corner). At no slew, clock-to-output
+# read 17 ps short on F10's worst path.
+set place(clock_slew) 40
+# Estimate signal wires before routing at 20.4 ohm/um and 0.163 fF/um, the
+# routed values of run F10 with each net weighted by the square of its
+# length. Long nets route on M5 to M7, so the kit's mean of all layers
+# (32.3 ohm/um, 0.173 fF/um) put up to 100 ps too much on them.
+set place(wire_resistance) 0.0204
+set place(wire_capacitance) 0.1627
 
 # Scan chains
 # Fifteen chains shift on clk_pix and one on clk_fab, taking scan_in and
@@ -92,3 +106,10 @@ set groute(adjustment) 0.25
 # Fill every row with the kit's decap and filler cells, down to one site.
 # A gap takes the threshold flavour of its neighbours, so all three are named.
 set droute(fill_cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ECO after routing
+# Repair the extracted layout up to 5 ps of setup and 2 ps of hold. Sign-off
+# has read setup 10 to 16 ps above the flow's extraction and hold up to 0.8 ps
+# below it (runs F6 and F10).
+set eco(setup_margin) 5
+set eco(hold_margin) 2

@@ -61,7 +61,19 @@ proc bar_cells {} {
 
 # Set the wire values and routing layers
 proc set_wires {} {
-    global setup
+    global setup place
     source $setup(wire_rc)
+    set_wire_rc -signal -resistance $place(wire_resistance) -capacitance $place(wire_capacitance)
     set_routing_layers -signal [join $setup(layers,signal) -] -clock [join $setup(layers,clock) -]
+}
+
+# Extract the routed layout and read its parasitics into each corner on its
+# own, as sign-off times each corner
+proc read_extracted {spef} {
+    global setup
+    extract_parasitics -ext_model_file $setup(rcx_rules)
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }

@@ -8,6 +8,7 @@ read_corner_libraries $place(corner)
 read_db $::env(DATABASE)
 read_sdc_strictly place $::env(SDC)
 bar_cells
+set_clock_transition $place(clock_slew) [all_clocks]
 set_wires
 puts "place: floorplan read, [llength [get_cells *]] cells"
 
