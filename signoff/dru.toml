@@ -136,3 +136,13 @@ output_ns = [0.0, 4.0]
 [[retimed]]
 registers = ["u_median.*", "u_subpixel.*"]
 reason = "synthesis joins equal and complementary registers of the median's rank compares and the fitter's partial products, which the register-by-register check cannot pair; the equivalence check of make equiv proves the placed netlist equal to the RTL"
+
+# hand-off views of the final layout, written by make views and copied into
+# views/ by make release-views
+[[rebuilt]]
+committed = "views/dru.lef"
+built = "build/dru/views/dru.lef"
+
+[[rebuilt]]
+committed = "views/dru.*.lib"
+built = "build/dru/views/dru.*.lib"

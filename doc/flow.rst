@@ -1,0 +1,247 @@
+Llanes-DRU flow
+===============
+
+The flow takes the RTL of ``dru`` to a routed and extracted layout on ASAP7, and from it to the
+hand-off views. Each stage is a make target that reads the database of the stage before it, so you
+can rerun any stage alone. A stage reruns only when the content of its inputs changes, which
+includes the settings of its own group in ``flow/config.tcl``. The tool behind each step is listed
+in the tools description (Tools, section Steps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - scripts
+     - what it does
+   * - ``setup``
+     - ``flow/setup.py``
+     - writes the technology set-up from the installed kit
+   * - ``synth``
+     - synthesis script in ``tools/``
+     - maps the RTL to LVT and RVT cells at the slow corner
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl``
+     - outline, macros, pins, taps, power grid, and scan flops in place of the plain flops
+   * - ``place``
+     - ``flow/place.tcl``
+     - timing-driven placement, repair of slew and load, legalization
+   * - ``cts``
+     - ``flow/scan_stitch.tcl``, ``flow/cts.tcl``
+     - scan chains, port buffers, clock trees, setup and hold repair
+   * - ``route``
+     - ``flow/route.tcl``
+     - global routing, repair on the global routes, antennas, fill, detailed routing
+   * - ``final``
+     - ``flow/final.tcl``
+     - final DEF, netlist and GDS, extraction and timing at both corners
+   * - ``views``
+     - ``flow/views.tcl``, ``flow/handoff_sdc.tcl``
+     - hand-off views (see the integration notes)
+
+The settings are in ``flow/config.tcl``, grouped by stage, each unusual value with its reason. The
+constraints of the two modes are in ``constraints/``.
+
+Technology set-up
+-----------------
+
+``make setup`` runs ``flow/setup.py``, which reads the ASAP7 platform of the installed flow and
+writes run-time copies of the views it needs, with the lists below, into ``build/dru/setup``
+(``setup.tcl`` for the stages, ``setup.json`` for the checks). It never edits the kit, and its
+lists only narrow what the kit offers. Its copies differ from the kit's files in three places, each
+with its reason in the script. M8 and M9 get the resistance of the extraction rules, which the
+kit's wire values leave out. The signal layers get the fitted capacitance below. The copy of the
+128x64 register-file LEF has narrower supply strips, because the kit's strips stand in line with
+the signal pins and left 552 router violations on the first full route (run R1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what the set-up gives
+     - reason
+   * - corner libraries
+     - slow SS 0.63 V 100 C, fast FF 0.77 V 25 C, and typical TT 0.70 V, each as 15 Liberty files
+       (five families in LVT, RVT and SLVT)
+     - synthesis and setup repair run at the slow corner, hold repair at the fast one. No stage
+       reads the typical corner
+   * - macro libraries
+     - the typical view of each of the five SRAM and register-file masters, read at every corner
+     - the kit has no other. The constraints derate them by 10% instead of the cells' 5%
+   * - don't-use, every stage
+     - ``DFFHQx4_*`` and ``DFFLQx4_*``, ``DFFLQN*``, and the kit's smallest drives ``*x1p*``
+       and ``*xp*``, except the four ``HB*xp67`` delay cells
+     - the first two have no scan twin, the design has no falling-edge flop, and the kit bars the
+       smallest drives for congestion
+   * - don't-use, synthesis
+     - also ``SDF*``, ``ICG*``, ``DHL*``, ``DLL*``, ``HB*``
+     - scan flops, clock gates and delay cells come from later steps or from the RTL's wrappers
+   * - clock-tree cells
+     - ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` in LVT, with ``BUFx16f`` at the root
+     - the clock-tree stage gives the tree builder these alone (``-buf_list``)
+   * - hold cells
+     - ``BUFx2`` and ``HB1xp67`` to ``HB4xp67`` in RVT
+     - the delay cells are barred until hold repair, after the clock tree and on the global routes
+   * - scan flops
+     - ``DFFHQNx1``, ``x2`` and ``x3`` are swapped for ``SDFHx1``, ``x2`` and ``x3``
+     - each plain flop has a scan twin of the same drive
+   * - routing layers
+     - signals on M2 to M7, clock nets on M4 to M7, the supply grid on M8 and M9, pins on M4 at the
+       west edge and M5 at the south edge
+     - the specification reserves M8 and M9 for the grid
+   * - threshold voltage
+     - synthesis maps to LVT and RVT only. SLVT is barred through placement and can be taken by
+       timing repair from the clock-tree stage on
+     - the specification allows at most 32% SLVT cells. Run F10 used 1.4% of 56,915 cells
+       (``make check-vt``)
+
+In run F10 the kit offered 606 cells, of which the set-up barred 192 in every stage and 184 in
+synthesis.
+
+Fitted layer RC
+---------------
+
+Before routing, the flow estimates each wire's capacitance from its length on each layer. The kit's
+values put the estimate of M6 wires at 1.20 times their extracted capacitance on the routed layout
+of run F4. The set-up therefore carries a capacitance per signal layer fitted so that the median of
+the estimate over OpenRCX's extraction is 1 on that layer. Resistance stays the kit's.
+``flow/check_rc.py`` (``make check-rc``) compares the two layer by layer on the nets of 10 um or
+more, by the layer that carries most of each net, and holds each median to the specification's 0.95
+to 1.05. When a layer misses, it prints and writes a new fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kit value (fF/um)
+     - fitted value (fF/um)
+     - median estimate / extracted, kit values (F4)
+     - with the fit (F5)
+     - with the fit (F10)
+   * - M2
+     - 0.1845
+     - 0.2047
+     - 0.902
+     - 1.017
+     - 1.014
+   * - M3
+     - 0.1540
+     - 0.1522
+     - 1.012
+     - 0.990
+     - 1.004
+   * - M4
+     - 0.1894
+     - 0.1863
+     - 1.016
+     - 0.986
+     - 1.000
+   * - M5
+     - 0.1716
+     - 0.1610
+     - 1.066
+     - 0.996
+     - 1.034
+   * - M6
+     - 0.1761
+     - 0.1472
+     - 1.196
+     - 0.980
+     - 1.029
+   * - M7
+     - 0.1470
+     - 0.1568
+     - 0.938
+     - 0.975
+     - 0.991
+
+On F10 the check compared 8,551 signal nets and left out 771 clock nets. The placement stage of
+F10 estimated with the kit's single value for all layers (0.1733 fF/um), which read 1.042 times the
+extracted capacitance over the same nets. The second correlation target is the setup slack at global
+routing against extraction, within 25 ps (``make check-gr``). F10 read 61.8 ps after the repair on
+the global routes and 67.4 ps extracted, 5.6 ps apart.
+
+Stage margins
+-------------
+
+Each stage keeps a setup margin, which covers what the next stage loses. The margins are set in ``flow/config.tcl``, each with its reason, and ``flow/check_stages.py``
+(``make check-stages``) holds each margin against the loss. A stage starts before its own repair
+and ends after it, and the loss is the slack that the next stage starts with below the end of this
+one. The table is that of run F10, worst setup slack in ps at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - start
+     - end
+     - loss to the next stage
+   * - synthesis
+     - 80
+     - -1,022.0
+     - -1,022.0
+     - -1,049.5
+   * - placement
+     - 50
+     - 27.5
+     - 27.5
+     - 9.8
+   * - clock tree
+     - 30, and 10 of hold
+     - 17.7
+     - 46.1
+     - -11.1
+   * - global route
+     - 25
+     - 57.2
+     - 61.8
+     - -5.6
+   * - extracted
+     -
+     - 67.4
+     - 67.4
+     -
+
+The synthesis figure is the synthesis tool's own estimate before any buffering, with fan-out wires.
+It is kept as reported, and the first figure to judge is the one at placement. A negative loss is a
+gain. Hold after extraction was +8.3 ps.
+
+ECO stage
+~~~~~~~~~
+
+An ECO stage (``make eco``, ``flow/eco.tcl``) is being added between routing and the final stage.
+It repairs the routed layout on its extracted parasitics, or keeps it as routed, and the final
+stage then reads its database. Run F10 had no such stage, so the table above ends at extraction.
+Its margin, its settings and its row in the table come with the stage.
+
+Taking the flow to another block
+--------------------------------
+
+Most of the set-up, the stage scripts and the checks hold nothing of this design. What does is in
+a few places, which you change for the next block:
+
+* The design name in the Makefile.
+* In ``flow/setup.py``, the list of macros, and the narrowing of the 128x64 register-file view,
+  which you drop or repeat for the masters that the new block uses.
+* In ``flow/config.tcl``, the design and top module names, the utilization and aspect of the
+  outline (and the frozen core size once its RTL is frozen), the strips, channels and halo of the
+  floorplan, the strap pitch and pairing of the grid, and the split of the scan chains between the
+  clocks.
+* ``flow/floorplan.tcl`` places this block's macros and pins from its data flow, by macro master
+  and port name. The new block needs its own placement there. The grid script takes its pitches
+  from the settings.
+* The constraints of each mode, and the sign-off configuration with its limits.
+
+Keep the rest, and judge it on the first routed run of the new block:
+
+* the corners, the don't-use lists, the clock-tree and hold cells, the routing layers and the
+  threshold-voltage rule,
+* the fitted layer capacitance, until ``make check-rc`` shows a layer outside 0.95 to 1.05 on the
+  new block's wiring. It then writes the new fit for the set-up,
+* the stage margins, until ``make check-stages`` shows a loss that a margin does not cover. Note
+  that the 80 ps of synthesis was sized for a 250 um die and the scan multiplexer of every flop,
+* the skew bound of 30 ps and the clock wires estimated on M5, which follow from the port
+  registers' limit of the sign-off and the routed tree of this block,
+* the views and the hand-off constraints. The generator of the hand-off constraints stops on a
+  port budget that gives neither ``-max`` nor ``-min``, so write each budget as two commands, as
+  the constraints of this block do.

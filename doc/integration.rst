@@ -1,0 +1,414 @@
+Llanes-DRU integration notes
+============================
+
+``dru`` is delivered as a flat hard block of 181.494 x 272.43 um on ASAP7. It holds about 50,000
+standard cells and 11 SRAM macros, takes its pixels on the 1.0 GHz clock ``clk_pix`` and sends its
+descriptors on the 800 MHz clock ``clk_fab``. The function and the port protocols are given in the
+specification and the interface description. This note gives what you need to place, connect, time
+and test the block in the SoC.
+
+Every figure below names the run that it comes from. Run F10 (commit 60275c5) is the layout of the
+last whole sign-off, which passed. Its views were written again with ``make views`` from a rebuild
+of that layout, which gave the same stage figures as the run table (extracted setup slack
++67.4 ps, hold +8.3 ps).
+
+Views
+-----
+
+``make views`` writes the views into ``build/dru/views``, and ``make release-views`` then copies
+the abstract and the timing models into ``views/``. The sign-off compares those committed copies
+with the ones in the build folder, so a committed view that no longer matches its layout fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``dru.gds``
+     - the final DEF with the kit's cell layouts merged in by KLayout
+   * - netlist
+     - ``dru.v``
+     - the final netlist, without fill and tap cells, which carry supplies only
+   * - abstract
+     - ``dru.lef``, committed in ``views/``
+     - written from the final layout, with every layer that the block uses obstructed over the
+       whole outline
+   * - timing model
+     - ``dru.slow.lib``, ``dru.fast.lib``, committed in ``views/``
+     - written from the final layout with its extracted parasitics, one corner a session, in mode
+       ``func``, from the constraints without their input driver
+   * - parasitics
+     - ``dru.slow.spef``, ``dru.fast.spef``
+     - extracted from the final layout with the kit's extraction rules, one set for both corners
+   * - constraints
+     - ``dru.func.slow.sdc``, ``dru.func.fast.sdc``, ``dru.shift.slow.sdc``, ``dru.shift.fast.sdc``
+     - plain constraints of each mode at each corner, written from the final layout (see Hand-off
+       constraints)
+
+The slow corner is SS at 0.63 V and 100 C, and the fast corner FF at 0.77 V and 25 C. The timing
+model is written in a session that has only its own corner loaded. With both corners loaded, the
+fast model would take the slow clock-to-output delays and hide hold misses at your level. The input
+driver is left out, because a driving cell on the clock pin would be counted into every arc of the
+model.
+
+The kit's SRAM and register-file macros have no layout of their own, so their cells in the GDS are
+empty. Their LEF views stand for them in the abstract.
+
+Outline and pins
+----------------
+
+The outline is a 181.494 x 272.43 um rectangle with its origin at the lower left corner. The core
+of 168.534 x 252.99 um sits inside a margin of 6.48 um at the west and east edges and 9.72 um at the
+north and south edges, which holds the supply ring.
+
+Every signal pin is a 24 x 84 nm shape at the die edge. The stream pins are on the west edge in the
+stereo engine's order, and the clocks, resets and test pins on the south edge (run F10, abstract).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge and layer
+     - pins, in order from south to north or from west to east
+     - span (um)
+     - pitch (um)
+   * - west, M4, south half
+     - ``s_right_tvalid``, ``s_right_tready``, ``s_right_tlast``, ``s_right_tdata[0]`` to
+       ``[15]``, ``s_left_tvalid``, ``s_left_tready``, ``s_left_tlast``, ``s_left_tuser``,
+       ``s_left_tdata[0]`` to ``[63]`` (87 pins)
+     - y = 12.444 to 130.716
+     - 1.392 to 1.44
+   * - west, M4, north half
+     - ``m_pix_tdata[0]`` to ``[31]``, ``m_pix_tvalid``, ``m_pix_tready``, ``m_pix_tlast``,
+       ``m_pix_tuser``, ``m_desc_tdata[0]`` to ``[127]``, ``m_desc_tvalid``, ``m_desc_tready``,
+       ``m_desc_tlast`` (167 pins)
+     - y = 138.588 to 260.364
+     - 0.72 to 0.768
+   * - south, M5
+     - ``clk_fab``, ``rst_fab_n``, ``scan_in[15]``, ``scan_out[15]``, ``test_mode``, ``scan_en``,
+       ``rst_pix_n``, ``clk_pix``, ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+       (38 pins)
+     - x = 11.196 to 63.228
+     - 1.392 to 1.44
+
+The pitch steps between two values because every pin sits on a routing track of its layer.
+
+The abstract obstructs M1 to M9 and the threshold-voltage implant layers over the whole outline.
+You cannot route over the block on any metal layer, and you reach its supply only through the M9
+pin shapes (see Power).
+
+Clocks
+------
+
+Both clocks enter at the south edge and drive one balanced tree each. The tree of ``clk_pix`` also
+clocks the 14 SRAM clock pins, which lay between 11.7 ps before and 8.9 ps after the register mean
+when the tree was built (run F10, clock-tree stage, placement parasitics).
+
+The arrivals below are midway between the early and late arrival of every rising-edge register of
+the clock, with extracted parasitics and a ``BUFx2_ASAP7_75t_R`` driving the clock pin, as the
+interface description assumes (run F10, headers of the hand-off constraints).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - corner
+     - mean arrival (ps)
+     - earliest to latest (ps)
+     - spread (ps)
+   * - ``clk_pix``
+     - 12,853
+     - slow
+     - 241.3
+     - 222.4 to 251.6
+     - 29.2
+   * - ``clk_pix``
+     - 12,853
+     - fast
+     - 149.6
+     - 139.9 to 158.2
+     - 18.3
+   * - ``clk_fab``
+     - 154
+     - slow
+     - 137.7
+     - 136.7 to 138.3
+     - 1.6
+   * - ``clk_fab``
+     - 154
+     - fast
+     - 87.6
+     - 86.7 to 88.1
+     - 1.4
+
+The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
+and its reset synchronizers, which carry their own bounds, so you need no relation between them.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
+An input delay is the most that your side of an input path may take after that edge, and an output
+delay is the time that your side of an output path needs before the next one. Each input is driven by
+``BUFx2_ASAP7_75t_R`` and each output sees 5 fF. Uncertainty is 30 ps for setup and 8 ps for hold
+on both clocks, and every minimum delay is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``s_left_tdata``, ``s_left_tvalid``, ``s_left_tlast``, ``s_left_tuser``,
+       ``s_right_tdata``, ``s_right_tvalid``, ``s_right_tlast``, ``m_pix_tready``
+     - ``clk_pix``
+     - 400
+     -
+   * - ``s_left_tready``, ``s_right_tready``, ``m_pix_tdata``, ``m_pix_tvalid``, ``m_pix_tlast``,
+       ``m_pix_tuser``
+     - ``clk_pix``
+     -
+     - 450
+   * - ``m_desc_tready``
+     - ``clk_fab``
+     - 400
+     -
+   * - ``m_desc_tdata``, ``m_desc_tvalid``, ``m_desc_tlast``
+     - ``clk_fab``
+     -
+     - 625
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_pix``
+     - 500 in ``func``, 4,000 in ``shift``
+     - 500 in ``func``, 4,000 in ``shift``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_fab``
+     - 625 in ``func``, 4,000 in ``shift``
+     - 625 in ``func``, 4,000 in ``shift``
+
+The stream ports keep their functional budgets in mode ``shift``. Each path from ``rst_pix_n`` or
+``rst_fab_n`` to a register is bounded to 1,000 ps, and the reset pins have no hold check.
+
+Timing model
+~~~~~~~~~~~~
+
+The timing models describe mode ``func``, with ``test_mode`` and ``scan_en`` low. They hold setup and
+hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of each
+clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout. Your
+clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F10,
+``dru.slow.lib`` and ``dru.fast.lib``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock-tree path, shortest to longest (ps)
+     - latest input hold check after the edge (ps)
+   * - ``clk_pix``
+     - slow
+     - 196.0 to 237.0
+     - 151.9
+   * - ``clk_pix``
+     - fast
+     - 126.8 to 153.2
+     - 108.7
+   * - ``clk_fab``
+     - slow
+     - 115.3 to 123.4
+     - 69.7
+   * - ``clk_fab``
+     - fast
+     - 76.8 to 81.9
+     - 52.1
+
+The hold checks lie that long after the edge because the registers behind the inputs are clocked
+through the block's tree. Balance your tree to the clock-tree path of the models, or your short
+paths into the block will miss hold.
+
+The setup and hold checks carry the 5% derates of the block's constraints, but the clock-to-output
+arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 448.9 ps in the model. The
+layout timed with the same constraints gives 448.9 ps without the derates and 471.4 ps with them.
+Derate the block's output arcs as you derate your own cells.
+
+``scan_en``, ``test_mode``, ``m_pix_tdata[31:26]`` and ``s_right_tdata[15:10]`` have no arc, and
+the reset pins have setup checks only. The bounds inside the descriptor FIFO do not appear in the
+models, because those paths do not reach a port.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The flow's constraints of each mode compute the reference of their port budgets while they are
+read, with a helper of the sign-off installation that finds the register nearest the mean arrival.
+The hand-off constraints are those constraints written out again by ``flow/handoff_sdc.tcl``
+during ``make views``, one file for each mode and corner, with nothing sourced and no Tcl variable.
+Each port delay is the budget plus or minus that register's clock arrival at the file's corner:
+the late arrival for ``-max`` and the early one for ``-min``, added at inputs and taken off at
+outputs, as the timer applies a reference pin. The header of each file names the register and its
+arrivals. Clocks, case analysis, drivers, loads, derates and exceptions are copied unchanged.
+
+Use the file of the corner that you time. Timed in OpenROAD on the final layout of run F10 with the
+parasitics of its views, the hand-off constraints gave the same slack as the flow's constraints,
+port by port, within 2.4 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - worst setup slack, flow's and hand-off constraints (ps)
+     - worst hold slack, flow's and hand-off constraints (ps)
+     - largest difference at a port (ps)
+   * - ``func``, slow
+     - 68.16, 68.16
+     - 29.27, 29.27
+     - 0.23
+   * - ``func``, fast
+     - 308.32, 307.67
+     - 8.29, 8.29
+     - 0.65
+   * - ``shift``, slow
+     - 812.51, 812.51
+     - 29.27, 29.27
+     - 2.37
+   * - ``shift``, fast
+     - 910.99, 910.99
+     - 9.85, 9.85
+     - 1.50
+
+The differences are the same at every port of a clock, and they come from the choice of the
+reference register alone. Several registers lie within a hundredth of a picosecond of the mean
+arrival, and OpenROAD's reading of the helper picks another of them than the one named in the file.
+Their early and late arrivals differ by up to 2.4 ps. The worst setup slack at the fast corner in
+mode ``func`` is on a port path, so it moves by the same 0.65 ps. Paths that do not reach a port
+have the same slack under both files.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. Its assertion is asynchronous, and its release
+is synchronized by two flops in its own domain, after which the logic behind it leaves reset
+synchronously. Hold a reset pin low for at least 8 ns with both clocks running. The domains can be
+reset together or alone, in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what you see at the ports
+   * - ``rst_pix_n``
+     - input, datapath, labeler and output units, and the write side of the descriptor FIFO
+     - ``s_left_tready``, ``s_right_tready`` and ``m_pix_tvalid`` fall with the pin. The frame in
+       flight is dropped without a trailer. A beat already on offer on ``m_desc_*`` is held until
+       it is accepted, and up to three more beats of the FIFO, all from before the reset, can leave
+       in the three ``clk_fab`` cycles after the pin falls.
+   * - ``rst_fab_n``
+     - read side of the descriptor FIFO and the ``m_desc_*`` register
+     - ``m_desc_tvalid`` falls with the pin, and the beat on offer and the FIFO's contents are lost.
+       Pixels go on until the output unit's record queue is nearly full, and then the inputs stall.
+
+Each side of the descriptor FIFO sees the other domain's reset pin through a two-stage synchronizer
+on its own clock. Both FIFO sides therefore stay in reset until both pins are released and
+synchronized, however the two resets overlap, and no sequencing is needed between them.
+
+You can drive the ports from the first cycle after a release. ``s_left_tready`` and
+``s_right_tready`` rise after the third ``clk_pix`` edge that follows the release of
+``rst_pix_n``, two edges for the synchronizer and one for the ready register, so a beat that you
+offer earlier waits and is taken then. The testbench raises ``s_left_tvalid`` in the first cycle
+after the release in every run. After ``rst_pix_n`` the block waits for a header on ``s_left_*``,
+and the right input discards its beats up to the next one with the start-of-frame bit.
+
+An edge that meets the falling pin inside its setup window can still move one beat, because the
+ready and valid outputs fall through logic alone.
+
+Scan
+----
+
+The block has 16 scan chains of the kit's scan flops, stitched after placement by location. Each
+flop's scan input takes the previous flop's inverted output, so a chain with an odd number of flops
+delivers its pattern inverted (run F10, chain list of the clock-tree stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ports
+   * - 0, 2 to 4, 6 to 8, 10 to 12, 14
+     - ``clk_pix``
+     - 857
+     - ``scan_in[N]``, ``scan_out[N]``
+   * - 1, 5, 9, 13
+     - ``clk_pix``
+     - 856
+     - ``scan_in[N]``, ``scan_out[N]``
+   * - 15
+     - ``clk_fab``
+     - 152
+     - ``scan_in[15]``, ``scan_out[15]``
+
+To shift, hold ``test_mode`` and ``scan_en`` high, and run both clocks at up to 100 MHz. The
+shift constraints give the tester 4,000 ps, 40% of the shift period, on each side of a scan port.
+``test_mode`` holds both reset synchronizers and the cross-domain copies released and every clock
+gate transparent, and it must be set before the clocks start and held for the whole test. The four
+reset synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
+
+Shifting through all 16 chains of the final netlist of run F10 passed, with each chain shifting
+exactly its length (own check ``check-scan``, record of run F10).
+
+Power
+-----
+
+On the testbench workload the block draws 77.7 mW (run F10, sign-off). The supply pins are 16 M9
+shapes of each net, 1.6 um wide and running north to south over the core (run F10, abstract):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps in the core
+     - ring
+   * - ``VDD``
+     - 14 straps at x = 14.314 um and every 12 um up to 170.314 um (left edges), y = 3.52 to 268.91 um
+     - x = 0.28 and 179.614 um, y = 3.52 to 268.91 um
+   * - ``VSS``
+     - 14 straps at x = 8.314 um and every 12 um up to 164.314 um, y = 3.52 to 268.91 um
+     - x = 2.88 and 177.014 um, y = 6.12 to 266.31 um
+
+Connect every shape from above, through V9 to your power distribution, because M9 is obstructed
+around them.
+
+With ideal supplies at those pins, the static drop is 1.65% on ``VDD`` and 1.64% on ``VSS``, both
+at the 64x64 right-window register file, against the specification's limit of 3% for each rail
+(run F10, sign-off). The drops of the SoC grid and of the block add up. The block's 3% is its share
+of your drop budget, so your grid from the bumps to the block's pins may drop your budget less 3%.
+If you take the measured figure instead, your grid may drop your budget less 1.65%.
+
+Estimates and open items
+------------------------
+
+These figures rest on estimates:
+
+* The SRAM and register-file macros have typical timing views only. Each stands in for both
+  corners with a 10% derate, so every slack on a path through a macro, and every arc of the timing
+  model that passes one, is an estimate.
+* The power and the drop take the macros' power from the specification's limits (3 mW for each
+  2048x39 macro, 2 mW for each 256-word macro, 1 mW for each register file).
+* The sign-off's DRC ran on 107 of the die's 532 windows, and the rule families that stock ASAP7
+  blocks break too are not judged (record of run F10).
+* The SRAM clock pin offsets above come from placement parasitics, not from extraction.
+
+These items are open (specification, README and pending list of the sign-off):
+
+* Design review finding R12. The one-level merger-table lookup can return a label that was merged
+  away earlier on the same row, so a region can leave as two descriptors. The reference model shows
+  the same behavior.
+* The line budget. Rows with long stretches of merges on neighboring pixels, or one-pixel runs
+  that cycle through five or more labels of one region bank, can take more than the
+  specification's 5,144 cycles a line. The input then stalls, and no pixel is lost.
+* Two mutants of the control logic survive the testbench, because no input after reset can show
+  them.
