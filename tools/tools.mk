@@ -38,3 +38,7 @@ include tools/equiv.mk
 # states from an unknown start, with the cells' timing left out
 SIM_TOOL ?= poppy
 GATE_SIM_CMD = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
+# RTL simulation of the testbench for the own checks: poppy builds it with
+# Verilator's options, as the sign-off's bench runs are built
+RTL_BENCH_CMD = $(SIM_TOOL) verilate --binary --timing -Wno-fatal -j $(THREADS) --top-module dru_tb
