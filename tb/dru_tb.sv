@@ -20,6 +20,8 @@ module dru_tb;
   localparam int  REGION       = 0;
   localparam int  MERGE        = 1;
   localparam int  TRAILER      = 2;
+  localparam int  RECORDS_PER_BEAT = 4;
+  localparam int  FULL_WIDTH   = 3840;
 
   // DUT ports
   logic         clk_pix = 1'b0;
@@ -88,6 +90,7 @@ module dru_tb;
   bit    stall = 1'b0;
   int    desc_block = 0;
   int    desc_every = 1;
+  int    desc_every_list[$];
   string reset_mode = "none";
   int    skew = 1;
   int    phase_ps = 3;
@@ -230,6 +233,10 @@ module dru_tb;
   longint       line_start_cycle = 0;
   int           line_cycles_max = 0;
   int           worst_line_slot = 0;
+  longint       row_first[int];
+  longint       row_last[int];
+  string        slot_fault = "";
+  int           slot_fault_cycles = 0;
 
   // stall patterns
   bit [31:0]    rng[4];
@@ -245,6 +252,11 @@ module dru_tb;
   bit           cons_pix_done[int];
   bit           cons_desc_done[int];
   bit           cons_skip[int];
+  int           cons_trailer_records[int];
+  bit           record_previous_valid = 1'b0;
+  int           record_previous_key = 0;
+  int           record_previous_index = 0;
+  logic [127:0] record_previous = '0;
   int           cons_frames = 0;
   int           cons_skipped = 0;
   int           cons_pixels = 0;
@@ -262,6 +274,19 @@ module dru_tb;
   bit [33:0]    pixels[$];
   logic [127:0] records[$];
   int           label_first[LIVE_REGIONS];
+  bit           row_label_seen[int];
+
+  // Split a comma-separated plusarg into its items
+  function automatic void split_commas(string text, ref string items[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start) items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   // Report a failure and stop
   function automatic void fail(string msg);
@@ -310,6 +335,57 @@ module dru_tb;
 
   function automatic int exp_frame(int kind, int i);
     return exp_all_frame[exp_position(kind, i)];
+  endfunction
+
+  // merge-record beats
+
+  function automatic int record_count(logic [127:0] beat);
+    return int'(beat[94:92]);
+  endfunction
+
+  function automatic int record_row(logic [127:0] beat);
+    return int'(beat[91:80]);
+  endfunction
+
+  function automatic int record_merged(logic [127:0] beat, int slot);
+    return int'(beat[20 * slot +: 10]);
+  endfunction
+
+  function automatic int record_kept(logic [127:0] beat, int slot);
+    return int'(beat[20 * slot + 10 +: 10]);
+  endfunction
+
+  // Name the first fault of a record beat by itself, or return an empty string
+  function automatic string record_fault(logic [127:0] beat);
+    logic [79:0] unused;
+    int count;
+    count = record_count(beat);
+    if (count < 1 || count > RECORDS_PER_BEAT) return $sformatf("record count %0d is outside 1 to 4", count);
+    unused = beat[79:0] >> (20 * count);
+    if (unused != '0) return $sformatf("slots %0d to 3 are not zero", count);
+    if (beat[95] || beat[125:112] != '0) return "bit 95 or bits 125:112 are not zero";
+    for (int slot = 0; slot < count; slot++) begin
+      if (record_merged(beat, slot) <= record_kept(beat, slot))
+        return $sformatf("record %0d merges label %0d into %0d, which is not smaller", slot,
+                         record_merged(beat, slot), record_kept(beat, slot));
+    end
+    return "";
+  endfunction
+
+  // Name the first fault of a record beat against its frame and the frame's previous record beat
+  function automatic string record_order_fault(logic [127:0] beat, int f, bit has_previous,
+                                               logic [127:0] previous);
+    if (int'(beat[111:96]) != frame_number[f])
+      return $sformatf("frame number %04h, the frame is %04h", beat[111:96], frame_number[f]);
+    if (record_row(beat) >= frame_h[f])
+      return $sformatf("row %0d lies outside the %0d rows of the frame", record_row(beat), frame_h[f]);
+    if (!has_previous) return "";
+    if (record_row(beat) < record_row(previous))
+      return $sformatf("row %0d follows a beat of row %0d", record_row(beat), record_row(previous));
+    if (record_row(beat) == record_row(previous) && record_count(previous) < RECORDS_PER_BEAT)
+      return $sformatf("a beat of %0d records is not the last of row %0d", record_count(previous),
+                       record_row(beat));
+    return "";
   endfunction
 
   // Index after the last beat of a kind in frame f
@@ -668,7 +744,10 @@ module dru_tb;
     int f;
     int scan;
     int m;
+    int records;
+    string fault;
     logic [128:0] t;
+    logic [128:0] previous;
     if (exp_count(TRAILER) != frame_count) begin
       fail($sformatf("desc.txt of %s has %0d trailers, left.txt opens %0d frames", case_name,
                      exp_count(TRAILER), frame_count));
@@ -679,6 +758,27 @@ module dru_tb;
       if (int'(t[66:55]) != frame_h[k] || int'(t[78:67]) != frame_w[k] || int'(t[15:0]) != frame_number[k])
         fail($sformatf("desc.txt of %s: trailer %0d does not match header %0d of left.txt", case_name, k, k));
     end
+
+    // hold the expected record beats to the packing rules as well
+    for (int k = 0; k < frame_count; k++) begin
+      records = 0;
+      for (m = (k > 0) ? frame_end(MERGE, k - 1) : 0; m < frame_end(MERGE, k); m++) begin
+        t = exp_get(MERGE, m);
+        fault = record_fault(t[127:0]);
+        if (fault == "") fault = record_order_fault(t[127:0], k, m > ((k > 0) ? frame_end(MERGE, k - 1) : 0),
+                                                    previous[127:0]);
+        if (fault != "") begin
+          fail($sformatf("desc.txt of %s: record beat %0d of frame %0d: %s", case_name, m, k, fault));
+          return;
+        end
+        records += record_count(t[127:0]);
+        previous = t;
+      end
+      t = exp_get(TRAILER, k);
+      if (int'(t[124:102]) != records)
+        fail($sformatf("desc.txt of %s: trailer %0d counts %0d merge records, its beats hold %0d", case_name, k,
+                       int'(t[124:102]), records));
+    end
     for (int d = 0; d < exp_count(REGION); d++) begin
       f = exp_frame(REGION, d);
       t = exp_get(REGION, d);
@@ -687,7 +787,7 @@ module dru_tb;
       m = (f > 0) ? frame_end(MERGE, f - 1) : 0;
       while (m < frame_end(MERGE, f)) begin
         t = exp_get(MERGE, m);
-        if (int'(t[31:20]) >= scan) break;
+        if (record_row(t[127:0]) >= scan) break;
         m++;
       end
       region_need_merges.push_back(m);
@@ -724,6 +824,10 @@ module dru_tb;
     left_header_of.delete();
     left_line_frame.delete();
     left_line_index.delete();
+    row_first.delete();
+    row_last.delete();
+    slot_fault = "";
+    slot_fault_cycles = 0;
     right_data.delete();
     right_last.delete();
     right_gate_left.delete();
@@ -762,6 +866,8 @@ module dru_tb;
     cons_pix_done.delete();
     cons_desc_done.delete();
     cons_skip.delete();
+    cons_trailer_records.delete();
+    record_previous_valid = 1'b0;
   endfunction
 
   task automatic load_case(string name);
@@ -852,6 +958,8 @@ module dru_tb;
     int col;
     int label;
     int missed;
+    int record_total;
+    int record_beats;
     records.delete();
     pixels.delete();
     event_label.delete();
@@ -865,10 +973,23 @@ module dru_tb;
     for (int l = 0; l < LIVE_REGIONS; l++) label_first[l] = -1;
     foreach (cons_desc_key[i]) if (cons_desc_key[i] == key) records.push_back(cons_desc_word[i]);
     foreach (cons_pix_key[i]) if (cons_pix_key[i] == key) pixels.push_back(cons_pix_word[i]);
+    row_label_seen.delete();
+    foreach (pixels[i]) row_label_seen[int'(pixels[i][33:22]) * LIVE_REGIONS + int'(pixels[i][9:0])] = 1'b1;
+
+    // follow each beat's records from slot 0 up, and find the kept label among the pixels of the row
+    record_total = 0;
+    record_beats = 0;
     foreach (records[i]) begin
       d = records[i];
       if (d[127:126] == 2'b01) begin
-        add_event(int'(d[9:0]), int'(d[31:20]), 1'b0, int'(d[19:10]), int'(d[31:20]), d);
+        for (int slot = 0; slot < record_count(d); slot++) begin
+          add_event(record_merged(d, slot), record_row(d), 1'b0, record_kept(d, slot), record_row(d), d);
+          if (!row_label_seen.exists(record_row(d) * LIVE_REGIONS + record_kept(d, slot)))
+            fail($sformatf("frame %0d: record %0d of a beat of row %0d keeps label %0d, which no pixel of the row carries",
+                           f, slot, record_row(d), record_kept(d, slot)));
+        end
+        record_total += record_count(d);
+        record_beats++;
       end else begin
         add_event(int'(d[9:0]), int'(d[80:69]), 1'b1, 0, 0, d);
         if (d[116] != (int'(d[32:10]) < frame_s[f]))
@@ -876,6 +997,9 @@ module dru_tb;
                          d[9:0], d[32:10], d[116], frame_s[f]));
       end
     end
+    if (cons_trailer_records.exists(key) && cons_trailer_records[key] != record_total)
+      fail($sformatf("frame %0d: the trailer counts %0d merge records, the record beats held %0d", f,
+                     cons_trailer_records[key], record_total));
     missed = 0;
     foreach (pixels[i]) begin
       row = int'(pixels[i][33:22]);
@@ -902,8 +1026,8 @@ module dru_tb;
       cons_pixels += pixels.size();
       uncovered += missed;
     end
-    $display("frame %0d consumer: %0d labeled pixels, %0d records, %0d not covered by their region",
-             f, pixels.size(), records.size(), missed);
+    $display("frame %0d consumer: %0d labeled pixels, %0d merge records in %0d beats, %0d regions, %0d not covered by their region",
+             f, pixels.size(), record_total, record_beats, records.size() - record_beats, missed);
   endfunction
 
   function automatic void drop_consumer_key(int key);
@@ -936,6 +1060,7 @@ module dru_tb;
     drop_consumer_key(key);
     cons_pix_done.delete(key);
     cons_desc_done.delete(key);
+    cons_trailer_records.delete(key);
   endfunction
 
   // pixel domain
@@ -962,8 +1087,8 @@ module dru_tb;
         slot = int'(pix_cycle - line_start_cycle);
         if (slot > worst_line_slot) worst_line_slot = slot;
         if (clean_run && max_line_slot > 0 && slot > max_line_slot)
-          fail($sformatf("frame %0d: line slot before line %0d is %0d cycles, max_line_slot is %0d", f, line, slot,
-                         max_line_slot));
+          note_slot_fault(slot, $sformatf("frame %0d: line slot before line %0d is %0d cycles, max_line_slot is %0d", f,
+                                          line, slot, max_line_slot));
       end
       line_start_cycle = pix_cycle;
       step = (frame_h[f] >= 8) ? frame_h[f] / 4 : 1;
@@ -1000,6 +1125,8 @@ module dru_tb;
       return;
     end
     key = pix_gen * 65536 + f;
+    if (pix_col[pix_ptr] == 0) row_first[f * 4096 + pix_row[pix_ptr]] = pix_cycle;
+    if (pix_last[pix_ptr]) row_last[f * 4096 + pix_row[pix_ptr]] = pix_cycle;
     if (m_pix_tdata[12] && !m_pix_tdata[15]) begin
       cons_pix_key.push_back(key);
       cons_pix_word.push_back({pix_row[pix_ptr][11:0], pix_col[pix_ptr][11:0], m_pix_tdata[25:16]});
@@ -1040,6 +1167,11 @@ module dru_tb;
     right_beat_q = {s_right_tlast, s_right_tdata};
   endfunction
 
+  // Name the cases in which issue must never be held while both sinks are ready
+  function automatic bit record_hold_banned(string name);
+    return name == "wide_checkerboard" || name == "merge_stretch";
+  endfunction
+
   function automatic bit pixel_side_done();
     return left_acc == left_data.size() && right_acc == right_data.size() && pix_ptr == pix_data.size();
   endfunction
@@ -1049,10 +1181,65 @@ module dru_tb;
            desc_ptr[TRAILER] == exp_count(TRAILER);
   endfunction
 
+  // Count the cycles from the first to the last m_pix beat of an output row, W and every cycle issue was held
+  function automatic int row_span(int f, int row);
+    if (!row_first.exists(f * 4096 + row) || !row_last.exists(f * 4096 + row)) return 0;
+    return int'(row_last[f * 4096 + row] - row_first[f * 4096 + row]) + 1;
+  endfunction
+
+  // Keep the worst breach of max_line_slot, which fails the case once its figures are printed
+  function automatic void note_slot_fault(int cycles, string msg);
+    if (cycles <= slot_fault_cycles) return;
+    slot_fault_cycles = cycles;
+    slot_fault = msg;
+  endfunction
+
+  // Count the cycles from the first m_pix beat of an output row to that of the next, which a frame's last row lacks
+  function automatic int row_slot(int f, int row);
+    if (row < 0 || !row_first.exists(f * 4096 + row) || !row_first.exists(f * 4096 + row + 1)) return 0;
+    return int'(row_first[f * 4096 + row + 1] - row_first[f * 4096 + row]);
+  endfunction
+
+  // Print the frame's longest row span and longest line slot, the latest row on a tie
+  function automatic int report_line_time(int f);
+    int span_row;
+    int slot_row;
+    int held;
+    int full_frames;
+    string suffix;
+    span_row = 0;
+    slot_row = -1;
+    held = 0;
+    for (int row = 0; row < frame_h[f]; row++) begin
+      held += row_span(f, row) - frame_w[f];
+      if (row_span(f, row) >= row_span(f, span_row)) span_row = row;
+      if (row + 1 < frame_h[f] && (slot_row < 0 || row_slot(f, row) >= row_slot(f, slot_row))) slot_row = row;
+      if (max_line_slot > 0 && (row_span(f, row) > max_line_slot || row_slot(f, row) > max_line_slot))
+        note_slot_fault(row_span(f, row) > row_slot(f, row) ? row_span(f, row) : row_slot(f, row),
+                        $sformatf("frame %0d: output row %0d leaves in %0d cycles, line slot %0d (0 on the last row), max_line_slot is %0d",
+                                  f, row, row_span(f, row), row_slot(f, row), max_line_slot));
+    end
+    $display("frame %0d line time: row %0d leaves in %0d cycles, row %0d has the longest line slot, %0d cycles, issue held %0d cycles in all rows",
+             f, span_row, row_span(f, span_row), slot_row, row_slot(f, slot_row), held);
+
+    // name the figures after the case, and after the frame too when the case has several at full width
+    if (frame_w[f] == FULL_WIDTH && case_name != "workload") begin
+      full_frames = 0;
+      suffix = "";
+      for (int k = 0; k < frame_count; k++) if (frame_w[k] == FULL_WIDTH) full_frames++;
+      if (full_frames > 1) suffix = $sformatf("_%0d", f);
+      $display("FIGURE row_cycles_%s%s %0d", case_name, suffix, row_span(f, span_row));
+      $display("FIGURE line_slot_%s%s %0d", case_name, suffix, row_slot(f, slot_row));
+    end
+    return held;
+  endfunction
+
   // Close a case: consumer totals and throughput
   function automatic void finish_case();
     longint span;
     int per_line;
+    int held;
+    string hold_fault;
     if (reset_mode != "none" && !mid_done) begin
       fail($sformatf("case %s ended before the mid-traffic reset (frame %0d line %0d)", case_name, mid_frame,
                      mid_line));
@@ -1073,12 +1260,24 @@ module dru_tb;
         span = (f + 1 < frame_count) ? header_cycle[f + 1] - header_cycle[f] : trailer_cycle[f] + 1 - header_cycle[f];
         per_line = int'((span + frame_h[f] - 1) / frame_h[f]);
         if (per_line > line_cycles_max) line_cycles_max = per_line;
+        held = report_line_time(f);
+        if (held > 0 && record_hold_banned(case_name) && hold_fault == "")
+          hold_fault = $sformatf("case %s frame %0d: issue held for %0d cycles while its rows were decided, with both sinks ready",
+                                 case_name, f, held);
       end
     end
     $display("[%0d] case %s done: %0d frames, %0d pixels, consumer checked %0d frames and %0d labeled pixels",
              pix_cycle, case_name, frame_count, pix_data.size(), cons_frames, cons_pixels);
     $display("worst line slot %0d cycles", worst_line_slot);
     if (gap_active) $display("the fabric reset lost %0d descriptor beats", gap_skipped);
+    if (slot_fault != "") begin
+      fail(slot_fault);
+      return;
+    end
+    if (hold_fault != "") begin
+      fail(hold_fault);
+      return;
+    end
     case_done = 1'b1;
   endfunction
 
@@ -1378,9 +1577,20 @@ module dru_tb;
     count = 0;
     for (int m = frame_end(MERGE, f); m < frame_end(MERGE, f + 1); m++) begin
       t = exp_get(MERGE, m);
-      if (int'(t[31:20]) < rows) count++;
+      if (record_row(t[127:0]) < rows) count += record_count(t[127:0]);
     end
     return count;
+  endfunction
+
+  // Hold a record beat to the frame and to the previous record beat taken, when no beat was lost between them
+  function automatic bit check_record_order(logic [128:0] beat, int idx);
+    int f;
+    string fault;
+    f = exp_frame(MERGE, idx);
+    fault = record_order_fault(beat[127:0], f, record_previous_valid && record_previous_key == desc_gen * 65536 + f &&
+                               record_previous_index == idx - 1, record_previous);
+    if (fault != "") fail($sformatf("m_desc record beat %0d of frame %0d: %s", idx, f, fault));
+    return fault == "";
   endfunction
 
   function automatic void take_desc(logic [128:0] beat);
@@ -1396,6 +1606,10 @@ module dru_tb;
     end
     if (beat[128] != (kind == TRAILER)) begin
       fail($sformatf("m_desc_tlast %0d on a beat of kind %0d", beat[128], kind));
+      return;
+    end
+    if (kind == MERGE && record_fault(beat[127:0]) != "") begin
+      fail($sformatf("m_desc record beat %s: %s", hex129(beat), record_fault(beat[127:0])));
       return;
     end
     idx = desc_ptr[kind];
@@ -1415,11 +1629,13 @@ module dru_tb;
       skip_beats(kind, found);
       gap_open[kind] = 1'b0;
       idx = found;
+      if (kind == MERGE && !check_record_order(beat, idx)) return;
     end else begin
       if (idx >= exp_count(kind)) begin
         fail($sformatf("m_desc beat of kind %0d beyond the %0d expected: %s", kind, exp_count(kind), hex129(beat)));
         return;
       end
+      if (kind == MERGE && !check_record_order(beat, idx)) return;
       if (exp_beat(kind, idx) !== beat) begin
         fail($sformatf("m_desc beat %0d of kind %0d (frame %0d): got %s, expected %s", idx, kind, exp_frame(kind, idx),
                        hex129(beat), hex129(exp_beat(kind, idx))));
@@ -1454,6 +1670,12 @@ module dru_tb;
           return;
         end
       end
+      if (kind == MERGE) begin
+        record_previous_valid = 1'b1;
+        record_previous_key = key;
+        record_previous_index = idx;
+        record_previous = beat[127:0];
+      end
       cons_desc_key.push_back(key);
       cons_desc_word.push_back(beat[127:0]);
     end else begin
@@ -1469,6 +1691,7 @@ module dru_tb;
         end
       end
       trailer_cycle[f] = pix_cycle;
+      cons_trailer_records[key] = int'(beat[124:102]);
       $display("[%0d] frame %0d: trailer, %0d errors, %0d overflow pixels, %0d regions, %0d merges", pix_cycle, f,
                beat[31:16], beat[54:32], beat[101:79], beat[124:102]);
       found = records_made_ahead(f);
@@ -1730,7 +1953,8 @@ module dru_tb;
 
   initial begin
     string list;
-    int start;
+    string every;
+    string parts[$];
     int ci;
     int period;
 
@@ -1742,8 +1966,14 @@ module dru_tb;
     if (!$value$plusargs("desc_block=%d", desc_block)) desc_block = 0;
     if (desc_block < 0 || desc_block > IDLE_LIMIT / 2) fail($sformatf("+desc_block=%0d is outside 0 to %0d", desc_block,
                                                                        IDLE_LIMIT / 2));
-    if (!$value$plusargs("desc_every=%d", desc_every)) desc_every = 1;
-    if (desc_every < 1 || desc_every > 1000) fail($sformatf("+desc_every=%0d is outside 1 to 1000", desc_every));
+    if (!$value$plusargs("desc_every=%s", every)) every = "1";
+    split_commas(every, parts);
+    foreach (parts[i]) begin
+      desc_every_list.push_back(parts[i].atoi());
+      if (desc_every_list[i] < 1 || desc_every_list[i] > 1000)
+        fail($sformatf("+desc_every value %s is outside 1 to 1000", parts[i]));
+    end
+    if (desc_every_list.size() == 0) fail({"unreadable +desc_every=", every});
     if (!$value$plusargs("cases_dir=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("case=%s", list)) list = "workload";
     if (reset_mode != "none" && reset_mode != "pix" && reset_mode != "fab" && reset_mode != "pix_running" &&
@@ -1754,17 +1984,12 @@ module dru_tb;
     if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 3;
     if (phase_ps < 0 || phase_ps % 5 == 0)
       fail($sformatf("+phase_ps=%0d must be positive and not a multiple of 5 ps, where clock edges fall", phase_ps));
-    clean_run = !stall && reset_mode == "none" && desc_block == 0 && desc_every == 1;
+    clean_run = !stall && reset_mode == "none" && desc_block == 0;
+    foreach (desc_every_list[i]) if (desc_every_list[i] != 1) clean_run = 1'b0;
     for (int s = 0; s < 4; s++) rng[s] = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b) ^ (32'(s + 1) * 32'hc2b2ae35);
-    start = 0;
-    for (int i = 0; i <= list.len(); i++) begin
-      if (i == list.len() || list[i] == ",") begin
-        if (i > start) case_list.push_back(list.substr(start, i - 1));
-        start = i + 1;
-      end
-    end
-    $display("dru_tb: cases %s, clk_pix %0.3f ns, clk_fab %0.3f ns, stall %0d, seed %0d, reset %s, desc_block %0d, desc_every %0d",
-             list, period_ns, 2.0 * FAB_HALF_NS, stall, seed, reset_mode, desc_block, desc_every);
+    split_commas(list, case_list);
+    $display("dru_tb: cases %s, clk_pix %0.3f ns, clk_fab %0.3f ns, stall %0d, seed %0d, reset %s, desc_block %0d, desc_every %s",
+             list, period_ns, 2.0 * FAB_HALF_NS, stall, seed, reset_mode, desc_block, every);
     if (reset_mode == "pix_running") $display("dru_tb: right source %0d beats behind at the reset", skew);
 
     fork
@@ -1777,6 +2002,7 @@ module dru_tb;
 
     for (ci = 0; ci < case_list.size(); ci++) begin
       case_name = case_list[ci];
+      desc_every = desc_every_list[ci < desc_every_list.size() ? ci : desc_every_list.size() - 1];
 
       // hold both resets while the case loads
       case_running = 1'b0;
