@@ -214,7 +214,7 @@ release-views: views
 
 # Sign-off of the final layout, then the own checks
 # Every step runs, and the target fails if any step failed.
-OWN_CHECKS := check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util
+OWN_CHECKS := check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util check-line-budget
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png views
 	KEEP_GOING=1 bash flow/ci.sh \
 		signoff "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)" \
@@ -231,6 +231,7 @@ CHECK_DIR ?= $(BUILD_DIR)/checks
 KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(CHECK_DIR)/cells.v
 MACRO_MODELS := $(sort $(wildcard models/*.v))
+KIT_SEQ_MODEL := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SCAN_STAGE ?= final
 SCAN_NETLIST ?= $(if $(filter final,$(SCAN_STAGE)),$(FINAL_DIR)/$(DESIGN).v,$(CHECK_DIR)/$(SCAN_STAGE).v)
 SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.tsv
@@ -241,7 +242,7 @@ ROUTED_DB ?= $(ROUTE_DIR)/$(DESIGN).odb
 ROUTED_DEF ?= $(ROUTE_DIR)/$(DESIGN).def
 EXTRACTED_SPEF := $(CHECK_DIR)/$(DESIGN).spef
 EXTRACTED_SLACK := $(CHECK_DIR)/extracted_slack.txt
-.PHONY: check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util check-extracted
+.PHONY: check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util check-extracted check-line-budget
 
 # Cell models of every threshold flavour, for gate-level simulation
 $(CELL_MODELS): flow/cell_models.py
@@ -272,6 +273,12 @@ endif
 check-reset: $(CELL_MODELS)
 	$(PYTHON) flow/check_reset.py --netlist $(RESET_NETLIST) --cells $(CELL_MODELS) \
 		--macros $(MACRO_MODELS) --work $(CHECK_DIR)/reset --simulator "$(GATE_SIM_CMD)"
+
+# Line slot of the directed worst rows on the RTL
+LINE_BUDGET_CASES := merge_stretch follow_stretch bank_cycle bank_lattice
+check-line-budget:
+	$(PYTHON) flow/check_line_budget.py --design design.json --models $(MACRO_MODELS) $(KIT_SEQ_MODEL) \
+		--work $(CHECK_DIR)/line_budget --builder "$(RTL_BENCH_CMD)" $(LINE_BUDGET_CASES)
 
 # Reset assertion across the clock domains
 RDC_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
