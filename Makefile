@@ -73,7 +73,7 @@ $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/$(DESIGN).odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/$(DESIGN).def PICTURE_PNG=$@ \
 		$(PICTURE_CMD) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan check of the placed design
 check: $(PLACE_DIR)/$(DESIGN).odb
 	$(PYTHON) flow/check_floorplan.py --setup $(SETUP_DIR)/setup.json --config flow/config.tcl \
 		--def $(PLACE_DIR)/$(DESIGN).def --floorplan-log $(FLOORPLAN_DIR)/floorplan.log
@@ -244,7 +244,7 @@ EXTRACTED_SPEF := $(CHECK_DIR)/$(DESIGN).spef
 EXTRACTED_SLACK := $(CHECK_DIR)/extracted_slack.txt
 .PHONY: check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util check-extracted check-line-budget
 
-# Cell models of every threshold flavour, for gate-level simulation
+# Cell models of every threshold flavor, for gate-level simulation
 $(CELL_MODELS): flow/cell_models.py
 	$(PYTHON) flow/cell_models.py $(KIT_MODELS) $@
 

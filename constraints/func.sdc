@@ -79,9 +79,9 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
 # clear passes on to the logic before the release is synchronized. The other
 # domain takes the pin through a plain synchronizer. Bound every path from the
 # pins to one pixel clock period, so that assertion reaches the whole block
-# within a cycle of either clock, and waive hold because the pins have no clock.
+# within a cycle of either clock.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_pix_n rst_fab_n}]
-# Reset pins are asynchronous, so no hold relation exists.
+# Waive hold, because the reset pins have no clock.
 set_false_path -hold -from [get_ports {rst_pix_n rst_fab_n}]
 
 # Descriptor FIFO pointers

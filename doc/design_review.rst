@@ -3,14 +3,16 @@ Design review
 
 The plan was reviewed against the requirements before design work began, for ordinary operation,
 for limits, errors and mode changes, and for the budgets. Each finding below is a case that was
-worked through and shown to fail. The specification (doc/plan.rst) carries the fixes. Findings
-R12 to R14 were found while the specification was written and were reviewed the same way. Findings
-R15 to R20 come from a second reading of the plan against the requirements; each was then run as a
-directed test on the design as it stood. Findings R21 to R28 come from a third reading, of the
-specification and the interface description after the fixes of R12 and R16.
+worked through and shown to fail, and the specification carries its fix or the reason for none.
 
-The test or run column names the testbench case (``+case=``) and run, or the flow run, that
-covers the finding. Where a finding is not yet covered, the column says so.
+Findings R1 to R11 come from that first review. R12 to R14 were found while the specification was
+written and were reviewed the same way. R15 to R20 come from a second reading of the plan against
+the requirements, and each was then run as a directed test on the design as it stood. R21 to R28
+come from a third reading, of the specification and the interface description after the fixes of
+R12 and R16.
+
+The last column names the testbench case (``+case=``) and run, or the flow run, that covers the
+finding. Where a finding is not yet covered, the column says so.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +177,7 @@ covers the finding. Where a finding is not yet covered, the column says so.
        discards the beats ahead of it, and a start-of-frame beat inside a frame ends that
        frame's right pixels.
      - Model self-test (``test_parser``); the testbench's reset with running sources and the
-       right source behind (see tb/README.rst).
+       right source behind (testbench description, Resets).
    * - R18
      - A slow descriptor sink and the label pool. Row ``y-1`` holds 800 one-pixel regions, row
        ``y`` none, row ``y+1`` starts 800 new ones while ``m_desc_tready`` is low. If labels

@@ -4,8 +4,8 @@ Llanes-DRU flow
 The flow takes the RTL of ``dru`` to a routed and extracted layout on ASAP7, and from it to the
 hand-off views. Each stage is a make target that reads the database of the stage before it, so you
 can rerun any stage alone. A stage reruns only when the content of its inputs changes, which
-includes the settings of its own group in ``flow/config.tcl``. The tool behind each step is listed
-in the tools description (Tools, section Steps).
+includes the settings of its own group in ``flow/config.tcl``. The tools description (section
+Steps) names the tool that runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +31,13 @@ in the tools description (Tools, section Steps).
    * - ``route``
      - ``flow/route.tcl``
      - global routing, repair on the global routes, antennas, fill, detailed routing
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - extraction, and repair of what misses the stage's margins, or the routed layout kept as it is
    * - ``final``
      - ``flow/final.tcl``
-     - final DEF, netlist and GDS, extraction and timing at both corners
+     - final DEF, netlist and GDS, extraction and timing at both corners, worst paths and clock
+       latencies
    * - ``views``
      - ``flow/views.tcl``, ``flow/handoff_sdc.tcl``
      - hand-off views (see the integration notes)
@@ -100,10 +104,11 @@ synthesis.
 Fitted layer RC
 ---------------
 
-Before routing, the flow estimates each wire's capacitance from its length on each layer. The kit's
-values put the estimate of M6 wires at 1.20 times their extracted capacitance on the routed layout
-of run F4. The set-up therefore carries a capacitance per signal layer fitted so that the median of
-the estimate over OpenRCX's extraction is 1 on that layer. Resistance stays the kit's.
+On the global routes, the flow estimates each wire's capacitance from its length on each layer.
+The kit's values put the estimate of M6 wires at 1.20 times their extracted capacitance on the
+routed layout of run F4. The set-up therefore carries a capacitance for each signal layer, fitted so
+that the median of the estimate over OpenRCX's extraction is 1 on that layer. Resistance stays the
+kit's.
 ``flow/check_rc.py`` (``make check-rc``) compares the two layer by layer on the nets of 10 um or
 more, by the layer that carries most of each net, and holds each median to the specification's 0.95
 to 1.05. When a layer misses, it prints and writes a new fit.
@@ -154,19 +159,66 @@ to 1.05. When a layer misses, it prints and writes a new fit.
      - 0.975
      - 0.991
 
-On F10 the check compared 8,551 signal nets and left out 771 clock nets. The placement stage of
-F10 estimated with the kit's single value for all layers (0.1733 fF/um), which read 1.042 times the
-extracted capacitance over the same nets. The second correlation target is the setup slack at global
-routing against extraction, within 25 ps (``make check-gr``). F10 read 61.8 ps after the repair on
-the global routes and 67.4 ps extracted, 5.6 ps apart.
+On F10 the check compared 8,551 signal nets and left out 771 clock nets.
+
+Placement and the clock-tree stage have no layers to go by, so they give every signal wire one
+value. It is 20.4 ohm/um and 0.163 fF/um, the routed values of F10 with each net weighted by the
+square of its length. The kit's single value (32.3 ohm/um, 0.1733 fF/um) is a mean over all layers,
+and it put up to 100 ps too much on the long nets, which route on M5 to M7. F10 still placed with
+the kit's value, which read 1.042 times the extracted capacitance over the same nets.
+
+The second correlation target is the setup slack at global routing against extraction, within
+25 ps (``make check-gr``). F10 read 61.8 ps after the repair on the global routes and 67.4 ps
+extracted, 5.6 ps apart.
 
 Stage margins
 -------------
 
-Each stage keeps a setup margin, which covers what the next stage loses. The margins are set in ``flow/config.tcl``, each with its reason, and ``flow/check_stages.py``
-(``make check-stages``) holds each margin against the loss. A stage starts before its own repair
-and ends after it, and the loss is the slack that the next stage starts with below the end of this
-one. The table is that of run F10, worst setup slack in ps at the slow corner.
+Each stage keeps a setup margin that covers what the next stage loses. The margins are set in
+``flow/config.tcl``, each with its reason, and ``flow/check_stages.py`` (``make check-stages``)
+holds each margin against the loss. A stage starts before its own repair and ends after it. The
+loss is how far the next stage starts below the end of this one, so a negative loss is a gain.
+
+The flow as it stands was run as F11, on the RTL of F10. The table gives its worst setup slack in
+ps at the slow corner. The placement stage has no setup repair, so its figure is one before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - start
+     - end
+     - loss to the next stage
+   * - placement
+     - 90
+     - 52.4
+     - 52.4
+     - 24.8
+   * - clock tree
+     - 30, and 10 of hold
+     - 27.6
+     - 14.0
+     - -17.9
+   * - global route
+     - 25
+     - 31.9
+     - 127.9
+     - -4.0
+   * - ECO, extracted
+     - 5, and 2 of hold
+     - 131.9
+     - 131.9
+     -
+
+Hold after extraction was +9.7 ps. The placement margin covers the port paths, which lose the
+most at the clock tree. Behind the tree a port's budget counts from the late arrival at the
+reference register and is captured at an early arrival with no common-path credit. That costs
+10% of the mean latency (25 ps) and up to the 30 ps skew bound, and the port buffer that the tree
+stage adds takes about 33 ps more.
+
+Run F10 had the earlier flow, with 50 ps at placement, the kit's wire values before routing, ideal
+clocks without slew at placement and no ECO stage:
 
 .. list-table::
    :header-rows: 1
@@ -203,16 +255,24 @@ one. The table is that of run F10, worst setup slack in ps at the slow corner.
      -
 
 The synthesis figure is the synthesis tool's own estimate before any buffering, with fan-out wires.
-It is kept as reported, and the first figure to judge is the one at placement. A negative loss is a
-gain. Hold after extraction was +8.3 ps.
+It is kept as reported, and the first figure to judge is the one at placement. Hold after
+extraction was +8.3 ps.
 
 ECO stage
 ~~~~~~~~~
 
-An ECO stage (``make eco``, ``flow/eco.tcl``) is being added between routing and the final stage.
-It repairs the routed layout on its extracted parasitics, or keeps it as routed, and the final
-stage then reads its database. Run F10 had no such stage, so the table above ends at extraction.
-Its margin, its settings and its row in the table come with the stage.
+The ECO stage runs between detailed routing and the final stage. It extracts the routed layout,
+times each corner on its own parasitics, and repairs what misses 5 ps of setup, 2 ps of hold, or
+any slew, capacitance or fan-out limit. The changed cells are legalized with every other cell
+locked, the nets whose pins changed are routed again, and the layout is extracted once more. The
+repair is kept only if the router left no violation and no unrouted net, and no slack fell below
+the lower of its old value and the margin. Otherwise the routed layout goes on unchanged.
+``eco/eco.rpt`` gives the decision and the slack before and after at both corners.
+
+Neither F10 nor F11 had anything to repair, so their final layouts are the routed ones. The
+repair has only run in a trial on F10's routed layout, with the margins raised to 90 ps of setup
+and 12 ps of hold. It added 2,557 hold cells and one buffer and resized 26 cells, with no router
+violation, and the repair was kept.
 
 Taking the flow to another block
 --------------------------------
@@ -240,6 +300,8 @@ Keep the rest, and judge it on the first routed run of the new block:
   new block's wiring. It then writes the new fit for the set-up,
 * the stage margins, until ``make check-stages`` shows a loss that a margin does not cover. Note
   that the 80 ps of synthesis was sized for a 250 um die and the scan multiplexer of every flop,
+* the wire values and the 40 ps clock slew of placement, which were read off this block's routed
+  layout (run F10), until ``make check-stages`` shows a placement loss above its margin,
 * the skew bound of 30 ps and the clock wires estimated on M5, which follow from the port
   registers' limit of the sign-off and the routed tree of this block,
 * the views and the hand-off constraints. The generator of the hand-off constraints stops on a

@@ -12,6 +12,11 @@ last whole sign-off, which passed. Its views were written again with ``make view
 of that layout, which gave the same stage figures as the run table (extracted setup slack
 +67.4 ps, hold +8.3 ps).
 
+The RTL of F10 predates two changes that show at the ports. It sends one merge record a beat on
+``m_desc_*``, where the interface description now packs up to four, and it keeps the one-level
+merger-table lookup of design review R12. No layout of the current RTL has been run yet (see
+Estimates and open items).
+
 Views
 -----
 
@@ -402,13 +407,20 @@ These figures rest on estimates:
   blocks break too are not judged (record of run F10).
 * The SRAM clock pin offsets above come from placement parasitics, not from extraction.
 
-These items are open (specification, README and pending list of the sign-off):
+These items are open in the views of F10:
 
 * Design review finding R12. The one-level merger-table lookup can return a label that was merged
-  away earlier on the same row, so a region can leave as two descriptors. The reference model shows
-  the same behavior.
+  away earlier on the same row, so a region can leave as two descriptors.
 * The line budget. Rows with long stretches of merges on neighboring pixels, or one-pixel runs
   that cycle through five or more labels of one region bank, can take more than the
   specification's 5,144 cycles a line. The input then stalls, and no pixel is lost.
+* Merge records leave one to a beat, not packed as the interface description gives.
 * Two mutants of the control logic survive the testbench, because no input after reset can show
   them.
+
+The current RTL follows each lookup through the labels merged away on its row, which closes R12,
+and packs merge records four to a beat, so that a stretch of merges on neighboring pixels keeps
+to the line budget. Rows of one-pixel runs that cycle through five or more labels of one
+region-table bank still take more than 5,144 cycles on it (about 7,700 for a 3,840-pixel row). Its
+layout has not been run, so no figure in this note describes it, and its views will differ from
+those of F10 in the descriptor stream and the labeler.

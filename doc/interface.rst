@@ -2,8 +2,8 @@ Llanes-DRU interface
 ====================
 
 This is what you see at the ports of ``dru``. Every stream follows AXI4-Stream: a beat moves on a
-rising clock edge where ``tvalid`` and ``tready`` are both high. The function behind the ports is in
-the specification (doc/plan.rst).
+rising clock edge where ``tvalid`` and ``tready`` are both high. The specification describes the
+function behind the ports.
 
 Parameters
 ----------
@@ -140,7 +140,8 @@ Ports
      - out
      - 16
      - 
-     - scan chain outputs, tied low until the chains are stitched
+     - scan chain outputs, tied low in the RTL and driven by the chains that the flow stitches
+       after placement
 
 Header
 ------
@@ -164,14 +165,14 @@ ignored.
      - frame number
      - any
    * - 47:40
-     - uniqueness ratio ``U``: a pixel passes when ``256*c0 <= (256-U)*c2``
+     - uniqueness ratio ``U`` (a pixel passes when ``256*c0 <= (256-U)*c2``)
      - 0 to 255
    * - 51:48
      - left-right tolerance ``T`` in whole pixels
      - 0 to 15
    * - 55:52
-     - bin width ``B``: the bin is the 8.4 disparity shifted right by ``B``
-     - 0 to 11; 12 to 15 act as 11
+     - bin width ``B`` (the bin is the 8.4 disparity shifted right by ``B``)
+     - 0 to 11, and 12 to 15 act as 11
    * - 63:56
      - reserved
      -
@@ -182,7 +183,7 @@ ignored.
    * - bits
      - field
    * - 22:0
-     - speckle size ``S``: a region with fewer pixels is a speckle
+     - speckle size ``S`` (a region with fewer pixels is a speckle)
    * - 23
      - median bypass
    * - 63:24
@@ -217,8 +218,8 @@ Input pixels
    * - 8
      - valid
    * - 9
-     - start of frame: set on the first right beat of each frame (row 0, column 0), clear on all
-       others
+     - start of frame, set on the first right beat of each frame (row 0, column 0) and clear on
+       all others
    * - 15:10
      - reserved
 
@@ -239,9 +240,9 @@ Output pixel
    * - 14
      - the raw pixel at this position failed the left-right check
    * - 15
-     - label overflow: the pixel needed a new label and the pool was empty
+     - label overflow (the pixel needed a new label and the pool was empty)
    * - 25:16
-     - label; 0 when bit 12 is low or bit 15 is high
+     - label, 0 when bit 12 is low or bit 15 is high
    * - 31:26
      - zero
 
@@ -332,14 +333,14 @@ The events of a label are the records that merge it away, at the record's row, a
 descriptors, at their ``y_max``. To find the region of a pixel with label ``l`` on row ``y``, take
 the first event of ``l`` at row ``y`` or later. A descriptor is the region. A record of ``l`` into
 ``j`` on row ``y'`` leads on to the first event of ``j`` at row ``y'`` or later, and so on until a
-descriptor. Records of one row apply in merge order: the beats of the row in the order they arrive,
-and within a beat from record 0 to the last one that the count gives.
+descriptor. Records of one row apply in merge order, which is the order in which the row's beats
+arrive and, within a beat, from record 0 to the last one that the count gives.
 
 Every allocation ends with exactly one event, and a label is allocated again at least two rows
 after that event, so the rows tell the allocations apart whatever the order in which record beats
-and descriptors arrive. Do not take the next descriptor of ``j`` in arrival order instead: a record
-that keeps a reused label can arrive before the descriptor of that label's previous allocation
-(see Ordering).
+and descriptors arrive. Do not take the next descriptor of ``j`` in arrival order instead, because
+a record that keeps a reused label can arrive before the descriptor of that label's previous
+allocation (see Ordering).
 
 Ordering
 --------
@@ -348,8 +349,8 @@ Ordering
   beats ahead of it, one error each. The two inputs need no common order.
 * Pixels leave in raster order. Merge records leave in the order of their merges, packed as the
   descriptor stream describes, and descriptors in the order of the closing scans. A merge-record
-  beat leaves before any descriptor of a later row's closing scan; otherwise record beats and
-  descriptors may interleave freely.
+  beat leaves before any descriptor of a later row's closing scan. Apart from that, record beats
+  and descriptors may interleave freely.
 * Record beats take precedence over descriptors, so while ``m_desc_tready`` is low a record beat
   can overtake descriptors of earlier rows. A label closed by the scan of row ``y-1`` is free from
   row ``y+1``, and a record of row ``y+1`` that keeps it can leave before its old descriptor.
@@ -367,26 +368,28 @@ Shared resources
      - outcome
    * - merger table word
      - a lookup read and a merge or new-label write of the same word on one edge
-     - the wrapper passes the written lanes to the read; the read sees the write
+     - the wrapper passes the written lanes to the read, which sees the write
    * - merger table word
      - a resolution read and the previous cycle's resolution write of the same label
      - the resolved target of the previous cycle is used
    * - right window word
      - the left-right read and the write of a group of four right pixels
-     - cannot meet: a word is written once its four columns are in, and the read of a word
-       comes at least six cycles after its write
+     - cannot meet, because a word is written once its four columns are in and is read at least
+       six cycles after its write
    * - line-buffer bank
      - a slot read and a slot write-back
-     - cannot meet: reads and writes of a bank fall on opposite issue phases
+     - cannot meet, because a bank reads only in its own issue phase, and a write-back that
+       arrives in that phase waits one cycle
    * - region-table bank
      - pixel update, merge combine and closing-scan read
-     - the order is free; every update of a row lands before that row's closing scan reads
+     - any order, because every update of a row lands before that row's closing scan reads
    * - descriptor builder
      - a merge-record beat and a closed region on one cycle
      - the merge-record beat goes first
    * - descriptor FIFO full
      - a record or descriptor to write
-     - it waits in the builder; the output unit holds issue while its record queue is nearly full
+     - it waits in the builder, and the output unit holds issue while its record queue is nearly
+       full
    * - both resets
      - ``rst_pix_n`` and ``rst_fab_n`` together or in either order
      - both FIFO sides stay in reset until both pins are released and synchronized
@@ -401,16 +404,17 @@ Resets seen at the ports
      - pixel side
      - fabric side
    * - ``rst_pix_n`` alone
-     - ``s_*_tready`` and ``m_pix_tvalid`` low; the frame in flight is abandoned without trailer;
-       after release the unit waits for a header, and the right input for a start-of-frame beat
-     - a beat already offered on ``m_desc_*`` is held until accepted; in the three ``clk_fab``
-       cycles after the pin falls up to three more beats of the FIFO can leave, in order; the rest
-       of the FIFO is lost
+     - ``s_*_tready`` and ``m_pix_tvalid`` go low, and the frame in flight is abandoned without
+       a trailer. After the release the input unit waits for a header, and the right input for a
+       start-of-frame beat.
+     - A beat already offered on ``m_desc_*`` is held until it is accepted. Up to three more beats
+       of the FIFO can leave, in order, in the three ``clk_fab`` cycles after the pin falls. The
+       rest of the FIFO is lost.
    * - ``rst_fab_n`` alone
-     - within three ``clk_pix`` cycles the descriptor builder waits, until the release has been
-       synchronized; pixels go on until the output unit's record queue is nearly full, then issue
-       stalls
-     - ``m_desc_tvalid`` low; the offered beat and the FIFO's contents are lost
+     - Within three ``clk_pix`` cycles the descriptor builder waits, until the release has been
+       synchronized. Pixels go on until the output unit's record queue is nearly full, and then
+       issue stalls.
+     - ``m_desc_tvalid`` goes low, and the offered beat and the FIFO's contents are lost.
 
 Hold each reset pin low for at least 8 ns, with both clocks running. Each side of the descriptor
 FIFO takes the other domain's reset pin through a synchronizer, so that no register that keeps

@@ -38,10 +38,10 @@ def main():
     if not sources:
         sys.exit(f"cell models: FAIL no Verilog models in {args.models}")
 
-    # Copy every source once per flavour, renaming the modules
+    # Copy every source once per flavor, renaming the modules
     # The primitives carry include guards, so their copies are skipped when read.
     # Without a specify block every cell switches in zero time, so a flop
-    # behind more clock buffers than its neighbour may take the neighbour's
+    # behind more clock buffers than its neighbor may take the neighbor's
     # new value, depending on the simulator's event order. The flops' outputs
     # are delayed so that shifts stay in order in any simulator.
     delayed = 0

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
 # Reset assertion across clock domains
-#
-# A register with an asynchronous clear or preset asserts with its reset pin
-# at any phase of its clock. Its output then changes at any phase too, so the
-# pin that clears it must be the reset of its own clock domain: a register of
-# another domain would otherwise see the assertion of a foreign reset while
-# its own logic keeps running. The same output must not reach a register of
-# another domain through logic either. Run on the synthesized netlist, which
-# has the register names of the RTL.
 
 import argparse
 import re
@@ -104,6 +96,9 @@ def main():
 
     domains = dict(item.split("=", 1) for item in args.domain)
     reset_pins = set(domains.values())
+
+    # Read the views and the netlist
+    # Give it the synthesized netlist, which keeps the register names of the RTL.
     print("check-rdc: reading %d Liberty files" % len(args.liberty))
     cells = read_liberty(args.liberty)
     print("check-rdc: reading %s" % args.netlist)
@@ -190,6 +185,9 @@ def main():
     faults = []
 
     # Asynchronous pins take only the reset of their own domain
+    # A register with an asynchronous clear or preset changes its output at
+    # any phase of its clock when the pin asserts. A reset of another domain
+    # would do that while the register's own logic keeps running.
     for index in asynchronous:
         cell, name, pins = instances[index]
         clock = domain_of[index]
@@ -208,6 +206,8 @@ def main():
         print("check-rdc: %s on %s is cleared by %s" % (name, clock, domains[clock]))
 
     # Their outputs reach registers of their own domain only
+    # An output that changes at any phase must not reach another domain's
+    # register through logic either.
     sources = set(asynchronous)
     for index in registers:
         cell, name, pins = instances[index]

@@ -70,7 +70,7 @@ def main():
     else:
         fail(f"{args.design} is neither a netlist (.v) nor a DEF")
 
-    # Sort every instance into a flavour, or leave it out
+    # Sort every instance into a flavor, or leave it out
     counts = {flavour: 0 for flavour in FLAVOURS}
     physical = 0
     macro_count = 0

@@ -24,7 +24,7 @@ proc check_constraints {stage} {
     puts "$stage: every endpoint constrained"
 }
 
-# Find a signal pin of a macro whose centre is off the tracks of its layer
+# Find a signal pin of a macro whose center is off the tracks of its layer
 # across the routing direction. place_macro snaps macros that way, so that
 # their pins can be reached on a track.
 proc pins_off_track {inst} {

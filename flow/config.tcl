@@ -19,7 +19,7 @@ set floorplan(aspect) 1.5
 # size that the netlist would give beside it.
 set floorplan(core_width) 168.534
 set floorplan(core_height) 252.99
-# The margin holds the supply ring; it is 1.5 times as deep at the north
+# The margin holds the supply ring. It is 1.5 times as deep at the north
 # and south edges, so that the die keeps the core's 1.5:1 outline.
 set floorplan(core_space) 6.48
 set floorplan(west_strip) 35.0
@@ -85,9 +85,9 @@ set cts(hold_margin) 10
 
 # Clock tree build
 # Bound the skew at 30 ps, because sign-off wants the registers on port
-# paths within 30 ps of the mean arrival. Clock wires are estimated as M5:
-# the routed tree spreads over M2 to M7 at about 1.4 times M5's resistance,
-# where the kit's clock value is 2.7 times.
+# paths within 30 ps of the mean arrival. Estimate clock wires as M5. The
+# routed tree spreads over M2 to M7 at about 1.4 times M5's resistance, and
+# the kit's clock value is 2.7 times.
 set cts(max_skew) 30
 set cts(wire_layer) M5
 
@@ -104,7 +104,8 @@ set groute(adjustment) 0.25
 
 # Detailed routing
 # Fill every row with the kit's decap and filler cells, down to one site.
-# A gap takes the threshold flavour of its neighbours, so all three are named.
+# A gap takes the threshold flavor of its neighbors, so the patterns match
+# all three.
 set droute(fill_cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO after routing

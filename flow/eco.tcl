@@ -184,8 +184,9 @@ if {[llength $misses] > 0} {
     print_figures after $after
 
     # Keep the repair only if the router is clean and no figure got worse
-    # A slack may fall while it stays above the stage margin, so that hold
-    # repair can spend setup slack that is not needed.
+    # A slack may fall as long as it stays at or above the lower of its old
+    # value and the stage margin, so that hold repair can spend setup slack
+    # that is not needed.
     set worse {}
     foreach corner {slow fast} {
         foreach side {setup hold} {

@@ -142,7 +142,7 @@ place_macro -macro_name [lindex $stack_banks 1] -location [list [grid_x $stack_x
 set merger_x [expr {$stack_x - $floorplan(stack_channel) - $merger_width}]
 
 # Set the M9 strap pairs so that one pair stands over the merger table banks,
-# with equal room on both sides. The offset is that of the first strap's centre.
+# with equal room on both sides. The offset is that of the first strap's center.
 set strap_offset [expr {fmod($merger_x + ($merger_width - $pdn(m9_pair)) / 2, $pdn(m9_pitch))}]
 proc under_pair {x width} {
     global pdn strap_offset

@@ -98,9 +98,10 @@ dict for {clock members} $flops {
 # Find the synchronizers
 # A flop that takes data from a flop of the other clock, and whose output
 # goes to a flop of the same instance, is the first stage of a synchronizer.
-# The stages are kept together in shift order, so that the first stage
-# feeds no other flop and no chain ends on it. One level of logic lets the
-# synchronous reset in.
+# Keep the stages of each synchronizer together in shift order, so that the
+# first stage feeds no flop but its own second stage and no chain ends on
+# it. The search looks through one level of logic, the synchronous reset
+# gate in front of each stage.
 set fed_by {}
 dict for {clock members} $flops {
     foreach inst $members {

@@ -24,7 +24,7 @@ CORNERS = {
 FAMILIES = [("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"),
             ("SIMPLE", "211120"), ("SEQ", "220123")]
 
-# Threshold flavours: synthesis maps to LVT and RVT, repair may also take SLVT
+# Threshold-voltage flavors of synthesis and of timing repair
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 VT_SYNTHESIS = ["L", "R"]
 VT_REPAIR = ["L", "R", "SL"]
@@ -35,7 +35,7 @@ MACROS = ["fakeram7_2048x39", "fakeram_256x128", "fakeram_256x64",
 
 # Cells that no stage may use
 DONT_USE_ALWAYS = [
-    # flops with Q that have no scan twin; synthesis must map to DFFHQN
+    # flops with a Q output, which have no scan twin, so that synthesis maps to DFFHQN
     "DFFHQx4_*", "DFFLQx4_*",
     # falling-edge flops, which have no place in the design
     "DFFLQN*",
@@ -60,6 +60,7 @@ HOLD_CELLS = ["BUFx2_ASAP7_75t_R", "HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R",
 # Scan flop for each plain flop
 SCAN_SWAP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
+# Routing and pin layers
 LAYERS = {
     "signal": ["M2", "M7"],
     "clock": ["M4", "M7"],
@@ -98,12 +99,12 @@ def copy_plain(source, target):
 def trim_supply_strips(path, x_from, x_to):
     """Narrow the M4 supply strips of a macro LEF copy to x_from..x_to um.
 
-    The 128x64 register file's VDD and VSS strips start 24 nm behind its
-    signal pins, outside the M4 obstruction, so that no wire reaches a pin in
-    line with a strip without breaking M4 spacing (552 router violations on the
-    first full route). The 64x64 register file draws the same strips from
-    0.096 to 8.264 um. The copy keeps a part of each strip, so every supply
-    connection stays on the kit's own pin.
+    The kit's 128x64 register file runs its VDD and VSS strips to 24 nm
+    behind its signal pins, outside the M4 obstruction. A wire cannot reach a
+    pin in line with a strip without breaking M4 spacing, which left 552
+    router violations on the first full route (run R1). The copy cuts the
+    strips to the span of the 64x64 register file, 0.096 to 8.264 um, and
+    every supply connection stays on a part of the kit's own pin.
     """
     with open(path) as f:
         lines = f.readlines()
