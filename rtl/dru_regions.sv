@@ -685,6 +685,30 @@ module dru_regions #(
     end
   end
 
+  // Find a create of the label still on its way to the table
+  function automatic logic create_pending(input logic [9:0] label);
+    logic found;
+    found = op_valid && op_new && (op_label == label);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (((PTR_BITS+1)'(PTR_BITS'(i - int'(queue_read)))) < queue_count) begin
+        found = found || (queue[i].fresh && (queue[i].label == label));
+      end
+    end
+    found = found || (f_valid && f_op.fresh && (f_op.label == label));
+    found = found || (g_valid && g_op.fresh && (g_op.label == label));
+    found = found || (u_valid && u_op.fresh && (u_op.label == label));
+    return found;
+  endfunction
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      // the scan closes no label that the running row has allocated and
+      // whose entry is therefore still the stale one of its last region
+      scan_not_new: assert (!(desc_push && create_pending(scan_label_q)));
+    end
+  end
+
   assign desc_valid = (desc_fifo_count != 2'd0);
   assign desc_label = desc_fifo_label[0];
   assign desc_count = desc_fifo_entry[0].count;
