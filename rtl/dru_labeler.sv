@@ -253,6 +253,7 @@ module dru_labeler #(
   logic [LIVE_REGIONS-1:0] waiting;
   logic [LIVE_REGIONS-1:0] parity;
   logic [LIVE_REGIONS-1:0] live;
+  logic [LIVE_REGIONS-1:0] scan_live;
   logic [LIVE_REGIONS-1:0] pool_free;
   logic [9:0]              event_label;
   logic [LIVE_REGIONS-1:0] event_hot;
@@ -743,6 +744,8 @@ module dru_labeler #(
   logic [GROUPS-1:0] group_release_parity;
   logic [GROUPS-1:0] group_close;
   logic [31:0]       close_low;
+  logic [GROUPS*32-1:0] free_padded;
+  logic [GROUPS*32-1:0] turn_free;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -805,6 +808,31 @@ module dru_labeler #(
     .done      (pool_done)
   );
 
+  // Keep the free labels of the turnover, so that the closing scan skips the
+  // labels that the next row allocates ahead of it. Such a label's entry is
+  // created only when its first operation leaves the region queue, and until
+  // then still holds the region that the label last closed.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_turn_free
+    logic        snapshot_clk;
+    logic [31:0] bits;
+
+    dru_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (closing_start),
+      .test_enable(scan_en),
+      .gclk       (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+      bits <= free_padded[g*32 +: 32];
+    end
+
+    assign turn_free[g*32 +: 32] = bits;
+  end
+
+  assign free_padded = {{(GROUPS*32-LIVE_REGIONS){1'b0}}, pool_free};
+  assign scan_live = live & ~turn_free[LIVE_REGIONS-1:0];
+
   // Walk the live labels in increasing order; the region table closes
   // those that no pixel of the ended row took
   dru_bitscan #(
@@ -813,7 +841,7 @@ module dru_labeler #(
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (closing_start),
-    .vec       (live),
+    .vec       (scan_live),
     .take      (closing_take),
     .head_valid(closing_valid),
     .head      (closing_label),
