@@ -167,7 +167,9 @@ module dru_labeler #(
   logic        r_reading;
   logic        r_checking;
   logic        r_resolved;
+  logic        r_checked;
   logic        r_compress;
+  logic        check_taken;
   logic [9:0]  r_origin;
   logic        follow_read;
   logic        patch_valid;
@@ -175,7 +177,11 @@ module dru_labeler #(
   logic [9:0]  patch_to;
   logic        look_parity;
   logic [1023:0] marked;
+  logic [9:0]  r_read;
+  logic [9:0]  check_read;
+  logic        check_hit;
   logic [9:0]  check_value;
+  logic        check_patched;
   logic        check_marked;
 
   // Decision pipeline: D1 finds the connections, D2 decides
@@ -434,18 +440,38 @@ module dru_labeler #(
   // Check C's value, or R's after a follow, against the labels merged away
   // on this row. One check a cycle is enough, because R checks only while
   // the stages behind it wait. The checked value is a register of its own,
-  // loaded like C or R, so that the select of the wide multiplexer starts
-  // at flip-flops.
+  // so that the select of the wide multiplexer starts at flip-flops.
   always_comb begin
     marked = '0;
     marked[LIVE_REGIONS-1:0] = waiting & ~(parity ^ {LIVE_REGIONS{look_parity}});
   end
 
-  always_ff @(posedge clk) begin
-    check_value <= r_reading ? r_next : c_next;
+  // Load the value as read, before the patch of that cycle, and a flag for
+  // the patch. A patched value is the kept label of a merge or the label that
+  // a follow found, and neither is marked when the check runs, so the flag
+  // alone clears the check. This keeps the patch compare off the path from
+  // the table into the select.
+  assign r_read = lane(table_rdata[r_value[9]], r_value[1:0]);
+
+  always_comb begin
+    if (r_reading) begin
+      check_read = r_read;
+      check_hit = merge_valid && (r_read == decided.merged);
+    end else if (look_run) begin
+      check_read = b_current;
+      check_hit = merge_valid && (b_current == decided.merged);
+    end else begin
+      check_read = c_value;
+      check_hit = patch_valid && (c_value == patch_from);
+    end
   end
 
-  assign check_marked = marked[check_value];
+  always_ff @(posedge clk) begin
+    check_value <= check_read;
+    check_patched <= check_hit;
+  end
+
+  assign check_marked = !check_patched && marked[check_value];
 
   // Follow a marked value through the table: read it, take the lane, check
   // the result, three cycles a step. Then write the label found into the
@@ -454,33 +480,41 @@ module dru_labeler #(
   assign follow_read = r_valid && r_marked;
   assign r_resolved = !r_marked && !r_reading && !r_checking && !r_compress;
 
+  // Take the flag for the value entering R, or for R's value after a step
+  assign check_taken = look_run ? (c_valid && c_entry.lvalid) : (r_checking && r_entry.lvalid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
       r_marked <= 1'b0;
       r_reading <= 1'b0;
       r_checking <= 1'b0;
-      r_compress <= 1'b0;
-    end else if (look_run) begin
-      r_valid <= c_valid;
-      r_compress <= 1'b0;
-      r_marked <= c_valid && c_entry.lvalid && check_marked;
-      r_reading <= 1'b0;
-      r_checking <= 1'b0;
+      r_checked <= 1'b0;
     end else begin
-      r_marked <= r_checking && r_entry.lvalid && check_marked;
-      r_reading <= r_marked;
-      r_checking <= r_reading;
-      r_compress <= r_checking && !check_marked;
+      r_marked <= check_taken && check_marked;
+      if (look_run) begin
+        r_valid <= c_valid;
+        r_reading <= 1'b0;
+        r_checking <= 1'b0;
+        r_checked <= 1'b0;
+      end else begin
+        r_reading <= r_marked;
+        r_checking <= r_reading;
+        r_checked <= r_checking;
+      end
     end
   end
+
+  // Write back in the cycle after a check that left the value unmarked. The
+  // write-back is decoded from r_marked instead of being registered from the
+  // check, so that the wide selection of the check ends at one flip-flop.
+  assign r_compress = r_checked && !r_marked;
 
   always_comb begin
     if (look_run) begin
       r_next = patch(c_value, merge_valid, decided.merged, decided.label);
     end else if (r_reading) begin
-      r_next = patch(lane(table_rdata[r_value[9]], r_value[1:0]), merge_valid, decided.merged,
-                     decided.label);
+      r_next = patch(r_read, merge_valid, decided.merged, decided.label);
     end else begin
       r_next = patch(r_value, patch_valid, patch_from, patch_to);
     end
@@ -655,7 +689,9 @@ module dru_labeler #(
   assign table_raddr = read_port_label[8:2];
   assign table_waddr = write_port_label[8:2];
   assign table_wdata = {4{6'd0, write_port_data}};
-  assign table_wmask = 64'hFFFF << (16 * write_port_label[1:0]);
+  // Write only the ten bits of a lane that are read, to keep the load of the
+  // lane decode down
+  assign table_wmask = 64'h03FF << (16 * write_port_label[1:0]);
 
   for (genvar m = 0; m < 2; m++) begin : g_table
     assign table_ren[m] = read_port_valid && (read_port_label[9] == m[0]);
@@ -1030,8 +1066,12 @@ module dru_labeler #(
                                    (conn_2[3] && marked[d2_value])));
 
       // the checked value is the one that R or C takes the flag for
-      check_follows_stage: assert (!((c_valid && c_entry.lvalid) || r_checking) ||
+      check_follows_stage: assert (!((c_valid && c_entry.lvalid) || r_checking) || check_patched ||
                                    (check_value == (r_checking ? r_value : c_value)));
+
+      // a value patched in the cycle before its check is not marked
+      check_patch_unmarked: assert (!(((c_valid && c_entry.lvalid) || r_checking) && check_patched) ||
+                                    !marked[r_checking ? r_value : c_value]);
 
       r12_row_parity: assert (!pixel_1.valid || (look_parity == pixel_1.row[0]));
 
