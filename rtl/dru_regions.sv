@@ -703,9 +703,11 @@ module dru_regions #(
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      // the scan closes no label that the running row has allocated and
-      // whose entry is therefore still the stale one of its last region
-      scan_not_new: assert (!(desc_push && create_pending(scan_label_q)));
+      // the scan reads no label that the running row has allocated: its
+      // entry either starts below the scanned row or is still the stale one
+      // of the label's last region, with the create on its way
+      scan_not_new: assert (!(scan_returning && ((desc_push_entry.ymin > scan_row) ||
+                                                 create_pending(scan_label_q))));
     end
   end
 
