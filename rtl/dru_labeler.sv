@@ -214,6 +214,9 @@ module dru_labeler #(
   logic       last_labeled;
 
   logic       write_valid;
+  logic       write_merge;
+  logic [2:0] write_merged_lane;
+  logic [2:0] write_label_lane;
   logic [9:0] write_address;
   logic [9:0] write_label;
   logic       merge_valid;
@@ -311,9 +314,6 @@ module dru_labeler #(
     return (valid && (value == merged)) ? kept : value;
   endfunction
 
-  assign write_valid = decided.valid && (decided.fresh || decided.merge);
-  assign write_address = decided.merge ? decided.merged : decided.label;
-  assign write_label = decided.label;
   assign merge_valid = decided.valid && decided.merge;
 
   // Patch the kept values with the merge, or with the label that a follow
@@ -635,6 +635,25 @@ module dru_labeler #(
   );
 
   assign pool_take = pixel_2.valid && take_new && pool_valid;
+
+  // Give the table's write enables and lane selects registers of their own,
+  // loaded with the decision. The decided register is placed among its many
+  // loads, away from the table, and each lane of the write mask drives 20
+  // pins of the two macros.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= pixel_2.valid && ((take_new && pool_valid) || dec_merge);
+    end
+    write_merge <= dec_merge;
+    write_merged_lane <= {dec_merged[9], dec_merged[1:0]};
+    write_label_lane <= {dec_label[9], dec_label[1:0]};
+  end
+
+  assign write_address = write_merge ? {write_merged_lane[2], decided.merged[8:2], write_merged_lane[1:0]}
+                                     : {write_label_lane[2], decided.label[8:2], write_label_lane[1:0]};
+  assign write_label = decided.label;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
