@@ -150,9 +150,12 @@ eco: $(ECO_DIR)/$(DESIGN).odb
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb flow/load.tcl flow/eco.tcl \
 		constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
 	$(call stamp,$(SETUP_DIR)/views.sha256,flow|droute|eco)
+# A kept routed database is copied with its old date, so date the output
+# after the stage, or make would run it again
 $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha256
 	DATABASE=$(ROUTE_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_DIR) \
 		$(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@touch $@
 	@grep -E '^eco: (before|after|repairing|[0-9]+ cells|detailed route done|repair|nothing)' $(ECO_DIR)/eco.log
 
 # Final DEF, netlist, GDS and picture, with the worst paths and clock
