@@ -125,7 +125,7 @@ finding. Where a finding is not yet covered, the column says so.
        (``model/probe_fields.py``): no region differs from a flood fill on 20 frames each of
        two and eight bins at 3,840 x 32, and a row of two bins takes 20.1 follow steps on
        average and 69 at most, with the table write of R25. Assertions ``r3_label_live`` and
-       ``follow_unmarked``.
+       ``r12_value_current``.
    * - R13
      - The median needs column ``x+1`` to filter column ``x``, so the last column of a row
        had no slot, or the datapath latency depended on stalls.
@@ -228,7 +228,7 @@ finding. Where a finding is not yet covered, the column says so.
        flush line travels with the pixel through the lookup queue. The labeler's ports give the
        write-back at no fixed latency after ``med_valid``.
      - ``writeback_phase``: this image, every label and descriptor against the model. Assertion
-       ``bank_read_write_apart`` in ``dru_linebuf``. ``follow_stretch`` and ``stale_alias`` add
+       ``read_write_apart`` in ``dru_linebuf``. ``follow_stretch`` and ``stale_alias`` add
        follows on longer rows.
    * - R22
      - The region queue's bound on operations in flight left out the lookup queue. Follow steps
@@ -263,7 +263,7 @@ finding. Where a finding is not yet covered, the column says so.
      - serious
      - Fixed: at the turnover the scanner takes a copy of the live bits, so the scan of row ``r``
        reads only the labels that were live when it started.
-     - Assertion ``scan_closes_old_only``. ``directed_pool`` (1,024 closings on one row, then a
+     - Assertion ``scan_not_new``. ``directed_pool`` (1,024 closings on one row, then a
        new label on every pixel) and ``pool_sink`` with the sink ready and held, every
        descriptor against the model.
    * - R25

@@ -264,7 +264,7 @@ read is a follow step. A chain has as many steps as merges on the row lead throu
 is exact whatever the depth. Every value that a pixel takes is then a live label, every merge
 retires a live label, and the regions equal those of a flood fill by bins (design review R12).
 
-Each follow step pauses the labeler for one cycle, and issue stalls for it (see Cycle budget). A
+Each follow step pauses the labeler for three cycles, and issue stalls for it (see Cycle budget). A
 follow is needed only at a stored label whose target was merged away on the current row, so rows
 without merges, and rows whose merges are not looked up again, take no follow step. The labeler
 design gives the hardware in Following merged labels.
@@ -589,15 +589,15 @@ slots and reads nothing.
 
 The write-back of pixel ``x`` comes at no fixed time after issue(x+1). The labeler's core pauses
 for follow steps and for the region table (see Labeler design), and every pause delays the
-write-backs of the rest of the row by a cycle, so their phase can change anywhere in a row. Each
-write-back therefore carries its column ``wb_col``, and the line buffer decides its phase one
-write-back at a time. A write-back for bank ``b = wb_col[0]`` that arrives in a cycle of phase ``b``
-is loaded into the port at once. One that arrives in the other phase waits one cycle in a register
-stage and is loaded in the next, which has phase ``b``. It is written at the macro in the cycle
-after the load, so its write never falls on an edge that reads bank ``b``. The labeler sends one
-write-back a cycle at most, and consecutive write-backs are for neighboring columns and so for
-different banks, so the stage holds one write-back at a time. The check ``bank_read_write_apart``
-asserts that no bank's port is loaded with a read and a write in one cycle.
+write-backs of the rest of the row, so their phase can change anywhere in a row. Each write-back
+therefore carries its column ``wb_col`` and enters the buffer of its bank ``b = wb_col[0]``, which
+holds two write-backs in order. A bank's port takes a write in any cycle in which it is not loaded
+with a read or with a row 0 write, the oldest held write-back first, and a new write-back goes
+straight to the port when the buffer is empty and the port is free. A bank is read at most every
+other cycle and receives a write-back at most every other cycle, so two places are enough. The
+check ``writeback_room`` asserts that the buffer never drops a write-back, and ``read_write_apart``
+that no bank's port is loaded with a read and a row 0 write in one cycle. A write-back is never
+loaded in a cycle that loads a read, so no bank reads and writes on one edge.
 
 The labeler sends no write-back for a pixel of the flush line, because no row reads it and because
 it could otherwise land after the row 0 writes of the next frame. The pixel carries
@@ -758,7 +758,7 @@ Ports
    * - ``lab_hold``
      - out
      - 1
-     - the lookup queue holds K or more entries, and the input unit starts no pair while it is high
+     - either lookup queue holds 3 or more entries, and the input unit starts no pair while it is high
 
 The parameters are ``LIVE_REGIONS`` (512 to 1,024) and ``HOLD_SLACK`` (6). The core pauses while
 the region table's queue holds ``32 - HOLD_SLACK`` operations or more, and ``HOLD_SLACK`` must be at
@@ -789,9 +789,9 @@ entry of column ``x+1`` arrives at ``M-4``, because ``P_MED`` is ``P_AB + 4``.
      - table write, write-back, output pixel, merge record, stack push, label state update, region
        table operation into the queue
 
-The table counts the cycles of a core that does not pause. A follow step, the table write that ends
-a follow, and a full region queue each pause the core for a cycle, and every later stage of the row
-then comes a cycle later, so the write-back and the region operation of a pixel come at no fixed
+The table counts the cycles of a core that does not pause. A follow step pauses the core for three
+cycles, and the table write that ends a follow and a full region queue each for one. Every later
+stage of the row then comes that much later, so the write-back and the region operation of a pixel come at no fixed
 latency after its ``med_valid``.
 
 Every above value is kept from the read until it leaves the window as ``AL``. The read at the end
@@ -812,10 +812,14 @@ Following merged labels
 A label merged away on the current row is marked. The label states already carry the mark: during
 row ``r`` a label waits with the parity of ``r`` exactly when it was merged away on row ``r``,
 because the labels that closed two rows earlier with that parity were freed at the last turnover.
-The lane select at ``M-2`` checks the mark of the value read. A marked value ``v`` is read again at
-``T[v]`` through the table's read port in the next cycle, and again while the value reached is
-marked. Each step takes the read port for one cycle, so the lookup of the next column and every
-stage from the read to the decision wait for that cycle, and the labeler core pauses. Merges
+The value read passes three lookup stages: the read, the lane select, and the check of its mark,
+which ends at one register. A marked value ``v`` is read again at ``T[v]`` through the table's read
+port and passes the same three stages, and again while the value reached is marked. A step
+therefore takes three cycles, in which the lookup of the next column and every stage from the read
+to the decision wait, and the labeler core pauses. The check selects the mark of the value as read,
+before the patch of that cycle, and a value that the patch replaced is taken as unmarked, because a
+kept label and a label that a follow found are never marked. This keeps the 1,024-way selection off
+the patch's path. Merges
 decided while a follow is in flight are applied to the followed value by the same value compare
 as in the window.
 
@@ -832,11 +836,12 @@ was merged away on an earlier row, so it is not live and no pixel of this row st
 later row looks it up before an allocation writes ``T[s] = s`` again.
 
 The datapath never stalls, so the above stream and the pixel stream enter a lookup queue in front
-of the core, which takes one column of each stream a cycle when the core runs. The queue holds N
-entries. The labeler raises ``lab_hold`` when the queue holds K entries or more, and the input unit
-then starts no pair, so issue stalls in whole pairs and the stall stays even. Sizes gives both
-figures and their derivation. The queue and the hold add the pauses of a row to its line slot,
-one cycle for each step and one for the table write that ends each follow, and change no output.
+of the core, which takes one column of each stream a cycle when the core runs. Each stream's queue
+holds 16 entries. The labeler raises ``lab_hold`` when either queue holds 3 entries or more, and
+the input unit then starts no pair, so issue stalls in whole pairs and the stall stays even. Sizes
+gives both figures and their derivation. The queue and the hold add the pauses of a row to its line
+slot, three cycles for each step and one for the table write that ends each follow, and change no
+output.
 
 The reference model estimates the follows of a row. It takes each labeled column of the row above
 when the column enters the window as ``AR``, and counts a step for each label merged away on the
@@ -934,16 +939,19 @@ Closing scan
 ~~~~~~~~~~~~
 
 The closing scan of row ``r`` runs while row ``r+1`` is decided. A second ``dru_bitscan`` walks the
-labels that were live at the turnover of row ``r``, in increasing order, and the region table reads
-each entry. A label closes when its
-``y_max`` is below ``r``, or always after row ``H-1``. Its entry then goes to the descriptor buffer
+labels that were live when the scan started, in increasing order, and the region table reads each
+entry. A label closes when its ``y_max`` is below ``r``, or always after row ``H-1``. Its entry then goes to the descriptor buffer
 of two entries, and its state becomes waiting with the parity of row ``r``. The scan starts after
 the turnover of row ``r`` and after the region table has applied every operation of row ``r`` (a
 row-end marker travels with the last pixel's operation). The turnover after row ``r+1`` waits until
 the scan has read every label of its copy.
 
-At the turnover the scanner's group masks are loaded from a copy of the live bits, one register a
-label, so the scan of row ``r`` never reads or closes a label that row ``r+1`` allocates. Such a
+When the scan starts, the free bits of the label states are copied into one register a label, and
+the scanner walks the labels that are live and were not free then, so the scan of row ``r`` never
+reads or closes a label that row ``r+1`` allocates. The copy keeps the free bits rather than the
+live ones because the pool's own free vector feeds it and the register's inverted output feeds the
+mask directly, which halves its cost. Each group of 32 registers is loaded through its own clock
+gate. Such a
 label's entry is created only when its first operation has passed the region queue and the three
 stages of the region table, up to 30 operations and three cycles after the allocation. An entry is
 never cleared, so until then it holds the ``y_max`` of the label's previous allocation, which is
@@ -1070,7 +1078,7 @@ The backlog behind the pause waits in the lookup queue, which its own hold prote
 
 A hold of the input unit alone would not do this. Operations are pushed behind the lookup queue,
 so its entries would still arrive after issue stops, as many as follow steps had piled up. With
-the queue near K and the slowest merges, a queue that holds issue at 12 would overflow.
+the lookup queue near its hold and the slowest merges, a queue that holds issue at 12 would overflow.
 
 The content that the schedule cannot hold to the line slot is named here and stays a listed miss.
 
@@ -1131,11 +1139,20 @@ Checks
    * - ``r3_label_live``
      - a pixel that does not take a new label takes a live label, and a merge retires a live label
        (R12). It reports each pixel that breaks this
-   * - ``follow_unmarked``
-     - no above value enters the window, and no value is used by the decision, while it names a
-       label merged away on the current row
+   * - ``r12_value_current``
+     - no value is used by the decision while it names a label merged away on the current row
+   * - ``check_follows_stage``, ``check_patch_unmarked``
+     - the mark check sees the value of the stage it serves, and a value that the patch replaced is
+       never marked
+   * - ``r12_row_parity``
+     - the mark's row parity is the parity of the row whose pixels the core decides
    * - ``lookup_queue_room``
-     - no column finds the lookup queue full
+     - no column finds its lookup queue full
+   * - ``row_end_drained``
+     - the lookup queues and stages are empty when the row's last pixel is decided
+   * - ``lookup_port_free``, ``compress_port_free``
+     - the resolution's table read never meets a lookup or follow read, and the write that ends a
+       follow never meets a pixel's or the resolution's table write
    * - ``r4_stack_room``
      - no push finds the stack full
    * - ``r9_lookup_after_resolution``
@@ -1143,12 +1160,18 @@ Checks
        previous row's resolution has ended
    * - ``region_queue_room``
      - no region operation finds the queue full
-   * - ``scan_closes_old_only``
-     - the closing scan never reads or closes a label allocated on the row it runs in
+   * - ``scan_not_new`` (in ``dru_regions``)
+     - the closing scan never reads an entry whose ``y_min`` lies above the scanned row, and never
+       closes a label whose create is still queued or in the region table's stages
+   * - ``scan_start_decode``
+     - the pool and the closing scan start together at a row's turnover
    * - ``pool_ahead``
      - during a row the pool has a label ready unless it is exhausted
    * - ``patch_is_left``
      - the table write patched in the decision writes the left label
+   * - ``read_write_apart``, ``writeback_room`` (in ``dru_linebuf``)
+     - no bank's port takes a read and a row 0 write in one cycle, and a bank's write-back buffer
+       never drops a write-back
 
 The checks are immediate assertions in a clocked block, which both the simulator and Yosys read.
 
@@ -1170,15 +1193,15 @@ Sizes
    * - label states
      - 2 x ``LIVE_REGIONS`` registers
      - free, live, waiting by parity
-   * - lookup queue
-     - N pixels and N + 4 above entries
-     - hold at K, derived below
+   * - lookup queues
+     - 16 x 31 bits of pixels, 16 x 25 bits of above entries
+     - hold at 3 entries, derived below
    * - region queue
      - 32 x 49 bits
      - core paused at ``32 - HOLD_SLACK`` = 26, at most 4 operations in flight past it
-   * - closing-scan copy of the live bits
+   * - closing-scan copy of the free bits
      - ``LIVE_REGIONS`` registers
-     - loaded at the turnover, so the scan skips labels allocated on the row
+     - loaded when the scan starts, so the scan skips labels allocated on the row
    * - region registers S, V, W
      - 3 x 116 bits
      - two labels of the current runs and one write-back
@@ -1189,23 +1212,14 @@ Sizes
      - ``N + P_MED + 19`` cycles
      - 1,052 at 1,023 merges, 248 within 1,300
 
-The lookup queue's threshold K must keep the core from running dry when a hold ends. The count falls
-to ``K - 1`` in some cycle ``d``, the input unit sees the hold low at ``d + 2``, and the next even
-slot is issued at ``d + 3`` or ``d + 4``. Its pixel reaches the queue ``P_MED`` cycles after the
-next slot, at ``d + 14`` or ``d + 15``. The queue holds ``K - 1`` columns at ``d`` and loses one a
-cycle, so with K of 13 or less the core idles ``14 - K`` cycles after every hold. K is therefore at
-least 14. After the count reaches K, the slots that the input unit issues until it sees the hold,
-``P_MED + 6`` = 16 pixels, still arrive, so the queue holds at least ``K + 16`` pixels. The above
-entry of column ``x+1`` arrives four cycles before pixel ``x``, so the above side needs four entries
-more. The queue holds N pixels and raises the hold at K entries.
-
-The lookup queue also lengthens the record queue's reach (see Output and descriptor crossing). The
-pixels between issue and the lookup queue are about 14, so with ``q`` columns in the lookup queue
-about ``14 + q`` pixels are reserved. The record queue raises ``hold_issue`` at 29 reserved pixels
-when it holds two beats, so a lookup queue of 15 or more raises it even with both sinks ready. That
-happens only after follow steps have filled the lookup queue, and the lookup queue then holds at
-least 14 columns when the record queue's hold drops, which by the count above keeps the core busy
-until the next pixels arrive. Such a hold costs no cycle of the line slot.
+The lookup queues raise ``lab_hold`` at 3 entries so that they can never overflow. ``lab_hold`` is
+a register, and the input unit sees it a cycle later, so after either count shows 3 at most
+``P_MED + 3`` = 13 pixels and ``P_AB + 3`` = 9 above entries still arrive, and 3 + 13 is 16. The
+price is that the core can run dry when a hold ends. The count falls below 3 in some cycle ``d``,
+the next pair is issued at ``d + 3`` or ``d + 4``, and its pixel reaches the queue at ``d + 14`` or
+``d + 15``, so the core can idle up to about 11 cycles after every hold. A threshold of 14 would
+avoid that but needs 30 entries a queue, about 3,300 cells more. On the workload the idle cycles
+cost 21 cycles a line (4,952 cycles against 4,931 without the queues, testbench ``line_cycles``).
 
 Synthesis of the labeler alone at the slow corner gives 34,700 cells with 6,320 registers at
 ``LIVE_REGIONS`` = 1,024, and about 26,600 cells at 512. The label states hold 2,048 of the
@@ -1226,18 +1240,23 @@ of four 20-bit slots with the row. The register is written into the record queue
 its fourth slot is filled, or in the cycle after the row's last pixel leaves the labeler
 (``pix_valid`` with ``pix_last``) when it holds one to three records. The record queue holds 16
 beats and the frame-end markers, so that a trailer stays behind its frame's records. A beat entry
-is 96 bits (four records, the row and the count), against 33 bits for a single record, so the
-queue of 16 beats holds 64 records in 1,536 bits.
+is 95 bits (four records, the row and the count; a count of 0 marks a frame end), against 33 bits
+for a single record, so the queue of 16 beats holds 64 records in 1,520 bits.
 
-The queue raises ``hold_issue`` when the queued beats, the open packing register, the beats that
-the reserved pixels can still make and a margin of four reach 16. Each reserved pixel makes at
-most one record, and the reserved pixels hold at most one row end, because issue of a row waits
-for the previous row's resolution. ``P`` reserved pixels therefore make at most ``ceil(P/4) + 1``
-beats. The margin covers the pixels reserved past the registered count, the hold's own delay
-and one frame-end marker. With both sinks ready the queue holds at most two beats, so the hold
-stays low while 28 or fewer pixels are reserved, and rises with ready sinks only behind a lookup
-queue of 15 or more columns, at no cost in cycles (see Sizes). The labeler's ``lab_hold`` joins
-``hold_issue`` at the top.
+The queue raises ``hold_issue`` when its demand reaches 16. The demand counts, from registers, the
+beats and frame ends in the queue, a closed beat waiting in the packing register, a frame end taken
+in the cycle, and ``ceil((a + P + 3) / 4)`` beats for the ``a`` records open in the packing register
+and the ``P`` pixels reserved and not yet delivered. The three cover the reservations that the input
+unit makes before it sees the hold: one from the cycle's reserve pulse and two from a pair decided
+in the cycle. Each pixel makes at most one record, and the open records, the reserved pixels and the
+late ones belong to one row, because issue of a row waits for the previous row's resolution. A row
+of ``n`` records makes ``ceil(n/4)`` beats, so the demand bounds what the queue will hold if issue
+stops now and nothing leaves. A pair starts only with a demand of 15 or less and adds at most one
+beat, and a frame end is taken only at 14 or less, so the queue never passes 16 for any content and
+any sink. With a ready sink the queue holds at most one beat, so the hold stays low while 46 or
+fewer pixels are reserved. Between issue and the labeler about 14 pixels are in flight, and the
+lookup queue holds at most 16 more, so a ready sink never holds issue through the record queue. The
+labeler's ``lab_hold`` joins ``hold_issue`` at the top.
 
 The builder sends record beats first, then the waiting descriptor, then the trailer. It keeps the
 frame number, size, speckle size and error count of up to two frames, because the next header can
@@ -1380,8 +1399,8 @@ The budget holds for the frame as a whole. A frame of 2,160 lines takes ``H + 1`
 slots and must fit 2,160 x 5,144 = 11,111,040 cycles, of which 3,500 are set aside for the header,
 so its line slots may average (11,111,040 - 3,500) / 2,161 = 5,140 cycles.
 
-Each follow (see Following merged labels) pauses the labeler's core for one cycle a step and one for
-the table write that ends it, and issue stalls for every pause. A row with ``N`` merges and ``F``
+Each follow (see Following merged labels) pauses the labeler's core for three cycles a step and one
+for the table write that ends it, and issue stalls for every pause. A row with ``N`` merges and ``F``
 such pause cycles therefore takes ``W + F + N + P_MED + 19`` cycles from its first pixel slot to the
 next row's, plus any pause for the region table. At ``W`` = 3,840 that is at most the average of
 5,140 while ``F + N`` is at most 1,271. The reference model gives these counts:
@@ -1392,22 +1411,22 @@ next row's, plus any pause for the region table. At ``W`` = 3,840 that is at mos
    * - content
      - rows
      - merges a row, mean and most
-     - follow pause cycles a row (steps and table writes), mean and most
+     - follow pause cycles a row (three a step, one a table write), mean and most
      - deepest chain
    * - street scene (``workload``), 3,840 wide
      - 14
      - 59.6, 77
-     - 7.6, 16
+     - 15.1, 32
      - 1
    * - random field of two bins, 20 frames of 3,840 x 32, seeds 1000 to 1019
      - 620
      - 228.5, 369
-     - 40.2, 138
+     - 80.5, 276
      - 2
    * - random field of eight bins, 20 frames of 3,840 x 32, seeds 2000 to 2019
      - 620
      - 10.9, 24
-     - 0.0, 2
+     - 0.0, 4
      - 1
 
 The random fields set the median bypass, and the field of eight bins empties the label pool on most
@@ -1418,13 +1437,18 @@ In a row where a long run of the row above carries a label ``s`` whose target is
 in the row, only the first column of the run follows. Its table write gives ``T[s]`` the kept
 label, and the rest of the run reads it directly. The case ``follow_stretch`` has such a run under a
 whole row of 3,840 pixels, with one follow step and one table write, so its line slot must be at
-most 5,140 cycles, as for any row without holds.
+most 5,140 cycles, as for any row without holds. The testbench measures 3,890.
+
+The follows of a row have no useful bound. A lookup's chain has at most as many steps as the row has
+merged labels so far, so one lookup pauses the core for at most 3 x 1,023 + 1 cycles, but content
+with many different stored labels, each reaching a long chain, can take a step at many columns of
+one row and pass the line slot. No such content is known from the workload or the random fields,
+and it stays part of the listed line-budget miss.
 
 Merge records can come on every cycle, but four share a beat, so the records of a row need at
 most a quarter beat a pixel cycle and one beat more for the row's last, partial beat. ``clk_fab``
-drains 0.8 beats a pixel cycle, so with a ready sink the record queue holds at most a few beats. It
-raises ``hold_issue`` then only behind a lookup queue of 15 or more columns, which costs no cycle
-(see Sizes). A row makes at most 1,023 merges, which need 256 beats in the 3,840
+drains 0.8 beats a pixel cycle, so with a ready sink the record queue holds at most one beat and
+never holds issue (see Output and descriptor crossing). A row makes at most 1,023 merges, which need 256 beats in the 3,840
 cycles of its pixels at ``W`` = 3,840. The descriptors of the closing scans share the stream. With
 at most ``LIVE_REGIONS`` = 1,024 descriptors a row, records and descriptors together need at most
 1,280 beats a line slot at ``W`` = 3,840, a third of what ``clk_fab`` drains. Only a sink slower

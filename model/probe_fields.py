@@ -81,8 +81,9 @@ def main():
               % (name, args.height - 1, mean, max(row_follows), deepest), flush=True)
         print("%s lookups that followed a row, each ending in a table write: mean %.2f, max %d"
               % (name, sum(row_followed) / len(row_followed), max(row_followed)), flush=True)
-        pauses = [steps + writes for steps, writes in zip(row_follows, row_followed)]
-        print("%s pause cycles a row, steps and table writes: mean %.2f, max %d"
+        # a step takes three cycles (read, lane select, check), the table write one
+        pauses = [3 * steps + writes for steps, writes in zip(row_follows, row_followed)]
+        print("%s pause cycles a row, three a step and one a table write: mean %.2f, max %d"
               % (name, sum(pauses) / len(pauses), max(pauses)), flush=True)
         if differing_total and not args.one_level:
             failed = True
