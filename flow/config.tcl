@@ -47,9 +47,12 @@ set pdn(m9_pitch) 12.0
 set pdn(m9_pair) 6.0
 set pdn(cut_pitch_m8_m9) 0.114
 set pdn(cut_pitch_stack) 0.078
-# Keep six cuts a row in the macros' stacks, so that their M5 stays under
-# 480 nm and their M7 under 640 nm, the layers' widest.
+# Keep six cuts a row in the macros' stacks, and split each row on M5 to
+# M7 into vias 126 nm apart, the least pitch that keeps the 54 nm M6 pieces
+# at the router's 72 nm spacing. The rails' stacks keep two cuts a row.
 set pdn(stack_cuts) 6
+set pdn(split_pitch) 0.126
+set pdn(rail_stack_cuts) 2
 
 # Placement
 # Allow for 90 ps of setup slack lost at the clock tree, the most that the

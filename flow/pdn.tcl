@@ -24,7 +24,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Space the stack's cuts at 78 nm and keep its M7 to the minimum width. The
 # default arrays broke the deck's V6 spacing (45 nm) and M7's maximum width
 # (640 nm) under every 1.6 um M9 strap in run F4.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $pdn(cut_pitch_stack) -min_width_layers {M7}
+# Keep two cuts in each row of the stack. Rows across the whole strap joined
+# their cuts under bars of M3, M5 and M8 that the deck marked about 40 times
+# a stack in run F10, and V5 to V7 carry one cut each in any case.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $pdn(cut_pitch_stack) -min_width_layers {M7} \
+    -max_columns $pdn(rail_stack_cuts)
 # Space the M8 to M9 cuts at 0.114 um, because the default array breaks the
 # kit's spacing rule between those cuts.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
@@ -38,10 +42,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 define_pdn_grid -name macros -macro -cells $setup(macros) \
     -halo [list $pdn(macro_halo) $pdn(macro_halo) $pdn(macro_halo) $pdn(macro_halo)]
 
-# Build the stacks from the kit's single-cut vias, in rows of cuts 78 nm
-# apart. The kit's via rule for V5 gives one cut only, which carried a whole
-# pin's current in run F8.
+# Build the stacks from the kit's single-cut vias, in rows of six. The kit's
+# via rule for V5 gives one cut only, which carried a whole pin's current in
+# run F8.
+# Split the rows on M5, M6 and M7 into separate vias 126 nm apart, so that
+# each V4 and V6 cut has metal of its own width, as the deck's AUX.2 rules
+# ask. The pitch keeps the 54 nm M6 pieces 72 nm apart, the router's spacing
+# for M6 wider than 33 nm. At 98 nm the router left 16,845 violations.
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn(cut_pitch_stack) \
-    -max_columns $pdn(stack_cuts) -fixed_vias {VIA56}
+    -max_columns $pdn(stack_cuts) -fixed_vias {VIA56} -split_cuts [list M5 $pdn(split_pitch) M6 $pdn(split_pitch) M7 $pdn(split_pitch)]
 
 pdngen
