@@ -162,7 +162,7 @@ follows the table.
      - +7.7
      - 45 tracks, 43 after repair
      - 0
-     -
+     - 23,902
      - `010-review-fixes`_
    * - G1
      - bd6022d with the grid of bc3b2bb, outline from the netlist
@@ -185,6 +185,57 @@ follows the table.
      - 23,890
      - `010-review-fixes`_
 
+   * - F11
+     - RTL of 60275c5 with the flow of commit 161473f (records 011 and 012)
+     - final, GDS, ECO with nothing to repair; sign-off of slack and electrical
+     - +131.9 (extracted); +146.3 (sign-off)
+     - 0
+     - +9.7; +9.3 (sign-off)
+     - 73 tracks on 73 edges, 65 after repair, all with free tracks
+     - 0
+     - 23,811
+     - `011-placement-correlation`_, `012-eco-and-latencies`_
+   * - G2
+     - bd6022d, grid of F8, outline from the netlist, wire estimate and clock slew of record 011
+     - final, GDS
+     - +105.5 (extracted)
+     - 0
+     - +9.4
+     - 37 tracks on 37 edges, 29 on 28 after repair
+     - 0
+     - 23,865
+     - `011-placement-correlation`_
+   * - D0
+     - RTL and flow of 60275c5, macro rows split at 98 nm
+     - final, GDS
+     - +103.0 (extracted)
+     - 0
+     - +8.1
+     -
+     - 16,845 (router, M6 spacing)
+     -
+     - `013-drc-markers`_
+   * - D1
+     - RTL and flow of 60275c5 with the grid of record 013
+     - final, GDS, sign-off of drc, ir, grid, routing
+     - +119.5 (extracted)
+     - 0
+     - +8.7
+     - 23 tracks on 23 edges, all with free tracks
+     - 0 (deck: 39,965 stock markers)
+     - 23,893
+     - `013-drc-markers`_
+   * - D2
+     - 28a0612 with the grid of record 013
+     - final, GDS, sign-off of drc, ir, grid, routing
+     - +111.6 (extracted)
+     - 0
+     - +7.4
+     - 6 first, 5 after repair, all with free tracks
+     - 0 (deck: 41,953 stock markers)
+     - 25,075
+     - `013-drc-markers`_
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-labeler-paths: 003-labeler-paths.rst
@@ -195,3 +246,7 @@ follows the table.
 .. _008-signoff-f6: 008-signoff-f6.rst
 .. _009-grid-vias: 009-grid-vias.rst
 .. _010-review-fixes: 010-review-fixes.rst
+.. _011-placement-correlation: 011-placement-correlation.rst
+.. _012-eco-and-latencies: 012-eco-and-latencies.rst
+.. _013-drc-markers: 013-drc-markers.rst
+.. _014-exact-lookup: 014-exact-lookup.rst
