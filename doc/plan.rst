@@ -1355,10 +1355,42 @@ Clock trees and margins
 Both clocks enter on the south edge. The tree of ``clk_pix`` takes every register, clock gate and
 the 14 SRAM clock pins as sinks, so the memories are clocked with their logic. The tree builder
 bounds the skew at 30 ps, because the registers on port paths must lie within 30 ps of the mean
-arrival, and the clock wires are estimated on M5. On the final layout of run F4 the ``clk_pix``
-tree has a mean latency of 245.6 ps at the slow corner and 152.9 ps at the fast one, and every SRAM
-clock pin lies within 8 ps of the register mean. ``clk_fab`` has 154.1 ps and 98.2 ps. The port
-budgets count from these mean arrivals, so the constraints are read again once the tree is built.
+arrival, and the clock wires are estimated on M5. The port budgets count from the mean arrivals, so
+the constraints are read again once the tree is built. The final layout of run F13 gives these
+latencies with extracted parasitics (a sink's latency is the midpoint of its early and late
+arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - sinks
+     - least, mean, most (ps)
+     - skew (ps)
+   * - ``clk_pix``, slow
+     - 15,631 registers
+     - 212.7, 224.5, 237.8
+     - 25.0
+   * - ``clk_pix``, slow
+     - 11 SRAM macros
+     - 219.8, 224.5, 233.5
+     - 13.7
+   * - ``clk_pix``, fast
+     - 15,631 registers
+     - 129.2, 138.8, 148.8
+     - 19.7
+   * - ``clk_pix``, fast
+     - 11 SRAM macros
+     - 134.8, 140.4, 146.7
+     - 12.0
+   * - ``clk_fab``, slow
+     - 154 registers
+     - 137.5, 138.7, 139.7
+     - 2.2
+   * - ``clk_fab``, fast
+     - 154 registers
+     - 86.9, 88.1, 89.6
+     - 2.6
 
 Each stage keeps a setup margin for what the next stage loses.
 
@@ -1373,9 +1405,11 @@ Each stage keeps a setup margin for what the next stage loses.
      - placed wires across a 250 um die, the scan multiplexer of every flop (about 20 ps) and the
        first repair buffers are not in the synthesis estimate
    * - placement
-     - 50 ps
-     - the clock tree adds skew beyond the 30 ps uncertainty, and hold buffers lengthen some setup
-       paths
+     - 90 ps
+     - the port paths lose the most at the clock tree: behind the tree a port's budget counts from
+       the late arrival at the mean register and is captured at an early arrival without common-path
+       credit (10% of the mean latency, 25 ps), up to the 30 ps skew bound, and the tree stage
+       buffers every port (about 33 ps)
    * - clock tree
      - 30 ps, and 10 ps of hold
      - routed wires detour, and global routing estimates setup within 25 ps of extraction
@@ -1383,9 +1417,20 @@ Each stage keeps a setup margin for what the next stage loses.
      - 25 ps
      - extraction may differ from the global-route estimate by up to 25 ps, the correlation
        target
+   * - ECO
+     - 5 ps, and 2 ps of hold
+     - sign-off has read setup 10 to 16 ps above the flow's extraction and hold up to 0.8 ps below
+       it (runs F6 and F10)
 
 The signal layers' capacitance of the estimate is fitted to OpenRCX's extraction of a routed run
-(F4), layer by layer, and the technology set-up carries the fitted values.
+(F4), layer by layer, and the technology set-up carries the fitted values. Before routing, the
+placement and the clock tree give every signal wire 20.4 ohm/um and 0.163 fF/um, the routed values
+of run F10 with each net weighted by the square of its length, and the ideal clocks at placement
+carry the tree's 40 ps of slew. With the kit's mean of all layers the placement read up to 100 ps
+too little on long nets, which route on M5 to M7 (record 011).
+
+After routing, the ECO stage times the layout with each corner's extraction read on its own and
+repairs what lies below its margins. On F13 nothing did, so it kept the routed layout.
 
 Cycle budget
 ------------
