@@ -73,10 +73,11 @@ $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/$(DESIGN).odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/$(DESIGN).def PICTURE_PNG=$@ \
 		$(PICTURE_CMD) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 
-# Floorplan and scan check of the placed design
+# Floorplan and scan check of the placed design; make check-util judges the
+# utilization
 check: $(PLACE_DIR)/$(DESIGN).odb
 	$(PYTHON) flow/check_floorplan.py --setup $(SETUP_DIR)/setup.json --config flow/config.tcl \
-		--def $(PLACE_DIR)/$(DESIGN).def --floorplan-log $(FLOORPLAN_DIR)/floorplan.log
+		--def $(PLACE_DIR)/$(DESIGN).def
 
 # Equivalence of the placed netlist with the RTL
 .PHONY: equiv early
@@ -112,7 +113,8 @@ ci:
 		rdc "$(CI_MAKE) check-rdc" \
 		equiv "$(CI_MAKE) equiv" \
 		early "$(CI_MAKE) early" \
-		check "$(CI_MAKE) check"
+		check "$(CI_MAKE) check" \
+		check-util "$(CI_MAKE) check-util"
 
 # Clock tree, routing and final layout
 CTS_DIR := $(BUILD_DIR)/cts

@@ -221,7 +221,6 @@ def main():
     parser.add_argument("--setup", required=True, help="setup.json of the technology set-up")
     parser.add_argument("--config", required=True, help="flow/config.tcl")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the placed design")
-    parser.add_argument("--floorplan-log", required=True, help="log of the floorplan stage")
     args = parser.parse_args()
 
     with open(args.setup, encoding="utf-8") as text:
@@ -239,18 +238,10 @@ def main():
     check(not extra, f"supply wires only on M1, M2, M8 and M9 ({', '.join(sorted(design['supply_layers']))})")
     check({"M8", "M9"} <= design["supply_layers"], "supply grid on M8 and M9")
 
-    # Outline and utilization
+    # Outline
     die_lx, die_ly, die_ux, die_uy = design["die"]
     ratio = (die_uy - die_ly) / (die_ux - die_lx)
     check(abs(ratio - 1.5) < 0.015, f"outline {(die_ux - die_lx) / unit:.2f} x {(die_uy - die_ly) / unit:.2f} um, 1.5:1 and taller than wide ({ratio:.3f})")
-    with open(args.floorplan_log, encoding="utf-8", errors="replace") as text:
-        found = re.search(r"^floorplan: cells ([\d.]+) um2, macros ([\d.]+) um2, core ([\d.]+) x ([\d.]+) um", text.read(), re.M)
-    check(found is not None, "floorplan log gives the netlist's area")
-    if found:
-        cells, macros, width, height = (float(v) for v in found.groups())
-        used = (cells + macros) / (width * height)
-        target = float(config[("floorplan", "utilization")])
-        check(abs(used - target) < 0.01, f"utilization at floorplan {100 * used:.1f}% (target {100 * target:.0f}%)")
 
     core = macro_checks(design, sizes, config, unit)
     pin_checks(design, core, unit)

@@ -108,7 +108,7 @@ Cost
 Most of the cells are the 1,024-way mark check, the two lookup queues, the closing scan's 1,024
 registers and the 16-beat record queue. The outline of RTL freeze is fixed by the limits, so the
 starting utilization now misses its target of 52% within one point (pending row
-``starting_utilization``). The mark check first ran its 1,024-way selection after the window's patch
+``check-util``). The mark check first ran its 1,024-way selection after the window's patch
 and read +40.3 ps at placement against the stage margin of 50 ps. The check now selects the mark
 of the value as read and clears it when the patch hit, which ends it at one register.
 
@@ -119,6 +119,6 @@ The follows of a row have no useful upper bound: content with many stored labels
 chains can pass the line slot, and none was built. The region table's cost on rows cycling through
 five to eleven labels of one bank is a miss of its three entry registers, and twelve or more labels
 need two cycles a pixel on any schedule (specification, Region-table schedule). Both stay in the
-pending row ``line_budget``. The create-still-queued part of the check ``scan_not_new`` never fired
+pending row ``check-line-budget``. The create-still-queued part of the check ``scan_not_new`` never fired
 in about 6,000 generated runs on the old RTL, because the region queue stayed nearly empty whenever
 the scanner had a free bank, so the serious outcome of R24 was argued, not reproduced.
