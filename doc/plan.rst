@@ -1356,7 +1356,7 @@ Both clocks enter on the south edge. The tree of ``clk_pix`` takes every registe
 the 14 SRAM clock pins as sinks, so the memories are clocked with their logic. The tree builder
 bounds the skew at 30 ps, because the registers on port paths must lie within 30 ps of the mean
 arrival, and the clock wires are estimated on M5. The port budgets count from the mean arrivals, so
-the constraints are read again once the tree is built. The final layout of run F13 gives these
+the constraints are read again once the tree is built. The final layout of run F14 gives these
 latencies with extracted parasitics (a sink's latency is the midpoint of its early and late
 arrival):
 
@@ -1369,28 +1369,28 @@ arrival):
      - skew (ps)
    * - ``clk_pix``, slow
      - 15,631 registers
-     - 212.7, 224.5, 237.8
-     - 25.0
+     - 229.9, 242.6, 253.4
+     - 23.6
    * - ``clk_pix``, slow
      - 11 SRAM macros
-     - 219.8, 224.5, 233.5
-     - 13.7
+     - 238.4, 245.9, 251.5
+     - 13.1
    * - ``clk_pix``, fast
      - 15,631 registers
-     - 129.2, 138.8, 148.8
-     - 19.7
+     - 141.1, 150.3, 160.0
+     - 18.9
    * - ``clk_pix``, fast
      - 11 SRAM macros
-     - 134.8, 140.4, 146.7
-     - 12.0
+     - 147.0, 154.8, 162.6
+     - 15.6
    * - ``clk_fab``, slow
      - 154 registers
-     - 137.5, 138.7, 139.7
-     - 2.2
+     - 137.0, 138.2, 139.8
+     - 2.8
    * - ``clk_fab``, fast
      - 154 registers
-     - 86.9, 88.1, 89.6
-     - 2.6
+     - 86.7, 87.9, 88.7
+     - 2.1
 
 Each stage keeps a setup margin for what the next stage loses.
 
@@ -1423,14 +1423,14 @@ Each stage keeps a setup margin for what the next stage loses.
        it (runs F6 and F10)
 
 The signal layers' capacitance of the estimate is fitted to OpenRCX's extraction of a routed run
-(F4), layer by layer, and the technology set-up carries the fitted values. Before routing, the
+(F13), layer by layer, and the technology set-up carries the fitted values. Before routing, the
 placement and the clock tree give every signal wire 20.4 ohm/um and 0.163 fF/um, the routed values
 of run F10 with each net weighted by the square of its length, and the ideal clocks at placement
 carry the tree's 40 ps of slew. With the kit's mean of all layers the placement read up to 100 ps
 too little on long nets, which route on M5 to M7 (record 011).
 
 After routing, the ECO stage times the layout with each corner's extraction read on its own and
-repairs what lies below its margins. On F13 nothing did, so it kept the routed layout.
+repairs what lies below its margins. On F14 nothing did, so it kept the routed layout.
 
 Cycle budget
 ------------
