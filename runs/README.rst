@@ -236,6 +236,37 @@ follows the table.
      - 25,075
      - `013-drc-markers`_
 
+   * - F12
+     - 5ca07d3 (exact lookup and packed records, grid of F10)
+     - final, GDS; sign-off stopped after nine checks passed
+     - +112.4 (extracted)
+     - 0
+     - +8.8
+     -
+     - 0
+     - 25,517
+     - `015-release`_
+   * - F13
+     - 2ef5126 (grid of record 013)
+     - final, GDS, own checks: check-rc 4 of 6
+     - +127.6 (extracted)
+     - 0
+     - +8.9
+     - 20 tracks after repair, all with free tracks
+     - 0
+     - 25,518
+     - `015-release`_
+   * - F14
+     - d7e0b6d (layer RC fitted on F13), release 1.0
+     - final, GDS, whole sign-off: SIGNOFF PASS
+     - +124.8 (extracted); +124.5 (sign-off)
+     - 0
+     - +8.0; +8.3 (sign-off)
+     - 19 tracks on 19 edges after repair, all with free tracks
+     - 0 (deck: 43,390 stock markers)
+     - 25,644
+     - `015-release`_
+
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
 .. _003-labeler-paths: 003-labeler-paths.rst
@@ -250,3 +281,4 @@ follows the table.
 .. _012-eco-and-latencies: 012-eco-and-latencies.rst
 .. _013-drc-markers: 013-drc-markers.rst
 .. _014-exact-lookup: 014-exact-lookup.rst
+.. _015-release: 015-release.rst
