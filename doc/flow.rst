@@ -95,20 +95,19 @@ the signal pins and left 552 router violations on the first full route (run R1).
    * - threshold voltage
      - synthesis maps to LVT and RVT only. SLVT is barred through placement and can be taken by
        timing repair from the clock-tree stage on
-     - the specification allows at most 32% SLVT cells. Run F10 used 1.4% of 56,915 cells
+     - the specification allows at most 32% SLVT cells. Run F14 used 2.1% of 67,905 cells
        (``make check-vt``)
 
-In run F10 the kit offered 606 cells, of which the set-up barred 192 in every stage and 184 in
+In run F14 the kit offered 606 cells, of which the set-up barred 192 in every stage and 184 in
 synthesis.
 
 Fitted layer RC
 ---------------
 
 On the global routes, the flow estimates each wire's capacitance from its length on each layer.
-The kit's values put the estimate of M6 wires at 1.20 times their extracted capacitance on the
-routed layout of run F4. The set-up therefore carries a capacitance for each signal layer, fitted so
-that the median of the estimate over OpenRCX's extraction is 1 on that layer. Resistance stays the
-kit's.
+The set-up carries a capacitance for each signal layer, fitted so that the median of the estimate
+over OpenRCX's extraction is 1 on that layer, and the fit in ``flow/setup.py`` is the one taken on
+the routed layout of run F13. Resistance stays the kit's.
 ``flow/check_rc.py`` (``make check-rc``) compares the two layer by layer on the nets of 10 um or
 more, by the layer that carries most of each net, and holds each median to the specification's 0.95
 to 1.05. When a layer misses, it prints and writes a new fit.
@@ -118,58 +117,62 @@ to 1.05. When a layer misses, it prints and writes a new fit.
 
    * - layer
      - kit value (fF/um)
-     - fitted value (fF/um)
-     - median estimate / extracted, kit values (F4)
-     - with the fit (F5)
-     - with the fit (F10)
+     - fit of F4 (fF/um)
+     - fit of F13 (fF/um)
+     - median estimate / extracted, fit of F4 (F13)
+     - with the fit of F13 (F14)
    * - M2
      - 0.1845
      - 0.2047
-     - 0.902
-     - 1.017
-     - 1.014
+     - 0.1950
+     - 1.037
+     - 0.968
    * - M3
      - 0.1540
      - 0.1522
-     - 1.012
-     - 0.990
-     - 1.004
+     - 0.1507
+     - 1.026
+     - 0.998
    * - M4
      - 0.1894
      - 0.1863
-     - 1.016
-     - 0.986
-     - 1.000
+     - 0.1809
+     - 1.033
+     - 1.005
    * - M5
      - 0.1716
      - 0.1610
-     - 1.066
-     - 0.996
-     - 1.034
+     - 0.1429
+     - 1.089
+     - 1.000
    * - M6
      - 0.1761
      - 0.1472
-     - 1.196
-     - 0.980
-     - 1.029
+     - 0.1508
+     - 1.021
+     - 0.996
    * - M7
      - 0.1470
      - 0.1568
-     - 0.938
-     - 0.975
-     - 0.991
+     - 0.1365
+     - 1.096
+     - 1.004
 
-On F10 the check compared 8,551 signal nets and left out 771 clock nets.
+The first fit was made on run F4, where the kit's values put the estimate of M6 wires at 1.20 times
+their extracted capacitance, and it held on F5. After the RTL with the exact lookup and the grid of
+run D1, F13 read 1.089 on M5 and 1.096 on M7, 9 to 10% too much capacitance before extraction. The
+check's new fit from F13 went into the set-up, and F14 was built with it. On F14 the check compared
+10,159 signal nets, left out 739 clock nets and passed on all six layers, within 3.2% of 1.
 
 Placement and the clock-tree stage have no layers to go by, so they give every signal wire one
-value. It is 20.4 ohm/um and 0.163 fF/um, the routed values of F10 with each net weighted by the
-square of its length. The kit's single value (32.3 ohm/um, 0.1733 fF/um) is a mean over all layers,
-and it put up to 100 ps too much on the long nets, which route on M5 to M7. F10 still placed with
-the kit's value, which read 1.042 times the extracted capacitance over the same nets.
+value. It is 20.4 ohm/um and 0.163 fF/um, read off the routed layout of F10 with each net weighted
+by the square of its length, and kept since. The kit's single value (32.3 ohm/um, 0.1733 fF/um) is
+a mean over all layers, and it put up to 100 ps too much on the long nets, which route on M5 to
+M7. Over the nets of F14 the kit's value reads 1.082 times the extracted capacitance.
 
 The second correlation target is the setup slack at global routing against extraction, within
-25 ps (``make check-gr``). F10 read 61.8 ps after the repair on the global routes and 67.4 ps
-extracted, 5.6 ps apart.
+25 ps (``make check-gr``). F14 read 120.2 ps after the repair on the global routes and 124.8 ps
+extracted, 4.6 ps apart.
 
 Stage margins
 -------------
@@ -179,8 +182,9 @@ Each stage keeps a setup margin that covers what the next stage loses. The margi
 holds each margin against the loss. A stage starts before its own repair and ends after it. The
 loss is how far the next stage starts below the end of this one, so a negative loss is a gain.
 
-The flow as it stands was run as F11, on the RTL of F10. The table gives its worst setup slack in
-ps at the slow corner. The placement stage has no setup repair, so its figure is one before repair.
+The flow as it stands was run as F14, from commit d7e0b6d. The table gives its worst
+setup slack in ps at the slow corner. The placement stage has no setup repair, so its figure is
+one before repair.
 
 .. list-table::
    :header-rows: 1
@@ -190,35 +194,48 @@ ps at the slow corner. The placement stage has no setup repair, so its figure is
      - start
      - end
      - loss to the next stage
+   * - synthesis
+     - 80
+     - -347.7
+     - -347.7
+     - -334.8
    * - placement
      - 90
-     - 52.4
-     - 52.4
-     - 24.8
+     - -12.9
+     - -12.9
+     - 13.3
    * - clock tree
      - 30, and 10 of hold
-     - 27.6
-     - 14.0
-     - -17.9
+     - -26.2
+     - 26.2
+     - -6.1
    * - global route
      - 25
-     - 31.9
-     - 127.9
-     - -4.0
+     - 32.3
+     - 120.2
+     - -4.6
    * - ECO, extracted
      - 5, and 2 of hold
-     - 131.9
-     - 131.9
+     - 124.8
+     - 124.8
      -
 
-Hold after extraction was +9.7 ps. The placement margin covers the port paths, which lose the
-most at the clock tree. Behind the tree a port's budget counts from the late arrival at the
-reference register and is captured at an early arrival with no common-path credit. That costs
-10% of the mean latency (25 ps) and up to the 30 ps skew bound, and the port buffer that the tree
-stage adds takes about 33 ps more.
+The synthesis figure is the synthesis tool's own estimate with ideal clocks and fan-out wires,
+before any repair. The tool reports -427.7 ps with the 80 ps margin counted into the uncertainty,
+and the table takes the margin back out. Hold after extraction was +8.0 ps.
 
-Run F10 had the earlier flow, with 50 ps at placement, the kit's wire values before routing, ideal
-clocks without slew at placement and no ECO stage:
+The placement margin is sized for the port paths, which can lose the most at the clock tree. In
+F13 the worst endpoint at the start of the clock-tree stage was ``u_output.pix_stored[6]``, which
+``m_pix_tready`` reaches. In F14 it was ``u_subpixel.s2_product[22]``, inside the block, 13.3 ps
+below the end of placement. Behind the tree a port's budget counts from the late arrival at the
+reference register and is captured at an early arrival with no common-path credit. That costs
+10% of the mean latency (26 ps of the 261.2 ps that the tree of F14 had when it was built) and up
+to the 30 ps skew bound, and the port buffer that the tree stage adds takes more (about 33 ps in
+run F11, which was not measured again on F14).
+
+Run F10 is the last layout of the earlier flow, with 50 ps at placement, the kit's wire values
+before routing, ideal clocks without slew at placement and no ECO stage. Its table stays here for
+comparison, because no later run used that flow:
 
 .. list-table::
    :header-rows: 1
@@ -254,9 +271,8 @@ clocks without slew at placement and no ECO stage:
      - 67.4
      -
 
-The synthesis figure is the synthesis tool's own estimate before any buffering, with fan-out wires.
-It is kept as reported, and the first figure to judge is the one at placement. Hold after
-extraction was +8.3 ps.
+In F10 the synthesis figure was kept as the synthesis tool reported it, and the first figure to
+judge is the one at placement. Hold after extraction was +8.3 ps.
 
 ECO stage
 ~~~~~~~~~
@@ -269,10 +285,27 @@ repair is kept only if the router left no violation and no unrouted net, and no 
 the lower of its old value and the margin. Otherwise the routed layout goes on unchanged.
 ``eco/eco.rpt`` gives the decision and the slack before and after at both corners.
 
-Neither F10 nor F11 had anything to repair, so their final layouts are the routed ones. The
-repair has only run in a trial on F10's routed layout, with the margins raised to 90 ps of setup
-and 12 ps of hold. It added 2,557 hold cells and one buffer and resized 26 cells, with no router
-violation, and the repair was kept.
+F14 had nothing to repair, so its final layout is the routed one. Its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - slew, capacitance and fan-out violations
+   * - slow
+     - 124.8
+     - 23.2
+     - 0
+   * - fast
+     - 329.1
+     - 8.0
+     - 0
+
+The repair itself has only run in a trial on the routed layout of F10, with the margins raised to
+90 ps of setup and 12 ps of hold. It added 2,557 hold cells and one buffer and resized 26 cells,
+with no router violation, and the repair was kept. No such trial was made on F14.
 
 Taking the flow to another block
 --------------------------------

@@ -1,21 +1,18 @@
 Llanes-DRU integration notes
 ============================
 
-``dru`` is delivered as a flat hard block of 181.494 x 272.43 um on ASAP7. It holds about 50,000
-standard cells and 11 SRAM macros, takes its pixels on the 1.0 GHz clock ``clk_pix`` and sends its
-descriptors on the 800 MHz clock ``clk_fab``. The function and the port protocols are given in the
-specification and the interface description. This note gives what you need to place, connect, time
-and test the block in the SoC.
+``dru`` is delivered as a flat hard block of 181.494 x 272.43 um on ASAP7. It holds about 68,000
+standard cells besides fill and tap cells (run F14) and 11 SRAM macros, takes its pixels on the
+1.0 GHz clock ``clk_pix`` and sends its descriptors on the 800 MHz clock ``clk_fab``. The function
+and the port protocols are given in the specification and the interface description. This note
+gives what you need to place, connect, time and test the block in the SoC.
 
-Every figure below names the run that it comes from. Run F10 (commit 60275c5) is the layout of the
-last whole sign-off, which passed. Its views were written again with ``make views`` from a rebuild
-of that layout, which gave the same stage figures as the run table (extracted setup slack
-+67.4 ps, hold +8.3 ps).
-
-The RTL of F10 predates two changes that show at the ports. It sends one merge record a beat on
-``m_desc_*``, where the interface description now packs up to four, and it keeps the one-level
-merger-table lookup of design review R12. No layout of the current RTL has been run yet (see
-Estimates and open items).
+Every figure below names the run that it comes from. Run F14 is the release layout, built from
+commit d7e0b6d: the RTL with the exact merger-table lookup that closes design review R12 and merge
+records packed four to a beat on ``m_desc_*``, the flow with its ECO stage, the power grid of run
+D1, and the layer capacitance refitted on run F13. The flow's own extraction gives it a setup slack
+of +124.8 ps and a hold slack of +8.0 ps, and the sign-off's timing gives +124.5 ps and +8.3 ps.
+The whole sign-off of F14 passed.
 
 Views
 -----
@@ -69,7 +66,8 @@ of 168.534 x 252.99 um sits inside a margin of 6.48 um at the west and east edge
 north and south edges, which holds the supply ring.
 
 Every signal pin is a 24 x 84 nm shape at the die edge. The stream pins are on the west edge in the
-stereo engine's order, and the clocks, resets and test pins on the south edge (run F10, abstract).
+stereo engine's order, and the clocks, resets and test pins on the south edge (run F14, abstract,
+unchanged from F10).
 
 .. list-table::
    :header-rows: 1
@@ -107,12 +105,14 @@ Clocks
 ------
 
 Both clocks enter at the south edge and drive one balanced tree each. The tree of ``clk_pix`` also
-clocks the 14 SRAM clock pins, which lay between 11.7 ps before and 8.9 ps after the register mean
-when the tree was built (run F10, clock-tree stage, placement parasitics).
+clocks the 14 clock pins of the 11 SRAM and register-file macros. On the final layout they lie
+between 4.2 ps before and 8.9 ps after the register mean at the slow corner, and between 3.3 ps
+before and 12.3 ps after it at the fast corner (run F14, extracted parasitics).
 
 The arrivals below are midway between the early and late arrival of every rising-edge register of
 the clock, with extracted parasitics and a ``BUFx2_ASAP7_75t_R`` driving the clock pin, as the
-interface description assumes (run F10, headers of the hand-off constraints).
+interface description assumes (run F14, headers of the hand-off constraints and clock latency
+report of the final stage).
 
 .. list-table::
    :header-rows: 1
@@ -124,29 +124,32 @@ interface description assumes (run F10, headers of the hand-off constraints).
      - earliest to latest (ps)
      - spread (ps)
    * - ``clk_pix``
-     - 12,853
+     - 15,631
      - slow
-     - 241.3
-     - 222.4 to 251.6
-     - 29.2
+     - 242.6
+     - 229.9 to 253.4
+     - 23.6
    * - ``clk_pix``
-     - 12,853
+     - 15,631
      - fast
-     - 149.6
-     - 139.9 to 158.2
-     - 18.3
+     - 150.3
+     - 141.1 to 160.0
+     - 18.9
    * - ``clk_fab``
      - 154
      - slow
-     - 137.7
-     - 136.7 to 138.3
-     - 1.6
+     - 138.2
+     - 137.0 to 139.8
+     - 2.8
    * - ``clk_fab``
      - 154
      - fast
-     - 87.6
-     - 86.7 to 88.1
-     - 1.4
+     - 87.9
+     - 86.7 to 88.7
+     - 2.1
+
+The spread is taken before the arrivals are rounded, so it can differ from their difference by
+0.1 ps.
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -203,7 +206,7 @@ Timing model
 The timing models describe mode ``func``, with ``test_mode`` and ``scan_en`` low. They hold setup and
 hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of each
 clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout. Your
-clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F10,
+clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F14,
 ``dru.slow.lib`` and ``dru.fast.lib``).
 
 .. list-table::
@@ -215,29 +218,30 @@ clock driver and its slew come on top. The figures below are those of a sharp cl
      - latest input hold check after the edge (ps)
    * - ``clk_pix``
      - slow
-     - 196.0 to 237.0
-     - 151.9
+     - 197.4 to 236.8
+     - 152.5
    * - ``clk_pix``
      - fast
-     - 126.8 to 153.2
-     - 108.7
+     - 127.1 to 155.7
+     - 108.5
    * - ``clk_fab``
      - slow
-     - 115.3 to 123.4
-     - 69.7
+     - 116.4 to 125.6
+     - 61.4
    * - ``clk_fab``
      - fast
-     - 76.8 to 81.9
-     - 52.1
+     - 77.0 to 82.8
+     - 52.3
 
 The hold checks lie that long after the edge because the registers behind the inputs are clocked
 through the block's tree. Balance your tree to the clock-tree path of the models, or your short
 paths into the block will miss hold.
 
 The setup and hold checks carry the 5% derates of the block's constraints, but the clock-to-output
-arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 448.9 ps in the model. The
-layout timed with the same constraints gives 448.9 ps without the derates and 471.4 ps with them.
-Derate the block's output arcs as you derate your own cells.
+arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 407.1 ps in the model. The
+layout timed with the flow's constraints, whose driver on the clock pin adds 15.9 ps, gives
+434.1 ps without the derates and 455.8 ps with them (run F14). Derate the block's output arcs as
+you derate your own cells.
 
 ``scan_en``, ``test_mode``, ``m_pix_tdata[31:26]`` and ``s_right_tdata[15:10]`` have no arc, and
 the reset pins have setup checks only. The bounds inside the descriptor FIFO do not appear in the
@@ -255,9 +259,9 @@ the late arrival for ``-max`` and the early one for ``-min``, added at inputs an
 outputs, as the timer applies a reference pin. The header of each file names the register and its
 arrivals. Clocks, case analysis, drivers, loads, derates and exceptions are copied unchanged.
 
-Use the file of the corner that you time. Timed in OpenROAD on the final layout of run F10 with the
+Use the file of the corner that you time. Timed in OpenROAD on the final layout of run F14 with the
 parasitics of its views, the hand-off constraints gave the same slack as the flow's constraints,
-port by port, within 2.4 ps:
+port by port, within 2.3 ps:
 
 .. list-table::
    :header-rows: 1
@@ -267,28 +271,34 @@ port by port, within 2.4 ps:
      - worst hold slack, flow's and hand-off constraints (ps)
      - largest difference at a port (ps)
    * - ``func``, slow
-     - 68.16, 68.16
-     - 29.27, 29.27
-     - 0.23
+     - 125.24, 125.24
+     - 23.23, 23.23
+     - 1.03
    * - ``func``, fast
-     - 308.32, 307.67
-     - 8.29, 8.29
-     - 0.65
+     - 327.74, 328.36
+     - 8.02, 8.02
+     - 0.67
    * - ``shift``, slow
-     - 812.51, 812.51
-     - 29.27, 29.27
-     - 2.37
+     - 806.55, 806.55
+     - 23.23, 23.23
+     - 2.27
    * - ``shift``, fast
-     - 910.99, 910.99
-     - 9.85, 9.85
-     - 1.50
+     - 907.10, 907.10
+     - 9.87, 9.87
+     - 0.73
 
-The differences are the same at every port of a clock, and they come from the choice of the
-reference register alone. Several registers lie within a hundredth of a picosecond of the mean
-arrival, and OpenROAD's reading of the helper picks another of them than the one named in the file.
-Their early and late arrivals differ by up to 2.4 ps. The worst setup slack at the fast corner in
-mode ``func`` is on a port path, so it moves by the same 0.65 ps. Paths that do not reach a port
-have the same slack under both files.
+The differences come from the choice of the reference register alone. Several registers lie within
+a fraction of a picosecond of the mean arrival, and OpenROAD's reading of the helper picks another
+of them than the one named in the file. The worst setup slack at the fast corner in mode ``func``
+is on a port path, so it moves by 0.62 ps. Paths
+that do not reach a port have the same slack under both files.
+
+The flow's own timer applies the reference register differently at the outputs. It takes the
+register's early arrival with common-path credit, which leaves the outputs less setup and hold
+slack than the hand-off files give, up to 29.7 ps on ``clk_pix`` and 6.1 ps on ``clk_fab`` at the
+slow corner and up to 15.4 ps and 3.9 ps at the fast corner (run F14). The layout was therefore
+closed against output budgets that are tighter than those in the files. At the inputs the two
+agree exactly.
 
 Resets
 ------
@@ -334,7 +344,7 @@ Scan
 
 The block has 16 scan chains of the kit's scan flops, stitched after placement by location. Each
 flop's scan input takes the previous flop's inverted output, so a chain with an odd number of flops
-delivers its pattern inverted (run F10, chain list of the clock-tree stage).
+delivers its pattern inverted (run F14, chain list of the clock-tree stage).
 
 .. list-table::
    :header-rows: 1
@@ -343,14 +353,14 @@ delivers its pattern inverted (run F10, chain list of the clock-tree stage).
      - clock
      - flops each
      - ports
-   * - 0, 2 to 4, 6 to 8, 10 to 12, 14
+   * - 0 to 6, 8 to 14
      - ``clk_pix``
-     - 857
+     - 1,042
      - ``scan_in[N]``, ``scan_out[N]``
-   * - 1, 5, 9, 13
+   * - 7
      - ``clk_pix``
-     - 856
-     - ``scan_in[N]``, ``scan_out[N]``
+     - 1,041
+     - ``scan_in[7]``, ``scan_out[7]``
    * - 15
      - ``clk_fab``
      - 152
@@ -362,14 +372,18 @@ shift constraints give the tester 4,000 ps, 40% of the shift period, on each sid
 gate transparent, and it must be set before the clocks start and held for the whole test. The four
 reset synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
 
-Shifting through all 16 chains of the final netlist of run F10 passed, with each chain shifting
-exactly its length (own check ``check-scan``, record of run F10).
+Shifting through all 16 chains of the final netlist of run F14 passed, with each chain shifting
+exactly its length (own check ``check-scan`` on F14). Chain 7 is the only one with an odd length,
+so it is the one that inverts.
 
 Power
 -----
 
-On the testbench workload the block draws 77.7 mW (run F10, sign-off). The supply pins are 16 M9
-shapes of each net, 1.6 um wide and running north to south over the core (run F10, abstract):
+On the testbench workload the block draws 78.99 mW at the typical corner (run F14, sign-off). The
+RTL synthesizes to 58,973 cells and 15,785 registers.
+
+The supply pins are 16 M9 shapes of each net, 1.6 um wide and running north to south over the core
+(run F14, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -387,11 +401,12 @@ shapes of each net, 1.6 um wide and running north to south over the core (run F1
 Connect every shape from above, through V9 to your power distribution, because M9 is obstructed
 around them.
 
-With ideal supplies at those pins, the static drop is 1.65% on ``VDD`` and 1.64% on ``VSS``, both
-at the 64x64 right-window register file, against the specification's limit of 3% for each rail
-(run F10, sign-off). The drops of the SoC grid and of the block add up. The block's 3% is its share
-of your drop budget, so your grid from the bumps to the block's pins may drop your budget less 3%.
-If you take the measured figure instead, your grid may drop your budget less 1.65%.
+With ideal supplies at those pins, the static drop is 1.63% on ``VDD`` and 1.58% on ``VSS``, both
+at the 64x64 right-window register file (``u_lrcheck.u_window.g_64x64.u_macro``), against the
+specification's limit of 3% for each rail (run F14, sign-off). The drops of the SoC grid and of
+the block add up. The block's 3% is its share of your drop budget, so your grid from the bumps to
+the block's pins may drop your budget less 3%. If you take the measured figure instead, your grid
+may drop your budget less 1.63%.
 
 Estimates and open items
 ------------------------
@@ -403,24 +418,21 @@ These figures rest on estimates:
   model that passes one, is an estimate.
 * The power and the drop take the macros' power from the specification's limits (3 mW for each
   2048x39 macro, 2 mW for each 256-word macro, 1 mW for each register file).
-* The sign-off's DRC ran on 107 of the die's 532 windows, and the rule families that stock ASAP7
-  blocks break too are not judged (record of run F10).
-* The SRAM clock pin offsets above come from placement parasitics, not from extraction.
+* The sign-off's deck runs on 107 of the die's 532 windows, and it does not judge the markers in
+  the rule families that stock ASAP7 blocks break too. On F14 it passed on three draws of windows,
+  with 43,390 such markers in 17 rules in the sign-off's own draw and 44,813 and 44,883 markers in
+  15 rules in two further draws. The other 425 windows of each draw were not checked.
 
-These items are open in the views of F10:
+These items are open in the views of F14:
 
-* Design review finding R12. The one-level merger-table lookup can return a label that was merged
-  away earlier on the same row, so a region can leave as two descriptors.
-* The line budget. Rows with long stretches of merges on neighboring pixels, or one-pixel runs
-  that cycle through five or more labels of one region bank, can take more than the
-  specification's 5,144 cycles a line. The input then stalls, and no pixel is lost.
-* Merge records leave one to a beat, not packed as the interface description gives.
-* Two mutants of the control logic survive the testbench, because no input after reset can show
-  them.
-
-The current RTL follows each lookup through the labels merged away on its row, which closes R12,
-and packs merge records four to a beat, so that a stretch of merges on neighboring pixels keeps
-to the line budget. Rows of one-pixel runs that cycle through five or more labels of one
-region-table bank still take more than 5,144 cycles on it (about 7,700 for a 3,840-pixel row). Its
-layout has not been run, so no figure in this note describes it, and its views will differ from
-those of F10 in the descriptor stream and the labeler.
+* The line budget. Rows of one-pixel runs that cycle through five or more labels of one
+  region-table bank take up to two cycles a pixel. The directed case of such rows gives a line
+  slot of 7,640 cycles against the 5,140 that a frame allows on average (run F14, RTL of commit
+  d7e0b6d). Content with many stored labels that reach long chains of merged-away labels has no
+  bound either. In both cases the input stalls, and no pixel is lost.
+* Three mutants of the sign-off's draw survive the testbench (run F14, 28 of 30 caught in the whole
+  design and 19 of 20 in the control logic). The one in the closing scan's emit cannot be shown by
+  any input after reset (testbench description, Mutants that no input can show). The two others
+  are in the lookup logic of ``rtl/dru_labeler.sv`` (``r_compress`` inverted in the patch valid,
+  and bit 7 of ``window_left_value`` inverted in its compare with the merged label) and have no
+  test that catches them.

@@ -143,6 +143,36 @@ working checkout it passes. The own checks on F14:
    * - ``check-line-budget``
      - **fail** (listed), ``bank_lattice`` 7,640 cycles; the other three cases within 5,140
 
+Further draws of the deck
+-------------------------
+
+The deck runs on 107 of the die's 532 windows of 10 um, drawn by the sign-off command. F14's drc
+was run twice more with the command's own option for another draw, each with
+``signoff run signoff/dru.toml --only drc --seed N -j 3`` from the same checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - result
+     - markers in rule families that stock blocks break (not judged)
+   * - default (whole sign-off)
+     - 107 of 532
+     - drc 3 of 3, no marker beyond a stock block's
+     - 43,390 in 17 rules
+   * - ``--seed 2``
+     - 107 of 532
+     - drc 3 of 3, no marker beyond a stock block's
+     - 44,813 in 15 rules
+   * - ``--seed 3``
+     - 107 of 532
+     - drc 3 of 3, no marker beyond a stock block's
+     - 44,883 in 15 rules
+
+How far the three draws overlap was not worked out, so together they cover at most 321 of the 532
+windows, and the rest of the die has not been checked by the deck.
+
 Mutants
 -------
 
