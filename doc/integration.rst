@@ -251,7 +251,7 @@ Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 The flow's constraints of each mode compute the reference of their port budgets while they are
-read, with a helper of the sign-off installation that finds the register nearest the mean arrival.
+read, with a procedure of the sign-off installation that finds the register nearest the mean arrival.
 The hand-off constraints are those constraints written out again by ``flow/handoff_sdc.tcl``
 during ``make views``, one file for each mode and corner, with nothing sourced and no Tcl variable.
 Each port delay is the budget plus or minus that register's clock arrival at the file's corner:
@@ -288,7 +288,7 @@ port by port, within 2.3 ps:
      - 0.73
 
 The differences come from the choice of the reference register alone. Several registers lie within
-a fraction of a picosecond of the mean arrival, and OpenROAD's reading of the helper picks another
+a fraction of a picosecond of the mean arrival, and OpenROAD's run of that procedure picks another
 of them than the one named in the file. The worst setup slack at the fast corner in mode ``func``
 is on a port path, so it moves by 0.62 ps. Paths
 that do not reach a port have the same slack under both files.
