@@ -173,6 +173,39 @@ was run twice more with the command's own option for another draw, each with
 How far the three draws overlap was not worked out, so together they cover at most 321 of the 532
 windows, and the rest of the die has not been checked by the deck.
 
+make signoff from a clean clone
+-------------------------------
+
+``make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_THREADS=8`` ran in a clean clone of the release
+commit (tag ``v1.0``, commit b17256c) with an empty build folder. It rebuilt every stage from the
+set-up to the GDS and the views, ran the sign-off command and then every own check, and took 51.9
+minutes (the sign-off command 45.9 of them). The layout came out the same as F14: the views
+rebuilt equal to those in views/, and every figure of the record matched.
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  slack        39 of 39 items passed, 717 s
+   PASS  drc          3 of 3 items passed, 2570 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   ci: summary
+     signoff    passed                                   45:52
+     check-scan passed                                   0:03
+     check-reset passed                                   0:01
+     check-rdc  passed                                   0:19
+     check-vt   passed                                   0:01
+     check-rc   passed                                   0:35
+     check-gr   passed                                   0:11
+     check-stages passed                                   0:00
+     check-util failed (listed in signoff/pending)       0:02
+     check-line-budget failed (listed in signoff/pending)       0:25
+   8 passed, 0 failed, 2 listed in signoff/pending
+
+``lock`` had nothing to compare, because the clone has no locked limits beside it. The two own
+checks that fail are the listed misses ``check-util`` (55.2%) and ``check-line-budget``
+(``bank_lattice``, 7,640 cycles).
+
 Mutants
 -------
 
