@@ -189,3 +189,8 @@ other checks were not run on F11, and none on G2. G2 was built with the flow of 
 these changes, without the ECO stage. The placement figure remains a figure before timing repair,
 and the repair on the global routes adds what no earlier stage foresees (4.6 ps on F10, 96.0 ps
 on F11). The port loss is covered by the margin, not modelled at placement.
+
+The picture is F11's routed block, the RTL of F10 with the flow of this record.
+
+.. image:: img/final-f11.png
+   :width: 300

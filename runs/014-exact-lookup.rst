@@ -6,7 +6,8 @@ where the one-level merger-table lookup let a region leave in two parts, and the
 share of the line-budget miss, where merge records came one to a beat. Both change the
 architecture, so the changed sections of the specification were read by a reviewer who had only
 the requirements and the specification. The review found four serious and four minor faults
-(design review R21 to R28), and each was fixed before the layout run F12.
+(design review R21 to R28), and each was fixed before the layout run F12. The layouts of this RTL
+(T1, F12, F13, F14), their pictures and sign-off excerpts are in record 015.
 
 Lookup
 ------

@@ -9,6 +9,22 @@ get there.
 F12, F13 and F14
 ----------------
 
+A first trial, T1, laid out commit 11935c5 (the exact lookup before the review's fixes, with packed
+records) on the flow and grid of F10 in a worktree of that commit: +68.3 ps extracted setup, +9.5 ps
+hold, no router violation, 54.5% of the frozen core. Its partial sign-off passed placement,
+structure, grid, crossings, lvs, equiv, rtl, macros, electrical, parasitics, slack, corners and
+routing, and failed ``power`` and ``ir``, because the workload run on the netlist used the
+testbench of that commit, which still read one merge record a beat:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 943 s
+        error run: the workload case=workload fails on the final netlist: BENCH FAIL case workload:
+        17683 labeled pixels not covered by their region, meta.txt gives 0
+
+It showed that the new RTL closes timing in the frozen outline, and that the sign-off needs the
+testbench with packed records (commit f9efefc) beside that RTL.
+
 F12 (commit 5ca07d3) was the new RTL on F10's grid. It routed without a violation at +112.4 ps of
 extracted setup and +8.8 ps of hold, and the sign-off's checks that ran before it was stopped
 passed (placement, size, structure, grid, design, crossings, lvs, equiv, rebuilt). It was stopped

@@ -236,6 +236,16 @@ follows the table.
      - 25,075
      - `013-drc-markers`_
 
+   * - T1
+     - 11935c5 (exact lookup before the review's fixes, packed records, grid of F10)
+     - final, GDS; partial sign-off, power and ir failed on the old testbench
+     - +68.3 (extracted)
+     - 0
+     - +9.5
+     -
+     - 0
+     -
+     - `015-release`_
    * - F12
      - 5ca07d3 (exact lookup and packed records, grid of F10)
      - final, GDS; sign-off stopped after nine checks passed
