@@ -4,7 +4,7 @@ import argparse
 import sys
 from dataclasses import dataclass, field
 
-LIVE_REGIONS_DEFAULT = 1024
+LIVE_REGIONS_DEFAULT = 512
 COUNT_MASK = (1 << 23) - 1
 SUM_MASK = (1 << 35) - 1
 ERROR_MAX = 65535

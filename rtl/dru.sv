@@ -1,6 +1,6 @@
 // Llanes-DRU top
 module dru #(
-  parameter int LIVE_REGIONS = 1024
+  parameter int LIVE_REGIONS = 512
 ) (
   input  logic         clk_pix,
   input  logic         clk_fab,

@@ -4,7 +4,7 @@
 module dru_tb;
 
   localparam int  LINE_BUDGET  = 5144;
-  localparam int  LIVE_REGIONS = 1024;
+  localparam int  LIVE_REGIONS = 512;
   localparam int  FIFO_DEPTH   = 8;
   localparam int  IDLE_LIMIT   = 50000;
   localparam int  DRAIN_CYCLES = 2000;
