@@ -226,7 +226,7 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png views
 		$(foreach check,$(OWN_CHECKS),$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(check)")
 
 clean:
-	rm -rf $(SETUP_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR)
+	rm -rf $(SETUP_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(CHECK_DIR)
 
 # Own checks
 # Each reads what the stages have left and fails when a file is missing. No
@@ -299,7 +299,7 @@ check-vt:
 # Layer capacitance of the wire estimate against extraction
 check-rc: check-extracted
 	$(PYTHON) flow/check_rc.py --def $(ROUTED_DEF) --spef $(EXTRACTED_SPEF) --setup $(SETUP_DIR)/setup.json \
-		--fitted $(CHECK_DIR)/fitted_rc.tcl
+		--fitted $(CHECK_DIR)/fitted_rc.tcl --config flow/config.tcl
 
 # Setup slack at global route against extraction
 check-gr: check-extracted

@@ -41,6 +41,17 @@ def read_wire_values(path):
     return layers, signal
 
 
+def read_placement_value(path):
+    """Signal wire capacitance per um that the placement stage sets, in fF."""
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+    with open(path, encoding="utf-8") as text:
+        found = re.search(r"^set place\(wire_capacitance\) (\S+)", text.read(), re.M)
+    if not found:
+        fail(f"{path} sets no place(wire_capacitance)")
+    return float(found.group(1))
+
+
 def read_routes(path):
     """Wire length in um on each layer, by net, and the nets that carry clocks."""
     if not os.path.isfile(path):
@@ -156,6 +167,7 @@ def main():
     parser.add_argument("--setup", required=True, help="setup.json of the technology set-up")
     parser.add_argument("--min-length", type=float, default=10.0, help="shortest net compared, um of wire")
     parser.add_argument("--fitted", help="file for the fitted layer values, when the check fails")
+    parser.add_argument("--config", required=True, help="flow configuration that sets the placement wire value")
     args = parser.parse_args()
 
     if not os.path.isfile(args.setup):
@@ -164,10 +176,11 @@ def main():
         setup = json.load(text)
     first, last = (int(layer[1:]) for layer in setup["layers"]["signal"])
     signal_layers = [f"M{level}" for level in range(first, last + 1)]
-    values, signal_value = read_wire_values(setup["wire_rc"])
+    values, kit_value = read_wire_values(setup["wire_rc"])
     missing = [layer for layer in signal_layers if layer not in values]
-    if missing or signal_value is None:
+    if missing or kit_value is None:
         fail(f"{setup['wire_rc']} gives no capacitance for {', '.join(missing) or 'set_wire_rc -signal'}")
+    signal_value = read_placement_value(args.config)
     print(f"check-rc: estimate per um: {', '.join(f'{l} {values[l]:.4f} fF' for l in signal_layers)}", flush=True)
 
     print(f"check-rc: reading {args.def_file}", flush=True)
@@ -232,8 +245,11 @@ def main():
               f"{ratio[layer]:14.3f}  {verdict}", flush=True)
     placement = statistics.median(sum(per_layer.values()) * signal_value / capacitance
                                   for _, per_layer, capacitance, _, _ in nets)
-    print(f"check-rc: all nets by the placement value (set_wire_rc -signal {signal_value:.4f} fF/um): "
+    print(f"check-rc: all nets by the placement value (place(wire_capacitance) {signal_value:.4f} fF/um): "
           f"median est/ext {placement:.3f}", flush=True)
+    kit = placement * kit_value / signal_value
+    print(f"check-rc: all nets by the kit's mean value (set_wire_rc -signal {kit_value:.4f} fF/um): "
+          f"median est/ext {kit:.3f}", flush=True)
     if not judged:
         fail(f"no signal layer carries most of the wire of {MIN_NETS} nets")
 

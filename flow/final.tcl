@@ -104,10 +104,24 @@ foreach corner {slow fast} {
 }
 
 # Sort the clock pins into registers and macros
+# A two-port macro has a read and a write clock, and only one of them counts
+# as a register clock, so take every macro input that a clock reaches.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    dict lappend sinks [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}] $pin
+    if {![[$inst getMaster] isBlock]} {
+        dict lappend sinks registers $pin
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]] > 0} {
+            dict lappend sinks macros $pin
+        }
+    }
 }
 
 # Write the clock latencies of each corner
