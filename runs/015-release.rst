@@ -193,7 +193,7 @@ make signoff from a clean clone
 -------------------------------
 
 ``make signoff THREADS=8 ROUTE_THREADS=8 SIGNOFF_THREADS=8`` ran in a clean clone of the release
-commit (tag ``v1.0``, commit b17256c) with an empty build folder. It rebuilt every stage from the
+commit, b17256c, with an empty build folder. It rebuilt every stage from the
 set-up to the GDS and the views, ran the sign-off command and then every own check, and took 51.9
 minutes (the sign-off command 45.9 of them). The layout came out the same as F14: the views
 rebuilt equal to those in views/, and every figure of the record matched.
