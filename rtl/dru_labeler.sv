@@ -1,7 +1,7 @@
 // Connected-component labeler
 
 module dru_labeler #(
-  parameter int LIVE_REGIONS = 1024,
+  parameter int LIVE_REGIONS = 512,
   parameter int HOLD_SLACK = 6
 ) (
   input  logic        clk,
@@ -64,12 +64,24 @@ module dru_labeler #(
   localparam int QUEUE_HOLD_AT = 3;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
 
+  // Build for exactly 512 labels. The merger table and the alias map are
+  // laid out for that count, and any other value leaves the alias map
+  // without entries, which stops elaboration.
+  localparam int LABELS = (LIVE_REGIONS == 512) ? 512 : 0;
+  localparam int LABEL_BITS = $clog2(LIVE_REGIONS);
+
   typedef struct packed {
     logic        first;
     logic        lvalid;
     logic [12:0] key;
     logic [9:0]  stored;
   } above_t;
+
+  typedef struct packed {
+    logic        first;
+    logic        lvalid;
+    logic [12:0] key;
+  } column_t;
 
   typedef struct packed {
     logic        last_col;
@@ -142,47 +154,31 @@ module dru_labeler #(
   logic                  row_first;
   logic                  row_last;
 
-  // Lookup stages: A reads the table, B takes the lane, C checks whether the
-  // value was merged away on this row, and R follows it until it was not
+  // Lookup stages: A reads the table, B takes the lane, C holds the table
+  // value, and R holds its alias
   logic        look_run;
   logic        look_read;
   logic        a_valid;
   above_t      a_entry;
   logic        b_valid;
-  above_t      b_entry;
+  column_t     b_entry;
   logic        b_fresh;
-  logic [7:0]  b_lane;
-  logic [9:0]  b_read;
-  logic [9:0]  b_current;
-  logic [9:0]  b_value;
+  logic [3:0]  b_lane;
+  logic [LABEL_BITS-1:0] b_read;
+  logic [LABEL_BITS-1:0] b_current;
+  logic [LABEL_BITS-1:0] b_value;
   logic        c_valid;
-  above_t      c_entry;
-  logic [9:0]  c_value;
-  logic [9:0]  c_next;
+  column_t     c_entry;
+  logic [LABEL_BITS-1:0] c_value;
+  logic [LABEL_BITS-1:0] c_alias;
   logic        r_valid;
-  above_t      r_entry;
+  column_t     r_entry;
   logic [9:0]  r_value;
   logic [9:0]  r_next;
-  logic        r_marked;
-  logic        r_reading;
-  logic        r_checking;
-  logic        r_resolved;
-  logic        r_checked;
-  logic        r_compress;
-  logic        check_taken;
-  logic [9:0]  r_origin;
-  logic        follow_read;
-  logic        patch_valid;
-  logic [9:0]  patch_from;
-  logic [9:0]  patch_to;
-  logic        look_parity;
-  logic [1023:0] marked;
-  logic [9:0]  r_read;
-  logic [9:0]  check_read;
-  logic        check_hit;
-  logic [9:0]  check_value;
-  logic        check_patched;
-  logic        check_marked;
+
+  // Alias map: the label that this row's merges lead each label to
+  logic [LABEL_BITS-1:0] label_alias [LABELS];
+  logic [LABELS-1:0]     aliased;
 
   // Decision pipeline: D1 finds the connections, D2 decides
   logic        step;
@@ -215,8 +211,8 @@ module dru_labeler #(
 
   logic       write_valid;
   logic       write_merge;
-  logic [2:0] write_merged_lane;
-  logic [2:0] write_label_lane;
+  logic [1:0] write_merged_place;
+  logic [1:0] write_label_place;
   logic [9:0] write_address;
   logic [9:0] write_label;
   logic       merge_valid;
@@ -255,7 +251,7 @@ module dru_labeler #(
   logic       stack_full;
   logic       resolve_valid;
   logic [9:0] resolve_merged;
-  logic [2:0] resolve_lane;
+  logic [1:0] resolve_place;
   logic [9:0] resolved_target;
 
   // Label states
@@ -298,7 +294,13 @@ module dru_labeler #(
   logic       scan_ready;
   logic       scan_reading;
 
-  function automatic logic [9:0] lane(input logic [63:0] word, input logic [1:0] index);
+  // Label l sits in table macro l[0], word l[7:1], lane l[8]. The place
+  // {macro, lane} selects one of four lanes of the two read words.
+  function automatic logic [1:0] place(input logic [9:0] label);
+    return {label[0], label[8]};
+  endfunction
+
+  function automatic logic [9:0] lane(input logic [63:0] word, input logic index);
     return word[16*index +: 10];
   endfunction
 
@@ -315,15 +317,6 @@ module dru_labeler #(
   endfunction
 
   assign merge_valid = decided.valid && decided.merge;
-
-  // Patch the kept values with the merge, or with the label that a follow
-  // found for a value merged away, in the cycle that writes it back. The two
-  // never come together, because a follow ends only after the decisions
-  // ahead of it have left. The write-back comes only in a cycle in which
-  // the stages hold, so the paths that move a value need only the merge.
-  assign patch_valid = merge_valid || r_compress;
-  assign patch_from = r_compress ? r_origin : decided.merged;
-  assign patch_to = r_compress ? r_value : decided.label;
 
   // Take the bin width with the frame's first pixel. The next header can be
   // accepted while the flush line is still in flight, so cfg_binw may
@@ -411,112 +404,52 @@ module dru_labeler #(
   // Select the lane of the read with a one-hot register loaded with the
   // read, take it in the cycle after, and keep it while B waits
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      b_lane[i] <= look_read && ({a_entry.stored[9], a_entry.stored[1:0]} == 3'(i));
+    for (int i = 0; i < 4; i++) begin
+      b_lane[i] <= look_read && (place(a_entry.stored) == 2'(i));
     end
   end
 
   always_comb begin
+    logic [9:0] read_lane;
     b_read = '0;
-    for (int i = 0; i < 8; i++) begin
-      b_read = b_read | ({10{b_lane[i]}} & lane(table_rdata[i / 4], 2'(i % 4)));
+    for (int i = 0; i < 4; i++) begin
+      read_lane = lane(table_rdata[i / 2], 1'(i % 2));
+      b_read = b_read | ({LABEL_BITS{b_lane[i]}} & read_lane[LABEL_BITS-1:0]);
     end
   end
 
+  // Keep the table value as read. The alias map follows the merges, so the
+  // value needs no patch before R.
   assign b_current = b_fresh ? b_read : b_value;
-  assign c_next = look_run ? patch(b_current, merge_valid, decided.merged, decided.label)
-                           : patch(c_value, patch_valid, patch_from, patch_to);
 
   always_ff @(posedge clk) begin
-    b_value <= patch(b_current, patch_valid, patch_from, patch_to);
-    c_value <= c_next;
+    b_value <= b_current;
     if (look_run) begin
       a_entry <= above_head;
-      b_entry <= a_entry;
+      b_entry <= {a_entry.first, a_entry.lvalid, a_entry.key};
       c_entry <= b_entry;
+      c_value <= b_current;
     end
   end
 
-  // Check C's value, or R's after a follow, against the labels merged away
-  // on this row. One check a cycle is enough, because R checks only while
-  // the stages behind it wait. The checked value is a register of its own,
-  // so that the select of the wide multiplexer starts at flip-flops.
-  always_comb begin
-    marked = '0;
-    marked[LIVE_REGIONS-1:0] = waiting & ~(parity ^ {LIVE_REGIONS{look_parity}});
-  end
-
-  // Load the value as read, before the patch of that cycle, and a flag for
-  // the patch. A patched value is the kept label of a merge or the label that
-  // a follow found, and neither is marked when the check runs, so the flag
-  // alone clears the check. This keeps the patch compare off the path from
-  // the table into the select.
-  assign r_read = lane(table_rdata[r_value[9]], r_value[1:0]);
+  // Take the alias of C's value into R. The select starts at the C
+  // register and ends at R, and the merge of this cycle patches it, because
+  // the alias map takes that merge only at the end of the cycle.
+  assign c_alias = label_alias[c_value];
 
   always_comb begin
-    if (r_reading) begin
-      check_read = r_read;
-      check_hit = merge_valid && (r_read == decided.merged);
-    end else if (look_run) begin
-      check_read = b_current;
-      check_hit = merge_valid && (b_current == decided.merged);
+    if (look_run) begin
+      r_next = patch({{(10-LABEL_BITS){1'b0}}, c_alias}, merge_valid, decided.merged, decided.label);
     end else begin
-      check_read = c_value;
-      check_hit = patch_valid && (c_value == patch_from);
+      r_next = patch(r_value, merge_valid, decided.merged, decided.label);
     end
   end
-
-  always_ff @(posedge clk) begin
-    check_value <= check_read;
-    check_patched <= check_hit;
-  end
-
-  assign check_marked = !check_patched && marked[check_value];
-
-  // Follow a marked value through the table: read it, take the lane, check
-  // the result, three cycles a step. Then write the label found into the
-  // stored label's entry, so that later lookups of that label need no
-  // follow, and give it to the values behind R that were read before.
-  assign follow_read = r_valid && r_marked;
-  assign r_resolved = !r_marked && !r_reading && !r_checking && !r_compress;
-
-  // Take the flag for the value entering R, or for R's value after a step
-  assign check_taken = look_run ? (c_valid && c_entry.lvalid) : (r_checking && r_entry.lvalid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
-      r_marked <= 1'b0;
-      r_reading <= 1'b0;
-      r_checking <= 1'b0;
-      r_checked <= 1'b0;
-    end else begin
-      r_marked <= check_taken && check_marked;
-      if (look_run) begin
-        r_valid <= c_valid;
-        r_reading <= 1'b0;
-        r_checking <= 1'b0;
-        r_checked <= 1'b0;
-      end else begin
-        r_reading <= r_marked;
-        r_checking <= r_reading;
-        r_checked <= r_checking;
-      end
-    end
-  end
-
-  // Write back in the cycle after a check that left the value unmarked. The
-  // write-back is decoded from r_marked instead of being registered from the
-  // check, so that the wide selection of the check ends at one flip-flop.
-  assign r_compress = r_checked && !r_marked;
-
-  always_comb begin
-    if (look_run) begin
-      r_next = patch(c_value, merge_valid, decided.merged, decided.label);
-    end else if (r_reading) begin
-      r_next = patch(r_read, merge_valid, decided.merged, decided.label);
-    end else begin
-      r_next = patch(r_value, patch_valid, patch_from, patch_to);
+    end else if (look_run) begin
+      r_valid <= c_valid;
     end
   end
 
@@ -524,13 +457,12 @@ module dru_labeler #(
     r_value <= r_next;
     if (look_run) begin
       r_entry <= c_entry;
-      r_origin <= c_value;
     end
   end
 
   // Step R's entry into the decision pipeline with its pixel, the pixel to
   // the left of its column. The column's first entry has no pixel.
-  assign step = r_valid && r_resolved && (r_entry.first || (pixel_count != '0)) && !region_hold;
+  assign step = r_valid && (r_entry.first || (pixel_count != '0)) && !region_hold;
   assign step_pixel = step && !r_entry.first;
   assign pixel_pop = step_pixel;
 
@@ -647,12 +579,12 @@ module dru_labeler #(
       write_valid <= pixel_2.valid && ((take_new && pool_valid) || dec_merge);
     end
     write_merge <= dec_merge;
-    write_merged_lane <= {dec_merged[9], dec_merged[1:0]};
-    write_label_lane <= {dec_label[9], dec_label[1:0]};
+    write_merged_place <= place(dec_merged);
+    write_label_place <= place(dec_label);
   end
 
-  assign write_address = write_merge ? {write_merged_lane[2], decided.merged[8:2], write_merged_lane[1:0]}
-                                     : {write_label_lane[2], decided.label[8:2], write_label_lane[1:0]};
+  assign write_address = write_merge ? {1'b0, write_merged_place[0], decided.merged[7:1], write_merged_place[1]}
+                                     : {1'b0, write_label_place[0], decided.label[7:1], write_label_place[1]};
   assign write_label = decided.label;
 
   always_ff @(posedge clk) begin
@@ -698,23 +630,23 @@ module dru_labeler #(
   assign rec_row = decided.row;
 
   // Merger table ports: lookups during a row, resolution after it
-  assign read_port_valid = pop_valid || look_read || follow_read;
-  assign read_port_label = pop_valid ? pop_kept : (follow_read ? r_value : a_entry.stored);
-  assign resolved_target = lane(table_rdata[resolve_lane[2]], resolve_lane[1:0]);
-  assign write_port_valid = resolve_valid || write_valid || r_compress;
-  assign write_port_label = resolve_valid ? resolve_merged : (r_compress ? r_entry.stored : write_address);
-  assign write_port_data = resolve_valid ? resolved_target : (r_compress ? r_value : write_label);
+  assign read_port_valid = pop_valid || look_read;
+  assign read_port_label = pop_valid ? pop_kept : a_entry.stored;
+  assign resolved_target = lane(table_rdata[resolve_place[1]], resolve_place[0]);
+  assign write_port_valid = resolve_valid || write_valid;
+  assign write_port_label = resolve_valid ? resolve_merged : write_address;
+  assign write_port_data = resolve_valid ? resolved_target : write_label;
 
-  assign table_raddr = read_port_label[8:2];
-  assign table_waddr = write_port_label[8:2];
-  assign table_wdata = {4{6'd0, write_port_data}};
+  assign table_raddr = read_port_label[7:1];
+  assign table_waddr = write_port_label[7:1];
+  assign table_wdata = {32'd0, {2{6'd0, write_port_data}}};
   // Write only the ten bits of a lane that are read, to keep the load of the
   // lane decode down
-  assign table_wmask = 64'h03FF << (16 * write_port_label[1:0]);
+  assign table_wmask = 64'h03FF << (16 * write_port_label[8]);
 
   for (genvar m = 0; m < 2; m++) begin : g_table
-    assign table_ren[m] = read_port_valid && (read_port_label[9] == m[0]);
-    assign table_wen[m] = write_port_valid && (write_port_label[9] == m[0]);
+    assign table_ren[m] = read_port_valid && (read_port_label[0] == m[0]);
+    assign table_wen[m] = write_port_valid && (write_port_label[0] == m[0]);
 
     dru_sram_2p #(
       .WORDS (128),
@@ -761,7 +693,7 @@ module dru_labeler #(
       resolve_valid <= pop_valid;
     end
     resolve_merged <= pop_merged;
-    resolve_lane <= {pop_kept[9], pop_kept[1:0]};
+    resolve_place <= place(pop_kept);
   end
 
   // Decode the label that the decided pixel allocates or merges away
@@ -845,6 +777,20 @@ module dru_labeler #(
       end else if (closed_hot[i]) begin
         waiting[i] <= 1'b1;
         parity[i] <= scan_parity;
+      end
+    end
+  end
+
+  // Set every alias to its own label wherever the label states are cleared
+  // or released, and move every alias of a merged label to the kept label.
+  // The turnover after a frame's last row releases nothing, but the frame
+  // end clears every label before the next row.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LABELS; l++) begin
+      if (group_clear[l / 32] || group_release[l / 32]) begin
+        label_alias[l] <= LABEL_BITS'(l);
+      end else if (merge_valid && (label_alias[l] == decided.merged[LABEL_BITS-1:0])) begin
+        label_alias[l] <= decided.label[LABEL_BITS-1:0];
       end
     end
   end
@@ -995,14 +941,12 @@ module dru_labeler #(
       reset_prime <= 1'b1;
       finishing_last_row <= 1'b0;
       finishing_parity <= 1'b0;
-      look_parity <= 1'b0;
       lab_row_credit <= 1'b0;
     end else begin
       lab_row_credit <= 1'b0;
       case (state)
         ROW: begin
           if (decided.valid && decided.last_col) begin
-            look_parity <= decided.last_row ? 1'b0 : !decided.row[0];
             finishing_last_row <= decided.last_row;
             finishing_parity <= decided.row[0];
             finishing_row <= decided.row;
@@ -1065,6 +1009,12 @@ module dru_labeler #(
   assign fend_valid = (state == FEND);
 
   // Checks
+  always_comb begin
+    for (int l = 0; l < LABELS; l++) begin
+      aliased[l] = (label_alias[l] != LABEL_BITS'(l));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       // a merge only joins AR with the group label, once a pixel
@@ -1078,21 +1028,20 @@ module dru_labeler #(
                               !(group_close[decided.label[9:5]] && close_low[decided.label[4:0]]) &&
                               (!decided.merge || live[decided.merged])));
 
-      // the decision uses no value that was merged away on this row
-      r12_value_current: assert (!decide_pixel ||
-                                 !((conn_2[1] && marked[window_left_value]) ||
-                                   (conn_2[2] && marked[window_value]) ||
-                                   (conn_2[3] && marked[d2_value])));
+      // every above value that the decision takes is its own alias, so it
+      // names no label merged away on this row
+      r12_value_own_alias: assert (!decide_pixel ||
+                                   !((conn_2[1] && aliased[window_left_value[LABEL_BITS-1:0]]) ||
+                                     (conn_2[2] && aliased[window_value[LABEL_BITS-1:0]]) ||
+                                     (conn_2[3] && aliased[d2_value[LABEL_BITS-1:0]])));
 
-      // the checked value is the one that R or C takes the flag for
-      check_follows_stage: assert (!((c_valid && c_entry.lvalid) || r_checking) || check_patched ||
-                                   (check_value == (r_checking ? r_value : c_value)));
+      // a label leads elsewhere exactly when it waits with the parity of the
+      // decided row, which is when this row merged it away
+      alias_merged_only: assert (!decided.valid ||
+                                 (aliased == (waiting & ~(parity ^ {LIVE_REGIONS{decided.row[0]}}))));
 
-      // a value patched in the cycle before its check is not marked
-      check_patch_unmarked: assert (!(((c_valid && c_entry.lvalid) || r_checking) && check_patched) ||
-                                    !marked[r_checking ? r_value : c_value]);
-
-      r12_row_parity: assert (!pixel_1.valid || (look_parity == pixel_1.row[0]));
+      // every alias is its own label from the turnover to the row's credit
+      alias_identity: assert (!(state == PRIME) || (aliased == '0));
 
       lookup_queue_room: assert (!(ab_valid && (above_count == COUNT_BITS'(QUEUE_DEPTH))) &&
                                  !(med_valid && (pixel_count == COUNT_BITS'(QUEUE_DEPTH))));
@@ -1106,9 +1055,7 @@ module dru_labeler #(
 
       r9_lookup_after_resolution: assert (!ab_valid || (state == ROW));
 
-      lookup_port_free: assert (!(pop_valid && (look_read || follow_read)));
-
-      compress_port_free: assert (!(r_compress && (write_valid || resolve_valid)));
+      lookup_port_free: assert (!(pop_valid && look_read));
 
       region_queue_room: assert (!region_overflow);
 

@@ -124,7 +124,7 @@ module dru_merge_stack (
   end
 
   // Returned words wait in a two-word buffer
-  assign read_bank = write_pending ? write_word[8] : read_word[8];
+  assign read_bank = write_pending ? write_word[0] : read_word[0];
   assign returned = rdata[last_bank];
   assign returned_slots = top_pending ? top_slots : 2'd3;
   assign take_entry = popping && (held_count != 2'd0);
@@ -132,7 +132,7 @@ module dru_merge_stack (
 
   always_ff @(posedge clk) begin
     if (read_start) begin
-      last_bank <= read_word[8];
+      last_bank <= read_word[0];
     end
   end
 
@@ -201,9 +201,10 @@ module dru_merge_stack (
     endcase
   end
 
-  // Both macros form one stack of 512 words
+  // Both macros form one stack of 512 words, even words in the first and odd
+  // words in the second, so that a short stack uses both
   assign we = write_pending;
-  assign address = write_pending ? write_word[7:0] : read_word[7:0];
+  assign address = write_pending ? write_word[8:1] : read_word[8:1];
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     assign ce[m] = (write_pending || read_start) && (read_bank == m[0]);
