@@ -267,7 +267,6 @@ module dru_labeler #(
   logic                    mark_merged;
   logic                    close_valid;
   logic [9:0]              close_label;
-  logic                    close_kept;
   logic [11:0]             finishing_row;
   logic                    scan_parity;
   logic [11:0]             scan_row;
@@ -743,14 +742,10 @@ module dru_labeler #(
   end
 
   // Register the close by group of 32 labels, so that it reaches the states
-  // one cycle after the scan decides it. A pixel that allocates or merges
-  // the same label in the cycle of the close still takes precedence, as it
-  // would if both updated the states together.
-  assign close_kept = close_valid && !((mark_live || mark_merged) && (event_label == close_label));
-
+  // one cycle after the scan decides it
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_close[g] <= rst_n && close_kept && (close_label[9:5] == 5'(g));
+      group_close[g] <= rst_n && close_valid && (close_label[9:5] == 5'(g));
     end
     close_low <= 32'd1 << close_label[4:0];
   end
@@ -1020,6 +1015,10 @@ module dru_labeler #(
       // a merge only joins AR with the group label, once a pixel
       r1_one_merge: assert (!(decide_pixel && dec_merge) ||
                             (conn_2[3] && !conn_2[2] && (dec_merged != dec_label)));
+
+      // a closed label was not seen on the ended row, so no pixel of the
+      // running row allocates or merges it in the cycle of its close
+      close_untaken: assert (!(close_valid && (mark_live || mark_merged) && (event_label == close_label)));
 
       // a pixel that takes no new label takes a live label, and a merge
       // retires a live label
