@@ -12,6 +12,7 @@ import sys
 LIMIT = 5140
 FIGURE = re.compile(r"^FIGURE line_slot_(\S+) (\d+)$")
 WORST = re.compile(r"^worst line slot (\d+) cycles$")
+TRAILER = re.compile(r"^\[\d+\] frame \d+: trailer, \d+ errors, (\d+) overflow pixels")
 
 
 def fail(text):
@@ -67,15 +68,18 @@ def main():
         if not slots and not worst:
             fail(f"{case} printed no line slot, see {log_path}")
         slot = max(slots + worst)
+        trailers = [int(m.group(1)) for m in map(TRAILER.match, lines) if m]
+        overflow = str(sum(trailers)) if trailers else "-"
         reason = next((line for line in lines if line.startswith("BENCH FAIL")), "")
-        results.append((case, slot, passed, reason))
+        results.append((case, slot, overflow, passed, reason))
 
     # Report every case, then judge them all
-    print("check-line-budget: case, worst line slot (cycles), limit %d" % LIMIT)
-    for case, slot, passed, reason in results:
+    print("check-line-budget: case, worst line slot (cycles), label-overflow pixels, limit %d"
+          % LIMIT)
+    for case, slot, overflow, passed, reason in results:
         verdict = "pass" if passed and slot <= LIMIT else "FAIL"
-        print(f"  {case:16s} {slot:6d}  {verdict} {reason}")
-    misses = [case for case, slot, passed, _ in results if not passed or slot > LIMIT]
+        print(f"  {case:16s} {slot:6d} {overflow:>8s}  {verdict} {reason}")
+    misses = [case for case, slot, _, passed, _ in results if not passed or slot > LIMIT]
     if misses:
         fail(f"{len(misses)} of {len(results)} cases miss the line budget: {', '.join(misses)}")
     print(f"check-line-budget: PASS {len(results)} of {len(results)} cases within {LIMIT} cycles")

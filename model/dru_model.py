@@ -423,6 +423,8 @@ class Labeler:
             follows = 0
             followed = 0
             deepest = 0
+            merged_lookups = 0
+            before_write = {}
             labels = [0] * width
             labeled = [0] * width
             bins = [0] * width
@@ -444,12 +446,17 @@ class Labeler:
                 column = x + 1
                 if r > 0 and column < width and previous_labeled[column]:
                     stored = previous_labels[column]
+                    # count the lookups whose table entry, without the follows' write-backs,
+                    # names a label merged away on this row
+                    if before_write.get(stored, self.table[stored]) in merged_row:
+                        merged_lookups += 1
                     value, depth = lookup(stored)
                     follows += depth
                     deepest = max(deepest, depth)
                     # write the label found back into the stored label's entry, as the
                     # hardware does after a follow, so later columns of s need no step
                     if depth:
+                        before_write.setdefault(stored, self.table[stored])
                         self.table[stored] = value
                         followed += 1
 
@@ -510,6 +517,7 @@ class Labeler:
                         last_merge_x = x
                         self.table[merged] = label
                         self.table_written.add(merged)
+                        before_write.pop(merged, None)
                         kept_entry = self.entries.setdefault(label, [0, 4095, 0, 4095, 0, 0])
                         merged_entry = self.entries.setdefault(merged, [0, 4095, 0, 4095, 0, 0])
                         kept_entry[0] = (kept_entry[0] + merged_entry[0]) & COUNT_MASK
@@ -559,7 +567,7 @@ class Labeler:
             row_stats.append({"merges": len(merges), "closings": len(closed),
                               "new_labels": next_new, "live": len(live),
                               "follows": follows, "followed": followed,
-                              "deepest": deepest})
+                              "deepest": deepest, "merged_lookups": merged_lookups})
             if on_row is not None:
                 on_row(r, merges, descriptors)
 

@@ -384,20 +384,32 @@ def collision_rows(width, first_column, gaps):
     return above, below
 
 
-def collision_frames(case, first_frame):
+def collision_frames(case, first_frame, live_regions):
     gaps = (5, 6, 7, 8, 9)
     width = 96
     above, below = collision_rows(width, 4, gaps)
     header = directed_header(first_frame, width, 3, bin_width=2)
     case.image_frame(header, [[None] * width, above, below],
-                     "merges that meet the lookup of the merged label, labels below 512")
+                     "merges that meet the lookup of the merged label, labels below 16")
 
-    width = 1280
-    isolated = [HIGH if x % 2 == 0 and x < 1200 else None for x in range(width)]
-    above, below = collision_rows(width, 1204, gaps)
+    # leave room in the pool for the joins, which take 15 labels
+    regions = live_regions * 600 // 1024
+    width = 2 * regions + 80
+    isolated = [HIGH if x % 2 == 0 and x < 2 * regions else None for x in range(width)]
+    above, below = collision_rows(width, 2 * regions + 4, gaps)
     header = directed_header(first_frame + 1, width, 3, bin_width=2)
     case.image_frame(header, [isolated, above, below],
-                     "the same after 600 one-pixel regions, labels from 600 on")
+                     "the same after %d one-pixel regions, labels from %d on" % (regions, regions))
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        records = [(k, j) for k, j, r in found.labels["records"]]
+        require(found.labels["overflow"] == 0 and len(records) == len(gaps)
+                and min(j for _, j in records) >= regions,
+                "table_collisions: overflow %d, records %s" % (found.labels["overflow"], records))
+
+    case.checks.append(check)
 
 
 # Label reuse and the smaller-label rule
@@ -670,6 +682,173 @@ def follow_stretch_frame(case, frame, width):
         require(stats["follows"] == 1 and stats["followed"] == 1 and stats["deepest"] == 1,
                 "follow_stretch: row 2 follows %d in %d lookups, deepest %d"
                 % (stats["follows"], stats["followed"], stats["deepest"]))
+
+    case.checks.append(check)
+
+
+FOLLOW_CHAIN = 12
+
+
+def follow_chain_frame(case, frame, width, live_regions, chain):
+    """Stored labels of row r-1 that all lead to t0, and on row r a chain of merges that
+    takes t0 through CHAIN smaller labels ahead of the columns where those labels are
+    looked up.
+
+    Row 0 holds CHAIN one-pixel regions and then the spine of t0, an arch whose legs come
+    down on both sides of the rest, so t0 is the label after them. The one-pixel regions
+    close after row 1 and return for row 3. A comb hung from row 2 takes the next label c.
+    Under the arch on the left, teeth 1 to CHAIN start one a row from row 3 on, the
+    rightmost first, so tooth j takes CHAIN - j and the labels fall from left to right.
+    Row r-1 takes a new label at every fourth column to the right of the teeth and merges
+    it into c at the next column, whose above-right is a tooth of the comb, and merges c
+    into t0 at its right end. The new labels fill the pool, or the row at about 940 labels,
+    so every stored label of row r-1 but its two ends leads to t0 without naming it. Row r
+    runs a bar under the left leg of t0 and the teeth, which merges t0 into tooth 1, tooth
+    1 into tooth 2 and so on down to label 0. Two empty rows follow.
+    """
+    pairs = min(live_regions - chain - 2, (width - 4 * chain - 16) // 4)
+    merge_row = chain + 3
+    height = merge_row + 3
+    left_leg = 2 * chain + 2
+    first_pair = left_leg + 2 * chain + 2
+    right_leg = first_pair + 4 * pairs + 4
+    require(right_leg < width, "follow_chain: the row is too narrow")
+    image = [[None] * width for _ in range(height)]
+
+    # dummies, then the arch of t0
+    for index in range(chain):
+        image[0][2 * index + 1] = HIGH
+    for x in range(left_leg, right_leg + 1):
+        image[0][x] = HIGH
+    for r in range(merge_row):
+        image[r][left_leg] = HIGH
+    for r in range(merge_row - 1):
+        image[r][right_leg] = HIGH
+
+    # falling teeth of the chain
+    for tooth in range(1, chain + 1):
+        for r in range(3 + chain - tooth, merge_row):
+            image[r][left_leg + 2 * tooth] = HIGH
+
+    # comb of c and the pairs of row r-1
+    for x in range(first_pair + 2, right_leg - 1):
+        image[2][x] = HIGH
+    for index in range(pairs + 1):
+        column = first_pair + 4 * index + 2
+        for r in range(3, merge_row - 1):
+            image[r][column] = HIGH
+    for index in range(pairs):
+        column = first_pair + 4 * index
+        image[merge_row - 1][column] = HIGH
+        image[merge_row - 1][column + 1] = HIGH
+    image[merge_row - 1][right_leg - 1] = HIGH
+
+    # the chain's bar
+    for x in range(left_leg, left_leg + 2 * chain + 1):
+        image[merge_row][x] = HIGH
+
+    # lookups of labels merged away on row r, and the follows of the old lookup
+    merged_lookups = 2 * pairs + 1
+    steps = (pairs + 1) * chain + chain - 1
+    followed = pairs + 2
+
+    header = directed_header(frame, width, height, bin_width=2)
+    case.image_frame(header, image, "%d distinct stored labels of row %d lead to t0, row %d "
+                     "merges t0 through %d smaller labels and then makes %d lookups of labels "
+                     "merged away, %d follow steps in %d lookups with the follow"
+                     % (pairs + 1, merge_row - 1, merge_row, chain, merged_lookups, steps,
+                        followed))
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        stats = found.labels["row_stats"]
+        require(found.labels["overflow"] == 0, "follow_chain: %d pixels overflow"
+                % found.labels["overflow"])
+        t0 = label_at(found, 0, left_leg)
+        teeth = [label_at(found, merge_row - 1, left_leg + 2 * tooth)
+                 for tooth in range(1, chain + 1)]
+        require(t0 == chain and teeth == list(range(chain - 1, -1, -1)),
+                "follow_chain: t0 %s, teeth %s" % (t0, teeth[:4]))
+        stored = {label_at(found, merge_row - 1, x) for x in range(first_pair, right_leg)}
+        stored.discard(None)
+        require(len(stored) == pairs + 2, "follow_chain: row %d stores %d labels"
+                % (merge_row - 1, len(stored)))
+        require(stats[merge_row - 1]["merges"] == pairs + 1,
+                "follow_chain: row %d merges %d" % (merge_row - 1, stats[merge_row - 1]["merges"]))
+        records = [(k, j) for k, j, r in found.labels["records"] if r == merge_row]
+        expected = [(chain - tooth + 1, chain - tooth) for tooth in range(1, chain + 1)]
+        require(records == expected, "follow_chain: row %d merges %s" % (merge_row, records[:4]))
+        row = stats[merge_row]
+        require(row["merged_lookups"] == merged_lookups,
+                "follow_chain: row %d looks up %d labels merged away"
+                % (merge_row, row["merged_lookups"]))
+        require(row["follows"] == steps and row["followed"] == followed
+                and row["deepest"] == chain,
+                "follow_chain: row %d follows %d steps in %d lookups, deepest %d"
+                % (merge_row, row["follows"], row["followed"], row["deepest"]))
+        _, differences = model.probe_frame(found)
+        require(not differences, "follow_chain differs from flood fill")
+
+    case.checks.append(check)
+
+
+# Random fields at full width
+
+RANDOM_ROWS = 15
+
+
+def random_field_frame(case, frame, width, height, values, bin_width, seed):
+    rng = random.Random(seed)
+    image = [[rng.choice(values) for _ in range(width)] for _ in range(height)]
+    header = directed_header(frame, width, height, bin_width=bin_width)
+    case.image_frame(header, image, "random field of %d bins, seed %d" % (len(values), seed))
+
+
+# Window patch in a gap of the decision pipeline
+
+GAP_PATCH_FRAMES = 2
+
+
+def gap_patch_frame(case, frame, joins):
+    """JOINS joins on row 3, each at columns c to c+2, where pixel c+1 merges M into K and
+    pixel c+2 joins only through its above-left, which holds P = M - 128.
+
+    Row 0 starts the P columns (labels 0 up), row 1 the K columns beside them (from 64),
+    and row 2 a one-pixel M at c+2 (from 128), so that P and M differ only in bit 7 and
+    K < M. On row 3, pixel c takes K from above, pixel c+1 merges M into K through its
+    above-right, and pixel c+2, in the other bin, takes P from its above-left. When the
+    decision pipeline has a gap in the cycle after pixel c+1 is decided, the held window
+    value P meets the merge of M, which a compare that ignored bit 7 would take for a match.
+    """
+    width = 5 * joins + 16
+    rows = [["."] * width for _ in range(5)]
+    for index in range(joins):
+        column = 8 + 5 * index
+        for r in (0, 1, 2):
+            rows[r][column + 1] = "c"
+        for r in (1, 2, 3):
+            rows[r][column] = "b"
+        rows[2][column + 2] = "b"
+        rows[3][column + 1] = "b"
+        rows[3][column + 2] = "c"
+    rows = ["".join(row) for row in rows]
+    header = directed_header(frame, width, len(rows), bin_width=2)
+    image = art_image(width, len(rows), [(0, 0, rows)], {"b": HIGH, "c": LOW})
+    case.image_frame(header, image, "%d joins on row 3 that merge M into K beside an above-left "
+                     "P = M - 128" % joins)
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        for join in range(joins):
+            column = 8 + 5 * join
+            labels = [label_at(found, 3, column + offset) for offset in range(3)]
+            require(labels == [64 + join, 64 + join, join],
+                    "gap_patch: join %d takes %s" % (join, labels))
+        records = [(k, j) for k, j, r in found.labels["records"] if r == 3]
+        require(records == [(128 + join, 64 + join) for join in range(joins)],
+                "gap_patch: row 3 merges %s" % records[:4])
 
     case.checks.append(check)
 
@@ -1030,9 +1209,9 @@ def held_case():
     return case
 
 
-def collision_case():
+def collision_case(live_regions):
     case = Case("table_collisions")
-    collision_frames(case, 0x0c01)
+    collision_frames(case, 0x0c01, live_regions)
     return case
 
 
@@ -1093,6 +1272,31 @@ def bank_cycle_case(live_regions):
 def bank_lattice_case(live_regions):
     case = Case("bank_lattice", line_slot=True)
     bank_lattice_frame(case, 0x1701, 3840, live_regions)
+    return case
+
+
+def follow_chain_case(live_regions):
+    case = Case("follow_chain")
+    follow_chain_frame(case, 0x1901, 3840, live_regions, FOLLOW_CHAIN)
+    return case
+
+
+def random_two_case():
+    case = Case("random_two", line_slot=True)
+    random_field_frame(case, 0x1a01, 3840, RANDOM_ROWS, (LOW, HIGH), 2, 1000)
+    return case
+
+
+def random_eight_case():
+    case = Case("random_eight", line_slot=True)
+    random_field_frame(case, 0x1b01, 3840, RANDOM_ROWS, tuple(range(8)), 0, 2000)
+    return case
+
+
+def gap_patch_case():
+    case = Case("gap_patch")
+    for offset in range(GAP_PATCH_FRAMES):
+        gap_patch_frame(case, 0x1c01 + offset, 64)
     return case
 
 
@@ -1304,7 +1508,7 @@ def main():
         bypass_case,
         tall_case,
         held_case,
-        collision_case,
+        lambda: collision_case(args.live_regions),
         label_reuse_case,
         lambda: wide_checkerboard_case(args.live_regions),
         lambda: pool_sink_case(args.live_regions),
@@ -1317,6 +1521,10 @@ def main():
         reuse_order_case,
         lambda: bank_lattice_case(args.live_regions),
         writeback_phase_case,
+        lambda: follow_chain_case(args.live_regions),
+        random_two_case,
+        random_eight_case,
+        gap_patch_case,
     ]
     for build in builders:
         case = build()

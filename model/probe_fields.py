@@ -1,6 +1,7 @@
 # Lookup probe on random fields
 
 import argparse
+import multiprocessing
 import os
 import random
 import sys
@@ -27,16 +28,75 @@ def field_case(values, bin_width, seed, width, height):
     return case
 
 
+def overflow_job(job):
+    name, seed, live_regions, width, height = job
+    if name == "workload":
+        case = gen_cases.workload_case()
+    else:
+        values, bin_width, _ = FIELDS[name]
+        case = field_case(values, bin_width, seed, width, height)
+    result = model.run(case.left, case.right, live_regions)
+    overflow = sum(frame.labels["overflow"] for frame in result.frames)
+    valid = sum(key >> 12 & 1 for frame in result.frames for row in frame.filtered for key in row)
+    return name, live_regions, len(result.frames), overflow, valid
+
+
+def overflow_table(args):
+    contents = ["workload"] + args.fields
+    jobs = []
+    for live_regions in args.live_regions:
+        jobs.append(("workload", 0, live_regions, 0, 0))
+        for name in args.fields:
+            first_seed = FIELDS[name][2]
+            for seed in range(first_seed, first_seed + args.frames):
+                jobs.append((name, seed, live_regions, args.width, args.height))
+    print("label overflow: %d model runs on %d processes" % (len(jobs), args.jobs), flush=True)
+
+    # add up the frames of each content and pool size
+    totals = {}
+    with multiprocessing.Pool(args.jobs) as pool:
+        for name, live_regions, frames, overflow, valid in pool.imap_unordered(overflow_job,
+                                                                              jobs):
+            entry = totals.setdefault((name, live_regions), [0, 0, 0])
+            entry[0] += frames
+            entry[1] += overflow
+            entry[2] += valid
+            print("  %s at LIVE_REGIONS %d: %d frames done" % (name, live_regions, entry[0]),
+                  flush=True)
+
+    heading = "%-12s %7s %13s" % ("content", "frames", "valid pixels")
+    for live_regions in args.live_regions:
+        heading += " %22s" % ("overflow at %d" % live_regions)
+    print(heading)
+    for name in contents:
+        frames, _, valid = totals[(name, args.live_regions[0])]
+        line = "%-12s %7d %13d" % (name, frames, valid)
+        for live_regions in args.live_regions:
+            overflow = totals[(name, live_regions)][1]
+            line += " %13d (%5.1f%%)" % (overflow, 100.0 * overflow / valid)
+        print(line, flush=True)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Probe the labeler against flood fill on "
-                                     "random fields and count the lookup's follow steps")
+    parser = argparse.ArgumentParser(
+        description="Probe the labeler against flood fill on random fields and count the "
+        "lookup's follow steps",
+        epilog="The label-overflow table at LIVE_REGIONS 512 and 1,024 comes from "
+        "'python3 model/probe_fields.py --overflow --jobs 4', which runs in a few minutes.")
     parser.add_argument("--fields", nargs="*", default=sorted(FIELDS), choices=sorted(FIELDS))
     parser.add_argument("--frames", type=int, default=20)
     parser.add_argument("--width", type=int, default=3840)
     parser.add_argument("--height", type=int, default=32)
     parser.add_argument("--one-level", action="store_true",
                         help="use the one-level lookup of the earlier revision")
+    parser.add_argument("--overflow", action="store_true",
+                        help="tabulate the label-overflow pixels of the workload and the fields")
+    parser.add_argument("--live-regions", type=int, nargs="+", default=[512, 1024])
+    parser.add_argument("--jobs", type=int, default=1, help="model processes")
     args = parser.parse_args()
+    if args.overflow:
+        overflow_table(args)
+        return
 
     failed = False
     for name in args.fields:

@@ -459,6 +459,9 @@ def test_probe():
     check("one follow step on the review's row 2, written back for the rest",
           stats["follows"] == 1 and stats["followed"] == 1 and stats["deepest"] == 1,
           str(stats))
+    # columns 3 to 6 still name 1 without the write-back, and 7 to 9 store 1, whose entry is 0
+    check("four lookups of a label merged away on the review's row 2",
+          stats["merged_lookups"] == 4, str(stats))
 
 
 # Consumer rule for reused labels
