@@ -1,6 +1,7 @@
 // Region table
 
 module dru_regions #(
+  parameter int LIVE_REGIONS = 512,
   parameter int QUEUE_DEPTH = 32,
   parameter int HOLD_SLACK = 20
 ) (
@@ -41,6 +42,17 @@ module dru_regions #(
   output logic [34:0] desc_sum
 );
 
+  localparam int LABEL_BITS = $clog2(LIVE_REGIONS);
+  localparam int PAIR_WORDS = LIVE_REGIONS / 2;
+
+  // Stop the elaboration at any other label count. Two slots a label fill the
+  // four banks of 256 words at exactly 512 labels.
+  if (LIVE_REGIONS != 512) begin : g_live_regions
+    dru_regions_needs_512_labels u_stop ();
+  end
+
+  typedef logic [LABEL_BITS-1:0] label_t;
+
   typedef struct packed {
     logic [34:0] sum;
     logic [11:0] ymax;
@@ -55,9 +67,9 @@ module dru_regions #(
     logic        row_end;
     logic        frame_end;
     logic        fresh;
-    logic [9:0]  label;
+    label_t      label;
     logic        merge;
-    logic [9:0]  merged;
+    label_t      merged;
     logic [11:0] x;
     logic [11:0] disparity;
   } op_t;
@@ -66,9 +78,9 @@ module dru_regions #(
     logic        pixel;
     logic        row_end;
     logic        fresh;
-    logic [9:0]  label;
+    label_t      label;
     logic        merge;
-    logic [9:0]  merged;
+    label_t      merged;
     logic [11:0] x;
     logic [11:0] disparity;
   } gather_t;
@@ -77,7 +89,7 @@ module dru_regions #(
     logic        pixel;
     logic        row_end;
     logic        fresh;
-    logic [9:0]  label;
+    label_t      label;
     logic        merge;
     logic [11:0] x;
     logic [11:0] disparity;
@@ -99,10 +111,13 @@ module dru_regions #(
   logic                queue_push;
   logic                queue_pop;
   op_t                 incoming;
+  op_t                 head;
 
   // Fetch, gather and update stages
   logic    f_valid;
   op_t     f_op;
+  logic    f_loc_l;
+  logic    f_loc_k;
   logic    f_k_have;
   logic    f_k_returning;
   entry_t  f_k_data;
@@ -123,8 +138,10 @@ module dru_regions #(
   source_t g_k_source;
   logic    g_l_from_v;
   logic    g_l_from_w;
+  logic    g_l_from_d;
   logic    g_k_from_v;
   logic    g_k_from_w;
+  logic    g_k_from_d;
 
   logic    u_valid;
   update_t u_op;
@@ -136,20 +153,24 @@ module dru_regions #(
 
   logic [11:0] row_y;
 
-  // Two cached entries, the current label S and the one before it V, and a
-  // write buffer W for the entry that V gives up
+  // Two cached entries, the current label S and the one before it V, a
+  // write buffer W for the entry that V gives up, and D for the entry that W
+  // gives up in turn
   logic    s_valid;
-  logic [9:0] s_tag;
+  label_t  s_tag;
   entry_t  s_data;
   logic    v_valid;
-  logic [9:0] v_tag;
+  label_t  v_tag;
   entry_t  v_data;
   logic    w_valid;
   logic    w_loaded;
-  logic [9:0] w_tag;
+  label_t  w_tag;
   entry_t  w_data;
+  logic    d_loaded;
+  label_t  d_tag;
+  entry_t  d_data;
 
-  // Banks
+  // Banks, two to a pair, and the bank of its pair that holds each label
   logic         bank_ce [4];
   logic         bank_we [4];
   logic [7:0]   bank_addr [4];
@@ -157,10 +178,24 @@ module dru_regions #(
   entry_t       bank_entry [4];
   logic [3:0]   write_busy;
   logic [3:0]   read_busy;
+  logic [3:0]   scan_busy;
+  logic [3:0]   request;
   logic         evict;
   logic         drain;
   logic         drain_forced;
+  logic         drain_loc;
   logic [1:0]   drain_bank;
+  logic         pair_low;
+  logic         pair_high;
+  logic         pair_full;
+  logic         yield_l;
+
+  logic [LIVE_REGIONS-1:0] loc;
+  logic         loc_pending;
+  label_t       loc_pending_label;
+  logic         loc_pending_value;
+  logic         head_loc_l;
+  logic         head_loc_k;
 
   logic         u_pixel;
   entry_t       base_l;
@@ -171,13 +206,13 @@ module dru_regions #(
   entry_t       updated;
 
   logic         t1_s_valid;
-  logic [9:0]   t1_s_tag;
+  label_t       t1_s_tag;
   logic         t1_v_valid;
-  logic [9:0]   t1_v_tag;
+  label_t       t1_v_tag;
   logic         t2_s_valid;
-  logic [9:0]   t2_s_tag;
+  label_t       t2_s_tag;
   logic         t2_v_valid;
-  logic [9:0]   t2_v_tag;
+  label_t       t2_v_tag;
   logic         g_pixel;
 
   logic         f_pixel;
@@ -190,20 +225,23 @@ module dru_regions #(
   logic         k_in_w;
   logic         need_l;
   logic         need_k;
-  logic         wait_l;
-  logic         wait_k;
   logic [1:0]   bank_l;
   logic [1:0]   bank_k;
-  logic         free_l;
-  logic         free_k;
 
+  label_t       scan_slot;
   logic         scan_hit_s;
   logic         scan_hit_v;
   logic         scan_hit_w;
+  logic         scan_held;
+  logic         scan_wants;
+  logic         scan_loc;
+  logic [1:0]   scan_bank;
   logic         scan_take;
+  logic         scan_waiting;
+  logic [1:0]   scan_waiting_bank;
   logic         scan_returning;
   logic         scan_cached;
-  logic [9:0]   scan_label_q;
+  label_t       scan_label_q;
   logic [3:0]   scan_pick;
   logic [3:0]   scan_pick_ymax;
   logic         scan_cached_ymax;
@@ -211,12 +249,12 @@ module dru_regions #(
   entry_t       scan_read;
   logic [11:0]  scan_ymax;
 
-  logic [9:0]   desc_fifo_label [2];
+  label_t       desc_fifo_label [2];
   entry_t       desc_fifo_entry [2];
   logic [1:0]   desc_fifo_count;
   logic         desc_push;
   logic         desc_pop;
-  logic [9:0]   desc_push_label;
+  label_t       desc_push_label;
   entry_t       desc_push_entry;
 
   // Queue the labeler's operations
@@ -225,14 +263,15 @@ module dru_regions #(
     row_end:   op_row_end,
     frame_end: op_frame_end,
     fresh:     op_new,
-    label:     op_label,
+    label:     op_label[LABEL_BITS-1:0],
     merge:     op_merge,
-    merged:    op_merged,
+    merged:    op_merged[LABEL_BITS-1:0],
     x:         op_x,
     disparity: op_disparity
   };
   assign queue_push = op_valid && (queue_count != (PTR_BITS+1)'(QUEUE_DEPTH));
   assign queue_pop = (queue_count != '0) && (!f_valid || f_done);
+  assign head = queue[queue_read];
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -321,14 +360,15 @@ module dru_regions #(
     updated.ymax = higher(higher(ymax_base, u_y), ymax_other);
   end
 
-  // Keep the updated entry in S, move the displaced one to V and the one
-  // that V gives up to the write buffer
+  // Keep the updated entry in S, move the displaced one to V, the one that V
+  // gives up to W and the one that W gives up to D
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_valid <= 1'b0;
       v_valid <= 1'b0;
       w_valid <= 1'b0;
       w_loaded <= 1'b0;
+      d_loaded <= 1'b0;
       row_done <= 1'b0;
     end else begin
       row_done <= u_valid && u_op.row_end;
@@ -347,6 +387,9 @@ module dru_regions #(
         w_loaded <= 1'b1;
         w_tag <= v_tag;
         w_data <= v_data;
+        d_loaded <= w_loaded;
+        d_tag <= w_tag;
+        d_data <= w_data;
       end else if (drain) begin
         w_valid <= 1'b0;
       end
@@ -380,7 +423,7 @@ module dru_regions #(
 
   // Gather stage: find where the update takes its entries. An entry that
   // the cache will not hold is captured now, from V as V gives it up, from
-  // the write buffer, or from the read of the fetch stage.
+  // W, from D when W gave it up after the fetch, or from the fetch's read.
   always_comb begin
     if (t1_s_valid && (g_op.label == t1_s_tag)) begin
       g_source = FROM_S;
@@ -398,8 +441,10 @@ module dru_regions #(
     end
     g_l_from_v = evict && (g_op.label == v_tag);
     g_l_from_w = w_loaded && (g_op.label == w_tag);
+    g_l_from_d = d_loaded && (g_op.label == d_tag);
     g_k_from_v = evict && (g_op.merged == v_tag);
     g_k_from_w = w_loaded && (g_op.merged == w_tag);
+    g_k_from_d = d_loaded && (g_op.merged == d_tag);
   end
 
   always_ff @(posedge clk) begin
@@ -424,6 +469,8 @@ module dru_regions #(
       u_l_data <= v_data;
     end else if (g_l_from_w) begin
       u_l_data <= w_data;
+    end else if (g_l_from_d) begin
+      u_l_data <= d_data;
     end
     if (g_k_returning) begin
       u_k_data <= k_read;
@@ -433,13 +480,14 @@ module dru_regions #(
       u_k_data <= v_data;
     end else if (g_k_from_w) begin
       u_k_data <= w_data;
+    end else if (g_k_from_d) begin
+      u_k_data <= d_data;
     end
   end
 
   // Fetch stage: read only what no register will hold at the gather stage.
-  // The write buffer is overwritten at the end of a cycle with an eviction.
-  // An entry found there in such a cycle is read from its bank, at once when
-  // it was already written, else one cycle later after the forced drain.
+  // An entry in W needs no read: the gather stage finds it in W, or in D if
+  // an eviction overwrites W in this cycle.
   assign f_pixel = f_valid && f_op.pixel;
   assign f_merge = f_pixel && f_op.merge;
   assign l_hit = (t2_s_valid && (f_op.label == t2_s_tag)) || (t2_v_valid && (f_op.label == t2_v_tag));
@@ -449,45 +497,49 @@ module dru_regions #(
   assign k_cached = (s_valid && (f_op.merged == s_tag)) || (v_valid && (f_op.merged == v_tag));
   assign k_in_w = w_loaded && (f_op.merged == w_tag);
 
-  assign need_l = f_pixel && !f_op.fresh && !l_hit && !l_cached && (!l_in_w || (evict && !w_valid));
-  assign wait_l = f_pixel && !f_op.fresh && !l_hit && !l_cached && l_in_w && evict && w_valid;
-  assign need_k = f_merge && !k_hit && !k_cached && (!k_in_w || (evict && !w_valid)) &&
-                  !f_k_have && !f_k_returning;
-  assign wait_k = f_merge && !k_hit && !k_cached && k_in_w && evict && w_valid && !f_k_have && !f_k_returning;
+  assign need_l = f_pixel && !f_op.fresh && !l_hit && !l_cached && !l_in_w;
+  assign need_k = f_merge && !k_hit && !k_cached && !k_in_w && !f_k_have && !f_k_returning;
 
-  assign bank_l = f_op.label[1:0];
-  assign bank_k = f_op.merged[1:0];
+  assign bank_l = {f_op.label[0], f_loc_l};
+  assign bank_k = {f_op.merged[0], f_loc_k};
 
-  // The write buffer must drain in a cycle in which V gives up an entry
+  // Find the banks of W's pair that the fetch needs
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      request[b] = (need_l && (bank_l == 2'(b))) || (need_k && (bank_k == 2'(b)));
+    end
+    pair_low = request[{w_tag[0], 1'b0}];
+    pair_high = request[{w_tag[0], 1'b1}];
+  end
+
+  // Drain W into a bank of its pair that no fetch read takes, and away from
+  // the bank that the closing scan waits for when both are free. When the
+  // fetch needs both banks, W waits, unless V gives up an entry in this
+  // cycle: then W takes the bank of the operation's own label, and that read
+  // follows a cycle later.
+  assign pair_full = pair_low && pair_high;
   assign drain_forced = w_valid && evict;
-  assign drain_bank = w_tag[1:0];
-  assign free_l = !(drain_forced && (drain_bank == bank_l));
-  assign free_k = !(drain_forced && (drain_bank == bank_k));
+  assign drain = w_valid && (evict || !pair_full);
+  assign yield_l = drain_forced && pair_full;
 
   always_comb begin
-    f_read_l = 1'b0;
-    f_read_k = 1'b0;
-    f_done = 1'b0;
-    if (f_valid && !wait_l && !wait_k) begin
-      if (need_l && need_k) begin
-        if ((bank_l != bank_k) && free_l && free_k) begin
-          f_read_l = 1'b1;
-          f_read_k = 1'b1;
-          f_done = 1'b1;
-        end else if (free_k) begin
-          f_read_k = 1'b1;
-        end
-      end else if (need_k) begin
-        f_read_k = free_k;
-        f_done = free_k;
-      end else if (need_l) begin
-        f_read_l = free_l;
-        f_done = free_l;
-      end else begin
-        f_done = 1'b1;
-      end
+    if (pair_full) begin
+      drain_loc = f_loc_l;
+    end else if (pair_low) begin
+      drain_loc = 1'b1;
+    end else if (pair_high) begin
+      drain_loc = 1'b0;
+    end else begin
+      drain_loc = scan_waiting && (scan_waiting_bank == {w_tag[0], 1'b0});
     end
   end
+
+  assign drain_bank = {w_tag[0], drain_loc};
+
+  // Read the merged label first when both reads need one bank
+  assign f_read_k = need_k;
+  assign f_read_l = need_l && !(need_k && (bank_l == bank_k)) && !yield_l;
+  assign f_done = f_valid && (!need_l || f_read_l);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -532,7 +584,7 @@ module dru_regions #(
 
       if (queue_pop) begin
         f_valid <= 1'b1;
-        f_op <= queue[queue_read];
+        f_op <= head;
         f_k_have <= 1'b0;
         f_k_returning <= 1'b0;
         f_k_pick <= '0;
@@ -548,45 +600,101 @@ module dru_regions #(
     end
   end
 
-  // Bank ports: a forced drain, then the fetch reads, then a free drain,
-  // then the closing scan
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      read_busy[b] = (f_read_l && (bank_l == 2'(b))) || (f_read_k && (bank_k == 2'(b)));
+  // Locations
+  // loc has no reset: an entry is read from a bank only after it has been
+  // written there, and that write set its location. The array takes each
+  // drain a cycle late so that its 512 enables start at registers, and the
+  // lookups check the pending drain first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loc_pending <= 1'b0;
+    end else begin
+      loc_pending <= drain;
     end
-    drain = drain_forced || (w_valid && !read_busy[drain_bank]);
-    for (int b = 0; b < 4; b++) begin
-      write_busy[b] = drain && (drain_bank == 2'(b));
+    loc_pending_label <= w_tag;
+    loc_pending_value <= drain_loc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (loc_pending) begin
+      loc[loc_pending_label] <= loc_pending_value;
     end
   end
 
-  // Closing scan reads: from a register that holds the entry, else from an
-  // idle bank
-  assign scan_hit_s = s_valid && (s_tag == scan_label);
-  assign scan_hit_v = v_valid && (v_tag == scan_label);
-  assign scan_hit_w = w_loaded && (w_tag == scan_label);
+  // Look up the queue head's labels as the fetch stage loads it. No drain
+  // can move them while the operation waits: it waits only for a read of its
+  // own label, after a read of the merged label, and neither is in W then.
+  always_comb begin
+    if (drain && (w_tag == head.label)) begin
+      head_loc_l = drain_loc;
+    end else if (loc_pending && (loc_pending_label == head.label)) begin
+      head_loc_l = loc_pending_value;
+    end else begin
+      head_loc_l = loc[head.label];
+    end
+    if (drain && (w_tag == head.merged)) begin
+      head_loc_k = drain_loc;
+    end else if (loc_pending && (loc_pending_label == head.merged)) begin
+      head_loc_k = loc_pending_value;
+    end else begin
+      head_loc_k = loc[head.merged];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      f_loc_l <= head_loc_l;
+      f_loc_k <= head_loc_k;
+    end
+  end
+
+  // Bank ports: W's drain, the fetch reads, then the closing scan
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_busy[b] = (f_read_l && (bank_l == 2'(b))) || (f_read_k && (bank_k == 2'(b)));
+      write_busy[b] = drain && (drain_bank == 2'(b));
+      scan_busy[b] = scan_take && scan_wants && (scan_bank == 2'(b));
+    end
+  end
+
+  // Closing scan reads: from a register that holds the entry, else from its
+  // bank when that bank is idle. A label that W drained in this cycle is
+  // still in W, so the scan's lookup needs only the pending drain.
+  assign scan_slot = scan_label[LABEL_BITS-1:0];
+  assign scan_hit_s = s_valid && (s_tag == scan_slot);
+  assign scan_hit_v = v_valid && (v_tag == scan_slot);
+  assign scan_hit_w = w_loaded && (w_tag == scan_slot);
+  assign scan_held = scan_hit_s || scan_hit_v || scan_hit_w;
+  assign scan_wants = scan_valid && !scan_held;
+  assign scan_loc = (loc_pending && (loc_pending_label == scan_slot)) ? loc_pending_value : loc[scan_slot];
+  assign scan_bank = {scan_slot[0], scan_loc};
   assign desc_pop = desc_valid && desc_ready;
   assign scan_ready = ({1'b0, desc_fifo_count} + {2'b0, scan_returning} - {2'b0, desc_pop} < 3'd2) &&
-                      (scan_hit_s || scan_hit_v || scan_hit_w ||
-                       !(write_busy[scan_label[1:0]] || read_busy[scan_label[1:0]]));
+                      (scan_held || !(write_busy[scan_bank] || read_busy[scan_bank]));
   assign scan_take = scan_valid && scan_ready;
   assign scan_reading = scan_returning;
 
+  // Note the bank of a scan read that had to wait. The drain steers clear of
+  // it from the next cycle on, so that the scan's lookup stays off the
+  // drain's path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_returning <= 1'b0;
+      scan_waiting <= 1'b0;
     end else begin
       scan_returning <= scan_take;
+      scan_waiting <= scan_wants && !scan_take;
     end
+    scan_waiting_bank <= scan_bank;
     // Keep a second copy of the source selects for the y_max compare, which
     // decides the close, apart from the wide descriptor select.
     if (scan_take) begin
-      scan_label_q <= scan_label;
-      scan_cached <= scan_hit_s || scan_hit_v || scan_hit_w;
-      scan_cached_ymax <= scan_hit_s || scan_hit_v || scan_hit_w;
+      scan_label_q <= scan_slot;
+      scan_cached <= scan_held;
+      scan_cached_ymax <= scan_held;
       for (int b = 0; b < 4; b++) begin
-        scan_pick[b] <= !(scan_hit_s || scan_hit_v || scan_hit_w) && (scan_label[1:0] == 2'(b));
-        scan_pick_ymax[b] <= !(scan_hit_s || scan_hit_v || scan_hit_w) && (scan_label[1:0] == 2'(b));
+        scan_pick[b] <= !scan_held && (scan_bank == 2'(b));
+        scan_pick_ymax[b] <= !scan_held && (scan_bank == 2'(b));
       end
       if (scan_hit_s) begin
         scan_data <= s_data;
@@ -601,21 +709,20 @@ module dru_regions #(
   for (genvar b = 0; b < 4; b++) begin : g_bank
     always_comb begin
       bank_we[b] = write_busy[b];
-      bank_ce[b] = write_busy[b] || read_busy[b] ||
-                   (scan_take && !scan_hit_s && !scan_hit_v && !scan_hit_w && (scan_label[1:0] == 2'(b)));
+      bank_ce[b] = write_busy[b] || read_busy[b] || scan_busy[b];
       if (write_busy[b]) begin
-        bank_addr[b] = w_tag[9:2];
+        bank_addr[b] = w_tag[LABEL_BITS-1:1];
       end else if (f_read_l && (bank_l == 2'(b))) begin
-        bank_addr[b] = f_op.label[9:2];
+        bank_addr[b] = f_op.label[LABEL_BITS-1:1];
       end else if (f_read_k && (bank_k == 2'(b))) begin
-        bank_addr[b] = f_op.merged[9:2];
+        bank_addr[b] = f_op.merged[LABEL_BITS-1:1];
       end else begin
-        bank_addr[b] = scan_label[9:2];
+        bank_addr[b] = scan_slot[LABEL_BITS-1:1];
       end
     end
 
     dru_sram_sp #(
-      .WORDS(256),
+      .WORDS(PAIR_WORDS),
       .BITS (128)
     ) u_sram (
       .clk  (clk),
@@ -651,7 +758,7 @@ module dru_regions #(
   assign desc_push_entry = scan_cached ? scan_data : scan_read;
   assign desc_push = scan_returning && (scan_all || (scan_ymax < scan_row));
   assign close_valid = desc_push;
-  assign close_label = scan_label_q;
+  assign close_label = 10'(scan_label_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -686,9 +793,9 @@ module dru_regions #(
   end
 
   // Find a create of the label still on its way to the table
-  function automatic logic create_pending(input logic [9:0] label);
+  function automatic logic create_pending(input label_t label);
     logic found;
-    found = op_valid && op_new && (op_label == label);
+    found = op_valid && op_new && (op_label == 10'(label));
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (((PTR_BITS+1)'(PTR_BITS'(i - int'(queue_read)))) < queue_count) begin
         found = found || (queue[i].fresh && (queue[i].label == label));
@@ -700,6 +807,25 @@ module dru_regions #(
     return found;
   endfunction
 
+  // Shadow of the bank last written for each label and of the fetch's
+  // waiting, kept for the checks alone
+  logic [LIVE_REGIONS-1:0] shadow_written;
+  logic [1:0]              shadow_bank [LIVE_REGIONS];
+  logic                    shadow_waited;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_written <= '0;
+      shadow_waited <= 1'b0;
+    end else begin
+      if (drain) begin
+        shadow_written[w_tag] <= 1'b1;
+        shadow_bank[w_tag] <= drain_bank;
+      end
+      shadow_waited <= f_valid && !f_done;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -708,11 +834,31 @@ module dru_regions #(
       // of the label's last region, with the create on its way
       scan_not_new: assert (!(scan_returning && ((desc_push_entry.ymin > scan_row) ||
                                                  create_pending(scan_label_q))));
+
+      labels_in_range: assert (!(op_valid && op_pixel && (op_label[9] || (op_merge && op_merged[9]))) &&
+                               !(scan_valid && scan_label[9]));
+
+      for (int b = 0; b < 4; b++) begin
+        bank_one_access: assert (!(write_busy[b] && (read_busy[b] || scan_busy[b])) &&
+                                 !(f_read_l && f_read_k && (bank_l == 2'(b)) && (bank_k == 2'(b))) &&
+                                 !(read_busy[b] && scan_busy[b]));
+      end
+
+      bank_read_located: assert (!(f_read_l && !(shadow_written[f_op.label] &&
+                                                 (shadow_bank[f_op.label] == bank_l))) &&
+                                 !(f_read_k && !(shadow_written[f_op.merged] &&
+                                                 (shadow_bank[f_op.merged] == bank_k))) &&
+                                 !(scan_take && scan_wants && !(shadow_written[scan_slot] &&
+                                                                (shadow_bank[scan_slot] == scan_bank))));
+
+      // an operation without a merge leaves the fetch stage in its first
+      // cycle, and a merge in its second at the latest
+      fetch_bound: assert (!(f_valid && !f_done && (!f_merge || shadow_waited)));
     end
   end
 
   assign desc_valid = (desc_fifo_count != 2'd0);
-  assign desc_label = desc_fifo_label[0];
+  assign desc_label = 10'(desc_fifo_label[0]);
   assign desc_count = desc_fifo_entry[0].count;
   assign desc_xmin = desc_fifo_entry[0].xmin;
   assign desc_xmax = desc_fifo_entry[0].xmax;
