@@ -866,7 +866,8 @@ module dru_labeler #(
 
   // Accumulate the regions
   dru_regions #(
-    .HOLD_SLACK(HOLD_SLACK)
+    .LIVE_REGIONS(LIVE_REGIONS),
+    .HOLD_SLACK  (HOLD_SLACK)
   ) u_regions (
     .clk           (clk),
     .rst_n         (rst_n),
