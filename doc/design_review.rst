@@ -9,7 +9,11 @@ Findings R1 to R11 come from that first review. R12 to R14 were found while the 
 written and were reviewed the same way. R15 to R20 come from a second reading of the plan against
 the requirements, and each was then run as a directed test on the design as it stood. R21 to R28
 come from a third reading, of the specification and the interface description after the fixes of
-R12 and R16.
+R12 and R16. R29 to R33 come from a fourth reading, of the labeler's function, the labeler design
+and the cycle budget after the line budget was made to hold on every content (alias registers in
+place of follow steps, two region-table slots a label, ``LIVE_REGIONS`` = 512). That review worked
+its cases through a sequential model of the plan on 4,500 random frames with label reuse and pool
+exhaustion, and found no region that differs from a flood fill.
 
 The last column names the testbench case (``+case=``) and run, or the flow run, that covers the
 finding. Where a finding is not yet covered, the column says so.
@@ -310,3 +314,55 @@ finding. Where a finding is not yet covered, the column says so.
        (11,111,040 - 3,500) / 2,161, and a row stays within it while ``F + N`` is at most
        1,271.
      - ``workload``: ``line_cycles`` at most 5,144.
+   * - R29
+     - A label merged away keeps its stale entry in S, V or W, and the plan did not say which copy
+       an update takes when the label is allocated again. One bin, rows ``b.b``, ``bbb``, ``bbb``,
+       ``bbb.c``, ``bbb.c``: row 1 merges 1 into 0 with both entries in registers, so V keeps the
+       old entry of 1; row 3 allocates 1 again for column 4, and on row 4 one register holds the
+       new entry of 1 and another the old one. An update that took the old copy would give region 1
+       count 3 and box x 2 to 4, y 0 to 4, against count 2, x 4, y 3 to 4.
+     - serious as written
+     - The registers are searched in the order S, V, then W and D, and an operation that matches S
+       or V takes that register even when it creates the entry, so the new entry replaces the stale
+       one and the stale one leaves only through W to its bank, ahead of any later write of the
+       label. The specification states the order.
+     - ``stale_entry``: this image and variants that hold the stale entry in V, in W and at the
+       closing scan, every descriptor against the model.
+   * - R30
+     - The bound of the closing scan's wait left out the descriptor rate, and the line slot was
+       stated two ways that did not agree (a stall of up to 1,300 cycles plus pauses of up to 485
+       would allow 5,625). A ``bank_lattice`` row with no merges that keeps the scan waiting, with
+       500 labels to close, waits at least 625 cycles, not 500.
+     - minor
+     - The cycle budget gives one bound: ``W + N + P_MED + 19``, plus at most ``N - 26`` cycles of
+       pauses, plus a starved scan's ``1.25 C`` cycles less the resolution's ``N + 4``, with ``C +
+       N + 1`` at most 512. It is largest at ``N`` = 511, 4,865 cycles.
+     - ``make check-line-budget``: ``bank_lattice``, ``bank_cycle``, ``merge_stretch``,
+       ``follow_chain`` and two random fields at ``W`` = 3,840. No case starves the scan with
+       hundreds of closes.
+   * - R31
+     - The order of the scan's last close and the turnover's release was not stated. If the release
+       were applied before the close, the label would wait two rows longer than the rule says and a
+       later pool exhaustion would give overflow pixels that the model does not.
+     - minor
+     - The turnover waits until the scan has read every label and its last close has reached the
+       label states, as the RTL did. The specification now says so.
+     - ``exhaustion``, ``pool_sink`` and ``label_reuse``: overflow counts and reused labels
+       against the model.
+   * - R32
+     - Figures left from 1,024 labels and from the follow design: the interface's
+       ``LIVE_REGIONS`` range, 1,023 merges and 1,280 beats a line slot in the cycle budget, a
+       resolution of 511 cycles against ``RESOLVE`` = entries + 4, and the stale ``y_max``
+       "below ``r``" where it can belong to an earlier frame.
+     - minor
+     - Corrected in the specification and the interface description.
+     - None needed.
+   * - R33
+     - Two pieces of logic could never act: the cancel of a close by a pixel that allocates or
+       merges the closing label (a closing label was not seen on the ended row, so no value of the
+       running row names it), and the patch of a table value by the table write in stages B and C
+       (the alias registers take the same merge).
+     - minor
+     - Both removed. The close has an assertion, ``close_untaken``, in place of the cancel.
+     - Every bench run, with the assertion.
+

@@ -16,9 +16,10 @@ Parameters
      - default
      - meaning
    * - ``LIVE_REGIONS``
-     - 512 to 1,024
-     - 1,024
-     - label entries: live regions plus labels that wait for release
+     - 512
+     - 512
+     - label entries: live regions plus labels that wait for release; labels 0 to 511 on every
+       label field, bit 9 zero
 
 Ports
 -----

@@ -226,8 +226,8 @@ After the last pixel of a row, the merges on the stack are popped in the reverse
 and each sets ``T[k] = T[j]``, one per cycle. Every label stored in the row then points directly
 at its region's label for the next row's lookups. Every merge of the line is pushed, not only
 those whose smaller label lies to the right, because labels are reused and their order says
-nothing about a region's age. A line makes at most ``LIVE_REGIONS - 1`` merges, so the stack of
-1,536 entries never overflows and the resolution takes at most 1,023 cycles.
+nothing about a region's age. A line makes at most ``LIVE_REGIONS - 1`` = 511 merges, so the stack
+never overflows and the resolution pops at most 511 entries.
 
 Regions, closing and the label pool
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,29 +258,37 @@ After the resolution of row ``r-1``, every label stored on row ``r-1`` points di
 that is live when row ``r`` starts. A merge on row ``r`` can retire that label, and an above
 neighbor that points at it must then reach the kept label. One level of the table is not enough:
 with rows ``b.......bb``, ``b.bbbbbbbb`` and ``bb.bb`` of one bin, the third row merges label 1 into
-0 at its second pixel, and its fourth pixel looks up the stored label 2, which points at 1. The
-lookup therefore reads the table again at each label merged away on the current row. Each such
-read is a follow step. A chain has as many steps as merges on the row lead through, so the value
-is exact whatever the depth. Every value that a pixel takes is then a live label, every merge
-retires a live label, and the regions equal those of a flood fill by bins (design review R12).
+0 at its second pixel, and its fourth pixel looks up the stored label 2, which points at 1. Nor is a
+fixed number of levels, because the kept label of one merge can be merged away by a later one on
+the same row.
 
-Each follow step pauses the labeler for three cycles, and issue stalls for it (see Cycle budget). A
-follow is needed only at a stored label whose target was merged away on the current row, so rows
-without merges, and rows whose merges are not looked up again, take no follow step. The labeler
-design gives the hardware in Following merged labels.
+The labeler therefore keeps an alias for every label. When a row starts, every label is its own
+alias. A merge of ``k`` into ``j`` gives every label whose alias is ``k`` the alias ``j``, so ``k``
+itself takes ``j``. The value of a stored label ``s`` is the alias of ``T[s]``. That is the label
+that a sequential union-find reaches from ``s``, whatever the depth of the chain, because ``T[s]``
+is a label that was live when the row started (or the kept label of the merge that retired ``s``)
+and the aliases apply every merge of the row to every label at once. Every value that a pixel takes
+is then a live label, every merge retires a live label, and the regions equal those of a flood fill
+by bins (design review R12). A lookup takes the same cycles at any depth, so no content pauses the
+labeler for a lookup. The labeler design gives the hardware in Alias registers.
 
 Region table
 ------------
 
-Each label has a 128-bit region entry in one of four 256x128 banks (bank ``label mod 4``, address
-``label >> 2``): pixel count (23 bits), ``x_min``, ``x_max``, ``y_min``, ``y_max`` (12 bits each)
-and the sum of filtered 8.4 disparities (35 bits). A new label's entry is created from its first
-pixel. A pixel adds itself to its label's entry. A merge adds the merged entry, as it stands after
-every earlier pixel, into the kept one: counts and sums add, and the box takes the outer bounds.
-Entries are never cleared. Because every pixel takes a live label and every merge retires a live
-label, no entry is added twice and no pixel adds to a retired entry. The table's operations are
-applied in the order of the pixel decisions. The schedule of bank accesses and its worst rows are
-given below.
+Each label has a 128-bit region entry: pixel count (23 bits), ``x_min``, ``x_max``, ``y_min``,
+``y_max`` (12 bits each) and the sum of filtered 8.4 disparities (35 bits). The table has four
+256x128 banks in two pairs, and every label has a slot in both banks of its pair: label ``l`` uses
+banks ``2(l mod 2)`` and ``2(l mod 2) + 1`` at address ``l >> 1``. A location bit for each label
+names the bank that holds its current entry, and an entry that is written back goes to whichever
+bank of its pair the reads of that cycle leave free. Two slots a label fill the 1,024 entries with
+``LIVE_REGIONS`` = 512.
+
+A new label's entry is created from its first pixel. A pixel adds itself to its label's entry. A
+merge adds the merged entry, as it stands after every earlier pixel, into the kept one: counts and
+sums add, and the box takes the outer bounds. Entries are never cleared. Because every pixel takes
+a live label and every merge retires a live label, no entry is added twice and no pixel adds to a
+retired entry. The table's operations are applied in the order of the pixel decisions. The schedule
+of bank accesses and its bound are given in Region-table schedule.
 
 Output
 ------
@@ -588,7 +596,7 @@ writes ``{lr failed, uniqueness failed, label valid 0, label 0, raw key, raw key
 slots and reads nothing.
 
 The write-back of pixel ``x`` comes at no fixed time after issue(x+1). The labeler's core pauses
-for follow steps and for the region table (see Labeler design), and every pause delays the
+for the region table (see Labeler design), and every pause delays the
 write-backs of the rest of the row, so their phase can change anywhere in a row. Each write-back
 therefore carries its column ``wb_col`` and enters the buffer of its bank ``b = wb_col[0]``, which
 holds two write-backs in order. A bank's port takes a write in any cycle in which it is not loaded
@@ -602,8 +610,8 @@ loaded in a cycle that loads a read, so no bank reads and writes on one edge.
 The labeler sends no write-back for a pixel of the flush line, because no row reads it and because
 it could otherwise land after the row 0 writes of the next frame. The pixel carries
 ``med_last_row`` through the lookup queue for this, so the drop stays with its pixel through every
-pause. A delay line of fixed length would drop the wrong write-backs after a follow step on the
-flush line.
+pause. A delay line of fixed length would drop the wrong write-backs after a pause on the flush
+line.
 
 The write-back of slot ``x`` must reach the macro before the next row reads the slot. Issue of the
 next row waits for the row credit, which the labeler sends at least 15 cycles after the decision of
@@ -760,7 +768,8 @@ Ports
      - 1
      - either lookup queue holds 3 or more entries, and the input unit starts no pair while it is high
 
-The parameters are ``LIVE_REGIONS`` (512 to 1,024) and ``HOLD_SLACK`` (6). The core pauses while
+The parameters are ``LIVE_REGIONS`` (512, the only value that the region table's two slots a label
+allow) and ``HOLD_SLACK`` (6). The core pauses while
 the region table's queue holds ``32 - HOLD_SLACK`` operations or more, and ``HOLD_SLACK`` must be at
 least 4 (see Region table).
 
@@ -779,8 +788,10 @@ entry of column ``x+1`` arrives at ``M-4``, because ``P_MED`` is ``P_AB + 4``.
      - merger-table read of the stored label ``s`` of column ``x+1``
    * - ``M-2``
      - lane select of the read word, patch by the table write of this cycle
-   * - ``M-1`` to ``M+1``
-     - the value waits and is patched by the table write of each cycle
+   * - ``M-1``
+     - alias select of the value, patched by the merge of this cycle
+   * - ``M`` to ``M+1``
+     - the value waits and is patched by the merge of each cycle
    * - ``M+1``
      - bin compares of the pixel with ``L``, ``AL``, ``A`` and ``AR`` (connection flags)
    * - ``M+2``
@@ -789,15 +800,14 @@ entry of column ``x+1`` arrives at ``M-4``, because ``P_MED`` is ``P_AB + 4``.
      - table write, write-back, output pixel, merge record, stack push, label state update, region
        table operation into the queue
 
-The table counts the cycles of a core that does not pause. A follow step pauses the core for three
-cycles, and the table write that ends a follow and a full region queue each for one. Every later
-stage of the row then comes that much later, so the write-back and the region operation of a pixel come at no fixed
-latency after its ``med_valid``.
+The table counts the cycles of a core that does not pause. A full region queue pauses the core
+(see Region-table schedule), and every later stage of the row then comes that much later, so the
+write-back and the region operation of a pixel come at no fixed latency after its ``med_valid``.
 
 Every above value is kept from the read until it leaves the window as ``AL``. The read at the end
 of ``M-3`` sees every table write up to that edge, the one on the same edge through the wrapper's
-bypass. When the value read names a label merged away on the current row, the lookup follows it
-(see Following merged labels) before the value enters the window. A merge of ``k`` into ``j``
+bypass. The alias select then gives the label that the row's merges lead to (see Alias
+registers) before the value enters the window. A merge of ``k`` into ``j``
 presented in a later cycle replaces every kept value equal to ``k`` by ``j``. A new label's write
 needs no compare, because a new label is never a kept value. The merge of the previous pixel is
 presented in the decision cycle itself, so the decision compares the three kept values with its
@@ -806,50 +816,36 @@ the left label, so a matching neighbor takes the left label. Each above value is
 label that the row's merges lead to, as a sequential union-find gives it after every write for
 earlier pixels, whatever stalls fall between the pixels.
 
-Following merged labels
-~~~~~~~~~~~~~~~~~~~~~~~
+Alias registers
+~~~~~~~~~~~~~~~
 
-A label merged away on the current row is marked. The label states already carry the mark: during
-row ``r`` a label waits with the parity of ``r`` exactly when it was merged away on row ``r``,
-because the labels that closed two rows earlier with that parity were freed at the last turnover.
-The value read passes three lookup stages: the read, the lane select, and the check of its mark,
-which ends at one register. A marked value ``v`` is read again at ``T[v]`` through the table's read
-port and passes the same three stages, and again while the value reached is marked. A step
-therefore takes three cycles, in which the lookup of the next column and every stage from the read
-to the decision wait, and the labeler core pauses. The check selects the mark of the value as read,
-before the patch of that cycle, and a value that the patch replaced is taken as unmarked, because a
-kept label and a label that a follow found are never marked. This keeps the 1,024-way selection off
-the patch's path. Merges
-decided while a follow is in flight are applied to the followed value by the same value compare
-as in the window.
+The alias of each label is a register of 9 bits, so the map of ``LIVE_REGIONS`` = 512 labels takes
+4,608 flip-flops. At each turnover, and when the label states are cleared at the frame's end and
+after reset, every register is loaded with its own label. In the cycle in which a merge of ``k``
+into ``j`` writes ``T[k] = j``, every register that holds ``k`` loads ``j``. Each register compares
+its value with the decided merged label and takes the kept label through its own enable, so the
+update is one compare and one load from the decision registers, whatever the number of labels
+involved.
 
-When the value reached is unmarked, the follow writes it into the entry of the stored label
-``s``, ``T[s]``, through the table's write port. The write takes one more cycle of the pause, after
-the decisions ahead of the column have left the core, so it never meets the table write of a
-pixel. The values behind it that were read from the old ``T[s]`` are replaced by the same value
-compare. Later columns that carry ``s`` then read the kept label at once and need no step, so a
-long run of ``s`` on the row above costs one follow, not one a pixel. A later merge on the row can
-retire the label written, and the next column of ``s`` then follows again from there. The write
-changes no label: ``T[s]`` still leads to the same label through the row's merges. If ``s`` was
-merged away on this row, the resolution writes ``T[s]`` again at the row's end. Otherwise ``s``
-was merged away on an earlier row, so it is not live and no pixel of this row stores it, and no
-later row looks it up before an allocation writes ``T[s] = s`` again.
+The lookup reads ``T[s]`` in stage A, takes the lane in stage B and holds the value in stage C.
+The step from C to R selects the alias of C's value, 512 to 1, from the C register to the R
+register. A merge that lands in the same cycle is applied to the selected alias by the patch
+compare, because the registers take it only at the end of the cycle. Values that wait in a stage
+are patched every cycle, as the window's values are. The lookup therefore takes four cycles at any
+depth of the row's merges, and neither the core nor the input waits for it.
+
+The aliases are exact only for labels that are live or were merged away on the current row, and
+only those are ever looked up. ``T[s]`` of a stored label is live at the row's start, or it is the
+kept label of the merge that retired ``s`` on this row. A label freed at the turnover is its own
+alias again before it can be allocated, and a free label is never a merged or kept label, so no
+register holds it until a merge makes it a kept label after its allocation.
 
 The datapath never stalls, so the above stream and the pixel stream enter a lookup queue in front
-of the core, which takes one column of each stream a cycle when the core runs. Each stream's queue
-holds 16 entries. The labeler raises ``lab_hold`` when either queue holds 3 entries or more, and
-the input unit then starts no pair, so issue stalls in whole pairs and the stall stays even. Sizes
-gives both figures and their derivation. The queue and the hold add the pauses of a row to its line
-slot, three cycles for each step and one for the table write that ends each follow, and change no
-output.
-
-The reference model estimates the follows of a row. It takes each labeled column of the row above
-when the column enters the window as ``AR``, and counts a step for each label merged away on the
-row that ``T[s]``, as it stands then, leads through. After such a lookup it writes the label found
-into ``T[s]``, as the hardware does, so a later column of ``s`` counts no step unless a later merge
-retired that label. The hardware checks each value a few cycles earlier and takes the merges that
-come after its check through the value compare, so its count can differ from the model's by a few
-steps a row. The testbench measures the line slots themselves.
+of the core, which takes one column of each stream a cycle when the core runs. The core pauses
+only for the region table (see Region-table schedule). Each stream's queue holds 16 entries. The
+labeler raises ``lab_hold`` when either queue holds 3 entries or more, and the input unit then
+starts no pair, so issue stalls in whole pairs and the stall stays even. Sizes gives both figures
+and their derivation.
 
 The decision cycle holds the three value compares, the compares of the group candidates (the left
 label and the values of ``A`` and ``AL``) with the value of ``AR``, the priority select of the group
@@ -859,12 +855,12 @@ label and the output multiplexer. The bins are compared one cycle earlier with a
 Merger table
 ~~~~~~~~~~~~
 
-The table holds 1,024 labels in 16-bit lanes, four to a 64-bit word, in the two 128x64 register
-files (16,384 bits). Label ``l`` is in macro ``l[9]``, word ``l[8:2]``, lane ``l[1:0]``, bits 9:0 of
-the lane. A write sets the lane's 16 bits through the write mask, with bits 15:10 zero. Each macro
-has one read and one write port. During a row the read port serves the lookups and the write port
-the pixel writes (``T[k] = j`` for a merge, ``T[n] = n`` for a new label). After the row both serve
-the resolution. With ``LIVE_REGIONS`` below 1,024 the upper labels are never used.
+The table holds the 512 labels in 16-bit lanes, spread over the two 128x64 register files. Label
+``l`` is in macro ``l[0]``, word ``l[7:1]``, lane ``l[8]``, bits 9:0 of the lane, so each macro holds
+256 labels in lanes 0 and 1 of its 128 words, and a read takes one of four lanes of the two words
+read. A write sets the lane's 16 bits through the write mask, with bits 15:10 zero. Each macro has one read and one write port. During a row the read
+port serves the lookups and the write port the pixel writes (``T[k] = j`` for a merge, ``T[n] = n``
+for a new label). After the row both serve the resolution.
 
 Merge stack and resolution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -872,7 +868,8 @@ Merge stack and resolution
 The stack holds 1,536 entries of 21 bits in both 256x64 macros, three entries to a word. Entry ``e``
 of a word takes bits ``21e+20`` to ``21e``: bits 9:0 the merged label ``k``, bits 19:10 the kept
 label ``j``, bit 20 a flag that is set for a pushed entry and clear in the unused entries of the
-last word. Bit 63 is zero. Words 0 to 255 are in the first macro and 256 to 511 in the second.
+last word. Bit 63 is zero. Even words are in the first macro and odd words in the second, at
+address ``word >> 1``, so that both macros serve every row with more than three merges.
 
 Pushes gather in a register and each full word is written in the next cycle, so a push can come
 every cycle. After the last pixel of the row the partial word is written. The row's merges are then
@@ -882,9 +879,9 @@ The next entry's read falls on the edge of that write, and the wrapper passes th
 it. This is the bypass of Bailey and Johnston, *Single Pass Connected Components Analysis*, section
 3, so the pipeline gives exactly the sequential resolution.
 
-A row makes at most ``LIVE_REGIONS - 1`` = 1,023 merges, because every merge retires a live label
-and keeps another, which leaves 513 entries of margin. A push beyond 1,536 would be dropped, and the
-check ``r4_stack_room`` fails on it.
+A row makes at most ``LIVE_REGIONS - 1`` = 511 merges, because every merge retires a live label
+and keeps another, so 171 words are the most that a row fills. A push beyond 1,536 entries would be
+dropped, and the check ``r4_stack_room`` fails on it.
 
 Label states
 ~~~~~~~~~~~~
@@ -944,7 +941,8 @@ entry. A label closes when its ``y_max`` is below ``r``, or always after row ``H
 of two entries, and its state becomes waiting with the parity of row ``r``. The scan starts after
 the turnover of row ``r`` and after the region table has applied every operation of row ``r`` (a
 row-end marker travels with the last pixel's operation). The turnover after row ``r+1`` waits until
-the scan has read every label of its copy.
+the scan has read every label of its copy and its last close has reached the label states, so
+that the release of the turnover sees every close of the scan.
 
 When the scan starts, the free bits of the label states are copied into one register a label, and
 the scanner walks the labels that are live and were not free then, so the scan of row ``r`` never
@@ -954,9 +952,9 @@ mask directly, which halves its cost. Each group of 32 registers is loaded throu
 gate. Such a
 label's entry is created only when its first operation has passed the region queue and the three
 stages of the region table, up to 30 operations and three cycles after the allocation. An entry is
-never cleared, so until then it holds the ``y_max`` of the label's previous allocation, which is
-below ``r``. A scan that read it would close the new label at once, send the old region's
-descriptor again and free the label while row ``r+1`` still carries it. One scan reads at most
+never cleared, so until then it holds the ``y_max`` of the label's previous allocation, which can
+be below ``r`` (or belong to an earlier frame). A scan that read it could close the new label at
+once, send the old region's descriptor again and free the label while row ``r+1`` still carries it. One scan reads at most
 ``LIVE_REGIONS`` entries.
 
 Row end and turnover
@@ -993,16 +991,17 @@ sends the credit for the next frame. After reset it primes the pool and sends no
 input unit starts with one.
 
 From the last pixel slot of a row to the first slot of the next, pad slots included, a row with
-``N`` stacked merges stalls ``N + P_MED + 19`` cycles in simulation. Follow steps and the region
-table's holds stall issue inside the row and come on top. With 1,023 merges and ``P_MED`` = 10 that
-is 1,052 cycles, 248 within the bound of 1,300, and the line slot at ``W`` = 3,840 is 4,892 cycles.
-The closing scan can lengthen the stall only when the row is shorter than the scan, which needs
-``W`` below ``LIVE_REGIONS``, or when its descriptors cannot leave as fast as it reads.
+``N`` stacked merges stalls ``N + P_MED + 19`` cycles in simulation. The region table's pauses stall
+issue inside the row and come on top. With 511 merges and ``P_MED`` = 10 that is 540 cycles, 760
+within the bound of 1,300. The closing scan can lengthen the stall only when the row is shorter than
+the scan, which needs ``W`` below ``LIVE_REGIONS``, when the row's operations keep its banks busy
+(see Region-table schedule), or when its descriptors cannot leave as fast as it reads. It reads at
+most 512 entries, so the stall stays within 1,300 cycles.
 
 Region table
 ~~~~~~~~~~~~
 
-.. list-table:: Region entry (128-bit word, label ``l`` in bank ``l mod 4`` at address ``l >> 2``)
+.. list-table:: Region entry (128-bit word, label ``l`` at address ``l >> 1`` of bank ``2(l mod 2)`` or ``2(l mod 2) + 1``)
    :header-rows: 1
 
    * - bits
@@ -1032,98 +1031,75 @@ operation a cycle:
 * update: add the pixel and the merged entry in one cycle from registers.
 
 Three registers hold entries. S holds the label of the last update and V the one before it. W is a
-write buffer for the entry that V gives up. An operation reads a bank only for an entry that neither
-S, V nor W will hold when it reaches the update: its own label at the start of a run, and its merged
-label. An entry that leaves S, V or W between the fetch and the update is captured at the gather
-stage instead of read. A bank takes one access a cycle, given in this order:
+write buffer for the entry that V gives up, and D keeps the entry that W gives up when V's entry
+replaces it. An operation reads a bank only for an entry that neither S, V nor W will hold when
+it reaches the update: its own label at the start of a run, and its merged label. An entry that
+leaves S, V or W between the fetch and the update is captured at the gather stage instead of read,
+from D when W was written and overwritten in the cycle of the fetch.
 
-1. W's write when V gives up another entry in the same cycle (a forced drain),
-2. the fetch reads, the merged label first when both reads need one bank,
-3. W's write in any other cycle whose reads leave its bank free,
-4. a closing-scan read. The scan takes an entry held in S, V or W from the register.
+Every label has a slot in both banks of its pair, and a location bit, one register a label, names
+the bank of its current entry. A read goes to that bank. W's write goes to a bank of its pair that
+no read takes in that cycle, and the location bit then takes that bank. The bits take each write a
+cycle late, from a register that holds the last write's label and bank, so that their 512 enables
+start at flip-flops, and every lookup of a bit looks at that register first. The fetch stage looks
+up the bits of its operation's two labels when it loads the operation. The location bits need no
+reset, because a label's entry is read from a bank only after it has been written there, and the
+closing scan takes an entry still in S, V or W from the register. A bank takes one access a cycle,
+given in this order:
+
+1. the fetch reads, the merged label first when both reads need one bank,
+2. W's write, into the bank of its pair that the reads leave free and, of two free banks, the one
+   that the closing scan did not wait for in the cycle before. W must be written in a cycle in
+   which V gives up another entry (a forced drain). When the two reads then take both banks of W's
+   pair, the fetch keeps only the merged label's read, W takes the own label's bank, and the own
+   label is read in the next cycle. Without a forced drain W waits,
+3. a closing-scan read. The scan takes an entry held in S, V or W from the register.
 
 Region-table schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
-One-pixel runs can need a read and a write of one bank in one cycle (design review R7). The schedule
-resolves that case with the write buffer, and its cost is bounded as follows.
+An operation without a merge needs at most one read, its own label at the start of a run, and the
+cycle can hold at most one write, W's. The read takes one bank, so at least one bank of W's pair is
+free, and the write never waits for the read. An operation whose label W gives up in the cycle of
+its fetch finds the entry in D. Every operation without a merge therefore leaves the fetch stage in
+one cycle, for any labels and any banks, and the update stage applies one operation a cycle.
 
-An operation leaves the fetch stage in one cycle, and the update stage applies one operation a
-cycle, unless one of three things holds, each of which costs one more cycle:
-
-1. the operation must read both its label and its merged label, and they lie in one bank,
-2. a read that it needs lies in the bank of a forced drain,
-3. its label is in W, W has not been written yet, and W is overwritten in this cycle.
-
-A forced drain needs two evictions in consecutive cycles. An eviction happens only at the update of
-an operation that starts a run on a label that S and V do not hold, or that takes a new label. Case
-3 also needs such evictions in consecutive cycles. In a row whose runs are all at least two pixels
-long, run starts are at least two operations apart, so W is written in the cycle after each eviction
-and neither case 2 nor case 3 can occur. Only merges then add cycles, and only when the merged label
-is not held in S, V or W. The stage therefore takes exactly one cycle an operation for any such row
-without merges, in any bank, and a row of ``W`` pixels never falls behind. A merge can cost a cycle
-when its merged entry must be read from the bank of its label's read, and a second one when that
-read keeps W from being written and a later eviction forces the drain, so each merge costs at most
-two cycles. Measured on the region table alone, runs of two or three pixels on labels of a single
-bank take 4,008 cycles for 4,001 operations.
+A merge can cost one more cycle, in two ways: its two reads lie in one bank, or they take both banks
+of W's pair in a cycle with a forced drain. In the extra cycle only one read is left, which finds a
+bank, so a merge never costs two. A row of ``W`` pixels with ``N`` merges therefore takes at most
+``W + N`` cycles in the region table, and at most ``W + 511`` with ``LIVE_REGIONS`` = 512.
 
 The queue hides a lag of up to ``32 - HOLD_SLACK`` = 26 operations. At that count the labeler's
-core pauses, in the same way as for a follow step: it takes no column from the lookup queue, so
-the lookup queue fills, raises ``lab_hold`` and stops the input unit, and the row's line slot grows
-by the paused cycles. The hold register follows the queue count, so the core sees it one cycle
-after the push that reaches the threshold. Only the pixels already in the core's three stages
-behind the lookup queue, and one that enters in that cycle, still push operations, four at most.
-The queue therefore holds at most 30 of its 32 entries and no operation is lost, for any content.
-The backlog behind the pause waits in the lookup queue, which its own hold protects.
+core pauses: it takes no column from the lookup queue, so the lookup queue fills, raises
+``lab_hold`` and stops the input unit, and the row's line slot grows by the paused cycles. The hold
+register follows the queue count, so the core sees it one cycle after the push that reaches the
+threshold. Only the pixels already in the core's three stages behind the lookup queue, and one that
+enters in that cycle, still push operations, four at most. The queue therefore holds at most 30 of
+its 32 entries and no operation is lost, for any content. A row pauses the core for at most
+``N - 26`` cycles, and only when its merges cost their extra cycle faster than the queue drains.
 
 A hold of the input unit alone would not do this. Operations are pushed behind the lookup queue,
-so its entries would still arrive after issue stops, as many as follow steps had piled up. With
-the lookup queue near its hold and the slowest merges, a queue that holds issue at 12 would overflow.
+so its entries would still arrive after issue stops.
 
-The content that the schedule cannot hold to the line slot is named here and stays a listed miss.
+The closing scan reads in cycles that leave its bank free. A fetch read or a forced drain can take
+that bank in every cycle of a row (one-pixel runs through five or more labels of one pair,
+alternating between its banks), so the scan can be kept waiting for the whole row. It then reads
+after the row's last operation, while the labeler resolves the row, and the turnover waits for its
+last close to reach the label states. Its ``C`` closes also leave as descriptors, at most 0.8 a
+cycle with the records of the row, so the wait after the row lasts at most about ``1.25 C``
+cycles. A closing label is live and was not seen on the ended row, so no merge of the running row
+can take it, and ``C + N + 1`` is at most 512.
 
-* Rows of one-pixel runs that cycle through five or more labels of one bank. Every operation then
-  evicts, and its read meets the forced drain of the entry five runs before it, in the same bank.
-  Each pixel takes two cycles: 4,001 such operations take 8,003 cycles. A row of 3,840 such pixels
-  needs about 7,700 cycles. With three or four labels in the cycle S, V and W hold them all, and
-  labels that follow in increasing order, as on stripes one pixel wide, lose nothing.
-* Rows with long stretches of merges whose merged label is not held in S, V or W and lies in the
-  bank of the kept label's read or of a forced drain, up to three cycles a merging pixel.
+In the old scheme of one slot a label (bank ``label mod 4``), rows of one-pixel runs that cycle
+through five or more labels of one bank took two cycles a pixel, because every read met the forced
+drain of an entry of the same bank. With two slots a label the drain always has a free bank of its
+pair, and such rows take one cycle a pixel.
 
-Cycles of five to eleven labels are a miss of this design's choice of registers, not a bound of
-four single-port banks. Four registers can keep three labels of a five-label cycle and rotate the
-other two through the fourth: each five pixels then need four bank accesses (read ``d`` and write
-``e``, then read ``e`` and write ``d``), one cycle a pixel. S, V and W keep the most recent labels
-instead, and that recency rule misses on every pixel of such a cycle.
-
-Whatever the registers, a bound remains. Let ``R`` registers keep region entries (four here), and
-let a row of one-pixel runs cycle through ``L`` labels of one bank. In every ``L`` pixels at least
-``L - R`` of the labels are not held and miss. Each miss needs a read of the bank, and its entry
-must leave a register and be written back to the same bank, so the row needs at least
-``2(L - R)/L`` bank cycles a pixel. The line slot allows (5,144 - 29)/3,840 = 1.332 cycles a
-pixel, so no schedule can hold such a row once ``L`` is 12 or more at ``R`` = 4.
-
-Such rows can be built from an image. Regions of different bins cross at a diagonal 2x2 block
-(``.AB.`` over ``ABAB``), so a region can come back to a row many times between other regions, and
-a checkerboard of two bins already revisits its two labels on every row.
-
-The case ``bank_cycle`` takes 1,024 one-pixel runs through every label once, the labels of bank 0 in
-increasing order and then those of banks 1, 2 and 3. Each of its pixels takes one cycle more, and on
-the current RTL its longest line slot is 4,852 cycles, within 5,144.
-
-The case ``bank_lattice`` is the named miss itself. Five regions in five bins form a lattice of
-crossing diagonals, and its row 27 is 3,840 one-pixel runs that cycle through labels 0, 4, 8, 12
-and 16 of bank 0, each label five pixels after its last use. The line slot of row 27 is expected
-near 7,700 cycles, above 5,144, so the case stays a listed miss. Row 26 has the same five labels in
-one-pixel runs, but some labels come back after three runs, and rows 24 and 25 have runs of two
-pixels, which the schedule holds. The case also keeps the region queue at its pause for most of
-row 27.
-
-Measured on the design that held issue at 12 operations, the queue reached at most 1 operation on
-the street scene of the workload and on the directed merge and pool cases, 3 on the small case, and
-14 on the random field of eight bins of the exhaustion case, which held issue for 125 cycles in 8
-rows. A random field 3,840 pixels wide, one frame of eight bins and one of two, held issue for 51
-cycles in 12 rows. These cases have not yet been measured with the pause at 26.
+The case ``bank_lattice`` holds such rows: five regions in five bins form a lattice of crossing
+diagonals, and its row 47 is 3,840 one-pixel runs that cycle through labels 0, 4, 8, 12 and 16, all
+of pair 0, each label five pixels after its last use. The case ``bank_cycle`` takes 512 one-pixel
+runs through every label once, pair by pair. The testbench measures both line slots (see Cycle
+budget).
 
 Checks
 ~~~~~~
@@ -1139,20 +1115,22 @@ Checks
    * - ``r3_label_live``
      - a pixel that does not take a new label takes a live label, and a merge retires a live label
        (R12). It reports each pixel that breaks this
-   * - ``r12_value_current``
-     - no value is used by the decision while it names a label merged away on the current row
-   * - ``check_follows_stage``, ``check_patch_unmarked``
-     - the mark check sees the value of the stage it serves, and a value that the patch replaced is
-       never marked
-   * - ``r12_row_parity``
-     - the mark's row parity is the parity of the row whose pixels the core decides
+   * - ``close_untaken``
+     - no pixel allocates or merges a label in the cycle of its close
+   * - ``r12_value_own_alias``
+     - every above value that the decision takes is its own alias, so it names no label merged
+       away on the current row
+   * - ``alias_merged_only``
+     - a label's alias differs from the label exactly when the label was merged away on the row
+       being decided
+   * - ``alias_identity``
+     - every label is its own alias before each row's credit
    * - ``lookup_queue_room``
      - no column finds its lookup queue full
    * - ``row_end_drained``
      - the lookup queues and stages are empty when the row's last pixel is decided
-   * - ``lookup_port_free``, ``compress_port_free``
-     - the resolution's table read never meets a lookup or follow read, and the write that ends a
-       follow never meets a pixel's or the resolution's table write
+   * - ``lookup_port_free``
+     - the resolution's table read never meets a lookup read
    * - ``r4_stack_room``
      - no push finds the stack full
    * - ``r9_lookup_after_resolution``
@@ -1160,6 +1138,14 @@ Checks
        previous row's resolution has ended
    * - ``region_queue_room``
      - no region operation finds the queue full
+   * - ``bank_one_access``, ``bank_read_located`` (in ``dru_regions``)
+     - no bank takes two accesses in a cycle, and every read goes to the bank last written for its
+       label
+   * - ``fetch_bound`` (in ``dru_regions``)
+     - an operation without a merge leaves the fetch stage in the cycle that loads it, and a merge
+       at most one cycle later
+   * - ``labels_in_range`` (in ``dru_regions``)
+     - bit 9 of every label that reaches the region table is zero
    * - ``scan_not_new`` (in ``dru_regions``)
      - the closing scan never reads an entry whose ``y_min`` lies above the scanned row, and never
        closes a label whose create is still queued or in the region table's stages
@@ -1185,11 +1171,14 @@ Sizes
      - size
      - derivation
    * - merger table
-     - 1,024 x 16 bits
-     - one lane a label, four lanes to a word of the two 128x64 macros
+     - 512 x 16 bits
+     - one lane a label, two lanes used in each word of the two 128x64 macros
    * - merge stack
      - 1,536 x 21 bits
-     - three entries to a word of the two 256x64 macros, 1,023 needed and 513 spare
+     - three entries to a word of the two 256x64 macros, 511 needed
+   * - alias registers
+     - 512 x 9 bits
+     - one label a label, loaded with the label at each turnover
    * - label states
      - 2 x ``LIVE_REGIONS`` registers
      - free, live, waiting by parity
@@ -1202,15 +1191,19 @@ Sizes
    * - closing-scan copy of the free bits
      - ``LIVE_REGIONS`` registers
      - loaded when the scan starts, so the scan skips labels allocated on the row
-   * - region registers S, V, W
-     - 3 x 116 bits
-     - two labels of the current runs and one write-back
+   * - region registers S, V, W, D
+     - 4 x 116 bits
+     - two labels of the current runs, one write-back and the entry that the last forced drain
+       wrote
+   * - location bits
+     - ``LIVE_REGIONS`` registers
+     - the bank of the pair that holds each label's entry
    * - descriptor buffer
      - 2 x 116 bits
      - one read in flight and one waiting descriptor
    * - row-end stall
      - ``N + P_MED + 19`` cycles
-     - 1,052 at 1,023 merges, 248 within 1,300
+     - 540 at 511 merges, 760 within 1,300
 
 The lookup queues raise ``lab_hold`` at 3 entries so that they can never overflow. ``lab_hold`` is
 a register, and the input unit sees it a cycle later, so after either count shows 3 at most
@@ -1437,67 +1430,98 @@ Cycle budget
 
 A line slot is ``W`` pixel cycles followed by the stall between lines. The stall holds the two pad
 slots, the pipeline drain from the last pad slot to the labeler's decision, the resolution of at
-most 1,023 merges and the turnover, and is at most 1,300 cycles, even. At ``W = 3,840`` a row
-without follows and without pauses for the region table therefore takes at most 5,140 cycles.
+most 511 merges and the turnover, and is at most 1,300 cycles, even. At ``W = 3,840`` a row
+without pauses for the region table therefore takes at most 5,140 cycles.
 
 The budget holds for the frame as a whole. A frame of 2,160 lines takes ``H + 1`` = 2,161 line
 slots and must fit 2,160 x 5,144 = 11,111,040 cycles, of which 3,500 are set aside for the header,
 so its line slots may average (11,111,040 - 3,500) / 2,161 = 5,140 cycles.
 
-Each follow (see Following merged labels) pauses the labeler's core for three cycles a step and one
-for the table write that ends it, and issue stalls for every pause. A row with ``N`` merges and ``F``
-such pause cycles therefore takes ``W + F + N + P_MED + 19`` cycles from its first pixel slot to the
-next row's, plus any pause for the region table. At ``W`` = 3,840 that is at most the average of
-5,140 while ``F + N`` is at most 1,271. The reference model gives these counts:
+A row with ``N`` merges takes ``W + N + P_MED + 19`` cycles from its first pixel slot to the next
+row's, plus the cycles for which the region table pauses the core and any wait of the turnover for
+the closing scan (see Region-table schedule). No lookup pauses the core. With ``LIVE_REGIONS`` = 512
+a row makes at most 511 merges, the region table pauses the core for at most ``N - 26`` cycles, and
+a starved closing scan of ``C`` labels keeps the turnover waiting for at most ``1.25 C`` cycles less
+the ``N + 4`` cycles of the resolution. With ``C`` at most ``511 - N``, the sum is largest at
+``N`` = 511, where a row at ``W`` = 3,840 takes at most 3,840 + 511 + 29 + 485 = 4,865 cycles, 275
+within the average of 5,140. Below about 320 merges the scan's wait takes the place of the pauses,
+and the sum stays below 4,480 cycles.
+
+The testbench measures the line slots of the directed worst rows at ``W`` = 3,840 with ready sinks
+(``make check-line-budget``, which fails a case above 5,140 cycles, the frame's average):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - content
+     - line slot, cycles
+     - label-overflow pixels
+   * - ``bank_lattice``
+     - one-pixel runs cycling through five labels of one pair, and rows of about 260 merges
+     - 4,130
+     - 0
+   * - ``bank_cycle``
+     - one-pixel runs through all 512 labels, pair by pair
+     - 3,870
+     - 0
+   * - ``merge_stretch``
+     - 510 merges on neighboring pixels, the most the pool allows
+     - 4,382
+     - 0
+   * - ``follow_stretch``
+     - a stored label whose target is merged away early, under a whole row
+     - 3,874
+     - 0
+   * - ``follow_chain``
+     - 499 stored labels leading to one label, which a chain of 12 merges retires before they are
+       looked up (5,999 follow steps in release 1.0)
+     - 4,370
+     - 0
+   * - ``random_two``
+     - random field of two bins, 3,840 x 15
+     - 4,040
+     - 36,508
+   * - ``random_eight``
+     - random field of eight bins, 3,840 x 15
+     - 3,886
+     - 53,538
+
+With one region-table slot a label and follow steps, as in release 1.0, ``bank_lattice`` took
+7,640 cycles and ``follow_chain`` 24,330.
+
+The pool of 512 labels costs label-overflow pixels on content with many small regions. The
+reference model gives them on 20 frames of 3,840 x 32 each (``python3 model/probe_fields.py
+--overflow``):
 
 .. list-table::
    :header-rows: 1
 
    * - content
-     - rows
-     - merges a row, mean and most
-     - follow pause cycles a row (three a step, one a table write), mean and most
-     - deepest chain
-   * - street scene (``workload``), 3,840 wide
-     - 14
-     - 59.6, 77
-     - 15.1, 32
-     - 1
-   * - random field of two bins, 20 frames of 3,840 x 32, seeds 1000 to 1019
-     - 620
-     - 228.5, 369
-     - 80.5, 276
-     - 2
-   * - random field of eight bins, 20 frames of 3,840 x 32, seeds 2000 to 2019
-     - 620
-     - 10.9, 24
-     - 0.0, 4
-     - 1
-
-The random fields set the median bypass, and the field of eight bins empties the label pool on most
-of its pixels (86% overflow). No region of any of them differs from a flood fill. The random
-fields come from ``python3 model/probe_fields.py``, which runs in about three minutes.
-
-In a row where a long run of the row above carries a label ``s`` whose target is merged away early
-in the row, only the first column of the run follows. Its table write gives ``T[s]`` the kept
-label, and the rest of the run reads it directly. The case ``follow_stretch`` has such a run under a
-whole row of 3,840 pixels, with one follow step and one table write, so its line slot must be at
-most 5,140 cycles, as for any row without holds. The testbench measures 3,890.
-
-The follows of a row have no useful bound. A lookup's chain has at most as many steps as the row has
-merged labels so far, so one lookup pauses the core for at most 3 x 1,023 + 1 cycles, but content
-with many different stored labels, each reaching a long chain, can take a step at many columns of
-one row and pass the line slot. No such content is known from the workload or the random fields,
-and it stays part of the listed line-budget miss.
+     - valid pixels
+     - overflow at 512 labels
+     - overflow at 1,024 labels
+   * - street scene (``workload``), 2 frames
+     - 54,000
+     - 0
+     - 0
+   * - random field of two bins, seeds 1000 to 1019
+     - 2,457,600
+     - 1,308,541 (53.2%)
+     - 306,330 (12.5%)
+   * - random field of eight bins, seeds 2000 to 2019
+     - 2,457,600
+     - 2,291,667 (93.2%)
+     - 2,125,556 (86.5%)
 
 Merge records can come on every cycle, but four share a beat, so the records of a row need at
 most a quarter beat a pixel cycle and one beat more for the row's last, partial beat. ``clk_fab``
 drains 0.8 beats a pixel cycle, so with a ready sink the record queue holds at most one beat and
-never holds issue (see Output and descriptor crossing). A row makes at most 1,023 merges, which need 256 beats in the 3,840
-cycles of its pixels at ``W`` = 3,840. The descriptors of the closing scans share the stream. With
-at most ``LIVE_REGIONS`` = 1,024 descriptors a row, records and descriptors together need at most
-1,280 beats a line slot at ``W`` = 3,840, a third of what ``clk_fab`` drains. Only a sink slower
-than that holds issue through the record queue.
+never holds issue (see Output and descriptor crossing). A row makes at most 511 merges, which need
+128 beats in the 3,840 cycles of its pixels at ``W`` = 3,840. The descriptors of the closing scans
+share the stream. With at most ``LIVE_REGIONS`` = 512 descriptors a row, records and descriptors
+together need at most 640 beats a line slot, about a sixth of the 4,112 beats that ``clk_fab``
+drains in 5,140 cycles. Only a sink slower than that holds issue through the record queue.
 
 Errors
 ------
