@@ -280,7 +280,7 @@ check-reset: $(CELL_MODELS)
 		--macros $(MACRO_MODELS) --work $(CHECK_DIR)/reset --simulator "$(GATE_SIM_CMD)"
 
 # Line slot of the directed worst rows and the random fields on the RTL
-LINE_BUDGET_CASES := bank_lattice bank_cycle merge_stretch follow_stretch follow_chain random_two random_eight
+LINE_BUDGET_CASES := bank_lattice bank_cycle merge_stretch follow_stretch follow_chain follow_chain_long random_two random_eight
 check-line-budget:
 	$(PYTHON) flow/check_line_budget.py --design design.json --models $(MACRO_MODELS) $(KIT_SEQ_MODEL) \
 		--work $(CHECK_DIR)/line_budget --builder "$(RTL_BENCH_CMD)" $(LINE_BUDGET_CASES)

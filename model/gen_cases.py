@@ -853,6 +853,152 @@ def gap_patch_frame(case, frame, joins):
     case.checks.append(check)
 
 
+# A label merged away and allocated again while the region table holds its old entry
+
+STALE_ENTRY_FRAMES = [
+    ("the old entry of 1 in V",
+     ["b.b", "bbb", "bbb", "bbb.c", "bbb.c"], (2, 4, 4, 3, 4)),
+    ("the old entry of 1 in the write buffer",
+     ["b.b...b", "bbb...b", "bbb...b", "bbb.c.b", "bbb.c.b"], (2, 4, 4, 3, 4)),
+    ("the old entry of 1 written back, new 1 read from its bank",
+     ["b.b...b.b", "bbb...b.b", "bbb...b.b", "bbb.c.b.b", "bbb.c.b.b"], (2, 4, 4, 3, 4)),
+    ("new 1 a one-pixel region at the end of row 3, closed by the next scan",
+     ["b.b", "bbb", "bbb", "bbb.c", "bbb..", "bbb.."], (1, 4, 4, 3, 3)),
+    ("new 1 at the start of row 3, just after the turnover",
+     [".b.b", ".bbb", ".bbb", "cbbb", "cbbb", ".bbb"], (2, 0, 0, 3, 4)),
+]
+
+
+def stale_entry_frames(case, first_frame):
+    """Row 1 merges label 1 into 0, so the region table keeps the entry of 1 in a register
+    or writes it back, and a pixel of the other bin takes 1 again on row 3.
+
+    Label 1 waits after its merge on row 1 and returns at the turnover after row 2, where
+    it is the lowest free label. The frames move the old entry through V, the write buffer
+    and its bank by the labels that run between. The closing scan of row 3 reads the new 1
+    one row after its allocation, and a scan that took the old entry (y_max 0) would close
+    it early with the wrong count.
+    """
+    legend = {"b": HIGH, "c": LOW}
+    for offset, (note, rows, _) in enumerate(STALE_ENTRY_FRAMES):
+        width = 16
+        header = directed_header(first_frame + offset, width, len(rows), bin_width=2)
+        case.image_frame(header, art_image(width, len(rows), [(0, 0, rows)], legend), note)
+    first = len(case.notes) - len(STALE_ENTRY_FRAMES)
+
+    def check(result):
+        for index, (_, rows, expected) in enumerate(STALE_ENTRY_FRAMES):
+            found = result.frames[first + index]
+            column = rows[3].index("c")
+            records = list(found.labels["records"])
+            require(records == [(1, 0, 1)], "stale_entry frame %d: records %s" % (index, records))
+            require(label_at(found, 3, column) == 1, "stale_entry frame %d: row 3 takes %s"
+                    % (index, label_at(found, 3, column)))
+            closed = [(r, entry) for r, row in enumerate(found.labels["rows"]) if r >= 2
+                      for label, entry in row[3] if label == 1]
+            require(len(closed) == 1, "stale_entry frame %d: label 1 closes %d times"
+                    % (index, len(closed)))
+            row, entry = closed[0]
+            count, x_min, x_max, y_min, y_max = expected
+            require(entry[:5] == [count, x_min, x_max, y_min, y_max],
+                    "stale_entry frame %d: new region 1 is %s" % (index, entry[:5]))
+            require(row == min(y_max + 1, len(rows) - 1),
+                    "stale_entry frame %d: new region 1 closes after row %d" % (index, row))
+            _, differences = model.probe_frame(found)
+            require(not differences, "stale_entry frame %d differs from flood fill" % index)
+
+    case.checks.append(check)
+
+
+# A merge that must reach the above-right value while it waits for its pixel
+
+WAIT_PATCH_LINES = 8
+WAIT_PATCH_SHAPES = (
+    (7, ("b.bbb", "b.b.b", "bbbbb")),
+    (3, ("b.bbbb", "b.bb.b", "bbbbbb")),
+)
+WAIT_PATCH_TOPS = (3, 8, 13)
+
+
+def wait_patch_frame(case, frame, live_regions):
+    """Sets of three rows on which pixel c merges k into j through its above-right, and
+    pixel c+2 or c+3, whose above is empty, finds k again above-right, while the region
+    table pauses the labeler's core.
+
+    Row 0 gives every label to a column east of the groups, in three bins. The columns of
+    the labels of bank 0 end on row 0, and the others run to the last row, so that every new
+    label of the groups comes from bank 0 in increasing order. Each group has eight vertical
+    lines in three bins and the two shapes in two other bins. The top row of a set starts
+    j at c-1 and k at c+1, so j < k, and the middle row leaves a hole above the pixel that
+    finds k. On the bottom row the lines are one-pixel runs whose reads meet the forced
+    drains of bank 0, so the region queue fills and its pause stops the core for several
+    cycles at a time. A pause that starts after the pixel before the one that finds k
+    leaves the merge to the patch of the waiting above-right value, and a value left at k
+    would merge k into j a second time. The labels of a set return for the next set.
+    """
+    banks = 4
+    pool = live_regions // banks
+    group_labels = WAIT_PATCH_LINES + 2 * len(WAIT_PATCH_SHAPES)
+    group_width = WAIT_PATCH_LINES + sum(len(rows[0]) for _, rows in WAIT_PATCH_SHAPES)
+    groups = pool // group_labels
+    first_dummy = groups * group_width + 6
+    width = first_dummy + live_regions + 2
+    height = WAIT_PATCH_TOPS[-1] + 5
+    image = [[None] * width for _ in range(height)]
+    for label in range(live_regions):
+        last_row = 0 if label % banks == 0 else height - 1
+        for r in range(last_row + 1):
+            image[r][first_dummy + label] = BANK_VALUES[label % 3]
+    shapes = []
+    for group in range(groups):
+        column = group * group_width
+        for line in range(WAIT_PATCH_LINES):
+            for top in WAIT_PATCH_TOPS:
+                for r in range(top + 1, top + 3):
+                    image[r][column + line] = BANK_VALUES[line % 3]
+        column += WAIT_PATCH_LINES
+        for value, rows in WAIT_PATCH_SHAPES:
+            for top in WAIT_PATCH_TOPS:
+                for dr, text in enumerate(rows):
+                    for dx, symbol in enumerate(text):
+                        if symbol == "b":
+                            image[top + dr][column + dx] = value
+            shapes.append((column + 1, column + len(rows[0]) - 2))
+            column += len(rows[0])
+    header = directed_header(frame, width, height, bin_width=1)
+    case.image_frame(header, image, "%d merges of an above-right value two or three pixels "
+                     "ahead of a pixel with an empty above, on each of %d rows, behind "
+                     "one-pixel runs of bank 0" % (len(shapes), len(WAIT_PATCH_TOPS)))
+    index = len(case.notes) - 1
+
+    def check(result):
+        found = result.frames[index]
+        require(found.labels["overflow"] == 0, "wait_patch: %d pixels overflow"
+                % found.labels["overflow"])
+        for top in WAIT_PATCH_TOPS:
+            bottom = top + 2
+            expected = []
+            for merging, waiting in shapes:
+                kept = label_at(found, top, merging - 1)
+                merged = label_at(found, top, merging + 1)
+                require(kept % banks == 0 and merged % banks == 0 and kept < merged,
+                        "wait_patch: row %d holds %s and %s" % (top, kept, merged))
+                require(label_at(found, top + 1, waiting) is None
+                        and label_at(found, top + 1, waiting + 1) == merged,
+                        "wait_patch: row %d column %d holds %s" % (top + 1, waiting + 1,
+                        label_at(found, top + 1, waiting + 1)))
+                require(label_at(found, bottom, waiting) == kept,
+                        "wait_patch: row %d column %d takes %s"
+                        % (bottom, waiting, label_at(found, bottom, waiting)))
+                expected.append((merged, kept))
+            records = [(k, j) for k, j, r in found.labels["records"] if r == bottom]
+            require(records == expected, "wait_patch: row %d merges %s" % (bottom, records[:4]))
+        _, differences = model.probe_frame(found)
+        require(not differences, "wait_patch differs from flood fill")
+
+    case.checks.append(check)
+
+
 # The longest stretch of merges on neighboring pixels
 
 def merge_stretch_frame(case, frame, width, live_regions):
@@ -1281,6 +1427,13 @@ def follow_chain_case(live_regions):
     return case
 
 
+def follow_chain_long_case(live_regions):
+    case = Case("follow_chain_long")
+    chain = (live_regions - 2) // 2
+    follow_chain_frame(case, 0x1f01, 3840, live_regions, chain)
+    return case
+
+
 def random_two_case():
     case = Case("random_two", line_slot=True)
     random_field_frame(case, 0x1a01, 3840, RANDOM_ROWS, (LOW, HIGH), 2, 1000)
@@ -1297,6 +1450,18 @@ def gap_patch_case():
     case = Case("gap_patch")
     for offset in range(GAP_PATCH_FRAMES):
         gap_patch_frame(case, 0x1c01 + offset, 64)
+    return case
+
+
+def stale_entry_case():
+    case = Case("stale_entry")
+    stale_entry_frames(case, 0x1d01)
+    return case
+
+
+def wait_patch_case(live_regions):
+    case = Case("wait_patch")
+    wait_patch_frame(case, 0x1e01, live_regions)
     return case
 
 
@@ -1522,9 +1687,12 @@ def main():
         lambda: bank_lattice_case(args.live_regions),
         writeback_phase_case,
         lambda: follow_chain_case(args.live_regions),
+        lambda: follow_chain_long_case(args.live_regions),
         random_two_case,
         random_eight_case,
         gap_patch_case,
+        stale_entry_case,
+        lambda: wait_patch_case(args.live_regions),
     ]
     for build in builders:
         case = build()
