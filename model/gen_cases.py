@@ -912,87 +912,85 @@ def stale_entry_frames(case, first_frame):
 
 # A merge that must reach the above-right value while it waits for its pixel
 
-WAIT_PATCH_LINES = 8
-WAIT_PATCH_SHAPES = (
-    (7, ("b.bbb", "b.b.b", "bbbbb")),
-    (3, ("b.bbbb", "b.bb.b", "bbbbbb")),
-)
-WAIT_PATCH_TOPS = (3, 8, 13)
+WAIT_PATCH_GROUPS = 50
+WAIT_PATCH_WIDTH = 7
+WAIT_PATCH_KEPT = (1, 3)
+WAIT_PATCH_FILLS = (5, 7)
 
 
 def wait_patch_frame(case, frame, live_regions):
-    """Sets of three rows on which pixel c merges k into j through its above-right, and
-    pixel c+2 or c+3, whose above is empty, finds k again above-right, while the region
-    table pauses the labeler's core.
+    """Groups of seven columns on rows 1 to 3. On row 3 pixel c merges k into j with two
+    region-table reads, and pixel c+3, whose above is empty, finds k above-right. Every
+    column of row 3 is labeled, so the region queue falls one cycle behind a group and
+    reaches the pause after about 30 groups.
 
-    Row 0 gives every label to a column east of the groups, in three bins. The columns of
-    the labels of bank 0 end on row 0, and the others run to the last row, so that every new
-    label of the groups comes from bank 0 in increasing order. Each group has eight vertical
-    lines in three bins and the two shapes in two other bins. The top row of a set starts
-    j at c-1 and k at c+1, so j < k, and the middle row leaves a hole above the pixel that
-    finds k. On the bottom row the lines are one-pixel runs whose reads meet the forced
-    drains of bank 0, so the region queue fills and its pause stops the core for several
-    cycles at a time. A pause that starts after the pixel before the one that finds k
-    leaves the merge to the patch of the waiting above-right value, and a value left at k
-    would merge k into j a second time. The labels of a set return for the next set.
+    Row 1 allocates j, a filler, k and a filler in each group, so that j and k are of one
+    pair. Row 2 takes j at c-1 and k at c+1 and c+4, the second through a two-pixel run of
+    k on row 1. On row 3 the fillers take new labels in two alternating bins, so that each
+    merge finds neither label in the region table's registers and meets a forced drain of
+    W. The merging pixel and the pixel three to its right share a bin, and the groups
+    alternate between two such bins so that neighboring groups stay apart.
+
+    A queue lag of about 31 columns is three more than four groups, so the pauses start
+    while the lookup's last stage holds the above-right value of pixel c+3 and pixel c
+    decides in the pause. A value left at k gives pixel c+3 the retired label k.
     """
-    banks = 4
-    pool = live_regions // banks
-    group_labels = WAIT_PATCH_LINES + 2 * len(WAIT_PATCH_SHAPES)
-    group_width = WAIT_PATCH_LINES + sum(len(rows[0]) for _, rows in WAIT_PATCH_SHAPES)
-    groups = pool // group_labels
-    first_dummy = groups * group_width + 6
-    width = first_dummy + live_regions + 2
-    height = WAIT_PATCH_TOPS[-1] + 5
+    require(9 * WAIT_PATCH_GROUPS <= live_regions,
+            "wait_patch: %d groups need more than %d labels" % (WAIT_PATCH_GROUPS, live_regions))
+
+    width = WAIT_PATCH_GROUPS * WAIT_PATCH_WIDTH + 4
+    top = 1
+    bottom = top + 2
+    height = bottom + 3
+    low, high = WAIT_PATCH_FILLS
     image = [[None] * width for _ in range(height)]
-    for label in range(live_regions):
-        last_row = 0 if label % banks == 0 else height - 1
-        for r in range(last_row + 1):
-            image[r][first_dummy + label] = BANK_VALUES[label % 3]
-    shapes = []
-    for group in range(groups):
-        column = group * group_width
-        for line in range(WAIT_PATCH_LINES):
-            for top in WAIT_PATCH_TOPS:
-                for r in range(top + 1, top + 3):
-                    image[r][column + line] = BANK_VALUES[line % 3]
-        column += WAIT_PATCH_LINES
-        for value, rows in WAIT_PATCH_SHAPES:
-            for top in WAIT_PATCH_TOPS:
-                for dr, text in enumerate(rows):
-                    for dx, symbol in enumerate(text):
-                        if symbol == "b":
-                            image[top + dr][column + dx] = value
-            shapes.append((column + 1, column + len(rows[0]) - 2))
-            column += len(rows[0])
+    for group in range(WAIT_PATCH_GROUPS):
+        column = 1 + group * WAIT_PATCH_WIDTH
+        value = WAIT_PATCH_KEPT[group % 2]
+        pixels = (
+            (top, 0, value), (top, 1, low), (top, 3, value), (top, 4, value), (top, 6, low),
+            (top + 1, 0, value), (top + 1, 2, value), (top + 1, 5, value),
+            (bottom, 0, low), (bottom, 1, value), (bottom, 2, low), (bottom, 3, high),
+            (bottom, 4, value), (bottom, 5, low), (bottom, 6, high),
+        )
+        for r, offset, symbol in pixels:
+            image[r][column + offset] = symbol
     header = directed_header(frame, width, height, bin_width=1)
-    case.image_frame(header, image, "%d merges of an above-right value two or three pixels "
-                     "ahead of a pixel with an empty above, on each of %d rows, behind "
-                     "one-pixel runs of bank 0" % (len(shapes), len(WAIT_PATCH_TOPS)))
+    case.image_frame(header, image, "%d merges with two region-table reads on row %d, each "
+                     "three pixels ahead of a pixel with an empty above that finds the merged "
+                     "label above-right" % (WAIT_PATCH_GROUPS, bottom))
     index = len(case.notes) - 1
 
     def check(result):
         found = result.frames[index]
         require(found.labels["overflow"] == 0, "wait_patch: %d pixels overflow"
                 % found.labels["overflow"])
-        for top in WAIT_PATCH_TOPS:
-            bottom = top + 2
-            expected = []
-            for merging, waiting in shapes:
-                kept = label_at(found, top, merging - 1)
-                merged = label_at(found, top, merging + 1)
-                require(kept % banks == 0 and merged % banks == 0 and kept < merged,
-                        "wait_patch: row %d holds %s and %s" % (top, kept, merged))
-                require(label_at(found, top + 1, waiting) is None
-                        and label_at(found, top + 1, waiting + 1) == merged,
-                        "wait_patch: row %d column %d holds %s" % (top + 1, waiting + 1,
-                        label_at(found, top + 1, waiting + 1)))
-                require(label_at(found, bottom, waiting) == kept,
-                        "wait_patch: row %d column %d takes %s"
-                        % (bottom, waiting, label_at(found, bottom, waiting)))
-                expected.append((merged, kept))
-            records = [(k, j) for k, j, r in found.labels["records"] if r == bottom]
-            require(records == expected, "wait_patch: row %d merges %s" % (bottom, records[:4]))
+        labels = set()
+        expected = []
+        for group in range(WAIT_PATCH_GROUPS):
+            column = 1 + group * WAIT_PATCH_WIDTH
+            kept = label_at(found, top, column)
+            merged = label_at(found, top, column + 3)
+            require(kept < merged and kept % 2 == merged % 2
+                    and label_at(found, top, column + 4) == merged,
+                    "wait_patch: group %d holds %s and %s" % (group, kept, merged))
+            require(label_at(found, top + 1, column + 4) is None
+                    and label_at(found, top + 1, column + 5) == merged,
+                    "wait_patch: row %d column %d holds %s"
+                    % (top + 1, column + 5, label_at(found, top + 1, column + 5)))
+            require(label_at(found, bottom, column + 1) == kept
+                    and label_at(found, bottom, column + 4) == kept,
+                    "wait_patch: row %d column %d takes %s"
+                    % (bottom, column + 4, label_at(found, bottom, column + 4)))
+            for offset in range(WAIT_PATCH_WIDTH):
+                labels.add(label_at(found, bottom, column + offset))
+            expected.append((merged, kept))
+        require(None not in labels, "wait_patch: row %d has an unlabeled column" % bottom)
+        records = [(k, j) for k, j, r in found.labels["records"] if r == bottom]
+        require(records == expected, "wait_patch: row %d merges %s" % (bottom, records[:4]))
+        require(len(found.labels["records"]) == len(expected),
+                "wait_patch: %d merges outside row %d" % (len(found.labels["records"])
+                                                           - len(expected), bottom))
         _, differences = model.probe_frame(found)
         require(not differences, "wait_patch differs from flood fill")
 
