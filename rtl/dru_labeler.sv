@@ -177,7 +177,7 @@ module dru_labeler #(
   logic [9:0]  r_next;
 
   // Alias map: the label that this row's merges lead each label to
-  logic [LABEL_BITS-1:0] label_alias [LABELS];
+  logic [LABELS-1:0][LABEL_BITS-1:0] label_alias;
   logic [LABELS-1:0]     aliased;
 
   // Decision pipeline: D1 finds the connections, D2 decides
