@@ -1214,11 +1214,12 @@ the next pair is issued at ``d + 3`` or ``d + 4``, and its pixel reaches the que
 avoid that but needs 30 entries a queue, about 3,300 cells more. On the workload the idle cycles
 cost 21 cycles a line (4,952 cycles against 4,931 without the queues, testbench ``line_cycles``).
 
-Synthesis of the labeler alone at the slow corner gives 34,700 cells with 6,320 registers at
-``LIVE_REGIONS`` = 1,024, and about 26,600 cells at 512. The label states hold 2,048 of the
-registers and the region table 2,800, of which the queue holds 1,568. About 20 cells a label are the
-label states and the two scanners. The clock of 1,000 ps is met by the estimate of the layout, and
-the latest path is the region entry update.
+Synthesis of the whole block at the slow corner gives 72,698 cells with 19,148 registers at
+``LIVE_REGIONS`` = 512 (release 1.0 had 58,984 cells at 1,024, and its RTL gives 47,613 at 512).
+The alias registers with their compares and select added about 21,000 cells and 4,400 registers,
+less the follow logic that they replace, and the location bits and register D with their selects
+about 3,500 cells and 570 registers. The latest paths of the labeler in synthesis's estimate are
+the region entry update and the alias select, and the layout meets the clock of 1,000 ps.
 
 Output and descriptor crossing
 ------------------------------
@@ -1267,7 +1268,9 @@ streams. The core is sized from the synthesized netlist at 52% utilization of ce
 run S4 (``LIVE_REGIONS`` = 1,024) gave 7,561.7 um2 of cells and 14,592.2 um2 of macros, so the
 core is 168.53 x 252.99 um (42,636 um2). A margin of 6.48 um at the west and east edges and
 9.72 um at the north and south edges holds the supply ring and keeps the die at 1.5:1, so the die
-is 181.49 x 272.43 um (49,444 um2). The final runs F4 and F6 kept this outline. The pipeline runs as a U
+is 181.49 x 272.43 um (49,444 um2). The final runs F4 and F6 kept this outline, and the limits fix
+it. The netlist of release 1.1 holds 10,798.7 um2 of cells, so 52% would need a core of 48,830 um2
+and a die larger than the limit; its cells and macros fill 60.1% of the core at the floorplan. The pipeline runs as a U
 through the die: the inputs enter at the south half of the west edge, the datapath and line buffer
 lie south and east, the labeler and region table north, and the outputs leave at the north half
 of the west edge.
