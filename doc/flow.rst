@@ -95,10 +95,10 @@ the signal pins and left 552 router violations on the first full route (run R1).
    * - threshold voltage
      - synthesis maps to LVT and RVT only. SLVT is barred through placement and can be taken by
        timing repair from the clock-tree stage on
-     - the specification allows at most 32% SLVT cells. Run F14 used 2.1% of 67,905 cells
+     - the specification allows at most 32% SLVT cells. Run F16 used 2.1% of 81,642 cells
        (``make check-vt``)
 
-In run F14 the kit offered 606 cells, of which the set-up barred 192 in every stage and 184 in
+In run F16 the kit offered 606 cells, of which the set-up barred 192 in every stage and 184 in
 synthesis.
 
 Fitted layer RC
@@ -120,59 +120,60 @@ to 1.05. When a layer misses, it prints and writes a new fit.
      - fit of F4 (fF/um)
      - fit of F13 (fF/um)
      - median estimate / extracted, fit of F4 (F13)
-     - with the fit of F13 (F14)
+     - with the fit of F13 (F16)
    * - M2
      - 0.1845
      - 0.2047
      - 0.1950
      - 1.037
-     - 0.968
+     - 1.005
    * - M3
      - 0.1540
      - 0.1522
      - 0.1507
      - 1.026
-     - 0.998
+     - 1.005
    * - M4
      - 0.1894
      - 0.1863
      - 0.1809
      - 1.033
-     - 1.005
+     - 1.008
    * - M5
      - 0.1716
      - 0.1610
      - 0.1429
      - 1.089
-     - 1.000
+     - 1.013
    * - M6
      - 0.1761
      - 0.1472
      - 0.1508
      - 1.021
-     - 0.996
+     - 1.032
    * - M7
      - 0.1470
      - 0.1568
      - 0.1365
      - 1.096
-     - 1.004
+     - 1.030
 
 The first fit was made on run F4, where the kit's values put the estimate of M6 wires at 1.20 times
 their extracted capacitance, and it held on F5. After the RTL with the exact lookup and the grid of
 run D1, F13 read 1.089 on M5 and 1.096 on M7, 9 to 10% too much capacitance before extraction. The
-check's new fit from F13 went into the set-up, and F14 was built with it. On F14 the check compared
-10,159 signal nets, left out 739 clock nets and passed on all six layers, within 3.2% of 1.
+check's new fit from F13 went into the set-up, and F14 and F16 were built with it. On F16 the check
+compared 11,133 signal nets, left out 759 clock nets and passed on all six layers, within 3.2% of 1.
 
 Placement and the clock-tree stage have no layers to go by, so they give every signal wire one
 value. It is 20.4 ohm/um and 0.163 fF/um, read off the routed layout of F10 with each net weighted
 by the square of its length, and kept since. The kit's single value (32.3 ohm/um, 0.1733 fF/um) is
 a mean over all layers, and it put up to 100 ps too much on the long nets, which route on M5 to
-M7. Over the nets of F14 the kit's value reads 1.082 times the extracted capacitance.
+M7. Over the nets of F16 the kit's value reads 1.093 times the extracted capacitance, and the
+placement value 1.026 times.
 
 The second correlation target is the setup slack at global routing against extraction, within
-25 ps (``make check-gr``). F14 read 120.2 ps after the repair on the global routes and 124.8 ps
-extracted, 4.6 ps apart.
+25 ps (``make check-gr``). F16 read 92.5 ps after the repair on the global routes and 100.5 ps
+extracted, 8.0 ps apart.
 
 Stage margins
 -------------
@@ -182,9 +183,9 @@ Each stage keeps a setup margin that covers what the next stage loses. The margi
 holds each margin against the loss. A stage starts before its own repair and ends after it. The
 loss is how far the next stage starts below the end of this one, so a negative loss is a gain.
 
-The flow as it stands was run as F14, from commit d7e0b6d. The table gives its worst
-setup slack in ps at the slow corner. The placement stage has no setup repair, so its figure is
-one before repair.
+The flow as it stands was run as F16, from commit 78f2c9e, with six threads in every stage
+(``THREADS=6 ROUTE_THREADS=6``). The table gives its worst setup slack in ps at the slow corner.
+The placement stage has no setup repair, so its figure is one before repair.
 
 .. list-table::
    :header-rows: 1
@@ -196,42 +197,55 @@ one before repair.
      - loss to the next stage
    * - synthesis
      - 80
-     - -347.7
-     - -347.7
-     - -334.8
+     - -921.0
+     - -921.0
+     - -912.6
    * - placement
      - 90
-     - -12.9
-     - -12.9
-     - 13.3
+     - -8.4
+     - -8.4
+     - 42.6
    * - clock tree
      - 30, and 10 of hold
-     - -26.2
-     - 26.2
-     - -6.1
+     - -51.0
+     - 23.6
+     - -17.1
    * - global route
      - 25
-     - 32.3
-     - 120.2
-     - -4.6
+     - 40.7
+     - 92.5
+     - -8.0
    * - ECO, extracted
      - 5, and 2 of hold
-     - 124.8
-     - 124.8
+     - 100.5
+     - 100.5
      -
 
 The synthesis figure is the synthesis tool's own estimate with ideal clocks and fan-out wires,
-before any repair. The tool reports -427.7 ps with the 80 ps margin counted into the uncertainty,
-and the table takes the margin back out. Hold after extraction was +8.0 ps.
+before any repair. The tool reports -1,001.0 ps with the 80 ps margin counted into the
+uncertainty, and the table takes the margin back out. Hold after extraction was +9.3 ps.
+
+Synthesis of F16 gives 72,698 cells, 19,148 of them registers, and 25,390.9 um2 with the macros.
+Its worst paths with ideal clocks end in the bypass of the merger table
+(``u_labeler.g_table[0].u_table.g_bypass.pass_mask``), behind nets of more than 20 loads that are
+buffered only in layout. With the wires, clock tree and port buffers of a layout estimated,
+synthesis misses the 1,000 ps clock by 62 ps.
+
+Placement of F16 ended at -8.4 ps. Its worst path runs inside the output unit, from
+``u_output.pix_rd_ptr[4]`` to ``u_output.out_marks[0]``, and arrives at 963.1 ps. Placement has no
+setup repair, so the path waits for the repair of the clock-tree stage, which ended at +23.6 ps.
+The margins covered every loss (``make check-stages``, 4 of 4 stages).
 
 The placement margin is sized for the port paths, which can lose the most at the clock tree. In
 F13 the worst endpoint at the start of the clock-tree stage was ``u_output.pix_stored[6]``, which
 ``m_pix_tready`` reaches. In F14 it was ``u_subpixel.s2_product[22]``, inside the block, 13.3 ps
-below the end of placement. Behind the tree a port's budget counts from the late arrival at the
-reference register and is captured at an early arrival with no common-path credit. That costs
-10% of the mean latency (26 ps of the 261.2 ps that the tree of F14 had when it was built) and up
-to the 30 ps skew bound, and the port buffer that the tree stage adds takes more (about 33 ps in
-run F11, which was not measured again on F14).
+below the end of placement. In F16 it was ``u_output.out_marks[0]``, the register that drives
+``m_pix_tuser`` and the endpoint of the worst path of placement, 42.6 ps below the end of placement.
+Behind the tree a port's budget counts from the late arrival at the reference register and is
+captured at an early arrival with no common-path credit. That costs 10% of the mean latency (26 ps
+of the 260.2 ps that the tree of F16 had when it was built) and up to the 30 ps skew bound, and the
+port buffer that the tree stage adds takes more (about 33 ps in run F11, which was not measured
+again on F16).
 
 Run F10 is the last layout of the earlier flow, with 50 ps at placement, the kit's wire values
 before routing, ideal clocks without slew at placement and no ECO stage. Its table stays here for
@@ -285,7 +299,7 @@ repair is kept only if the router left no violation and no unrouted net, and no 
 the lower of its old value and the margin. Otherwise the routed layout goes on unchanged.
 ``eco/eco.rpt`` gives the decision and the slack before and after at both corners.
 
-F14 had nothing to repair, so its final layout is the routed one. Its report:
+F16 had nothing to repair, so its final layout is the routed one. Its report:
 
 .. list-table::
    :header-rows: 1
@@ -295,17 +309,17 @@ F14 had nothing to repair, so its final layout is the routed one. Its report:
      - hold WNS (ps)
      - slew, capacitance and fan-out violations
    * - slow
-     - 124.8
-     - 23.2
+     - 100.5
+     - 28.4
      - 0
    * - fast
-     - 329.1
-     - 8.0
+     - 301.5
+     - 9.3
      - 0
 
 The repair itself has only run in a trial on the routed layout of F10, with the margins raised to
 90 ps of setup and 12 ps of hold. It added 2,557 hold cells and one buffer and resized 26 cells,
-with no router violation, and the repair was kept. No such trial was made on F14.
+with no router violation, and the repair was kept. No such trial was made on F16.
 
 Taking the flow to another block
 --------------------------------

@@ -1,18 +1,20 @@
 Llanes-DRU integration notes
 ============================
 
-``dru`` is delivered as a flat hard block of 181.494 x 272.43 um on ASAP7. It holds about 68,000
-standard cells besides fill and tap cells (run F14) and 11 SRAM macros, takes its pixels on the
+``dru`` is delivered as a flat hard block of 181.494 x 272.43 um on ASAP7. It holds about 82,000
+standard cells besides fill and tap cells (run F16) and 11 SRAM macros, takes its pixels on the
 1.0 GHz clock ``clk_pix`` and sends its descriptors on the 800 MHz clock ``clk_fab``. The function
 and the port protocols are given in the specification and the interface description. This note
 gives what you need to place, connect, time and test the block in the SoC.
 
-Every figure below names the run that it comes from. Run F14 is the release layout, built from
-commit d7e0b6d: the RTL with the exact merger-table lookup that closes design review R12 and merge
-records packed four to a beat on ``m_desc_*``, the flow with its ECO stage, the power grid of run
-D1, and the layer capacitance refitted on run F13. The flow's own extraction gives it a setup slack
-of +124.8 ps and a hold slack of +8.0 ps, and the sign-off's timing gives +124.5 ps and +8.3 ps.
-The whole sign-off of F14 passed.
+Every figure below names the run that it comes from. Run F16 is the layout of release 1.1, built
+from the RTL and flow of commit 78f2c9e and signed off at commit 4dd25d2, which adds its views.
+Its RTL is that of release 1.0 (run F14, commit d7e0b6d) with a new labeler lookup and region
+table. The labeler holds 512 labels (``LIVE_REGIONS``), resolves every lookup through the row's
+merges in one step with an alias register for each label, and gives each label two slots in the
+region table. The flow, the power grid of run D1 and the layer capacitance refitted on run F13 are
+those of F14. The flow's own extraction gives F16 a setup slack of +100.5 ps and a hold slack of
++9.3 ps, and the sign-off's timing gives +101.6 ps and +9.3 ps. The whole sign-off of F16 passed.
 
 Views
 -----
@@ -66,7 +68,7 @@ of 168.534 x 252.99 um sits inside a margin of 6.48 um at the west and east edge
 north and south edges, which holds the supply ring.
 
 Every signal pin is a 24 x 84 nm shape at the die edge. The stream pins are on the west edge in the
-stereo engine's order, and the clocks, resets and test pins on the south edge (run F14, abstract,
+stereo engine's order, and the clocks, resets and test pins on the south edge (run F16, abstract,
 unchanged from F10).
 
 .. list-table::
@@ -106,12 +108,12 @@ Clocks
 
 Both clocks enter at the south edge and drive one balanced tree each. The tree of ``clk_pix`` also
 clocks the 14 clock pins of the 11 SRAM and register-file macros. On the final layout they lie
-between 4.2 ps before and 8.9 ps after the register mean at the slow corner, and between 3.3 ps
-before and 12.3 ps after it at the fast corner (run F14, extracted parasitics).
+between 9.8 ps before and 9.5 ps after the register mean at the slow corner, and between 2.9 ps
+before and 6.7 ps after it at the fast corner (run F16, extracted parasitics).
 
 The arrivals below are midway between the early and late arrival of every rising-edge register of
 the clock, with extracted parasitics and a ``BUFx2_ASAP7_75t_R`` driving the clock pin, as the
-interface description assumes (run F14, headers of the hand-off constraints and clock latency
+interface description assumes (run F16, headers of the hand-off constraints and clock latency
 report of the final stage).
 
 .. list-table::
@@ -124,32 +126,33 @@ report of the final stage).
      - earliest to latest (ps)
      - spread (ps)
    * - ``clk_pix``
-     - 15,631
+     - 18,994
      - slow
-     - 242.6
-     - 229.9 to 253.4
-     - 23.6
+     - 246.5
+     - 239.1 to 255.0
+     - 15.9
    * - ``clk_pix``
-     - 15,631
+     - 18,994
      - fast
-     - 150.3
-     - 141.1 to 160.0
-     - 18.9
+     - 152.9
+     - 143.4 to 159.3
+     - 15.8
    * - ``clk_fab``
      - 154
      - slow
-     - 138.2
-     - 137.0 to 139.8
-     - 2.8
+     - 139.1
+     - 137.9 to 140.3
+     - 2.4
    * - ``clk_fab``
      - 154
      - fast
      - 87.9
-     - 86.7 to 88.7
-     - 2.1
+     - 86.8 to 88.8
+     - 2.0
 
 The spread is taken before the arrivals are rounded, so it can differ from their difference by
-0.1 ps.
+0.1 ps. The registers behind the ports lie near the mean. At the slow corner the farthest of them
+is 6.6 ps from the mean of ``clk_pix`` and 1.2 ps from that of ``clk_fab`` (run F16, sign-off).
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -206,7 +209,7 @@ Timing model
 The timing models describe mode ``func``, with ``test_mode`` and ``scan_en`` low. They hold setup and
 hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of each
 clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout. Your
-clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F14,
+clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F16,
 ``dru.slow.lib`` and ``dru.fast.lib``).
 
 .. list-table::
@@ -218,29 +221,29 @@ clock driver and its slew come on top. The figures below are those of a sharp cl
      - latest input hold check after the edge (ps)
    * - ``clk_pix``
      - slow
-     - 197.4 to 236.8
-     - 152.5
+     - 212.4 to 244.7
+     - 160.6
    * - ``clk_pix``
      - fast
-     - 127.1 to 155.7
-     - 108.5
+     - 131.1 to 155.6
+     - 108.9
    * - ``clk_fab``
      - slow
-     - 116.4 to 125.6
-     - 61.4
+     - 116.4 to 125.0
+     - 59.1
    * - ``clk_fab``
      - fast
-     - 77.0 to 82.8
-     - 52.3
+     - 76.9 to 82.6
+     - 47.8
 
 The hold checks lie that long after the edge because the registers behind the inputs are clocked
 through the block's tree. Balance your tree to the clock-tree path of the models, or your short
 paths into the block will miss hold.
 
 The setup and hold checks carry the 5% derates of the block's constraints, but the clock-to-output
-arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 407.1 ps in the model. The
-layout timed with the flow's constraints, whose driver on the clock pin adds 15.9 ps, gives
-434.1 ps without the derates and 455.8 ps with them (run F14). Derate the block's output arcs as
+arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 450.9 ps in the model. The
+layout timed with the flow's constraints, whose driver on the clock pin adds 11.7 ps, gives
+471.3 ps without the derates and 494.9 ps with them (run F16). Derate the block's output arcs as
 you derate your own cells.
 
 ``scan_en``, ``test_mode``, ``m_pix_tdata[31:26]`` and ``s_right_tdata[15:10]`` have no arc, and
@@ -259,9 +262,9 @@ the late arrival for ``-max`` and the early one for ``-min``, added at inputs an
 outputs, as the timer applies a reference pin. The header of each file names the register and its
 arrivals. Clocks, case analysis, drivers, loads, derates and exceptions are copied unchanged.
 
-Use the file of the corner that you time. Timed in OpenROAD on the final layout of run F14 with the
+Use the file of the corner that you time. Timed in OpenROAD on the final layout of run F16 with the
 parasitics of its views, the hand-off constraints gave the same slack as the flow's constraints,
-port by port, within 2.3 ps:
+port by port, within 0.9 ps:
 
 .. list-table::
    :header-rows: 1
@@ -271,32 +274,32 @@ port by port, within 2.3 ps:
      - worst hold slack, flow's and hand-off constraints (ps)
      - largest difference at a port (ps)
    * - ``func``, slow
-     - 125.24, 125.24
-     - 23.23, 23.23
-     - 1.03
+     - 102.03, 101.37
+     - 28.37, 28.37
+     - 0.66
    * - ``func``, fast
-     - 327.74, 328.36
-     - 8.02, 8.02
-     - 0.67
+     - 303.16, 303.33
+     - 9.34, 9.34
+     - 0.19
    * - ``shift``, slow
-     - 806.55, 806.55
-     - 23.23, 23.23
-     - 2.27
+     - 812.54, 812.54
+     - 28.37, 28.37
+     - 0.82
    * - ``shift``, fast
-     - 907.10, 907.10
-     - 9.87, 9.87
-     - 0.73
+     - 910.34, 910.34
+     - 11.10, 11.10
+     - 0.87
 
 The differences come from the choice of the reference register alone. Several registers lie within
 a fraction of a picosecond of the mean arrival, and OpenROAD's run of that procedure picks another
-of them than the one named in the file. The worst setup slack at the fast corner in mode ``func``
-is on a port path, so it moves by 0.62 ps. Paths
-that do not reach a port have the same slack under both files.
+of them than the one named in the file. In mode ``func`` the worst setup slack is on a port path at
+both corners, so it moves by 0.66 ps at the slow corner and by 0.17 ps at the fast one. Paths that
+do not reach a port have the same slack under both files.
 
 The flow's own timer applies the reference register differently at the outputs. It takes the
 register's early arrival with common-path credit, which leaves the outputs less setup and hold
-slack than the hand-off files give, up to 29.7 ps on ``clk_pix`` and 6.1 ps on ``clk_fab`` at the
-slow corner and up to 15.4 ps and 3.9 ps at the fast corner (run F14). The layout was therefore
+slack than the hand-off files give, up to 27.8 ps on ``clk_pix`` and 6.8 ps on ``clk_fab`` at the
+slow corner and up to 16.0 ps and 3.9 ps at the fast corner (run F16). The layout was therefore
 closed against output budgets that are tighter than those in the files. At the inputs the two
 agree exactly.
 
@@ -344,7 +347,7 @@ Scan
 
 The block has 16 scan chains of the kit's scan flops, stitched after placement by location. Each
 flop's scan input takes the previous flop's inverted output, so a chain with an odd number of flops
-delivers its pattern inverted (run F14, chain list of the clock-tree stage).
+delivers its pattern inverted (run F16, chain list of the clock-tree stage).
 
 .. list-table::
    :header-rows: 1
@@ -353,14 +356,14 @@ delivers its pattern inverted (run F14, chain list of the clock-tree stage).
      - clock
      - flops each
      - ports
-   * - 0 to 6, 8 to 14
+   * - 0 to 2, 4 to 10, 12 to 14
      - ``clk_pix``
-     - 1,042
+     - 1,266
      - ``scan_in[N]``, ``scan_out[N]``
-   * - 7
+   * - 3 and 11
      - ``clk_pix``
-     - 1,041
-     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,267
+     - ``scan_in[N]``, ``scan_out[N]``
    * - 15
      - ``clk_fab``
      - 152
@@ -372,18 +375,18 @@ shift constraints give the tester 4,000 ps, 40% of the shift period, on each sid
 gate transparent, and it must be set before the clocks start and held for the whole test. The four
 reset synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
 
-Shifting through all 16 chains of the final netlist of run F14 passed, with each chain shifting
-exactly its length (own check ``check-scan`` on F14). Chain 7 is the only one with an odd length,
-so it is the one that inverts.
+Shifting through all 16 chains of the final netlist of run F16 passed, with each chain shifting
+exactly its length (own check ``check-scan`` on F16). Chains 3 and 11 are the only ones with an odd
+length, so they are the ones that invert.
 
 Power
 -----
 
-On the testbench workload the block draws 78.99 mW at the typical corner (run F14, sign-off). The
-RTL synthesizes to 58,973 cells and 15,785 registers.
+On the testbench workload the block draws 85.46 mW at the typical corner (run F16, sign-off). The
+sign-off's own synthesis of the RTL gives 72,687 cells and 19,148 registers.
 
 The supply pins are 16 M9 shapes of each net, 1.6 um wide and running north to south over the core
-(run F14, abstract):
+(run F16, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +406,7 @@ around them.
 
 With ideal supplies at those pins, the static drop is 1.63% on ``VDD`` and 1.58% on ``VSS``, both
 at the 64x64 right-window register file (``u_lrcheck.u_window.g_64x64.u_macro``), against the
-specification's limit of 3% for each rail (run F14, sign-off). The drops of the SoC grid and of
+specification's limit of 3% for each rail (run F16, sign-off). The drops of the SoC grid and of
 the block add up. The block's 3% is its share of your drop budget, so your grid from the bumps to
 the block's pins may drop your budget less 3%. If you take the measured figure instead, your grid
 may drop your budget less 1.63%.
@@ -419,20 +422,48 @@ These figures rest on estimates:
 * The power and the drop take the macros' power from the specification's limits (3 mW for each
   2048x39 macro, 2 mW for each 256-word macro, 1 mW for each register file).
 * The sign-off's deck runs on 107 of the die's 532 windows, and it does not judge the markers in
-  the rule families that stock ASAP7 blocks break too. On F14 it passed on three draws of windows,
-  with 43,390 such markers in 17 rules in the sign-off's own draw and 44,813 and 44,883 markers in
-  15 rules in two further draws. The other 425 windows of each draw were not checked.
+  the rule families that stock ASAP7 blocks break too. On F16 it passed on the sign-off's own draw
+  with no other marker and 44,667 such markers in 15 rules. The other 425 windows were not checked,
+  and no further draw was made on F16.
 
-These items are open in the views of F14:
+The line budget, which was open in release 1.0, now holds on every content. With two slots a label
+in the region table, rows of one-pixel runs through the labels of one bank pair take one cycle a
+pixel, and with the alias registers no lookup pauses the core. The directed worst rows give these
+line slots at ``W`` = 3,840 on the RTL of release 1.1 (``make check-line-budget``), each within the
+5,140 cycles that a frame allows a line slot on average:
 
-* The line budget. Rows of one-pixel runs that cycle through five or more labels of one
-  region-table bank take up to two cycles a pixel. The directed case of such rows gives a line
-  slot of 7,640 cycles against the 5,140 that a frame allows on average (run F14, RTL of commit
-  d7e0b6d). Content with many stored labels that reach long chains of merged-away labels has no
-  bound either. In both cases the input stalls, and no pixel is lost.
-* Three mutants of the sign-off's draw survive the testbench (run F14, 28 of 30 caught in the whole
-  design and 19 of 20 in the control logic). The one in the closing scan's emit cannot be shown by
-  any input after reset (testbench description, Mutants that no input can show). The two others
-  are in the lookup logic of ``rtl/dru_labeler.sv`` (``r_compress`` inverted in the patch valid,
-  and bit 7 of ``window_left_value`` inverted in its compare with the merged label) and have no
-  test that catches them.
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - line slot (cycles)
+   * - ``bank_lattice``
+     - 4,130
+   * - ``bank_cycle``
+     - 3,870
+   * - ``merge_stretch``
+     - 4,382
+   * - ``follow_stretch``
+     - 3,874
+   * - ``follow_chain``
+     - 4,370
+   * - ``follow_chain_long``
+     - 4,128
+   * - ``random_two``
+     - 4,040
+   * - ``random_eight``
+     - 3,886
+
+These items are open in the views of F16:
+
+* The starting utilization. The 72,698 cells of synthesis fill 60.1% of the frozen core at the
+  start of placement, against a target of 52% within one point, and 64.7% after placement (run
+  F16, ``make check-util``). The specification's limits fix the die, so the core cannot grow. The
+  layout routed with no router violation at this utilization.
+* The mutants. Four mutants of the sign-off's draw survive the testbench (run F16, 28 of 30 caught
+  in the whole design and 18 of 20 in the control logic). The two in the control logic, in the
+  count of held contexts of the output unit and in the closing scan's emit, cannot be shown by any
+  input after reset (testbench description, Mutants that no input can show). The two others are in
+  the labeler and have no test that catches them. One holds the compare of ``label_alias[l]`` with
+  the merged label at 0 in the alias update of ``rtl/dru_labeler.sv``. The other holds
+  ``patch_above_left`` at 0 in the above-left compare of ``rtl/dru_label_decide.sv``.
