@@ -276,6 +276,38 @@ follows the table.
      - 0 (deck: 43,390 stock markers)
      - 25,644
      - `015-release`_
+   * - S5
+     - 78f2c9e
+     - synthesis at ``LIVE_REGIONS`` 512 with alias registers and two region-table slots a label,
+       72,698 cells
+     -
+     -
+     -
+     -
+     -
+     - 25,391
+     - `016-line-budget`_
+   * - F15
+     - c69da92
+     - final, GDS, own checks; trial sign-off: ``rtl`` failed (its read of the RTL was killed),
+       stopped for F16
+     - +99.4 (extracted)
+     - 0
+     - +9.6
+     - 10 tracks on 10 edges after repair, all with free tracks
+     - 0
+     - 28,017
+     - `016-line-budget`_
+   * - F16
+     - 78f2c9e (signed off at 4dd25d2), release 1.1
+     - final, GDS, whole sign-off: SIGNOFF PASS
+     - +100.5 (extracted); +101.6 (sign-off)
+     - 0
+     - +9.3 (both)
+     - 13 tracks on 13 edges after repair, all with free tracks
+     - 0 (deck: 44,667 stock markers)
+     - 28,013
+     - `016-line-budget`_
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -292,3 +324,4 @@ follows the table.
 .. _013-drc-markers: 013-drc-markers.rst
 .. _014-exact-lookup: 014-exact-lookup.rst
 .. _015-release: 015-release.rst
+.. _016-line-budget: 016-line-budget.rst
