@@ -793,6 +793,177 @@ def follow_chain_frame(case, frame, width, live_regions, chain):
     case.checks.append(check)
 
 
+# Every label merged away and looked up through its alias
+
+ALIAS_SWEEP_PERIOD = 11
+ALIAS_SWEEP_WIDTH = 3840
+ALIAS_SWEEP_FEWEST = 64
+
+
+def alias_sweep_plan(live_regions):
+    """Dummy and unit counts of the frames, so that their merged labels cover 1 to
+    live_regions - 1."""
+    plan = []
+    dummies = 0
+    while True:
+        units = min((live_regions - 1 - dummies) // 2,
+                    (ALIAS_SWEEP_WIDTH - dummies - 4) // ALIAS_SWEEP_PERIOD)
+        if units < ALIAS_SWEEP_FEWEST:
+            break
+        plan.append((dummies, units, False))
+        dummies += units
+
+    # the top labels have too few labels above them for a stored label each
+    while dummies < live_regions - 1:
+        units = min(live_regions - 1 - dummies,
+                    (ALIAS_SWEEP_WIDTH - dummies - 4) // ALIAS_SWEEP_PERIOD)
+        plan.append((dummies, units, True))
+        dummies += units
+    return plan
+
+
+def alias_sweep_image(dummies, units, direct):
+    first = dummies + 3
+    width = first + ALIAS_SWEEP_PERIOD * units
+    width += width % 2
+    image = [[None] * width for _ in range(3)]
+
+    # one-pixel regions in alternating bins take the low labels
+    for x in range(dummies):
+        image[0][x] = LOW if x % 2 == 0 else HIGH
+
+    # the kept label j, then the merged label k of each unit
+    image[0][first - 2] = HIGH
+    image[1][first - 2] = HIGH
+    for index in range(units):
+        u = first + ALIAS_SWEEP_PERIOD * index
+        for x in range(u + 1 if direct else u + 10, u + 11):
+            image[0][x] = HIGH
+        for x in range(u + 1, u + 11):
+            image[1][x] = HIGH
+
+        # join k to j at u, then probe the run above with single pixels
+        for x in range(u - 1, u + 1):
+            image[2][x] = HIGH
+        for x in range(u + 2, u + 9, 2):
+            image[2][x] = HIGH
+    return image
+
+
+def alias_lookups(found):
+    """Replays row 2 from the stored labels of row 1 and gives its merges with their
+    columns, and for each merged label the columns after its merge whose stored label
+    leads to it."""
+    above, above_labeled = found.labels["rows"][1][:2]
+    labels, labeled = found.labels["rows"][2][:2]
+    width = len(labels)
+
+    # resolve the merges of row 1, as the table stands when row 2 starts
+    kept_by = {k: j for k, j, r in found.labels["records"] if r == 1}
+    table = {}
+    for x in range(width):
+        if above_labeled[x]:
+            value = above[x]
+            while value in kept_by:
+                value = kept_by[value]
+            table[above[x]] = value
+
+    # decide row 2 again with every merge applied to every alias at once
+    alias = {}
+    merges = []
+    lookups = {}
+    merged_at = {}
+    for x in range(width):
+        if not labeled[x]:
+            continue
+        candidates = []
+        if x > 0 and labeled[x - 1]:
+            candidates.append(labels[x - 1])
+        for column in (x - 1, x, x + 1):
+            if 0 <= column < width and above_labeled[column]:
+                stored = above[column]
+                read = table[stored]
+                candidates.append(alias.get(read, read))
+                if read in merged_at and stored != read:
+                    lookups.setdefault(read, []).append((column - merged_at[read], stored))
+                elif stored in merged_at:
+                    lookups.setdefault(stored, []).append((column - merged_at[stored], stored))
+        distinct = sorted(set(candidates))
+        require(distinct and distinct[0] == labels[x],
+                "alias_sweep: row 2 column %d takes %d, replay %s" % (x, labels[x], distinct))
+        if len(distinct) > 1:
+            k, j = distinct[-1], distinct[0]
+            merges.append((k, j))
+            merged_at[k] = x
+            table[k] = j
+            for label in alias:
+                if alias[label] == k:
+                    alias[label] = j
+            alias[k] = j
+    return merges, lookups
+
+
+def alias_sweep_frames(case, first_frame, live_regions):
+    """Frames of three rows in which every label from 1 on is merged away on row 2 and
+    then looked up through a stored label of row 1 that leads to it.
+
+    A frame starts with one-pixel regions in alternating bins, which take the labels below
+    the kept label j. Each unit of 11 columns puts its label k on row 0 and a run on row 1
+    that takes a new label s, merged into k at its right end, so the stored s points at k
+    when row 2 starts. Row 2 merges k into j at column m, under the gap left of the run, and
+    then puts single pixels under the run at m + 2 to m + 8, whose only neighbors are the
+    stored s. They read T[s] = k and must take the alias of k.
+
+    A merge keeps the smaller label, so s is above k, and a frame covers at most half of
+    the labels above its j. Once a frame would cover fewer than ALIAS_SWEEP_FEWEST labels,
+    the rest are covered by units whose k runs along rows 0 and 1, so that the probes look
+    up the stored k itself. Only the probe whose table read comes just ahead of the merge's
+    table write then takes the alias of k. Label 0 is never merged away.
+    """
+    frames = []
+    for offset, (dummies, units, direct) in enumerate(alias_sweep_plan(live_regions)):
+        image = alias_sweep_image(dummies, units, direct)
+        header = directed_header(first_frame + offset, len(image[0]), 3, bin_width=2)
+        merged = "%d" % (dummies + 1) if units == 1 else "%d to %d" % (dummies + 1,
+                                                                       dummies + units)
+        how = "the stored label itself" if direct else "a stored label merged into it on row 1"
+        case.image_frame(header, image, "%d one-pixel regions, then row 2 merges %s into %d "
+                         "and looks each up through %s" % (dummies, merged, dummies, how))
+        frames.append((len(case.notes) - 1, dummies, units, direct))
+
+    def check(result):
+        covered = set()
+        for index, dummies, units, direct in frames:
+            found = result.frames[index]
+            require(found.labels["overflow"] == 0, "alias_sweep frame %d: %d pixels overflow"
+                    % (index, found.labels["overflow"]))
+            merges, lookups = alias_lookups(found)
+            records = [(k, j) for k, j, r in found.labels["records"] if r == 2]
+            require(records == merges, "alias_sweep frame %d: row 2 merges %s, replay %s"
+                    % (index, records[:4], merges[:4]))
+            expected = [(dummies + 1 + unit, dummies) for unit in range(units)]
+            require(merges == expected, "alias_sweep frame %d: row 2 merges %s"
+                    % (index, merges[:4]))
+            for k, _ in merges:
+                through = lookups.get(k, [])
+                if direct:
+                    hit = any(stored == k and 2 <= distance <= 8
+                              for distance, stored in through)
+                else:
+                    hit = any(stored != k and distance >= 8 for distance, stored in through)
+                if hit:
+                    covered.add(k)
+            _, differences = model.probe_frame(found)
+            require(not differences, "alias_sweep frame %d differs from flood fill" % index)
+        missing = sorted(set(range(1, live_regions)) - covered)
+        require(not missing, "alias_sweep: labels %s are not looked up after their merge"
+                % missing[:8])
+        print("  alias_sweep: labels 1 to %d merged away and looked up through" % max(covered),
+              flush=True)
+
+    case.checks.append(check)
+
+
 # Random fields at full width
 
 RANDOM_ROWS = 15
@@ -1432,6 +1603,12 @@ def follow_chain_long_case(live_regions):
     return case
 
 
+def alias_sweep_case(live_regions):
+    case = Case("alias_sweep")
+    alias_sweep_frames(case, 0x2001, live_regions)
+    return case
+
+
 def random_two_case():
     case = Case("random_two", line_slot=True)
     random_field_frame(case, 0x1a01, 3840, RANDOM_ROWS, (LOW, HIGH), 2, 1000)
@@ -1691,6 +1868,7 @@ def main():
         gap_patch_case,
         stale_entry_case,
         lambda: wait_patch_case(args.live_regions),
+        lambda: alias_sweep_case(args.live_regions),
     ]
     for build in builders:
         case = build()
