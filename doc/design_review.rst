@@ -85,8 +85,8 @@ finding. Where a finding is not yet covered, the column says so.
        in the specification for its worst row.
      - ``directed_merges`` and ``directed_pool``: most merges, most closings and one-pixel runs,
        each line slot asserted. ``bank_cycle``: 1,024 one-pixel runs through the labels of each
-       bank in turn, line slot asserted. The content that the region table cannot hold to the
-       budget is named in the specification and stays a listed miss (``bank_lattice``, R26).
+       bank in turn, line slot asserted. Since release 1.1 every content holds the budget
+       (``make check-line-budget``: eight directed and random cases, 4,382 cycles at most).
    * - R8
      - With an odd drain, the line slot was 5,142 cycles and a worst frame 822 cycles over.
      - minor
@@ -128,8 +128,10 @@ finding. Where a finding is not yet covered, the column says so.
        label against the model. The one-level lookup fails it at row 2, column 3. Probe
        (``model/probe_fields.py``): no region differs from a flood fill on 20 frames each of
        two and eight bins at 3,840 x 32, and a row of two bins takes 20.1 follow steps on
-       average and 69 at most, with the table write of R25. Assertions ``r3_label_live`` and
-       ``r12_value_current``.
+       average and 69 at most, with the table write of R25. Release 1.1 replaces the follow steps
+       by an alias register for each label, exact at any depth in one pipeline stage
+       (``follow_chain``, ``follow_chain_long``, ``alias_sweep``). Assertions ``r3_label_live``
+       and ``r12_value_own_alias``.
    * - R13
      - The median needs column ``x+1`` to filter column ``x``, so the last column of a row
        had no slot, or the datapath latency depended on stalls.
@@ -288,11 +290,12 @@ finding. Where a finding is not yet covered, the column says so.
        the fourth at one cycle a pixel, and regions of different bins cross at a diagonal 2x2
        block, so such rows can be drawn.
      - minor
-     - The specification gives the bound ``2(L - R)/L`` cycles a pixel, which the line slot
-       cannot hold from ``L`` = 12 at ``R`` = 4, and names cycles of 5 to 11 labels as a miss of
-       the recency rule of S, V and W.
-     - ``bank_lattice``: a 3,840-pixel row that cycles through labels 0, 4, 8, 12 and 16, line
-       slot near 7,700 cycles (listed miss).
+     - Release 1.0 gave the bound ``2(L - R)/L`` cycles a pixel for one slot a label and named
+       cycles of 5 to 11 labels as a miss. Release 1.1 gives every label a slot in both banks of
+       a pair, so the write-back always finds a free bank and an operation without a merge takes
+       one cycle for any labels; the bound no longer binds.
+     - ``bank_lattice``: a 3,840-pixel row that cycles through labels 0, 4, 8, 12 and 16 of one
+       pair, line slot 4,130 cycles (7,640 in release 1.0).
    * - R27
      - A reused label's merge record can reach the consumer before the old allocation's
        descriptor. ``L`` closes at the scan of row ``y-1`` while ``m_desc_tready`` is low, row
