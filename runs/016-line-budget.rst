@@ -264,3 +264,32 @@ sign-off, which notes that more than 40 s slows its netlist and mutant runs.
 Not run on F16: further draws of the deck (107 of 532 windows were checked), and the sign-off's
 mutant draw with ``alias_sweep`` in the bench; the clean-clone run below repeats the whole sign-off
 with it.
+
+make signoff from a clean clone
+-------------------------------
+
+``make signoff THREADS=6 ROUTE_THREADS=6 SIGNOFF_THREADS=8`` ran in a clean clone of the release
+commit, 1e5dfb9, with an empty build folder, and exited 0 after 65.3 minutes (the sign-off command
+55.7 of them). It rebuilt every stage from the set-up to the GDS and the views, and the layout came
+out the same as F16: the views rebuilt equal to those in views/, and every figure of the record
+matched.
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 3327 s
+     all pass 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+     control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+           note: survivor 31 (all): rtl/dru_label_decide.sv:71: u_labeler.u_decide.patch_above_left stuck at 0 ...
+           note: survivor 92 (control): rtl/dru_output.sv:246: 'context_count != 2'd2' stuck at 1 ...
+           note: survivor 105 (control): rtl/dru_bitscan.sv:146: 'phase == RUN' stuck at 1 ...
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   ci: total 59:11
+   9 passed, 0 failed, 1 listed in signoff/pending
+
+``alias_sweep`` in the bench catches survivor 20 of F16's draw, which is the same draw. ``lock`` had
+nothing to compare in the clone, which has no locked limits beside it; in the working checkout it
+passed in F16's sign-off. The own checks passed as on F16, and ``check-util`` failed as listed.
+CI (``bash .ci/run`` with an empty HOME in a fresh clone of 1e5dfb9) passed 7 steps with
+``check-util`` listed, in 23:08.
