@@ -423,8 +423,9 @@ These figures rest on estimates:
   2048x39 macro, 2 mW for each 256-word macro, 1 mW for each register file).
 * The sign-off's deck runs on 107 of the die's 532 windows, and it does not judge the markers in
   the rule families that stock ASAP7 blocks break too. On F16 it passed on the sign-off's own draw
-  with no other marker and 44,667 such markers in 15 rules. The other 425 windows were not checked,
-  and no further draw was made on F16.
+  with no other marker and 44,667 such markers in 15 rules. Two further draws (``--seed 2`` and
+  ``--seed 3``) passed the same way. How far the three draws overlap was not worked out, so they
+  cover at most 321 of the 532 windows, and the rest of the die was not checked.
 
 The line budget, which was open in release 1.0, now holds on every content. With two slots a label
 in the region table, rows of one-pixel runs through the labels of one bank pair take one cycle a

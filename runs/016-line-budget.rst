@@ -261,9 +261,37 @@ Cases added
 fields, so that the sign-off's runs stay near 40 seconds. They took 43 s together in F16's
 sign-off, which notes that more than 40 s slows its netlist and mutant runs.
 
-Not run on F16: further draws of the deck (107 of 532 windows were checked), and the sign-off's
-mutant draw with ``alias_sweep`` in the bench; the clean-clone run below repeats the whole sign-off
-with it.
+The sign-off of F16 ran without ``alias_sweep`` in the bench; the clean-clone run below repeats the
+whole sign-off with it.
+
+Further draws of the deck
+-------------------------
+
+F16's drc was run twice more with the command's own option for another draw, each with
+``signoff run signoff/dru.toml --only drc --seed N -j 4`` from the working checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - result
+     - markers in rule families that stock blocks break (not judged)
+   * - default (whole sign-off)
+     - 107 of 532
+     - drc 3 of 3, no marker beyond a stock block's
+     - 44,667 in 15 rules
+   * - ``--seed 2``
+     - 107 of 532
+     - drc 3 of 3, no marker beyond a stock block's
+     - 44,007 in 13 rules
+   * - ``--seed 3``
+     - 107 of 532
+     - drc 3 of 3, no marker beyond a stock block's
+     - 45,252 in 13 rules
+
+How far the three draws overlap was not worked out, so together they cover at most 321 of the 532
+windows, and the rest of the die has not been checked by the deck.
 
 make signoff from a clean clone
 -------------------------------
