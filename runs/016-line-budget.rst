@@ -72,6 +72,23 @@ retires before they are looked up: 997 lookups of merged labels, 5,999 follow st
 Every row of the new RTL stays within 5,140 cycles; the largest, ``merge_stretch``, is the row-end
 stall of 510 merges.
 
+Trial layouts T2 and T3
+-----------------------
+
+Two trials in worktrees tested the pieces before F15, on the flow of release 1.0 with 3 and 6
+threads. T2 laid out release 1.0's RTL at ``LIVE_REGIONS`` = 512 (commit 5a49cf4): 47,613 cells,
+51.9% of the frozen core at the start, +147.3 ps extracted setup and +9.0 ps hold. It also
+checked the latency report's new macro count:
+
+.. code-block:: text
+
+   clk_pix  slow   macros         14    220.0    225.2    230.7     10.7
+
+T3 added the alias registers with the one-slot region table (commit c91d990): 69,148 cells, 58.9%
+of the core, +88.1 ps and +9.3 ps. Their router reports were not read before F15 reused the build
+folder. T3 showed that the alias registers close timing in the frozen outline and that they, not
+the region table, take most of the new cells.
+
 Layouts F15 and F16
 -------------------
 

@@ -276,6 +276,26 @@ follows the table.
      - 0 (deck: 43,390 stock markers)
      - 25,644
      - `015-release`_
+   * - T2
+     - 5a49cf4 (release 1.0's RTL at ``LIVE_REGIONS`` 512)
+     - final, GDS; synthesis 47,613 cells, starting utilization 51.9%
+     - +147.3 (extracted)
+     - 0
+     - +9.0
+     -
+     - not read (the build folder was reused by F15)
+     -
+     - `016-line-budget`_
+   * - T3
+     - c91d990 (alias registers, one region-table slot a label)
+     - final, GDS; synthesis 69,148 cells, starting utilization 58.9%
+     - +88.1 (extracted)
+     - 0
+     - +9.3
+     -
+     - not read (the build folder was reused by F15)
+     -
+     - `016-line-budget`_
    * - S5
      - 78f2c9e
      - synthesis at ``LIVE_REGIONS`` 512 with alias registers and two region-table slots a label,
