@@ -75,7 +75,9 @@ top_supply_layer = "M9"
 figure = "bench_line_cycles"
 max = 5144
 
-# outline of RTL freeze: 1.5:1 at 52% starting utilization, die 181.49 x 272.43 um
+# outline at 52% starting utilization, 1.5:1, of the netlist of release 1.1
+# (10,798.7 um2 of cells, 14,592.2 um2 of macros): core 180.47 x 270.81 um,
+# die 193.43 x 290.25 um, 56,142 um2; one row and one site of rounding allowed
 [[goal]]
 figure = "die_area_um2"
-max = 49445
+max = 56250
