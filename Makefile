@@ -47,6 +47,17 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/synth.log
 
+# Cells and area by unit, from a second synthesis that keeps the modules
+UNIT_DIR := $(BUILD_DIR)/units
+unit-table: $(SYNTH_DIR)/$(DESIGN).v
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_SYNTH_CMD) > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	$(PYTHON) flow/unit_table.py --report $(UNIT_DIR)/units.rpt --netlist $(SYNTH_DIR)/$(DESIGN).v \
+		--setup $(SETUP_DIR)/setup.json --flat-cells $$(awk '$$1 == "cells" {print $$2}' $(SYNTH_DIR)/results.rpt) \
+		--expand dru_labeler > $(UNIT_DIR)/unit_table.rst
+	@echo "unit-table: written $(UNIT_DIR)/unit_table.rst"
+.PHONY: unit-table
+
 # Floorplan, taps, power grid and scan flops
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).odb
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN).v flow/load.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
@@ -146,6 +157,13 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
 	DATABASE=$(CTS_DIR)/$(DESIGN).odb STAGE_DIR=$(ROUTE_DIR) \
 		$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^route: (global route WNS|after repair|detailed route done)|GRT-9010|GRT-9011' $(ROUTE_DIR)/route.log
+
+# Maps of placement density, units and routing use of the routed layout
+maps: $(ROUTE_DIR)/$(DESIGN).odb
+	$(PYTHON) flow/layout_maps.py --setup $(SETUP_DIR)/setup.json --placed $(PLACE_DIR)/$(DESIGN).def \
+		--routed $(ROUTE_DIR)/$(DESIGN).def --congestion $(ROUTE_DIR)/congestion.rpt --out $(BUILD_DIR)/maps \
+		--name "$(LAYOUT)"
+.PHONY: maps
 
 # Repair of the routed layout on extracted parasitics, and its report
 eco: $(ECO_DIR)/$(DESIGN).odb
