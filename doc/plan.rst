@@ -1264,16 +1264,26 @@ Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle, taller than it is wide, with the long west edge for the
-streams. The core is sized from the synthesized netlist at 52% utilization of cells and macros:
-run S4 (``LIVE_REGIONS`` = 1,024) gave 7,561.7 um2 of cells and 14,592.2 um2 of macros, so the
-core is 168.53 x 252.99 um (42,636 um2). A margin of 6.48 um at the west and east edges and
-9.72 um at the north and south edges holds the supply ring and keeps the die at 1.5:1, so the die
-is 181.49 x 272.43 um (49,444 um2). The final runs F4 and F6 kept this outline, and the limits fix
-it. The netlist of release 1.1 holds 10,798.7 um2 of cells, so 52% would need a core of 48,830 um2
-and a die larger than the limit; its cells and macros fill 60.1% of the core at the floorplan. The pipeline runs as a U
-through the die: the inputs enter at the south half of the west edge, the datapath and line buffer
-lie south and east, the labeler and region table north, and the outputs leave at the north half
-of the west edge.
+streams. The core is sized from the synthesized netlist at 52% utilization of cells and macros.
+Synthesis of release 1.1 gives 25,390.9 um2 of cells and macros by their Liberty areas at the slow
+corner, so the core is 180.47 x 270.81 um (48,873 um2). A margin of 6.48 um at the west and east
+edges and 9.72 um at the north and south edges holds the supply ring and keeps the die at 1.5:1,
+so the die is 193.43 x 290.25 um (56,142 um2). The outline is frozen in the flow settings with run
+F17. The floorplan and ``make check-util`` measure by the LEF outlines, in which the cells take the
+same 11,023.7 um2 and the macros 14,592.2 um2, 225 um2 more than their Liberty area. By that
+measure the start fills 52.4% of the core, and 55.6% once the scan flops and taps are in. Sized
+from the LEF figures alone, the core would be 181.22 x 271.89 um and the die 56,570 um2, above the
+die-area limit of 56,250 um2.
+
+Releases 1.0 and 1.1 used the outline frozen at RTL freeze, a core of 168.53 x 252.99 um sized
+from 7,561.7 um2 of cells at ``LIVE_REGIONS`` = 1,024 (run S4). The line budget of release 1.1 grew
+the cell area to 11,023.7 um2 (46%), and in that outline its cells and macros filled 60.1% of the
+core.
+
+The pipeline runs as a U through the die: the inputs enter at the south half of the west edge, the
+datapath and line buffer lie south and east, the labeler and region table north, and the outputs
+leave at the north half of the west edge. The placer is free inside the core. The table gives where
+it puts each unit in run F17's placement.
 
 .. list-table::
    :header-rows: 1
@@ -1281,19 +1291,183 @@ of the west edge.
    * - region
      - contents
    * - west strip, 35 um
-     - stream pins, skid buffers, join, pixel FIFO, descriptor FIFO; no macros
+     - stream pins, input skid buffers and join in the south half, pixel FIFO and descriptor FIFO
+       in the north half; no macros
    * - south and center
      - fitter, left-right check with the right window (64x64, flush with the south edge midway
-       between the west strip and the line banks), median
+       between the west strip and the line banks), median, line-buffer control and the labeler's
+       decision and pixel logic
+   * - center, from under the band's east half to the line banks' channel
+     - the labeler's 4,608 alias registers with their compares and selects
    * - east, south edge
      - the two 2048x39 line-buffer banks as a facing pair, the west one mirrored, with a 24 um
-       channel between them for the line-buffer control and the labeler's window
+       channel between them
    * - north band
-     - the four 256x128 region-table banks as two facing pairs with 10 um channels, flipped to
-       bring their address and control pins down to the region accumulator below the band
+     - the four 256x128 region-table banks as two facing pairs with 10 um channels, upright, so
+       that their read pins lie at the foot of the band next to the region accumulator below its
+       west half
    * - north-east corner
      - the two 256x64 merge-stack banks and, across a 10 um channel, the two 128x64 merger-table
-       banks, all flipped to face the labeler
+       banks, upright and facing west, with their control in the rows between the band and the
+       merger table
+   * - between the line banks and the north band, 20 um
+     - routes from the line banks' channel to the band, alias registers and merger-table control
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new core is 11.93 um wider and 17.82 um taller. The macros keep their edges, so the line banks
+and the right window stay flush with the south edge and the north band and the north-east corner
+flush with the north edge. The pictures of run F16 (record 017) showed where room was short.
+
+* The top of the line banks was 2.1 um below the north band. Cells filled 94% of the rows at the
+  foot of the merger table, where the merger-table and merge-stack control sat, and 7 of the 23
+  overflowing global-route tiles lay over the north end of the west line bank, on nets of the
+  labeler's decision registers, the region queues and buffered high-fanout nets. The extra height
+  opens a strip of 20.0 um between the two rows of macros, with rows all the way across.
+* The region banks stood flipped, which put each bank's 128 read pins at the north edge. The
+  gates that join the four banks' read data had no rows near those pins and were placed behind
+  bank 0, in the north-west corner. In F16's placement 351 nets had cells on both sides of bank 0
+  within the band, and 24 of the 25 nets in the 13 overflowing tiles over bank 0 were read data.
+  A placement of the new outline with the banks still flipped kept 282 such nets. The banks now
+  stand upright, with the read pins at the foot of the band, and the same count is 63. The price
+  is that the address and control pins (11 a bank) sit 80 um up the channels, and the closing
+  scan's address to a region bank is the latest path of the placement, 131.5 ps short before
+  any repair.
+* The merge-stack and merger-table banks stand upright too, with their read pins at the foot,
+  toward the labeler.
+* Soft blockages 5.4 um deep keep global placement out of the mouths below the region channels
+  and beside the lower merge-stack bank, where the pins fan out. F16 filled 80% of the rows at the
+  mouth of the second channel.
+* The extra width falls between the east end of the band and the merger table (19.2 um, where it
+  was 7.3 um), which now holds rows of 14.9 um between the halos, and between the west strip and
+  the line banks (80.8 um, where it was 68.8 um).
+* The region-table channels stay 10 um wide. In F16's routing their vertical tracks were at most
+  about a third used, and at 12 um the rows east of the band would fall under the 14 um least
+  length and be removed.
+* The right window moves with the midpoint between the west strip and the west line bank. The
+  strap pairs keep their 12 um pitch from the merger table, so a pair still stands over each
+  register file. Pins keep their order and spread over the longer edges, and the tap distance stays
+  25 um.
+
+Planned size
+~~~~~~~~~~~~
+
+The table gives release 1.1's netlist by unit from a second synthesis that keeps every module
+(``make unit-table``; logic is optimized across the module borders and then grouped by module). That
+run gives 72,895 cells with the 11 macros against the 72,698 of the flat netlist, and the table's
+cell counts leave the macros out. The alias registers are the labeler's
+4,608 flip-flops named ``label_alias`` and the 16,032 cells of the flat netlist that feed nothing
+else. The requirements estimated about 50,000 cells. The planned size is now this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - cell area (um2)
+     - macros
+     - macro area (um2)
+   * - ``dru_desc_cdc``
+     - 2,269
+     - 480.9
+     - 
+     - 
+   * - ``dru_input``
+     - 2,266
+     - 394.2
+     - 
+     - 
+   * - ``dru_labeler``
+     - 54,803
+     - 7,714.4
+     - 8
+     - 7,584.2
+   * - ``dru_labeler / own logic``
+     - 35,360
+     - 4,763.2
+     - 
+     - 
+   * - ``dru_labeler / dru_bitscan``
+     - 2,654
+     - 321.5
+     - 
+     - 
+   * - ``dru_labeler / dru_clock_gate``
+     - 16
+     - 4.2
+     - 
+     - 
+   * - ``dru_labeler / dru_merge_stack``
+     - 1,194
+     - 172.6
+     - 2
+     - 1,404.5
+   * - ``dru_labeler / dru_reg_fifo``
+     - 1,091
+     - 286.4
+     - 
+     - 
+   * - ``dru_labeler / dru_regions``
+     - 14,282
+     - 2,131.0
+     - 4
+     - 5,617.9
+   * - ``dru_labeler / dru_sram_2p``
+     - 206
+     - 35.4
+     - 2
+     - 561.8
+   * - ``dru_linebuf``
+     - 1,492
+     - 228.2
+     - 2
+     - 6,774.0
+   * - ``dru_lrcheck``
+     - 472
+     - 75.7
+     - 1
+     - 234.1
+   * - ``dru_median``
+     - 1,926
+     - 271.1
+     - 
+     - 
+   * - ``dru_output``
+     - 7,999
+     - 1,666.4
+     - 
+     - 
+   * - ``dru_reset_sync``
+     - 6
+     - 1.6
+     - 
+     - 
+   * - ``dru_subpixel``
+     - 1,074
+     - 167.6
+     - 
+     - 
+   * - ``dru_sync``
+     - 9
+     - 1.6
+     - 
+     - 
+   * - top level
+     - 568
+     - 36.1
+     - 
+     - 
+   * - of ``dru_labeler`` own logic, the alias registers
+     - 20,640
+     - 2,846.8
+     - 
+     - 
+   * - total
+     - 72,884
+     - 11,037.9
+     - 11
+     - 14,592.2
 
 The kit's memories have their pins on one long edge on M4, so each macro's orientation follows from
 the logic that it serves. Every macro stands on the placement grid with a halo of 2.16 um, and the

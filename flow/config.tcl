@@ -14,11 +14,14 @@ set synth(corner) slow
 # Floorplan
 set floorplan(utilization) 0.52
 set floorplan(aspect) 1.5
-# The outline is frozen with the RTL (run S4 at 52%), so that an RTL change
-# after the freeze moves no macro, pin or strap. The floorplan prints the
-# size that the netlist would give beside it.
-set floorplan(core_width) 168.534
-set floorplan(core_height) 252.99
+# Freeze the outline of release 1.1's netlist (run F17), so that the next RTL
+# change moves no macro, pin or strap. The floorplan prints the size that the
+# netlist would give beside it. This core takes 52% and 1.5:1 of 25,391 um2,
+# the synthesis area of cells and macros, and the floorplan's own sizing reads
+# the macros' LEF outlines, 225 um2 larger, so it asks for 181.22 x 271.89 um
+# and a die above the limit of 56,250 um2.
+set floorplan(core_width) 180.468
+set floorplan(core_height) 270.81
 # The margin holds the supply ring. It is 1.5 times as deep at the north
 # and south edges, so that the die keeps the core's 1.5:1 outline.
 set floorplan(core_space) 6.48
@@ -30,6 +33,7 @@ set floorplan(region_channel) 10.0
 # leave the router spacing markers between their obstructions.
 set floorplan(region_pair_gap) 4.32
 set floorplan(stack_channel) 10.0
+set floorplan(channel_mouth) 5.4
 set floorplan(tap_distance) 25.0
 
 # Power grid

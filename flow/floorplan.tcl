@@ -120,25 +120,26 @@ place_macro -macro_name [lindex $line_banks 1] -location [list [grid_x $east_ban
 # Region table
 # Two facing pairs, flush with the north edge from the end of the west strip.
 # Their channels carry the pins down to the region accumulator below the band.
-# The banks are flipped upside down, which brings their address and control
-# pins from the top edge to the bottom, next to the accumulator.
+# The banks stand upright, so that the 128 read pins of each lie at the foot
+# of the band, next to the gates that join the four banks' read data. Flipped
+# banks put them at the north edge, and the placer took those gates behind
+# bank 0, whence their wires crossed the bank (run F16).
 set band_y [expr {$core_height - $region_height}]
 set pair_x $floorplan(west_strip)
 foreach {west east} $region_banks {
-    place_macro -macro_name $west -location [list [grid_x $pair_x] [grid_y $band_y]] -orientation R180
+    place_macro -macro_name $west -location [list [grid_x $pair_x] [grid_y $band_y]] -orientation MY
     set east_x [expr {$pair_x + $region_width + $floorplan(region_channel)}]
-    place_macro -macro_name $east -location [list [grid_x $east_x] [grid_y $band_y]] -orientation MX
+    place_macro -macro_name $east -location [list [grid_x $east_x] [grid_y $band_y]] -orientation R0
     set pair_x [expr {$east_x + $region_width + $floorplan(region_pair_gap)}]
 }
 
 # Merge stack and merger table
 # The stack banks stand in the north-east corner, one above the other, and the
 # merger table banks west of them across a routing channel. All face west, to
-# the labeler above the line-buffer channel, and are flipped to bring their
-# control pins down toward it.
+# the labeler below, and stand upright with their read pins at the foot.
 set stack_x [expr {$core_width - $stack_width}]
-place_macro -macro_name [lindex $stack_banks 0] -location [list [grid_x $stack_x] [grid_y [expr {$core_height - $stack_height}]]] -orientation MX
-place_macro -macro_name [lindex $stack_banks 1] -location [list [grid_x $stack_x] [grid_y [expr {$core_height - 2 * $stack_height}]]] -orientation MX
+place_macro -macro_name [lindex $stack_banks 0] -location [list [grid_x $stack_x] [grid_y [expr {$core_height - $stack_height}]]] -orientation R0
+place_macro -macro_name [lindex $stack_banks 1] -location [list [grid_x $stack_x] [grid_y [expr {$core_height - 2 * $stack_height}]]] -orientation R0
 set merger_x [expr {$stack_x - $floorplan(stack_channel) - $merger_width}]
 
 # Set the M9 strap pairs so that one pair stands over the merger table banks,
@@ -149,8 +150,8 @@ proc under_pair {x width} {
     set pair [expr {round(($x + ($width - $pdn(m9_pair)) / 2 - $strap_offset) / $pdn(m9_pitch))}]
     return [expr {$strap_offset + $pair * $pdn(m9_pitch) - ($width - $pdn(m9_pair)) / 2}]
 }
-place_macro -macro_name [lindex $merger_banks 0] -location [list [grid_x $merger_x] [grid_y [expr {$core_height - $merger_height}]]] -orientation MX
-place_macro -macro_name [lindex $merger_banks 1] -location [list [grid_x $merger_x] [grid_y [expr {$core_height - 2 * $merger_height - $floorplan(halo)}]]] -orientation MX
+place_macro -macro_name [lindex $merger_banks 0] -location [list [grid_x $merger_x] [grid_y [expr {$core_height - $merger_height}]]] -orientation R0
+place_macro -macro_name [lindex $merger_banks 1] -location [list [grid_x $merger_x] [grid_y [expr {$core_height - 2 * $merger_height - $floorplan(halo)}]]] -orientation R0
 
 # Right window
 # Flush with the south edge midway between the west strip and the line
@@ -169,21 +170,32 @@ foreach inst [$block getInsts] {
 }
 
 # Keep cells off the routing channels of the north band
-# Channels narrower than 14 um lose their rows below, and these blockages
-# keep the placer from crowding their mouths as well.
-proc block_area {x1 y1 x2 y2} {
+# Channels narrower than 14 um lose their rows anyway. Below each channel and
+# along the stack banks under the merger table, a soft blockage keeps global
+# placement out of the mouth where the pins fan out (80% of the rows at the
+# mouth of the second channel in run F16). Legalization may still use it, and
+# the taps stand in it.
+proc block_area {x1 y1 x2 y2 {soft 0}} {
     global dbu margin margin_y
     set box [odb::dbBlockage_create [ord::get_db_block] \
         [expr {round(($margin + $x1) * $dbu)}] [expr {round(($margin_y + $y1) * $dbu)}] \
         [expr {round(($margin + $x2) * $dbu)}] [expr {round(($margin_y + $y2) * $dbu)}]]
+    if {$soft} {
+        $box setSoft
+    }
     return $box
 }
+set mouth_y [expr {$band_y - $floorplan(halo) - $floorplan(channel_mouth)}]
 set pair_x $floorplan(west_strip)
 foreach {west east} $region_banks {
-    block_area [expr {$pair_x + $region_width}] $band_y [expr {$pair_x + $region_width + $floorplan(region_channel)}] $core_height
+    set channel_x [expr {$pair_x + $region_width}]
+    block_area $channel_x $band_y [expr {$channel_x + $floorplan(region_channel)}] $core_height
+    block_area [expr {$channel_x - $floorplan(halo)}] $mouth_y [expr {$channel_x + $floorplan(region_channel) + $floorplan(halo)}] $band_y 1
     set pair_x [expr {$pair_x + 2 * $region_width + $floorplan(region_channel) + $floorplan(region_pair_gap)}]
 }
-block_area [expr {$merger_x + $merger_width}] [expr {$core_height - 2 * $merger_height - $floorplan(halo)}] $stack_x $core_height
+set merger_foot [expr {$core_height - 2 * $merger_height - $floorplan(halo)}]
+block_area [expr {$merger_x + $merger_width}] $merger_foot $stack_x $core_height
+block_area [expr {$merger_x + $merger_width}] $mouth_y $stack_x $merger_foot 1
 
 # Pins
 proc bits {name width} {

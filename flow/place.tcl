@@ -13,7 +13,12 @@ set_wires
 puts "place: floorplan read, [llength [get_cells *]] cells"
 
 # Place the cells for timing
-global_placement -timing_driven -density $place(density)
+# Weight nets by slack, but leave sizing and buffering to the clock tree
+# stage. The placer's own repair passes work on a half-spread placement and
+# mend different paths on every draw, so one netlist placed at -8 and at
+# -134 ps (runs F16 and F15). Without them the placed slack judges the
+# floorplan within a few ps (record 017).
+global_placement -timing_driven -density $place(density) -keep_resize_below_overflow 0
 puts "place: global placement done"
 
 # Repair slew, load and fan-out
