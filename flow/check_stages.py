@@ -104,7 +104,8 @@ def main():
     rows = []
     misses = []
     for (name, key, start, end), (next_name, _, next_start, _) in zip(stages, stages[1:]):
-        loss = end - next_start
+        # Round to the 0.1 ps of the logs, so that a loss equal to its margin is covered
+        loss = round(end - next_start, 1)
         covered = loss <= margins[key]
         rows.append((name, start, end, margins[key], next_name, next_start, loss, covered))
         if not covered:
