@@ -13,7 +13,9 @@ R12 and R16. R29 to R33 come from a fourth reading, of the labeler's function, t
 and the cycle budget after the line budget was made to hold on every content (alias registers in
 place of follow steps, two region-table slots a label, ``LIVE_REGIONS`` = 512). That review worked
 its cases through a sequential model of the plan on 4,500 random frames with label reuse and pool
-exhaustion, and found no region that differs from a flood fill.
+exhaustion, and found no region that differs from a flood fill. R34 to R43 come from a fifth
+reading, of the Floorplan section for release 1.2's outline with the pictures of run F16 and a trial
+placement of the new outline, before its first layout.
 
 The last column names the testbench case (``+case=``) and run, or the flow run, that covers the
 finding. Where a finding is not yet covered, the column says so.
@@ -368,4 +370,79 @@ finding. Where a finding is not yet covered, the column says so.
      - minor
      - Both removed. The close has an assertion, ``close_untaken``, in place of the cancel.
      - Every bench run, with the assertion.
-
+   * - R34
+     - The region accumulator's read-data gates still sat behind region bank 0 in a placement of
+       the new outline. Flipped banks put each bank's 128 read pins at the north edge, with no
+       rows near them, and 24 of the 25 nets in F16's 13 overflowing tiles over bank 0 were read
+       data. Raising the band alone left 282 nets with cells on both sides of bank 0 (351 in F16).
+     - serious
+     - The region-table banks stand upright, read pins at the foot of the band. The address and
+       control pins (11 a bank) now sit 80 um up the channels.
+     - Placement counts of nets across bank 0: 63 upright. F17 and F18 routed with 4 and 3
+       overflowing tiles before repair, none over the band, and no router violation. In F18 at the
+       slow corner, extracted, the paths to the region banks' address pins keep 127.6 ps of setup
+       slack and those from their read pins 146.5 ps (record 017).
+   * - R35
+     - The plan's table of regions did not say where the placer puts the units in the new room: the
+       alias registers moved into the strip and the line banks' channel, and the line-buffer
+       control and median west of the west line bank.
+     - moderate
+     - The table gives the placement of F17, which F18 repeats. The placer stays free.
+     - Unit maps of F17 and F18 (``make maps``, record 017).
+   * - R36
+     - The trial placement changed the outline and the placement settings together, so its slack
+       could not judge the outline.
+     - moderate
+     - F16's outline was placed with the new settings on three draws (-180.6, -178.5, -175.5 ps),
+       against -137.1, -126.9 and -127.0 ps for the new outline.
+     - Record 017, placement as a judge.
+   * - R37
+     - The plan and a comment cited run F17 and record 017 before either existed, and two figures
+       were not backed: 231 nets across bank 0 counted only the wires in the overflowing rows, and
+       the 7 tiles over the west line bank carried the decision registers, region queues and
+       buffered high-fanout nets, not the merger-table control.
+     - moderate
+     - Record 017 gives F17 and F18. The plan gives the placement count (351) and the nets of the 7
+       tiles.
+     - Record 017.
+   * - R38
+     - The 225 um2 between the LEF and Liberty figures was said to belong to the cells, not the
+       macros.
+     - minor
+     - No change. The set-up's Liberty gives 1,375.941 um2 for a 256x128 bank against 1,404.48 um2
+       of LEF, and the cells come to 11,023.7 um2 in both. Synthesis reports 25,390.9 um2 by Liberty.
+     - ``make unit-table`` reads both views. ``make check-util``: 52.4% at the start.
+   * - R39
+     - Figures that did not agree: 72,895 cells against a table total of 72,884, a growth of 46%
+       stated without its basis, and no figure for the start with scan flops and taps.
+     - minor
+     - The plan says the 72,895 count the 11 macros, that the cell area grew from 7,561.7 to
+       11,023.7 um2, and that scan flops and taps take the start to 55.6%.
+     - None needed.
+   * - R40
+     - The channel blockages started at the band and did not cover the mouths below it, where F16
+       filled 80% of the rows.
+     - minor
+     - Soft blockages 5.4 um deep keep global placement out of the mouths. They are soft because
+       taps stand in them.
+     - F18's density map: none of the eight densest bins lies in a mouth. The nearest, 68.5% of
+       the rows, lies beside the second channel's mouth, over the west line bank's top (record 017).
+   * - R41
+     - The merger-table flips put each bank's 64 read pins at its top, away from the labeler, to
+       bring four control pins down.
+     - minor
+     - The merger-table and merge-stack banks stand upright.
+     - F18 at the slow corner, extracted: paths from the merger table's read pins keep 353.8 ps of
+       setup slack and paths to its pins 309.4 ps.
+   * - R42
+     - Both clock pins enter at the south-west corner, and the taller die lengthens the trunk of
+       ``clk_fab`` to the descriptor FIFO in the north-west.
+     - minor
+     - No change. The mean ``clk_fab`` latency at the slow corner is 144.6 ps in F18 against 139.1
+       ps in F16, and the ``m_desc_*`` outputs keep over 360 ps of slack.
+     - F18's final timing and sign-off.
+   * - R43
+     - The Power grid subsection quoted the static drop of run F10 in the old outline.
+     - minor
+     - It gives F18's sign-off.
+     - Sign-off of F18.

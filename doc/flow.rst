@@ -107,7 +107,7 @@ Fitted layer RC
 On the global routes, the flow estimates each wire's capacitance from its length on each layer.
 The set-up carries a capacitance for each signal layer, fitted so that the median of the estimate
 over OpenRCX's extraction is 1 on that layer, and the fit in ``flow/setup.py`` is the one taken on
-the routed layout of run F13. Resistance stays the kit's.
+the routed layout of run F17. Resistance stays the kit's.
 ``flow/check_rc.py`` (``make check-rc``) compares the two layer by layer on the nets of 10 um or
 more, by the layer that carries most of each net, and holds each median to the specification's 0.95
 to 1.05. When a layer misses, it prints and writes a new fit.
@@ -117,63 +117,64 @@ to 1.05. When a layer misses, it prints and writes a new fit.
 
    * - layer
      - kit value (fF/um)
-     - fit of F4 (fF/um)
      - fit of F13 (fF/um)
-     - median estimate / extracted, fit of F4 (F13)
-     - with the fit of F13 (F16)
+     - fit of F17 (fF/um)
+     - median estimate / extracted, fit of F13 on F17
+     - fit of F17 on F18
    * - M2
      - 0.1845
-     - 0.2047
      - 0.1950
-     - 1.037
-     - 1.005
+     - 0.1937
+     - 1.015
+     - 1.008
    * - M3
      - 0.1540
-     - 0.1522
      - 0.1507
+     - 0.1482
      - 1.026
-     - 1.005
+     - 1.001
    * - M4
      - 0.1894
-     - 0.1863
      - 0.1809
-     - 1.033
-     - 1.008
+     - 0.1713
+     - 1.043
+     - 0.996
    * - M5
      - 0.1716
-     - 0.1610
      - 0.1429
-     - 1.089
-     - 1.013
+     - 0.1362
+     - 1.046
+     - 1.006
    * - M6
      - 0.1761
-     - 0.1472
      - 0.1508
-     - 1.021
-     - 1.032
+     - 0.1374
+     - **1.070**
+     - 0.984
    * - M7
      - 0.1470
-     - 0.1568
      - 0.1365
-     - 1.096
-     - 1.030
+     - 0.1339
+     - 1.041
+     - 1.011
 
 The first fit was made on run F4, where the kit's values put the estimate of M6 wires at 1.20 times
-their extracted capacitance, and it held on F5. After the RTL with the exact lookup and the grid of
-run D1, F13 read 1.089 on M5 and 1.096 on M7, 9 to 10% too much capacitance before extraction. The
-check's new fit from F13 went into the set-up, and F14 and F16 were built with it. On F16 the check
-compared 11,133 signal nets, left out 759 clock nets and passed on all six layers, within 3.2% of 1.
+their extracted capacitance. After the RTL with the exact lookup and the grid of run D1, F13 read
+1.089 on M5 and 1.096 on M7, and its fit served F14 and F16 within 3.2% of 1. In the outline of
+release 1.2, F17 read M6 at 1.070 with that fit, and the fit of F17 went into the set-up. On F18
+the check compared 8,262 signal nets, left out 740 clock nets and passed on all six layers, within
+1.6% of 1.
 
 Placement and the clock-tree stage have no layers to go by, so they give every signal wire one
 value. It is 20.4 ohm/um and 0.163 fF/um, read off the routed layout of F10 with each net weighted
 by the square of its length, and kept since. The kit's single value (32.3 ohm/um, 0.1733 fF/um) is
 a mean over all layers, and it put up to 100 ps too much on the long nets, which route on M5 to
-M7. Over the nets of F16 the kit's value reads 1.093 times the extracted capacitance, and the
-placement value 1.026 times.
+M7. Over the nets of F18 the kit's value reads 1.132 times the extracted capacitance, and the
+placement value 1.062 times (F16: 1.093 and 1.026).
 
 The second correlation target is the setup slack at global routing against extraction, within
-25 ps (``make check-gr``). F16 read 92.5 ps after the repair on the global routes and 100.5 ps
-extracted, 8.0 ps apart.
+25 ps (``make check-gr``). F18 read 67.2 ps after the repair on the global routes and 84.5 ps
+extracted, 17.3 ps apart (F16: 8.0 ps).
 
 Stage margins
 -------------
@@ -183,7 +184,7 @@ Each stage keeps a setup margin that covers what the next stage loses. The margi
 holds each margin against the loss. A stage starts before its own repair and ends after it. The
 loss is how far the next stage starts below the end of this one, so a negative loss is a gain.
 
-The flow as it stands was run as F16, from commit 78f2c9e, with six threads in every stage
+The flow as it stands was run as F18, from commit 8311e8d, with six threads in every stage
 (``THREADS=6 ROUTE_THREADS=6``). The table gives its worst setup slack in ps at the slow corner.
 The placement stage has no setup repair, so its figure is one before repair.
 
@@ -199,48 +200,56 @@ The placement stage has no setup repair, so its figure is one before repair.
      - 80
      - -921.0
      - -921.0
-     - -912.6
+     - -679.6
    * - placement
      - 90
-     - -8.4
-     - -8.4
-     - 42.6
+     - -241.4
+     - -241.4
+     - 11.1
    * - clock tree
      - 30, and 10 of hold
-     - -51.0
-     - 23.6
-     - -17.1
+     - -252.5
+     - 48.7
+     - 25.0
    * - global route
      - 25
-     - 40.7
-     - 92.5
-     - -8.0
+     - 23.7
+     - 67.2
+     - -17.3
    * - ECO, extracted
      - 5, and 2 of hold
-     - 100.5
-     - 100.5
+     - 84.5
+     - 84.5
      -
 
 The synthesis figure is the synthesis tool's own estimate with ideal clocks and fan-out wires,
 before any repair. The tool reports -1,001.0 ps with the 80 ps margin counted into the
-uncertainty, and the table takes the margin back out. Hold after extraction was +9.3 ps.
+uncertainty, and the table takes the margin back out. Hold after extraction was +8.7 ps.
 
-Synthesis of F16 gives 72,698 cells, 19,148 of them registers, and 25,390.9 um2 with the macros.
-Its worst paths with ideal clocks end in the bypass of the merger table
-(``u_labeler.g_table[0].u_table.g_bypass.pass_mask``), behind nets of more than 20 loads that are
-buffered only in layout. With the wires, clock tree and port buffers of a layout estimated,
-synthesis misses the 1,000 ps clock by 62 ps.
+Synthesis gives 72,698 cells, 19,148 of them registers, and 25,390.9 um2 with the macros, the
+netlist of release 1.1 byte for byte. Its worst paths with ideal clocks end in the bypass of the
+merger table (``u_labeler.g_table[0].u_table.g_bypass.pass_mask``), behind nets of more than 20
+loads that are buffered only in layout. With the wires, clock tree and port buffers of a layout
+estimated, synthesis misses the 1,000 ps clock by 62 ps.
 
-Placement of F16 ended at -8.4 ps. Its worst path runs inside the output unit, from
-``u_output.pix_rd_ptr[4]`` to ``u_output.out_marks[0]``, and arrives at 963.1 ps. Placement has no
-setup repair, so the path waits for the repair of the clock-tree stage, which ended at +23.6 ps.
-The margins covered every loss (``make check-stages``, 4 of 4 stages).
+Timing-driven placement weights the nets by slack but leaves the netlist to the clock-tree stage
+(``-keep_resize_below_overflow 0``). The placer's own passes of sizing and buffering, at overflows of
+0.3 and 0.18, mended different paths on every draw: one netlist placed at -8.4 ps in F16 and at
+-134.5 ps in F15, and three draws of one floorplan spread over 112 ps. Without them three draws
+spread over 5 to 10 ps, so the placement figure judges a floorplan (record 017). Placement of F18
+ended at -241.4 ps on one net, from ``u_labeler.u_regions.f_op[25]`` to the address pins of region
+bank 2 at the top of the band, through a chain of slew buffers. The next path read -134.4 ps. The
+clock-tree stage's repair took the design to +48.7 ps, and the margins covered every loss
+(``make check-stages``, 4 of 4 stages). The clock-tree loss of F17 equalled its margin, 30.0 ps,
+on the location-bit select of the region table, whose 111 loads route longer than placement
+estimates them.
 
 The placement margin is sized for the port paths, which can lose the most at the clock tree. In
 F13 the worst endpoint at the start of the clock-tree stage was ``u_output.pix_stored[6]``, which
 ``m_pix_tready`` reaches. In F14 it was ``u_subpixel.s2_product[22]``, inside the block, 13.3 ps
 below the end of placement. In F16 it was ``u_output.out_marks[0]``, the register that drives
 ``m_pix_tuser`` and the endpoint of the worst path of placement, 42.6 ps below the end of placement.
+In F18 the clock-tree stage started 11.1 ps below the end of placement.
 Behind the tree a port's budget counts from the late arrival at the reference register and is
 captured at an early arrival with no common-path credit. That costs 10% of the mean latency (26 ps
 of the 260.2 ps that the tree of F16 had when it was built) and up to the 30 ps skew bound, and the
@@ -299,7 +308,7 @@ repair is kept only if the router left no violation and no unrouted net, and no 
 the lower of its old value and the margin. Otherwise the routed layout goes on unchanged.
 ``eco/eco.rpt`` gives the decision and the slack before and after at both corners.
 
-F16 had nothing to repair, so its final layout is the routed one. Its report:
+F18, like F16, had nothing to repair, so its final layout is the routed one. Its report:
 
 .. list-table::
    :header-rows: 1
@@ -309,17 +318,36 @@ F16 had nothing to repair, so its final layout is the routed one. Its report:
      - hold WNS (ps)
      - slew, capacitance and fan-out violations
    * - slow
-     - 100.5
-     - 28.4
+     - 84.5
+     - 23.0
      - 0
    * - fast
-     - 301.5
-     - 9.3
+     - 305.3
+     - 8.7
      - 0
 
 The repair itself has only run in a trial on the routed layout of F10, with the margins raised to
 90 ps of setup and 12 ps of hold. It added 2,557 hold cells and one buffer and resized 26 cells,
-with no router violation, and the repair was kept. No such trial was made on F16.
+with no router violation, and the repair was kept. No such trial was made on F16 or F18.
+
+Timing in shift mode
+--------------------
+
+In shift mode the flow's timer and the sign-off agree. On F16's final layout at the slow corner the
+flow's timer gives 638.0 ps of setup slack with the flow's extraction and 646.5 ps with the
+sign-off's, against the sign-off's 647.2 ps, all on the descriptor FIFO path from
+``u_desc_cdc.g_entry[1].word[104]`` to ``u_desc_cdc.out_word[104]`` under its 1,000 ps bound.
+
+OpenROAD reads the same layout at 812.5 ps, because it drops that path. The kit's clock gates give
+the clock pin two arcs to ``GCLK``, one for both edges and one for the falling edge under the
+condition ``ENA + !ENA * SE``. With ``scan_en`` held at 1 the condition is true, OpenROAD then
+takes the conditional arc alone, and no rising edge of either clock reaches the 6,649 registers
+behind clock gates. Its worst path is the next one that it still sees, a Gray pointer into its
+synchronizer. With libraries in which that condition is removed, OpenROAD gives 638.6 ps on the
+flow's extraction and 647.2 ps on the sign-off's. The sign-off reads libraries with the condition
+removed, so its figure covers the gated registers, and the shift constraints need no change. If
+you cross-check shift mode in OpenROAD, read libraries without the condition. In mode ``func`` the
+clock gates' ``SE`` is 0 and both timers see every path (102.8 ps and 100.4 ps on F16).
 
 Taking the flow to another block
 --------------------------------
