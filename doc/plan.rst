@@ -1283,7 +1283,7 @@ core.
 The pipeline runs as a U through the die: the inputs enter at the south half of the west edge, the
 datapath and line buffer lie south and east, the labeler and region table north, and the outputs
 leave at the north half of the west edge. The placer is free inside the core. The table gives where
-it puts each unit in run F17's placement.
+it puts each unit in the placements of runs F17 and F18, which agree.
 
 .. list-table::
    :header-rows: 1
@@ -1291,8 +1291,8 @@ it puts each unit in run F17's placement.
    * - region
      - contents
    * - west strip, 35 um
-     - stream pins, input skid buffers and join in the south half, pixel FIFO and descriptor FIFO
-       in the north half; no macros
+     - stream pins, input skid buffers, join and pixel FIFO in the south half, record queue,
+       descriptor builder and descriptor FIFO in the north half; no macros
    * - south and center
      - fitter, left-right check with the right window (64x64, flush with the south edge midway
        between the west strip and the line banks), median, line-buffer control and the labeler's
@@ -1526,7 +1526,7 @@ Both clocks enter on the south edge. The tree of ``clk_pix`` takes every registe
 the 14 SRAM clock pins as sinks, so the memories are clocked with their logic. The tree builder
 bounds the skew at 30 ps, because the registers on port paths must lie within 30 ps of the mean
 arrival, and the clock wires are estimated on M5. The port budgets count from the mean arrivals, so
-the constraints are read again once the tree is built. The final layout of run F14 gives these
+the constraints are read again once the tree is built. The final layout of run F18 gives these
 latencies with extracted parasitics (a sink's latency is the midpoint of its early and late
 arrival):
 
@@ -1538,28 +1538,28 @@ arrival):
      - least, mean, most (ps)
      - skew (ps)
    * - ``clk_pix``, slow
-     - 15,631 registers
-     - 229.9, 242.6, 253.4
-     - 23.6
+     - 18,994 registers
+     - 242.4, 254.3, 265.4
+     - 23.0
    * - ``clk_pix``, slow
-     - 11 SRAM macros
-     - 238.4, 245.9, 251.5
-     - 13.1
+     - 14 SRAM clock pins
+     - 251.0, 254.8, 261.0
+     - 10.0
    * - ``clk_pix``, fast
-     - 15,631 registers
-     - 141.1, 150.3, 160.0
-     - 18.9
+     - 18,994 registers
+     - 149.3, 157.7, 167.5
+     - 18.2
    * - ``clk_pix``, fast
-     - 11 SRAM macros
-     - 147.0, 154.8, 162.6
-     - 15.6
+     - 14 SRAM clock pins
+     - 155.0, 159.6, 164.3
+     - 9.3
    * - ``clk_fab``, slow
      - 154 registers
-     - 137.0, 138.2, 139.8
-     - 2.8
+     - 143.0, 144.6, 145.7
+     - 2.7
    * - ``clk_fab``, fast
      - 154 registers
-     - 86.7, 87.9, 88.7
+     - 91.3, 92.7, 93.4
      - 2.1
 
 Each stage keeps a setup margin for what the next stage loses.
@@ -1600,7 +1600,7 @@ carry the tree's 40 ps of slew. With the kit's mean of all layers the placement 
 too little on long nets, which route on M5 to M7 (record 011).
 
 After routing, the ECO stage times the layout with each corner's extraction read on its own and
-repairs what lies below its margins. On F14 nothing did, so it kept the routed layout.
+repairs what lies below its margins. On F14, F16 and F18 nothing did, so each kept its routed layout.
 
 Cycle budget
 ------------
