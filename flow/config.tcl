@@ -121,3 +121,8 @@ set droute(fill_cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_7
 # below it (runs F6 and F10).
 set eco(setup_margin) 5
 set eco(hold_margin) 2
+# Keep 10% of every slew limit, the test controls' nets included. Sign-off
+# read the slew of the test_mode net 1.8% above the flow's extraction (327.4
+# against 321.7 ps, run F18).
+set eco(slew_margin) 10
+set eco(case_ports) {scan_en test_mode}
