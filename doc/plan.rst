@@ -1281,9 +1281,9 @@ the cell area to 11,023.7 um2 (46%), and in that outline its cells and macros fi
 core.
 
 The pipeline runs as a U through the die: the inputs enter at the south half of the west edge, the
-datapath and line buffer lie south and east, the labeler and region table north, and the outputs
-leave at the north half of the west edge. The placer is free inside the core. The table gives where
-it puts each unit in the placements of runs F17 and F18, which agree.
+datapath and line buffer lie south and east, the labeler in the center, the region table north,
+and the outputs leave at the north half of the west edge. The placer is free inside the core. The
+table gives where it puts each unit in the placements of runs F17 and F18, which agree.
 
 .. list-table::
    :header-rows: 1
@@ -1515,9 +1515,11 @@ and its M7 under 640 nm. The kit's via rule for V5 gives one cut only, so the st
 from its single-cut vias. The macro grid has no M8 straps, because the grid generator drops every
 stack whose M8 would meet one.
 
-The static drop is 1.65% on VDD and 1.64% on VSS at the 64x64 right-window register file, and at
-most 1.33% at a cell, at the power that the limits give to the macros (run F10, record 010).
-With single-cut stacks and two in three of them dropped, the same macro reached 9.67% (record 009).
+The static drop is 1.63% on VDD, at the 64x64 right-window register file, and 2.11% on VSS, at a
+clock leaf buffer in the rows between the band and the merger table at the north edge, at the power
+that the limits give to the macros (run F19, sign-off). In the outline of release 1.1 both worst
+drops lay at the right-window register file (1.63% and 1.58%, run F16). With single-cut stacks and
+two in three of them dropped, the same macro reached 9.67% (record 009).
 
 Clock trees and margins
 -----------------------

@@ -328,6 +328,49 @@ follows the table.
      - 0 (deck: 44,667 stock markers)
      - 28,013
      - `016-line-budget`_
+   * - F17
+     - 95e3b76
+     - final, GDS, own checks: ``check-rc`` failed (M6 at 1.070), ``check-stages`` read a loss equal
+       to its margin as a miss; no sign-off
+     - +119.1 (extracted)
+     - 0
+     - +8.4
+     - 4 edges flagged after repair, 3 of them one track over
+     - 0
+     - 27,986
+     - `017-outline`_
+   * - T4
+     - 95e3b76 with the placer's own repair passes kept, 4 threads (trial, not committed)
+     - final, GDS
+     - +137.0 (extracted)
+     - 0
+     - +8.5
+     - 5 edges one track over after repair
+     - 0
+     - 28,035
+     - `017-outline`_
+   * - F18
+     - 8311e8d
+     - final, GDS, own checks 9 of 9; sign-off stopped after 19 checks for F19: ``electrical``
+       failed (slew of the ``test_mode`` net 327.4 ps at SS, limit 320 ps), the other 16 that ran
+       passed
+     - +84.5 (extracted)
+     - 0
+     - +8.7
+     - 3 edges one track over after repair
+     - 0
+     - 27,902
+     - `017-outline`_
+   * - F19
+     - 7d57944 (F18's routed layout, ECO stage and final stage again)
+     - final, GDS, whole sign-off: see record
+     - +84.5 (extracted)
+     - 0
+     - +10.2
+     - as F18
+     - 0
+     - see record
+     - `017-outline`_
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -345,3 +388,4 @@ follows the table.
 .. _014-exact-lookup: 014-exact-lookup.rst
 .. _015-release: 015-release.rst
 .. _016-line-budget: 016-line-budget.rst
+.. _017-outline: 017-outline.rst
