@@ -362,14 +362,15 @@ follows the table.
      - 27,902
      - `017-outline`_
    * - F19
-     - 7d57944 (F18's routed layout, ECO stage and final stage again)
-     - final, GDS, whole sign-off: see record
-     - +84.5 (extracted)
+     - 7d57944 (F18's routed layout through the ECO and final stages again; signed off at
+       425092c), release 1.2
+     - final, GDS, whole sign-off: SIGNOFF PASS; own checks 9 of 9
+     - +84.5 (extracted); +94.3 (sign-off)
      - 0
-     - +10.2
+     - +10.2; +9.3 (sign-off)
      - as F18
-     - 0
-     - see record
+     - 0 (deck: 52,090 stock markers)
+     - 27,904
      - `017-outline`_
 
 .. _001-sizing: 001-sizing.rst
