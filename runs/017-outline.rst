@@ -322,11 +322,43 @@ In release 1.1 two timers read F16's shift mode 175 ps apart at the slow corner 
 shift mode) give it. The flow's timer, the sign-off and OpenROAD with libraries without the
 clock gates' conditional arc agree within 1 ps on the flow's and the sign-off's extraction.
 
+Clean clone of release 1.2
+--------------------------
+
+``make signoff THREADS=6 ROUTE_THREADS=6 SIGNOFF_THREADS=8`` in a clean clone of the release
+commit b4bf859, outside the project folder, with an empty build folder, exited 0 after 58.9
+minutes. It built F19 in one go: the synthesized netlist and the final DEF equal F19's byte for
+byte, with the same ECO repair (2 slew violations before, 0 after, least slew slack 12.5%).
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  slack        39 of 39 items passed, 676 s
+   PASS  ir           2 of 2 items passed, 2243 s
+   PASS  drc          3 of 3 items passed, 2858 s
+   PASS  mutants      2 of 2 items passed, 2971 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   ci: summary
+     signoff    passed                                   49:41
+     check-scan passed                                   0:03
+     check-reset passed                                   0:01
+     check-rdc  passed                                   0:12
+     check-vt   passed                                   0:01
+     check-rc   passed                                   0:31
+     check-gr   passed                                   0:10
+     check-stages passed                                   0:00
+     check-util passed                                   0:01
+     check-line-budget passed                                   2:18
+   10 passed, 0 failed
+
 What was not done
 -----------------
 
-* F19 was built in two parts, F18's stages up to routing and F19's ECO and final stages, at the
-  same thread counts. The clean-clone run below builds it in one go.
+* F19 was first built in two parts, F18's stages up to routing and F19's ECO and final stages, at
+  the same thread counts. Only the clean clone built it in one go.
 * The mutants, the DRC windows and the SRAM views are as in release 1.1: typical-only SRAM timing,
   120 of 600 windows checked by the sign-off's draw.
 * T4 ran once. Whether the placer's passes help or hurt on average was not measured over draws.
