@@ -181,6 +181,8 @@ Sign-off of F19
 
 .. code-block:: text
 
+   PASS  equiv        6 of 6 items passed, 625 s
+   PASS  rtl          6 of 6 items passed, 1094 s
    PASS  electrical   13 of 13 items passed, 722 s
      slew/func/SS pass 0 pins over; worst _097128_/A2 0.2748 ns (at most 0.32)
    PASS  slack        39 of 39 items passed, 734 s
@@ -205,7 +207,9 @@ Sign-off of F19
      die_area_um2 pass 56142 (at most 56250)
    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The record (runs/signoff.csv) was renewed with 22 figures. The survivors of the mutant draw are
+The equivalence check proves the final netlist equal to the RTL, and the RTL check pairs the
+registers of synthesis with the RTL, so the netlist is release 1.1's in function as well as byte
+for byte at synthesis. The record (runs/signoff.csv) was renewed with 22 figures. The survivors of the mutant draw are
 31, 92 and 105, each argued in tb/README.rst, and survivor 20 of F16's draw is caught by
 ``alias_sweep``. The worst VSS drop moved from the right-window register file (1.58% in F16) to a
 clock leaf buffer in the new rows between the band and the merger table, at the north edge.
