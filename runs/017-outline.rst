@@ -211,8 +211,9 @@ The equivalence check proves the final netlist equal to the RTL with ``scan_en``
 check pairs the registers of synthesis with the RTL, so the netlist is release 1.1's in function as
 well as byte for byte at synthesis. The record (runs/signoff.csv) was renewed with 22 figures. The
 survivors of the mutant draw are 31, 92 and 105, each argued in tb/README.rst, and survivor 20 of
-F16's draw is caught by ``alias_sweep``. The worst VSS drop moved from the right-window register file (1.58% in F16) to a
-clock leaf buffer in the new rows between the band and the merger table, at the north edge.
+F16's draw is caught by ``alias_sweep``. The worst VSS drop moved from the right-window register
+file (1.58% in F16) to a clock leaf buffer in the new rows between the band and the merger table, at
+the north edge.
 
 All nine own checks pass on F19:
 
