@@ -359,6 +359,9 @@ byte, with the same ECO repair (2 slew violations before, 0 after, least slew sl
      check-line-budget passed                                   2:18
    10 passed, 0 failed
 
+``bash .ci/run`` in another clean clone of b4bf859 with an empty ``HOME``: 8 passed, 0 failed
+(``check-util`` among them, now off the pending list), 18:44.
+
 What was not done
 -----------------
 
