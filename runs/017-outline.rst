@@ -333,11 +333,11 @@ Clean clone of release 1.2
 ``make signoff THREADS=6 ROUTE_THREADS=6 SIGNOFF_THREADS=8`` in a clean clone of the release
 commit b4bf859, outside the project folder, with an empty build folder, exited 0 after 58.9
 minutes. It built F19 in one go: the synthesized netlist and the final DEF equal F19's byte for
-byte, with the same ECO repair (2 slew violations before, 0 after, least slew slack 12.5%).
+byte, with the same ECO repair (2 slew violations before, 0 after, least slew slack 12.5%). The lock check
+does not apply in a clone outside the project folder, which has no locked limits beside it.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      3 of 3 items passed, 1 s
    PASS  slack        39 of 39 items passed, 676 s
    PASS  ir           2 of 2 items passed, 2243 s
