@@ -143,20 +143,25 @@ def main():
     print(f"unit-table: reading {args.report}", file=sys.stderr, flush=True)
     modules = read_modules(args.report)
     top_cells, top_area, _, units = modules["dru"]
-    # Join the variants of a module (name$1, name__hash) in one row
-    rows = {}
-    for module in sorted(units):
-        cells, area, macros = roll_up(modules, module)
+    # Split a rolled-up size into cells and macros
+    def split(cells, area, macros):
         missing = [master for master in macros if master not in library_areas or master not in macro_sizes]
         if missing:
             fail(f"no Liberty area or LEF size for {', '.join(missing)}")
         macro_count = sum(macros.values())
-        macro_library = sum(count * library_areas[master] for master, count in macros.items())
-        macro_lef = sum(count * macro_sizes[master] for master, count in macros.items())
-        name = re.sub(r"(__[0-9a-f]+)?(\$\d+)?$", "", module)
+        return [cells - macro_count, area - sum(n * library_areas[m] for m, n in macros.items()), macro_count,
+                sum(n * macro_sizes[m] for m, n in macros.items())]
+
+    # Add a module's size to the row of its name, joining the variants (name$1, name__hash)
+    def add(rows, label, module, count, size):
+        name = label + re.sub(r"(__[0-9a-f]+)?(\$\d+)?$", "", module)
         row = rows.setdefault(name, [name, 0, 0.0, 0, 0.0])
-        for index, value in enumerate((cells - macro_count, area - macro_library, macro_count, macro_lef), 1):
-            row[index] += value
+        for index, value in enumerate(size, 1):
+            row[index] += count * value
+
+    rows = {}
+    for module in sorted(units):
+        add(rows, "", module, units[module], split(*roll_up(modules, module)))
     rows = list(rows.values())
 
     # Break the expanded units into their own logic and their submodules
@@ -166,26 +171,17 @@ def main():
         cells, area, macros, children = modules[parent]
         parts = {}
         for module, count in children.items():
-            child_cells, child_area, child_macros = roll_up(modules, module)
-            macro_count = sum(child_macros.values())
-            name = f"{parent} / " + re.sub(r"(__[0-9a-f]+)?(\$\d+)?$", "", module)
-            part = parts.setdefault(name, [name, 0, 0.0, 0, 0.0])
-            part[1] += count * (child_cells - macro_count)
-            part[2] += count * (child_area - sum(n * library_areas[m] for m, n in child_macros.items()))
-            part[3] += count * macro_count
-            part[4] += count * sum(n * macro_sizes[m] for m, n in child_macros.items())
-        own = [f"{parent} / own logic", cells - sum(macros.values()),
-               area - sum(n * library_areas[m] for m, n in macros.items()), sum(macros.values()),
-               sum(n * macro_sizes[m] for m, n in macros.items())]
+            add(parts, f"{parent} / ", module, count, split(*roll_up(modules, module)))
+        own = [f"{parent} / own logic"] + split(cells, area, macros)
         at = [row[0] for row in rows].index(parent) + 1
         rows[at:at] = [own] + sorted(parts.values())
 
     print(f"unit-table: reading {args.netlist}", file=sys.stderr, flush=True)
     flops, flop_area, logic, logic_area = read_alias(args.netlist, library_areas)
 
-    total_cells = top_cells + sum(count * roll_up(modules, m)[0] for m, count in units.items())
     units_only = [row for row in rows if " / " not in row[0]]
     total_macros = sum(row[3] for row in units_only)
+    total_cells = top_cells + sum(row[1] for row in units_only) + total_macros
     print(".. list-table::")
     print("   :header-rows: 1")
     print("")
