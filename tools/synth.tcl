@@ -24,6 +24,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep each module, with logic optimised across the borders, when the table
+# of units asks for it (make unit-table)
+if {[info exists arg(keep_modules)]} {
+    set_keep_hierarchy -all -across
+}
+
 # Read the design
 read_rtl -top $flow(top_module) {*}$arg(rtl)
 link_design $flow(top_module)

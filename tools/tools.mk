@@ -6,8 +6,8 @@ SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl setup $(SETUP_TCL) config flow/config.
 	out $(SYNTH_DIR) threads $(THREADS) sdc constraints/func.sdc rtl "$(RTL)"
 
 # Synthesis kept by module, for the table of units in the plan
-UNIT_SYNTH_CMD = $(SYNTH_TOOL) tools/unit_sizes.tcl setup $(SETUP_TCL) config flow/config.tcl \
-	out $(UNIT_DIR) threads $(THREADS) sdc constraints/func.sdc rtl "$(RTL)"
+UNIT_SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl setup $(SETUP_TCL) config flow/config.tcl \
+	out $(UNIT_DIR) threads $(THREADS) sdc constraints/func.sdc rtl "$(RTL)" keep_modules 1
 
 # Floorplan and placement: laypnr runs the OpenROAD scripts in flow/
 PNR_TOOL ?= laypnr
