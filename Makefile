@@ -52,7 +52,7 @@ UNIT_DIR := $(BUILD_DIR)/units
 unit-table: $(SYNTH_DIR)/$(DESIGN).v
 	@mkdir -p $(UNIT_DIR)
 	$(UNIT_SYNTH_CMD) > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
-	$(PYTHON) flow/unit_table.py --report $(UNIT_DIR)/units.rpt --netlist $(SYNTH_DIR)/$(DESIGN).v \
+	$(PYTHON) flow/unit_table.py --report $(UNIT_DIR)/cells.rpt --netlist $(SYNTH_DIR)/$(DESIGN).v \
 		--setup $(SETUP_DIR)/setup.json --flat-cells $$(awk '$$1 == "cells" {print $$2}' $(SYNTH_DIR)/results.rpt) \
 		--expand dru_labeler > $(UNIT_DIR)/unit_table.rst
 	@echo "unit-table: written $(UNIT_DIR)/unit_table.rst"
