@@ -362,6 +362,10 @@ does not apply in a clone outside the project folder, which has no locked limits
 ``bash .ci/run`` in another clean clone of b4bf859 with an empty ``HOME``: 8 passed, 0 failed
 (``check-util`` among them, now off the pending list), 18:44.
 
+After the release, the unit table's synthesis was merged into the main synthesis script (commits
+eb20349 and 609cf8f). ``make final THREADS=6 ROUTE_THREADS=6`` at 609cf8f gave the same synthesized
+netlist and final DEF as F19, byte for byte, and the nine own checks passed on it.
+
 What was not done
 -----------------
 
