@@ -112,7 +112,7 @@ early: $(PLACE_DIR)/$(DESIGN).odb
 
 # Continuous integration
 # Every step runs in turn and the first failure stops the run, unless
-# signoff/pending lists the step's name. The flow is held to 4 threads, so
+# tb/pending lists the step's name. The flow is held to 4 threads, so
 # that the whole run takes about 20 minutes.
 FUNCTION_THREADS ?= 8
 CI_MAKE = $(MAKE) --no-print-directory THREADS=4

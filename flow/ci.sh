@@ -2,10 +2,10 @@
 # Continuous integration steps
 
 # Arguments come in pairs, a step's name and its command. A step that fails
-# stops the run, unless signoff/pending lists its name as a key of its own,
+# stops the run, unless tb/pending lists its name as a key of its own,
 # or KEEP_GOING is 1, which runs every step and fails at the end.
 set -u
-pending=signoff/pending
+pending=tb/pending
 listed() {
   [ -f "$pending" ] && grep -qE "^$1([[:space:]]|$)" "$pending"
 }

@@ -57,8 +57,9 @@ modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.625]
 
-# macro power for the static drop
+# macro power for the static drop; power is judged on the workload run
 [power]
+workload = "case=workload"
 macro_mw.fakeram7_2048x39 = 3.0
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram_256x64 = 2.0
@@ -76,8 +77,15 @@ figure = "bench_line_cycles"
 max = 5144
 
 # outline at 52% starting utilization, 1.5:1, of the netlist of release 1.1
-# (10,798.7 um2 of cells, 14,592.2 um2 of macros): core 180.47 x 270.81 um,
-# die 193.43 x 290.25 um, 56,142 um2; one row and one site of rounding allowed
+# (25,390.9 um2 of cells and macros in Liberty at synthesis): core
+# 180.47 x 270.81 um, die 193.43 x 290.25 um, 56,142 um2; one row and one
+# site of rounding allowed. A smaller netlist takes a smaller outline.
 [[goal]]
 figure = "die_area_um2"
 max = 56250
+
+# power recovery of release 1.3: on the workload at the typical corner, 10%
+# below release 1.2's 85.55 mW (run F19), macro power from [power] included
+[[goal]]
+figure = "power_mw"
+max = 77.0
