@@ -165,6 +165,18 @@ maps: $(ROUTE_DIR)/$(DESIGN).odb
 		--name "$(LAYOUT)"
 .PHONY: maps
 
+# Power of the workload by group and by unit, from a sign-off run's power check
+# POWER_RUN is the run's folder and LAYOUT names the layout in the table.
+POWER_RUN ?= $(SIGNOFF_DIR)
+POWER_DIR := $(BUILD_DIR)/power
+power-table:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) flow/power_table.py --report $(POWER_RUN)/report.json --instances $(POWER_RUN)/power/instances.tsv \
+		--netlist $(POWER_RUN)/layout/final.v --activity $(POWER_RUN)/activity/activity.tcl \
+		--limits signoff/$(DESIGN).limits.toml --liberty $(wildcard $(SETUP_DIR)/lib/typical/*.lib) \
+		$(wildcard $(SETUP_DIR)/lib/macro/*.lib) --run "$(LAYOUT)" --out $(POWER_DIR)/power_table.rst
+.PHONY: power-table
+
 # Repair of the routed layout on extracted parasitics, and its report
 eco: $(ECO_DIR)/$(DESIGN).odb
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb flow/load.tcl flow/eco.tcl \
