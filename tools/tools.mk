@@ -46,3 +46,9 @@ GATE_SIM_CMD = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --build-threads $
 # RTL simulation of the testbench for the own checks: poppy builds it with
 # Verilator's options, as the sign-off's bench runs are built
 RTL_BENCH_CMD = $(SIM_TOOL) verilate --binary --timing -Wno-fatal -j $(THREADS) --top-module dru_tb
+
+# RTL simulation with line coverage for the register table: poppy verilate
+# writes the coverage file without points (warning PVCOVER), so Verilator
+# builds this one itself
+COVERAGE_TOOL ?= verilator
+COVERAGE_BENCH_CMD = $(COVERAGE_TOOL) --binary --timing -Wno-fatal -j $(THREADS) --top-module dru_tb --coverage-line
