@@ -165,10 +165,17 @@ maps: $(ROUTE_DIR)/$(DESIGN).odb
 		--name "$(LAYOUT)"
 .PHONY: maps
 
+# Register bits by unit and clock, with their load rates on the workload
+POWER_DIR := $(BUILD_DIR)/power
+register-table: $(SYNTH_DIR)/$(DESIGN).v
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) flow/register_table.py --design design.json --models $(MACRO_MODELS) --kit-model $(KIT_SEQ_MODEL) \
+		--builder "$(COVERAGE_BENCH_CMD)" --work $(POWER_DIR) --netlist $(SYNTH_DIR)/$(DESIGN).v --threads $(THREADS)
+.PHONY: register-table
+
 # Power of the workload by group and by unit, from a sign-off run's power check
 # POWER_RUN is the run's folder and LAYOUT names the layout in the table.
 POWER_RUN ?= $(SIGNOFF_DIR)
-POWER_DIR := $(BUILD_DIR)/power
 power-table:
 	@mkdir -p $(POWER_DIR)
 	$(PYTHON) flow/power_table.py --report $(POWER_RUN)/report.json --instances $(POWER_RUN)/power/instances.tsv \
