@@ -15,7 +15,10 @@ place of follow steps, two region-table slots a label, ``LIVE_REGIONS`` = 512). 
 its cases through a sequential model of the plan on 4,500 random frames with label reuse and pool
 exhaustion, and found no region that differs from a flood fill. R34 to R43 come from a fifth
 reading, of the Floorplan section for release 1.2's outline with the pictures of run F16 and a trial
-placement of the new outline, before its first layout.
+placement of the new outline, before its first layout. R44 to R51 come from a sixth reading, of
+the Power section of release 1.3 with the power table of run F19 and the planned clock gates in
+front of the macro clock pins and the alias registers, before the gates landed. The reading ran
+the 12 testbench runs on the changed RTL and timed the trial layouts F20 and F21.
 
 The last column names the testbench case (``+case=``) and run, or the flow run, that covers the
 finding. Where a finding is not yet covered, the column says so.
@@ -446,3 +449,65 @@ finding. Where a finding is not yet covered, the column says so.
      - minor
      - It gives F18's sign-off.
      - Sign-off of F18.
+   * - R44
+     - The plan gave no power estimate against the goal of 77.0 mW. Recomputed from F19's table, the
+       macro gates save 27.7 mW and the alias gates about 6.7 mW, for about 51 mW.
+     - minor
+     - The Power section derives the estimate, marked as resting on the typical-only macro models.
+     - Sign-off power check of run F22 (``make power-table``).
+   * - R45
+     - The plan put a register at 0.8 uW, the mean over every register including the 4,114 output
+       registers behind gates. A register on the free clock draws 1.2 uW (the alias registers:
+       5.54 mW for 4,608).
+     - minor
+     - Corrected to 1.2 uW. The conclusion that two idle registers are worth a gate stands.
+     - Power table of run F19.
+   * - R46
+     - The Test section said that ``test_mode`` holds the clock gates transparent in shift. Every
+       gate's test pin is ``scan_en``, and ``test_mode`` reaches only the reset synchronizers.
+     - minor
+     - The Test section says that ``scan_en`` opens every gate in shift and ``test_mode`` holds the
+       resets inactive.
+     - ``make check-scan`` on run F22 (shift through every chain), shift-mode timing in the
+       sign-off.
+   * - R47
+     - The plan quoted the region-table banks' 153 ps of slack at the macro pins. The gate needs
+       its enable earlier: its own setup of about 55 ps, and its clock pin about 70 ps ahead of the
+       macro pin, which leaves about 75 ps.
+     - minor
+     - The plan quotes the slack at the gates' enables from the layout: 81.7 ps for the
+       region-table banks in F22.
+     - Extracted timing of run F22, sign-off slack check.
+   * - R48
+     - In trial F21 the registers of ``clk_pix`` spread over 30.1 ps at the slow corner (23.0 ps in
+       F18), setup fell to 67.9 ps on a port path into an early register, and the ECO stage
+       repaired 33 slew violations.
+     - minor
+     - None in the tree settings: every register stays within 15.6 ps of the mean, which the port
+       budgets use. F22 spreads them over 12.2 ps and needed no ECO repair. The latency table comes
+       from the release run.
+     - Runs F21 and F22, sign-off clocks and slack checks.
+   * - R49
+     - A gate enable forced to 1, or widened (the read gate on ``ren || wen``), passes every
+       testbench run, because a clock that runs when idle changes no value.
+     - minor
+     - None in the testbench, which is locked for this release. Such a mutant is a power fault,
+       and the sign-off's power goal is the check that covers it. Any survivor is listed with this
+       reason. Removing a term from an enable is caught (``alias_merged_only``, ``alias_identity``,
+       ``BENCH FAIL`` on a single-port gate on ``ce && we``).
+     - Sign-off mutants check of run F22.
+   * - R50
+     - The 16 alias gates always open together, because their clear and release are copies of one
+       condition and every merge opens all of them.
+     - none
+     - The Power section says so. The groups split the gated clock's load, and the saving is
+       unchanged.
+     - None needed.
+   * - R51
+     - More groups on the free clock load rarely: the region queue (1,504 registers, an entry on
+       2.3% of the cycles), the label states (1,024), the location bits (512) and the region
+       table's descriptor queue (212), about 3.6 mW together.
+     - minor
+     - The first three are gated (64 gates). The descriptor queue and the region table's staging
+       registers save under 0.3 mW each and stay on the free clock.
+     - Register table and sign-off power check of run F22.

@@ -1524,8 +1524,9 @@ two in three of them dropped, the same macro reached 9.67% (record 009).
 Clock trees and margins
 -----------------------
 
-Both clocks enter on the south edge. The tree of ``clk_pix`` takes every register, clock gate and
-the 14 SRAM clock pins as sinks, so the memories are clocked with their logic. The tree builder
+Both clocks enter on the south edge. The tree of ``clk_pix`` takes every register and clock gate as
+sinks, and the 14 SRAM clock pins behind their own gates (see Power), so the memories are clocked
+with their logic. The tree builder
 bounds the skew at 30 ps, because the registers on port paths must lie within 30 ps of the mean
 arrival, and the clock wires are estimated on M5. The port budgets count from the mean arrivals, so
 the constraints are read again once the tree is built. The final layout of run F18 gives these
@@ -1603,6 +1604,100 @@ too little on long nets, which route on M5 to M7 (record 011).
 
 After routing, the ECO stage times the layout with each corner's extraction read on its own and
 repairs what lies below its margins. On F14, F16 and F18 nothing did, so each kept its routed layout.
+
+Power
+-----
+
+Power is judged by the sign-off on the testbench's workload (two street-scene frames, 72.7 us) at
+the typical corner, with the macro power of the specification's limits added (21 mW for the 11
+macros). ``make power-table`` splits a sign-off run's figures by group and by unit, and
+``make register-table`` lists the registers of each unit by clock (behind a gate, free-running
+with a load enable, or loaded every cycle) with the share of the workload's cycles in which each
+large group loads. The macro figures rest on the kit's typical-only macro models and are
+estimates.
+
+Release 1.2 (run F19) drew 85.55 mW. The macros took 60.12 mW of it, 21.00 mW from the limits and
+39.12 mW from their Liberty models, whose clock pins draw 1.345 pJ on each edge of the clock
+whatever the enables, 2.69 mW a pin at 1.0 GHz. The registers took 15.88 mW, the clock network
+8.05 mW and the logic 1.50 mW. A register on a free-running clock draws about 1.2 uW, most of it
+at its clock pin, and the 4,608 alias registers alone took 5.54 mW, with 1.42 mW in their clock
+leaves.
+
+The macros are idle on most cycles of the workload. A region-table bank is enabled on 4.0% or
+0.1% of the cycles, a merge-stack bank on 0.4%, the merger table's write ports on 2% and its read
+ports on 55% and 31%, the right window's write port on 21% and its read port on 83%, and the line
+banks on 85%. Of the registers on the free clock, the alias registers load on 1.2% of the cycles,
+the label states (``waiting`` and ``parity``) on 0.04% a label, an entry of the region queue on
+2.3% and the location bits on 3.1% as a whole.
+
+Clock gates
+~~~~~~~~~~~
+
+Release 1.3 adds 94 clock gates to the 148 of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - clocks
+   * - ``dru_sram_sp.u_gate``, 8
+     - the port's ``ce``
+     - one macro clock pin
+   * - ``dru_sram_2p.u_read_gate``, 3
+     - the port's ``ren``
+     - one macro read clock pin
+   * - ``dru_sram_2p.u_write_gate``, 3
+     - the port's ``wen``
+     - one macro write clock pin
+   * - ``dru_labeler.g_alias[g].u_gate``, 16
+     - the group's clear or release, or any merge
+     - 32 alias entries, 288 registers
+   * - ``dru_labeler.g_state[g].u_gate``, 16
+     - the group's clear, release or close, or a new label or merge in the group
+     - ``waiting`` and ``parity`` of 32 labels, 64 registers
+   * - ``dru_regions.g_queue[e].u_gate``, 32
+     - a push into the entry
+     - one queue entry, 47 registers
+   * - ``dru_regions.g_loc[g].u_gate``, 16
+     - a pending location write into the group
+     - the location bits of 32 labels, 32 registers
+
+A gate must save more than it draws. One gate draws about 1.5 uW on the workload (the 148 gates
+of F19 drew 0.22 mW), so a macro clock pin is worth a gate at any duty below 99.9%, and a group
+of registers that is idle on most cycles is worth one from two registers up. A group is gated
+where the gates save more than 0.3 mW in all, which takes every macro clock pin and the four
+register groups above, from 512 to 4,608 registers each. The next groups on the free clock are the
+region table's staging registers (106 bits each, about 0.1 mW apiece) and the descriptor queue of
+the region table (212 bits, 0.25 mW), which stay on the free clock. The smallest gated group is one
+macro clock pin, the largest 288 registers.
+
+The alias and state groups follow the 16 groups of 32 labels that the clear and release already
+use. The clear and release of the 16 groups are copies of one condition, and a merge opens every
+alias group, so the 16 alias gates open together and split the load of the gated clock only. The
+state groups open on their own label's events.
+
+A macro whose enable is low keeps its contents and its read data, so stopping its clock changes
+nothing that the ports see. The two-port macros keep their read and write clocks apart, and the
+merger table's bypass registers stay on the free clock. A register group is clocked on every cycle
+in which any of its registers would load, so it holds exactly the values it held on the free
+clock.
+
+Each gate's test enable is ``scan_en``, as for every other gate, so in shift every gated clock runs
+and the macros see each edge, as in release 1.2. In capture and in functional mode the gates
+follow their enables. During a reset the alias and state groups are cleared through their gates,
+because the clear is part of each group's enable.
+
+The enables set up at the gate, whose clock pin lies one gate delay or more ahead of the macro pin
+or the registers behind it, and the gate needs about 55 ps of setup at the slow corner. In run F22
+the region-table banks' gates have 81.7 ps of slack with extracted parasitics, the label-state
+gates 247.2 ps, and every other new gate more than 300 ps. The tree builder balances the gated pins
+with the registers, and the flow holds each macro clock pin within the 30 ps skew bound of the
+registers' mean arrival, as before.
+
+Gating the macro clock pins saves about 27.7 mW on F19's activity, the alias registers about
+6.7 mW with their clock leaves, and the label states, queue entries and location bits about
+3.4 mW together, so release 1.3 is expected near 48 mW against the goal of 77.0 mW.
 
 Cycle budget
 ------------
@@ -1779,5 +1874,5 @@ Test
 ----
 
 ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are in the RTL. Until the chains
-are stitched, ``scan_out`` is tied low. ``test_mode`` holds the resets inactive and the clock gates
-transparent in shift.
+are stitched, ``scan_out`` is tied low. ``scan_en`` opens every clock gate in shift, and
+``test_mode`` holds the resets inactive.
