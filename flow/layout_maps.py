@@ -33,6 +33,7 @@ FONT = {
 # Units by instance prefix, first match wins, then the top instance
 UNIT_RULES = [
     ("u_labeler.label_alias", "u_labeler.label_alias*"),
+    ("u_labeler.g_alias[", "u_labeler.label_alias*"),
     ("u_labeler.u_regions.", "u_labeler.u_regions"),
     ("u_labeler.u_closing.", "u_labeler.u_closing"),
     ("u_labeler.u_stack.", "u_labeler.u_stack"),

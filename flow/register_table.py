@@ -14,7 +14,7 @@ GATE_CELL = "ICGx1_ASAP7_75t_R"
 ENABLE_KINDS = {"$dffe", "$sdffe", "$sdffce", "$adffe", "$aldffe", "$dffsre"}
 PLAIN_KINDS = {"$dff", "$sdff", "$adff", "$aldff", "$dffsr"}
 CLASSES = ("gated", "free+enable", "free")
-NETLIST_FLOP = re.compile(r"^\s*((?:ASYNC_)?S?DFF\w*_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+NETLIST_FLOP = re.compile(r"^\s*((?:ASYNC_)?S?DF\w*_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 COVER_LINE = re.compile(r"^C '(.*)' (\d+)$")
 BENCH_CYCLES = re.compile(r"^dru_tb: (\d+) pixel cycles, (\d+) fabric cycles$")
 ASSIGN = re.compile(r"(?:^|[;:)]|\bbegin\b|\belse\b)\s*(\{[^}]*\}|[A-Za-z_]\w*"
@@ -547,13 +547,15 @@ def main():
     if args.netlist and os.path.isfile(args.netlist):
         with open(args.netlist, encoding="utf-8", errors="replace") as text:
             flops = NETLIST_FLOP.findall(text.read())
+        if not flops:
+            fail(f"no flops found in {args.netlist}")
         netlist_units = {}
         for _, name in flops:
             unit = unit_of(name.lstrip("\\"))
             netlist_units[unit] = netlist_units.get(unit, 0) + 1
         say(f"{len(flops):,} flops in {args.netlist}")
     elif args.netlist:
-        say(f"no {args.netlist}, so the flop count is not compared")
+        fail(f"missing {args.netlist}")
 
     # Tables
     table = os.path.join(work, "register_table.rst")

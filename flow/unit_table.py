@@ -8,7 +8,7 @@ import re
 import sys
 
 MACROS = re.compile(r"^fake")
-ALIAS = "u_labeler.label_alias"
+ALIAS = ("u_labeler.label_alias", "u_labeler.g_alias[")
 
 
 def fail(text):
@@ -86,7 +86,7 @@ def read_alias(netlist, library_areas):
                 readers.setdefault(net, set()).add(name)
     alias = {name for name in cells if name.startswith(ALIAS)}
     if not alias:
-        fail(f"{netlist} has no flops named {ALIAS}*")
+        fail(f"{netlist} has no flops named {' or '.join(ALIAS)}*")
 
     # Grow the cone backwards while every reader of a cell lies in it
     cone = set(alias)

@@ -653,6 +653,7 @@ module dru_labeler #(
       .BYPASS(1'b1)
     ) u_table (
       .clk  (clk),
+      .test_enable(scan_en),
       .ren  (table_ren[m]),
       .raddr(table_raddr),
       .rdata(table_rdata[m]),
@@ -669,6 +670,7 @@ module dru_labeler #(
   dru_merge_stack u_stack (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (state == TURN),
     .push        (stack_push),
     .push_merged (decided.merged),
@@ -756,38 +758,79 @@ module dru_labeler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LIVE_REGIONS; i++) begin
-      if (group_clear[i / 32]) begin
-        waiting[i] <= 1'b0;
-        parity[i] <= 1'b0;
-      end else if (group_release[i / 32]) begin
-        if (waiting[i] && (parity[i] == group_release_parity[i / 32])) begin
-          waiting[i] <= 1'b0;
-          parity[i] <= 1'b0;
+  // Clock the states of a group of 32 labels only on its clear, release or
+  // close, or on an event for one of its labels
+  for (genvar g = 0; g < GROUPS; g++) begin : g_state
+    logic        state_load;
+    logic        state_clk;
+    logic [31:0] group_waiting;
+    logic [31:0] group_parity;
+
+    assign state_load = group_clear[g] || group_release[g] || group_close[g] ||
+                        ((mark_live || mark_merged) && (event_label[9:5] == 5'(g)));
+
+    dru_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (state_load),
+      .test_enable(scan_en),
+      .gclk       (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      for (int k = 0; k < 32; k++) begin
+        if (group_clear[g]) begin
+          group_waiting[k] <= 1'b0;
+          group_parity[k] <= 1'b0;
+        end else if (group_release[g]) begin
+          if (group_waiting[k] && (group_parity[k] == group_release_parity[g])) begin
+            group_waiting[k] <= 1'b0;
+            group_parity[k] <= 1'b0;
+          end
+        end else if ((mark_live || mark_merged) && event_hot[g*32+k]) begin
+          group_waiting[k] <= mark_merged;
+          group_parity[k] <= !mark_merged || decided.row[0];
+        end else if (closed_hot[g*32+k]) begin
+          group_waiting[k] <= 1'b1;
+          group_parity[k] <= scan_parity;
         end
-      end else if ((mark_live || mark_merged) && event_hot[i]) begin
-        waiting[i] <= mark_merged;
-        parity[i] <= !mark_merged || decided.row[0];
-      end else if (closed_hot[i]) begin
-        waiting[i] <= 1'b1;
-        parity[i] <= scan_parity;
       end
     end
+
+    assign waiting[g*32 +: 32] = group_waiting;
+    assign parity[g*32 +: 32] = group_parity;
   end
 
   // Set every alias to its own label wherever the label states are cleared
   // or released, and move every alias of a merged label to the kept label.
   // The turnover after a frame's last row releases nothing, but the frame
-  // end clears every label before the next row.
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LABELS; l++) begin
-      if (group_clear[l / 32] || group_release[l / 32]) begin
-        label_alias[l] <= LABEL_BITS'(l);
-      end else if (merge_valid && (label_alias[l] == decided.merged[LABEL_BITS-1:0])) begin
-        label_alias[l] <= decided.label[LABEL_BITS-1:0];
+  // end clears every label before the next row. The aliases hold on most
+  // cycles, so each group of 32 labels is clocked only on its clear, its
+  // release or a merge.
+  for (genvar g = 0; g < LABELS / 32; g++) begin : g_alias
+    logic                        alias_load;
+    logic                        alias_clk;
+    logic [31:0][LABEL_BITS-1:0] aliases;
+
+    assign alias_load = group_clear[g] || group_release[g] || merge_valid;
+
+    dru_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (alias_load),
+      .test_enable(scan_en),
+      .gclk       (alias_clk)
+    );
+
+    always_ff @(posedge alias_clk) begin
+      for (int k = 0; k < 32; k++) begin
+        if (group_clear[g] || group_release[g]) begin
+          aliases[k] <= LABEL_BITS'(g * 32 + k);
+        end else if (merge_valid && (aliases[k] == decided.merged[LABEL_BITS-1:0])) begin
+          aliases[k] <= decided.label[LABEL_BITS-1:0];
+        end
       end
     end
+
+    assign label_alias[g*32 +: 32] = aliases;
   end
 
   // Hand out new labels in increasing order
@@ -871,6 +914,7 @@ module dru_labeler #(
   ) u_regions (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .op_valid      (decided.valid && (decided.labeled || decided.last_col)),
     .op_pixel      (decided.labeled),
     .op_row_end    (decided.last_col),

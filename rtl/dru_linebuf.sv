@@ -196,6 +196,7 @@ module dru_linebuf (
 
     dru_sram_sp #(.WORDS(2048), .BITS(39)) u_bank (
       .clk  (clk),
+      .test_enable(scan_en),
       .ce   (ce),
       .we   (we),
       .addr (addr),

@@ -92,6 +92,7 @@ module dru_lrcheck (
 
   dru_sram_2p #(.WORDS(64), .BITS(64), .BYPASS(0)) u_window (
     .clk  (clk),
+    .test_enable(scan_en),
     .ren  (window_ren),
     .raddr(window_raddr),
     .rdata(window_rdata),

@@ -3,6 +3,7 @@
 module dru_merge_stack (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       clear,
   input  logic       push,
   input  logic [9:0] push_merged,
@@ -214,6 +215,7 @@ module dru_merge_stack (
       .BITS (64)
     ) u_sram (
       .clk  (clk),
+      .test_enable(scan_en),
       .ce   (ce[m]),
       .we   (we),
       .addr (address),

@@ -7,6 +7,7 @@ module dru_regions #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        op_valid,
   input  logic        op_pixel,
@@ -273,9 +274,22 @@ module dru_regions #(
   assign queue_pop = (queue_count != '0) && (!f_valid || f_done);
   assign head = queue[queue_read];
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= incoming;
+  // Clock each queue entry only when it is written
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = queue_push && (queue_write == PTR_BITS'(e));
+
+    dru_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (entry_load),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[e] <= incoming;
     end
   end
 
@@ -615,10 +629,32 @@ module dru_regions #(
     loc_pending_value <= drain_loc;
   end
 
-  always_ff @(posedge clk) begin
-    if (loc_pending) begin
-      loc[loc_pending_label] <= loc_pending_value;
+  // Clock each group of 32 locations only when one of them is written
+  // The gate's enable holds the pending drain and the group, so the
+  // registers compare only the low label bits.
+  for (genvar g = 0; g < LIVE_REGIONS / 32; g++) begin : g_loc
+    logic        loc_load;
+    logic        loc_clk;
+    logic [31:0] group_loc;
+
+    assign loc_load = loc_pending && (loc_pending_label[LABEL_BITS-1:5] == (LABEL_BITS-5)'(g));
+
+    dru_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (loc_load),
+      .test_enable(scan_en),
+      .gclk       (loc_clk)
+    );
+
+    always_ff @(posedge loc_clk) begin
+      for (int k = 0; k < 32; k++) begin
+        if (loc_pending_label[4:0] == 5'(k)) begin
+          group_loc[k] <= loc_pending_value;
+        end
+      end
     end
+
+    assign loc[g*32 +: 32] = group_loc;
   end
 
   // Look up the queue head's labels as the fetch stage loads it. No drain
@@ -726,6 +762,7 @@ module dru_regions #(
       .BITS (128)
     ) u_sram (
       .clk  (clk),
+      .test_enable(scan_en),
       .ce   (bank_ce[b]),
       .we   (bank_we[b]),
       .addr (bank_addr[b]),

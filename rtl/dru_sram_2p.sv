@@ -5,6 +5,7 @@ module dru_sram_2p #(
   parameter bit BYPASS = 1'b0
 ) (
   input  logic                     clk,
+  input  logic                     test_enable,
   input  logic                     ren,
   input  logic [$clog2(WORDS)-1:0] raddr,
   output logic [BITS-1:0]          rdata,
@@ -15,12 +16,30 @@ module dru_sram_2p #(
 );
 
   logic [BITS-1:0] macro_rdata;
+  logic            read_clk;
+  logic            write_clk;
+
+  // Clock each port only in cycles that use it
+  // The port clocks draw their energy on every edge, whatever the enables.
+  dru_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (ren),
+    .test_enable(test_enable),
+    .gclk       (read_clk)
+  );
+
+  dru_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (wen),
+    .test_enable(test_enable),
+    .gclk       (write_clk)
+  );
 
   // pick the kit macro of this size
   if (WORDS == 128 && BITS == 64) begin : g_128x64
     fakeregfile_128x64 u_macro (
-      .rclk      (clk),
-      .wclk      (clk),
+      .rclk      (read_clk),
+      .wclk      (write_clk),
       .ren_in    (ren),
       .raddr_in  (raddr),
       .rdata_out (macro_rdata),
@@ -31,8 +50,8 @@ module dru_sram_2p #(
     );
   end else if (WORDS == 64 && BITS == 64) begin : g_64x64
     fakeregfile_64x64 u_macro (
-      .rclk      (clk),
-      .wclk      (clk),
+      .rclk      (read_clk),
+      .wclk      (write_clk),
       .ren_in    (ren),
       .raddr_in  (raddr),
       .rdata_out (macro_rdata),

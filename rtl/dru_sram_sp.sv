@@ -4,6 +4,7 @@ module dru_sram_sp #(
   parameter int BITS = 128
 ) (
   input  logic                     clk,
+  input  logic                     test_enable,
   input  logic                     ce,
   input  logic                     we,
   input  logic [$clog2(WORDS)-1:0] addr,
@@ -11,10 +12,22 @@ module dru_sram_sp #(
   output logic [BITS-1:0]          rdata
 );
 
+  logic macro_clk;
+
+  // Clock the macro only in cycles that access it
+  // The macro's clock pin draws its energy on every edge, whatever the
+  // enable, so the clock itself is stopped in idle cycles.
+  dru_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(test_enable),
+    .gclk       (macro_clk)
+  );
+
   // pick the kit macro of this size
   if (WORDS == 2048 && BITS == 39) begin : g_2048x39
     fakeram7_2048x39 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (ce),
       .we_in   (we),
       .addr_in (addr),
@@ -23,7 +36,7 @@ module dru_sram_sp #(
     );
   end else if (WORDS == 256 && BITS == 128) begin : g_256x128
     fakeram_256x128 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (ce),
       .we_in   (we),
       .addr_in (addr),
@@ -32,7 +45,7 @@ module dru_sram_sp #(
     );
   end else if (WORDS == 256 && BITS == 64) begin : g_256x64
     fakeram_256x64 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (ce),
       .we_in   (we),
       .addr_in (addr),
