@@ -291,6 +291,11 @@ class Rates:
             elif covers(span, line):
                 if chosen is None or size(span) < size(chosen["span"]):
                     chosen = point
+        # A block inside a generate loop can carry the loop's earlier lines in its span
+        if start and chosen is None:
+            for point in self.points[file][scope]:
+                if point["line"] == line and point["kind"] == "block" and covers(point["span"], line):
+                    chosen = point
         return chosen
 
     def parent(self, file, scope, line):
