@@ -275,9 +275,12 @@ module dru_regions #(
   assign head = queue[queue_read];
 
   // Clock each queue entry only when it is written
+  // The entry is a register of its own, so that the queue is no memory with
+  // 32 write clocks.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
     logic entry_load;
     logic entry_clk;
+    op_t  entry;
 
     assign entry_load = queue_push && (queue_write == PTR_BITS'(e));
 
@@ -289,8 +292,10 @@ module dru_regions #(
     );
 
     always_ff @(posedge entry_clk) begin
-      queue[e] <= incoming;
+      entry <= incoming;
     end
+
+    assign queue[e] = entry;
   end
 
   always_ff @(posedge clk) begin
