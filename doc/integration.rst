@@ -1,31 +1,29 @@
 Llanes-DRU integration notes
 ============================
 
-``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds about 79,000
-standard cells besides fill and tap cells (run F19) and 11 SRAM macros, takes its pixels on the
+``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds about 77,400
+standard cells besides fill and tap cells (run F23) and 11 SRAM macros, takes its pixels on the
 1.0 GHz clock ``clk_pix`` and sends its descriptors on the 800 MHz clock ``clk_fab``. The function
 and the port protocols are given in the specification and the interface description. This note
 gives what you need to place, connect, time and test the block in the SoC.
 
-Every figure below names the run that it comes from. Run F19 is the layout of release 1.2, and its
-views are committed in 425092c. It is run F18, built from the RTL and flow of commit 8311e8d with six
-threads (``THREADS=6 ROUTE_THREADS=6``), with the ECO stage of commit 7d57944 run again on F18's
-routed layout. The sign-off of F18 had read a slew of 327.4 ps on the ``test_mode`` net against the
-limit of 320 ps. The ECO stage now checks the slew limits with ``test_mode`` and ``scan_en`` free of
-case analysis, and on F19 it added 43 buffers and resized one cell, after which every slew keeps at
-least 12.5% of its limit.
+Every figure below names the run that it comes from. Run F23 is the layout of release 1.3, and its
+views are committed in f5bff60. It was built with ``make final THREADS=6 ROUTE_THREADS=6`` from the
+RTL and flow of commit f305d96. Its ECO stage found nothing to repair, so the final layout is the
+routed one. The trial before it, F22, failed only the sign-off's RTL check, which stopped on a
+memory that the region queue's gated entries had made. In F23 each queue entry is a register of its
+own behind its gate.
 
-Release 1.2 lays out the netlist of release 1.1 again in a new outline. The RTL and the synthesized
-netlist are those of release 1.1 byte for byte (72,698 cells, 19,148 of them registers). The core
-is now sized for the specification's starting utilization of 52%, and the region-table,
-merger-table and merge-stack banks stand upright with their read pins at the foot (specification,
-Floorplan). The RTL of release 1.1 is that of release 1.0 (run F14, commit d7e0b6d) with a new
-labeler lookup and region table. The labeler holds 512 labels (``LIVE_REGIONS``), resolves every
-lookup through the row's merges in one step with an alias register for each label, and gives each
-label two slots in the region table. The flow keeps the power grid of run D1 and takes the layer
-capacitance fitted on run F17. The flow's own extraction gives F19 a setup slack of +84.5 ps and a
-hold slack of +10.2 ps, and the sign-off's timing gives +94.3 ps and +9.3 ps. The whole sign-off of
-F19 passed.
+Release 1.3 adds 94 clock gates to the 148 of release 1.2 to cut the power. They stop the clock of
+every macro clock pin and of four large groups of registers that load on few cycles (specification,
+Power). The outline, the pins and the supply straps are those of release 1.2, whose core is sized
+for the specification's starting utilization of 52% with the region-table, merger-table and
+merge-stack banks upright and their read pins at the foot (specification, Floorplan). Synthesis
+gives 69,113 cells, 19,148 of them registers, against 72,698 cells in release 1.2. The function at
+the ports is unchanged, and the testbench workload still takes 4,933 cycles a line (run F23,
+sign-off). The flow keeps the power grid of run D1 and takes the layer capacitance fitted on run
+F17. The flow's own extraction gives F23 a setup slack of +63.4 ps and a hold slack of +8.3 ps, and
+the sign-off's timing gives +72.3 ps and +8.1 ps. The whole sign-off of F23 passed.
 
 Views
 -----
@@ -77,12 +75,14 @@ Outline and pins
 The outline is a 193.428 x 290.25 um rectangle (56,142 um2) with its origin at the lower left
 corner. The core of 180.468 x 270.81 um sits inside a margin of 6.48 um at the west and east edges
 and 9.72 um at the north and south edges, which holds the supply ring. The specification (section
-Floorplan) derives both from the netlist. The block is 11.934 um wider and 17.82 um taller than in
-release 1.1 (181.494 x 272.43 um), and its pins and supply shapes have moved with the edges.
+Floorplan) derives both from the netlist. Release 1.3 keeps the outline, pins and supply shapes of
+release 1.2, and the abstract of F23 is that of F19 byte for byte. Against release 1.1
+(181.494 x 272.43 um) the block is 11.934 um wider and 17.82 um taller, and its pins and supply
+shapes have moved with the edges.
 
 Every signal pin is a 24 x 84 nm shape at the die edge. The stream pins are on the west edge in the
 stereo engine's order, and the clocks, resets and test pins on the south edge. The order is that of
-release 1.1, spread over the longer edges (run F19, abstract).
+release 1.1, spread over the longer edges (run F23, abstract).
 
 .. list-table::
    :header-rows: 1
@@ -120,14 +120,14 @@ Clocks
 ------
 
 Both clocks enter at the south edge and drive one balanced tree each. The tree of ``clk_pix`` also
-clocks the 14 clock pins of the 11 SRAM and register-file macros. On the final layout they lie
-between 3.3 ps before and 6.7 ps after the register mean at the slow corner, and between 2.7 ps
-before and 6.6 ps after it at the fast corner (run F19, extracted parasitics, clock latency report
-of the final stage).
+clocks the 14 clock pins of the 11 SRAM and register-file macros, each through a clock gate of its
+own. On the final layout they lie between 12.6 ps before and 7.3 ps after the register mean at the
+slow corner, and between 7.2 ps before and 7.8 ps after it at the fast corner (run F23, extracted
+parasitics, clock latency report of the final stage).
 
 The arrivals below are midway between the early and late arrival of every rising-edge register of
 the clock, with extracted parasitics and a ``BUFx2_ASAP7_75t_R`` driving the clock pin, as the
-interface description assumes (run F19, headers of the hand-off constraints and clock latency
+interface description assumes (run F23, headers of the hand-off constraints and clock latency
 report of the final stage).
 
 .. list-table::
@@ -142,31 +142,34 @@ report of the final stage).
    * - ``clk_pix``
      - 18,994
      - slow
-     - 254.3
-     - 242.4 to 265.4
-     - 23.0
+     - 286.9
+     - 273.3 to 297.6
+     - 24.2
    * - ``clk_pix``
      - 18,994
      - fast
-     - 157.7
-     - 149.3 to 167.5
-     - 18.2
+     - 177.3
+     - 168.0 to 184.8
+     - 16.9
    * - ``clk_fab``
      - 154
      - slow
-     - 144.6
-     - 143.0 to 145.7
-     - 2.7
+     - 142.3
+     - 140.8 to 143.3
+     - 2.5
    * - ``clk_fab``
      - 154
      - fast
-     - 92.7
-     - 91.3 to 93.4
+     - 91.1
+     - 90.2 to 92.2
      - 2.1
 
 The spread is taken before the arrivals are rounded, so it can differ from their difference by
-0.1 ps. The registers behind the ports lie near the mean. At the slow corner the farthest of them
-is 7.5 ps from the mean of ``clk_pix`` and 1.7 ps from that of ``clk_fab`` (run F19, sign-off).
+0.1 ps. The mean arrival of ``clk_pix`` is 32.6 ps later at the slow corner and 19.6 ps later at
+the fast corner than in release 1.2 (run F19), so a tree that you balanced to release 1.2 must be
+balanced again. The registers behind the ports lie near the mean. At the slow corner the farthest
+of them is 9.2 ps from the mean of ``clk_pix`` and 1.2 ps from that of ``clk_fab`` (run F23,
+sign-off).
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -223,7 +226,7 @@ Timing model
 The timing models describe mode ``func``, with ``test_mode`` and ``scan_en`` low. They hold setup and
 hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of each
 clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout. Your
-clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F19,
+clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F23,
 ``dru.slow.lib`` and ``dru.fast.lib``).
 
 .. list-table::
@@ -235,29 +238,29 @@ clock driver and its slew come on top. The figures below are those of a sharp cl
      - latest input hold check after the edge (ps)
    * - ``clk_pix``
      - slow
-     - 217.7 to 255.0
-     - 159.8
+     - 244.0 to 283.0
+     - 200.1
    * - ``clk_pix``
      - fast
-     - 137.2 to 163.7
-     - 113.8
+     - 154.4 to 179.6
+     - 135.9
    * - ``clk_fab``
      - slow
-     - 121.8 to 131.0
-     - 60.8
+     - 120.3 to 129.6
+     - 62.4
    * - ``clk_fab``
      - fast
-     - 81.4 to 87.3
-     - 56.0
+     - 80.5 to 86.5
+     - 55.9
 
 The hold checks lie that long after the edge because the registers behind the inputs are clocked
 through the block's tree. Balance your tree to the clock-tree path of the models, or your short
 paths into the block will miss hold.
 
 The setup and hold checks carry the 5% derates of the block's constraints, but the clock-to-output
-arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 445.6 ps in the model. The
-layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 11.5 ps,
-gives 465.8 ps without the derates and 489.1 ps with them (run F19). Derate the block's output arcs
+arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 498.1 ps in the model. The
+layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 14.4 ps,
+gives 521.8 ps without the derates and 547.9 ps with them (run F23). Derate the block's output arcs
 as you derate your own cells.
 
 ``scan_en``, ``test_mode``, ``m_pix_tdata[31:26]`` and ``s_right_tdata[15:10]`` have no arc, and
@@ -276,9 +279,9 @@ the late arrival for ``-max`` and the early one for ``-min``, added at inputs an
 outputs, as the timer applies a reference pin. The header of each file names the register and its
 arrivals. Clocks, case analysis, drivers, loads, derates and exceptions are copied unchanged.
 
-Use the file of the corner that you time. Timed in OpenROAD on the final netlist of run F19 with the
+Use the file of the corner that you time. Timed in OpenROAD on the final netlist of run F23 with the
 parasitics of its views, the hand-off constraints gave the same slack as the flow's constraints,
-port by port, within 1.7 ps:
+port by port, within 2.0 ps:
 
 .. list-table::
    :header-rows: 1
@@ -288,36 +291,39 @@ port by port, within 1.7 ps:
      - worst hold slack, flow's and hand-off constraints (ps)
      - largest difference at a port (ps)
    * - ``func``, slow
-     - 84.60, 84.60
-     - 22.96, 22.96
-     - 0.15
+     - 67.17, 67.37
+     - 28.02, 28.02
+     - 0.61
    * - ``func``, fast
-     - 306.77, 305.73
-     - 10.22, 10.22
-     - 1.04
+     - 299.58, 299.63
+     - 8.36, 8.36
+     - 0.11
    * - ``shift``, slow
-     - 826.09, 826.09
-     - 22.96, 22.96
-     - 0.77
+     - 836.10, 836.10
+     - 28.02, 28.02
+     - 1.97
    * - ``shift``, fast
-     - 918.67, 918.67
-     - 10.97, 10.97
-     - 1.67
+     - 922.40, 922.40
+     - 10.65, 10.65
+     - 1.71
 
 The differences come from the choice of the reference register alone. Several registers lie within
 a fraction of a picosecond of the mean arrival, and OpenROAD's run of that procedure picks another
-of them than the one named in the file, and the ports of each clock all move by about the same
-amount. In mode ``func`` the worst setup slack at the fast corner is on the path from
-``m_pix_tready``, so it moves by 1.04 ps. At the slow corner it lies inside the region table and
-does not move. Paths that do not reach a port have the same slack under both files.
+of them than the one named in the file, so the ports of each clock all move by about the same
+amount. In mode ``shift`` OpenROAD sees no clock edge at the registers behind clock gates (flow
+notes, Timing in shift mode) and takes the mean of ``clk_pix`` over the other 4,697 registers, so
+its reference lies further off. In mode ``func`` the worst setup slack under the flow's constraints
+is on the path from ``m_pix_tready`` at both corners. The hand-off file gives that path 0.61 ps
+more at the slow corner, where the worst slack then lies inside the region table, and 0.05 ps more
+at the fast corner. Paths that do not reach a port have the same slack under both files.
 
 The flow's own timer applies the reference register differently at the outputs. It takes the
 register's early arrival with common-path credit, which leaves the outputs less setup and hold
 slack than the hand-off files give. The layout was therefore closed against output budgets that
 are tighter than those in the files. At the inputs the two agree exactly. On run F16 the outputs
 had up to 27.8 ps less on ``clk_pix`` and 6.8 ps less on ``clk_fab`` at the slow corner, and up to
-16.0 ps and 3.9 ps less at the fast corner. That comparison was not repeated on F19, so these
-figures are F16's.
+16.0 ps and 3.9 ps less at the fast corner. That comparison was repeated on neither F19 nor F23,
+so these figures are F16's.
 
 Resets
 ------
@@ -363,7 +369,7 @@ Scan
 
 The block has 16 scan chains of the kit's scan flops, stitched after placement by location. Each
 flop's scan input takes the previous flop's inverted output, so a chain with an odd number of flops
-delivers its pattern inverted (run F19, chain list of the clock-tree stage).
+delivers its pattern inverted (run F23, chain list of the clock-tree stage).
 
 .. list-table::
    :header-rows: 1
@@ -387,22 +393,54 @@ delivers its pattern inverted (run F19, chain list of the clock-tree stage).
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and run both clocks at up to 100 MHz. The
 shift constraints give the tester 4,000 ps, 40% of the shift period, on each side of a scan port.
-``test_mode`` holds both reset synchronizers and the cross-domain copies released and every clock
-gate transparent, and it must be set before the clocks start and held for the whole test. The four
-reset synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
+``scan_en`` is the test enable of every clock gate, so in shift every gated register and macro
+clock pin sees each clock edge. In a capture cycle, with ``scan_en`` low, the gates follow their
+enables as in function. ``test_mode`` holds both reset synchronizers and the cross-domain copies
+released, and it must be set before the clocks start and held for the whole test. The four reset
+synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
 
-Shifting through all 16 chains of the final netlist of run F19 passed, with each chain shifting
-exactly its length (own check ``check-scan`` on F19). Chains 3 and 11 are the only ones with an odd
+Shifting through all 16 chains of the final netlist of run F23 passed, with each chain shifting
+exactly its length (own check ``check-scan`` on F23). Chains 3 and 11 are the only ones with an odd
 length, so they are the ones that invert.
 
 Power
 -----
 
-On the testbench workload the block draws 85.55 mW at the typical corner (run F19, sign-off). The
-sign-off's own synthesis of the RTL gives 72,687 cells and 19,148 registers.
+On the testbench workload the block draws 46.27 mW at the typical corner (run F23, sign-off),
+against 85.55 mW in release 1.2 (run F19) and the goal of at most 77.0 mW. The sign-off's power
+check splits it by group as follows (run F23, ``make power-table``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+     - share
+   * - clock network (buffers and clock gates)
+     - 5.29
+     - 11.4%
+   * - registers
+     - 7.01
+     - 15.1%
+   * - logic
+     - 1.52
+     - 3.3%
+   * - macros, from their Liberty models
+     - 11.46
+     - 24.8%
+   * - macros, fixed by the specification's limits
+     - 21.00
+     - 45.4%
+   * - total
+     - 46.27
+     - 100.0%
+
+The macros' figures are estimates (see Estimates and open items). The clock gates of release 1.3,
+their enables and what each one stops are listed in the specification's Power section. The
+sign-off's own synthesis of the RTL gives 69,102 cells and 19,148 registers.
 
 The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to south over the core
-(run F19, abstract):
+(run F23, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -420,13 +458,13 @@ The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to s
 Connect every shape from above, through V9 to your power distribution, because M9 is obstructed
 around them.
 
-With ideal supplies at those pins, the static drop is 1.63% on ``VDD``, at the 64x64 right-window
-register file (``u_lrcheck.u_window.g_64x64.u_macro``), and 2.11% on ``VSS``, at the ``clk_pix``
-leaf buffer ``clkbuf_leaf_124_clk_pix`` (149.094, 278.64 um). The specification's limit is 3% for
-each rail (run F19, sign-off). The drops of the SoC grid and of the block add up. The block's 3% is
+With ideal supplies at those pins, the static drop is 1.36% on ``VDD``, at the ``clk_fab`` clock
+buffer ``clkbuf_2_0__f_clk_fab`` (7.182, 216.27 um), and 1.06% on ``VSS``, at the ``clk_pix`` leaf
+buffer ``clkbuf_leaf_111_clk_pix`` (148.662, 252.18 um). The specification's limit is 3% for each
+rail (run F23, sign-off). The drops of the SoC grid and of the block add up. The block's 3% is
 its share of your drop budget, so your grid from the bumps to the block's pins may drop your budget
-less 3%. If you take the measured figures instead, your grid may drop your budget less 1.63% on
-``VDD`` and less 2.11% on ``VSS``.
+less 3%. If you take the measured figures instead, your grid may drop your budget less 1.36% on
+``VDD`` and less 1.06% on ``VSS``.
 
 Estimates and open items
 ------------------------
@@ -436,18 +474,19 @@ These figures rest on estimates:
 * The SRAM and register-file macros have typical timing views only. Each stands in for both
   corners with a 10% derate, so every slack on a path through a macro, and every arc of the timing
   model that passes one, is an estimate.
-* The power and the drop take the macros' power from the specification's limits (3 mW for each
-  2048x39 macro, 2 mW for each 256-word macro, 1 mW for each register file).
+* The power and the drop take the macros' power from their typical-only Liberty models and add the
+  specification's limits (3 mW for each 2048x39 macro, 2 mW for each 256-word macro, 1 mW for each
+  register file).
 * The sign-off's deck runs on 120 of the die's 600 windows, and it does not judge the markers in
-  the rule families that stock ASAP7 blocks break too. On F19 it passed on the sign-off's own draw
-  with no other marker and 52,090 such markers in 16 rules. No further draw was made on F19, so the
+  the rule families that stock ASAP7 blocks break too. On F23 it passed on the sign-off's own draw
+  with no other marker and 51,281 such markers in 15 rules. No further draw was made on F23, so the
   other 480 windows were not checked.
 
 The line budget, which was open in release 1.0, now holds on every content. With two slots a label
 in the region table, rows of one-pixel runs through the labels of one bank pair take one cycle a
 pixel, and with the alias registers no lookup pauses the core. The directed worst rows give these
-line slots at ``W`` = 3,840 on the RTL of releases 1.1 and 1.2 (``make check-line-budget``, run again
-beside F19), each within the 5,140 cycles that a frame allows a line slot on average:
+line slots at ``W`` = 3,840 on the RTL of releases 1.1 to 1.3 (``make check-line-budget``, run again
+beside F23), each within the 5,140 cycles that a frame allows a line slot on average:
 
 .. list-table::
    :header-rows: 1
@@ -471,13 +510,14 @@ beside F19), each within the 5,140 cycles that a frame allows a line slot on ave
    * - ``random_eight``
      - 3,886
 
-The starting utilization, which was open in release 1.1, now meets its target. The 72,698 cells of
-synthesis fill 52.4% of the core at the start of placement, against a target of 52% within one
-point, and 56.0% after placement (run F19, ``make check-util``).
+The starting utilization, which was open in release 1.1, meets its target. The 69,113 cells of
+synthesis fill 51.8% of the core at the start of placement, against a target of 52% within one
+point, and 55.5% after placement (run F23, ``make check-util``).
 
-Three mutants of the sign-off's draw survive the testbench (run F19, 29 of 30 caught in the whole
-design and 18 of 20 in the control logic). They are the count of held contexts of the output unit,
-the closing scan's emit and the above-left patch of ``rtl/dru_label_decide.sv``
-(``patch_above_left`` held at 0). None of them changes an output for any input after reset
-(testbench description, Mutants that no input can show), so no test can catch them. Every own check
-passed on F19 as well, and no item is open in its views beyond the estimates above.
+Two mutants of the sign-off's draw survive the testbench (run F23, 29 of 30 caught in the whole
+design and 19 of 20 in the control logic). They are the closing scan's emit and the above-left
+patch of ``rtl/dru_label_decide.sv`` (``patch_above_left`` held at 0). A third, the count of held
+contexts of the output unit, was set aside by the sign-off's own rule and replaced by another draw.
+None of the three changes an output for any input after reset (testbench description, Mutants that
+no input can show), so no test can catch them. Every own check passed on F23 as well, and no item
+is open in its views beyond the estimates above.

@@ -1529,7 +1529,7 @@ sinks, and the 14 SRAM clock pins behind their own gates (see Power), so the mem
 with their logic. The tree builder
 bounds the skew at 30 ps, because the registers on port paths must lie within 30 ps of the mean
 arrival, and the clock wires are estimated on M5. The port budgets count from the mean arrivals, so
-the constraints are read again once the tree is built. The final layout of run F18 gives these
+the constraints are read again once the tree is built. The final layout of run F23 gives these
 latencies with extracted parasitics (a sink's latency is the midpoint of its early and late
 arrival):
 
@@ -1542,28 +1542,31 @@ arrival):
      - skew (ps)
    * - ``clk_pix``, slow
      - 18,994 registers
-     - 242.4, 254.3, 265.4
-     - 23.0
+     - 273.3, 286.9, 297.6
+     - 24.2
    * - ``clk_pix``, slow
      - 14 SRAM clock pins
-     - 251.0, 254.8, 261.0
-     - 10.0
+     - 274.3, 286.0, 294.2
+     - 19.9
    * - ``clk_pix``, fast
      - 18,994 registers
-     - 149.3, 157.7, 167.5
-     - 18.2
+     - 168.0, 177.3, 184.8
+     - 16.9
    * - ``clk_pix``, fast
      - 14 SRAM clock pins
-     - 155.0, 159.6, 164.3
-     - 9.3
+     - 170.1, 177.8, 185.1
+     - 15.0
    * - ``clk_fab``, slow
      - 154 registers
-     - 143.0, 144.6, 145.7
-     - 2.7
+     - 140.8, 142.3, 143.3
+     - 2.5
    * - ``clk_fab``, fast
      - 154 registers
-     - 91.3, 92.7, 93.4
+     - 90.2, 91.1, 92.2
      - 2.1
+
+Over the trial layouts F20 to F23 of release 1.3 the mean latency of ``clk_pix`` at the slow
+corner lay between 254.0 and 293.2 ps, against 254.3 ps in F18.
 
 Each stage keeps a setup margin for what the next stage loses.
 
@@ -1603,7 +1606,8 @@ carry the tree's 40 ps of slew. With the kit's mean of all layers the placement 
 too little on long nets, which route on M5 to M7 (record 011).
 
 After routing, the ECO stage times the layout with each corner's extraction read on its own and
-repairs what lies below its margins. On F14, F16 and F18 nothing did, so each kept its routed layout.
+repairs what lies below its margins. On F14, F16, F18, F22 and F23 nothing did, so each kept its
+routed layout.
 
 Power
 -----
@@ -1689,15 +1693,18 @@ follow their enables. During a reset the alias and state groups are cleared thro
 because the clear is part of each group's enable.
 
 The enables set up at the gate, whose clock pin lies one gate delay or more ahead of the macro pin
-or the registers behind it, and the gate needs about 55 ps of setup at the slow corner. In run F22
-the region-table banks' gates have 81.7 ps of slack with extracted parasitics, the label-state
-gates 247.2 ps, and every other new gate more than 300 ps. The tree builder balances the gated pins
-with the registers, and the flow holds each macro clock pin within the 30 ps skew bound of the
-registers' mean arrival, as before.
+or the registers behind it, and the gate needs about 55 ps of setup at the slow corner. In run F23
+the region-table banks' gates have 126.4 ps of slack with extracted parasitics, the merger table's
+read gates 245.7 ps, the alias gates 252.5 ps, and every other new gate more than 300 ps. The tree
+builder balances the gated pins with the registers, and the flow holds each macro clock pin within
+the 30 ps skew bound of the registers' mean arrival, as before.
 
 Gating the macro clock pins saves about 27.7 mW on F19's activity, the alias registers about
 6.7 mW with their clock leaves, and the label states, queue entries and location bits about
-3.4 mW together, so release 1.3 is expected near 48 mW against the goal of 77.0 mW.
+3.4 mW together, so release 1.3 was expected near 48 mW. Its layout F23 draws 46.27 mW at sign-off
+(clock network 5.29 mW, registers 7.01 mW, logic 1.52 mW, macros 32.46 mW of which 21.00 mW are the
+limits' figures), against the goal of 77.0 mW. The workload takes the same 72,682.5 ns, so the
+energy falls from 6,217.7 nJ to 3,363.3 nJ.
 
 Cycle budget
 ------------

@@ -372,6 +372,47 @@ follows the table.
      - 0 (deck: 52,090 stock markers)
      - 27,904
      - `017-outline`_
+   * - F20
+     - 430c493 with the macro clock gates in the working tree (trial, not committed)
+     - final, GDS; sign-off power check 57.72 mW
+     - +121.5 (extracted)
+     - 0
+     - +9.9
+     - 3 edges one track over after repair
+     - 0
+     - 27,376
+     - `018-power`_
+   * - F21
+     - 430c493 with the macro and alias clock gates in the working tree (trial, not committed)
+     - final, GDS; sign-off power check 50.45 mW
+     - +67.9 (extracted)
+     - 0
+     - +10.1
+     - 3 edges one track over after repair
+     - 0
+     - 27,372
+     - `018-power`_
+   * - F22
+     - 05150d1 (built from its content before it landed; views at 922a40a)
+     - final, GDS, own checks 9 of 9; whole sign-off failed ``rtl`` (the region queue read as an
+       unmapped memory), 28 passed, power 46.73 mW
+     - +59.3 (extracted); +65.0 (sign-off)
+     - 0
+     - +9.7; +9.0 (sign-off)
+     - 3 edges one track over after repair
+     - 0
+     - 27,106
+     - `018-power`_
+   * - F23
+     - f305d96 (views at f5bff60), release 1.3
+     - final, GDS, whole sign-off: SIGNOFF PASS; own checks 9 of 9
+     - +63.4 (extracted); +72.3 (sign-off)
+     - 0
+     - +8.3; +8.1 (sign-off)
+     - 1 edge one track over after repair
+     - 0 (deck: 51,281 stock markers)
+     - 27,112
+     - `018-power`_
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -390,3 +431,4 @@ follows the table.
 .. _015-release: 015-release.rst
 .. _016-line-budget: 016-line-budget.rst
 .. _017-outline: 017-outline.rst
+.. _018-power: 018-power.rst
