@@ -454,7 +454,7 @@ finding. Where a finding is not yet covered, the column says so.
        macro gates save 27.7 mW and the alias gates about 6.7 mW, for about 51 mW.
      - minor
      - The Power section derives the estimate, marked as resting on the typical-only macro models.
-     - Sign-off power check of run F22 (``make power-table``).
+     - Sign-off power check of run F23: 46.27 mW (``make power-table``).
    * - R45
      - The plan put a register at 0.8 uW, the mean over every register including the 4,114 output
        registers behind gates. A register on the free clock draws 1.2 uW (the alias registers:
@@ -468,25 +468,25 @@ finding. Where a finding is not yet covered, the column says so.
      - minor
      - The Test section says that ``scan_en`` opens every gate in shift and ``test_mode`` holds the
        resets inactive.
-     - ``make check-scan`` on run F22 (shift through every chain), shift-mode timing in the
-       sign-off.
+     - ``make check-scan`` on run F23 (shift through every chain), shift-mode timing in the
+       sign-off of F23.
    * - R47
      - The plan quoted the region-table banks' 153 ps of slack at the macro pins. The gate needs
        its enable earlier: its own setup of about 55 ps, and its clock pin about 70 ps ahead of the
        macro pin, which leaves about 75 ps.
      - minor
-     - The plan quotes the slack at the gates' enables from the layout: 81.7 ps for the
-       region-table banks in F22.
-     - Extracted timing of run F22, sign-off slack check.
+     - The plan quotes the slack at the gates' enables from the layout: 126.4 ps for the
+       region-table banks in F23 (81.7 ps in F22).
+     - Extracted timing of runs F22 and F23, sign-off slack check of F23.
    * - R48
      - In trial F21 the registers of ``clk_pix`` spread over 30.1 ps at the slow corner (23.0 ps in
        F18), setup fell to 67.9 ps on a port path into an early register, and the ECO stage
        repaired 33 slew violations.
      - minor
      - None in the tree settings: every register stays within 15.6 ps of the mean, which the port
-       budgets use. F22 spreads them over 12.2 ps and needed no ECO repair. The latency table comes
-       from the release run.
-     - Runs F21 and F22, sign-off clocks and slack checks.
+       budgets use. F22 and F23 spread them over 12.2 and 24.2 ps and needed no ECO repair. The
+       latency table comes from F23.
+     - Runs F21 to F23, sign-off clocks and slack checks of F23.
    * - R49
      - A gate enable forced to 1, or widened (the read gate on ``ren || wen``), passes every
        testbench run, because a clock that runs when idle changes no value.
@@ -495,7 +495,7 @@ finding. Where a finding is not yet covered, the column says so.
        and the sign-off's power goal is the check that covers it. Any survivor is listed with this
        reason. Removing a term from an enable is caught (``alias_merged_only``, ``alias_identity``,
        ``BENCH FAIL`` on a single-port gate on ``ce && we``).
-     - Sign-off mutants check of run F22.
+     - Sign-off mutants check of run F23 (no gate enable drawn).
    * - R50
      - The 16 alias gates always open together, because their clear and release are copies of one
        condition and every merge opens all of them.
@@ -510,4 +510,4 @@ finding. Where a finding is not yet covered, the column says so.
      - minor
      - The first three are gated (64 gates). The descriptor queue and the region table's staging
        registers save under 0.3 mW each and stay on the free clock.
-     - Register table and sign-off power check of run F22.
+     - Register table and sign-off power check of run F23.
