@@ -533,7 +533,8 @@ byte. The lock check does not apply in a clone outside the project folder.
 Its mutant draw left 30, 93 and 108, as the release run did. The record run had set 93 aside and
 drawn another, so which survivors a run shows depends on the run, and all three are argued.
 
-``bash .ci/run`` in a clean clone of 922a40a with an empty ``HOME`` passed 8 of 8 steps in 20:31.
+``bash .ci/run`` in a clean clone with an empty ``HOME`` passed 8 of 8 steps at 922a40a (20:31) and at
+4d2f537 (20:39), the last commit before this line.
 
 What was not done
 -----------------
