@@ -70,9 +70,9 @@ $(FLOORPLAN_DIR)/$(DESIGN).odb: $(FLOORPLAN_DIR)/inputs.sha256
 
 # Global placement, design repair and detailed placement
 place: $(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).png
-$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(DESIGN).odb flow/load.tcl flow/place.tcl flow/checks.tcl \
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(DESIGN).odb flow/load.tcl flow/place.tcl flow/spares.tcl flow/checks.tcl \
 		constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
-	$(call stamp,$(SETUP_DIR)/views.sha256,flow|place)
+	$(call stamp,$(SETUP_DIR)/views.sha256,flow|place|spare|floorplan)
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	DATABASE=$(FLOORPLAN_DIR)/$(DESIGN).odb STAGE_DIR=$(PLACE_DIR) \
 		$(PNR_CMD) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }

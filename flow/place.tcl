@@ -21,6 +21,12 @@ puts "place: floorplan read, [llength [get_cells *]] cells"
 global_placement -timing_driven -density $place(density) -keep_resize_below_overflow 0
 puts "place: global placement done"
 
+# Add the spare cells
+# They come after global placement, so that the placer spreads the logic
+# without them, and before repair, so that scan_en's tree takes the spare
+# flops in.
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair slew, load and fan-out
 # Take in the ports under case analysis too, so that scan_en and test_mode
 # get buffer trees.
