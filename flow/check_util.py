@@ -9,6 +9,7 @@ import sys
 
 TOLERANCE = 0.01
 TAP = re.compile(r"^TAPCELL")
+SPARE = re.compile(r"^spare_")
 FILL = re.compile(r"^(FILLER|DECAP)")
 
 
@@ -37,7 +38,7 @@ def read_config(path, array, key):
 
 
 def read_def(path):
-    """Return the core area in um2 and the masters of the components."""
+    """Return the core area in um2, the masters of the components and the masters of the spare cells."""
     if not os.path.isfile(path):
         fail(f"missing DEF {path}")
     with open(path, encoding="utf-8", errors="replace") as text:
@@ -56,10 +57,10 @@ def read_def(path):
     left = min(int(x) for x, _ in rows) - die_lx
     bottom = min(int(y) for _, y in rows) - die_ly
     core = (die_ux - die_lx - 2 * left) * (die_uy - die_ly - 2 * bottom) / unit / unit
-    masters = [m for _, m in re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)]
-    if len(masters) != int(section.group(1)):
-        fail(f"{path} lists {section.group(1)} components, {len(masters)} parsed")
-    return core, masters
+    components = re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        fail(f"{path} lists {section.group(1)} components, {len(components)} parsed")
+    return core, [m for _, m in components], [m for name, m in components if SPARE.match(name)]
 
 
 def read_netlist(path):
@@ -110,8 +111,9 @@ def main():
 
     # Placed design
     print(f"check-util: reading {args.def_file}", flush=True)
-    core, placed_masters = read_def(args.def_file)
+    core, placed_masters, spare_masters = read_def(args.def_file)
     placed = areas(placed_masters, sizes, macros)
+    spares = areas(spare_masters, sizes, macros)
 
     # Start: the synthesized cells and the macros, before scan flops, taps and repair
     print(f"check-util: reading {args.netlist}", flush=True)
@@ -129,7 +131,8 @@ def main():
         print(f"check-util: {label:22s} {figure['cells']:9.1f} {figure['taps']:7.1f} {figure['macros']:9.1f} {100 * used:10.1f}%",
               flush=True)
     growth = placed["cells"] / start["cells"] - 1
-    print(f"check-util: cell area grew {100 * growth:.1f}% from synthesis to placement, by the scan flops and repair", flush=True)
+    print(f"check-util: cell area grew {100 * growth:.1f}% from synthesis to placement, by the scan flops, repair and "
+          f"{len(spare_masters)} spare cells ({spares['cells']:.1f} um2, {100 * spares['cells'] / core:.1f}% of the core)", flush=True)
 
     used = figures["start (synthesis)"]
     verdict = "PASS" if abs(used - target) <= TOLERANCE else "FAIL"
