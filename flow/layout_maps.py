@@ -60,6 +60,18 @@ HEAT = np.array([
     (217, 56, 6), (177, 25, 1), (122, 4, 3),
 ], dtype=float)
 
+# Spare groups in drawing order, the rarest on top
+SPARE_GROUPS = [
+    ("logic", "Logic gate", (31, 119, 180)),
+    ("tie", "Tie", (148, 103, 189)),
+    ("gate", "Clock gate", (255, 127, 14)),
+    ("pix", "clk_pix flop", (44, 160, 44)),
+    ("fab", "clk_fab flop", (214, 39, 40)),
+]
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(.+)")
+SPARE_MARK = 4
+SPARE_BACKGROUND = (232, 232, 232)
+
 WHITE = (255, 255, 255)
 BLACK = (0, 0, 0)
 EMPTY = (215, 215, 215)
@@ -691,6 +703,124 @@ def unit_map(design, masters, scale, out_path, title):
     say(f"units: written {out_path}")
 
 
+def spares_map(design, masters, halo, pitch, logic_kinds, scale, out_path, title):
+    units = design["units"]
+    cells, macros = instances(design, masters)
+    die = [value / units for value in design["die"]]
+    named = sum(1 for name, *_ in design["components"] if name.startswith("spare_"))
+    if not named:
+        say("spares: no spare cells in the placed DEF, spares map not drawn")
+        return
+    if pitch is None or logic_kinds is None:
+        fail("no spare(pitch) or spare(logic) in flow/config.tcl")
+    if not design["rows"]:
+        fail("placed DEF has no ROW statements")
+
+    # Sort the spares into groups by name and by tie class
+    spares, others = [], []
+    for cell in cells:
+        name, master = cell[0], cell[1]
+        if not name.startswith("spare_"):
+            others.append(cell)
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if match is None:
+            fail(f"spare cell {name} has no cluster in its name")
+        kind = match.group(3)
+        words = kind.rsplit("_", 1)
+        if "TIE" in master["class"]:
+            group = "tie"
+        elif kind == "gate":
+            group = "gate"
+        elif re.fullmatch(r"(pix|fab)_flop_\d+", kind):
+            group = kind[:3]
+        elif len(words) == 2 and words[0] in logic_kinds and words[1].isdigit():
+            group = "logic"
+        else:
+            fail(f"spare cell {name} is of no kind in spare(logic)")
+        spares.append((name, (int(match.group(1)), int(match.group(2))), group,
+                       place_rect(master, *cell[2:], units)))
+    if len(spares) != named:
+        fail(f"{named - len(spares)} spare components are not standard cells")
+
+    # Put the grid points on the lower left corner of the rows
+    # The DEF holds no core area, so the rows stand in for it. A shift shows
+    # up in the distance report below.
+    row_height = min(master["size"][1] for _, master, *_ in cells)
+    origin = (min(r[0] for r in design["rows"]) / units, min(r[1] for r in design["rows"]) / units)
+    clusters = sorted({point for _, point, _, _ in spares})
+    points = {point: (origin[0] + pitch / 2 + point[0] * pitch, origin[1] + pitch / 2 + point[1] * pitch)
+              for point in clusters}
+    counts = {group: sum(1 for spare in spares if spare[2] == group) for group, *_ in SPARE_GROUPS}
+    fab_clusters = len({point for _, point, group, _ in spares if group == "fab"})
+    say(f"spares: {len(spares)} cells in {len(clusters)} clusters, pitch {pitch:g} um, "
+        f"columns 0-{max(c for c, _ in clusters)}, rows 0-{max(r for _, r in clusters)}, "
+        f"clk_fab flops in {fab_clusters} clusters")
+    say("spares: " + ", ".join(f"{label} {counts[group]}" for group, label, _ in SPARE_GROUPS))
+
+    # Report how far placement moved the spares from their points
+    distances = [max(abs((box[0] + box[2]) / 2 - points[point][0]), abs((box[1] + box[3]) / 2 - points[point][1]))
+                 for _, point, _, box in spares]
+    farthest = int(np.argmax(distances))
+    say(f"spares: cell centres within {distances[farthest]:.2f} um of their grid point "
+        f"(median {np.median(distances):.2f} um, farthest {spares[farthest][0]})")
+
+    # Draw the rows, the other cells, macros, halos and blockages
+    frame = Frame(20, 70, scale, die)
+    canvas = Canvas(frame.left + frame.width + 300, frame.top + frame.height + 40)
+    canvas.text(20, 14, title)
+    canvas.text(20, 40, f"{len(clusters)} clusters, {len(spares)} spare cells, pitch {pitch:g} um")
+    canvas.fill(*frame.rect(*die), EMPTY)
+    for x, y, count, _, step, _ in design["rows"]:
+        canvas.fill(*frame.rect(x / units, y / units, (x + count * step) / units, y / units + row_height), WHITE)
+    for _, master, x, y, orient in others:
+        x0, y0, x1, y1 = frame.rect(*place_rect(master, x, y, orient, units))
+        canvas.fill(x0, y0, max(x1, x0 + 1), max(y1, y0 + 1), SPARE_BACKGROUND)
+    draw_macros(canvas, frame, macros, units, halo, outline=WHITE, fills=MACRO)
+    for x0, y0, x1, y1 in design["blockages"]:
+        canvas.box(*frame.rect(x0 / units, y0 / units, x1 / units, y1 / units), BLACK, dash=2)
+    canvas.box(*frame.rect(*die), BLACK, thickness=2)
+
+    # Draw every spare at least SPARE_MARK pixels wide, then ring the points
+    half = SPARE_MARK // 2
+    for group, _, colour in SPARE_GROUPS:
+        for _, _, kind, box in spares:
+            if kind == group:
+                x0, y0, x1, y1 = frame.rect(*box)
+                cx, cy = (x0 + x1) // 2, (y0 + y1) // 2
+                canvas.fill(min(x0, cx - half), min(y0, cy - half), max(x1, cx - half + SPARE_MARK),
+                            max(y1, cy - half + SPARE_MARK), colour)
+    for point in clusters:
+        cx, cy = frame.x(points[point][0]), frame.y(points[point][1])
+        canvas.box(cx - 9, cy - 9, cx + 9, cy + 9, BLACK)
+
+    # Draw the legend
+    legend_x = frame.left + frame.width + 30
+    legend_y = frame.top
+    for group, label, colour in SPARE_GROUPS:
+        canvas.swatch(legend_x, legend_y, f"{label} {counts[group]}")
+        canvas.fill(legend_x + 6, legend_y, legend_x + 16, legend_y + 10, colour)
+        legend_y += 30
+    canvas.swatch(legend_x, legend_y, f"Grid point {len(clusters)}")
+    canvas.box(legend_x + 2, legend_y - 2, legend_x + 20, legend_y + 14, BLACK)
+    canvas.text(legend_x, legend_y + 30, "Spares drawn at")
+    canvas.text(legend_x, legend_y + 50, f"least {SPARE_MARK} px wide")
+    legend_y += 100
+    canvas.swatch(legend_x, legend_y, "Other cells")
+    canvas.fill(legend_x, legend_y, legend_x + 21, legend_y + 13, WHITE)
+    canvas.fill(legend_x + 4, legend_y + 3, legend_x + 17, legend_y + 10, SPARE_BACKGROUND)
+    canvas.swatch(legend_x, legend_y + 30, "Macro")
+    canvas.fill(legend_x, legend_y + 30, legend_x + 21, legend_y + 43, MACRO)
+    canvas.box(legend_x, legend_y + 30, legend_x + 20, legend_y + 42, WHITE, thickness=2)
+    canvas.swatch(legend_x, legend_y + 60, f"Halo {halo:g} um")
+    canvas.box(legend_x, legend_y + 60, legend_x + 20, legend_y + 72, WHITE, dash=3)
+    canvas.swatch(legend_x, legend_y + 90, "Blockage")
+    canvas.box(legend_x, legend_y + 90, legend_x + 20, legend_y + 102, BLACK, dash=2)
+    canvas.swatch(legend_x, legend_y + 120, "No rows")
+    canvas.save(out_path)
+    say(f"spares: written {out_path}")
+
+
 def routing_map(design, layers, routing, masters, signal, bin_gcells, scale, overflow, out_path, title):
     units = design["units"]
     die_dbu = design["die"]
@@ -860,7 +990,7 @@ def read_overflow(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw density, unit and routing maps of a layout")
+    parser = argparse.ArgumentParser(description="Draw density, unit, spare cell and routing maps of a layout")
     parser.add_argument("--setup", required=True, help="setup.json of the build")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--routed", help="routed DEF")
@@ -873,14 +1003,19 @@ def main():
     args = parser.parse_args()
     started = time.time()
 
-    # Read the halo from the flow settings
+    # Read the halo and the spare grid from the flow settings
+    config = Path(__file__).resolve().parent / "config.tcl"
+    settings = config.read_text() if config.is_file() else ""
     halo = args.halo
     if halo is None:
-        config = Path(__file__).resolve().parent / "config.tcl"
-        match = re.search(r"set floorplan\(halo\)\s+([\d.]+)", config.read_text()) if config.is_file() else None
+        match = re.search(r"set floorplan\(halo\)\s+([\d.]+)", settings)
         if match is None:
             fail(f"no floorplan(halo) in {config}, give --halo")
         halo = float(match.group(1))
+    match = re.search(r"set spare\(pitch\)\s+([\d.]+)", settings)
+    spare_pitch = float(match.group(1)) if match else None
+    match = re.search(r"set spare\(logic\)\s+\{([^}]*)\}", settings)
+    logic_kinds = set(match.group(1).split()[0::3]) if match else None
 
     # Check every input before the long reads
     for path, what in ((args.setup, "setup file"), (args.placed, "placed DEF"), (args.routed, "routed DEF"),
@@ -906,6 +1041,7 @@ def main():
     say(f"read {len(placed['components'])} components and {len(placed['nets'])} nets ({time.time() - started:.1f} s)")
     density_map(placed, masters, halo, args.scale, out / "density.png", f"Placement density{name}")
     unit_map(placed, masters, args.scale, out / "units.png", f"Units{name}")
+    spares_map(placed, masters, halo, spare_pitch, logic_kinds, args.scale, out / "spares.png", f"Spare cells{name}")
 
     if args.routed:
         signal = setup.get("layers", {}).get("signal")
