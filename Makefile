@@ -184,6 +184,16 @@ power-table:
 		$(wildcard $(SETUP_DIR)/lib/macro/*.lib) --run "$(LAYOUT)" --out $(POWER_DIR)/power_table.rst
 .PHONY: power-table
 
+# Spare cells by kind and by cluster, with the distance from the logic to
+# the nearest spare of each kind. LAYOUT names the layout in the table.
+SPARE_DIR ?= $(BUILD_DIR)/spares
+SPARE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+spare-table:
+	@mkdir -p $(SPARE_DIR)
+	$(PYTHON) flow/spare_table.py --def $(SPARE_DEF) --setup $(SETUP_DIR)/setup.json --config $(FLOW_CONFIG) \
+		--chains $(CTS_DIR)/scan_chains.tsv --run "$(LAYOUT)" --out $(SPARE_DIR)/spare_table.rst
+.PHONY: spare-table
+
 # Repair of the routed layout on extracted parasitics, and its report
 eco: $(ECO_DIR)/$(DESIGN).odb
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb flow/load.tcl flow/eco.tcl \
