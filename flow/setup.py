@@ -16,8 +16,8 @@ KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "
 # Corners of the kit: name, Liberty tag, voltage and temperature
 CORNERS = {
     "slow": ("SS", 0.63, 100),
-    "fast": ("FF", 0.77, 25),
-    "typical": ("TT", 0.70, 0),
+    "fast": ("FF", 0.77, 0),
+    "typical": ("TT", 0.70, 25),
 }
 
 # Liberty families and their release dates in the kit
