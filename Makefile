@@ -207,6 +207,17 @@ $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha256
 	@touch $@
 	@grep -E '^eco: (before|after|repairing|[0-9]+ cells|detailed route done|repair|nothing)' $(ECO_DIR)/eco.log
 
+# Trial of a metal-only change on a copy of the final database: an
+# inverter pair from the spares ahead of a register
+ECO_TRIAL_DIR := $(BUILD_DIR)/eco_trial
+metal-eco-trial:
+	@test -f $(FINAL_DIR)/$(DESIGN).odb || { echo "metal-eco-trial: FAIL missing $(FINAL_DIR)/$(DESIGN).odb"; exit 1; }
+	@mkdir -p $(ECO_TRIAL_DIR)
+	DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_TRIAL_DIR) ECO_CHANGE=flow/eco_trial.tcl \
+		$(PNR_CMD) flow/metal_eco.tcl > $(ECO_TRIAL_DIR)/metal_eco.log 2>&1 || { tail -20 $(ECO_TRIAL_DIR)/metal_eco.log; exit 1; }
+	@grep -E '^(metal eco|eco trial):' $(ECO_TRIAL_DIR)/metal_eco.log
+.PHONY: metal-eco-trial
+
 # Final DEF, netlist, GDS and picture, with the worst paths and clock
 # latencies of each corner
 final: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
