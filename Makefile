@@ -216,6 +216,12 @@ metal-eco-trial:
 	DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(ECO_TRIAL_DIR) ECO_CHANGE=flow/eco_trial.tcl \
 		$(PNR_CMD) flow/metal_eco.tcl > $(ECO_TRIAL_DIR)/metal_eco.log 2>&1 || { tail -20 $(ECO_TRIAL_DIR)/metal_eco.log; exit 1; }
 	@grep -E '^(metal eco|eco trial):' $(ECO_TRIAL_DIR)/metal_eco.log
+	sed -e '1a name = "$(DESIGN)-eco-trial"' -e 's|^def = .*|def = "$(ECO_TRIAL_DIR)/$(DESIGN).def"|' signoff/$(DESIGN).toml \
+		> $(ECO_TRIAL_DIR)/frozen.toml
+	printf '\n[frozen]\nstart = "%s"\nkeep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]\n' \
+		$(FINAL_DIR)/$(DESIGN).def >> $(ECO_TRIAL_DIR)/frozen.toml
+	signoff run $(ECO_TRIAL_DIR)/frozen.toml --only frozen -v --out $(CI_SIGNOFF_DIR)/eco-trial | tee $(ECO_TRIAL_DIR)/frozen.log
+	@grep -q '^PASS  frozen' $(ECO_TRIAL_DIR)/frozen.log
 .PHONY: metal-eco-trial
 
 # Final DEF, netlist, GDS and picture, with the worst paths and clock
