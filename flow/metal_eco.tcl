@@ -24,17 +24,27 @@ foreach inst [$block getInsts] {
 }
 
 # Find the free spares of a kind, nearest to a point first
-# A spare is free while its output is on no net.
+# A flop is free while its D is on its cluster's tie, any other spare while
+# its output is on no net.
+proc on_tie {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net ne "NULL" && [regexp {^spare_\d+_\d+_low$} [$net getName]]}]
+}
 proc free_spares {kind x y} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp "^spare_\\d+_\\d+_${kind}(_\\d+)?\$" [$inst getName]]} {
             continue
         }
-        set free 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set free 0
+        set data [$inst findITerm D]
+        if {$data ne "NULL"} {
+            set free [on_tie $data]
+        } else {
+            set free 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set free 0
+                }
             }
         }
         if {$free} {
@@ -47,7 +57,8 @@ proc free_spares {kind x y} {
     return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
-# Take a spare off its tie, and note the nets to route again
+# Take a spare's inputs off its tie, and note the nets to route again
+# A flop keeps its clock, scan enable and place on the chain.
 set touched {}
 proc touch {net} {
     global touched
@@ -56,7 +67,7 @@ proc touch {net} {
 proc take_spare {inst} {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        if {[$iterm isInputSignal] && [on_tie $iterm]} {
             set tie [$iterm getNet]
             $tie setDoNotTouch 0
             $iterm disconnect
