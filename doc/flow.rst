@@ -23,8 +23,8 @@ Steps) names the tool that runs each step.
      - ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl``
      - outline, macros, pins, taps, power grid, and scan flops in place of the plain flops
    * - ``place``
-     - ``flow/place.tcl``
-     - timing-driven placement, repair of slew and load, legalization
+     - ``flow/place.tcl``, ``flow/spares.tcl``
+     - timing-driven placement, spare cells, repair of slew and load, legalization
    * - ``cts``
      - ``flow/scan_stitch.tcl``, ``flow/cts.tcl``
      - scan chains, port buffers, clock trees, setup and hold repair
@@ -329,6 +329,53 @@ F18, like F16, had nothing to repair, so its final layout is the routed one. Its
 The repair itself has only run in a trial on the routed layout of F10, with the margins raised to
 90 ps of setup and 12 ps of hold. It added 2,557 hold cells and one buffer and resized 26 cells,
 with no router violation, and the repair was kept. No such trial was made on F16 or F18.
+
+Metal-only changes
+------------------
+
+From release 1.4 a change of function is made in the metal layers of a released layout, with the
+spare cells that the plan's Spare cells section describes. Such a change starts from the release's
+final database, which you rebuild rather than copy. Clone the release commit and run
+``make final THREADS=6 ROUTE_THREADS=6``, the thread counts at which the release was built. The
+stages repeat exactly at fixed thread counts, and the synthesized netlist and the final DEF then
+equal the release's byte for byte (the release record gives how this was checked).
+
+The change holds the base layers and the grid:
+
+* every cell and its place, fill and decap cells included, so no cell is added, removed, moved,
+  resized or given another threshold voltage;
+* the rails on M1 and M2, the M8 and M9 straps and ring, and the via stacks of the grid;
+* the pins, the outline and the rows.
+
+It may change signal wires and vias on M1 to M7. No signal layer is held, because the router
+moves the wires of neighbouring nets, clock nets included, when it routes the changed nets again.
+Nothing else of the layout changes, so the clock trees keep their cells and places.
+
+Find the spares by name and state. A logic spare or spare clock gate is free while its output is
+on no net, and a spare flop while its ``D`` is on its cluster's tie net (``spare_3_5_low``).
+``make spare-table`` lists them by kind and cluster, and a query in the router session reads the
+same: the instances named ``spare_*`` whose output pin has no net. Take the free spare of each kind
+nearest to the cells of the change. Once used, a spare's output carries a net, or its flop's ``D``
+leaves the tie net, so the same query no longer offers it, and no list has to be kept. The ECO
+script clears dont_touch on each spare that it uses and on the tie nets that it takes pins off.
+
+``flow/metal_eco.tcl`` runs a change on a copy of the final database. It reads the database,
+extracts and times it, and starts an incremental global route. The change script (``ECO_CHANGE``)
+then takes its spares with ``free_spares`` and ``take_spare``, connects them, and names every net
+whose pins it changed with ``touch``. The runner destroys the wires of those nets, ends the
+incremental route, runs the detailed router and writes the database and DEF. It stops on any
+router violation and on any cell that was added, removed, moved or resized, and the fill stays as
+it is. The final stage then writes the netlist and GDS again. An RTL or test change goes in
+``eco/`` as a patch that is applied to a copy, and its sign-off configuration holds the same
+limits, a ``[frozen]`` table against the base DEF that keeps the placement, base layers, pins, pin
+order, outline and clock tree, and the ECO's own targets.
+
+``make metal-eco-trial`` tries the procedure on the final layout with ``flow/eco_trial.tcl``,
+which puts a pair of spare inverters ahead of a register with room in both checks, and then runs
+the sign-off's frozen check on the result. On F24 the two inverters of cluster (0, 9) went ahead of
+``u_output.beat_data[100]``, four nets were routed again with no violation in 28 s, and the frozen
+check found no change in the placement, base layers, pins, pin order, outline or clock tree. The
+register's setup slack fell from 416.6 ps to 379.6 ps, and the router moved no other wire.
 
 Timing in shift mode
 --------------------
