@@ -80,13 +80,14 @@ set place(wire_resistance) 0.0204
 set place(wire_capacitance) 0.1627
 
 # Spare cells
-# A cluster stands on every point of a 20 um grid that is clear of the
-# macros. No logic cell is then more than about 20 um from a spare of each
-# kind, which costs an inserted gate about 17 ps of wire at the slow corner.
+# A cluster stands on every point of a 20 um grid, moved off a macro's edge
+# by up to half a pitch. A logic cell is then about 20 um from a spare of
+# each kind at most, and the wire to it costs its driver about 21 ps at the
+# slow corner.
 set spare(pitch) 20.0
 set spare(flavor) ASAP7_75t_R
-set spare(logic) {inv INVx2 2 buf BUFx2 1 nand NAND2x1 2 nor NOR2x1 2 aoi AOI21x1 1 oai OAI21x1 1
-    select AO22x1 1 xor XOR2x1 1 xnor XNOR2x1 1 tiehi TIEHIx1 1}
+set spare(logic) {inv INVx2 2 buf BUFx2 1 delay HB4xp67 1 nand NAND2x1 2 nor NOR2x1 2 aoi AOI21x1 1
+    oai OAI21x1 1 select AO22x1 2 xor XOR2x1 1 xnor XNOR2x1 1 tiehi TIEHIx1 1}
 set spare(gate) ICGx1
 set spare(flop) SDFHx1
 set spare(flops) {pix 2 fab 2}

@@ -105,6 +105,29 @@ proc in_boxes {x y boxes} {
     }
     return 0
 }
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Move a point off a macro's edge onto the rows
+# The nearest place within half a pitch that lies on a row and clear of the
+# keep-out areas is taken, so that the rows along a macro keep their spares.
+# Returns an empty list where there is none.
+proc clear_point {x y} {
+    global keep_out row_boxes pitch dbu
+    for {set offset 0} {$offset <= $pitch / 2} {incr offset $dbu} {
+        foreach {dx dy} [list 0 -$offset 0 $offset -$offset 0 $offset 0] {
+            set px [expr {$x + $dx}]
+            set py [expr {$y + $dy}]
+            if {[in_boxes $px $py $row_boxes] && ![in_boxes $px $py $keep_out]} {
+                return [list $px $py]
+            }
+        }
+    }
+    return {}
+}
 
 # Find the clusters that take spare flops on clk_fab
 # Those are the points within half a pitch of the clk_fab registers.
@@ -113,22 +136,28 @@ set reach [expr {$pitch / 2}]
 set fab_box [list [expr {$fab_x0 - $reach}] [expr {$fab_y0 - $reach}] [expr {$fab_x1 + $reach}] [expr {$fab_y1 + $reach}]]
 
 # Place the clusters
-# Points lie on a square grid over the core, half a pitch in from its edges.
-# A point over a macro, its halo or a hard blockage is dropped, and the rows
-# around the macro are served by the neighbouring points.
+# Points lie on a square grid over the core, half a pitch in from its west
+# and south edges. A point over a macro, its halo, a hard blockage or no row
+# moves to the nearest clear row within half a pitch, or is dropped.
 set pix_net [spare_port_net clk_pix]
 set fab_net [spare_port_net clk_fab]
 set columns [expr {([$core dx] - $pitch / 2) / $pitch + 1}]
 set rows [expr {([$core dy] - $pitch / 2) / $pitch + 1}]
 set clusters 0
+set moved 0
 set cells 0
 set fab_clusters 0
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
-        set y [expr {[$core yMin] + $pitch / 2 + $row * $pitch}]
-        if {[in_boxes $x $y $keep_out]} {
+        set grid_x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
+        set grid_y [expr {[$core yMin] + $pitch / 2 + $row * $pitch}]
+        set point [clear_point $grid_x $grid_y]
+        if {![llength $point]} {
             continue
+        }
+        lassign $point x y
+        if {$x != $grid_x || $y != $grid_y} {
+            incr moved
         }
         set prefix "spare_${column}_${row}"
 
@@ -182,4 +211,4 @@ for {set row 0} {$row < $rows} {incr row} {
         incr clusters
     }
 }
-puts "spares: $clusters clusters of $columns x $rows points, $cells cells, clk_fab flops in $fab_clusters clusters"
+puts "spares: $clusters clusters of $columns x $rows points ($moved moved off a macro or blockage), $cells cells, clk_fab flops in $fab_clusters clusters"
