@@ -743,14 +743,16 @@ def spares_map(design, masters, halo, pitch, logic_kinds, scale, out_path, title
     if len(spares) != named:
         fail(f"{named - len(spares)} spare components are not standard cells")
 
-    # Put the grid points on the lower left corner of the rows
-    # The DEF holds no core area, so the rows stand in for it. A shift shows
-    # up in the distance report below.
+    # Take each cluster's point as the centre of its cells
+    # The flow moves a grid point that falls on a macro's edge onto the rows,
+    # so the grid alone does not give it.
     row_height = min(master["size"][1] for _, master, *_ in cells)
-    origin = (min(r[0] for r in design["rows"]) / units, min(r[1] for r in design["rows"]) / units)
     clusters = sorted({point for _, point, _, _ in spares})
-    points = {point: (origin[0] + pitch / 2 + point[0] * pitch, origin[1] + pitch / 2 + point[1] * pitch)
-              for point in clusters}
+    points = {}
+    for point in clusters:
+        boxes = [box for _, spare_point, _, box in spares if spare_point == point]
+        points[point] = (sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
+                         sum(box[1] + box[3] for box in boxes) / 2 / len(boxes))
     counts = {group: sum(1 for spare in spares if spare[2] == group) for group, *_ in SPARE_GROUPS}
     fab_clusters = len({point for _, point, group, _ in spares if group == "fab"})
     say(f"spares: {len(spares)} cells in {len(clusters)} clusters, pitch {pitch:g} um, "
@@ -758,11 +760,11 @@ def spares_map(design, masters, halo, pitch, logic_kinds, scale, out_path, title
         f"clk_fab flops in {fab_clusters} clusters")
     say("spares: " + ", ".join(f"{label} {counts[group]}" for group, label, _ in SPARE_GROUPS))
 
-    # Report how far placement moved the spares from their points
+    # Report how far the spares spread around their cluster's centre
     distances = [max(abs((box[0] + box[2]) / 2 - points[point][0]), abs((box[1] + box[3]) / 2 - points[point][1]))
                  for _, point, _, box in spares]
     farthest = int(np.argmax(distances))
-    say(f"spares: cell centres within {distances[farthest]:.2f} um of their grid point "
+    say(f"spares: cell centres within {distances[farthest]:.2f} um of their cluster's centre "
         f"(median {np.median(distances):.2f} um, farthest {spares[farthest][0]})")
 
     # Draw the rows, the other cells, macros, halos and blockages
@@ -801,7 +803,7 @@ def spares_map(design, masters, halo, pitch, logic_kinds, scale, out_path, title
         canvas.swatch(legend_x, legend_y, f"{label} {counts[group]}")
         canvas.fill(legend_x + 6, legend_y, legend_x + 16, legend_y + 10, colour)
         legend_y += 30
-    canvas.swatch(legend_x, legend_y, f"Grid point {len(clusters)}")
+    canvas.swatch(legend_x, legend_y, f"Cluster {len(clusters)}")
     canvas.box(legend_x + 2, legend_y - 2, legend_x + 20, legend_y + 14, BLACK)
     canvas.text(legend_x, legend_y + 30, "Spares drawn at")
     canvas.text(legend_x, legend_y + 50, f"least {SPARE_MARK} px wide")

@@ -528,7 +528,8 @@ def main():
         fab_text = f" The {len(fab_clusters)} clusters near the clk_fab registers also hold the fab_flop spares."
     lines += ["", "Spares by region", "~~~~~~~~~~~~~~~~", "",
               f"Each cluster stands on a point of a {plan['pitch']:g} um grid over the core, the first at "
-              f"({(core_x0 + pitch // 2) / units:.2f}, {(core_y0 + pitch // 2) / units:.2f}) um. The map gives the "
+              f"({(core_x0 + pitch // 2) / units:.2f}, {(core_y0 + pitch // 2) / units:.2f}) um, or up to half a "
+              f"pitch from a point that falls on a macro, its halo or a blockage. The map gives the "
               f"spare cells of each cluster, ties left out, with north at the top. A dash marks a point without a "
               f"cluster.{fab_text}", "", "::", ""]
     width = max(5, len(str(max(cluster_cells.values()))) + 2)
@@ -545,7 +546,7 @@ def main():
                   f"{plan['halo']} um halo and the hard placement blockages.", ""]
     else:
         lines += [f"Every point without a cluster lies over a macro, its {plan['halo']} um halo or a hard "
-                  f"placement blockage.", ""]
+                  f"placement blockage, more than half a pitch from clear rows.", ""]
 
     # Write the summary
     tie_area = sum(tie.area for tie in ties)
