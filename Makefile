@@ -218,8 +218,8 @@ metal-eco-trial:
 	@grep -E '^(metal eco|eco trial):' $(ECO_TRIAL_DIR)/metal_eco.log
 	sed -e '1a name = "$(DESIGN)-eco-trial"' -e 's|^def = .*|def = "$(ECO_TRIAL_DIR)/$(DESIGN).def"|' signoff/$(DESIGN).toml \
 		> $(ECO_TRIAL_DIR)/frozen.toml
-	printf '\n[frozen]\nstart = "%s"\nkeep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]\n' \
-		$(FINAL_DIR)/$(DESIGN).def >> $(ECO_TRIAL_DIR)/frozen.toml
+	printf '\n[frozen]\nstart = "%s"\nkeep = [%s]\nlayers = ["M8", "V7", "V8", "M9"]\n' $(FINAL_DIR)/$(DESIGN).def \
+		'"ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"' >> $(ECO_TRIAL_DIR)/frozen.toml
 	signoff run $(ECO_TRIAL_DIR)/frozen.toml --only frozen -v --out $(CI_SIGNOFF_DIR)/eco-trial | tee $(ECO_TRIAL_DIR)/frozen.log
 	@grep -q '^PASS  frozen' $(ECO_TRIAL_DIR)/frozen.log
 .PHONY: metal-eco-trial

@@ -105,6 +105,19 @@ close $report
 global_connect
 puts "metal eco: detailed route done, $violations DRC violations"
 
+# Hold the ties again
+# A tie net left free would take repair buffers, which are new cells.
+foreach name [dict keys $touched] {
+    if {[regexp {^spare_\d+_\d+_low$} $name]} {
+        [$block findNet $name] setDoNotTouch 1
+    }
+}
+
+# Check the antennas of the rerouted nets
+# A diode is a new cell, so a failing net can only be routed again.
+set antennas [check_antennas]
+puts "metal eco: $antennas antenna violations"
+
 # Stop on any change below the metal layers
 set faults {}
 foreach inst [$block getInsts] {
@@ -118,8 +131,8 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $cells]} {
     lappend faults "[expr {[dict size $cells] - [llength [$block getInsts]]}] cells removed"
 }
-if {[llength $faults] || $violations} {
-    error "metal eco: $violations DRC violations, [llength $faults] cell changes: [lrange $faults 0 9]"
+if {[llength $faults] || $violations || $antennas} {
+    error "metal eco: $violations DRC violations, $antennas antenna violations, [llength $faults] cell changes: [lrange $faults 0 9]"
 }
 puts "metal eco: every cell kept in place"
 
