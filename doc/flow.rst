@@ -335,10 +335,12 @@ Metal-only changes
 
 From release 1.4 a change of function is made in the metal layers of a released layout, with the
 spare cells that the plan's Spare cells section describes. Such a change starts from the release's
-final database, which you rebuild rather than copy. Clone the release commit and run
-``make final THREADS=6 ROUTE_THREADS=6``, the thread counts at which the release was built. The
-stages repeat exactly at fixed thread counts, and the synthesized netlist and the final DEF then
-equal the release's byte for byte (the release record gives how this was checked).
+final database, which you rebuild rather than copy. Clone the release commit and run ``make final``
+at the thread counts that the release record gives (``THREADS=6 ROUTE_THREADS=6`` for release
+1.4), with the router version that the tools description names. The stages repeat exactly at fixed
+thread counts, and the synthesized netlist and the final DEF then equal the release's byte for
+byte. The final stage's log prints the sha256 of each file it writes, and the release record gives
+the sums of the release.
 
 The change holds the base layers and the grid:
 
@@ -352,30 +354,55 @@ moves the wires of neighbouring nets, clock nets included, when it routes the ch
 Nothing else of the layout changes, so the clock trees keep their cells and places.
 
 Find the spares by name and state. A logic spare or spare clock gate is free while its output is
-on no net, and a spare flop while its ``D`` is on its cluster's tie net (``spare_3_5_low``).
-``make spare-table`` lists them by kind and cluster, and a query in the router session reads the
-same: the instances named ``spare_*`` whose output pin has no net. Take the free spare of each kind
-nearest to the cells of the change. Once used, a spare's output carries a net, or its flop's ``D``
-leaves the tie net, so the same query no longer offers it, and no list has to be kept. The ECO
-script clears dont_touch on each spare that it uses and on the tie nets that it takes pins off.
+on no net, and a spare flop while its ``D`` is on its cluster's tie net (``spare_3_5_low``), since
+its output always drives the next link of its chain. Take the free spare of each kind nearest to
+the cells of the change. Once used, a spare's output carries a net, or its flop's ``D`` leaves the
+tie net, so the same query no longer offers it, and no list has to be kept. ``make spare-table``
+reads only the placement, so it lists the base set, used spares among them. The change clears
+dont_touch on each spare that it uses and on the tie nets that it takes pins off, and sets it again
+on those tie nets afterwards, so that a later repair cannot buffer them.
+
+A spare clock gate serves the two flops of its own cluster. Its ``CLK`` moves from the tie to the
+leaf net of the clock tree that feeds those flops, its ``SE`` to ``scan_en`` (else the flops stop in
+shift and break their chain), and the flops' ``CLK`` to its ``GCLK``. The gate adds about 33 ps of
+latency at the slow corner and 16 ps at the fast one, which the chain links into the flops must
+take as hold, with the cluster's delay cell where they fall short. Sinks that move behind the gate
+change the clock tree, so the change's ``[frozen]`` table lists the gate and its flops under
+``except`` for ``clock_tree``. A wider new register runs on the free clock with a select ahead of
+each ``D``.
 
 ``flow/metal_eco.tcl`` runs a change on a copy of the final database. It reads the database,
 extracts and times it, and starts an incremental global route. The change script (``ECO_CHANGE``)
 then takes its spares with ``free_spares`` and ``take_spare``, connects them, and names every net
 whose pins it changed with ``touch``. The runner destroys the wires of those nets, ends the
-incremental route, runs the detailed router and writes the database and DEF. It stops on any
-router violation and on any cell that was added, removed, moved or resized, and the fill stays as
-it is. The final stage then writes the netlist and GDS again. An RTL or test change goes in
-``eco/`` as a patch that is applied to a copy, and its sign-off configuration holds the same
-limits, a ``[frozen]`` table against the base DEF that keeps the placement, base layers, pins, pin
-order, outline and clock tree, and the ECO's own targets.
+incremental route, runs the detailed router and checks the antennas, and writes the database and
+DEF into its own folder. It stops on any router or antenna violation and on any cell that was
+added, removed, moved or resized, and the fill stays as it is. A net that breaks an antenna rule
+can only be routed again, because a diode is a new cell. Run the final stage on the changed
+database in a folder of its own, never in the base's final folder, whose DEF is the start of the
+``[frozen]`` check. An RTL or test change goes in ``eco/`` as a patch that is applied to a copy,
+and its sign-off configuration holds the same limits, the ECO's own targets and a ``[frozen]``
+table against the base DEF:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/dru/final/dru.def"
+   keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+   layers = ["M8", "V7", "V8", "M9"]
+
+The base layers check compares the cells, their places and the fill, not the metal, so the grid
+above M7 is held by naming its layers, which carry no signal wire. The rails on M1 and M2 and the
+grid's via stacks below M8 share their layers with signal wires and cannot be named. They rest on
+the router leaving the supply nets alone and on the sign-off's grid and drop checks.
 
 ``make metal-eco-trial`` tries the procedure on the final layout with ``flow/eco_trial.tcl``,
 which puts a pair of spare inverters ahead of a register with room in both checks, and then runs
-the sign-off's frozen check on the result. On F24 the two inverters of cluster (0, 9) went ahead of
-``u_output.beat_data[100]``, four nets were routed again with no violation in 28 s, and the frozen
-check found no change in the placement, base layers, pins, pin order, outline or clock tree. The
-register's setup slack fell from 416.6 ps to 379.6 ps, and the router moved no other wire.
+the sign-off's frozen check with the table above on the result. On F24 the two inverters of
+cluster (0, 9) went ahead of ``u_output.beat_data[100]``, four nets were routed again with no
+violation in 28 s, and the frozen check found no change in the placement, base layers, pins, pin
+order, outline or clock tree (that run held no layers and left ports out). The register's setup
+slack fell from 416.6 ps to 379.6 ps, and the router moved no other wire.
 
 Timing in shift mode
 --------------------
