@@ -18,7 +18,11 @@ reading, of the Floorplan section for release 1.2's outline with the pictures of
 placement of the new outline, before its first layout. R44 to R51 come from a sixth reading, of
 the Power section of release 1.3 with the power table of run F19 and the planned clock gates in
 front of the macro clock pins and the alias registers, before the gates landed. The reading ran
-the 12 testbench runs on the changed RTL and timed the trial layouts F20 and F21.
+the 12 testbench runs on the changed RTL and timed the trial layouts F20 and F21. R52 to R65 come
+from a seventh reading, of the Spare cells section of the specification and the flow notes on
+metal-only changes, with F23's maps and final layout and the first spare layout F24, before
+release 1.4 was signed off. Its delays come from the slow and fast Liberty at 40 ps of input slew,
+with the placement estimate of the wires.
 
 The last column names the testbench case (``+case=``) and run, or the flow run, that covers the
 finding. Where a finding is not yet covered, the column says so.
@@ -511,3 +515,134 @@ finding. Where a finding is not yet covered, the column says so.
      - The first three are gated (64 gates). The descriptor queue and the region table's staging
        registers save under 0.3 mW each and stay on the free clock.
      - Register table and sign-off power check of run F23.
+   * - R52
+     - The mix did not follow the netlist. F23 is built from non-inverting AND-OR cells (``AO32x1``
+       alone 15.1% of its 77,439 cells), and 52% of its 19,148 registers load through a select ahead
+       of ``D``. A cluster held two flops but one ``AO22x1``, so a second enabled bit took a select
+       from the next cluster or three NAND gates. A changed net into a memory pin needs about 50 ps
+       of hold, and the cluster's ``BUFx2`` gives 18 ps at the fast corner.
+     - minor
+     - Every cluster has a second ``AO22x1`` and an ``HB4xp67`` delay cell (run F25). The
+       specification says why the inverting gates stand in for the netlist's AND-OR cells.
+     - Spare table of run F25.
+   * - R53
+     - The specification said that every spare is RVT, but timing repair swapped a ``clk_fab``
+       spare flop of F24 to LVT, which it may do because the flops carry no dont_touch. The reason
+       given, that a metal-only change cannot swap a spare's threshold voltage later, argued for a
+       faster flavor rather than against it.
+     - minor
+     - The specification gives RVT's own reasons (the netlist's flavor, the lowest leakage) and
+       says that the flops stay free and may be resized (F25: one ``SDFHx2``, one SLVT flop). The
+       flops keep no dont_touch after the tree, because any master serves a change and repair after
+       the tree may need to resize them.
+     - Spare table of run F25 (masters of each kind).
+   * - R54
+     - The pitch was derived from one wire. A gate put into a path adds a wire on each side and its
+       own delay on a slow edge. At F24's worst distance of 24.3 um, a ``NAND2x1`` between an
+       ``INVx1`` and a ``NAND2x1`` load costs about 94 ps, of which 73 ps come from the wires, more
+       than the 63.4 ps that F23's flow leaves, and about 52 ps at the median distance. The worst
+       cells lay at the foot of the north band, where the grid's row 9 falls on the band.
+     - major
+     - The specification gives both figures, about 23 ps for the net to the nearest spare and about
+       50 ps (mean distance) to 85 ps (worst) for a gate put into a path. A grid point on a macro's
+       edge now moves onto the rows within half a pitch, which brought the worst distance from 24.3
+       to 21.0 um and the mean from 10 to 9.5 um. The settings give the same figures.
+     - Spare table of runs F24 and F25. ``make metal-eco-trial`` on F25 (two inverters, 35.3 ps).
+   * - R55
+     - Several grid figures did not match the files. A 15 um grid gave 139 clusters by the rule of
+       the time, not 145. The 20 um bound was a straight-line figure, while the spare table
+       measures 24.3 um in Manhattan distance. The points stand half a pitch in from the west and
+       south edges only, and the 240 um2 of rows around a point followed from nothing given.
+     - minor
+     - The specification gives the grid's offsets as they are, the Manhattan distances of the
+       spare table, the 15 um grid with moved points (160 clusters), and F23's fullest 20 um square
+       around a point (274 um2 of cells, 68.5%).
+     - Grid arithmetic on the rows of F25. ``make spare-table``.
+   * - R56
+     - Five clusters of F24 stand where F23 placed fewer than 20 cells within 10 um of the point, in
+       the south-west corner, in the line banks' channel and above the east line bank.
+     - none
+     - None. Those clusters serve the few cells there, and without them the farthest cell would
+       lie 55.9 um from a spare. They cost 85 cells and 10 flops on the free clock.
+     - Positions of F23's cells against F24's grid points.
+   * - R57
+     - The ``clk_fab`` group was checked against its registers, which stand in a column at x = 7.3
+       to 9.4 um, y = 161 to 276 um, beside the ``m_desc_*`` pins. The seven clusters with
+       ``clk_fab`` flops are column 0, rows 7 to 13.
+     - none
+     - None. Every ``clk_fab`` register has a spare of its clock within 20.1 um (15.0 um on the
+       mean) in F25.
+     - Spare table of runs F24 and F25.
+   * - R58
+     - The spare flops behave as the specification says (``D`` on the tie, ``SE`` on the
+       ``scan_en`` tree, ``CLK`` from a leaf buffer), but they change the chains that a user of the
+       block reads. The chain lengths and which chains invert were not given, nor that a used spare
+       keeps its place, nor that the test patterns are made again after a change.
+     - minor
+     - The Test section and the integration notes give the chain lengths of F25 and the chains that
+       invert, and say that a used spare keeps its place and that the patterns are made again.
+     - ``check-scan`` on run F25 (16 of 16 chains).
+   * - R59
+     - The spare clock gate can serve only the two flops of its own cluster. A change must move its
+       ``CLK`` to a leaf net, its ``SE`` to ``scan_en`` and the flops' ``CLK`` to ``GCLK``. With two
+       flops the gate adds 33 ps of latency at the slow corner and 16 ps at the fast one, which the
+       chain links into the flops take as hold. Moved sinks fail the clock-tree part of the
+       ``[frozen]`` check.
+     - minor
+     - The specification says that the gate serves its cluster's flops, with the latency above,
+       and that a wider register runs on the free clock with a select ahead of ``D``. The flow notes
+       give the rewiring, the hold of the links and the clock-tree exception.
+     - Slow and fast Liberty of ``ICGx1`` and ``SDFHx1``. No trial change uses a gate yet.
+   * - R60
+     - The dont_touch marks hold in the database, and the ties' marks carry weight, since each tie
+       holds 35 or 37 pins that repair would otherwise buffer. The flow notes cleared dont_touch on
+       the tie nets that a change takes pins off and left it off, so a later repair or a second
+       change could buffer them and add cells, which the frozen base layers forbid.
+     - minor
+     - The metal-only runner sets dont_touch again on those tie nets. The specification says that
+       repair neither resizes, buffers nor removes a spare.
+     - Query of the final database of F25 (1,666 spares and 98 tie nets marked, no flop marked).
+       No ECO stage of F24 or F25 had anything to repair, so no repair after routing has met the
+       marks.
+   * - R61
+     - The ``[frozen]`` table of the flow notes could not judge what the notes said was held. Base
+       layers compares cells, their places and the fill, not metal, so the grid above M7 is judged
+       only if its layers are named, and the table left out the ports and the clock tree.
+     - major
+     - The flow notes give the table (ports, clock tree, placement, base layers, pins, pin order,
+       outline, and the layers M8, V7, V8 and M9), and say that the rails and the grid's stacks
+       below M8 rest on the router and the sign-off's grid and drop checks.
+     - ``make metal-eco-trial`` on run F25, with that table.
+   * - R62
+     - The procedure left out steps. A rerouted net can break an antenna rule, and a diode is a new
+       cell. The changed database had no folder of its own, so a final stage in the base's folder
+       would overwrite the ``[frozen]`` start. The query offered no flop, since every spare flop
+       drives a chain link, and the spare table reads no nets, so it lists used spares too.
+     - minor
+     - The runner checks the antennas and stops on a violation, writes into its own folder, and
+       finds a flop free while its ``D`` is on the tie. The flow notes say so, and that the spare
+       table lists the base set.
+     - ``make metal-eco-trial`` on F25 (0 antenna violations). Query on F24 (162 and 14 flops free,
+       one fewer after one was taken).
+   * - R63
+     - The rebuild named the thread counts of release 1.3. A byte-for-byte rebuild also needs the
+       same router build and kit.
+     - minor
+     - The flow notes take the thread counts, the router version and the sums of the final DEF and
+       netlist from the release record, which gives them. Release 1.4 is built at 6 and 6 threads,
+       as release 1.3 was.
+     - Clean clone of the release 1.4 commit, compared by the sums.
+   * - R64
+     - The specification gave area and clock power but no leakage, and its counts left out cells
+       that the spares bring, the hold and buffer cells on the spare flops' chain links. The
+       percentage did not say against which count it was taken.
+     - minor
+     - The specification gives the leakage, the clock power with the leaf buffers, the link cells,
+       and the counts against the layout's logic cells and the synthesized netlist.
+     - Sign-off power check and spare table of run F25.
+   * - R65
+     - The latency table of Clock trees and margins counted F23's sinks (18,994 registers on
+       ``clk_pix`` and 154 on ``clk_fab``).
+     - minor
+     - The table comes from F25 and counts the spare flops among its sinks (19,190 and 168).
+     - Final stage of run F25, sign-off clock checks of F25.

@@ -1521,6 +1521,128 @@ that the limits give to the macros (run F19, sign-off). In the outline of releas
 drops lay at the right-window register file (1.63% and 1.58%, run F16). With single-cut stacks and
 two in three of them dropped, the same macro reached 9.67% (record 009).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the layout carries spare cells, so that a later change of function can be made
+in the metal layers alone on the database of a released layout. The synthesized netlist is release
+1.3's, and the spares enter at placement. They stand in clusters, one near each point of a square
+grid over the standard-cell rows, and every cluster holds the same mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - reason
+   * - inverter
+     - ``INVx2``
+     - 2
+     - polarity, and the select input of a 2:1 select
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - a repeater on a long ECO net
+   * - delay
+     - ``HB4xp67``
+     - 1
+     - hold on a changed net, 38 to 56 ps at the fast corner, where a memory pin needs about 50 ps
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any gate of a small change, as two-level logic
+   * - AND-OR, OR-AND
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an enable or a clear ahead of a register in one cell
+   * - 2:1 select
+     - ``AO22x1``
+     - 2
+     - with an inverter, the load enable of one spare flop each. The kit has no multiplexer, and
+       52% of the design's registers load through a select that synthesis builds from AND-OR
+       cells (11,659 ``AO32x1`` in F23)
+   * - XOR, XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare or parity bit, which NAND and NOR build only in four cells
+   * - constant
+     - ``TIEHIx1``
+     - 1
+     - a constant 1 for a changed input
+   * - clock gate
+     - ``ICGx1``
+     - 1
+     - a gated pair of new registers, with the cluster's two flops
+   * - scan flop on ``clk_pix``
+     - ``SDFHx1``
+     - 2
+     - a new register of the pixel clock, already on a scan chain
+   * - scan flop on ``clk_fab``
+     - ``SDFHx1``
+     - 2, in 7 clusters
+     - a new register of the fabric clock, in the clusters within half a pitch of its registers
+
+The netlist is built from non-inverting AND-OR and OR-AND cells, while the spares are mostly
+inverting gates. A small change is made from few cells in any form, and the inverting gates are
+the smaller and faster ones for each function, with an inverter where the polarity must turn.
+All spares are placed as RVT, the netlist's own flavor (72,284 of F23's 77,439 cells), which
+leaks least. A metal-only change cannot swap a spare's threshold voltage later.
+
+The grid pitch is 20 um both ways. The first point lies half a pitch in from the core's west and
+south edges, at (16.48, 19.72) um, so the last column stands 10.5 um from the east edge and the
+last row 0.5 um from the north edge, 9 x 14 points in all. A point that falls on a macro, its halo,
+a hard blockage or an area without rows moves to the nearest clear row within half a pitch, and
+is dropped where there is none. In the release layout (run F25) 98 points hold a cluster, 17 of
+them moved, most along the macros' edges and at the foot of the north band, and 28 are dropped.
+
+The pitch follows from the wire that an ECO adds. At 20 um a logic cell lies at most 21.0 um from
+its nearest spare of each kind in the routed layout, and 9.5 um on the mean (``make spare-table``
+on F25, Manhattan distance between cell centres). A net of 21 um from a logic cell to a spare puts
+3.4 fF of wire (0.163 fF/um, the placement estimate) on the cell that drives it, which costs an
+RVT cell of unit drive (6.4 ps/fF at the slow corner) about 23 ps with the wire's own RC, a third
+of the 63.4 ps of setup slack that F23's flow leaves. A gate put into a path costs more, because it
+adds a wire on each side and its own delay on a slow edge: about 50 ps at the mean distance and
+about 85 ps at the worst (R54). Such a change fits a path with that much slack, or takes a nearer
+spare. A pitch of 15 um would bring the worst distance to about 15 um and take 160 clusters of
+3,040 cells, 4% of the logic.
+
+F23's density map leaves room for the clusters everywhere. Its rows hold 42% cell area on the mean
+and 78% in the fullest 5 um bin. The fullest 20 um square around a grid point holds 274 um2 of
+cells (68.5%), and a cluster adds 2.6 um2 to it.
+
+The 98 clusters hold 1,876 cells, 1,778 spares and 98 ties, with 256.6 um2 of area. That is 2.3%
+of the 76,451 other logic cells of F25 (2.7% of the 69,102 cells of the synthesized netlist), 1.9%
+of their cell area and 0.5% of the core, and the placed utilization rises from 55.5% to 56.0%.
+This is above the 2% that the first plan took (run F24: 81 clusters of 17 cells, 1,391 cells).
+The 17 moved clusters brought the worst distance down from 24.3 um, and the second select and the
+delay cell follow R52. The spare flops' chain links carry about 120 hold and buffer cells more,
+which are not counted above.
+
+Every cluster has one ``TIELOx1`` that holds all inputs of its spares low, and the spares' outputs
+are open. The spare flops take ``D`` from that tie, ``SE`` from ``scan_en`` and a place on the
+scan chain like any other flop, so a register added later shifts with its chain and no chain is
+stitched again. They run on the free clock trees. A flop behind a clock gate whose enable is tied
+off has no clock in function, and the flow's constraint check stops on such a register as
+unclocked (seen on the first trial). The 210 flops draw about 0.3 mW in function with the leaf
+buffers that reach them, and the other spares leak 0.2 uW at the typical corner. The flops have no
+reset, as no scan flop of the kit has one. A register that needs a synchronous reset gets it from
+a spare AND-OR cell ahead of ``D``.
+
+The spare clock gate serves the two flops of its own cluster. A change moves its ``CLK`` to the
+leaf net that feeds them, its ``SE`` to ``scan_en`` and the flops' ``CLK`` to its ``GCLK``. It adds
+about 33 ps of latency at the slow corner and 16 ps at the fast one, which the flops' chain links
+take as hold. A wider new register runs on the free clock, with a select ahead of each ``D``.
+
+The spares are placed after global placement and before the first repair, so the logic spreads
+without them and ``scan_en``'s buffer tree takes the spare flops in. The logic spares, the clock
+gate, the ties and the tie nets are marked dont_touch, so timing repair and the ECO stage after
+routing neither resize, buffer nor remove them. The flops are left free, because the clock-tree
+builder must take them as sinks. Timing repair may therefore resize them, and in F25 it made one
+``clk_pix`` flop an ``SDFHx2`` and one ``clk_fab`` flop SLVT. Names give each spare's cluster and
+kind (``spare_3_5_nand_1``, ``spare_3_5_pix_flop_0``), and the flow notes describe how a change
+finds and reserves them.
+
 Clock trees and margins
 -----------------------
 
@@ -1529,9 +1651,9 @@ sinks, and the 14 SRAM clock pins behind their own gates (see Power), so the mem
 with their logic. The tree builder
 bounds the skew at 30 ps, because the registers on port paths must lie within 30 ps of the mean
 arrival, and the clock wires are estimated on M5. The port budgets count from the mean arrivals, so
-the constraints are read again once the tree is built. The final layout of run F23 gives these
+the constraints are read again once the tree is built. The final layout of run F25 gives these
 latencies with extracted parasitics (a sink's latency is the midpoint of its early and late
-arrival):
+arrival). The registers include the spare flops, 196 on ``clk_pix`` and 14 on ``clk_fab``.
 
 .. list-table::
    :header-rows: 1
@@ -1541,32 +1663,34 @@ arrival):
      - least, mean, most (ps)
      - skew (ps)
    * - ``clk_pix``, slow
-     - 18,994 registers
-     - 273.3, 286.9, 297.6
-     - 24.2
+     - 19,190 registers
+     - 251.7, 260.7, 271.9
+     - 20.2
    * - ``clk_pix``, slow
      - 14 SRAM clock pins
-     - 274.3, 286.0, 294.2
-     - 19.9
+     - 258.1, 260.5, 264.7
+     - 6.6
    * - ``clk_pix``, fast
-     - 18,994 registers
-     - 168.0, 177.3, 184.8
-     - 16.9
+     - 19,190 registers
+     - 154.5, 160.8, 167.2
+     - 12.7
    * - ``clk_pix``, fast
      - 14 SRAM clock pins
-     - 170.1, 177.8, 185.1
-     - 15.0
+     - 160.2, 162.4, 166.8
+     - 6.6
    * - ``clk_fab``, slow
-     - 154 registers
-     - 140.8, 142.3, 143.3
-     - 2.5
+     - 168 registers
+     - 148.6, 149.7, 151.2
+     - 2.6
    * - ``clk_fab``, fast
-     - 154 registers
-     - 90.2, 91.1, 92.2
-     - 2.1
+     - 168 registers
+     - 94.3, 95.6, 96.6
+     - 2.3
 
 Over the trial layouts F20 to F23 of release 1.3 the mean latency of ``clk_pix`` at the slow
-corner lay between 254.0 and 293.2 ps, against 254.3 ps in F18.
+corner lay between 254.0 and 293.2 ps, against 254.3 ps in F18. F23 gave 286.9 ps, and the spare
+layouts F24 and F25 254.5 and 260.7 ps, so the mean moves by some 30 ps from one placement to the
+next.
 
 Each stage keeps a setup margin for what the next stage loses.
 
@@ -1883,3 +2007,11 @@ Test
 ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are in the RTL. Until the chains
 are stitched, ``scan_out`` is tied low. ``scan_en`` opens every clock gate in shift, and
 ``test_mode`` holds the resets inactive.
+
+The chains are stitched by location, spare flops included, so their lengths follow the layout.
+Every stage inverts, because the kit's scan flop has only an inverted output, and a chain of odd
+length delivers its pattern inverted. In the release layout (run F25) chains 2, 7 and 12 hold
+1,280 flops, the other 12 chains on ``clk_pix`` 1,279 and chain 15 on ``clk_fab`` 166, so all
+chains but 2, 7, 12 and 15 invert. A spare flop that a change uses keeps its place in its chain,
+so the lengths stay. It then captures logic in place of a constant, so the test patterns are made
+again after each change.
