@@ -81,9 +81,9 @@ set place(wire_capacitance) 0.1627
 
 # Spare cells
 # A cluster stands on every point of a 20 um grid, moved off a macro's edge
-# by up to half a pitch. A logic cell is then about 20 um from a spare of
-# each kind at most, and the wire to it costs its driver about 21 ps at the
-# slow corner.
+# by up to half a pitch. A logic cell is then at most about 21 um from a
+# spare of each kind, and the wire to it costs its driver about 23 ps at the
+# slow corner (run F25).
 set spare(pitch) 20.0
 set spare(flavor) ASAP7_75t_R
 set spare(logic) {inv INVx2 2 buf BUFx2 1 delay HB4xp67 1 nand NAND2x1 2 nor NOR2x1 2 aoi AOI21x1 1
