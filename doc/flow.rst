@@ -398,11 +398,12 @@ the router leaving the supply nets alone and on the sign-off's grid and drop che
 
 ``make metal-eco-trial`` tries the procedure on the final layout with ``flow/eco_trial.tcl``,
 which puts a pair of spare inverters ahead of a register with room in both checks, and then runs
-the sign-off's frozen check with the table above on the result. On F24 the two inverters of
-cluster (0, 9) went ahead of ``u_output.beat_data[100]``, four nets were routed again with no
-violation in 28 s, and the frozen check found no change in the placement, base layers, pins, pin
-order, outline or clock tree (that run held no layers and left ports out). The register's setup
-slack fell from 416.6 ps to 379.6 ps, and the router moved no other wire.
+the sign-off's frozen check with the table above on the result. On F25, the layout of release 1.4,
+the two inverters of cluster (0, 8) went ahead of ``u_output.beat_valid``, about 9 um away, and four
+nets were routed again with no router or antenna violation in 28 s. The frozen check passed all 11
+items, with no change in the ports, clock tree, placement, base layers, pins, pin order, outline or
+the layers M8, V7, V8 and M9. The register's setup slack fell from 432.2 ps to 396.9 ps, and the
+router moved no other wire. The same trial on F24 gave the same result.
 
 Timing in shift mode
 --------------------
