@@ -8,16 +8,16 @@ dru,bench_row_cycles_bank_cycle,3840
 dru,bench_row_cycles_follow_chain,3840
 dru,bench_row_cycles_follow_stretch,3840
 dru,bench_row_cycles_merge_stretch,3840
-dru,cell_area_um2,12990.6
+dru,cell_area_um2,13247.7
 dru,core_area_um2,48872.5
 dru,die_area_um2,56142.5
 dru,excepted_endpoints,560
 dru,exceptions,18
-dru,hold_slack_ns,0.008096
+dru,hold_slack_ns,0.009448
 dru,max_delays_ns,1
 dru,period_ns,1
-dru,power_mw,46.2742
-dru,setup_slack_ns,0.072255
+dru,power_mw,46.8867
+dru,setup_slack_ns,0.086554
 dru,synth_cells,69102
-dru,timed_endpoints,79172
-dru,wire_length_um,553295
+dru,timed_endpoints,79592
+dru,wire_length_um,556266
