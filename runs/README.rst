@@ -413,6 +413,26 @@ follows the table.
      - 0 (deck: 51,281 stock markers)
      - 27,112
      - `018-power`_
+   * - F24
+     - ca18aa3, first spare layout (81 clusters of 17 cells)
+     - final, GDS, whole sign-off: SIGNOFF PASS; own checks 9 of 9
+     - +94.4 (extracted); +105.9 (sign-off)
+     - 0
+     - +9.0; +8.4 (sign-off)
+     - 4 edges one track over after repair
+     - 0 (deck: 53,331 stock markers)
+     - 27,302
+     - `019-spares`_
+   * - F25
+     - ce8497c (views and record at 4d82a27), release 1.4 (98 clusters of 19 cells and a tie)
+     - final, GDS, whole sign-off: SIGNOFF PASS; own checks 9 of 9
+     - +80.0 (extracted); +86.6 (sign-off)
+     - 0
+     - +9.7; +9.4 (sign-off)
+     - 1 edge one track over after repair
+     - 0 (deck: 53,166 stock markers)
+     - 27,364
+     - `019-spares`_
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -432,3 +452,4 @@ follows the table.
 .. _016-line-budget: 016-line-budget.rst
 .. _017-outline: 017-outline.rst
 .. _018-power: 018-power.rst
+.. _019-spares: 019-spares.rst
