@@ -64,7 +64,7 @@ the signal pins and left 552 router violations on the first full route (run R1).
      - what the set-up gives
      - reason
    * - corner libraries
-     - slow SS 0.63 V 100 C, fast FF 0.77 V 25 C, and typical TT 0.70 V, each as 15 Liberty files
+     - slow SS 0.63 V 100 C, fast FF 0.77 V 0 C, and typical TT 0.70 V 25 C, each as 15 Liberty files
        (five families in LVT, RVT and SLVT)
      - synthesis and setup repair run at the slow corner, hold repair at the fast one. No stage
        reads the typical corner

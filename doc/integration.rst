@@ -1,29 +1,32 @@
 Llanes-DRU integration notes
 ============================
 
-``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds about 77,400
-standard cells besides fill and tap cells (run F23) and 11 SRAM macros, takes its pixels on the
-1.0 GHz clock ``clk_pix`` and sends its descriptors on the 800 MHz clock ``clk_fab``. The function
-and the port protocols are given in the specification and the interface description. This note
-gives what you need to place, connect, time and test the block in the SoC.
+``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds about 78,300
+standard cells besides fill and tap cells, 1,876 of them spare cells (run F25, cell report of the
+final stage), and 11 SRAM macros. It takes its pixels on the 1.0 GHz clock ``clk_pix`` and sends its
+descriptors on the 800 MHz clock ``clk_fab``. The function and the port protocols are given in the
+specification and the interface description. This note gives what you need to place, connect, time
+and test the block in the SoC.
 
-Every figure below names the run that it comes from. Run F23 is the layout of release 1.3, and its
-views are committed in f5bff60. It was built with ``make final THREADS=6 ROUTE_THREADS=6`` from the
-RTL and flow of commit f305d96. Its ECO stage found nothing to repair, so the final layout is the
-routed one. The trial before it, F22, failed only the sign-off's RTL check, which stopped on a
-memory that the region queue's gated entries had made. In F23 each queue entry is a register of its
-own behind its gate.
+Every figure below names the run that it comes from. Run F25 is the layout of release 1.4, and its
+views are committed in 4d82a27. It was built with ``make final THREADS=6 ROUTE_THREADS=6`` from the
+RTL and flow of commit ce8497c. Its ECO stage found nothing to repair, so the final layout is the
+routed one. Run F23 is the layout of release 1.3. The first layout with spare cells, F24, held fewer
+and smaller clusters and was replaced by F25 after review.
 
-Release 1.3 adds 94 clock gates to the 148 of release 1.2 to cut the power. They stop the clock of
-every macro clock pin and of four large groups of registers that load on few cycles (specification,
-Power). The outline, the pins and the supply straps are those of release 1.2, whose core is sized
-for the specification's starting utilization of 52% with the region-table, merger-table and
-merge-stack banks upright and their read pins at the foot (specification, Floorplan). Synthesis
-gives 69,113 cells, 19,148 of them registers, against 72,698 cells in release 1.2. The function at
-the ports is unchanged, and the testbench workload still takes 4,933 cycles a line (run F23,
-sign-off). The flow keeps the power grid of run D1 and takes the layer capacitance fitted on run
-F17. The flow's own extraction gives F23 a setup slack of +63.4 ps and a hold slack of +8.3 ps, and
-the sign-off's timing gives +72.3 ps and +8.1 ps. The whole sign-off of F23 passed.
+Release 1.4 changes no RTL. It lays out the synthesized netlist of release 1.3 again, byte for byte,
+in the same outline with the same pins and supply straps, and adds 1,876 spare cells at placement,
+so that a later change of function can be made in the metal layers alone (see Spare cells).
+Synthesis gives 69,113 cells, 19,148 of them registers (synthesis report of the netlist that F23 and
+F25 share). Release 1.3 added 94 clock gates to the 148 of release 1.2 to cut the power. They stop
+the clock of every macro clock pin and of four large groups of registers that load on few cycles
+(specification, Power). The core is sized for the specification's starting utilization of 52% with
+the region-table, merger-table and merge-stack banks upright and their read pins at the foot
+(specification, Floorplan). The function at the ports is unchanged, and the testbench workload still
+takes 4,933 cycles a line (run F25, sign-off). The flow keeps the power grid of run D1 and takes the
+layer capacitance fitted on run F17. The flow's own extraction gives F25 a setup slack of +80.0 ps
+and a hold slack of +9.7 ps, and the sign-off's timing gives +86.6 ps and +9.4 ps. F23 had +63.4 ps
+and +8.3 ps in the flow and +72.3 ps and +8.1 ps at sign-off. The whole sign-off of F25 passed.
 
 Views
 -----
@@ -60,7 +63,7 @@ with the ones in the build folder, so a committed view that no longer matches it
      - plain constraints of each mode at each corner, written from the final layout (see Hand-off
        constraints)
 
-The slow corner is SS at 0.63 V and 100 C, and the fast corner FF at 0.77 V and 25 C. The timing
+The slow corner is SS at 0.63 V and 100 C, and the fast corner FF at 0.77 V and 0 C. The timing
 model is written in a session that has only its own corner loaded. With both corners loaded, the
 fast model would take the slow clock-to-output delays and hide hold misses at your level. The input
 driver is left out, because a driving cell on the clock pin would be counted into every arc of the
@@ -75,14 +78,14 @@ Outline and pins
 The outline is a 193.428 x 290.25 um rectangle (56,142 um2) with its origin at the lower left
 corner. The core of 180.468 x 270.81 um sits inside a margin of 6.48 um at the west and east edges
 and 9.72 um at the north and south edges, which holds the supply ring. The specification (section
-Floorplan) derives both from the netlist. Release 1.3 keeps the outline, pins and supply shapes of
-release 1.2, and the abstract of F23 is that of F19 byte for byte. Against release 1.1
-(181.494 x 272.43 um) the block is 11.934 um wider and 17.82 um taller, and its pins and supply
+Floorplan) derives both from the netlist. Release 1.4 keeps the outline, pins and supply shapes of
+releases 1.2 and 1.3, and the abstract of F25 is that of F23 and F19 byte for byte. Against release
+1.1 (181.494 x 272.43 um) the block is 11.934 um wider and 17.82 um taller, and its pins and supply
 shapes have moved with the edges.
 
 Every signal pin is a 24 x 84 nm shape at the die edge. The stream pins are on the west edge in the
 stereo engine's order, and the clocks, resets and test pins on the south edge. The order is that of
-release 1.1, spread over the longer edges (run F23, abstract).
+release 1.1, spread over the longer edges (run F25, abstract).
 
 .. list-table::
    :header-rows: 1
@@ -121,14 +124,15 @@ Clocks
 
 Both clocks enter at the south edge and drive one balanced tree each. The tree of ``clk_pix`` also
 clocks the 14 clock pins of the 11 SRAM and register-file macros, each through a clock gate of its
-own. On the final layout they lie between 12.6 ps before and 7.3 ps after the register mean at the
-slow corner, and between 7.2 ps before and 7.8 ps after it at the fast corner (run F23, extracted
+own. On the final layout they lie between 2.6 ps before and 4.0 ps after the register mean at the
+slow corner, and between 0.6 ps before and 6.0 ps after it at the fast corner (run F25, extracted
 parasitics, clock latency report of the final stage).
 
 The arrivals below are midway between the early and late arrival of every rising-edge register of
 the clock, with extracted parasitics and a ``BUFx2_ASAP7_75t_R`` driving the clock pin, as the
-interface description assumes (run F23, headers of the hand-off constraints and clock latency
-report of the final stage).
+interface description assumes (run F25, headers of the hand-off constraints and clock latency
+report of the final stage). The registers include the 210 spare flops, 196 on ``clk_pix`` and 14 on
+``clk_fab`` (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -140,36 +144,36 @@ report of the final stage).
      - earliest to latest (ps)
      - spread (ps)
    * - ``clk_pix``
-     - 18,994
+     - 19,190
      - slow
-     - 286.9
-     - 273.3 to 297.6
-     - 24.2
+     - 260.7
+     - 251.7 to 271.9
+     - 20.2
    * - ``clk_pix``
-     - 18,994
+     - 19,190
      - fast
-     - 177.3
-     - 168.0 to 184.8
-     - 16.9
+     - 160.8
+     - 154.5 to 167.2
+     - 12.6
    * - ``clk_fab``
-     - 154
+     - 168
      - slow
-     - 142.3
-     - 140.8 to 143.3
-     - 2.5
+     - 149.7
+     - 148.6 to 151.2
+     - 2.6
    * - ``clk_fab``
-     - 154
+     - 168
      - fast
-     - 91.1
-     - 90.2 to 92.2
-     - 2.1
+     - 95.6
+     - 94.3 to 96.6
+     - 2.3
 
 The spread is taken before the arrivals are rounded, so it can differ from their difference by
-0.1 ps. The mean arrival of ``clk_pix`` is 32.6 ps later at the slow corner and 19.6 ps later at
-the fast corner than in release 1.2 (run F19), so a tree that you balanced to release 1.2 must be
-balanced again. The registers behind the ports lie near the mean. At the slow corner the farthest
-of them is 9.2 ps from the mean of ``clk_pix`` and 1.2 ps from that of ``clk_fab`` (run F23,
-sign-off).
+0.1 ps. The mean arrival of ``clk_pix`` is 26.2 ps earlier at the slow corner and 16.5 ps earlier
+at the fast corner than in release 1.3 (run F23), and that of ``clk_fab`` is 7.4 ps and 4.5 ps
+later, so a tree that you balanced to release 1.3 must be balanced again. The registers behind the
+ports lie near the mean. At the slow corner the farthest of them is 6.9 ps from the mean
+of ``clk_pix`` and 1.6 ps from that of ``clk_fab`` (run F25, sign-off).
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -226,7 +230,7 @@ Timing model
 The timing models describe mode ``func``, with ``test_mode`` and ``scan_en`` low. They hold setup and
 hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of each
 clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout. Your
-clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F23,
+clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F25,
 ``dru.slow.lib`` and ``dru.fast.lib``).
 
 .. list-table::
@@ -238,29 +242,29 @@ clock driver and its slew come on top. The figures below are those of a sharp cl
      - latest input hold check after the edge (ps)
    * - ``clk_pix``
      - slow
-     - 244.0 to 283.0
-     - 200.1
+     - 227.4 to 261.7
+     - 149.8
    * - ``clk_pix``
      - fast
-     - 154.4 to 179.6
-     - 135.9
+     - 142.3 to 163.2
+     - 112.4
    * - ``clk_fab``
      - slow
-     - 120.3 to 129.6
-     - 62.4
+     - 125.3 to 135.2
+     - 69.2
    * - ``clk_fab``
      - fast
-     - 80.5 to 86.5
-     - 55.9
+     - 83.7 to 90.2
+     - 60.2
 
 The hold checks lie that long after the edge because the registers behind the inputs are clocked
 through the block's tree. Balance your tree to the clock-tree path of the models, or your short
 paths into the block will miss hold.
 
 The setup and hold checks carry the 5% derates of the block's constraints, but the clock-to-output
-arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 498.1 ps in the model. The
-layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 14.4 ps,
-gives 521.8 ps without the derates and 547.9 ps with them (run F23). Derate the block's output arcs
+arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 463.6 ps in the model. The
+layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 11.6 ps,
+gives 483.6 ps without the derates and 507.7 ps with them (run F25). Derate the block's output arcs
 as you derate your own cells.
 
 ``scan_en``, ``test_mode``, ``m_pix_tdata[31:26]`` and ``s_right_tdata[15:10]`` have no arc, and
@@ -279,9 +283,9 @@ the late arrival for ``-max`` and the early one for ``-min``, added at inputs an
 outputs, as the timer applies a reference pin. The header of each file names the register and its
 arrivals. Clocks, case analysis, drivers, loads, derates and exceptions are copied unchanged.
 
-Use the file of the corner that you time. Timed in OpenROAD on the final netlist of run F23 with the
+Use the file of the corner that you time. Timed in OpenROAD on the final netlist of run F25 with the
 parasitics of its views, the hand-off constraints gave the same slack as the flow's constraints,
-port by port, within 2.0 ps:
+port by port, within 1.5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -291,39 +295,39 @@ port by port, within 2.0 ps:
      - worst hold slack, flow's and hand-off constraints (ps)
      - largest difference at a port (ps)
    * - ``func``, slow
-     - 67.17, 67.37
-     - 28.02, 28.02
-     - 0.61
+     - 80.70, 80.70
+     - 28.06, 28.06
+     - 1.42
    * - ``func``, fast
-     - 299.58, 299.63
-     - 8.36, 8.36
-     - 0.11
+     - 310.57, 311.04
+     - 9.65, 9.65
+     - 0.55
    * - ``shift``, slow
-     - 836.10, 836.10
-     - 28.02, 28.02
-     - 1.97
+     - 828.75, 828.75
+     - 28.06, 28.06
+     - 0.11
    * - ``shift``, fast
-     - 922.40, 922.40
-     - 10.65, 10.65
-     - 1.71
+     - 919.47, 919.47
+     - 10.86, 10.86
+     - 0.41
 
 The differences come from the choice of the reference register alone. Several registers lie within
 a fraction of a picosecond of the mean arrival, and OpenROAD's run of that procedure picks another
 of them than the one named in the file, so the ports of each clock all move by about the same
 amount. In mode ``shift`` OpenROAD sees no clock edge at the registers behind clock gates (flow
-notes, Timing in shift mode) and takes the mean of ``clk_pix`` over the other 4,697 registers, so
-its reference lies further off. In mode ``func`` the worst setup slack under the flow's constraints
-is on the path from ``m_pix_tready`` at both corners. The hand-off file gives that path 0.61 ps
-more at the slow corner, where the worst slack then lies inside the region table, and 0.05 ps more
-at the fast corner. Paths that do not reach a port have the same slack under both files.
+notes, Timing in shift mode) and takes the mean of ``clk_pix`` over the other 4,893 registers,
+the 196 spare flops among them. In mode ``func`` the worst setup slack at the slow corner lies
+inside the subpixel fitter under both files. At the fast corner it is on the path from
+``m_pix_tready``, which the hand-off file gives 0.48 ps more. Paths that do not reach a port have
+the same slack under both files.
 
 The flow's own timer applies the reference register differently at the outputs. It takes the
 register's early arrival with common-path credit, which leaves the outputs less setup and hold
 slack than the hand-off files give. The layout was therefore closed against output budgets that
 are tighter than those in the files. At the inputs the two agree exactly. On run F16 the outputs
 had up to 27.8 ps less on ``clk_pix`` and 6.8 ps less on ``clk_fab`` at the slow corner, and up to
-16.0 ps and 3.9 ps less at the fast corner. That comparison was repeated on neither F19 nor F23,
-so these figures are F16's.
+16.0 ps and 3.9 ps less at the fast corner. That comparison was repeated on none of F19, F23 and
+F25, so these figures are F16's.
 
 Resets
 ------
@@ -369,7 +373,8 @@ Scan
 
 The block has 16 scan chains of the kit's scan flops, stitched after placement by location. Each
 flop's scan input takes the previous flop's inverted output, so a chain with an odd number of flops
-delivers its pattern inverted (run F23, chain list of the clock-tree stage).
+delivers its pattern inverted (run F25, chain list of the clock-tree stage). The chains take in the
+210 spare flops, so each is 12 to 14 flops longer than in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -378,17 +383,17 @@ delivers its pattern inverted (run F23, chain list of the clock-tree stage).
      - clock
      - flops each
      - ports
-   * - 0 to 2, 4 to 10, 12 to 14
+   * - 0, 1, 3 to 6, 8 to 11, 13 and 14
      - ``clk_pix``
-     - 1,266
+     - 1,279
      - ``scan_in[N]``, ``scan_out[N]``
-   * - 3 and 11
+   * - 2, 7 and 12
      - ``clk_pix``
-     - 1,267
+     - 1,280
      - ``scan_in[N]``, ``scan_out[N]``
    * - 15
      - ``clk_fab``
-     - 152
+     - 166
      - ``scan_in[15]``, ``scan_out[15]``
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and run both clocks at up to 100 MHz. The
@@ -399,16 +404,18 @@ enables as in function. ``test_mode`` holds both reset synchronizers and the cro
 released, and it must be set before the clocks start and held for the whole test. The four reset
 synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
 
-Shifting through all 16 chains of the final netlist of run F23 passed, with each chain shifting
-exactly its length (own check ``check-scan`` on F23). Chains 3 and 11 are the only ones with an odd
-length, so they are the ones that invert.
+Shifting through all 16 chains of the final netlist of run F25 passed, with each chain shifting
+exactly its length (own check ``check-scan`` on F25). The 12 chains of odd length, all but 2, 7, 12
+and 15, invert, where only chains 3 and 11 did in release 1.3. Patterns made for release 1.3 must
+therefore be made again.
 
 Power
 -----
 
-On the testbench workload the block draws 46.27 mW at the typical corner (run F23, sign-off),
-against 85.55 mW in release 1.2 (run F19) and the goal of at most 77.0 mW. The sign-off's power
-check splits it by group as follows (run F23, ``make power-table``):
+On the testbench workload the block draws 46.89 mW at the typical corner (run F25, sign-off),
+against 46.27 mW in release 1.3 (run F23) and the goal of at most 77.0 mW. The spare flops take
+about 0.3 mW of it (see Spare cells). The sign-off's power check splits it by group as follows
+(run F25, ``make power-table``):
 
 .. list-table::
    :header-rows: 1
@@ -417,30 +424,30 @@ check splits it by group as follows (run F23, ``make power-table``):
      - power (mW)
      - share
    * - clock network (buffers and clock gates)
-     - 5.29
-     - 11.4%
+     - 5.61
+     - 12.0%
    * - registers
-     - 7.01
-     - 15.1%
+     - 7.30
+     - 15.6%
    * - logic
-     - 1.52
-     - 3.3%
+     - 1.51
+     - 3.2%
    * - macros, from their Liberty models
      - 11.46
-     - 24.8%
+     - 24.4%
    * - macros, fixed by the specification's limits
      - 21.00
-     - 45.4%
+     - 44.8%
    * - total
-     - 46.27
+     - 46.89
      - 100.0%
 
 The macros' figures are estimates (see Estimates and open items). The clock gates of release 1.3,
 their enables and what each one stops are listed in the specification's Power section. The
-sign-off's own synthesis of the RTL gives 69,102 cells and 19,148 registers.
+sign-off's own synthesis of the RTL gives 69,102 cells and 19,148 registers (run F25).
 
 The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to south over the core
-(run F23, abstract):
+(run F25, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -458,13 +465,41 @@ The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to s
 Connect every shape from above, through V9 to your power distribution, because M9 is obstructed
 around them.
 
-With ideal supplies at those pins, the static drop is 1.36% on ``VDD``, at the ``clk_fab`` clock
-buffer ``clkbuf_2_0__f_clk_fab`` (7.182, 216.27 um), and 1.06% on ``VSS``, at the ``clk_pix`` leaf
-buffer ``clkbuf_leaf_111_clk_pix`` (148.662, 252.18 um). The specification's limit is 3% for each
-rail (run F23, sign-off). The drops of the SoC grid and of the block add up. The block's 3% is
-its share of your drop budget, so your grid from the bumps to the block's pins may drop your budget
-less 3%. If you take the measured figures instead, your grid may drop your budget less 1.36% on
-``VDD`` and less 1.06% on ``VSS``.
+With ideal supplies at those pins, the static drop is 1.68% on ``VDD``, at the ``clk_pix`` leaf
+buffer ``clkbuf_leaf_31_clk_pix`` (91.098, 26.19 um), and 1.05% on ``VSS``, at the ``clk_pix`` leaf
+buffer ``clkbuf_leaf_3_clk_pix`` (145.368, 85.86 um). The specification's limit is 3% for each rail
+(run F25, sign-off). In F23 the drops were 1.36% and 1.06%. The drops of the SoC grid and of the
+block add up. The block's 3% is its share of your drop budget, so your grid from the bumps to the
+block's pins may drop your budget less 3%. If you take the measured figures instead, your grid may
+drop your budget less 1.68% on ``VDD`` and less 1.05% on ``VSS``.
+
+Spare cells
+-----------
+
+The layout carries 1,876 spare cells, 1,778 spares and 98 tie cells, in 98 clusters near the clear
+points of a 20 um grid over the standard-cell rows (run F25, final netlist). A cluster holds small
+logic gates, a buffer, a delay cell, a clock gate and two scan flops on ``clk_pix``, and the seven
+clusters nearest the ``clk_fab`` registers hold two more flops on that clock. The spares take
+256.6 um2, 0.5% of the core, and raise the placed utilization from 55.5% in release 1.3 (run F23) to
+56.0% (run F25, ``make check-util``). The specification's Spare cells section, under Floorplan,
+gives the mix, the grid and their reasons.
+
+The spares have no function. Their inputs are held low by the cluster's tie cell and their outputs
+are open, which a netlist check at your level will report (their names begin with ``spare_``). The
+210 spare flops, 196 on ``clk_pix`` and 14 on ``clk_fab``, are sinks of the free clock trees and are
+stitched into the scan chains, so they are counted among the registers under Clocks and in the chain
+lengths under Scan. In function they draw about 0.3 mW of clock power with the leaf buffers that
+reach them (specification, Spare cells), 0.25 mW of it in the flops alone (run F25, the sign-off's
+power of each instance). The other spares only leak, about 0.2 uW at the typical corner in the same
+run, which is negligible.
+
+A later change of function can be made in the metal layers alone, with the spares (flow notes,
+Metal-only changes). Such a change keeps every cell in its place, the power grid, the pins and the
+outline, and so the grid of spares too. Your floorplan, pin connections and supply connections need
+no change. The netlist, the parasitics and the timing do change, so each change comes with new
+views, and you must time the block again with its timing models and hand-off constraints. A spare
+flop that a change uses keeps its place on its chain, so the chain lengths stay, but it then
+captures logic, so the test patterns must be made again after each change.
 
 Estimates and open items
 ------------------------
@@ -478,15 +513,15 @@ These figures rest on estimates:
   specification's limits (3 mW for each 2048x39 macro, 2 mW for each 256-word macro, 1 mW for each
   register file).
 * The sign-off's deck runs on 120 of the die's 600 windows, and it does not judge the markers in
-  the rule families that stock ASAP7 blocks break too. On F23 it passed on the sign-off's own draw
-  with no other marker and 51,281 such markers in 15 rules. No further draw was made on F23, so the
-  other 480 windows were not checked.
+  the rule families that stock ASAP7 blocks break too. On F25 it passed on the sign-off's own draw
+  with no other marker and 53,166 such markers in 16 rules (51,281 in 15 rules on F23). No further
+  draw was made on F25, so the other 480 windows were not checked.
 
 The line budget, which was open in release 1.0, now holds on every content. With two slots a label
 in the region table, rows of one-pixel runs through the labels of one bank pair take one cycle a
 pixel, and with the alias registers no lookup pauses the core. The directed worst rows give these
-line slots at ``W`` = 3,840 on the RTL of releases 1.1 to 1.3 (``make check-line-budget``, run again
-beside F23), each within the 5,140 cycles that a frame allows a line slot on average:
+line slots at ``W`` = 3,840 on the RTL of releases 1.1 to 1.4 (``make check-line-budget``, run again
+beside F25), each within the 5,140 cycles that a frame allows a line slot on average:
 
 .. list-table::
    :header-rows: 1
@@ -512,12 +547,12 @@ beside F23), each within the 5,140 cycles that a frame allows a line slot on ave
 
 The starting utilization, which was open in release 1.1, meets its target. The 69,113 cells of
 synthesis fill 51.8% of the core at the start of placement, against a target of 52% within one
-point, and 55.5% after placement (run F23, ``make check-util``).
+point, and 56.0% after placement with the spare cells (run F25, ``make check-util``).
 
-Two mutants of the sign-off's draw survive the testbench (run F23, 29 of 30 caught in the whole
-design and 19 of 20 in the control logic). They are the closing scan's emit and the above-left
-patch of ``rtl/dru_label_decide.sv`` (``patch_above_left`` held at 0). A third, the count of held
-contexts of the output unit, was set aside by the sign-off's own rule and replaced by another draw.
-None of the three changes an output for any input after reset (testbench description, Mutants that
-no input can show), so no test can catch them. Every own check passed on F23 as well, and no item
-is open in its views beyond the estimates above.
+Three mutants of the sign-off's draw survive the testbench (run F25, 29 of 30 caught in the whole
+design and 18 of 20 in the control logic). They are the closing scan's emit, the above-left patch
+of ``rtl/dru_label_decide.sv`` (``patch_above_left`` held at 0) and the count of held contexts of
+the output unit, which the sign-off of F23 had set aside by its own rule. None of the three changes
+an output for any input after reset (testbench description, Mutants that no input can show), so no
+test can catch them. Every own check passed on F25 as well, and no item is open in its views beyond
+the estimates above.
