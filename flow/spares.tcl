@@ -37,41 +37,20 @@ proc tie_inputs {inst net} {
     }
 }
 
-# Find the bounding box of the flops that a clock port reaches
-# The search follows buffers, inverters and clock gates from the port.
+# Find the bounding box of the flops on a clock port
 proc clock_domain_box {port} {
     set box {}
-    set nets [list [spare_port_net $port]]
-    set seen {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {[dict exists $seen [$net getId]]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [clock_port [$inst findITerm CLK]] ne $port} {
             continue
         }
-        dict set seen [$net getId] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(ICG|BUF|INV|CKINV)} $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {[regexp {^(SDF|DFF)} $master]} {
-                set cell [$inst getBBox]
-                if {![llength $box]} {
-                    set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-                } else {
-                    lassign $box x0 y0 x1 y1
-                    set box [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
-                        [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
-                }
-            }
+        set cell [$inst getBBox]
+        if {![llength $box]} {
+            set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
+                [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
         }
     }
     if {![llength $box]} {
