@@ -179,13 +179,7 @@ if {[llength $misses] > 0} {
     filler_placement $droute(fill_cells)
     global_connect
     global_route -end_incremental -congestion_report_file $out/congestion.rpt
-    set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $out/route_drc.rpt -verbose 1
-    set_thread_count $::env(THREADS)
-    detailed_route -check_only -output_drc $out/drc.rpt -verbose 0
-    set report [open $out/drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $report]]
-    close $report
+    set violations [route_in_detail $out]
     puts "eco: detailed route done, $violations DRC violations"
     global_connect
 

@@ -111,3 +111,16 @@ proc clock_port {iterm} {
     }
     return ""
 }
+
+# Route in detail with the routing threads, and return the count of
+# violations that the router's own check then finds
+proc route_in_detail {out} {
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+    set_thread_count $::env(THREADS)
+    detailed_route -check_only -output_drc $out/drc.rpt -verbose 0
+    set report [open $out/drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return $violations
+}

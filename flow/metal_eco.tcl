@@ -95,13 +95,7 @@ foreach name [dict keys $touched] {
 }
 puts "metal eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
-set_thread_count $::env(THREADS)
-detailed_route -check_only -output_drc $out/drc.rpt -verbose 0
-set report [open $out/drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
+set violations [route_in_detail $out]
 global_connect
 puts "metal eco: detailed route done, $violations DRC violations"
 

@@ -72,13 +72,7 @@ check_placement -verbose
 puts "route: rows filled"
 
 # Route in detail
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
-set_thread_count $::env(THREADS)
-detailed_route -check_only -output_drc $out/drc.rpt -verbose 0
-set report [open $out/drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
+set violations [route_in_detail $out]
 puts "route: detailed route done, $violations DRC violations"
 puts "route: [check_antennas -report_file $out/antenna.rpt] antenna violations"
 
