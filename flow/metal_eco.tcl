@@ -95,6 +95,9 @@ foreach name [dict keys $touched] {
 }
 puts "metal eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
+if {[llength [info procs eco_before_route]]} {
+    eco_before_route
+}
 set violations [route_in_detail $out]
 global_connect
 puts "metal eco: detailed route done, $violations DRC violations"
@@ -134,6 +137,7 @@ puts "metal eco: every cell kept in place"
 # It goes out before extraction, which drops the router's patches.
 write_db $out/$flow(design).odb
 write_def $out/$flow(design).def
+write_verilog -remove_cells [concat $droute(fill_cells) [list $setup(tap_cell)]] $out/$flow(design).v
 puts "metal eco: written $out/$flow(design).odb"
 
 # Time the changed layout
