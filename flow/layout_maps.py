@@ -8,6 +8,7 @@ import struct
 import sys
 import time
 import zlib
+from collections import Counter
 from pathlib import Path
 
 import numpy as np
@@ -72,6 +73,16 @@ SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(.+)")
 SPARE_MARK = 4
 SPARE_BACKGROUND = (232, 232, 232)
 
+# Nets of a metal-only change in drawing order, with colour and width in pixels
+ECO_NETS = [
+    ("other", "Other changed net", (0, 150, 150), 1),
+    ("bound", "Bound net", (200, 0, 200), 1),
+    ("new", "New net", (0, 0, 0), 1),
+]
+ECO_MARK = 6
+FREE_SPARE = (200, 200, 200)
+MACRO_OUTLINE = (110, 110, 110)
+
 WHITE = (255, 255, 255)
 BLACK = (0, 0, 0)
 EMPTY = (215, 215, 215)
@@ -133,6 +144,15 @@ class Canvas:
                 self.fill(left, bottom, right + 1, bottom + 1, colour)
                 self.fill(left, top, left + 1, bottom + 1, colour)
                 self.fill(right, top, right + 1, bottom + 1, colour)
+
+    def line(self, x0, y0, x1, y1, colour, thickness=1):
+        height, width = self.pixels.shape[:2]
+        steps = max(abs(x1 - x0), abs(y1 - y0)) + 1
+        xs = np.rint(np.linspace(x0, x1, steps)).astype(int)
+        ys = np.rint(np.linspace(y0, y1, steps)).astype(int)
+        for offset in range(thickness):
+            keep = (xs + offset >= 0) & (xs + offset < width) & (ys + offset >= 0) & (ys + offset < height)
+            self.pixels[ys[keep] + offset, xs[keep] + offset] = colour
 
     def text(self, x, y, words, colour=BLACK, scale=2):
         for char in words.upper():
@@ -273,19 +293,22 @@ def parse_lef(path, layers, order, masters):
 
 # Layout
 
-def read_def(path, routed_layers=None):
+def read_def(path, routed_layers=None, route_nets=None):
     need_file(path, "DEF file")
     try:
-        return parse_def(path, routed_layers)
+        return parse_def(path, routed_layers, route_nets)
     except (ValueError, IndexError) as error:
         fail(f"{path}: cannot parse ({error})")
 
 
-def parse_def(path, routed_layers):
+# With route_nets, the wires of those nets alone are kept, net by net
+def parse_def(path, routed_layers, route_nets=None):
     design = {"units": None, "die": None, "rows": [], "tracks": {}, "gcell": {}, "components": [],
-              "blockages": [], "routing_blockages": [], "nets": [], "special": [], "segments": {}}
+              "blockages": [], "routing_blockages": [], "nets": [], "special": [], "segments": {},
+              "net_segments": {}}
     section = None
     statement = ""
+    net = None
     ended = False
     with open(path) as lines:
         for line in lines:
@@ -365,16 +388,22 @@ def parse_def(path, routed_layers):
                 design["nets"].append((words[1], PAIR.findall(words[2]) if len(words) > 2 else []))
 
             elif section == "NETS":
+                if route_nets is not None and line.lstrip().startswith("- "):
+                    net = line.split()[1]
+                    continue
                 match = ROUTE.match(line)
                 if match is None:
                     continue
                 layer = match.group(1)
-                if layer not in routed_layers:
+                if layer not in routed_layers or (route_nets is not None and net not in route_nets):
                     continue
                 points = POINT.findall(match.group(2))
                 if len(points) < 2:
                     continue
-                wires = design["segments"].setdefault(layer, ([], [], [], []))
+                if route_nets is not None:
+                    wires = design["net_segments"].setdefault(net, ([], [], [], []))
+                else:
+                    wires = design["segments"].setdefault(layer, ([], [], [], []))
                 x_previous = y_previous = None
                 for x_text, y_text in points:
                     x = x_previous if x_text == "*" else int(x_text)
@@ -974,6 +1003,220 @@ def routing_map(design, layers, routing, masters, signal, bin_gcells, scale, ove
     say(f"routing: written {out_path}")
 
 
+def net_table(design, path):
+    nets = {}
+    for name, connections in design["nets"]:
+        if name in nets:
+            fail(f"{path}: net {name} is given twice")
+        nets[name] = frozenset(connections)
+    return nets
+
+
+def read_plan(path):
+    need_file(path, "change plan")
+    taken, bound, named = set(), [], set()
+    with open(path) as plan:
+        for number, line in enumerate(plan, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "take" and len(fields) == 5:
+                taken.add(fields[1])
+            elif fields[0] == "bind" and len(fields) == 5:
+                # A bind on a D pin marks the register whose input the change takes over
+                if fields[4] != "D":
+                    bound.append((fields[3], fields[4]))
+            elif fields[0] == "net" and len(fields) == 5:
+                named.add(fields[3])
+            elif fields[0] != "pin" or len(fields) != 4:
+                fail(f"{path}:{number}: unparsed plan line")
+    if not taken:
+        fail(f"{path}: the plan takes no spare")
+    return taken, bound, named
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
+
+
+def eco_map(eco, eco_path, base, base_path, plan_path, layers, masters, logic_kinds, scale, out_path, title):
+    units = eco["units"]
+    cells, _ = instances(eco, masters)
+    _, base_macros = instances(base, masters)
+    die = [value / units for value in eco["die"]]
+    if logic_kinds is None:
+        fail("no spare(logic) in flow/config.tcl")
+
+    # Compare the connections of every net with the base
+    base_nets = net_table(base, base_path)
+    eco_nets = net_table(eco, eco_path)
+    new = eco_nets.keys() - base_nets.keys()
+    removed = base_nets.keys() - eco_nets.keys()
+    changed = {net for net in eco_nets.keys() & base_nets.keys() if eco_nets[net] != base_nets[net]}
+    if not new and not removed and not changed:
+        fail(f"{eco_path} and {base_path} connect every net alike, so there is no change to draw")
+    moved = len(set(eco["components"]) ^ set(base["components"]))
+    say(f"eco: {len(new)} new, {len(changed)} changed and {len(removed)} removed nets against the base, "
+        f"{moved} component lines differ")
+
+    # Find the nets on the spare pins and on the pins that the plan binds
+    taken, bound, named = read_plan(plan_path) if plan_path else (set(), [], set())
+    wanted = {instance for instance, _ in bound}
+    pin_net = {}
+    for net, connections in eco_nets.items():
+        for instance, pin in connections:
+            instance = unescape(instance)
+            if instance.startswith("spare_") or instance in wanted:
+                pin_net[(instance, pin)] = net
+    bound_nets = set(named)
+    for instance, pin in bound:
+        if (instance, pin) not in pin_net:
+            fail(f"{plan_path} binds {instance} {pin}, which is on no net of {eco_path}")
+        bound_nets.add(pin_net[(instance, pin)])
+    missing = bound_nets - eco_nets.keys()
+    if missing:
+        fail(f"{plan_path} names {len(missing)} nets that {eco_path} has not, for example {sorted(missing)[0]}")
+    if plan_path:
+        unchanged = sorted(bound_nets - changed - new)
+        say(f"eco: the plan takes {len(taken)} spares and binds {len(bound_nets)} nets, {len(unchanged)} of them "
+            f"unchanged" + (f" ({', '.join(unchanged[:3])})" if unchanged else ""))
+
+    # Tell used spares from free ones
+    # A free spare has its output open and its inputs on its cluster's tie
+    # net, a free flop its D. Any other open spare is a broken change.
+    spares = []
+    for name, master, x, y, orient in cells:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if match is None:
+            fail(f"spare cell {name} has no cluster in its name")
+        kind = match.group(3)
+        words = kind.rsplit("_", 1)
+        tie = f"spare_{match.group(1)}_{match.group(2)}_low"
+        on = {pin: pin_net.get((name, pin)) for pin in master["pins"]}
+        inputs = [pin for pin, direction in master["pins"].items() if direction == "INPUT"]
+        if kind == "tielo":
+            group, used = "tie", None
+        elif re.fullmatch(r"(pix|fab)_flop_\d+", kind):
+            if on.get("D") is None:
+                fail(f"spare flop {name} has its D on no net")
+            group, used = kind[:3], on["D"] != tie
+        elif kind == "gate":
+            group = "gate"
+            used = on.get("GCLK") is not None or on.get("CLK") != tie or on.get("ENA") != tie
+        elif len(words) == 2 and words[0] in logic_kinds and words[1].isdigit():
+            group = "tie" if "TIE" in master["class"] else "logic"
+            used = any(on[pin] for pin, direction in master["pins"].items() if direction == "OUTPUT")
+        else:
+            fail(f"spare cell {name} is of no kind in spare(logic)")
+        if used is False and group not in ("pix", "fab") and any(on[pin] != tie for pin in inputs):
+            fail(f"spare {name} has its output on no net and an input off its tie {tie}, so it is neither used "
+                 f"nor free")
+        spares.append((name, group, bool(used), (int(match.group(1)), int(match.group(2))),
+                       place_rect(master, x, y, orient, units)))
+    used = [spare for spare in spares if spare[2]]
+    free = sum(1 for name, _, is_used, _, _ in spares if not is_used and not name.endswith("_tielo"))
+    if not used:
+        fail(f"{eco_path} holds no used spare")
+    names = {spare[0] for spare in used}
+    if taken - names:
+        fail(f"{len(taken - names)} spares that the plan takes are free in {eco_path}, "
+             f"for example {sorted(taken - names)[0]}")
+    clusters = len({spare[3] for spare in used})
+    say(f"eco: {len(used)} used spares in {clusters} clusters, {free} free spares"
+        + (f", {len(names - taken)} used spares outside the plan" if plan_path else ""))
+
+    # Read the wires of the nets to draw
+    kinds = {net: "bound" for net in bound_nets}
+    kinds.update({net: "other" for net in changed - bound_nets})
+    kinds.update({net: "new" for net in new})
+    say(f"eco: reading the wires of {len(kinds)} nets from {eco_path}")
+    wires = read_def(eco_path, set(layers), set(kinds))["net_segments"]
+    length = {kind: 0.0 for kind, *_ in ECO_NETS}
+    for net, (x0, y0, x1, y1) in wires.items():
+        length[kinds[net]] += (np.abs(np.subtract(x1, x0)).sum() + np.abs(np.subtract(y1, y0)).sum()) / units
+    unrouted = sorted(set(kinds) - wires.keys())
+    counts = Counter(kinds.values())
+    for kind, label, _, _ in ECO_NETS:
+        say(f"eco: {counts[kind]} {label.lower()}s, {length[kind]:.1f} um of wire on {layers[0]}-{layers[-1]}")
+    if unrouted:
+        say(f"eco: {len(unrouted)} nets have no wire and are drawn as straight lines, for example {unrouted[0]}")
+
+    # Draw the base macros, the free spares and the ties, faint
+    frame = Frame(20, 70, scale, die)
+    canvas = Canvas(frame.left + frame.width + 330, max(frame.top + frame.height + 40, 560))
+    canvas.text(20, 14, title)
+    canvas.text(20, 40, f"{len(used)} used spares in {clusters} clusters, {counts['new']} new and "
+                        f"{counts['bound'] + counts['other']} changed nets"
+                        + (f", {len(removed)} removed" if removed else ""))
+    canvas.fill(*frame.rect(*die), (248, 248, 248))
+    for _, _, is_used, _, box in spares:
+        if not is_used:
+            x0, y0, x1, y1 = frame.rect(*box)
+            canvas.fill(x0, y0, max(x1, x0 + 2), max(y1, y0 + 2), FREE_SPARE)
+    draw_macros(canvas, frame, base_macros, base["units"], 0, outline=MACRO_OUTLINE)
+
+    # Draw the wires, or a straight line from the first pin where a net has none
+    centres = {}
+    for name, master, x, y, orient in cells:
+        x0, y0, x1, y1 = place_rect(master, x, y, orient, units)
+        centres[name] = (frame.x((x0 + x1) / 2), frame.y((y0 + y1) / 2))
+    for kind, _, colour, thickness in ECO_NETS:
+        for net in sorted(net for net, net_kind in kinds.items() if net_kind == kind):
+            if net in wires:
+                for ax, ay, bx, by in zip(*wires[net]):
+                    x0, y0, x1, y1 = frame.rect(min(ax, bx) / units, min(ay, by) / units,
+                                                max(ax, bx) / units, max(ay, by) / units)
+                    canvas.fill(x0, y0, x1 + thickness, y1 + thickness, colour)
+                continue
+            points = [centres[instance] for instance, _ in sorted(eco_nets[net]) if instance in centres]
+            for point in points[1:]:
+                canvas.line(*points[0], *point, colour, thickness)
+
+    # Draw the used spares on top, each at least ECO_MARK pixels wide
+    half = ECO_MARK // 2
+    for group, _, colour in SPARE_GROUPS:
+        for _, spare_group, is_used, _, box in used:
+            if spare_group == group:
+                x0, y0, x1, y1 = frame.rect(*box)
+                cx, cy = (x0 + x1) // 2, (y0 + y1) // 2
+                left, top = min(x0, cx - half), min(y0, cy - half)
+                right, bottom = max(x1, cx - half + ECO_MARK), max(y1, cy - half + ECO_MARK)
+                canvas.fill(left, top, right, bottom, colour)
+                canvas.box(left - 1, top - 1, right, bottom, BLACK)
+    canvas.box(*frame.rect(*die), BLACK, thickness=2)
+
+    # Draw the legend
+    legend_x = frame.left + frame.width + 30
+    legend_y = frame.top
+    canvas.text(legend_x, legend_y, "Used spares")
+    legend_y += 30
+    for group, label, colour in SPARE_GROUPS:
+        canvas.swatch(legend_x, legend_y, f"{label} {sum(1 for spare in used if spare[1] == group)}")
+        canvas.fill(legend_x + 6, legend_y, legend_x + 16, legend_y + 10, colour)
+        canvas.box(legend_x + 5, legend_y - 1, legend_x + 16, legend_y + 10, BLACK)
+        legend_y += 30
+    canvas.swatch(legend_x, legend_y, f"Free {free}")
+    canvas.fill(legend_x + 6, legend_y, legend_x + 16, legend_y + 10, FREE_SPARE)
+    legend_y += 50
+    canvas.text(legend_x, legend_y, "Nets")
+    legend_y += 30
+    for kind, label, colour, thickness in ECO_NETS:
+        canvas.swatch(legend_x, legend_y, f"{label} {counts[kind]}")
+        canvas.fill(legend_x, legend_y + 5, legend_x + 21, legend_y + 5 + thickness, colour)
+        legend_y += 30
+    if unrouted:
+        canvas.text(legend_x, legend_y, f"{len(unrouted)} without wire")
+        canvas.text(legend_x, legend_y + 20, "drawn straight")
+        legend_y += 50
+    legend_y += 20
+    canvas.swatch(legend_x, legend_y, "Base macro")
+    canvas.box(legend_x, legend_y, legend_x + 20, legend_y + 12, MACRO_OUTLINE, thickness=2)
+    canvas.save(out_path)
+    say(f"eco: written {out_path}")
+
+
 def read_overflow(path):
     need_file(path, "congestion report")
     tiles, kind = [], None
@@ -992,10 +1235,15 @@ def read_overflow(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw density, unit, spare cell and routing maps of a layout")
+    parser = argparse.ArgumentParser(description="Draw density, unit, spare cell, routing and change maps of a layout")
     parser.add_argument("--setup", required=True, help="setup.json of the build")
-    parser.add_argument("--placed", required=True, help="placed DEF")
+    parser.add_argument("--placed", help="placed DEF, for the density, unit and spare cell maps")
     parser.add_argument("--routed", help="routed DEF")
+    parser.add_argument("--eco-base", help="base DEF of a metal-only change, the change map draws --routed against it")
+    parser.add_argument("--eco-plan", help="spare plan of the change, for its spares and bound nets")
+    parser.add_argument("--eco-png", default="eco.png", help="file name of the change map in --out")
+    parser.add_argument("--maps", nargs="+", choices=["density", "units", "spares", "routing", "eco"],
+                        help="maps to draw (default: every map that the inputs allow)")
     parser.add_argument("--congestion", help="global route congestion report")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--name", default="", help="layout name for the titles")
@@ -1021,11 +1269,24 @@ def main():
 
     # Check every input before the long reads
     for path, what in ((args.setup, "setup file"), (args.placed, "placed DEF"), (args.routed, "routed DEF"),
-                       (args.congestion, "congestion report")):
+                       (args.congestion, "congestion report"), (args.eco_base, "base DEF"),
+                       (args.eco_plan, "change plan")):
         if path is not None:
             need_file(path, what)
     if args.congestion and not args.routed:
         fail("--congestion needs --routed")
+    maps = set(args.maps or ["density", "units", "spares", "routing", "eco"])
+    if args.maps is None:
+        maps -= set() if args.placed else {"density", "units", "spares"}
+        maps -= set() if args.eco_base else {"eco"}
+    if maps & {"density", "units", "spares"} and not args.placed:
+        fail("the density, unit and spare cell maps need --placed")
+    if args.maps and "routing" in maps and not args.routed:
+        fail("the routing map needs --routed")
+    if "eco" in maps and not (args.routed and args.eco_base):
+        fail("the change map needs --routed and --eco-base")
+    if args.eco_plan and "eco" not in maps:
+        fail("--eco-plan is read by the change map alone")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     name = f" {args.name}" if args.name else ""
@@ -1038,18 +1299,25 @@ def main():
     layers, routing, masters = read_lef(lefs)
     say(f"read {len(masters)} masters, routing layers {' '.join(routing)}")
 
-    say(f"reading placed DEF {args.placed}")
-    placed = read_def(args.placed)
-    say(f"read {len(placed['components'])} components and {len(placed['nets'])} nets ({time.time() - started:.1f} s)")
-    density_map(placed, masters, halo, args.scale, out / "density.png", f"Placement density{name}")
-    unit_map(placed, masters, args.scale, out / "units.png", f"Units{name}")
-    spares_map(placed, masters, halo, spare_pitch, logic_kinds, args.scale, out / "spares.png", f"Spare cells{name}")
+    if maps & {"density", "units", "spares"}:
+        say(f"reading placed DEF {args.placed}")
+        placed = read_def(args.placed)
+        say(f"read {len(placed['components'])} components and {len(placed['nets'])} nets "
+            f"({time.time() - started:.1f} s)")
+    if "density" in maps:
+        density_map(placed, masters, halo, args.scale, out / "density.png", f"Placement density{name}")
+    if "units" in maps:
+        unit_map(placed, masters, args.scale, out / "units.png", f"Units{name}")
+    if "spares" in maps:
+        spares_map(placed, masters, halo, spare_pitch, logic_kinds, args.scale, out / "spares.png",
+                   f"Spare cells{name}")
 
     if args.routed:
         signal = setup.get("layers", {}).get("signal")
         if not signal or any(layer not in routing for layer in signal):
             fail(f"{args.setup}: layers.signal {signal} does not name routing layers")
         first, last = routing.index(signal[0]), routing.index(signal[-1])
+    if args.routed and "routing" in maps:
         say(f"reading routed DEF {args.routed}")
         routed = read_def(args.routed, set(routing[first:last + 1]))
         wires = sum(len(lists[0]) for lists in routed["segments"].values())
@@ -1058,8 +1326,18 @@ def main():
         say(f"read {wires} wires and {len(routed['special'])} supply wires ({time.time() - started:.1f} s)")
         routing_map(routed, layers, routing, masters, signal, args.route_bin, args.scale, overflow,
                     out / "routing.png", f"Routing use{name}")
-    else:
+    elif "routing" in maps:
         say("routing: no routed DEF given, routing map not drawn")
+
+    # Draw the metal-only change
+    # Its wires are read from M1 up, since a change may route on M1 too.
+    if "eco" in maps:
+        say(f"reading base DEF {args.eco_base} and changed DEF {args.routed}")
+        base = read_def(args.eco_base)
+        eco = read_def(args.routed)
+        say(f"read {len(base['nets'])} and {len(eco['nets'])} nets ({time.time() - started:.1f} s)")
+        eco_map(eco, args.routed, base, args.eco_base, args.eco_plan, routing[:last + 1], masters, logic_kinds,
+                args.scale, out / args.eco_png, f"Metal-only change{name}")
 
     say(f"done in {time.time() - started:.1f} s")
 

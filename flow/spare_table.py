@@ -101,10 +101,13 @@ def read_spare_plan(path):
 
 
 def read_sizes(paths):
-    """Return {master: (width, height)} in um from the SIZE of every MACRO."""
+    """Return {master: (width, height)} in um from the SIZE of every MACRO, and {master: {pin: direction}} of the
+    signal pins."""
     sizes = {}
+    pins = defaultdict(dict)
     for path in paths:
         macro = None
+        pin = None
         with open_text(path) as text:
             for line in text:
                 words = line.split()
@@ -116,9 +119,19 @@ def read_sizes(paths):
                     if len(words) < 4 or words[2] != "BY":
                         fail(f"{path}: unparsed SIZE of {macro}")
                     sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                    pins[macro][pin] = None
+                elif words[0] == "DIRECTION" and pin:
+                    pins[macro][pin] = words[1]
+                elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                    del pins[macro][pin]
+                    pin = None
+                elif words[0] == "END" and words[1] == pin:
+                    pin = None
                 elif words[0] == "END" and words[1] == macro:
                     macro = None
-    return sizes
+    return sizes, pins
 
 
 def group_end(text, start):
@@ -178,20 +191,60 @@ def read_leakage(paths, masters):
 
 
 def read_def(path):
-    """Return the units, the rows, the components and the hard placement blockages of a DEF."""
+    """Return the units, the rows, the components, the hard placement blockages, the net count and the nets on the
+    spare pins of a DEF."""
     units = None
     rows = []
     header = None
     components = []
     blockages = []
+    net_header = None
+    net_count = 0
+    spare_nets = {}
+    net = None
     section = None
     statement = ""
     start = 0
     done = set()
     with open_text(path) as text:
         for number, line in enumerate(text, 1):
+            if section == "NETS":
+                stripped = line.lstrip()
+                if net is None and not stripped.startswith("- "):
+                    if stripped.startswith("END NETS"):
+                        done.add(section)
+                        break
+                    continue
+                words = stripped.split()
+                if net is None:
+                    net = unescape(words[1])
+                    net_count += 1
+                    words = words[2:]
+
+                # Take the connections up to the net's first property
+                at = 0
+                while at < len(words):
+                    word = words[at]
+                    if word in ("+", ";"):
+                        net = None
+                        break
+                    if word != "(" or at + 3 >= len(words) or words[at + 3] != ")":
+                        fail(f"{path}:{number}: unparsed connection in NETS: {line.strip()[:100]}")
+                    instance = unescape(words[at + 1])
+                    if instance.startswith("spare_"):
+                        key = (instance, words[at + 2])
+                        if key in spare_nets:
+                            fail(f"{path}:{number}: {instance} pin {key[1]} is on both {spare_nets[key]} and {net}")
+                        spare_nets[key] = net
+                    at += 4
+                continue
+
             words = line.split()
             if not words:
+                continue
+            if section == "SPECIALNETS":
+                if words[:2] == ["END", "SPECIALNETS"]:
+                    section = None
                 continue
             if section is None:
                 if words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) > 3:
@@ -210,7 +263,15 @@ def read_def(path):
                     if words[0] == "COMPONENTS":
                         header = count
                     section = words[0]
-                elif words[0] in ("SPECIALNETS", "NETS") or words[:2] == ["END", "DESIGN"]:
+                elif words[0] == "NETS":
+                    try:
+                        net_header = int(words[1])
+                    except (IndexError, ValueError):
+                        fail(f"{path}:{number}: unparsed NETS header")
+                    section = "NETS"
+                elif words[0] == "SPECIALNETS":
+                    section = "SPECIALNETS"
+                elif words[:2] == ["END", "DESIGN"]:
                     break
                 continue
             if words[0] == "END" and words[1:2] == [section]:
@@ -218,8 +279,6 @@ def read_def(path):
                     fail(f"{path}:{start}: {section} statement without its closing semicolon")
                 done.add(section)
                 section = None
-                if done == {"COMPONENTS", "BLOCKAGES"}:
-                    break
                 continue
             if not statement:
                 start = number
@@ -258,7 +317,13 @@ def read_def(path):
         fail(f"{path}: no END COMPONENTS")
     if len(components) != header:
         fail(f"{path}: {len(components)} components read, the COMPONENTS header gives {header}")
-    return units, rows, components, blockages
+    if net_header is None:
+        fail(f"{path}: no NETS section, so used and free spares cannot be told apart")
+    if "NETS" not in done:
+        fail(f"{path}: no END NETS")
+    if net_count != net_header:
+        fail(f"{path}: {net_count} nets read, the NETS header gives {net_header}")
+    return units, rows, components, blockages, net_count, spare_nets
 
 
 def read_fab_registers(path):
@@ -309,6 +374,42 @@ class Nearest:
         return min(abs(x - tx) + abs(y - ty) for tx, ty in candidates)
 
 
+def spare_state(spare, pins, nets):
+    """Return "used" or "free" for a spare from the nets on its pins, and stop on a spare that is neither."""
+    tie = f"spare_{spare.column}_{spare.row}_low"
+    if not pins:
+        fail(f"no signal pins in the LEF view of {spare.master} (spare {spare.name})")
+    on = {pin: nets.get((spare.name, pin)) for pin in pins}
+    inputs = [pin for pin, direction in sorted(pins.items()) if direction == "INPUT"]
+    outputs = [pin for pin, direction in sorted(pins.items()) if direction == "OUTPUT"]
+    open_inputs = [pin for pin in inputs if on[pin] is None]
+    if open_inputs:
+        fail(f"spare {spare.name} has {', '.join(open_inputs)} on no net, so it is neither used nor free")
+    if spare.kind.endswith("_flop"):
+        if "D" not in inputs:
+            fail(f"spare flop {spare.name} ({spare.master}) has no input D")
+        return "free" if on["D"] == tie else "used"
+    if spare.kind == "gate":
+        for pin in ("CLK", "ENA", "GCLK"):
+            if pin not in pins:
+                fail(f"spare clock gate {spare.name} ({spare.master}) has no pin {pin}")
+        if on["GCLK"] is not None or on["CLK"] != tie or on["ENA"] != tie:
+            return "used"
+    elif len(outputs) != 1:
+        fail(f"spare {spare.name} ({spare.master}) has {len(outputs)} outputs, expected one")
+    elif on[outputs[0]] is not None:
+        return "used"
+
+    # Take an open output as free only with every input still on the tie
+    # A spare whose output net was dropped but whose inputs were wired is a
+    # broken change, not a free spare.
+    off = [f"{pin} on {on[pin]}" for pin in inputs if on[pin] != tie]
+    if off:
+        fail(f"spare {spare.name} has its output on no net but {', '.join(off)}, off the tie {tie}, "
+             f"so it is neither used nor free")
+    return "free"
+
+
 def masters_text(counter):
     if len(counter) == 1:
         return f"``{next(iter(counter))}``"
@@ -348,12 +449,13 @@ def main():
     fab_registers = read_fab_registers(args.chains)
     say(f"{len(fab_registers)} clk_fab registers read from {args.chains}")
 
-    sizes = read_sizes(lefs)
+    sizes, pins = read_sizes(lefs)
     say(f"{len(sizes)} cell and macro sizes read from {len(lefs)} LEF files")
 
     say(f"reading {args.def_path}")
-    units, rows, components, blockages = read_def(args.def_path)
-    say(f"{len(components)} components, {len(rows)} rows, {len(blockages)} hard placement blockages")
+    units, rows, components, blockages, net_count, spare_nets = read_def(args.def_path)
+    say(f"{len(components)} components, {len(rows)} rows, {len(blockages)} hard placement blockages, "
+        f"{net_count} nets, {len(spare_nets)} spare pins on nets")
 
     # Derive the core outline from the rows
     core_x0 = min(row[0] for row in rows)
@@ -410,6 +512,23 @@ def main():
         fail(f"{args.def_path} holds no placed logic cells")
     say(f"{len(spares)} spares and {len(ties)} ties, {len(logic)} placed logic cells"
         + (f", {unplaced_logic} unplaced left out" if unplaced_logic else ""))
+
+    # Tell used spares from free ones by their nets
+    for tie in ties:
+        tie_net = f"spare_{tie.column}_{tie.row}_low"
+        outputs = [pin for pin, direction in pins[tie.master].items() if direction == "OUTPUT"]
+        if len(outputs) != 1 or spare_nets.get((tie.name, outputs[0])) != tie_net:
+            fail(f"tie {tie.name} does not drive its cluster's tie net {tie_net}")
+    state = {spare.name: spare_state(spare, pins[spare.master], spare_nets) for spare in spares}
+    used = [spare for spare in spares if state[spare.name] == "used"]
+    free = [spare for spare in spares if state[spare.name] == "free"]
+    used_clusters = Counter((spare.column, spare.row) for spare in used)
+    say(f"{len(used)} used and {len(free)} free spares"
+        + (f", the used ones in {len(used_clusters)} clusters" if used else ""))
+    for kind in kinds:
+        taken = sum(1 for spare in used if spare.kind == kind)
+        if taken:
+            say(f"  {kind}: {taken} used, {present[kind] - taken} free")
 
     # Place the clusters on the grid
     pitch = round(plan["pitch"] * units)
@@ -468,9 +587,10 @@ def main():
     logic_points = list(positions.items())
     distances = {}
     for kind in kinds:
-        if not present[kind]:
+        targets = [(spare.x, spare.y) for spare in free if spare.kind == kind]
+        if not targets:
             continue
-        nearest = Nearest([(spare.x, spare.y) for spare in spares if spare.kind == kind])
+        nearest = Nearest(targets)
         sources = fab_points if kind == "fab_flop" else logic_points
         total = 0.0
         worst = (-1.0, "", 0.0, 0.0)
@@ -480,7 +600,7 @@ def main():
             if length > worst[0]:
                 worst = (length, name, x, y)
         distances[kind] = (len(sources), total / len(sources), worst)
-    say("distances measured")
+    say("distances to the free spares measured")
 
     # Write the spares by kind
     def item(text):
@@ -491,8 +611,13 @@ def main():
     lines += ["Spares by kind", "~~~~~~~~~~~~~~", "",
               f"The spares of run {args.run} are listed by the kind that their names give. Leakage is the "
               f"state-independent figure of the typical Liberty ({corner['voltage']} V, {corner['temperature']} °C).", "",
+              "A logic spare is used once its output (``Y``, or ``H`` of a ``TIEHIx1``) is on a net, a spare flop once "
+              "its ``D`` is off its cluster's tie net, and the clock gate once its ``GCLK`` is on a net or its ``CLK`` "
+              "or ``ENA`` is off the tie. A free spare has its output on no net and its inputs on the tie, a free flop "
+              "its ``D`` on the tie. A spare in any other state stops the table.", "",
               ".. list-table::", "   :header-rows: 1", "",
-              "   * - kind", item("masters"), item("cells"), item("area (um2)"), item("leakage (nW)")]
+              "   * - kind", item("masters"), item("cells"), item("used"), item("free"), item("area (um2)"),
+              item("leakage (nW)")]
     spare_area = 0.0
     spare_leakage = 0.0
     for kind in kinds:
@@ -502,19 +627,24 @@ def main():
         spare_area += area
         spare_leakage += power
         found = Counter(spare.master for spare in members)
+        taken = sum(1 for spare in members if state[spare.name] == "used")
         lines += [f"   * - {kind}", item(masters_text(found) if found else "none"), item(f"{len(members):,}"),
-                  item(f"{area:.2f}"), item(f"{power:.1f}")]
-    lines += ["   * - total", item(""), item(f"{len(spares):,}"), item(f"{spare_area:.2f}"), item(f"{spare_leakage:.1f}")]
+                  item(f"{taken:,}"), item(f"{len(members) - taken:,}"), item(f"{area:.2f}"), item(f"{power:.1f}")]
+    lines += ["   * - total", item(""), item(f"{len(spares):,}"), item(f"{len(used):,}"), item(f"{len(free):,}"),
+              item(f"{spare_area:.2f}"), item(f"{spare_leakage:.1f}")]
 
     lines += ["", f"Distances are Manhattan, between cell centres, from every placed logic cell ({len(logic):,}) to the "
               f"nearest spare of the kind. The fab_flop spares are measured from the {len(fab_registers)} clk_fab "
               f"registers of the scan chain listing, spares left out.", "",
+              (f"Only free spares are measured, and the {len(used):,} used spares of run {args.run} are left out."
+               if used else f"Only free spares are measured, and every spare of run {args.run} is free."), "",
               ".. list-table::", "   :header-rows: 1", "",
               "   * - kind", item("measured from"), item("mean (um)"), item("worst (um)"), item("worst cell"),
               item("at x, y (um)")]
     for kind in kinds:
         if kind not in distances:
-            lines += [f"   * - {kind}", item("none placed"), item(""), item(""), item(""), item("")]
+            lines += [f"   * - {kind}", item("none free" if present[kind] else "none placed"), item(""), item(""),
+                      item(""), item("")]
             continue
         count, mean, (length, name, x, y) = distances[kind]
         origin = "clk_fab registers" if kind == "fab_flop" else "logic cells"
@@ -548,6 +678,34 @@ def main():
         lines += [f"Every point without a cluster lies over a macro, its {plan['halo']} um halo or a hard "
                   f"placement blockage, more than half a pitch from clear rows.", ""]
 
+    # Write the used spares by cluster
+    lines += ["Used spares", "~~~~~~~~~~~", ""]
+    if not used:
+        lines += [f"No spare of run {args.run} is used, so the {len(clusters)} clusters hold only free spares.", ""]
+    else:
+        lines += [f"The map gives the used spares of each cluster on the grid above, ties left out. A dot marks a "
+                  f"cluster whose spares are all free, and a dash a point without a cluster.", "", "::", ""]
+        lines.append("   row " + "".join(f"{column:>{width}}" for column in range(columns)) + f"{'total':>8}")
+        for row in reversed(range(grid_rows)):
+            marks = []
+            for column in range(columns):
+                point = (column, row)
+                marks.append(used_clusters[point] if used_clusters[point] else "." if point in clusters else "-")
+            text = "".join(f"{mark:>{width}}" for mark in marks)
+            lines.append(f"   {row:>3} {text}{sum(used_clusters[(column, row)] for column in range(columns)):>8}")
+        lines.append(f"   {'total':<{4 + width * columns}}{len(used):>8}")
+        lines += ["", f"The {len(used_clusters)} clusters that hold used spares are listed by column and row, with "
+                  f"the kinds of their used spares.", "",
+                  ".. list-table::", "   :header-rows: 1", "",
+                  "   * - cluster", item("used"), item("free"), item("used kinds")]
+        for point in sorted(used_clusters):
+            taken = Counter(spare.kind for spare in used if (spare.column, spare.row) == point)
+            kinds_text = ", ".join(f"{kind} ({taken[kind]})" if taken[kind] > 1 else kind
+                                   for kind in kinds if taken[kind])
+            lines += [f"   * - ({point[0]}, {point[1]})", item(f"{used_clusters[point]}"),
+                      item(f"{cluster_cells[point] - used_clusters[point]}"), item(kinds_text)]
+        lines.append("")
+
     # Write the summary
     tie_area = sum(tie.area for tie in ties)
     tie_masters = Counter(tie.master for tie in ties)
@@ -556,6 +714,8 @@ def main():
               "   * - item", item("value"),
               "   * - clusters", item(f"{len(clusters)} of {columns * grid_rows} grid points"),
               "   * - spare cells", item(f"{len(spares):,}"),
+              "   * - used spares", item(f"{len(used):,} in {len(used_clusters)} clusters" if used else "none"),
+              "   * - free spares", item(f"{len(free):,}"),
               "   * - ties", item(f"{len(ties)} ({masters_text(tie_masters) if ties else 'none'}, "
                                   f"{tie_area:.2f} um2)"),
               "   * - spare area", item(f"{spare_area:.2f} um2, {100 * spare_area / logic_area:.2f}% of the logic "
