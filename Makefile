@@ -316,6 +316,15 @@ $(E1_DIR)/design.json: $(E1_DIR)/source.sha256
 	cd $(E1_SRC) && $(PYTHON) model/gen_cases.py > ../gen_cases.log 2>&1 || { tail -20 ../gen_cases.log; exit 1; }
 	$(PYTHON) eco/source_copy.py --copy $(E1_SRC) --out $@
 
+# Release 1.4's bench with its cases on the patched RTL, whose runs fail, and
+# the proof that the patched cases differ from release 1.4's only in the
+# speckle bit of border regions below S, each run's failure among them
+eco-compare: $(E1_DIR)/design.json
+	$(PYTHON) eco/locked_bench.py --design design.json --rtl-from $(E1_DIR)/design.json \
+		--models $(MACRO_MODELS) $(KIT_SEQ_MODEL) --builder "$(RTL_BENCH_CMD)" --work $(E1_DIR)/locked --jobs $(THREADS)
+	$(PYTHON) eco/compare_cases.py tests/cases $(E1_SRC)/tests/cases --bench-log $(E1_DIR)/locked/run_*.log
+.PHONY: eco-compare
+
 # Patched RTL with the release's synthesis settings
 eco-synth: $(E1_SYNTH_DIR)/$(DESIGN).v
 $(E1_SYNTH_DIR)/inputs.sha256: $(E1_DIR)/design.json tools/synth.tcl tools/tools.mk constraints/func.sdc \
@@ -344,8 +353,12 @@ $(E1_CONE_DIR)/plan.tsv: $(E1_CONE_DIR)/inputs.sha256
 # exactly whatever the caller's count.
 eco-layout: $(E1_LAYOUT_DIR)/$(DESIGN).gds $(E1_LAYOUT_DIR)/$(DESIGN).png
 $(E1_LAYOUT_DIR)/inputs.sha256: $(FINAL_DIR)/$(DESIGN).def $(E1_CONE_DIR)/plan.tsv flow/load.tcl flow/metal_eco.tcl \
-		eco/border_speckle.tcl constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl FORCE
+		eco/border_speckle.tcl constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl $(E1_LAYOUT_DIR)/threads FORCE
 	$(call stamp,$(FINAL_DIR)/$(DESIGN).odb $(SETUP_DIR)/views.sha256,flow|droute)
+$(E1_LAYOUT_DIR)/threads: FORCE
+	@mkdir -p $(@D)
+	@echo $(E1_THREADS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 $(E1_LAYOUT_DIR)/$(DESIGN).def: $(E1_LAYOUT_DIR)/inputs.sha256
 	DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(E1_LAYOUT_DIR) ECO_CHANGE=eco/border_speckle.tcl \
 		ECO_PLAN=$(E1_CONE_DIR)/plan.tsv THREADS=$(E1_THREADS) ROUTE_THREADS=$(E1_THREADS) $(PNR_CMD) flow/metal_eco.tcl > $(E1_LAYOUT_DIR)/metal_eco.log 2>&1 \
@@ -387,7 +400,7 @@ OWN_CHECKS := check-scan check-reset check-rdc check-vt check-rc check-gr check-
 E1_CHECK_VARS := CHECK_DIR=$(E1_DIR)/checks SCAN_NETLIST=$(E1_LAYOUT_DIR)/$(DESIGN).v \
 	RESET_NETLIST=$(E1_SYNTH_DIR)/$(DESIGN).v RDC_NETLIST=$(E1_SYNTH_DIR)/$(DESIGN).v VT_DESIGN=$(E1_LAYOUT_DIR)/$(DESIGN).def \
 	ROUTED_DB=$(E1_LAYOUT_DIR)/$(DESIGN).odb ROUTED_DEF=$(E1_LAYOUT_DIR)/$(DESIGN).def UTIL_DEF=$(E1_LAYOUT_DIR)/$(DESIGN).def \
-	LINE_BUDGET_DESIGN=$(E1_DIR)/design.json LINE_BUDGET_PLUSARGS=+cases_dir=$(E1_SRC)/tests/cases
+	LINE_BUDGET_DESIGN=$(E1_DIR)/design.json
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png views eco-layout eco-synth eco-views
 	KEEP_GOING=1 bash flow/ci.sh \
 		signoff "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)" \
@@ -461,7 +474,7 @@ LINE_BUDGET_DESIGN ?= design.json
 LINE_BUDGET_PLUSARGS ?=
 check-line-budget:
 	$(PYTHON) flow/check_line_budget.py --design $(LINE_BUDGET_DESIGN) --models $(MACRO_MODELS) $(KIT_SEQ_MODEL) \
-		--work $(CHECK_DIR)/line_budget --builder "$(RTL_BENCH_CMD)" $(if $(LINE_BUDGET_PLUSARGS),--plusargs $(LINE_BUDGET_PLUSARGS)) \
+		--work $(CHECK_DIR)/line_budget --builder "$(RTL_BENCH_CMD)" $(foreach arg,$(LINE_BUDGET_PLUSARGS),--plusarg $(arg)) \
 		$(LINE_BUDGET_CASES)
 
 # Reset assertion across the clock domains

@@ -31,13 +31,23 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["data"] = [moved(path) for path in bench["data"]]
+
+    # Point the copy's bench at the copy's cases by default, so that its runs
+    # keep the names that the limits give (the workload is +case=workload)
     cases = moved("tests/cases")
-    bench["plusargs"] = [f"{line} +cases_dir={cases}" for line in bench["plusargs"]]
+    for path in bench["files"]:
+        text = open(path).read()
+        found = text.count('"tests/cases"')
+        if found != 2:
+            sys.exit(f"source copy: FAIL {path} names the default case folder {found} times, not twice")
+        with open(path, "w") as out:
+            out.write(text.replace('"tests/cases"', f'"{cases}"'))
 
     with open(args.out, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
-    print(f"source copy: {len(design['files'])} sources and {len(bench['plusargs'])} bench runs of {args.copy}")
+    print(f"source copy: {len(design['files'])} sources and {len(bench['plusargs'])} bench runs of {args.copy}, "
+          f"cases in {cases}")
 
 
 if __name__ == "__main__":

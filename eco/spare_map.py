@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell in the layout")
     parser.add_argument("--arrival", nargs="*", default=[], help="PORT=PS, arrivals after the registers' outputs")
     parser.add_argument("--budget", type=float, default=770.0, help="ps from the registers' outputs to the cone's output")
+    parser.add_argument("--longest", type=float, default=60.0, help="um of a cone net's bounding box, beyond which it costs steeply")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -338,13 +339,23 @@ def main():
             for pin, net in pins.items():
                 if pin != "Y":
                     required[net] = min(required.get(net, 1e9), required.get(pins["Y"], 1e9) - delay)
+        # weights only grow, so that the sweeps settle instead of swinging
+        # between two placements
         for net in weight:
             slack = required.get(net, 1e9) - arrival.get(net, 0.0)
-            weight[net] = 1.0 + 8.0 * max(0.0, 1.0 - slack / 200.0)
+            weight[net] = max(weight[net], 1.0 + 8.0 * max(0.0, 1.0 - slack / 200.0))
         return min(required.get(net, 1e9) - arrival.get(net, 0.0) for net in nets)
 
+    # A net longer than the limit takes a steep cost, because a spare of unit
+    # drive or a register output on it passes the 320 ps slew limit at the
+    # slow corner (E1's first layout: nets of 100 to 123 um from register
+    # outputs gave 325 to 331 ps)
     def gate_cost(name, penalty):
-        return sum(weight[net] * net_length(net) for net in set(gate_by_name[name]["pins"].values())) + penalty
+        cost = penalty
+        for net in set(gate_by_name[name]["pins"].values()):
+            length = net_length(net)
+            cost += weight[net] * length + (0.0 if net in selects else 20.0 * max(0.0, length - args.longest))
+        return cost
 
     chosen = {}
     penalties = {}
@@ -384,8 +395,34 @@ def main():
             if best[1] != home[0] or best[2] is not home[2]:
                 moved += 1
         total = sum(net_length(net) for net in nets)
+        longest = max(net_length(net) for net in nets if net not in selects)
         print(f"spare map: sweep {sweep + 1}, {moved} gates moved, {total:.0f} um of cone nets, "
-              f"estimated worst slack {worst:.0f} ps before it")
+              f"longest {longest:.0f} um, estimated worst slack {worst:.0f} ps before it")
+
+        # Swap gates of the same build between clusters where both gain
+        swapped = 0
+        for first in order:
+            for second in order:
+                one, two = first["name"], second["name"]
+                (home_one, cells_one, way_one), (home_two, cells_two, way_two) = chosen[one], chosen[two]
+                if one >= two or home_one == home_two or [k for k, _ in way_one] != [k for k, _ in way_two]:
+                    continue
+                if any("high" in pins.values() for _, pins in way_one + way_two):
+                    continue
+                before = gate_cost(one, 0.0) + gate_cost(two, 0.0)
+                position[one], position[two] = position[two], position[one]
+                if gate_cost(one, 0.0) + gate_cost(two, 0.0) < before - 0.5:
+                    # each gate keeps its own wiring of the cells it takes over
+                    chosen[one] = (home_two, [(spare, kind, pins) for (spare, kind, _), (_, pins) in
+                                              zip(cells_two, way_one)], way_one)
+                    chosen[two] = (home_one, [(spare, kind, pins) for (spare, kind, _), (_, pins) in
+                                              zip(cells_one, way_two)], way_two)
+                    swapped += 1
+                else:
+                    position[one], position[two] = position[two], position[one]
+        if swapped:
+            print(f"spare map: sweep {sweep + 1}, {swapped} pairs of gates swapped")
+            moved += swapped
         if not moved:
             break
     print(f"spare map: estimated worst slack of the cone {weigh():.0f} ps")

@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--builder", required=True)
     parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run, such as +cases_dir=DIR")
+    parser.add_argument("--plusarg", action="append", default=[], help="a plusarg for every run, such as +cases_dir=DIR")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
@@ -53,7 +53,7 @@ def main():
         print(f"check-line-budget: running {case}", flush=True)
         log_path = os.path.join(args.work, f"{case}.log")
         try:
-            run = subprocess.run([binary, f"+case={case}"] + args.plusargs, capture_output=True, text=True,
+            run = subprocess.run([binary, f"+case={case}"] + args.plusarg, capture_output=True, text=True,
                                  timeout=args.timeout)
         except subprocess.TimeoutExpired:
             fail(f"{case} ran past {args.timeout} s")

@@ -147,3 +147,16 @@ puts [format "metal eco: after, setup WNS %.1f ps, hold WNS %.1f ps" \
 if {[llength [info procs eco_report]]} {
     eco_report
 }
+
+# Stop on a slew or load over its limit
+# A spare of unit drive on a long net, or a register output that the change
+# loads, can pass its limits, which the base layout meets. The written
+# layout is removed, so that no later step takes it.
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts "metal eco: $slews slew and $loads capacitance violations"
+if {$slews || $loads} {
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    file delete $out/$flow(design).odb $out/$flow(design).def $out/$flow(design).v
+    error "metal eco: $slews slew and $loads capacitance violations"
+}

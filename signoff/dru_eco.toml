@@ -32,8 +32,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the 304 nets that the change touches, and ten neighbours whose wires the
+# router moved, which the run record of E1 names
 [[goal]]
 figure = "nets_rerouted"
+max = 314
 
 # hand-off views of the ECO layout, written by make eco-views and copied
 # into views/ by make release-views
