@@ -40,7 +40,7 @@
    for (genvar s = 0; s < 4; s++) begin : g_slot
      assign record_slots[20*s +: 20] = head_count > 3'(s) ? head_word[20*s +: 20] : 20'd0;
 diff --git a/design.json b/design.json
-index cff30a6..a868b8d 100644
+index cff30a6..b67f826 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,11 +58,11 @@
@@ -54,7 +54,7 @@ index cff30a6..a868b8d 100644
 -      "+case=malformed,exhaustion,directed_bins,bypass_changes,tall,directed_merges,directed_pool,adjacent_merges,table_collisions,label_reuse,wide_checkerboard,pool_sink,trailer_order,stale_alias,writeback_phase,merge_stretch,bank_cycle,follow_stretch,follow_chain,stale_entry,wait_patch,alias_sweep",
 -      "+case=held_trailers,pool_sink,reuse_order +desc_block=8000",
 +      "+case=malformed,exhaustion,directed_bins,bypass_changes,tall,directed_merges,directed_pool,adjacent_merges,table_collisions,label_reuse,wide_checkerboard,pool_sink,trailer_order,stale_alias,writeback_phase,merge_stretch,bank_cycle,follow_stretch,follow_chain,stale_entry,wait_patch,alias_sweep,border_speckle",
-+      "+case=held_trailers,pool_sink,reuse_order,border_queue +desc_block=8000",
++      "+case=held_trailers,pool_sink,reuse_order,border_queue,border_context +desc_block=8000",
        "+case=wide_checkerboard +desc_every=10",
        "+case=trailer_order +desc_every=50",
        "+case=restart +reset=pix_running +stall=1 +seed=2",
@@ -99,10 +99,10 @@ index e25a106..e4c80be 100644
          labels = labeler.frame(header, filtered, on_row)
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 7990fca..8003972 100644
+index 7990fca..81bb0ad 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -964,6 +964,155 @@ def alias_sweep_frames(case, first_frame, live_regions):
+@@ -964,6 +964,204 @@ def alias_sweep_frames(case, first_frame, live_regions):
      case.checks.append(check)
  
  
@@ -180,6 +180,30 @@ index 7990fca..8003972 100644
 +      ".....nn................."]),
 +]
 +
++# The ten speckles of row 1 fill the descriptor FIFO and the registers beside it while the sink
++# is held, so the pair of row 3, closed by the last scan, waits in the builder's region register
++# while the next frame runs to its flush line. Its beat is formed with both frame contexts kept.
++BORDER_CONTEXT_FRAMES = [
++    ("ten speckles on row 1, then an interior pair in columns 14 and 15 of row 3, S = 3, "
++     "which the W, H or S of the next frame would each make no speckle", 32, 5, 3, None,
++     ["................................",
++      ".s.s.s.s.s.s.s.s.s.s............",
++      "................................",
++      "..............ss................",
++      "................................"]),
++    ("a pixel on the bottom border, which the H of the previous frame would make a speckle",
++     16, 4, 2, None,
++     ["................",
++      "................",
++      "................",
++      ".....n.........."]),
++]
++
++
++def speckle_flag(key, width, height, speckle):
++    word = model.descriptor_word(0, list(key) + [0], speckle, 0, width, height)
++    return model.decode_descriptor(word)["speckle"]
++
 +
 +def border_flags(found):
 +    """Speckle flag of each descriptor of a frame, by count and box."""
@@ -228,10 +252,6 @@ index 7990fca..8003972 100644
 +def border_queue_check(case, first):
 +    """Counts the descriptors of each frame whose flag the other frame's W, H or S would
 +    change, and requires at least one for each of the three."""
-+    def flag(entry, width, height, speckle):
-+        word = model.descriptor_word(0, list(entry) + [0], speckle, 0, width, height)
-+        return model.decode_descriptor(word)["speckle"]
-+
 +    def check(result):
 +        pair = result.frames[first:first + 2]
 +        for found, other in (pair, pair[::-1]):
@@ -243,7 +263,7 @@ index 7990fca..8003972 100644
 +                               ("S", (own.width, own.height, other.header.speckle)),
 +                               ("W, H and S", (other.header.width, other.header.height,
 +                                               other.header.speckle))):
-+                changed[name] = sum(flag(key, *size) != value
++                changed[name] = sum(speckle_flag(key, *size) != value
 +                                    for key, value in flags.items())
 +                require(changed[name] > 0, "%s: no flag of frame %04x depends on the %s of "
 +                        "frame %04x" % (case.name, own.frame, name, other.header.frame))
@@ -255,10 +275,39 @@ index 7990fca..8003972 100644
 +    case.checks.append(check)
 +
 +
++def border_context_check(case, first):
++    """Requires that the W, H and S of the next frame each change the flag of the last region
++    of the first frame, which is the one formed with both contexts kept."""
++    def check(result):
++        found, other = result.frames[first:first + 2]
++        own = found.header
++        regions = [model.decode_descriptor(word) for _, word in found.desc_beats
++                   if word >> 126 == 0]
++        last = regions[-1]
++        key = tuple(last[name] for name in ("count", "x_min", "x_max", "y_min", "y_max"))
++        require(last["speckle"] == 1 and not model.on_border(list(key) + [0], own.width,
++                                                             own.height),
++                "%s: the last region %s of frame %04x is no interior speckle"
++                % (case.name, key, own.frame))
++        for name, size in (("W", (other.header.width, own.height, own.speckle)),
++                           ("H", (own.width, other.header.height, own.speckle)),
++                           ("S", (own.width, own.height, other.header.speckle))):
++            require(speckle_flag(key, *size) == 0, "%s: the %s of frame %04x leaves the flag "
++                    "of region %s" % (case.name, name, other.header.frame, key))
++        print("  %s: the last of %d regions of frame %04x, %d pixels in x %d..%d y %d..%d, "
++              "is a speckle at %d x %d and S = %d, and none under W = %d, H = %d or S = %d of "
++              "frame %04x" % (case.name, len(regions), own.frame, *key,
++                              own.width, own.height, own.speckle, other.header.width,
++                              other.header.height, other.header.speckle, other.header.frame),
++              flush=True)
++
++    case.checks.append(check)
++
++
  # Random fields at full width
  
  RANDOM_ROWS = 15
-@@ -1646,6 +1795,19 @@ def trailer_order_case():
+@@ -1646,6 +1844,26 @@ def trailer_order_case():
      return case
  
  
@@ -275,15 +324,23 @@ index 7990fca..8003972 100644
 +    return case
 +
 +
++def border_context_case():
++    case = Case("border_context")
++    first = border_frames(case, 0x2301, BORDER_CONTEXT_FRAMES)
++    border_context_check(case, first)
++    return case
++
++
  # Malformed input
  
  def malformed_case():
-@@ -1869,6 +2031,8 @@ def main():
+@@ -1869,6 +2087,9 @@ def main():
          stale_entry_case,
          lambda: wait_patch_case(args.live_regions),
          lambda: alias_sweep_case(args.live_regions),
 +        border_speckle_case,
 +        border_queue_case,
++        border_context_case,
      ]
      for build in builders:
          case = build()
@@ -392,7 +449,7 @@ index 9076a57..96d1ed4 100644
          test()
      print("%d passed, %d failed" % (results["passed"], results["failed"]))
 diff --git a/tb/README.rst b/tb/README.rst
-index 764043d..09a52d2 100644
+index 764043d..fef8d2b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -115,8 +115,11 @@ event at the pixel's row or later, where a record that merges the label away lea
@@ -453,17 +510,20 @@ index 764043d..09a52d2 100644
 +       * regions below ``S`` on each border and in each corner, which are no speckles, regions
 +         one pixel inside them, which are, a region over the whole frame, frames with odd ``W/2``
 +         and odd ``H``, and a header of odd ``W`` that is discarded ahead of a good frame
-+   * - ``+case=held_trailers,pool_sink,reuse_order,border_queue +desc_block=8000``
++   * - ``+case=held_trailers,pool_sink,reuse_order,border_queue,border_context +desc_block=8000``
       - in turn:
  
         * the context of two frames kept while their trailers wait, and issue held until one leaves
-@@ -331,6 +339,9 @@ Runs
+@@ -331,6 +339,12 @@ Runs
           400 regions and the turnover after row 2 wait, with the same outputs (R18)
         * a record beat of a reused label that overtakes the old allocation's descriptor, which the
           consumer must place by rows (R27)
 +       * the descriptors of a frame held while the next header, with other ``W``, ``H`` and ``S``,
 +         is taken, so that the builder forms the speckle flags of the held regions from the frame
 +         context
++       * an interior region of a five-row frame held in the builder until the next frame, with
++         other ``W``, ``H`` and ``S``, has reached its flush line, so that its flag is formed while
++         two frame contexts are kept
     * - ``+case=wide_checkerboard +desc_every=10``
       - the 510 merge records, in 128 beats, against a sink that takes one beat in 10 cycles
     * - ``+case=trailer_order +desc_every=50``
@@ -539,10 +599,10 @@ index c8ab1c9..43a4ef6 100644
        try_consume(key, f);
      end
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 15ccae6..bf24e23 100644
+index 15ccae6..0e2f645 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -470,3 +470,52 @@ of a label that is no longer live.
+@@ -470,3 +470,67 @@ of a label that is no longer live.
         merge's table write takes the alias. Label 0 is never merged away, because a merge keeps
         the smaller label
       - R12, alias registers
@@ -595,3 +655,18 @@ index 15ccae6..bf24e23 100644
 +     - regions on the right and bottom borders and on both sides of ``S`` = 3, whose flags the
 +       size or ``S`` of 2201 would change
 +     - frame context of ``W``, ``H`` and ``S``
++   * - ``border_context``
++     - 2301
++     - 32 x 5
++     - ten one-pixel speckles on row 1, ``S`` = 3, which close after row 2 and fill the
++       descriptor FIFO and the registers beside it while ``m_desc_tready`` is held, then a pair in
++       columns 14 and 15 of row 3, which the last scan closes. Run it with ``+desc_block=8000``:
++       the pair then waits in the builder while 2302 runs to its flush line, and its beat is
++       formed while the contexts of both frames are kept. The pair is a speckle, and the ``W``,
++       the ``H`` or the ``S`` of 2302 alone would make it none
++     - R66, frame context with two frames kept
++   * -
++     - 2302
++     - 16 x 4
++     - a pixel on the bottom border, ``S`` = 2, which is no speckle
++     - R66, frame context with two frames kept
