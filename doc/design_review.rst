@@ -22,7 +22,13 @@ the 12 testbench runs on the changed RTL and timed the trial layouts F20 and F21
 from a seventh reading, of the Spare cells section of the specification and the flow notes on
 metal-only changes, with F23's maps and final layout and the first spare layout F24, before
 release 1.4 was signed off. Its delays come from the slow and fast Liberty at 40 ps of input slew,
-with the placement estimate of the wires.
+with the placement estimate of the wires. R66 to R70 come from an eighth reading, of the border
+rule of release 1.5 in the specification and the interface description, the patch, its cases, the
+spare map of the changed cone and its timing, before the ECO layout E1 was signed off. The reading
+proved the carry-free test of ``x_max = W - 1`` for every pair of 12-bit values, checked each way
+of building a gate from other spare kinds against the cells' functions, simulated the plan of
+spares against the cone on 20,000 vectors, and ran the patched bench on five changed copies of
+the patched RTL.
 
 The last column names the testbench case (``+case=``) and run, or the flow run, that covers the
 finding. Where a finding is not yet covered, the column says so.
@@ -646,3 +652,47 @@ finding. Where a finding is not yet covered, the column says so.
      - minor
      - The table comes from F25 and counts the spare flops among its sinks (19,190 and 168).
      - Final stage of run F25, sign-off clock checks of F25.
+   * - R66
+     - A copy of the patched RTL that takes ``W`` and ``H`` from the newest kept frame when two
+       frames are kept passed all 12 runs of the patched bench. Two frames are kept while a region
+       is sent only in ``held_trailers`` (run 6), in a frame of 32 x 2 whose regions all touch a
+       border, so no flag there depends on ``W``, ``H`` or ``S``. Release 1.4's bench passes the
+       same change of ``S``.
+     - minor
+     - The case ``border_context`` in the patch holds the last, interior region of a frame of five
+       rows in the output unit until the next frame reaches its flush line, so that it is sent
+       with two frames kept, and its flag differs under the next frame's ``W``, ``H`` and ``S``,
+       each alone. A probe of the output unit saw it sent with two frames kept.
+     - ``+case=...,border_context +desc_block=8000`` (run 6 of the patched bench). Copies of the
+       patched RTL that take ``W`` and ``H``, or ``S``, from the newest kept frame fail it at beat
+       10, and the patched RTL passes all 12 runs.
+   * - R67
+     - The budget of the border cone in the specification did not add up: 1,228 - 286 - 94 - 37
+       ps is 811 ps, not the 770 ps stated.
+     - minor
+     - The specification gives 811 ps and says that the map budgets 770 ps of it.
+     - Routed path of run E1 (required 1,218.5 ps, AND-OR cell 24.2 ps from the changed input).
+   * - R68
+     - The spare map's delays are optimistic. It takes the selects 130 ps after the registers'
+       outputs, where the reviewed layout shows 182 ps, and about 30 ps a gate, where a select's
+       ``AO22x1`` takes 181 ps behind a slew of 142 ps. It estimated +143 ps for the cone, against
+       +0.1 ps on the global routes and +74.8 ps after routing.
+     - minor
+     - None to the map, whose figures only rank the placements. The specification states the gap,
+       and the router session's extraction and the sign-off judge the path.
+     - Router session and sign-off timing of run E1.
+   * - R69
+     - The frozen check counted 306 rerouted nets where the change touched 302, and the goal
+       ``nets_rerouted`` had no bound.
+     - minor
+     - The four others were neighbours whose wires the router moved (``_010963_``, ``_012860_``,
+       ``_017259_``, ``net20839``). E1 as signed off touches 304 nets and moves ten neighbours, which
+       its run record names, and the goal takes a maximum of 314 in the ECO's configuration.
+     - Comparison of the nets of F25's and E1's DEF, sign-off ``frozen`` and ``goals`` of E1.
+   * - R70
+     - The ECO layout on record had been routed at eight threads, while the build pins six, and
+       the stage's stamp did not hold the thread count, so a change of count would not rebuild it.
+     - minor
+     - The stamp of ``eco-layout`` holds the thread count. The reviewed layout, routed again at six
+       threads, gave the same DEF byte for byte (sha256 5c4f2fe4), and E1 is routed at six.
+     - ``make eco-layout`` at six threads against the run at eight.

@@ -358,7 +358,9 @@ on no net, and a spare flop while its ``D`` is on its cluster's tie net (``spare
 its output always drives the next link of its chain. Take the free spare of each kind nearest to
 the cells of the change. Once used, a spare's output carries a net, or its flop's ``D`` leaves the
 tie net, so the same query no longer offers it, and no list has to be kept. ``make spare-table``
-reads only the placement, so it lists the base set, used spares among them. The change clears
+lists used and free spares apart on any layout (``SPARE_DEF=``), and gives the distance from the
+logic to the nearest free spare of each kind. It stops on a spare that is neither, such as a flop
+whose ``D`` is on no net. The change clears
 dont_touch on each spare that it uses and on the tie nets that it takes pins off, and sets it again
 on those tie nets afterwards, so that a later repair cannot buffer them.
 
@@ -404,6 +406,40 @@ nets were routed again with no router or antenna violation in 28 s. The frozen c
 items, with no change in the ports, clock tree, placement, base layers, pins, pin order, outline or
 the layers M8, V7, V8 and M9. The register's setup slack fell from 432.2 ps to 396.9 ps, and the
 router moved no other wire. The same trial on F24 gave the same result.
+
+The change of release 1.5 (ECO E1) runs as these targets, each a stage with its own folder under
+``build/dru/e1`` that is redone when its inputs' content changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``eco-source``
+     - copies the RTL, model, testbench and design description into ``src/``, applies
+       ``eco/border_speckle.patch``, generates every case again from the patched model, and writes
+       ``design.json`` with the copy's paths, and points the copy's bench at the copy's cases
+   * - ``eco-synth``
+     - synthesizes the patched RTL with the release's settings, for the sign-off's ``files.synth``
+   * - ``eco-plan``
+     - synthesizes the changed cone alone (``eco/border_cone.sv``) onto the spare kinds, and maps it
+       onto free spares of the final layout (``eco/spare_map.py``)
+   * - ``eco-layout``
+     - runs ``flow/metal_eco.tcl`` with ``eco/border_speckle.tcl`` on the final database, then the
+       GDS and the picture
+   * - ``eco-views``, ``eco-equiv``, ``eco-map``, ``eco-checks``
+     - the hand-off views, the equivalence of the changed netlist with the patched RTL, the map of
+       the changed nets and used spares, and the own checks on the ECO layout
+
+The change script binds the cone's inputs to registers by name and pin (``eco/border_cone.bind``),
+its selects to the layout's nets by their function, and its output to the input of the register's
+driver that has the most slack, so it names no net of the synthesized netlist. It checks that each
+spare of the plan is free before it takes it. Before the detailed route the runner calls the change
+script's ``eco_before_route``, which times the patch path on the global routes, and after the
+extraction its ``eco_report``. The router runs at six threads whatever the caller's count
+(``E1_THREADS``), and the change repeats exactly. E1 gave the same DEF at six and eight threads.
+The sign-off configuration ``signoff/dru_eco.toml`` shares every setting but the files, the frozen
+table, the goals and the views with ``signoff/dru.toml`` through ``signoff/dru.common.toml``.
 
 Timing in shift mode
 --------------------

@@ -184,7 +184,7 @@ ignored.
    * - bits
      - field
    * - 22:0
-     - speckle size ``S`` (a region with fewer pixels is a speckle)
+     - speckle size ``S`` (a region with fewer pixels, clear of the frame's border, is a speckle)
    * - 23
      - median bypass
    * - 63:24
@@ -272,7 +272,9 @@ Bits 127:126 give the kind of a beat on ``m_desc_tdata``. Unused bits are zero.
    * - 115:81
      - sum of filtered 8.4 disparities
    * - 116
-     - speckle: pixel count below ``S``
+     - speckle: pixel count below ``S``, and the box clear of every border of the frame
+       (``x_min > 0``, ``x_max < W-1``, ``y_min > 0`` and ``y_max < H-1``), with ``W``, ``H`` and
+       ``S`` of the descriptor's frame. Release 1.4 sets the bit for every region below ``S``.
    * - 125:117
      - frame number, bits 8:0
 
