@@ -92,7 +92,7 @@ check: $(PLACE_DIR)/$(DESIGN).odb
 
 # Equivalence of the placed netlist with the RTL
 .PHONY: equiv early
-equiv: $(PLACE_DIR)/$(DESIGN).odb
+define prove_equiv
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_INPUTS)
 	$(EQUIV_REF_CMD) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
@@ -101,6 +101,9 @@ equiv: $(PLACE_DIR)/$(DESIGN).odb
 	$(EQUIV_JOB_CMD)
 	$(EQUIV_CMD) > $(EQUIV_DIR)/equiv.log 2>&1 || { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
 	@grep -h 'Verdict:' $(EQUIV_DIR)/equiv.log
+endef
+equiv: $(PLACE_DIR)/$(DESIGN).odb
+	$(prove_equiv)
 
 # Constraints and taps of the placed design, judged before the clock tree
 CI_SIGNOFF_DIR ?= build/signoff
@@ -388,9 +391,14 @@ eco-views: $(E1_LAYOUT_DIR)/$(DESIGN).gds
 	$(call write_views,$(E1_LAYOUT_DIR),$(E1_VIEWS_DIR))
 
 # Equivalence of the ECO layout's netlist with the patched RTL
+# The settings are private, so that the stages that the prerequisites may
+# run keep their own folders.
+eco-equiv: private EQUIV_DIR = $(E1_DIR)/equiv
+eco-equiv: private EQUIV_NETLIST = $(E1_LAYOUT_DIR)/$(DESIGN).v
+eco-equiv: private RTL = $(E1_RTL)
+eco-equiv: private SYNTH_DIR = $(E1_SYNTH_DIR)
 eco-equiv: $(E1_LAYOUT_DIR)/$(DESIGN).def $(E1_SYNTH_DIR)/$(DESIGN).v
-	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(E1_DIR)/equiv EQUIV_NETLIST=$(E1_LAYOUT_DIR)/$(DESIGN).v \
-		RTL="$(E1_RTL)" SYNTH_DIR=$(E1_SYNTH_DIR)
+	$(prove_equiv)
 
 # Sign-off of the final layout and of the ECO layout, each followed by the
 # own checks. Every step runs, and the target fails if any step failed.
@@ -406,7 +414,9 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png views eco-layout 
 		signoff "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)" \
 		$(foreach check,$(OWN_CHECKS),$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(check)") \
 		eco-signoff "signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) --out $(E1_SIGNOFF_DIR)" \
-		$(foreach check,$(OWN_CHECKS),eco-$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(E1_CHECK_VARS) $(check)")
+		$(foreach check,$(OWN_CHECKS),eco-$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(E1_CHECK_VARS) $(check)") \
+		eco-compare "$(MAKE) --no-print-directory THREADS=$(THREADS) eco-compare" \
+		eco-equiv "$(MAKE) --no-print-directory THREADS=$(THREADS) eco-equiv"
 
 # The own checks on the ECO layout alone
 eco-checks:
