@@ -386,6 +386,26 @@ eco-map: $(E1_LAYOUT_DIR)/$(DESIGN).def
 		--out $(E1_DIR)/maps --eco-png e1-eco.png --name "E1 on F25" --scale 3
 .PHONY: eco-map
 
+# Slack of the patch path and the worst paths of E1 and of the base layout,
+# each with its own sign-off's parasitics, one corner a session. The pin is
+# the one that the change script names in its log. Run after both sign-offs.
+E1_PATH_DIR := $(E1_DIR)/paths
+eco-path:
+	@mkdir -p $(E1_PATH_DIR)
+	@pin=$$(sed -n 's/^border eco: \([^ ]*\) takes the border gate.*/\1/p' $(E1_LAYOUT_DIR)/metal_eco.log); \
+	test -n "$$pin" || { echo "eco-path: no border gate named in $(E1_LAYOUT_DIR)/metal_eco.log"; exit 1; }; \
+	for corner in slow:SS fast:FF; do \
+		for layout in e1:$(E1_LAYOUT_DIR):$(E1_SIGNOFF_DIR) f25:$(FINAL_DIR):$(SIGNOFF_DIR); do \
+			set -- $$(echo $$layout | tr : ' '); \
+			test -s $$3/parasitics/$${corner##*:}.spef || { echo "eco-path: no $$3/parasitics/$${corner##*:}.spef"; exit 1; }; \
+			DATABASE=$$2/$(DESIGN).odb STAGE_DIR=$(E1_PATH_DIR)/$$1 CORNER=$${corner%%:*} PATCH_PIN=$$pin \
+				SPEF=$$3/parasitics/$${corner##*:}.spef $(PNR_CMD) flow/patch_path.tcl \
+				> $(E1_PATH_DIR)/$$1_$${corner%%:*}.log 2>&1 || { tail -5 $(E1_PATH_DIR)/$$1_$${corner%%:*}.log; exit 1; }; \
+			grep '^patch path: ' $(E1_PATH_DIR)/$$1_$${corner%%:*}.log; \
+		done; \
+	done
+.PHONY: eco-path
+
 # Hand-off views of the ECO layout
 eco-views: $(E1_LAYOUT_DIR)/$(DESIGN).gds
 	$(call write_views,$(E1_LAYOUT_DIR),$(E1_VIEWS_DIR))
@@ -416,7 +436,8 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png views eco-layout 
 		eco-signoff "signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) --out $(E1_SIGNOFF_DIR)" \
 		$(foreach check,$(OWN_CHECKS),eco-$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(E1_CHECK_VARS) $(check)") \
 		eco-compare "$(MAKE) --no-print-directory THREADS=$(THREADS) eco-compare" \
-		eco-equiv "$(MAKE) --no-print-directory THREADS=$(THREADS) eco-equiv"
+		eco-equiv "$(MAKE) --no-print-directory THREADS=$(THREADS) eco-equiv" \
+		eco-path "$(MAKE) --no-print-directory THREADS=$(THREADS) eco-path"
 
 # The own checks on the ECO layout alone
 eco-checks:

@@ -430,6 +430,10 @@ The change of release 1.5 (ECO E1) runs as these targets, each a stage with its 
    * - ``eco-views``, ``eco-equiv``, ``eco-map``, ``eco-checks``
      - the hand-off views, the equivalence of the changed netlist with the patched RTL, the map of
        the changed nets and used spares, and the own checks on the ECO layout
+   * - ``eco-path``
+     - after both sign-offs, times the ECO layout and the final layout with each sign-off's
+       parasitics, one corner a session (``flow/patch_path.tcl``): the worst setup and hold paths,
+       and those through the input that the change script took, in ``paths/``
 
 The change script binds the cone's inputs to registers by name and pin (``eco/border_cone.bind``),
 its selects to the layout's nets by their function, and its output to the input of the register's
