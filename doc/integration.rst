@@ -8,11 +8,43 @@ descriptors on the 800 MHz clock ``clk_fab``. The function and the port protocol
 specification and the interface description. This note gives what you need to place, connect, time
 and test the block in the SoC.
 
-Every figure below names the run that it comes from. Run F25 is the layout of release 1.4, and its
-views are committed in 4d82a27. It was built with ``make final THREADS=6 ROUTE_THREADS=6`` from the
+Every figure below names the run that it comes from. Release 1.5 is the layout E1 on F25: release
+1.4's final layout F25, changed in its signal metal with 178 of its spare cells (see Release 1.5).
+Its views are committed in ``views/``. Run F25 is the layout of release 1.4, and its views, committed
+in 4d82a27, stay in ``views/f25``. F25 was built with ``make final THREADS=6 ROUTE_THREADS=6`` from the
 RTL and flow of commit ce8497c. Its ECO stage found nothing to repair, so the final layout is the
 routed one. Run F23 is the layout of release 1.3. The first layout with spare cells, F24, held fewer
-and smaller clusters and was replaced by F25 after review.
+and smaller clusters and was replaced by F25 after review. E1 keeps every cell of F25 in its place,
+its clock trees, pins, outline and supply grid, so the figures of F25 below for the outline, pins,
+clocks, resets, scan chain lengths and spares hold for E1 unless stated.
+
+Release 1.5
+-----------
+
+From release 1.5 a region whose bounding box touches the frame border is never flagged as a
+speckle. Bit 116 of a region descriptor is set when the pixel count is below ``S`` and the box is
+clear of every border: ``x_min > 0``, ``x_max < W-1``, ``y_min > 0`` and ``y_max < H-1``, with
+``W``, ``H`` and ``S`` of the frame that the descriptor belongs to (interface description,
+descriptor beats). Release 1.4 and earlier set the bit for every region below ``S``. Nothing else
+changes at the ports: pixels, labels, the other descriptor fields, merge records, trailers, the
+line time, the port timing budgets and the scan chains. A consumer that drops speckles keeps the
+regions on the border from release 1.5 on. On the testbench's workload, 312 of 424 regions change
+their flag, and on all cases of release 1.4's set 7,266 of 13,363 (runs/020-eco.rst).
+
+E1 adds no cell, removes none and moves none, and changes only signal wires and vias on M1 to M7
+(sign-off frozen check: 0 changes in ports, clock tree, placement, base layers, pins, pin order,
+outline, M8, V7, V8 and M9). The abstract LEF is F25's byte for byte, so your floorplan, pin
+connections and supply connections need no change. The netlist, the parasitics and the timing
+models change: time the block again with E1's models. E1's sign-off gives +86.6 ps of setup slack
+and +9.4 ps of hold slack, as F25's, and 46.89 mW on the patched workload. The changed path, from
+the output unit's registers to the speckle bit's register, has +97.9 ps of setup slack at the slow
+corner and +94.2 ps of hold slack at the fast corner (run E1, sign-off and ``make eco-path``).
+The logic that the scan chains capture changes in the changed cone, so test patterns made for
+release 1.4 must be made again. E1's timing models were not compared arc by arc with F25's, and the
+clock-tree and port figures below are F25's.
+
+Release 1.4
+-----------
 
 Release 1.4 changes no RTL. It lays out the synthesized netlist of release 1.3 again, byte for byte,
 in the same outline with the same pins and supply straps, and adds 1,876 spare cells at placement,
@@ -31,8 +63,9 @@ and +8.3 ps in the flow and +72.3 ps and +8.1 ps at sign-off. The whole sign-off
 Views
 -----
 
-``make views`` writes the views into ``build/dru/views``, and ``make release-views`` then copies
-the abstract and the timing models into ``views/``. The sign-off compares those committed copies
+``make views`` writes the views of F25 into ``build/dru/views``, and ``make eco-views`` those of E1
+into ``build/dru/e1/views``. ``make release-views`` copies E1's abstract and timing models into
+``views/``, and F25's stay in ``views/f25``. The sign-off compares those committed copies
 with the ones in the build folder, so a committed view that no longer matches its layout fails it.
 
 .. list-table::
@@ -500,6 +533,12 @@ no change. The netlist, the parasitics and the timing do change, so each change 
 views, and you must time the block again with its timing models and hand-off constraints. A spare
 flop that a change uses keeps its place on its chain, so the chain lengths stay, but it then
 captures logic, so the test patterns must be made again after each change.
+
+In E1 (release 1.5) 178 of the logic spares in 27 clusters of the north-west of the core form the
+border rule, and their outputs are on nets. The other 1,600 spares, every spare flop and every
+spare clock gate among them, are as in F25 (runs/tables/e1-spares.rst, ``make spare-table``). The
+nearest free NAND, AOI21, OAI21 and XNOR spares now lie up to 89 to 99 um from the logic at the west
+edge.
 
 Estimates and open items
 ------------------------

@@ -433,6 +433,27 @@ follows the table.
      - 0 (deck: 53,166 stock markers)
      - 27,364
      - `019-spares`_
+   * - E1 maps 1 to 4
+     - the ECO work before 6453afe (working tree, not committed as laid out)
+     - metal-only ECO on F25, router session; map 4 also a partial sign-off, which failed
+       ``electrical`` (seven pins at 321 to 334 ps of slew)
+     - changed path after routing: -705, -219, +27.4, +74.8
+     -
+     -
+     -
+     -
+     - 27,364 (F25's cells)
+     - `020-eco`_
+   * - E1 on F25
+     - f12adb2, release 1.5 (178 spares, 314 nets rerouted)
+     - metal-only ECO, GDS, whole sign-off of ``signoff/dru_eco.toml``: SIGNOFF PASS; own checks 9 of 9
+     - +78.8 (extracted); +86.6 (sign-off); changed path +97.9
+     - 0
+     - +9.7; +9.4 (sign-off)
+     -
+     - 0 (deck: 53,520 stock markers)
+     - 27,364 (F25's cells)
+     - `020-eco`_
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -453,3 +474,4 @@ follows the table.
 .. _017-outline: 017-outline.rst
 .. _018-power: 018-power.rst
 .. _019-spares: 019-spares.rst
+.. _020-eco: 020-eco.rst
