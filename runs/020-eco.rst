@@ -465,9 +465,9 @@ about 100 um away, or new cells in an all-layer change.
 What was not run
 ----------------
 
-* The deck ran on the sign-off's own draw of 120 of the die's 600 windows in both runs. No further
-  draw was made, so the other 480 windows of E1 were not checked, among them part of the area of
-  its wires.
+* The deck ran on the sign-off's own draw of 120 of the die's 600 windows in each run, and on a
+  second draw on E1 (below). How far the draws overlap was not worked out, so at most 240 of E1's
+  600 windows were checked.
 * No other mutant draw (``--seed``) was made on E1.
 * Release 1.4's bench was run on the patched RTL only, not on E1's netlist. The patched bench ran on
   E1's netlist in the sign-off's gate-level check.
@@ -476,5 +476,86 @@ What was not run
   the pins and the abstract, and the LEF is F25's byte for byte.
 * No test patterns were generated for E1, as for no earlier layout, though the change alters the
   logic that the chains capture.
-* The sign-off with ``--release`` and the build from a clean clone follow in the release record
-  below, once this record has landed, because the release run compares the figures of the record.
+* The electrical and slack checks judge the patch path with the rest. ``make eco-path`` reads it
+  with the router's timer on the sign-off's parasitics, which is no sign-off check.
+
+Release run
+-----------
+
+Release 1.5 is commit eb423d8, which adds this record and the documents to f12adb2 and changes no
+input of either sign-off. ``signoff run signoff/dru_eco.toml --release -j 4`` at eb423d8, in the
+project folder with the build of f12adb2 and beside the runs below, took 104 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  frozen       11 of 11 items passed, 626 s
+   PASS  power        4 of 4 items passed, 2231 s
+   PASS  slack        39 of 39 items passed, 2588 s
+   PASS  bench        16 of 16 items passed, 2684 s
+   PASS  drc          3 of 3 items passed, 5998 s
+   PASS  mutants      2 of 2 items passed, 6264 s
+     all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+     control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dru-eco: 31 passed; not applicable: antenna, levels, faults
+
+Its draw left the survivors 30, 93 and 108, as the recorded run did.
+
+A second draw of the deck's windows on E1, ``signoff run signoff/dru_eco.toml --only drc --seed 2
+-j 4``, passed 3 of 3 items in 42 minutes: no marker in a judged rule, 56,186 markers in 13 rules
+that stock blocks break too.
+
+Clean clone and CI
+------------------
+
+``make signoff THREADS=6 ROUTE_THREADS=6 SIGNOFF_THREADS=6`` in a clean clone of eb423d8, outside
+the project folder, with an empty build folder, exited 0 after 167 minutes, beside the release run
+and CI. It rebuilt F25 and E1 byte for byte (the sums above, and 447d0b1d for E1's DEF, 16a74b3e
+for the patched synthesis and 0f8007d8 for the spare plan), and both sign-offs gave SIGNOFF PASS
+with all 24 items of each record matched. Every own check passed on both layouts, and the
+comparison, the equivalence and the path report gave the figures above:
+
+.. code-block:: text
+
+   SIGNOFF PASS dru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS dru-eco: 30 passed; not applicable: lock, antenna, levels, faults
+   ci: summary
+     signoff    passed                                   73:07
+     check-scan ... check-line-budget passed (9 of 9)
+     eco-signoff passed                                   71:53
+     eco-check-scan ... eco-check-line-budget passed (9 of 9)
+     eco-compare passed                                   0:18
+     eco-equiv  passed                                   1:03
+     eco-path   passed                                   0:21
+   ci: total 155:06
+   23 passed, 0 failed
+   patch path: slow setup slack 97.9 ps through _111247_/C2 to u_output.beat_data[116]$_DFFE_PP_/D
+   patch path: fast hold slack 94.2 ps through _111247_/C2 to u_output.beat_data[116]$_DFFE_PP_/D
+
+The summary's 18 own-check lines are cut to their names here.
+
+``bash .ci/run`` in a clean clone of eb423d8 outside the project folder, with an empty build folder
+and ``env -i HOME=$(mktemp -d) PATH=$PATH``, passed 9 of 9 steps in 26 minutes beside the runs
+above, among them ``eco-bench``, which applies the patch to a copy and runs the patched bench
+(2 minutes 33 seconds):
+
+.. code-block:: text
+
+   ci: summary
+     function   passed                                   9:32
+     model      passed                                   0:46
+     flow       passed                                   1:52
+     rdc        passed                                   0:22
+     equiv      passed                                   1:09
+     early      passed                                   9:46
+     check      passed                                   0:10
+     check-util passed                                   0:03
+     eco-bench  passed                                   2:33
+   ci: total 26:13
+   9 passed, 0 failed
+
+Outside the project folder there is no locked copy to compare, so the clone's ``lock`` check reads
+N/A. In the project folder both sign-offs passed it.

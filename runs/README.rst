@@ -445,8 +445,9 @@ follows the table.
      - 27,364 (F25's cells)
      - `020-eco`_
    * - E1 on F25
-     - f12adb2, release 1.5 (178 spares, 314 nets rerouted)
-     - metal-only ECO, GDS, whole sign-off of ``signoff/dru_eco.toml``: SIGNOFF PASS; own checks 9 of 9
+     - f12adb2 (record at eb423d8), release 1.5 (178 spares, 314 nets rerouted)
+     - metal-only ECO, GDS, whole sign-off of ``signoff/dru_eco.toml``: SIGNOFF PASS, also with
+       ``--release``; own checks 9 of 9
      - +78.8 (extracted); +86.6 (sign-off); changed path +97.9
      - 0
      - +9.7; +9.4 (sign-off)
