@@ -596,8 +596,15 @@ def pixel_word(key, uniqueness_failed, lr_failed, overflow, label, labeled):
     return word
 
 
-def descriptor_word(label, entry, speckle_size, frame):
+def on_border(entry, width, height):
+    _, x_min, x_max, y_min, y_max, _ = entry
+    return x_min == 0 or x_max == width - 1 or y_min == 0 or y_max == height - 1
+
+
+def descriptor_word(label, entry, speckle_size, frame, width, height):
     count, x_min, x_max, y_min, y_max, total = entry
+    # a region cut by the frame border is never a speckle, whatever its count
+    speckle = count < speckle_size and not on_border(entry, width, height)
     word = label & 0x3FF
     word |= (count & COUNT_MASK) << 10
     word |= (x_min & 0xFFF) << 33
@@ -605,7 +612,7 @@ def descriptor_word(label, entry, speckle_size, frame):
     word |= (y_min & 0xFFF) << 57
     word |= (y_max & 0xFFF) << 69
     word |= (total & SUM_MASK) << 81
-    word |= (1 if count < speckle_size else 0) << 116
+    word |= (1 if speckle else 0) << 116
     word |= (frame & 0x1FF) << 117
     return word
 
@@ -725,7 +732,8 @@ def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT, one_level=Fa
                 desc_beats.append((0, word))
             for label, entry in descriptors:
                 desc_beats.append((0, descriptor_word(label, entry, header.speckle,
-                                                      header.frame)))
+                                                      header.frame, header.width,
+                                                      header.height)))
 
         labels = labeler.frame(header, filtered, on_row)
 

@@ -964,6 +964,204 @@ def alias_sweep_frames(case, first_frame, live_regions):
     case.checks.append(check)
 
 
+# Speckle flag of regions that touch the frame border
+
+BORDER_LEGEND = {"s": HIGH, "n": HIGH}
+
+# Each frame gives its size, S, the width and height of a header to discard ahead of it, and
+# its rows, with s on a region that must be a speckle and n on one that must not.
+BORDER_FRAMES = [
+    ("a region below S on each border, one a pixel inside each border, and interior regions "
+     "of S - 1 and S pixels", 32, 8, 6, None,
+     ["..........nn....................",
+      ".s..................ss.........n",
+      ".s.............................n",
+      "..............sss.......nnn.....",
+      "..............ss........nnn.....",
+      "n.............................s.",
+      "n.............ss..............s.",
+      "..................nnnnn........."]),
+    ("three-pixel regions in the four corners and an interior pair", 16, 6, 4, None,
+     ["nn............nn",
+      "n..............n",
+      "................",
+      ".......ss.......",
+      "n..............n",
+      "nn............nn"]),
+    ("one pixel diagonally inside each corner", 16, 6, 4, None,
+     ["................",
+      ".s............s.",
+      "................",
+      "................",
+      ".s............s.",
+      "................"]),
+    ("a cross that spans the frame, S = 100, W/2 odd and H odd, with single pixels inside "
+     "and on the borders", 18, 7, 100, None,
+     ["........n.........",
+      "...s....n.......s.",
+      "........n.........",
+      "nnnnnnnnnnnnnnnnnn",
+      "........n.........",
+      "....s...n....s...n",
+      "..n.....n........."]),
+    ("after a header of W = 21, H = 4 and S = 1, discarded (1 error): pixels in column 20 "
+     "and row 3 are speckles, column 21 and row 4 are the border", 22, 5, 5, (21, 4),
+     ["......................",
+      "....................s.",
+      "......................",
+      "..........s..........n",
+      ".....n................"]),
+]
+
+# The second header is taken while the first frame's descriptors wait behind the held sink.
+# The ten columns of rows 0 and 1 close first and fill the FIFO and the registers beside it, so
+# the builder forms the beats of the regions that close after row 5, and of the last scan, after
+# the second header has changed the configuration. With a ready sink only the last scan comes
+# after that header.
+BORDER_QUEUE_FRAMES = [
+    ("ten regions that fill the FIFO, then regions in columns 10, 23 and 39 of rows 3 and 4, "
+     "closed after row 5, and on row 6, whose flags the W, H or S of the next frame would "
+     "change", 40, 7, 8, None,
+     [".n.n.n.n.n.n.n.n.n.n....................",
+      ".n.n.n.n.n.n.n.n.n.n....................",
+      "........................................",
+      "..........ss...........s...............n",
+      "..........ss...........s...............n",
+      "........................................",
+      "..............................nn........"]),
+    ("regions on the right and bottom borders and on both sides of S, taken while the previous "
+     "frame's descriptors wait", 24, 5, 3, None,
+     ["........................",
+      "..........s...nn.......n",
+      "..........s...nn.......n",
+      "........................",
+      ".....nn................."]),
+]
+
+# The ten speckles of row 1 fill the descriptor FIFO and the registers beside it while the sink
+# is held, so the pair of row 3, closed by the last scan, waits in the builder's region register
+# while the next frame runs to its flush line. Its beat is formed with both frame contexts kept.
+BORDER_CONTEXT_FRAMES = [
+    ("ten speckles on row 1, then an interior pair in columns 14 and 15 of row 3, S = 3, "
+     "which the W, H or S of the next frame would each make no speckle", 32, 5, 3, None,
+     ["................................",
+      ".s.s.s.s.s.s.s.s.s.s............",
+      "................................",
+      "..............ss................",
+      "................................"]),
+    ("a pixel on the bottom border, which the H of the previous frame would make a speckle",
+     16, 4, 2, None,
+     ["................",
+      "................",
+      "................",
+      ".....n.........."]),
+]
+
+
+def speckle_flag(key, width, height, speckle):
+    word = model.descriptor_word(0, list(key) + [0], speckle, 0, width, height)
+    return model.decode_descriptor(word)["speckle"]
+
+
+def border_flags(found):
+    """Speckle flag of each descriptor of a frame, by count and box."""
+    flags = {}
+    for _, word in found.desc_beats:
+        if word >> 126 == 0:
+            fields = model.decode_descriptor(word)
+            key = (fields["count"], fields["x_min"], fields["x_max"], fields["y_min"],
+                   fields["y_max"])
+            flags[key] = fields["speckle"]
+    return flags
+
+
+def border_frames(case, first_frame, frames):
+    first = len(case.notes)
+    for offset, (note, width, height, speckle, discarded, rows) in enumerate(frames):
+        if discarded is not None:
+            case.header(directed_header(first_frame + offset, discarded[0], discarded[1],
+                                        bin_width=2, speckle=1))
+        header = directed_header(first_frame + offset, width, height, bin_width=2,
+                                 speckle=speckle)
+        image = art_image(width, height, [(0, 0, rows)], BORDER_LEGEND)
+        case.image_frame(header, image, note)
+
+    def check(result):
+        for offset, (_, _, _, _, discarded, rows) in enumerate(frames):
+            found = result.frames[first + offset]
+            require(found.errors == (0 if discarded is None else 1),
+                    "%s frame %d: %d errors" % (case.name, offset, found.errors))
+            flags = border_flags(found)
+            regions, _ = model.flood_fill(found)
+            require(len(regions) == len(flags), "%s frame %d: %d regions, %d descriptors"
+                    % (case.name, offset, len(regions), len(flags)))
+            for pixels in regions:
+                letters = {rows[r][x] for r, x in pixels}
+                key = tuple(model.region_stats(pixels, found.filtered)[:5])
+                require(len(letters) == 1 and key in flags, "%s frame %d: region %s"
+                        % (case.name, offset, key))
+                require(flags[key] == (letters.pop() == "s"), "%s frame %d: region %s has "
+                        "speckle %d" % (case.name, offset, key, flags[key]))
+
+    case.checks.append(check)
+    return first
+
+
+def border_queue_check(case, first):
+    """Counts the descriptors of each frame whose flag the other frame's W, H or S would
+    change, and requires at least one for each of the three."""
+    def check(result):
+        pair = result.frames[first:first + 2]
+        for found, other in (pair, pair[::-1]):
+            own = found.header
+            changed = {}
+            flags = border_flags(found)
+            for name, size in (("W", (other.header.width, own.height, own.speckle)),
+                               ("H", (own.width, other.header.height, own.speckle)),
+                               ("S", (own.width, own.height, other.header.speckle)),
+                               ("W, H and S", (other.header.width, other.header.height,
+                                               other.header.speckle))):
+                changed[name] = sum(speckle_flag(key, *size) != value
+                                    for key, value in flags.items())
+                require(changed[name] > 0, "%s: no flag of frame %04x depends on the %s of "
+                        "frame %04x" % (case.name, own.frame, name, other.header.frame))
+            print("  %s: frame %04x has %d descriptors; under the other frame's W, H, S and "
+                  "all three, %d, %d, %d and %d flags change"
+                  % (case.name, own.frame, len(flags), changed["W"], changed["H"],
+                     changed["S"], changed["W, H and S"]), flush=True)
+
+    case.checks.append(check)
+
+
+def border_context_check(case, first):
+    """Requires that the W, H and S of the next frame each change the flag of the last region
+    of the first frame, which is the one formed with both contexts kept."""
+    def check(result):
+        found, other = result.frames[first:first + 2]
+        own = found.header
+        regions = [model.decode_descriptor(word) for _, word in found.desc_beats
+                   if word >> 126 == 0]
+        last = regions[-1]
+        key = tuple(last[name] for name in ("count", "x_min", "x_max", "y_min", "y_max"))
+        require(last["speckle"] == 1 and not model.on_border(list(key) + [0], own.width,
+                                                             own.height),
+                "%s: the last region %s of frame %04x is no interior speckle"
+                % (case.name, key, own.frame))
+        for name, size in (("W", (other.header.width, own.height, own.speckle)),
+                           ("H", (own.width, other.header.height, own.speckle)),
+                           ("S", (own.width, own.height, other.header.speckle))):
+            require(speckle_flag(key, *size) == 0, "%s: the %s of frame %04x leaves the flag "
+                    "of region %s" % (case.name, name, other.header.frame, key))
+        print("  %s: the last of %d regions of frame %04x, %d pixels in x %d..%d y %d..%d, "
+              "is a speckle at %d x %d and S = %d, and none under W = %d, H = %d or S = %d of "
+              "frame %04x" % (case.name, len(regions), own.frame, *key,
+                              own.width, own.height, own.speckle, other.header.width,
+                              other.header.height, other.header.speckle, other.header.frame),
+              flush=True)
+
+    case.checks.append(check)
+
+
 # Random fields at full width
 
 RANDOM_ROWS = 15
@@ -1646,6 +1844,26 @@ def trailer_order_case():
     return case
 
 
+def border_speckle_case():
+    case = Case("border_speckle")
+    border_frames(case, 0x2101, BORDER_FRAMES)
+    return case
+
+
+def border_queue_case():
+    case = Case("border_queue")
+    first = border_frames(case, 0x2201, BORDER_QUEUE_FRAMES)
+    border_queue_check(case, first)
+    return case
+
+
+def border_context_case():
+    case = Case("border_context")
+    first = border_frames(case, 0x2301, BORDER_CONTEXT_FRAMES)
+    border_context_check(case, first)
+    return case
+
+
 # Malformed input
 
 def malformed_case():
@@ -1869,6 +2087,9 @@ def main():
         stale_entry_case,
         lambda: wait_patch_case(args.live_regions),
         lambda: alias_sweep_case(args.live_regions),
+        border_speckle_case,
+        border_queue_case,
+        border_context_case,
     ]
     for build in builders:
         case = build()

@@ -347,16 +347,16 @@ def test_parser():
 
 def test_words():
     entry = [0x7FFFFF, 1, 4095, 2, 4094, (1 << 35) - 1]
-    word = model.descriptor_word(1023, entry, 1 << 22, 0x1234)
+    word = model.descriptor_word(1023, entry, 1 << 22, 0x1234, 3840, 2160)
     fields = model.decode_descriptor(word)
     check("descriptor fields", fields["label"] == 1023 and fields["count"] == 0x7FFFFF
           and fields["x_min"] == 1 and fields["x_max"] == 4095 and fields["y_min"] == 2
           and fields["y_max"] == 4094 and fields["sum"] == (1 << 35) - 1
           and fields["speckle"] == 0 and fields["frame"] == 0x34 and fields["kind"] == 0)
     check("speckle below S", model.decode_descriptor(
-        model.descriptor_word(1, [4, 0, 0, 0, 0, 0], 5, 0))["speckle"] == 1)
+        model.descriptor_word(1, [4, 3, 3, 2, 2, 0], 5, 0, 16, 8))["speckle"] == 1)
     check("no speckle at S", model.decode_descriptor(
-        model.descriptor_word(1, [5, 0, 0, 0, 0, 0], 5, 0))["speckle"] == 0)
+        model.descriptor_word(1, [5, 3, 3, 2, 2, 0], 5, 0, 16, 8))["speckle"] == 0)
     pairs = [(700, 3), (1023, 0), (1, 1022), (512, 511)]
     word = model.record_word(pairs, 2159, 0xBEEF)
     record = model.decode_record(word)
@@ -398,6 +398,68 @@ def test_words():
           model.pixel_word(0x0123, 1, 1, 0, 5, 0) == 0x0123 | 3 << 13)
     check("pixel label is 0 on overflow",
           model.pixel_word(0x1123, 0, 0, 1, 0, 0) == 0x1123 | 1 << 15)
+
+
+# Speckle flag at the frame border
+
+def speckle_flag(entry, speckle_size, width, height):
+    word = model.descriptor_word(5, entry, speckle_size, 1, width, height)
+    return model.decode_descriptor(word)["speckle"]
+
+
+def test_border_speckle():
+    width, height, size = 32, 8, 6
+    boxes = {
+        "left border": (0, 1, 3, 4),
+        "right border": (30, 31, 3, 4),
+        "top border": (10, 12, 0, 1),
+        "bottom border": (10, 12, 6, 7),
+        "top-left corner": (0, 0, 0, 0),
+        "top-right corner": (31, 31, 0, 0),
+        "bottom-left corner": (0, 0, 7, 7),
+        "bottom-right corner": (31, 31, 7, 7),
+    }
+    for name, (x_min, x_max, y_min, y_max) in boxes.items():
+        for count in (1, size - 1, size):
+            entry = [count, x_min, x_max, y_min, y_max, 0]
+            check("%s, count %d of S %d, is no speckle" % (name, count, size),
+                  speckle_flag(entry, size, width, height) == 0)
+
+    inside = {
+        "a pixel inside the left border": (1, 1, 3, 3),
+        "a pixel inside the right border": (30, 30, 3, 3),
+        "a pixel inside the top border": (10, 10, 1, 1),
+        "a pixel inside the bottom border": (10, 10, 6, 6),
+        "a box inside all four borders": (1, 30, 1, 6),
+    }
+    for name, (x_min, x_max, y_min, y_max) in inside.items():
+        below = [size - 1, x_min, x_max, y_min, y_max, 0]
+        at = [size, x_min, x_max, y_min, y_max, 0]
+        check("%s below S is a speckle" % name, speckle_flag(below, size, width, height) == 1)
+        check("%s at S is no speckle" % name, speckle_flag(at, size, width, height) == 0)
+
+    spanning = [width * height, 0, width - 1, 0, height - 1, 0]
+    check("a region spanning the frame is no speckle below S",
+          speckle_flag(spanning, width * height + 1, width, height) == 0)
+
+    # the same boxes against another frame's size
+    entry = [1, 17, 17, 2, 2, 0]
+    check("x_max 17 is the border at W 18 only",
+          speckle_flag(entry, 2, 18, 8) == 0 and speckle_flag(entry, 2, 32, 8) == 1)
+    entry = [1, 4, 4, 6, 6, 0]
+    check("y_max 6 is the border at H 7 only",
+          speckle_flag(entry, 2, 16, 7) == 0 and speckle_flag(entry, 2, 16, 8) == 1)
+
+    # the whole model takes W and H from each frame's header
+    case = gen_cases.Case("border")
+    for frame, frame_width in ((1, 18), (2, 16)):
+        image = [[None] * frame_width for _ in range(3)]
+        image[1][15] = gen_cases.HIGH
+        case.image_frame(model.Header(frame_width, 3, frame, 20, 15, 2, 4, 1), image, "")
+    flags = [model.decode_descriptor(word)["speckle"] for _, word in stream(case).desc_beats
+             if word >> 126 == 0]
+    check("a pixel in column 15 is a speckle at W 18 and none at W 16", flags == [1, 0],
+          str(flags))
 
 
 # Probe against flood fill
@@ -568,8 +630,8 @@ def test_cases():
 
 def main():
     for test in (test_fitter, test_lr_check, test_median, test_connectivity, test_resolution,
-                 test_pool, test_one_level_lookup, test_parser, test_words, test_probe,
-                 test_consumer_rule, test_cases):
+                 test_pool, test_one_level_lookup, test_parser, test_words, test_border_speckle,
+                 test_probe, test_consumer_rule, test_cases):
         print("-- %s" % test.__name__, flush=True)
         test()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))

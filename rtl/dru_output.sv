@@ -235,6 +235,8 @@ module dru_output (
   logic                  load_second;
   logic [15:0]           frame_number;
   logic [22:0]           speckle_size;
+  logic [11:0]           frame_width;
+  logic [11:0]           frame_height;
 
   assign context_pop = send_trailer;
   assign load_first = frame_errors_valid && (context_count == 2'd0 || (context_count == 2'd1 && context_pop));
@@ -279,6 +281,8 @@ module dru_output (
   // use the oldest frame without a trailer
   assign frame_number = context_count != 2'd0 ? context_frame[0] : cfg_frame;
   assign speckle_size = context_count != 2'd0 ? context_speckle[0] : cfg_speckle;
+  assign frame_width = context_count != 2'd0 ? context_width[0] : cfg_width;
+  assign frame_height = context_count != 2'd0 ? context_height[0] : cfg_height;
 
   // Record packer
 
@@ -433,6 +437,7 @@ module dru_output (
   logic                  send_record;
   logic                  send_region;
   logic                  speckle;
+  logic                  on_border;
   logic [COUNT_BITS-1:0] regions_sent;
   logic [COUNT_BITS-1:0] records_sent;
   logic [2:0]            head_count;
@@ -496,7 +501,11 @@ module dru_output (
   end
 
   // format the three kinds of beat
-  assign speckle = region_word[32:10] < speckle_size;
+  // A region that touches the frame border is cut by the field of view, so
+  // its pixel count never makes it a speckle.
+  assign on_border = region_word[44:33] == 12'd0 || region_word[56:45] == frame_width - 12'd1 ||
+                     region_word[68:57] == 12'd0 || region_word[80:69] == frame_height - 12'd1;
+  assign speckle = region_word[32:10] < speckle_size && !on_border;
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
     assign record_slots[20*s +: 20] = head_count > 3'(s) ? head_word[20*s +: 20] : 20'd0;

@@ -230,6 +230,7 @@ module dru_tb;
   // throughput
   longint       header_cycle[$];
   longint       trailer_cycle[$];
+  int           regions_late[$];
   longint       line_start_cycle = 0;
   int           line_cycles_max = 0;
   int           worst_line_slot = 0;
@@ -859,6 +860,7 @@ module dru_tb;
     frame_last.delete();
     header_cycle.delete();
     trailer_cycle.delete();
+    regions_late.delete();
     cons_pix_key.delete();
     cons_pix_word.delete();
     cons_desc_key.delete();
@@ -889,6 +891,7 @@ module dru_tb;
     for (int f = 0; f < frame_count; f++) begin
       header_cycle.push_back(0);
       trailer_cycle.push_back(0);
+      regions_late.push_back(0);
     end
     work = 20000 + 2 * (left_data.size() + right_data.size());
     for (int f = 0; f < frame_count; f++) work += longint'(frame_h[f] + 2) * longint'(frame_w[f] + 1400);
@@ -952,6 +955,7 @@ module dru_tb;
 
   function automatic void consume_frame(int key, int f);
     logic [127:0] d;
+    bit border;
     int e;
     int region;
     int row;
@@ -992,9 +996,12 @@ module dru_tb;
         record_beats++;
       end else begin
         add_event(int'(d[9:0]), int'(d[80:69]), 1'b1, 0, 0, d);
-        if (d[116] != (int'(d[32:10]) < frame_s[f]))
-          fail($sformatf("frame %0d: region of label %0d with %0d pixels has speckle %0d, S is %0d", f,
-                         d[9:0], d[32:10], d[116], frame_s[f]));
+        border = int'(d[44:33]) == 0 || int'(d[56:45]) == frame_w[f] - 1 || int'(d[68:57]) == 0 ||
+                 int'(d[80:69]) == frame_h[f] - 1;
+        if (d[116] != (int'(d[32:10]) < frame_s[f] && !border))
+          fail($sformatf("frame %0d: region of label %0d with %0d pixels in x %0d..%0d y %0d..%0d has speckle %0d, S is %0d, frame %0d x %0d",
+                         f, d[9:0], d[32:10], d[44:33], d[56:45], d[68:57], d[80:69], d[116], frame_s[f],
+                         frame_w[f], frame_h[f]));
       end
     end
     if (cons_trailer_records.exists(key) && cons_trailer_records[key] != record_total)
@@ -1676,6 +1683,8 @@ module dru_tb;
         record_previous_index = idx;
         record_previous = beat[127:0];
       end
+      if (kind == REGION && reset_mode == "none" && f + 1 < frame_count && header_cycle[f + 1] != 0)
+        regions_late[f]++;
       cons_desc_key.push_back(key);
       cons_desc_word.push_back(beat[127:0]);
     end else begin
@@ -1696,6 +1705,9 @@ module dru_tb;
                beat[31:16], beat[54:32], beat[101:79], beat[124:102]);
       found = records_made_ahead(f);
       if (found > 0) $display("[%0d] frame %0d: %0d merge records made before this trailer left", pix_cycle, f + 1, found);
+      if (regions_late[f] > 0)
+        $display("[%0d] frame %0d: %0d of %0d region descriptors left after the header of frame %0d was taken", pix_cycle,
+                 f, regions_late[f], frame_end(REGION, f) - (f > 0 ? frame_end(REGION, f - 1) : 0), f + 1);
       cons_desc_done[key] = 1'b1;
       try_consume(key, f);
     end
