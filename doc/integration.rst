@@ -396,7 +396,9 @@ You can drive the ports from the first cycle after a release. ``s_left_tready`` 
 ``rst_pix_n``, two edges for the synchronizer and one for the ready register, so a beat that you
 offer earlier waits and is taken then. The testbench raises ``s_left_tvalid`` in the first cycle
 after the release in every run. After ``rst_pix_n`` the block waits for a header on ``s_left_*``,
-and the right input discards its beats up to the next one with the start-of-frame bit.
+and the right input for the start-of-frame beat whose frame tag matches that header, whatever the
+skew between the sources. Number the frames in sequence and put bits 5:0 of the frame number on
+bits 15:10 of every right beat of the frame (interface description, Input pixels and Ordering).
 
 An edge that meets the falling pin inside its setup window can still move one beat, because the
 ready and valid outputs fall through logic alone.

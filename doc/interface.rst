@@ -163,8 +163,8 @@ ignored.
      - height ``H`` in lines
      - 2 to 2,160
    * - 39:24
-     - frame number
-     - any
+     - frame number, one more than the previous frame's (modulo 65,536)
+     - any for the first frame
    * - 47:40
      - uniqueness ratio ``U`` (a pixel passes when ``256*c0 <= (256-U)*c2``)
      - 0 to 255
@@ -222,7 +222,7 @@ Input pixels
      - start of frame, set on the first right beat of each frame (row 0, column 0) and clear on
        all others
    * - 15:10
-     - reserved
+     - frame tag, bits 5:0 of the frame number in the header of the beat's frame
 
 Output pixel
 ------------
@@ -348,8 +348,18 @@ allocation (see Ordering).
 Ordering
 --------
 
-* The right input starts a frame at the beat with the start-of-frame bit and discards the right
-  beats ahead of it, one error each. The two inputs need no common order.
+* The two inputs need no common order. A frame's left view and right view are paired by the frame
+  tag: the right input starts the frame at the start-of-frame beat whose tag equals bits 5:0 of
+  the header's frame number, and discards the right beats ahead of it, one error each.
+* The block reads the tag only on a start-of-frame beat. Because every right beat carries its
+  frame's tag, a stray start-of-frame bit ends the right view of the open frame and is then
+  discarded as a beat of an earlier frame, so it never starts one.
+* A tag between 1 and 31 frames later (modulo 64) than the header's means that the right input
+  has lost that frame's start. The block then takes every right pixel of the header's frame as
+  missing, keeps the start-of-frame beat, and pairs it with the next header. A tag 32 to 63 frames
+  later is taken as an earlier frame and discarded. Because frame numbers step by one, the first
+  frame that both inputs then carry whole is paired with itself after any lost or extra frame
+  start on either input.
 * Pixels leave in raster order. Merge records leave in the order of their merges, packed as the
   descriptor stream describes, and descriptors in the order of the closing scans. A merge-record
   beat leaves before any descriptor of a later row's closing scan. Apart from that, record beats
@@ -408,8 +418,8 @@ Resets seen at the ports
      - fabric side
    * - ``rst_pix_n`` alone
      - ``s_*_tready`` and ``m_pix_tvalid`` go low, and the frame in flight is abandoned without
-       a trailer. After the release the input unit waits for a header, and the right input for a
-       start-of-frame beat.
+       a trailer. After the release the input unit waits for a header, and the right input for the
+       start-of-frame beat whose tag matches it, whatever the skew between the sources.
      - A beat already offered on ``m_desc_*`` is held until it is accepted. Up to three more beats
        of the FIFO can leave, in order, in the three ``clk_fab`` cycles after the pin falls. The
        rest of the FIFO is lost.

@@ -242,9 +242,7 @@ next row runs, and passes it to the output unit, which sends the descriptor. The
 speckle when its pixel count is below ``S`` and its bounding box touches no border of the frame,
 that is ``x_min > 0``, ``x_max < W-1``, ``y_min > 0`` and ``y_max < H-1``. A region on the border
 is part of an object that the field of view cuts, so its pixel count says nothing of the object's
-size. ``W``, ``H`` and ``S`` are those of the frame that the descriptor belongs to. This border
-rule holds from release 1.5, which makes it as a metal-only change of release 1.4's layout (see
-Border rule on the spares). The base layout of release 1.4 flags every region below ``S``.
+size. ``W``, ``H`` and ``S`` are those of the frame that the descriptor belongs to.
 
 Labels leave the pool at allocation and return only at line turnovers. A label merged away on
 row ``r`` and a label closed at the end of row ``r`` return at the turnover that follows row
@@ -352,7 +350,10 @@ lane handles one beat per cycle: it drops the beats that the table below discard
 missing pixels after an early ``tlast`` without taking beats, and counts its own column and row.
 A lane opens when a header is accepted and closes after it has written the last element of row
 ``H-1``. The issue logic therefore only counts elements and never looks at ``tlast`` or
-``tuser``.
+``tuser``. A lane that meets the start of a later frame inside its open frame writes the rest of
+its elements as missing pixels and leaves the beat at the head of its skid buffer for the next
+frame. On the left that beat is a header beat (``tuser`` high), and on the right a start-of-frame
+beat.
 
 A missing left pixel gives the raw key 0 with uniqueness failed and the left-right flag clear.
 A missing right pixel is written into the right window as invalid.
@@ -410,39 +411,77 @@ Malformed input
    * - right beat without the start-of-frame bit while the right lane waits for a frame start
      - discarded
      - one per beat
+   * - start-of-frame beat of an earlier frame while the right lane waits for a frame start
+     - discarded
+     - 1
+   * - start-of-frame beat of a later frame while the right lane waits for a frame start
+     - kept for the next frame, every right pixel of the frame is missing
+     - 1
    * - right beat with the start-of-frame bit inside an open frame
      - kept for the next frame, the frame's remaining right pixels are missing
      - 1
-   * - header beat 0 with ``tlast``
-     - discarded, the parser waits for a new header
-     - 1
-   * - header beat 1 without ``tlast``
-     - both beats discarded, then left beats up to and including one with ``tlast``
-     - 1
-   * - header beat 1 without ``tuser``
-     - both beats discarded
-     - 1
-   * - ``W`` odd, below 16 or above 3,840, or ``H`` below 2 or above 2,160
-     - both beats discarded
-     - 1
    * - left beat with ``tuser`` while the left lane is open
-     - discarded, the frame continues
+     - kept for the parser, the frame's remaining left pixels are missing
      - 1
+   * - a rejected header: beat 0 with ``tlast``, beat 1 without ``tuser``, beat 1 without
+       ``tlast``, or ``W`` odd, below 16 or above 3,840, or ``H`` below 2 or above 2,160
+     - the header's beats are discarded. After beat 0 with ``tlast`` that beat alone is taken,
+       and beat 1 without ``tlast`` also starts a discard up to a beat with ``tlast``, as below
+     - 1 for the header, whatever faults it has
    * - ``tlast`` before column ``W-1``
      - the beat is used, the remaining pixels of the line on that side are missing
      - 1
    * - no ``tlast`` on column ``W-1``
-     - the beat is used, then the side discards beats up to and including one with ``tlast``
+     - the beat is used, then the side discards beats up to and including one with ``tlast``,
+       or up to a header or start-of-frame beat, which it leaves
      - 1
+   * - a header or start-of-frame beat that ends a discard
+     - no error after the lane has closed. Inside an open frame it ends the frame as above and
+       counts 1 more
+     - 0 or 1
+   * - left or right beat that a discard up to ``tlast`` drops
+     - discarded
+     - 0
 
 Beats that arrive while a frame's flush line is still to be issued wait in the skid buffers and
-are judged when the parser runs. The right lane opens with the header and then waits for the beat
-that carries the start-of-frame bit. While it waits, and while the parser runs, it discards every
-right beat without that bit. A start-of-frame beat that reaches the head before the header is
-accepted waits there. The two inputs need no common order, and after a reset that cut a frame
-short the lane finds the next frame's first beat whatever the skew between the sources. A missing
-``tlast`` makes the lane discard up to and including a beat with ``tlast``, and it stops early at a
-start-of-frame beat.
+are judged when the parser runs. The right lane opens with the header and then waits for the
+start-of-frame beat of the header's frame. While it waits, and while the parser runs, it discards
+every right beat without the start-of-frame bit. A start-of-frame beat that reaches the head before
+the header is accepted waits there.
+
+The lane compares the frame tag of a start-of-frame beat (bits 15:10) with bits 5:0 of
+``cfg_frame`` while it waits. The difference ``tag - cfg_frame[5:0]`` modulo 64 decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - difference
+     - the beat belongs to
+     - outcome
+   * - 0
+     - the header's frame
+     - the frame starts with this beat
+   * - 1 to 31
+     - a later frame, so the right input has lost the header's frame start
+     - every right pixel of the frame is missing, and the beat waits for the next header
+   * - 32 to 63
+     - an earlier frame
+     - discarded, and the lane goes on waiting
+
+Frame numbers step by one, so after any lost or extra frame start the input that is behind
+discards up to the frame that the other input carries, and the first frame that both inputs carry
+whole is paired with itself. A reset of ``clk_pix`` empties both skid buffers, which can cost
+either input a frame start. A rejected header leaves its frame's start-of-frame beat at the head
+of the right skid buffer, and the next good header discards it. A frame number that jumps by 32
+or more between frames can pair a frame with missing right pixels, but every frame after the jump
+is paired again within 32 frames.
+
+A missing ``tlast`` makes a lane discard up to and including a beat with ``tlast``. The discard
+stops early, without taking the beat, at a header beat on the left and at a start-of-frame beat on
+the right. Inside an open frame that beat then ends the frame as a header or start-of-frame beat
+inside the frame, and counts its own error. A discard that is still running when the lane closes
+goes on after it, and the parser waits until it has ended, so it never takes the next frame's
+header.
 
 Issue
 ^^^^^
@@ -2032,35 +2071,10 @@ drains in 5,140 cycles. Only a sink slower than that holds issue through the rec
 Errors
 ------
 
-.. list-table::
-   :header-rows: 1
-
-   * - error
-     - outcome
-   * - pixel beat on ``s_left_*`` while no frame is open
-     - the beat is discarded and counted
-   * - beat on ``s_right_*`` without the start-of-frame bit while the right input waits for a
-       frame start
-     - the beat is discarded and counted; a start-of-frame beat waits for the header
-   * - start-of-frame beat on ``s_right_*`` inside a frame
-     - the frame's remaining right pixels are taken as invalid; the beat starts the next frame;
-       counted
-   * - header beat 0 with ``tlast``
-     - the header is discarded and counted; a new header is awaited
-   * - header beat 1 without ``tlast``
-     - the header is discarded and counted; beats are discarded up to one with ``tlast``
-   * - header beat 1 without ``tuser`` (a pixel beat)
-     - the header and that beat are discarded and counted once
-   * - width or height out of range
-     - the header is discarded and counted; a new header is awaited
-   * - beat with ``tuser`` inside a frame
-     - the beat is discarded and counted; the frame continues
-   * - early ``tlast`` on either input
-     - that input's remaining pixels of the line are taken as invalid without consuming beats; counted
-   * - missing ``tlast`` on the last pixel of a line
-     - that input's beats are discarded up to and including one with ``tlast``; counted
-   * - label pool empty
-     - see the label pool; counted as overflow, not as an error
+The input unit counts each malformed input as its table gives (see Malformed input), and recovers
+from each without help: the inputs find each other again by the frame tag, and a lost or extra
+frame start costs at most the frame that it cuts. An empty label pool is counted as overflow, not
+as an error (see the label pool).
 
 The error count of a frame covers every error from the start of the previous frame's flush line
 to the start of this frame's flush line (see Error count), and saturates at 65,535.
@@ -2074,9 +2088,11 @@ through ``dru_reset_sync``; the logic behind it is reset synchronously. Hold eac
 at least 8 ns, with both clocks running.
 
 * ``rst_pix_n`` resets the input, datapath, labeler and output units and the FIFO's write side. The
-  frame in flight is abandoned without a trailer, and the unit waits for a header. The right input
-  discards its beats up to the next start-of-frame beat, so both inputs start again on one frame
-  whatever their skew was at the reset.
+  frame in flight is abandoned without a trailer, and the unit waits for a header. The reset
+  empties both skid buffers, so either input can lose the start of the next frame. The right lane
+  discards up to the start-of-frame beat whose tag matches the next accepted header, or takes the
+  header's frame as missing when its start-of-frame beat was lost, so that both inputs start again
+  on one frame whatever their skew was at the reset.
 * ``rst_fab_n`` resets the FIFO's read side and the ``m_desc_*`` register. The beat on offer is lost.
 * Each side of the descriptor FIFO sees the other domain's reset pin only through a two-stage
   ``dru_sync`` on its own clock, so that the assertion arrives synchronously as well as the release.
