@@ -52,10 +52,3 @@ RTL_BENCH_CMD = $(SIM_TOOL) verilate --binary --timing -Wno-fatal -j $(THREADS) 
 # builds this one itself
 COVERAGE_TOOL ?= verilator
 COVERAGE_BENCH_CMD = $(COVERAGE_TOOL) --binary --timing -Wno-fatal -j $(THREADS) --top-module dru_tb --coverage-line
-
-# ECO of release 1.5: the patched RTL with the release's synthesis settings,
-# and its changed cone alone on the spare kinds
-E1_SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl setup $(SETUP_TCL) config flow/config.tcl \
-	out $(E1_SYNTH_DIR) threads $(THREADS) sdc constraints/func.sdc rtl "$(E1_RTL)"
-CONE_SYNTH_CMD = $(SYNTH_TOOL) tools/cone_synth.tcl setup $(SETUP_TCL) config flow/config.tcl \
-	out $(E1_CONE_DIR) top border_cone rtl eco/border_cone.sv sdc eco/border_cone.sdc bar AO22x1
