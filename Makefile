@@ -116,8 +116,7 @@ early: $(PLACE_DIR)/$(DESIGN).odb
 # Continuous integration
 # Every step runs in turn and the first failure stops the run, unless
 # tb/pending lists the step's name. The flow is held to 4 threads, so
-# that the whole run takes about 20 minutes. The last step runs the ECO's
-# patched bench on its patched copy.
+# that the whole run takes about 20 minutes.
 FUNCTION_THREADS ?= 8
 CI_MAKE = $(MAKE) --no-print-directory THREADS=4
 ci:
@@ -129,8 +128,7 @@ ci:
 		equiv "$(CI_MAKE) equiv" \
 		early "$(CI_MAKE) early" \
 		check "$(CI_MAKE) check" \
-		check-util "$(CI_MAKE) check-util" \
-		eco-bench "$(CI_MAKE) eco-source && signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j $(FUNCTION_THREADS) --out $(CI_SIGNOFF_DIR)/ci-eco"
+		check-util "$(CI_MAKE) check-util"
 
 # Clock tree, routing and final layout
 CTS_DIR := $(BUILD_DIR)/cts
@@ -263,187 +261,37 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 .PHONY: views release-views
-# $(1) is the layout's folder and $(2) the views' folder
-define write_views
-	@mkdir -p $(2)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(2)/timing_model.sdc
-	@! grep -n 'set_driving_cell' $(2)/timing_model.sdc || { echo "views: a driving cell is left in the timing model's constraints"; exit 1; }
-	for corner in $(VIEW_CORNERS); do \
-		DATABASE=$(1)/$(DESIGN).odb STAGE_DIR=$(2) CORNER=$$corner VIEW_SDC=$(2)/timing_model.sdc \
-			$(PNR_CMD) flow/views.tcl > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
-		for mode in $(VIEW_MODES); do \
-			DATABASE=$(1)/$(DESIGN).odb STAGE_DIR=$(2) CORNER=$$corner MODE=$$mode SDC=constraints/$$mode.sdc \
-				SPEF=$(2)/$(DESIGN).$$corner.spef HANDOFF_SDC=$(2)/$(DESIGN).$$mode.$$corner.sdc \
-				$(PNR_CMD) flow/handoff_sdc.tcl > $(2)/sdc_$${mode}_$$corner.log 2>&1 \
-				|| { tail -20 $(2)/sdc_$${mode}_$$corner.log; exit 1; }; \
-		done; \
-	done
-	cp $(1)/$(DESIGN).gds $(1)/$(DESIGN).v $(2)/
-	@ls $(2)
-endef
 views: $(FINAL_DIR)/$(DESIGN).gds
-	$(call write_views,$(FINAL_DIR),$(VIEWS_DIR))
-
-# Copy the abstract and the timing models of the release's layout, the ECO
-# layout since release 1.5, into views/ for the hand-off. Both sign-offs
-# compare the copies with those in their build folders.
-release-views: eco-views
-	@mkdir -p views
-	cp $(E1_VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(E1_VIEWS_DIR)/$(DESIGN).$(corner).lib) views/
-
-# ECO E1 of release 1.5 on the final layout of release 1.4
-# The patch goes onto a copy of the RTL, model, testbench and cases, and the
-# cases of the copy are generated again from the patched model.
-E1_DIR := $(BUILD_DIR)/e1
-E1_SRC := $(E1_DIR)/src
-E1_PATCH := eco/border_speckle.patch
-E1_RTL := $(patsubst rtl/%,$(E1_SRC)/rtl/%,$(RTL))
-E1_SYNTH_DIR := $(E1_DIR)/synth
-E1_CONE_DIR := $(E1_DIR)/cone
-E1_LAYOUT_DIR := $(E1_DIR)/layout
-E1_VIEWS_DIR := $(E1_DIR)/views
-E1_SIGNOFF_DIR ?= build/signoff/$(DESIGN)-eco
-E1_THREADS := 6
-.PHONY: eco-source eco-synth eco-plan eco-layout eco-views eco-equiv
-
-eco-source: $(E1_DIR)/design.json
-$(E1_DIR)/source.sha256: $(E1_PATCH) $(RTL) tb/dru_tb.sv $(wildcard model/*.py) tests/cases/README.rst design.json \
-		eco/source_copy.py FORCE
-	$(call stamp,,eco)
-$(E1_DIR)/design.json: $(E1_DIR)/source.sha256
-	rm -rf $(E1_SRC)
-	@mkdir -p $(E1_SRC)/tests/cases
-	cp -r rtl tb model design.json $(E1_SRC)/
-	cp tests/cases/README.rst $(E1_SRC)/tests/cases/
-	patch -p1 -s -d $(E1_SRC) < $(E1_PATCH)
-	cd $(E1_SRC) && $(PYTHON) model/gen_cases.py > ../gen_cases.log 2>&1 || { tail -20 ../gen_cases.log; exit 1; }
-	$(PYTHON) eco/source_copy.py --copy $(E1_SRC) --out $@
-
-# Release 1.4's bench with its cases on the patched RTL, whose runs fail, and
-# the proof that the patched cases differ from release 1.4's only in the
-# speckle bit of border regions below S, each run's failure among them
-eco-compare: $(E1_DIR)/design.json
-	$(PYTHON) eco/locked_bench.py --design design.json --rtl-from $(E1_DIR)/design.json \
-		--models $(MACRO_MODELS) $(KIT_SEQ_MODEL) --builder "$(RTL_BENCH_CMD)" --work $(E1_DIR)/locked --jobs $(THREADS)
-	$(PYTHON) eco/compare_cases.py tests/cases $(E1_SRC)/tests/cases --bench-log $(E1_DIR)/locked/run_*.log
-.PHONY: eco-compare
-
-# Patched RTL with the release's synthesis settings
-eco-synth: $(E1_SYNTH_DIR)/$(DESIGN).v
-$(E1_SYNTH_DIR)/inputs.sha256: $(E1_DIR)/design.json tools/synth.tcl tools/tools.mk constraints/func.sdc \
-		$(SETUP_DIR)/setup.tcl FORCE
-	$(call stamp,$(E1_RTL) $(SETUP_DIR)/views.sha256,flow|synth)
-$(E1_SYNTH_DIR)/$(DESIGN).v: $(E1_SYNTH_DIR)/inputs.sha256
-	$(E1_SYNTH_CMD) > $(E1_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(E1_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area) ' $(E1_SYNTH_DIR)/synth.log
-
-# The changed cone alone on the spare kinds, and its spares in the base layout
-eco-plan: $(E1_CONE_DIR)/plan.tsv
-$(E1_CONE_DIR)/inputs.sha256: eco/border_cone.sv eco/border_cone.sdc eco/border_cone.bind eco/spare_map.py \
-		tools/cone_synth.tcl tools/tools.mk $(FINAL_DIR)/$(DESIGN).def $(SETUP_DIR)/setup.tcl FORCE
-	$(call stamp,$(SETUP_DIR)/views.sha256,synth|spare)
-$(E1_CONE_DIR)/plan.tsv: $(E1_CONE_DIR)/inputs.sha256
-	$(CONE_SYNTH_CMD) > $(E1_CONE_DIR)/synth.log 2>&1 || { tail -20 $(E1_CONE_DIR)/synth.log; exit 1; }
-	@grep -E '^(cells|worst slack) ' $(E1_CONE_DIR)/synth.log
-	$(PYTHON) eco/spare_map.py --cone $(E1_CONE_DIR)/border_cone.v --def $(FINAL_DIR)/$(DESIGN).def \
-		--bind eco/border_cone.bind --liberty $(sort $(wildcard $(SETUP_DIR)/lib/slow/*.lib)) \
-		$(sort $(wildcard $(SETUP_DIR)/lib/macro/*.lib)) --arrival use_context=130 use_config=130 speckle_term=240 \
-		--budget 770 --out $@ > $(E1_CONE_DIR)/spare_map.log 2>&1 || { tail -20 $(E1_CONE_DIR)/spare_map.log; exit 1; }
-	@grep -E 'spares in|estimated worst' $(E1_CONE_DIR)/spare_map.log
-
-# Metal-only change of the final database, its GDS and picture
-# The router runs at a thread count of its own, so that the change repeats
-# exactly whatever the caller's count.
-eco-layout: $(E1_LAYOUT_DIR)/$(DESIGN).gds $(E1_LAYOUT_DIR)/$(DESIGN).png
-$(E1_LAYOUT_DIR)/inputs.sha256: $(FINAL_DIR)/$(DESIGN).def $(E1_CONE_DIR)/plan.tsv flow/load.tcl flow/metal_eco.tcl \
-		eco/border_speckle.tcl constraints/func.sdc tools/tools.mk $(SETUP_DIR)/setup.tcl $(E1_LAYOUT_DIR)/threads FORCE
-	$(call stamp,$(FINAL_DIR)/$(DESIGN).odb $(SETUP_DIR)/views.sha256,flow|droute)
-$(E1_LAYOUT_DIR)/threads: FORCE
-	@mkdir -p $(@D)
-	@echo $(E1_THREADS) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-$(E1_LAYOUT_DIR)/$(DESIGN).def: $(E1_LAYOUT_DIR)/inputs.sha256
-	DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(E1_LAYOUT_DIR) ECO_CHANGE=eco/border_speckle.tcl \
-		ECO_PLAN=$(E1_CONE_DIR)/plan.tsv THREADS=$(E1_THREADS) ROUTE_THREADS=$(E1_THREADS) $(PNR_CMD) flow/metal_eco.tcl > $(E1_LAYOUT_DIR)/metal_eco.log 2>&1 \
-		|| { tail -20 $(E1_LAYOUT_DIR)/metal_eco.log; exit 1; }
-	@grep -E '^(metal eco: (before|after|detailed|[0-9]+ antenna|every)|border eco: (before|after))' $(E1_LAYOUT_DIR)/metal_eco.log
-$(E1_LAYOUT_DIR)/klayout.lyt: $(E1_LAYOUT_DIR)/$(DESIGN).def
-	$(GDS_TECH_CMD) --output $@ --lef-files $(GDS_LEFS) --reference-dir $(E1_LAYOUT_DIR)
-$(E1_LAYOUT_DIR)/$(DESIGN).gds: $(E1_LAYOUT_DIR)/$(DESIGN).def $(E1_LAYOUT_DIR)/klayout.lyt
-	$(GDS_CMD) -rd design_name=$(DESIGN) -rd in_def=$(E1_LAYOUT_DIR)/$(DESIGN).def \
-		-rd in_files="$(sort $(wildcard $(SETUP_DIR)/gds/*.gds))" -rd seal_file= -rd layer_map= \
-		-rd tech_file=$(E1_LAYOUT_DIR)/klayout.lyt -rd out_file=$@ > $(E1_LAYOUT_DIR)/gds.log 2>&1 \
-		|| { rm -f $@; tail -20 $(E1_LAYOUT_DIR)/gds.log; exit 1; }
-	@grep -E 'ERROR|WARNING.*ignored' $(E1_LAYOUT_DIR)/gds.log || true
-$(E1_LAYOUT_DIR)/$(DESIGN).png: $(E1_LAYOUT_DIR)/$(DESIGN).def flow/picture.tcl
-	PICTURE_DEF=$(E1_LAYOUT_DIR)/$(DESIGN).def PICTURE_PNG=$@ \
-		$(PICTURE_CMD) flow/picture.tcl > $(E1_LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(E1_LAYOUT_DIR)/picture.log; exit 1; }
-
-# Map of the ECO layout: its changed nets and used spares over the base
-eco-map: $(E1_LAYOUT_DIR)/$(DESIGN).def
-	$(PYTHON) flow/layout_maps.py --setup $(SETUP_DIR)/setup.json --routed $(E1_LAYOUT_DIR)/$(DESIGN).def \
-		--eco-base $(FINAL_DIR)/$(DESIGN).def --eco-plan $(E1_CONE_DIR)/plan.tsv --maps eco \
-		--out $(E1_DIR)/maps --eco-png e1-eco.png --name "E1 on F25" --scale 3
-.PHONY: eco-map
-
-# Slack of the patch path and the worst paths of E1 and of the base layout,
-# each with its own sign-off's parasitics, one corner a session. The pin is
-# the one that the change script names in its log. Run after both sign-offs.
-E1_PATH_DIR := $(E1_DIR)/paths
-eco-path:
-	@mkdir -p $(E1_PATH_DIR)
-	@pin=$$(sed -n 's/^border eco: \([^ ]*\) takes the border gate.*/\1/p' $(E1_LAYOUT_DIR)/metal_eco.log); \
-	test -n "$$pin" || { echo "eco-path: no border gate named in $(E1_LAYOUT_DIR)/metal_eco.log"; exit 1; }; \
-	for corner in slow:SS fast:FF; do \
-		for layout in e1:$(E1_LAYOUT_DIR):$(E1_SIGNOFF_DIR) f25:$(FINAL_DIR):$(SIGNOFF_DIR); do \
-			set -- $$(echo $$layout | tr : ' '); \
-			test -s $$3/parasitics/$${corner##*:}.spef || { echo "eco-path: no $$3/parasitics/$${corner##*:}.spef"; exit 1; }; \
-			DATABASE=$$2/$(DESIGN).odb STAGE_DIR=$(E1_PATH_DIR)/$$1 CORNER=$${corner%%:*} PATCH_PIN=$$pin \
-				SPEF=$$3/parasitics/$${corner##*:}.spef $(PNR_CMD) flow/patch_path.tcl \
-				> $(E1_PATH_DIR)/$$1_$${corner%%:*}.log 2>&1 || { tail -5 $(E1_PATH_DIR)/$$1_$${corner%%:*}.log; exit 1; }; \
-			grep '^patch path: ' $(E1_PATH_DIR)/$$1_$${corner%%:*}.log; \
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/timing_model.sdc
+	@! grep -n 'set_driving_cell' $(VIEWS_DIR)/timing_model.sdc || { echo "views: a driving cell is left in the timing model's constraints"; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+		DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc \
+			$(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+		for mode in $(VIEW_MODES); do \
+			DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(VIEWS_DIR) CORNER=$$corner MODE=$$mode SDC=constraints/$$mode.sdc \
+				SPEF=$(VIEWS_DIR)/$(DESIGN).$$corner.spef HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN).$$mode.$$corner.sdc \
+				$(PNR_CMD) flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
+				|| { tail -20 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1; }; \
 		done; \
 	done
-.PHONY: eco-path
+	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
 
-# Hand-off views of the ECO layout
-eco-views: $(E1_LAYOUT_DIR)/$(DESIGN).gds
-	$(call write_views,$(E1_LAYOUT_DIR),$(E1_VIEWS_DIR))
+# Copy the abstract and the timing models of the release's layout into
+# views/ for the hand-off. The sign-off compares the copies with those in
+# the build folder.
+release-views: views
+	@mkdir -p views
+	cp $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).lib) views/
 
-# Equivalence of the ECO layout's netlist with the patched RTL
-# The settings are private, so that the stages that the prerequisites may
-# run keep their own folders.
-eco-equiv: private EQUIV_DIR = $(E1_DIR)/equiv
-eco-equiv: private EQUIV_NETLIST = $(E1_LAYOUT_DIR)/$(DESIGN).v
-eco-equiv: private RTL = $(E1_RTL)
-eco-equiv: private SYNTH_DIR = $(E1_SYNTH_DIR)
-eco-equiv: $(E1_LAYOUT_DIR)/$(DESIGN).def $(E1_SYNTH_DIR)/$(DESIGN).v
-	$(prove_equiv)
-
-# Sign-off of the final layout and of the ECO layout, each followed by the
-# own checks. Every step runs, and the target fails if any step failed.
-# The own checks of the ECO read its layout, its patched synthesis and its
-# patched bench, and extract into a folder of their own.
+# Sign-off of the final layout, followed by the own checks. Every step
+# runs, and the target fails if any step failed.
 OWN_CHECKS := check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util check-line-budget
-E1_CHECK_VARS := CHECK_DIR=$(E1_DIR)/checks SCAN_NETLIST=$(E1_LAYOUT_DIR)/$(DESIGN).v \
-	RESET_NETLIST=$(E1_SYNTH_DIR)/$(DESIGN).v RDC_NETLIST=$(E1_SYNTH_DIR)/$(DESIGN).v VT_DESIGN=$(E1_LAYOUT_DIR)/$(DESIGN).def \
-	ROUTED_DB=$(E1_LAYOUT_DIR)/$(DESIGN).odb ROUTED_DEF=$(E1_LAYOUT_DIR)/$(DESIGN).def UTIL_DEF=$(E1_LAYOUT_DIR)/$(DESIGN).def \
-	LINE_BUDGET_DESIGN=$(E1_DIR)/design.json
-signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png views eco-layout eco-synth eco-views
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png views
 	KEEP_GOING=1 bash flow/ci.sh \
 		signoff "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)" \
-		$(foreach check,$(OWN_CHECKS),$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(check)") \
-		eco-signoff "signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) --out $(E1_SIGNOFF_DIR)" \
-		$(foreach check,$(OWN_CHECKS),eco-$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(E1_CHECK_VARS) $(check)") \
-		eco-compare "$(MAKE) --no-print-directory THREADS=$(THREADS) eco-compare" \
-		eco-equiv "$(MAKE) --no-print-directory THREADS=$(THREADS) eco-equiv" \
-		eco-path "$(MAKE) --no-print-directory THREADS=$(THREADS) eco-path"
-
-# The own checks on the ECO layout alone
-eco-checks:
-	KEEP_GOING=1 bash flow/ci.sh \
-		$(foreach check,$(OWN_CHECKS),eco-$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(E1_CHECK_VARS) $(check)")
-.PHONY: eco-checks
+		$(foreach check,$(OWN_CHECKS),$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(check)")
 
 clean:
 	rm -rf $(SETUP_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(CHECK_DIR)

@@ -382,9 +382,9 @@ DEF into its own folder. It stops on any router or antenna violation and on any 
 added, removed, moved or resized, and the fill stays as it is. A net that breaks an antenna rule
 can only be routed again, because a diode is a new cell. Run the final stage on the changed
 database in a folder of its own, never in the base's final folder, whose DEF is the start of the
-``[frozen]`` check. An RTL or test change goes in ``eco/`` as a patch that is applied to a copy,
-and its sign-off configuration holds the same limits, the ECO's own targets and a ``[frozen]``
-table against the base DEF:
+``[frozen]`` check. An RTL or test change is applied to a copy of the sources as a patch, and the
+change's sign-off configuration holds the same limits, its own targets and a ``[frozen]`` table
+against the base DEF:
 
 .. code-block:: toml
 
@@ -406,44 +406,6 @@ nets were routed again with no router or antenna violation in 28 s. The frozen c
 items, with no change in the ports, clock tree, placement, base layers, pins, pin order, outline or
 the layers M8, V7, V8 and M9. The register's setup slack fell from 432.2 ps to 396.9 ps, and the
 router moved no other wire. The same trial on F24 gave the same result.
-
-The change of release 1.5 (ECO E1) runs as these targets, each a stage with its own folder under
-``build/dru/e1`` that is redone when its inputs' content changes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - what it does
-   * - ``eco-source``
-     - copies the RTL, model, testbench and design description into ``src/``, applies
-       ``eco/border_speckle.patch``, generates every case again from the patched model, and writes
-       ``design.json`` with the copy's paths, and points the copy's bench at the copy's cases
-   * - ``eco-synth``
-     - synthesizes the patched RTL with the release's settings, for the sign-off's ``files.synth``
-   * - ``eco-plan``
-     - synthesizes the changed cone alone (``eco/border_cone.sv``) onto the spare kinds, and maps it
-       onto free spares of the final layout (``eco/spare_map.py``)
-   * - ``eco-layout``
-     - runs ``flow/metal_eco.tcl`` with ``eco/border_speckle.tcl`` on the final database, then the
-       GDS and the picture
-   * - ``eco-views``, ``eco-equiv``, ``eco-map``, ``eco-checks``
-     - the hand-off views, the equivalence of the changed netlist with the patched RTL, the map of
-       the changed nets and used spares, and the own checks on the ECO layout
-   * - ``eco-path``
-     - after both sign-offs, times the ECO layout and the final layout with each sign-off's
-       parasitics, one corner a session (``flow/patch_path.tcl``): the worst setup and hold paths,
-       and those through the input that the change script took, in ``paths/``
-
-The change script binds the cone's inputs to registers by name and pin (``eco/border_cone.bind``),
-its selects to the layout's nets by their function, and its output to the input of the register's
-driver that has the most slack, so it names no net of the synthesized netlist. It checks that each
-spare of the plan is free before it takes it. Before the detailed route the runner calls the change
-script's ``eco_before_route``, which times the patch path on the global routes, and after the
-extraction its ``eco_report``. The router runs at six threads whatever the caller's count
-(``E1_THREADS``), and the change repeats exactly. E1 gave the same DEF at six and eight threads.
-The sign-off configuration ``signoff/dru_eco.toml`` shares every setting but the files, the frozen
-table, the goals and the views with ``signoff/dru.toml`` through ``signoff/dru.common.toml``.
 
 Timing in shift mode
 --------------------

@@ -1,4 +1,4 @@
-# Llanes-DRU sign-off settings that the base layout and its ECO share
+# Llanes-DRU sign-off settings
 
 # functional timing first, then scan shift
 [[mode]]

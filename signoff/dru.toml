@@ -7,12 +7,12 @@ synth = "build/dru/synth/dru.v"
 def = "build/dru/final/dru.def"
 gds = "build/dru/final/dru.gds"
 
-# views of the base layout, written by make views and kept in views/f25/,
-# since views/ holds those of the ECO layout from release 1.5
+# hand-off views of the final layout, written by make views and copied into
+# views/ by make release-views
 [[rebuilt]]
-committed = "views/f25/dru.lef"
+committed = "views/dru.lef"
 built = "build/dru/views/dru.lef"
 
 [[rebuilt]]
-committed = "views/f25/dru.*.lib"
+committed = "views/dru.*.lib"
 built = "build/dru/views/dru.*.lib"
