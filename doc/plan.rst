@@ -1017,7 +1017,7 @@ Row end and turnover
      - 3
      - write the partial stack word, start the pops
    * - ``RESOLVE``
-     - entries + 4
+     - 1, or entries + 5
      - resolution
    * - ``TURN_WAIT``
      - 1 or more
@@ -1026,7 +1026,7 @@ Row end and turnover
      - 2
      - free the labels of the row before, start the pool and the closing scan
    * - ``PRIME``
-     - 5
+     - 5, or 3 when the pool is empty
      - wait for the pool, then send ``lab_row_credit``
 
 After row ``H-1`` the labeler runs the closing scan of every live label (``FEND_SCAN``), holds
@@ -1035,12 +1035,15 @@ sends the credit for the next frame. After reset it primes the pool and sends no
 input unit starts with one.
 
 From the last pixel slot of a row to the first slot of the next, pad slots included, a row with
-``N`` stacked merges stalls ``N + P_MED + 19`` cycles in simulation. The region table's pauses stall
-issue inside the row and come on top. With 511 merges and ``P_MED`` = 10 that is 540 cycles, 760
-within the bound of 1,300. The closing scan can lengthen the stall only when the row is shorter than
-the scan, which needs ``W`` below ``LIVE_REGIONS``, when the row's operations keep its banks busy
-(see Region-table schedule), or when its descriptors cannot leave as fast as it reads. It reads at
-most 512 entries, so the stall stays within 1,300 cycles.
+``N`` stacked merges stalls ``N + P_MED + 23`` cycles in simulation and a row without merges
+``P_MED + 19``, each rounded up to even, and two cycles less when the pool is empty at the
+turnover. The region table's pauses and the idle cycles after them stall issue inside the row and
+come on top. With 511 merges and ``P_MED`` = 10 the stall is 544 cycles, 756 within the bound of
+1,300. The closing scan passes one descriptor every two cycles, so it can lengthen the stall only
+when the row takes fewer cycles than two for each label that closes, which needs ``W`` below about
+1,024, when the row's operations keep its banks busy (see Region-table schedule), or when the sink
+takes the descriptors more slowly. It reads at most 512 entries, so with a ready sink the stall
+stays within 1,300 cycles.
 
 Region table
 ~~~~~~~~~~~~
@@ -1113,14 +1116,19 @@ of W's pair in a cycle with a forced drain. In the extra cycle only one read is 
 bank, so a merge never costs two. A row of ``W`` pixels with ``N`` merges therefore takes at most
 ``W + N`` cycles in the region table, and at most ``W + 511`` with ``LIVE_REGIONS`` = 512.
 
-The queue hides a lag of up to ``32 - HOLD_SLACK`` = 26 operations. At that count the labeler's
-core pauses: it takes no column from the lookup queue, so the lookup queue fills, raises
-``lab_hold`` and stops the input unit, and the row's line slot grows by the paused cycles. The hold
-register follows the queue count, so the core sees it one cycle after the push that reaches the
+The queue hides a lag of up to ``32 - HOLD_SLACK`` = 26 operations. At that count the labeler's core
+pauses: it takes no column from the lookup queue, so the lookup queue fills, raises ``lab_hold`` and
+stops the input unit. The row's line slot grows by the paused cycles and by the idle cycles after
+each pause, in which the core waits for the input unit to refill the lookup queue (see Sizes). The
+hold register follows the queue count, so the core sees it one cycle after the push that reaches the
 threshold. Only the pixels already in the core's three stages behind the lookup queue, and one that
 enters in that cycle, still push operations, four at most. The queue therefore holds at most 30 of
-its 32 entries and no operation is lost, for any content. A row pauses the core for at most
-``N - 26`` cycles, and only when its merges cost their extra cycle faster than the queue drains.
+its 32 entries and no operation is lost, for any content. A row pauses the core only when its merges
+cost their extra cycle faster than the queue drains. The queue also drains in the idle cycles, so
+the pauses and idle cycles of a row come to about one cycle for each costly merge, and to at most
+about ``N`` cycles. A row of 512 pixels whose 128 merges each join two labels of one pair paused the
+core six times for six cycles, and its line slot was 780 cycles where ``W + N + P_MED + 23`` gives
+674.
 
 A hold of the input unit alone would not do this. Operations are pushed behind the lookup queue,
 so its entries would still arrive after issue stops.
@@ -1129,10 +1137,10 @@ The closing scan reads in cycles that leave its bank free. A fetch read or a for
 that bank in every cycle of a row (one-pixel runs through five or more labels of one pair,
 alternating between its banks), so the scan can be kept waiting for the whole row. It then reads
 after the row's last operation, while the labeler resolves the row, and the turnover waits for its
-last close to reach the label states. Its ``C`` closes also leave as descriptors, at most 0.8 a
-cycle with the records of the row, so the wait after the row lasts at most about ``1.25 C``
-cycles. A closing label is live and was not seen on the ended row, so no merge of the running row
-can take it, and ``C + N + 1`` is at most 512.
+last close to reach the label states. Its ``C`` closes pass to the descriptor builder, which takes
+one descriptor every two cycles, so the wait after the row lasts at most about ``2C`` cycles. A
+closing label is live and was not seen on the ended row, so no merge of the running row can take it,
+and ``C + N + 1`` is at most 512.
 
 In the old scheme of one slot a label (bank ``label mod 4``), rows of one-pixel runs that cycle
 through five or more labels of one bank took two cycles a pixel, because every read met the forced
@@ -1246,8 +1254,8 @@ Sizes
      - 2 x 116 bits
      - one read in flight and one waiting descriptor
    * - row-end stall
-     - ``N + P_MED + 19`` cycles
-     - 540 at 511 merges, 760 within 1,300
+     - ``N + P_MED + 23`` cycles, ``P_MED + 19`` without merges, rounded up to even
+     - 544 at 511 merges, 756 within 1,300
 
 The lookup queues raise ``lab_hold`` at 3 entries so that they can never overflow. ``lab_hold`` is
 a register, and the input unit sees it a cycle later, so after either count shows 3 at most
@@ -1982,15 +1990,17 @@ The budget holds for the frame as a whole. A frame of 2,160 lines takes ``H + 1`
 slots and must fit 2,160 x 5,144 = 11,111,040 cycles, of which 3,500 are set aside for the header,
 so its line slots may average (11,111,040 - 3,500) / 2,161 = 5,140 cycles.
 
-A row with ``N`` merges takes ``W + N + P_MED + 19`` cycles from its first pixel slot to the next
-row's, plus the cycles for which the region table pauses the core and any wait of the turnover for
-the closing scan (see Region-table schedule). No lookup pauses the core. With ``LIVE_REGIONS`` = 512
-a row makes at most 511 merges, the region table pauses the core for at most ``N - 26`` cycles, and
-a starved closing scan of ``C`` labels keeps the turnover waiting for at most ``1.25 C`` cycles less
-the ``N + 4`` cycles of the resolution. With ``C`` at most ``511 - N``, the sum is largest at
-``N`` = 511, where a row at ``W`` = 3,840 takes at most 3,840 + 511 + 29 + 485 = 4,865 cycles, 275
-within the average of 5,140. Below about 320 merges the scan's wait takes the place of the pauses,
-and the sum stays below 4,480 cycles.
+A row with ``N`` merges takes ``W + N + P_MED + 23`` cycles from its first pixel slot to the next
+row's and a row without merges ``W + P_MED + 19``, each rounded up to even (see Row end and
+turnover). On top of that come the cycles for which the region table pauses the core, the idle
+cycles after each pause and any wait of the turnover for the closing scan (see Region-table
+schedule). No lookup pauses the core. With ``LIVE_REGIONS`` = 512 a row makes at most 511 merges,
+its pauses and idle cycles add at most about ``N`` cycles, and a starved closing scan of ``C``
+labels keeps the turnover waiting for at most about ``2C`` cycles less the ``N + 4`` cycles that
+the merges add to the resolution. With ``C`` at most ``511 - N``, the sum is largest at ``N`` =
+511, where a row at ``W`` = 3,840 takes at most 3,840 + 511 + 33 + 511 = 4,895 cycles, 4,896
+rounded up to even and 244 within the average of 5,140. Below 340 merges a starved scan adds to
+the sum, which is then largest without merges, at 3,840 + 29 + 2 x 511 = 4,891 cycles.
 
 The testbench measures the line slots of the directed worst rows at ``W`` = 3,840 with ready sinks
 (``make check-line-budget``, which fails a case above 5,140 cycles, the frame's average):
