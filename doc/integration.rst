@@ -380,12 +380,16 @@ reset together or alone, in either order.
      - input, datapath, labeler and output units, and the write side of the descriptor FIFO
      - ``s_left_tready``, ``s_right_tready`` and ``m_pix_tvalid`` fall with the pin. The frame in
        flight is dropped without a trailer. A beat already on offer on ``m_desc_*`` is held until
-       it is accepted, and up to three more beats of the FIFO, all from before the reset, can leave
-       in the three ``clk_fab`` cycles after the pin falls.
+       it is accepted, and up to three more beats of the FIFO, all from before the reset, can be
+       offered in the three ``clk_fab`` cycles after the pin falls, each held until it is accepted.
    * - ``rst_fab_n``
      - read side of the descriptor FIFO and the ``m_desc_*`` register
      - ``m_desc_tvalid`` falls with the pin, and the beat on offer and the FIFO's contents are lost.
-       Pixels go on until the output unit's record queue is nearly full, and then the inputs stall.
+       Pixels go on until the output unit's record queue is nearly full, the descriptor builder
+       holds the contexts of two frames, or the turnover waits for a closing scan whose descriptor
+       the builder cannot take, and then the inputs stall. When the frames hold regions, this
+       happens within the frame in flight or at its end, and when they hold none, after two or
+       three more frames. Nothing else is lost, and the block resumes at the release.
 
 Each side of the descriptor FIFO sees the other domain's reset pin through a two-stage synchronizer
 on its own clock. Both FIFO sides therefore stay in reset until both pins are released and

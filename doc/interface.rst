@@ -322,9 +322,12 @@ one of them full except the last.
    * - 78:67
      - width ``W``
    * - 101:79
-     - region descriptors sent for the frame
+     - region descriptors passed to the descriptor FIFO for the frame
    * - 124:102
-     - merge records sent for the frame (records, not beats)
+     - merge records passed to the descriptor FIFO for the frame (records, not beats)
+
+Both counts include the beats that a reset of ``clk_fab`` drops after they have been passed to the
+FIFO.
 
 A pixel leaves with the label that it was given. Labels are reused, so a record or descriptor
 names one allocation of a label, and its row tells which. A merge record of ``k`` into ``j`` on row
@@ -421,12 +424,16 @@ Resets seen at the ports
        a trailer. After the release the input unit waits for a header, and the right input for the
        start-of-frame beat whose tag matches it, whatever the skew between the sources.
      - A beat already offered on ``m_desc_*`` is held until it is accepted. Up to three more beats
-       of the FIFO can leave, in order, in the three ``clk_fab`` cycles after the pin falls. The
-       rest of the FIFO is lost.
+       of the FIFO can be offered, in order, in the three ``clk_fab`` cycles after the pin falls,
+       each held until it is accepted. The rest of the FIFO is lost.
    * - ``rst_fab_n`` alone
      - Within three ``clk_pix`` cycles the descriptor builder waits, until the release has been
-       synchronized. Pixels go on until the output unit's record queue is nearly full, and then
-       issue stalls.
+       synchronized. Pixels go on until the output unit's record queue is nearly full, the
+       builder holds the contexts of two frames, or the turnover waits for a closing scan whose
+       descriptor the builder cannot take, and then issue stalls. When the frames hold regions, the
+       pixels stop within the frame in flight or at its end, and when they hold none, after two or
+       three more frames. No pixel and no beat still in the builder is lost, and issue resumes
+       after the release.
      - ``m_desc_tvalid`` goes low, and the offered beat and the FIFO's contents are lost.
 
 Hold each reset pin low for at least 8 ns, with both clocks running. Each side of the descriptor
