@@ -11,11 +11,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
 
 # Test controls
-# Hold test mode on, which keeps the reset synchronizers released.
+# Hold test mode on, which keeps the reset synchronizers released. scan_en
+# stays free and is timed with the scan ports below.
 set_case_analysis 1 [get_ports test_mode]
-# Hold scan shift on, which opens every clock gate and selects the scan input
-# of every flop.
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -74,6 +72,15 @@ set_input_delay {*}$fab_outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fab_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
+
+# Scan enable
+# The tester lowers scan_en for each capture cycle and raises it again to
+# shift, so its changes are timed at every scan flop and clock gate. It is
+# driven like the chain inputs. Its budget counts from clk_pix alone, which
+# the tester pulses in phase with clk_fab and whose registers are clocked
+# later, so the minimum of 0 also holds for the clk_fab chain.
+set_input_delay {*}$pix_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$pix_outside -min 0 [get_ports scan_en]
 
 # Asynchronous resets
 # Test mode holds both reset synchronizers and the other domain's copies

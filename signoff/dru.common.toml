@@ -56,11 +56,12 @@ scheme = "reset"
 from = ["rst_pix_n", "rst_fab_n"]
 reason = "asynchronous reset pins, each released through dru_reset_sync in its own domain and seen by the other domain only through a two-stage dru_sync"
 
-# test controls
+# test mode; scan_en changes between shift and capture and is timed as an
+# input of clk_pix in mode shift
 [[crossing]]
 scheme = "static"
-from = ["scan_en", "test_mode"]
-reason = "test controls, set before the clocks start and held for the whole test"
+from = ["test_mode"]
+reason = "test mode, set before the clocks start and held for the whole test"
 
 # drivers and loads of every port, from the interface description
 [[timing.port]]
@@ -124,6 +125,11 @@ input_ns = [0.0, 4.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 
 # registers that synthesis merges
 [[retimed]]
