@@ -285,16 +285,38 @@ release-views: views
 	@mkdir -p views
 	cp $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).lib) views/
 
-# Sign-off of the final layout, followed by the own checks. Every step
-# runs, and the target fails if any step failed.
+# Arrival and slack of scan_en at the scan flops and clock gates in mode
+# shift, one corner a session, with the final stage's parasitics or, given
+# SCAN_ENABLE_RUN, with those of that sign-off run
+SCAN_ENABLE_DIR := $(BUILD_DIR)/scan_enable
+SCAN_ENABLE_RUN ?=
+scan-enable-timing:
+	@test -f $(FINAL_DIR)/$(DESIGN).odb || { echo "scan-enable-timing: FAIL missing $(FINAL_DIR)/$(DESIGN).odb"; exit 1; }
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@for corner in slow:SS fast:FF; do \
+		name=$${corner%%:*}; \
+		spef=$(if $(SCAN_ENABLE_RUN),$(SCAN_ENABLE_RUN)/parasitics/$${corner##*:}.spef,$(FINAL_DIR)/$(DESIGN).spef); \
+		test -s $$spef || { echo "scan-enable-timing: FAIL missing $$spef"; exit 1; }; \
+		DATABASE=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(SCAN_ENABLE_DIR) CORNER=$$name SDC=constraints/shift.sdc SPEF=$$spef \
+			$(PNR_CMD) flow/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/scan_enable_$$name.log 2>&1; \
+		status=$$?; \
+		grep '^scan enable: ' $(SCAN_ENABLE_DIR)/scan_enable_$$name.log; \
+		test $$status -eq 0 || { tail -5 $(SCAN_ENABLE_DIR)/scan_enable_$$name.log; echo "scan-enable-timing: FAIL at the $$name corner"; exit 1; }; \
+	done
+.PHONY: scan-enable-timing
+
+# Sign-off of the final layout, followed by the own checks and the timing of
+# scan_en with the sign-off's parasitics. Every step runs, and the target
+# fails if any step failed.
 OWN_CHECKS := check-scan check-reset check-rdc check-vt check-rc check-gr check-stages check-util check-line-budget
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png views
 	KEEP_GOING=1 bash flow/ci.sh \
 		signoff "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)" \
-		$(foreach check,$(OWN_CHECKS),$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(check)")
+		$(foreach check,$(OWN_CHECKS),$(check) "$(MAKE) --no-print-directory THREADS=$(THREADS) $(check)") \
+		scan-enable-timing "$(MAKE) --no-print-directory THREADS=$(THREADS) SCAN_ENABLE_RUN=$(SIGNOFF_DIR) scan-enable-timing"
 
 clean:
-	rm -rf $(SETUP_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(CHECK_DIR)
+	rm -rf $(SETUP_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(SCAN_ENABLE_DIR) $(CHECK_DIR)
 
 # Own checks
 # Each reads what the stages have left and fails when a file is missing. No

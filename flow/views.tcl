@@ -11,6 +11,10 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+# Free scan_en, so that the model gives it setup and hold checks against the
+# clocks. The tester changes it between shift and capture, and the level
+# above times those changes. test_mode stays low, as in mode func.
+unset_case_analysis [get_ports scan_en]
 puts "views: routed layout read at the $corner corner"
 
 # Put the generator's line at the head of a written view
