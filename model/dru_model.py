@@ -60,10 +60,20 @@ def left_word(d, cost_minus, cost_zero, cost_plus, cost_second):
 
 
 RIGHT_START = 1 << 9
+TAG_MASK = 0x3F
 
 
 def right_word(d, valid):
     return (d & 0xFF) | (valid & 1) << 8
+
+
+def right_tag(word):
+    return (word >> 10) & TAG_MASK
+
+
+def tag_distance(word, frame):
+    """Frames from the header's frame to the beat's, modulo 64."""
+    return (right_tag(word) - frame) & TAG_MASK
 
 
 # Input streams
@@ -77,23 +87,30 @@ class FrameInput:
     error_log: list
 
 
+class StreamEnd(Exception):
+    pass
+
+
 class StreamParser:
     """Splits the two input streams into frames as the input unit does.
 
     The left input is taken to hold every beat that follows the last line of
     a frame until the frame's flush line is issued, so an error between two
-    frames belongs to the next frame. On the right input a frame starts with
-    the beat that carries the start-of-frame bit, and the beats ahead of it
-    are discarded. A start-of-frame beat inside a frame ends the frame's right
-    pixels and is kept for the next frame.
+    frames belongs to the next frame. The right input starts a frame at the
+    start-of-frame beat whose tag matches the header's frame number. A
+    discard up to tlast that outlives a lane's close ends before the parser
+    runs, so it is finished at once here.
+
+    With abandon set the streams end at a pixel reset: a frame still open
+    there is dropped, and so are the errors counted since the last frame.
     """
 
-    def __init__(self, left_beats, right_beats):
+    def __init__(self, left_beats, right_beats, abandon=False):
         self.left = left_beats
         self.right = right_beats
+        self.abandon = abandon
         self.left_index = 0
         self.right_index = 0
-        self.right_aborted = False
         self.errors = 0
         self.log = []
 
@@ -101,42 +118,45 @@ class StreamParser:
         self.errors += 1
         self.log.append(text)
 
-    def next_left(self):
+    def peek_left(self):
         if self.left_index >= len(self.left):
             return None
-        beat = self.left[self.left_index]
-        self.left_index += 1
-        return beat
+        return self.left[self.left_index]
 
-    def discard_left_to_last(self):
-        while True:
-            beat = self.next_left()
-            if beat is None or beat[1]:
-                return
+    def next_left(self):
+        beat = self.peek_left()
+        if beat is not None:
+            self.left_index += 1
+        return beat
 
     def peek_right(self):
         if self.right_index >= len(self.right):
             return None
         return self.right[self.right_index]
 
-    def discard_right_to_last(self):
+    def discard_left_to_last(self):
+        """Drops left beats up to a tlast; returns True when a header beat stops it."""
         while True:
-            beat = self.peek_right()
-            if beat is None or beat[1] & RIGHT_START:
-                return
-            self.right_index += 1
+            beat = self.peek_left()
+            if beat is None:
+                return False
             if beat[0]:
-                return
+                return True
+            self.left_index += 1
+            if beat[1]:
+                return False
 
-    def await_right_start(self):
+    def discard_right_to_last(self):
+        """Drops right beats up to a tlast; returns True when a frame start stops it."""
         while True:
             beat = self.peek_right()
             if beat is None:
-                raise ValueError("right stream ends before a frame start")
+                return False
             if beat[1] & RIGHT_START:
-                return
+                return True
             self.right_index += 1
-            self.error("right beat outside a frame")
+            if beat[0]:
+                return False
 
     def await_header(self):
         while True:
@@ -167,50 +187,87 @@ class StreamParser:
                 continue
             return header
 
-    def left_line(self, width):
-        pixels = []
-        while len(pixels) < width:
-            beat = self.next_left()
-            if beat is None:
-                raise ValueError("left stream ends inside a frame")
-            user, last, word = beat
-            if user:
-                self.error("left beat with tuser inside a frame")
-                continue
-            pixels.append(word)
-            if last and len(pixels) < width:
-                self.error("early tlast on the left input")
-                pixels.extend([None] * (width - len(pixels)))
-                return pixels
-            if len(pixels) == width and not last:
-                self.error("missing tlast on the left input")
-                self.discard_left_to_last()
-        return pixels
-
-    def right_line(self, width, first):
-        pixels = []
-        if self.right_aborted:
-            return [None] * width
-        while len(pixels) < width:
+    def await_right_start(self, header):
+        """Returns True at the frame's start, False when a later frame's start shows it lost."""
+        while True:
             beat = self.peek_right()
             if beat is None:
-                raise ValueError("right stream ends inside a frame")
-            last, word = beat
-            if word & RIGHT_START and not (first and not pixels):
-                self.error("start-of-frame beat inside a frame")
-                self.right_aborted = True
-                pixels.extend([None] * (width - len(pixels)))
-                return pixels
+                raise StreamEnd("right stream ends before a frame start")
+            word = beat[1]
+            if not word & RIGHT_START:
+                self.right_index += 1
+                self.error("right beat outside a frame")
+                continue
+            distance = tag_distance(word, header.frame)
+            if distance == 0:
+                return True
+            if distance < 32:
+                self.error("start-of-frame beat of a later frame")
+                return False
             self.right_index += 1
-            pixels.append(word)
-            if last and len(pixels) < width:
-                self.error("early tlast on the right input")
-                pixels.extend([None] * (width - len(pixels)))
-                return pixels
-            if len(pixels) == width and not last:
-                self.error("missing tlast on the right input")
-                self.discard_right_to_last()
-        return pixels
+            self.error("start-of-frame beat of an earlier frame")
+
+    def left_lines(self, header, taken):
+        width = header.width
+        lines = []
+        ended = False
+        for row in range(header.height):
+            pixels = []
+            while not ended and len(pixels) < width:
+                beat = self.peek_left()
+                if beat is None:
+                    raise StreamEnd("left stream ends inside a frame")
+                user, last, word = beat
+                if user:
+                    self.error("left beat with tuser inside a frame")
+                    ended = True
+                    break
+                self.left_index += 1
+                taken[0] += 1
+                pixels.append(word)
+                if last and len(pixels) < width:
+                    self.error("early tlast on the left input")
+                    break
+                if len(pixels) == width and not last:
+                    self.error("missing tlast on the left input")
+                    if self.discard_left_to_last() and row < header.height - 1:
+                        self.error("header beat ends a discard inside a frame")
+                        ended = True
+            taken[0] += width - len(pixels)
+            pixels.extend([None] * (width - len(pixels)))
+            lines.append(pixels)
+        return lines
+
+    def right_lines(self, header, taken):
+        width = header.width
+        lines = []
+        ended = False
+        for row in range(header.height):
+            pixels = []
+            while not ended and len(pixels) < width:
+                beat = self.peek_right()
+                if beat is None:
+                    raise StreamEnd("right stream ends inside a frame")
+                last, word = beat
+                if word & RIGHT_START and (row or pixels):
+                    self.error("start-of-frame beat inside a frame")
+                    ended = True
+                    break
+                self.right_index += 1
+                taken[0] += 1
+                pixels.append(word)
+                if last and len(pixels) < width:
+                    self.error("early tlast on the right input")
+                    break
+                if len(pixels) == width and not last:
+                    self.error("missing tlast on the right input")
+                    if self.discard_right_to_last() and row < header.height - 1:
+                        self.error("start-of-frame beat ends a discard inside a frame")
+                        ended = True
+            taken[0] += width - len(pixels)
+            pixels.extend([None] * (width - len(pixels)))
+            lines.append(pixels)
+        return lines
 
     def frames(self):
         result = []
@@ -218,16 +275,26 @@ class StreamParser:
             header = self.await_header()
             if header is None:
                 break
-            self.await_right_start()
-            self.right_aborted = False
-            left_lines = []
-            right_lines = []
-            for row in range(header.height):
-                left_lines.append(self.left_line(header.width))
-                right_lines.append(self.right_line(header.width, row == 0))
+            left_taken = [0]
+            right_taken = [0]
+            try:
+                left_lines = self.left_lines(header, left_taken)
+                if self.await_right_start(header):
+                    right_lines = self.right_lines(header, right_taken)
+                else:
+                    right_lines = [[None] * header.width for _ in range(header.height)]
+            except StreamEnd as end:
+                if not self.abandon:
+                    raise ValueError("%s in frame %04x" % (end, header.frame))
+                if left_taken[0] and (right_taken[0] or self.right_index < len(self.right)):
+                    raise ValueError("frame %04x is cut by the reset after both lanes began it"
+                                     % header.frame)
+                return result, 0
             result.append(FrameInput(header, left_lines, right_lines, self.errors, self.log))
             self.errors = 0
             self.log = []
+        if self.abandon:
+            return result, 0
         if self.right_index < len(self.right):
             raise ValueError("right beats left over after the last frame")
         return result, self.errors
@@ -710,14 +777,34 @@ class ModelResult:
     trailing_errors: int
 
 
-def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT, one_level=False):
-    parser = StreamParser(left_beats, right_beats)
-    inputs, trailing_errors = parser.frames()
-    labeler = Labeler(live_regions, one_level)
+def split_inputs(left_beats, right_beats, resets):
+    """Frames of each stretch of the streams, cut where a pixel reset falls."""
+    stretches = []
+    left_from = 0
+    right_from = 0
+    for left_at, right_at in resets:
+        parser = StreamParser(left_beats[left_from:left_at], right_beats[right_from:right_at],
+                              abandon=True)
+        stretches.append(parser.frames())
+        left_from = left_at
+        right_from = right_at
+    stretches.append(StreamParser(left_beats[left_from:], right_beats[right_from:]).frames())
+    return stretches
+
+
+def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT, one_level=False, resets=()):
     frames = []
     all_pixels = []
     all_desc = []
+    trailing_errors = 0
+    for inputs, trailing_errors in split_inputs(left_beats, right_beats, resets):
+        # a reset clears the record of written table entries
+        labeler = Labeler(live_regions, one_level)
+        run_frames(inputs, labeler, frames, all_pixels, all_desc)
+    return ModelResult(frames, all_pixels, all_desc, trailing_errors)
 
+
+def run_frames(inputs, labeler, frames, all_pixels, all_desc):
     for frame_input in inputs:
         header = frame_input.header
         raw = [raw_line(left, right, header)
@@ -757,8 +844,6 @@ def run(left_beats, right_beats, live_regions=LIVE_REGIONS_DEFAULT, one_level=Fa
         frames.append(result)
         all_pixels.extend(pixel_beats)
         all_desc.extend(desc_beats)
-
-    return ModelResult(frames, all_pixels, all_desc, trailing_errors)
 
 
 # Flood-fill ground truth and probe
@@ -994,13 +1079,17 @@ def read_case(directory):
         for line in handle:
             last, data = line.split()
             right.append((int(last, 16), int(data, 16)))
-    live_regions = LIVE_REGIONS_DEFAULT
+    meta = {}
     with open(directory + "/meta.txt") as handle:
         for line in handle:
             key, value = line.split()
-            if key == "live_regions":
-                live_regions = int(value)
-    return left, right, live_regions
+            meta[key] = value
+    live_regions = int(meta.get("live_regions", LIVE_REGIONS_DEFAULT))
+    resets = []
+    while "reset_left_%d" % len(resets) in meta:
+        resets.append((int(meta["reset_left_%d" % len(resets)]),
+                       int(meta["reset_right_%d" % len(resets)])))
+    return left, right, live_regions, resets
 
 
 def main():
@@ -1009,9 +1098,9 @@ def main():
     parser.add_argument("--limit", type=int, help="differences shown per frame (all by default)")
     args = parser.parse_args()
 
-    left, right, live_regions = read_case(args.case)
+    left, right, live_regions, resets = read_case(args.case)
     print("running the model on %s (LIVE_REGIONS %d)" % (args.case, live_regions), flush=True)
-    result = run(left, right, live_regions)
+    result = run(left, right, live_regions, resets=resets)
     summary(result, sys.stdout)
     total = 0
     regions_total = 0

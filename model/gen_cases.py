@@ -1,6 +1,7 @@
 # Test case generator
 
 import argparse
+import itertools
 import os
 import random
 import shutil
@@ -62,23 +63,26 @@ class Case:
         self.right = []
         self.right_strays = {}
         self.right_start = False
+        self.right_tag = 0
+        self.resets = []
         self.notes = []
         self.checks = []
 
-    def header(self, header, bin_field=None):
+    def header(self, header, bin_field=None, flags=((1, 0), (1, 1))):
         word0, word1 = model.header_words(header, bin_field)
-        self.left.append((1, 0, word0))
-        self.left.append((1, 1, word1))
+        self.left.append(flags[0] + (word0,))
+        self.left.append(flags[1] + (word1,))
         self.right_start = True
+        self.right_tag = header.frame & model.TAG_MASK
 
     def lines(self, left_lines, right_lines):
         for left_line, right_line in zip(left_lines, right_lines):
             self.left_line(left_line)
             self.right_line(right_line)
 
-    def left_line(self, words):
+    def left_line(self, words, tlast=True):
         for index, word in enumerate(words):
-            self.left.append((0, 1 if index == len(words) - 1 else 0, word))
+            self.left.append((0, 1 if tlast and index == len(words) - 1 else 0, word))
 
     def right_line(self, words, tlast=True):
         # mark the first right beat after a header as the frame start
@@ -86,7 +90,15 @@ class Case:
             if self.right_start:
                 word |= model.RIGHT_START
                 self.right_start = False
-            self.right.append((1 if tlast and index == len(words) - 1 else 0, word))
+            self.right_beats([(1 if tlast and index == len(words) - 1 else 0, word)])
+
+    def right_beats(self, beats):
+        # every right beat carries the tag of the last header's frame
+        for last, word in beats:
+            self.right.append((last, word | self.right_tag << 10))
+
+    def reset(self):
+        self.resets.append((len(self.left), len(self.right)))
 
     def frame(self, header, left_lines, right_lines, note):
         self.header(header)
@@ -341,15 +353,10 @@ def held_frames(case, first_frame):
     header = directed_header(first_frame + 1, 16, 3, speckle=5)
     left_lines, right_lines = lines_from_image([[None] * 16] * 3, header.uniqueness)
     case.header(header)
-    for index, word in enumerate(left_lines[0]):
-        if index == 5:
-            case.left.append((1, 0, word))
-        case.left.append((0, 1 if index == 15 else 0, word))
-    for left_line in left_lines[1:]:
-        case.left_line(left_line)
+    case.left_line(left_lines[0][:5], tlast=False)
     for right_line in right_lines:
         case.right_line(right_line)
-    case.notes.append("no valid pixel, a tuser beat inside row 0 (1 error)")
+    case.notes.append("no valid pixel, the next header after pixel 4 of row 0 (1 error)")
 
     header = directed_header(first_frame + 2, 18, 2, speckle=3)
     case.image_frame(header, [[None] * 18] * 2, "no valid pixel")
@@ -1701,7 +1708,7 @@ def exhaustion_case(live_regions):
 
 
 def restart_case():
-    return narrow_case("restart", 41, 3, 6, 0x1101, 1200, 16)
+    return narrow_case("restart", 41, 5, 6, 0x1101, 1200, 16)
 
 
 def bypass_case():
@@ -1886,23 +1893,17 @@ def malformed_case():
     header = model.Header(32, 4, 0x0800, 20, 1, 4, 4, 0)
     case.header(header)
     left_lines, right_lines = scene_lines(32, 4, 1000)
-    case.left_line(left_lines[0])
-    case.right_line(right_lines[0])
-    for x, word in enumerate(left_lines[1]):
-        if x == 9:
-            case.left.append((1, 0, rng.getrandbits(64)))
-        case.left.append((0, 1 if x == 31 else 0, word))
-    case.right_line(right_lines[1])
+    case.lines(left_lines[:2], right_lines[:2])
     case.left_line(left_lines[2][:21])
     case.right_line(right_lines[2])
-    case.left_line(left_lines[3])
+    case.left_line(left_lines[3][:9], tlast=False)
     case.right_line(right_lines[3])
-    case.notes.append("frame 0: 3 pixels before a header, header beat 0 with tlast, tuser "
-                      "inside the frame, early left tlast (6 errors)")
+    case.notes.append("frame 0: 3 pixels before a header, header beat 0 with tlast, early left "
+                      "tlast, the next header beat inside row 3 (6 errors)")
 
     # frame 1
     case.right_strays[1] = 2
-    case.right.extend([(0, 0x105), (1, 0x106)])
+    case.right_beats([(0, 0x105), (1, 0x106)])
     word0, word1 = model.header_words(header)
     case.left.append((1, 0, word0))
     case.left.append((1, 0, word1))
@@ -1918,9 +1919,8 @@ def malformed_case():
     case.left_line(left_lines[0])
     case.right_line(right_lines[0][:10])
     case.left_line(left_lines[1])
-    for word in right_lines[1]:
-        case.right.append((0, word))
-    case.right.extend([(0, 0x1ff), (0, 0x1ff), (1, 0x1ff)])
+    case.right_beats((0, word) for word in right_lines[1])
+    case.right_beats([(0, 0x1ff), (0, 0x1ff), (1, 0x1ff)])
     for word in left_lines[2]:
         case.left.append((0, 0, word))
     case.left.extend([(0, 0, rng.getrandbits(64)), (0, 1, rng.getrandbits(64))])
@@ -1931,11 +1931,11 @@ def malformed_case():
     case.right_line(right_lines[4])
     case.notes.append("frame 1: 2 right beats before the header, extra header beat, width 33, "
                       "height 1, early right tlast, late right tlast, late left tlast, left "
-                      "tlast on the first pixel (9 errors)")
+                      "tlast on the first pixel (10 errors)")
 
     # frame 2
     case.right_strays[2] = 1
-    case.right.append((0, 0x107))
+    case.right_beats([(0, 0x107)])
     case.left.append((1, 0, word0))
     stray_pixels(5)
     for width, height in ((3842, 4), (32, 2161), (14, 4)):
@@ -1973,7 +1973,7 @@ def malformed_case():
 
     # frame 5, whose missing right tlast meets the start of frame 6
     case.right_strays[5] = 2
-    case.right.extend([(0, 0x108), (1, 0x109)])
+    case.right_beats([(0, 0x108), (1, 0x109)])
     header = model.Header(32, 3, 0x0805, 20, 1, 4, 4, 0)
     case.header(header)
     left_lines, right_lines = scene_lines(32, 3, 1050)
@@ -1992,12 +1992,320 @@ def malformed_case():
     return case
 
 
+# Frame pairing of the two inputs
+
+PAIR_WIDTH = 20
+PAIR_HEIGHT = 3
+
+
+def error_count(errors):
+    return "1 error" if errors == 1 else "%d errors" % errors
+
+
+def pair_header(frame, width=PAIR_WIDTH, height=PAIR_HEIGHT):
+    return model.Header(width, height, frame, 20, 1, 4, 4, 1)
+
+
+def pair_lines(header):
+    """Left and right lines of a frame whose disparities move with its number.
+
+    The background lies at 4 to 16 pixels and a four-column block one pixel
+    nearer, whose column moves from row to row. Neighbors in the sequence differ by three pixels or more, beyond
+    the tolerance of 1, so a right view of another frame fails the left-right
+    check on every pixel.
+    """
+    disparity = 4 + 3 * (header.frame % 5)
+    image = []
+    for r in range(header.height):
+        block = 8 + (header.frame + r) % 7
+        row = [16 * disparity + 5] * header.width
+        row[block:block + 4] = [16 * disparity + 21] * 4
+        image.append(row[:header.width])
+    return lines_from_image(image, header.uniqueness, disparity)
+
+
+def frame_beats(header, left_lines, right_lines):
+    """Left beats, header included, and right beats of one frame, as a source sends them."""
+    scratch = Case("scratch")
+    scratch.header(header)
+    scratch.lines(left_lines, right_lines)
+    return scratch.left, scratch.right
+
+
+def pair_frame(case, frame, note, width=PAIR_WIDTH, height=PAIR_HEIGHT):
+    header = pair_header(frame, width, height)
+    left_lines, right_lines = pair_lines(header)
+    case.frame(header, left_lines, right_lines, note)
+
+
+def pair_followers(case, first, width=PAIR_WIDTH, height=PAIR_HEIGHT, note=None):
+    """Three well-formed frames after an event, the first with the note of the event's errors."""
+    for frame in range(first, first + 3):
+        text = "well formed, %d after the event" % (frame - first + 1)
+        if note is not None and frame == first:
+            text = note
+        pair_frame(case, frame, text, width, height)
+    return first + 3
+
+
+def pair_check(case, outcomes):
+    """Holds each output frame to its error count and to a right view of its own or none."""
+    def check(result):
+        require(len(result.frames) == len(outcomes), "%s: %d frames, expected %d"
+                % (case.name, len(result.frames), len(outcomes)))
+        for found, (errors, paired) in zip(result.frames, outcomes):
+            header = found.header
+            disparity = 4 + 3 * (header.frame % 5)
+            # the block one pixel nearer reaches past column 0 of the right view up to there
+            failed = [pixel.lr_failed for line in found.raw for pixel in line[disparity + 1:]]
+            require(found.errors == errors, "%s frame %04x: %d errors, expected %d"
+                    % (case.name, header.frame, found.errors, errors))
+            if paired == "own":
+                require(not any(failed), "%s frame %04x: %d left-right failures"
+                        % (case.name, header.frame, sum(failed)))
+            elif paired == "none":
+                require(all(failed), "%s frame %04x: a right pixel is present"
+                        % (case.name, header.frame))
+
+    case.checks.append(check)
+
+
+# Each event adds its frame, and the three well-formed frames after it, with the error count
+# and the right view that each output frame must show.
+
+def left_middle_row(case, frame, outcomes):
+    header = pair_header(frame)
+    left_lines, right_lines = pair_lines(header)
+    case.header(header)
+    case.left_line(left_lines[0], tlast=False)
+    case.left_line(left_lines[1])
+    case.left_line(left_lines[2])
+    for line in right_lines:
+        case.right_line(line)
+    case.notes.append("row 0 without tlast: row 1 is discarded, row 2 taken as row 1, and the "
+                      "next header ends the frame (2 errors)")
+    outcomes += [(2, "part")] + [(0, "own")] * 3
+    return pair_followers(case, frame + 1)
+
+
+def left_last_row(extra):
+    def event(case, frame, outcomes):
+        header = pair_header(frame)
+        left_lines, right_lines = pair_lines(header)
+        case.header(header)
+        case.left_line(left_lines[0])
+        case.left_line(left_lines[1])
+        case.left_line(left_lines[2] + left_lines[1][:extra], tlast=False)
+        for line in right_lines:
+            case.right_line(line)
+        more = " and %d more pixels" % extra if extra else ""
+        case.notes.append("row 2 without tlast%s: the discard goes on after the lane closes and "
+                          "stops at the next header (1 error)" % more)
+        outcomes += [(1, "own")] + [(0, "own")] * 3
+        return pair_followers(case, frame + 1)
+    return event
+
+
+def left_header_in_discard(case, frame, outcomes):
+    header = pair_header(frame)
+    left_lines, right_lines = pair_lines(header)
+    case.header(header)
+    case.left_line(left_lines[0], tlast=False)
+    case.left_line(left_lines[1][:10], tlast=False)
+    for line in right_lines:
+        case.right_line(line)
+    case.notes.append("row 0 without tlast and ten pixels of row 1: the next header ends the "
+                      "discard and the frame (2 errors)")
+    outcomes += [(2, "part")] + [(0, "own")] * 3
+    return pair_followers(case, frame + 1)
+
+
+def right_stray_start(case, frame, outcomes):
+    header = pair_header(frame)
+    left_lines, right_lines = pair_lines(header)
+    case.header(header)
+    for line in left_lines:
+        case.left_line(line)
+    case.right_line(right_lines[0])
+    case.right_line(right_lines[1][:6], tlast=False)
+    case.right_start = True
+    case.right_line(right_lines[1][6:])
+    case.right_line(right_lines[2])
+    case.notes.append("a stray start-of-frame bit on row 1, column 6, ends the right view "
+                      "(1 error)")
+    outcomes += [(1, "part"), (34, "own"), (0, "own"), (0, "own")]
+    return pair_followers(case, frame + 1, note="discards the stray beat as an earlier frame's "
+                          "start, and the 33 right beats after it (34 errors)")
+
+
+def both_give_up(case, frame, outcomes):
+    header = pair_header(frame)
+    left_lines, right_lines = pair_lines(header)
+    case.header(header)
+    case.left_line(left_lines[0])
+    case.right_line(right_lines[0])
+    case.notes.append("both sources give up after row 0: the next header and start-of-frame "
+                      "beat end the frame (2 errors)")
+    outcomes += [(2, "part")] + [(0, "own")] * 3
+    return pair_followers(case, frame + 1)
+
+
+def right_start_lost(beats):
+    def event(case, frame, outcomes):
+        header = pair_header(frame)
+        left_lines, right_lines = pair_lines(header)
+        case.header(header)
+        for line in left_lines:
+            case.left_line(line)
+        case.right_start = False
+        for line in right_lines[:beats // PAIR_WIDTH]:
+            case.right_line(line)
+        sent = "%d right beats without a start-of-frame bit" % beats if beats else "no right beat"
+        case.notes.append("%s: the next frame's start shows the frame start lost, and every "
+                          "right pixel is missing (%s)" % (sent, error_count(beats + 1)))
+        outcomes += [(beats + 1, "none")] + [(0, "own")] * 3
+        return pair_followers(case, frame + 1)
+    return event
+
+
+def right_row_without_last(row):
+    def event(case, frame, outcomes):
+        header = pair_header(frame)
+        left_lines, right_lines = pair_lines(header)
+        case.header(header)
+        for line in left_lines:
+            case.left_line(line)
+        for line in right_lines[:row]:
+            case.right_line(line)
+        case.right_line(right_lines[row], tlast=False)
+        errors = 2 if row < PAIR_HEIGHT - 1 else 1
+        case.notes.append("right row %d without tlast, then the next frame's start, which ends "
+                          "the discard (%s)" % (row, error_count(errors)))
+        outcomes += [(errors, "part" if errors == 2 else "own")] + [(0, "own")] * 3
+        return pair_followers(case, frame + 1)
+    return event
+
+
+def rejected_header(note, width, height, flags, errors):
+    def event(case, frame, outcomes):
+        header = pair_header(frame, width, height)
+        left_lines, right_lines = pair_lines(header)
+        case.header(header, flags=flags)
+        case.lines(left_lines, right_lines)
+        pixels = width * height
+        dropped = width if flags[1] == (1, 0) else 0
+        total = errors + pixels - dropped + pixels
+        outcomes += [(total, "own")] + [(0, "own")] * 2
+        return pair_followers(case, frame + 1, note="after a header rejected for %s (%s) and its "
+                              "%d x %d pixels on both inputs, %d discarded with an error each "
+                              "(%d errors)" % (note, error_count(errors), width, height,
+                                               2 * pixels - dropped, total))
+    return event
+
+
+RESET_WIDTH = 34
+RESET_HEIGHT = 2
+
+
+def reset_cut(left_sent, right_sent, left_again, right_again):
+    """A pixel reset that cuts a frame after the given left and right beats of it were sent.
+
+    After the reset the sources send the rest of the frame, each first sending again the
+    given number of beats of the frame before it.
+    """
+    width = RESET_WIDTH
+    height = RESET_HEIGHT
+    pixels = width * height
+
+    def event(case, frame, outcomes):
+        header = pair_header(frame, width, height)
+        left_beats, right_beats = frame_beats(header, *pair_lines(header))
+        left_tail = case.left[-left_again:] if left_again else []
+        right_tail = case.right[-right_again:] if right_again else []
+        case.left.extend(left_beats[:left_sent])
+        case.right.extend(right_beats[:right_sent])
+        case.reset()
+        case.left.extend(left_tail + left_beats[left_sent:])
+        case.right.extend(right_tail + right_beats[right_sent:])
+        if left_sent:
+            errors = left_again + len(left_beats) - left_sent + right_again + pixels
+            outcomes += [(errors, "own")] + [(0, "own")] * 2
+            return pair_followers(case, frame + 1, width, height, "first frame after a pixel "
+                                  "reset that cut the previous frame with %d left beats sent "
+                                  "and none of its right beats, and %d right beats sent again "
+                                  "(%d errors)" % (left_sent, right_again, errors))
+        errors = left_again + pixels - right_sent + 1
+        case.notes.append("cut by a pixel reset with %d of its right beats sent and none of its "
+                          "left beats, and %d left beats sent again: every right pixel is "
+                          "missing (%d errors)" % (right_sent, left_again, errors))
+        outcomes += [(errors, "none")] + [(0, "own")] * 3
+        return pair_followers(case, frame + 1, width, height)
+    return event
+
+
+PAIR_CASES = [
+    ("pair_left", 0x2400, PAIR_WIDTH, PAIR_HEIGHT,
+     [left_middle_row, left_last_row(0), left_last_row(3), left_header_in_discard]),
+    ("pair_right", 0x2500, PAIR_WIDTH, PAIR_HEIGHT,
+     [right_stray_start, both_give_up, right_start_lost(0),
+      right_start_lost(PAIR_WIDTH * PAIR_HEIGHT), right_row_without_last(0),
+      right_row_without_last(PAIR_HEIGHT - 1)]),
+    ("pair_header", 0x2600, PAIR_WIDTH, PAIR_HEIGHT,
+     [rejected_header("beat 0 with tlast, and beat 1, each taken as a header alone", 20, 3,
+                      ((1, 1), (1, 1)), 2),
+      rejected_header("beat 1 without tlast, so the discard takes row 0", 20, 3,
+                      ((1, 0), (1, 0)), 1),
+      rejected_header("beat 1 without tuser", 20, 3, ((1, 0), (0, 1)), 1),
+      rejected_header("W odd", 21, 3, ((1, 0), (1, 1)), 1),
+      rejected_header("W below 16", 14, 3, ((1, 0), (1, 1)), 1),
+      rejected_header("H below 2", 20, 1, ((1, 0), (1, 1)), 1),
+      rejected_header("W odd and beat 1 without tlast", 21, 3, ((1, 0), (1, 0)), 1),
+      rejected_header("W and H out of range and beat 1 without tuser", 14, 1,
+                      ((1, 0), (0, 1)), 1)]),
+    # the right source behind: the left one sent the header and 4, 0 and 2 pixels of the cut
+    # frame, and the right one sends the last 40 beats of the frame before it again
+    ("pair_behind", 0x2700, RESET_WIDTH, RESET_HEIGHT,
+     [reset_cut(6, 0, 0, 0), reset_cut(2, 0, 0, 0), reset_cut(4, 0, 0, 40)]),
+    # the right source ahead: it sent the start-of-frame beat and 0, 1 and 0 beats more of
+    # the cut frame, and the left one sends the last 10 pixels of the frame before it again
+    ("pair_ahead", 0x2800, RESET_WIDTH, RESET_HEIGHT,
+     [reset_cut(0, 1, 0, 0), reset_cut(0, 2, 0, 0), reset_cut(0, 1, 10, 0)]),
+]
+
+
+def pair_case(name, first_frame, width, height, events):
+    case = Case(name)
+    outcomes = [(0, "own")]
+    pair_frame(case, first_frame, "well formed", width, height)
+    frame = first_frame + 1
+    for event in events:
+        frame = event(case, frame, outcomes)
+    pair_check(case, outcomes)
+    return case
+
+
+def pair_cases(split=False):
+    """The pairing cases, or with split one case for each event, named after its case."""
+    if not split:
+        return [pair_case(*entry) for entry in PAIR_CASES]
+    cases = []
+    for name, first_frame, width, height, events in PAIR_CASES:
+        for index, event in enumerate(events):
+            cases.append(pair_case("%s_%d" % (name, index), first_frame, width, height,
+                                   [event]))
+    return cases
+
+
 # Output files
 
 def write_case(case, root, live_regions):
-    result = model.run(case.left, case.right, live_regions)
+    result = model.run(case.left, case.right, live_regions, resets=case.resets)
     if result.trailing_errors:
         raise ValueError("%s: errors after the last frame" % case.name)
+    numbers = [frame.header.frame for frame in result.frames]
+    for previous, current in zip(numbers, numbers[1:]):
+        if not 1 <= (current - previous) % 65536 < 32:
+            raise ValueError("%s: frame %04x follows frame %04x" % (case.name, current, previous))
     for frame in result.frames:
         found = {name: count for name, count in frame.labels["anomalies"].items()
                  if count and name in model.UNDETERMINED_EVENTS + model.EXCLUDED_EVENTS}
@@ -2036,6 +2344,9 @@ def write_case(case, root, live_regions):
                      % sum(model.uncovered_pixels(frame) for frame in result.frames))
         for frame_index, count in sorted(case.right_strays.items()):
             handle.write("right_strays_%d %d\n" % (frame_index, count))
+        for index, (left_at, right_at) in enumerate(case.resets):
+            handle.write("reset_left_%d %d\n" % (index, left_at))
+            handle.write("reset_right_%d %d\n" % (index, right_at))
         if case.line_slot:
             for h in headers:
                 bound = (h.height + 1) * (h.width + STALL_BOUND) + HEADER_ALLOWANCE
@@ -2050,6 +2361,9 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(
         __file__)), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case names to generate")
+    parser.add_argument("--split-pairing", metavar="DIR",
+                        help="write each event of the pairing cases as a case of its own into "
+                        "DIR, and no other case")
     args = parser.parse_args()
     if not 512 <= args.live_regions <= 1024:
         parser.error("LIVE_REGIONS must be 512 to 1,024")
@@ -2091,12 +2405,16 @@ def main():
         border_queue_case,
         border_context_case,
     ]
-    for build in builders:
-        case = build()
+    root = args.out
+    cases = itertools.chain((build() for build in builders), pair_cases())
+    if args.split_pairing:
+        root = args.split_pairing
+        cases = pair_cases(split=True)
+    for case in cases:
         if args.only and case.name not in args.only:
             continue
         print("generating %s" % case.name, flush=True)
-        result = write_case(case, args.out, args.live_regions)
+        result = write_case(case, root, args.live_regions)
         for frame, note in zip(result.frames, case.notes):
             stats = frame.labels["row_stats"]
             print("  frame %04x %dx%d: %s; errors %d, overflow %d, records %d, "

@@ -289,16 +289,14 @@ def test_parser():
 
     case = gen_cases.Case("parser")
     case.header(header)
-    case.left.append((1, 0, 9))
     case.left_line(left_lines[0][:5])
     case.right_line(right_lines[0])
     case.left_line(left_lines[1])
-    for word in right_lines[1]:
-        case.right.append((0, word))
-    case.right.append((1, 0))
+    case.right_beats((0, word) for word in right_lines[1])
+    case.right_beats([(1, 0)])
     result = stream(case)
     frame = result.frames[0]
-    check("errors inside a frame", frame.errors == 3, str(frame.errors))
+    check("errors inside a frame", frame.errors == 2, str(frame.errors))
     check("early tlast leaves the rest of the line invalid",
           all(not pixel.key >> 12 & 1 and pixel.uniqueness_failed for pixel in frame.raw[0][5:]))
 
@@ -309,38 +307,176 @@ def test_parser():
 
     # right beats ahead of the start of frame, as after a reset in mid-frame
     case = gen_cases.Case("parser")
-    case.right.extend([(0, 0x101), (1, 0x102), (0, 0x103)])
+    case.right_beats([(0, 0x101), (1, 0x102), (0, 0x103)])
     case.frame(header, left_lines, right_lines, "")
     result = stream(case)
     check("right beats ahead of the frame start are discarded", result.frames[0].errors == 3
           and len(result.pixel_beats) == 32, str(result.frames[0].errors))
 
+    def valid_columns(row):
+        return [x for x, pixel in enumerate(row) if pixel.key >> 12 & 1]
+
     # a start of frame inside a frame ends the frame's right pixels
-    tall = model.Header(16, 3, 8, 20, 15, 4, 20, 1)
+    tall = model.Header(16, 3, 6, 20, 15, 4, 20, 1)
     tall_left, tall_right = gen_cases.lines_from_image([[100] * 16] * 3, 20)
     case = gen_cases.Case("parser")
     case.header(tall)
     for line in tall_left:
         case.left_line(line)
     case.right_line(tall_right[0])
-    case.right.extend((0, word) for word in tall_right[1][:5])
-    case.right_start = True
-    case.right_line(right_lines[0])
-    case.right_line(right_lines[1])
-    case.header(header)
-    case.left_line(left_lines[0])
-    case.left_line(left_lines[1])
+    case.right_beats((0, word) for word in tall_right[1][:5])
+    case.frame(header, left_lines, right_lines, "")
     result = stream(case)
     first, second = result.frames
     check("start of frame inside a frame is one error", first.errors == 1, str(first.errors))
     # pixels at disparity 6 read the right column six to their left
-    def valid_columns(row):
-        return [x for x, pixel in enumerate(row) if pixel.key >> 12 & 1]
     check("the rest of that frame's right pixels are missing",
           valid_columns(first.raw[1]) == list(range(6, 11)) and valid_columns(first.raw[2]) == [],
           str(valid_columns(first.raw[1])))
     check("the early start of frame begins the next frame", second.errors == 0
           and valid_columns(second.raw[0]) == list(range(6, 16)))
+
+
+def test_pairing():
+    def frame_case(numbers):
+        case = gen_cases.Case("pairing")
+        for number in numbers:
+            gen_cases.pair_frame(case, number, "")
+        return case
+
+    def own_right(frame):
+        disparity = 4 + 3 * (frame.header.frame % 5)
+        return not any(pixel.lr_failed for line in frame.raw for pixel in line[disparity + 1:])
+
+    def no_right(frame):
+        disparity = 4 + 3 * (frame.header.frame % 5)
+        return all(pixel.lr_failed for line in frame.raw for pixel in line[disparity + 1:])
+
+    def crossed(number, other):
+        header = gen_cases.pair_header(number)
+        case = gen_cases.Case("pairing")
+        case.header(header)
+        left_lines, _ = gen_cases.pair_lines(header)
+        _, right_lines = gen_cases.pair_lines(gen_cases.pair_header(other))
+        case.lines(left_lines, right_lines)
+        return stream(case).frames[0]
+
+    check("a right view of a neighboring frame fails the left-right check on every pixel",
+          all(no_right(crossed(number, number + step))
+              for number in range(0x40, 0x46) for step in (-2, -1, 1, 2)))
+    check("a frame's own right view passes it past the disparity",
+          all(own_right(crossed(number, number)) for number in range(0x40, 0x46)))
+
+    # the tag of the start-of-frame beat against the header's frame number
+    for number, tag, outcome in ((0x13F, 0x3F, "start"), (0x13F, 0x00, "later"),
+                                 (0x100, 0x1F, "later"), (0x100, 0x20, "earlier"),
+                                 (0x100, 0x3F, "earlier")):
+        parser = model.StreamParser([], [(0, model.RIGHT_START | tag << 10)])
+        header = gen_cases.pair_header(number)
+        try:
+            found = "start" if parser.await_right_start(header) else "later"
+        except model.StreamEnd:
+            found = "earlier"
+        check("tag %02x against frame %04x is %s" % (tag, number, outcome), found == outcome,
+              found)
+
+    # a right input that lost a frame start
+    case = frame_case([0x10])
+    header = gen_cases.pair_header(0x11)
+    left_lines, _ = gen_cases.pair_lines(header)
+    case.header(header)
+    for line in left_lines:
+        case.left_line(line)
+    for number in (0x12, 0x13):
+        gen_cases.pair_frame(case, number, "")
+    result = stream(case)
+    check("a later frame start leaves the header's frame without right pixels",
+          [frame.errors for frame in result.frames] == [0, 1, 0, 0]
+          and no_right(result.frames[1]) and own_right(result.frames[2]))
+
+    # a stray start-of-frame bit is an earlier frame's start for the next header
+    case = frame_case([0x20])
+    header = gen_cases.pair_header(0x21)
+    left_lines, right_lines = gen_cases.pair_lines(header)
+    case.header(header)
+    for line in left_lines:
+        case.left_line(line)
+    case.right_line(right_lines[0])
+    case.right_start = True
+    case.right_line(right_lines[1])
+    case.right_line(right_lines[2])
+    gen_cases.pair_frame(case, 0x22, "")
+    result = stream(case)
+    check("a stray start-of-frame bit ends the right view and is then discarded",
+          [frame.errors for frame in result.frames] == [0, 1, 40] and own_right(result.frames[2]))
+
+    # a header beat inside an open left frame ends it and is kept for the parser
+    case = frame_case([0x30])
+    header = gen_cases.pair_header(0x31)
+    left_lines, right_lines = gen_cases.pair_lines(header)
+    case.header(header)
+    case.left_line(left_lines[0])
+    case.left_line(left_lines[1][:7], tlast=False)
+    for line in right_lines:
+        case.right_line(line)
+    gen_cases.pair_frame(case, 0x32, "")
+    result = stream(case)
+    check("a header beat inside a frame ends the frame, and its header is taken",
+          [frame.errors for frame in result.frames] == [0, 1, 0]
+          and all(pixel.uniqueness_failed for pixel in result.frames[1].raw[1][7:])
+          and own_right(result.frames[2]))
+
+    # discards up to tlast
+    for row, extra, errors in ((0, 0, 2), (2, 0, 1), (2, 5, 1)):
+        case = frame_case([0x50])
+        header = gen_cases.pair_header(0x51)
+        left_lines, right_lines = gen_cases.pair_lines(header)
+        case.header(header)
+        for r, line in enumerate(left_lines):
+            case.left_line(line + left_lines[0][:extra if r == row else 0], tlast=r != row)
+        for line in right_lines:
+            case.right_line(line)
+        gen_cases.pair_frame(case, 0x52, "")
+        result = stream(case)
+        check("a missing left tlast on row %d with %d more pixels: %d errors, and the next "
+              "header is taken" % (row, extra, errors),
+              [frame.errors for frame in result.frames] == [0, errors, 0]
+              and own_right(result.frames[2]))
+
+    # a rejected header counts one error whatever its faults
+    case = frame_case([0x60])
+    bad = gen_cases.pair_header(0x61, 21, 1)
+    case.header(bad, flags=((1, 0), (1, 0)))
+    case.left.extend([(0, 0, 1), (0, 1, 2), (0, 0, 3), (0, 1, 4)])
+    gen_cases.pair_frame(case, 0x62, "")
+    result = stream(case)
+    check("a header out of range and without tlast is one error, and the discard takes one line",
+          [frame.errors for frame in result.frames] == [0, 3], str(result.frames[-1].errors))
+
+    # a pixel reset
+    case = frame_case([0x70])
+    header = gen_cases.pair_header(0x71)
+    left_beats, right_beats = gen_cases.frame_beats(header, *gen_cases.pair_lines(header))
+    case.left.extend(left_beats[:4])
+    case.reset()
+    case.left.extend(left_beats[4:])
+    case.right.extend(right_beats)
+    gen_cases.pair_frame(case, 0x72, "")
+    result = model.run(case.left, case.right, resets=case.resets)
+    check("a pixel reset drops the cut frame, and the next frame pairs with its own right view",
+          [frame.header.frame for frame in result.frames] == [0x70, 0x72]
+          and result.frames[1].errors == 58 + 60 and own_right(result.frames[1]))
+
+    case = frame_case([0x70])
+    case.left.extend(left_beats[:2] + left_beats[2:4])
+    case.right.extend(right_beats[:1])
+    case.reset()
+    try:
+        model.run(case.left, case.right, resets=case.resets)
+        refused = False
+    except ValueError:
+        refused = True
+    check("a reset that cuts a frame both lanes began is refused", refused)
 
 
 # Output words and trailer
@@ -602,8 +738,8 @@ def test_cases():
     check("committed cases present", len(names) > 0, CASES)
     for name in names:
         directory = os.path.join(CASES, name)
-        left, right, live_regions = model.read_case(directory)
-        result = model.run(left, right, live_regions)
+        left, right, live_regions, resets = model.read_case(directory)
+        result = model.run(left, right, live_regions, resets=resets)
         with open(os.path.join(directory, "pix.txt")) as handle:
             pixels = [tuple(int(field, 16) for field in line.split()) for line in handle]
         with open(os.path.join(directory, "desc.txt")) as handle:
@@ -630,7 +766,8 @@ def test_cases():
 
 def main():
     for test in (test_fitter, test_lr_check, test_median, test_connectivity, test_resolution,
-                 test_pool, test_one_level_lookup, test_parser, test_words, test_border_speckle,
+                 test_pool, test_one_level_lookup, test_parser, test_pairing, test_words,
+                 test_border_speckle,
                  test_probe, test_consumer_rule, test_cases):
         print("-- %s" % test.__name__, flush=True)
         test()
