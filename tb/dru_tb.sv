@@ -17,11 +17,17 @@ module dru_tb;
   localparam int  EXTRA_CYCLES = 3;
   localparam int  EXTRA_BEATS  = 3;
   localparam int  ALIGN_LIMIT  = 2000;
+  localparam int  SETTLE_CYCLES = 16;
   localparam int  REGION       = 0;
   localparam int  MERGE        = 1;
   localparam int  TRAILER      = 2;
   localparam int  RECORDS_PER_BEAT = 4;
   localparam int  FULL_WIDTH   = 3840;
+  localparam int  LANE_PARSE   = 0;
+  localparam int  LANE_BEAT1   = 1;
+  localparam int  LANE_DISCARD = 2;
+  localparam int  LANE_FRAME   = 3;
+  localparam int  LANE_FRAME_DISCARD = 4;
 
   // DUT ports
   logic         clk_pix = 1'b0;
@@ -93,6 +99,7 @@ module dru_tb;
   int    desc_every_list[$];
   string reset_mode = "none";
   int    skew = 1;
+  int    skew_list[$];
   int    phase_ps = 3;
   string cases_dir = "tests/cases";
   string case_list[$];
@@ -141,6 +148,14 @@ module dru_tb;
   int           frame_hdr0[$];
   int           frame_hdr1[$];
   int           frame_last[$];
+  int           frame_next[$];
+  bit           frame_cut[$];
+
+  // pixel resets that the case plans, and the frames that end ahead of each
+  int           reset_left_at[$];
+  int           reset_right_at[$];
+  int           reset_frames[$];
+  int           reset_next = 0;
 
   // case limits from meta.txt
   int           max_line_slot = 0;
@@ -550,76 +565,152 @@ module dru_tb;
 
   // case planning
 
-  // Find the frames that the header rules open, and their input lines
+  // Read the pixel resets that a case plans, each as the left and right beats sent ahead of it
+  function automatic void read_resets();
+    int left_at;
+    int right_at;
+    for (int k = 0; meta.exists($sformatf("reset_left_%0d", k)); k++) begin
+      left_at = meta_int($sformatf("reset_left_%0d", k), 0);
+      right_at = meta_int($sformatf("reset_right_%0d", k), -1);
+      if (left_at > left_data.size() || right_at < 0 || right_at > right_data.size() ||
+          (k > 0 && (left_at < reset_left_at[k - 1] || right_at < reset_right_at[k - 1])))
+        fail($sformatf("meta.txt of %s: pixel reset %0d lies outside the beats or before the one ahead of it", case_name,
+                       k));
+      reset_left_at.push_back(left_at);
+      reset_right_at.push_back(right_at);
+    end
+    if (reset_left_at.size() > 0 && reset_mode != "pix_running")
+      fail($sformatf("case %s plans pixel resets and runs only with +reset=pix_running", case_name));
+  endfunction
+
+  // Follow the left lane through left.txt: the frames that the header rules open, the beats that
+  // each frame takes, and its lines
   function automatic void parse_headers();
     int state;
-    int lines;
+    int reset;
+    int i;
     int w;
     int h;
-    bit in_line;
+    int row;
+    int col;
+    int hdr0;
     logic [63:0] beat0;
-    state = 0;
-    lines = 0;
-    in_line = 1'b0;
+    state = LANE_PARSE;
+    reset = 0;
+    row = 0;
+    col = 0;
+    w = 0;
+    h = 0;
+    hdr0 = 0;
     beat0 = '0;
-    for (int i = 0; i < left_data.size(); i++) begin
+    for (int k = 0; k < left_data.size(); k++) begin
       left_header_of.push_back(-1);
       left_line_frame.push_back(-1);
       left_line_index.push_back(-1);
       left_gate_trailers.push_back(0);
       left_gate_right.push_back(0);
+    end
+    i = 0;
+    while (i < left_data.size()) begin
+      // a planned pixel reset drops the open frame and any discard
+      if (reset < reset_left_at.size() && i == reset_left_at[reset]) begin
+        if (state == LANE_FRAME || state == LANE_FRAME_DISCARD) begin
+          left_header_of[frame_hdr0[$]] = -1;
+          for (int k = frame_hdr0[$]; k < i; k++) left_line_frame[k] = -1;
+          void'(frame_w.pop_back());
+          void'(frame_h.pop_back());
+          void'(frame_s.pop_back());
+          void'(frame_number.pop_back());
+          void'(frame_hdr0.pop_back());
+          void'(frame_hdr1.pop_back());
+        end
+        reset_frames.push_back(frame_w.size());
+        state = LANE_PARSE;
+        reset++;
+        continue;
+      end
       case (state)
-        0: begin
+        LANE_PARSE: begin
           if (left_user[i] && !left_last[i]) begin
             beat0 = left_data[i];
-            state = 1;
+            hdr0 = i;
+            state = LANE_BEAT1;
           end
+          i++;
         end
-        1: begin
-          if (left_user[i] && left_last[i]) begin
-            w = int'(beat0[11:0]);
-            h = int'(beat0[23:12]);
-            if (w % 2 == 0 && w >= 16 && w <= 3840 && h >= 2 && h <= 2160) begin
-              left_header_of[i - 1] = frame_w.size();
-              frame_w.push_back(w);
-              frame_h.push_back(h);
-              frame_s.push_back(int'(left_data[i][22:0]));
-              frame_number.push_back(int'(beat0[39:24]));
-              frame_hdr0.push_back(i - 1);
-              frame_hdr1.push_back(i);
-              lines = 0;
-              in_line = 1'b0;
-              state = 3;
-            end else begin
-              state = 0;
-            end
-          end else if (left_user[i]) begin
-            state = 2;
+        LANE_BEAT1: begin
+          w = int'(beat0[11:0]);
+          h = int'(beat0[23:12]);
+          state = LANE_PARSE;
+          if (left_user[i] && !left_last[i]) begin
+            state = LANE_DISCARD;
+          end else if (left_user[i] && w % 2 == 0 && w >= 16 && w <= 3840 && h >= 2 && h <= 2160) begin
+            left_header_of[hdr0] = frame_w.size();
+            frame_w.push_back(w);
+            frame_h.push_back(h);
+            frame_s.push_back(int'(left_data[i][22:0]));
+            frame_number.push_back(int'(beat0[39:24]));
+            frame_hdr0.push_back(hdr0);
+            frame_hdr1.push_back(i);
+            row = 0;
+            col = 0;
+            state = LANE_FRAME;
+          end
+          i++;
+        end
+        LANE_DISCARD: begin
+          // a header beat ends the discard and is left for the parser
+          if (left_user[i]) begin
+            state = LANE_PARSE;
           end else begin
-            state = 0;
+            if (left_last[i]) state = LANE_PARSE;
+            i++;
           end
         end
-        2: begin
-          if (left_last[i]) state = 0;
+        LANE_FRAME_DISCARD: begin
+          if (left_user[i]) begin
+            frame_last.push_back(i - 1);
+            frame_next.push_back(i);
+            frame_cut.push_back(1'b1);
+            state = LANE_PARSE;
+          end else begin
+            if (left_last[i]) state = LANE_FRAME;
+            i++;
+          end
         end
         default: begin
-          if (!left_user[i]) begin
-            if (!in_line) begin
+          // a header beat inside the frame ends it and is left for the parser
+          if (left_user[i]) begin
+            frame_last.push_back(i - 1);
+            frame_next.push_back(i);
+            frame_cut.push_back(1'b1);
+            state = LANE_PARSE;
+          end else begin
+            if (col == 0) begin
               left_line_frame[i] = frame_w.size() - 1;
-              left_line_index[i] = lines;
-              in_line = 1'b1;
+              left_line_index[i] = row;
             end
-            if (left_last[i]) begin
-              in_line = 1'b0;
-              lines++;
-              if (lines == frame_h[frame_h.size() - 1]) begin
+            col++;
+            if (col == w || left_last[i]) begin
+              row++;
+              col = 0;
+              if (row == h) begin
                 frame_last.push_back(i);
-                state = 0;
+                frame_next.push_back(i + 1);
+                frame_cut.push_back(1'b0);
+                state = left_last[i] ? LANE_PARSE : LANE_DISCARD;
+              end else if (!left_last[i]) begin
+                state = LANE_FRAME_DISCARD;
               end
             end
+            i++;
           end
         end
       endcase
+    end
+    while (reset < reset_left_at.size()) begin
+      reset_frames.push_back(frame_w.size());
+      reset++;
     end
     frame_count = frame_w.size();
     if (frame_last.size() != frame_count)
@@ -633,22 +724,39 @@ module dru_tb;
     int strays;
     int next;
     int gate;
+    int reset;
+    int distance;
+    logic [5:0] tag_step;
     bit early;
+    bit lost;
+    bit cut;
     for (int f = 0; f < frame_count; f++) begin
       next = (f + 1 < frame_count) ? frame_hdr0[f + 1] : left_data.size();
-      for (int i = frame_last[f] + 1; i < next; i++) left_gate_trailers[i] = f + 1;
+      for (int i = frame_next[f] + (frame_cut[f] ? 1 : 0); i < next; i++) left_gate_trailers[i] = f + 1;
     end
     for (int j = 0; j < right_data.size(); j++) begin
       right_gate_left.push_back(0);
       right_gate_trailers.push_back(0);
     end
     r = 0;
+    reset = 0;
     early = 1'b0;
     for (int f = 0; f < frame_count; f++) begin
+      // the right beats sent ahead of a planned reset wait for the frames before it
+      while (reset < reset_left_at.size() && reset_frames[reset] <= f) begin
+        if (r > reset_right_at[reset]) begin
+          fail($sformatf("right.txt of %s: frame %0d takes right beats past pixel reset %0d", case_name, f - 1, reset));
+          return;
+        end
+        for (; r < reset_right_at[reset]; r++) right_gate_trailers[r] = f;
+        early = 1'b0;
+        reset++;
+      end
       strays = meta_int($sformatf("right_strays_%0d", f), 0);
-      if (early && strays > 0) begin
-        fail($sformatf("right.txt of %s starts frame %0d inside frame %0d, which leaves no room for stray beats",
-                       case_name, f, f - 1));
+      cut = f > 0 && frame_cut[f - 1] && frame_next[f - 1] == frame_hdr0[f];
+      if ((early || cut) && strays > 0) begin
+        fail($sformatf("%s of %s starts frame %0d inside frame %0d, which leaves no room for stray beats",
+                       early ? "right.txt" : "left.txt", case_name, f, f - 1));
         return;
       end
       for (int s = 0; s < strays; s++) begin
@@ -663,18 +771,35 @@ module dru_tb;
         right_gate_trailers[r] = f;
         r++;
       end
-      if (r >= right_data.size() || !right_data[r][9]) begin
-        fail($sformatf("right.txt of %s: frame %0d does not start with a start-of-frame beat (beat %0d)", case_name, f, r));
-        return;
-      end
-      right_first.push_back(r);
-      left_gate_right[frame_hdr0[f]] = r;
+      // A header that ends the previous frame's left view cannot wait for that frame's right beats
+      left_gate_right[frame_hdr0[f]] = cut ? 0 : r;
 
-      // Offer a frame that the right source starts early while the previous frame is open
+      // Offer a frame that starts inside the previous one, or that the previous one found lost, while that one is open
       gate = early ? frame_hdr1[f - 1] + 1 : frame_hdr1[f] + 1;
-      early = 1'b0;
+
+      // discard up to the frame's start, or up to a later frame's start that shows it lost
+      lost = 1'b0;
+      forever begin
+        if (r >= right_data.size()) begin
+          fail($sformatf("right.txt of %s ends before the start of frame %0d", case_name, f));
+          return;
+        end
+        if (right_data[r][9]) begin
+          tag_step = right_data[r][15:10] - 6'(frame_number[f]);
+          distance = int'(tag_step);
+          if (distance == 0) break;
+          if (distance < 32) begin
+            lost = 1'b1;
+            break;
+          end
+        end
+        right_gate_left[r] = gate;
+        r++;
+      end
+      right_first.push_back(lost ? -1 : r);
+      early = lost;
       lines = 0;
-      while (lines < frame_h[f]) begin
+      while (!lost && lines < frame_h[f]) begin
         if (r >= right_data.size()) begin
           fail($sformatf("right.txt of %s ends inside frame %0d", case_name, f));
           return;
@@ -858,6 +983,11 @@ module dru_tb;
     frame_hdr0.delete();
     frame_hdr1.delete();
     frame_last.delete();
+    frame_next.delete();
+    frame_cut.delete();
+    reset_left_at.delete();
+    reset_right_at.delete();
+    reset_frames.delete();
     header_cycle.delete();
     trailer_cycle.delete();
     regions_late.delete();
@@ -882,6 +1012,7 @@ module dru_tb;
     read_pix({dir, "/pix.txt"});
     read_desc({dir, "/desc.txt"});
     read_meta({dir, "/meta.txt"});
+    read_resets();
     if (failed) return;
     parse_headers();
     check_meta();
@@ -1294,15 +1425,17 @@ module dru_tb;
     f = mid_frame;
     left_stop = frame_hdr1[f] + 1 + (mid_line + 1) * frame_w[f];
     right_stop = right_first[f] + (mid_line + 1) * frame_w[f] - 1;
-    if (f + 1 >= frame_count || mid_line + 1 >= frame_h[f] || !left_last[left_stop - 1] || !right_last[right_stop] ||
-        right_stop + 1 > right_end[f]) begin
-      fail($sformatf("case %s does not suit +reset=pix_running: it needs a frame after frame %0d and whole lines", case_name,
-                     f));
+    if (f + 1 >= frame_count || mid_line + 1 >= frame_h[f] || right_first[f] < 0 || right_first[f + 1] < 0 ||
+        !left_last[left_stop - 1] || !right_last[right_stop] || right_stop + 1 > right_end[f] ||
+        meta_int($sformatf("right_strays_%0d", f + 1), 0) > 0) begin
+      fail($sformatf("case %s does not suit +reset=pix_running: it needs whole lines and right views in frame %0d and a frame after it without stray beats",
+                     case_name, f));
       return;
     end
-    for (int i = frame_hdr1[f] + 1; i <= frame_last[f]; i++) begin
+    for (int i = frame_hdr1[f] + 1; i < frame_hdr0[f + 1]; i++) begin
       if (left_user[i]) begin
-        fail($sformatf("case %s does not suit +reset=pix_running: left beat %0d of frame %0d has tuser", case_name, i, f));
+        fail($sformatf("case %s does not suit +reset=pix_running: left beat %0d after the header of frame %0d has tuser",
+                       case_name, i, f));
         return;
       end
     end
@@ -1311,19 +1444,23 @@ module dru_tb;
              mid_line);
   endfunction
 
-  // Put the right source skew beats behind the left one, going back over beats it had sent when skew exceeds one
+  // Put the right source skew beats behind the left one, going back over beats it had sent when skew exceeds one.
+  // It may go back to the frame's start-of-frame beat or beyond, into the previous frame.
   function automatic void start_running_reset();
     int f;
+    string where;
     f = mid_frame;
     right_acc = right_acc - (skew - 1);
-    if (right_acc <= right_first[f]) begin
-      fail($sformatf("+skew=%0d puts the right source at or before the start-of-frame beat of frame %0d", skew, f));
+    if (right_acc < 0) begin
+      fail($sformatf("+skew=%0d reaches back beyond the first right beat of case %s", skew, case_name));
       return;
     end
     running_skip_req = 1'b1;
     desc_restart_req = 1'b1;
-    $display("[%0d] rst_pix_n asserted with the sources running: frame %0d, left at beat %0d, right at beat %0d (%0d behind)",
-             pix_cycle, f, left_acc, right_acc, skew);
+    where = "";
+    if (right_acc <= right_first[f]) where = ", at or before the frame's start-of-frame beat";
+    $display("[%0d] rst_pix_n asserted with the sources running: frame %0d, left at beat %0d, right at beat %0d (%0d behind)%s",
+             pix_cycle, f, left_acc, right_acc, skew, where);
   endfunction
 
   // Expect the abandoned frame's remaining beats as errors of the next frame
@@ -1333,14 +1470,23 @@ module dru_tb;
     int right_rest;
     logic [128:0] t;
     f = mid_frame;
-    left_rest = frame_last[f] + 1 - left_acc;
-    right_rest = right_end[f] - right_acc;
+    left_rest = frame_hdr0[f + 1] - left_acc;
+    right_rest = right_first[f + 1] - right_acc;
     t = exp_get(TRAILER, f + 1);
     patch_trailer = f + 1;
     patch_errors = int'(t[31:16]) + left_rest + right_rest;
     if (patch_errors > 65535) patch_errors = 65535;
-    $display("[%0d] rst_pix_n released, the sources go on: trailer of frame %0d must count %0d errors (%0d of the case, %0d left and %0d right beats of frame %0d)",
-             pix_cycle, f + 1, patch_errors, int'(t[31:16]), left_rest, right_rest, f);
+    $display("[%0d] rst_pix_n released, the sources go on: trailer of frame %0d must count %0d errors (%0d of the case, %0d left and %0d right beats ahead of its header and start-of-frame beat)",
+             pix_cycle, f + 1, patch_errors, int'(t[31:16]), left_rest, right_rest);
+  endfunction
+
+  // Check that every frame ahead of the next planned reset has left both outputs whole
+  function automatic bit planned_frames_out();
+    int k;
+    k = reset_frames[reset_next];
+    if (k == 0) return pix_ptr == 0 && desc_ptr[TRAILER] == 0 && desc_ptr[REGION] == 0 && desc_ptr[MERGE] == 0;
+    return pix_ptr == pix_frame_end[k - 1] && desc_ptr[TRAILER] == k && desc_ptr[REGION] == frame_end(REGION, k - 1) &&
+           desc_ptr[MERGE] == frame_end(MERGE, k - 1) && !restart_due;
   endfunction
 
   // Drive sources, ready and the pixel reset between clk_pix edges
@@ -1381,7 +1527,20 @@ module dru_tb;
         if (mid_count == 0) begin
           release_cycle = pix_cycle;
           first_take_pending = 1'b1;
-          if (reset_mode == "pix_running") begin
+          if (reset_mode == "pix_running" && reset_left_at.size() > 0) begin
+            reset_next++;
+            free_order = 1'b1;
+            $display("[%0d] rst_pix_n released, the sources go on from left beat %0d and right beat %0d", pix_cycle,
+                     left_acc, right_acc);
+            if (reset_next < reset_left_at.size()) begin
+              align_cycles = 0;
+              mid_count = 0;
+              mid_state = 7;
+            end else begin
+              mid_done = 1'b1;
+              mid_state = 5;
+            end
+          end else if (reset_mode == "pix_running") begin
             plan_running_trailer();
             free_order = 1'b1;
             mid_done = 1'b1;
@@ -1412,6 +1571,27 @@ module dru_tb;
                          right_stop, ALIGN_LIMIT, left_acc, right_acc));
         end
       end
+      7: begin
+        // reset once the sources stand at the planned beats and the frames ahead of them have left
+        if (planned_frames_out()) begin
+          align_cycles++;
+          if (left_acc == reset_left_at[reset_next] && right_acc == reset_right_at[reset_next] && !left_pend &&
+              !right_pend) begin
+            mid_count++;
+            if (mid_count == SETTLE_CYCLES) begin
+              $display("[%0d] rst_pix_n asserted as planned: left at beat %0d, right at beat %0d, %0d frames out", pix_cycle,
+                       left_acc, right_acc, reset_frames[reset_next]);
+              desc_restart_req = 1'b1;
+              mid_count = 24;
+              mid_state = 3;
+            end
+          end else if (align_cycles > ALIGN_LIMIT) begin
+            fail($sformatf("sources did not reach left beat %0d and right beat %0d of pixel reset %0d in %0d cycles (at %0d and %0d)",
+                           reset_left_at[reset_next], reset_right_at[reset_next], reset_next, ALIGN_LIMIT, left_acc,
+                           right_acc));
+          end
+        end
+      end
       default: ;
     endcase
     hold = pix_rst_left > 0;
@@ -1427,7 +1607,7 @@ module dru_tb;
     if (!left_pend) begin
       if (source_ok && left_acc < left_data.size() && desc_ptr[TRAILER] >= left_gate_trailers[left_acc] &&
           (free_order || right_acc >= left_gate_right[left_acc]) && !(mid_state == 6 && left_acc >= left_stop) &&
-          stall_go(0)) begin
+          !(mid_state == 7 && left_acc >= reset_left_at[reset_next]) && stall_go(0)) begin
         s_left_tdata = left_data[left_acc];
         s_left_tuser = left_user[left_acc];
         s_left_tlast = left_last[left_acc];
@@ -1440,7 +1620,7 @@ module dru_tb;
     if (!right_pend) begin
       if (source_ok && right_acc < right_data.size() && (free_order || left_acc >= right_gate_left[right_acc]) &&
           desc_ptr[TRAILER] >= right_gate_trailers[right_acc] && !(mid_state == 6 && right_acc >= right_stop) &&
-          stall_go(1)) begin
+          !(mid_state == 7 && right_acc >= reset_right_at[reset_next]) && stall_go(1)) begin
         s_right_tdata = right_data[right_acc];
         s_right_tlast = right_last[right_acc];
         s_right_tvalid = 1'b1;
@@ -1544,6 +1724,7 @@ module dru_tb;
   function automatic void desc_restart();
     int f;
     int key;
+    if (reset_left_at.size() > 0) return;
     if (reset_mode != "pix_running") begin
       desc_ptr = '{0, 0, 0};
       desc_gen++;
@@ -1966,6 +2147,7 @@ module dru_tb;
   initial begin
     string list;
     string every;
+    string skews;
     string parts[$];
     int ci;
     int period;
@@ -1991,8 +2173,14 @@ module dru_tb;
     if (reset_mode != "none" && reset_mode != "pix" && reset_mode != "fab" && reset_mode != "pix_running" &&
         reset_mode != "pix_fifo" && reset_mode != "fab_fifo")
       fail({"unknown +reset=", reset_mode});
-    if (!$value$plusargs("skew=%d", skew)) skew = 1;
-    if (skew < 1 || skew > 3840) fail($sformatf("+skew=%0d is outside 1 to 3840", skew));
+    if (!$value$plusargs("skew=%s", skews)) skews = "1";
+    parts.delete();
+    split_commas(skews, parts);
+    foreach (parts[i]) begin
+      skew_list.push_back(parts[i].atoi());
+      if (skew_list[i] < 1 || skew_list[i] > 3840) fail($sformatf("+skew value %s is outside 1 to 3840", parts[i]));
+    end
+    if (skew_list.size() == 0) fail({"unreadable +skew=", skews});
     if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 3;
     if (phase_ps < 0 || phase_ps % 5 == 0)
       fail($sformatf("+phase_ps=%0d must be positive and not a multiple of 5 ps, where clock edges fall", phase_ps));
@@ -2002,7 +2190,7 @@ module dru_tb;
     split_commas(list, case_list);
     $display("dru_tb: cases %s, clk_pix %0.3f ns, clk_fab %0.3f ns, stall %0d, seed %0d, reset %s, desc_block %0d, desc_every %s",
              list, period_ns, 2.0 * FAB_HALF_NS, stall, seed, reset_mode, desc_block, every);
-    if (reset_mode == "pix_running") $display("dru_tb: right source %0d beats behind at the reset", skew);
+    if (reset_mode == "pix_running") $display("dru_tb: right source %s beats behind at the reset", skews);
 
     fork
       forever #(period_ns / 2.0) clk_pix = !clk_pix;
@@ -2047,8 +2235,12 @@ module dru_tb;
       cons_frames = 0;
       cons_skipped = 0;
       cons_pixels = 0;
-      mid_state = 0;
+      mid_state = reset_left_at.size() > 0 ? 7 : 0;
       mid_done = 1'b0;
+      reset_next = 0;
+      align_cycles = 0;
+      mid_count = 0;
+      skew = skew_list[ci < skew_list.size() ? ci : skew_list.size() - 1];
       fab_state = 0;
       fab_trigger = 1'b0;
       gap_active = 1'b0;
