@@ -41,6 +41,10 @@ Steps) names the tool that runs each step.
    * - ``views``
      - ``flow/views.tcl``, ``flow/handoff_sdc.tcl``
      - hand-off views (see the integration notes)
+   * - ``scan-enable-timing``
+     - ``flow/scan_enable_timing.tcl``
+     - arrival and slack of ``scan_en`` at the scan flops and clock gates in mode ``shift``, at both
+       corners (see Timing in shift mode)
 
 The settings are in ``flow/config.tcl``, grouped by stage, each unusual value with its reason. The
 constraints of the two modes are in ``constraints/``.
@@ -410,21 +414,43 @@ router moved no other wire. The same trial on F24 gave the same result.
 Timing in shift mode
 --------------------
 
-In shift mode the flow's timer and the sign-off agree. On F16's final layout at the slow corner the
-flow's timer gives 638.0 ps of setup slack with the flow's extraction and 646.5 ps with the
-sign-off's, against the sign-off's 647.2 ps, all on the descriptor FIFO path from
-``u_desc_cdc.g_entry[1].word[104]`` to ``u_desc_cdc.out_word[104]`` under its 1,000 ps bound.
+In mode ``shift`` both clocks run at 100 MHz and ``test_mode`` is held at 1. ``scan_en`` is an
+input of ``clk_pix`` with the budget of the chain inputs, at most 4,000 ps and at least 0 after the
+edge at the register nearest the mean arrival. Each change of it, to capture and back to shift, is
+then timed at the ``SE`` pins of the 19,365 scan flops and the 242 clock gates that it reaches, and
+the functional paths are timed at 100 MHz too. Earlier releases held ``scan_en`` at 1 in this mode,
+so no check covered a change of it.
 
-OpenROAD reads the same layout at 812.5 ps, because it drops that path. The kit's clock gates give
-the clock pin two arcs to ``GCLK``, one for both edges and one for the falling edge under the
-condition ``ENA + !ENA * SE``. With ``scan_en`` held at 1 the condition is true, OpenROAD then
-takes the conditional arc alone, and no rising edge of either clock reaches the 6,649 registers
-behind clock gates. Its worst path is the next one that it still sees, a Gray pointer into its
-synchronizer. With libraries in which that condition is removed, OpenROAD gives 638.6 ps on the
-flow's extraction and 647.2 ps on the sign-off's. The sign-off reads libraries with the condition
-removed, so its figure covers the gated registers, and the shift constraints need no change. If
-you cross-check shift mode in OpenROAD, read libraries without the condition. In mode ``func`` the
-clock gates' ``SE`` is 0 and both timers see every path (102.8 ps and 100.4 ps on F16).
+``make scan-enable-timing`` reports those changes with ``flow/scan_enable_timing.tcl``, one corner a
+session. It reads the final database with the final stage's parasitics, or with a sign-off run's
+when ``SCAN_ENABLE_RUN`` names the run's folder, as ``make signoff`` does. Under the shift
+constraints it gives the worst setup and hold slack at those pins and the worst slack of the mode,
+and it fails on a negative slack at a ``scan_en`` pin. It then times ``scan_en`` from a clock edge at
+the block's pins with no delay outside, as a tester places it, and gives the earliest and latest
+arrival at the scan flops and at the clock gates, the time before the next edge by which
+``scan_en`` must settle (the period less the worst setup slack), and the time after an edge from
+which it may change (the worst hold slack). Its log lines begin with ``scan enable:``, and
+``build/dru/scan_enable`` holds the path behind each figure. The integration notes (section Scan)
+give the figures.
+
+No stage of the flow repairs a ``scan_en`` path, because the stages read the functional
+constraints, which hold ``scan_en`` at 0. The ECO stage frees it for the slew, capacitance and
+fan-out checks alone. The hold slack at the scan flops therefore rests on the depth of the
+``scan_en`` tree. On the development layout of release 1.6 (``make final THREADS=6
+ROUTE_THREADS=6`` from commit e5d56ee, with the change of the input unit then in progress) the
+nearest flop, behind a clock gate of the output unit, is two buffers from the pin and keeps 11.3 ps
+of hold slack at the fast corner with the sign-off's parasitics.
+
+On that layout, with the sign-off's parasitics, the flow's timer gives 618.9 ps of setup slack in
+mode ``shift`` at the slow corner, OpenROAD 619.6 ps and the sign-off 619.6 ps, all on the
+descriptor FIFO path into ``u_desc_cdc.out_word[105]`` under its 1,000 ps bound. With ``scan_en``
+held at 1, as before, OpenROAD read 814.9 ps on the same layout, because it dropped that path. The
+kit's clock gates give the clock pin two arcs to ``GCLK``, one for both edges and one for the
+falling edge under the condition ``ENA + !ENA * SE``. With ``SE`` held at 1 the condition is true,
+OpenROAD then takes the conditional arc alone, and no rising edge reaches the registers behind the
+gates. A free ``scan_en`` leaves the condition open, and both arcs count. The flow's timer sees the
+gated registers either way, and read 618.9 ps with ``scan_en`` held too. If you cross-check a mode
+in OpenROAD, hold no clock gate's ``SE`` at 1.
 
 Taking the flow to another block
 --------------------------------
