@@ -2002,6 +2002,11 @@ def error_count(errors):
     return "1 error" if errors == 1 else "%d errors" % errors
 
 
+def pair_disparity(frame):
+    # frame numbers wrap at a multiple of 4, so neighbors differ across the wrap as well
+    return 4 + 3 * (frame % 4)
+
+
 def pair_header(frame, width=PAIR_WIDTH, height=PAIR_HEIGHT):
     return model.Header(width, height, frame, 20, 1, 4, 4, 1)
 
@@ -2009,12 +2014,12 @@ def pair_header(frame, width=PAIR_WIDTH, height=PAIR_HEIGHT):
 def pair_lines(header):
     """Left and right lines of a frame whose disparities move with its number.
 
-    The background lies at 4 to 16 pixels and a four-column block one pixel
-    nearer, whose column moves from row to row. Neighbors in the sequence differ by three pixels or more, beyond
-    the tolerance of 1, so a right view of another frame fails the left-right
-    check on every pixel.
+    The background lies at 4 to 13 pixels and a four-column block one pixel
+    nearer, whose column moves from row to row. Frames up to three apart in
+    the sequence differ by three pixels or more, beyond the tolerance of 1, so
+    a right view of such a frame fails the left-right check on every pixel.
     """
-    disparity = 4 + 3 * (header.frame % 5)
+    disparity = pair_disparity(header.frame)
     image = []
     for r in range(header.height):
         block = 8 + (header.frame + r) % 7
@@ -2055,7 +2060,7 @@ def pair_check(case, outcomes):
                 % (case.name, len(result.frames), len(outcomes)))
         for found, (errors, paired) in zip(result.frames, outcomes):
             header = found.header
-            disparity = 4 + 3 * (header.frame % 5)
+            disparity = pair_disparity(header.frame)
             # the block one pixel nearer reaches past column 0 of the right view up to there
             failed = [pixel.lr_failed for line in found.raw for pixel in line[disparity + 1:]]
             require(found.errors == errors, "%s frame %04x: %d errors, expected %d"
@@ -2244,13 +2249,13 @@ def reset_cut(left_sent, right_sent, left_again, right_again):
 
 
 PAIR_CASES = [
-    ("pair_left", 0x2400, PAIR_WIDTH, PAIR_HEIGHT,
+    ("pair_left", 0x2430, PAIR_WIDTH, PAIR_HEIGHT,
      [left_middle_row, left_last_row(0), left_last_row(3), left_header_in_discard]),
-    ("pair_right", 0x2500, PAIR_WIDTH, PAIR_HEIGHT,
+    ("pair_right", 0x253a, PAIR_WIDTH, PAIR_HEIGHT,
      [right_stray_start, both_give_up, right_start_lost(0),
       right_start_lost(PAIR_WIDTH * PAIR_HEIGHT), right_row_without_last(0),
       right_row_without_last(PAIR_HEIGHT - 1)]),
-    ("pair_header", 0x2600, PAIR_WIDTH, PAIR_HEIGHT,
+    ("pair_header", 0x2625, PAIR_WIDTH, PAIR_HEIGHT,
      [rejected_header("beat 0 with tlast, and beat 1, each taken as a header alone", 20, 3,
                       ((1, 1), (1, 1)), 2),
       rejected_header("beat 1 without tlast, so the discard takes row 0", 20, 3,
@@ -2264,11 +2269,11 @@ PAIR_CASES = [
                       ((1, 0), (0, 1)), 1)]),
     # the right source behind: the left one sent the header and 4, 0 and 2 pixels of the cut
     # frame, and the right one sends the last 40 beats of the frame before it again
-    ("pair_behind", 0x2700, RESET_WIDTH, RESET_HEIGHT,
+    ("pair_behind", 0x273a, RESET_WIDTH, RESET_HEIGHT,
      [reset_cut(6, 0, 0, 0), reset_cut(2, 0, 0, 0), reset_cut(4, 0, 0, 40)]),
     # the right source ahead: it sent the start-of-frame beat and 0, 1 and 0 beats more of
     # the cut frame, and the left one sends the last 10 pixels of the frame before it again
-    ("pair_ahead", 0x2800, RESET_WIDTH, RESET_HEIGHT,
+    ("pair_ahead", 0xfff8, RESET_WIDTH, RESET_HEIGHT,
      [reset_cut(0, 1, 0, 0), reset_cut(0, 2, 0, 0), reset_cut(0, 1, 10, 0)]),
 ]
 

@@ -345,11 +345,11 @@ def test_pairing():
         return case
 
     def own_right(frame):
-        disparity = 4 + 3 * (frame.header.frame % 5)
+        disparity = gen_cases.pair_disparity(frame.header.frame)
         return not any(pixel.lr_failed for line in frame.raw for pixel in line[disparity + 1:])
 
     def no_right(frame):
-        disparity = 4 + 3 * (frame.header.frame % 5)
+        disparity = gen_cases.pair_disparity(frame.header.frame)
         return all(pixel.lr_failed for line in frame.raw for pixel in line[disparity + 1:])
 
     def crossed(number, other):
