@@ -260,11 +260,11 @@ The stream ports keep their functional budgets in mode ``shift``. Each path from
 Timing model
 ~~~~~~~~~~~~
 
-The timing models describe mode ``func``, with ``test_mode`` and ``scan_en`` low. They hold setup and
-hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of each
-clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout. Your
-clock driver and its slew come on top. The figures below are those of a sharp clock edge (run F25,
-``dru.slow.lib`` and ``dru.fast.lib``).
+The timing models describe mode ``func``, with ``test_mode`` low and ``scan_en`` free. They hold
+setup and hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of
+each clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout.
+Your clock driver and its slew come on top. The figures below are those of a sharp clock edge (run
+F25, ``dru.slow.lib`` and ``dru.fast.lib``).
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +300,12 @@ layout timed in OpenROAD with the flow's constraints, whose driver on the clock 
 gives 483.6 ps without the derates and 507.7 ps with them (run F25). Derate the block's output arcs
 as you derate your own cells.
 
-``scan_en``, ``test_mode``, ``m_pix_tdata[31:26]`` and ``s_right_tdata[15:10]`` have no arc, and
-the reset pins have setup checks only. The bounds inside the descriptor FIFO do not appear in the
-models, because those paths do not reach a port.
+``test_mode``, ``m_pix_tdata[31:26]`` and ``s_right_tdata[15:10]`` have no arc, and the reset pins
+have setup checks only. The models that ``make views`` writes from commit 6acaabe on give
+``scan_en`` setup and hold checks against both clocks, and the hand-off constraints of mode
+``shift`` give it the budget of the chain inputs (see Scan). The models of release 1.5 in
+``views/`` have no arc for it. The bounds inside the descriptor FIFO do not appear in the models,
+because those paths do not reach a port.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -435,13 +438,55 @@ delivers its pattern inverted (run F25, chain list of the clock-tree stage). The
      - 166
      - ``scan_in[15]``, ``scan_out[15]``
 
-To shift, hold ``test_mode`` and ``scan_en`` high, and run both clocks at up to 100 MHz. The
-shift constraints give the tester 4,000 ps, 40% of the shift period, on each side of a scan port.
+To shift, hold ``test_mode`` and ``scan_en`` high, and run both clocks at up to 100 MHz, rising
+together at the block's pins. The shift constraints give the tester 4,000 ps, 40% of the shift
+period, on each side of a scan port.
 ``scan_en`` is the test enable of every clock gate, so in shift every gated register and macro
 clock pin sees each clock edge. In a capture cycle, with ``scan_en`` low, the gates follow their
 enables as in function. ``test_mode`` holds both reset synchronizers and the cross-domain copies
 released, and it must be set before the clocks start and held for the whole test. The four reset
 synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
+
+``scan_en`` changes twice in every pattern, low for the capture cycle and high again to shift. Each
+change must reach the ``SE`` pins of the 19,365 scan flops and the test enables of the 242 clock
+gates before the next clock edge, on which the flops and the gates' latches take it. The shift
+constraints time it as an input of ``clk_pix``, like ``scan_in[14:0]``. It may change from the
+``clk_pix`` edge at the block's registers (the mean arrival that every port budget counts from) up
+to 4,000 ps after it. Counted from a rising edge at the clock pins, it reaches those pins at the
+times below. Change it no earlier than the first figure after one edge, and early enough that it
+settles the spacing before the next. Every figure carries the constraints' 5% derates, and the
+earliest change and the spacing also carry the uncertainty of 8 ps for hold and 30 ps for setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - arrival at the scan flops (ps)
+     - arrival at the clock gates (ps)
+     - earliest change after an edge (ps)
+     - spacing before the next edge (ps)
+     - setup and hold slack under the shift constraints (ps)
+   * - slow
+     - 103.1 to 1,461.2
+     - 180.1 to 1,467.7
+     - 225.0
+     - 1,369.4
+     - 4,323.7 and 34.2
+   * - fast
+     - 52.9 to 723.4
+     - 93.3 to 729.7
+     - 153.1
+     - 671.8
+     - 5,137.2 and 11.3
+
+At 100 MHz a pattern can therefore change ``scan_en`` from 225.0 ps to 8,630.6 ps after a clock
+edge at the pins, a window that holds the shift budget at both corners. The latest arrivals are at
+the record registers of the output unit and their clock gates, at the end of a chain of 14 buffers.
+The earliest are at the output unit's pixel registers, two buffers from the pin, which also keep
+the least hold slack. The figures come from the development layout of release 1.6, built with
+``make final THREADS=6 ROUTE_THREADS=6`` from commit e5d56ee while the input unit was being
+changed, and timed by ``make scan-enable-timing`` at commit 6acaabe with the parasitics of a sign-off
+run on that layout.
 
 Shifting through all 16 chains of the final netlist of run F25 passed, with each chain shifting
 exactly its length (own check ``check-scan`` on F25). The 12 chains of odd length, all but 2, 7, 12
