@@ -59,11 +59,12 @@ module dru_input (
   logic        right_ready;
   logic        right_push;
   logic        right_pop;
-  logic [10:0] right_head;
+  logic [16:0] right_head;
   logic [1:0]  right_count;
   logic        right_head_valid;
   logic        right_head_last;
   logic        right_head_start;
+  logic [5:0]  right_head_tag;
 
   assign s_left_tready = left_ready && rst_n;
   assign s_right_tready = right_ready && rst_n;
@@ -91,20 +92,21 @@ module dru_input (
 
   assign left_level = left_count + 2'(left_push) - 2'(left_pop);
 
-  dru_reg_fifo #(.WIDTH(11), .DEPTH(2), .GATED(1'b0)) u_right_skid (
+  dru_reg_fifo #(.WIDTH(17), .DEPTH(2), .GATED(1'b0)) u_right_skid (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (right_push),
-    .push_data({s_right_tlast, s_right_tdata[9:0]}),
+    .push_data({s_right_tlast, s_right_tdata}),
     .pop      (right_pop),
     .head     (right_head),
     .count    (right_count)
   );
 
   assign right_head_valid = right_count != 2'd0;
-  assign right_head_last = right_head[10];
+  assign right_head_last = right_head[16];
   assign right_head_start = right_head[9];
+  assign right_head_tag = right_head[15:10];
 
   // Keep tready registered: it stays high while one entry is free after this edge
   always_ff @(posedge clk) begin
@@ -160,6 +162,7 @@ module dru_input (
   logic        left_open;
   logic        left_discard;
   logic        left_miss;
+  logic        left_abort;
   logic [11:0] left_col;
   logic        left_last_col;
   logic [11:0] left_row;
@@ -185,6 +188,7 @@ module dru_input (
   logic left_set_discard;
   logic left_clear_discard;
   logic left_set_miss;
+  logic left_set_abort;
   logic left_error;
   logic header_accept;
   logic header_beat1_next;
@@ -207,6 +211,7 @@ module dru_input (
     left_set_discard = 1'b0;
     left_clear_discard = 1'b0;
     left_set_miss = 1'b0;
+    left_set_abort = 1'b0;
     left_error = 1'b0;
     header_load = 1'b0;
     header_accept = 1'b0;
@@ -214,11 +219,11 @@ module dru_input (
 
     if (left_discard) begin
       if (left_head_valid) begin
-        left_pop = 1'b1;
-        left_clear_discard = left_head_last;
+        left_pop = !left_head_user;
+        left_clear_discard = left_head_last || left_head_user;
       end
     end else if (left_open) begin
-      if (left_miss) begin
+      if (left_miss || left_abort) begin
         if (!left_elem_count[2]) begin
           left_elem_push = 1'b1;
           left_miss_elem = 1'b1;
@@ -226,7 +231,7 @@ module dru_input (
         end
       end else if (left_head_valid) begin
         if (left_head_user) begin
-          left_pop = 1'b1;
+          left_set_abort = 1'b1;
           left_error = 1'b1;
         end else if (!left_elem_count[2]) begin
           left_pop = 1'b1;
@@ -268,11 +273,20 @@ module dru_input (
   end
 
   // Right lane
-  // The lane opens hunting for the beat that carries the start-of-frame bit,
-  // and discards the beats ahead of it. That bit is the only frame marker on
-  // this input, so the lane finds the frame start again after a reset that
-  // cut a frame short. A start-of-frame beat inside an open frame aborts the
-  // frame's remaining right pixels and waits for the next header.
+  // The lane opens hunting for the start-of-frame beat whose tag matches the
+  // header's frame number. A tag up to 31 frames later means this input lost
+  // the frame's start: the frame's right pixels are all missing and the beat
+  // waits for the next header. Any other start-of-frame beat is from an
+  // earlier frame and is discarded, so the inputs find one frame again
+  // whichever of them lost or gained a frame start.
+  logic [5:0] tag_distance;
+  logic       tag_match;
+  logic       tag_later;
+
+  assign tag_distance = right_head_tag - cfg_frame[5:0];
+  assign tag_match = tag_distance == 6'd0;
+  assign tag_later = !tag_distance[5] && !tag_match;
+
   logic right_advance;
   logic right_set_discard;
   logic right_clear_discard;
@@ -311,9 +325,19 @@ module dru_input (
         right_advance = 1'b1;
       end
     end else if (right_head_valid) begin
-      if (right_open && (right_hunt == right_head_start)) begin
+      if (right_open && right_hunt && right_head_start) begin
+        if (tag_match) begin
+          right_take = !right_elem_count[2];
+          right_clear_hunt = right_take;
+        end else if (tag_later) begin
+          right_set_abort = 1'b1;
+          right_error = 1'b1;
+        end else begin
+          right_pop = 1'b1;
+          right_error = 1'b1;
+        end
+      end else if (right_open && !right_hunt && !right_head_start) begin
         right_take = !right_elem_count[2];
-        right_clear_hunt = right_take;
       end else if (right_open && right_head_start) begin
         right_set_abort = 1'b1;
         right_error = 1'b1;
@@ -399,6 +423,7 @@ module dru_input (
       left_open <= 1'b0;
       left_discard <= 1'b0;
       left_miss <= 1'b0;
+      left_abort <= 1'b0;
       left_col <= '0;
       left_last_col <= 1'b0;
       left_row <= '0;
@@ -429,6 +454,7 @@ module dru_input (
       if (header_accept) begin
         left_open <= 1'b1;
         left_miss <= 1'b0;
+        left_abort <= 1'b0;
         left_col <= '0;
         left_last_col <= 1'b0;
         left_row <= '0;
@@ -451,6 +477,7 @@ module dru_input (
             left_last_row <= left_row == height_m2;
             if (left_last_row) begin
               left_open <= 1'b0;
+              left_abort <= 1'b0;
             end
           end else begin
             left_col <= left_col + 12'd1;
@@ -459,6 +486,9 @@ module dru_input (
         end
         if (left_set_miss) begin
           left_miss <= 1'b1;
+        end
+        if (left_set_abort) begin
+          left_abort <= 1'b1;
         end
 
         if (right_advance) begin
