@@ -352,9 +352,10 @@ finding. Where a finding is not yet covered, the column says so.
        would allow 5,625). A ``bank_lattice`` row with no merges that keeps the scan waiting, with
        500 labels to close, waits at least 625 cycles, not 500.
      - minor
-     - The cycle budget gives one bound: ``W + N + P_MED + 19``, plus at most ``N - 26`` cycles of
-       pauses, plus a starved scan's ``1.25 C`` cycles less the resolution's ``N + 4``, with ``C +
-       N + 1`` at most 512. It is largest at ``N`` = 511, 4,865 cycles.
+     - The cycle budget gives one bound: ``W + N + P_MED + 23`` (``W + P_MED + 19`` without
+       merges), plus at most about ``N`` cycles of pauses and the idle cycles after them, plus a
+       starved scan's about ``2C`` cycles less the resolution's ``N + 4``, with ``C + N + 1`` at
+       most 512. It is largest at ``N`` = 511, 4,895 cycles at ``W`` = 3,840.
      - ``make check-line-budget``: ``bank_lattice``, ``bank_cycle``, ``merge_stretch``,
        ``follow_chain`` and two random fields at ``W`` = 3,840. No case starves the scan with
        hundreds of closes.

@@ -1697,98 +1697,9 @@ builder must take them as sinks. Timing repair may therefore resize them, and in
 kind (``spare_3_5_nand_1``, ``spare_3_5_pix_flop_0``), and the flow notes describe how a change
 finds and reserves them.
 
-Border rule on the spares
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.5 adds the border rule of the speckle bit (see Regions, closing and the label pool) as an
-ECO on release 1.4's final layout, with spare cells and signal metal alone. The RTL, scripts,
-testbench and limits of release 1.4 stay as they are, so that ``make`` still rebuilds F25. The RTL,
-model, testbench and case changes are one patch, ``eco/border_speckle.patch``, which ``make
-eco-source`` applies to a copy, whose cases it then generates again from the patched model. The
-patched RTL gives the speckle bit as
-
-.. code-block:: systemverilog
-
-   on_border = x_min == 0 || x_max == W - 1 || y_min == 0 || y_max == H - 1;
-   speckle   = count < S && !on_border;
-
-with ``W`` and ``H`` selected like ``S``: from the oldest kept frame, or from the live configuration
-when no frame is kept. No register is added. In the synthesized netlist the input cone of the
-speckle bit's register grows from 90 to 206 cells and reads 96 more registers: the 48 box bits of
-the held descriptor and the 48 bits of ``W`` and ``H`` of the kept frame and of the configuration
-(``make eco-synth``, then ``eco/cone_count.py`` on both netlists).
-
-The change on the layout takes the border term into one input of the AND-OR cell that drives the
-speckle bit's register. Of that cell's inputs whose fan-in holds the pixel count, the one with the
-most setup slack takes it (in F25 the second input of the third product, with 546 ps against 296 ps
-for the compare itself). The term is built from the registers' inverted outputs, and the two
-selects of ``W`` and ``H`` are the layout's own nets that select ``S``: the nets that are high when
-either or neither bit of ``context_count`` is high, found by their function (an ``OR2x6`` and an
-``INVx8`` that already drive 41 loads each). Each bit of ``W`` and ``H`` takes one ``AO22x1``.
-
-``x_max = W - 1`` is tested as ``W + ~x_max = 0`` in 12 bits. A sum is zero when bit 0 of the two
-operands is equal and each higher bit's difference equals the OR of the two bits below it, which
-is that bit's carry. Every bit is then tested at once, with no carry chain, and the cone is eight
-gates deep. The cone alone (``eco/border_cone.sv``) is synthesized onto the spare kinds with the
-selects instantiated (``make eco-plan``), which gives 161 gates: 24 ``AO22x1``, 41 ``XNOR2x1``, one
-``XOR2x1``, 46 ``NAND2x1``, 18 ``NOR2x1``, 25 ``INVx2``, three ``AOI21x1`` and three ``OAI21x1``.
-
-A cluster holds one gate of each XOR kind, so 41 ``XNOR2x1`` would spread over 41 clusters. The
-spare map (``eco/spare_map.py``) may therefore build a gate from other kinds of its cluster.
-
-.. list-table::
-   :header-rows: 1
-
-   * - gate
-     - built as
-   * - ``XNOR2x1`` (a, b)
-     - ``OAI21x1`` (a, b, ``NAND2x1`` (a, b))
-   * - ``XOR2x1`` (a, b)
-     - ``AOI21x1`` (a, b, ``NOR2x1`` (a, b))
-   * - ``NAND2x1``
-     - ``AOI21x1`` with ``B`` on the tie, or ``OAI21x1`` with ``A2`` on the tie
-   * - ``NOR2x1``
-     - ``AOI21x1`` with ``A1`` and ``A2`` joined, or ``OAI21x1`` with ``B`` on the cluster's
-       ``TIEHIx1``
-   * - ``INVx2``
-     - ``NAND2x1`` or ``NOR2x1`` with joined inputs, ``XNOR2x1`` or ``AOI21x1`` with the other
-       inputs on the tie
-   * - ``BUFx2``
-     - ``XOR2x1`` with ``B`` on the tie, or ``AO22x1`` with ``A1`` and ``A2`` joined
-
-The map places the gates where their nets pull them, takes for each, from the output back, the
-nearest cluster that can build it, and then moves gates between free spares, and swaps gates of the
-same build between clusters, while the sum of their nets' lengths falls. Each net is weighed by
-the slack of its paths, from about 30 ps a gate and 1.2 ps per um of its output net for the spares
-of unit drive at the slow corner, and the weights only grow. A net longer than 60 um costs
-steeply, because a spare of unit drive or a register output on it passes the slew limit of 320 ps
-at the slow corner. The register
-leaves about 811 ps from the registers' outputs to the AND-OR cell's input in F25 (a required time
-of 1,228 ps at its ``D``, 37 ps in the AND-OR cell, a clock arrival of 286 ps and 94 ps from clock
-to output), and the map budgets 770 ps of it. In F25 the 161 gates take 178 spares in 27 clusters,
-37 of them built from other kinds (17 XNOR pairs, 17 NAND as ``AOI21x1``, two NAND as
-``OAI21x1``, one inverter as ``NOR2x1``), with 8,521 um of nets, the longest 87 um.
-
-The map's delays only rank the placements. It takes the selects 130 ps after the registers'
-outputs, where E1 shows 187 ps after routing, and about 30 ps for a gate, where a select's
-``AO22x1`` takes 137 to 181 ps behind the 139 ps slew of the ``INVx8``, which now drives 65 loads.
-Its estimate of +149 ps for the cone stands against +35.1 ps on the global routes before the
-detailed route and +84.8 ps after it (run E1, the router session's extraction), so the router
-session and the sign-off judge the path (R68). The runner stops on any slew or load over its limit.
-
-Four maps came before it. One built the decrement of ``W`` behind the select, chose its own select
-from ``context_count`` and placed the gates from the input forward, and missed by 705 ps after
-routing. One used the layout's selects and placed from the output back, and its increment of
-``x_max`` through a register output of 16 fF missed by 219 ps. The test without a carry chain
-brought the slack to +27.4 ps, and the weighing by slack to +74.8 ps. That layout left nets of 100
-to 123 um on register outputs and spares, with slews up to 334 ps against 320 ps on seven pins at
-the sign-off's slow corner. The cost of long nets, the swaps and the growing weights gave +84.8 ps
-with no slew or load over its limit (run E1).
-
-The change needs no register and no clock gate, so the spare flops and the spare clock gate stay
-unused. A change that registers a new signal would take a spare flop of the nearest cluster on
-its free clock tree, move its ``D`` from the tie to the new logic, with a select when it must hold,
-and leave ``SE`` and its place on the chain as they are. The chains keep their lengths, and only
+A change of function that registers a new signal takes a spare flop of the nearest cluster on
+its free clock tree, moves its ``D`` from the tie to the new logic, with a select when it must hold,
+and leaves ``SE`` and its place on the chain as they are. The chains keep their lengths, and only
 what the flop's ``QN`` drives beside its chain link is added.
 
 Clock trees and margins
