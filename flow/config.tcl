@@ -103,6 +103,13 @@ set scan(chains) {clk_pix 15 clk_fab 1}
 set cts(setup_margin) 30
 set cts(hold_margin) 10
 
+# Fanout bound before the tree
+# Buffer every net of more than 64 loads before the tree is built. The
+# 128-load selects of the region table's location lookup lost 79 ps from the
+# placement estimate to the global routes in run F26, where the stage keeps
+# 30 ps.
+set cts(max_fanout) 64
+
 # Clock tree build
 # Bound the skew at 30 ps, because sign-off wants the registers on port
 # paths within 30 ps of the mean arrival. Estimate clock wires as M5. The

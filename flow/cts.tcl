@@ -29,6 +29,7 @@ foreach port {scan_en test_mode} {
 # Take in the nets under case analysis too, so that the scan_en tree keeps
 # its slew limit.
 estimate_parasitics -placement
+set_max_fanout $cts(max_fanout) [current_design]
 repair_design -case_ports
 detailed_placement
 puts "cts: ports buffered and scan wires repaired"

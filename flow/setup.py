@@ -76,16 +76,15 @@ def log(text):
 
 # Capacitance of each signal layer in fF/um, fitted so that the median of the
 # estimate over OpenRCX's extraction is 1 per layer on the routed block of run
-# F17. The kit's values left M6 at a median of 1.20 on run F4, and the fit of
-# F13 read 1.015 to 1.070 on F17, in the outline of release 1.2.
-# Resistance stays the kit's.
+# F26. The kit's values left M6 at a median of 1.20 on run F4, and the fit of
+# run F17 read 0.944 on M6 of F26. Resistance stays the kit's.
 FITTED_CAPACITANCE = {
-    "M2": 0.19374,
-    "M3": 0.14822,
-    "M4": 0.17129,
-    "M5": 0.13622,
-    "M6": 0.13736,
-    "M7": 0.13394,
+    "M2": 0.1926,
+    "M3": 0.1489,
+    "M4": 0.17262,
+    "M5": 0.14191,
+    "M6": 0.15385,
+    "M7": 0.13149,
 }
 
 
@@ -223,7 +222,7 @@ def main():
             if not found:
                 sys.exit(f"setup: no resistance for {layer} in {rules}")
             text.write(f"set_layer_rc -layer {layer} -resistance {float(found.group(1)):.6g}\n")
-        text.write("\n# Signal layers, capacitance fitted to OpenRCX on the routed block (run F17)\n")
+        text.write("\n# Signal layers, capacitance fitted to OpenRCX on the routed block (run F26)\n")
         for layer, capacitance in FITTED_CAPACITANCE.items():
             found = re.search(rf"^set_layer_rc -layer {layer} -resistance (\S+)", kit_rc, re.M)
             if not found:
