@@ -195,6 +195,8 @@ module dru_input (
 
   logic        stage_range_ok;
   logic        beat0_range_ok;
+  logic        header_reject;
+  logic [5:0]  reject_tag_next;
   logic [11:0] head_width;
   logic [11:0] head_height;
 
@@ -215,6 +217,8 @@ module dru_input (
     left_error = 1'b0;
     header_load = 1'b0;
     header_accept = 1'b0;
+    header_reject = 1'b0;
+    reject_tag_next = stage[29:24];
     header_beat1_next = header_beat1;
 
     if (left_discard) begin
@@ -250,8 +254,12 @@ module dru_input (
     end else if (parser_enable && left_head_valid) begin
       left_pop = 1'b1;
       if (!header_beat1) begin
-        if (!left_head_user || left_head_last) begin
+        if (!left_head_user) begin
           left_error = 1'b1;
+        end else if (left_head_last) begin
+          left_error = 1'b1;
+          header_reject = 1'b1;
+          reject_tag_next = left_head[29:24];
         end else begin
           header_load = 1'b1;
           header_beat1_next = 1'b1;
@@ -260,11 +268,14 @@ module dru_input (
         header_beat1_next = 1'b0;
         if (!left_head_user) begin
           left_error = 1'b1;
+          header_reject = 1'b1;
         end else if (!left_head_last) begin
           left_error = 1'b1;
+          header_reject = 1'b1;
           left_set_discard = 1'b1;
         end else if (!stage_range_ok) begin
           left_error = 1'b1;
+          header_reject = 1'b1;
         end else begin
           header_accept = 1'b1;
         end
@@ -274,18 +285,27 @@ module dru_input (
 
   // Right lane
   // The lane opens hunting for the start-of-frame beat whose tag matches the
-  // header's frame number. A tag up to 31 frames later means this input lost
+  // header's frame number. A beat up to 31 frames later means this input lost
   // the frame's start: the frame's right pixels are all missing and the beat
   // waits for the next header. Any other start-of-frame beat is from an
   // earlier frame and is discarded, so the inputs find one frame again
-  // whichever of them lost or gained a frame start.
+  // whichever of them lost or gained a frame start. While the parser runs
+  // after a rejected header, the lane also drops that frame's start and any
+  // earlier one, so that a run of rejected headers cannot leave the right
+  // input a whole tag period behind.
   logic [5:0] tag_distance;
   logic       tag_match;
   logic       tag_later;
+  logic       reject_valid;
+  logic [5:0] reject_tag;
+  logic [5:0] reject_distance;
+  logic       reject_later;
 
   assign tag_distance = right_head_tag - cfg_frame[5:0];
   assign tag_match = tag_distance == 6'd0;
   assign tag_later = !tag_distance[5] && !tag_match;
+  assign reject_distance = right_head_tag - reject_tag;
+  assign reject_later = !reject_distance[5] && (reject_distance != 6'd0);
 
   logic right_advance;
   logic right_set_discard;
@@ -325,8 +345,8 @@ module dru_input (
         right_advance = 1'b1;
       end
     end else if (right_head_valid) begin
-      if (right_open && right_hunt && right_head_start) begin
-        if (tag_match) begin
+      if (right_open && right_hunt && (right_head_start || tag_later)) begin
+        if (right_head_start && tag_match) begin
           right_take = !right_elem_count[2];
           right_clear_hunt = right_take;
         end else if (tag_later) begin
@@ -342,6 +362,9 @@ module dru_input (
         right_set_abort = 1'b1;
         right_error = 1'b1;
       end else if ((right_open || parser_enable) && !right_head_start) begin
+        right_pop = 1'b1;
+        right_error = 1'b1;
+      end else if (parser_enable && reject_valid && !reject_later) begin
         right_pop = 1'b1;
         right_error = 1'b1;
       end
@@ -420,6 +443,8 @@ module dru_input (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_beat1 <= 1'b0;
+      reject_valid <= 1'b0;
+      reject_tag <= '0;
       left_open <= 1'b0;
       left_discard <= 1'b0;
       left_miss <= 1'b0;
@@ -439,6 +464,13 @@ module dru_input (
       right_last_row <= 1'b0;
     end else begin
       header_beat1 <= header_beat1_next;
+
+      if (header_reject) begin
+        reject_valid <= 1'b1;
+        reject_tag <= reject_tag_next;
+      end else if (header_accept) begin
+        reject_valid <= 1'b0;
+      end
 
       if (left_set_discard) begin
         left_discard <= 1'b1;
