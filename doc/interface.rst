@@ -163,8 +163,9 @@ ignored.
      - height ``H`` in lines
      - 2 to 2,160
    * - 39:24
-     - frame number, one more than the previous frame's (modulo 65,536)
-     - any for the first frame
+     - frame number, one more than that of the previous frame on these ports from either camera
+       pair (modulo 65,536)
+     - any for the first frame after ``rst_pix_n``
    * - 47:40
      - uniqueness ratio ``U`` (a pixel passes when ``256*c0 <= (256-U)*c2``)
      - 0 to 255
@@ -354,15 +355,18 @@ Ordering
 * The two inputs need no common order. A frame's left view and right view are paired by the frame
   tag: the right input starts the frame at the start-of-frame beat whose tag equals bits 5:0 of
   the header's frame number, and discards the right beats ahead of it, one error each.
-* The block reads the tag only on a start-of-frame beat. Because every right beat carries its
-  frame's tag, a stray start-of-frame bit ends the right view of the open frame and is then
-  discarded as a beat of an earlier frame, so it never starts one.
-* A tag between 1 and 31 frames later (modulo 64) than the header's means that the right input
-  has lost that frame's start. The block then takes every right pixel of the header's frame as
-  missing, keeps the start-of-frame beat, and pairs it with the next header. A tag 32 to 63 frames
+* A stray start-of-frame bit ends the right view of the open frame. Because the beat carries its
+  own frame's tag, it is then discarded as a beat of an earlier frame.
+* A beat whose tag is between 1 and 31 frames later (modulo 64) than the header's means that the
+  right input has lost that frame's start. The block then takes every right pixel of the header's
+  frame as missing, keeps the beat, and judges it again at the next header. A tag 32 to 63 frames
   later is taken as an earlier frame and discarded. Because frame numbers step by one, the first
   frame that both inputs then carry whole is paired with itself after any lost or extra frame
-  start on either input.
+  start on either input. To restart the numbering, pulse ``rst_pix_n`` between the old and the new
+  numbers and offer no beat of the old numbering after the release.
+* Drive the two inputs independently. After a malformed input or a reset the block can hold one
+  input while it discards up to a frame and a header (``W x H + 2`` beats) of the other, so a
+  source that offers a beat on one input only when the other is ready can deadlock.
 * Pixels leave in raster order. Merge records leave in the order of their merges, packed as the
   descriptor stream describes, and descriptors in the order of the closing scans. A merge-record
   beat leaves before any descriptor of a later row's closing scan. Apart from that, record beats
@@ -422,7 +426,8 @@ Resets seen at the ports
    * - ``rst_pix_n`` alone
      - ``s_*_tready`` and ``m_pix_tvalid`` go low, and the frame in flight is abandoned without
        a trailer. After the release the input unit waits for a header, and the right input for the
-       start-of-frame beat whose tag matches it, whatever the skew between the sources.
+       start-of-frame beat whose tag matches it, or takes the header's frame as missing at a beat
+       of a later frame, whatever the skew between the sources (see Ordering).
      - A beat already offered on ``m_desc_*`` is held until it is accepted. Up to three more beats
        of the FIFO can be offered, in order, in the three ``clk_fab`` cycles after the pin falls,
        each held until it is accepted. The rest of the FIFO is lost.

@@ -350,10 +350,9 @@ lane handles one beat per cycle: it drops the beats that the table below discard
 missing pixels after an early ``tlast`` without taking beats, and counts its own column and row.
 A lane opens when a header is accepted and closes after it has written the last element of row
 ``H-1``. The issue logic therefore only counts elements and never looks at ``tlast`` or
-``tuser``. A lane that meets the start of a later frame inside its open frame writes the rest of
-its elements as missing pixels and leaves the beat at the head of its skid buffer for the next
-frame. On the left that beat is a header beat (``tuser`` high), and on the right a start-of-frame
-beat.
+``tuser``. A lane that meets a frame start inside its open frame writes the rest of its elements
+as missing pixels and leaves the beat at the head of its skid buffer for the next frame. On the
+left that beat is a header beat (``tuser`` high), and on the right a start-of-frame beat.
 
 A missing left pixel gives the raw key 0 with uniqueness failed and the left-right flag clear.
 A missing right pixel is written into the right window as invalid.
@@ -414,8 +413,13 @@ Malformed input
    * - start-of-frame beat of an earlier frame while the right lane waits for a frame start
      - discarded
      - 1
-   * - start-of-frame beat of a later frame while the right lane waits for a frame start
+   * - right beat of a later frame, with or without the start-of-frame bit, while the right lane
+       waits for a frame start
      - kept for the next frame, every right pixel of the frame is missing
+     - 1
+   * - start-of-frame beat of a rejected header's frame or an earlier one, while the parser runs
+       after that header
+     - discarded
      - 1
    * - right beat with the start-of-frame bit inside an open frame
      - kept for the next frame, the frame's remaining right pixels are missing
@@ -423,10 +427,14 @@ Malformed input
    * - left beat with ``tuser`` while the left lane is open
      - kept for the parser, the frame's remaining left pixels are missing
      - 1
-   * - a rejected header: beat 0 with ``tlast``, beat 1 without ``tuser``, beat 1 without
-       ``tlast``, or ``W`` odd, below 16 or above 3,840, or ``H`` below 2 or above 2,160
-     - the header's beats are discarded. After beat 0 with ``tlast`` that beat alone is taken,
-       and beat 1 without ``tlast`` also starts a discard up to a beat with ``tlast``, as below
+   * - header beat 0 with ``tlast``
+     - discarded alone, and the parser reads the next beat as a new beat 0
+     - 1
+   * - a rejected header: beat 1 without ``tuser`` (with or without ``tlast``), beat 1 with
+       ``tuser`` and without ``tlast``, or ``W`` odd, below 16 or above 3,840, or ``H`` below 2 or
+       above 2,160
+     - both beats are discarded. Beat 1 with ``tuser`` and without ``tlast`` also starts a discard
+       up to a beat with ``tlast``, as below
      - 1 for the header, whatever faults it has
    * - ``tlast`` before column ``W-1``
      - the beat is used, the remaining pixels of the line on that side are missing
@@ -436,20 +444,20 @@ Malformed input
        or up to a header or start-of-frame beat, which it leaves
      - 1
    * - a header or start-of-frame beat that ends a discard
-     - no error after the lane has closed. Inside an open frame it ends the frame as above and
-       counts 1 more
-     - 0 or 1
+     - inside an open frame it ends the frame as above, with the error of that row. After the lane
+       has closed it counts none
+     - 1 or 0
    * - left or right beat that a discard up to ``tlast`` drops
      - discarded
      - 0
 
 Beats that arrive while a frame's flush line is still to be issued wait in the skid buffers and
-are judged when the parser runs. The right lane opens with the header and then waits for the
+are judged when the parser runs, except that a running discard goes on. The right lane opens with the header and then waits for the
 start-of-frame beat of the header's frame. While it waits, and while the parser runs, it discards
 every right beat without the start-of-frame bit. A start-of-frame beat that reaches the head before
 the header is accepted waits there.
 
-The lane compares the frame tag of a start-of-frame beat (bits 15:10) with bits 5:0 of
+The lane compares the frame tag (bits 15:10) of the beat at its head with bits 5:0 of
 ``cfg_frame`` while it waits. The difference ``tag - cfg_frame[5:0]`` modulo 64 decides:
 
 .. list-table::
@@ -460,7 +468,7 @@ The lane compares the frame tag of a start-of-frame beat (bits 15:10) with bits 
      - outcome
    * - 0
      - the header's frame
-     - the frame starts with this beat
+     - a start-of-frame beat starts the frame, and any other beat is discarded
    * - 1 to 31
      - a later frame, so the right input has lost the header's frame start
      - every right pixel of the frame is missing, and the beat waits for the next header
@@ -468,13 +476,27 @@ The lane compares the frame tag of a start-of-frame beat (bits 15:10) with bits 
      - an earlier frame
      - discarded, and the lane goes on waiting
 
-Frame numbers step by one, so after any lost or extra frame start the input that is behind
-discards up to the frame that the other input carries, and the first frame that both inputs carry
-whole is paired with itself. A reset of ``clk_pix`` empties both skid buffers, which can cost
-either input a frame start. A rejected header leaves its frame's start-of-frame beat at the head
-of the right skid buffer, and the next good header discards it. A frame number that jumps by 32
-or more between frames can pair a frame with missing right pixels, but every frame after the jump
-is paired again within 32 frames.
+Frame numbers step by one for every frame offered on the ports, from either camera pair, so after
+any lost or extra frame start the input that is behind discards up to the frame that the other
+input carries, and the first frame that both inputs carry whole is paired with itself. A reset of
+``clk_pix`` empties both skid buffers, which can cost either input a frame start. While the parser
+runs after a rejected header, the right lane discards a start-of-frame beat whose tag is that
+header's frame or an earlier one (difference to the rejected frame number 0 or 32 to 63), with the
+beats behind it, so the right input keeps pace with the left through any run of rejected headers.
+A source that restarts its numbering must reset the block with ``rst_pix_n`` between the old and
+the new numbering and offer no beat of the old numbering after the release. A jump in the numbering
+without that reset can pair frames of different numbers for good.
+
+The lanes hold one input while they discard beats of the other, up to a whole frame and a header
+(``W x H + 2`` beats). The two sources must therefore be able to send independently, since a
+source that offers a beat on one input only when the other input is ready can deadlock after a
+malformed input or a reset.
+
+Two outcomes of the rules cost more than the frame that the fault cuts. A header cut after
+beat 0 and followed by the next header rejects both headers, so the next frame is lost as well. A
+line of exactly ``W`` beats without its ``tlast`` makes the lane discard the whole next line, so
+the frame ends one line short and closes only at the next frame's header or start-of-frame beat,
+and its flush line waits for that beat.
 
 A missing ``tlast`` makes a lane discard up to and including a beat with ``tlast``. The discard
 stops early, without taking the beat, at a header beat on the left and at a start-of-frame beat on

@@ -100,11 +100,6 @@ what = "constant_output"
 names = ["m_pix_tdata[26]", "m_pix_tdata[27]", "m_pix_tdata[28]", "m_pix_tdata[29]", "m_pix_tdata[30]", "m_pix_tdata[31]"]
 reason = "bits 31:26 of an output pixel are zero by the interface description"
 
-[[allow]]
-what = "unread_input"
-names = ["s_right_tdata[10]", "s_right_tdata[11]", "s_right_tdata[12]", "s_right_tdata[13]", "s_right_tdata[14]", "s_right_tdata[15]"]
-reason = "bits 15:10 of a right pixel beat are reserved and ignored by the interface description"
-
 # scan ports: functional budgets as the SDC gives them, and the shift budgets
 [[timing.port]]
 name = "scan_in*"
