@@ -1,72 +1,77 @@
 Llanes-DRU integration notes
 ============================
 
-``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds about 78,300
-standard cells besides fill and tap cells, 1,876 of them spare cells (run F25, cell report of the
-final stage), and 11 SRAM macros. It takes its pixels on the 1.0 GHz clock ``clk_pix`` and sends its
-descriptors on the 800 MHz clock ``clk_fab``. The function and the port protocols are given in the
-specification and the interface description. This note gives what you need to place, connect, time
-and test the block in the SoC.
+``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds about 78,600
+standard cells besides fill and tap cells, 1,874 of them spare cells, and 11 SRAM macros (run F26,
+cell report of the final stage and ``make spare-table``). It takes its pixels on the 1.0 GHz clock
+``clk_pix`` and sends its descriptors on the 800 MHz clock ``clk_fab``. The function and the port
+protocols are given in the specification and the interface description. This note gives what you
+need to place, connect, time and test the block in the SoC.
 
-Every figure below names the run that it comes from. Release 1.5 is the layout E1 on F25: release
-1.4's final layout F25, changed in its signal metal with 178 of its spare cells (see Release 1.5).
-Its views are committed in ``views/``. Run F25 is the layout of release 1.4, and its views, committed
-in 4d82a27, stay in ``views/f25``. F25 was built with ``make final THREADS=6 ROUTE_THREADS=6`` from the
-RTL and flow of commit ce8497c. Its ECO stage found nothing to repair, so the final layout is the
-routed one. Run F23 is the layout of release 1.3. The first layout with spare cells, F24, held fewer
-and smaller clusters and was replaced by F25 after review. E1 keeps every cell of F25 in its place,
-its clock trees, pins, outline and supply grid, so the figures of F25 below for the outline, pins,
-clocks, resets, scan chain lengths and spares hold for E1 unless stated.
+Every figure below names the run that it comes from. Release 1.6 is the layout F26, built with
+``make final THREADS=6 ROUTE_THREADS=6`` from the RTL and flow of commit 8ac2dac. Its views are
+committed in ``views/``. Synthesis gives 69,404 cells, 19,161 of them registers (run F26, synthesis
+report). The ECO stage found 7 slew violations on the routed layout with its extracted parasitics
+and repaired them with two buffers and one resized cell. Its hold repair added 86 delay cells,
+which raised the hold slack at the fast corner from 8.1 to 9.9 ps, and the 177 changed nets were
+routed again without a violation (run F26, ECO report and log). The flow's own extraction gives
+F26 a setup slack of +41.0 ps at the slow corner and a hold slack of +9.9 ps at the fast corner, and
+the sign-off's timing gives +51.1 ps and +9.7 ps (run F26, sign-off run of the constraint,
+exception, crossing, slack and clock checks).
 
-Release 1.5
+Release 1.6
 -----------
 
-From release 1.5 a region whose bounding box touches the frame border is never flagged as a
-speckle. Bit 116 of a region descriptor is set when the pixel count is below ``S`` and the box is
-clear of every border: ``x_min > 0``, ``x_max < W-1``, ``y_min > 0`` and ``y_max < H-1``, with
-``W``, ``H`` and ``S`` of the frame that the descriptor belongs to (interface description,
-descriptor beats). Release 1.4 and earlier set the bit for every region below ``S``. Nothing else
-changes at the ports: pixels, labels, the other descriptor fields, merge records, trailers, the
-line time, the port timing budgets and the scan chains. A consumer that drops speckles keeps the
-regions on the border from release 1.5 on. On the testbench's workload, 312 of 424 regions change
-their flag, and on all cases of release 1.4's set 7,266 of 13,363 (runs/020-eco.rst).
+Release 1.6 pairs the left and right views of a frame by a frame tag. Bits 15:10 of every right
+beat carry bits 5:0 of the frame number that the frame's header gives. The right input starts a
+frame at the start-of-frame beat whose tag matches the header, and it discards the beats of earlier
+frames. A tag 1 to 31 frames later means that the right input has lost the header's frame, whose
+right pixels are then all missing. A header beat on the left inside an open frame ends that frame,
+with its remaining left pixels missing, and is then read as the next header. After a lost or extra
+frame start on either input, the input that is behind discards up to the frame that the other
+carries, so the two come back into step by themselves. The interface description gives the rule
+(Header, Input pixels, Ordering and Resets seen at the ports), and the specification gives the
+errors that each case counts (Input unit, Malformed input).
 
-E1 adds no cell, removes none and moves none, and changes only signal wires and vias on M1 to M7
-(sign-off frozen check: 0 changes in ports, clock tree, placement, base layers, pins, pin order,
-outline, M8, V7, V8 and M9). The abstract LEF is F25's byte for byte, so your floorplan, pin
-connections and supply connections need no change. The netlist, the parasitics and the timing
-models change: time the block again with E1's models. E1's sign-off gives +86.6 ps of setup slack
-and +9.4 ps of hold slack, as F25's, and 46.89 mW on the patched workload. The changed path, from
-the output unit's registers to the speckle bit's register, has +97.9 ps of setup slack at the slow
-corner and +94.2 ps of hold slack at the fast corner (run E1, sign-off and ``make eco-path``).
-The logic that the scan chains capture changes in the changed cone, so test patterns made for
-release 1.4 must be made again. E1's timing models were not compared arc by arc with F25's, and the
-clock-tree and port figures below are F25's.
+Release 1.5 ignored bits 15:10 of the right beats. Your sources must now do the following:
 
-Release 1.4
------------
+* Put the tag on every right beat.
+* Give every frame offered on these ports a frame number one more than that of the previous frame,
+  whichever camera pair it comes from.
+* Restart the numbering only across a pulse of ``rst_pix_n``, and offer no beat of the old
+  numbering after the release. A jump in the numbering without that reset can pair frames of
+  different numbers for good.
+* Drive the two inputs independently. After a malformed input or a reset the block can hold one
+  input while it discards up to a frame and a header (``W x H + 2`` beats) of the other, so a
+  source that offers a beat on one input only when the other is ready can deadlock.
 
-Release 1.4 changes no RTL. It lays out the synthesized netlist of release 1.3 again, byte for byte,
-in the same outline with the same pins and supply straps, and adds 1,876 spare cells at placement,
-so that a later change of function can be made in the metal layers alone (see Spare cells).
-Synthesis gives 69,113 cells, 19,148 of them registers (synthesis report of the netlist that F23 and
-F25 share). Release 1.3 added 94 clock gates to the 148 of release 1.2 to cut the power. They stop
-the clock of every macro clock pin and of four large groups of registers that load on few cycles
-(specification, Power). The core is sized for the specification's starting utilization of 52% with
-the region-table, merger-table and merge-stack banks upright and their read pins at the foot
-(specification, Floorplan). The function at the ports is unchanged, and the testbench workload still
-takes 4,933 cycles a line (run F25, sign-off). The flow keeps the power grid of run D1 and takes the
-layer capacitance fitted on run F17. The flow's own extraction gives F25 a setup slack of +80.0 ps
-and a hold slack of +9.7 ps, and the sign-off's timing gives +86.6 ps and +9.4 ps. F23 had +63.4 ps
-and +8.3 ps in the flow and +72.3 ps and +8.1 ps at sign-off. The whole sign-off of F25 passed.
+Nothing else changes at the ports. Bit 116 of a region descriptor keeps the border rule of release
+1.5 (interface description, Descriptor stream), which is now part of the logic rather than a change
+in the metal layers. Pixels, labels, the other descriptor fields, merge records, the line time, the
+port budgets and the scan ports are as in release 1.5.
+
+F26 is a new layout of a new netlist, with its own placement, clock trees, scan chains and spare
+cells. Its outline, signal pins and supply pins are those of release 1.5. The abstract of F26 is
+that of release 1.5 byte for byte, so your floorplan, pin connections and supply connections need
+no change. The timing models, the hand-off constraints and the parasitics are new, so time the
+block again with those of release 1.6. The mean clock arrival of ``clk_pix`` is 17.5 ps later at
+the slow corner and 12.9 ps later at the fast corner than in release 1.5 (run F25), and that of
+``clk_fab`` is 2.7 ps and 1.4 ps earlier, so a tree that you balanced to release 1.5 must be
+balanced again. The models now give ``s_right_tdata[15:10]`` setup and hold checks against
+``clk_pix``, and ``scan_en`` setup and hold checks against both clocks.
+
+The scan chains were stitched again on the new placement, so their lengths and the chains that
+invert have changed (see Scan), and the logic that they capture has changed too. Make the test
+patterns again from the netlist of release 1.6. Every spare cell of F26 is free, and a metal-only
+change made for release 1.5 does not apply to it.
 
 Views
 -----
 
-``make views`` writes the views of F25 into ``build/dru/views``, and ``make eco-views`` those of E1
-into ``build/dru/e1/views``. ``make release-views`` copies E1's abstract and timing models into
-``views/``, and F25's stay in ``views/f25``. The sign-off compares those committed copies
-with the ones in the build folder, so a committed view that no longer matches its layout fails it.
+``make views`` writes the views of the final layout into ``build/dru/views``, and
+``make release-views`` copies its abstract and timing models into ``views/``, where they are
+committed. The sign-off compares those committed copies with the ones in the build folder, so a
+committed view that no longer matches its layout fails it.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +92,7 @@ with the ones in the build folder, so a committed view that no longer matches it
    * - timing model
      - ``dru.slow.lib``, ``dru.fast.lib``, committed in ``views/``
      - written from the final layout with its extracted parasitics, one corner a session, in mode
-       ``func``, from the constraints without their input driver
+       ``func`` with ``scan_en`` free, from the constraints without their input driver
    * - parasitics
      - ``dru.slow.spef``, ``dru.fast.spef``
      - extracted from the final layout with the kit's extraction rules, one set for both corners
@@ -111,14 +116,10 @@ Outline and pins
 The outline is a 193.428 x 290.25 um rectangle (56,142 um2) with its origin at the lower left
 corner. The core of 180.468 x 270.81 um sits inside a margin of 6.48 um at the west and east edges
 and 9.72 um at the north and south edges, which holds the supply ring. The specification (section
-Floorplan) derives both from the netlist. Release 1.4 keeps the outline, pins and supply shapes of
-releases 1.2 and 1.3, and the abstract of F25 is that of F23 and F19 byte for byte. Against release
-1.1 (181.494 x 272.43 um) the block is 11.934 um wider and 17.82 um taller, and its pins and supply
-shapes have moved with the edges.
+Floorplan) derives both from the netlist.
 
 Every signal pin is a 24 x 84 nm shape at the die edge. The stream pins are on the west edge in the
-stereo engine's order, and the clocks, resets and test pins on the south edge. The order is that of
-release 1.1, spread over the longer edges (run F25, abstract).
+stereo engine's order, and the clocks, resets and test pins on the south edge (run F26, abstract).
 
 .. list-table::
    :header-rows: 1
@@ -157,15 +158,15 @@ Clocks
 
 Both clocks enter at the south edge and drive one balanced tree each. The tree of ``clk_pix`` also
 clocks the 14 clock pins of the 11 SRAM and register-file macros, each through a clock gate of its
-own. On the final layout they lie between 2.6 ps before and 4.0 ps after the register mean at the
-slow corner, and between 0.6 ps before and 6.0 ps after it at the fast corner (run F25, extracted
+own. On the final layout they lie between 5.6 ps before and 3.3 ps after the register mean at the
+slow corner, and between 4.6 ps before and 4.5 ps after it at the fast corner (run F26, extracted
 parasitics, clock latency report of the final stage).
 
 The arrivals below are midway between the early and late arrival of every rising-edge register of
 the clock, with extracted parasitics and a ``BUFx2_ASAP7_75t_R`` driving the clock pin, as the
-interface description assumes (run F25, headers of the hand-off constraints and clock latency
-report of the final stage). The registers include the 210 spare flops, 196 on ``clk_pix`` and 14 on
-``clk_fab`` (see Spare cells).
+interface description assumes (run F26, headers of the hand-off constraints and clock latency
+report of the final stage). The registers include the 208 spare flops, 196 on ``clk_pix`` and 12 on
+``clk_fab`` (see Spare cells), and the two reset synchronizer flops of each clock.
 
 .. list-table::
    :header-rows: 1
@@ -177,36 +178,34 @@ report of the final stage). The registers include the 210 spare flops, 196 on ``
      - earliest to latest (ps)
      - spread (ps)
    * - ``clk_pix``
-     - 19,190
+     - 19,203
      - slow
-     - 260.7
-     - 251.7 to 271.9
-     - 20.2
+     - 278.2
+     - 269.9 to 291.6
+     - 21.7
    * - ``clk_pix``
-     - 19,190
+     - 19,203
      - fast
-     - 160.8
-     - 154.5 to 167.2
-     - 12.6
+     - 173.7
+     - 167.1 to 182.3
+     - 15.2
    * - ``clk_fab``
-     - 168
+     - 166
      - slow
-     - 149.7
-     - 148.6 to 151.2
-     - 2.6
+     - 147.0
+     - 145.5 to 148.2
+     - 2.7
    * - ``clk_fab``
-     - 168
+     - 166
      - fast
-     - 95.6
-     - 94.3 to 96.6
-     - 2.3
+     - 94.2
+     - 93.0 to 95.4
+     - 2.4
 
 The spread is taken before the arrivals are rounded, so it can differ from their difference by
-0.1 ps. The mean arrival of ``clk_pix`` is 26.2 ps earlier at the slow corner and 16.5 ps earlier
-at the fast corner than in release 1.3 (run F23), and that of ``clk_fab`` is 7.4 ps and 4.5 ps
-later, so a tree that you balanced to release 1.3 must be balanced again. The registers behind the
-ports lie near the mean. At the slow corner the farthest of them is 6.9 ps from the mean
-of ``clk_pix`` and 1.6 ps from that of ``clk_fab`` (run F25, sign-off).
+0.1 ps. The registers behind the ports lie near the mean. At the slow corner the farthest of them is
+10.7 ps from the mean of ``clk_pix`` and 1.2 ps from that of ``clk_fab`` (run F26, sign-off, which
+extracts its own parasitics and finds means of 283.0 ps and 154.1 ps).
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -253,6 +252,10 @@ on both clocks, and every minimum delay is 0 ps.
      - ``clk_fab``
      - 625 in ``func``, 4,000 in ``shift``
      - 625 in ``func``, 4,000 in ``shift``
+   * - ``scan_en``
+     - ``clk_pix``
+     - held low in ``func``, 4,000 in ``shift``
+     -
 
 The stream ports keep their functional budgets in mode ``shift``. Each path from ``rst_pix_n`` or
 ``rst_fab_n`` to a register is bounded to 1,000 ps, and the reset pins have no hold check.
@@ -264,7 +267,7 @@ The timing models describe mode ``func``, with ``test_mode`` low and ``scan_en``
 setup and hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of
 each clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout.
 Your clock driver and its slew come on top. The figures below are those of a sharp clock edge (run
-F25, ``dru.slow.lib`` and ``dru.fast.lib``).
+F26, ``dru.slow.lib`` and ``dru.fast.lib``).
 
 .. list-table::
    :header-rows: 1
@@ -272,40 +275,39 @@ F25, ``dru.slow.lib`` and ``dru.fast.lib``).
    * - clock
      - corner
      - clock-tree path, shortest to longest (ps)
-     - latest input hold check after the edge (ps)
+     - latest input hold check after the edge, ``scan_en`` aside (ps)
    * - ``clk_pix``
      - slow
-     - 227.4 to 261.7
-     - 149.8
+     - 243.6 to 280.4
+     - 178.1
    * - ``clk_pix``
      - fast
-     - 142.3 to 163.2
-     - 112.4
+     - 155.1 to 178.7
+     - 130.2
    * - ``clk_fab``
      - slow
-     - 125.3 to 135.2
-     - 69.2
+     - 122.5 to 132.2
+     - 65.5
    * - ``clk_fab``
      - fast
-     - 83.7 to 90.2
-     - 60.2
+     - 82.3 to 89.1
+     - 54.5
 
 The hold checks lie that long after the edge because the registers behind the inputs are clocked
 through the block's tree. Balance your tree to the clock-tree path of the models, or your short
-paths into the block will miss hold.
+paths into the block will miss hold. The hold check of ``scan_en`` against ``clk_pix`` lies later
+still, 199.7 ps after the edge at the slow corner and 135.9 ps at the fast corner (see Scan).
 
 The setup and hold checks carry the 5% derates of the block's constraints, but the clock-to-output
-arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 463.6 ps in the model. The
+arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 475.2 ps in the model. The
 layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 11.6 ps,
-gives 483.6 ps without the derates and 507.7 ps with them (run F25). Derate the block's output arcs
-as you derate your own cells.
+gives 495.1 ps without the derates and 519.8 ps with them (run F26, final DEF with the parasitics of
+its views). Derate the block's output arcs as you derate your own cells.
 
-``test_mode``, ``m_pix_tdata[31:26]`` and ``s_right_tdata[15:10]`` have no arc, and the reset pins
-have setup checks only. The models that ``make views`` writes from commit 6acaabe on give
-``scan_en`` setup and hold checks against both clocks, and the hand-off constraints of mode
-``shift`` give it the budget of the chain inputs (see Scan). The models of release 1.5 in
-``views/`` have no arc for it. The bounds inside the descriptor FIFO do not appear in the models,
-because those paths do not reach a port.
+``test_mode`` and ``m_pix_tdata[31:26]`` have no arc, and the reset pins have setup checks only.
+``scan_en`` has setup and hold checks against both clocks, and the hand-off constraints of mode
+``shift`` give it the budget of the chain inputs (see Scan). The bounds inside the descriptor FIFO
+do not appear in the models, because those paths do not reach a port.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -319,9 +321,9 @@ the late arrival for ``-max`` and the early one for ``-min``, added at inputs an
 outputs, as the timer applies a reference pin. The header of each file names the register and its
 arrivals. Clocks, case analysis, drivers, loads, derates and exceptions are copied unchanged.
 
-Use the file of the corner that you time. Timed in OpenROAD on the final netlist of run F25 with the
+Use the file of the corner that you time. Timed in OpenROAD on the final DEF of run F26 with the
 parasitics of its views, the hand-off constraints gave the same slack as the flow's constraints,
-port by port, within 1.5 ps:
+port by port, within 0.31 ps:
 
 .. list-table::
    :header-rows: 1
@@ -331,39 +333,38 @@ port by port, within 1.5 ps:
      - worst hold slack, flow's and hand-off constraints (ps)
      - largest difference at a port (ps)
    * - ``func``, slow
-     - 80.70, 80.70
-     - 28.06, 28.06
-     - 1.42
+     - 45.39, 45.42
+     - 26.29, 26.29
+     - 0.03
    * - ``func``, fast
-     - 310.57, 311.04
-     - 9.65, 9.65
-     - 0.55
+     - 290.24, 290.56
+     - 9.93, 9.93
+     - 0.31
    * - ``shift``, slow
-     - 828.75, 828.75
-     - 28.06, 28.06
-     - 0.11
+     - 612.96, 612.96
+     - 26.29, 26.29
+     - 0.03
    * - ``shift``, fast
-     - 919.47, 919.47
-     - 10.86, 10.86
-     - 0.41
+     - 821.43, 821.43
+     - 9.93, 9.93
+     - 0.31
 
 The differences come from the choice of the reference register alone. Several registers lie within
 a fraction of a picosecond of the mean arrival, and OpenROAD's run of that procedure picks another
 of them than the one named in the file, so the ports of each clock all move by about the same
-amount. In mode ``shift`` OpenROAD sees no clock edge at the registers behind clock gates (flow
-notes, Timing in shift mode) and takes the mean of ``clk_pix`` over the other 4,893 registers,
-the 196 spare flops among them. In mode ``func`` the worst setup slack at the slow corner lies
-inside the subpixel fitter under both files. At the fast corner it is on the path from
-``m_pix_tready``, which the hand-off file gives 0.48 ps more. Paths that do not reach a port have
-the same slack under both files.
+amount. In mode ``func`` the worst setup slack lies on the path from ``m_pix_tready`` at both
+corners, which the hand-off file gives 0.03 ps more at the slow corner and 0.31 ps more at the fast
+corner. In mode ``shift`` it lies on a bounded path inside the descriptor FIFO, and in both modes
+the worst hold slack lies inside the block. Paths that do not reach a port have the same slack
+under both files.
 
 The flow's own timer applies the reference register differently at the outputs. It takes the
 register's early arrival with common-path credit, which leaves the outputs less setup and hold
 slack than the hand-off files give. The layout was therefore closed against output budgets that
-are tighter than those in the files. At the inputs the two agree exactly. On run F16 the outputs
-had up to 27.8 ps less on ``clk_pix`` and 6.8 ps less on ``clk_fab`` at the slow corner, and up to
-16.0 ps and 3.9 ps less at the fast corner. That comparison was repeated on none of F19, F23 and
-F25, so these figures are F16's.
+are tighter than those in the files. Timed one corner a session with the flow's constraints and the
+parasitics of the views, the outputs of F26 had up to 32.8 ps less slack on ``clk_pix`` and 7.6 ps
+less on ``clk_fab`` at the slow corner, and up to 18.3 ps and 5.0 ps less at the fast corner, than
+under the hand-off files in OpenROAD. At the inputs the two agree within 0.8 ps.
 
 Resets
 ------
@@ -404,8 +405,7 @@ You can drive the ports from the first cycle after a release. ``s_left_tready`` 
 offer earlier waits and is taken then. The testbench raises ``s_left_tvalid`` in the first cycle
 after the release in every run. After ``rst_pix_n`` the block waits for a header on ``s_left_*``,
 and the right input for the start-of-frame beat whose frame tag matches that header, whatever the
-skew between the sources. Number the frames in sequence and put bits 5:0 of the frame number on
-bits 15:10 of every right beat of the frame (interface description, Input pixels and Ordering).
+skew between the sources (see Release 1.6).
 
 An edge that meets the falling pin inside its setup window can still move one beat, because the
 ready and valid outputs fall through logic alone.
@@ -415,8 +415,8 @@ Scan
 
 The block has 16 scan chains of the kit's scan flops, stitched after placement by location. Each
 flop's scan input takes the previous flop's inverted output, so a chain with an odd number of flops
-delivers its pattern inverted (run F25, chain list of the clock-tree stage). The chains take in the
-210 spare flops, so each is 12 to 14 flops longer than in release 1.3.
+delivers its pattern inverted (run F26, chain list of the clock-tree stage). The chains take in the
+208 spare flops.
 
 .. list-table::
    :header-rows: 1
@@ -425,17 +425,17 @@ delivers its pattern inverted (run F25, chain list of the clock-tree stage). The
      - clock
      - flops each
      - ports
-   * - 0, 1, 3 to 6, 8 to 11, 13 and 14
-     - ``clk_pix``
-     - 1,279
-     - ``scan_in[N]``, ``scan_out[N]``
-   * - 2, 7 and 12
+   * - 0 to 6 and 8 to 14
      - ``clk_pix``
      - 1,280
      - ``scan_in[N]``, ``scan_out[N]``
+   * - 7
+     - ``clk_pix``
+     - 1,281
+     - ``scan_in[7]``, ``scan_out[7]``
    * - 15
      - ``clk_fab``
-     - 166
+     - 164
      - ``scan_in[15]``, ``scan_out[15]``
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and run both clocks at up to 100 MHz, rising
@@ -483,55 +483,18 @@ At 100 MHz a pattern can therefore change ``scan_en`` from 225.0 ps to 8,630.6 p
 edge at the pins, a window that holds the shift budget at both corners. The latest arrivals are at
 the record registers of the output unit and their clock gates, at the end of a chain of 14 buffers.
 The earliest are at the output unit's pixel registers, two buffers from the pin, which also keep
-the least hold slack. The figures come from the development layout of release 1.6, built with
-``make final THREADS=6 ROUTE_THREADS=6`` from commit e5d56ee while the input unit was being
-changed, and timed by ``make scan-enable-timing`` at commit 6acaabe with the parasitics of a sign-off
-run on that layout.
+the least hold slack. The figures come from run F26, timed by ``make scan-enable-timing`` with the
+parasitics of its sign-off run.
 
-Shifting through all 16 chains of the final netlist of run F25 passed, with each chain shifting
-exactly its length (own check ``check-scan`` on F25). The 12 chains of odd length, all but 2, 7, 12
-and 15, invert, where only chains 3 and 11 did in release 1.3. Patterns made for release 1.3 must
-therefore be made again.
+Shifting through all 16 chains of the final netlist of run F26 passed, with each chain shifting
+exactly its length (own check ``check-scan`` on F26). Chain 7 alone has an odd length, so it is the
+only chain that inverts.
 
 Power
 -----
 
-On the testbench workload the block draws 46.89 mW at the typical corner (run F25, sign-off),
-against 46.27 mW in release 1.3 (run F23) and the goal of at most 77.0 mW. The spare flops take
-about 0.3 mW of it (see Spare cells). The sign-off's power check splits it by group as follows
-(run F25, ``make power-table``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - power (mW)
-     - share
-   * - clock network (buffers and clock gates)
-     - 5.61
-     - 12.0%
-   * - registers
-     - 7.30
-     - 15.6%
-   * - logic
-     - 1.51
-     - 3.2%
-   * - macros, from their Liberty models
-     - 11.46
-     - 24.4%
-   * - macros, fixed by the specification's limits
-     - 21.00
-     - 44.8%
-   * - total
-     - 46.89
-     - 100.0%
-
-The macros' figures are estimates (see Estimates and open items). The clock gates of release 1.3,
-their enables and what each one stops are listed in the specification's Power section. The
-sign-off's own synthesis of the RTL gives 69,102 cells and 19,148 registers (run F25).
-
 The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to south over the core
-(run F25, abstract):
+(run F26, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -549,33 +512,31 @@ The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to s
 Connect every shape from above, through V9 to your power distribution, because M9 is obstructed
 around them.
 
-With ideal supplies at those pins, the static drop is 1.68% on ``VDD``, at the ``clk_pix`` leaf
-buffer ``clkbuf_leaf_31_clk_pix`` (91.098, 26.19 um), and 1.05% on ``VSS``, at the ``clk_pix`` leaf
-buffer ``clkbuf_leaf_3_clk_pix`` (145.368, 85.86 um). The specification's limit is 3% for each rail
-(run F25, sign-off). In F23 the drops were 1.36% and 1.06%. The drops of the SoC grid and of the
-block add up. The block's 3% is its share of your drop budget, so your grid from the bumps to the
-block's pins may drop your budget less 3%. If you take the measured figures instead, your grid may
-drop your budget less 1.68% on ``VDD`` and less 1.05% on ``VSS``.
+The block's goals are at most 77.0 mW on the testbench workload at the typical corner and at most
+3% static drop on each rail with ideal supplies at those pins. The drops of the SoC
+grid and of the block add up. The block's 3% is its share of your drop budget, so your grid from
+the bumps to the block's pins may drop your budget less 3%. The power and the drop of F26 are
+measured by the whole sign-off, which has not yet run on it (see Estimates and open items). The
+clock gates, their enables and what each one stops are listed in the specification's Power section.
 
 Spare cells
 -----------
 
-The layout carries 1,876 spare cells, 1,778 spares and 98 tie cells, in 98 clusters near the clear
-points of a 20 um grid over the standard-cell rows (run F25, final netlist). A cluster holds small
-logic gates, a buffer, a delay cell, a clock gate and two scan flops on ``clk_pix``, and the seven
-clusters nearest the ``clk_fab`` registers hold two more flops on that clock. The spares take
-256.6 um2, 0.5% of the core, and raise the placed utilization from 55.5% in release 1.3 (run F23) to
-56.0% (run F25, ``make check-util``). The specification's Spare cells section, under Floorplan,
-gives the mix, the grid and their reasons.
+The layout carries 1,874 spare cells, 1,776 spares and 98 tie cells, in 98 clusters near the clear
+points of a 20 um grid over the standard-cell rows. A cluster holds small logic gates, a buffer, a
+delay cell, a clock gate and two scan flops on ``clk_pix``, and the six clusters nearest the
+``clk_fab`` registers hold two more flops on that clock. Every logic cell lies within 21.2 um of a
+spare of each kind (run F26, ``make spare-table``). The spares take 255.8 um2, 0.5% of the core
+(run F26, ``make check-util``). The specification's Spare cells section, under Floorplan, gives the
+mix, the grid and their reasons.
 
 The spares have no function. Their inputs are held low by the cluster's tie cell and their outputs
 are open, which a netlist check at your level will report (their names begin with ``spare_``). The
-210 spare flops, 196 on ``clk_pix`` and 14 on ``clk_fab``, are sinks of the free clock trees and are
+208 spare flops, 196 on ``clk_pix`` and 12 on ``clk_fab``, are sinks of the free clock trees and are
 stitched into the scan chains, so they are counted among the registers under Clocks and in the chain
 lengths under Scan. In function they draw about 0.3 mW of clock power with the leaf buffers that
-reach them (specification, Spare cells), 0.25 mW of it in the flops alone (run F25, the sign-off's
-power of each instance). The other spares only leak, about 0.2 uW at the typical corner in the same
-run, which is negligible.
+reach them (specification, Spare cells). The other spares only leak, 0.2 uW by the leakage of the
+typical Liberty (run F26, ``make spare-table``), which is negligible.
 
 A later change of function can be made in the metal layers alone, with the spares (flow notes,
 Metal-only changes). Such a change keeps every cell in its place, the power grid, the pins and the
@@ -585,12 +546,6 @@ views, and you must time the block again with its timing models and hand-off con
 flop that a change uses keeps its place on its chain, so the chain lengths stay, but it then
 captures logic, so the test patterns must be made again after each change.
 
-In E1 (release 1.5) 178 of the logic spares in 27 clusters of the north-west of the core form the
-border rule, and their outputs are on nets. The other 1,600 spares, every spare flop and every
-spare clock gate among them, are as in F25 (runs/tables/e1-spares.rst, ``make spare-table``). The
-nearest free NAND, AOI21, OAI21 and XNOR spares now lie up to 89 to 99 um from the logic at the west
-edge.
-
 Estimates and open items
 ------------------------
 
@@ -599,19 +554,33 @@ These figures rest on estimates:
 * The SRAM and register-file macros have typical timing views only. Each stands in for both
   corners with a 10% derate, so every slack on a path through a macro, and every arc of the timing
   model that passes one, is an estimate.
-* The power and the drop take the macros' power from their typical-only Liberty models and add the
-  specification's limits (3 mW for each 2048x39 macro, 2 mW for each 256-word macro, 1 mW for each
-  register file).
-* The sign-off's deck runs on 120 of the die's 600 windows, and it does not judge the markers in
-  the rule families that stock ASAP7 blocks break too. On F25 it passed on the sign-off's own draw
-  with no other marker and 53,166 such markers in 16 rules (51,281 in 15 rules on F23). No further
-  draw was made on F25, so the other 480 windows were not checked.
+* The sign-off's power and drop take the macros' power from their typical-only Liberty models and
+  add the specification's limits (3 mW for each 2048x39 macro, 2 mW for each 256-word macro, 1 mW
+  for each register file).
+* The sign-off's design-rule deck runs on 120 of the die's 600 windows, and it does not judge the
+  markers in the rule families that stock ASAP7 blocks break too.
 
-The line budget, which was open in release 1.0, now holds on every content. With two slots a label
-in the region table, rows of one-pixel runs through the labels of one bank pair take one cycle a
-pixel, and with the alias registers no lookup pauses the core. The directed worst rows give these
-line slots at ``W`` = 3,840 on the RTL of releases 1.1 to 1.4 (``make check-line-budget``, run again
-beside F25), each within the 5,140 cycles that a frame allows a line slot on average:
+The input unit has changed since commit 8ac2dac (commit cea3587), and F26 does not hold that
+change. In F26 a right lane that waits for a frame start judges the tag of start-of-frame beats
+only, and while the parser runs after a rejected header it does not drop that header's frame
+start. A run of lost start-of-frame bits, or 33 or more rejected headers in a row, can therefore
+leave the right input of F26 a whole tag period behind the left for good, where the interface
+description has the two inputs pair again.
+
+The whole sign-off has not yet run on F26. Its constraint, exception, crossing, slack and clock
+checks passed, and the power, the drop, the design-rule deck, the layout-versus-schematic check,
+the equivalence of the netlist, the testbench, its coverage and its mutants are still to come. Of
+the flow's own checks on F26, ``check-scan``, ``check-reset``, ``check-rdc``, ``check-vt``,
+``check-gr`` and ``check-util`` pass. ``check-stages`` fails, because global routing took 79.4 ps
+of setup slack from the end of the clock-tree stage, whose margin is 30 ps. ``check-rc`` fails on
+M6, where the wire estimate lies 5.6% below the extraction. Both concern the flow's margins and
+estimates, and the final layout meets timing with the extracted parasitics as given above.
+
+The line budget holds on every content. With two slots a label in the region table, rows of
+one-pixel runs through the labels of one bank pair take one cycle a pixel, and with the alias
+registers no lookup pauses the core. The directed worst rows give these line slots at ``W`` = 3,840
+on the RTL of release 1.6 (``make check-line-budget``), each within the 5,140 cycles that a frame
+allows a line slot on average:
 
 .. list-table::
    :header-rows: 1
@@ -635,14 +604,6 @@ beside F25), each within the 5,140 cycles that a frame allows a line slot on ave
    * - ``random_eight``
      - 3,886
 
-The starting utilization, which was open in release 1.1, meets its target. The 69,113 cells of
-synthesis fill 51.8% of the core at the start of placement, against a target of 52% within one
-point, and 56.0% after placement with the spare cells (run F25, ``make check-util``).
-
-Three mutants of the sign-off's draw survive the testbench (run F25, 29 of 30 caught in the whole
-design and 18 of 20 in the control logic). They are the closing scan's emit, the above-left patch
-of ``rtl/dru_label_decide.sv`` (``patch_above_left`` held at 0) and the count of held contexts of
-the output unit, which the sign-off of F23 had set aside by its own rule. None of the three changes
-an output for any input after reset (testbench description, Mutants that no input can show), so no
-test can catch them. Every own check passed on F25 as well, and no item is open in its views beyond
-the estimates above.
+The starting utilization meets its target. The 69,404 cells of synthesis fill 51.9% of the core at
+the start of placement, against a target of 52% within one point, and 56.1% after placement with
+the spare cells (run F26, ``make check-util``).
