@@ -111,7 +111,7 @@ Fitted layer RC
 On the global routes, the flow estimates each wire's capacitance from its length on each layer.
 The set-up carries a capacitance for each signal layer, fitted so that the median of the estimate
 over OpenRCX's extraction is 1 on that layer, and the fit in ``flow/setup.py`` is the one taken on
-the routed layout of run F17. Resistance stays the kit's.
+the routed layout of run F26. Resistance stays the kit's.
 ``flow/check_rc.py`` (``make check-rc``) compares the two layer by layer on the nets of 10 um or
 more, by the layer that carries most of each net, and holds each median to the specification's 0.95
 to 1.05. When a layer misses, it prints and writes a new fit.
@@ -121,53 +121,54 @@ to 1.05. When a layer misses, it prints and writes a new fit.
 
    * - layer
      - kit value (fF/um)
-     - fit of F13 (fF/um)
      - fit of F17 (fF/um)
-     - median estimate / extracted, fit of F13 on F17
-     - fit of F17 on F18
+     - fit of F26 (fF/um)
+     - median estimate / extracted, fit of F17 on F26
+     - fit of F26 on F28
    * - M2
      - 0.1845
-     - 0.1950
      - 0.1937
-     - 1.015
-     - 1.008
+     - 0.1926
+     - 1.000
+     - 1.004
    * - M3
      - 0.1540
-     - 0.1507
      - 0.1482
-     - 1.026
-     - 1.001
+     - 0.1489
+     - 0.994
+     - 1.000
    * - M4
      - 0.1894
-     - 0.1809
      - 0.1713
-     - 1.043
-     - 0.996
+     - 0.1726
+     - 0.990
+     - 1.001
    * - M5
      - 0.1716
-     - 0.1429
      - 0.1362
-     - 1.046
-     - 1.006
+     - 0.1419
+     - 0.969
+     - 1.007
    * - M6
      - 0.1761
-     - 0.1508
      - 0.1374
-     - **1.070**
-     - 0.984
+     - 0.1539
+     - **0.944**
+     - 1.023
    * - M7
      - 0.1470
-     - 0.1365
      - 0.1339
-     - 1.041
+     - 0.1315
+     - 1.018
      - 1.011
 
 The first fit was made on run F4, where the kit's values put the estimate of M6 wires at 1.20 times
 their extracted capacitance. After the RTL with the exact lookup and the grid of run D1, F13 read
 1.089 on M5 and 1.096 on M7, and its fit served F14 and F16 within 3.2% of 1. In the outline of
-release 1.2, F17 read M6 at 1.070 with that fit, and the fit of F17 went into the set-up. On F18
-the check compared 8,262 signal nets, left out 740 clock nets and passed on all six layers, within
-1.6% of 1.
+release 1.2, F17 read M6 at 1.070 with that fit, and the fit of F17 went into the set-up. It held
+every layer within 0.95 to 1.05 up to F25 (0.968 to 1.022 on F25). On F26, the first layout of release 1.6, it read M6 at 0.944, and the
+fit of F26 went into the set-up. On F28 the check compared 8,708 signal nets, left out 1,424 clock
+nets and passed on all six layers, within 2.3% of 1.
 
 Placement and the clock-tree stage have no layers to go by, so they give every signal wire one
 value. It is 20.4 ohm/um and 0.163 fF/um, read off the routed layout of F10 with each net weighted
@@ -188,9 +189,10 @@ Each stage keeps a setup margin that covers what the next stage loses. The margi
 holds each margin against the loss. A stage starts before its own repair and ends after it. The
 loss is how far the next stage starts below the end of this one, so a negative loss is a gain.
 
-The flow as it stands was run as F18, from commit 8311e8d, with six threads in every stage
-(``THREADS=6 ROUTE_THREADS=6``). The table gives its worst setup slack in ps at the slow corner.
-The placement stage has no setup repair, so its figure is one before repair.
+The flow as it stands was run as F28, from the RTL of commit cea3587 and the flow of commit
+1a732ab, with six threads in every stage (``THREADS=6 ROUTE_THREADS=6``). The table gives its worst
+setup slack in ps at the slow corner. The placement stage has no setup repair, so its figure is one
+before repair.
 
 .. list-table::
    :header-rows: 1
@@ -202,39 +204,46 @@ The placement stage has no setup repair, so its figure is one before repair.
      - loss to the next stage
    * - synthesis
      - 80
-     - -921.0
-     - -921.0
-     - -679.6
+     - -1,563.0
+     - -1,563.0
+     - -1,487.3
    * - placement
      - 90
-     - -241.4
-     - -241.4
-     - 11.1
+     - -75.7
+     - -75.7
+     - 88.2
    * - clock tree
      - 30, and 10 of hold
-     - -252.5
-     - 48.7
-     - 25.0
+     - -163.9
+     - 52.4
+     - 6.7
    * - global route
      - 25
-     - 23.7
-     - 67.2
-     - -17.3
+     - 45.7
+     - 45.7
+     - 0.3
    * - ECO, extracted
      - 5, and 2 of hold
-     - 84.5
-     - 84.5
+     - 45.4
+     - 45.4
      -
 
 The synthesis figure is the synthesis tool's own estimate with ideal clocks and fan-out wires,
-before any repair. The tool reports -1,001.0 ps with the 80 ps margin counted into the
-uncertainty, and the table takes the margin back out. Hold after extraction was +8.7 ps.
+before any repair. The tool reports -1,643.0 ps with the 80 ps margin counted into the
+uncertainty, and the table takes the margin back out. Hold after extraction was +10.2 ps.
+Synthesis gives 69,341 cells, 19,168 of them registers.
 
-Synthesis gives 72,698 cells, 19,148 of them registers, and 25,390.9 um2 with the macros, the
-netlist of release 1.1 byte for byte. Its worst paths with ideal clocks end in the bypass of the
-merger table (``u_labeler.g_table[0].u_table.g_bypass.pass_mask``), behind nets of more than 20
-loads that are buffered only in layout. With the wires, clock tree and port buffers of a layout
-estimated, synthesis misses the 1,000 ps clock by 62 ps.
+Before the clock tree is built, the clock-tree stage buffers every net of more than 64 loads
+(``cts(max_fanout)``). Without that bound, on F26, a select of the region table's location lookup
+with 128 loads, driven from 20 um east of them, was estimated at 20.2 fF of wire in placement and
+27.5 fF on the global routes, where its far pin saw a slew of 383 ps. The path through it fell
+from +63.0 ps at the end of the clock-tree stage to -18.2 ps on the global routes, a loss of
+79.4 ps against the stage's 30 ps. With the bound, F28 loses 6.7 ps there.
+
+On F18 the worst paths of synthesis with ideal clocks ended in the bypass of the merger table
+(``u_labeler.g_table[0].u_table.g_bypass.pass_mask``), behind nets of more than 20 loads that are
+buffered only in layout. With the wires, clock tree and port buffers of a layout estimated,
+synthesis missed the 1,000 ps clock by 62 ps.
 
 Timing-driven placement weights the nets by slack but leaves the netlist to the clock-tree stage
 (``-keep_resize_below_overflow 0``). The placer's own passes of sizing and buffering, at overflows of
@@ -312,27 +321,28 @@ repair is kept only if the router left no violation and no unrouted net, and no 
 the lower of its old value and the margin. Otherwise the routed layout goes on unchanged.
 ``eco/eco.rpt`` gives the decision and the slack before and after at both corners.
 
-F18, like F16, had nothing to repair, so its final layout is the routed one. Its report:
+On F28 the ECO stage found 930 pins over the slew limit with the test controls free of case
+analysis, 869 of them scan-enable pins on the ``scan_en`` tree, the worst at 384.7 ps against
+320 ps. It resized 34 cells, added 21 buffers and 69 hold cells, which took the fast corner's hold
+from 8.8 to 10.2 ps, and routed 222 nets again with no router violation, so the repair was kept. Its report:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - setup WNS (ps)
-     - hold WNS (ps)
-     - slew, capacitance and fan-out violations
+     - setup WNS before and after (ps)
+     - hold WNS before and after (ps)
+     - slew, capacitance and fan-out violations before and after
    * - slow
-     - 84.5
-     - 23.0
-     - 0
+     - 45.4, 45.4
+     - 23.7, 23.7
+     - 930, 0
    * - fast
-     - 305.3
-     - 8.7
-     - 0
+     - 304.1, 304.1
+     - 8.8, 10.2
+     - 930, 0
 
-The repair itself has only run in a trial on the routed layout of F10, with the margins raised to
-90 ps of setup and 12 ps of hold. It added 2,557 hold cells and one buffer and resized 26 cells,
-with no router violation, and the repair was kept. No such trial was made on F16 or F18.
+F16, F18 and F25 had nothing to repair, and F26 had 7 pins over the slew limit.
 
 Metal-only changes
 ------------------
