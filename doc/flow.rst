@@ -324,7 +324,8 @@ the lower of its old value and the margin. Otherwise the routed layout goes on u
 On F28 the ECO stage found 930 pins over the slew limit with the test controls free of case
 analysis, 869 of them scan-enable pins on the ``scan_en`` tree, the worst at 384.7 ps against
 320 ps. It resized 34 cells, added 21 buffers and 69 hold cells, which took the fast corner's hold
-from 8.8 to 10.2 ps, and routed 222 nets again with no router violation, so the repair was kept. Its report:
+from 8.8 to 10.2 ps, and routed 222 nets again with no router violation, so the repair was kept.
+No pin was over its limit after it. Its report:
 
 .. list-table::
    :header-rows: 1
@@ -332,17 +333,16 @@ from 8.8 to 10.2 ps, and routed 222 nets again with no router violation, so the 
    * - corner
      - setup WNS before and after (ps)
      - hold WNS before and after (ps)
-     - slew, capacitance and fan-out violations before and after
    * - slow
      - 45.4, 45.4
      - 23.7, 23.7
-     - 930, 0
    * - fast
      - 304.1, 304.1
      - 8.8, 10.2
-     - 930, 0
 
-F16, F18 and F25 had nothing to repair, and F26 had 7 pins over the slew limit.
+F16, F18 and F25 had nothing to repair, and F26 had 7 pins over the slew limit. A trial on the
+routed layout of F10, with the margins raised to 90 ps of setup and 12 ps of hold, added 2,557 hold
+cells and one buffer and resized 26 cells, with no router violation.
 
 Metal-only changes
 ------------------
