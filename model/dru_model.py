@@ -101,6 +101,13 @@ class StreamParser:
     discard up to tlast that outlives a lane's close ends before the parser
     runs, so it is finished at once here.
 
+    The right beats ahead of a frame's start are taken to reach the lane in
+    the order of their headers: a start-of-frame beat whose tag is not the
+    accepted header's, and that a rejected header ahead of it matches (its
+    frame number or an earlier one), arrives while the parser runs after that
+    header and is dropped with the beats behind it. The rest wait for the
+    accepted header.
+
     With abandon set the streams end at a pixel reset: a frame still open
     there is dropped, and so are the errors counted since the last frame.
     """
@@ -113,6 +120,8 @@ class StreamParser:
         self.right_index = 0
         self.errors = 0
         self.log = []
+        self.rejects = []
+        self.kept_plain = False
 
     def error(self, text):
         self.errors += 1
@@ -167,8 +176,11 @@ class StreamParser:
             if not user0:
                 self.error("pixel beat while no frame is open")
                 continue
+            # a rejected header's frame number comes from the beat 0 that it holds
+            number = (word0 >> 24) & TAG_MASK
             if last0:
                 self.error("header beat 0 with tlast")
+                self.rejects.append(number)
                 continue
             beat1 = self.next_left()
             if beat1 is None:
@@ -176,36 +188,75 @@ class StreamParser:
             user1, last1, word1 = beat1
             if not user1:
                 self.error("header beat 1 without tuser")
+                self.rejects.append(number)
                 continue
             if not last1:
                 self.error("header beat 1 without tlast")
+                self.rejects.append(number)
                 self.discard_left_to_last()
                 continue
             header = decode_header(word0, word1)
             if not header_in_range(header):
                 self.error("width or height out of range")
+                self.rejects.append(number)
                 continue
             return header
 
-    def await_right_start(self, header):
-        """Returns True at the frame's start, False when a later frame's start shows it lost."""
+    def reject_owner(self, word, header, first, rejects):
+        """The first rejected header from first on that drops this start-of-frame beat."""
+        if tag_distance(word, header.frame) == 0:
+            return None
+        for index in range(first, len(rejects)):
+            distance = tag_distance(word, rejects[index])
+            if distance == 0 or distance >= 32:
+                return index
+        return None
+
+    def await_right_start(self, header, rejects=()):
+        """Returns True at the frame's start, False when a later frame's beat shows it lost."""
+        # drop a kept beat without the start-of-frame bit
+        if self.kept_plain:
+            self.kept_plain = False
+            self.right_index += 1
+            self.error("right beat while the parser runs")
+
+        # drop the right views of rejected headers
+        owner = 0
+        while owner < len(rejects):
+            beat = self.peek_right()
+            if beat is None:
+                raise StreamEnd("right stream ends before a frame start")
+            word = beat[1]
+            if word & RIGHT_START:
+                found = self.reject_owner(word, header, owner, rejects)
+                if found is None:
+                    break
+                owner = found
+                self.right_index += 1
+                self.error("start-of-frame beat of a rejected header's frame or an earlier one")
+            else:
+                self.right_index += 1
+                self.error("right beat while the parser runs")
+
+        # wait for the frame's start
         while True:
             beat = self.peek_right()
             if beat is None:
                 raise StreamEnd("right stream ends before a frame start")
             word = beat[1]
-            if not word & RIGHT_START:
-                self.right_index += 1
-                self.error("right beat outside a frame")
-                continue
+            start = word & RIGHT_START
             distance = tag_distance(word, header.frame)
-            if distance == 0:
+            if distance == 0 and start:
                 return True
-            if distance < 32:
-                self.error("start-of-frame beat of a later frame")
+            if 0 < distance < 32:
+                self.error("right beat of a later frame")
+                self.kept_plain = not start
                 return False
             self.right_index += 1
-            self.error("start-of-frame beat of an earlier frame")
+            if start:
+                self.error("start-of-frame beat of an earlier frame")
+            else:
+                self.error("right beat outside a frame")
 
     def left_lines(self, header, taken):
         width = header.width
@@ -278,8 +329,10 @@ class StreamParser:
             left_taken = [0]
             right_taken = [0]
             try:
+                rejects = self.rejects
+                self.rejects = []
                 left_lines = self.left_lines(header, left_taken)
-                if self.await_right_start(header):
+                if self.await_right_start(header, rejects):
                     right_lines = self.right_lines(header, right_taken)
                 else:
                     right_lines = [[None] * header.width for _ in range(header.height)]

@@ -65,13 +65,17 @@ class Case:
         self.right_start = False
         self.right_tag = 0
         self.resets = []
+        self.pauses = []
+        self.offered = []
         self.notes = []
         self.checks = []
 
-    def header(self, header, bin_field=None, flags=((1, 0), (1, 1))):
+    def header(self, header, bin_field=None, flags=((1, 0), (1, 1)), beats=2):
         word0, word1 = model.header_words(header, bin_field)
         self.left.append(flags[0] + (word0,))
-        self.left.append(flags[1] + (word1,))
+        if beats > 1:
+            self.left.append(flags[1] + (word1,))
+        self.offered.append(header.frame)
         self.right_start = True
         self.right_tag = header.frame & model.TAG_MASK
 
@@ -99,6 +103,9 @@ class Case:
 
     def reset(self):
         self.resets.append((len(self.left), len(self.right)))
+
+    def pause(self, cycles):
+        self.pauses.append((len(self.left), len(self.right), cycles))
 
     def frame(self, header, left_lines, right_lines, note):
         self.header(header)
@@ -2191,6 +2198,13 @@ def right_row_without_last(row):
     return event
 
 
+def rejected_errors(width, height, flags, errors):
+    """Errors of a rejected header followed by its pixels on both inputs."""
+    pixels = width * height
+    dropped = width if flags[1] == (1, 0) else 0
+    return errors + pixels - dropped + pixels
+
+
 def rejected_header(note, width, height, flags, errors):
     def event(case, frame, outcomes):
         header = pair_header(frame, width, height)
@@ -2199,13 +2213,95 @@ def rejected_header(note, width, height, flags, errors):
         case.lines(left_lines, right_lines)
         pixels = width * height
         dropped = width if flags[1] == (1, 0) else 0
-        total = errors + pixels - dropped + pixels
+        total = rejected_errors(width, height, flags, errors)
         outcomes += [(total, "own")] + [(0, "own")] * 2
         return pair_followers(case, frame + 1, note="after a header rejected for %s (%s) and its "
                               "%d x %d pixels on both inputs, %d discarded with an error each "
                               "(%d errors)" % (note, error_count(errors), width, height,
                                                2 * pixels - dropped, total))
     return event
+
+
+REJECTED_KINDS = [
+    ("beat 0 with tlast", 20, 3, ((1, 1), (1, 1)), 2),
+    ("W odd", 21, 3, ((1, 0), (1, 1)), 1),
+    ("beat 1 without tlast", 20, 3, ((1, 0), (1, 0)), 1),
+    ("beat 1 without tuser", 20, 3, ((1, 0), (0, 1)), 1),
+    ("W below 16", 14, 3, ((1, 0), (1, 1)), 1),
+    ("H below 2", 20, 1, ((1, 0), (1, 1)), 1),
+]
+
+
+def rejected_run(count):
+    def event(case, frame, outcomes):
+        total = 0
+        for index in range(count):
+            _, width, height, flags, errors = REJECTED_KINDS[index % len(REJECTED_KINDS)]
+            header = pair_header(frame + index, width, height)
+            case.header(header, flags=flags)
+            case.lines(*pair_lines(header))
+            total += rejected_errors(width, height, flags, errors)
+        outcomes += [(total, "own")] + [(0, "own")] * 2
+        return pair_followers(case, frame + count, note="after %d rejected headers in a row, "
+                              "tags %02x to %02x, of the six kinds in turn and each with its "
+                              "pixels on both inputs (%d errors)"
+                              % (count, frame & model.TAG_MASK,
+                                 (frame + count - 1) & model.TAG_MASK, total))
+    return event
+
+
+def right_starts_lost(count):
+    def event(case, frame, outcomes):
+        pixels = PAIR_WIDTH * PAIR_HEIGHT
+        for index in range(count):
+            header = pair_header(frame + index)
+            case.header(header)
+            case.right_start = False
+            case.lines(*pair_lines(header))
+            case.notes.append("right view %d of %d without the start-of-frame bit: the next "
+                              "frame's first beat shows the start lost (%s)"
+                              % (index + 1, count, error_count(pixels + 1)))
+        outcomes += [(pixels + 1, "none")] * count + [(0, "own")] * 3
+        return pair_followers(case, frame + count)
+    return event
+
+
+def header_beat0_last(case, frame, outcomes):
+    case.header(pair_header(frame), flags=((1, 1), (1, 1)))
+    outcomes += [(2, "own")] + [(0, "own")] * 2
+    return pair_followers(case, frame + 1, note="after header beat 0 with tlast and a correct "
+                          "beat 1, each taken as a header alone, and no pixel (2 errors)")
+
+
+def header_cut(case, frame, outcomes):
+    case.header(pair_header(frame), beats=1)
+    header = pair_header(frame + 1)
+    case.header(header)
+    case.lines(*pair_lines(header))
+    errors = 2 + 2 * PAIR_WIDTH * PAIR_HEIGHT
+    outcomes += [(errors, "own")] + [(0, "own")] * 2
+    return pair_followers(case, frame + 2, note="after a header cut after beat 0, which takes "
+                          "the next header's beat 0 as its beat 1, so that the next frame is "
+                          "lost with its pixels on both inputs (%d errors)" % errors)
+
+
+PAUSE_CYCLES = 3000
+
+
+def full_row_without_last(case, frame, outcomes):
+    header = pair_header(frame)
+    left_lines, right_lines = pair_lines(header)
+    case.header(header)
+    case.left_line(left_lines[0], tlast=False)
+    case.right_line(right_lines[0], tlast=False)
+    case.lines(left_lines[1:], right_lines[1:])
+    case.pause(PAUSE_CYCLES)
+    case.notes.append("row 0 of exactly W beats without tlast on both inputs, then a pause of "
+                      "%d cycles: both lanes discard row 1 and take row 2 as row 1, and the "
+                      "next header and start-of-frame beat end the frame (4 errors)"
+                      % PAUSE_CYCLES)
+    outcomes += [(4, "part")] + [(0, "own")] * 3
+    return pair_followers(case, frame + 1)
 
 
 RESET_WIDTH = 34
@@ -2250,7 +2346,8 @@ def reset_cut(left_sent, right_sent, left_again, right_again):
 
 PAIR_CASES = [
     ("pair_left", 0x2430, PAIR_WIDTH, PAIR_HEIGHT,
-     [left_middle_row, left_last_row(0), left_last_row(3), left_header_in_discard]),
+     [left_middle_row, left_last_row(0), left_last_row(3), left_header_in_discard,
+      full_row_without_last]),
     ("pair_right", 0x253a, PAIR_WIDTH, PAIR_HEIGHT,
      [right_stray_start, both_give_up, right_start_lost(0),
       right_start_lost(PAIR_WIDTH * PAIR_HEIGHT), right_row_without_last(0),
@@ -2266,7 +2363,12 @@ PAIR_CASES = [
       rejected_header("H below 2", 20, 1, ((1, 0), (1, 1)), 1),
       rejected_header("W odd and beat 1 without tlast", 21, 3, ((1, 0), (1, 0)), 1),
       rejected_header("W and H out of range and beat 1 without tuser", 14, 1,
-                      ((1, 0), (0, 1)), 1)]),
+                      ((1, 0), (0, 1)), 1),
+      header_beat0_last, header_cut]),
+    # the wrap of the tag falls inside the third run, from tag 3c to 01
+    ("pair_runs", 0x28ac, PAIR_WIDTH, PAIR_HEIGHT,
+     [rejected_run(33), rejected_run(40), rejected_run(6), right_starts_lost(33),
+      right_starts_lost(40)]),
     # the right source behind: the left one sent the header and 4, 0 and 2 pixels of the cut
     # frame, and the right one sends the last 40 beats of the frame before it again
     ("pair_behind", 0x273a, RESET_WIDTH, RESET_HEIGHT,
@@ -2290,14 +2392,20 @@ def pair_case(name, first_frame, width, height, events):
 
 
 def pair_cases(split=False):
-    """The pairing cases, or with split one case for each event, named after its case."""
+    """The pairing cases, or with split one case for each event, named after its case.
+
+    A split event keeps the frame numbers that it has in its case, so that its tags are the
+    same.
+    """
     if not split:
         return [pair_case(*entry) for entry in PAIR_CASES]
     cases = []
     for name, first_frame, width, height, events in PAIR_CASES:
+        scratch = Case(name)
+        frame = first_frame + 1
         for index, event in enumerate(events):
-            cases.append(pair_case("%s_%d" % (name, index), first_frame, width, height,
-                                   [event]))
+            cases.append(pair_case("%s_%d" % (name, index), frame - 1, width, height, [event]))
+            frame = event(scratch, frame, [])
     return cases
 
 
@@ -2308,9 +2416,17 @@ def write_case(case, root, live_regions):
     if result.trailing_errors:
         raise ValueError("%s: errors after the last frame" % case.name)
     numbers = [frame.header.frame for frame in result.frames]
+    position = 0
     for previous, current in zip(numbers, numbers[1:]):
-        if not 1 <= (current - previous) % 65536 < 32:
+        if 1 <= (current - previous) % 65536 < 32:
+            continue
+        # a longer step needs rejected headers that number every frame between
+        start = case.offered.index(previous, position)
+        end = case.offered.index(current, start + 1)
+        run = case.offered[start:end + 1]
+        if not all(1 <= (b - a) % 65536 < 32 for a, b in zip(run, run[1:])):
             raise ValueError("%s: frame %04x follows frame %04x" % (case.name, current, previous))
+        position = start
     for frame in result.frames:
         found = {name: count for name, count in frame.labels["anomalies"].items()
                  if count and name in model.UNDETERMINED_EVENTS + model.EXCLUDED_EVENTS}
@@ -2352,6 +2468,10 @@ def write_case(case, root, live_regions):
         for index, (left_at, right_at) in enumerate(case.resets):
             handle.write("reset_left_%d %d\n" % (index, left_at))
             handle.write("reset_right_%d %d\n" % (index, right_at))
+        for index, (left_at, right_at, cycles) in enumerate(case.pauses):
+            handle.write("pause_left_%d %d\n" % (index, left_at))
+            handle.write("pause_right_%d %d\n" % (index, right_at))
+            handle.write("pause_cycles_%d %d\n" % (index, cycles))
         if case.line_slot:
             for h in headers:
                 bound = (h.height + 1) * (h.width + STALL_BOUND) + HEADER_ALLOWANCE

@@ -380,6 +380,125 @@ def test_pairing():
         check("tag %02x against frame %04x is %s" % (tag, number, outcome), found == outcome,
               found)
 
+    # any right beat of a later frame shows the start lost, and other beats are discarded
+    for number, tag, outcome in ((0x100, 0x01, "later"), (0x100, 0x1F, "later"),
+                                 (0x100, 0x00, "earlier"), (0x100, 0x20, "earlier")):
+        parser = model.StreamParser([], [(0, tag << 10)])
+        header = gen_cases.pair_header(number)
+        try:
+            found = "start" if parser.await_right_start(header) else "later"
+        except model.StreamEnd:
+            found = "earlier"
+        check("beat without the start-of-frame bit, tag %02x against frame %04x, is %s"
+              % (tag, number, outcome), found == outcome, found)
+
+    # right views that lost their start-of-frame bit, two in a row
+    case = frame_case([0x1d])
+    for number in (0x1e, 0x1f):
+        header = gen_cases.pair_header(number)
+        case.header(header)
+        case.right_start = False
+        case.lines(*gen_cases.pair_lines(header))
+    for number in (0x20, 0x21):
+        gen_cases.pair_frame(case, number, "")
+    result = stream(case)
+    check("a later frame's beat without the start-of-frame bit shows each start lost",
+          [frame.errors for frame in result.frames] == [0, 61, 61, 0, 0]
+          and no_right(result.frames[1]) and no_right(result.frames[2])
+          and own_right(result.frames[3]), str([frame.errors for frame in result.frames]))
+
+    # the beat that showed a frame lost is dropped while the parser runs, whatever its tag
+    case = frame_case([0x24])
+    for number in (0x25, 0x26):
+        header = gen_cases.pair_header(number)
+        case.header(header)
+        for line in gen_cases.pair_lines(header)[0]:
+            case.left_line(line)
+    header = gen_cases.pair_header(0x27)
+    case.header(header)
+    case.right_start = False
+    case.lines(*gen_cases.pair_lines(header))
+    gen_cases.pair_frame(case, 0x28, "")
+    result = stream(case)
+    check("a kept beat without the start-of-frame bit goes while the parser runs",
+          [frame.errors for frame in result.frames] == [0, 1, 2, 60, 0]
+          and own_right(result.frames[4]), str([frame.errors for frame in result.frames]))
+
+    # the frame number of a rejected header comes from the beat 0 that it holds
+    word0, word1 = model.header_words(gen_cases.pair_header(0x245))
+    parser = model.StreamParser([(1, 1, word0), (1, 1, word1)], [])
+    parser.await_header()
+    check("header beat 0 with tlast is a header alone, and beat 1 then one more",
+          parser.errors == 2 and parser.rejects == [0x05, word1 >> 24 & 0x3F], str(parser.rejects))
+    odd0, odd1 = model.header_words(gen_cases.pair_header(0x246, 21, 3))
+    parser = model.StreamParser([(1, 0, odd0), (1, 1, odd1), (1, 0, word0), (0, 1, 7),
+                                 (1, 0, word0), (1, 0, word1), (0, 1, 8)], [])
+    parser.await_header()
+    check("a header rejected at beat 1 takes the number of its beat 0, and beat 1 without "
+          "tuser or tlast is rejected with it", parser.errors == 3
+          and parser.rejects == [0x06, 0x05, 0x05] and parser.left_index == 7, str(parser.rejects))
+
+    def rejected_run(count, first):
+        case = frame_case([first - 1])
+        total = 0
+        for index in range(count):
+            _, width, height, flags, errors = gen_cases.REJECTED_KINDS[
+                index % len(gen_cases.REJECTED_KINDS)]
+            header = gen_cases.pair_header(first + index, width, height)
+            case.header(header, flags=flags)
+            case.lines(*gen_cases.pair_lines(header))
+            total += gen_cases.rejected_errors(width, height, flags, errors)
+        for number in range(first + count, first + count + 3):
+            gen_cases.pair_frame(case, number, "")
+        return stream(case), total
+
+    for count, first in ((1, 0x3c0), (32, 0x3d0), (33, 0x3f0), (40, 0x43a)):
+        result, total = rejected_run(count, first)
+        check("%d rejected headers in a row from %04x: their right views go while the parser "
+              "runs, and the next frame takes its own" % (count, first),
+              [frame.errors for frame in result.frames] == [0, total, 0, 0]
+              and all(own_right(frame) for frame in result.frames[1:]),
+              str([frame.errors for frame in result.frames]))
+
+    # a rejected header with the accepted header's number leaves that frame its start
+    case = frame_case([0x4f])
+    bad = gen_cases.pair_header(0x50, 21, 3)
+    case.header(bad)
+    gen_cases.pair_frame(case, 0x50, "")
+    result = stream(case)
+    check("a start-of-frame beat of the accepted header's frame is never a rejected header's",
+          [frame.errors for frame in result.frames] == [0, 1] and own_right(result.frames[1]))
+
+    # a header cut after beat 0 takes the next header's beat 0 as its beat 1
+    case = frame_case([0x5f])
+    case.header(gen_cases.pair_header(0x60), beats=1)
+    gen_cases.pair_frame(case, 0x61, "")
+    for number in (0x62, 0x63):
+        gen_cases.pair_frame(case, number, "")
+    result = stream(case)
+    check("a header cut after beat 0 loses the next frame as well",
+          [frame.header.frame for frame in result.frames] == [0x5f, 0x62, 0x63]
+          and result.frames[1].errors == 122 and own_right(result.frames[1]),
+          str([frame.errors for frame in result.frames]))
+
+    # a line of exactly W beats without tlast costs the next line
+    case = frame_case([0x6f])
+    header = gen_cases.pair_header(0x70)
+    left_lines, right_lines = gen_cases.pair_lines(header)
+    case.header(header)
+    case.left_line(left_lines[0], tlast=False)
+    case.right_line(right_lines[0], tlast=False)
+    case.lines(left_lines[1:], right_lines[1:])
+    gen_cases.pair_frame(case, 0x71, "")
+    result = stream(case)
+    frame = result.frames[1]
+    clean = stream(frame_case([0x70])).frames[0]
+    check("a line of W beats without tlast drops the next line, and the next frame ends the "
+          "frame one line short", [found.errors for found in result.frames] == [0, 4, 0]
+          and [pixel.key for pixel in frame.raw[1]] == [pixel.key for pixel in clean.raw[2]]
+          and all(pixel.uniqueness_failed for pixel in frame.raw[2])
+          and own_right(result.frames[2]), str([found.errors for found in result.frames]))
+
     # a right input that lost a frame start
     case = frame_case([0x10])
     header = gen_cases.pair_header(0x11)

@@ -18,6 +18,7 @@ module dru_tb;
   localparam int  EXTRA_BEATS  = 3;
   localparam int  ALIGN_LIMIT  = 2000;
   localparam int  SETTLE_CYCLES = 16;
+  localparam int  GATE_SETTLE  = 4;
   localparam int  REGION       = 0;
   localparam int  MERGE        = 1;
   localparam int  TRAILER      = 2;
@@ -122,6 +123,8 @@ module dru_tb;
   int           right_gate_trailers[$];
   int           right_first[$];
   int           right_end[$];
+  bit           right_cut[$];
+  longint       left_take_cycle[$];
   logic [31:0]  pix_data[$];
   bit           pix_user[$];
   bit           pix_last[$];
@@ -150,6 +153,19 @@ module dru_tb;
   int           frame_last[$];
   int           frame_next[$];
   bit           frame_cut[$];
+
+  // rejected headers: the left beat that rejects each, the tag of its frame number and the frame
+  // whose header follows it
+  int           reject_left[$];
+  logic [5:0]   reject_tag[$];
+  int           reject_frame[$];
+
+  // pauses of both sources that a case plans
+  int           pause_left_at[$];
+  int           pause_right_at[$];
+  int           pause_cycles[$];
+  int           pause_next = 0;
+  int           pause_count = 0;
 
   // pixel resets that the case plans, and the frames that end ahead of each
   int           reset_left_at[$];
@@ -563,6 +579,36 @@ module dru_tb;
     $fclose(fd);
   endfunction
 
+  // A right beat that waits for a left beat is offered a few cycles after that beat was taken, so that
+  // the left skid buffer has passed it on to the parser
+  function automatic bit left_gate_open(int gate);
+    if (left_acc < gate) return 1'b0;
+    return gate == 0 || pix_cycle >= left_take_cycle[gate - 1] + longint'(GATE_SETTLE);
+  endfunction
+
+  // Hold both sources at a planned pause until it has lasted its cycles
+  function automatic void step_pause();
+    if (pause_next >= pause_left_at.size()) return;
+    if (left_acc < pause_left_at[pause_next] || right_acc < pause_right_at[pause_next] || left_pend || right_pend) return;
+    if (pause_count == 0)
+      $display("[%0d] sources paused at left beat %0d and right beat %0d for %0d cycles, %0d trailers out", pix_cycle,
+               left_acc, right_acc, pause_cycles[pause_next], desc_ptr[TRAILER]);
+    pause_count++;
+    if (pause_count >= pause_cycles[pause_next]) begin
+      $display("[%0d] sources go on after the pause, %0d trailers out", pix_cycle, desc_ptr[TRAILER]);
+      pause_count = 0;
+      pause_next++;
+    end
+  endfunction
+
+  function automatic bit left_paused();
+    return pause_next < pause_left_at.size() && left_acc >= pause_left_at[pause_next];
+  endfunction
+
+  function automatic bit right_paused();
+    return pause_next < pause_right_at.size() && right_acc >= pause_right_at[pause_next];
+  endfunction
+
   // case planning
 
   // Read the pixel resets that a case plans, each as the left and right beats sent ahead of it
@@ -581,6 +627,11 @@ module dru_tb;
     end
     if (reset_left_at.size() > 0 && reset_mode != "pix_running")
       fail($sformatf("case %s plans pixel resets and runs only with +reset=pix_running", case_name));
+    for (int k = 0; meta.exists($sformatf("pause_left_%0d", k)); k++) begin
+      pause_left_at.push_back(meta_int($sformatf("pause_left_%0d", k), 0));
+      pause_right_at.push_back(meta_int($sformatf("pause_right_%0d", k), 0));
+      pause_cycles.push_back(meta_int($sformatf("pause_cycles_%0d", k), 0));
+    end
   endfunction
 
   // Follow the left lane through left.txt: the frames that the header rules open, the beats that
@@ -609,6 +660,7 @@ module dru_tb;
       left_line_index.push_back(-1);
       left_gate_trailers.push_back(0);
       left_gate_right.push_back(0);
+      left_take_cycle.push_back(0);
     end
     i = 0;
     while (i < left_data.size()) begin
@@ -624,6 +676,12 @@ module dru_tb;
           void'(frame_hdr0.pop_back());
           void'(frame_hdr1.pop_back());
         end
+        // the reset forgets the rejected headers since the last header taken
+        while (reject_frame.size() > 0 && reject_frame[$] >= frame_w.size()) begin
+          void'(reject_left.pop_back());
+          void'(reject_tag.pop_back());
+          void'(reject_frame.pop_back());
+        end
         reset_frames.push_back(frame_w.size());
         state = LANE_PARSE;
         reset++;
@@ -635,6 +693,10 @@ module dru_tb;
             beat0 = left_data[i];
             hdr0 = i;
             state = LANE_BEAT1;
+          end else if (left_user[i]) begin
+            reject_left.push_back(i);
+            reject_tag.push_back(left_data[i][29:24]);
+            reject_frame.push_back(frame_w.size());
           end
           i++;
         end
@@ -642,6 +704,11 @@ module dru_tb;
           w = int'(beat0[11:0]);
           h = int'(beat0[23:12]);
           state = LANE_PARSE;
+          if (!left_user[i] || !left_last[i] || w % 2 != 0 || w < 16 || w > 3840 || h < 2 || h > 2160) begin
+            reject_left.push_back(i);
+            reject_tag.push_back(beat0[29:24]);
+            reject_frame.push_back(frame_w.size());
+          end
           if (left_user[i] && !left_last[i]) begin
             state = LANE_DISCARD;
           end else if (left_user[i] && w % 2 == 0 && w >= 16 && w <= 3840 && h >= 2 && h <= 2160) begin
@@ -724,10 +791,20 @@ module dru_tb;
     int strays;
     int next;
     int gate;
+    int early_gate;
+    int first;
     int reset;
     int distance;
+    int reject;
+    int reject_end;
+    int owner;
+    int found;
+    int reach;
+    int owned_end[$];
     logic [5:0] tag_step;
     bit early;
+    bit after_early;
+    bit kept_plain;
     bit lost;
     bit cut;
     for (int f = 0; f < frame_count; f++) begin
@@ -740,7 +817,9 @@ module dru_tb;
     end
     r = 0;
     reset = 0;
+    reject = 0;
     early = 1'b0;
+    kept_plain = 1'b0;
     for (int f = 0; f < frame_count; f++) begin
       // the right beats sent ahead of a planned reset wait for the frames before it
       while (reset < reset_left_at.size() && reset_frames[reset] <= f) begin
@@ -750,6 +829,7 @@ module dru_tb;
         end
         for (; r < reset_right_at[reset]; r++) right_gate_trailers[r] = f;
         early = 1'b0;
+        kept_plain = 1'b0;
         reset++;
       end
       strays = meta_int($sformatf("right_strays_%0d", f), 0);
@@ -774,26 +854,71 @@ module dru_tb;
       // A header that ends the previous frame's left view cannot wait for that frame's right beats
       left_gate_right[frame_hdr0[f]] = cut ? 0 : r;
 
-      // Offer a frame that starts inside the previous one, or that the previous one found lost, while that one is open
-      gate = early ? frame_hdr1[f - 1] + 1 : frame_hdr1[f] + 1;
+      // Offer the beat that ends the previous frame, or shows it lost, while that frame is open
+      first = r;
+      after_early = early;
+      early_gate = early ? frame_hdr1[f - 1] + 1 : frame_hdr1[f] + 1;
+      gate = (early && !kept_plain) ? early_gate : frame_hdr1[f] + 1;
 
-      // discard up to the frame's start, or up to a later frame's start that shows it lost
-      lost = 1'b0;
-      forever begin
+      // drop a kept beat without the start-of-frame bit while the parser runs
+      if (kept_plain) begin
+        right_gate_left[r] = early_gate;
+        r++;
+      end
+
+      // Offer the right view of a rejected header once the beat that rejects it has been sent, so that the
+      // parser drops its start-of-frame beat. The next rejected header and the frame's header wait for it
+      reject_end = reject;
+      while (reject_end < reject_frame.size() && reject_frame[reject_end] == f) reject_end++;
+      owned_end.delete();
+      for (int e = reject; e < reject_end; e++) owned_end.push_back(r);
+      owner = reject;
+      while (owner < reject_end) begin
         if (r >= right_data.size()) begin
           fail($sformatf("right.txt of %s ends before the start of frame %0d", case_name, f));
           return;
         end
         if (right_data[r][9]) begin
-          tag_step = right_data[r][15:10] - 6'(frame_number[f]);
-          distance = int'(tag_step);
-          if (distance == 0) break;
-          if (distance < 32) begin
-            lost = 1'b1;
-            break;
+          found = -1;
+          if (right_data[r][15:10] != 6'(frame_number[f])) begin
+            for (int e = owner; e < reject_end && found < 0; e++) begin
+              tag_step = right_data[r][15:10] - reject_tag[e];
+              if (tag_step == 0 || tag_step[5]) found = e;
+            end
           end
+          if (found < 0) break;
+          owner = found;
         end
-        right_gate_left[r] = gate;
+        right_gate_left[r] = (after_early && r == first) ? early_gate : reject_left[owner] + 1;
+        if (right_gate_trailers[r] < f) right_gate_trailers[r] = f;
+        r++;
+        owned_end[owner - reject] = r;
+      end
+      reach = first;
+      for (int e = reject; e < reject_end; e++) begin
+        if (e > reject && left_gate_right[reject_left[e]] < reach) left_gate_right[reject_left[e]] = reach;
+        if (owned_end[e - reject] > reach) reach = owned_end[e - reject];
+      end
+      if (!cut && left_gate_right[frame_hdr0[f]] < reach) left_gate_right[frame_hdr0[f]] = reach;
+      reject = reject_end;
+
+      // discard up to the frame's start, or up to a later frame's beat that shows it lost
+      lost = 1'b0;
+      kept_plain = 1'b0;
+      forever begin
+        if (r >= right_data.size()) begin
+          fail($sformatf("right.txt of %s ends before the start of frame %0d", case_name, f));
+          return;
+        end
+        tag_step = right_data[r][15:10] - 6'(frame_number[f]);
+        distance = int'(tag_step);
+        if (distance == 0 && right_data[r][9]) break;
+        if (distance > 0 && distance < 32) begin
+          lost = 1'b1;
+          kept_plain = !right_data[r][9];
+          break;
+        end
+        right_gate_left[r] = (after_early && r == first) ? early_gate : gate;
         r++;
       end
       right_first.push_back(lost ? -1 : r);
@@ -808,11 +933,12 @@ module dru_tb;
           early = 1'b1;
           break;
         end
-        right_gate_left[r] = gate;
+        right_gate_left[r] = (after_early && r == first) ? early_gate : gate;
         if (right_last[r]) lines++;
         r++;
       end
       right_end.push_back(r);
+      right_cut.push_back(early);
     end
     if (early) begin
       fail($sformatf("right.txt of %s starts a frame after the last one", case_name));
@@ -960,6 +1086,14 @@ module dru_tb;
     right_gate_trailers.delete();
     right_first.delete();
     right_end.delete();
+    right_cut.delete();
+    left_take_cycle.delete();
+    reject_left.delete();
+    reject_tag.delete();
+    reject_frame.delete();
+    pause_left_at.delete();
+    pause_right_at.delete();
+    pause_cycles.delete();
     pix_data.delete();
     pix_user.delete();
     pix_last.delete();
@@ -1604,9 +1738,11 @@ module dru_tb;
 
     // left and right sources
     source_ok = case_running && rst_pix_n && pix_rst_q;
+    if (source_ok) step_pause();
     if (!left_pend) begin
       if (source_ok && left_acc < left_data.size() && desc_ptr[TRAILER] >= left_gate_trailers[left_acc] &&
-          (free_order || right_acc >= left_gate_right[left_acc]) && !(mid_state == 6 && left_acc >= left_stop) &&
+          (free_order || right_acc >= left_gate_right[left_acc]) && !left_paused() &&
+          !(mid_state == 6 && left_acc >= left_stop) &&
           !(mid_state == 7 && left_acc >= reset_left_at[reset_next]) && stall_go(0)) begin
         s_left_tdata = left_data[left_acc];
         s_left_tuser = left_user[left_acc];
@@ -1618,8 +1754,9 @@ module dru_tb;
       end
     end
     if (!right_pend) begin
-      if (source_ok && right_acc < right_data.size() && (free_order || left_acc >= right_gate_left[right_acc]) &&
-          desc_ptr[TRAILER] >= right_gate_trailers[right_acc] && !(mid_state == 6 && right_acc >= right_stop) &&
+      if (source_ok && right_acc < right_data.size() && (free_order || left_gate_open(right_gate_left[right_acc])) &&
+          desc_ptr[TRAILER] >= right_gate_trailers[right_acc] && !right_paused() &&
+          !(mid_state == 6 && right_acc >= right_stop) &&
           !(mid_state == 7 && right_acc >= reset_right_at[reset_next]) && stall_go(1)) begin
         s_right_tdata = right_data[right_acc];
         s_right_tlast = right_last[right_acc];
@@ -1659,6 +1796,7 @@ module dru_tb;
     if (s_left_tvalid && s_left_tready) begin
       left_pend = 1'b0;
       on_left_take(left_acc);
+      left_take_cycle[left_acc] = pix_cycle;
       left_acc++;
       last_activity = pix_cycle;
     end
@@ -1878,6 +2016,19 @@ module dru_tb;
             fail($sformatf("trailer of frame %0d before beat %0d of kind %0d of its frame", f, desc_ptr[k], k));
             return;
           end
+        end
+      end
+      // a frame that the next frame's beat ends cannot close before that beat
+      if (reset_mode != "pix" && reset_mode != "pix_fifo" && !(reset_mode == "pix_running" && skew > 1)) begin
+        if (frame_cut[f] && left_acc <= frame_next[f]) begin
+          fail($sformatf("trailer of frame %0d before left beat %0d, which ends its left view, was taken", f,
+                         frame_next[f]));
+          return;
+        end
+        if (right_cut[f] && right_acc <= right_end[f]) begin
+          fail($sformatf("trailer of frame %0d before right beat %0d, which ends its right view, was taken", f,
+                         right_end[f]));
+          return;
         end
       end
       trailer_cycle[f] = pix_cycle;
@@ -2238,6 +2389,8 @@ module dru_tb;
       mid_state = reset_left_at.size() > 0 ? 7 : 0;
       mid_done = 1'b0;
       reset_next = 0;
+      pause_next = 0;
+      pause_count = 0;
       align_cycles = 0;
       mid_count = 0;
       skew = skew_list[ci < skew_list.size() ? ci : skew_list.size() - 1];
