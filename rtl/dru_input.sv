@@ -157,6 +157,7 @@ module dru_input (
   logic        run;
   logic        credit;
   logic        header_beat1;
+  logic        short_header;
   logic        parser_enable;
 
   logic        left_open;
@@ -192,6 +193,7 @@ module dru_input (
   logic left_error;
   logic header_accept;
   logic header_beat1_next;
+  logic short_header_next;
 
   logic        stage_range_ok;
   logic        beat0_range_ok;
@@ -220,6 +222,7 @@ module dru_input (
     header_reject = 1'b0;
     reject_tag_next = stage[29:24];
     header_beat1_next = header_beat1;
+    short_header_next = 1'b0;
 
     if (left_discard) begin
       if (left_head_valid) begin
@@ -253,14 +256,18 @@ module dru_input (
       end
     end else if (parser_enable && left_head_valid) begin
       left_pop = 1'b1;
+      // Take a tuser beat with tlast after a beat 0 that had tlast as that
+      // header's beat 1, so that the header counts one error and its reserved
+      // bits never pass for a frame number
       if (!header_beat1) begin
         if (!left_head_user) begin
           left_error = 1'b1;
-        end else if (left_head_last) begin
+        end else if (left_head_last && !short_header) begin
           left_error = 1'b1;
           header_reject = 1'b1;
           reject_tag_next = left_head[29:24];
-        end else begin
+          short_header_next = 1'b1;
+        end else if (!left_head_last) begin
           header_load = 1'b1;
           header_beat1_next = 1'b1;
         end
@@ -443,6 +450,7 @@ module dru_input (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_beat1 <= 1'b0;
+      short_header <= 1'b0;
       reject_valid <= 1'b0;
       reject_tag <= '0;
       left_open <= 1'b0;
@@ -464,6 +472,9 @@ module dru_input (
       right_last_row <= 1'b0;
     end else begin
       header_beat1 <= header_beat1_next;
+      if (left_pop && parser_enable && !left_discard && !left_open) begin
+        short_header <= short_header_next;
+      end
 
       if (header_reject) begin
         reject_valid <= 1'b1;
