@@ -28,7 +28,11 @@ spare map of the changed cone and its timing, before the ECO layout E1 was signe
 proved the carry-free test of ``x_max = W - 1`` for every pair of 12-bit values, checked each way
 of building a gate from other spare kinds against the cells' functions, simulated the plan of
 spares against the cone on 20,000 vectors, and ran the patched bench on five changed copies of
-the patched RTL.
+the patched RTL. R71 to R80 come from a ninth reading, of the input unit's pairing rule of release
+1.6 in the specification and the interface description, by a reader who had worked on neither,
+before its layout was signed off. R71 and R80 are the faults that the rule mends. The reading worked
+its cases beat by beat and checked them on a small transcription of the written rule, 220 single
+events and 19,750 pixel resets at every cycle of the first 400.
 
 The last column names the testbench case (``+case=``) and run, or the flow run, that covers the
 finding. Where a finding is not yet covered, the column says so.
@@ -697,3 +701,88 @@ finding. Where a finding is not yet covered, the column says so.
      - The stamp of ``eco-layout`` holds the thread count. The reviewed layout, routed again at six
        threads, gave the same DEF byte for byte (sha256 5c4f2fe4), and E1 is routed at six.
      - ``make eco-layout`` at six threads against the run at eight.
+   * - R71
+     - The input unit paired a right start-of-frame beat with a header by their order alone. With
+       frame A sent whole, the left source sends frame B's header and first pixels while the right
+       source holds back, and ``rst_pix_n`` pulses for 10 ns. The left lane then opens at C's header
+       and the right lane at B's start-of-frame beat, and every later frame ``n`` pairs left ``n``
+       with right ``n-1``. A line without ``tlast``, a rejected header, a stray start-of-frame bit
+       or a source that gives up a frame did the same.
+     - serious
+     - Every right beat carries bits 5:0 of its frame's number. A waiting right lane starts the
+       frame at the start-of-frame beat of the header's tag, takes the frame as missing at a beat
+       of a later frame, and discards an earlier one. A left header inside an open frame ends it,
+       and every discard stops at a frame start.
+     - ``pair_left``, ``pair_right``, ``pair_header``, ``pair_behind``, ``pair_ahead``, and
+       ``restart`` at ``+skew=256,300`` (runs 1, 4, 11 and 12), each event seen failing on release
+       1.5's input unit (tb/README.rst).
+   * - R72
+     - 33 or more rejected headers in a row leave every later frame paired with the right view of
+       the frame 64 before it, with no error. The rejected frames' start-of-frame beats wait at the
+       right head, and the 6-bit difference wraps. 32 right views in a row without their
+       start-of-frame bit do the same on the other side.
+     - serious
+     - While the parser runs after a rejected header, the right lane discards a start-of-frame beat
+       of that header's frame or an earlier one, and a waiting right lane judges the tag of every
+       beat, not only of start-of-frame beats.
+     - ``pair_runs``: 33 and 40 rejected headers, six across the tag's wrap, 33 and 40 right views
+       without the bit, each seen failing on the unit of commit 8ac2dac.
+   * - R73
+     - A source that offers a beat on one input only when the other input is ready deadlocks
+       after a reset or a malformed frame, because the block can hold one input while it discards
+       up to a frame and a header of the other.
+     - serious
+     - None in the design. The interface description (Ordering) now requires the two inputs to be
+       driven independently.
+     - None: the testbench's sources are independent, as the interface requires.
+   * - R74
+     - A header cut after beat 0 and followed by the next header rejects both, so the next frame,
+       carried whole, is lost too (70 errors for a frame of 16 x 2).
+     - moderate
+     - None. The specification states the outcome (Malformed input).
+     - ``pair_header``: a header cut after beat 0, then a whole header.
+   * - R75
+     - A source that restarts its frame numbers, which "any" allowed, can leave the pairing 64
+       frames off for good, for a new number 32 or 33 after the open header's.
+     - serious
+     - The interface description allows any number only for the first frame after ``rst_pix_n``,
+       and a source restarts its numbering across a ``rst_pix_n`` pulse.
+     - None: a restart without the reset is outside the interface.
+   * - R76
+     - With frames numbered per camera pair, front and rear frames interleave their numbers, and a
+       lost frame start costs a frame of the other pair.
+     - moderate
+     - The frame number counts every frame on the ports, from either camera pair.
+     - The cases number every frame on the ports in one sequence.
+   * - R77
+     - A line of exactly ``W`` beats without its ``tlast`` makes the lane discard the whole next
+       line, so the frame closes only when the next frame starts, and a controller that waits for
+       the trailer before it sends the next frame hangs.
+     - moderate
+     - None. The specification states the outcome (Malformed input).
+     - ``pair_left``: such a line on both inputs, then a pause of 3,000 cycles; the frame closes at
+       the next header and start-of-frame beat.
+   * - R78
+     - A header whose beat 0 carries ``tlast`` and whose beat 1 is correct counts two errors, and
+       the reserved bits of that beat 1 became the rejected frame number, which could drop the
+       next frame's own start-of-frame beat while the parser runs.
+     - minor
+     - A beat with ``tuser`` and ``tlast`` right after a beat 0 with ``tlast`` is that header's
+       beat 1 and is discarded with it.
+     - ``pair_header``: that header with one error, and the next frame's start-of-frame beat at the
+       right head while the parser runs.
+   * - R79
+     - Five wordings left a reader guessing: "counts 1 more", "the start of a later frame" where a
+       stray start-of-frame beat also ends a frame, the reset row's wait that left out the later
+       tag, "so it never starts one", and beats that wait for the parser while a discard runs.
+     - minor
+     - Each is reworded in the specification and the interface description.
+     - None: wording.
+   * - R80
+     - ``scan_en`` was held by case analysis in both modes and waived by the crossing check as
+       static, so no setup or hold check covered its changes between shift and capture at the scan
+       flops' ``SE`` pins and the clock gates' test enables.
+     - moderate
+     - Mode ``shift`` times ``scan_en`` as an input of ``clk_pix`` with the budget of the chain
+       inputs, and the static waiver names ``test_mode`` alone.
+     - Sign-off ``slack`` in mode ``shift`` at every corner, and ``make scan-enable-timing``.
