@@ -714,7 +714,7 @@ finding. Where a finding is not yet covered, the column says so.
        of a later frame, and discards an earlier one. A left header inside an open frame ends it,
        and every discard stops at a frame start.
      - ``pair_left``, ``pair_right``, ``pair_header``, ``pair_behind``, ``pair_ahead``, and
-       ``restart`` at ``+skew=256,300`` (runs 1, 4, 11 and 12), each event seen failing on release
+       ``restart`` at ``+skew=64,256,300`` (runs 2, 5, 9 and 10), each event seen failing on release
        1.5's input unit (tb/README.rst).
    * - R72
      - 33 or more rejected headers in a row leave every later frame paired with the right view of
