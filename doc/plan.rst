@@ -1675,14 +1675,14 @@ them moved, most along the macros' edges and at the foot of the north band, and 
 
 The pitch follows from the wire that an ECO adds. At 20 um a logic cell lies at most 21.1 um from
 its nearest spare of each kind in the routed layout, and 9.4 to 9.6 um on the mean
-(``make spare-table`` on F28, Manhattan distance between cell centres). A net of 21 um from a logic cell to a spare puts
-3.4 fF of wire (0.163 fF/um, the placement estimate) on the cell that drives it, which costs an
-RVT cell of unit drive (6.4 ps/fF at the slow corner) about 23 ps with the wire's own RC, a third
-of the 63.4 ps of setup slack that F23's flow leaves. A gate put into a path costs more, because it
-adds a wire on each side and its own delay on a slow edge: about 50 ps at the mean distance and
-about 85 ps at the worst (R54). Such a change fits a path with that much slack, or takes a nearer
-spare. A pitch of 15 um would bring the worst distance to about 15 um and take 160 clusters of
-3,040 cells, 4% of the logic.
+(``make spare-table`` on F28, Manhattan distance between cell centres). A net of 21 um from a logic
+cell to a spare puts 3.4 fF of wire (0.163 fF/um, the placement estimate) on the cell that drives
+it, which costs an RVT cell of unit drive (6.4 ps/fF at the slow corner) about 23 ps with the wire's
+own RC, a third of the 63.4 ps of setup slack that F23's flow leaves. A gate put into a path costs
+more, because it adds a wire on each side and its own delay on a slow edge: about 50 ps at the mean
+distance and about 85 ps at the worst (R54). Such a change fits a path with that much slack, or
+takes a nearer spare. A pitch of 15 um would bring the worst distance to about 15 um and take 160
+clusters of 3,040 cells, 4% of the logic.
 
 F23's density map leaves room for the clusters everywhere. Its rows hold 42% cell area on the mean
 and 78% in the fullest 5 um bin. The fullest 20 um square around a grid point holds 274 um2 of
@@ -1716,9 +1716,8 @@ without them and ``scan_en``'s buffer tree takes the spare flops in. The logic s
 gate, the ties and the tie nets are marked dont_touch, so timing repair and the ECO stage after
 routing neither resize, buffer nor remove them. The flops are left free, because the clock-tree
 builder must take them as sinks. Timing repair may therefore resize them, and in F28 it made one
-``clk_fab`` flop an ``SDFHx4``. Names give each spare's cluster and
-kind (``spare_3_5_nand_1``, ``spare_3_5_pix_flop_0``), and the flow notes describe how a change
-finds and reserves them.
+``clk_fab`` flop an ``SDFHx4``. Names give each spare's cluster and kind (``spare_3_5_nand_1``,
+``spare_3_5_pix_flop_0``), and the flow notes describe how a change finds and reserves them.
 
 A change of function that registers a new signal takes a spare flop of the nearest cluster on
 its free clock tree, moves its ``D`` from the tie to the new logic, with a select when it must hold,
@@ -2079,10 +2078,10 @@ Test
 are stitched, ``scan_out`` is tied low. ``scan_en`` opens every clock gate in shift, and
 ``test_mode`` holds the resets inactive.
 
-The chains are stitched by location, spare flops included, so their lengths follow the layout.
-Every stage inverts, because the kit's scan flop has only an inverted output, and a chain of odd
-length delivers its pattern inverted. In the release layout (run F28) the eight even-numbered
-chains 0 to 14 hold 1,281 flops, the seven odd-numbered chains on ``clk_pix`` 1,280 and chain 15
-on ``clk_fab`` 166, so the even-numbered chains 0 to 14 invert and the others do not. A spare flop that a change uses keeps its place in its chain,
-so the lengths stay. It then captures logic in place of a constant, so the test patterns are made
-again after each change.
+The chains are stitched by location, spare flops included, so their lengths follow the layout. Every
+stage inverts, because the kit's scan flop has only an inverted output, and a chain of odd length
+delivers its pattern inverted. In the release layout (run F28) the eight even-numbered chains 0 to
+14 hold 1,281 flops, the seven odd-numbered chains on ``clk_pix`` 1,280 and chain 15 on ``clk_fab``
+166, so the even-numbered chains 0 to 14 invert and the others do not. A spare flop that a change
+uses keeps its place in its chain, so the lengths stay. It then captures logic in place of a
+constant, so the test patterns are made again after each change.
