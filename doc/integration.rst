@@ -1,23 +1,23 @@
 Llanes-DRU integration notes
 ============================
 
-``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds about 78,600
-standard cells besides fill and tap cells, 1,874 of them spare cells, and 11 SRAM macros (run F26,
+``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds 79,850
+standard cells besides fill and tap cells, 1,876 of them spare cells, and 11 SRAM macros (run F28,
 cell report of the final stage and ``make spare-table``). It takes its pixels on the 1.0 GHz clock
 ``clk_pix`` and sends its descriptors on the 800 MHz clock ``clk_fab``. The function and the port
 protocols are given in the specification and the interface description. This note gives what you
 need to place, connect, time and test the block in the SoC.
 
-Every figure below names the run that it comes from. Release 1.6 is the layout F26, built with
-``make final THREADS=6 ROUTE_THREADS=6`` from the RTL and flow of commit 8ac2dac. Its views are
-committed in ``views/``. Synthesis gives 69,404 cells, 19,161 of them registers (run F26, synthesis
-report). The ECO stage found 7 slew violations on the routed layout with its extracted parasitics
-and repaired them with two buffers and one resized cell. Its hold repair added 86 delay cells,
-which raised the hold slack at the fast corner from 8.1 to 9.9 ps, and the 177 changed nets were
-routed again without a violation (run F26, ECO report and log). The flow's own extraction gives
-F26 a setup slack of +41.0 ps at the slow corner and a hold slack of +9.9 ps at the fast corner, and
-the sign-off's timing gives +51.1 ps and +9.7 ps (run F26, sign-off run of the constraint,
-exception, crossing, slack and clock checks).
+Every figure below names the run that it comes from. Release 1.6 is the layout F28, built with
+``make final THREADS=6 ROUTE_THREADS=6`` from the RTL of commit cea3587 and the flow of commit
+1a732ab. Its views are committed in ``views/``. Synthesis gives 69,341 cells, 19,168 of them
+registers (run F28, synthesis report). With the test controls free of their case analysis, the ECO
+stage found 930 pins over their slew limit on the routed layout with its extracted parasitics, and
+it repaired them with 21 buffers and 33 resized cells. Its hold repair added 69 delay cells and
+resized one more, which raised the hold slack at the fast corner from 8.8 to 10.2 ps, and the 222
+changed nets were routed again without a violation (run F28, ECO report and log). The flow's own
+extraction gives F28 a setup slack of +45.4 ps at the slow corner and a hold slack of +10.2 ps at
+the fast corner (run F28, final stage).
 
 Release 1.6
 -----------
@@ -50,19 +50,19 @@ Nothing else changes at the ports. Bit 116 of a region descriptor keeps the bord
 in the metal layers. Pixels, labels, the other descriptor fields, merge records, the line time, the
 port budgets and the scan ports are as in release 1.5.
 
-F26 is a new layout of a new netlist, with its own placement, clock trees, scan chains and spare
-cells. Its outline, signal pins and supply pins are those of release 1.5. The abstract of F26 is
+F28 is a new layout of a new netlist, with its own placement, clock trees, scan chains and spare
+cells. Its outline, signal pins and supply pins are those of release 1.5. The abstract of F28 is
 that of release 1.5 byte for byte, so your floorplan, pin connections and supply connections need
 no change. The timing models, the hand-off constraints and the parasitics are new, so time the
-block again with those of release 1.6. The mean clock arrival of ``clk_pix`` is 17.5 ps later at
-the slow corner and 12.9 ps later at the fast corner than in release 1.5 (run F25), and that of
-``clk_fab`` is 2.7 ps and 1.4 ps earlier, so a tree that you balanced to release 1.5 must be
+block again with those of release 1.6. The mean clock arrival of ``clk_pix`` is 11.1 ps later at
+the slow corner and 7.0 ps later at the fast corner than in release 1.5 (run F25), and that of
+``clk_fab`` is 5.3 ps and 3.5 ps earlier, so a tree that you balanced to release 1.5 must be
 balanced again. The models now give ``s_right_tdata[15:10]`` setup and hold checks against
 ``clk_pix``, and ``scan_en`` setup and hold checks against both clocks.
 
 The scan chains were stitched again on the new placement, so their lengths and the chains that
 invert have changed (see Scan), and the logic that they capture has changed too. Make the test
-patterns again from the netlist of release 1.6. Every spare cell of F26 is free, and a metal-only
+patterns again from the netlist of release 1.6. Every spare cell of F28 is free, and a metal-only
 change made for release 1.5 does not apply to it.
 
 Views
@@ -119,7 +119,7 @@ and 9.72 um at the north and south edges, which holds the supply ring. The speci
 Floorplan) derives both from the netlist.
 
 Every signal pin is a 24 x 84 nm shape at the die edge. The stream pins are on the west edge in the
-stereo engine's order, and the clocks, resets and test pins on the south edge (run F26, abstract).
+stereo engine's order, and the clocks, resets and test pins on the south edge (run F28, abstract).
 
 .. list-table::
    :header-rows: 1
@@ -158,14 +158,14 @@ Clocks
 
 Both clocks enter at the south edge and drive one balanced tree each. The tree of ``clk_pix`` also
 clocks the 14 clock pins of the 11 SRAM and register-file macros, each through a clock gate of its
-own. On the final layout they lie between 5.6 ps before and 3.3 ps after the register mean at the
-slow corner, and between 4.6 ps before and 4.5 ps after it at the fast corner (run F26, extracted
-parasitics, clock latency report of the final stage).
+own. On the final layout they lie between 1.7 ps and 9.5 ps after the register mean at the slow
+corner, and between 1.7 ps and 6.3 ps after it at the fast corner (run F28, extracted parasitics,
+clock latency report of the final stage).
 
 The arrivals below are midway between the early and late arrival of every rising-edge register of
 the clock, with extracted parasitics and a ``BUFx2_ASAP7_75t_R`` driving the clock pin, as the
-interface description assumes (run F26, headers of the hand-off constraints and clock latency
-report of the final stage). The registers include the 208 spare flops, 196 on ``clk_pix`` and 12 on
+interface description assumes (run F28, headers of the hand-off constraints and clock latency
+report of the final stage). The registers include the 210 spare flops, 196 on ``clk_pix`` and 14 on
 ``clk_fab`` (see Spare cells), and the two reset synchronizer flops of each clock.
 
 .. list-table::
@@ -178,34 +178,32 @@ report of the final stage). The registers include the 208 spare flops, 196 on ``
      - earliest to latest (ps)
      - spread (ps)
    * - ``clk_pix``
-     - 19,203
+     - 19,210
      - slow
-     - 278.2
-     - 269.9 to 291.6
-     - 21.7
+     - 271.8
+     - 258.1 to 284.6
+     - 26.5
    * - ``clk_pix``
-     - 19,203
+     - 19,210
      - fast
-     - 173.7
-     - 167.1 to 182.3
-     - 15.2
+     - 167.8
+     - 159.2 to 177.3
+     - 18.1
    * - ``clk_fab``
-     - 166
+     - 168
      - slow
-     - 147.0
-     - 145.5 to 148.2
-     - 2.7
+     - 144.4
+     - 142.6 to 145.6
+     - 2.9
    * - ``clk_fab``
-     - 166
+     - 168
      - fast
-     - 94.2
-     - 93.0 to 95.4
-     - 2.4
+     - 92.1
+     - 91.0 to 93.1
+     - 2.1
 
 The spread is taken before the arrivals are rounded, so it can differ from their difference by
-0.1 ps. The registers behind the ports lie near the mean. At the slow corner the farthest of them is
-10.7 ps from the mean of ``clk_pix`` and 1.2 ps from that of ``clk_fab`` (run F26, sign-off, which
-extracts its own parasitics and finds means of 283.0 ps and 154.1 ps).
+0.1 ps.
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -267,7 +265,7 @@ The timing models describe mode ``func``, with ``test_mode`` low and ``scan_en``
 setup and hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of
 each clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout.
 Your clock driver and its slew come on top. The figures below are those of a sharp clock edge (run
-F26, ``dru.slow.lib`` and ``dru.fast.lib``).
+F28, ``dru.slow.lib`` and ``dru.fast.lib``).
 
 .. list-table::
    :header-rows: 1
@@ -278,30 +276,30 @@ F26, ``dru.slow.lib`` and ``dru.fast.lib``).
      - latest input hold check after the edge, ``scan_en`` aside (ps)
    * - ``clk_pix``
      - slow
-     - 243.6 to 280.4
-     - 178.1
+     - 233.8 to 273.5
+     - 178.2
    * - ``clk_pix``
      - fast
-     - 155.1 to 178.7
-     - 130.2
+     - 146.5 to 173.4
+     - 121.4
    * - ``clk_fab``
      - slow
-     - 122.5 to 132.2
-     - 65.5
+     - 121.1 to 130.8
+     - 62.5
    * - ``clk_fab``
      - fast
-     - 82.3 to 89.1
-     - 54.5
+     - 80.9 to 87.0
+     - 56.9
 
 The hold checks lie that long after the edge because the registers behind the inputs are clocked
 through the block's tree. Balance your tree to the clock-tree path of the models, or your short
-paths into the block will miss hold. The hold check of ``scan_en`` against ``clk_pix`` lies later
-still, 199.7 ps after the edge at the slow corner and 135.9 ps at the fast corner (see Scan).
+paths into the block will miss hold. The hold check of ``scan_en`` against ``clk_pix`` lies 159.4 ps
+after the edge at the slow corner and 113.2 ps at the fast corner (see Scan).
 
 The setup and hold checks carry the 5% derates of the block's constraints, but the clock-to-output
-arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 475.2 ps in the model. The
+arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 450.0 ps in the model. The
 layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 11.6 ps,
-gives 495.1 ps without the derates and 519.8 ps with them (run F26, final DEF with the parasitics of
+gives 469.8 ps without the derates and 493.3 ps with them (run F28, final DEF with the parasitics of
 its views). Derate the block's output arcs as you derate your own cells.
 
 ``test_mode`` and ``m_pix_tdata[31:26]`` have no arc, and the reset pins have setup checks only.
@@ -321,9 +319,9 @@ the late arrival for ``-max`` and the early one for ``-min``, added at inputs an
 outputs, as the timer applies a reference pin. The header of each file names the register and its
 arrivals. Clocks, case analysis, drivers, loads, derates and exceptions are copied unchanged.
 
-Use the file of the corner that you time. Timed in OpenROAD on the final DEF of run F26 with the
+Use the file of the corner that you time. Timed in OpenROAD on the final DEF of run F28 with the
 parasitics of its views, the hand-off constraints gave the same slack as the flow's constraints,
-port by port, within 0.31 ps:
+port by port, within 0.79 ps:
 
 .. list-table::
    :header-rows: 1
@@ -333,38 +331,42 @@ port by port, within 0.31 ps:
      - worst hold slack, flow's and hand-off constraints (ps)
      - largest difference at a port (ps)
    * - ``func``, slow
-     - 45.39, 45.42
-     - 26.29, 26.29
-     - 0.03
+     - 46.25, 46.25
+     - 23.73, 23.73
+     - 0.79
    * - ``func``, fast
-     - 290.24, 290.56
-     - 9.93, 9.93
-     - 0.31
+     - 307.15, 307.14
+     - 10.23, 10.23
+     - 0.10
    * - ``shift``, slow
-     - 612.96, 612.96
-     - 26.29, 26.29
-     - 0.03
+     - 650.87, 650.87
+     - 23.73, 23.73
+     - 0.79
    * - ``shift``, fast
-     - 821.43, 821.43
-     - 9.93, 9.93
-     - 0.31
+     - 835.47, 835.47
+     - 10.23, 10.23
+     - 0.10
 
-The differences come from the choice of the reference register alone. Several registers lie within
-a fraction of a picosecond of the mean arrival, and OpenROAD's run of that procedure picks another
-of them than the one named in the file, so the ports of each clock all move by about the same
-amount. In mode ``func`` the worst setup slack lies on the path from ``m_pix_tready`` at both
-corners, which the hand-off file gives 0.03 ps more at the slow corner and 0.31 ps more at the fast
-corner. In mode ``shift`` it lies on a bounded path inside the descriptor FIFO, and in both modes
-the worst hold slack lies inside the block. Paths that do not reach a port have the same slack
-under both files.
+The differences come from the choice of the reference register alone. Several registers lie within a
+fraction of a picosecond of the mean arrival. For ``clk_pix`` OpenROAD's run of that procedure picks
+another of them than the one named in the file, so the ports of that clock all move by about the
+same amount. For ``clk_fab`` both pick the same register, and its ports differ by 0.02 ps at most.
+In mode ``func`` the worst setup slack lies inside the block at the slow corner and on the path from
+``m_pix_tready`` at the fast corner, which the hand-off file gives 0.02 ps less. In mode ``shift``
+it lies on a bounded path inside the descriptor FIFO, and in both modes the worst hold slack lies
+inside the block. Paths that do not reach a port have the same slack under both files.
 
 The flow's own timer applies the reference register differently at the outputs. It takes the
-register's early arrival with common-path credit, which leaves the outputs less setup and hold
-slack than the hand-off files give. The layout was therefore closed against output budgets that
-are tighter than those in the files. Timed one corner a session with the flow's constraints and the
-parasitics of the views, the outputs of F26 had up to 32.8 ps less slack on ``clk_pix`` and 7.6 ps
-less on ``clk_fab`` at the slow corner, and up to 18.3 ps and 5.0 ps less at the fast corner, than
-under the hand-off files in OpenROAD. At the inputs the two agree within 0.8 ps.
+register's early arrival with common-path credit, which leaves the outputs less setup and hold slack
+than the hand-off files give. The layout was therefore closed against output budgets that are
+tighter than those in the files. Timed one corner a session with the flow's constraints and the
+parasitics of the views, the outputs of F28 had up to 32.6 ps less slack on ``clk_pix`` and 7.0 ps
+less on ``clk_fab`` at the slow corner, and up to 16.8 ps and 4.2 ps less at the fast corner, than
+under the hand-off files in OpenROAD. At the data inputs the two agree within 0.8 ps, except at
+``m_desc_tready`` and ``s_left_tvalid``. There the flow's timer gives 18.1 ps and 5.3 ps less hold
+slack at the slow corner and 9.1 ps and 2.4 ps less at the fast corner, and ``s_left_tvalid`` also
+1.4 ps less setup slack at the slow corner. On ``m_desc_tready`` the difference lies in one AND-OR
+gate on the shortest path, which takes 20.3 ps in the flow's timer and 37.3 ps in OpenROAD.
 
 Resets
 ------
@@ -415,8 +417,8 @@ Scan
 
 The block has 16 scan chains of the kit's scan flops, stitched after placement by location. Each
 flop's scan input takes the previous flop's inverted output, so a chain with an odd number of flops
-delivers its pattern inverted (run F26, chain list of the clock-tree stage). The chains take in the
-208 spare flops.
+delivers its pattern inverted (run F28, chain list of the clock-tree stage). The chains take in the
+210 spare flops.
 
 .. list-table::
    :header-rows: 1
@@ -425,17 +427,17 @@ delivers its pattern inverted (run F26, chain list of the clock-tree stage). The
      - clock
      - flops each
      - ports
-   * - 0 to 6 and 8 to 14
+   * - 0, 2, 4, 6, 8, 10, 12 and 14
+     - ``clk_pix``
+     - 1,281
+     - ``scan_in[N]``, ``scan_out[N]``
+   * - 1, 3, 5, 7, 9, 11 and 13
      - ``clk_pix``
      - 1,280
      - ``scan_in[N]``, ``scan_out[N]``
-   * - 7
-     - ``clk_pix``
-     - 1,281
-     - ``scan_in[7]``, ``scan_out[7]``
    * - 15
      - ``clk_fab``
-     - 164
+     - 166
      - ``scan_in[15]``, ``scan_out[15]``
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and run both clocks at up to 100 MHz, rising
@@ -448,7 +450,7 @@ released, and it must be set before the clocks start and held for the whole test
 synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
 
 ``scan_en`` changes twice in every pattern, low for the capture cycle and high again to shift. Each
-change must reach the ``SE`` pins of the 19,365 scan flops and the test enables of the 242 clock
+change must reach the ``SE`` pins of the 19,374 scan flops and the test enables of the 242 clock
 gates before the next clock edge, on which the flops and the gates' latches take it. The shift
 constraints time it as an input of ``clk_pix``, like ``scan_in[14:0]``. It may change from the
 ``clk_pix`` edge at the block's registers (the mean arrival that every port budget counts from) up
@@ -467,34 +469,34 @@ earliest change and the spacing also carry the uncertainty of 8 ps for hold and 
      - spacing before the next edge (ps)
      - setup and hold slack under the shift constraints (ps)
    * - slow
-     - 103.1 to 1,461.2
-     - 180.1 to 1,467.7
-     - 225.0
-     - 1,369.4
-     - 4,323.7 and 34.2
+     - 130.5 to 2,032.8
+     - 216.5 to 2,032.1
+     - 184.9
+     - 1,936.6
+     - 3,764.1 and 65.8
    * - fast
-     - 52.9 to 723.4
-     - 93.3 to 729.7
-     - 153.1
-     - 671.8
-     - 5,137.2 and 11.3
+     - 67.7 to 972.5
+     - 112.3 to 971.8
+     - 129.9
+     - 906.1
+     - 4,909.4 and 26.3
 
-At 100 MHz a pattern can therefore change ``scan_en`` from 225.0 ps to 8,630.6 ps after a clock
-edge at the pins, a window that holds the shift budget at both corners. The latest arrivals are at
-the record registers of the output unit and their clock gates, at the end of a chain of 14 buffers.
-The earliest are at the output unit's pixel registers, two buffers from the pin, which also keep
-the least hold slack. The figures come from run F26, timed by ``make scan-enable-timing`` with the
-parasitics of its sign-off run.
+At 100 MHz a pattern can therefore change ``scan_en`` from 184.9 ps to 8,063.4 ps after a clock edge
+at the pins, a window that holds the shift budget at both corners. The latest arrivals are at
+registers and clock gates of the region table, and the spacing is set by a clock gate of its
+location bits, at the end of a chain of 16 buffers. The earliest are at the output unit's pixel
+registers, two buffers from the pin, which also keep the least hold slack. The figures come from run
+F28, timed as ``make scan-enable-timing`` times it, with the parasitics of the F28 sign-off.
 
-Shifting through all 16 chains of the final netlist of run F26 passed, with each chain shifting
-exactly its length (own check ``check-scan`` on F26). Chain 7 alone has an odd length, so it is the
-only chain that inverts.
+Shifting through all 16 chains of the final netlist of run F28 passed, with each chain shifting
+exactly its length (own check ``check-scan`` on F28). The eight even-numbered chains 0 to 14 have
+an odd length, so they are the chains that invert.
 
 Power
 -----
 
 The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to south over the core
-(run F26, abstract):
+(run F28, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -512,31 +514,31 @@ The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to s
 Connect every shape from above, through V9 to your power distribution, because M9 is obstructed
 around them.
 
-The block's goals are at most 77.0 mW on the testbench workload at the typical corner and at most
-3% static drop on each rail with ideal supplies at those pins. The drops of the SoC
-grid and of the block add up. The block's 3% is its share of your drop budget, so your grid from
-the bumps to the block's pins may drop your budget less 3%. The power and the drop of F26 are
-measured by the whole sign-off, which has not yet run on it (see Estimates and open items). The
-clock gates, their enables and what each one stops are listed in the specification's Power section.
+The block's goals are at most 77.0 mW on the testbench workload at the typical corner and at most 3%
+static drop on each rail with ideal supplies at those pins. The drops of the SoC grid and of the
+block add up. The block's 3% is its share of your drop budget, so your grid from the bumps to the
+block's pins may drop your budget less 3%. The power and the drop of F28 are measured by its whole
+sign-off, whose figures are not yet given here (see Estimates and open items). The clock gates,
+their enables and what each one stops are listed in the specification's Power section.
 
 Spare cells
 -----------
 
-The layout carries 1,874 spare cells, 1,776 spares and 98 tie cells, in 98 clusters near the clear
+The layout carries 1,876 spare cells, 1,778 spares and 98 tie cells, in 98 clusters near the clear
 points of a 20 um grid over the standard-cell rows. A cluster holds small logic gates, a buffer, a
-delay cell, a clock gate and two scan flops on ``clk_pix``, and the six clusters nearest the
-``clk_fab`` registers hold two more flops on that clock. Every logic cell lies within 21.2 um of a
-spare of each kind (run F26, ``make spare-table``). The spares take 255.8 um2, 0.5% of the core
-(run F26, ``make check-util``). The specification's Spare cells section, under Floorplan, gives the
+delay cell, a clock gate and two scan flops on ``clk_pix``, and the seven clusters nearest the
+``clk_fab`` registers hold two more flops on that clock. Every logic cell lies within 21.1 um of a
+spare of each kind (run F28, ``make spare-table``). The spares take 256.6 um2, 0.5% of the core
+(run F28, ``make check-util``). The specification's Spare cells section, under Floorplan, gives the
 mix, the grid and their reasons.
 
 The spares have no function. Their inputs are held low by the cluster's tie cell and their outputs
 are open, which a netlist check at your level will report (their names begin with ``spare_``). The
-208 spare flops, 196 on ``clk_pix`` and 12 on ``clk_fab``, are sinks of the free clock trees and are
+210 spare flops, 196 on ``clk_pix`` and 14 on ``clk_fab``, are sinks of the free clock trees and are
 stitched into the scan chains, so they are counted among the registers under Clocks and in the chain
 lengths under Scan. In function they draw about 0.3 mW of clock power with the leaf buffers that
 reach them (specification, Spare cells). The other spares only leak, 0.2 uW by the leakage of the
-typical Liberty (run F26, ``make spare-table``), which is negligible.
+typical Liberty (run F28, ``make spare-table``), which is negligible.
 
 A later change of function can be made in the metal layers alone, with the spares (flow notes,
 Metal-only changes). Such a change keeps every cell in its place, the power grid, the pins and the
@@ -560,21 +562,18 @@ These figures rest on estimates:
 * The sign-off's design-rule deck runs on 120 of the die's 600 windows, and it does not judge the
   markers in the rule families that stock ASAP7 blocks break too.
 
-The input unit has changed since commit 8ac2dac (commit cea3587), and F26 does not hold that
-change. In F26 a right lane that waits for a frame start judges the tag of start-of-frame beats
-only, and while the parser runs after a rejected header it does not drop that header's frame
-start. A run of lost start-of-frame bits, or 33 or more rejected headers in a row, can therefore
-leave the right input of F26 a whole tag period behind the left for good, where the interface
-description has the two inputs pair again.
+The input unit has changed since commit cea3587 (commit f71f2f9), and F28 does not hold that change.
+In F28 a beat with ``tuser`` and ``tlast`` right after a header beat 0 that had ``tlast`` is read as
+a second rejected header rather than as that header's beat 1. Such a header then counts two errors
+where the specification gives one, and the beat's reserved bits are taken as a rejected frame's
+number, which can drop the start-of-frame beat of the next frame on the right input while the parser
+runs.
 
-The whole sign-off has not yet run on F26. Its constraint, exception, crossing, slack and clock
-checks passed, and the power, the drop, the design-rule deck, the layout-versus-schematic check,
-the equivalence of the netlist, the testbench, its coverage and its mutants are still to come. Of
-the flow's own checks on F26, ``check-scan``, ``check-reset``, ``check-rdc``, ``check-vt``,
-``check-gr`` and ``check-util`` pass. ``check-stages`` fails, because global routing took 79.4 ps
-of setup slack from the end of the clock-tree stage, whose margin is 30 ps. ``check-rc`` fails on
-M6, where the wire estimate lies 5.6% below the extraction. Both concern the flow's margins and
-estimates, and the final layout meets timing with the extracted parasitics as given above.
+Every own check of the flow passes on F28: ``check-scan`` (16 of 16 chains), ``check-reset`` (0 of 7
+control outputs unknown), ``check-rdc``, ``check-vt`` (1.3% SLVT of 79,850 cells), ``check-rc`` (6
+of 6 layers), ``check-gr`` (45.7 ps at global routing against 45.4 ps extracted), ``check-stages``
+(every loss within its stage margin), ``check-util`` and ``check-line-budget`` (8 of 8 cases). The
+figures of its whole sign-off are not yet given here.
 
 The line budget holds on every content. With two slots a label in the region table, rows of
 one-pixel runs through the labels of one bank pair take one cycle a pixel, and with the alias
@@ -604,6 +603,6 @@ allows a line slot on average:
    * - ``random_eight``
      - 3,886
 
-The starting utilization meets its target. The 69,404 cells of synthesis fill 51.9% of the core at
-the start of placement, against a target of 52% within one point, and 56.1% after placement with
-the spare cells (run F26, ``make check-util``).
+The starting utilization meets its target. The 69,341 cells of synthesis fill 51.9% of the core at
+the start of placement, against a target of 52% within one point, and 56.0% after placement with
+the spare cells (run F28, ``make check-util``).
