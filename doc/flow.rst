@@ -124,51 +124,51 @@ to 1.05. When a layer misses, it prints and writes a new fit.
      - fit of F17 (fF/um)
      - fit of F26 (fF/um)
      - median estimate / extracted, fit of F17 on F26
-     - fit of F26 on F28
+     - fit of F26 on F29
    * - M2
      - 0.1845
      - 0.1937
      - 0.1926
      - 1.000
-     - 1.004
+     - 1.021
    * - M3
      - 0.1540
      - 0.1482
      - 0.1489
      - 0.994
-     - 1.000
+     - 1.003
    * - M4
      - 0.1894
      - 0.1713
      - 0.1726
      - 0.990
-     - 1.001
+     - 0.999
    * - M5
      - 0.1716
      - 0.1362
      - 0.1419
      - 0.969
-     - 1.007
+     - 1.004
    * - M6
      - 0.1761
      - 0.1374
      - 0.1539
      - **0.944**
-     - 1.023
+     - 1.032
    * - M7
      - 0.1470
      - 0.1339
      - 0.1315
      - 1.018
-     - 1.011
+     - 1.012
 
 The first fit was made on run F4, where the kit's values put the estimate of M6 wires at 1.20 times
 their extracted capacitance. After the RTL with the exact lookup and the grid of run D1, F13 read
 1.089 on M5 and 1.096 on M7, and its fit served F14 and F16 within 3.2% of 1. In the outline of
 release 1.2, F17 read M6 at 1.070 with that fit, and the fit of F17 went into the set-up. It held
 every layer within 0.95 to 1.05 up to F25 (0.968 to 1.022 on F25). On F26, the first layout of release 1.6, it read M6 at 0.944, and the
-fit of F26 went into the set-up. On F28 the check compared 8,708 signal nets, left out 1,424 clock
-nets and passed on all six layers, within 2.3% of 1.
+fit of F26 went into the set-up. On F29, the layout of release 1.6, the check compared 8,805 signal
+nets, left out 1,049 clock nets and passed on all six layers, within 3.2% of 1.
 
 Placement and the clock-tree stage have no layers to go by, so they give every signal wire one
 value. It is 20.4 ohm/um and 0.163 fF/um, read off the routed layout of F10 with each net weighted
@@ -189,7 +189,7 @@ Each stage keeps a setup margin that covers what the next stage loses. The margi
 holds each margin against the loss. A stage starts before its own repair and ends after it. The
 loss is how far the next stage starts below the end of this one, so a negative loss is a gain.
 
-The flow as it stands was run as F28, from the RTL of commit cea3587 and the flow of commit
+The flow as it stands was run as F29, from the RTL of commit f71f2f9 and the flow of commit
 1a732ab, with six threads in every stage (``THREADS=6 ROUTE_THREADS=6``). The table gives its worst
 setup slack in ps at the slow corner. The placement stage has no setup repair, so its figure is one
 before repair.
@@ -204,41 +204,41 @@ before repair.
      - loss to the next stage
    * - synthesis
      - 80
-     - -1,563.0
-     - -1,563.0
-     - -1,487.3
+     - -987.1
+     - -987.1
+     - -910.4
    * - placement
      - 90
-     - -75.7
-     - -75.7
-     - 88.2
+     - -76.7
+     - -76.7
+     - 61.1
    * - clock tree
      - 30, and 10 of hold
-     - -163.9
-     - 52.4
-     - 6.7
+     - -137.8
+     - 82.1
+     - 0.1
    * - global route
      - 25
-     - 45.7
-     - 45.7
-     - 0.3
+     - 82.0
+     - 82.0
+     - -3.4
    * - ECO, extracted
      - 5, and 2 of hold
-     - 45.4
-     - 45.4
+     - 85.4
+     - 85.4
      -
 
 The synthesis figure is the synthesis tool's own estimate with ideal clocks and fan-out wires,
-before any repair. The tool reports -1,643.0 ps with the 80 ps margin counted into the
-uncertainty, and the table takes the margin back out. Hold after extraction was +10.2 ps.
-Synthesis gives 69,341 cells, 19,168 of them registers.
+before any repair. The tool reports -1,067.1 ps with the 80 ps margin counted into the
+uncertainty, and the table takes the margin back out. Hold after extraction was +9.4 ps.
+Synthesis gives 69,372 cells, 19,169 of them registers.
 
 Before the clock tree is built, the clock-tree stage buffers every net of more than 64 loads
 (``cts(max_fanout)``). Without that bound, on F26, a select of the region table's location lookup
 with 128 loads, driven from 20 um east of them, was estimated at 20.2 fF of wire in placement and
 27.5 fF on the global routes, where its far pin saw a slew of 383 ps. The path through it fell
 from +63.0 ps at the end of the clock-tree stage to -18.2 ps on the global routes, a loss of
-79.4 ps against the stage's 30 ps. With the bound, F28 loses 6.7 ps there.
+79.4 ps against the stage's 30 ps. With the bound, F28 lost 6.7 ps there and F29 0.1 ps.
 
 On F18 the worst paths of synthesis with ideal clocks ended in the bypass of the merger table
 (``u_labeler.g_table[0].u_table.g_bypass.pass_mask``), behind nets of more than 20 loads that are
@@ -321,11 +321,10 @@ repair is kept only if the router left no violation and no unrouted net, and no 
 the lower of its old value and the margin. Otherwise the routed layout goes on unchanged.
 ``eco/eco.rpt`` gives the decision and the slack before and after at both corners.
 
-On F28 the ECO stage found 930 pins over the slew limit with the test controls free of case
-analysis, 869 of them scan-enable pins on the ``scan_en`` tree, the worst at 384.7 ps against
-320 ps. It resized 34 cells, added 21 buffers and 69 hold cells, which took the fast corner's hold
-from 8.8 to 10.2 ps, and routed 222 nets again with no router violation, so the repair was kept.
-No pin was over its limit after it. Its report:
+On F29 the ECO stage found 548 pins over the slew limit with the test controls free of case
+analysis, 514 of them scan-enable pins on the ``scan_en`` tree, the worst at 382.4 ps against
+320 ps. It resized 24 cells, added 13 buffers and 75 hold cells and routed 208 nets again with no
+router violation, so the repair was kept. No pin was over its limit after it. Its report:
 
 .. list-table::
    :header-rows: 1
@@ -334,13 +333,13 @@ No pin was over its limit after it. Its report:
      - setup WNS before and after (ps)
      - hold WNS before and after (ps)
    * - slow
-     - 45.4, 45.4
-     - 23.7, 23.7
+     - 85.4, 85.4
+     - 26.5, 26.5
    * - fast
-     - 304.1, 304.1
-     - 8.8, 10.2
+     - 304.2, 304.2
+     - 9.4, 9.4
 
-F16, F18 and F25 had nothing to repair, and F26 had 7 pins over the slew limit. A trial on the
+F16, F18 and F25 had nothing to repair, F26 had 7 pins over the slew limit and F28 930. A trial on the
 routed layout of F10, with the margins raised to 90 ps of setup and 12 ps of hold, added 2,557 hold
 cells and one buffer and resized 26 cells, with no router violation.
 
