@@ -181,6 +181,10 @@ class StreamParser:
             if last0:
                 self.error("header beat 0 with tlast")
                 self.rejects.append(number)
+                # take a tuser beat with tlast right after it as its beat 1
+                beat1 = self.peek_left()
+                if beat1 is not None and beat1[0] and beat1[1]:
+                    self.left_index += 1
                 continue
             beat1 = self.next_left()
             if beat1 is None:

@@ -66,6 +66,7 @@ class Case:
         self.right_tag = 0
         self.resets = []
         self.pauses = []
+        self.fast_starts = []
         self.offered = []
         self.notes = []
         self.checks = []
@@ -2223,7 +2224,7 @@ def rejected_header(note, width, height, flags, errors):
 
 
 REJECTED_KINDS = [
-    ("beat 0 with tlast", 20, 3, ((1, 1), (1, 1)), 2),
+    ("beat 0 with tlast", 20, 3, ((1, 1), (1, 1)), 1),
     ("W odd", 21, 3, ((1, 0), (1, 1)), 1),
     ("beat 1 without tlast", 20, 3, ((1, 0), (1, 0)), 1),
     ("beat 1 without tuser", 20, 3, ((1, 0), (0, 1)), 1),
@@ -2268,9 +2269,23 @@ def right_starts_lost(count):
 
 def header_beat0_last(case, frame, outcomes):
     case.header(pair_header(frame), flags=((1, 1), (1, 1)))
-    outcomes += [(2, "own")] + [(0, "own")] * 2
+    outcomes += [(1, "own")] + [(0, "own")] * 2
     return pair_followers(case, frame + 1, note="after header beat 0 with tlast and a correct "
-                          "beat 1, each taken as a header alone, and no pixel (2 errors)")
+                          "beat 1, discarded as one header, and no pixel (1 error)")
+
+
+def header_beat0_last_fast(case, frame, outcomes):
+    # Skip to a next frame whose tag is 32 to 63 ahead of the reserved bits of beat 1 (0), the
+    # tags that beat 1 would drop if it passed for a rejected header's frame number
+    while not (frame + 1) & 0x20:
+        frame += 1
+    case.header(pair_header(frame), flags=((1, 1), (1, 1)))
+    case.fast_starts.append(len(outcomes))
+    outcomes += [(1, "own")] + [(0, "own")] * 2
+    return pair_followers(case, frame + 1, note="after header beat 0 with tlast and a correct "
+                          "beat 1, discarded as one header, and no pixel (1 error). The right "
+                          "source sends this frame's start-of-frame beat while the parser runs "
+                          "after that header, and the frame takes it")
 
 
 def header_cut(case, frame, outcomes):
@@ -2353,8 +2368,8 @@ PAIR_CASES = [
       right_start_lost(PAIR_WIDTH * PAIR_HEIGHT), right_row_without_last(0),
       right_row_without_last(PAIR_HEIGHT - 1)]),
     ("pair_header", 0x2625, PAIR_WIDTH, PAIR_HEIGHT,
-     [rejected_header("beat 0 with tlast, and beat 1, each taken as a header alone", 20, 3,
-                      ((1, 1), (1, 1)), 2),
+     [rejected_header("beat 0 with tlast, with beat 1 discarded as its own", 20, 3,
+                      ((1, 1), (1, 1)), 1),
       rejected_header("beat 1 without tlast, so the discard takes row 0", 20, 3,
                       ((1, 0), (1, 0)), 1),
       rejected_header("beat 1 without tuser", 20, 3, ((1, 0), (0, 1)), 1),
@@ -2364,7 +2379,7 @@ PAIR_CASES = [
       rejected_header("W odd and beat 1 without tlast", 21, 3, ((1, 0), (1, 0)), 1),
       rejected_header("W and H out of range and beat 1 without tuser", 14, 1,
                       ((1, 0), (0, 1)), 1),
-      header_beat0_last, header_cut]),
+      header_beat0_last, header_cut, header_beat0_last_fast]),
     # the wrap of the tag falls inside the third run, from tag 3c to 01
     ("pair_runs", 0x28ac, PAIR_WIDTH, PAIR_HEIGHT,
      [rejected_run(33), rejected_run(40), rejected_run(6), right_starts_lost(33),
@@ -2468,6 +2483,8 @@ def write_case(case, root, live_regions):
         for index, (left_at, right_at) in enumerate(case.resets):
             handle.write("reset_left_%d %d\n" % (index, left_at))
             handle.write("reset_right_%d %d\n" % (index, right_at))
+        for frame_index in case.fast_starts:
+            handle.write("right_fast_%d 1\n" % frame_index)
         for index, (left_at, right_at, cycles) in enumerate(case.pauses):
             handle.write("pause_left_%d %d\n" % (index, left_at))
             handle.write("pause_right_%d %d\n" % (index, right_at))

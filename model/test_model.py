@@ -428,8 +428,15 @@ def test_pairing():
     word0, word1 = model.header_words(gen_cases.pair_header(0x245))
     parser = model.StreamParser([(1, 1, word0), (1, 1, word1)], [])
     parser.await_header()
-    check("header beat 0 with tlast is a header alone, and beat 1 then one more",
-          parser.errors == 2 and parser.rejects == [0x05, word1 >> 24 & 0x3F], str(parser.rejects))
+    check("header beat 0 with tlast takes a tuser beat with tlast after it as its beat 1",
+          parser.errors == 1 and parser.rejects == [0x05] and parser.left_index == 2,
+          str(parser.rejects))
+    parser = model.StreamParser([(1, 1, word0), (1, 1, word1), (1, 1, word1), (1, 1, word0),
+                                 (0, 1, 9), (1, 1, word0), (1, 0, word0), (0, 0, 9)], [])
+    parser.await_header()
+    check("after header beat 0 with tlast any beat but a tuser beat with tlast is a new beat 0",
+          parser.errors == 5 and parser.rejects == [0x05, word1 >> 24 & 0x3F, 0x05, 0x05]
+          and parser.left_index == 8, "%d %s" % (parser.errors, parser.rejects))
     odd0, odd1 = model.header_words(gen_cases.pair_header(0x246, 21, 3))
     parser = model.StreamParser([(1, 0, odd0), (1, 1, odd1), (1, 0, word0), (0, 1, 7),
                                  (1, 0, word0), (1, 0, word1), (0, 1, 8)], [])
@@ -468,6 +475,18 @@ def test_pairing():
     result = stream(case)
     check("a start-of-frame beat of the accepted header's frame is never a rejected header's",
           [frame.errors for frame in result.frames] == [0, 1] and own_right(result.frames[1]))
+
+    # beat 1 of a header whose beat 0 has tlast gives no frame number of its own
+    for number in (0x9f, 0xaf, 0xbf):
+        case = frame_case([number - 1])
+        case.header(gen_cases.pair_header(number), flags=((1, 1), (1, 1)))
+        for follower in range(number + 1, number + 3):
+            gen_cases.pair_frame(case, follower, "")
+        result = stream(case)
+        check("after header beat 0 with tlast and beat 1, frame %04x takes its own start"
+              % (number + 1), [frame.errors for frame in result.frames] == [0, 1, 0]
+              and all(own_right(frame) for frame in result.frames),
+              str([frame.errors for frame in result.frames]))
 
     # a header cut after beat 0 takes the next header's beat 0 as its beat 1
     case = frame_case([0x5f])

@@ -645,8 +645,10 @@ module dru_tb;
     int row;
     int col;
     int hdr0;
+    bit short_header;
     logic [63:0] beat0;
     state = LANE_PARSE;
+    short_header = 1'b0;
     reset = 0;
     row = 0;
     col = 0;
@@ -684,19 +686,25 @@ module dru_tb;
         end
         reset_frames.push_back(frame_w.size());
         state = LANE_PARSE;
+        short_header = 1'b0;
         reset++;
         continue;
       end
       case (state)
         LANE_PARSE: begin
+          // take a tuser beat with tlast right after header beat 0 with tlast as that header's beat 1
           if (left_user[i] && !left_last[i]) begin
             beat0 = left_data[i];
             hdr0 = i;
             state = LANE_BEAT1;
-          end else if (left_user[i]) begin
+            short_header = 1'b0;
+          end else if (left_user[i] && !short_header) begin
             reject_left.push_back(i);
             reject_tag.push_back(left_data[i][29:24]);
             reject_frame.push_back(frame_w.size());
+            short_header = 1'b1;
+          end else begin
+            short_header = 1'b0;
           end
           i++;
         end
@@ -807,6 +815,7 @@ module dru_tb;
     bit kept_plain;
     bit lost;
     bit cut;
+    bit fast;
     for (int f = 0; f < frame_count; f++) begin
       next = (f + 1 < frame_count) ? frame_hdr0[f + 1] : left_data.size();
       for (int i = frame_next[f] + (frame_cut[f] ? 1 : 0); i < next; i++) left_gate_trailers[i] = f + 1;
@@ -853,6 +862,14 @@ module dru_tb;
       end
       // A header that ends the previous frame's left view cannot wait for that frame's right beats
       left_gate_right[frame_hdr0[f]] = cut ? 0 : r;
+
+      // Offer a fast frame's start while the parser runs, once the left beat before its header has been taken,
+      // and hold the header until the start has been taken
+      fast = meta_int($sformatf("right_fast_%0d", f), 0) != 0;
+      if (fast && (early || cut || kept_plain || frame_hdr0[f] == 0)) begin
+        fail($sformatf("meta.txt of %s: frame %0d cannot take a fast right start", case_name, f));
+        return;
+      end
 
       // Offer the beat that ends the previous frame, or shows it lost, while that frame is open
       first = r;
@@ -918,10 +935,11 @@ module dru_tb;
           kept_plain = !right_data[r][9];
           break;
         end
-        right_gate_left[r] = (after_early && r == first) ? early_gate : gate;
+        right_gate_left[r] = (after_early && r == first) ? early_gate : fast ? frame_hdr0[f] : gate;
         r++;
       end
       right_first.push_back(lost ? -1 : r);
+      if (fast && !lost && left_gate_right[frame_hdr0[f]] <= r) left_gate_right[frame_hdr0[f]] = r + 1;
       early = lost;
       lines = 0;
       while (!lost && lines < frame_h[f]) begin
@@ -933,7 +951,8 @@ module dru_tb;
           early = 1'b1;
           break;
         end
-        right_gate_left[r] = (after_early && r == first) ? early_gate : gate;
+        right_gate_left[r] = (after_early && r == first) ? early_gate :
+                             (fast && r == right_first[f]) ? frame_hdr0[f] : gate;
         if (right_last[r]) lines++;
         r++;
       end
