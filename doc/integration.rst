@@ -17,7 +17,8 @@ it repaired them with 21 buffers and 33 resized cells. Its hold repair added 69 
 resized one more, which raised the hold slack at the fast corner from 8.8 to 10.2 ps, and the 222
 changed nets were routed again without a violation (run F28, ECO report and log). The flow's own
 extraction gives F28 a setup slack of +45.4 ps at the slow corner and a hold slack of +10.2 ps at
-the fast corner (run F28, final stage).
+the fast corner (run F28, final stage), and the sign-off's timing gives +55.1 ps and +9.3 ps (F28
+sign-off).
 
 Release 1.6
 -----------
@@ -203,7 +204,9 @@ report of the final stage). The registers include the 210 spare flops, 196 on ``
      - 2.1
 
 The spread is taken before the arrivals are rounded, so it can differ from their difference by
-0.1 ps.
+0.1 ps. The registers behind the ports lie near the mean. At the slow corner the farthest of them is
+10.7 ps from the mean of ``clk_pix`` and 1.6 ps from that of ``clk_fab`` (F28 sign-off, which
+extracts its own parasitics and finds means of 275.0 ps and 151.2 ps).
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -515,11 +518,46 @@ Connect every shape from above, through V9 to your power distribution, because M
 around them.
 
 The block's goals are at most 77.0 mW on the testbench workload at the typical corner and at most 3%
-static drop on each rail with ideal supplies at those pins. The drops of the SoC grid and of the
-block add up. The block's 3% is its share of your drop budget, so your grid from the bumps to the
-block's pins may drop your budget less 3%. The power and the drop of F28 are measured by its whole
-sign-off, whose figures are not yet given here (see Estimates and open items). The clock gates,
-their enables and what each one stops are listed in the specification's Power section.
+static drop on each rail with ideal supplies at those pins. On that workload the block draws
+47.74 mW (F28 sign-off), against 46.89 mW in release 1.5 (run F25). The spare flops take about
+0.3 mW of it (see Spare cells). The sign-off's power check splits it by group as follows (F28
+sign-off, ``make power-table``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+     - share
+   * - clock network (buffers and clock gates)
+     - 6.47
+     - 13.5%
+   * - registers
+     - 7.33
+     - 15.4%
+   * - logic
+     - 1.48
+     - 3.1%
+   * - macros, from their Liberty models
+     - 11.46
+     - 24.0%
+   * - macros, fixed by the specification's limits
+     - 21.00
+     - 44.0%
+   * - total
+     - 47.74
+     - 100.0%
+
+The macros' figures are estimates (see Estimates and open items). The clock gates, their enables
+and what each one stops are listed in the specification's Power section.
+
+With ideal supplies at the pins, the static drop is 1.18% on ``VDD``, at the ``clk_pix`` leaf buffer
+``clkbuf_leaf_372_clk_pix`` (6.831, 92.07 um), and 1.12% on ``VSS``, at the ``clk_pix`` leaf buffer
+``clkbuf_leaf_21_clk_pix`` (145.476, 117.72 um) (F28 sign-off). In release 1.5 (run F25) the drops
+were 1.68% and 1.05%. The drops of the SoC grid and of the block add up. The block's 3% is its share
+of your drop budget, so your grid from the bumps to the block's pins may drop your budget less 3%.
+If you take the measured figures instead, your grid may drop your budget less 1.18% on ``VDD`` and
+less 1.12% on ``VSS``.
 
 Spare cells
 -----------
@@ -528,9 +566,9 @@ The layout carries 1,876 spare cells, 1,778 spares and 98 tie cells, in 98 clust
 points of a 20 um grid over the standard-cell rows. A cluster holds small logic gates, a buffer, a
 delay cell, a clock gate and two scan flops on ``clk_pix``, and the seven clusters nearest the
 ``clk_fab`` registers hold two more flops on that clock. Every logic cell lies within 21.1 um of a
-spare of each kind (run F28, ``make spare-table``). The spares take 256.6 um2, 0.5% of the core
-(run F28, ``make check-util``). The specification's Spare cells section, under Floorplan, gives the
-mix, the grid and their reasons.
+spare of each kind (run F28, ``make spare-table``). The spares take 256.6 um2, 0.5% of the core (run
+F28, ``make check-util``). The specification's Spare cells section, under Floorplan, gives the mix,
+the grid and their reasons.
 
 The spares have no function. Their inputs are held low by the cluster's tie cell and their outputs
 are open, which a netlist check at your level will report (their names begin with ``spare_``). The
@@ -560,7 +598,9 @@ These figures rest on estimates:
   add the specification's limits (3 mW for each 2048x39 macro, 2 mW for each 256-word macro, 1 mW
   for each register file).
 * The sign-off's design-rule deck runs on 120 of the die's 600 windows, and it does not judge the
-  markers in the rule families that stock ASAP7 blocks break too.
+  markers in the rule families that stock ASAP7 blocks break too. On F28 it ran 258 rules on the
+  sign-off's own draw and found no violation, with 53,108 such markers in 14 rules (F28 sign-off).
+  No further draw was made on F28, so the other 480 windows were not checked.
 
 The input unit has changed since commit cea3587 (commit f71f2f9), and F28 does not hold that change.
 In F28 a beat with ``tuser`` and ``tlast`` right after a header beat 0 that had ``tlast`` is read as
@@ -573,12 +613,12 @@ Every own check of the flow passes on F28: ``check-scan`` (16 of 16 chains), ``c
 control outputs unknown), ``check-rdc``, ``check-vt`` (1.3% SLVT of 79,850 cells), ``check-rc`` (6
 of 6 layers), ``check-gr`` (45.7 ps at global routing against 45.4 ps extracted), ``check-stages``
 (every loss within its stage margin), ``check-util`` and ``check-line-budget`` (8 of 8 cases). The
-figures of its whole sign-off are not yet given here.
+whole sign-off of F28 passed all 29 checks that apply to the block (F28 sign-off).
 
 The line budget holds on every content. With two slots a label in the region table, rows of
 one-pixel runs through the labels of one bank pair take one cycle a pixel, and with the alias
 registers no lookup pauses the core. The directed worst rows give these line slots at ``W`` = 3,840
-on the RTL of release 1.6 (``make check-line-budget``), each within the 5,140 cycles that a frame
+on the RTL of F28 (``make check-line-budget``), each within the 5,140 cycles that a frame
 allows a line slot on average:
 
 .. list-table::
@@ -606,3 +646,10 @@ allows a line slot on average:
 The starting utilization meets its target. The 69,341 cells of synthesis fill 51.9% of the core at
 the start of placement, against a target of 52% within one point, and 56.0% after placement with
 the spare cells (run F28, ``make check-util``).
+
+Two mutants of the sign-off's draw in the control logic survive the testbench (F28 sign-off: 18 of
+20 caught in the control logic, and 30 of 30 in the whole design with one more proved equivalent).
+They are the closing scan's emit without its ``phase == RUN`` term (``rtl/dru_bitscan.sv``) and the
+count of held contexts of the output unit without its ``context_count != 2'd2`` term
+(``rtl/dru_output.sv``). Neither changes an output for any input after reset (testbench description,
+Mutants that no input can show), so no test can catch them.
