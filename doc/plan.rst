@@ -1596,7 +1596,8 @@ The static drop is 1.63% on VDD, at the 64x64 right-window register file, and 2.
 clock leaf buffer in the rows between the band and the merger table at the north edge, at the power
 that the limits give to the macros (run F19, sign-off). In the outline of release 1.1 both worst
 drops lay at the right-window register file (1.63% and 1.58%, run F16). With single-cut stacks and
-two in three of them dropped, the same macro reached 9.67% (record 009).
+two in three of them dropped, the same macro reached 9.67% (record 009). The release layout F28
+drops 1.18% on VDD and 1.12% on VSS, both at ``clk_pix`` leaf buffers (F28 sign-off).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1919,7 +1920,9 @@ Gating the macro clock pins saves about 27.7 mW on F19's activity, the alias reg
 3.4 mW together, so release 1.3 was expected near 48 mW. Its layout F23 draws 46.27 mW at sign-off
 (clock network 5.29 mW, registers 7.01 mW, logic 1.52 mW, macros 32.46 mW of which 21.00 mW are the
 limits' figures), against the goal of 77.0 mW. The workload takes the same 72,682.5 ns, so the
-energy falls from 6,217.7 nJ to 3,363.3 nJ.
+energy falls from 6,217.7 nJ to 3,363.3 nJ. The release layout F28 of release 1.6 draws 47.74 mW
+(clock network 6.47 mW, registers 7.33 mW, logic 1.48 mW, macros 32.46 mW with the same 21.00 mW
+from the limits) and 3,470.0 nJ on that workload (F28 sign-off).
 
 Cycle budget
 ------------
