@@ -1,24 +1,23 @@
 Llanes-DRU integration notes
 ============================
 
-``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds 79,850
-standard cells besides fill and tap cells, 1,876 of them spare cells, and 11 SRAM macros (run F28,
+``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds 79,248
+standard cells besides fill and tap cells, 1,876 of them spare cells, and 11 SRAM macros (run F29,
 cell report of the final stage and ``make spare-table``). It takes its pixels on the 1.0 GHz clock
 ``clk_pix`` and sends its descriptors on the 800 MHz clock ``clk_fab``. The function and the port
 protocols are given in the specification and the interface description. This note gives what you
 need to place, connect, time and test the block in the SoC.
 
-Every figure below names the run that it comes from. Release 1.6 is the layout F28, built with
-``make final THREADS=6 ROUTE_THREADS=6`` from the RTL of commit cea3587 and the flow of commit
-1a732ab. Its views are committed in ``views/``. Synthesis gives 69,341 cells, 19,168 of them
-registers (run F28, synthesis report). With the test controls free of their case analysis, the ECO
-stage found 930 pins over their slew limit on the routed layout with its extracted parasitics, and
-it repaired them with 21 buffers and 33 resized cells. Its hold repair added 69 delay cells and
-resized one more, which raised the hold slack at the fast corner from 8.8 to 10.2 ps, and the 222
-changed nets were routed again without a violation (run F28, ECO report and log). The flow's own
-extraction gives F28 a setup slack of +45.4 ps at the slow corner and a hold slack of +10.2 ps at
-the fast corner (run F28, final stage), and the sign-off's timing gives +55.1 ps and +9.3 ps (F28
-sign-off).
+Every figure below names the run that it comes from. Release 1.6 is the layout F29, built with
+``make final THREADS=6 ROUTE_THREADS=6`` from the RTL of commit f71f2f9 and the flow of commit
+1a732ab. Its views are committed in ``views/``. Synthesis gives 69,372 cells, 19,169 of them
+registers (run F29, synthesis report). With the test controls free of their case analysis, the ECO
+stage found 548 pins over their slew limit on the routed layout with its extracted parasitics, and
+it repaired them with 13 buffers and 24 resized cells. Its hold repair padded the endpoints that met
+hold too narrowly with 75 delay cells, which left the hold slack at the fast corner at 9.4 ps, and
+the 208 changed nets were routed again without a violation (run F29, ECO report and log). The flow's
+own extraction gives F29 a setup slack of +85.4 ps at the slow corner and a hold slack of +9.4 ps at
+the fast corner (run F29, final stage).
 
 Release 1.6
 -----------
@@ -51,19 +50,19 @@ Nothing else changes at the ports. Bit 116 of a region descriptor keeps the bord
 in the metal layers. Pixels, labels, the other descriptor fields, merge records, the line time, the
 port budgets and the scan ports are as in release 1.5.
 
-F28 is a new layout of a new netlist, with its own placement, clock trees, scan chains and spare
-cells. Its outline, signal pins and supply pins are those of release 1.5. The abstract of F28 is
+F29 is a new layout of a new netlist, with its own placement, clock trees, scan chains and spare
+cells. Its outline, signal pins and supply pins are those of release 1.5. The abstract of F29 is
 that of release 1.5 byte for byte, so your floorplan, pin connections and supply connections need
 no change. The timing models, the hand-off constraints and the parasitics are new, so time the
-block again with those of release 1.6. The mean clock arrival of ``clk_pix`` is 11.1 ps later at
-the slow corner and 7.0 ps later at the fast corner than in release 1.5 (run F25), and that of
-``clk_fab`` is 5.3 ps and 3.5 ps earlier, so a tree that you balanced to release 1.5 must be
+block again with those of release 1.6. The mean clock arrival of ``clk_pix`` is 0.5 ps earlier at
+the slow corner and 1.7 ps later at the fast corner than in release 1.5 (run F25), and that of
+``clk_fab`` is 6.0 ps and 3.6 ps earlier, so a tree that you balanced to release 1.5 must be
 balanced again. The models now give ``s_right_tdata[15:10]`` setup and hold checks against
 ``clk_pix``, and ``scan_en`` setup and hold checks against both clocks.
 
 The scan chains were stitched again on the new placement, so their lengths and the chains that
 invert have changed (see Scan), and the logic that they capture has changed too. Make the test
-patterns again from the netlist of release 1.6. Every spare cell of F28 is free, and a metal-only
+patterns again from the netlist of release 1.6. Every spare cell of F29 is free, and a metal-only
 change made for release 1.5 does not apply to it.
 
 Views
@@ -120,7 +119,7 @@ and 9.72 um at the north and south edges, which holds the supply ring. The speci
 Floorplan) derives both from the netlist.
 
 Every signal pin is a 24 x 84 nm shape at the die edge. The stream pins are on the west edge in the
-stereo engine's order, and the clocks, resets and test pins on the south edge (run F28, abstract).
+stereo engine's order, and the clocks, resets and test pins on the south edge (run F29, abstract).
 
 .. list-table::
    :header-rows: 1
@@ -159,13 +158,13 @@ Clocks
 
 Both clocks enter at the south edge and drive one balanced tree each. The tree of ``clk_pix`` also
 clocks the 14 clock pins of the 11 SRAM and register-file macros, each through a clock gate of its
-own. On the final layout they lie between 1.7 ps and 9.5 ps after the register mean at the slow
-corner, and between 1.7 ps and 6.3 ps after it at the fast corner (run F28, extracted parasitics,
-clock latency report of the final stage).
+own. On the final layout they lie between 7.4 ps before and 3.7 ps after the register mean at the
+slow corner, and between 2.1 ps before and 5.7 ps after it at the fast corner (run F29, extracted
+parasitics, clock latency report of the final stage).
 
 The arrivals below are midway between the early and late arrival of every rising-edge register of
 the clock, with extracted parasitics and a ``BUFx2_ASAP7_75t_R`` driving the clock pin, as the
-interface description assumes (run F28, headers of the hand-off constraints and clock latency
+interface description assumes (run F29, headers of the hand-off constraints and clock latency
 report of the final stage). The registers include the 210 spare flops, 196 on ``clk_pix`` and 14 on
 ``clk_fab`` (see Spare cells), and the two reset synchronizer flops of each clock.
 
@@ -179,34 +178,32 @@ report of the final stage). The registers include the 210 spare flops, 196 on ``
      - earliest to latest (ps)
      - spread (ps)
    * - ``clk_pix``
-     - 19,210
+     - 19,211
      - slow
-     - 271.8
-     - 258.1 to 284.6
-     - 26.5
+     - 260.2
+     - 250.6 to 272.4
+     - 21.8
    * - ``clk_pix``
-     - 19,210
+     - 19,211
      - fast
-     - 167.8
-     - 159.2 to 177.3
-     - 18.1
+     - 162.5
+     - 156.5 to 173.3
+     - 16.8
    * - ``clk_fab``
      - 168
      - slow
-     - 144.4
-     - 142.6 to 145.6
+     - 143.7
+     - 141.9 to 144.8
      - 2.9
    * - ``clk_fab``
      - 168
      - fast
-     - 92.1
-     - 91.0 to 93.1
-     - 2.1
+     - 92.0
+     - 90.7 to 93.1
+     - 2.4
 
 The spread is taken before the arrivals are rounded, so it can differ from their difference by
-0.1 ps. The registers behind the ports lie near the mean. At the slow corner the farthest of them is
-10.7 ps from the mean of ``clk_pix`` and 1.6 ps from that of ``clk_fab`` (F28 sign-off, which
-extracts its own parasitics and finds means of 275.0 ps and 151.2 ps).
+0.1 ps.
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -268,7 +265,7 @@ The timing models describe mode ``func``, with ``test_mode`` low and ``scan_en``
 setup and hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of
 each clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout.
 Your clock driver and its slew come on top. The figures below are those of a sharp clock edge (run
-F28, ``dru.slow.lib`` and ``dru.fast.lib``).
+F29, ``dru.slow.lib`` and ``dru.fast.lib``).
 
 .. list-table::
    :header-rows: 1
@@ -279,30 +276,30 @@ F28, ``dru.slow.lib`` and ``dru.fast.lib``).
      - latest input hold check after the edge, ``scan_en`` aside (ps)
    * - ``clk_pix``
      - slow
-     - 233.8 to 273.5
-     - 178.2
+     - 226.5 to 260.7
+     - 174.9
    * - ``clk_pix``
      - fast
-     - 146.5 to 173.4
-     - 121.4
+     - 143.9 to 168.8
+     - 126.3
    * - ``clk_fab``
      - slow
-     - 121.1 to 130.8
-     - 62.5
+     - 121.3 to 130.9
+     - 67.3
    * - ``clk_fab``
      - fast
-     - 80.9 to 87.0
-     - 56.9
+     - 81.0 to 87.4
+     - 56.1
 
 The hold checks lie that long after the edge because the registers behind the inputs are clocked
 through the block's tree. Balance your tree to the clock-tree path of the models, or your short
-paths into the block will miss hold. The hold check of ``scan_en`` against ``clk_pix`` lies 159.4 ps
-after the edge at the slow corner and 113.2 ps at the fast corner (see Scan).
+paths into the block will miss hold. The hold check of ``scan_en`` against ``clk_pix`` lies 165.2 ps
+after the edge at the slow corner and 115.8 ps at the fast corner (see Scan).
 
 The setup and hold checks carry the 5% derates of the block's constraints, but the clock-to-output
-arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 450.0 ps in the model. The
-layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 11.6 ps,
-gives 469.8 ps without the derates and 493.3 ps with them (run F28, final DEF with the parasitics of
+arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 469.4 ps in the model. The
+layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 11.5 ps,
+gives 489.2 ps without the derates and 513.7 ps with them (run F29, final DEF with the parasitics of
 its views). Derate the block's output arcs as you derate your own cells.
 
 ``test_mode`` and ``m_pix_tdata[31:26]`` have no arc, and the reset pins have setup checks only.
@@ -322,9 +319,9 @@ the late arrival for ``-max`` and the early one for ``-min``, added at inputs an
 outputs, as the timer applies a reference pin. The header of each file names the register and its
 arrivals. Clocks, case analysis, drivers, loads, derates and exceptions are copied unchanged.
 
-Use the file of the corner that you time. Timed in OpenROAD on the final DEF of run F28 with the
+Use the file of the corner that you time. Timed in OpenROAD on the final DEF of run F29 with the
 parasitics of its views, the hand-off constraints gave the same slack as the flow's constraints,
-port by port, within 0.79 ps:
+port by port, within 1.90 ps:
 
 .. list-table::
    :header-rows: 1
@@ -334,42 +331,45 @@ port by port, within 0.79 ps:
      - worst hold slack, flow's and hand-off constraints (ps)
      - largest difference at a port (ps)
    * - ``func``, slow
-     - 46.25, 46.25
-     - 23.73, 23.73
-     - 0.79
+     - 86.04, 86.04
+     - 26.53, 26.53
+     - 1.90
    * - ``func``, fast
-     - 307.15, 307.14
-     - 10.23, 10.23
-     - 0.10
+     - 302.33, 303.95
+     - 9.07, 9.86
+     - 1.64
    * - ``shift``, slow
-     - 650.87, 650.87
-     - 23.73, 23.73
-     - 0.79
+     - 643.21, 643.21
+     - 26.53, 26.53
+     - 1.90
    * - ``shift``, fast
-     - 835.47, 835.47
-     - 10.23, 10.23
-     - 0.10
+     - 831.26, 831.26
+     - 9.07, 9.86
+     - 1.64
 
 The differences come from the choice of the reference register alone. Several registers lie within a
 fraction of a picosecond of the mean arrival. For ``clk_pix`` OpenROAD's run of that procedure picks
 another of them than the one named in the file, so the ports of that clock all move by about the
-same amount. For ``clk_fab`` both pick the same register, and its ports differ by 0.02 ps at most.
-In mode ``func`` the worst setup slack lies inside the block at the slow corner and on the path from
-``m_pix_tready`` at the fast corner, which the hand-off file gives 0.02 ps less. In mode ``shift``
-it lies on a bounded path inside the descriptor FIFO, and in both modes the worst hold slack lies
-inside the block. Paths that do not reach a port have the same slack under both files.
+same amount, and the hand-off files give the outputs of ``clk_pix`` up to 1.90 ps less slack. For
+``clk_fab`` both pick the same register, and its ports differ by 0.02 ps at most. In mode ``func``
+the worst setup slack lies inside the block at the slow corner and on the path from ``m_pix_tready``
+at the fast corner, which the hand-off file gives 1.62 ps more. In mode ``shift`` it lies on a
+bounded path inside the descriptor FIFO. The worst hold slack lies inside the block, except at the
+fast corner under the flow's constraints, where it lies on the path from ``scan_in[2]``, which the
+hand-off file gives 1.64 ps more. Paths that do not reach a port have the same slack under both
+files.
 
 The flow's own timer applies the reference register differently at the outputs. It takes the
 register's early arrival with common-path credit, which leaves the outputs less setup and hold slack
 than the hand-off files give. The layout was therefore closed against output budgets that are
 tighter than those in the files. Timed one corner a session with the flow's constraints and the
-parasitics of the views, the outputs of F28 had up to 32.6 ps less slack on ``clk_pix`` and 7.0 ps
-less on ``clk_fab`` at the slow corner, and up to 16.8 ps and 4.2 ps less at the fast corner, than
+parasitics of the views, the outputs of F29 had up to 27.1 ps less slack on ``clk_pix`` and 6.6 ps
+less on ``clk_fab`` at the slow corner, and up to 15.7 ps and 4.0 ps less at the fast corner, than
 under the hand-off files in OpenROAD. At the data inputs the two agree within 0.8 ps, except at
-``m_desc_tready`` and ``s_left_tvalid``. There the flow's timer gives 18.1 ps and 5.3 ps less hold
-slack at the slow corner and 9.1 ps and 2.4 ps less at the fast corner, and ``s_left_tvalid`` also
-1.4 ps less setup slack at the slow corner. On ``m_desc_tready`` the difference lies in one AND-OR
-gate on the shortest path, which takes 20.3 ps in the flow's timer and 37.3 ps in OpenROAD.
+``s_right_tvalid``, where the flow's timer gives 9.4 ps less hold slack at the slow corner and
+2.0 ps less at the fast corner. Its shortest path there runs through two AND-OR gates into the count
+of the right skid buffer, which take 44.0 ps in the flow's timer and 54.4 ps in OpenROAD at the slow
+corner.
 
 Resets
 ------
@@ -420,7 +420,7 @@ Scan
 
 The block has 16 scan chains of the kit's scan flops, stitched after placement by location. Each
 flop's scan input takes the previous flop's inverted output, so a chain with an odd number of flops
-delivers its pattern inverted (run F28, chain list of the clock-tree stage). The chains take in the
+delivers its pattern inverted (run F29, chain list of the clock-tree stage). The chains take in the
 210 spare flops.
 
 .. list-table::
@@ -430,11 +430,11 @@ delivers its pattern inverted (run F28, chain list of the clock-tree stage). The
      - clock
      - flops each
      - ports
-   * - 0, 2, 4, 6, 8, 10, 12 and 14
+   * - 0, 2, 4, 5, 7, 9, 10, 12 and 14
      - ``clk_pix``
      - 1,281
      - ``scan_in[N]``, ``scan_out[N]``
-   * - 1, 3, 5, 7, 9, 11 and 13
+   * - 1, 3, 6, 8, 11 and 13
      - ``clk_pix``
      - 1,280
      - ``scan_in[N]``, ``scan_out[N]``
@@ -453,7 +453,7 @@ released, and it must be set before the clocks start and held for the whole test
 synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
 
 ``scan_en`` changes twice in every pattern, low for the capture cycle and high again to shift. Each
-change must reach the ``SE`` pins of the 19,374 scan flops and the test enables of the 242 clock
+change must reach the ``SE`` pins of the 19,375 scan flops and the test enables of the 242 clock
 gates before the next clock edge, on which the flops and the gates' latches take it. The shift
 constraints time it as an input of ``clk_pix``, like ``scan_in[14:0]``. It may change from the
 ``clk_pix`` edge at the block's registers (the mean arrival that every port budget counts from) up
@@ -472,34 +472,36 @@ earliest change and the spacing also carry the uncertainty of 8 ps for hold and 
      - spacing before the next edge (ps)
      - setup and hold slack under the shift constraints (ps)
    * - slow
-     - 130.5 to 2,032.8
-     - 216.5 to 2,032.1
-     - 184.9
-     - 1,936.6
-     - 3,764.1 and 65.8
+     - 110.6 to 1,474.3
+     - 174.2 to 1,463.4
+     - 190.0
+     - 1,424.5
+     - 4,289.4 and 50.0
    * - fast
-     - 67.7 to 972.5
-     - 112.3 to 971.8
-     - 129.9
-     - 906.1
-     - 4,909.4 and 26.3
+     - 55.3 to 707.3
+     - 89.7 to 699.6
+     - 132.1
+     - 683.4
+     - 5,139.3 and 20.2
 
-At 100 MHz a pattern can therefore change ``scan_en`` from 184.9 ps to 8,063.4 ps after a clock edge
-at the pins, a window that holds the shift budget at both corners. The latest arrivals are at
-registers and clock gates of the region table, and the spacing is set by a clock gate of its
-location bits, at the end of a chain of 16 buffers. The earliest are at the output unit's pixel
-registers, two buffers from the pin, which also keep the least hold slack. The figures come from run
-F28, timed as ``make scan-enable-timing`` times it, with the parasitics of the F28 sign-off.
+At 100 MHz a pattern can therefore change ``scan_en`` from 190.0 ps to 8,575.5 ps after a clock edge
+at the pins, a window that holds the shift budget at both corners. The latest arrivals are at the
+labeler's alias registers and their clock gates, and at the fast corner at a register of the
+descriptor FIFO. The spacing is set by an output register of the FIFO, at the end of a chain of 12
+buffers, because it is clocked by ``clk_fab`` and so takes its edge earlier than the registers of
+``clk_pix``. The earliest arrivals are at the output unit's pixel registers, two buffers from the
+pin, which also keep the least hold slack. The figures come from run F29, timed as
+``make scan-enable-timing`` times it, with the parasitics of the F29 sign-off.
 
-Shifting through all 16 chains of the final netlist of run F28 passed, with each chain shifting
-exactly its length (own check ``check-scan`` on F28). The eight even-numbered chains 0 to 14 have
-an odd length, so they are the chains that invert.
+Shifting through all 16 chains of the final netlist of run F29 passed, with each chain shifting
+exactly its length (own check ``check-scan`` on F29). The nine chains of 1,281 flops have an odd
+length, so they are the chains that invert.
 
 Power
 -----
 
 The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to south over the core
-(run F28, abstract):
+(run F29, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -518,46 +520,11 @@ Connect every shape from above, through V9 to your power distribution, because M
 around them.
 
 The block's goals are at most 77.0 mW on the testbench workload at the typical corner and at most 3%
-static drop on each rail with ideal supplies at those pins. On that workload the block draws
-47.74 mW (F28 sign-off), against 46.89 mW in release 1.5 (run F25). The spare flops take about
-0.3 mW of it (see Spare cells). The sign-off's power check splits it by group as follows (F28
-sign-off, ``make power-table``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - power (mW)
-     - share
-   * - clock network (buffers and clock gates)
-     - 6.47
-     - 13.5%
-   * - registers
-     - 7.33
-     - 15.4%
-   * - logic
-     - 1.48
-     - 3.1%
-   * - macros, from their Liberty models
-     - 11.46
-     - 24.0%
-   * - macros, fixed by the specification's limits
-     - 21.00
-     - 44.0%
-   * - total
-     - 47.74
-     - 100.0%
-
-The macros' figures are estimates (see Estimates and open items). The clock gates, their enables
-and what each one stops are listed in the specification's Power section.
-
-With ideal supplies at the pins, the static drop is 1.18% on ``VDD``, at the ``clk_pix`` leaf buffer
-``clkbuf_leaf_372_clk_pix`` (6.831, 92.07 um), and 1.12% on ``VSS``, at the ``clk_pix`` leaf buffer
-``clkbuf_leaf_21_clk_pix`` (145.476, 117.72 um) (F28 sign-off). In release 1.5 (run F25) the drops
-were 1.68% and 1.05%. The drops of the SoC grid and of the block add up. The block's 3% is its share
-of your drop budget, so your grid from the bumps to the block's pins may drop your budget less 3%.
-If you take the measured figures instead, your grid may drop your budget less 1.18% on ``VDD`` and
-less 1.12% on ``VSS``.
+static drop on each rail with ideal supplies at those pins. The drops of the SoC grid and of the
+block add up. The block's 3% is its share of your drop budget, so your grid from the bumps to the
+block's pins may drop your budget less 3%. The power and the drop of F29 are measured by its whole
+sign-off, whose figures are not yet given here (see Estimates and open items). The clock gates,
+their enables and what each one stops are listed in the specification's Power section.
 
 Spare cells
 -----------
@@ -565,9 +532,9 @@ Spare cells
 The layout carries 1,876 spare cells, 1,778 spares and 98 tie cells, in 98 clusters near the clear
 points of a 20 um grid over the standard-cell rows. A cluster holds small logic gates, a buffer, a
 delay cell, a clock gate and two scan flops on ``clk_pix``, and the seven clusters nearest the
-``clk_fab`` registers hold two more flops on that clock. Every logic cell lies within 21.1 um of a
-spare of each kind (run F28, ``make spare-table``). The spares take 256.6 um2, 0.5% of the core (run
-F28, ``make check-util``). The specification's Spare cells section, under Floorplan, gives the mix,
+``clk_fab`` registers hold two more flops on that clock. Every logic cell lies within 20.9 um of a
+spare of each kind (run F29, ``make spare-table``). The spares take 256.6 um2, 0.5% of the core (run
+F29, ``make check-util``). The specification's Spare cells section, under Floorplan, gives the mix,
 the grid and their reasons.
 
 The spares have no function. Their inputs are held low by the cluster's tie cell and their outputs
@@ -576,7 +543,7 @@ are open, which a netlist check at your level will report (their names begin wit
 stitched into the scan chains, so they are counted among the registers under Clocks and in the chain
 lengths under Scan. In function they draw about 0.3 mW of clock power with the leaf buffers that
 reach them (specification, Spare cells). The other spares only leak, 0.2 uW by the leakage of the
-typical Liberty (run F28, ``make spare-table``), which is negligible.
+typical Liberty (run F29, ``make spare-table``), which is negligible.
 
 A later change of function can be made in the metal layers alone, with the spares (flow notes,
 Metal-only changes). Such a change keeps every cell in its place, the power grid, the pins and the
@@ -598,27 +565,18 @@ These figures rest on estimates:
   add the specification's limits (3 mW for each 2048x39 macro, 2 mW for each 256-word macro, 1 mW
   for each register file).
 * The sign-off's design-rule deck runs on 120 of the die's 600 windows, and it does not judge the
-  markers in the rule families that stock ASAP7 blocks break too. On F28 it ran 258 rules on the
-  sign-off's own draw and found no violation, with 53,108 such markers in 14 rules (F28 sign-off).
-  No further draw was made on F28, so the other 480 windows were not checked.
+  markers in the rule families that stock ASAP7 blocks break too.
 
-The input unit has changed since commit cea3587 (commit f71f2f9), and F28 does not hold that change.
-In F28 a beat with ``tuser`` and ``tlast`` right after a header beat 0 that had ``tlast`` is read as
-a second rejected header rather than as that header's beat 1. Such a header then counts two errors
-where the specification gives one, and the beat's reserved bits are taken as a rejected frame's
-number, which can drop the start-of-frame beat of the next frame on the right input while the parser
-runs.
-
-Every own check of the flow passes on F28: ``check-scan`` (16 of 16 chains), ``check-reset`` (0 of 7
-control outputs unknown), ``check-rdc``, ``check-vt`` (1.3% SLVT of 79,850 cells), ``check-rc`` (6
-of 6 layers), ``check-gr`` (45.7 ps at global routing against 45.4 ps extracted), ``check-stages``
+Every own check of the flow passes on F29: ``check-scan`` (16 of 16 chains), ``check-reset`` (0 of 7
+control outputs unknown), ``check-rdc``, ``check-vt`` (1.2% SLVT of 79,248 cells), ``check-rc`` (6
+of 6 layers), ``check-gr`` (82.0 ps at global routing against 85.4 ps extracted), ``check-stages``
 (every loss within its stage margin), ``check-util`` and ``check-line-budget`` (8 of 8 cases). The
-whole sign-off of F28 passed all 29 checks that apply to the block (F28 sign-off).
+figures of its whole sign-off are not yet given here.
 
 The line budget holds on every content. With two slots a label in the region table, rows of
 one-pixel runs through the labels of one bank pair take one cycle a pixel, and with the alias
 registers no lookup pauses the core. The directed worst rows give these line slots at ``W`` = 3,840
-on the RTL of F28 (``make check-line-budget``), each within the 5,140 cycles that a frame
+on the RTL of F29 (``make check-line-budget``), each within the 5,140 cycles that a frame
 allows a line slot on average:
 
 .. list-table::
@@ -643,13 +601,6 @@ allows a line slot on average:
    * - ``random_eight``
      - 3,886
 
-The starting utilization meets its target. The 69,341 cells of synthesis fill 51.9% of the core at
-the start of placement, against a target of 52% within one point, and 56.0% after placement with
-the spare cells (run F28, ``make check-util``).
-
-Two mutants of the sign-off's draw in the control logic survive the testbench (F28 sign-off: 18 of
-20 caught in the control logic, and 30 of 30 in the whole design with one more proved equivalent).
-They are the closing scan's emit without its ``phase == RUN`` term (``rtl/dru_bitscan.sv``) and the
-count of held contexts of the output unit without its ``context_count != 2'd2`` term
-(``rtl/dru_output.sv``). Neither changes an output for any input after reset (testbench description,
-Mutants that no input can show), so no test can catch them.
+The starting utilization meets its target. The 69,372 cells of synthesis fill 51.9% of the core at
+the start of placement, against a target of 52% within one point, and 56.1% after placement with
+the spare cells (run F29, ``make check-util``).
