@@ -1671,12 +1671,12 @@ The grid pitch is 20 um both ways. The first point lies half a pitch in from the
 south edges, at (16.48, 19.72) um, so the last column stands 10.5 um from the east edge and the
 last row 0.5 um from the north edge, 9 x 14 points in all. A point that falls on a macro, its halo,
 a hard blockage or an area without rows moves to the nearest clear row within half a pitch, and
-is dropped where there is none. In the release layout (run F28) 98 points hold a cluster, 17 of
+is dropped where there is none. In the release layout (run F29) 98 points hold a cluster, 17 of
 them moved, most along the macros' edges and at the foot of the north band, and 28 are dropped.
 
-The pitch follows from the wire that an ECO adds. At 20 um a logic cell lies at most 21.1 um from
-its nearest spare of each kind in the routed layout, and 9.4 to 9.6 um on the mean
-(``make spare-table`` on F28, Manhattan distance between cell centres). A net of 21 um from a logic
+The pitch follows from the wire that an ECO adds. At 20 um a logic cell lies at most 20.9 um from
+its nearest spare of each kind in the routed layout, and 9.2 to 9.5 um on the mean
+(``make spare-table`` on F29, Manhattan distance between cell centres). A net of 21 um from a logic
 cell to a spare puts 3.4 fF of wire (0.163 fF/um, the placement estimate) on the cell that drives
 it, which costs an RVT cell of unit drive (6.4 ps/fF at the slow corner) about 23 ps with the wire's
 own RC, a third of the 63.4 ps of setup slack that F23's flow leaves. A gate put into a path costs
@@ -1690,8 +1690,8 @@ and 78% in the fullest 5 um bin. The fullest 20 um square around a grid point ho
 cells (68.5%), and a cluster adds 2.6 um2 to it.
 
 The 98 clusters hold 1,876 cells, 1,778 spares and 98 ties, with 256.6 um2 of area. That is 2.3%
-of the 77,974 other logic cells of F28 (2.7% of the 69,341 cells of the synthesized netlist), 1.9%
-of their cell area and 0.5% of the core, and the placed utilization rises from 55.5% to 56.0%.
+of the 77,372 other logic cells of F29 (2.7% of the 69,372 cells of the synthesized netlist), 1.9%
+of their cell area and 0.5% of the core, and the placed utilization rises from 55.6% to 56.1%.
 This is above the 2% that the first plan took (run F24: 81 clusters of 17 cells, 1,391 cells).
 The 17 moved clusters brought the worst distance down from 24.3 um, and the second select and the
 delay cell follow R52. The spare flops' chain links carry about 120 hold and buffer cells more,
@@ -1716,8 +1716,8 @@ The spares are placed after global placement and before the first repair, so the
 without them and ``scan_en``'s buffer tree takes the spare flops in. The logic spares, the clock
 gate, the ties and the tie nets are marked dont_touch, so timing repair and the ECO stage after
 routing neither resize, buffer nor remove them. The flops are left free, because the clock-tree
-builder must take them as sinks. Timing repair may therefore resize them, and in F28 it made one
-``clk_fab`` flop an ``SDFHx4``. Names give each spare's cluster and kind (``spare_3_5_nand_1``,
+builder must take them as sinks. Timing repair may therefore resize them, and in F29 it made one
+``clk_fab`` flop SLVT. Names give each spare's cluster and kind (``spare_3_5_nand_1``,
 ``spare_3_5_pix_flop_0``), and the flow notes describe how a change finds and reserves them.
 
 A change of function that registers a new signal takes a spare flop of the nearest cluster on
@@ -1733,7 +1733,7 @@ sinks, and the 14 SRAM clock pins behind their own gates (see Power), so the mem
 with their logic. The tree builder
 bounds the skew at 30 ps, because the registers on port paths must lie within 30 ps of the mean
 arrival, and the clock wires are estimated on M5. The port budgets count from the mean arrivals, so
-the constraints are read again once the tree is built. The final layout of run F28 gives these
+the constraints are read again once the tree is built. The final layout of run F29 gives these
 latencies with extracted parasitics (a sink's latency is the midpoint of its early and late
 arrival). The registers include the spare flops, 196 on ``clk_pix`` and 14 on ``clk_fab``.
 
@@ -1745,33 +1745,33 @@ arrival). The registers include the spare flops, 196 on ``clk_pix`` and 14 on ``
      - least, mean, most (ps)
      - skew (ps)
    * - ``clk_pix``, slow
-     - 19,210 registers
-     - 258.1, 271.8, 284.6
-     - 26.5
+     - 19,211 registers
+     - 250.6, 260.2, 272.4
+     - 21.8
    * - ``clk_pix``, slow
      - 14 SRAM clock pins
-     - 273.5, 278.2, 281.3
-     - 7.8
+     - 252.8, 260.1, 263.9
+     - 11.1
    * - ``clk_pix``, fast
-     - 19,210 registers
-     - 159.2, 167.8, 177.3
-     - 18.1
+     - 19,211 registers
+     - 156.5, 162.5, 173.3
+     - 16.8
    * - ``clk_pix``, fast
      - 14 SRAM clock pins
-     - 169.5, 172.4, 174.1
-     - 4.6
+     - 160.4, 165.7, 168.2
+     - 7.9
    * - ``clk_fab``, slow
      - 168 registers
-     - 142.6, 144.4, 145.6
+     - 141.9, 143.7, 144.8
      - 2.9
    * - ``clk_fab``, fast
      - 168 registers
-     - 91.0, 92.1, 93.1
-     - 2.1
+     - 90.7, 92.0, 93.1
+     - 2.4
 
-Over the trial layouts F20 to F23 of release 1.3 the mean latency of ``clk_pix`` at the slow
-corner lay between 254.0 and 293.2 ps, against 254.3 ps in F18. F23 gave 286.9 ps, the spare
-layouts F24 and F25 254.5 and 260.7 ps, and F26 and F28 of release 1.6 278.2 and 271.8 ps, so the
+Over the trial layouts F20 to F23 of release 1.3 the mean latency of ``clk_pix`` at the slow corner
+lay between 254.0 and 293.2 ps, against 254.3 ps in F18. F23 gave 286.9 ps, the spare layouts F24
+and F25 254.5 and 260.7 ps, and F26, F28 and F29 of release 1.6 278.2, 271.8 and 260.2 ps, so the
 mean moves by some 30 ps from one placement to the next.
 
 Each stage keeps a setup margin for what the next stage loses.
@@ -1806,24 +1806,25 @@ Each stage keeps a setup margin for what the next stage loses.
 
 Every net of more than 64 loads is buffered before the clock tree is built. In F26 the 128-load
 selects of the region table's location lookup lost 79 ps from the clock-tree stage to global
-routing, where the margin is 30 ps. In the release layout F28 every loss lies within its margin
-(``make check-stages``): 88.2 ps from placement to the clock tree, 6.7 ps from the clock tree to
-global routing and 0.3 ps from global routing to extraction.
+routing, where the margin is 30 ps. In the release layout F29 every loss lies within its margin
+(``make check-stages``): 61.1 ps from placement to the clock tree and 0.1 ps from the clock tree to
+global routing, and extraction gains 3.4 ps over global routing.
 
 The signal layers' capacitance of the estimate is fitted to OpenRCX's extraction of a routed run,
-layer by layer, and the technology set-up carries the fitted values, now those of F26 (earlier
-F13 and then F17). On F28 the median of the estimate over the extraction lies between 1.000 and
-1.023 on each layer from M2 to M7 (``make check-rc``). Before routing, the
-placement and the clock tree give every signal wire 20.4 ohm/um and 0.163 fF/um, the routed values
-of run F10 with each net weighted by the square of its length, and the ideal clocks at placement
-carry the tree's 40 ps of slew. With the kit's mean of all layers the placement read up to 100 ps
-too little on long nets, which route on M5 to M7 (record 011).
+layer by layer, and the technology set-up carries the fitted values, now those of F26 (earlier F13
+and then F17). On F29 the median of the estimate over the extraction lies between 0.999 and 1.032 on
+each layer from M2 to M7 (``make check-rc``). Before routing, the placement and the clock tree give
+every signal wire 20.4 ohm/um and 0.163 fF/um, the routed values of run F10 with each net weighted
+by the square of its length, and the ideal clocks at placement carry the tree's 40 ps of slew. With
+the kit's mean of all layers the placement read up to 100 ps too little on long nets, which route on
+M5 to M7 (record 011).
 
 After routing, the ECO stage times the layout with each corner's extraction read on its own and
 repairs what lies below its margins. On F14, F16, F18, F22 and F23 nothing did, so each kept its
-routed layout. On F28, with the test controls free of their case analysis, it found 930 pins over
-their slew limit, and it kept a repair of 90 added and 34 resized cells that left none and raised
-the hold slack at the fast corner from 8.8 to 10.2 ps.
+routed layout. On F29, with the test controls free of their case analysis, it found 548 pins over
+their slew limit, and it kept a repair of 88 added and 24 resized cells that left none. Of the added
+cells, 75 are delay cells that pad endpoints meeting hold narrowly, and the hold slack at the fast
+corner stayed at 9.4 ps.
 
 Power
 -----
@@ -2083,8 +2084,8 @@ are stitched, ``scan_out`` is tied low. ``scan_en`` opens every clock gate in sh
 
 The chains are stitched by location, spare flops included, so their lengths follow the layout. Every
 stage inverts, because the kit's scan flop has only an inverted output, and a chain of odd length
-delivers its pattern inverted. In the release layout (run F28) the eight even-numbered chains 0 to
-14 hold 1,281 flops, the seven odd-numbered chains on ``clk_pix`` 1,280 and chain 15 on ``clk_fab``
-166, so the even-numbered chains 0 to 14 invert and the others do not. A spare flop that a change
-uses keeps its place in its chain, so the lengths stay. It then captures logic in place of a
-constant, so the test patterns are made again after each change.
+delivers its pattern inverted. In the release layout (run F29) chains 0, 2, 4, 5, 7, 9, 10, 12 and
+14 hold 1,281 flops, the other six chains on ``clk_pix`` 1,280 and chain 15 on ``clk_fab`` 166, so
+the nine chains of 1,281 flops invert and the others do not. A spare flop that a change uses keeps
+its place in its chain, so the lengths stay. It then captures logic in place of a constant, so the
+test patterns are made again after each change.
