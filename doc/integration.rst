@@ -17,7 +17,8 @@ it repaired them with 13 buffers and 24 resized cells. Its hold repair padded th
 hold too narrowly with 75 delay cells, which left the hold slack at the fast corner at 9.4 ps, and
 the 208 changed nets were routed again without a violation (run F29, ECO report and log). The flow's
 own extraction gives F29 a setup slack of +85.4 ps at the slow corner and a hold slack of +9.4 ps at
-the fast corner (run F29, final stage).
+the fast corner (run F29, final stage), and the sign-off's timing gives +91.2 ps and +9.2 ps (F29
+sign-off).
 
 Release 1.6
 -----------
@@ -203,7 +204,9 @@ report of the final stage). The registers include the 210 spare flops, 196 on ``
      - 2.4
 
 The spread is taken before the arrivals are rounded, so it can differ from their difference by
-0.1 ps.
+0.1 ps. The registers behind the ports lie near the mean. At the slow corner the farthest of them is
+14.7 ps from the mean of ``clk_pix`` and 1.9 ps from that of ``clk_fab`` (F29 sign-off, which
+extracts its own parasitics and finds means of 263.1 ps and 149.8 ps).
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -520,11 +523,46 @@ Connect every shape from above, through V9 to your power distribution, because M
 around them.
 
 The block's goals are at most 77.0 mW on the testbench workload at the typical corner and at most 3%
-static drop on each rail with ideal supplies at those pins. The drops of the SoC grid and of the
-block add up. The block's 3% is its share of your drop budget, so your grid from the bumps to the
-block's pins may drop your budget less 3%. The power and the drop of F29 are measured by its whole
-sign-off, whose figures are not yet given here (see Estimates and open items). The clock gates,
-their enables and what each one stops are listed in the specification's Power section.
+static drop on each rail with ideal supplies at those pins. On that workload the block draws
+46.93 mW (F29 sign-off), against 46.89 mW in release 1.5 (run F25). The spare flops take about
+0.3 mW of it (see Spare cells). The sign-off's power check splits it by group as follows (F29
+sign-off, ``make power-table``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+     - share
+   * - clock network (buffers and clock gates)
+     - 5.66
+     - 12.1%
+   * - registers
+     - 7.34
+     - 15.6%
+   * - logic
+     - 1.47
+     - 3.1%
+   * - macros, from their Liberty models
+     - 11.46
+     - 24.4%
+   * - macros, fixed by the specification's limits
+     - 21.00
+     - 44.7%
+   * - total
+     - 46.93
+     - 100.0%
+
+The macros' figures are estimates (see Estimates and open items). The clock gates, their enables
+and what each one stops are listed in the specification's Power section.
+
+With ideal supplies at the pins, the static drop is 1.28% on ``VDD``, at the ``clk_fab`` tree
+buffer ``clkbuf_2_0__f_clk_fab`` (7.506, 219.51 um), and 1.03% on ``VSS``, at the ``clk_pix`` leaf
+buffer ``clkbuf_leaf_109_clk_pix`` (145.746, 245.7 um) (F29 sign-off). In release 1.5 (run F25) the
+drops were 1.68% and 1.05%. The drops of the SoC grid and of the block add up. The block's 3% is
+its share of your drop budget, so your grid from the bumps to the block's pins may drop your budget
+less 3%. If you take the measured figures instead, your grid may drop your budget less 1.28% on
+``VDD`` and less 1.03% on ``VSS``.
 
 Spare cells
 -----------
@@ -565,13 +603,15 @@ These figures rest on estimates:
   add the specification's limits (3 mW for each 2048x39 macro, 2 mW for each 256-word macro, 1 mW
   for each register file).
 * The sign-off's design-rule deck runs on 120 of the die's 600 windows, and it does not judge the
-  markers in the rule families that stock ASAP7 blocks break too.
+  markers in the rule families that stock ASAP7 blocks break too. On F29 it ran 258 rules on the
+  sign-off's own draw and found no violation, with 54,638 such markers in 15 rules (F29 sign-off).
+  No further draw was made on F29, so the other 480 windows were not checked.
 
 Every own check of the flow passes on F29: ``check-scan`` (16 of 16 chains), ``check-reset`` (0 of 7
 control outputs unknown), ``check-rdc``, ``check-vt`` (1.2% SLVT of 79,248 cells), ``check-rc`` (6
 of 6 layers), ``check-gr`` (82.0 ps at global routing against 85.4 ps extracted), ``check-stages``
 (every loss within its stage margin), ``check-util`` and ``check-line-budget`` (8 of 8 cases). The
-figures of its whole sign-off are not yet given here.
+whole sign-off of F29 passed all 29 checks that apply to the block (F29 sign-off).
 
 The line budget holds on every content. With two slots a label in the region table, rows of
 one-pixel runs through the labels of one bank pair take one cycle a pixel, and with the alias
@@ -604,3 +644,10 @@ allows a line slot on average:
 The starting utilization meets its target. The 69,372 cells of synthesis fill 51.9% of the core at
 the start of placement, against a target of 52% within one point, and 56.1% after placement with
 the spare cells (run F29, ``make check-util``).
+
+Two mutants of the sign-off's draw in the control logic survive the testbench (F29 sign-off: 18 of
+20 caught in the control logic, and 30 of 30 in the whole design with one more proved equivalent).
+They are the closing scan's emit without its ``phase == RUN`` term (``rtl/dru_bitscan.sv``) and the
+count of held contexts of the output unit without its ``context_count != 2'd2`` term
+(``rtl/dru_output.sv``). Neither changes an output for any input after reset (testbench description,
+Mutants that no input can show), so no test can catch them.
