@@ -1596,8 +1596,9 @@ The static drop is 1.63% on VDD, at the 64x64 right-window register file, and 2.
 clock leaf buffer in the rows between the band and the merger table at the north edge, at the power
 that the limits give to the macros (run F19, sign-off). In the outline of release 1.1 both worst
 drops lay at the right-window register file (1.63% and 1.58%, run F16). With single-cut stacks and
-two in three of them dropped, the same macro reached 9.67% (record 009). The release layout F28
-drops 1.18% on VDD and 1.12% on VSS, both at ``clk_pix`` leaf buffers (F28 sign-off).
+two in three of them dropped, the same macro reached 9.67% (record 009). The release layout F29
+drops 1.28% on VDD, at a buffer of the ``clk_fab`` tree at the west edge, and 1.03% on VSS, at a
+``clk_pix`` leaf buffer (F29 sign-off).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1916,14 +1917,14 @@ read gates 245.7 ps, the alias gates 252.5 ps, and every other new gate more tha
 builder balances the gated pins with the registers, and the flow holds each macro clock pin within
 the 30 ps skew bound of the registers' mean arrival, as before.
 
-Gating the macro clock pins saves about 27.7 mW on F19's activity, the alias registers about
-6.7 mW with their clock leaves, and the label states, queue entries and location bits about
-3.4 mW together, so release 1.3 was expected near 48 mW. Its layout F23 draws 46.27 mW at sign-off
-(clock network 5.29 mW, registers 7.01 mW, logic 1.52 mW, macros 32.46 mW of which 21.00 mW are the
-limits' figures), against the goal of 77.0 mW. The workload takes the same 72,682.5 ns, so the
-energy falls from 6,217.7 nJ to 3,363.3 nJ. The release layout F28 of release 1.6 draws 47.74 mW
-(clock network 6.47 mW, registers 7.33 mW, logic 1.48 mW, macros 32.46 mW with the same 21.00 mW
-from the limits) and 3,470.0 nJ on that workload (F28 sign-off).
+Gating the macro clock pins saves about 27.7 mW on F19's activity, the alias registers about 6.7 mW
+with their clock leaves, and the label states, queue entries and location bits about 3.4 mW
+together, so release 1.3 was expected near 48 mW. Its layout F23 draws 46.27 mW at sign-off (clock
+network 5.29 mW, registers 7.01 mW, logic 1.52 mW, macros 32.46 mW of which 21.00 mW are the limits'
+figures), against the goal of 77.0 mW. The workload takes the same 72,682.5 ns, so the energy falls
+from 6,217.7 nJ to 3,363.3 nJ. The release layout F29 of release 1.6 draws 46.93 mW (clock network
+5.66 mW, registers 7.34 mW, logic 1.47 mW, macros 32.46 mW with the same 21.00 mW from the limits)
+and 3,411.5 nJ on that workload, which takes 72,686.5 ns in its run (F29 sign-off).
 
 Cycle budget
 ------------
