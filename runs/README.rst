@@ -455,6 +455,47 @@ follows the table.
      - 0 (deck: 53,520 stock markers)
      - 27,364 (F25's cells)
      - `020-eco`_
+   * - F26
+     - 8ac2dac (input unit) with the flow of e5d56ee
+     - final, GDS, partial sign-off (timing groups and ``electrical``): pass; own checks 7 of 9
+       (``check-rc`` M6 0.944, ``check-stages`` clock tree to global route 79.4 ps)
+     - +41.0 (extracted); +51.1 (sign-off)
+     - 0
+     - +9.9; +9.7 (sign-off)
+     - global route 1 / 0 / 11 (most over on a horizontal edge / vertical edge / total)
+     - 0 (router)
+     - 28,047
+     - `021-pairing`_
+   * - F27
+     - 8ac2dac (input unit) with the flow of 1a732ab (fanout bound 64, layer fit of F26)
+     - final, GDS; own checks 9 of 9
+     - +57.0 (extracted)
+     - 0
+     - +10.3
+     - 1 / 0 / 3
+     - 0 (router)
+     - 28,096
+     - `021-pairing`_
+   * - F28
+     - cea3587 with the flow of 1a732ab; sign-off at fd36719
+     - final, GDS, whole sign-off: SIGNOFF PASS; own checks 9 of 9
+     - +45.4 (extracted); +55.1 (sign-off)
+     - 0
+     - +10.2; +9.3 (sign-off)
+     - 1 / 0 / 6
+     - 0 (deck: 53,108 stock markers)
+     - 28,116
+     - `021-pairing`_
+   * - F29
+     - f71f2f9 with the flow of 1a732ab; sign-off at 46d438f, release 1.6
+     - final, GDS, whole sign-off: SIGNOFF PASS; own checks 9 of 9
+     - +85.4 (extracted); +91.2 (sign-off)
+     - 0
+     - +9.4; +9.2 (sign-off)
+     - 0 / 0 / 0
+     - 0 (deck: 54,638 stock markers)
+     - 28,082
+     - `021-pairing`_
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -476,3 +517,4 @@ follows the table.
 .. _018-power: 018-power.rst
 .. _019-spares: 019-spares.rst
 .. _020-eco: 020-eco.rst
+.. _021-pairing: 021-pairing.rst
