@@ -462,7 +462,7 @@ follows the table.
      - +41.0 (extracted); +51.1 (sign-off)
      - 0
      - +9.9; +9.7 (sign-off)
-     - global route 1 / 0 / 11 (most over on a horizontal edge / vertical edge / total)
+     - global route 1 / 0 / 11 (the router's max H / max V / total congestion)
      - 0 (router)
      - 28,047
      - `021-pairing`_
