@@ -282,3 +282,24 @@ Not run or not checked
 * The coupled sources of R73 and the restarted numbering of R75 are outside the interface, and no
   test drives them.
 * F27 and the trial with a bound of 32 were judged by the own checks alone, without a sign-off.
+
+Release runs
+------------
+
+The whole sign-off with ``--release`` at commit 17bd9cb, in a clean worktree with F29's build, gave
+**SIGNOFF PASS**, 30 passed, with all 24 items of the record matched. ``make signoff THREADS=6
+ROUTE_THREADS=6 SIGNOFF_THREADS=8`` from a clean clone of commit 8b4040a, whose build inputs are
+those of 17bd9cb, with an empty build folder, rebuilt F29 byte for byte and passed 11 of 11 steps
+in 34 minutes:
+
+.. code-block:: text
+
+   b3bafa538aec482169d5f889...  build/dru/final/dru.def (F29's)
+   bb031fd61038ad67e8d18025...  build/dru/synth/dru.v (F29's)
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS dru: 30 passed; not applicable: frozen, antenna, levels, faults
+   ci: total 31:05
+   11 passed, 0 failed
+
+``bash .ci/run`` from a clean clone of commit d40297a with an empty ``HOME`` passed 8 of 8 steps in
+9.5 minutes (function, model, flow, rdc, equiv, early, check, check-util).
