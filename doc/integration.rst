@@ -605,7 +605,8 @@ These figures rest on estimates:
 * The sign-off's design-rule deck runs on 120 of the die's 600 windows, and it does not judge the
   markers in the rule families that stock ASAP7 blocks break too. On F29 it ran 258 rules on the
   sign-off's own draw and found no violation, with 54,638 such markers in 15 rules (F29 sign-off).
-  No further draw was made on F29, so the other 480 windows were not checked.
+  A second draw (``--seed 2``) also found no violation, with 56,388 such markers. The overlap of
+  the two draws was not worked out, so at most 240 of the 600 windows were checked.
 
 Every own check of the flow passes on F29: ``check-scan`` (16 of 16 chains), ``check-reset`` (0 of 7
 control outputs unknown), ``check-rdc``, ``check-vt`` (1.2% SLVT of 79,248 cells), ``check-rc`` (6

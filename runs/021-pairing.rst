@@ -277,7 +277,9 @@ Before and after
 Not run or not checked
 ----------------------
 
-* The deck ran on its own draw of 120 of the die's 600 windows, and no second draw was made on F29.
+* The deck ran on two draws of 120 of the die's 600 windows, the sign-off's own and ``--seed 2``
+  (``signoff run signoff/dru.toml --only drc --seed 2`` on F29: pass, 56,388 stock markers in 15
+  rules). Their overlap was not worked out, so at most 240 windows were checked.
 * No metal-only trial was made on F29, and its spare table was read by ``make spare-table`` only.
 * The coupled sources of R73 and the restarted numbering of R75 are outside the interface, and no
   test drives them.
