@@ -59,6 +59,9 @@ THREADS=6 ROUTE_THREADS=6``:
    eco: before: 7 slew, 0 capacitance and 0 fanout violations, least slew slack -33.8% of its limit
    final: extracted WNS 41.0 ps, TNS 0.0 ps, hold WNS 9.9 ps, hold TNS 0.0 ps
 
+.. image:: img/final-f26.png
+   :width: 240
+
 A partial sign-off (``sdc``, ``constrained``, ``exceptions``, ``crossings``, ``slack``, ``clocks``,
 then ``electrical``) passed with +51.1 ps of setup and +9.7 ps of hold. Two own checks failed:
 
@@ -121,7 +124,8 @@ bound of 32 at four threads:
      - 7 of 9 run: ``check-rc`` failed
 
 The bound of 32 buffered more and gained slack, but moved M6 and M7 out of their band with a fit
-taken on F26, so the bound of 64 went in. A second build of F27 from the committed flow gave the
+taken on F26, so the bound of 64 went in. F27's picture is runs/img/final-f27.png. The trial with
+the bound of 32 was built in a scratch folder, and its picture was not kept. A second build of F27 from the committed flow gave the
 same final DEF byte for byte (sha256 ccce53d3).
 
 Review of the rule
@@ -154,6 +158,9 @@ THREADS=6 ROUTE_THREADS=6``:
    route: after repair WNS 45.7 ps, TNS 0.0 ps, hold WNS 10.2 ps
    eco: before: 930 slew, 0 capacitance and 0 fanout violations, least slew slack -20.2% of its limit
    final: extracted WNS 45.4 ps, TNS 0.0 ps, hold WNS 10.2 ps, hold TNS 0.0 ps
+
+.. image:: img/final-f28.png
+   :width: 240
 
 All nine own checks passed, and the whole sign-off of F28 at commit fd36719 (``signoff run
 signoff/dru.toml -j 8 --record`` in a clean worktree of that commit) gave **SIGNOFF PASS**, 29

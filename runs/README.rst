@@ -476,6 +476,18 @@ follows the table.
      - 0 (router)
      - 28,096
      - `021-pairing`_
+   * - trial, fanout bound 32
+     - 8ac2dac (input unit) with the flow of 1a732ab, the bound set to 32, at four threads (not
+       committed)
+     - final, GDS; own checks: ``check-rc`` failed (M6 1.067, M7 1.051), ``check-stages``,
+       ``check-gr``, ``check-util`` and ``check-vt`` passed, the others not run
+     - +85.3 (extracted)
+     - 0
+     - +9.5
+     - 0 / 0 / 0
+     - 0 (router)
+     - 28,116
+     - `021-pairing`_
    * - F28
      - cea3587 with the flow of 1a732ab; sign-off at fd36719
      - final, GDS, whole sign-off: SIGNOFF PASS; own checks 9 of 9
