@@ -197,10 +197,21 @@ module dru_input (
 
   logic        stage_range_ok;
   logic        beat0_range_ok;
-  logic        header_reject;
+  logic        header_reject;     // a rejected header's number is recorded
   logic [5:0]  reject_tag_next;
   logic [11:0] head_width;
   logic [11:0] head_height;
+
+  // The last frame number known: the last rejected header's since the last
+  // accepted header, else the accepted header's. cfg_width is zero from reset
+  // until the first accepted header, whose width is at least 16.
+  logic        reject_valid;
+  logic [5:0]  reject_tag;
+  logic        number_known;
+  logic [5:0]  number_last;
+
+  assign number_known = reject_valid || (cfg_width != 12'd0);
+  assign number_last = reject_valid ? reject_tag : cfg_frame[5:0];
 
   assign head_width = left_head[11:0];
   assign head_height = left_head[23:12];
@@ -256,16 +267,18 @@ module dru_input (
       end
     end else if (parser_enable && left_head_valid) begin
       left_pop = 1'b1;
-      // Take a tuser beat with tlast after a beat 0 that had tlast as that
-      // header's beat 1, so that the header counts one error and its reserved
-      // bits never pass for a frame number
+      // A tuser beat with tlast met with no beat 0 held is a header cut after
+      // a beat 0 with tlast, or a beat 1 whose beat 0 was lost or taken as a
+      // cut header's beat 1, so its bits are no frame number. The rejected
+      // header counts as the frame after the last number known, and a tuser
+      // beat with tlast right after it is its beat 1 and counts no error.
       if (!header_beat1) begin
         if (!left_head_user) begin
           left_error = 1'b1;
         end else if (left_head_last && !short_header) begin
           left_error = 1'b1;
-          header_reject = 1'b1;
-          reject_tag_next = left_head[29:24];
+          header_reject = number_known;
+          reject_tag_next = number_last + 6'd1;
           short_header_next = 1'b1;
         end else if (!left_head_last) begin
           header_load = 1'b1;
@@ -293,18 +306,17 @@ module dru_input (
   // Right lane
   // The lane opens hunting for the start-of-frame beat whose tag matches the
   // header's frame number. A beat up to 31 frames later means this input lost
-  // the frame's start: the frame's right pixels are all missing and the beat
-  // waits for the next header. Any other start-of-frame beat is from an
+  // the frame's start: the frame's right pixels are all missing, and a
+  // start-of-frame beat waits for the next header while any other beat is
+  // discarded once the parser runs. Any other start-of-frame beat is from an
   // earlier frame and is discarded, so the inputs find one frame again
   // whichever of them lost or gained a frame start. While the parser runs
-  // after a rejected header, the lane also drops that frame's start and any
-  // earlier one, so that a run of rejected headers cannot leave the right
-  // input a whole tag period behind.
+  // after a rejected header whose number is known, the lane also drops the
+  // start of that frame and of any earlier one, so that a run of rejected
+  // headers cannot leave the right input a whole tag period behind.
   logic [5:0] tag_distance;
   logic       tag_match;
   logic       tag_later;
-  logic       reject_valid;
-  logic [5:0] reject_tag;
   logic [5:0] reject_distance;
   logic       reject_later;
 
