@@ -359,7 +359,8 @@ Ordering
   own frame's tag, it is then discarded as a beat of an earlier frame.
 * A beat whose tag is between 1 and 31 frames later (modulo 64) than the header's means that the
   right input has lost that frame's start. The block then takes every right pixel of the header's
-  frame as missing, keeps the beat, and judges it again at the next header. A tag 32 to 63 frames
+  frame as missing and keeps the beat. A start-of-frame beat is judged again at the next header,
+  and any other beat is discarded while the parser runs, with one error. A tag 32 to 63 frames
   later is taken as an earlier frame and discarded. Because frame numbers step by one, the first
   frame that both inputs then carry whole is paired with itself after any lost or extra frame
   start on either input. To restart the numbering, pulse ``rst_pix_n`` between the old and the new

@@ -415,7 +415,7 @@ Malformed input
      - 1
    * - right beat of a later frame, with or without the start-of-frame bit, while the right lane
        waits for a frame start
-     - kept for the next frame, every right pixel of the frame is missing
+     - kept, every right pixel of the frame is missing (see the table of tags below)
      - 1
    * - start-of-frame beat of a rejected header's frame or an earlier one, while the parser runs
        after that header
@@ -472,7 +472,8 @@ The lane compares the frame tag (bits 15:10) of the beat at its head with bits 5
      - a start-of-frame beat starts the frame, and any other beat is discarded
    * - 1 to 31
      - a later frame, so the right input has lost the header's frame start
-     - every right pixel of the frame is missing, and the beat waits for the next header
+     - every right pixel of the frame is missing. A start-of-frame beat waits for the next header,
+       and any other beat is discarded while the parser runs
    * - 32 to 63
      - an earlier frame
      - discarded, and the lane goes on waiting
