@@ -27,6 +27,43 @@ puts "place: global placement done"
 # flops in.
 source [file join [file dirname [info script]] spares.tcl]
 
+# Move the clock gates to their sinks
+# The tree builder moves each gate to the middle of the clock pins that it
+# drives. Placed there now, its enable wire is timed and repaired here. In
+# run F30 a region-table bank's gate moved 102 um at the tree, and the path
+# through its enable to the bank's ce_in lost 125 ps.
+set block [ord::get_db_block]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks 0
+    set x_sum 0
+    set y_sum 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2}]
+        set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+    }
+    if {$sinks == 0} {
+        continue
+    }
+    $inst setLocation [expr {$x_sum / $sinks - [$master getWidth] / 2}] \
+        [expr {$y_sum / $sinks - [$master getHeight] / 2}]
+    incr gates_moved
+}
+puts "place: $gates_moved clock gates moved to the middle of their sinks"
+
 # Repair slew, load and fan-out
 # Take in the ports under case analysis too, so that scan_en and test_mode
 # get buffer trees.
