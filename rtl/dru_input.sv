@@ -202,11 +202,19 @@ module dru_input (
   logic [11:0] head_width;
   logic [11:0] head_height;
 
-  // The last frame number known: the last rejected header's since the last
-  // accepted header, else the accepted header's. cfg_width is zero from reset
-  // until the first accepted header, whose width is at least 16.
+  // Number rejected headers for the right lane
+  // Only a held beat 0 that a tuser beat rejects gives its bits 29:24. A lone
+  // tuser beat with tlast, or a held beat that a pixel beat rejects, can be a
+  // beat 1 with reserved bits, so that header counts as the frame after the
+  // last number known. A lone beat after a header rejected before its beat 1
+  // can be that beat 1, and counts as the same frame. The last number known
+  // is the last rejected header's since the last accepted header, else the
+  // accepted header's, and none before the first accepted header (cfg_width
+  // is zero until then).
   logic        reject_valid;
   logic [5:0]  reject_tag;
+  logic        reject_open;       // rejected before its beat 1 was seen
+  logic        reject_open_next;
   logic        number_known;
   logic [5:0]  number_last;
 
@@ -232,6 +240,7 @@ module dru_input (
     header_accept = 1'b0;
     header_reject = 1'b0;
     reject_tag_next = stage[29:24];
+    reject_open_next = 1'b0;
     header_beat1_next = header_beat1;
     short_header_next = 1'b0;
 
@@ -267,18 +276,15 @@ module dru_input (
       end
     end else if (parser_enable && left_head_valid) begin
       left_pop = 1'b1;
-      // A tuser beat with tlast met with no beat 0 held is a header cut after
-      // a beat 0 with tlast, or a beat 1 whose beat 0 was lost or taken as a
-      // cut header's beat 1, so its bits are no frame number. The rejected
-      // header counts as the frame after the last number known, and a tuser
-      // beat with tlast right after it is its beat 1 and counts no error.
+      // Take a tuser beat with tlast right after a lone one as its beat 1,
+      // with no error
       if (!header_beat1) begin
         if (!left_head_user) begin
           left_error = 1'b1;
         end else if (left_head_last && !short_header) begin
           left_error = 1'b1;
           header_reject = number_known;
-          reject_tag_next = number_last + 6'd1;
+          reject_tag_next = number_last + 6'(!reject_open);
           short_header_next = 1'b1;
         end else if (!left_head_last) begin
           header_load = 1'b1;
@@ -288,7 +294,9 @@ module dru_input (
         header_beat1_next = 1'b0;
         if (!left_head_user) begin
           left_error = 1'b1;
-          header_reject = 1'b1;
+          header_reject = number_known;
+          reject_tag_next = number_last + 6'd1;
+          reject_open_next = 1'b1;
         end else if (!left_head_last) begin
           left_error = 1'b1;
           header_reject = 1'b1;
@@ -465,6 +473,7 @@ module dru_input (
       short_header <= 1'b0;
       reject_valid <= 1'b0;
       reject_tag <= '0;
+      reject_open <= 1'b0;
       left_open <= 1'b0;
       left_discard <= 1'b0;
       left_miss <= 1'b0;
@@ -491,8 +500,10 @@ module dru_input (
       if (header_reject) begin
         reject_valid <= 1'b1;
         reject_tag <= reject_tag_next;
+        reject_open <= reject_open_next;
       end else if (header_accept) begin
         reject_valid <= 1'b0;
+        reject_open <= 1'b0;
       end
 
       if (left_set_discard) begin
