@@ -427,9 +427,10 @@ Malformed input
    * - left beat with ``tuser`` while the left lane is open
      - kept for the parser, the frame's remaining left pixels are missing
      - 1
-   * - header beat 0 with ``tlast``
-     - discarded. A beat with ``tuser`` and ``tlast`` right after it is taken as that header's beat
-       1 and discarded with it, and any other beat is read as a new beat 0
+   * - a beat with ``tuser`` and ``tlast`` while the parser holds no beat 0 (header beat 0 with
+       ``tlast``, or a beat 1 whose beat 0 was lost or taken as another header's beat 1)
+     - a rejected header, discarded. A beat with ``tuser`` and ``tlast`` right after it is taken
+       as that header's beat 1 and discarded with it, and any other beat is read as a new beat 0
      - 1 for the header
    * - a rejected header: beat 1 without ``tuser`` (with or without ``tlast``), beat 1 with
        ``tuser`` and without ``tlast``, or ``W`` odd, below 16 or above 3,840, or ``H`` below 2 or
@@ -485,6 +486,15 @@ input carries, and the first frame that both inputs carry whole is paired with i
 runs after a rejected header, the right lane discards a start-of-frame beat whose tag is that
 header's frame or an earlier one (difference to the rejected frame number 0 or 32 to 63), with the
 beats behind it, so the right input keeps pace with the left through any run of rejected headers.
+A rejected header's frame number is read from the beat 0 that the parser holds when a beat with
+``tuser`` rejects the header (beat 1 without ``tlast``, or ``W`` or ``H`` out of range). Any other
+rejected header can be a lone beat 1, or hold a beat 1 in place of its lost beat 0, and bits 63:24
+of a beat 1 are reserved. Such a header counts as the frame after the last number known, which is
+the last rejected header's since the last accepted header, or else the accepted header's. A header
+rejected at a beat with ``tuser`` and ``tlast`` while no beat 0 is held counts as the same frame as
+the last rejected header when that header was rejected at a beat without ``tuser``, because the
+beat can be its beat 1. Before the first header accepted after a reset no number is known, and
+such a header makes the lane discard nothing.
 A source that restarts its numbering must reset the block with ``rst_pix_n`` between the old and
 the new numbering and offer no beat of the old numbering after the release. A jump in the numbering
 without that reset can pair frames of different numbers for good.
