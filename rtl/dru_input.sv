@@ -320,19 +320,21 @@ module dru_input (
   // earlier frame and is discarded, so the inputs find one frame again
   // whichever of them lost or gained a frame start. While the parser runs
   // after a rejected header whose number is known, the lane also drops the
-  // start of that frame and of any earlier one, so that a run of rejected
-  // headers cannot leave the right input a whole tag period behind.
+  // start of any frame before it, so that a run of rejected headers cannot
+  // leave the right input a whole tag period behind. The rejected frame's own
+  // start waits, so that a number counted one too high never drops the start
+  // of the next frame, and the next header discards it as an earlier frame's.
   logic [5:0] tag_distance;
   logic       tag_match;
   logic       tag_later;
   logic [5:0] reject_distance;
-  logic       reject_later;
+  logic       reject_earlier;
 
   assign tag_distance = right_head_tag - cfg_frame[5:0];
   assign tag_match = tag_distance == 6'd0;
   assign tag_later = !tag_distance[5] && !tag_match;
   assign reject_distance = right_head_tag - reject_tag;
-  assign reject_later = !reject_distance[5] && (reject_distance != 6'd0);
+  assign reject_earlier = reject_distance[5];
 
   logic right_advance;
   logic right_set_discard;
@@ -391,7 +393,7 @@ module dru_input (
       end else if ((right_open || parser_enable) && !right_head_start) begin
         right_pop = 1'b1;
         right_error = 1'b1;
-      end else if (parser_enable && reject_valid && !reject_later) begin
+      end else if (parser_enable && reject_valid && reject_earlier) begin
         right_pop = 1'b1;
         right_error = 1'b1;
       end
