@@ -417,8 +417,8 @@ Malformed input
        waits for a frame start
      - kept, every right pixel of the frame is missing (see the table of tags below)
      - 1
-   * - start-of-frame beat of a rejected header's frame or an earlier one, while the parser runs
-       after that header
+   * - start-of-frame beat of a frame before a rejected header's, while the parser runs after
+       that header
      - discarded
      - 1
    * - right beat with the start-of-frame bit inside an open frame
@@ -482,10 +482,15 @@ The lane compares the frame tag (bits 15:10) of the beat at its head with bits 5
 Frame numbers step by one for every frame offered on the ports, from either camera pair, so after
 any lost or extra frame start the input that is behind discards up to the frame that the other
 input carries, and the first frame that both inputs carry whole is paired with itself. A reset of
-``clk_pix`` empties both skid buffers, which can cost either input a frame start. While the parser
-runs after a rejected header, the right lane discards a start-of-frame beat whose tag is that
-header's frame or an earlier one (difference to the rejected frame number 0 or 32 to 63), with the
-beats behind it, so the right input keeps pace with the left through any run of rejected headers.
+``clk_pix`` empties both skid buffers, which can cost either input a frame start.
+
+While the parser runs after a rejected header, the right lane discards a start-of-frame beat of a frame before that
+header's (difference to the rejected frame number 32 to 63), with the beats behind it. The rejected
+frame's own start waits at the head until the next header, which discards it as an earlier frame's,
+so that a number counted one too high never drops the next frame's start. The right input thus
+keeps pace with the left through a run of rejected headers, at most one frame behind it, unless the
+left input loses whole frames inside the run.
+
 A rejected header's frame number is read from the beat 0 that the parser holds when a beat with
 ``tuser`` rejects the header (beat 1 without ``tlast``, or ``W`` or ``H`` out of range). Any other
 rejected header can be a lone beat 1, or hold a beat 1 in place of its lost beat 0, and bits 63:24
@@ -493,8 +498,9 @@ of a beat 1 are reserved. Such a header counts as the frame after the last numbe
 the last rejected header's since the last accepted header, or else the accepted header's. A header
 rejected at a beat with ``tuser`` and ``tlast`` while no beat 0 is held counts as the same frame as
 the last rejected header when that header was rejected at a beat without ``tuser``, because the
-beat can be its beat 1. Before the first header accepted after a reset no number is known, and
-such a header makes the lane discard nothing.
+beat can be its beat 1. Until a header is accepted after a reset, or rejected with the number of
+its beat 0, no number is known, and such a header makes the lane discard nothing.
+
 A source that restarts its numbering must reset the block with ``rst_pix_n`` between the old and
 the new numbering and offer no beat of the old numbering after the release. A jump in the numbering
 without that reset can pair frames of different numbers for good.
