@@ -102,11 +102,24 @@ class StreamParser:
     runs, so it is finished at once here.
 
     The right beats ahead of a frame's start are taken to reach the lane in
-    the order of their headers: a start-of-frame beat whose tag is not the
-    accepted header's, and that a rejected header ahead of it matches (its
-    frame number or an earlier one), arrives while the parser runs after that
-    header and is dropped with the beats behind it. The rest wait for the
-    accepted header.
+    the order of their headers, and a start with the accepted header's tag to
+    come after that header. Any other start-of-frame beat that lies 1 to 32
+    frames before a rejected header's number is dropped with the beats behind
+    it while the parser runs after that header, by the first such header from
+    the one that dropped the start ahead of it on. A start that no rejected
+    header drops, such as the last rejected frame's own, waits at the head
+    for the accepted header, whose hunt discards it and the beats behind it
+    as an earlier frame's.
+
+    A header rejected at a tuser beat 1 has the number of the beat 0 that the
+    parser holds. A lone tuser beat with tlast, or a held beat 0 that a pixel
+    beat rejects, may be a beat 1 with reserved bits, so such a header has the
+    number after the last one known, which is the last rejected header's or
+    else the last accepted header's. When a pixel beat rejected the last
+    rejected header, a lone beat may be its beat 1 and has the same number. A
+    parser starts a reset segment, so until a header is accepted or rejected
+    at a tuser beat 1, no number is known, and a header that would count one
+    has none, drops no start-of-frame beat and leaves the count as it was.
 
     With abandon set the streams end at a pixel reset: a frame still open
     there is dropped, and so are the errors counted since the last frame.
@@ -121,6 +134,8 @@ class StreamParser:
         self.errors = 0
         self.log = []
         self.rejects = []
+        self.last_number = None
+        self.reject_open = False
         self.kept_plain = False
 
     def error(self, text):
@@ -167,6 +182,17 @@ class StreamParser:
             if beat[0]:
                 return False
 
+    def reject(self, number, opened=False):
+        if number is not None:
+            self.rejects.append(number)
+            self.last_number = number
+            self.reject_open = opened
+
+    def counted(self, step):
+        if self.last_number is None:
+            return None
+        return (self.last_number + step) & TAG_MASK
+
     def await_header(self):
         while True:
             beat0 = self.next_left()
@@ -176,34 +202,43 @@ class StreamParser:
             if not user0:
                 self.error("pixel beat while no frame is open")
                 continue
-            # a rejected header's frame number comes from the beat 0 that it holds
-            number = (word0 >> 24) & TAG_MASK
             if last0:
+                # This beat may be a beat 1 whose bits 29:24 are reserved, so the header
+                # counts as the frame after the last one known. After a header that a pixel
+                # beat rejected it may be that header's beat 1 and counts as the same frame.
                 self.error("header beat 0 with tlast")
-                self.rejects.append(number)
+                self.reject(self.counted(0 if self.reject_open else 1))
+
                 # take a tuser beat with tlast right after it as its beat 1
                 beat1 = self.peek_left()
                 if beat1 is not None and beat1[0] and beat1[1]:
                     self.left_index += 1
                 continue
+
+            # a header rejected at a tuser beat 1 has the number of its beat 0
+            number = (word0 >> 24) & TAG_MASK
             beat1 = self.next_left()
             if beat1 is None:
                 return None
             user1, last1, word1 = beat1
             if not user1:
+                # The held beat may be a beat 1 that lost its beat 0 and its tlast, so the
+                # header counts as the frame after the last one known.
                 self.error("header beat 1 without tuser")
-                self.rejects.append(number)
+                self.reject(self.counted(1), opened=True)
                 continue
             if not last1:
                 self.error("header beat 1 without tlast")
-                self.rejects.append(number)
+                self.reject(number)
                 self.discard_left_to_last()
                 continue
             header = decode_header(word0, word1)
             if not header_in_range(header):
                 self.error("width or height out of range")
-                self.rejects.append(number)
+                self.reject(number)
                 continue
+            self.last_number = number
+            self.reject_open = False
             return header
 
     def reject_owner(self, word, header, first, rejects):
@@ -211,8 +246,7 @@ class StreamParser:
         if tag_distance(word, header.frame) == 0:
             return None
         for index in range(first, len(rejects)):
-            distance = tag_distance(word, rejects[index])
-            if distance == 0 or distance >= 32:
+            if tag_distance(word, rejects[index]) >= 32:
                 return index
         return None
 
@@ -237,7 +271,7 @@ class StreamParser:
                     break
                 owner = found
                 self.right_index += 1
-                self.error("start-of-frame beat of a rejected header's frame or an earlier one")
+                self.error("start-of-frame beat of a frame before a rejected header's")
             else:
                 self.right_index += 1
                 self.error("right beat while the parser runs")

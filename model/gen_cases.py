@@ -71,11 +71,14 @@ class Case:
         self.notes = []
         self.checks = []
 
-    def header(self, header, bin_field=None, flags=((1, 0), (1, 1)), beats=2):
+    def header(self, header, bin_field=None, flags=((1, 0), (1, 1)), beats=2, beat0=True,
+               reserved=0):
+        # reserved fills bits 63:24 of beat 1
         word0, word1 = model.header_words(header, bin_field)
-        self.left.append(flags[0] + (word0,))
+        if beat0:
+            self.left.append(flags[0] + (word0,))
         if beats > 1:
-            self.left.append(flags[1] + (word1,))
+            self.left.append(flags[1] + (word1 | reserved << 24,))
         self.offered.append(header.frame)
         self.right_start = True
         self.right_tag = header.frame & model.TAG_MASK
@@ -2359,6 +2362,306 @@ def reset_cut(left_sent, right_sent, left_again, right_again):
     return event
 
 
+def dropped_by(frame, number):
+    """True when a rejected header of this number drops this frame's start on the old units.
+
+    The units up to c63fa78 also drop the rejected frame's own start while the parser runs.
+    """
+    distance = (frame - number) & model.TAG_MASK
+    return distance == 0 or distance >= 32
+
+
+# The frame that loses its header beat in the events below, and the frames kept after it
+LOST_WIDTH = 22
+LOST_HEIGHT = 4
+KEPT_WIDTH = 28
+KEPT_HEIGHT = 4
+
+
+def reserved_note(reserved, kept):
+    if reserved:
+        return "bits 29:24 at %02x, this frame's tag" % (kept & model.TAG_MASK)
+    return "bits 29:24 at 0"
+
+
+def header_cut_fast(reserved):
+    """A header cut after beat 0, then a whole frame and a kept frame with a fast right source.
+
+    The parser takes the whole frame's beat 0 as the cut header's beat 1 and its beat 1 as a lone
+    tuser beat with tlast, which it rejects as the whole frame's header. With reserved set, bits
+    29:24 of that beat 1 hold the kept frame's tag. Otherwise they are 0, and the kept frame is
+    moved on to a tag that number 0 would drop.
+    """
+    def event(case, frame, outcomes):
+        while not reserved and not dropped_by(frame + 2, 0):
+            frame += 1
+        kept = frame + 2
+        case.header(pair_header(frame), beats=1)
+        lost = pair_header(frame + 1, LOST_WIDTH, LOST_HEIGHT)
+        case.header(lost, reserved=kept & model.TAG_MASK if reserved else 0)
+        case.lines(*pair_lines(lost))
+        case.fast_starts.append(len(outcomes))
+        errors = 2 + 2 * LOST_WIDTH * LOST_HEIGHT
+        outcomes += [(errors, "own")] + [(0, "own")] * 2
+        return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after a header cut "
+                              "after beat 0 and frame %04x whole, whose beat 1 (%s) the parser "
+                              "reads as a lone tuser beat with tlast and rejects as frame %04x. "
+                              "Both frames are lost with their pixels (%s). The right source "
+                              "sends this frame's start-of-frame beat while the parser runs, and "
+                              "the frame takes it" % (frame + 1, reserved_note(reserved, kept),
+                                                      frame + 1, error_count(errors)))
+    return event
+
+
+def beat0_lost_fast(reserved):
+    """A header that lost its beat 0, with its pixels, then a kept frame with a fast right source.
+
+    With reserved set, bits 29:24 of the lone beat 1 hold the kept frame's tag. Otherwise they are
+    0, and the kept frame is moved on to a tag that number 0 would drop.
+    """
+    def event(case, frame, outcomes):
+        while not reserved and not dropped_by(frame + 1, 0):
+            frame += 1
+        kept = frame + 1
+        lost = pair_header(frame, LOST_WIDTH, LOST_HEIGHT)
+        case.header(lost, beat0=False, reserved=kept & model.TAG_MASK if reserved else 0)
+        case.lines(*pair_lines(lost))
+        case.fast_starts.append(len(outcomes))
+        errors = 1 + 2 * LOST_WIDTH * LOST_HEIGHT
+        outcomes += [(errors, "own")] + [(0, "own")] * 2
+        return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frame %04x "
+                              "without header beat 0, whose lone beat 1 (%s) the parser rejects "
+                              "as frame %04x, and its pixels on both inputs (%s). The right "
+                              "source sends this frame's start-of-frame beat while the parser "
+                              "runs, and the frame takes it"
+                              % (frame, reserved_note(reserved, kept), frame,
+                                 error_count(errors)))
+    return event
+
+
+def beat0_lost_run(count):
+    def event(case, frame, outcomes):
+        pixels = PAIR_WIDTH * PAIR_HEIGHT
+        for index in range(count):
+            header = pair_header(frame + index)
+            case.header(header, beat0=False)
+            case.lines(*pair_lines(header))
+        total = count * (1 + 2 * pixels)
+        outcomes += [(total, "own")] + [(0, "own")] * 2
+        return pair_followers(case, frame + count, note="after %d headers in a row without beat "
+                              "0, tags %02x to %02x, each rejected at its lone beat 1 as the "
+                              "frame after the one before and sent with its pixels on both "
+                              "inputs (%s)" % (count, frame & model.TAG_MASK,
+                                               (frame + count - 1) & model.TAG_MASK,
+                                               error_count(total)))
+    return event
+
+
+def stray_pixel_fast(reserved):
+    """A stray pixel between the beats of a header, then a kept frame with a fast right source.
+
+    The pixel rejects the header as the frame after the last one known, and the beat 1 that
+    follows alone is taken as that header's beat 1, with the same number. With reserved set,
+    bits 29:24 of beat 1 hold the kept frame's tag. Otherwise they are 0, and the kept frame is
+    moved on to a tag that number 0 would drop.
+    """
+    def event(case, frame, outcomes):
+        while not reserved and not dropped_by(frame + 1, 0):
+            frame += 1
+        kept = frame + 1
+        lost = pair_header(frame, LOST_WIDTH, LOST_HEIGHT)
+        left_lines, right_lines = pair_lines(lost)
+        _, word1 = model.header_words(lost)
+        bits = kept & model.TAG_MASK if reserved else 0
+        case.header(lost, beats=1)
+        case.left.append((0, 0, left_lines[0][0]))
+        case.left.append((1, 1, word1 | bits << 24))
+        case.lines(left_lines, right_lines)
+        case.fast_starts.append(len(outcomes))
+        errors = 2 + 2 * LOST_WIDTH * LOST_HEIGHT
+        outcomes += [(errors, "own")] + [(0, "own")] * 2
+        return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frame %04x with "
+                              "a stray pixel between its header beats, which rejects the header "
+                              "as frame %04x, and its beat 1 (%s) then alone, taken as the same "
+                              "frame, with its pixels on both inputs (%s). The right source sends "
+                              "this frame's start-of-frame beat while the parser runs, and the "
+                              "frame takes it" % (frame, frame, reserved_note(reserved, kept),
+                                                  error_count(errors)))
+    return event
+
+
+def beat1_held_fast(case, frame, outcomes):
+    """A beat 1 that lost its beat 0 and its tlast, then a kept frame with a fast right source.
+
+    The parser holds the beat 1 as a beat 0, and the frame's first pixel rejects it as the frame
+    after the last one known. Bits 29:24 of the beat 1 hold the kept frame's tag, the number that
+    a parser reading them would give the header.
+    """
+    kept = frame + 1
+    lost = pair_header(frame, LOST_WIDTH, LOST_HEIGHT)
+    case.header(lost, flags=((1, 0), (1, 0)), beat0=False, reserved=kept & model.TAG_MASK)
+    case.lines(*pair_lines(lost))
+    case.fast_starts.append(len(outcomes))
+    errors = 2 * LOST_WIDTH * LOST_HEIGHT
+    outcomes += [(errors, "own")] + [(0, "own")] * 2
+    return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frame %04x without "
+                          "header beat 0 and with beat 1 without tlast (%s), which the parser "
+                          "holds as a beat 0 and rejects at the first pixel as frame %04x, with "
+                          "its pixels on both inputs (%s). The right source sends this frame's "
+                          "start-of-frame beat while the parser runs, and the frame takes it"
+                          % (frame, reserved_note(True, kept), frame, error_count(errors)))
+
+
+# a corrupted pixel beat with tuser and tlast, whose bits 29:24 are 0
+STRAY_WORD = 0x1234
+
+
+def stray_lone_fast(case, frame, outcomes):
+    """A stray beat with tuser and tlast between two frames, the second with a fast right source.
+
+    The parser rejects the stray beat as the frame after the last accepted one, which is the kept
+    frame's own number. The kept frame is moved on to a tag that number 0, read from the stray
+    beat's bits 29:24, would drop.
+    """
+    while not dropped_by(frame, 0):
+        frame += 1
+    case.left.append((1, 1, STRAY_WORD))
+    case.fast_starts.append(len(outcomes))
+    outcomes += [(1, "own")] + [(0, "own")] * 2
+    return pair_followers(case, frame, note="after a stray beat with tuser and tlast (bits 29:24 "
+                          "at 0), which the parser rejects as this frame's number (1 error). The "
+                          "right source sends this frame's start-of-frame beat while the parser "
+                          "runs, and the frame takes it")
+
+
+def double_fault_fast(case, frame, outcomes):
+    """A header with tlast on beat 0 and not on beat 1, then a kept frame with a fast right source.
+
+    Beat 0 is rejected alone as the frame's own number. Beat 1 is then held as a beat 0, and the
+    first pixel rejects it as the frame after, which is the kept frame's number. Bits 29:24 of
+    beat 1 are 0, and the kept frame is moved on to a tag that number 0 would drop.
+    """
+    while not dropped_by(frame + 1, 0):
+        frame += 1
+    kept = frame + 1
+    lost = pair_header(frame, LOST_WIDTH, LOST_HEIGHT)
+    case.header(lost, flags=((1, 1), (1, 0)))
+    case.lines(*pair_lines(lost))
+    case.fast_starts.append(len(outcomes))
+    errors = 1 + 2 * LOST_WIDTH * LOST_HEIGHT
+    outcomes += [(errors, "own")] + [(0, "own")] * 2
+    return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frame %04x with "
+                          "tlast on header beat 0 and not on beat 1 (bits 29:24 at 0), rejected "
+                          "as frame %04x at beat 0 and as frame %04x at the first pixel, with "
+                          "its pixels on both inputs (%s). The right source sends this frame's "
+                          "start-of-frame beat while the parser runs, and the frame takes it"
+                          % (frame, frame, kept, error_count(errors)))
+
+
+def lost_left_run(case, frame, outcomes):
+    """Frames without beat 0, with one frame between them lost whole on the left input.
+
+    The right input still sends the lost frame's view, so the count falls a frame behind the tags
+    and each rejected frame's view waits at the right input until the next header.
+    """
+    pixels = PAIR_WIDTH * PAIR_HEIGHT
+    for number in range(frame, frame + 4):
+        header = pair_header(number)
+        left_lines, right_lines = pair_lines(header)
+        if number == frame + 1:
+            case.offered.append(number)
+            case.right_start = True
+            case.right_tag = number & model.TAG_MASK
+            for line in right_lines:
+                case.right_line(line)
+            continue
+        case.header(header, beat0=False)
+        case.lines(left_lines, right_lines)
+    errors = 3 * (1 + pixels) + 4 * pixels
+    outcomes += [(errors, "own")] + [(0, "own")] * 2
+    return pair_followers(case, frame + 4, note="after frames %04x, %04x and %04x without header "
+                          "beat 0 and frame %04x lost whole on the left input, with every right "
+                          "view sent (%s)" % (frame, frame + 2, frame + 3, frame + 1,
+                                              error_count(errors)))
+
+
+def stray_pixel_pair_fast(case, frame, outcomes):
+    """Two frames with a stray pixel between their header beats, then a kept frame with a fast start.
+
+    Each header counts once, as its pixel and lone beat 1 are the same frame. A parser that counts
+    the lone beat on as well is two frames ahead at the kept frame. Bits 29:24 of both beats 1 are
+    0, and the kept frame is moved on to a tag that number 0 would drop.
+    """
+    while not dropped_by(frame + 2, 0):
+        frame += 1
+    kept = frame + 2
+    for number in (frame, frame + 1):
+        lost = pair_header(number, LOST_WIDTH, LOST_HEIGHT)
+        left_lines, right_lines = pair_lines(lost)
+        _, word1 = model.header_words(lost)
+        case.header(lost, beats=1)
+        case.left.append((0, 0, left_lines[0][0]))
+        case.left.append((1, 1, word1))
+        case.lines(left_lines, right_lines)
+    case.fast_starts.append(len(outcomes))
+    errors = 2 * (2 + 2 * LOST_WIDTH * LOST_HEIGHT)
+    outcomes += [(errors, "own")] + [(0, "own")] * 2
+    return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frames %04x and %04x "
+                          "each with a stray pixel between its header beats and its beat 1 (bits "
+                          "29:24 at 0) then alone, each rejected as its own frame, with their "
+                          "pixels on both inputs (%s). The right source sends this frame's "
+                          "start-of-frame beat while the parser runs, and the frame takes it"
+                          % (frame, frame + 1, error_count(errors)))
+
+
+RESET_PAUSE_CYCLES = 200
+
+
+def reset_beat0_lost(reserved):
+    """A pixel reset between beat 0 and beat 1 of a header, with no header accepted after it.
+
+    The right source has sent the frame's start-of-frame beat and one beat more ahead of the
+    reset. After it, the lone beat 1 is rejected with no frame number known, and both sources
+    pause with the kept frame's start-of-frame beat sent and its header not, so that the beat
+    waits at the right input while the parser runs.
+    """
+    width = RESET_WIDTH
+    height = RESET_HEIGHT
+    pixels = width * height
+
+    def event(case, frame, outcomes):
+        # a kept tag that number 0, and number 1 guessed after the reset, would both drop
+        while not (dropped_by(frame + 1, 0) and dropped_by(frame + 1, 1)):
+            frame += 1
+        kept = frame + 1
+        header = pair_header(frame, width, height)
+        left_beats, right_beats = frame_beats(header, *pair_lines(header))
+        case.offered.append(frame)
+        case.left.append(left_beats[0])
+        case.right.extend(right_beats[:2])
+        case.reset()
+
+        user, last, word1 = left_beats[1]
+        bits = kept & model.TAG_MASK if reserved else 0
+        case.left.append((user, last, word1 | bits << 24))
+        case.left.extend(left_beats[2:])
+        case.right.extend(right_beats[2:])
+
+        # pause ahead of the kept frame's header, with its first right beat, the start, sent
+        case.pauses.append((len(case.left), len(case.right) + 1, RESET_PAUSE_CYCLES))
+        errors = 1 + 2 * pixels - 2
+        outcomes += [(errors, "own")] + [(0, "own")] * 2
+        return pair_followers(case, kept, width, height, "first frame after a pixel reset "
+                              "that fell between beat 0 and beat 1 of frame %04x, with its "
+                              "start-of-frame beat and one beat more sent on the right. The lone "
+                              "beat 1 (%s) is rejected with no number known, and its pixels and "
+                              "the rest of its right view follow (%s). Both sources pause with "
+                              "this frame's start-of-frame beat sent and its header not, and the "
+                              "frame takes the beat" % (frame, reserved_note(reserved, kept),
+                                                        error_count(errors)))
+    return event
+
+
 PAIR_CASES = [
     ("pair_left", 0x2430, PAIR_WIDTH, PAIR_HEIGHT,
      [left_middle_row, left_last_row(0), left_last_row(3), left_header_in_discard,
@@ -2392,6 +2695,15 @@ PAIR_CASES = [
     # the cut frame, and the left one sends the last 10 pixels of the frame before it again
     ("pair_ahead", 0xfff8, RESET_WIDTH, RESET_HEIGHT,
      [reset_cut(0, 1, 0, 0), reset_cut(0, 2, 0, 0), reset_cut(0, 1, 10, 0)]),
+    # headers that lose or gain a beat so that a beat 1 arrives alone or is held as a beat 0, each
+    # ahead of a kept frame whose start-of-frame beat comes while the parser runs
+    ("pair_cut", 0x0a65, PAIR_WIDTH, PAIR_HEIGHT,
+     [header_cut_fast(False), header_cut_fast(True), beat0_lost_fast(False),
+      beat0_lost_fast(True), beat0_lost_run(40), stray_pixel_fast(False),
+      stray_pixel_fast(True), beat1_held_fast, stray_lone_fast, double_fault_fast,
+      lost_left_run, stray_pixel_pair_fast]),
+    ("pair_unnumbered", 0x1b79, RESET_WIDTH, RESET_HEIGHT,
+     [reset_beat0_lost(False), reset_beat0_lost(True)]),
 ]
 
 

@@ -424,26 +424,99 @@ def test_pairing():
           [frame.errors for frame in result.frames] == [0, 1, 2, 60, 0]
           and own_right(result.frames[4]), str([frame.errors for frame in result.frames]))
 
-    # the frame number of a rejected header comes from the beat 0 that it holds
+    # a parser that has accepted the header of the given frame ahead of the beats
+    def after_header(number, beats):
+        known0, known1 = model.header_words(gen_cases.pair_header(number))
+        parser = model.StreamParser([(1, 0, known0), (1, 1, known1)] + beats, [])
+        parser.await_header()
+        parser.await_header()
+        return parser
+
+    # the frame number of a rejected header comes from the beat 0 that it holds, or is counted
     word0, word1 = model.header_words(gen_cases.pair_header(0x245))
-    parser = model.StreamParser([(1, 1, word0), (1, 1, word1)], [])
-    parser.await_header()
+    parser = after_header(0x244, [(1, 1, word0), (1, 1, word1)])
     check("header beat 0 with tlast takes a tuser beat with tlast after it as its beat 1",
-          parser.errors == 1 and parser.rejects == [0x05] and parser.left_index == 2,
+          parser.errors == 1 and parser.rejects == [0x05] and parser.left_index == 4,
           str(parser.rejects))
-    parser = model.StreamParser([(1, 1, word0), (1, 1, word1), (1, 1, word1), (1, 1, word0),
-                                 (0, 1, 9), (1, 1, word0), (1, 0, word0), (0, 0, 9)], [])
-    parser.await_header()
+    parser = after_header(0x244, [(1, 1, word0), (1, 1, word1), (1, 1, word1), (1, 1, word0),
+                                  (0, 1, 9), (1, 1, word0), (1, 0, word0), (0, 0, 9)])
     check("after header beat 0 with tlast any beat but a tuser beat with tlast is a new beat 0",
-          parser.errors == 5 and parser.rejects == [0x05, word1 >> 24 & 0x3F, 0x05, 0x05]
-          and parser.left_index == 8, "%d %s" % (parser.errors, parser.rejects))
+          parser.errors == 5 and parser.rejects == [0x05, 0x06, 0x07, 0x08]
+          and parser.left_index == 10, "%d %s" % (parser.errors, parser.rejects))
+
+    # a lone tuser beat with tlast counts as the frame after the last number known
+    reserved = (1, 1, word1 | 0x2A << 24)
+    parser = after_header(0x244, [reserved])
+    check("a lone beat 1 is the frame after the accepted header, whatever its bits 29:24",
+          parser.errors == 1 and parser.rejects == [0x05], str(parser.rejects))
     odd0, odd1 = model.header_words(gen_cases.pair_header(0x246, 21, 3))
+    parser = after_header(0x244, [(1, 0, odd0), (1, 1, odd1), reserved])
+    check("a lone beat 1 is the frame after the last rejected header",
+          parser.errors == 2 and parser.rejects == [0x06, 0x07], str(parser.rejects))
+    later0, later1 = model.header_words(gen_cases.pair_header(0x250))
+    parser = after_header(0x244, [reserved, (0, 1, 9), (1, 0, later0), (1, 1, later1), reserved])
+    parser.await_header()
+    check("an accepted header starts the count again",
+          parser.rejects == [0x05, 0x11], str(parser.rejects))
+    parser = after_header(0x27F, [reserved, (0, 1, 9), reserved, (0, 1, 9), reserved])
+    check("the count steps with each lone beat 1 and wraps at 64",
+          parser.errors == 5 and parser.rejects == [0x00, 0x01, 0x02], str(parser.rejects))
+    parser = model.StreamParser([reserved, (0, 1, 9), (1, 1, word0), (1, 1, word1),
+                                 (1, 0, odd0), (1, 1, odd1), reserved], [])
+    parser.await_header()
+    check("before a header is accepted or rejected at a tuser beat 1 no number is known, and a "
+          "lone beat 1 has none", parser.errors == 5 and parser.rejects == [0x06, 0x07]
+          and parser.left_index == 7, "%d %s" % (parser.errors, parser.rejects))
+
+    # a header cut after beat 0, whose next frame's beat 1 then comes alone
+    cut0, _ = model.header_words(gen_cases.pair_header(0xA66))
+    whole0, whole1 = model.header_words(gen_cases.pair_header(0xA67, 22, 4))
+    parser = after_header(0xA65, [(1, 0, cut0), (1, 0, whole0), (1, 1, whole1 | 0x28 << 24),
+                                  (0, 0, 9)])
+    check("a header cut after beat 0 is frame a66, and the next beat 1 alone is frame a67",
+          parser.errors == 3 and parser.rejects == [0x26, 0x27], str(parser.rejects))
+    lost0, lost1 = model.header_words(gen_cases.pair_header(0xA70, 22, 4))
+    parser = after_header(0xA6F, [(1, 1, lost1 | 0x31 << 24), (0, 0, 9)])
+    check("a beat 1 whose beat 0 was lost is frame a70", parser.errors == 2
+          and parser.rejects == [0x30], str(parser.rejects))
     parser = model.StreamParser([(1, 0, odd0), (1, 1, odd1), (1, 0, word0), (0, 1, 7),
                                  (1, 0, word0), (1, 0, word1), (0, 1, 8)], [])
     parser.await_header()
-    check("a header rejected at beat 1 takes the number of its beat 0, and beat 1 without "
-          "tuser or tlast is rejected with it", parser.errors == 3
-          and parser.rejects == [0x06, 0x05, 0x05] and parser.left_index == 7, str(parser.rejects))
+    check("a header rejected at a tuser beat 1 takes the number of its beat 0, and one rejected "
+          "at a pixel beat counts on", parser.errors == 3
+          and parser.rejects == [0x06, 0x07, 0x05] and parser.left_index == 7, str(parser.rejects))
+
+    # a held beat 0 that a pixel beat rejects may be a beat 1 without its beat 0 and tlast
+    held = (1, 0, word1 | 0x2A << 24)
+    parser = after_header(0x244, [held, (0, 0, 9)])
+    check("a held beat that a pixel beat rejects is the frame after the accepted header, whatever "
+          "its bits 29:24", parser.errors == 1 and parser.rejects == [0x05], str(parser.rejects))
+    parser = after_header(0x244, [(1, 0, odd0), (1, 1, odd1), held, (0, 0, 9), (0, 1, 9)])
+    check("a held beat that a pixel beat rejects is the frame after the last rejected header",
+          parser.errors == 3 and parser.rejects == [0x06, 0x07], str(parser.rejects))
+    parser = model.StreamParser([held, (0, 0, 9), reserved, (0, 1, 9), (1, 0, odd0), (1, 1, odd1),
+                                 held, (0, 0, 9)], [])
+    parser.await_header()
+    check("before a number is known a held beat that a pixel beat rejects has none",
+          parser.errors == 5 and parser.rejects == [0x06, 0x07], str(parser.rejects))
+
+    # a lone beat after a header that a pixel beat rejected may be that header's beat 1
+    parser = after_header(0x244, [(1, 0, word0), (0, 0, 9), (0, 0, 9), reserved, (0, 1, 9),
+                                  reserved])
+    check("a lone beat 1 after a header rejected at a pixel beat is the same frame, and the next "
+          "counts on", parser.errors == 5 and parser.rejects == [0x05, 0x05, 0x06],
+          str(parser.rejects))
+    parser = after_header(0x244, [held, (0, 0, 9), (1, 0, odd0), (1, 1, odd1), reserved])
+    check("a header rejected at a tuser beat 1 ends the same-frame rule",
+          parser.rejects == [0x05, 0x06, 0x07], str(parser.rejects))
+    parser = after_header(0x244, [held, (0, 0, 9), (1, 0, later0), (1, 1, later1), reserved])
+    parser.await_header()
+    check("an accepted header ends the same-frame rule",
+          parser.rejects == [0x05, 0x11], str(parser.rejects))
+    parser = after_header(0x244, [held, (0, 0, 9), reserved, (1, 1, word1), reserved])
+    check("a tuser beat with tlast right after the same-frame lone beat is passed over, and the "
+          "next lone beat counts on", parser.errors == 3 and parser.rejects == [0x05, 0x05, 0x06]
+          and parser.left_index == 7, "%d %s" % (parser.errors, parser.rejects))
 
     def rejected_run(count, first):
         case = frame_case([first - 1])
@@ -461,11 +534,118 @@ def test_pairing():
 
     for count, first in ((1, 0x3c0), (32, 0x3d0), (33, 0x3f0), (40, 0x43a)):
         result, total = rejected_run(count, first)
-        check("%d rejected headers in a row from %04x: their right views go while the parser "
-              "runs, and the next frame takes its own" % (count, first),
+        check("%d rejected headers in a row from %04x: their right views are discarded, and "
+              "the next frame takes its own" % (count, first),
               [frame.errors for frame in result.frames] == [0, total, 0, 0]
               and all(own_right(frame) for frame in result.frames[1:]),
               str([frame.errors for frame in result.frames]))
+
+    # R72 with counted numbers: 40 headers in a row, each with its right view
+    def counted_run(first, send, errors_each):
+        case = frame_case([first - 1])
+        for number in range(first, first + 40):
+            header = gen_cases.pair_header(number)
+            send(case, header)
+            case.lines(*gen_cases.pair_lines(header))
+        for number in range(first + 40, first + 43):
+            gen_cases.pair_frame(case, number, "")
+        try:
+            result = stream(case)
+            errors = [frame.errors for frame in result.frames]
+            paired = all(own_right(frame) for frame in result.frames[1:])
+        except ValueError as fault:
+            errors, paired = str(fault), False
+        pixels = gen_cases.PAIR_WIDTH * gen_cases.PAIR_HEIGHT
+        return errors == [0, 40 * (errors_each + 2 * pixels), 0, 0] and paired, str(errors)
+
+    def beat0_lost(case, header):
+        case.header(header, beat0=False)
+
+    def beat1_held(case, header):
+        case.header(header, flags=((1, 0), (1, 0)), beat0=False, reserved=0x15)
+
+    def stray_pixel(case, header):
+        _, word1 = model.header_words(header)
+        case.header(header, beats=1)
+        case.left += [(0, 0, 9), (1, 1, word1 | 0x15 << 24)]
+
+    check("40 headers without beat 0 in a row: each counts one on, their right views are "
+          "discarded, and the next frame takes its own", *counted_run(0x478, beat0_lost, 1))
+    check("40 headers in a row whose beat 1 without tlast comes alone: each counts one on, and "
+          "the next frame takes its own right view", *counted_run(0x4b8, beat1_held, 0))
+    check("40 headers in a row with a stray pixel between the header beats: each counts one "
+          "on, and the next frame takes its own right view", *counted_run(0x4f8, stray_pixel, 2))
+
+    # while the parser runs, a rejected header drops only starts of frames before its own
+    dropped_text = "start-of-frame beat of a frame before a rejected header's"
+    hunted_text = "start-of-frame beat of an earlier frame"
+
+    def view(tag):
+        return [(0, model.RIGHT_START | tag << 10), (1, tag << 10)]
+
+    parser = model.StreamParser([], [])
+    owners = [parser.reject_owner(model.RIGHT_START | tag << 10, gen_cases.pair_header(0x250),
+                                  0, [0x08]) for tag in (0x07, 0x28, 0x08, 0x09, 0x27)]
+    check("a rejected header numbered 08 drops starts tagged 07 and 28, 1 and 32 frames before "
+          "it, and not 08, 09 or 27", owners == [0, 0, None, None, None], str(owners))
+
+    parser = model.StreamParser([], view(0x04) + view(0x05) + view(0x06) + view(0x07) + view(0x08))
+    found = parser.await_right_start(gen_cases.pair_header(0x208), [0x05, 0x06, 0x07])
+    check("rejected headers 05, 06 and 07 drop the starts of 04, 05 and 06 in turn, and the start "
+          "of 07 waits for the accepted header's hunt", found and parser.right_index == 8
+          and parser.log.count(dropped_text) == 3 and parser.log.count(hunted_text) == 1,
+          str(parser.log))
+
+    # Numbers 05 then 02 come from corrupted beat 0 bits. Start 23 is before 02 only, and start 04
+    # behind it before 05 only, so 05 no longer drops it.
+    parser = model.StreamParser([], view(0x23) + view(0x04) + view(0x06))
+    found = parser.await_right_start(gen_cases.pair_header(0x206), [0x05, 0x02])
+    check("a start behind one that a later rejected header dropped is judged from that header on",
+          found and parser.right_index == 4 and parser.log.count(dropped_text) == 1
+          and parser.log.count(hunted_text) == 1, str(parser.log))
+
+    case = frame_case([0x2d0])
+    lone = gen_cases.pair_header(0x2d1)
+    case.header(lone, beat0=False)
+    case.lines(*gen_cases.pair_lines(lone))
+    for number in (0x2d2, 0x2d3):
+        gen_cases.pair_frame(case, number, "")
+    result = stream(case)
+    log = result.frames[1].error_log
+    check("a rejected frame's own start waits, and the next header discards it with the beats "
+          "behind it", [frame.errors for frame in result.frames] == [0, 121, 0]
+          and log.count(hunted_text) == 1 and log.count(dropped_text) == 0
+          and own_right(result.frames[1]), str(log))
+
+    result, total = rejected_run(6, 0x2e0)
+    log = result.frames[1].error_log
+    check("in a run of the six kinds of rejected header each drops the start of the one before, "
+          "and the last start waits for the accepted header", log.count(dropped_text) == 5
+          and log.count(hunted_text) == 1 and result.frames[1].errors == total, str(log))
+
+    # a number counted one too high leaves the next frame its start
+    case = frame_case([0x2c3])
+    _, stray = model.header_words(gen_cases.pair_header(0x2c4))
+    case.left.append((1, 1, stray))
+    for number in (0x2c4, 0x2c5):
+        gen_cases.pair_frame(case, number, "")
+    result = stream(case)
+    check("a stray beat with tuser and tlast counts as frame 2c4, and frame 2c4 still takes its "
+          "own start", [frame.errors for frame in result.frames] == [0, 1, 0]
+          and all(own_right(frame) for frame in result.frames), str(result.frames[1].error_log))
+
+    case = frame_case([0x2c3])
+    double = gen_cases.pair_header(0x2c4)
+    case.header(double, flags=((1, 1), (1, 0)))
+    case.lines(*gen_cases.pair_lines(double))
+    for number in (0x2c5, 0x2c6):
+        gen_cases.pair_frame(case, number, "")
+    result = stream(case)
+    check("a header with tlast on beat 0 and not on beat 1 counts as 2c4 and 2c5, and frame 2c5 "
+          "still takes its own start", [frame.errors for frame in result.frames] == [0, 121, 0]
+          and all(own_right(frame) for frame in result.frames)
+          and result.frames[1].error_log.count(dropped_text) == 1,
+          str(result.frames[1].error_log))
 
     # a rejected header with the accepted header's number leaves that frame its start
     case = frame_case([0x4f])

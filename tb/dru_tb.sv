@@ -19,6 +19,7 @@ module dru_tb;
   localparam int  ALIGN_LIMIT  = 2000;
   localparam int  SETTLE_CYCLES = 16;
   localparam int  GATE_SETTLE  = 4;
+  localparam int  RIGHT_IDLE   = 32;
   localparam int  REGION       = 0;
   localparam int  MERGE        = 1;
   localparam int  TRAILER      = 2;
@@ -114,6 +115,7 @@ module dru_tb;
   bit           left_last[$];
   int           left_gate_trailers[$];
   int           left_gate_right[$];
+  bit           left_gate_idle[$];
   int           left_header_of[$];
   int           left_line_frame[$];
   int           left_line_index[$];
@@ -184,6 +186,7 @@ module dru_tb;
   longint       fab_cycle = 0;
   longint       case_start = 0;
   longint       last_activity = 0;
+  longint       right_take_last = 0;
   bit           case_running = 1'b0;
   bit           case_done = 1'b0;
   bit           checks_on = 1'b0;
@@ -646,9 +649,15 @@ module dru_tb;
     int col;
     int hdr0;
     bit short_header;
+    bit number_known;
+    bit reject_open;
+    logic [5:0] number_last;
     logic [63:0] beat0;
     state = LANE_PARSE;
     short_header = 1'b0;
+    number_known = 1'b0;
+    reject_open = 1'b0;
+    number_last = '0;
     reset = 0;
     row = 0;
     col = 0;
@@ -662,6 +671,7 @@ module dru_tb;
       left_line_index.push_back(-1);
       left_gate_trailers.push_back(0);
       left_gate_right.push_back(0);
+      left_gate_idle.push_back(1'b0);
       left_take_cycle.push_back(0);
     end
     i = 0;
@@ -687,6 +697,8 @@ module dru_tb;
         reset_frames.push_back(frame_w.size());
         state = LANE_PARSE;
         short_header = 1'b0;
+        number_known = 1'b0;
+        reject_open = 1'b0;
         reset++;
         continue;
       end
@@ -699,9 +711,16 @@ module dru_tb;
             state = LANE_BEAT1;
             short_header = 1'b0;
           end else if (left_user[i] && !short_header) begin
-            reject_left.push_back(i);
-            reject_tag.push_back(left_data[i][29:24]);
-            reject_frame.push_back(frame_w.size());
+            // This beat may be a beat 1 with reserved bits, so the header counts as the frame after the last number
+            // known, or as the last rejected header when a pixel beat rejected that one. Before any number is
+            // known after a reset it has none and drops no start.
+            if (number_known) begin
+              number_last = number_last + 6'(!reject_open);
+              reject_open = 1'b0;
+              reject_left.push_back(i);
+              reject_tag.push_back(number_last);
+              reject_frame.push_back(frame_w.size());
+            end
             short_header = 1'b1;
           end else begin
             short_header = 1'b0;
@@ -712,10 +731,24 @@ module dru_tb;
           w = int'(beat0[11:0]);
           h = int'(beat0[23:12]);
           state = LANE_PARSE;
-          if (!left_user[i] || !left_last[i] || w % 2 != 0 || w < 16 || w > 3840 || h < 2 || h > 2160) begin
-            reject_left.push_back(i);
-            reject_tag.push_back(beat0[29:24]);
-            reject_frame.push_back(frame_w.size());
+          if (!left_user[i]) begin
+            // The held beat may be a beat 1 without its beat 0 and tlast, so a pixel beat counts the header on
+            if (number_known) begin
+              number_last = number_last + 6'd1;
+              reject_open = 1'b1;
+              reject_left.push_back(i);
+              reject_tag.push_back(number_last);
+              reject_frame.push_back(frame_w.size());
+            end
+          end else begin
+            number_known = 1'b1;
+            number_last = beat0[29:24];
+            reject_open = 1'b0;
+            if (!left_last[i] || w % 2 != 0 || w < 16 || w > 3840 || h < 2 || h > 2160) begin
+              reject_left.push_back(i);
+              reject_tag.push_back(beat0[29:24]);
+              reject_frame.push_back(frame_w.size());
+            end
           end
           if (left_user[i] && !left_last[i]) begin
             state = LANE_DISCARD;
@@ -806,6 +839,9 @@ module dru_tb;
     int reject;
     int reject_end;
     int owner;
+    int offer;
+    int belong;
+    int held;
     int found;
     int reach;
     int owned_end[$];
@@ -816,6 +852,7 @@ module dru_tb;
     bit lost;
     bit cut;
     bit fast;
+    bit holding;
     for (int f = 0; f < frame_count; f++) begin
       next = (f + 1 < frame_count) ? frame_hdr0[f + 1] : left_data.size();
       for (int i = frame_next[f] + (frame_cut[f] ? 1 : 0); i < next; i++) left_gate_trailers[i] = f + 1;
@@ -883,13 +920,18 @@ module dru_tb;
         r++;
       end
 
-      // Offer the right view of a rejected header once the beat that rejects it has been sent, so that the
-      // parser drops its start-of-frame beat. The next rejected header and the frame's header wait for it
+      // Offer the right view of a rejected header once the beat that rejects it has been sent. The parser drops a
+      // start-of-frame beat only while it runs after a rejected header that the start is 1 to 32 frames before, so
+      // the rejected frame's own start waits at the head for the next rejected header. A rejected header waits for
+      // the beats that the ones before it drop, and the frame's header for all of them. A start that no rejected
+      // header drops is held at the head for the frame's header, which must not wait for it.
       reject_end = reject;
       while (reject_end < reject_frame.size() && reject_frame[reject_end] == f) reject_end++;
       owned_end.delete();
       for (int e = reject; e < reject_end; e++) owned_end.push_back(r);
       owner = reject;
+      offer = reject;
+      held = -1;
       while (owner < reject_end) begin
         if (r >= right_data.size()) begin
           fail($sformatf("right.txt of %s ends before the start of frame %0d", case_name, f));
@@ -897,16 +939,23 @@ module dru_tb;
         end
         if (right_data[r][9]) begin
           found = -1;
+          belong = -1;
           if (right_data[r][15:10] != 6'(frame_number[f])) begin
             for (int e = owner; e < reject_end && found < 0; e++) begin
               tag_step = right_data[r][15:10] - reject_tag[e];
-              if (tag_step == 0 || tag_step[5]) found = e;
+              if (belong < 0 && (tag_step == 0 || tag_step[5])) belong = e;
+              if (tag_step[5]) found = e;
             end
           end
-          if (found < 0) break;
+          if (belong < 0) break;
+          offer = belong;
+          if (found < 0) begin
+            held = r;
+            break;
+          end
           owner = found;
         end
-        right_gate_left[r] = (after_early && r == first) ? early_gate : reject_left[owner] + 1;
+        right_gate_left[r] = (after_early && r == first) ? early_gate : reject_left[offer] + 1;
         if (right_gate_trailers[r] < f) right_gate_trailers[r] = f;
         r++;
         owned_end[owner - reject] = r;
@@ -922,11 +971,13 @@ module dru_tb;
       // discard up to the frame's start, or up to a later frame's beat that shows it lost
       lost = 1'b0;
       kept_plain = 1'b0;
+      holding = 1'b0;
       forever begin
         if (r >= right_data.size()) begin
           fail($sformatf("right.txt of %s ends before the start of frame %0d", case_name, f));
           return;
         end
+        if (right_data[r][9]) holding = r == held;
         tag_step = right_data[r][15:10] - 6'(frame_number[f]);
         distance = int'(tag_step);
         if (distance == 0 && right_data[r][9]) break;
@@ -935,11 +986,20 @@ module dru_tb;
           kept_plain = !right_data[r][9];
           break;
         end
-        right_gate_left[r] = (after_early && r == first) ? early_gate : fast ? frame_hdr0[f] : gate;
+        right_gate_left[r] = (after_early && r == first) ? early_gate : holding ? reject_left[offer] + 1 :
+                             fast ? frame_hdr0[f] : gate;
+        if (holding && right_gate_trailers[r] < f) right_gate_trailers[r] = f;
         r++;
       end
       right_first.push_back(lost ? -1 : r);
-      if (fast && !lost && left_gate_right[frame_hdr0[f]] <= r) left_gate_right[frame_hdr0[f]] = r + 1;
+
+      // Behind a held start a fast start cannot reach the head before the header, so the header waits only until
+      // the right input has taken the held start and then taken nothing for RIGHT_IDLE cycles
+      if (fast && !lost && held < 0 && left_gate_right[frame_hdr0[f]] <= r) left_gate_right[frame_hdr0[f]] = r + 1;
+      if (fast && !lost && held >= 0) begin
+        if (left_gate_right[frame_hdr0[f]] <= held) left_gate_right[frame_hdr0[f]] = held + 1;
+        left_gate_idle[frame_hdr0[f]] = 1'b1;
+      end
       early = lost;
       lines = 0;
       while (!lost && lines < frame_h[f]) begin
@@ -1092,6 +1152,7 @@ module dru_tb;
     left_last.delete();
     left_gate_trailers.delete();
     left_gate_right.delete();
+    left_gate_idle.delete();
     left_header_of.delete();
     left_line_frame.delete();
     left_line_index.delete();
@@ -1760,7 +1821,9 @@ module dru_tb;
     if (source_ok) step_pause();
     if (!left_pend) begin
       if (source_ok && left_acc < left_data.size() && desc_ptr[TRAILER] >= left_gate_trailers[left_acc] &&
-          (free_order || right_acc >= left_gate_right[left_acc]) && !left_paused() &&
+          (free_order || (right_acc >= left_gate_right[left_acc] &&
+                          (!left_gate_idle[left_acc] || pix_cycle >= right_take_last + longint'(RIGHT_IDLE)))) &&
+          !left_paused() &&
           !(mid_state == 6 && left_acc >= left_stop) &&
           !(mid_state == 7 && left_acc >= reset_left_at[reset_next]) && stall_go(0)) begin
         s_left_tdata = left_data[left_acc];
@@ -1822,6 +1885,7 @@ module dru_tb;
     if (s_right_tvalid && s_right_tready) begin
       right_pend = 1'b0;
       right_acc++;
+      right_take_last = pix_cycle;
       last_activity = pix_cycle;
     end
     if (checks_on && m_pix_tvalid && m_pix_tready) begin
