@@ -32,7 +32,10 @@ the patched RTL. R71 to R80 come from a ninth reading, of the input unit's pairi
 1.6 in the specification and the interface description, by a reader who had worked on neither,
 before its layout was signed off. R71 and R80 are the faults that the rule mends. The reading worked
 its cases beat by beat and checked them on a small transcription of the written rule, 220 single
-events and 19,750 pixel resets at every cycle of the first 400.
+events and 19,750 pixel resets at every cycle of the first 400. R81 is a fault of release 1.6's
+input unit. R82 and R83 come from probes of the first forms of its mend on the testbench and in the
+model, sequences of lost, stray and cut header beats ahead of a right source that runs ahead,
+before the layout of release 1.7 was signed off.
 
 The last column names the testbench case (``+case=``) and run, or the flow run, that covers the
 finding. Where a finding is not yet covered, the column says so.
@@ -786,3 +789,43 @@ finding. Where a finding is not yet covered, the column says so.
      - Mode ``shift`` times ``scan_en`` as an input of ``clk_pix`` with the budget of the chain
        inputs, and the static waiver names ``test_mode`` alone.
      - Sign-off ``slack`` in mode ``shift`` at every corner, and ``make scan-enable-timing``.
+   * - R81
+     - A header beat 1 that the parser met where it awaited a beat 0 gave its reserved bits 29:24
+       as a rejected header's frame number. After a header cut after beat 0, or a header whose
+       beat 0 was lost, the right lane then dropped the start-of-frame beat of a later frame that
+       both inputs carried whole, whenever its tag lay 0 or 32 to 63 after those bits and it
+       reached the head while the parser ran, and that frame lost every right pixel.
+     - serious
+     - A header rejected at a lone beat with ``tuser`` and ``tlast``, or at a pixel beat after
+       its beat 0, counts as the frame after the last number known, and only a held beat 0 that a
+       beat with ``tuser`` rejects gives its own bits (specification, Malformed input).
+     - ``pair_cut`` events 0 to 3 (case a and case b, each with the bits at 0 and at the kept
+       frame's tag), 4 (40 headers without beat 0) and ``pair_unnumbered`` (a lone beat 1 after
+       a pixel reset), each seen failing on release 1.6's input unit (tb/README.rst).
+   * - R82
+     - The first two forms of the mend of R81 still dropped a good frame's own start. A stray
+       pixel between beat 0 and beat 1, a beat 1 held as a beat 0 after losing its beat 0 and its
+       ``tlast``, a stray beat with ``tuser`` and ``tlast`` between two frames, and a beat 0 with
+       ``tlast`` followed by a beat 1 without it each gave a number one too high, or the reserved
+       bits.
+     - serious
+     - A lone beat after a header rejected at a pixel beat counts as that header's frame
+       (``reject_open``), and while the parser runs the lane drops only starts 32 to 63 frames
+       before the rejected number, so one count too many costs nothing. The rejected frame's own
+       start waits for the next header, which discards it.
+     - ``pair_cut`` events 5 to 11, each seen failing on the input unit of commit 1d8fd87 or
+       c63fa78 (tb/README.rst).
+   * - R83
+     - Four limits of the rule of R81 and R82 remain. Two counts too many before a good frame,
+       such as two stray beats with ``tuser`` and ``tlast``, drop its start when it arrives while
+       the parser runs. Before any number is known after a pixel reset, 33 or more counted
+       headers in a row drop nothing and leave the pairing 64 frames behind. A run of rejected
+       headers that loses 32 or more left frames whole does the same. The rejected frame's own
+       start holds the right input until the next header, so a source that sends the next header
+       only once the right input has taken the frame before it stops after a rejected header.
+     - moderate
+     - None. Each needs two faults in one place, a run of 33 faults, or a source that couples
+       its inputs, which the interface description (Ordering) rules out.
+     - None in the cases: probes on the bench and the model, kept outside the repository, show
+       each. The first and the last fail on the bench, and the two runs of 33 are seen in the
+       model only, because they leave right beats over at the end of a case.
