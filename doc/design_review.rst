@@ -826,6 +826,10 @@ finding. Where a finding is not yet covered, the column says so.
      - moderate
      - None. Each needs two faults in one place, a run of 33 faults, or a source that couples
        its inputs, which the interface description (Ordering) rules out.
-     - None in the cases: probes on the bench and the model, kept outside the repository, show
-       each. The first and the last fail on the bench, and the two runs of 33 are seen in the
-       model only, because they leave right beats over at the end of a case.
+     - None in the sign-off's runs. ``model/pairing_probes.py`` writes the probes
+       ``weak_overcount2`` and ``weak_overcount2_row``, which show the first and fail on the
+       bench, and ``weak_reset_run5``, ``weak_lost_left_1`` and ``weak_same_lag``, which pass. It
+       prints the model's outcome for the runs of 33 headers after a reset and of 32 lost left
+       frames, which leave right beats over at the end of a case. The last fails only with a
+       source that holds the next header, which the bench does not model (Top-level testbench,
+       section Frame pairing).
