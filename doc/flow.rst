@@ -124,51 +124,52 @@ to 1.05. When a layer misses, it prints and writes a new fit.
      - fit of F17 (fF/um)
      - fit of F26 (fF/um)
      - median estimate / extracted, fit of F17 on F26
-     - fit of F26 on F29
+     - fit of F26 on F33
    * - M2
      - 0.1845
      - 0.1937
      - 0.1926
      - 1.000
-     - 1.021
+     - 0.996
    * - M3
      - 0.1540
      - 0.1482
      - 0.1489
      - 0.994
-     - 1.003
+     - 0.989
    * - M4
      - 0.1894
      - 0.1713
      - 0.1726
      - 0.990
-     - 0.999
+     - 0.980
    * - M5
      - 0.1716
      - 0.1362
      - 0.1419
      - 0.969
-     - 1.004
+     - 0.985
    * - M6
      - 0.1761
      - 0.1374
      - 0.1539
      - **0.944**
-     - 1.032
+     - 1.004
    * - M7
      - 0.1470
      - 0.1339
      - 0.1315
      - 1.018
-     - 1.012
+     - 0.996
 
 The first fit was made on run F4, where the kit's values put the estimate of M6 wires at 1.20 times
 their extracted capacitance. After the RTL with the exact lookup and the grid of run D1, F13 read
 1.089 on M5 and 1.096 on M7, and its fit served F14 and F16 within 3.2% of 1. In the outline of
 release 1.2, F17 read M6 at 1.070 with that fit, and the fit of F17 went into the set-up. It held
 every layer within 0.95 to 1.05 up to F25 (0.968 to 1.022 on F25). On F26, the first layout of release 1.6, it read M6 at 0.944, and the
-fit of F26 went into the set-up. On F29, the layout of release 1.6, the check compared 8,805 signal
-nets, left out 1,049 clock nets and passed on all six layers, within 3.2% of 1.
+fit of F26 went into the set-up. On F33, the layout of release 1.7, the check compared 9,079 signal
+nets, left out 1,096 clock nets and passed on all six layers, within 2.0% of 1 (F29, the layout of
+release 1.6: within 3.2%).
 
 Placement and the clock-tree stage have no layers to go by, so they give every signal wire one
 value. It is 20.4 ohm/um and 0.163 fF/um, read off the routed layout of F10 with each net weighted
@@ -179,7 +180,10 @@ placement value 1.062 times (F16: 1.093 and 1.026).
 
 The second correlation target is the setup slack at global routing against extraction, within
 25 ps (``make check-gr``). F18 read 67.2 ps after the repair on the global routes and 84.5 ps
-extracted, 17.3 ps apart (F16: 8.0 ps).
+extracted, 17.3 ps apart (F16: 8.0 ps). F33 read 63.9 ps and 63.1 ps. F32 read 76.4 ps and
+102.3 ps, 25.9 ps apart, and failed the check on its worst path, from ``m_pix_tready`` to
+``u_output.pix_stored``, where the global routes put 55.8 ps of wire delay on a 39-load net that
+extraction gave much less. That difference was not traced further, because F32 was superseded.
 
 Stage margins
 -------------
@@ -189,8 +193,8 @@ Each stage keeps a setup margin that covers what the next stage loses. The margi
 holds each margin against the loss. A stage starts before its own repair and ends after it. The
 loss is how far the next stage starts below the end of this one, so a negative loss is a gain.
 
-The flow as it stands was run as F29, from the RTL of commit f71f2f9 and the flow of commit
-1a732ab, with six threads in every stage (``THREADS=6 ROUTE_THREADS=6``). The table gives its worst
+The flow as it stands was run as F33, from the RTL of commit 2ed17b7 and the flow of commit
+dd676ef, with six threads in every stage (``THREADS=6 ROUTE_THREADS=6``). The table gives its worst
 setup slack in ps at the slow corner. The placement stage has no setup repair, so its figure is one
 before repair.
 
@@ -204,34 +208,43 @@ before repair.
      - loss to the next stage
    * - synthesis
      - 80
-     - -987.1
-     - -987.1
-     - -910.4
+     - -1,068.6
+     - -1,068.6
+     - -871.3
    * - placement
      - 90
-     - -76.7
-     - -76.7
-     - 61.1
+     - -197.3
+     - -197.3
+     - 15.4
    * - clock tree
      - 30, and 10 of hold
-     - -137.8
-     - 82.1
-     - 0.1
+     - -212.7
+     - 52.6
+     - 10.1
    * - global route
      - 25
-     - 82.0
-     - 82.0
-     - -3.4
+     - 42.5
+     - 63.9
+     - 0.8
    * - ECO, extracted
      - 5, and 2 of hold
-     - 85.4
-     - 85.4
+     - 63.1
+     - 63.1
      -
 
 The synthesis figure is the synthesis tool's own estimate with ideal clocks and fan-out wires,
-before any repair. The tool reports -1,067.1 ps with the 80 ps margin counted into the
-uncertainty, and the table takes the margin back out. Hold after extraction was +9.4 ps.
-Synthesis gives 69,372 cells, 19,169 of them registers.
+before any repair. The tool reports -1,148.6 ps with the 80 ps margin counted into the
+uncertainty, and the table takes the margin back out. Hold after extraction was +9.8 ps.
+Synthesis gives 69,699 cells, 19,170 of them registers.
+
+After the spare cells, the placement stage moves each clock gate to the middle of the clock pins
+that it drives, where the tree builder would move it, so that the enable wire that the gate will
+have is timed and repaired in placement. The 98 spare gates drive nothing and stay. On F30, before
+this step, the placer had left the clock gate of region-table bank 3 beside the logic that drives
+its enable, and the tree builder moved it 102 um to the bank. The enable's ``OAI21x1`` then drove
+24.4 fF in place of 4.9 fF, and the path to the bank's ``ce_in`` started the clock-tree stage at
+-267.0 ps, a loss of 125.3 ps against the placement margin of 90 ps. With the step, the same
+netlist (F31) lost 31.5 ps there, and F33 lost 15.4 ps.
 
 Before the clock tree is built, the clock-tree stage buffers every net of more than 64 loads
 (``cts(max_fanout)``). Without that bound, on F26, a select of the region table's location lookup
@@ -321,10 +334,10 @@ repair is kept only if the router left no violation and no unrouted net, and no 
 the lower of its old value and the margin. Otherwise the routed layout goes on unchanged.
 ``eco/eco.rpt`` gives the decision and the slack before and after at both corners.
 
-On F29 the ECO stage found 548 pins over the slew limit with the test controls free of case
-analysis, 514 of them scan-enable pins on the ``scan_en`` tree, the worst at 382.4 ps against
-320 ps. It resized 24 cells, added 13 buffers and 75 hold cells and routed 208 nets again with no
-router violation, so the repair was kept. No pin was over its limit after it. Its report:
+On F33 the ECO stage found 495 pins over the slew limit with the test controls free of case
+analysis, the worst 14.0% over its limit. It resized 23 cells, added 11 buffers and 78 hold cells
+and routed 212 nets again with no router violation, so the repair was kept. No pin was over its
+limit after it. Its report:
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +346,14 @@ router violation, so the repair was kept. No pin was over its limit after it. It
      - setup WNS before and after (ps)
      - hold WNS before and after (ps)
    * - slow
-     - 85.4, 85.4
-     - 26.5, 26.5
+     - 63.1, 63.1
+     - 22.4, 31.9
    * - fast
-     - 304.2, 304.2
-     - 9.4, 9.4
+     - 326.0, 326.0
+     - 9.9, 9.8
 
-F16, F18 and F25 had nothing to repair, F26 had 7 pins over the slew limit and F28 930. A trial on the
+F16, F18 and F25 had nothing to repair, F26 had 7 pins over the slew limit, F28 930 and F29 548,
+514 of them scan-enable pins on the ``scan_en`` tree. A trial on the
 routed layout of F10, with the margins raised to 90 ps of setup and 12 ps of hold, added 2,557 hold
 cells and one buffer and resized 26 cells, with no router violation.
 
