@@ -8,16 +8,16 @@ dru,bench_row_cycles_bank_cycle,3840
 dru,bench_row_cycles_follow_chain,3840
 dru,bench_row_cycles_follow_stretch,3840
 dru,bench_row_cycles_merge_stretch,3840
-dru,cell_area_um2,13323.6
+dru,cell_area_um2,13233.3
 dru,core_area_um2,48872.5
 dru,die_area_um2,56142.5
 dru,excepted_endpoints,560
 dru,exceptions,17
-dru,hold_slack_ns,0.009161
+dru,hold_slack_ns,0.0094
 dru,max_delays_ns,1
 dru,period_ns,1
-dru,power_mw,46.9345
-dru,setup_slack_ns,0.091204
-dru,synth_cells,69361
-dru,timed_endpoints,99293
-dru,wire_length_um,571079
+dru,power_mw,46.032
+dru,setup_slack_ns,0.071573
+dru,synth_cells,69688
+dru,timed_endpoints,99292
+dru,wire_length_um,565152
