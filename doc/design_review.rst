@@ -816,20 +816,23 @@ finding. Where a finding is not yet covered, the column says so.
      - ``pair_cut`` events 5 to 11, each seen failing on the input unit of commit 1d8fd87 or
        c63fa78 (tb/README.rst).
    * - R83
-     - Four limits of the rule of R81 and R82 remain. Two counts too many before a good frame,
+     - Five limits of the rule of R81 and R82 remain. Two counts too many before a good frame,
        such as two stray beats with ``tuser`` and ``tlast``, drop its start when it arrives while
        the parser runs. Before any number is known after a pixel reset, 33 or more counted
        headers in a row drop nothing and leave the pairing 64 frames behind. A run of rejected
        headers that loses 32 or more left frames whole does the same. The rejected frame's own
        start holds the right input until the next header, so a source that sends the next header
-       only once the right input has taken the frame before it stops after a rejected header.
+       only once the right input has taken the frame before it stops after a rejected header. A
+       header whose beat 0 and pixels are lost and whose beat 1 has lost its ``tlast`` is still
+       numbered by that beat 1's reserved bits, because the next header's beat 0 rejects it as a
+       held beat 0.
      - moderate
-     - None. Each needs two faults in one place, a run of 33 faults, or a source that couples
-       its inputs, which the interface description (Ordering) rules out.
+     - None. Each needs two or three faults in one place, a run of 33 faults, or a source that
+       couples its inputs, which the interface description (Ordering) rules out.
      - None in the sign-off's runs. ``model/pairing_probes.py`` writes the probes
        ``weak_overcount2`` and ``weak_overcount2_row``, which show the first and fail on the
        bench, and ``weak_reset_run5``, ``weak_lost_left_1`` and ``weak_same_lag``, which pass. It
        prints the model's outcome for the runs of 33 headers after a reset and of 32 lost left
-       frames, which leave right beats over at the end of a case. The last fails only with a
-       source that holds the next header, which the bench does not model (Top-level testbench,
-       section Frame pairing).
+       frames, which leave right beats over at the end of a case. The held right input stops
+       only a source that holds the next header, which the bench does not model (Top-level
+       testbench, section Frame pairing). The last limit has no probe.

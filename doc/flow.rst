@@ -440,7 +440,7 @@ Timing in shift mode
 In mode ``shift`` both clocks run at 100 MHz and ``test_mode`` is held at 1. ``scan_en`` is an
 input of ``clk_pix`` with the budget of the chain inputs, at most 4,000 ps and at least 0 after the
 edge at the register nearest the mean arrival. Each change of it, to capture and back to shift, is
-then timed at the ``SE`` pins of the 19,365 scan flops and the 242 clock gates that it reaches, and
+then timed at the ``SE`` pins of the 19,374 scan flops and the 242 clock gates that it reaches (F33), and
 the functional paths are timed at 100 MHz too. Earlier releases held ``scan_en`` at 1 in this mode,
 so no check covered a change of it.
 
@@ -459,10 +459,11 @@ give the figures.
 No stage of the flow repairs a ``scan_en`` path, because the stages read the functional
 constraints, which hold ``scan_en`` at 0. The ECO stage frees it for the slew, capacitance and
 fan-out checks alone. The hold slack at the scan flops therefore rests on the depth of the
-``scan_en`` tree. On the development layout of release 1.6 (``make final THREADS=6
-ROUTE_THREADS=6`` from commit e5d56ee, with the change of the input unit then in progress) the
-nearest flop, behind a clock gate of the output unit, is two buffers from the pin and keeps 11.3 ps
-of hold slack at the fast corner with the sign-off's parasitics.
+``scan_en`` tree. On F33, with the sign-off's parasitics, the nearest flop, in the output unit,
+keeps 18.8 ps of hold slack at the fast corner (``u_output.g_pixel[58].word[15]``). On the
+development layout of release 1.6 (``make final THREADS=6 ROUTE_THREADS=6`` from commit e5d56ee,
+with the change of the input unit then in progress) the nearest flop, behind a clock gate of the
+output unit, was two buffers from the pin and kept 11.3 ps.
 
 On that layout, with the sign-off's parasitics, the flow's timer gives 618.9 ps of setup slack in
 mode ``shift`` at the slow corner, OpenROAD 619.6 ps and the sign-off 619.6 ps, all on the
