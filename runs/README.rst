@@ -508,6 +508,49 @@ follows the table.
      - 0 (deck: 54,638 stock markers)
      - 28,082
      - `021-pairing`_
+   * - F30
+     - 1d8fd87 with the flow of 1a732ab
+     - final, GDS; partial sign-off (placement, grid, structure, crossings, macros, parasitics,
+       electrical, slack, corners, routing): pass; own checks 7 of 8 run: ``check-stages`` failed
+       (placement to clock tree 125.3 ps against 90)
+     - +80.7 (extracted)
+     - 0
+     - +9.6
+     - 1 / 0 / 5
+     - 0
+     - 28,007
+     - `022-numbering`_
+   * - F31
+     - 1d8fd87 with the flow of dd676ef (clock gates at their sinks)
+     - final, GDS; own checks 8 of 8 run
+     - +67.2 (extracted)
+     - 0
+     - +9.5
+     - 0 / 0 / 0
+     - 0
+     - 27,956
+     - `022-numbering`_
+   * - F32
+     - c63fa78 with the flow of dd676ef
+     - final, GDS; partial sign-off (13 groups, among them slack, electrical, equiv and power):
+       pass, stopped for F33; own checks 7 of 8 run: ``check-gr`` failed (76.4 against 102.3 ps)
+     - +102.2 (extracted)
+     - 0
+     - +10.1
+     - 5 edges one track over (route log)
+     - 0
+     - not kept
+     - `022-numbering`_
+   * - F33
+     - 2ed17b7 with the flow of dd676ef; sign-off at 9452466, release 1.7
+     - final, GDS, whole sign-off: SIGNOFF PASS; own checks 9 of 9
+     - +63.1 (extracted); +71.6 (sign-off)
+     - 0
+     - +9.8; +9.4 (sign-off)
+     - 0 / 0 / 0
+     - 0 (deck: 52,796 stock markers)
+     - 27,992
+     - `022-numbering`_
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -530,3 +573,4 @@ follows the table.
 .. _019-spares: 019-spares.rst
 .. _020-eco: 020-eco.rst
 .. _021-pairing: 021-pairing.rst
+.. _022-numbering: 022-numbering.rst
