@@ -269,3 +269,25 @@ Not run or not checked
 * No metal-only trial was made on F33, and its spare table was read by ``make spare-table`` only:
   98 clusters, 1,776 spares and 98 ties, every logic cell within 21.2 um of a spare of each kind.
 * No test patterns were made.
+
+Release runs
+------------
+
+The whole sign-off with ``--release`` at commit d0f0469, in a worktree beside the project's root
+with F33's build, gave **SIGNOFF PASS**, 30 passed, with the lock compared and all 24 items of the
+record matched, in 35 minutes. ``make signoff THREADS=6 ROUTE_THREADS=6 SIGNOFF_THREADS=8`` from a
+clean clone of commit dc285e1, whose build inputs are those of d0f0469, with an empty build folder,
+rebuilt F33 byte for byte and passed 11 of 11 steps:
+
+.. code-block:: text
+
+   3e9078fd6db9ce5f...  build/dru/final/dru.def (F33's)
+   935ac4b0a63ff07b...  build/dru/synth/dru.v (F33's)
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS dru: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   ci: total 35:37
+   11 passed, 0 failed
+
+``bash .ci/run`` from a clean clone of commit 3a1a41c with an empty ``HOME`` passed 8 of 8 steps in
+10 minutes 49 seconds (function, model, flow, rdc, equiv, early, check, check-util). The commits
+after it change documents, records and results, not the RTL, testbench, cases or flow.
