@@ -614,7 +614,9 @@ These figures rest on estimates:
 * The sign-off's design-rule deck runs on 120 of the die's 600 windows, and it does not judge the
   markers in the rule families that stock ASAP7 blocks break too. On F33 it ran 258 rules on the
   sign-off's own draw and found no violation, with 52,796 such markers in 13 rules (F33 sign-off).
-  No second draw was run on F33, so 120 of the 600 windows were checked.
+  A second draw (``signoff run signoff/dru.toml --only drc --seed 2``) on F33 found no violation
+  either, with 56,576 such markers in 13 rules. The overlap of the two draws was not worked out, so
+  at most 240 of the 600 windows were checked.
 
 Every own check of the flow passes on F33: ``check-scan`` (16 of 16 chains), ``check-reset`` (0 of 7
 control outputs unknown), ``check-rdc``, ``check-vt`` (2.5% SLVT of 79,013 cells), ``check-rc`` (6

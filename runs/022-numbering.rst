@@ -259,7 +259,9 @@ input unit.
 Not run or not checked
 ----------------------
 
-* The deck ran on 120 of the die's 600 windows, the sign-off's own draw.
+* The deck ran on two draws of 120 of the die's 600 windows, the sign-off's own and ``--seed 2``
+  (``signoff run signoff/dru.toml --only drc --seed 2`` on F33: pass, 56,576 stock markers in 13
+  rules). Their overlap was not worked out, so at most 240 windows were checked.
 * F30, F31 and F32 were judged by the own checks and partial sign-offs, without a whole sign-off.
   F32's build was overwritten by F33's, so its area and congestion reports were not kept.
 * F32's failed ``check-gr`` was not traced beyond its worst path.
