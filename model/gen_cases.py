@@ -79,9 +79,19 @@ class Case:
             self.left.append(flags[0] + (word0,))
         if beats > 1:
             self.left.append(flags[1] + (word1 | reserved << 24,))
+        self.offer(header)
+
+    def offer(self, header):
+        # the next right beat starts this frame, and right beats carry its tag
         self.offered.append(header.frame)
         self.right_start = True
         self.right_tag = header.frame & model.TAG_MASK
+
+    def right_view(self, header, right_lines):
+        # a frame that the left input lost whole, with its right view sent
+        self.offer(header)
+        for line in right_lines:
+            self.right_line(line)
 
     def lines(self, left_lines, right_lines):
         for left_line, right_line in zip(left_lines, right_lines):
@@ -2384,6 +2394,22 @@ def reserved_note(reserved, kept):
     return "bits 29:24 at 0"
 
 
+def fast_followers(case, kept, outcomes, errors, note, width=KEPT_WIDTH, height=KEPT_HEIGHT):
+    """The kept frame, with a fast right source and the event's errors, and two frames after it."""
+    case.fast_starts.append(len(outcomes))
+    outcomes += [(errors, "own")] + [(0, "own")] * 2
+    return pair_followers(case, kept, width, height, note="%s. The right source sends this frame's "
+                          "start-of-frame beat while the parser runs, and the frame takes it" % note)
+
+
+def beat0_lost_frames(case, first, count):
+    """Frames without header beat 0, each with its pixels and right view."""
+    for number in range(first, first + count):
+        header = pair_header(number)
+        case.header(header, beat0=False)
+        case.lines(*pair_lines(header))
+
+
 def header_cut_fast(reserved):
     """A header cut after beat 0, then a whole frame and a kept frame with a fast right source.
 
@@ -2400,16 +2426,13 @@ def header_cut_fast(reserved):
         lost = pair_header(frame + 1, LOST_WIDTH, LOST_HEIGHT)
         case.header(lost, reserved=kept & model.TAG_MASK if reserved else 0)
         case.lines(*pair_lines(lost))
-        case.fast_starts.append(len(outcomes))
         errors = 2 + 2 * LOST_WIDTH * LOST_HEIGHT
-        outcomes += [(errors, "own")] + [(0, "own")] * 2
-        return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after a header cut "
-                              "after beat 0 and frame %04x whole, whose beat 1 (%s) the parser "
-                              "reads as a lone tuser beat with tlast and rejects as frame %04x. "
-                              "Both frames are lost with their pixels (%s). The right source "
-                              "sends this frame's start-of-frame beat while the parser runs, and "
-                              "the frame takes it" % (frame + 1, reserved_note(reserved, kept),
-                                                      frame + 1, error_count(errors)))
+        return fast_followers(case, kept, outcomes, errors, "after a header cut after beat 0 and "
+                              "frame %04x whole, whose beat 1 (%s) the parser reads as a lone "
+                              "tuser beat with tlast and rejects as frame %04x. Both frames are "
+                              "lost with their pixels (%s)" % (frame + 1, reserved_note(reserved,
+                                                               kept), frame + 1,
+                                                               error_count(errors)))
     return event
 
 
@@ -2426,14 +2449,10 @@ def beat0_lost_fast(reserved):
         lost = pair_header(frame, LOST_WIDTH, LOST_HEIGHT)
         case.header(lost, beat0=False, reserved=kept & model.TAG_MASK if reserved else 0)
         case.lines(*pair_lines(lost))
-        case.fast_starts.append(len(outcomes))
         errors = 1 + 2 * LOST_WIDTH * LOST_HEIGHT
-        outcomes += [(errors, "own")] + [(0, "own")] * 2
-        return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frame %04x "
-                              "without header beat 0, whose lone beat 1 (%s) the parser rejects "
-                              "as frame %04x, and its pixels on both inputs (%s). The right "
-                              "source sends this frame's start-of-frame beat while the parser "
-                              "runs, and the frame takes it"
+        return fast_followers(case, kept, outcomes, errors, "after frame %04x without header "
+                              "beat 0, whose lone beat 1 (%s) the parser rejects as frame %04x, "
+                              "and its pixels on both inputs (%s)"
                               % (frame, reserved_note(reserved, kept), frame,
                                  error_count(errors)))
     return event
@@ -2442,10 +2461,7 @@ def beat0_lost_fast(reserved):
 def beat0_lost_run(count):
     def event(case, frame, outcomes):
         pixels = PAIR_WIDTH * PAIR_HEIGHT
-        for index in range(count):
-            header = pair_header(frame + index)
-            case.header(header, beat0=False)
-            case.lines(*pair_lines(header))
+        beat0_lost_frames(case, frame, count)
         total = count * (1 + 2 * pixels)
         outcomes += [(total, "own")] + [(0, "own")] * 2
         return pair_followers(case, frame + count, note="after %d headers in a row without beat "
@@ -2477,16 +2493,13 @@ def stray_pixel_fast(reserved):
         case.left.append((0, 0, left_lines[0][0]))
         case.left.append((1, 1, word1 | bits << 24))
         case.lines(left_lines, right_lines)
-        case.fast_starts.append(len(outcomes))
         errors = 2 + 2 * LOST_WIDTH * LOST_HEIGHT
-        outcomes += [(errors, "own")] + [(0, "own")] * 2
-        return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frame %04x with "
-                              "a stray pixel between its header beats, which rejects the header "
-                              "as frame %04x, and its beat 1 (%s) then alone, taken as the same "
-                              "frame, with its pixels on both inputs (%s). The right source sends "
-                              "this frame's start-of-frame beat while the parser runs, and the "
-                              "frame takes it" % (frame, frame, reserved_note(reserved, kept),
-                                                  error_count(errors)))
+        return fast_followers(case, kept, outcomes, errors, "after frame %04x with a stray "
+                              "pixel between its header beats, which rejects the header as frame "
+                              "%04x, and its beat 1 (%s) then alone, taken as the same frame, "
+                              "with its pixels on both inputs (%s)"
+                              % (frame, frame, reserved_note(reserved, kept),
+                                 error_count(errors)))
     return event
 
 
@@ -2501,15 +2514,12 @@ def beat1_held_fast(case, frame, outcomes):
     lost = pair_header(frame, LOST_WIDTH, LOST_HEIGHT)
     case.header(lost, flags=((1, 0), (1, 0)), beat0=False, reserved=kept & model.TAG_MASK)
     case.lines(*pair_lines(lost))
-    case.fast_starts.append(len(outcomes))
     errors = 2 * LOST_WIDTH * LOST_HEIGHT
-    outcomes += [(errors, "own")] + [(0, "own")] * 2
-    return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frame %04x without "
-                          "header beat 0 and with beat 1 without tlast (%s), which the parser "
-                          "holds as a beat 0 and rejects at the first pixel as frame %04x, with "
-                          "its pixels on both inputs (%s). The right source sends this frame's "
-                          "start-of-frame beat while the parser runs, and the frame takes it"
-                          % (frame, reserved_note(True, kept), frame, error_count(errors)))
+    return fast_followers(case, kept, outcomes, errors, "after frame %04x without header beat 0 "
+                          "and with beat 1 without tlast (%s), which the parser holds as a beat 0 "
+                          "and rejects at the first pixel as frame %04x, with its pixels on both "
+                          "inputs (%s)" % (frame, reserved_note(True, kept), frame,
+                                           error_count(errors)))
 
 
 # a corrupted pixel beat with tuser and tlast, whose bits 29:24 are 0
@@ -2526,12 +2536,9 @@ def stray_lone_fast(case, frame, outcomes):
     while not dropped_by(frame, 0):
         frame += 1
     case.left.append((1, 1, STRAY_WORD))
-    case.fast_starts.append(len(outcomes))
-    outcomes += [(1, "own")] + [(0, "own")] * 2
-    return pair_followers(case, frame, note="after a stray beat with tuser and tlast (bits 29:24 "
-                          "at 0), which the parser rejects as this frame's number (1 error). The "
-                          "right source sends this frame's start-of-frame beat while the parser "
-                          "runs, and the frame takes it")
+    return fast_followers(case, frame, outcomes, 1, "after a stray beat with tuser and tlast "
+                          "(bits 29:24 at 0), which the parser rejects as this frame's number "
+                          "(1 error)", PAIR_WIDTH, PAIR_HEIGHT)
 
 
 def double_fault_fast(case, frame, outcomes):
@@ -2547,15 +2554,11 @@ def double_fault_fast(case, frame, outcomes):
     lost = pair_header(frame, LOST_WIDTH, LOST_HEIGHT)
     case.header(lost, flags=((1, 1), (1, 0)))
     case.lines(*pair_lines(lost))
-    case.fast_starts.append(len(outcomes))
     errors = 1 + 2 * LOST_WIDTH * LOST_HEIGHT
-    outcomes += [(errors, "own")] + [(0, "own")] * 2
-    return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frame %04x with "
-                          "tlast on header beat 0 and not on beat 1 (bits 29:24 at 0), rejected "
-                          "as frame %04x at beat 0 and as frame %04x at the first pixel, with "
-                          "its pixels on both inputs (%s). The right source sends this frame's "
-                          "start-of-frame beat while the parser runs, and the frame takes it"
-                          % (frame, frame, kept, error_count(errors)))
+    return fast_followers(case, kept, outcomes, errors, "after frame %04x with tlast on header "
+                          "beat 0 and not on beat 1 (bits 29:24 at 0), rejected as frame %04x at "
+                          "beat 0 and as frame %04x at the first pixel, with its pixels on both "
+                          "inputs (%s)" % (frame, frame, kept, error_count(errors)))
 
 
 def lost_left_run(case, frame, outcomes):
@@ -2569,11 +2572,7 @@ def lost_left_run(case, frame, outcomes):
         header = pair_header(number)
         left_lines, right_lines = pair_lines(header)
         if number == frame + 1:
-            case.offered.append(number)
-            case.right_start = True
-            case.right_tag = number & model.TAG_MASK
-            for line in right_lines:
-                case.right_line(line)
+            case.right_view(header, right_lines)
             continue
         case.header(header, beat0=False)
         case.lines(left_lines, right_lines)
@@ -2603,15 +2602,11 @@ def stray_pixel_pair_fast(case, frame, outcomes):
         case.left.append((0, 0, left_lines[0][0]))
         case.left.append((1, 1, word1))
         case.lines(left_lines, right_lines)
-    case.fast_starts.append(len(outcomes))
     errors = 2 * (2 + 2 * LOST_WIDTH * LOST_HEIGHT)
-    outcomes += [(errors, "own")] + [(0, "own")] * 2
-    return pair_followers(case, kept, KEPT_WIDTH, KEPT_HEIGHT, note="after frames %04x and %04x "
-                          "each with a stray pixel between its header beats and its beat 1 (bits "
-                          "29:24 at 0) then alone, each rejected as its own frame, with their "
-                          "pixels on both inputs (%s). The right source sends this frame's "
-                          "start-of-frame beat while the parser runs, and the frame takes it"
-                          % (frame, frame + 1, error_count(errors)))
+    return fast_followers(case, kept, outcomes, errors, "after frames %04x and %04x each with a "
+                          "stray pixel between its header beats and its beat 1 (bits 29:24 at 0) "
+                          "then alone, each rejected as its own frame, with their pixels on both "
+                          "inputs (%s)" % (frame, frame + 1, error_count(errors)))
 
 
 RESET_PAUSE_CYCLES = 200

@@ -101,10 +101,7 @@ def reset_run5():
     case = gen_cases.Case("weak_reset_run5")
     gen_cases.pair_frame(case, RESET_FIRST, "well formed")
     case.reset()
-    for number in range(RESET_FIRST + 1, RESET_FIRST + 6):
-        header = gen_cases.pair_header(number)
-        case.header(header, beat0=False)
-        case.lines(*gen_cases.pair_lines(header))
+    gen_cases.beat0_lost_frames(case, RESET_FIRST + 1, 5)
     gen_cases.pair_followers(case, RESET_FIRST + 6)
     shows = ("after a pixel reset, five headers without beat 0 before any number is known drop "
              "no start, and the first one's start holds the right input through the run")
@@ -133,10 +130,7 @@ def reset_run33():
     case = gen_cases.Case("reset_run33")
     gen_cases.pair_frame(case, RESET_FIRST, "")
     case.reset()
-    for number in range(RESET_FIRST + 1, RESET_FIRST + 34):
-        header = gen_cases.pair_header(number)
-        case.header(header, beat0=False)
-        case.lines(*gen_cases.pair_lines(header))
+    gen_cases.beat0_lost_frames(case, RESET_FIRST + 1, 33)
     for number in range(RESET_FIRST + 34, RESET_FIRST + 74):
         gen_cases.pair_frame(case, number, "")
     return taken_views(case, left_at=case.resets[0][0], right_at=case.resets[0][1])
@@ -155,11 +149,7 @@ def lost_left(lost, followers=3):
         header = gen_cases.pair_header(number)
         left_lines, right_lines = gen_cases.pair_lines(header)
         if index % 2 and index < 2 * lost:
-            case.offered.append(number)
-            case.right_start = True
-            case.right_tag = number & model.TAG_MASK
-            for line in right_lines:
-                case.right_line(line)
+            case.right_view(header, right_lines)
             continue
         case.header(header, beat0=False)
         case.lines(left_lines, right_lines)
