@@ -197,29 +197,31 @@ module dru_input (
 
   logic        stage_range_ok;
   logic        beat0_range_ok;
-  logic        header_reject;     // a rejected header's number is recorded
-  logic [5:0]  reject_tag_next;
   logic [11:0] head_width;
   logic [11:0] head_height;
 
-  // Number rejected headers for the right lane
-  // Only a held beat 0 that a tuser beat rejects gives its bits 29:24. A lone
-  // tuser beat with tlast, or a held beat that a pixel beat rejects, can be a
-  // beat 1 with reserved bits, so that header counts as the frame after the
-  // last number known. A lone beat after a header rejected before its beat 1
-  // can be that beat 1, and counts as the same frame. The last number known
-  // is the last rejected header's since the last accepted header, else the
-  // accepted header's, and none before the first accepted header (cfg_width
-  // is zero until then).
-  logic        reject_valid;
-  logic [5:0]  reject_tag;
-  logic        reject_open;       // rejected before its beat 1 was seen
-  logic        reject_open_next;
+  // Count the frames that the left side discards, for the right lane
+  // Every tuser beat that the parser takes opens a count, and the next line
+  // that the left side discards while its lane is closed (a beat without tuser
+  // and with tlast) closes it as the frame after the last number known: the
+  // last counted frame's since the last accepted header, else the accepted
+  // header's, and none before the first accepted header (cfg_width is zero
+  // until then). A stray beat brings no line of its own, and no bit of a
+  // rejected beat is read. After a left header ends an open frame at row r,
+  // the next H - r discarded lines are that frame's and close no count.
+  logic        user_taken;
+  logic        line_discarded;
+  logic        count_open;
+  logic        count_valid;
+  logic [5:0]  count_tag;
+  logic        cut_open;
+  logic [11:0] cut_row;
+  logic        cut_last_row;
   logic        number_known;
   logic [5:0]  number_last;
 
-  assign number_known = reject_valid || (cfg_width != 12'd0);
-  assign number_last = reject_valid ? reject_tag : cfg_frame[5:0];
+  assign number_known = count_valid || (cfg_width != 12'd0);
+  assign number_last = count_valid ? count_tag : cfg_frame[5:0];
 
   assign head_width = left_head[11:0];
   assign head_height = left_head[23:12];
@@ -238,9 +240,6 @@ module dru_input (
     left_error = 1'b0;
     header_load = 1'b0;
     header_accept = 1'b0;
-    header_reject = 1'b0;
-    reject_tag_next = stage[29:24];
-    reject_open_next = 1'b0;
     header_beat1_next = header_beat1;
     short_header_next = 1'b0;
 
@@ -283,8 +282,6 @@ module dru_input (
           left_error = 1'b1;
         end else if (left_head_last && !short_header) begin
           left_error = 1'b1;
-          header_reject = number_known;
-          reject_tag_next = number_last + 6'(!reject_open);
           short_header_next = 1'b1;
         end else if (!left_head_last) begin
           header_load = 1'b1;
@@ -294,22 +291,24 @@ module dru_input (
         header_beat1_next = 1'b0;
         if (!left_head_user) begin
           left_error = 1'b1;
-          header_reject = number_known;
-          reject_tag_next = number_last + 6'd1;
-          reject_open_next = 1'b1;
         end else if (!left_head_last) begin
           left_error = 1'b1;
-          header_reject = 1'b1;
           left_set_discard = 1'b1;
         end else if (!stage_range_ok) begin
           left_error = 1'b1;
-          header_reject = 1'b1;
         end else begin
           header_accept = 1'b1;
         end
       end
     end
   end
+
+  // A beat 1 without tuser is the header's, so only the pixel beats that the
+  // parser or a discard drops are lines
+  assign user_taken = parser_enable && left_head_valid && !left_discard && !left_open
+                      && left_head_user;
+  assign line_discarded = left_pop && !left_open && !left_head_user && left_head_last
+                          && (left_discard || !header_beat1);
 
   // Right lane
   // The lane opens hunting for the start-of-frame beat whose tag matches the
@@ -319,22 +318,20 @@ module dru_input (
   // discarded once the parser runs. Any other start-of-frame beat is from an
   // earlier frame and is discarded, so the inputs find one frame again
   // whichever of them lost or gained a frame start. While the parser runs
-  // after a rejected header whose number is known, the lane also drops the
-  // start of any frame before it, so that a run of rejected headers cannot
-  // leave the right input a whole tag period behind. The rejected frame's own
-  // start waits, so that a number counted one too high never drops the start
-  // of the next frame, and the next header discards it as an earlier frame's.
+  // after a counted frame, the lane also drops the start of that frame and of
+  // up to 32 frames before it, so that a run of rejected headers cannot leave
+  // the right input a whole tag period behind.
   logic [5:0] tag_distance;
   logic       tag_match;
   logic       tag_later;
-  logic [5:0] reject_distance;
-  logic       reject_earlier;
+  logic [5:0] count_distance;
+  logic       count_covers;
 
   assign tag_distance = right_head_tag - cfg_frame[5:0];
   assign tag_match = tag_distance == 6'd0;
   assign tag_later = !tag_distance[5] && !tag_match;
-  assign reject_distance = right_head_tag - reject_tag;
-  assign reject_earlier = reject_distance[5];
+  assign count_distance = right_head_tag - count_tag;
+  assign count_covers = count_distance[5] || (count_distance == 6'd0);
 
   logic right_advance;
   logic right_set_discard;
@@ -393,7 +390,7 @@ module dru_input (
       end else if ((right_open || parser_enable) && !right_head_start) begin
         right_pop = 1'b1;
         right_error = 1'b1;
-      end else if (parser_enable && reject_valid && reject_earlier) begin
+      end else if (parser_enable && count_valid && count_covers) begin
         right_pop = 1'b1;
         right_error = 1'b1;
       end
@@ -473,9 +470,12 @@ module dru_input (
     if (!rst_n) begin
       header_beat1 <= 1'b0;
       short_header <= 1'b0;
-      reject_valid <= 1'b0;
-      reject_tag <= '0;
-      reject_open <= 1'b0;
+      count_open <= 1'b0;
+      count_valid <= 1'b0;
+      count_tag <= '0;
+      cut_open <= 1'b0;
+      cut_row <= '0;
+      cut_last_row <= 1'b0;
       left_open <= 1'b0;
       left_discard <= 1'b0;
       left_miss <= 1'b0;
@@ -499,13 +499,32 @@ module dru_input (
         short_header <= short_header_next;
       end
 
-      if (header_reject) begin
-        reject_valid <= 1'b1;
-        reject_tag <= reject_tag_next;
-        reject_open <= reject_open_next;
-      end else if (header_accept) begin
-        reject_valid <= 1'b0;
-        reject_open <= 1'b0;
+      if (header_accept) begin
+        count_open <= 1'b0;
+        count_valid <= 1'b0;
+        cut_open <= 1'b0;
+      end else begin
+        if (left_set_abort) begin
+          cut_open <= 1'b1;
+          cut_row <= left_row;
+          cut_last_row <= left_last_row;
+        end
+        if (user_taken) begin
+          count_open <= 1'b1;
+        end
+        if (line_discarded) begin
+          if (cut_open) begin
+            cut_row <= cut_row + 12'd1;
+            cut_last_row <= cut_row == height_m2;
+            if (cut_last_row) begin
+              cut_open <= 1'b0;
+            end
+          end else if (count_open) begin
+            count_open <= 1'b0;
+            count_valid <= number_known;
+            count_tag <= number_last + 6'd1;
+          end
+        end
       end
 
       if (left_set_discard) begin
