@@ -58,10 +58,10 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=small,malformed,directed_pool,adjacent_merges,exhaustion,stale_alias,writeback_phase,gap_patch,stale_entry,wait_patch,border_speckle,pair_left,pair_right,pair_header,pair_runs,pair_cut +stall=1 +seed=5",
+      "+case=small,malformed,directed_pool,adjacent_merges,exhaustion,stale_alias,writeback_phase,gap_patch,stale_entry,wait_patch,border_speckle,pair_left,pair_right,pair_header,pair_runs,pair_cut,pair_stray +stall=1 +seed=5",
       "+case=small +reset=pix +seed=2",
       "+case=small +reset=fab +seed=3",
-      "+case=malformed,exhaustion,directed_bins,bypass_changes,tall,directed_merges,directed_pool,adjacent_merges,table_collisions,label_reuse,wide_checkerboard,pool_sink,trailer_order,stale_alias,writeback_phase,merge_stretch,bank_cycle,follow_stretch,follow_chain,stale_entry,wait_patch,alias_sweep,border_speckle,pair_left,pair_right,pair_header,pair_runs,pair_cut",
+      "+case=malformed,exhaustion,directed_bins,bypass_changes,tall,directed_merges,directed_pool,adjacent_merges,table_collisions,label_reuse,wide_checkerboard,pool_sink,trailer_order,stale_alias,writeback_phase,merge_stretch,bank_cycle,follow_stretch,follow_chain,stale_entry,wait_patch,alias_sweep,border_speckle,pair_left,pair_right,pair_header,pair_runs,pair_cut,pair_stray",
       "+case=held_trailers,pool_sink,reuse_order,border_queue,border_context +desc_block=8000",
       "+case=wide_checkerboard +desc_every=10",
       "+case=trailer_order +desc_every=50",

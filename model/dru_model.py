@@ -103,23 +103,20 @@ class StreamParser:
 
     The right beats ahead of a frame's start are taken to reach the lane in
     the order of their headers, and a start with the accepted header's tag to
-    come after that header. Any other start-of-frame beat that lies 1 to 32
-    frames before a rejected header's number is dropped with the beats behind
-    it while the parser runs after that header, by the first such header from
-    the one that dropped the start ahead of it on. A start that no rejected
-    header drops, such as the last rejected frame's own, waits at the head
-    for the accepted header, whose hunt discards it and the beats behind it
-    as an earlier frame's.
-
-    A header rejected at a tuser beat 1 has the number of the beat 0 that the
-    parser holds. A lone tuser beat with tlast, or a held beat 0 that a pixel
-    beat rejects, may be a beat 1 with reserved bits, so such a header has the
-    number after the last one known, which is the last rejected header's or
-    else the last accepted header's. When a pixel beat rejected the last
-    rejected header, a lone beat may be its beat 1 and has the same number. A
-    parser starts a reset segment, so until a header is accepted or rejected
-    at a tuser beat 1, no number is known, and a header that would count one
-    has none, drops no start-of-frame beat and leaves the count as it was.
+    come after that header. While the parser runs, the left side counts the
+    frames that it discards: a tuser beat that the parser takes opens a count,
+    and the next line that it discards, a beat without tuser and with tlast,
+    closes it as the frame after the last number known, which is the last
+    counted frame's since the last accepted header, or else the accepted
+    header's. After a left header ends an open frame at row r, the next H - r
+    discarded lines are that frame's and close no count. Until a header is
+    accepted after a reset no number is known, and a closed count has none.
+    Any other start-of-frame beat that lies 0 to 32 frames before a counted
+    number is dropped with the beats behind it while the parser runs after
+    that count, by the first such count from the one that dropped the start
+    ahead of it on. A start that no count drops waits at the head for the
+    accepted header, whose hunt discards it and the beats behind it as an
+    earlier frame's.
 
     With abandon set the streams end at a pixel reset: a frame still open
     there is dropped, and so are the errors counted since the last frame.
@@ -133,9 +130,10 @@ class StreamParser:
         self.right_index = 0
         self.errors = 0
         self.log = []
-        self.rejects = []
+        self.counts = []
         self.last_number = None
-        self.reject_open = False
+        self.count_open = False
+        self.cut_lines = 0
         self.kept_plain = False
 
     def error(self, text):
@@ -158,8 +156,11 @@ class StreamParser:
             return None
         return self.right[self.right_index]
 
-    def discard_left_to_last(self):
-        """Drops left beats up to a tlast; returns True when a header beat stops it."""
+    def discard_left_to_last(self, closed=False):
+        """Drops left beats up to a tlast; returns True when a header beat stops it.
+
+        With closed set the lane is closed, so a dropped beat with tlast is a discarded line.
+        """
         while True:
             beat = self.peek_left()
             if beat is None:
@@ -168,6 +169,8 @@ class StreamParser:
                 return True
             self.left_index += 1
             if beat[1]:
+                if closed:
+                    self.line_discarded()
                 return False
 
     def discard_right_to_last(self):
@@ -182,16 +185,15 @@ class StreamParser:
             if beat[0]:
                 return False
 
-    def reject(self, number, opened=False):
-        if number is not None:
-            self.rejects.append(number)
-            self.last_number = number
-            self.reject_open = opened
-
-    def counted(self, step):
-        if self.last_number is None:
-            return None
-        return (self.last_number + step) & TAG_MASK
+    def line_discarded(self):
+        """A line that the parser discards ends a cut frame's lines or closes the open count."""
+        if self.cut_lines:
+            self.cut_lines -= 1
+        elif self.count_open:
+            self.count_open = False
+            if self.last_number is not None:
+                self.last_number = (self.last_number + 1) & TAG_MASK
+                self.counts.append(self.last_number)
 
     def await_header(self):
         while True:
@@ -201,56 +203,50 @@ class StreamParser:
             user0, last0, word0 = beat0
             if not user0:
                 self.error("pixel beat while no frame is open")
+                if last0:
+                    self.line_discarded()
                 continue
+            # every tuser beat that the parser takes opens a count
+            self.count_open = True
             if last0:
-                # This beat may be a beat 1 whose bits 29:24 are reserved, so the header
-                # counts as the frame after the last one known. After a header that a pixel
-                # beat rejected it may be that header's beat 1 and counts as the same frame.
                 self.error("header beat 0 with tlast")
-                self.reject(self.counted(0 if self.reject_open else 1))
-
                 # take a tuser beat with tlast right after it as its beat 1
                 beat1 = self.peek_left()
                 if beat1 is not None and beat1[0] and beat1[1]:
                     self.left_index += 1
                 continue
 
-            # a header rejected at a tuser beat 1 has the number of its beat 0
-            number = (word0 >> 24) & TAG_MASK
             beat1 = self.next_left()
             if beat1 is None:
                 return None
             user1, last1, word1 = beat1
             if not user1:
-                # The held beat may be a beat 1 that lost its beat 0 and its tlast, so the
-                # header counts as the frame after the last one known.
                 self.error("header beat 1 without tuser")
-                self.reject(self.counted(1), opened=True)
                 continue
             if not last1:
                 self.error("header beat 1 without tlast")
-                self.reject(number)
-                self.discard_left_to_last()
+                self.discard_left_to_last(closed=True)
                 continue
             header = decode_header(word0, word1)
             if not header_in_range(header):
                 self.error("width or height out of range")
-                self.reject(number)
                 continue
-            self.last_number = number
-            self.reject_open = False
+            self.last_number = header.frame & TAG_MASK
+            self.count_open = False
+            self.cut_lines = 0
             return header
 
-    def reject_owner(self, word, header, first, rejects):
-        """The first rejected header from first on that drops this start-of-frame beat."""
+    def drop_owner(self, word, header, first, counts):
+        """The first count from first on that drops this start-of-frame beat."""
         if tag_distance(word, header.frame) == 0:
             return None
-        for index in range(first, len(rejects)):
-            if tag_distance(word, rejects[index]) >= 32:
+        for index in range(first, len(counts)):
+            distance = tag_distance(word, counts[index])
+            if distance == 0 or distance >= 32:
                 return index
         return None
 
-    def await_right_start(self, header, rejects=()):
+    def await_right_start(self, header, counts=()):
         """Returns True at the frame's start, False when a later frame's beat shows it lost."""
         # drop a kept beat without the start-of-frame bit
         if self.kept_plain:
@@ -258,20 +254,20 @@ class StreamParser:
             self.right_index += 1
             self.error("right beat while the parser runs")
 
-        # drop the right views of rejected headers
+        # drop the right views of counted frames
         owner = 0
-        while owner < len(rejects):
+        while owner < len(counts):
             beat = self.peek_right()
             if beat is None:
                 raise StreamEnd("right stream ends before a frame start")
             word = beat[1]
             if word & RIGHT_START:
-                found = self.reject_owner(word, header, owner, rejects)
+                found = self.drop_owner(word, header, owner, counts)
                 if found is None:
                     break
                 owner = found
                 self.right_index += 1
-                self.error("start-of-frame beat of a frame before a rejected header's")
+                self.error("start-of-frame beat of a counted frame")
             else:
                 self.right_index += 1
                 self.error("right beat while the parser runs")
@@ -308,7 +304,9 @@ class StreamParser:
                     raise StreamEnd("left stream ends inside a frame")
                 user, last, word = beat
                 if user:
+                    # the frame's lines from this row on may still come, while the parser runs
                     self.error("left beat with tuser inside a frame")
+                    self.cut_lines = header.height - row
                     ended = True
                     break
                 self.left_index += 1
@@ -320,7 +318,9 @@ class StreamParser:
                 if len(pixels) == width and not last:
                     self.error("missing tlast on the left input")
                     if self.discard_left_to_last() and row < header.height - 1:
+                        # the lane has moved on to the next row
                         self.error("header beat ends a discard inside a frame")
+                        self.cut_lines = header.height - row - 1
                         ended = True
             taken[0] += width - len(pixels)
             pixels.extend([None] * (width - len(pixels)))
@@ -367,10 +367,10 @@ class StreamParser:
             left_taken = [0]
             right_taken = [0]
             try:
-                rejects = self.rejects
-                self.rejects = []
+                counts = self.counts
+                self.counts = []
                 left_lines = self.left_lines(header, left_taken)
-                if self.await_right_start(header, rejects):
+                if self.await_right_start(header, counts):
                     right_lines = self.right_lines(header, right_taken)
                 else:
                     right_lines = [[None] * header.width for _ in range(header.height)]

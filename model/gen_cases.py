@@ -2609,6 +2609,102 @@ def stray_pixel_pair_fast(case, frame, outcomes):
                           "inputs (%s)" % (frame, frame + 1, error_count(errors)))
 
 
+def before_number(frame, number):
+    """True when a unit of release 1.7 drops this frame's start after a rejected header numbered so.
+
+    That unit dropped starts 1 to 32 frames before the number while the parser ran.
+    """
+    return (frame - number) & model.TAG_MASK >= 32
+
+
+def strays_between_fast(case, frame, outcomes):
+    """Two stray beats with tuser and tlast and a stray pixel between two frames.
+
+    The strays come straight after the last pixel of the frame before, and the next frame has a
+    fast right source. Each stray beat carries the data of the frame before's header beat 0.
+    """
+    word0, _ = model.header_words(pair_header(frame - 1))
+    case.left += [(1, 1, word0), (0, 0, STRAY_WORD), (1, 1, word0)]
+    return fast_followers(case, frame, outcomes, 3, "after a stray beat with tuser and tlast, a "
+                          "stray pixel and another such beat between two frames (3 errors)",
+                          PAIR_WIDTH, PAIR_HEIGHT)
+
+
+def strays_inside_fast(case, frame, outcomes):
+    """Two stray beats with tuser and tlast among the pixels of a frame, the next one fast.
+
+    The first stray ends the frame at row 0, column 5, and the parser discards the rest of its
+    pixels, with the second stray among them at row 1, column 3.
+    """
+    header = pair_header(frame)
+    left_lines, right_lines = pair_lines(header)
+    word0, _ = model.header_words(header)
+    beats = Case("scratch")
+    beats.lines(left_lines, right_lines)
+    pixels = beats.left
+    case.header(header)
+    case.left += pixels[:5] + [(1, 1, word0)] + pixels[5:PAIR_WIDTH + 3] + [(1, 1, word0)]
+    case.left += pixels[PAIR_WIDTH + 3:]
+    for line in right_lines:
+        case.right_line(line)
+    pixels_lost = PAIR_WIDTH * PAIR_HEIGHT - 5
+    errors = 2 + pixels_lost
+    outcomes.append((1, "part"))
+    case.notes.append("frame with a stray beat with tuser and tlast at row 0, column 5, which ends "
+                      "it (1 error), and another at row 1, column 3")
+    return fast_followers(case, frame + 1, outcomes, errors, "after the two stray beats and the "
+                          "%d pixels of the frame before that the parser discards (%s)"
+                          % (pixels_lost, error_count(errors)), PAIR_WIDTH, PAIR_HEIGHT)
+
+
+def stray_held_fast(case, frame, outcomes):
+    """A stray beat with tuser, without tlast and with data 0, then a whole frame and a kept frame.
+
+    The parser holds the stray as a beat 0, and the whole frame's beat 0 rejects it as a header
+    whose beat 1 has no tlast. The discard stops at the whole frame's beat 1, which the parser
+    rejects alone, so that frame is lost as after a header cut after beat 0. The kept frame has
+    a fast right source and a tag that a unit of release 1.7 drops.
+    """
+    while not before_number(frame + 1, 1):
+        frame += 1
+    kept = frame + 1
+    case.left.append((1, 0, 0))
+    lost = pair_header(frame, LOST_WIDTH, LOST_HEIGHT)
+    case.header(lost)
+    case.lines(*pair_lines(lost))
+    errors = 2 + 2 * LOST_WIDTH * LOST_HEIGHT
+    return fast_followers(case, kept, outcomes, errors, "after a stray beat with tuser, without "
+                          "tlast and with data 0, which frame %04x's beat 0 rejects, so that "
+                          "frame %04x is lost with its pixels on both inputs (%s)"
+                          % (frame, frame, error_count(errors)))
+
+
+def beat1_alone_held_fast(case, frame, outcomes):
+    """A frame of which only header beat 1 comes, without tlast, then a whole frame and a kept one.
+
+    The frame's beat 0 and pixels are lost on the left, and its right view comes whole. The parser
+    holds its beat 1, with every reserved bit 0, as a beat 0, and the next frame's beat 0 rejects
+    it, so the next frame is lost as well. The kept frame has a fast right source and a tag that a
+    unit of release 1.7 drops.
+    """
+    while not before_number(frame + 2, 1):
+        frame += 1
+    kept = frame + 2
+    header = pair_header(frame, PAIR_WIDTH, PAIR_HEIGHT)
+    _, right_lines = pair_lines(header)
+    case.header(header, flags=((1, 0), (1, 0)), beat0=False)
+    for line in right_lines:
+        case.right_line(line)
+    lost = pair_header(frame + 1, LOST_WIDTH, LOST_HEIGHT)
+    case.header(lost)
+    case.lines(*pair_lines(lost))
+    errors = 2 + PAIR_WIDTH * PAIR_HEIGHT + 2 * LOST_WIDTH * LOST_HEIGHT
+    return fast_followers(case, kept, outcomes, errors, "after frame %04x with only its header beat "
+                          "1, without tlast and with its reserved bits at 0, and its right view, "
+                          "and frame %04x whole, whose beat 0 rejects that beat 1, so that both "
+                          "are lost (%s)" % (frame, frame + 1, error_count(errors)))
+
+
 RESET_PAUSE_CYCLES = 200
 
 
@@ -2699,6 +2795,10 @@ PAIR_CASES = [
       lost_left_run, stray_pixel_pair_fast]),
     ("pair_unnumbered", 0x1b79, RESET_WIDTH, RESET_HEIGHT,
      [reset_beat0_lost(False), reset_beat0_lost(True)]),
+    # stray header beats, and beats held in place of a beat 0, ahead of a kept frame whose
+    # start-of-frame beat comes while the parser runs
+    ("pair_stray", 0xf666, PAIR_WIDTH, PAIR_HEIGHT,
+     [stray_held_fast, beat1_alone_held_fast, strays_between_fast, strays_inside_fast]),
 ]
 
 

@@ -1,4 +1,4 @@
-# Pairing probes: sequences at the limits of the rejected-header rule, outside tests/cases
+# Pairing probes: sequences at the limits of the count of discarded frames, outside tests/cases
 
 import argparse
 import os
@@ -24,9 +24,10 @@ class OwnTagOpenParser(model.StreamParser):
     these runs, so the rule can be left out.
     """
 
-    def reject_owner(self, word, header, first, rejects):
-        for index in range(first, len(rejects)):
-            if model.tag_distance(word, rejects[index]) >= 32:
+    def drop_owner(self, word, header, first, counts):
+        for index in range(first, len(counts)):
+            distance = model.tag_distance(word, counts[index])
+            if distance == 0 or distance >= 32:
                 return index
         return None
 
@@ -78,7 +79,11 @@ def taken_views(case, parser_class=model.StreamParser, left_at=0, right_at=0):
 # Probes on the bench
 
 def overcount2(row):
-    """Two counts too many ahead of a good frame whose start arrives while the parser runs."""
+    """Stray header beats between two frames, the second with a fast right source.
+
+    The release 1.7 unit counted each stray as a frame, two too many, and dropped the start of
+    the frame after them.
+    """
     name = "weak_overcount2_row" if row else "weak_overcount2"
     case = gen_cases.Case(name)
     gen_cases.pair_frame(case, FIRST, "well formed")
@@ -87,13 +92,12 @@ def overcount2(row):
     case.fast_starts.append(1)
     gen_cases.pair_followers(case, FIRST + 1)
     if row:
-        shows = ("three stray beats with tuser and tlast in a row, the second passed over as the "
-                 "first one's beat 1, count %04x and %04x" % (FIRST + 1, FIRST + 2))
+        shows = "three stray beats with tuser and tlast in a row, the second passed over as the "
+        shows += "first one's beat 1,"
     else:
-        shows = ("a stray beat with tuser and tlast, a stray pixel and another such beat count "
-                 "%04x and %04x" % (FIRST + 1, FIRST + 2))
-    shows += (", so the design drops the start of %04x, one frame before the second count"
-              % (FIRST + 1))
+        shows = "a stray beat with tuser and tlast, a stray pixel and another such beat"
+    shows += (" bring no discarded line, so they count nothing, and %04x takes its own start, "
+              "which arrives while the parser runs" % (FIRST + 1))
     return case, shows, ""
 
 
@@ -119,8 +123,9 @@ def same_lag():
     case.lines(*gen_cases.pair_lines(header))
     case.fast_starts.append(1)
     gen_cases.pair_followers(case, FIRST + 3)
-    shows = ("frame %04x loses beat 1 and %04x beat 0, so the lone beat 1 counts as %04x again "
-             "and the count falls a frame behind" % (FIRST + 1, FIRST + 2, FIRST + 1))
+    shows = ("frame %04x loses beat 1 and %04x beat 0: the first pixel rejects %04x's beat 0 and "
+             "its first line counts it, and %04x's lone beat 1 opens a count of its own, so the "
+             "count keeps pace" % (FIRST + 1, FIRST + 2, FIRST + 1, FIRST + 2))
     return case, shows, ""
 
 

@@ -432,91 +432,69 @@ def test_pairing():
         parser.await_header()
         return parser
 
-    # the frame number of a rejected header comes from the beat 0 that it holds, or is counted
+    # the left side counts the frames that it discards by their lines, and reads no bit of a
+    # rejected beat
     word0, word1 = model.header_words(gen_cases.pair_header(0x245))
-    parser = after_header(0x244, [(1, 1, word0), (1, 1, word1)])
-    check("header beat 0 with tlast takes a tuser beat with tlast after it as its beat 1",
-          parser.errors == 1 and parser.rejects == [0x05] and parser.left_index == 4,
-          str(parser.rejects))
-    parser = after_header(0x244, [(1, 1, word0), (1, 1, word1), (1, 1, word1), (1, 1, word0),
-                                  (0, 1, 9), (1, 1, word0), (1, 0, word0), (0, 0, 9)])
-    check("after header beat 0 with tlast any beat but a tuser beat with tlast is a new beat 0",
-          parser.errors == 5 and parser.rejects == [0x05, 0x06, 0x07, 0x08]
-          and parser.left_index == 10, "%d %s" % (parser.errors, parser.rejects))
-
-    # a lone tuser beat with tlast counts as the frame after the last number known
-    reserved = (1, 1, word1 | 0x2A << 24)
-    parser = after_header(0x244, [reserved])
-    check("a lone beat 1 is the frame after the accepted header, whatever its bits 29:24",
-          parser.errors == 1 and parser.rejects == [0x05], str(parser.rejects))
     odd0, odd1 = model.header_words(gen_cases.pair_header(0x246, 21, 3))
-    parser = after_header(0x244, [(1, 0, odd0), (1, 1, odd1), reserved])
-    check("a lone beat 1 is the frame after the last rejected header",
-          parser.errors == 2 and parser.rejects == [0x06, 0x07], str(parser.rejects))
     later0, later1 = model.header_words(gen_cases.pair_header(0x250))
-    parser = after_header(0x244, [reserved, (0, 1, 9), (1, 0, later0), (1, 1, later1), reserved])
-    parser.await_header()
-    check("an accepted header starts the count again",
-          parser.rejects == [0x05, 0x11], str(parser.rejects))
-    parser = after_header(0x27F, [reserved, (0, 1, 9), reserved, (0, 1, 9), reserved])
-    check("the count steps with each lone beat 1 and wraps at 64",
-          parser.errors == 5 and parser.rejects == [0x00, 0x01, 0x02], str(parser.rejects))
-    parser = model.StreamParser([reserved, (0, 1, 9), (1, 1, word0), (1, 1, word1),
-                                 (1, 0, odd0), (1, 1, odd1), reserved], [])
-    parser.await_header()
-    check("before a header is accepted or rejected at a tuser beat 1 no number is known, and a "
-          "lone beat 1 has none", parser.errors == 5 and parser.rejects == [0x06, 0x07]
-          and parser.left_index == 7, "%d %s" % (parser.errors, parser.rejects))
-
-    # a header cut after beat 0, whose next frame's beat 1 then comes alone
-    cut0, _ = model.header_words(gen_cases.pair_header(0xA66))
-    whole0, whole1 = model.header_words(gen_cases.pair_header(0xA67, 22, 4))
-    parser = after_header(0xA65, [(1, 0, cut0), (1, 0, whole0), (1, 1, whole1 | 0x28 << 24),
-                                  (0, 0, 9)])
-    check("a header cut after beat 0 is frame a66, and the next beat 1 alone is frame a67",
-          parser.errors == 3 and parser.rejects == [0x26, 0x27], str(parser.rejects))
-    lost0, lost1 = model.header_words(gen_cases.pair_header(0xA70, 22, 4))
-    parser = after_header(0xA6F, [(1, 1, lost1 | 0x31 << 24), (0, 0, 9)])
-    check("a beat 1 whose beat 0 was lost is frame a70", parser.errors == 2
-          and parser.rejects == [0x30], str(parser.rejects))
-    parser = model.StreamParser([(1, 0, odd0), (1, 1, odd1), (1, 0, word0), (0, 1, 7),
-                                 (1, 0, word0), (1, 0, word1), (0, 1, 8)], [])
-    parser.await_header()
-    check("a header rejected at a tuser beat 1 takes the number of its beat 0, and one rejected "
-          "at a pixel beat counts on", parser.errors == 3
-          and parser.rejects == [0x06, 0x07, 0x05] and parser.left_index == 7, str(parser.rejects))
-
-    # a held beat 0 that a pixel beat rejects may be a beat 1 without its beat 0 and tlast
+    reserved = (1, 1, word1 | 0x2A << 24)
     held = (1, 0, word1 | 0x2A << 24)
-    parser = after_header(0x244, [held, (0, 0, 9)])
-    check("a held beat that a pixel beat rejects is the frame after the accepted header, whatever "
-          "its bits 29:24", parser.errors == 1 and parser.rejects == [0x05], str(parser.rejects))
-    parser = after_header(0x244, [(1, 0, odd0), (1, 1, odd1), held, (0, 0, 9), (0, 1, 9)])
-    check("a held beat that a pixel beat rejects is the frame after the last rejected header",
-          parser.errors == 3 and parser.rejects == [0x06, 0x07], str(parser.rejects))
-    parser = model.StreamParser([held, (0, 0, 9), reserved, (0, 1, 9), (1, 0, odd0), (1, 1, odd1),
-                                 held, (0, 0, 9)], [])
+    line = (0, 1, 9)
+    parser = after_header(0x244, [(1, 0, odd0), (1, 1, odd1), (0, 0, 9)])
+    check("a rejected header opens a count that no pixel without tlast closes",
+          parser.errors == 2 and parser.counts == [], "%d %s" % (parser.errors, parser.counts))
+    parser = after_header(0x244, [(1, 0, odd0), (1, 1, odd1), (0, 0, 9), line, line])
+    check("the first discarded line closes the count as the frame after the accepted header, and "
+          "the next line closes none", parser.errors == 4 and parser.counts == [0x05],
+          "%d %s" % (parser.errors, parser.counts))
+    parser = after_header(0x244, [reserved])
+    check("a stray beat with tuser and tlast counts nothing",
+          parser.errors == 1 and parser.counts == [], str(parser.counts))
+    parser = after_header(0x244, [(1, 1, word0), (0, 0, 9), (1, 1, word0)])
+    check("a stray beat with tuser and tlast, a stray pixel and another such beat count nothing",
+          parser.errors == 3 and parser.counts == [], "%d %s" % (parser.errors, parser.counts))
+    parser = after_header(0x244, [(1, 1, word0)] * 11)
+    check("eleven stray beats with tuser and tlast count nothing",
+          parser.counts == [] and parser.left_index == 13, str(parser.counts))
+    parser = after_header(0x244, [held, (0, 0, 9), line])
+    check("a held beat with bits 29:24 at 2a that a pixel beat rejects counts as the frame after "
+          "the accepted header", parser.errors == 2 and parser.counts == [0x05], str(parser.counts))
+    parser = after_header(0x244, [(1, 0, word0), (0, 1, word1)])
+    check("a header beat 1 without tuser is no line, even with tlast",
+          parser.errors == 1 and parser.counts == [], str(parser.counts))
+    parser = after_header(0x244, [(1, 0, word0), (1, 0, word1), (0, 0, 9), line, line])
+    check("the discard after a beat 1 without tlast closes the count at its tlast",
+          parser.errors == 2 and parser.counts == [0x05] and parser.left_index == 7,
+          "%d %s %d" % (parser.errors, parser.counts, parser.left_index))
+    parser = after_header(0x244, [reserved, line, line, reserved, line])
+    check("a count needs a tuser beat of its own", parser.counts == [0x05, 0x06],
+          str(parser.counts))
+    parser = after_header(0x27F, [reserved, line, reserved, line, reserved, line])
+    check("the count steps with each counted frame and wraps at 64",
+          parser.counts == [0x00, 0x01, 0x02], str(parser.counts))
+    parser = after_header(0x244, [reserved, line, (1, 0, later0), (1, 1, later1), reserved, line])
     parser.await_header()
-    check("before a number is known a held beat that a pixel beat rejects has none",
-          parser.errors == 5 and parser.rejects == [0x06, 0x07], str(parser.rejects))
+    check("an accepted header starts the count again", parser.counts == [0x05, 0x11],
+          str(parser.counts))
+    parser = model.StreamParser([reserved, line, (1, 0, odd0), (1, 1, odd1), line, (1, 0, word0),
+                                 (1, 1, word1)], [])
+    parser.await_header()
+    check("before a header is accepted no number is known, and a count closes with none",
+          parser.errors == 4 and parser.counts == [] and parser.left_index == 7,
+          "%d %s" % (parser.errors, parser.counts))
 
-    # a lone beat after a header that a pixel beat rejected may be that header's beat 1
-    parser = after_header(0x244, [(1, 0, word0), (0, 0, 9), (0, 0, 9), reserved, (0, 1, 9),
-                                  reserved])
-    check("a lone beat 1 after a header rejected at a pixel beat is the same frame, and the next "
-          "counts on", parser.errors == 5 and parser.rejects == [0x05, 0x05, 0x06],
-          str(parser.rejects))
-    parser = after_header(0x244, [held, (0, 0, 9), (1, 0, odd0), (1, 1, odd1), reserved])
-    check("a header rejected at a tuser beat 1 ends the same-frame rule",
-          parser.rejects == [0x05, 0x06, 0x07], str(parser.rejects))
-    parser = after_header(0x244, [held, (0, 0, 9), (1, 0, later0), (1, 1, later1), reserved])
-    parser.await_header()
-    check("an accepted header ends the same-frame rule",
-          parser.rejects == [0x05, 0x11], str(parser.rejects))
-    parser = after_header(0x244, [held, (0, 0, 9), reserved, (1, 1, word1), reserved])
-    check("a tuser beat with tlast right after the same-frame lone beat is passed over, and the "
-          "next lone beat counts on", parser.errors == 3 and parser.rejects == [0x05, 0x05, 0x06]
-          and parser.left_index == 7, "%d %s" % (parser.errors, parser.rejects))
+    # case B of issue 39: a stray held as a beat 0, then a whole frame
+    lost0, lost1 = model.header_words(gen_cases.pair_header(0x245))
+    parser = after_header(0x244, [(1, 0, 0), (1, 0, lost0), (1, 1, lost1), (0, 0, 9), line, line])
+    check("a stray held as a beat 0 and rejected by the next header's beat 0 counts that frame "
+          "once, at its first line", parser.errors == 5 and parser.counts == [0x05],
+          "%d %s" % (parser.errors, parser.counts))
+    # case C: a beat 1 without tlast whose beat 0 and pixels are lost, then a whole frame
+    next0, next1 = model.header_words(gen_cases.pair_header(0x246))
+    parser = after_header(0x244, [(1, 0, lost1), (1, 0, next0), (1, 1, next1), line, line])
+    check("a beat 1 held as a beat 0 counts one frame with the next, whatever its bits, so the "
+          "count falls a frame behind", parser.errors == 4 and parser.counts == [0x05],
+          "%d %s" % (parser.errors, parser.counts))
 
     def rejected_run(count, first):
         case = frame_case([first - 1])
@@ -576,33 +554,30 @@ def test_pairing():
     check("40 headers in a row with a stray pixel between the header beats: each counts one "
           "on, and the next frame takes its own right view", *counted_run(0x4f8, stray_pixel, 2))
 
-    # while the parser runs, a rejected header drops only starts of frames before its own
-    dropped_text = "start-of-frame beat of a frame before a rejected header's"
+    # while the parser runs, a count drops the start of its frame and of up to 32 frames before
+    dropped_text = "start-of-frame beat of a counted frame"
     hunted_text = "start-of-frame beat of an earlier frame"
 
     def view(tag):
         return [(0, model.RIGHT_START | tag << 10), (1, tag << 10)]
 
     parser = model.StreamParser([], [])
-    owners = [parser.reject_owner(model.RIGHT_START | tag << 10, gen_cases.pair_header(0x250),
-                                  0, [0x08]) for tag in (0x07, 0x28, 0x08, 0x09, 0x27)]
-    check("a rejected header numbered 08 drops starts tagged 07 and 28, 1 and 32 frames before "
-          "it, and not 08, 09 or 27", owners == [0, 0, None, None, None], str(owners))
+    owners = [parser.drop_owner(model.RIGHT_START | tag << 10, gen_cases.pair_header(0x250),
+                                0, [0x08]) for tag in (0x08, 0x07, 0x28, 0x09, 0x27)]
+    check("a count numbered 08 drops starts tagged 08, 07 and 28, 0, 1 and 32 frames before it, "
+          "and not 09 or 27", owners == [0, 0, 0, None, None], str(owners))
 
     parser = model.StreamParser([], view(0x04) + view(0x05) + view(0x06) + view(0x07) + view(0x08))
     found = parser.await_right_start(gen_cases.pair_header(0x208), [0x05, 0x06, 0x07])
-    check("rejected headers 05, 06 and 07 drop the starts of 04, 05 and 06 in turn, and the start "
-          "of 07 waits for the accepted header's hunt", found and parser.right_index == 8
-          and parser.log.count(dropped_text) == 3 and parser.log.count(hunted_text) == 1,
-          str(parser.log))
+    check("counts 05, 06 and 07 drop the starts of 04 to 07, and the frame takes 08",
+          found and parser.right_index == 8 and parser.log.count(dropped_text) == 4
+          and parser.log.count(hunted_text) == 0, str(parser.log))
 
-    # Numbers 05 then 02 come from corrupted beat 0 bits. Start 23 is before 02 only, and start 04
-    # behind it before 05 only, so 05 no longer drops it.
-    parser = model.StreamParser([], view(0x23) + view(0x04) + view(0x06))
-    found = parser.await_right_start(gen_cases.pair_header(0x206), [0x05, 0x02])
-    check("a start behind one that a later rejected header dropped is judged from that header on",
-          found and parser.right_index == 4 and parser.log.count(dropped_text) == 1
-          and parser.log.count(hunted_text) == 1, str(parser.log))
+    parser = model.StreamParser([], view(0x04) + view(0x06) + view(0x07) + view(0x08))
+    found = parser.await_right_start(gen_cases.pair_header(0x208), [0x05])
+    check("a start that no count covers waits for the accepted header's hunt",
+          found and parser.right_index == 6 and parser.log.count(dropped_text) == 1
+          and parser.log.count(hunted_text) == 2, str(parser.log))
 
     case = frame_case([0x2d0])
     lone = gen_cases.pair_header(0x2d1)
@@ -612,27 +587,51 @@ def test_pairing():
         gen_cases.pair_frame(case, number, "")
     result = stream(case)
     log = result.frames[1].error_log
-    check("a rejected frame's own start waits, and the next header discards it with the beats "
-          "behind it", [frame.errors for frame in result.frames] == [0, 121, 0]
-          and log.count(hunted_text) == 1 and log.count(dropped_text) == 0
+    check("a rejected frame's own start is dropped once its first line is discarded",
+          [frame.errors for frame in result.frames] == [0, 121, 0]
+          and log.count(hunted_text) == 0 and log.count(dropped_text) == 1
           and own_right(result.frames[1]), str(log))
 
     result, total = rejected_run(6, 0x2e0)
     log = result.frames[1].error_log
-    check("in a run of the six kinds of rejected header each drops the start of the one before, "
-          "and the last start waits for the accepted header", log.count(dropped_text) == 5
-          and log.count(hunted_text) == 1 and result.frames[1].errors == total, str(log))
+    check("in a run of the six kinds of rejected header each drops its own start",
+          log.count(dropped_text) == 6 and log.count(hunted_text) == 0
+          and result.frames[1].errors == total, str(log))
 
-    # a number counted one too high leaves the next frame its start
+    # stray beats leave the next frame its start
     case = frame_case([0x2c3])
     _, stray = model.header_words(gen_cases.pair_header(0x2c4))
     case.left.append((1, 1, stray))
     for number in (0x2c4, 0x2c5):
         gen_cases.pair_frame(case, number, "")
     result = stream(case)
-    check("a stray beat with tuser and tlast counts as frame 2c4, and frame 2c4 still takes its "
-          "own start", [frame.errors for frame in result.frames] == [0, 1, 0]
+    check("a stray beat with tuser and tlast counts nothing, and frame 2c4 takes its own start",
+          [frame.errors for frame in result.frames] == [0, 1, 0]
           and all(own_right(frame) for frame in result.frames), str(result.frames[1].error_log))
+
+    # a frame cut by a stray beat: its lines that follow close no count
+    case = frame_case([0x2c7])
+    cut = gen_cases.pair_header(0x2c8)
+    cut_left, cut_right = gen_cases.pair_lines(cut)
+    scratch = gen_cases.Case("scratch")
+    scratch.lines(cut_left, cut_right)
+    word0, _ = model.header_words(cut)
+    case.header(cut)
+    case.left += scratch.left[:5] + [(1, 1, word0)] + scratch.left[5:23] + [(1, 1, word0)]
+    case.left += scratch.left[23:]
+    for right_line in cut_right:
+        case.right_line(right_line)
+    for number in (0x2c9, 0x2ca):
+        gen_cases.pair_frame(case, number, "")
+    result = stream(case)
+    check("two stray beats among a frame's pixels count nothing, and the next frame takes its "
+          "own start", [frame.errors for frame in result.frames] == [0, 1, 57, 0]
+          and all(own_right(frame) for frame in result.frames[2:])
+          and result.frames[2].error_log.count(dropped_text) == 0,
+          str([frame.errors for frame in result.frames]))
+    parser = model.StreamParser(case.left, case.right)
+    parser.frames()
+    check("the rest of a frame cut at row 0 is its three lines", parser.cut_lines == 0)
 
     case = frame_case([0x2c3])
     double = gen_cases.pair_header(0x2c4)
@@ -641,8 +640,8 @@ def test_pairing():
     for number in (0x2c5, 0x2c6):
         gen_cases.pair_frame(case, number, "")
     result = stream(case)
-    check("a header with tlast on beat 0 and not on beat 1 counts as 2c4 and 2c5, and frame 2c5 "
-          "still takes its own start", [frame.errors for frame in result.frames] == [0, 121, 0]
+    check("a header with tlast on beat 0 and not on beat 1 counts once, as 2c4, and frame 2c5 "
+          "takes its own start", [frame.errors for frame in result.frames] == [0, 121, 0]
           and all(own_right(frame) for frame in result.frames)
           and result.frames[1].error_log.count(dropped_text) == 1,
           str(result.frames[1].error_log))

@@ -156,11 +156,11 @@ module dru_tb;
   int           frame_next[$];
   bit           frame_cut[$];
 
-  // rejected headers: the left beat that rejects each, the tag of its frame number and the frame
-  // whose header follows it
-  int           reject_left[$];
-  logic [5:0]   reject_tag[$];
-  int           reject_frame[$];
+  // frames that the left side counts while the parser runs: the discarded line end that closes
+  // each count, the tag of its frame number and the frame whose header follows it
+  int           count_left[$];
+  logic [5:0]   count_tag[$];
+  int           count_frame[$];
 
   // pauses of both sources that a case plans
   int           pause_left_at[$];
@@ -648,15 +648,18 @@ module dru_tb;
     int row;
     int col;
     int hdr0;
+    int cut_lines;
     bit short_header;
     bit number_known;
-    bit reject_open;
+    bit count_open;
+    bit line_end;
     logic [5:0] number_last;
     logic [63:0] beat0;
     state = LANE_PARSE;
     short_header = 1'b0;
     number_known = 1'b0;
-    reject_open = 1'b0;
+    count_open = 1'b0;
+    cut_lines = 0;
     number_last = '0;
     reset = 0;
     row = 0;
@@ -688,20 +691,38 @@ module dru_tb;
           void'(frame_hdr0.pop_back());
           void'(frame_hdr1.pop_back());
         end
-        // the reset forgets the rejected headers since the last header taken
-        while (reject_frame.size() > 0 && reject_frame[$] >= frame_w.size()) begin
-          void'(reject_left.pop_back());
-          void'(reject_tag.pop_back());
-          void'(reject_frame.pop_back());
+        // the reset forgets the frames counted since the last header taken
+        while (count_frame.size() > 0 && count_frame[$] >= frame_w.size()) begin
+          void'(count_left.pop_back());
+          void'(count_tag.pop_back());
+          void'(count_frame.pop_back());
         end
         reset_frames.push_back(frame_w.size());
         state = LANE_PARSE;
         short_header = 1'b0;
         number_known = 1'b0;
-        reject_open = 1'b0;
+        count_open = 1'b0;
+        cut_lines = 0;
         reset++;
         continue;
       end
+      // Count the frames that the left side discards while its lane is closed: every tuser beat that the parser
+      // takes opens a count, and the next discarded line end (a pixel beat with tlast, not a beat 1 without tuser)
+      // closes it as the frame after the last number known. The first lines after a header that ends an open
+      // frame are that frame's. Before any header is accepted after a reset no number is known.
+      line_end = !left_user[i] && left_last[i] && (state == LANE_PARSE || state == LANE_DISCARD);
+      if (line_end && cut_lines > 0) begin
+        cut_lines--;
+      end else if (line_end && count_open) begin
+        count_open = 1'b0;
+        if (number_known) begin
+          number_last = number_last + 6'd1;
+          count_left.push_back(i);
+          count_tag.push_back(number_last);
+          count_frame.push_back(frame_w.size());
+        end
+      end
+      if (left_user[i] && (state == LANE_PARSE || state == LANE_BEAT1)) count_open = 1'b1;
       case (state)
         LANE_PARSE: begin
           // take a tuser beat with tlast right after header beat 0 with tlast as that header's beat 1
@@ -711,16 +732,6 @@ module dru_tb;
             state = LANE_BEAT1;
             short_header = 1'b0;
           end else if (left_user[i] && !short_header) begin
-            // This beat may be a beat 1 with reserved bits, so the header counts as the frame after the last number
-            // known, or as the last rejected header when a pixel beat rejected that one. Before any number is
-            // known after a reset it has none and drops no start.
-            if (number_known) begin
-              number_last = number_last + 6'(!reject_open);
-              reject_open = 1'b0;
-              reject_left.push_back(i);
-              reject_tag.push_back(number_last);
-              reject_frame.push_back(frame_w.size());
-            end
             short_header = 1'b1;
           end else begin
             short_header = 1'b0;
@@ -731,28 +742,13 @@ module dru_tb;
           w = int'(beat0[11:0]);
           h = int'(beat0[23:12]);
           state = LANE_PARSE;
-          if (!left_user[i]) begin
-            // The held beat may be a beat 1 without its beat 0 and tlast, so a pixel beat counts the header on
-            if (number_known) begin
-              number_last = number_last + 6'd1;
-              reject_open = 1'b1;
-              reject_left.push_back(i);
-              reject_tag.push_back(number_last);
-              reject_frame.push_back(frame_w.size());
-            end
-          end else begin
-            number_known = 1'b1;
-            number_last = beat0[29:24];
-            reject_open = 1'b0;
-            if (!left_last[i] || w % 2 != 0 || w < 16 || w > 3840 || h < 2 || h > 2160) begin
-              reject_left.push_back(i);
-              reject_tag.push_back(beat0[29:24]);
-              reject_frame.push_back(frame_w.size());
-            end
-          end
           if (left_user[i] && !left_last[i]) begin
             state = LANE_DISCARD;
           end else if (left_user[i] && w % 2 == 0 && w >= 16 && w <= 3840 && h >= 2 && h <= 2160) begin
+            number_known = 1'b1;
+            number_last = beat0[29:24];
+            count_open = 1'b0;
+            cut_lines = 0;
             left_header_of[hdr0] = frame_w.size();
             frame_w.push_back(w);
             frame_h.push_back(h);
@@ -777,6 +773,7 @@ module dru_tb;
         end
         LANE_FRAME_DISCARD: begin
           if (left_user[i]) begin
+            cut_lines = h - row;
             frame_last.push_back(i - 1);
             frame_next.push_back(i);
             frame_cut.push_back(1'b1);
@@ -787,8 +784,10 @@ module dru_tb;
           end
         end
         default: begin
-          // a header beat inside the frame ends it and is left for the parser
+          // a header beat inside the frame ends it and is left for the parser, and the frame's lines from this
+          // row on may still come
           if (left_user[i]) begin
+            cut_lines = h - row;
             frame_last.push_back(i - 1);
             frame_next.push_back(i);
             frame_cut.push_back(1'b1);
@@ -840,7 +839,6 @@ module dru_tb;
     int reject_end;
     int owner;
     int offer;
-    int belong;
     int held;
     int found;
     int reach;
@@ -920,13 +918,12 @@ module dru_tb;
         r++;
       end
 
-      // Offer the right view of a rejected header once the beat that rejects it has been sent. The parser drops a
-      // start-of-frame beat only while it runs after a rejected header that the start is 1 to 32 frames before, so
-      // the rejected frame's own start waits at the head for the next rejected header. A rejected header waits for
-      // the beats that the ones before it drop, and the frame's header for all of them. A start that no rejected
-      // header drops is held at the head for the frame's header, which must not wait for it.
+      // Offer the right view of a counted frame once the line end that closes the count has been sent. The parser
+      // drops a start-of-frame beat while it runs after a count that the start is 0 to 32 frames before. A count waits
+      // for the beats that the ones before it drop, and the frame's header for all of them. A start that no count
+      // drops is held at the head for the frame's header, which must not wait for it.
       reject_end = reject;
-      while (reject_end < reject_frame.size() && reject_frame[reject_end] == f) reject_end++;
+      while (reject_end < count_frame.size() && count_frame[reject_end] == f) reject_end++;
       owned_end.delete();
       for (int e = reject; e < reject_end; e++) owned_end.push_back(r);
       owner = reject;
@@ -939,30 +936,25 @@ module dru_tb;
         end
         if (right_data[r][9]) begin
           found = -1;
-          belong = -1;
           if (right_data[r][15:10] != 6'(frame_number[f])) begin
             for (int e = owner; e < reject_end && found < 0; e++) begin
-              tag_step = right_data[r][15:10] - reject_tag[e];
-              if (belong < 0 && (tag_step == 0 || tag_step[5])) belong = e;
-              if (tag_step[5]) found = e;
+              tag_step = right_data[r][15:10] - count_tag[e];
+              if (tag_step == 0 || tag_step[5]) found = e;
             end
+            if (found < 0) held = r;
           end
-          if (belong < 0) break;
-          offer = belong;
-          if (found < 0) begin
-            held = r;
-            break;
-          end
+          if (found < 0) break;
+          offer = found;
           owner = found;
         end
-        right_gate_left[r] = (after_early && r == first) ? early_gate : reject_left[offer] + 1;
+        right_gate_left[r] = (after_early && r == first) ? early_gate : count_left[offer] + 1;
         if (right_gate_trailers[r] < f) right_gate_trailers[r] = f;
         r++;
         owned_end[owner - reject] = r;
       end
       reach = first;
       for (int e = reject; e < reject_end; e++) begin
-        if (e > reject && left_gate_right[reject_left[e]] < reach) left_gate_right[reject_left[e]] = reach;
+        if (e > reject && left_gate_right[count_left[e]] < reach) left_gate_right[count_left[e]] = reach;
         if (owned_end[e - reject] > reach) reach = owned_end[e - reject];
       end
       if (!cut && left_gate_right[frame_hdr0[f]] < reach) left_gate_right[frame_hdr0[f]] = reach;
@@ -986,7 +978,7 @@ module dru_tb;
           kept_plain = !right_data[r][9];
           break;
         end
-        right_gate_left[r] = (after_early && r == first) ? early_gate : holding ? reject_left[offer] + 1 :
+        right_gate_left[r] = (after_early && r == first) ? early_gate : holding ? count_left[offer] + 1 :
                              fast ? frame_hdr0[f] : gate;
         if (holding && right_gate_trailers[r] < f) right_gate_trailers[r] = f;
         r++;
@@ -1168,9 +1160,9 @@ module dru_tb;
     right_end.delete();
     right_cut.delete();
     left_take_cycle.delete();
-    reject_left.delete();
-    reject_tag.delete();
-    reject_frame.delete();
+    count_left.delete();
+    count_tag.delete();
+    count_frame.delete();
     pause_left_at.delete();
     pause_right_at.delete();
     pause_cycles.delete();
