@@ -35,7 +35,9 @@ its cases beat by beat and checked them on a small transcription of the written 
 events and 19,750 pixel resets at every cycle of the first 400. R81 is a fault of release 1.6's
 input unit. R82 and R83 come from probes of the first forms of its mend on the testbench and in the
 model, sequences of lost, stray and cut header beats ahead of a right source that runs ahead,
-before the layout of release 1.7 was signed off.
+before the layout of release 1.7 was signed off. R84 is a fault of release 1.7's input unit, and
+R85 lists the limits of its mend, found by working the count through sequences of two faults
+before the layout of release 1.8.
 
 The last column names the testbench case (``+case=``) and run, or the flow run, that covers the
 finding. Where a finding is not yet covered, the column says so.
@@ -816,23 +818,54 @@ finding. Where a finding is not yet covered, the column says so.
      - ``pair_cut`` events 5 to 11, each seen failing on the input unit of commit 1d8fd87 or
        c63fa78 (tb/README.rst).
    * - R83
-     - Five limits of the rule of R81 and R82 remain. Two counts too many before a good frame,
-       such as two stray beats with ``tuser`` and ``tlast``, drop its start when it arrives while
-       the parser runs. Before any number is known after a pixel reset, 33 or more counted
-       headers in a row drop nothing and leave the pairing 64 frames behind. A run of rejected
-       headers that loses 32 or more left frames whole does the same. The rejected frame's own
-       start holds the right input until the next header, so a source that sends the next header
-       only once the right input has taken the frame before it stops after a rejected header. A
-       header whose beat 0 and pixels are lost and whose beat 1 has lost its ``tlast`` is still
-       numbered by that beat 1's reserved bits, because the next header's beat 0 rejects it as a
-       held beat 0.
+     - Limits of the rules of R81 and R82 that the count of R84 keeps. Before any header is
+       accepted after a pixel reset no number is known, so 33 or more rejected headers in a row
+       there drop nothing and leave the pairing 64 frames behind. A run of rejected headers that
+       loses 32 or more left frames whole does the same, since a lost frame brings no line. A
+       rejected frame that the count misses keeps its start at the right head until the next
+       header, so a source that sends the next header only once the right input has taken the
+       frame before it stops there.
      - moderate
-     - None. Each needs two or three faults in one place, a run of 33 faults, or a source that
-       couples its inputs, which the interface description (Ordering) rules out.
+     - None. Each needs a run of 33 faults, or a source that couples its inputs, which the
+       interface description (Ordering) rules out.
      - None in the sign-off's runs. ``model/pairing_probes.py`` writes the probes
-       ``weak_overcount2`` and ``weak_overcount2_row``, which show the first and fail on the
-       bench, and ``weak_reset_run5``, ``weak_lost_left_1`` and ``weak_same_lag``, which pass. It
-       prints the model's outcome for the runs of 33 headers after a reset and of 32 lost left
-       frames, which leave right beats over at the end of a case. The held right input stops
-       only a source that holds the next header, which the bench does not model (Top-level
-       testbench, section Frame pairing). The last limit has no probe.
+       ``weak_reset_run5`` and ``weak_lost_left_1``, which pass on the bench, and prints the
+       model's outcome for the runs of 33 headers after a reset and of 32 lost left frames, which
+       leave right beats over at the end of a case. The held right input stops only a source that
+       holds the next header, which the bench does not model (Top-level testbench, section Frame
+       pairing).
+   * - R84
+     - Release 1.7's rule still let a guessed number drop the start of a later frame that both
+       inputs carried whole. A stray beat with ``tuser`` and ``tlast``, a stray pixel and another
+       such beat after frame n counted n+1 and n+2, and the right lane dropped n+1's start, 63
+       frames before n+2; two such beats among frame n's pixels did the same. A stray beat with
+       ``tuser`` and without ``tlast`` held as a beat 0, or a header beat 1 without ``tlast`` held
+       in place of its lost beat 0, was rejected by the next header's beat 0 with its bits 29:24
+       as the number, so frames n+2 and n+3 lost every right pixel.
+     - serious
+     - The input unit counts the frames that the left side discards by their lines and reads no
+       bit of a rejected beat. A beat with ``tuser`` opens a count and the next discarded line
+       closes it. The lines of a frame that a header ended are that frame's. While the parser
+       runs the right lane drops the start of a counted frame and of up to 32 frames before it
+       (specification, Malformed input).
+     - ``pair_stray`` events 0 to 3 (case B, case C, case A between frames and inside a frame),
+       each with a fast right source and each seen failing on release 1.7's bench and input unit,
+       and the probes ``weak_overcount2`` and ``weak_overcount2_row``, which failed on release
+       1.7 and pass (tb/README.rst).
+   * - R85
+     - Limits of the count of R84. A count closes at a discarded line, so it misses a frame that
+       brings no line: a header beat 1 held as a beat 0 and rejected by the next header's beat 0
+       counts one frame with the next, and a frame cut by a header gives its next frame's first
+       lines to the cut frame when that frame was given up. Inside a run of rejected headers the
+       count then stays a frame behind, and so does the right input, so a source that cannot
+       stall needs room for two frames of its right input. A count closes too
+       early when a stray beat with ``tuser`` is followed by a line of pixel beats that belong to
+       no frame, or when a frame cut by a header sends more lines than its header gives; the next
+       frame then loses its start if it arrives while the parser runs.
+     - moderate
+     - None. The miss needs a lost header beat or a given-up frame ahead of a run of rejected
+       headers, and the early close needs a second fault that adds pixel beats or lines. The
+       pairing stays right while the count is fewer than 32 frames behind.
+     - ``pair_stray`` event 1 (case C) runs the miss by one frame on the bench, where the next
+       header discards the start that waits. No run of rejected headers follows a miss in the
+       cases, and the early close has no probe.
