@@ -868,4 +868,6 @@ finding. Where a finding is not yet covered, the column says so.
        pairing stays right while the count is fewer than 32 frames behind.
      - ``pair_stray`` event 1 (case C) runs the miss by one frame on the bench, where the next
        header discards the start that waits. No run of rejected headers follows a miss in the
-       cases, and the early close has no probe.
+       cases. The probe ``weak_junk_line`` of ``model/pairing_probes.py``, a stray beat and a line
+       of 20 pixel beats between two frames, shows the early close and fails on the bench, and
+       stands in tb/pending. Release 1.7, which kept a counted frame's own start, passed it.

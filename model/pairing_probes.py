@@ -101,6 +101,24 @@ def overcount2(row):
     return case, shows, ""
 
 
+def junk_line():
+    """A stray beat with tuser and tlast and a line of pixel beats of no frame between two frames.
+
+    The line closes the count that the stray beat opened, so the design counts the next frame
+    before its header and drops its start, which arrives while the parser runs.
+    """
+    case = gen_cases.Case("weak_junk_line")
+    gen_cases.pair_frame(case, FIRST, "well formed")
+    case.left.append((1, 1, STRAY))
+    case.left_line([STRAY] * gen_cases.PAIR_WIDTH)
+    case.fast_starts.append(1)
+    gen_cases.pair_followers(case, FIRST + 1)
+    shows = ("a stray beat with tuser and tlast and a line of %d pixel beats of no frame count "
+             "%04x before its header, so the design drops its start, which arrives while the "
+             "parser runs" % (gen_cases.PAIR_WIDTH, FIRST + 1))
+    return case, shows, ""
+
+
 def reset_run5():
     case = gen_cases.Case("weak_reset_run5")
     gen_cases.pair_frame(case, RESET_FIRST, "well formed")
@@ -174,7 +192,7 @@ def main():
     if os.path.commonpath([os.path.realpath(args.out), cases_dir]) == cases_dir:
         parser.error("the probes are no sign-off cases, so DIR may not lie in tests/cases")
 
-    for case, shows, plusargs in (overcount2(False), overcount2(True), reset_run5(),
+    for case, shows, plusargs in (overcount2(False), overcount2(True), junk_line(), reset_run5(),
                                   lost_left(1), same_lag()):
         print("writing %s" % case.name, flush=True)
         result = gen_cases.write_case(case, args.out, model.LIVE_REGIONS_DEFAULT)
