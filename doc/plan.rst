@@ -417,8 +417,8 @@ Malformed input
        waits for a frame start
      - kept, every right pixel of the frame is missing (see the table of tags below)
      - 1
-   * - start-of-frame beat of a frame before a rejected header's, while the parser runs after
-       that header
+   * - start-of-frame beat of a counted frame or of up to 32 frames before it, while the parser
+       runs after the count (see below)
      - discarded
      - 1
    * - right beat with the start-of-frame bit inside an open frame
@@ -484,22 +484,22 @@ any lost or extra frame start the input that is behind discards up to the frame 
 input carries, and the first frame that both inputs carry whole is paired with itself. A reset of
 ``clk_pix`` empties both skid buffers, which can cost either input a frame start.
 
-While the parser runs after a rejected header, the right lane discards a start-of-frame beat of a frame before that
-header's (difference to the rejected frame number 32 to 63), with the beats behind it. The rejected
-frame's own start waits at the head until the next header, which discards it as an earlier frame's,
-so that a number counted one too high never drops the next frame's start. The right input thus
-keeps pace with the left through a run of rejected headers, at most one frame behind it, unless the
-left input loses whole frames inside the run.
+While the parser runs, the left side counts the frames that it discards, and the right lane
+discards the start-of-frame beat of a counted frame or of up to 32 frames before it (difference to
+the counted frame number 0 or 32 to 63), with the beats behind it. The right input thus keeps pace
+with the left through a run of rejected headers, unless the left input loses whole frames inside
+the run, or the run comes before any header is accepted after a reset.
 
-A rejected header's frame number is read from the beat 0 that the parser holds when a beat with
-``tuser`` rejects the header (beat 1 without ``tlast``, or ``W`` or ``H`` out of range). Any other
-rejected header can be a lone beat 1, or hold a beat 1 in place of its lost beat 0, and bits 63:24
-of a beat 1 are reserved. Such a header counts as the frame after the last number known, which is
-the last rejected header's since the last accepted header, or else the accepted header's. A header
-rejected at a beat with ``tuser`` and ``tlast`` while no beat 0 is held counts as the same frame as
-the last rejected header when that header was rejected at a beat without ``tuser``, because the
-beat can be its beat 1. Until a header is accepted after a reset, or rejected with the number of
-its beat 0, no number is known, and such a header makes the lane discard nothing.
+The count reads no bit of a rejected beat. Every beat with ``tuser`` that the parser takes opens a
+count, and the next line that the left side discards while its lane is closed, a beat without
+``tuser`` and with ``tlast``, closes it as a discarded frame. That frame is the one after the last
+number known, which is the last counted frame's since the last accepted header, or else the
+accepted header's. A beat 1 without ``tuser`` that rejects its header is no line. A stray header
+beat brings no line of its own, so stray beats count nothing, however many, and a frame counts once
+whatever faults its header has. After a left header ends an open frame at row ``r``, the next
+``H - r`` lines that the left side discards are that frame's remaining lines and close no count.
+Until a header is accepted after a reset no number is known, and a count that closes then drops
+nothing.
 
 A source that restarts its numbering must reset the block with ``rst_pix_n`` between the old and
 the new numbering and offer no beat of the old numbering after the release. A jump in the numbering
