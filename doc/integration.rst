@@ -1,51 +1,50 @@
 Llanes-DRU integration notes
 ============================
 
-``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds 79,013
-standard cells besides fill and tap cells, 1,874 of them spare cells, and 11 SRAM macros (run F33,
+``dru`` is delivered as a flat hard block of 193.428 x 290.25 um on ASAP7. It holds 79,499
+standard cells besides fill and tap cells, 1,872 of them spare cells, and 11 SRAM macros (run F34,
 cell report of the final stage and ``make spare-table``). It takes its pixels on the 1.0 GHz clock
 ``clk_pix`` and sends its descriptors on the 800 MHz clock ``clk_fab``. The function and the port
 protocols are given in the specification and the interface description. This note gives what you
 need to place, connect, time and test the block in the SoC.
 
-Every figure below names the run that it comes from. Release 1.7 is the layout F33, built with
-``make final THREADS=6 ROUTE_THREADS=6`` from the RTL of commit 2ed17b7 and the flow of commit
-dd676ef. Its views are committed in ``views/``. Synthesis gives 69,699 cells, 19,170 of them
-registers (run F33, synthesis report). With the test controls free of their case analysis, the ECO
-stage found 495 pins over their slew limit on the routed layout with its extracted parasitics, and
-it repaired them with 11 buffers and 23 resized cells. Its hold repair padded the endpoints that met
-hold too narrowly with 78 delay cells, which left the hold slack at the fast corner at 9.8 ps, and
-the 212 changed nets were routed again without a violation (run F33, ECO report and log). The flow's
-own extraction gives F33 a setup slack of +63.1 ps at the slow corner and a hold slack of +9.8 ps at
-the fast corner (run F33, final stage), and the sign-off's timing gives +71.6 ps and +9.4 ps (F33
-sign-off).
+Every figure below names the run that it comes from. Release 1.8 is the layout F34, built with
+``make final THREADS=6 ROUTE_THREADS=6`` from the RTL of commit c386174 and the flow of commit
+dd676ef. Its views are committed in ``views/``. Synthesis gives 69,675 cells, 19,184 of them
+registers (run F34, synthesis report). With the test controls free of their case analysis, the ECO
+stage found 119 pins over their slew limit on the routed layout with its extracted parasitics, and
+it repaired them with 5 buffers and 8 resized cells. Its hold repair padded the endpoints that met
+hold too narrowly with 46 delay cells and made one buffer a delay cell, which left the hold slack at
+the fast corner at 9.1 ps, and the 113 changed nets were routed again without a violation (run F34,
+ECO report and log). The flow's own extraction gives F34 a setup slack of +131.5 ps at the slow
+corner and a hold slack of +9.1 ps at the fast corner (run F34, final stage), and the sign-off's
+timing gives +135.8 ps and +8.7 ps (F34 sign-off).
 
-Release 1.7
+Release 1.8
 -----------
 
-Release 1.7 changes the input unit alone, in the number that it gives a rejected header and in what
-the right input drops after one. The specification gives the rules (Input unit, Malformed input).
+Release 1.8 changes the input unit alone, in how it keeps the right input in step with the left
+after a malformed header. The specification gives the rule (Input unit, Malformed input).
 
-* A header rejected at a lone beat with ``tuser`` and ``tlast``, or at a pixel beat after its beat
-  0, is numbered by counting on from the last number known. Release 1.6 read the number from bits
-  29:24 of the beat, which are reserved in a header beat 1, so a frame that both inputs carried
-  whole after a cut or lost header beat could lose every right pixel. Only a held beat 0 that a
-  beat with ``tuser`` rejects still gives its own number. After a reset, until a header gives a
-  number, a rejected header drops nothing on the right input. The design review (R83) lists the
-  sequences of several faults that the rule still gets wrong.
-* While the parser runs after a rejected header, the right input drops only the start-of-frame
-  beats of frames before the rejected one. The rejected frame's own start waits at the head of the
-  right input until the next header, which discards it and the right view behind it as an earlier
-  frame's. Release 1.6 dropped that right view while the parser ran. After a rejected header the
-  block can now hold the right input while the left input carries up to a frame and a header
-  (``W x H + 2`` beats), and then hold the left input while the right input discards up to a frame.
-* The specification and the interface description now also state what release 1.6 did with a kept
-  right beat of a later frame that has no start-of-frame bit. Once the parser runs, it is discarded
-  with one error, and only a start-of-frame beat waits for the next header.
+* While the parser runs, the block counts the frames that the left input discards by their lines.
+  A beat with ``tuser`` opens a count, and the next discarded line, a beat with ``tlast`` and
+  without ``tuser``, closes it as the frame after the last number known. No bit of a rejected beat
+  is read. Release 1.7 counted a lone header beat as a frame and read a rejected header's number
+  from bits 29:24 of the beat that it held as beat 0. Stray header beats, or a beat held in place
+  of a beat 0, could then make the right input drop the start of a later frame that both inputs
+  carried whole, and that frame left with every right pixel missing. Stray header beats now count
+  nothing, wherever they come.
+* While the parser runs after a count, the right input drops the start-of-frame beat of the counted
+  frame and of up to 32 frames before it, with the beats behind it. A rejected frame's start thus
+  waits only until the frame's first line has been discarded on the left, where release 1.7 kept it
+  until the next header. A frame that the count misses, such as one without lines, or one after a
+  reset before any header is accepted, keeps its start waiting until the next header, as before.
+  The block holds the right input, as in release 1.7, at most while the left input carries a frame
+  and a header (``W x H + 2`` beats).
 
 Nothing else changes at the ports. Pixels, labels, descriptors, merge records, the line time, the
-port budgets and the scan ports are as in release 1.6. The duties of your sources are also those of
-release 1.6:
+port budgets and the scan ports are as in release 1.7. The duties of your sources are also those of
+release 1.7:
 
 * Put the frame tag, bits 5:0 of the header's frame number, on every right beat.
 * Give every frame offered on these ports a frame number one more than that of the previous frame,
@@ -57,20 +56,21 @@ release 1.6:
   input while it discards up to a frame and a header (``W x H + 2`` beats) of the other, so a
   source that offers a beat on one input only when the other is ready can deadlock. A source that
   cannot stall its cameras needs room for ``W x H + 2`` beats of each input, and after a rejected
-  header the right input can fill it.
+  header that the count misses the right input can fill it.
 
-F33 is a new layout of a new netlist, with its own placement, clock trees, scan chains and spare
-cells. Its abstract is that of release 1.6 byte for byte, with the same outline, signal pins and
+F34 is a new layout of a new netlist, with its own placement, clock trees, scan chains and spare
+cells. Its abstract is that of release 1.7 byte for byte, with the same outline, signal pins and
 supply pins, so your floorplan, pin connections and supply connections need no change. The timing
 models, the hand-off constraints and the parasitics are new, so time the block again with those of
-release 1.7. The mean clock arrival of ``clk_pix`` is 4.8 ps earlier at the slow corner and 4.6 ps
-earlier at the fast corner than in release 1.6 (run F29), and that of ``clk_fab`` is 1.5 ps and
-0.4 ps later, so a tree that you balanced to release 1.6 must be balanced again.
+release 1.8. The mean clock arrival of ``clk_pix`` at its registers is 14.9 ps later at the slow
+corner and 11.6 ps later at the fast corner than in release 1.7 (run F33), and that of ``clk_fab``
+is 1.8 ps and 0.2 ps earlier (run F34, clock latency report of the final stage), so a tree that
+you balanced to release 1.7 must be balanced again.
 
 The scan chains were stitched again on the new placement, so their lengths and the chains that
 invert have changed (see Scan), and the logic that they capture has changed too. Make the test
-patterns again from the netlist of release 1.7. Every spare cell of F33 is free, and a metal-only
-change made for release 1.6 does not apply to it.
+patterns again from the netlist of release 1.8. Every spare cell of F34 is free, and a metal-only
+change made for release 1.7 or earlier does not apply to it.
 
 Views
 -----
@@ -126,7 +126,7 @@ and 9.72 um at the north and south edges, which holds the supply ring. The speci
 Floorplan) derives both from the netlist.
 
 Every signal pin is a 24 x 84 nm shape at the die edge. The stream pins are on the west edge in the
-stereo engine's order, and the clocks, resets and test pins on the south edge (run F33, abstract).
+stereo engine's order, and the clocks, resets and test pins on the south edge (run F34, abstract).
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +165,14 @@ Clocks
 
 Both clocks enter at the south edge and drive one balanced tree each. The tree of ``clk_pix`` also
 clocks the 14 clock pins of the 11 SRAM and register-file macros, each through a clock gate of its
-own. On the final layout they lie between 2.5 ps and 14.6 ps after the register mean at the slow
-corner, and between 2.8 ps before and 12.0 ps after it at the fast corner (run F33, extracted
+own. On the final layout they lie between 6.9 ps before and 8.1 ps after the register mean at the
+slow corner, and between 3.7 ps before and 6.4 ps after it at the fast corner (run F34, extracted
 parasitics, clock latency report of the final stage).
 
 The arrivals below are midway between the early and late arrival of every rising-edge register of
 the clock, with extracted parasitics and a ``BUFx2_ASAP7_75t_R`` driving the clock pin, as the
-interface description assumes (run F33, headers of the hand-off constraints and clock latency
-report of the final stage). The registers include the 208 spare flops, 196 on ``clk_pix`` and 12 on
+interface description assumes (run F34, headers of the hand-off constraints and clock latency
+report of the final stage). The registers include the 206 spare flops, 196 on ``clk_pix`` and 10 on
 ``clk_fab`` (see Spare cells), and the two reset synchronizer flops of each clock.
 
 .. list-table::
@@ -185,34 +185,34 @@ report of the final stage). The registers include the 208 spare flops, 196 on ``
      - earliest to latest (ps)
      - spread (ps)
    * - ``clk_pix``
-     - 19,212
+     - 19,226
      - slow
-     - 255.4
-     - 243.7 to 267.6
-     - 24.0
+     - 270.3
+     - 257.1 to 282.3
+     - 25.2
    * - ``clk_pix``
-     - 19,212
+     - 19,226
      - fast
-     - 157.9
-     - 149.3 to 168.1
-     - 18.8
+     - 169.5
+     - 161.5 to 180.5
+     - 19.1
    * - ``clk_fab``
-     - 166
+     - 164
      - slow
-     - 145.2
-     - 143.8 to 146.3
-     - 2.5
+     - 143.4
+     - 142.4 to 144.2
+     - 1.8
    * - ``clk_fab``
-     - 166
+     - 164
      - fast
-     - 92.4
-     - 90.9 to 93.6
-     - 2.7
+     - 92.2
+     - 91.3 to 92.8
+     - 1.6
 
 The spread is taken before the arrivals are rounded, so it can differ from their difference by
 0.1 ps. The registers behind the ports lie near the mean. At the slow corner the farthest of them is
-9.3 ps from the mean of ``clk_pix`` and 1.4 ps from that of ``clk_fab`` (F33 sign-off, which
-extracts its own parasitics and finds means of 257.4 ps and 153.2 ps).
+7.5 ps from the mean of ``clk_pix`` and 0.9 ps from that of ``clk_fab`` (F34 sign-off, which
+extracts its own parasitics and finds means of 274.4 ps and 151.1 ps).
 
 The clocks are asynchronous to each other. Inside the block they meet only in the descriptor FIFO
 and its reset synchronizers, which carry their own bounds, so you need no relation between them.
@@ -274,7 +274,7 @@ The timing models describe mode ``func``, with ``test_mode`` low and ``scan_en``
 setup and hold checks at the inputs, clock-to-output arcs at the outputs and the clock-tree path of
 each clock, all from an ideal clock edge at the pin, with the extracted parasitics of the layout.
 Your clock driver and its slew come on top. The figures below are those of a sharp clock edge (run
-F33, ``dru.slow.lib`` and ``dru.fast.lib``).
+F34, ``dru.slow.lib`` and ``dru.fast.lib``).
 
 .. list-table::
    :header-rows: 1
@@ -285,30 +285,30 @@ F33, ``dru.slow.lib`` and ``dru.fast.lib``).
      - latest input hold check after the edge, ``scan_en`` aside (ps)
    * - ``clk_pix``
      - slow
-     - 216.7 to 256.0
-     - 167.1
+     - 230.4 to 273.1
+     - 169.9
    * - ``clk_pix``
      - fast
-     - 137.1 to 164.9
-     - 118.6
+     - 148.1 to 177.4
+     - 125.3
    * - ``clk_fab``
      - slow
-     - 120.8 to 130.0
-     - 69.2
+     - 121.7 to 130.2
+     - 59.2
    * - ``clk_fab``
      - fast
-     - 80.4 to 87.1
-     - 56.0
+     - 81.5 to 87.0
+     - 52.4
 
 The hold checks lie that long after the edge because the registers behind the inputs are clocked
 through the block's tree. Balance your tree to the clock-tree path of the models, or your short
-paths into the block will miss hold. The hold check of ``scan_en`` against ``clk_pix`` lies 158.3 ps
-after the edge at the slow corner and 112.0 ps at the fast corner (see Scan).
+paths into the block will miss hold. The hold check of ``scan_en`` against ``clk_pix`` lies 162.8 ps
+after the edge at the slow corner and 114.8 ps at the fast corner (see Scan).
 
 The setup and hold checks carry the 5% derates of the block's constraints, but the clock-to-output
-arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 422.3 ps in the model. The
-layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 13.6 ps,
-gives 445.2 ps without the derates and 467.5 ps with them (run F33, final DEF with the parasitics of
+arcs do not. At the slow corner, ``m_pix_tdata[0]`` into 5 fF takes 454.9 ps in the model. The
+layout timed in OpenROAD with the flow's constraints, whose driver on the clock pin adds 11.6 ps,
+gives 474.7 ps without the derates and 498.4 ps with them (run F34, final DEF with the parasitics of
 its views). Derate the block's output arcs as you derate your own cells.
 
 ``test_mode`` and ``m_pix_tdata[31:26]`` have no arc, and the reset pins have setup checks only.
@@ -328,9 +328,10 @@ the late arrival for ``-max`` and the early one for ``-min``, added at inputs an
 outputs, as the timer applies a reference pin. The header of each file names the register and its
 arrivals. Clocks, case analysis, drivers, loads, derates and exceptions are copied unchanged.
 
-Use the file of the corner that you time. Timed in OpenROAD on the final DEF of run F33 with the
-parasitics of its views, the hand-off constraints gave the same slack as the flow's constraints,
-port by port, within 0.95 ps:
+Use the file of the corner that you time. The files leave both clocks ideal, so propagate them when
+you time the block's netlist with its parasitics. Timed in that way in OpenROAD, on the final DEF of
+run F34 with the parasitics of its views, the hand-off constraints gave the same slack as the flow's
+constraints, port by port, within 1.52 ps:
 
 .. list-table::
    :header-rows: 1
@@ -340,30 +341,30 @@ port by port, within 0.95 ps:
      - worst hold slack, flow's and hand-off constraints (ps)
      - largest difference at a port (ps)
    * - ``func``, slow
-     - 63.45, 63.45
-     - 31.91, 31.91
-     - 0.12
+     - 132.83, 132.83
+     - 29.22, 29.22
+     - 0.13
    * - ``func``, fast
-     - 330.88, 329.94
-     - 9.84, 9.84
-     - 0.94
+     - 321.16, 322.68
+     - 9.12, 9.12
+     - 1.52
    * - ``shift``, slow
-     - 647.63, 647.63
-     - 31.91, 31.91
-     - 0.12
+     - 654.90, 654.90
+     - 29.22, 29.22
+     - 0.13
    * - ``shift``, fast
-     - 831.58, 831.58
-     - 9.84, 9.84
-     - 0.95
+     - 834.14, 834.14
+     - 9.12, 9.12
+     - 1.52
 
 The differences come from the choice of the reference register alone. Several registers lie within a
 fraction of a picosecond of the mean arrival. For ``clk_pix`` OpenROAD's run of that procedure picks
 another of them than the one named in the file, so the ports of that clock all move by about the
-same amount. The hand-off files give the inputs of ``clk_pix`` up to 0.94 ps less slack and its
-outputs up to 0.95 ps more, most at the fast corner. For ``clk_fab`` both pick the same register,
-and its ports differ by 0.01 ps at most. In mode ``func`` the worst setup slack lies inside the
-block at the slow corner and on the path from ``m_pix_tready`` at the fast corner, which the
-hand-off file gives 0.94 ps less. In mode ``shift`` it lies on a bounded path inside the descriptor
+same amount. The hand-off files give the inputs of ``clk_pix`` up to 1.52 ps more slack and its
+outputs up to 1.52 ps less, most at the fast corner. For ``clk_fab`` both pick the same register,
+and its ports differ by 0.04 ps at most. In mode ``func`` the worst setup slack lies inside the
+block at the slow corner and on the path from ``scan_in[14]`` at the fast corner, which the
+hand-off file gives 1.52 ps more. In mode ``shift`` it lies on a bounded path inside the descriptor
 FIFO. The worst hold slack lies inside the block in both modes at both corners. Paths that do not
 reach a port have the same slack under both files.
 
@@ -380,7 +381,8 @@ an AND-OR gate before the write pointer of the left skid buffer, which takes 15.
 timer and 29.1 ps in OpenROAD at the slow corner. At ``m_desc_tready`` the flow's timer gives 4.9 ps
 and 1.9 ps less setup slack. At the slow corner its longest path there, into the read pointer of the
 descriptor FIFO, runs through a gate of the same kind, which takes 50.9 ps in the flow's timer and
-46.1 ps in OpenROAD.
+46.1 ps in OpenROAD. These figures are those of F33. The comparison was not repeated on F34,
+because the flow's timer was not run on its views.
 
 Resets
 ------
@@ -421,7 +423,7 @@ You can drive the ports from the first cycle after a release. ``s_left_tready`` 
 offer earlier waits and is taken then. The testbench raises ``s_left_tvalid`` in the first cycle
 after the release in every run. After ``rst_pix_n`` the block waits for a header on ``s_left_*``,
 and the right input for the start-of-frame beat whose frame tag matches that header, whatever the
-skew between the sources (see Release 1.7).
+skew between the sources (see Release 1.8).
 
 An edge that meets the falling pin inside its setup window can still move one beat, because the
 ready and valid outputs fall through logic alone.
@@ -431,8 +433,8 @@ Scan
 
 The block has 16 scan chains of the kit's scan flops, stitched after placement by location. Each
 flop's scan input takes the previous flop's inverted output, so a chain with an odd number of flops
-delivers its pattern inverted (run F33, chain list of the clock-tree stage). The chains take in the
-208 spare flops.
+delivers its pattern inverted (run F34, chain list of the clock-tree stage). The chains take in the
+206 spare flops.
 
 .. list-table::
    :header-rows: 1
@@ -441,17 +443,17 @@ delivers its pattern inverted (run F33, chain list of the clock-tree stage). The
      - clock
      - flops each
      - ports
-   * - 0, 2, 3, 5, 6, 8, 9, 11, 12 and 14
+   * - 0, 2, 4, 5, 7, 9, 10, 12 and 14
+     - ``clk_pix``
+     - 1,282
+     - ``scan_in[N]``, ``scan_out[N]``
+   * - 1, 3, 6, 8, 11 and 13
      - ``clk_pix``
      - 1,281
      - ``scan_in[N]``, ``scan_out[N]``
-   * - 1, 4, 7, 10 and 13
-     - ``clk_pix``
-     - 1,280
-     - ``scan_in[N]``, ``scan_out[N]``
    * - 15
      - ``clk_fab``
-     - 164
+     - 162
      - ``scan_in[15]``, ``scan_out[15]``
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and run both clocks at up to 100 MHz, rising
@@ -464,7 +466,7 @@ released, and it must be set before the clocks start and held for the whole test
 synchronizer flops are not scan flops. In mode ``func``, hold both pins low.
 
 ``scan_en`` changes twice in every pattern, low for the capture cycle and high again to shift. Each
-change must reach the ``SE`` pins of the 19,374 scan flops and the test enables of the 242 clock
+change must reach the ``SE`` pins of the 19,386 scan flops and the test enables of the 242 clock
 gates before the next clock edge, on which the flops and the gates' latches take it. The shift
 constraints time it as an input of ``clk_pix``, like ``scan_in[14:0]``. It may change from the
 ``clk_pix`` edge at the block's registers (the mean arrival that every port budget counts from) up
@@ -483,37 +485,36 @@ earliest change and the spacing also carry the uncertainty of 8 ps for hold and 
      - spacing before the next edge (ps)
      - setup and hold slack under the shift constraints (ps)
    * - slow
-     - 108.2 to 1,860.0
-     - 192.1 to 1,857.5
-     - 184.3
-     - 1,748.5
-     - 3,972.9 and 51.6
+     - 120.0 to 2,276.1
+     - 204.5 to 2,272.1
+     - 189.0
+     - 2,143.6
+     - 3,560.0 and 63.5
    * - fast
-     - 53.3 to 881.9
-     - 96.5 to 879.2
-     - 128.0
-     - 817.7
-     - 5,010.4 and 18.8
+     - 60.7 to 1,083.2
+     - 105.5 to 1,079.1
+     - 132.1
+     - 1,002.7
+     - 4,811.0 and 27.2
 
-At 100 MHz a pattern can therefore change ``scan_en`` from 184.3 ps to 8,251.5 ps after a clock edge
+At 100 MHz a pattern can therefore change ``scan_en`` from 189.0 ps to 7,856.4 ps after a clock edge
 at the pins, a window that holds the shift budget at both corners. The latest arrivals are at the
-labeler's group-state registers and their clock gate. The spacing is set by clock gates of the
-labeler at the end of a chain of 16 buffers, because a clock gate takes its edge ahead of the
-registers that it clocks. The earliest arrivals are at the output unit's pixel registers, two
-buffers from the pin, and at their clock gates. The least hold slack is at a spare flop behind the
-same two buffers at the slow corner, and at one of those pixel registers at the fast corner.
-The figures come from run F33, timed as ``make scan-enable-timing`` times it, with the parasitics of
-the F33 sign-off.
+labeler's group-state registers and at a clock gate of those groups. The spacing is set by clock
+gates of the labeler at the end of a chain of 18 buffers, because a clock gate takes its edge ahead
+of the registers that it clocks. The earliest arrivals are at the output unit's pixel registers, two
+buffers from the pin, and at their clock gates. The least hold slack is at pixel registers behind
+the same two buffers at both corners. The figures come from run F34, timed as
+``make scan-enable-timing`` times it, with the parasitics of the F34 sign-off.
 
-Shifting through all 16 chains of the final netlist of run F33 passed, with each chain shifting
-exactly its length (own check ``check-scan`` on F33). The ten chains of 1,281 flops have an odd
+Shifting through all 16 chains of the final netlist of run F34 passed, with each chain shifting
+exactly its length (own check ``check-scan`` on F34). The six chains of 1,281 flops have an odd
 length, so they are the chains that invert.
 
 Power
 -----
 
 The supply pins are 17 M9 shapes of each net, 1.6 um wide and running north to south over the core
-(run F33, abstract):
+(run F34, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -533,9 +534,9 @@ around them.
 
 The block's goals are at most 77.0 mW on the testbench workload at the typical corner and at most 3%
 static drop on each rail with ideal supplies at those pins. On that workload the block draws
-46.03 mW (F33 sign-off), against 46.93 mW in release 1.6 (F29 sign-off). The spare flops take about
-0.3 mW of it (see Spare cells). The sign-off's power check splits it by group as follows (F33
-sign-off, ``make power-table``):
+46.15 mW (F34 sign-off), against 46.03 mW in release 1.7 (F33 sign-off) and 46.93 mW in release 1.6
+(F29 sign-off). The spare flops take about 0.3 mW of it (see Spare cells). The sign-off's power
+check splits it by group as follows (F34 sign-off, ``make power-table``):
 
 .. list-table::
    :header-rows: 1
@@ -544,53 +545,54 @@ sign-off, ``make power-table``):
      - power (mW)
      - share
    * - clock network (buffers and clock gates)
-     - 4.80
-     - 10.4%
+     - 4.89
+     - 10.6%
    * - registers
-     - 7.29
-     - 15.8%
+     - 7.32
+     - 15.9%
    * - logic
-     - 1.47
+     - 1.48
      - 3.2%
    * - macros, from their Liberty models
      - 11.46
-     - 24.9%
+     - 24.8%
    * - macros, fixed by the specification's limits
      - 21.00
-     - 45.6%
+     - 45.5%
    * - total
-     - 46.03
+     - 46.15
      - 100.0%
 
 The macros' figures are estimates (see Estimates and open items). The clock gates, their enables
 and what each one stops are listed in the specification's Power section.
 
-With ideal supplies at the pins, the static drop is 1.01% on ``VDD``, at the ``clk_pix`` register
-``u_subpixel.s1_part1[0]$_DFF_P_`` (7.263, 99.09 um), and 1.08% on ``VSS``, at the ``clk_pix`` leaf
-buffer ``clkbuf_leaf_70_clk_pix`` (146.34, 51.84 um) (F33 sign-off). In release 1.6 (F29 sign-off)
-the drops were 1.28% and 1.03%. The drops of the SoC grid and of the block add up. The block's 3% is
-its share of your drop budget, so your grid from the bumps to the block's pins may drop your budget
-less 3%. If you take the measured figures instead, your grid may drop your budget less 1.01% on
-``VDD`` and less 1.08% on ``VSS``.
+With ideal supplies at the pins, the static drop is 0.98% on ``VDD``, at the right-window register
+file ``u_lrcheck.u_window.g_64x64.u_macro`` (84.046, 23.664 um), and 1.05% on ``VSS``, at the
+``clk_pix`` leaf buffer ``clkbuf_leaf_7_clk_pix`` (145.368, 132.3 um) (F34 sign-off). In release 1.7
+(F33 sign-off) the drops were 1.01% and 1.08%, and in release 1.6 (F29 sign-off) 1.28% and 1.03%.
+The drops of the SoC grid and of the block add up. The block's 3% is its share of your drop budget,
+so your grid from the bumps to the block's pins may drop your budget less 3%. If you take the
+measured figures instead, your grid may drop your budget less 0.98% on ``VDD`` and less 1.05% on
+``VSS``.
 
 Spare cells
 -----------
 
-The layout carries 1,874 spare cells, 1,776 spares and 98 tie cells, in 98 clusters near the clear
+The layout carries 1,872 spare cells, 1,774 spares and 98 tie cells, in 98 clusters near the clear
 points of a 20 um grid over the standard-cell rows. A cluster holds small logic gates, a buffer, a
-delay cell, a clock gate and two scan flops on ``clk_pix``, and the six clusters nearest the
+delay cell, a clock gate and two scan flops on ``clk_pix``, and the five clusters nearest the
 ``clk_fab`` registers hold two more flops on that clock. Every logic cell lies within 21.2 um of a
-spare of each kind (run F33, ``make spare-table``). The spares take 255.8 um2, 0.5% of the core (run
-F33, ``make check-util``). The specification's Spare cells section, under Floorplan, gives the mix,
+spare of each kind (run F34, ``make spare-table``). The spares take 255.1 um2, 0.5% of the core (run
+F34, ``make check-util``). The specification's Spare cells section, under Floorplan, gives the mix,
 the grid and their reasons.
 
 The spares have no function. Their inputs are held low by the cluster's tie cell and their outputs
 are open, which a netlist check at your level will report (their names begin with ``spare_``). The
-208 spare flops, 196 on ``clk_pix`` and 12 on ``clk_fab``, are sinks of the free clock trees and are
+206 spare flops, 196 on ``clk_pix`` and 10 on ``clk_fab``, are sinks of the free clock trees and are
 stitched into the scan chains, so they are counted among the registers under Clocks and in the chain
 lengths under Scan. In function they draw about 0.3 mW of clock power with the leaf buffers that
 reach them (specification, Spare cells). The other spares only leak, 0.2 uW by the leakage of the
-typical Liberty (run F33, ``make spare-table``), which is negligible.
+typical Liberty (run F34, ``make spare-table``), which is negligible.
 
 A later change of function can be made in the metal layers alone, with the spares (flow notes,
 Metal-only changes). Such a change keeps every cell in its place, the power grid, the pins and the
@@ -612,23 +614,24 @@ These figures rest on estimates:
   add the specification's limits (3 mW for each 2048x39 macro, 2 mW for each 256-word macro, 1 mW
   for each register file).
 * The sign-off's design-rule deck runs on 120 of the die's 600 windows, and it does not judge the
-  markers in the rule families that stock ASAP7 blocks break too. On F33 it ran 258 rules on the
-  sign-off's own draw and found no violation, with 52,796 such markers in 13 rules (F33 sign-off).
-  A second draw (``signoff run signoff/dru.toml --only drc --seed 2``) on F33 found no violation
-  either, with 56,576 such markers in 13 rules. The overlap of the two draws was not worked out, so
-  at most 240 of the 600 windows were checked.
+  markers in the rule families that stock ASAP7 blocks break too. On F34 it ran 258 rules on the
+  sign-off's own draw and found no violation, with 52,270 such markers in 16 rules (F34 sign-off).
+  A second draw (``signoff run signoff/dru.toml --only drc --seed 2``) on F34 found no violation
+  either, with 54,890 such markers in 16 rules. The overlap of the two draws was not worked out, so
+  at most 240 of the 600 windows were checked. The two draws on F33 found 52,796 and 56,576 such
+  markers, each in 13 rules.
 
-Every own check of the flow passes on F33: ``check-scan`` (16 of 16 chains), ``check-reset`` (0 of 7
-control outputs unknown), ``check-rdc``, ``check-vt`` (2.5% SLVT of 79,013 cells), ``check-rc`` (6
-of 6 layers), ``check-gr`` (63.9 ps at global routing against 63.1 ps extracted), ``check-stages``
+Every own check of the flow passes on F34: ``check-scan`` (16 of 16 chains), ``check-reset`` (0 of 7
+control outputs unknown), ``check-rdc``, ``check-vt`` (2.3% SLVT of 79,499 cells), ``check-rc`` (6
+of 6 layers), ``check-gr`` (126.1 ps at global routing against 131.5 ps extracted), ``check-stages``
 (every loss within its stage margin), ``check-util`` and ``check-line-budget`` (8 of 8 cases). The
-whole sign-off of F33 passed all 28 checks that applied to its run (F33 sign-off).
+whole sign-off of F34 passed all 28 checks that applied to its run (F34 sign-off).
 
 The line budget holds on every content. With two slots a label in the region table, rows of
 one-pixel runs through the labels of one bank pair take one cycle a pixel, and with the alias
 registers no lookup pauses the core. The directed worst rows give these line slots at ``W`` = 3,840
-on the RTL of F33 (``make check-line-budget``), the same as in release 1.6, each within the 5,140
-cycles that a frame allows a line slot on average:
+on the RTL of F34 (``make check-line-budget``), the same as in releases 1.6 and 1.7, each within the
+5,140 cycles that a frame allows a line slot on average:
 
 .. list-table::
    :header-rows: 1
@@ -652,11 +655,11 @@ cycles that a frame allows a line slot on average:
    * - ``random_eight``
      - 3,886
 
-The starting utilization meets its target. The 69,699 cells of synthesis fill 51.9% of the core at
+The starting utilization meets its target. The 69,675 cells of synthesis fill 52.0% of the core at
 the start of placement, against a target of 52% within one point, and 56.1% after placement with
-the spare cells (run F33, ``make check-util``).
+the spare cells (run F34, ``make check-util``).
 
-Two mutants of the sign-off's draw in the control logic survive the testbench (F33 sign-off: 18 of
+Two mutants of the sign-off's draw in the control logic survive the testbench (F34 sign-off: 18 of
 20 caught in the control logic, and 30 of 30 in the whole design with one more proved equivalent).
 They are the closing scan's emit without its ``phase == RUN`` term (``rtl/dru_bitscan.sv``) and the
 count of held contexts of the output unit without its ``context_count != 2'd2`` term
