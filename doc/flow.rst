@@ -124,52 +124,53 @@ to 1.05. When a layer misses, it prints and writes a new fit.
      - fit of F17 (fF/um)
      - fit of F26 (fF/um)
      - median estimate / extracted, fit of F17 on F26
-     - fit of F26 on F33
+     - fit of F26 on F34
    * - M2
      - 0.1845
      - 0.1937
      - 0.1926
      - 1.000
-     - 0.996
+     - 0.964
    * - M3
      - 0.1540
      - 0.1482
      - 0.1489
      - 0.994
-     - 0.989
+     - 0.988
    * - M4
      - 0.1894
      - 0.1713
      - 0.1726
      - 0.990
-     - 0.980
+     - 0.990
    * - M5
      - 0.1716
      - 0.1362
      - 0.1419
      - 0.969
-     - 0.985
+     - 1.007
    * - M6
      - 0.1761
      - 0.1374
      - 0.1539
      - **0.944**
-     - 1.004
+     - 1.046
    * - M7
      - 0.1470
      - 0.1339
      - 0.1315
      - 1.018
-     - 0.996
+     - 1.041
 
 The first fit was made on run F4, where the kit's values put the estimate of M6 wires at 1.20 times
 their extracted capacitance. After the RTL with the exact lookup and the grid of run D1, F13 read
 1.089 on M5 and 1.096 on M7, and its fit served F14 and F16 within 3.2% of 1. In the outline of
 release 1.2, F17 read M6 at 1.070 with that fit, and the fit of F17 went into the set-up. It held
 every layer within 0.95 to 1.05 up to F25 (0.968 to 1.022 on F25). On F26, the first layout of release 1.6, it read M6 at 0.944, and the
-fit of F26 went into the set-up. On F33, the layout of release 1.7, the check compared 9,079 signal
-nets, left out 1,096 clock nets and passed on all six layers, within 2.0% of 1 (F29, the layout of
-release 1.6: within 3.2%).
+fit of F26 went into the set-up. On F34, the layout of release 1.8, the check compared 9,793 signal
+nets, left out 1,121 clock nets and passed on all six layers, within 4.6% of 1 (F33, the layout of
+release 1.7: within 2.0%, and F29 of release 1.6: within 3.2%). M6 read 1.046, 0.004 inside the
+bound.
 
 Placement and the clock-tree stage have no layers to go by, so they give every signal wire one
 value. It is 20.4 ohm/um and 0.163 fF/um, read off the routed layout of F10 with each net weighted
@@ -180,10 +181,11 @@ placement value 1.062 times (F16: 1.093 and 1.026).
 
 The second correlation target is the setup slack at global routing against extraction, within
 25 ps (``make check-gr``). F18 read 67.2 ps after the repair on the global routes and 84.5 ps
-extracted, 17.3 ps apart (F16: 8.0 ps). F33 read 63.9 ps and 63.1 ps. F32 read 76.4 ps and
-102.3 ps, 25.9 ps apart, and failed the check on its worst path, from ``m_pix_tready`` to
-``u_output.pix_stored``, where the global routes put 55.8 ps of wire delay on a 39-load net that
-extraction gave much less. That difference was not traced further, because F32 was superseded.
+extracted, 17.3 ps apart (F16: 8.0 ps). F34 read 126.1 ps and 131.5 ps, and F33 63.9 ps and
+63.1 ps. F32 read 76.4 ps and 102.3 ps, 25.9 ps apart, and failed the check on its worst path, from
+``m_pix_tready`` to ``u_output.pix_stored``, where the global routes put 55.8 ps of wire delay on a
+39-load net that extraction gave much less. That difference was not traced further, because F32 was
+superseded.
 
 Stage margins
 -------------
@@ -193,7 +195,7 @@ Each stage keeps a setup margin that covers what the next stage loses. The margi
 holds each margin against the loss. A stage starts before its own repair and ends after it. The
 loss is how far the next stage starts below the end of this one, so a negative loss is a gain.
 
-The flow as it stands was run as F33, from the RTL of commit 2ed17b7 and the flow of commit
+The flow as it stands was run as F34, from the RTL of commit c386174 and the flow of commit
 dd676ef, with six threads in every stage (``THREADS=6 ROUTE_THREADS=6``). The table gives its worst
 setup slack in ps at the slow corner. The placement stage has no setup repair, so its figure is one
 before repair.
@@ -208,34 +210,34 @@ before repair.
      - loss to the next stage
    * - synthesis
      - 80
-     - -1,068.6
-     - -1,068.6
-     - -871.3
+     - -857.1
+     - -857.1
+     - -799.0
    * - placement
      - 90
-     - -197.3
-     - -197.3
-     - 15.4
+     - -58.1
+     - -58.1
+     - 9.5
    * - clock tree
      - 30, and 10 of hold
-     - -212.7
-     - 52.6
-     - 10.1
+     - -67.6
+     - 59.1
+     - 18.9
    * - global route
      - 25
-     - 42.5
-     - 63.9
-     - 0.8
+     - 40.2
+     - 126.1
+     - -5.4
    * - ECO, extracted
      - 5, and 2 of hold
-     - 63.1
-     - 63.1
+     - 131.5
+     - 131.5
      -
 
 The synthesis figure is the synthesis tool's own estimate with ideal clocks and fan-out wires,
-before any repair. The tool reports -1,148.6 ps with the 80 ps margin counted into the
-uncertainty, and the table takes the margin back out. Hold after extraction was +9.8 ps.
-Synthesis gives 69,699 cells, 19,170 of them registers.
+before any repair. The tool reports -937.1 ps with the 80 ps margin counted into the
+uncertainty, and the table takes the margin back out. Hold after extraction was +9.1 ps.
+Synthesis gives 69,675 cells, 19,184 of them registers.
 
 After the spare cells, the placement stage moves each clock gate to the middle of the clock pins
 that it drives, where the tree builder would move it, so that the enable wire that the gate will
@@ -244,7 +246,7 @@ this step, the placer had left the clock gate of region-table bank 3 beside the 
 its enable, and the tree builder moved it 102 um to the bank. The enable's ``OAI21x1`` then drove
 24.4 fF in place of 4.9 fF, and the path to the bank's ``ce_in`` started the clock-tree stage at
 -267.0 ps, a loss of 125.3 ps against the placement margin of 90 ps. With the step, the same
-netlist (F31) lost 31.5 ps there, and F33 lost 15.4 ps.
+netlist (F31) lost 31.5 ps there, F33 15.4 ps and F34 9.5 ps.
 
 Before the clock tree is built, the clock-tree stage buffers every net of more than 64 loads
 (``cts(max_fanout)``). Without that bound, on F26, a select of the region table's location lookup
@@ -334,10 +336,11 @@ repair is kept only if the router left no violation and no unrouted net, and no 
 the lower of its old value and the margin. Otherwise the routed layout goes on unchanged.
 ``eco/eco.rpt`` gives the decision and the slack before and after at both corners.
 
-On F33 the ECO stage found 495 pins over the slew limit with the test controls free of case
-analysis, the worst 14.0% over its limit. It resized 23 cells, added 11 buffers and 78 hold cells
-and routed 212 nets again with no router violation, so the repair was kept. No pin was over its
-limit after it. Its report:
+On F34 the ECO stage found 119 pins over the slew limit with the test controls free of case
+analysis, the worst 8.2% over its limit. It resized 9 cells, added 5 buffers and 46 hold cells and
+routed 113 nets again with no router violation, so the repair was kept. No pin was over its limit
+after it. One of the resized cells is a buffer that the hold repair made a delay cell, on the path
+from ``scan_in[14]`` that then sets the setup slack at the fast corner. Its report:
 
 .. list-table::
    :header-rows: 1
@@ -346,14 +349,14 @@ limit after it. Its report:
      - setup WNS before and after (ps)
      - hold WNS before and after (ps)
    * - slow
-     - 63.1, 63.1
-     - 22.4, 31.9
+     - 131.5, 131.5
+     - 29.2, 29.2
    * - fast
-     - 326.0, 326.0
-     - 9.9, 9.8
+     - 334.4, 324.6
+     - 9.1, 9.1
 
-F16, F18 and F25 had nothing to repair, F26 had 7 pins over the slew limit, F28 930 and F29 548,
-514 of them scan-enable pins on the ``scan_en`` tree. A trial on the
+F16, F18 and F25 had nothing to repair, F26 had 7 pins over the slew limit, F28 930, F29 548, 514
+of them scan-enable pins on the ``scan_en`` tree, and F33 495. A trial on the
 routed layout of F10, with the margins raised to 90 ps of setup and 12 ps of hold, added 2,557 hold
 cells and one buffer and resized 26 cells, with no router violation.
 
@@ -440,9 +443,9 @@ Timing in shift mode
 In mode ``shift`` both clocks run at 100 MHz and ``test_mode`` is held at 1. ``scan_en`` is an
 input of ``clk_pix`` with the budget of the chain inputs, at most 4,000 ps and at least 0 after the
 edge at the register nearest the mean arrival. Each change of it, to capture and back to shift, is
-then timed at the ``SE`` pins of the 19,374 scan flops and the 242 clock gates that it reaches (F33), and
-the functional paths are timed at 100 MHz too. Earlier releases held ``scan_en`` at 1 in this mode,
-so no check covered a change of it.
+then timed at the ``SE`` pins of the 19,386 scan flops and the 242 clock gates that it reaches
+(F34), and the functional paths are timed at 100 MHz too. Earlier releases held ``scan_en`` at 1 in
+this mode, so no check covered a change of it.
 
 ``make scan-enable-timing`` reports those changes with ``flow/scan_enable_timing.tcl``, one corner a
 session. It reads the final database with the final stage's parasitics, or with a sign-off run's
@@ -459,11 +462,12 @@ give the figures.
 No stage of the flow repairs a ``scan_en`` path, because the stages read the functional
 constraints, which hold ``scan_en`` at 0. The ECO stage frees it for the slew, capacitance and
 fan-out checks alone. The hold slack at the scan flops therefore rests on the depth of the
-``scan_en`` tree. On F33, with the sign-off's parasitics, the nearest flop, in the output unit,
-keeps 18.8 ps of hold slack at the fast corner (``u_output.g_pixel[58].word[15]``). On the
-development layout of release 1.6 (``make final THREADS=6 ROUTE_THREADS=6`` from commit e5d56ee,
-with the change of the input unit then in progress) the nearest flop, behind a clock gate of the
-output unit, was two buffers from the pin and kept 11.3 ps.
+``scan_en`` tree. On F34, with the sign-off's parasitics, the least hold slack at the fast corner
+is 27.2 ps, at a pixel register of the output unit two buffers from the pin
+(``u_output.g_pixel[61].word[5]``). On F33 the nearest flop, also in the output unit, kept 18.8 ps.
+On the development layout of release 1.6 (``make final THREADS=6 ROUTE_THREADS=6`` from commit
+e5d56ee, with the change of the input unit then in progress) the nearest flop, behind a clock gate
+of the output unit, was two buffers from the pin and kept 11.3 ps.
 
 On that layout, with the sign-off's parasitics, the flow's timer gives 618.9 ps of setup slack in
 mode ``shift`` at the slow corner, OpenROAD 619.6 ps and the sign-off 619.6 ps, all on the

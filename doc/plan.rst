@@ -1613,10 +1613,12 @@ The static drop is 1.63% on VDD, at the 64x64 right-window register file, and 2.
 clock leaf buffer in the rows between the band and the merger table at the north edge, at the power
 that the limits give to the macros (run F19, sign-off). In the outline of release 1.1 both worst
 drops lay at the right-window register file (1.63% and 1.58%, run F16). With single-cut stacks and
-two in three of them dropped, the same macro reached 9.67% (record 009). The release layout F33
-drops 1.01% on VDD, at a register of the subpixel fitter at the west edge, and 1.08% on VSS, at a
-``clk_pix`` leaf buffer (F33 sign-off). F29 of release 1.6 dropped 1.28% on VDD, at a buffer of the
-``clk_fab`` tree at the west edge, and 1.03% on VSS, at a ``clk_pix`` leaf buffer (F29 sign-off).
+two in three of them dropped, the same macro reached 9.67% (record 009). The release layout F34
+drops 0.98% on VDD, at the right-window register file, and 1.05% on VSS, at a ``clk_pix`` leaf
+buffer (F34 sign-off). F33 of release 1.7 dropped 1.01% on VDD, at a register of the subpixel fitter
+at the west edge, and 1.08% on VSS, at a ``clk_pix`` leaf buffer (F33 sign-off). F29 of release 1.6
+dropped 1.28% on VDD, at a buffer of the ``clk_fab`` tree at the west edge, and 1.03% on VSS, at a
+``clk_pix`` leaf buffer (F29 sign-off).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1677,7 +1679,7 @@ grid over the standard-cell rows, and every cluster holds the same mix.
      - a new register of the pixel clock, already on a scan chain
    * - scan flop on ``clk_fab``
      - ``SDFHx1``
-     - 2, in 6 clusters
+     - 2, in 5 clusters
      - a new register of the fabric clock, in the clusters within half a pitch of its registers
 
 The netlist is built from non-inverting AND-OR and OR-AND cells, while the spares are mostly
@@ -1690,12 +1692,12 @@ The grid pitch is 20 um both ways. The first point lies half a pitch in from the
 south edges, at (16.48, 19.72) um, so the last column stands 10.5 um from the east edge and the
 last row 0.5 um from the north edge, 9 x 14 points in all. A point that falls on a macro, its halo,
 a hard blockage or an area without rows moves to the nearest clear row within half a pitch, and
-is dropped where there is none. In the release layout (run F33) 98 points hold a cluster, 17 of
+is dropped where there is none. In the release layout (run F34) 98 points hold a cluster, 17 of
 them moved, most along the macros' edges and at the foot of the north band, and 28 are dropped.
 
 The pitch follows from the wire that an ECO adds. At 20 um a logic cell lies at most 21.2 um from
 its nearest spare of each kind in the routed layout, and 9.3 to 9.6 um on the mean
-(``make spare-table`` on F33, Manhattan distance between cell centres). A net of 21 um from a logic
+(``make spare-table`` on F34, Manhattan distance between cell centres). A net of 21 um from a logic
 cell to a spare puts 3.4 fF of wire (0.163 fF/um, the placement estimate) on the cell that drives
 it, which costs an RVT cell of unit drive (6.4 ps/fF at the slow corner) about 23 ps with the wire's
 own RC, a third of the 63.4 ps of setup slack that F23's flow leaves. A gate put into a path costs
@@ -1708,20 +1710,20 @@ F23's density map leaves room for the clusters everywhere. Its rows hold 42% cel
 and 78% in the fullest 5 um bin. The fullest 20 um square around a grid point holds 274 um2 of
 cells (68.5%), and a cluster adds 2.6 um2 to it.
 
-The 98 clusters hold 1,874 cells, 1,776 spares and 98 ties, with 255.8 um2 of area. That is 2.3%
-of the 77,139 other logic cells of F33 (2.7% of the 69,699 cells of the synthesized netlist), 1.9%
+The 98 clusters hold 1,872 cells, 1,774 spares and 98 ties, with 255.1 um2 of area. That is 2.3%
+of the 77,627 other logic cells of F34 (2.7% of the 69,675 cells of the synthesized netlist), 1.9%
 of their cell area and 0.5% of the core, and the placed utilization rises from 55.6% to 56.1%.
 This is above the 2% that the first plan took (run F24: 81 clusters of 17 cells, 1,391 cells).
 The 17 moved clusters brought the worst distance down from 24.3 um, and the second select and the
-delay cell follow R52. In F33 the chain links into and out of the spare flops carry 140 hold and
-buffer cells, which are not counted above.
+delay cell follow R52. In F34 the chain links into and out of the spare flops carry 184 hold and
+buffer cells besides the buffers of the scan ports. They are not counted above.
 
 Every cluster has one ``TIELOx1`` that holds all inputs of its spares low, and the spares' outputs
 are open. The spare flops take ``D`` from that tie, ``SE`` from ``scan_en`` and a place on the
 scan chain like any other flop, so a register added later shifts with its chain and no chain is
 stitched again. They run on the free clock trees. A flop behind a clock gate whose enable is tied
 off has no clock in function, and the flow's constraint check stops on such a register as
-unclocked (seen on the first trial). The 208 flops draw about 0.3 mW in function with the leaf
+unclocked (seen on the first trial). The 206 flops draw about 0.3 mW in function with the leaf
 buffers that reach them, and the other spares leak 0.2 uW at the typical corner. The flops have no
 reset, as no scan flop of the kit has one. A register that needs a synchronous reset gets it from
 a spare AND-OR cell ahead of ``D``.
@@ -1735,10 +1737,10 @@ The spares are placed after global placement and before the first repair, so the
 without them and ``scan_en``'s buffer tree takes the spare flops in. The logic spares, the clock
 gate, the ties and the tie nets are marked dont_touch, so timing repair and the ECO stage after
 routing neither resize, buffer nor remove them. The flops are left free, because the clock-tree
-builder must take them as sinks. Timing repair may therefore resize them, and in F33 it made one
-``clk_pix`` flop LVT and one ``clk_fab`` flop SLVT. Names give each spare's cluster and kind
-(``spare_3_5_nand_1``, ``spare_3_5_pix_flop_0``), and the flow notes describe how a change finds
-and reserves them.
+builder must take them as sinks. Timing repair may therefore resize them, and in F34 it gave one
+``clk_pix`` flop twice the drive and one ``clk_fab`` flop twice the drive in SLVT. Names give each
+spare's cluster and kind (``spare_3_5_nand_1``, ``spare_3_5_pix_flop_0``), and the flow notes
+describe how a change finds and reserves them.
 
 A change of function that registers a new signal takes a spare flop of the nearest cluster on
 its free clock tree, moves its ``D`` from the tie to the new logic, with a select when it must hold,
@@ -1753,9 +1755,9 @@ sinks, and the 14 SRAM clock pins behind their own gates (see Power), so the mem
 with their logic. The tree builder
 bounds the skew at 30 ps, because the registers on port paths must lie within 30 ps of the mean
 arrival, and the clock wires are estimated on M5. The port budgets count from the mean arrivals, so
-the constraints are read again once the tree is built. The final layout of run F33 gives these
+the constraints are read again once the tree is built. The final layout of run F34 gives these
 latencies with extracted parasitics (a sink's latency is the midpoint of its early and late
-arrival). The registers include the spare flops, 196 on ``clk_pix`` and 12 on ``clk_fab``.
+arrival). The registers include the spare flops, 196 on ``clk_pix`` and 10 on ``clk_fab``.
 
 .. list-table::
    :header-rows: 1
@@ -1765,34 +1767,35 @@ arrival). The registers include the spare flops, 196 on ``clk_pix`` and 12 on ``
      - least, mean, most (ps)
      - skew (ps)
    * - ``clk_pix``, slow
-     - 19,212 registers
-     - 243.7, 255.4, 267.6
-     - 24.0
+     - 19,226 registers
+     - 257.1, 270.3, 282.3
+     - 25.2
    * - ``clk_pix``, slow
      - 14 SRAM clock pins
-     - 257.9, 264.7, 270.0
-     - 12.0
+     - 263.4, 272.7, 278.4
+     - 15.0
    * - ``clk_pix``, fast
-     - 19,212 registers
-     - 149.3, 157.9, 168.1
-     - 18.8
+     - 19,226 registers
+     - 161.5, 169.5, 180.5
+     - 19.1
    * - ``clk_pix``, fast
      - 14 SRAM clock pins
-     - 155.1, 165.2, 169.9
-     - 14.9
+     - 165.8, 170.3, 175.9
+     - 10.1
    * - ``clk_fab``, slow
-     - 166 registers
-     - 143.8, 145.2, 146.3
-     - 2.5
+     - 164 registers
+     - 142.4, 143.4, 144.2
+     - 1.8
    * - ``clk_fab``, fast
-     - 166 registers
-     - 90.9, 92.4, 93.6
-     - 2.7
+     - 164 registers
+     - 91.3, 92.2, 92.8
+     - 1.6
 
 Over the trial layouts F20 to F23 of release 1.3 the mean latency of ``clk_pix`` at the slow corner
 lay between 254.0 and 293.2 ps, against 254.3 ps in F18. F23 gave 286.9 ps, the spare layouts F24
-and F25 254.5 and 260.7 ps, F26, F28 and F29 of release 1.6 278.2, 271.8 and 260.2 ps, and F33 of
-release 1.7 255.4 ps, so the mean moves by some 30 ps from one placement to the next.
+and F25 254.5 and 260.7 ps, F26, F28 and F29 of release 1.6 278.2, 271.8 and 260.2 ps, F33 of
+release 1.7 255.4 ps and F34 of release 1.8 270.3 ps, so the mean moves by some 30 ps from one
+placement to the next.
 
 Each stage keeps a setup margin for what the next stage loses.
 
@@ -1826,13 +1829,13 @@ Each stage keeps a setup margin for what the next stage loses.
 
 Every net of more than 64 loads is buffered before the clock tree is built. In F26 the 128-load
 selects of the region table's location lookup lost 79 ps from the clock-tree stage to global
-routing, where the margin is 30 ps. In the release layout F33 every loss lies within its margin
-(``make check-stages``): 15.4 ps from placement to the clock tree, 10.1 ps from the clock tree to
-global routing and 0.8 ps from global routing to extraction.
+routing, where the margin is 30 ps. In the release layout F34 every loss lies within its margin
+(``make check-stages``): 9.5 ps from placement to the clock tree and 18.9 ps from the clock tree to
+global routing, and extraction gains 5.4 ps over global routing.
 
 The signal layers' capacitance of the estimate is fitted to OpenRCX's extraction of a routed run,
 layer by layer, and the technology set-up carries the fitted values, now those of F26 (earlier F13
-and then F17). On F33 the median of the estimate over the extraction lies between 0.980 and 1.004 on
+and then F17). On F34 the median of the estimate over the extraction lies between 0.964 and 1.046 on
 each layer from M2 to M7 (``make check-rc``). Before routing, the placement and the clock tree give
 every signal wire 20.4 ohm/um and 0.163 fF/um, the routed values of run F10 with each net weighted
 by the square of its length, and the ideal clocks at placement carry the tree's 40 ps of slew. With
@@ -1841,10 +1844,10 @@ M5 to M7 (record 011).
 
 After routing, the ECO stage times the layout with each corner's extraction read on its own and
 repairs what lies below its margins. On F14, F16, F18, F22 and F23 nothing did, so each kept its
-routed layout. On F33, with the test controls free of their case analysis, it found 495 pins over
-their slew limit, and it kept a repair of 89 added and 23 resized cells that left none. Of the added
-cells, 78 are delay cells that pad endpoints meeting hold narrowly, and the hold slack at the fast
-corner went from 9.9 to 9.8 ps.
+routed layout. On F34, with the test controls free of their case analysis, it found 119 pins over
+their slew limit, and it kept a repair of 51 added and 9 resized cells that left none. Of the added
+cells, 46 are delay cells that pad endpoints meeting hold narrowly, and the hold slack at the fast
+corner stayed at 9.1 ps.
 
 Power
 -----
@@ -1943,10 +1946,12 @@ network 5.29 mW, registers 7.01 mW, logic 1.52 mW, macros 32.46 mW of which 21.0
 figures), against the goal of 77.0 mW. The workload takes the same 72,682.5 ns, so the energy falls
 from 6,217.7 nJ to 3,363.3 nJ. The layout F29 of release 1.6 draws 46.93 mW (clock network
 5.66 mW, registers 7.34 mW, logic 1.47 mW, macros 32.46 mW with the same 21.00 mW from the limits)
-and 3,411.5 nJ on that workload, which takes 72,686.5 ns in its run (F29 sign-off). The release
-layout F33 of release 1.7 draws 46.03 mW (clock network 4.80 mW, registers 7.29 mW, logic 1.47 mW,
-macros 32.46 mW with the same 21.00 mW from the limits) and 3,345.9 nJ, as the workload again takes
-72,686.5 ns (F33 sign-off).
+and 3,411.5 nJ on that workload, which takes 72,686.5 ns in its run (F29 sign-off). The layout F33
+of release 1.7 draws 46.03 mW (clock network 4.80 mW, registers 7.29 mW, logic 1.47 mW, macros
+32.46 mW with the same 21.00 mW from the limits) and 3,345.9 nJ, as the workload again takes
+72,686.5 ns (F33 sign-off). The release layout F34 of release 1.8 draws 46.15 mW (clock network
+4.89 mW, registers 7.32 mW, logic 1.48 mW, macros 32.46 mW with the same 21.00 mW from the limits)
+and 3,354.5 nJ in the same 72,686.5 ns (F34 sign-off).
 
 Cycle budget
 ------------
@@ -2107,8 +2112,8 @@ are stitched, ``scan_out`` is tied low. ``scan_en`` opens every clock gate in sh
 
 The chains are stitched by location, spare flops included, so their lengths follow the layout. Every
 stage inverts, because the kit's scan flop has only an inverted output, and a chain of odd length
-delivers its pattern inverted. In the release layout (run F33) chains 0, 2, 3, 5, 6, 8, 9, 11, 12
-and 14 hold 1,281 flops, the other five chains on ``clk_pix`` 1,280 and chain 15 on ``clk_fab`` 164,
-so the ten chains of 1,281 flops invert and the others do not. A spare flop that a change uses keeps
+delivers its pattern inverted. In the release layout (run F34) chains 0, 2, 4, 5, 7, 9, 10, 12 and
+14 hold 1,282 flops, the other six chains on ``clk_pix`` 1,281 and chain 15 on ``clk_fab`` 162, so
+the six chains of 1,281 flops invert and the others do not. A spare flop that a change uses keeps
 its place in its chain, so the lengths stay. It then captures logic in place of a constant, so the
 test patterns are made again after each change.
