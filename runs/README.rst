@@ -551,6 +551,16 @@ follows the table.
      - 0 (deck: 52,796 stock markers)
      - 27,992
      - `022-numbering`_
+   * - F34
+     - c386174 with the flow of dd676ef; sign-off at e5b9be3, release 1.8
+     - final, GDS, whole sign-off: SIGNOFF PASS; own checks 9 of 9
+     - +131.5 (extracted); +135.8 (sign-off)
+     - 0
+     - +9.1; +8.7 (sign-off)
+     - 1 / 0 / 4 (M6, every edge with free tracks)
+     - 0 (deck: 52,270 stock markers)
+     - 28,046
+     - `023-count`_
 
 .. _001-sizing: 001-sizing.rst
 .. _002-first-placement: 002-first-placement.rst
@@ -574,3 +584,4 @@ follows the table.
 .. _020-eco: 020-eco.rst
 .. _021-pairing: 021-pairing.rst
 .. _022-numbering: 022-numbering.rst
+.. _023-count: 023-count.rst
