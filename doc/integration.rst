@@ -56,7 +56,9 @@ release 1.7:
   input while it discards up to a frame and a header (``W x H + 2`` beats) of the other, so a
   source that offers a beat on one input only when the other is ready can deadlock. A source that
   cannot stall its cameras needs room for ``W x H + 2`` beats of each input, and after a rejected
-  header that the count misses the right input can fill it.
+  header that the count misses the right input can fill it. In a run of rejected headers that
+  follows a header beat 1 held as a beat 0, or a frame given up, the count stays a frame behind,
+  and the right input then needs room for two frames (design review, R85).
 
 F34 is a new layout of a new netlist, with its own placement, clock trees, scan chains and spare
 cells. Its abstract is that of release 1.7 byte for byte, with the same outline, signal pins and
