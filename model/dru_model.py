@@ -240,6 +240,10 @@ class StreamParser:
         """The first count from first on that drops this start-of-frame beat."""
         if tag_distance(word, header.frame) == 0:
             return None
+        return self.first_drop(word, first, counts)
+
+    def first_drop(self, word, first, counts):
+        """The first count from first on whose number the start equals or lies 1 to 32 before."""
         for index in range(first, len(counts)):
             distance = tag_distance(word, counts[index])
             if distance == 0 or distance >= 32:

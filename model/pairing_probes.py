@@ -25,11 +25,7 @@ class OwnTagOpenParser(model.StreamParser):
     """
 
     def drop_owner(self, word, header, first, counts):
-        for index in range(first, len(counts)):
-            distance = model.tag_distance(word, counts[index])
-            if distance == 0 or distance >= 32:
-                return index
-        return None
+        return self.first_drop(word, first, counts)
 
 
 def outcome(frames):

@@ -611,21 +611,10 @@ def test_pairing():
 
     # a frame cut by a stray beat: its lines that follow close no count
     case = frame_case([0x2c7])
-    cut = gen_cases.pair_header(0x2c8)
-    cut_left, cut_right = gen_cases.pair_lines(cut)
-    scratch = gen_cases.Case("scratch")
-    scratch.lines(cut_left, cut_right)
-    word0, _ = model.header_words(cut)
-    case.header(cut)
-    case.left += scratch.left[:5] + [(1, 1, word0)] + scratch.left[5:23] + [(1, 1, word0)]
-    case.left += scratch.left[23:]
-    for right_line in cut_right:
-        case.right_line(right_line)
-    for number in (0x2c9, 0x2ca):
-        gen_cases.pair_frame(case, number, "")
+    gen_cases.strays_inside_fast(case, 0x2c8, [])
     result = stream(case)
     check("two stray beats among a frame's pixels count nothing, and the next frame takes its "
-          "own start", [frame.errors for frame in result.frames] == [0, 1, 57, 0]
+          "own start", [frame.errors for frame in result.frames] == [0, 1, 57, 0, 0]
           and all(own_right(frame) for frame in result.frames[2:])
           and result.frames[2].error_log.count(dropped_text) == 0,
           str([frame.errors for frame in result.frames]))
